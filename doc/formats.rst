@@ -323,14 +323,14 @@ Monitors
 --------
 
 At the predistorter output of each stream, before the ramp, with
-``e = y.i^2 + y.q^2`` (31-bit unsigned):
+``e = y.i^2 + y.q^2`` (32-bit unsigned):
 
 =============== ====================================================
 Monitor         Rule
 =============== ====================================================
 Mean power      sum of ``e`` over ``2^N`` samples, latched at the end of
                 each window (48 bits)
-Peak hold       maximum ``e`` since the last clear
+Peak hold       maximum ``e`` since the last clear (MON_CTRL bit 11)
 Histogram       ``count[min(511, isqrt(e >>> 12))] += 1`` while running,
                 512 bins of 36 bits
 =============== ====================================================
@@ -477,15 +477,17 @@ Address    Domain Name             Access Content
                                           stream, bit 4 stream pair (variant B),
                                           bit 5 point: 0 predistorter input,
                                           1 output
-0x030201   dpd    CAP_REF_START    RO     tick count at the reference start
+0x030201   dpd    CAP_REF_STATUS   RO     bit 31 done, bit 30 running, bits 15:0
+                                          tick count at the reference start
 0x034000   dpd    HISTOGRAM        RO     0x034000 + 0x400 s + 2 bin + w: word 0
                                           bits 31:0, word 1 bits 35:32
 0x040000   adc    NCO_FREQ         RW     frequency word (0)
 0x040001   adc    OBS_CTRL         RW     bit 0 second decimation stage (0)
 0x040002   adc    CAP_DELAY        RW     observation start after the trigger,
                                           in decimated samples
-0x040003   adc    CAP_STATUS       RO     bit 0 observation done, bit 1 reference
-                                          done, bits 31:16 sample count at start
+0x040003   adc    CAP_STATUS       RO     bit 31 done, bit 30 running, bits 15:0
+                                          decimated sample count when the trigger
+                                          arrived
 0x100000   host   DPD_TABLE        WO     0x100000 + 2 ((4 s + m) 256 + k) + w:
                                           w = 0 I, w = 1 Q and write
 0x200000   host   CAP_OBS          RO     0x200000 + k: {I, Q} of sample k

@@ -1,5 +1,7 @@
 package seginus_pkg;
 
+  /* verilator lint_off UNUSEDPARAM */
+
   localparam int STREAMS = 8;
 
   typedef struct packed {
@@ -32,5 +34,7 @@ package seginus_pkg;
   localparam logic [7:0] BLOCK_LOOP = 8'h02;
   localparam logic [7:0] BLOCK_DPD  = 8'h03;
   localparam logic [7:0] BLOCK_ADC  = 8'h04;
+
+  /* verilator lint_on UNUSEDPARAM */
 
 endpackage

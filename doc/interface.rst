@@ -1,0 +1,163 @@
+Interface
+=========
+
+This chapter states what the image shows at its pins and registers. The
+formats chapter (Data formats and arithmetic) gives the bit layouts, the
+arithmetic and the register map, the table swap chapter gives the swap
+protocol, and this chapter gives the behaviour that a testbench checks:
+what each port does in normal operation, after resets and losses, and the
+outcome wherever two requests meet on one address or resource.
+
+Ports
+-----
+
+================= ===== ===== ================= ===========================================
+Port              Dir   Bits  Standard          Function
+================= ===== ===== ================= ===========================================
+``link_clk_p``    in    1     LVDS, bank 7      link clock, 122.88 MHz
+``link_data_p``   in    5     LVDS, bank 7      link lanes, 491.52 Mb/s DDR
+``adc_clk_p``     in    1     LVDS, bank 6      ADC clock, 122.88 MHz
+``adc_data_p``    in    7     LVDS, bank 6      ADC data, two bits per pair per cycle
+``cleaner_clk_p`` in    1     LVDS, bank 3      clock cleaner, 122.88 MHz
+``dac_data_p``    out   16    LVDS, banks 2, 3  four data pairs per DAC, 491.52 Mb/s
+``dac_clk_p``     out   4     LVDS, banks 2, 3  DAC frame clock, 61.44 MHz
+``spi_sclk``      in    1     LVCMOS33, bank 0  host SPI clock, 10.24 MHz at most
+``spi_cs_n``      in    1     LVCMOS33, bank 0  host SPI select, active low
+``spi_mosi``      in    1     LVCMOS33, bank 0  host SPI data in
+``spi_miso``      out   1     LVCMOS33, bank 0  host SPI data out
+``pa_enable``     out   8     LVCMOS33, bank 0  amplifier enables, active high
+================= ===== ===== ================= ===========================================
+
+LVDS pairs are named by their positive pin. There is no reset pin; the image
+resets itself from configuration.
+
+Normal operation
+----------------
+
+After configuration every domain leaves reset as soon as its clock runs (and
+its PLL has locked). The passes are disabled, every table holds unity in tap
+0, the trim is unity and the enables are masked, so the image passes the link
+signal to the DACs unchanged once the release has armed, with all eight
+``pa_enable`` outputs low. The host then loads thresholds, pulses, scale
+tables, predictor coefficients and predistorter tables, swaps banks, enables
+the passes and sets PA_ENABLE_MASK.
+
+The release arms after HOLD_FRAMES link frames whose markers arrive exactly 80
+dpd_clk cycles apart. It then plays the first tick of the arming frame
+RELEASE_DELAY dpd_clk cycles after that frame's marker and every later tick
+four cycles after the one before. The link-to-DAC latency is therefore fixed
+by the marker, the same for every stream and antenna, and the same after every
+reset and relock. DPD_STATUS bit 0 reports the release armed and
+RELEASE_FRAME the first frame played.
+
+DAC pins
+~~~~~~~~
+
+Each DAC receives one four-word wire frame per tick (formats chapter, DAC wire
+frame). Before the first release and while the ramp is closed the words are
+zero. The frame clock on ``dac_clk_p`` runs whenever dpd_clk runs. Its word
+counter restarts at each release, so word 0 of the first released tick falls
+on the rising edge of the frame clock.
+
+Amplifier enables
+~~~~~~~~~~~~~~~~~
+
+``pa_enable[k]`` is high when PA_ENABLE_MASK bit k is set, the release is armed
+and no loss or sequenced reset is in progress. An enable rises at the cycle
+the release arms, one tick before the ramp starts to open. On a loss or a
+sequenced reset it falls on the first tick after the ramp has reached zero.
+A dpd_clk reset drops every enable at once, asynchronously, and so does a loss
+of the cleaner PLL's lock.
+
+SPI target
+~~~~~~~~~~
+
+``spi_miso`` is driven low except while a read frame shifts out its data bits.
+A write takes effect after the last bit of its frame. A read returns the value
+of the register as the bridge sampled it, which for a status register may
+already differ from its value at the end of the frame.
+
+Losses and gaps
+---------------
+
+A frame that fails its CRC is played as one filler frame at its normal place.
+The ramp closes from the first filler tick, stays closed for 64 ticks after the
+last one and then opens again. The enables stay high and the latency does not
+change.
+
+When no frame is committed for 1.2 frames (link loss, link clock stopped) the
+reader plays filler, the dpd side sees no marker for 160 dpd_clk cycles and
+declares a loss: the ramp closes in 32 ticks, the enables drop, and LOSS_COUNT
+increments. The outputs are at zero and the enables low about 2.4 us after the
+last good frame, against the specification's limit of 10 us. When frames
+return the reader reopens on a frame boundary, the release re-arms by the
+normal rule after HOLD_FRAMES good markers, the enables rise and the ramp
+opens. No stale sample is played after relock.
+
+A marker that arrives on a different dpd_clk cycle than the release counter
+expects is a slip: the ramp closes, the enables drop, SLIP_COUNT increments and
+the release re-arms by the normal rule. A loop-to-dpd FIFO underflow is treated
+the same way and counted as a loss.
+
+Resets
+------
+
+========== ============================ ==============================================
+Domain     Reset source                 Effect on the other domains
+========== ============================ ==============================================
+link       link PLL lock, RESET_CTRL    no commits, so the reader plays filler and the
+                                        dpd side sees a loss, as for a link loss
+loop       RESET_CTRL (sequenced)       dpd ramps down and drops the enables first,
+                                        then the loop pipeline restarts with filler and
+                                        the release re-arms
+dpd        cleaner PLL lock, RESET_CTRL enables drop at once; for RESET_CTRL the ramp
+           (sequenced)                  closes first; the release re-arms afterwards
+adc        ADC clock activity,          captures in progress are abandoned (done stays
+           RESET_CTRL                   clear); no effect on the transmit path
+host       power-on only                bridges end pending transfers, LIVE_BANK and
+                                        NOMINAL_PHASE keep their values
+========== ============================ ==============================================
+
+No port accepts a transfer while the logic behind it is in reset. A register
+access to a domain whose reset is asserted, or whose live-bank load has not
+been acknowledged, ends at once with read data zero and ERROR bit 0 set.
+STATUS bits 3 to 0 show each domain's reset as the host domain sees it and bit
+4 shows that every domain has acknowledged the live banks. An access made in
+the first cycle after a domain's reset ends is refused in this way, because
+the host-side copy of the reset lags its release by the two-flop synchronizer
+and the live-bank load. The host polls STATUS until bits 3 to 0 are clear and
+bit 4 is set, after which every access completes normally.
+
+Where requests meet
+-------------------
+
+================================== ===============================================
+Requests                           Outcome
+================================== ===============================================
+Table write and swap of the same   A write to a stream whose swap is pending is
+stream                             refused (ERROR bit 2) and nothing is written.
+                                   Writes always go to the shadow bank, never to
+                                   the live one.
+Expander and host table writes     The expander writes only predictor tables, and
+                                   the host writes only predistorter tables, so
+                                   they never share a RAM. A second expander start
+                                   while busy is refused (ERROR bit 3).
+Expander and swap                  A swap that names the stream the expander is
+                                   writing is refused (ERROR bit 1), and an
+                                   expander start on a stream whose swap is
+                                   pending is refused (ERROR bit 3).
+Two swaps                          A swap request while any swap is pending is
+                                   refused (ERROR bit 1).
+Capture read and running capture   The read returns the word as it stands, old or
+                                   new. Results are defined only after the done
+                                   bit is set.
+Histogram read and update          Answered from the frozen histogram only. A read
+                                   while not frozen returns zero.
+CFR_SCALE write and a running pass The write lands, and a peak decided in that tick
+                                   may use the old or the new entry. Scale tables
+                                   are written with the pass disabled.
+Register write and the tick that   The new value applies from a tick boundary
+uses it (T, T2, K, trim)           after the write, which tick is not defined.
+Access in the first cycle after    Refused as described under Resets.
+a reset ends
+================================== ===============================================

@@ -1,0 +1,92 @@
+Observation receiver, captures and monitors
+===========================================
+
+The observation path gives the host's adaptation software two aligned
+records: 8,192 complex samples of the amplifier output, taken by the
+observation ADC, and 8,192 complex samples of the predistorter input or
+output of one antenna. The monitors run on every stream all the time.
+
+Observation receiver
+--------------------
+
+``obs_rx`` runs on adc_clk. Seven IDDRX1F cells deliver one 14-bit sample per
+cycle. The NCO table (1,024 entries of cosine and sine) is a ROM in two EBRs,
+filled at elaboration from the formula in the formats chapter. The mixer uses
+two multipliers. Each ``halfband_decimator`` stage pre-adds its symmetric
+pairs when an output is due, then multiplies I in one cycle and Q in the next
+on three shared multipliers. The first stage gives 61.44 MS/s and the second
+30.72 MS/s. Both stages run continuously from the adc reset, so their phases
+are fixed by it, and OBS_CTRL bit 0 only selects which one is captured.
+
+============================ =========== =====================================
+Stage                        Latency     Resources
+============================ =========== =====================================
+IDDRX1F to sample register   1 cycle
+NCO and mixer                3 cycles    2 MULT18X18D, 2 EBR
+Decimator stage              4 cycles    3 MULT18X18D each
+============================ =========== =====================================
+
+Captures
+--------
+
+A write of CAP_CTRL with bit 0 set starts the reference capture on the next
+tick at the selected point (bit 5: predistorter input or output) and stream
+(bits 3:1). With bit 4 set, the two streams of the pair that contains the
+selected stream are written in turn, even stream first, which is the antenna
+sequence of variant B at 61.44 MS/s. The same write toggles a trigger that
+crosses into adc_clk through three flops. The observation capture starts
+CAP_DELAY decimated samples after the trigger arrives, so the host can set the
+delay to the loop delay from the predistorter through the DAC, the amplifier
+and the ADC, and the two records then hold the same 8,192 samples.
+
+CAP_REF_STATUS holds the tick count at the reference start and CAP_STATUS the
+decimated sample count when the trigger arrived. The two counts let the host
+place both records on one time base to within the trigger crossing, which is
+two to three adc_clk cycles.
+
+Each record is 8,192 words of ``{I, Q}`` in 16 EBRs, written in its own clock
+and read by the host through the EBR's host_clk port two host_clk cycles after
+the address. A read during a running capture returns the word at that address
+as it stands, old or new, so the host reads only after the done bit is set. A
+new trigger during a capture restarts both records from index 0.
+
+Monitors
+--------
+
+``monitors`` runs on dpd_clk and taps the predistorter output of each stream.
+One multiplier per stream forms ``e = I^2 + Q^2`` in two cycles of each tick.
+
+======================== ==========================================================
+Monitor                  Behaviour
+======================== ==========================================================
+Mean power               sum of ``e`` over ``2^N`` ticks (N from MON_CTRL bits 4:0),
+                         latched into MON_POWER at the end of each window
+Peak hold                largest ``e`` since MON_CTRL bit 11 was last written as 1
+Histogram                512 bins of 36 bits in one EBR per stream, bin
+                         ``min(511, isqrt(e >> 12))``
+======================== ==========================================================
+
+The histogram is updated by read-modify-write: the bin is read four cycles
+after ``e`` is formed and written back two cycles later. Updates arrive once
+per four cycles, so an update always reads the result of the one before and no
+forwarding is needed. The histograms count while MON_CTRL bit 8 is set and bit
+9 is clear. Writing bit 10 clears all eight histograms in 512 cycles, during
+which they do not count.
+
+The host reads a histogram through the dpd_clk bridge, because the EBR's two
+ports are both taken by the update. A read is answered only while the
+histograms are frozen (bit 9 set): the read port then belongs to the host, and
+the answer comes three cycles after the request. A read while not frozen is
+answered at once with zero.
+
+Resources
+---------
+
+Figures from ``yosys synth_ecp5 -nowidelut`` of each unit alone.
+
+================ ====== ====== ====== ============
+Unit             LUT4   FF     EBR    MULT18X18D
+================ ====== ====== ====== ============
+obs_unit         1,569  1,795  34     8
+monitors         3,189  3,830  8      8
+================ ====== ====== ====== ============

@@ -1,0 +1,273 @@
+module obs_unit
+  import seginus_pkg::*;
+(
+  input  logic        adc_clk,
+  input  logic        adc_rst,
+  input  logic [6:0]  adc_data_p,
+
+  input  logic        adc_cfg_valid,
+  input  logic        adc_cfg_write,
+  input  logic [15:0] adc_cfg_addr,
+  input  logic [31:0] adc_cfg_wdata,
+  output logic        adc_cfg_ready,
+  output logic [31:0] adc_cfg_rdata,
+
+  input  logic        dpd_clk,
+  input  logic        dpd_rst,
+  input  logic        predistorter_in_tick,
+  input  tick_t       predistorter_in,
+  input  logic        predistorter_out_tick,
+  input  tick_t       predistorter_out,
+
+  input  logic        dpd_cfg_valid,
+  input  logic        dpd_cfg_write,
+  input  logic [15:0] dpd_cfg_addr,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0] dpd_cfg_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic        dpd_cfg_ready,
+  output logic [31:0] dpd_cfg_rdata,
+
+  input  logic        host_clk,
+  input  logic [13:0] capture_address,
+  output logic [31:0] capture_data
+);
+
+  localparam int DEPTH = 8192;
+
+  // adc registers
+  logic [31:0] nco_freq;
+  logic        second_stage;
+  logic [15:0] capture_delay;
+  logic [15:0] trigger_count;
+  logic        observation_done, observation_running;
+
+  always_ff @(posedge adc_clk) begin
+    if (adc_rst) begin
+      nco_freq      <= '0;
+      second_stage  <= 1'b0;
+      capture_delay <= '0;
+      adc_cfg_ready <= 1'b0;
+      adc_cfg_rdata <= '0;
+    end else begin
+      adc_cfg_ready <= 1'b0;
+      adc_cfg_rdata <= '0;
+      if (adc_cfg_valid && adc_cfg_addr[15:2] == 14'd0) begin
+        adc_cfg_ready <= 1'b1;
+        if (adc_cfg_write) begin
+          case (adc_cfg_addr[1:0])
+            2'd0:    nco_freq      <= adc_cfg_wdata;
+            2'd1:    second_stage  <= adc_cfg_wdata[0];
+            2'd2:    capture_delay <= adc_cfg_wdata[15:0];
+            default: ;
+          endcase
+        end else begin
+          case (adc_cfg_addr[1:0])
+            2'd0:    adc_cfg_rdata <= nco_freq;
+            2'd1:    adc_cfg_rdata <= {31'd0, second_stage};
+            2'd2:    adc_cfg_rdata <= {16'd0, capture_delay};
+            default: adc_cfg_rdata <= {observation_done, observation_running, 14'd0, trigger_count};
+          endcase
+        end
+      end
+    end
+  end
+
+  // receiver
+  logic        stage1_valid, stage2_valid;
+  logic [15:0] stage1_i, stage1_q, stage2_i, stage2_q;
+
+  obs_rx receiver (
+    .adc_clk, .adc_rst, .adc_data_p, .nco_freq,
+    .stage1_valid, .stage1_i, .stage1_q,
+    .stage2_valid, .stage2_i, .stage2_q
+  );
+
+  logic        observed_valid;
+  logic [31:0] observed;
+
+  assign observed_valid = second_stage ? stage2_valid : stage1_valid;
+  assign observed       = second_stage ? {stage2_i, stage2_q} : {stage1_i, stage1_q};
+
+  // reference side, dpd_clk
+  logic [2:0]  reference_stream;
+  logic        reference_pair, reference_output;
+  logic        reference_running, reference_done;
+  logic [13:0] reference_index;
+  logic [15:0] tick_count, reference_start;
+  logic        trigger_toggle;
+  logic        second_pending;
+  logic [31:0] second_sample;
+
+  logic        reference_write;
+  logic [12:0] reference_address;
+  logic [31:0] reference_data;
+
+  logic  source_tick;
+  /* verilator lint_off UNUSEDSIGNAL */
+  tick_t source;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [2:0] first_stream;
+
+  assign source_tick  = reference_output ? predistorter_out_tick : predistorter_in_tick;
+  assign source       = reference_output ? predistorter_out : predistorter_in;
+  assign first_stream = reference_pair ? {reference_stream[2:1], 1'b0} : reference_stream;
+
+  always_ff @(posedge dpd_clk) begin
+    if (dpd_rst) begin
+      reference_stream  <= '0;
+      reference_pair    <= 1'b0;
+      reference_output  <= 1'b0;
+      reference_running <= 1'b0;
+      reference_done    <= 1'b0;
+      reference_index   <= '0;
+      reference_start   <= '0;
+      tick_count        <= '0;
+      trigger_toggle    <= 1'b0;
+      second_pending    <= 1'b0;
+      second_sample     <= '0;
+      reference_write   <= 1'b0;
+      reference_address <= '0;
+      reference_data    <= '0;
+      dpd_cfg_ready     <= 1'b0;
+      dpd_cfg_rdata     <= '0;
+    end else begin
+      dpd_cfg_ready   <= 1'b0;
+      dpd_cfg_rdata   <= '0;
+      reference_write <= 1'b0;
+
+      if (predistorter_in_tick)
+        tick_count <= tick_count + 16'd1;
+
+      if (dpd_cfg_valid && dpd_cfg_addr[15:1] == 15'(16'h0200 >> 1)) begin
+        dpd_cfg_ready <= 1'b1;
+        if (!dpd_cfg_write)
+          dpd_cfg_rdata <= dpd_cfg_addr[0] ? {reference_done, reference_running, 14'd0, reference_start}
+                                           : {26'd0, reference_output, reference_pair, reference_stream, 1'b0};
+        else if (!dpd_cfg_addr[0]) begin
+          reference_stream <= dpd_cfg_wdata[3:1];
+          reference_pair   <= dpd_cfg_wdata[4];
+          reference_output <= dpd_cfg_wdata[5];
+          if (dpd_cfg_wdata[0]) begin
+            reference_running <= 1'b1;
+            reference_done    <= 1'b0;
+            reference_index   <= '0;
+            reference_start   <= tick_count;
+            trigger_toggle    <= ~trigger_toggle;
+          end
+        end
+      end else if (reference_running) begin
+        if (source_tick) begin
+          reference_write   <= 1'b1;
+          reference_address <= reference_index[12:0];
+          reference_data    <= {source.i[first_stream], source.q[first_stream]};
+          second_pending    <= reference_pair;
+          second_sample     <= {source.i[first_stream + 3'd1], source.q[first_stream + 3'd1]};
+          reference_index   <= reference_index + 14'd1;
+          if (reference_index == 14'(DEPTH - 1) && !reference_pair) begin
+            reference_running <= 1'b0;
+            reference_done    <= 1'b1;
+          end
+        end else if (second_pending) begin
+          second_pending    <= 1'b0;
+          reference_write   <= 1'b1;
+          reference_address <= reference_index[12:0];
+          reference_data    <= second_sample;
+          reference_index   <= reference_index + 14'd1;
+          if (reference_index == 14'(DEPTH - 1)) begin
+            reference_running <= 1'b0;
+            reference_done    <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // trigger into adc_clk
+  logic [2:0] trigger_sync;
+
+  always_ff @(posedge adc_clk) begin
+    if (adc_rst) trigger_sync <= '0;
+    else         trigger_sync <= {trigger_sync[1:0], trigger_toggle};
+  end
+
+  // observation side, adc_clk
+  logic [15:0] sample_count, delay_left;
+  logic        observation_waiting;
+  logic [13:0] observation_index;
+  logic        observation_write;
+  logic [12:0] observation_address;
+  logic [31:0] observation_data;
+
+  always_ff @(posedge adc_clk) begin
+    if (adc_rst) begin
+      sample_count        <= '0;
+      delay_left          <= '0;
+      observation_waiting <= 1'b0;
+      observation_running <= 1'b0;
+      observation_done    <= 1'b0;
+      observation_index   <= '0;
+      trigger_count       <= '0;
+      observation_write   <= 1'b0;
+      observation_address <= '0;
+      observation_data    <= '0;
+    end else begin
+      observation_write <= 1'b0;
+      if (observed_valid)
+        sample_count <= sample_count + 16'd1;
+
+      if (trigger_sync[2] != trigger_sync[1]) begin
+        observation_waiting <= 1'b1;
+        observation_running <= 1'b0;
+        observation_done    <= 1'b0;
+        observation_index   <= '0;
+        delay_left          <= capture_delay;
+        trigger_count       <= sample_count;
+      end else if (observed_valid) begin
+        if (observation_waiting) begin
+          if (delay_left == 16'd0) begin
+            observation_waiting <= 1'b0;
+            observation_running <= 1'b1;
+            observation_write   <= 1'b1;
+            observation_address <= '0;
+            observation_data    <= observed;
+            observation_index   <= 14'd1;
+          end else begin
+            delay_left <= delay_left - 16'd1;
+          end
+        end else if (observation_running) begin
+          observation_write   <= 1'b1;
+          observation_address <= observation_index[12:0];
+          observation_data    <= observed;
+          observation_index   <= observation_index + 14'd1;
+          if (observation_index == 14'(DEPTH - 1)) begin
+            observation_running <= 1'b0;
+            observation_done    <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // capture memories, read by the host
+  logic [31:0] observation_memory [DEPTH];
+  logic [31:0] reference_memory   [DEPTH];
+  logic [31:0] observation_read, reference_read;
+  logic        read_reference;
+
+  always_ff @(posedge adc_clk)
+    if (observation_write)
+      observation_memory[observation_address] <= observation_data;
+
+  always_ff @(posedge dpd_clk)
+    if (reference_write)
+      reference_memory[reference_address] <= reference_data;
+
+  always_ff @(posedge host_clk) begin
+    observation_read <= observation_memory[capture_address[12:0]];
+    reference_read   <= reference_memory[capture_address[12:0]];
+    read_reference   <= capture_address[13];
+    capture_data     <= read_reference ? reference_read : observation_read;
+  end
+
+endmodule
