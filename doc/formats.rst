@@ -329,7 +329,8 @@ At the predistorter output of each stream, before the ramp, with
 Monitor         Rule
 =============== ====================================================
 Mean power      sum of ``e`` over ``2^N`` samples, latched at the end of
-                each window (48 bits)
+                each window (48 bits), N from 0 to 16 (larger values act
+                as 16), the first window starting at the first sample
 Peak hold       maximum ``e`` since the last clear (MON_CTRL bit 11)
 Histogram       ``count[min(511, isqrt(e >>> 12))] += 1`` while running,
                 512 bins of 36 bits
@@ -466,6 +467,7 @@ Address    Domain Name             Access Content
 0x030007   dpd    PA_ENABLE_MASK   RW     bit k allows pa_enable[k] (0)
 0x030008   dpd    RELEASE_FRAME    RO     bits 7:0 frame released first after the
                                           last arming
+0x030009   dpd    RELEASE_FILL     RO     FIFO fill at the last release
 0x030010   dpd    TRIM_I           RW     0x030010 + s (16384)
 0x030018   dpd    TRIM_Q           RW     0x030018 + s (0)
 0x030100   dpd    MON_CTRL         RW     bits 4:0 N, bit 8 histogram run, bit 9

@@ -31,9 +31,9 @@ module monitors
   logic [8:0]  cfg_bin;
 
   assign cfg_control   = cfg_addr == 16'h0100;
-  assign cfg_power     = cfg_addr[15:5] == 11'(16'h0110 >> 5) && cfg_addr[4] && cfg_addr[1:0] != 2'd3;
+  assign cfg_power     = cfg_addr >= 16'h0110 && cfg_addr < 16'h0130 && cfg_addr[1:0] != 2'd3;
   assign cfg_histogram = cfg_addr[15:13] == 3'b010;
-  assign cfg_stream    = cfg_histogram ? cfg_addr[12:10] : cfg_addr[4:2];
+  assign cfg_stream    = cfg_histogram ? cfg_addr[12:10] : 3'(cfg_addr[5:2] - 4'd4);
   assign cfg_bin       = cfg_addr[9:1];
 
   always_ff @(posedge dpd_clk) begin
@@ -69,6 +69,11 @@ module monitors
         clearing <= 1'b0;
     end
   end
+
+  // windows above 2^16 could overflow the 48-bit sum at full scale
+  logic [16:0] window_last;
+
+  assign window_last = window_log2 > 5'd16 ? 17'h0ffff : (17'd1 << window_log2) - 17'd1;
 
   // energy per stream, one multiplier over two cycles
   logic [2:0] phase;
@@ -119,7 +124,7 @@ module monitors
 
     // mean power
     logic [47:0] accumulator;
-    logic [23:0] count;
+    logic [16:0] count;
 
     always_ff @(posedge dpd_clk) begin
       if (dpd_rst) begin
@@ -127,13 +132,13 @@ module monitors
         count                 <= '0;
         power_latched[stream] <= '0;
       end else if (energy_valid) begin
-        if (count == (24'd1 << window_log2) - 24'd1 || window_log2 > 5'd24) begin
+        if (count == window_last) begin
           power_latched[stream] <= accumulator + 48'(energy);
           accumulator           <= '0;
           count                 <= '0;
         end else begin
           accumulator <= accumulator + 48'(energy);
-          count       <= count + 24'd1;
+          count       <= count + 17'd1;
         end
       end
     end

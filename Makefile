@@ -1,0 +1,59 @@
+BUILD ?= build
+PYTHON ?= python3
+export TMPDIR ?= /tmp
+
+.DEFAULT_GOAL := ci
+
+# fragments add their own targets to these lists
+CI_DEPS :=
+RELEASE_DEPS :=
+FAULT_CHECK_DEPS :=
+
+include mk/flow.mk
+
+# A missing fragment gets a target of its own name that fails, and the lists
+# that would have held its checks get that target, so ci and release fail
+# until the fragment is written.
+FRAGMENTS := model sim dsp cmodel
+CI_FRAGMENTS := sim dsp cmodel
+
+define MISSING_FRAGMENT
+.PHONY: $(1)
+$(1):
+	@echo "mk/$(1).mk does not exist, so '$(1)' cannot run"; exit 1
+$(if $(filter $(1),$(CI_FRAGMENTS)),CI_DEPS += $(1)
+RELEASE_DEPS += $(1)
+FAULT_CHECK_DEPS += $(1))
+endef
+
+$(foreach fragment,$(FRAGMENTS),$(if $(wildcard mk/$(fragment).mk),\
+  $(eval include mk/$(fragment).mk),$(eval $(call MISSING_FRAGMENT,$(fragment)))))
+
+# ci: every step runs and is recorded, the two variants side by side
+CI_RESULTS := $(BUILD)/ci/results
+CI_STEPS = lint flow-check $(CI_DEPS) faults
+
+.PHONY: ci faults fault-check
+
+ci:
+	@mkdir -p $(BUILD)/ci && rm -f $(CI_RESULTS)
+	@for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then result=PASS; else result=FAIL; fi; \
+	  echo "$$result $$step" | tee -a $(CI_RESULTS); done
+	@for variant in a b; do \
+	  ( $(MAKE) --no-print-directory pack-$$variant > $(BUILD)/ci/implement-$$variant.log 2>&1; \
+	    echo $$? > $(BUILD)/ci/implement-$$variant.exit ) & done; wait
+	@for variant in a b; do \
+	  tail -n 40 $(BUILD)/ci/implement-$$variant.log; \
+	  if grep -qx 0 $(BUILD)/ci/implement-$$variant.exit; then result=PASS; else result=FAIL; fi; \
+	  echo "$$result implement-$$variant" | tee -a $(CI_RESULTS); done
+	@! grep -q '^FAIL' $(CI_RESULTS)
+
+# planted faults: each row of the table is applied to a copy and must be caught
+FAULT_TABLE := tests/cases/faults.tsv
+
+faults:
+	$(PYTHON) tools/faults.py run --table $(FAULT_TABLE) --work $(BUILD)/faults \
+	  --check "$(MAKE) --no-print-directory fault-check"
+
+fault-check: lint flow-check $(FAULT_CHECK_DEPS)

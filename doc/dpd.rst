@@ -1,0 +1,304 @@
+Predistorter side
+=================
+
+The dpd_clk side takes the tick stream of pass 2 across from loop_clk,
+releases it at a fixed time after the link frame marker, predistorts it,
+ramps it and trims it, and drives the four dual DACs. ``dpd_path`` joins the
+units below. Every arithmetic rule is that of Data formats and arithmetic
+(Forward predistorter, Mute ramp, Trim, DAC wire frame), and the register map
+is its dpd block.
+
+============== ================================================================
+Unit           Function
+============== ================================================================
+tick_fifo      loop_clk to dpd_clk crossing of ``tick_t``, 32 ticks
+marker_capture marker arrival in quarter cycles, nearest cycle to the nominal
+               phase
+tick_release   hold, arming, fixed-latency release, slip and loss checks
+dpd_engine     eight predistorter engines with their gain tables
+mute_ramp      ramp gain, amplifier enables, sequenced reset handshake
+dac_formatter  ramp product, trim, wire frame and ODDRX2F, one per DAC
+dpd_regs       registers 0x030000 to 0x030009 and 0x030010 to 0x03001F
+============== ================================================================
+
+Normal operation
+----------------
+
+While the release is not armed the FIFO is drained and a zero tick is played
+every four dpd cycles. Each zero tick carries the bank tags of the last tick
+taken from the FIFO, so a table swap completes even while the output is
+quiet.
+
+Markers are counted while each arrives exactly 80 dpd cycles after the one
+before and carries the next frame number. The marker that completes
+HOLD_FRAMES such markers arms the release and names frame ``F``. The FIFO is
+then drained up to the first tick of frame ``F``, which is played exactly
+RELEASE_DELAY cycles after that marker's resolved cycle, and one tick follows
+every four cycles. The enables rise when the release arms, and the ramp opens
+from the first released tick (``r = 1``). RELEASE_FRAME holds ``F`` and
+RELEASE_FILL the FIFO fill at that moment.
+
+While running, every marker must fall on the 80-cycle grid set by the arming
+marker, and every tick at position 0 of the 20-tick grid must be the first
+tick of the next frame in sequence (and no other tick may be one). The tick
+grid restarts at the release, and so does the word counter of every DAC.
+
+Marker capture
+--------------
+
+``marker_toggle`` is sampled on four edges one quarter of a dpd cycle
+(2.03 ns) apart: dpd_clk rising, marker_clk rising, dpd_clk falling and
+marker_clk falling. Every sample is retimed on its own edge and brought into
+dpd_clk with at least half a cycle of routing time, so all four samples of
+one cycle reach the decision in the same cycle. The arrival quarter ``q`` is
+the number of samples in the arrival cycle that still show the old level.
+This is the first sampling instant at or after the toggle.
+
+The residual ``q - NOMINAL_PHASE``, taken into -1 to 2, selects the resolved
+cycle, the dpd cycle whose nominal instant lies nearest the arrival:
+
+========= =================== ===============
+Residual  Resolved cycle      Guard band flag
+========= =================== ===============
+0, 1      arrival cycle       clear
+2         arrival cycle       set
+-1        next cycle if q < 3 set
+========= =================== ===============
+
+The resolved cycle changes only where the arrival crosses the instant half a
+cycle away from the nominal phase. Arrivals within one quarter of that
+instant, on either side, raise the flag (DPD_STATUS bit 3), and every arrival
+within one quarter of the nominal phase resolves to the same cycle after
+every lock. MARKER_PHASE reports ``q``. The host can copy it into
+NOMINAL_PHASE after the first lock, and NOMINAL_PHASE survives every reset
+except power-on.
+
+The four sampling flops see an asynchronous input, so the spread of their
+routed input delays adds to the quarter-cycle steps. They should be placed
+together and their delay spread bounded in the crossing list.
+``marker_frame`` is captured in the cycle after the toggle is seen, at least
+two dpd cycles after it changed, and it is stable for 80 link cycles.
+
+Faults and re-arming
+--------------------
+
+============================================ ====================== ==========
+Fault                                        Action                 Counter
+============================================ ====================== ==========
+marker off the 80-cycle grid                 close, re-arm          SLIP_COUNT
+released tick not the expected frame start   close, re-arm          SLIP_COUNT
+no marker for 160 cycles, or link_locked low close, re-arm          LOSS_COUNT
+FIFO empty at a release or tick time         close, re-arm          LOSS_COUNT
+FIFO fill of 31 ticks                        close, re-arm          LOSS_COUNT
+``seq_mute_req`` high                        close, hold until low  none
+============================================ ====================== ==========
+
+Closing keeps the tick grid running with the ticks still in the FIFO, zero
+ticks after an underflow, while the ramp falls to zero over 32 ticks. When
+the ramp gain reaches zero the release falls back to counting markers, the
+enables drop and ``seq_muted`` rises if a sequenced reset was requested. A
+fault before the release (while draining) goes straight back to counting.
+Re-arming follows the normal rule, so the latency after a fault is again set
+by the marker.
+
+Mute ramp and enables
+---------------------
+
+The gain ``r`` follows the Mute ramp rule once per tick at the predistorter
+output. ``mute`` is set for a tick that was not released, while the release
+is not running, while ``seq_mute_req`` is high, on a gap tick and for 64
+ticks after the last gap tick (the gap memory is cleared by any tick that was
+not released). The product ``(y r + 16) >>> 5`` is made in fabric in each
+formatter, one word per cycle.
+
+``pa_enable[k]`` is PA_ENABLE_MASK bit ``k`` and the enable state. The state
+rises when the release arms and falls when it is no longer armed and ``r`` is
+zero. ``dpd_rst`` clears the enables and ``r`` and sets the mute flag and
+``seq_muted`` asynchronously, so they hold even with dpd_clk stopped. Clearing
+a mask bit drops its enable at once.
+
+Sequenced reset: the host raises ``seq_mute_req`` (host_clk level, two flops
+into dpd_clk), waits for ``seq_muted``, resets loop_clk or dpd_clk, releases
+the reset and drops the request. The release does not arm while the request
+is high.
+
+Reset of one domain
+-------------------
+
+================ ===============================================================
+Reset            Effect on the other side
+================ ===============================================================
+loop_rst         writes stop and the write pointer holds (it is outside the
+                 reset, so its Gray code never jumps). The dpd side sees no new
+                 ticks, underflows and counts a loss if it was running.
+dpd_rst          the read pointer is loaded from the synchronized write
+                 pointer, so the FIFO is flushed. The writer is not affected.
+================ ===============================================================
+
+Predistorter
+------------
+
+The amplitude address is shared by all engines. Two streams per cycle go
+through four 12 x 12 fabric squarers (symmetric partial products, three adder
+levels) and two eight-stage square-root pipelines, so the eight addresses of
+a tick are ready 18 cycles after it enters. Each engine then keeps four
+samples with their addresses and runs one complex multiplier (three
+MULT18X18D, the three-multiplier form of the formats chapter) over taps 0 to
+3 in four consecutive cycles. Tap ``m`` is read from its own EBR (512 x 36,
+address ``{bank, index}``, ``{I[16:0], Q[16:0]}``), and only in its own
+cycle. The other three tables are held at zero by their output reset, so the
+four outputs are registered and ORed instead of multiplexed. The sum is seeded with the
+rounding constant, so the final step only saturates.
+
+In variant B the engine of stream ``2a`` takes ``x[n-1]`` and ``x[n-3]`` from
+the history of stream ``2a+1`` and the engine of stream ``2a+1`` takes
+``x[n-1]`` and ``x[n-3]`` from stream ``2a``. Every tap reads the tables of
+the engine's own stream with the bank tag of the engine's newest sample.
+
+The history is not cleared at a release. The release plays at least three
+zero ticks before each release (RELEASE_DELAY is raised to 22 if set lower),
+and they clear it.
+
+Table writes come from the host port on host_clk through each EBR's write
+port: ``dpd_we``, ``dpd_addr[13:0] = {stream, tap, bank, index}`` and
+``dpd_wdata[33:0] = {I, Q}``, registered once and decoded in host_clk. After
+configuration every table holds unity (16,384, 0) in tap 0 and zero in taps 1
+to 3, in both banks.
+
+Ticks must reach the predistorter at least four cycles apart. The release
+guarantees it by holding back a grid tick due less than four cycles before
+the release.
+
+DAC formatter
+-------------
+
+Per DAC the two streams ``2d`` and ``2d+1`` are ramped one word per cycle,
+trimmed by one complex multiplier (three MULT18X18D) shared by the two
+streams, saturated and sent as words 0 to 3 of the wire frame, one word per
+dpd cycle. Pair ``k`` gets word bits ``4k`` to ``4k+3`` on ``D0`` to ``D3``
+of its ODDRX2F (ECLK ``dac_eclk``, SCLK ``dpd_clk``, RST ``dpd_rst``), and
+the clock pair gets ``1111`` for words 0 and 1 and ``0000`` otherwise. When a
+tick is held back before a release, the words between frames are zero with
+the clock pair low.
+
+Ports of dpd_path
+-----------------
+
+==================== ===== ====== ===================================================
+Port                 Dir   Bits   Meaning
+==================== ===== ====== ===================================================
+loop_clk, loop_rst   in    1      loop domain
+loop_tick            in    274    ``tick_t`` from pass 2
+loop_strobe          in    1      tick strobe, every third loop cycle
+dpd_clk, dpd_rst     in    1      dpd domain, ``dpd_rst`` also asynchronous to the
+                                  enables and the mute
+marker_clk           in    1      dpd_clk frequency, 90 degrees after dpd_clk
+dac_eclk             in    1      ODDRX2F edge clock
+marker_toggle        in    1      link_clk register, toggles at each frame marker
+marker_frame         in    8      frame number of the marker
+link_locked          in    1      link_clk level
+host_clk, host_rst   in    1      table write port domain
+dpd_we               in    1      table write
+dpd_addr             in    14     ``{stream[2:0], tap[1:0], bank, index[7:0]}``
+dpd_wdata            in    34     ``{I[16:0], Q[16:0]}``
+seq_mute_req         in    1      host_clk level
+seq_muted            out   1      dpd_clk level, set in reset
+cfg_*                            dpd domain register port
+pd_in_tick           out   274    predistorter input tick
+pd_in_strobe         out   1      its strobe
+pd_in_released       out   1      the tick was released (zero ticks have it clear)
+pd_out_tick          out   274    predistorter output, before the ramp
+pd_out_strobe        out   1      its strobe, also the last table read of the tick
+pd_out_released      out   1      the tick was released
+pd_out_bank          out   8      bank tag of the output tick
+pa_enable            out   8      amplifier enables
+dac_data             out   16     ODDRX2F outputs, pair ``4d + k``
+dac_clock            out   4      ODDRX2F outputs of the clock pairs
+==================== ===== ====== ===================================================
+
+Registers
+---------
+
+Addresses are within the dpd block (bits 23 to 16 = 0x03). A unit answers one
+cycle after ``cfg_valid``.
+
+======== ============== ====== ======= ===========================================
+Address  Name           Access Reset   Content
+======== ============== ====== ======= ===========================================
+0x0000   DPD_STATUS     RO             bit 0 armed, bit 1 muted, bit 2 markers
+                                       held, bit 3 guard band hit on the last
+                                       measurement, bit 4 enables up
+0x0001   RELEASE_DELAY  RW     600     bits 11:0, dpd cycles from the resolved
+                                       marker cycle to the release (minimum 22)
+0x0002   HOLD_FRAMES    RW     16      bits 7:0, 0 counts as 1
+0x0003   SLIP_COUNT     RO     0       bits 15:0, saturating, a write clears
+0x0004   LOSS_COUNT     RO     0       bits 15:0, saturating, a write clears
+0x0005   MARKER_PHASE   RO     0       bits 1:0, quarter of the last marker
+0x0006   NOMINAL_PHASE  RW     0       bits 1:0, power-on only
+0x0007   PA_ENABLE_MASK RW     0       bits 7:0
+0x0008   RELEASE_FRAME  RO     0       bits 7:0, first frame of the last release
+0x0009   RELEASE_FILL   RO     0       bits 5:0, FIFO fill in ticks at the last
+                                       release, head included
+0x0010+s TRIM_I         RW     16384   bits 16:0, read back sign-extended
+0x0018+s TRIM_Q         RW     0       bits 16:0, read back sign-extended
+======== ============== ====== ======= ===========================================
+
+Latency
+-------
+
+========================================= ========== ========
+Interval                                  dpd cycles ticks
+========================================= ========== ========
+FIFO write to head                        3 to 4
+toggle arrival to marker strobe           4 + 0..2   (to the resolved cycle + 4)
+resolved marker cycle to released tick    RELEASE_DELAY
+predistorter, input strobe to output      31         7.75
+output strobe to word 0 at the ODDRX2F    10
+release to the frame clock edge at DAC 0  42.75 (measured)
+========================================= ========== ========
+
+RELEASE_DELAY must exceed the latency from the marker to the first tick of
+its frame at the FIFO head by a margin, and the excess must fit the FIFO. The
+figures used for the reset value, variant A:
+
+================================================ ============ ===============
+Interval                                         Time         Source
+================================================ ============ ===============
+marker to reader strobe of row 0                 1.20 to 1.33 link chapter,
+                                                 us           less 0.16 us
+                                                              before the marker
+interpolator (HB1 6 and HB2 3 samples of look-   0.98 us      estimate, 30 ticks
+ahead)
+two CFR passes, 32 ticks each                    2.08 us      cfr_pass DELAY
+FIFO crossing                                    0.03 us      this chapter
+total                                            4.29 to      estimate
+                                                 4.42 us
+================================================ ============ ===============
+
+The reset value of 600 cycles (4.88 us) leaves 0.46 to 0.59 us, 14 to 18
+ticks, in the FIFO at the release, within its 32 ticks, and the link-to-DAC
+latency is about 0.16 + 4.88 + 0.34 = 5.4 us against the specification's
+8 us. The figures are estimates until the top-level testbench measures
+RELEASE_FILL. Variant B has about 1 us less upstream latency, which the FIFO
+cannot absorb at the same RELEASE_DELAY.
+
+Resources
+---------
+
+yosys ``synth_ecp5 -nowidelut``, each unit alone:
+
+=============== ======= ====== ======= ====== ====== =======
+Unit            LUT4    CCU2C  FF      EBR    MULT   DPR16X4
+=============== ======= ====== ======= ====== ====== =======
+dpd_engine      2,860   1,122  10,184  32     24     0
+dac_formatter   412     106    521     0      3      0
+tick_fifo       308     9      310     0      0      138
+tick_release    431     60     385     0      0      0
+mute_ramp       33      10     24      0      0      0
+marker_capture  16      0      29      0      0      0
+dpd_regs        415     16     352     0      0      0
+=============== ======= ====== ======= ====== ====== =======
+
+A CCU2C holds two LUT4s. The predistorter is therefore about 5,100 LUTs
+against the estimate of 5,600 and the four formatters about 2,500 against
+2,400.

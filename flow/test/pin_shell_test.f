@@ -1,0 +1,1 @@
+flow/test/pin_shell_test.sv

@@ -1,0 +1,78 @@
+module mute_ramp (
+  input  logic       dpd_clk,
+  input  logic       dpd_rst,
+
+  input  logic       strobe,
+  input  logic       released,
+  input  logic       gap,
+
+  input  logic       armed,
+  input  logic       run,
+  input  logic       seq_mute,
+  input  logic [7:0] enable_mask,
+
+  output logic [5:0] ramp_gain,
+  output logic       ramp_closed,
+  output logic       muted,
+  output logic       enables_up,
+  output logic [7:0] pa_enable,
+  output logic       seq_muted
+);
+
+  localparam int RAMP_TICKS = 32;
+  localparam int GAP_TAIL = 64;
+
+  logic [6:0] gap_tail;
+  logic       mute;
+
+  assign mute = !released || !run || seq_mute || gap || gap_tail != '0;
+  assign ramp_closed = ramp_gain == '0;
+
+  always_ff @(posedge dpd_clk)
+    if (dpd_rst)
+      gap_tail <= '0;
+    else if (strobe) begin
+      if (!released)
+        gap_tail <= '0;
+      else if (gap)
+        gap_tail <= 7'(GAP_TAIL);
+      else if (gap_tail != '0)
+        gap_tail <= gap_tail - 1'b1;
+    end
+
+  // output mute and enables
+  // These clear asynchronously so that the outputs are quiet even when the
+  // dpd clock has stopped.
+  always_ff @(posedge dpd_clk or posedge dpd_rst)
+    if (dpd_rst) begin
+      ramp_gain <= '0;
+      muted <= 1'b1;
+    end else if (strobe) begin
+      muted <= mute;
+      if (mute)
+        ramp_gain <= ramp_closed ? ramp_gain : ramp_gain - 1'b1;
+      else
+        ramp_gain <= (ramp_gain == 6'(RAMP_TICKS)) ? ramp_gain : ramp_gain + 1'b1;
+    end
+
+  always_ff @(posedge dpd_clk or posedge dpd_rst)
+    if (dpd_rst)
+      enables_up <= 1'b0;
+    else if (armed)
+      enables_up <= 1'b1;
+    else if (ramp_closed)
+      enables_up <= 1'b0;
+
+  always_ff @(posedge dpd_clk or posedge dpd_rst)
+    if (dpd_rst)
+      pa_enable <= '0;
+    else
+      pa_enable <= enable_mask & {8{enables_up}};
+
+  always_ff @(posedge dpd_clk or posedge dpd_rst)
+    if (dpd_rst)
+      seq_muted <= 1'b1;
+    else
+      seq_muted <= seq_mute && !armed && !run && ramp_closed && !enables_up;
+
+endmodule

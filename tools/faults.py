@@ -1,0 +1,418 @@
+#!/usr/bin/env python3
+"""Planted faults: draw them into a table, then apply each to a copy of the tree and check it is caught."""
+
+import argparse
+import concurrent.futures
+import difflib
+import os
+import random
+import re
+import shutil
+import subprocess
+import sys
+
+COLUMNS = ["id", "file", "anchor", "operator", "original", "mutated", "status", "note"]
+STATUSES = ("live", "equivalent")
+CONSTRAINT_SUFFIXES = (".lpf", ".tsv", ".tcl", ".mk", ".py")
+SIMILARITY = 0.6
+IDENTIFIER = re.compile(r"\b[A-Za-z_][A-Za-z0-9_]*\b")
+KEYWORDS = {"if", "else", "begin", "end", "assign", "always_ff", "always_comb", "posedge", "negedge",
+            "logic", "input", "output", "wire", "reg", "int", "for", "case", "default", "localparam",
+            "parameter", "LOCATE", "COMP", "SITE", "IOBUF", "PORT", "IO_TYPE", "FREQUENCY", "MHZ", "LVDS"}
+
+
+class FaultError(Exception):
+    pass
+
+
+# operators: each maps a line to the list of its possible mutations
+
+def op_invert_condition(line):
+    out = []
+    for match in re.finditer(r"\b(if|while)\s*\(", line):
+        start = match.end()
+        depth, index = 1, start
+        while index < len(line) and depth:
+            depth += {"(": 1, ")": -1}.get(line[index], 0)
+            index += 1
+        if depth == 0:
+            condition = line[start:index - 1]
+            out.append(line[:start] + "!(" + condition + ")" + line[index - 1:])
+    return out
+
+
+def op_off_by_one(line):
+    out = []
+    for match in re.finditer(r"(?<![\w'.\[])(\d+)(?![\w.'])", line):
+        value = int(match.group(1))
+        out.append(line[:match.start()] + str(value + 1) + line[match.end():])
+    return out
+
+
+def op_swap_operands(line):
+    out = []
+    pattern = r"([A-Za-z_][\w.]*(?:\[[^\]]*\])?)\s*(-|<=|>=|<|>)\s*([A-Za-z_][\w.]*(?:\[[^\]]*\])?)"
+    for match in re.finditer(pattern, line):
+        if match.group(2) == "<=" and re.match(r"\s*[A-Za-z_][\w.\[\]:]*\s*$", line[:match.end(1)]):
+            continue
+        left, operator, right = match.groups()
+        if left == right:
+            continue
+        out.append(line[:match.start()] + f"{right} {operator} {left}" + line[match.end():])
+    return out
+
+
+def op_drop_term(line):
+    out = []
+    for match in re.finditer(r"\s*(\+|\^|\||&)\s*([A-Za-z_][\w.]*(?:\[[^\]]*\])?|\d+'?[bdh]?[0-9a-fA-F_]*)", line):
+        if match.group(1) in "|&" and line[match.start():match.start() + 2].strip() in ("||", "&&"):
+            continue
+        out.append(line[:match.start()] + line[match.end():])
+    return out
+
+
+def op_change_operator(line):
+    swaps = [("==", "!="), ("!=", "=="), ("+", "-"), ("&&", "||"), ("||", "&&")]
+    out = []
+    for old, new in swaps:
+        for match in re.finditer(re.escape(old), line):
+            before, after = line[match.start() - 1:match.start()], line[match.end():match.end() + 1]
+            if old == "+" and (before in "+:'" or after in "+:"):
+                continue
+            out.append(line[:match.start()] + new + line[match.end():])
+    return out
+
+
+def op_change_width(line):
+    out = []
+    for match in re.finditer(r"\[(\d+):0\]", line):
+        value = int(match.group(1))
+        if value > 0:
+            out.append(line[:match.start()] + f"[{value - 1}:0]" + line[match.end():])
+    return out
+
+
+def op_change_frequency(line):
+    out = []
+    for match in re.finditer(r"(?<![\w.])(\d+\.\d+|\d+)(?=\s*MHZ|\t|$)", line, re.IGNORECASE):
+        value = float(match.group(1))
+        if value <= 0:
+            continue
+        out.append(line[:match.start(1)] + f"{value * 0.9:.2f}" + line[match.end(1):])
+    return out
+
+
+def op_change_pin(line, context):
+    match = re.search(r'SITE "([A-Z]+\d+)"', line)
+    if not match:
+        return []
+    sites = sorted(set(re.findall(r'SITE "([A-Z]+\d+)"', context)) - {match.group(1)})
+    return [line[:match.start(1)] + site + line[match.end(1):] for site in sites[:1]]
+
+
+def op_change_io_type(line):
+    swaps = {"LVDS": "LVCMOS25", "LVCMOS33": "LVCMOS25"}
+    match = re.search(r"IO_TYPE=(\w+)", line)
+    if not match or match.group(1) not in swaps:
+        return []
+    return [line[:match.start(1)] + swaps[match.group(1)] + line[match.end(1):]]
+
+
+def op_drop_constraint(line):
+    if re.match(r"\s*(LOCATE|IOBUF|FREQUENCY)\b", line):
+        return [""]
+    return []
+
+
+RTL_OPERATORS = {"invert_condition": op_invert_condition, "off_by_one": op_off_by_one,
+                 "swap_operands": op_swap_operands, "drop_term": op_drop_term,
+                 "change_operator": op_change_operator, "change_width": op_change_width}
+CONSTRAINT_OPERATORS = {"change_frequency": op_change_frequency, "change_pin": op_change_pin,
+                        "change_io_type": op_change_io_type, "drop_constraint": op_drop_constraint,
+                        "off_by_one": op_off_by_one}
+
+
+def operators_for(path):
+    return CONSTRAINT_OPERATORS if path.endswith(CONSTRAINT_SUFFIXES) else RTL_OPERATORS
+
+
+def mutations(path, operator, line, context):
+    function = operators_for(path).get(operator)
+    if function is None:
+        raise FaultError(f"operator {operator} does not apply to {path}")
+    if operator == "change_pin":
+        return function(line, context)
+    return function(line)
+
+
+def is_candidate(path, line):
+    text = line.strip()
+    if not text or text.startswith(("//", "#", "/*", "*")):
+        return False
+    return True
+
+
+def anchor_of(line):
+    names = [name for name in IDENTIFIER.findall(line) if name not in KEYWORDS]
+    quoted = re.findall(r'"([^"]+)"', line)
+    if quoted:
+        return quoted[0]
+    return max(names, key=len) if names else ""
+
+
+# table
+
+def read_table(path):
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise FaultError(f"cannot read {path}: {error}")
+    if not lines or lines[0].split("\t") != COLUMNS:
+        raise FaultError(f"{path}: first line must be the header {' '.join(COLUMNS)}")
+    rows = []
+    for number, line in enumerate(lines[1:], 2):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != len(COLUMNS):
+            raise FaultError(f"{path}:{number}: expected {len(COLUMNS)} fields, found {len(fields)}")
+        row = dict(zip(COLUMNS, fields))
+        if row["status"] not in STATUSES:
+            raise FaultError(f"{path}:{number}: status must be one of {', '.join(STATUSES)}")
+        rows.append(row)
+    return rows
+
+
+def append_rows(path, rows):
+    with open(path, "a") as handle:
+        for row in rows:
+            handle.write("\t".join(row[column].replace("\t", " ") for column in COLUMNS) + "\n")
+
+
+# locating a row in the current tree
+
+def locate(root, row):
+    """Return (index, mutated line) of the row's fault in the file as it is now."""
+    path = os.path.join(root, row["file"])
+    try:
+        with open(path) as handle:
+            lines = handle.read().split("\n")
+    except OSError as error:
+        raise FaultError(f"{row['id']}: cannot read {row['file']}: {error}")
+    context = "\n".join(lines)
+    exact = [index for index, line in enumerate(lines) if line.strip() == row["original"]]
+    if len(exact) == 1:
+        return exact[0], row["mutated"]
+    if len(exact) > 1:
+        anchored = [index for index in exact if row["anchor"] in lines[index]]
+        if len(anchored) == 1:
+            return anchored[0], row["mutated"]
+        raise FaultError(f"{row['id']}: its line occurs {len(exact)} times in {row['file']}")
+
+    # the line was moved or rewritten: take the most similar line that the operator still applies to
+    scored = []
+    for index, line in enumerate(lines):
+        if not is_candidate(row["file"], line):
+            continue
+        ratio = difflib.SequenceMatcher(None, line.strip(), row["original"]).ratio()
+        if row["anchor"] and row["anchor"] in line:
+            ratio += 0.2
+        if ratio >= SIMILARITY and mutations(row["file"], row["operator"], line.strip(), context):
+            scored.append((ratio, index))
+    scored.sort(reverse=True)
+    if not scored:
+        raise FaultError(f"{row['id']}: no line of {row['file']} matches '{row['original']}'; "
+                         "update its row by hand, or remove it if its logic was deleted")
+    if len(scored) > 1 and scored[0][0] - scored[1][0] < 0.05:
+        raise FaultError(f"{row['id']}: two lines of {row['file']} match '{row['original']}' equally")
+    index = scored[0][1]
+    options = mutations(row["file"], row["operator"], lines[index].strip(), context)
+    best = max(options, key=lambda text: difflib.SequenceMatcher(None, text, row["mutated"]).ratio())
+    return index, best
+
+
+def apply(root, row):
+    index, mutated = locate(root, row)
+    path = os.path.join(root, row["file"])
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+    indent = lines[index][:len(lines[index]) - len(lines[index].lstrip())]
+    lines[index] = indent + mutated if mutated else ""
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+    return index + 1
+
+
+# copies of the tree
+
+def tree_files(root):
+    try:
+        listing = subprocess.run(["git", "ls-files", "-co", "--exclude-standard"], cwd=root,
+                                 capture_output=True, text=True, check=True).stdout.splitlines()
+    except (OSError, subprocess.CalledProcessError):
+        listing = []
+        for folder, subfolders, files in os.walk(root):
+            subfolders[:] = [name for name in subfolders if name not in (".git", "build")]
+            listing.extend(os.path.relpath(os.path.join(folder, name), root) for name in files)
+    return [name for name in listing if not name.startswith("build/") and name != "build"]
+
+
+def copy_tree(root, destination):
+    if os.path.exists(destination):
+        shutil.rmtree(destination)
+    for name in tree_files(root):
+        source = os.path.join(root, name)
+        if not os.path.isfile(source) or os.path.islink(source):
+            continue
+        target = os.path.join(destination, name)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        shutil.copy2(source, target)
+
+
+def run_check(command, folder, log_path, timeout):
+    with open(log_path, "w") as log:
+        try:
+            result = subprocess.run(command, shell=True, cwd=folder, stdout=log, stderr=subprocess.STDOUT,
+                                    timeout=timeout)
+            return result.returncode
+        except subprocess.TimeoutExpired:
+            log.write(f"\ncheck timed out after {timeout} s\n")
+            return None
+
+
+# commands
+
+def command_draw(args):
+    root = os.path.abspath(args.root)
+    rows = read_table(args.table)
+    taken = {(row["file"], row["original"]) for row in rows}
+    numbers = [int(row["id"][1:]) for row in rows if row["id"][1:].isdigit()]
+    next_number = max(numbers, default=0) + 1
+    generator = random.Random(args.seed)
+
+    candidates = []
+    for name in args.files:
+        with open(os.path.join(root, name)) as handle:
+            text = handle.read()
+        for line in text.split("\n"):
+            if not is_candidate(name, line) or (name, line.strip()) in taken:
+                continue
+            options = [(operator, mutated) for operator in operators_for(name)
+                       for mutated in mutations(name, operator, line.strip(), text)]
+            if options:
+                candidates.append((name, line.strip(), options))
+    generator.shuffle(candidates)
+
+    added = []
+    for name, original, options in candidates:
+        if len(added) == args.count:
+            break
+        operators = sorted({operator for operator, _ in options})
+        operator = generator.choice(operators)
+        mutated = generator.choice([text for op, text in options if op == operator])
+        row = {"id": f"F{next_number:03d}", "file": name, "anchor": anchor_of(original),
+               "operator": operator, "original": original, "mutated": mutated, "status": "live", "note": ""}
+        if args.build:
+            folder = os.path.join(os.path.abspath(args.work), row["id"])
+            copy_tree(root, folder)
+            apply(folder, row)
+            code = run_check(args.build, folder, folder + ".build.log", args.timeout)
+            if code != 0:
+                print(f"draw: {name}: '{original}' by {operator} does not build, drawing another")
+                continue
+        added.append(row)
+        next_number += 1
+        print(f"draw: {row['id']} {name} {operator}: '{original}' -> '{mutated}'")
+    if len(added) < args.count:
+        raise FaultError(f"only {len(added)} of {args.count} faults could be drawn")
+    append_rows(args.table, added)
+    return 0
+
+
+def command_run(args):
+    root = os.path.abspath(args.root)
+    rows = read_table(args.table)
+    live = [row for row in rows if row["status"] == "live"]
+    if len(live) < args.minimum:
+        raise FaultError(f"{args.table} has {len(live)} live faults, at least {args.minimum} are needed")
+    if not any(row["file"].endswith(CONSTRAINT_SUFFIXES) for row in live):
+        raise FaultError(f"{args.table} has no live fault in constraints or flow settings")
+    work = os.path.abspath(args.work)
+    os.makedirs(work, exist_ok=True)
+
+    # every row must still find its line before any check is spent
+    for row in live:
+        locate(root, row)
+
+    def job(row):
+        folder = os.path.join(work, row["id"])
+        copy_tree(root, folder)
+        if row["id"] != "baseline":
+            line = apply(folder, row)
+        else:
+            line = 0
+        code = run_check(args.check, folder, folder + ".log", args.timeout)
+        return row, line, code
+
+    baseline = {"id": "baseline", "file": "-", "operator": "-"}
+    outcomes = []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        for row, line, code in pool.map(job, [baseline] + live):
+            outcomes.append((row, line, code))
+
+    failed = 0
+    for row, line, code in outcomes:
+        if row["id"] == "baseline":
+            verdict = "passes" if code == 0 else "FAILS"
+            print(f"baseline: checks on the unmodified tree {verdict}")
+            if code != 0:
+                failed += 1
+            continue
+        caught = code not in (0, None)
+        if code is None:
+            verdict = "TIMED OUT"
+        else:
+            verdict = "caught" if caught else "NOT CAUGHT"
+        print(f"{row['id']} {row['file']}:{line} {row['operator']}: {verdict}")
+        if not caught:
+            failed += 1
+    for row in rows:
+        if row["status"] == "equivalent":
+            print(f"{row['id']} {row['file']} {row['operator']}: equivalent, not run ({row['note']})")
+    print(f"faults: {len(live) + 1 - failed} of {len(live) + 1} runs as required")
+    return 1 if failed else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--root", default=".", help="tree to copy")
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    draw = commands.add_parser("draw", help="add faults to the table")
+    draw.add_argument("--table", required=True)
+    draw.add_argument("--files", nargs="+", required=True)
+    draw.add_argument("--count", type=int, default=1)
+    draw.add_argument("--seed", type=int, required=True)
+    draw.add_argument("--build", help="command that must pass on the faulty copy for the fault to be kept")
+    draw.add_argument("--work", default="build/faults-draw")
+    draw.add_argument("--timeout", type=int, default=1800)
+
+    run = commands.add_parser("run", help="apply every live fault and check that it is caught")
+    run.add_argument("--table", required=True)
+    run.add_argument("--check", required=True, help="command run in each copy, must fail on a fault")
+    run.add_argument("--work", default="build/faults")
+    run.add_argument("--jobs", type=int, default=1)
+    run.add_argument("--minimum", type=int, default=3)
+    run.add_argument("--timeout", type=int, default=1800)
+
+    args = parser.parse_args()
+    try:
+        return command_draw(args) if args.command == "draw" else command_run(args)
+    except FaultError as error:
+        print(f"faults: {error}", file=sys.stderr)
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,34 @@
+# tick_release out of context
+
+nextpnr-ecp5 0.11.1, `--85k --package CABGA756 --speed 8 --placer static
+--out-of-context`, seed 1, dpd_clk constrained at 164 MHz, synthesis by
+flow/synth.tcl.
+
+The first run failed at 156.5 MHz. The critical path ran from the last marker
+number through the 8-bit `+ 1` compare and the hold count compare into the
+arming decision, and on to the 12-bit load of the delay counter
+(2.06 ns logic, 4.33 ns routing):
+
+```
+Info:   clk-to-q  0.40  0.40 Source last_number_TRELLIS_FF_Q.Q
+...
+Info:      setup  0.00  6.39 Source delay_count_TRELLIS_FF_Q_7.DI
+ERROR: Max frequency for clock 'dpd_clk': 156.54 MHz (FAIL at 164.02 MHz)
+```
+
+The expected frame number, the hold comparison and the delay counter's start
+value are now registered a cycle ahead. Markers are 80 cycles apart, so the
+one-cycle-old values are exact at every marker.
+
+```
+Info: Max frequency for clock 'dpd_clk': 164.91 MHz (PASS at 164.02 MHz)
+```
+
+| Run    | Fmax dpd_clk | LUT4 | CCU2C | FF  |
+|--------|--------------|------|-------|-----|
+| before | 156.5 MHz    | 433  | 60    | 385 |
+| after  | 164.9 MHz    | 431  | 60    | 385 |
+
+The margin is 0.9 MHz on one seed. Other seeds were not run. The unit's ports
+are not timed out of context, so the path from the FIFO head register through
+`pop` into the FIFO read pointer is only timed inside `dpd_path`.
