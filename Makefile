@@ -14,8 +14,8 @@ include mk/flow.mk
 # A missing fragment gets a target of its own name that fails, and the lists
 # that would have held its checks get that target, so ci and release fail
 # until the fragment is written.
-FRAGMENTS := model sim dsp cmodel
-CI_FRAGMENTS := sim dsp cmodel
+FRAGMENTS := model sim dsp cmodel unit_obs
+CI_FRAGMENTS := sim dsp cmodel unit_obs
 
 define MISSING_FRAGMENT
 .PHONY: $(1)

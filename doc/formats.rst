@@ -197,10 +197,14 @@ Scaling
    c.i = sat_12((x.i[n] * s + 2^15) >>> 16)
    c.q = sat_12((x.q[n] * s + 2^15) >>> 16)
 
-``S`` is a 256-entry table per pass written by the host. The host fills it
-with ``S[k] = clamp(round(4096 * (1 - T / sqrt(T2 + (k + 0.5) * 2^K))), 0,
-4095)``, which is ``1 - T/|p|`` at the bin centre. The model and the RTL use
-the table as written. ``c`` is in units of 16 LSB of the sample.
+``S`` is a 256-entry table per pass written by the host, and the model and
+the RTL use it as written. The reference adaptation fills it with
+``S[k] = 1 - f^-1(T) / f^-1(|p_k|)``, where ``|p_k|`` is the bin centre
+``sqrt(T2 + (k + 0.5) 2^K)`` and ``f`` is the predictor's static amplitude
+curve, so that the cancelled sample lands on the threshold after the
+predictor. The plain ``1 - T/|p_k|`` over-cancels by the predictor's expansion
+near the threshold and costs EVM (the signal evaluation record gives the
+figures). ``c`` is in units of 16 LSB of the sample.
 
 Allocation
 ~~~~~~~~~~

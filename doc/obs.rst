@@ -87,6 +87,6 @@ Figures from ``yosys synth_ecp5 -nowidelut`` of each unit alone.
 ================ ====== ====== ====== ============
 Unit             LUT4   FF     EBR    MULT18X18D
 ================ ====== ====== ====== ============
-obs_unit         1,569  1,795  34     8
+obs_unit         1,573  1,811  34     8
 monitors         3,189  3,830  8      8
 ================ ====== ====== ====== ============

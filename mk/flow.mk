@@ -108,7 +108,7 @@ lint: lint-slang lint-verilator
 lint-slang:
 	@test -f $(RTL_FILES) || { echo "$(RTL_FILES) does not exist"; exit 1; }
 	for variant in 0 1; do \
-	  yosys -q -p "read_slang --lint-only -v $(YOSYS_PRIMITIVES) -f $(RTL_FILES) --top seginus_top -G VARIANT=$$variant" \
+	  yosys -q -p "read_slang -v $(YOSYS_PRIMITIVES) -f $(RTL_FILES) --top seginus_top -G VARIANT=$$variant; hierarchy -check -top seginus_top" \
 	    || exit 1; done
 
 lint-verilator:

@@ -95,7 +95,7 @@ module obs_unit
   logic        reference_running, reference_done;
   logic [13:0] reference_index;
   logic [15:0] tick_count, reference_start;
-  logic        trigger_toggle;
+  logic        trigger_toggle = 1'b0;
   logic        second_pending;
   logic [31:0] second_sample;
 
@@ -108,6 +108,10 @@ module obs_unit
   tick_t source;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [2:0] first_stream;
+
+  logic trigger_write;
+
+  assign trigger_write = dpd_cfg_valid && dpd_cfg_write && dpd_cfg_addr == 16'h0200 && dpd_cfg_wdata[0];
 
   assign source_tick  = reference_output ? predistorter_out_tick : predistorter_in_tick;
   assign source       = reference_output ? predistorter_out : predistorter_in;
@@ -123,7 +127,6 @@ module obs_unit
       reference_index   <= '0;
       reference_start   <= '0;
       tick_count        <= '0;
-      trigger_toggle    <= 1'b0;
       second_pending    <= 1'b0;
       second_sample     <= '0;
       reference_write   <= 1'b0;
@@ -148,14 +151,16 @@ module obs_unit
           reference_stream <= dpd_cfg_wdata[3:1];
           reference_pair   <= dpd_cfg_wdata[4];
           reference_output <= dpd_cfg_wdata[5];
-          if (dpd_cfg_wdata[0]) begin
-            reference_running <= 1'b1;
-            reference_done    <= 1'b0;
-            reference_index   <= '0;
-            reference_start   <= tick_count;
-            trigger_toggle    <= ~trigger_toggle;
-          end
         end
+      end
+
+      // a register access must not cost the capture a tick
+      if (trigger_write) begin
+        reference_running <= 1'b1;
+        reference_done    <= 1'b0;
+        reference_index   <= '0;
+        reference_start   <= tick_count + 16'(predistorter_in_tick);
+        second_pending    <= 1'b0;
       end else if (reference_running) begin
         if (source_tick) begin
           reference_write   <= 1'b1;
@@ -183,16 +188,20 @@ module obs_unit
     end
   end
 
-  // trigger into adc_clk
-  logic [2:0] trigger_sync;
+  // the trigger toggle and its synchronizer take no reset, because a reset of
+  // either domain alone would otherwise look like a trigger on the adc side
+  always_ff @(posedge dpd_clk)
+    if (trigger_write && !dpd_rst)
+      trigger_toggle <= ~trigger_toggle;
 
-  always_ff @(posedge adc_clk) begin
-    if (adc_rst) trigger_sync <= '0;
-    else         trigger_sync <= {trigger_sync[1:0], trigger_toggle};
-  end
+  // trigger into adc_clk
+  logic [2:0] trigger_sync = '0;
+
+  always_ff @(posedge adc_clk)
+    trigger_sync <= {trigger_sync[1:0], trigger_toggle};
 
   // observation side, adc_clk
-  logic [15:0] sample_count, delay_left;
+  logic [15:0] stage1_count, stage2_count, delay_left;
   logic        observation_waiting;
   logic [13:0] observation_index;
   logic        observation_write;
@@ -201,7 +210,8 @@ module obs_unit
 
   always_ff @(posedge adc_clk) begin
     if (adc_rst) begin
-      sample_count        <= '0;
+      stage1_count        <= '0;
+      stage2_count        <= '0;
       delay_left          <= '0;
       observation_waiting <= 1'b0;
       observation_running <= 1'b0;
@@ -213,8 +223,12 @@ module obs_unit
       observation_data    <= '0;
     end else begin
       observation_write <= 1'b0;
-      if (observed_valid)
-        sample_count <= sample_count + 16'd1;
+      // each stage counts its own samples, so that OBS_CTRL can change
+      // without moving the time base
+      if (stage1_valid)
+        stage1_count <= stage1_count + 16'd1;
+      if (stage2_valid)
+        stage2_count <= stage2_count + 16'd1;
 
       if (trigger_sync[2] != trigger_sync[1]) begin
         observation_waiting <= 1'b1;
@@ -222,7 +236,8 @@ module obs_unit
         observation_done    <= 1'b0;
         observation_index   <= '0;
         delay_left          <= capture_delay;
-        trigger_count       <= sample_count;
+        trigger_count       <= second_stage ? stage2_count + 16'(stage2_valid)
+                                            : stage1_count + 16'(stage1_valid);
       end else if (observed_valid) begin
         if (observation_waiting) begin
           if (delay_left == 16'd0) begin
