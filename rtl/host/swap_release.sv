@@ -1,0 +1,52 @@
+module swap_release #(
+  parameter int STREAMS = 8
+) (
+  input  logic               clk,
+  input  logic               rst,
+
+  input  logic [STREAMS-1:0] done,
+  input  logic [STREAMS-1:0] done_bank,
+
+  input  logic               cfg_valid,
+  input  logic               cfg_write,
+  input  logic [15:0]        cfg_addr,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]        cfg_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic               cfg_ready,
+  output logic [31:0]        cfg_rdata
+);
+
+  localparam logic [15:0] ADDRESS = 16'hF000;
+
+  logic [STREAMS-1:0] last_bank, seen;
+  logic               hit;
+
+  assign hit = cfg_valid && cfg_addr == ADDRESS;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      last_bank <= '0;
+      seen      <= '0;
+    end else begin
+      for (int s = 0; s < STREAMS; s++)
+        if (done[s])
+          last_bank[s] <= done_bank[s];
+      seen <= seen | done;
+    end
+
+  // configuration answer, writes are taken and ignored
+  always_ff @(posedge clk)
+    if (rst) begin
+      cfg_ready <= 1'b0;
+      cfg_rdata <= '0;
+    end else begin
+      cfg_ready <= hit;
+      cfg_rdata <= '0;
+      if (hit && !cfg_write) begin
+        cfg_rdata[STREAMS-1:0]   <= last_bank;
+        cfg_rdata[8 +: STREAMS]  <= seen;
+      end
+    end
+
+endmodule

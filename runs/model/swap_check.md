@@ -9,28 +9,30 @@ design configuration holds and every planted fault is caught.
 ```
 run              model        expect result     states  seconds  detail
 bridge           bridge.m     pass   pass         3956        0
-msg_a            swap_msg.m   pass   pass      1756890       92
-msg_b            swap_msg.m   pass   pass       717658       35
+msg_a            swap_msg.m   pass   pass      1756890       88
+msg_b            swap_msg.m   pass   pass       717658       36
 pipe_a           swap_pipe.m  pass   pass          336        0
 pipe_b           swap_pipe.m  pass   pass          100        0
 no_holdoff       bridge.m     fail   fail           82        0  deadlock
-short_holdoff    bridge.m     fail   fail          649        0  answer of another transfer taken
-tag_reset        swap_msg.m   fail   fail        28599        1  invariant "order: ..." failed
-release_on_any   swap_msg.m   fail   fail         5632        0  invariant "ownership: ..." failed
-pair_not_joined  swap_msg.m   fail   fail         3506        0  invariant "data: ..." failed
-pair_gate        swap_msg.m   fail   fail        45043        1  invariant "ownership: ..." failed
-bank_at_i_word   swap_pipe.m  fail   fail          174        0  write to a bank that may be read
-swap_in_job      swap_pipe.m  fail   fail           51        0  half-written table made live
-pipe_pair_gate   swap_pipe.m  fail   fail           38        0  write to a bank that may be read
+short_holdoff    bridge.m     fail   fail          649        0  Assertion failed: answer of another transfer taken
+tag_reset        swap_msg.m   fail   fail        23339        1  invariant "order: one bank change per stream, only while its swap is pending" failed
+release_on_any   swap_msg.m   fail   fail         8719        0  invariant "ownership: no read can reach the bank the host may write" failed
+pair_not_joined  swap_msg.m   fail   fail         3640        0  invariant "data: the streams of an antenna share a live bank" failed
+pair_gate        swap_msg.m   fail   fail        44332        2  invariant "ownership: no read can reach the bank the host may write" failed
+bank_at_i_word   swap_pipe.m  fail   fail          224        0  Assertion failed: write to a bank that may be read
+swap_in_job      swap_pipe.m  fail   fail           51        0  Assertion failed: half-written table made live
+pipe_pair_gate   swap_pipe.m  fail   fail           38        0  Assertion failed: write to a bank that may be read
 model check passed
 ```
 
-The planted faults are: no holdoff after a bridge abort; a holdoff that
-covers only the far synchronizer; a loop reset that clears the tags; a
-release on any seen output whatever its bank; variant B swap sets not widened
-to the antenna; write permission in variant B from the stream's own pending
-mark (in the message model and in the pipeline model); the ``DPD_TABLE`` bank
-taken at the I word; a swap accepted during an expander job on its stream.
+With two threads the number of states that a failing run visits before its
+counterexample changes from run to run. The planted faults are: no holdoff
+after a bridge abort; a holdoff that covers only the far synchronizer; a loop
+reset that clears the tags; a release on any seen output whatever its bank;
+variant B swap sets not widened to the antenna; write permission in variant B
+from the stream's own pending mark (in the message model and in the pipeline
+model); the `DPD_TABLE` bank taken at the I word; a swap accepted during an
+expander job on its stream.
 
 ## Counterexamples and fixes
 
@@ -46,7 +48,7 @@ ticks in flight, 2.8 million at 120 s with two) and was cut down. The wires
 went to `bridge.m`, and `swap_msg.m` uses channels that follow the rules
 `bridge.m` checks. With several swaps allowed at once it passed with
 2,843,954 states in 158 s; with one swap at a time, as the register interface
-now requires, 1,756,890 states in 92 s.
+now requires, 1,756,890 states in 88 s.
 
 `bridge.m` found three faults in turn:
 
