@@ -73,9 +73,15 @@ SPI target
 ~~~~~~~~~~
 
 ``spi_miso`` is driven low except while a read frame shifts out its data bits.
-A write takes effect after the last bit of its frame. A read returns the value
-of the register as the bridge sampled it, which for a status register may
-already differ from its value at the end of the frame.
+Each data bit is set up within four host_clk cycles after the rising SCLK edge
+that ends the bit before, so it is stable for the whole low phase ahead of the
+next rising edge (the falling edge is not used, because detecting it through
+the input synchronizer would leave no setup time at 10.24 MHz). A write takes
+effect after the last bit of its frame. A read returns the value of the
+register as the bridge sampled it, which for a status register may already
+differ from its value at the end of the frame. A read whose answer is not ready
+by bit 40 shifts out zeros and sets ERROR bit 0. A write to a read-only
+register is ignored, and an address that no unit owns sets ERROR bit 0.
 
 Losses and gaps
 ---------------
@@ -107,7 +113,8 @@ Domain     Reset source                 Effect on the other domains
 ========== ============================ ==============================================
 link       link PLL lock, RESET_CTRL    no commits, so the reader plays filler and the
                                         dpd side sees a loss, as for a link loss
-loop       RESET_CTRL (sequenced)       dpd ramps down and drops the enables first,
+loop       RESET_CTRL (sequenced),      dpd ramps down and drops the enables first,
+           right PLL lock
                                         then the loop pipeline restarts with filler and
                                         the release re-arms
 dpd        cleaner PLL lock, RESET_CTRL enables drop at once; for RESET_CTRL the ramp
@@ -137,7 +144,11 @@ Requests                           Outcome
 Table write and swap of the same   A write to a stream whose swap is pending is
 stream                             refused (ERROR bit 2) and nothing is written.
                                    Writes always go to the shadow bank, never to
-                                   the live one.
+                                   the live one. In variant B a write to either
+                                   stream of an antenna is refused while either
+                                   stream's swap is pending, because the two
+                                   streams of a pair can be released in
+                                   different polls.
 Expander and host table writes     The expander writes only predictor tables, and
                                    the host writes only predistorter tables, so
                                    they never share a RAM. A second expander start

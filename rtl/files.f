@@ -10,9 +10,18 @@ rtl/link/link_rx.sv
 rtl/link/link_buffer.sv
 rtl/link/link_reader.sv
 rtl/link/link.sv
+rtl/core/cfr_and_add.sv
+rtl/core/cfr_greater.sv
+rtl/core/cfr_phase.sv
+rtl/core/cfr_pulse_mult.sv
+rtl/core/cfr_address_lane.sv
+rtl/core/cfr_predict_lane.sv
+rtl/core/cfr_scale_lane.sv
+rtl/core/cfr_pulse_group.sv
 rtl/core/interp_engine.sv
 rtl/core/interp.sv
 rtl/core/cfr_pass.sv
+rtl/dpd/dsp_multiply.sv
 rtl/dpd/tick_fifo.sv
 rtl/dpd/marker_capture.sv
 rtl/dpd/tick_release.sv

@@ -1,0 +1,648 @@
+module cfr_pass
+  import seginus_pkg::*;
+#(
+  parameter int VARIANT = 0,
+  parameter int PASS    = 0
+) (
+  input  logic        loop_clk,
+  input  logic        loop_rst,
+
+  input  logic        in_tick,
+  input  tick_t       in,
+  output logic        out_tick,
+  output tick_t       out,
+
+  input  logic        cfg_valid,
+  input  logic        cfg_write,
+  input  logic [15:0] cfg_addr,
+  input  logic [31:0] cfg_wdata,
+  output logic        cfg_ready,
+  output logic [31:0] cfg_rdata,
+
+  input  logic        host_clk,
+  input  logic        pred_we,
+  input  logic [13:0] pred_addr,
+  input  logic [33:0] pred_wdata
+);
+
+  localparam int ANTENNAS = VARIANT == 0 ? 8 : 4;
+  localparam int RATE     = VARIANT == 0 ? 1 : 2;
+  localparam int LANES    = 3;
+  localparam int SCALERS  = VARIANT == 0 ? 3 : 2;
+
+  // ticks a sample waits in the delay line, behind the sample history of the
+  // peak search, before the pulse groups take it
+  localparam int HISTORY = 11;
+  localparam int DELAY   = VARIANT == 0 ? 16 : 7;
+
+  typedef struct packed {
+    logic [7:0] frame;
+    logic       frame_start;
+    logic       gap;
+  } side_t;
+
+  // registers
+
+  localparam logic [15:0] BASE  = 16'h0100 * 16'(PASS + 1);
+  localparam logic [15:0] SCALE = 16'h1000 + 16'h0100 * 16'(PASS);
+
+  logic        enable;
+  logic [16:0] threshold;
+  logic [31:0] threshold_sq;
+  logic [4:0]  shift;
+  logic [31:0] peaks_found, peaks_dropped;
+  logic [11:0] pulse_centre;
+  logic [3:0]  found_count, dropped_count;
+
+  logic hit_ctrl, hit_t, hit_t2, hit_k, hit_dropped, hit_peaks, hit_pulse, hit_scale;
+  always_comb begin
+    hit_ctrl    = cfg_addr == BASE;
+    hit_t       = cfg_addr == BASE + 16'h01;
+    hit_t2      = cfg_addr == BASE + 16'h02;
+    hit_k       = cfg_addr == BASE + 16'h03;
+    hit_dropped = cfg_addr == BASE + 16'h04;
+    hit_peaks   = cfg_addr == BASE + 16'h05;
+    hit_pulse   = cfg_addr >= BASE + 16'h10 && cfg_addr <= BASE + 16'h20;
+    hit_scale   = cfg_addr[15:8] == SCALE[15:8];
+  end
+
+  logic write_ctrl, write_pulse, write_scale, pulse_is_centre;
+  assign write_ctrl = cfg_valid && cfg_write;
+  assign pulse_is_centre = cfg_addr[7:0] == 8'h20;
+  assign write_pulse = write_ctrl && hit_pulse && !pulse_is_centre;
+  assign write_scale = write_ctrl && hit_scale;
+
+  logic [11:0] pulse_readback [16];
+  always_ff @(posedge loop_clk)
+    if (write_pulse)
+      pulse_readback[cfg_addr[3:0]] <= cfg_wdata[11:0];
+
+  always_ff @(posedge loop_clk)
+    if (loop_rst) begin
+      enable <= 1'b0;
+      threshold <= '0;
+      threshold_sq <= '0;
+      shift <= '0;
+      peaks_found <= '0;
+      peaks_dropped <= '0;
+      pulse_centre <= '0;
+      cfg_ready <= 1'b0;
+      cfg_rdata <= '0;
+    end else begin
+      peaks_found <= peaks_found + 32'(found_count);
+      peaks_dropped <= peaks_dropped + 32'(dropped_count);
+      if (write_ctrl) begin
+        if (hit_ctrl)    enable <= cfg_wdata[0];
+        if (hit_t)       threshold <= cfg_wdata[16:0];
+        if (hit_t2)      threshold_sq <= cfg_wdata;
+        if (hit_k)       shift <= cfg_wdata[4:0];
+        if (hit_dropped) peaks_dropped <= '0;
+        if (hit_peaks)   peaks_found <= '0;
+        if (hit_pulse && pulse_is_centre)
+          pulse_centre <= cfg_wdata[11:0];
+      end
+
+      cfg_ready <= cfg_valid && (hit_ctrl || hit_t || hit_t2 || hit_k || hit_dropped ||
+                                 hit_peaks || hit_pulse || hit_scale);
+      cfg_rdata <= '0;
+      if (cfg_valid && !cfg_write)
+        unique0 case (1'b1)
+          hit_ctrl:    cfg_rdata <= {31'd0, enable};
+          hit_t:       cfg_rdata <= {15'd0, threshold};
+          hit_t2:      cfg_rdata <= threshold_sq;
+          hit_k:       cfg_rdata <= {27'd0, shift};
+          hit_dropped: cfg_rdata <= peaks_dropped;
+          hit_peaks:   cfg_rdata <= peaks_found;
+          hit_pulse:   cfg_rdata <= {20'd0, pulse_is_centre ? pulse_centre : pulse_readback[cfg_addr[3:0]]};
+          default: ;
+        endcase
+    end
+
+  // every aligned bank loads in the last cycle of a tick, from its own copy
+  // of the slot counter
+  localparam int LOADS = 8;
+
+  logic [LOADS-1:0] load;
+  for (genvar k = 0; k < LOADS; k++) begin : g_load
+    cfr_phase copy (.clk(loop_clk), .rst(loop_rst), .in_tick(in_tick), .load(load[k]));
+  end
+
+  logic load_front, load_side, load_peak, load_history, load_alloc, load_line, load_pulse, load_out;
+  assign {load_out, load_pulse, load_line, load_alloc, load_history, load_peak, load_side, load_front} = load;
+
+  // input bank
+
+  logic [STREAMS-1:0][31:0] x_in;
+  logic [STREAMS-1:0]       bank_in;
+  side_t                    side_in;
+  logic                     started;
+
+  always_ff @(posedge loop_clk)
+    if (loop_rst) begin
+      x_in <= '0;
+      bank_in <= '0;
+      side_in <= '{frame: 8'd0, frame_start: 1'b0, gap: 1'b1};
+      started <= 1'b0;
+    end else if (in_tick) begin
+      for (int s = 0; s < STREAMS; s++)
+        x_in[s] <= {in.i[s], in.q[s]};
+      bank_in <= in.bank;
+      side_in <= '{frame: in.frame, frame_start: in.frame_start, gap: in.gap};
+      started <= 1'b1;
+    end
+
+  // sideband in step with the sample history. Ticks before the first input
+  // are marked so that none of them, pulse tails included, leaves the pass.
+  localparam int SIDE = STREAMS + $bits(side_t) + 1;
+
+  logic [SIDE-1:0] side_history [HISTORY + 3];
+  always_ff @(posedge loop_clk)
+    if (loop_rst)
+      for (int k = 0; k < HISTORY + 3; k++)
+        side_history[k] <= '0;
+    else if (load_side) begin
+      side_history[0] <= {bank_in, side_in, started};
+      for (int k = 1; k < HISTORY + 3; k++)
+        side_history[k] <= side_history[k-1];
+    end
+
+  // table address
+
+  logic [LANES-1:0][STREAMS-1:0][7:0] lane_address;
+  logic [STREAMS-1:0][7:0]            address_new;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_address
+    cfr_address_lane #(.FIRST(3 * lane)) address_lane (
+      .clk        (loop_clk),
+      .rst        (loop_rst),
+      .in_tick    (in_tick),
+      .x          (x_in),
+      .address_new(lane_address[lane])
+    );
+  end
+
+  always_comb
+    for (int s = 0; s < STREAMS; s++)
+      address_new[s] = lane_address[s / 3][s];
+
+  // aligned banks in front of the predictor, and the older sample of each
+  // antenna, which in variant B is the odd sample of the tick before or the
+  // even one of the same tick
+  logic [STREAMS-1:0][31:0] x_held, x_held2, x_pred, x_older_bank, x_older;
+  logic [STREAMS-1:0]       bank_held, bank_held2;
+  logic [STREAMS-1:0][7:0]  address, address_older_next;
+
+  always_comb
+    for (int s = 0; s < STREAMS; s++)
+      if (VARIANT == 0) begin
+        address_older_next[s] = address[s];
+        x_older[s] = x_older_bank[s];
+      end else if (s % 2 == 0) begin
+        address_older_next[s] = address[s + 1];
+        x_older[s] = x_older_bank[s + 1];
+      end else begin
+        address_older_next[s] = address_new[s - 1];
+        x_older[s] = x_pred[s - 1];
+      end
+
+  always_ff @(posedge loop_clk)
+    if (loop_rst) begin
+      x_held <= '0;
+      x_held2 <= '0;
+      bank_held <= '0;
+      bank_held2 <= '0;
+      x_pred <= '0;
+      x_older_bank <= '0;
+      address <= '0;
+    end else if (load_front) begin
+      x_held <= x_in;
+      x_held2 <= x_held;
+      bank_held <= bank_in;
+      bank_held2 <= bank_held;
+      x_pred <= x_held2;
+      x_older_bank <= x_pred;
+      address <= address_new;
+    end
+
+  // predictor tables, read once per tick at the bank edge
+
+  logic [STREAMS-1:0][33:0] gain0, gain1;
+
+  for (genvar s = 0; s < STREAMS; s++) begin : g_table
+    logic [33:0] tap0 [512];
+    logic [33:0] tap1 [512];
+
+    initial
+      for (int k = 0; k < 512; k++) begin
+        tap0[k] = {17'(GAIN_UNITY), 17'd0};
+        tap1[k] = '0;
+      end
+
+    logic write_here;
+    assign write_here = pred_we && pred_addr[13] == 1'(PASS) && pred_addr[12:10] == 3'(s);
+
+    always_ff @(posedge host_clk)
+      if (write_here && !pred_addr[9])
+        tap0[pred_addr[8:0]] <= pred_wdata;
+
+    always_ff @(posedge host_clk)
+      if (write_here && pred_addr[9])
+        tap1[pred_addr[8:0]] <= pred_wdata;
+
+    always_ff @(posedge loop_clk)
+      if (load_front) begin
+        gain0[s] <= tap0[{bank_held2[s], address_new[s]}];
+        gain1[s] <= tap1[{bank_held2[s], address_older_next[s]}];
+      end
+  end
+
+  // predictor and |p|^2
+
+  logic [LANES-1:0][STREAMS-1:0][33:0] lane_power;
+  logic [STREAMS-1:0][33:0]            power_new;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_predict
+    cfr_predict_lane #(.FIRST(3 * lane)) predict_lane (
+      .clk      (loop_clk),
+      .rst      (loop_rst),
+      .in_tick  (in_tick),
+      .x        (x_pred),
+      .x_older  (x_older),
+      .gain0    (gain0),
+      .gain1    (gain1),
+      .power_new(lane_power[lane])
+    );
+  end
+
+  always_comb
+    for (int s = 0; s < STREAMS; s++)
+      power_new[s] = lane_power[s / 3][s];
+
+  // peak search
+
+  typedef struct packed {
+    logic above;
+    logic rise1;
+    logic rise2;
+  } flags_t;
+
+  logic [STREAMS-1:0][33:0] power_bank [4];
+  flags_t [STREAMS-1:0]     flags [3];
+  flags_t [STREAMS-1:0]     compared;
+  logic [STREAMS-1:0][31:0] x_history [HISTORY];
+
+  // the banks change only at a load, so functions of them are registered in
+  // the middle of the tick and taken at the next load, which gives the
+  // comparators and the decision a full cycle each
+  for (genvar s = 0; s < STREAMS; s++) begin : g_compare
+    logic [33:0] back1, back2;
+    if (VARIANT == 0) begin : g_a
+      assign back1 = power_bank[1][s];
+      assign back2 = power_bank[2][s];
+    end else if (s % 2 == 0) begin : g_even
+      assign back1 = power_bank[1][s + 1];
+      assign back2 = power_bank[1][s];
+    end else begin : g_odd
+      assign back1 = power_bank[0][s - 1];
+      assign back2 = power_bank[1][s];
+    end
+
+    logic above, rise1, rise2;
+    cfr_greater #(.WIDTH(34)) compare_t2 (.a(power_bank[0][s]), .b({2'b00, threshold_sq}), .greater(above));
+    cfr_greater #(.WIDTH(34)) compare1 (.a(power_bank[0][s]), .b(back1), .greater(rise1));
+    cfr_greater #(.WIDTH(34)) compare2 (.a(power_bank[0][s]), .b(back2), .greater(rise2));
+
+    always_ff @(posedge loop_clk)
+      if (loop_rst)
+        compared[s] <= '0;
+      else
+        compared[s] <= '{above: above, rise1: rise1, rise2: rise2};
+  end
+
+  always_ff @(posedge loop_clk)
+    if (loop_rst) begin
+      for (int k = 0; k < 4; k++)
+        power_bank[k] <= '0;
+      for (int k = 0; k < 3; k++)
+        flags[k] <= '0;
+    end else if (load_peak) begin
+      power_bank[0] <= power_new;
+      for (int k = 1; k < 4; k++)
+        power_bank[k] <= power_bank[k-1];
+      flags[0] <= compared;
+      for (int k = 1; k < 3; k++)
+        flags[k] <= flags[k-1];
+    end
+
+  always_ff @(posedge loop_clk)
+    if (loop_rst)
+      for (int k = 0; k < HISTORY; k++)
+        x_history[k] <= '0;
+    else if (load_history) begin
+      x_history[0] <= x_pred;
+      for (int k = 1; k < HISTORY; k++)
+        x_history[k] <= x_history[k-1];
+    end
+
+  // candidates of this tick, sample T-2 in variant A and both samples of
+  // tick T-1 in variant B
+  logic [ANTENNAS-1:0] peak_even, peak_odd;
+  always_ff @(posedge loop_clk)
+    if (loop_rst) begin
+      peak_even <= '0;
+      peak_odd <= '0;
+    end else
+    for (int a = 0; a < ANTENNAS; a++)
+      if (VARIANT == 0) begin
+        peak_even[a] <= flags[2][a].above && flags[2][a].rise1 && flags[2][a].rise2 &&
+                       !flags[1][a].rise1 && !flags[0][a].rise2;
+        peak_odd[a] <= 1'b0;
+      end else begin
+        peak_even[a] <= flags[1][2*a].above && flags[1][2*a].rise1 && flags[1][2*a].rise2 &&
+                       !flags[1][2*a+1].rise1 && !flags[0][2*a].rise2;
+        peak_odd[a] <= flags[1][2*a+1].above && flags[1][2*a+1].rise1 && flags[1][2*a+1].rise2 &&
+                      !flags[0][2*a].rise1 && !flags[0][2*a+1].rise2;
+      end
+
+  // allocation, one decision per antenna and tick
+
+  logic [ANTENNAS-1:0][CONTEXTS-1:0][5:0] remaining;
+  logic [ANTENNAS-1:0][CONTEXTS-1:0][1:0] free;
+
+  // free[a][j][p] is set when context j may take a peak of parity p
+  always_ff @(posedge loop_clk)
+    if (loop_rst)
+      free <= '1;
+    else
+      for (int a = 0; a < ANTENNAS; a++)
+        for (int j = 0; j < CONTEXTS; j++)
+          free[a][j] <= {remaining[a][j] <= 6'd1, remaining[a][j] == 6'd0};
+  logic [ANTENNAS-1:0]                    start, start_parity, start_context;
+  logic [ANTENNAS-1:0][33:0]              start_power;
+  logic [ANTENNAS-1:0][31:0]              start_x;
+
+  always_ff @(posedge loop_clk)
+    if (loop_rst) begin
+      remaining <= '0;
+      start <= '0;
+      start_parity <= '0;
+      start_context <= '0;
+      start_power <= '0;
+      start_x <= '0;
+      found_count <= '0;
+      dropped_count <= '0;
+    end else begin
+      found_count <= '0;
+      dropped_count <= '0;
+      if (load_alloc) begin
+        logic [3:0] found, dropped;
+        found = '0;
+        dropped = '0;
+        for (int a = 0; a < ANTENNAS; a++) begin
+          logic peak, parity, free0, free1;
+          peak = enable && (peak_even[a] || peak_odd[a]);
+          parity = peak_odd[a];
+          free0 = free[a][0][parity];
+          free1 = free[a][1][parity];
+          start[a] <= peak && (free0 || free1);
+          start_parity[a] <= parity;
+          start_context[a] <= !free0;
+          if (VARIANT == 0) begin
+            start_power[a] <= power_bank[3][a];
+            start_x[a] <= x_history[6][a];
+          end else begin
+            start_power[a] <= power_bank[2][2*a + int'(parity)];
+            start_x[a] <= x_history[5][2*a + int'(parity)];
+          end
+          // a context is busy for exactly PULSE_TAPS samples after its peak
+          for (int j = 0; j < CONTEXTS; j++) begin
+            logic take;
+            take = peak && (j == 0 ? free0 : free1 && !free0);
+            if (take)
+              remaining[a][j] <= 6'(PULSE_TAPS - RATE) + 6'(parity);
+            else if (remaining[a][j] > 6'(RATE))
+              remaining[a][j] <= remaining[a][j] - 6'(RATE);
+            else
+              remaining[a][j] <= '0;
+          end
+          found = found + 4'(peak);
+          dropped = dropped + 4'(peak && !free0 && !free1);
+        end
+        found_count <= found;
+        dropped_count <= dropped;
+      end
+    end
+
+  // scaling, with the scale table in one memory per two lanes
+
+  logic [SCALERS-1:0][7:0]                scale_index;
+  logic [SCALERS-1:0][11:0]               scale_value;
+  logic [SCALERS-1:0][ANTENNAS-1:0][11:0] lane_amp_i, lane_amp_q;
+
+  // the write shares port A with the lane 0 read, so the table is written
+  // only while the pass is disabled, and a read that meets the write on the
+  // other port needs no defined result, which lets one EBR serve both lanes
+  logic [7:0]  scale_a0;
+  logic [11:0] scale_read0, scale_read1;
+  (* no_rw_check *) logic [11:0] scale_copy0 [256];
+  assign scale_a0 = write_scale ? cfg_addr[7:0] : scale_index[0];
+
+  always_ff @(posedge loop_clk) begin
+    if (write_scale)
+      scale_copy0[scale_a0] <= cfg_wdata[11:0];
+    scale_read0 <= scale_copy0[scale_a0];
+  end
+
+  always_ff @(posedge loop_clk)
+    scale_read1 <= scale_copy0[scale_index[1]];
+
+  assign scale_value[0] = scale_read0;
+  assign scale_value[1] = scale_read1;
+
+  if (SCALERS > 2) begin : g_scale_copy
+    logic [11:0] scale_copy1 [256];
+    logic [7:0]  scale_a1;
+    logic [11:0] scale_read2;
+    assign scale_a1 = write_scale ? cfg_addr[7:0] : scale_index[2];
+    always_ff @(posedge loop_clk) begin
+      if (write_scale)
+        scale_copy1[scale_a1] <= cfg_wdata[11:0];
+      scale_read2 <= scale_copy1[scale_a1];
+    end
+    assign scale_value[2] = scale_read2;
+  end
+
+  for (genvar lane = 0; lane < SCALERS; lane++) begin : g_scale
+    cfr_scale_lane #(.FIRST(3 * lane), .ANTENNAS(ANTENNAS)) scale_lane (
+      .clk         (loop_clk),
+      .rst         (loop_rst),
+      .in_tick     (in_tick),
+      .threshold_sq(threshold_sq),
+      .shift       (shift),
+      .power       (start_power),
+      .x           (start_x),
+      .index       (scale_index[lane]),
+      .scale       (scale_value[lane]),
+      .amp_i       (lane_amp_i[lane]),
+      .amp_q       (lane_amp_q[lane])
+    );
+  end
+
+  // start events wait in step with the scaling lanes
+  logic [ANTENNAS-1:0] go [3];
+  logic [ANTENNAS-1:0] go_parity [3];
+  logic [ANTENNAS-1:0] go_context [3];
+
+  always_ff @(posedge loop_clk)
+    if (loop_rst)
+      for (int k = 0; k < 3; k++) begin
+        go[k] <= '0;
+        go_parity[k] <= '0;
+        go_context[k] <= '0;
+      end
+    else if (load_alloc) begin
+      go[0] <= start;
+      go_parity[0] <= start_parity;
+      go_context[0] <= start_context;
+      for (int k = 1; k < 3; k++) begin
+        go[k] <= go[k-1];
+        go_parity[k] <= go_parity[k-1];
+        go_context[k] <= go_context[k-1];
+      end
+    end
+
+  // pulse contexts
+
+  logic [ANTENNAS-1:0][CONTEXTS-1:0][6:0]  position;
+  logic [ANTENNAS-1:0][CONTEXTS-1:0][11:0] amp_i, amp_q;
+
+  // tap of each stream and context for the next tick, folded onto hc[0..16]
+  logic [STREAMS-1:0][CONTEXTS-1:0]        tap_live;
+  logic [STREAMS-1:0][CONTEXTS-1:0][4:0]   tap_fold;
+
+  always_ff @(posedge loop_clk)
+    if (loop_rst) begin
+      position <= {ANTENNAS * CONTEXTS {7'sd40}};
+      amp_i <= '0;
+      amp_q <= '0;
+      tap_live <= '0;
+      tap_fold <= '0;
+    end else if (load_pulse)
+      for (int a = 0; a < ANTENNAS; a++)
+        for (int j = 0; j < CONTEXTS; j++) begin
+          logic signed [6:0] next;
+          if (go[2][a] && go_context[2][a] == 1'(j)) begin
+            next = go_parity[2][a] ? -7'sd1 : 7'sd0;
+            amp_i[a][j] <= lane_amp_i[a / 3][a];
+            amp_q[a][j] <= lane_amp_q[a / 3][a];
+          end else if ($signed(position[a][j]) < 7'sd40)
+            next = $signed(position[a][j]) + $signed(7'(RATE));
+          else
+            next = $signed(position[a][j]);
+          position[a][j] <= next;
+          for (int odd = 0; odd < RATE; odd++) begin
+            logic signed [6:0] k;
+            k = next + 7'(odd);
+            tap_live[RATE * a + odd][j] <= k >= 7'sd0 && k <= 7'sd32;
+            tap_fold[RATE * a + odd][j] <= k <= 7'sd16 ? 5'(k) : 5'(7'sd32 - k);
+          end
+        end
+
+  // pulse groups of three streams, fed from the delay line
+
+  localparam int LINE = STREAMS * 32 + SIDE;
+
+  logic [LINE-1:0] line [16];
+  logic [3:0]      line_wp, line_rp;
+  logic [4:0]      line_fill;
+  logic [LINE-1:0] line_word;
+
+  always_ff @(posedge loop_clk)
+    if (load_line)
+      line[line_wp] <= {x_history[HISTORY-1], side_history[HISTORY+2]};
+
+  assign line_word = line[line_rp];
+
+  always_ff @(posedge loop_clk)
+    if (loop_rst) begin
+      line_wp <= '0;
+      line_rp <= 4'(16 - DELAY);
+      line_fill <= '0;
+    end else if (load_line) begin
+      line_wp <= line_wp + 4'd1;
+      line_rp <= line_rp + 4'd1;
+      if (line_fill != 5'(DELAY))
+        line_fill <= line_fill + 5'd1;
+    end
+
+  logic [STREAMS-1:0][31:0] x_delayed;
+  logic [STREAMS-1:0]       bank_delayed [4];
+  side_t                    side_delayed [4];
+  logic                     valid_delayed [4];
+
+  always_ff @(posedge loop_clk)
+    if (loop_rst) begin
+      x_delayed <= '0;
+      for (int k = 0; k < 4; k++) begin
+        bank_delayed[k] <= '0;
+        side_delayed[k] <= '{frame: 8'd0, frame_start: 1'b0, gap: 1'b1};
+        valid_delayed[k] <= 1'b0;
+      end
+    end else if (load_out) begin
+      if (line_fill == 5'(DELAY))
+        {x_delayed, bank_delayed[0], side_delayed[0], valid_delayed[0]} <= line_word;
+      for (int k = 1; k < 4; k++) begin
+        bank_delayed[k] <= bank_delayed[k-1];
+        side_delayed[k] <= side_delayed[k-1];
+        valid_delayed[k] <= valid_delayed[k-1];
+      end
+    end
+
+  logic [LANES-1:0][STREAMS-1:0][31:0] group_y;
+  logic [STREAMS-1:0][31:0]            y_new;
+
+  for (genvar group = 0; group < LANES; group++) begin : g_pulse
+    cfr_pulse_group #(.FIRST(3 * group), .RATE(RATE)) pulse_group (
+      .clk         (loop_clk),
+      .rst         (loop_rst),
+      .in_tick     (in_tick),
+      .enable      (enable),
+      .pulse_we    (write_pulse),
+      .pulse_addr  (cfg_addr[3:0]),
+      .pulse_wdata (cfg_wdata[11:0]),
+      .pulse_centre(pulse_centre),
+      .tap_live    (tap_live),
+      .tap_fold    (tap_fold),
+      .amp_i       (amp_i),
+      .amp_q       (amp_q),
+      .x           (x_delayed),
+      .y_new       (group_y[group])
+    );
+  end
+
+  always_comb
+    for (int s = 0; s < STREAMS; s++)
+      y_new[s] = group_y[s / 3][s];
+
+  // output bank
+
+  always_ff @(posedge loop_clk)
+    if (loop_rst) begin
+      out_tick <= 1'b0;
+      out <= '0;
+      out.gap <= 1'b1;
+    end else begin
+      out_tick <= load_out && valid_delayed[3];
+      if (load_out && valid_delayed[3]) begin
+        for (int s = 0; s < STREAMS; s++) begin
+          out.i[s] <= y_new[s][31:16];
+          out.q[s] <= y_new[s][15:0];
+        end
+        out.bank <= bank_delayed[3];
+        out.frame <= side_delayed[3].frame;
+        out.frame_start <= side_delayed[3].frame_start;
+        out.gap <= side_delayed[3].gap;
+      end
+    end
+
+endmodule
