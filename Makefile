@@ -14,8 +14,8 @@ include mk/flow.mk
 # A missing fragment gets a target of its own name that fails, and the lists
 # that would have held its checks get that target, so ci and release fail
 # until the fragment is written.
-FRAGMENTS := model sim dsp cmodel unit_obs
-CI_FRAGMENTS := sim dsp cmodel unit_obs
+FRAGMENTS := model sim dsp cmodel unit_obs unit_dpd unit_link
+CI_FRAGMENTS := sim dsp cmodel unit_obs unit_dpd unit_link
 
 define MISSING_FRAGMENT
 .PHONY: $(1)

@@ -19,13 +19,16 @@ dpd_engine     eight predistorter engines with their gain tables
 mute_ramp      ramp gain, amplifier enables, sequenced reset handshake
 dac_formatter  ramp product, trim, wire frame and ODDRX2F, one per DAC
 dpd_regs       registers 0x030000 to 0x030009 and 0x030010 to 0x03001F
+dsp_multiply   one product in a MULT18X18D with its input and output registers
 ============== ================================================================
 
 Normal operation
 ----------------
 
 While the release is not armed the FIFO is drained and a zero tick is played
-every four dpd cycles. Each zero tick carries the bank tags of the last tick
+every four dpd cycles. The pop is registered and a new head is compared a
+cycle after it is loaded, so the FIFO drains at one tick every three cycles,
+faster than the one tick every four cycles at which it fills. Each zero tick carries the bank tags of the last tick
 taken from the FIFO, so a table swap completes even while the output is
 quiet.
 
@@ -141,14 +144,37 @@ Predistorter
 The amplitude address is shared by all engines. Two streams per cycle go
 through four 12 x 12 fabric squarers (symmetric partial products, three adder
 levels) and two eight-stage square-root pipelines, so the eight addresses of
-a tick are ready 18 cycles after it enters. Each engine then keeps four
+a tick are ready 19 cycles after it enters. Each engine then keeps four
 samples with their addresses and runs one complex multiplier (three
 MULT18X18D, the three-multiplier form of the formats chapter) over taps 0 to
 3 in four consecutive cycles. Tap ``m`` is read from its own EBR (512 x 36,
 address ``{bank, index}``, ``{I[16:0], Q[16:0]}``), and only in its own
 cycle. The other three tables are held at zero by their output reset, so the
-four outputs are registered and ORed instead of multiplexed. The sum is seeded with the
+four outputs are ORed instead of multiplexed. The sum is seeded with the
 rounding constant, so the final step only saturates.
+
+The pipeline is arranged for 164 MHz out of context:
+
+- The pair to square is counted in a register and the picked pair is
+  registered before its magnitudes are formed.
+- The EBR is mapped without its output register, and its clock-to-out is
+  4.26 ns. Each table output is therefore registered alone, and the OR of the
+  four registers is taken into a register in the next cycle, so the first
+  register can be placed beside its EBR.
+- The pre-adds of the gain (``d - c``, ``c + d``) are formed in the OR stage
+  and the pre-add of the sample (``a + b``) in parallel with it, so only
+  registers drive the multipliers.
+- Every product is a MULT18X18D with its input and output registers in use
+  (``dsp_multiply``). Neither yosys nor nextpnr moves fabric registers into
+  the DSP, and with a combinational multiplier (3.07 ns) the routes on both
+  sides had 2.6 ns between them. ``dsp_multiply`` instantiates the primitive
+  in synthesis and models the same two register stages in simulation. The
+  unit test ``dsp`` runs both branches, the primitive one on the netlist
+  model of MULT18X18D, over 4,000 cycles with a reset, and requires the same
+  products.
+- The products are registered once more in fabric before the tap sums.
+- The tap sample select is registered a cycle ahead. yosys merges the slot
+  registers of the eight engines, so one register drives all of them.
 
 In variant B the engine of stream ``2a`` takes ``x[n-1]`` and ``x[n-3]`` from
 the history of stream ``2a+1`` and the engine of stream ``2a+1`` takes
@@ -156,7 +182,7 @@ the history of stream ``2a+1`` and the engine of stream ``2a+1`` takes
 the engine's own stream with the bank tag of the engine's newest sample.
 
 The history is not cleared at a release. The release plays at least three
-zero ticks before each release (RELEASE_DELAY is raised to 22 if set lower),
+zero ticks before each release (RELEASE_DELAY is raised to 23 if set lower),
 and they clear it.
 
 Table writes come from the host port on host_clk through each EBR's write
@@ -175,7 +201,10 @@ DAC formatter
 Per DAC the two streams ``2d`` and ``2d+1`` are ramped one word per cycle,
 trimmed by one complex multiplier (three MULT18X18D) shared by the two
 streams, saturated and sent as words 0 to 3 of the wire frame, one word per
-dpd cycle. Pair ``k`` gets word bits ``4k`` to ``4k+3`` on ``D0`` to ``D3``
+dpd cycle. The word to ramp is selected a cycle ahead, and the ramp product
+adds its five shifted terms in two pipeline stages. The trim operands, with their pre-adds, are registered a cycle
+before the multipliers, which are ``dsp_multiply`` instances as in the
+predistorter. Pair ``k`` gets word bits ``4k`` to ``4k+3`` on ``D0`` to ``D3``
 of its ODDRX2F (ECLK ``dac_eclk``, SCLK ``dpd_clk``, RST ``dpd_rst``), and
 the clock pair gets ``1111`` for words 0 and 1 and ``0000`` otherwise. When a
 tick is held back before a release, the words between frames are zero with
@@ -203,7 +232,7 @@ dpd_addr             in    14     ``{stream[2:0], tap[1:0], bank, index[7:0]}``
 dpd_wdata            in    34     ``{I[16:0], Q[16:0]}``
 seq_mute_req         in    1      host_clk level
 seq_muted            out   1      dpd_clk level, set in reset
-cfg_*                            dpd domain register port
+cfg_*                both         dpd domain register port
 pd_in_tick           out   274    predistorter input tick
 pd_in_strobe         out   1      its strobe
 pd_in_released       out   1      the tick was released (zero ticks have it clear)
@@ -228,8 +257,8 @@ Address  Name           Access Reset   Content
 0x0000   DPD_STATUS     RO             bit 0 armed, bit 1 muted, bit 2 markers
                                        held, bit 3 guard band hit on the last
                                        measurement, bit 4 enables up
-0x0001   RELEASE_DELAY  RW     600     bits 11:0, dpd cycles from the resolved
-                                       marker cycle to the release (minimum 22)
+0x0001   RELEASE_DELAY  RW     636 A,  bits 11:0, dpd cycles from the resolved
+                               504 B   marker cycle to the release (minimum 23)
 0x0002   HOLD_FRAMES    RW     16      bits 7:0, 0 counts as 1
 0x0003   SLIP_COUNT     RO     0       bits 15:0, saturating, a write clears
 0x0004   LOSS_COUNT     RO     0       bits 15:0, saturating, a write clears
@@ -246,59 +275,116 @@ Address  Name           Access Reset   Content
 Latency
 -------
 
-========================================= ========== ========
-Interval                                  dpd cycles ticks
-========================================= ========== ========
-FIFO write to head                        3 to 4
-toggle arrival to marker strobe           4 + 0..2   (to the resolved cycle + 4)
+========================================= ============= ===== ==========================
+Interval                                  dpd cycles    ticks Note
+========================================= ============= ===== ==========================
+FIFO write to head                        4 to 5              after one loop cycle
+toggle arrival to marker strobe           4 to 6              resolved cycle + 4
 resolved marker cycle to released tick    RELEASE_DELAY
-predistorter, input strobe to output      31         7.75
-output strobe to word 0 at the ODDRX2F    10
-release to the frame clock edge at DAC 0  42.75 (measured)
-========================================= ========== ========
+predistorter, input strobe to output      33            8.25
+output strobe to word 0 at the ODDRX2F    12            3
+release to the frame clock edge at DAC 0  46.75               measured by release_tb
+========================================= ============= ===== ==========================
 
-RELEASE_DELAY must exceed the latency from the marker to the first tick of
-its frame at the FIFO head by a margin, and the excess must fit the FIFO. The
-figures used for the reset value, variant A:
+Release delay
+~~~~~~~~~~~~~
 
-================================================ ============ ===============
-Interval                                         Time         Source
-================================================ ============ ===============
-marker to reader strobe of row 0                 1.20 to 1.33 link chapter,
-                                                 us           less 0.16 us
-                                                              before the marker
-interpolator (HB1 6 and HB2 3 samples of look-   0.98 us      estimate, 30 ticks
-ahead)
-two CFR passes, 32 ticks each                    2.08 us      cfr_pass DELAY
-FIFO crossing                                    0.03 us      this chapter
-total                                            4.29 to      estimate
-                                                 4.42 us
-================================================ ============ ===============
+The first tick of the armed frame leaves the FIFO head exactly RELEASE_DELAY
+cycles after the resolved marker cycle. The ticks written in between are the
+fill at the release (RELEASE_FILL, head included). It must stay between 1
+and 30 ticks at every lock, because below 1 the release underflows and a fill
+of 31 is an overflow fault. The upstream latency from the marker to the FIFO
+write of the frame's first tick is built up as follows. The variants differ
+only in the interpolator and the passes.
 
-The reset value of 600 cycles (4.88 us) leaves 0.46 to 0.59 us, 14 to 18
-ticks, in the FIFO at the release, within its 32 ticks, and the link-to-DAC
-latency is about 0.16 + 4.88 + 0.34 = 5.4 us against the specification's
-8 us. The figures are estimates until the top-level testbench measures
-RELEASE_FILL. Variant B has about 1 us less upstream latency, which the FIFO
-cannot absorb at the same RELEASE_DELAY.
+============================== ================= ================= ==========================
+Interval                       Variant A         Variant B         Source
+============================== ================= ================= ==========================
+marker toggle to reader        1,134 to 1,263 ns 1,134 to 1,263 ns link chapter: 73 link
+strobe of row 0                                                    cycles from nibble 8 to
+                                                                   the commit, then the
+                                                                   measured 540 to 669 ns
+interpolator                   108 loop cycles   63 loop cycles    latency checked by the
+                                                                   core unit test
+CFR pass 1 and pass 2          2 x 105 loop      2 x 78 loop       latency checked by the
+                               cycles            cycles            core unit test
+marker to FIFO write           4,585 to 4,714 ns 3,510 to 3,639 ns sum
+in dpd cycles                  563 to 579        431 to 447
+============================== ================= ================= ==========================
+
+The variants therefore differ by 99 loop cycles (1,074 ns, 132 dpd cycles),
+and the reset value of RELEASE_DELAY differs by the same 132 cycles. Each
+value puts the fill near the middle of the FIFO over the whole window, after
+the crossing from the FIFO write to the head (one loop cycle and four to
+five dpd cycles):
+
+=================================== ================== ==================
+Figure                              Variant A          Variant B
+=================================== ================== ==================
+RELEASE_DELAY reset value           636 (5,176 ns)     504 (4,102 ns)
+RELEASE_FILL at the early end       17                 17
+RELEASE_FILL at the late end        13                 13
+margin to underflow                 12 ticks (391 ns)  12 ticks (391 ns)
+margin to overflow                  13 ticks (423 ns)  13 ticks (423 ns)
+link-to-DAC latency                 5.78 us            4.70 us
+=================================== ================== ==================
+
+The fills are those measured by the release testbench (``release_tb``) with
+ticks written at each end of the upstream window. The same testbench checks
+that the other variant's value fails: in variant A the frame start is not at
+the head when 504 cycles have passed, and in variant B 636 cycles overflow
+the FIFO. The link-to-DAC latency adds 0.22 us from the first bit on the wire
+to the marker (the link chapter's 1,357 to 1,485 ns to the reader, less the
+marker figure above) and the 380 ns from the release to the frame clock edge
+at the DAC pins. The upstream window rests on unit-test figures and is to be
+confirmed by RELEASE_FILL in the top-level testbench.
 
 Resources
 ---------
 
-yosys ``synth_ecp5 -nowidelut``, each unit alone:
+yosys ``synth_ecp5 -nowidelut``, each unit alone, variant A (the engine has
+480 fewer registers in variant B):
 
 =============== ======= ====== ======= ====== ====== =======
 Unit            LUT4    CCU2C  FF      EBR    MULT   DPR16X4
 =============== ======= ====== ======= ====== ====== =======
-dpd_engine      2,860   1,122  10,184  32     24     0
-dac_formatter   412     106    521     0      3      0
-tick_fifo       308     9      310     0      0      138
-tick_release    431     60     385     0      0      0
+dpd_engine      2,782   1,122  9,475   32     24     0
+dac_formatter   442     101    510     0      3      0
+tick_fifo       313     9      318     0      0      138
+tick_release    438     70     411     0      0      0
 mute_ramp       33      10     24      0      0      0
 marker_capture  16      0      29      0      0      0
 dpd_regs        415     16     352     0      0      0
 =============== ======= ====== ======= ====== ====== =======
 
-A CCU2C holds two LUT4s. The predistorter is therefore about 5,100 LUTs
-against the estimate of 5,600 and the four formatters about 2,500 against
-2,400.
+A CCU2C holds two LUT4s. The predistorter is therefore about 5,000 LUTs
+against the estimate of 5,600 and the four formatters about 2,600 against
+2,400. The mute_ramp, marker_capture and dpd_regs figures are from before the
+timing changes, which did not touch those units.
+
+Out-of-context timing
+---------------------
+
+Each unit was placed and routed alone with nextpnr-ecp5 on seed 1, with
+dpd_clk and marker_clk at 164 MHz, loop_clk at 123 MHz and host_clk at
+82 MHz. The formatter and dpd_path runs replace the ODDRX2F with a register,
+because nextpnr places an ODDRX2F only beside a pad.
+
+=============== ======= ============ =========================================
+Unit            Variant dpd_clk Fmax Worst path
+=============== ======= ============ =========================================
+dpd_engine      A       179.6 MHz    EBR output to ``table_held``
+dpd_engine      B       174.0 MHz    EBR output to ``table_held``
+dac_formatter           234.7 MHz    second ramp stage
+tick_fifo               266.0 MHz    read pointer increment
+tick_release            202.9 MHz    tick index to state
+dpd_regs                228.4 MHz    trim register to ``cfg_rdata``
+dpd_path        A       182.0 MHz    HOLD_FRAMES compare to ``cfg_rdata``
+dpd_path        B       167.6 MHz    tick grid to the release state
+=============== ======= ============ =========================================
+
+The EBR outputs have no output register in this mapping, and their
+clock-to-out of 4.1 to 4.3 ns leaves 1.8 to 2.0 ns for the route to
+``table_held``. That path failed on some of the earlier dpd_path runs, so
+its margin depends on the placement. loop_clk, marker_clk and host_clk met
+their targets with more than 50 % to spare.

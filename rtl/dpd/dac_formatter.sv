@@ -1,6 +1,9 @@
 module dac_formatter (
   input  logic                   dpd_clk,
+  // the ODDRX2F resets take dpd_rst asynchronously
+  /* verilator lint_off SYNCASYNCNET */
   input  logic                   dpd_rst,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic                   dac_eclk,
 
   input  logic                   strobe,
@@ -15,9 +18,9 @@ module dac_formatter (
 );
 
   // input capture
-  logic [1:0][15:0] held_i;
+  logic [15:0]      held_i;
   logic [1:0][15:0] held_q;
-  logic [11:0]      step;
+  logic [13:0]      step;
 
   always_ff @(posedge dpd_clk)
     if (dpd_rst) begin
@@ -25,60 +28,76 @@ module dac_formatter (
       held_q <= '0;
       step <= '0;
     end else begin
-      step <= {step[10:0], strobe};
+      step <= {step[12:0], strobe};
       if (strobe) begin
-        held_i <= in_i;
+        held_i <= in_i[1];
         held_q <= in_q;
       end
     end
 
   // mute ramp, (y * r + 16) >>> 5 with r in 0..32, one word per cycle
-  function automatic logic signed [15:0] ramp(input logic signed [15:0] value, input logic [5:0] gain);
-    logic signed [21:0] sum;
-    if (gain[5])
-      return value;
-    sum = 22'sd16;
-    for (int k = 0; k < 5; k++)
-      if (gain[k])
-        sum += 22'(value) <<< k;
-    return 16'(sum >>> 5);
+  // Word k is selected a cycle before step[k], and the five shifted terms are
+  // added in two stages.
+  logic signed [15:0] ramp_input;
+
+  always_ff @(posedge dpd_clk)
+    if (dpd_rst)
+      ramp_input <= '0;
+    else if (strobe)
+      ramp_input <= in_i[0];
+    else if (step[0])
+      ramp_input <= held_q[0];
+    else if (step[1])
+      ramp_input <= held_i;
+    else if (step[2])
+      ramp_input <= held_q[1];
+
+  function automatic logic signed [21:0] term(input logic signed [15:0] value, input logic enable,
+                                              input int shift);
+    return enable ? 22'(value) <<< shift : '0;
   endfunction
 
-  logic [1:0]         ramp_word;
-  logic signed [15:0] ramp_input;
+  logic signed [21:0] ramp_low;
+  logic signed [21:0] ramp_middle;
+  logic signed [21:0] ramp_high;
+  logic signed [15:0] ramp_value;
+  logic               ramp_full;
+  logic signed [21:0] ramp_sum;
   logic signed [15:0] ramped;
   logic signed [15:0] ramped_i;
 
-  always_comb begin
-    ramp_word = '0;
-    for (int k = 1; k < 4; k++)
-      if (step[k])
-        ramp_word = 2'(k);
-    case (ramp_word)
-      2'd0:    ramp_input = held_i[0];
-      2'd1:    ramp_input = held_q[0];
-      2'd2:    ramp_input = held_i[1];
-      default: ramp_input = held_q[1];
-    endcase
-  end
+  assign ramp_sum = ramp_low + ramp_middle + ramp_high;
 
   always_ff @(posedge dpd_clk)
     if (dpd_rst) begin
+      ramp_low <= '0;
+      ramp_middle <= '0;
+      ramp_high <= '0;
+      ramp_value <= '0;
+      ramp_full <= 1'b0;
       ramped <= '0;
       ramped_i <= '0;
     end else begin
-      ramped <= ramp(ramp_input, ramp_gain);
+      ramp_low <= term(ramp_input, ramp_gain[0], 0) + term(ramp_input, ramp_gain[1], 1);
+      ramp_middle <= term(ramp_input, ramp_gain[2], 2) + term(ramp_input, ramp_gain[3], 3);
+      ramp_high <= term(ramp_input, ramp_gain[4], 4) + 22'sd16;
+      ramp_value <= ramp_input;
+      ramp_full <= ramp_gain[5];
+
+      ramped <= ramp_full ? ramp_value : 16'(ramp_sum >>> 5);
       ramped_i <= ramped;
     end
 
   // trim, three multipliers shared by the two streams
+  // The operands are formed a cycle ahead so that only registers feed the
+  // multipliers.
   logic               trim_slot;
-  logic signed [15:0] product_a;
-  logic signed [15:0] product_b;
-  logic signed [16:0] product_ab;
-  logic signed [16:0] product_c;
-  logic signed [17:0] product_dc;
-  logic signed [17:0] product_cd;
+  logic signed [15:0] operand_a;
+  logic signed [15:0] operand_b;
+  logic signed [16:0] operand_ab;
+  logic signed [16:0] operand_c;
+  logic signed [17:0] operand_dc;
+  logic signed [17:0] operand_cd;
   logic signed [33:0] k1;
   logic signed [33:0] k2;
   logic signed [33:0] k3;
@@ -88,37 +107,29 @@ module dac_formatter (
   logic signed [20:0] sum_re;
   logic signed [20:0] sum_im;
 
-  assign trim_slot = step[4];
+  assign trim_slot = step[5];
 
   always_ff @(posedge dpd_clk)
     if (dpd_rst) begin
-      product_a <= '0;
-      product_b <= '0;
-      product_ab <= '0;
-      product_c <= '0;
-      product_dc <= '0;
-      product_cd <= '0;
-      k1 <= '0;
-      k2 <= '0;
-      k3 <= '0;
+      operand_a <= '0;
+      operand_b <= '0;
+      operand_ab <= '0;
+      operand_c <= '0;
+      operand_dc <= '0;
+      operand_cd <= '0;
       k1_held <= '0;
       k2_held <= '0;
       k3_held <= '0;
       sum_re <= '0;
       sum_im <= '0;
     end else begin
-      product_a <= ramped_i;
-      product_b <= ramped;
-      product_ab <= 17'(ramped_i) + 17'(ramped);
-      product_c <= trim_i[trim_slot];
-      product_dc <= 18'(signed'(trim_q[trim_slot])) - 18'(signed'(trim_i[trim_slot]));
-      product_cd <= 18'(signed'(trim_i[trim_slot])) + 18'(signed'(trim_q[trim_slot]));
+      operand_a <= ramped_i;
+      operand_b <= ramped;
+      operand_ab <= 17'(ramped_i) + 17'(ramped);
+      operand_c <= trim_i[trim_slot];
+      operand_dc <= 18'(signed'(trim_q[trim_slot])) - 18'(signed'(trim_i[trim_slot]));
+      operand_cd <= 18'(signed'(trim_i[trim_slot])) + 18'(signed'(trim_q[trim_slot]));
 
-      k1 <= product_c * product_ab;
-      k2 <= product_a * product_dc;
-      k3 <= product_b * product_cd;
-
-      // one more stage so that the product registers can sit by the multiplier
       k1_held <= k1;
       k2_held <= k2;
       k3_held <= k3;
@@ -126,6 +137,30 @@ module dac_formatter (
       sum_re <= 21'((35'(k1_held) - 35'(k3_held) + 35'sd8192) >>> 14);
       sum_im <= 21'((35'(k1_held) + 35'(k2_held) + 35'sd8192) >>> 14);
     end
+
+  dsp_multiply #(.A_WIDTH(17), .B_WIDTH(17)) multiply_k1 (
+    .clk     (dpd_clk),
+    .rst     (dpd_rst),
+    .a       (operand_c),
+    .b       (operand_ab),
+    .product (k1)
+  );
+
+  dsp_multiply #(.A_WIDTH(16), .B_WIDTH(18)) multiply_k2 (
+    .clk     (dpd_clk),
+    .rst     (dpd_rst),
+    .a       (operand_a),
+    .b       (operand_dc),
+    .product (k2)
+  );
+
+  dsp_multiply #(.A_WIDTH(16), .B_WIDTH(18)) multiply_k3 (
+    .clk     (dpd_clk),
+    .rst     (dpd_rst),
+    .a       (operand_b),
+    .b       (operand_cd),
+    .product (k3)
+  );
 
   function automatic logic signed [15:0] saturate(input logic signed [20:0] value);
     if (value[20:15] != {6{value[20]}})
@@ -140,9 +175,9 @@ module dac_formatter (
     if (dpd_rst) begin
       trimmed_i <= '0;
       trimmed_q <= '0;
-    end else if (step[6] || step[8]) begin
-      trimmed_i[step[8]] <= saturate(sum_re);
-      trimmed_q[step[8]] <= saturate(sum_im);
+    end else if (step[8] || step[10]) begin
+      trimmed_i[step[10]] <= saturate(sum_re);
+      trimmed_q[step[10]] <= saturate(sum_im);
     end
 
   // wire frame
@@ -158,15 +193,15 @@ module dac_formatter (
     end else begin
       word <= '0;
       clock_level <= 1'b0;
-      if (step[8]) begin
+      if (step[10]) begin
         word <= trimmed_i[0];
         clock_level <= 1'b1;
-      end else if (step[9]) begin
+      end else if (step[11]) begin
         word <= trimmed_q[0];
         clock_level <= 1'b1;
-      end else if (step[10])
+      end else if (step[12])
         word <= trimmed_i[1];
-      else if (step[11])
+      else if (step[13])
         word <= trimmed_q[1];
     end
 

@@ -37,33 +37,36 @@ module dpd_address
   } entry_t;
 
   // input hold
+  // The pair to launch is kept as a count rather than decoded from a strobe
+  // shift register, so the pair multiplexer is driven by registers.
   tick_t      held;
   logic       held_released;
-  logic [3:0] launch;
+  logic       launch;
+  logic [1:0] pick_pair;
 
   always_ff @(posedge dpd_clk)
     if (dpd_rst) begin
       held <= '0;
       held_released <= 1'b0;
-      launch <= '0;
+      launch <= 1'b0;
+      pick_pair <= '0;
     end else begin
-      launch <= {launch[2:0], in_strobe};
       if (in_strobe) begin
         held <= in_tick;
         held_released <= in_released;
+        launch <= 1'b1;
+        pick_pair <= '0;
+      end else if (launch) begin
+        launch <= pick_pair != 2'(PAIRS - 1);
+        pick_pair <= pick_pair + 1'b1;
       end
     end
 
   // pair select and magnitude
-  entry_t     pick;
-  logic [1:0] pick_pair;
+  entry_t pick;
 
   always_comb begin
-    pick_pair = '0;
-    for (int p = 0; p < PAIRS; p++)
-      if (launch[p])
-        pick_pair = 2'(p);
-    pick.valid = |launch;
+    pick.valid = launch;
     pick.pair = pick_pair;
     pick.i[0] = held.i[2 * pick_pair];
     pick.i[1] = held.i[2 * pick_pair + 1];
@@ -90,6 +93,7 @@ module dpd_address
     return (23'(value >> (row + 1)) << (2 * row + 2)) | (23'(1) << (2 * row));
   endfunction
 
+  entry_t            stage_pick;
   entry_t            stage_magnitude;
   logic [3:0][11:0]  magnitudes;
   entry_t            stage_pairs;
@@ -101,6 +105,7 @@ module dpd_address
 
   always_ff @(posedge dpd_clk)
     if (dpd_rst) begin
+      stage_pick <= '0;
       stage_magnitude <= '0;
       stage_pairs <= '0;
       stage_quads <= '0;
@@ -114,11 +119,14 @@ module dpd_address
           quad_sums[v][k] <= '0;
       end
     end else begin
-      stage_magnitude <= pick;
-      magnitudes[0] <= magnitude(pick.i[0]);
-      magnitudes[1] <= magnitude(pick.q[0]);
-      magnitudes[2] <= magnitude(pick.i[1]);
-      magnitudes[3] <= magnitude(pick.q[1]);
+      // the picked pair is registered before the magnitudes
+      stage_pick <= pick;
+
+      stage_magnitude <= stage_pick;
+      magnitudes[0] <= magnitude(stage_pick.i[0]);
+      magnitudes[1] <= magnitude(stage_pick.q[0]);
+      magnitudes[2] <= magnitude(stage_pick.i[1]);
+      magnitudes[3] <= magnitude(stage_pick.q[1]);
 
       stage_pairs <= stage_magnitude;
       for (int v = 0; v < 4; v++)

@@ -21,7 +21,7 @@ module dpd_engine
   output logic          out_released
 );
 
-  localparam int LATENCY = 13;
+  localparam int LATENCY = 14;
 
   // amplitude addresses
   logic                     address_strobe;

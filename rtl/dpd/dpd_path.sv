@@ -3,7 +3,7 @@ module dpd_path
 #(
   parameter int VARIANT             = 0,
   parameter int FIFO_DEPTH_LOG2     = 5,
-  parameter int RELEASE_DELAY_RESET = 600
+  parameter int RELEASE_DELAY_RESET = VARIANT == 0 ? 636 : 504
 ) (
   input  logic                loop_clk,
   input  logic                loop_rst,
@@ -53,6 +53,7 @@ module dpd_path
   // loop to dpd crossing
   tick_t                    head;
   logic                     head_valid;
+  logic                     head_new;
   logic [FIFO_DEPTH_LOG2:0] level;
   logic                     pop;
 
@@ -66,6 +67,7 @@ module dpd_path
     .pop,
     .head,
     .head_valid,
+    .head_new,
     .level
   );
 
@@ -114,6 +116,7 @@ module dpd_path
     .seq_mute_req,
     .head,
     .head_valid,
+    .head_new,
     .level,
     .pop,
     .release_delay,

@@ -25,7 +25,7 @@ module dpd_stream (
   // stable. Each table answers only in its own slot and the others read as
   // zero through the output reset, so an OR replaces the gain mux.
   logic [2:0] slot;
-  logic [10:0] stage_valid;
+  logic [11:0] stage_valid;
 
   always_ff @(posedge dpd_clk)
     if (dpd_rst) begin
@@ -33,7 +33,7 @@ module dpd_stream (
       stage_valid <= '0;
     end else begin
       slot <= {slot[1:0], start};
-      stage_valid <= {stage_valid[9:0], start};
+      stage_valid <= {stage_valid[10:0], start};
     end
 
   logic [3:0] active;
@@ -61,27 +61,37 @@ module dpd_stream (
         table_read[m] <= gains[{bank, tap_address[m]}];
   end
 
-  // the table outputs are registered before the OR because the EBR has no
-  // output register here and its clock-to-out is over 4 ns
+  // The table outputs are registered alone and ORed a cycle later. The EBR
+  // has no output register here and its clock-to-out is over 4 ns, so the
+  // first register must sit by the EBR with nothing else on its net.
   logic [3:0][33:0] table_held;
   logic [33:0]      gain;
 
   always_ff @(posedge dpd_clk)
-    if (dpd_rst)
+    if (dpd_rst) begin
       table_held <= '0;
-    else
+      gain <= '0;
+    end else begin
       table_held <= table_read;
+      gain <= table_held[0] | table_held[1] | table_held[2] | table_held[3];
+    end
 
-  assign gain = table_held[0] | table_held[1] | table_held[2] | table_held[3];
-
+  // The sample select is registered from the slot one cycle ahead. yosys
+  // merges the slot registers of all eight engines, so this select reaches
+  // every engine over a long route.
   logic [1:0] sample_slot;
 
-  always_comb begin
-    sample_slot = '0;
-    for (int k = 1; k < 4; k++)
-      if (active[k])
-        sample_slot = 2'(k);
-  end
+  always_ff @(posedge dpd_clk)
+    if (dpd_rst)
+      sample_slot <= '0;
+    else if (slot[1])
+      sample_slot <= 2'd3;
+    else if (slot[0])
+      sample_slot <= 2'd2;
+    else if (start)
+      sample_slot <= 2'd1;
+    else
+      sample_slot <= '0;
 
   logic signed [15:0] sample_i;
   logic signed [15:0] sample_q;
@@ -89,16 +99,14 @@ module dpd_stream (
   logic signed [15:0] aligned_q;
   logic signed [15:0] waiting_i;
   logic signed [15:0] waiting_q;
+  logic signed [15:0] delayed_i;
+  logic signed [15:0] delayed_q;
+  logic signed [16:0] aligned_ab;
   logic signed [16:0] gain_i;
-  logic signed [16:0] gain_q;
+  logic signed [17:0] gain_dc;
+  logic signed [17:0] gain_cd;
 
   // complex product, three multipliers
-  logic signed [15:0] product_a;
-  logic signed [15:0] product_b;
-  logic signed [16:0] product_ab;
-  logic signed [16:0] product_c;
-  logic signed [17:0] product_dc;
-  logic signed [17:0] product_cd;
   logic signed [33:0] k1;
   logic signed [33:0] k2;
   logic signed [33:0] k3;
@@ -116,19 +124,14 @@ module dpd_stream (
       sample_q <= '0;
       aligned_i <= '0;
       aligned_q <= '0;
+      aligned_ab <= '0;
       waiting_i <= '0;
       waiting_q <= '0;
+      delayed_i <= '0;
+      delayed_q <= '0;
       gain_i <= '0;
-      gain_q <= '0;
-      product_a <= '0;
-      product_b <= '0;
-      product_ab <= '0;
-      product_c <= '0;
-      product_dc <= '0;
-      product_cd <= '0;
-      k1 <= '0;
-      k2 <= '0;
-      k3 <= '0;
+      gain_dc <= '0;
+      gain_cd <= '0;
       k1_held <= '0;
       k2_held <= '0;
       k3_held <= '0;
@@ -142,23 +145,15 @@ module dpd_stream (
 
       waiting_i <= sample_i;
       waiting_q <= sample_q;
-      aligned_i <= waiting_i;
-      aligned_q <= waiting_q;
+      delayed_i <= waiting_i;
+      delayed_q <= waiting_q;
+      aligned_i <= delayed_i;
+      aligned_q <= delayed_q;
+      aligned_ab <= 17'(delayed_i) + 17'(delayed_q);
       gain_i <= gain[33:17];
-      gain_q <= gain[16:0];
+      gain_dc <= 18'(signed'(gain[16:0])) - 18'(signed'(gain[33:17]));
+      gain_cd <= 18'(signed'(gain[33:17])) + 18'(signed'(gain[16:0]));
 
-      product_a <= aligned_i;
-      product_b <= aligned_q;
-      product_ab <= 17'(aligned_i) + 17'(aligned_q);
-      product_c <= gain_i;
-      product_dc <= 18'(gain_q) - 18'(gain_i);
-      product_cd <= 18'(gain_i) + 18'(gain_q);
-
-      k1 <= product_c * product_ab;
-      k2 <= product_a * product_dc;
-      k3 <= product_b * product_cd;
-
-      // one more stage so that the product registers can sit by the multiplier
       k1_held <= k1;
       k2_held <= k2;
       k3_held <= k3;
@@ -167,9 +162,33 @@ module dpd_stream (
       part_im <= 35'(k1_held) + 35'(k2_held);
 
       // the rounding constant seeds each sum
-      sum_re <= (stage_valid[6] ? 37'sd8192 : sum_re) + 37'(part_re);
-      sum_im <= (stage_valid[6] ? 37'sd8192 : sum_im) + 37'(part_im);
+      sum_re <= (stage_valid[7] ? 37'sd8192 : sum_re) + 37'(part_re);
+      sum_im <= (stage_valid[7] ? 37'sd8192 : sum_im) + 37'(part_im);
     end
+
+  dsp_multiply #(.A_WIDTH(17), .B_WIDTH(17)) multiply_k1 (
+    .clk     (dpd_clk),
+    .rst     (dpd_rst),
+    .a       (gain_i),
+    .b       (aligned_ab),
+    .product (k1)
+  );
+
+  dsp_multiply #(.A_WIDTH(16), .B_WIDTH(18)) multiply_k2 (
+    .clk     (dpd_clk),
+    .rst     (dpd_rst),
+    .a       (aligned_i),
+    .b       (gain_dc),
+    .product (k2)
+  );
+
+  dsp_multiply #(.A_WIDTH(16), .B_WIDTH(18)) multiply_k3 (
+    .clk     (dpd_clk),
+    .rst     (dpd_rst),
+    .a       (aligned_q),
+    .b       (gain_cd),
+    .product (k3)
+  );
 
   // round and saturate
   function automatic logic signed [15:0] saturate(input logic signed [22:0] value);
@@ -184,8 +203,8 @@ module dpd_stream (
       out_i <= '0;
       out_q <= '0;
     end else begin
-      out_valid <= stage_valid[10];
-      if (stage_valid[10]) begin
+      out_valid <= stage_valid[11];
+      if (stage_valid[11]) begin
         out_i <= saturate(sum_re[36:14]);
         out_q <= saturate(sum_im[36:14]);
       end

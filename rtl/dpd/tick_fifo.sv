@@ -13,6 +13,7 @@ module tick_fifo
   input  logic                pop,
   output tick_t               head,
   output logic                head_valid,
+  output logic                head_new,
   output logic [DEPTH_LOG2:0] level
 );
 
@@ -58,23 +59,38 @@ module tick_fifo
     write_gray_sync <= write_gray_meta;
   end
 
+  // The decoded pointer is registered. It stays out of dpd_rst because the
+  // reader flushes to it.
   logic [DEPTH_LOG2:0] write_seen;
-  assign write_seen = from_gray(write_gray_sync);
+
+  always_ff @(posedge dpd_clk)
+    write_seen <= from_gray(write_gray_sync);
 
   // read side, head register in front of the array
+  // The head loads at most every other cycle, which is enough because the
+  // release takes a tick at most every third cycle. The comparison is then
+  // made a cycle early against the pointer as it will be, and the load that
+  // fans out to every head bit starts from registers only.
   logic [DEPTH_LOG2:0] read_binary;
   logic                available;
   logic                load;
 
-  assign available = read_binary != write_seen;
-  assign load = available && (!head_valid || pop);
+  always_ff @(posedge dpd_clk)
+    if (dpd_rst)
+      available <= 1'b0;
+    else
+      available <= read_binary != from_gray(write_gray_sync);
+
+  assign load = available && !head_new && (!head_valid || pop);
 
   // A dpd reset flushes: the reader jumps to the pointer it sees.
   always_ff @(posedge dpd_clk)
     if (dpd_rst) begin
       read_binary <= write_seen;
       head_valid <= 1'b0;
+      head_new <= 1'b0;
     end else begin
+      head_new <= load;
       if (load)
         read_binary <= read_binary + 1'b1;
       if (load)

@@ -14,6 +14,7 @@ module tick_release
 
   input  tick_t               head,
   input  logic                head_valid,
+  input  logic                head_new,
   input  logic [DEPTH_LOG2:0] level,
   output logic                pop,
 
@@ -41,10 +42,10 @@ module tick_release
   localparam int DEPTH = 2 ** DEPTH_LOG2;
 
   // The marker strobe comes MARKER_LATENCY after the resolved cycle and the
-  // output strobe one cycle after the decision. Delays below 22 are raised to
-  // 22, so that at least three zero ticks clear the predistorter history
+  // output strobe two cycles after the decision. Delays below 23 are raised to
+  // 23, so that at least three zero ticks clear the predistorter history
   // before the release and the grid strobe before it can be held back.
-  localparam int DELAY_OFFSET = MARKER_LATENCY + 2;
+  localparam int DELAY_OFFSET = MARKER_LATENCY + 3;
   localparam int DELAY_MINIMUM = 16;
 
   typedef enum logic [1:0] {
@@ -80,10 +81,10 @@ module tick_release
   logic       hold_ready;
 
   // hold_ready and next_number are taken a cycle early to keep the arming
-  // decision short, which is safe because markers come 80 cycles apart
-  assign on_time = frame_phase == 7'(FRAME_CYCLES - 1);
+  // decision short, which is safe because markers come 80 cycles apart.
+  // on_time and lost are registered a cycle ahead from the grid and marker
+  // counts, so locked takes effect one cycle later.
   assign in_sequence = marker_number == next_number;
-  assign lost = !locked || since_marker >= 8'(LOSS_CYCLES);
   assign hold_needed = (hold_frames == '0) ? 8'd1 : hold_frames;
   assign held = hold_count >= hold_needed;
 
@@ -94,8 +95,12 @@ module tick_release
       hold_count <= '0;
       next_number <= '0;
       hold_ready <= 1'b0;
+      on_time <= 1'b0;
+      lost <= 1'b1;
     end else begin
       hold_ready <= hold_count + 8'd1 >= hold_needed;
+      on_time <= !(marker_strobe && state == HOLD) && frame_phase == 7'(FRAME_CYCLES - 2);
+      lost <= !locked || (!marker_strobe && since_marker >= 8'(LOSS_CYCLES - 1));
 
       // the grid follows every marker only while not armed
       if (marker_strobe && state == HOLD)
@@ -123,6 +128,8 @@ module tick_release
   // tick grid
   logic [1:0]  since_strobe;
   logic [11:0] delay_count;
+  logic        count_zero;
+  logic        count_low;
   logic [11:0] delay_start;
   logic [7:0]  arm_frame;
   logic [7:0]  expected_frame;
@@ -136,22 +143,38 @@ module tick_release
   logic fire;
   logic take_head;
 
-  assign head_is_start = head_valid && head.frame_start && head.frame == arm_frame;
+  // The pop is registered because its load of the FIFO head fans out to every
+  // head bit. The head is not used in the cycle after a pop, when the FIFO
+  // still shows the entry that was taken, nor in the cycle after a load or an
+  // arming, while the frame comparisons below are registered.
+  logic head_ready;
+  logic pop_next;
+  logic arming;
+  logic just_armed;
+  logic start_match;
+  logic expected_match;
+
+  assign head_ready = head_valid && !pop && !head_new && !just_armed;
+  assign head_is_start = head_ready && start_match;
   assign grid_due = since_strobe == 2'd3;
-  assign suppress = state == ARMED && delay_count != '0 && delay_count < 12'd4;
-  assign release_now = state == ARMED && delay_count == '0;
+  // count_zero and count_low follow delay_count == 0 and 1 to 3
+  assign suppress = state == ARMED && count_low;
+  assign release_now = state == ARMED && count_zero;
   assign fire = release_now || (grid_due && !suppress);
+
+  assign arming = state == HOLD && marker_strobe && on_time && in_sequence && !lost && !seq_mute &&
+                  hold_ready;
 
   // head use per state
   always_comb begin
     take_head = 1'b0;
-    pop = 1'b0;
+    pop_next = 1'b0;
     case (state)
-      HOLD:    pop = head_valid;
-      ARMED:   pop = release_now ? head_is_start : (head_valid && !head_is_start);
+      HOLD:    pop_next = head_ready;
+      ARMED:   pop_next = release_now ? head_is_start : (head_ready && !head_is_start);
       default: begin
-        take_head = fire && head_valid;
-        pop = take_head;
+        take_head = fire && head_ready;
+        pop_next = take_head;
       end
     endcase
     if (release_now && head_is_start)
@@ -165,23 +188,41 @@ module tick_release
   logic overflow;
 
   assign marker_slip = marker_strobe && !on_time;
-  assign frame_slip = state == RUNNING && fire && head_valid &&
-                      ((tick_index == '0) ? !(head.frame_start && head.frame == expected_frame)
-                                          : head.frame_start);
-  assign underflow = (state == RUNNING && fire && !head_valid) || (release_now && !head_is_start);
+  assign frame_slip = state == RUNNING && fire && head_ready &&
+                      ((tick_index == '0) ? !expected_match : head.frame_start);
+  assign underflow = (state == RUNNING && fire && !head_ready) || (release_now && !head_is_start);
   assign overflow = level >= (DEPTH_LOG2 + 1)'(DEPTH - 1);
 
   logic slip_fault;
   logic loss_fault;
 
-  assign slip_fault = (state == ARMED || state == RUNNING) && (marker_slip || frame_slip);
-  assign loss_fault = (state == ARMED || state == RUNNING) && (lost || underflow || overflow) && !slip_fault;
+  // A fault while running closes through its registered event, one cycle
+  // later, which keeps the fault logic out of the state register. armed and
+  // run are masked in that cycle, so they still fall in the cycle after the
+  // fault.
+  logic checking;
+  logic closing_pending;
 
-  tick_t zero_tick;
+  assign closing_pending = state == RUNNING && (slip_event || loss_event);
+  assign checking = state == ARMED || (state == RUNNING && !closing_pending);
+  assign slip_fault = checking && (marker_slip || frame_slip);
+  assign loss_fault = checking && (lost || underflow || overflow) && !slip_fault;
+
+  // output
+  // The decision is registered before it selects the 274 output bits. The
+  // head it took is still at the FIFO head in the next cycle, because the pop
+  // is registered too.
+  logic               fire_held;
+  logic               take_held;
+  logic               released_held;
+  logic [STREAMS-1:0] zero_bank;
+  tick_t              zero_tick;
+  logic [DEPTH_LOG2:0] fill_taken;
+  logic               running_seen;
 
   always_comb begin
     zero_tick = '0;
-    zero_tick.bank = last_bank;
+    zero_tick.bank = zero_bank;
   end
 
   always_ff @(posedge dpd_clk)
@@ -189,11 +230,18 @@ module tick_release
       state <= HOLD;
       since_strobe <= '0;
       delay_count <= '0;
+      count_zero <= 1'b1;
+      count_low <= 1'b0;
       delay_start <= 12'(DELAY_MINIMUM);
       arm_frame <= '0;
       expected_frame <= '0;
       tick_index <= '0;
       last_bank <= '0;
+      pop <= 1'b0;
+      fire_held <= 1'b0;
+      take_held <= 1'b0;
+      released_held <= 1'b0;
+      zero_bank <= '0;
       out_tick <= '0;
       out_strobe <= 1'b0;
       out_released <= 1'b0;
@@ -201,20 +249,51 @@ module tick_release
       loss_event <= 1'b0;
       release_frame <= '0;
       release_fill <= '0;
+      fill_taken <= '0;
+      running_seen <= 1'b0;
+      just_armed <= 1'b0;
+      start_match <= 1'b0;
+      expected_match <= 1'b0;
     end else begin
+      just_armed <= arming;
+      start_match <= head.frame_start && head.frame == arm_frame;
+      expected_match <= head.frame_start && head.frame == expected_frame;
+
       delay_start <= (release_delay > 12'(DELAY_OFFSET + DELAY_MINIMUM)) ? release_delay - 12'(DELAY_OFFSET)
                                                                          : 12'(DELAY_MINIMUM);
       slip_event <= slip_fault;
       loss_event <= loss_fault;
 
       since_strobe <= fire ? 2'd0 : ((since_strobe == 2'd3) ? since_strobe : since_strobe + 1'b1);
+      pop <= pop_next;
       if (pop)
         last_bank <= head.bank;
 
-      out_strobe <= fire;
-      if (fire) begin
-        out_tick <= take_head ? head : zero_tick;
-        out_released <= state == RUNNING || state == CLOSING || (release_now && head_is_start);
+      // the fill is taken at every release attempt and kept once it ran
+      if (release_now)
+        fill_taken <= level;
+      running_seen <= state == RUNNING;
+      if (state == RUNNING && !running_seen) begin
+        release_frame <= arm_frame;
+        release_fill <= fill_taken;
+      end
+
+      fire_held <= fire;
+      take_held <= take_head;
+      released_held <= state == RUNNING || state == CLOSING || (release_now && head_is_start);
+      zero_bank <= last_bank;
+
+      out_strobe <= fire_held;
+      if (fire_held) begin
+        out_tick <= take_held ? head : zero_tick;
+        out_released <= released_held;
+      end
+
+      // set at every release attempt, because a faulted one returns to HOLD
+      // and the next release sets them again
+      if (release_now) begin
+        tick_index <= 5'd1;
+        expected_frame <= arm_frame + 1'b1;
       end
 
       if (fire && state == RUNNING) begin
@@ -223,31 +302,30 @@ module tick_release
           expected_frame <= expected_frame + 1'b1;
       end
 
-      if (state == ARMED && delay_count != '0)
+      if (state == ARMED && !count_zero) begin
         delay_count <= delay_count - 1'b1;
+        count_zero <= delay_count == 12'd1;
+        count_low <= delay_count >= 12'd2 && delay_count <= 12'd4;
+      end
 
       case (state)
         HOLD:
-          if (marker_strobe && on_time && in_sequence && !lost && !seq_mute &&
-              hold_ready) begin
+          if (arming) begin
             state <= ARMED;
             arm_frame <= marker_number;
             delay_count <= delay_start;
+            count_zero <= 1'b0;
+            count_low <= 1'b0;
           end
 
         ARMED:
           if (slip_fault || loss_fault || seq_mute)
             state <= HOLD;
-          else if (release_now) begin
+          else if (release_now)
             state <= RUNNING;
-            tick_index <= 5'd1;
-            expected_frame <= arm_frame + 1'b1;
-            release_frame <= arm_frame;
-            release_fill <= level;
-          end
 
         RUNNING:
-          if (slip_fault || loss_fault || seq_mute)
+          if (closing_pending || seq_mute)
             state <= CLOSING;
 
         CLOSING:
@@ -256,7 +334,7 @@ module tick_release
       endcase
     end
 
-  assign armed = state == ARMED || state == RUNNING;
-  assign run = state == RUNNING;
+  assign armed = state == ARMED || (state == RUNNING && !closing_pending);
+  assign run = state == RUNNING && !closing_pending;
 
 endmodule

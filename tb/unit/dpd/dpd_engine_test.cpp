@@ -175,6 +175,9 @@ public:
             const int engine = VARIANT == 0 ? s : s / 2;
             result.y[s] = engines[engine].push(tick.x[s], s, (tick.bank >> s) & 1);
         }
+        // +bad_expected corrupts one expected sample, so the bench must fail
+        if (corrupt && ++released_ticks == 1000)
+            result.y[3].q ^= 1;
         return result;
     }
 
@@ -222,6 +225,8 @@ public:
     std::vector<seginus::Predistorter> engines;
     std::deque<Expected> expected;
     bool paused = true;
+    bool corrupt = false;
+    long released_ticks = 0;
     long cycles = 0;
     long first_in = -1;
     long first_out = -1;
@@ -266,6 +271,7 @@ int main(int argc, char** argv)
     Verilated::commandArgs(argc, argv);
     std::mt19937 random(12345 + VARIANT);
     Bench bench;
+    bench.corrupt = Verilated::commandArgsPlusMatch("bad_expected")[0] != '\0';
     bench.reset();
 
     // unity tables after configuration
@@ -298,7 +304,13 @@ int main(int argc, char** argv)
         ++bench.failed;
         std::printf("FAIL %zu ticks never came out\n", bench.expected.size());
     }
-    std::printf("dpd_engine variant %d: latency %ld cycles, %d ticks checked, %d failed\n", VARIANT,
-                bench.first_out - bench.first_in, bench.checked, bench.failed);
-    return (bench.failed == 0 && bench.checked > 3000) ? 0 : 1;
+    if (bench.checked <= 3000) {
+        ++bench.failed;
+        std::printf("FAIL only %d ticks checked\n", bench.checked);
+    }
+    std::printf("dpd_engine variant %d: latency %ld cycles, %d ticks checked\n", VARIANT,
+                bench.first_out - bench.first_in, bench.checked);
+    std::printf("engine_%c: %d passed, %d failed\n", VARIANT == 0 ? 'a' : 'b', bench.checked - bench.failed,
+                bench.failed);
+    return bench.failed == 0 ? 0 : 1;
 }

@@ -98,6 +98,9 @@ public:
             frame.word[s / 2][2 * (s % 2)] = static_cast<uint16_t>(z.i);
             frame.word[s / 2][2 * (s % 2) + 1] = static_cast<uint16_t>(z.q);
         }
+        // +bad_expected corrupts one expected word, so the bench must fail
+        if (corrupt && ticks == 1000)
+            frame.word[2][1] ^= 1;
         expected.push_back(frame);
         ++ticks;
 
@@ -173,6 +176,7 @@ public:
     std::unique_ptr<Vformatter_bench> dut;
     seginus::Complex trim[kStreams];
     seginus::Ramp ramp;
+    bool corrupt = false;
     long ticks = 0;
     long last_gap = -1;
     Dac dacs[4];
@@ -207,6 +211,7 @@ int main(int argc, char** argv)
     Verilated::commandArgs(argc, argv);
     std::mt19937 random(777);
     Bench bench;
+    bench.corrupt = Verilated::commandArgsPlusMatch("bad_expected")[0] != '\0';
 
     for (int s = 0; s < kStreams; ++s)
         bench.set_trim(s, 16384, 0);
@@ -238,6 +243,10 @@ int main(int argc, char** argv)
         ++bench.failed;
         std::printf("FAIL %zu frames never came out\n", bench.expected.size());
     }
-    std::printf("ramp and formatter: %d frames checked, %d failed\n", bench.checked, bench.failed);
-    return (bench.failed == 0 && bench.checked == 3600) ? 0 : 1;
+    if (bench.checked != 3600) {
+        ++bench.failed;
+        std::printf("FAIL %d frames checked, 3600 sent\n", bench.checked);
+    }
+    std::printf("formatter: %d passed, %d failed\n", bench.checked - bench.failed, bench.failed);
+    return bench.failed == 0 ? 0 : 1;
 }

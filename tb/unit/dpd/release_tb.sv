@@ -1,6 +1,8 @@
 `timescale 1ps/1fs
 
-module release_tb;
+module release_tb #(
+  parameter int VARIANT = 0
+);
   import seginus_pkg::*;
 
   int passed = 0;
@@ -86,8 +88,27 @@ module release_tb;
     end
   end
 
-  // loop side, tick k written 2 us after the start of its frame
-  localparam real UPSTREAM = 2.0e6;
+  // loop side
+  // Tick k is written upstream after the marker of its frame. The window is
+  // the marker to reader figure of the link chapter plus the interpolator and
+  // both passes in loop cycles.
+  real upstream_early;
+  real upstream_late;
+  real upstream;
+  real upstream_next;
+
+  // +bad_expected takes the core latency of the other variant, so the bench
+  // must fail
+  initial begin
+    bit bad;
+    int core_cycles;
+    bad = $test$plusargs("bad_expected") != 0;
+    core_cycles = ((VARIANT == 0) ^ bad) ? 318 : 219;
+    upstream_early = 1134.0e3 + core_cycles * LOOP_PERIOD;
+    upstream_late = 1263.0e3 + core_cycles * LOOP_PERIOD;
+    upstream = (upstream_early + upstream_late) / 2.0;
+    upstream_next = upstream;
+  end
 
   tick_t loop_tick;
   logic  loop_strobe = 1'b0;
@@ -113,7 +134,7 @@ module release_tb;
       if (loop_phase == 0) begin
         // the tick due now, so the stream keeps its place across pauses
         int due;
-        due = int'($floor(($realtime - LINK_START - UPSTREAM) / (DPD_PERIOD * 4.0)));
+        due = int'($floor(($realtime - LINK_START - upstream) / (DPD_PERIOD * 4.0)));
         if (due >= 0) begin
           loop_tick <= make_tick(due);
           loop_strobe <= loop_running;
@@ -170,7 +191,7 @@ module release_tb;
   logic [15:0] dac_data;
   logic [3:0]  dac_clock;
 
-  dpd_path #(.VARIANT(0), .RELEASE_DELAY_RESET(300)) dut (
+  dpd_path #(.VARIANT(VARIANT)) dut (
     .loop_clk,
     .loop_rst,
     .loop_tick,
@@ -301,6 +322,7 @@ module release_tb;
     link_shift = shift;
     @(negedge dpd_clk);
     dpd_rst = 1'b1;
+    upstream = upstream_next;
     repeat (8) @(negedge dpd_clk);
     dpd_rst = 1'b0;
     repeat (4) @(negedge dpd_clk);
@@ -318,6 +340,49 @@ module release_tb;
     check(release_tick % 20 == 0, "release starts on a frame start");
   endtask
 
+  // FIFO fill at the release, head included, with the reset delay of the
+  // variant at one end of the upstream window
+  localparam int FILL_LOW = 13;
+  localparam int FILL_HIGH = 17;
+
+  task automatic fill_at(input real at, input string what);
+    real unused_latency;
+    logic [31:0] status;
+    logic [31:0] value;
+    upstream_next = at;
+    lock_once(0.1 * DPD_PERIOD, 2'd0, unused_latency, status);
+    register_read(16'h0009, value);
+    $display("%s upstream %0.3f us: RELEASE_FILL %0d", what, at / 1.0e6, value);
+    check(value >= FILL_LOW && value <= FILL_HIGH, $sformatf("RELEASE_FILL %0d with the %s upstream latency", value, what));
+    #(5.0e6);
+    register_read(16'h0000, status);
+    check(status[0] && !status[1], $sformatf("still running 5 us after the release, %s upstream", what));
+    register_read(16'h0003, value);
+    check(value == 32'd0, $sformatf("no slip, %s upstream", what));
+    register_read(16'h0004, value);
+    check(value == 32'd0, $sformatf("no loss, %s upstream", what));
+  endtask
+
+  // the reset delay of the other variant must fail here: the FIFO overflows
+  // in variant B and the frame start comes too late in variant A
+  task automatic other_delay();
+    bit ok;
+    logic [31:0] value;
+    @(negedge dpd_clk);
+    dpd_rst = 1'b1;
+    repeat (8) @(negedge dpd_clk);
+    dpd_rst = 1'b0;
+    repeat (4) @(negedge dpd_clk);
+    register_read(16'h0001, value);
+    check(value == (VARIANT == 0 ? 32'd636 : 32'd504), $sformatf("reset RELEASE_DELAY %0d", value));
+    register_write(16'h0001, VARIANT == 0 ? 32'd504 : 32'd636);
+    register_write(16'h0002, 32'd4);
+    wait_release(20, ok);
+    check(!ok, "no release with the other variant's delay");
+    register_read(16'h0004, value);
+    check(value != 32'd0, "the other variant's delay counts losses");
+  endtask
+
   logic [31:0] status;
   logic [31:0] value;
   real latency_nominal;
@@ -330,6 +395,11 @@ module release_tb;
     host_rst = 1'b0;
     loop_rst = 1'b0;
     link_locked = 1'b1;
+
+    fill_at(upstream_early, "early");
+    fill_at(upstream_late, "late");
+    other_delay();
+    upstream_next = (upstream_early + upstream_late) / 2.0;
 
     // several marker phases within one quarter of the nominal phase 0
     lock_once(0.1 * DPD_PERIOD, 2'd0, latency_nominal, status);
@@ -459,7 +529,7 @@ module release_tb;
       check(ok, "re-armed after the sequenced reset");
     end
 
-    $display("release_tb: %0d passed, %0d failed", passed, failed);
+    $display("release_%s: %0d passed, %0d failed", VARIANT == 0 ? "a" : "b", passed, failed);
     if (failed != 0 || passed == 0)
       $fatal(1, "release_tb failed");
     $finish;

@@ -24,11 +24,26 @@ one-cycle-old values are exact at every marker.
 Info: Max frequency for clock 'dpd_clk': 164.91 MHz (PASS at 164.02 MHz)
 ```
 
+The margin was 0.9 MHz on one seed. The unit's ports are not timed out of
+context, and inside dpd_path the paths from the FIFO head through the
+release decision failed at 100 to 163 MHz. The changes made there (dpd_path
+record) registered `pop`, the output selection, the marker grid match, the
+loss condition, the `delay_count` tests, the frame comparisons on the head
+and the store of the fill and frame at a release. The unit alone was run
+again with them, with `make ooc RTL_FILES=tb/unit/dpd/ooc/dpd_ooc.f
+UNIT=tick_release CLOCKS="dpd_clk=164"`, and passed with the worst path from
+the tick index into the state register:
+
+```
+Info:   clk-to-q  0.40  0.40 Source tick_index_TRELLIS_FF_Q_2.Q
+Info:      setup  0.00  4.93 Source state_TRELLIS_FF_Q_1.DI
+Info: Max frequency for clock 'dpd_clk': 202.92 MHz (PASS at 164.02 MHz)
+```
+
 | Run    | Fmax dpd_clk | LUT4 | CCU2C | FF  |
 |--------|--------------|------|-------|-----|
 | before | 156.5 MHz    | 433  | 60    | 385 |
 | after  | 164.9 MHz    | 431  | 60    | 385 |
+| third  | 202.9 MHz    | 438  | 70    | 411 |
 
-The margin is 0.9 MHz on one seed. Other seeds were not run. The unit's ports
-are not timed out of context, so the path from the FIFO head register through
-`pop` into the FIFO read pointer is only timed inside `dpd_path`.
+Only seed 1 was run.

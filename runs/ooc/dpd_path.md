@@ -1,0 +1,138 @@
+# dpd_path out of context
+
+nextpnr-ecp5 0.11.1, `--85k --package CABGA756 --speed 8 --placer static
+--out-of-context`, seed 1 unless stated, synthesis by flow/synth.tcl:
+
+```
+make ooc RTL_FILES=tb/unit/dpd/ooc/dpd_ooc.f UNIT=dpd_path PARAMS="VARIANT=0" \
+  CLOCKS="dpd_clk=164 marker_clk=164 loop_clk=123 host_clk=82"
+```
+
+and the same with `VARIANT=1`. nextpnr places an ODDRX2F only beside a
+top-level pad, so the file list replaces the primitive with a register
+stand-in (tb/unit/dpd/ooc/oddrx2f_register.sv) and the paths into the
+serializers are timed as paths into fabric registers. The list turns the
+duplicate definition of ODDRX2F into a warning so that the stand-in is used
+in place of the black box. dac_eclk drives nothing in this netlist and is not
+constrained. The routes from the `word` registers to the IOLOGIC on the right
+edge are timed only in the full design.
+
+## Release and FIFO paths
+
+Joined together, the units failed on paths between them that no unit run
+sees. The first run reached 100.5 MHz on the path from the release decision
+through `pop` and the FIFO `load` to the clock enable of the 274-bit head
+register:
+
+```
+Info:   clk-to-q  0.40  0.40 Source release_unit.delay_count_TRELLIS_FF_Q_3.Q
+Info:    routing  0.79  5.79 Net release_unit.fire (41,29) -> (51,29)
+Info:    routing  1.15  8.10 Net pop (41,29) -> (54,30)
+Info:    routing  1.67  9.95 Net fifo.load (54,30) -> (24,30)
+Info:      setup  0.00  9.95 Source fifo.head_TRELLIS_FF_Q_205.CE
+ERROR: Max frequency for clock    'dpd_clk': 100.48 MHz (FAIL at 164.02 MHz)
+```
+
+The fixes came in steps, each found by the next run:
+
+1. `pop` is a register. The release does not use the head in the cycle of a
+   pop, when the FIFO still shows the entry that was taken.
+2. The release decision is registered before it selects the 274 output bits.
+   The head it took is still at the FIFO head a cycle later, because the pop
+   is registered. The marker-to-release offset grew by one cycle to keep the
+   release at RELEASE_DELAY, and the smallest delay is now 23. The ramp
+   selects its input word a cycle ahead.
+3. The FIFO registers its decoded write pointer. The release registers the
+   marker grid match, the loss condition and the `delay_count` tests one
+   cycle ahead. The address unit counts the pair to square in a register.
+4. The fill and frame of a release are stored one cycle after the release, and
+   the ramp adds its five terms as 2 + 2 + 1 in the first stage.
+5. The frame comparisons on the head are registered, and a new head is used
+   one cycle after it is loaded. The FIFO compares its pointers a cycle ahead
+   and loads at most every other cycle, so `load` starts from registers only.
+   The address unit registers the picked pair before the magnitudes, which
+   adds one cycle to the predistorter.
+6. The release sets the tick index and expected frame at every release
+   attempt, outside the fault decision.
+7. The address unit registers its tap sample select a cycle ahead (the
+   engine's own run, seed 1, failed at 160.8 MHz on it).
+8. A fault while running closes the release through its registered event
+   one cycle later. `armed` and `run` still fall in the cycle after the
+   fault, and the fault is counted once.
+
+The release testbench passes in both variants after each step, with the same
+fills and the same marker-to-release delay.
+
+## Table outputs and the final runs
+
+After step 6, variant B passed at 168.8 MHz and variant A failed at
+158.7 MHz on one EBR output:
+
+```
+Info:   clk-to-q  4.10  4.10 Source engine.engine[2].stream_unit.gain_table[3].gains.0.0.DOA14
+Info:    routing  2.20  6.30 Net engine.engine[2].stream_unit.table_read[116] (120,22) -> (81,23)
+ERROR: Max frequency for clock    'dpd_clk': 158.65 MHz (FAIL at 164.02 MHz)
+```
+
+The EBR has no output register in the yosys mapping and its clock-to-out
+leaves 1.8 to 2.0 ns for the route to `table_held`. The 32 tables fill one
+EBR row here, and the 1,088 `table_held` registers compete for the tiles
+beside them, so the placer sometimes leaves one far away. The same path
+failed in variant A of run 4 and variant B of run 6, and met in the other
+runs from run 5 on. Seed 2 of run 8 met it and failed by 0.03 ns elsewhere
+(163.1 MHz). The EBR output register (REGMODE OUTREG) would remove the
+exposure, but it needs the EBRs instantiated with their initial values and a
+simulation model, and it has not been done.
+
+Run 9 (step 7) failed in variant A at 161.9 MHz on the release state, from
+the tick grid through the frame check of a running release into the state
+register. Step 8 took the fault out of that path. Run 10 passes in both
+variants:
+
+```
+A  Info:   clk-to-q  0.40  0.40 Source registers.hold_frames_TRELLIS_FF_Q_6.Q
+A  Info:      setup  0.00  5.49 Source registers.cfg_rdata_TRELLIS_FF_Q_3.DI
+A  Info: Max frequency for clock    'dpd_clk': 181.98 MHz (PASS at 164.02 MHz)
+B  Info:   clk-to-q  0.40  0.40 Source release_unit.since_strobe_TRELLIS_FF_Q_1.Q
+B  Info:      setup  0.00  5.97 Source release_unit.state_TRELLIS_FF_Q_1.DI
+B  Info: Max frequency for clock    'dpd_clk': 167.64 MHz (PASS at 164.02 MHz)
+```
+
+Variant B's worst path still runs from the tick grid into the state register
+(5.97 ns), 0.13 ns inside the period.
+
+| Run | Change                       | Variant | Fmax dpd_clk | Fmax loop_clk | Fmax host_clk | LUT4 (CCU2C as 2) | FF     |
+|-----|------------------------------|---------|--------------|---------------|---------------|-------------------|--------|
+| 1   | units as closed alone        | A       | 100.5 MHz    | 272.4 MHz     | 257.3 MHz     | 9,767             | 12,423 |
+| 2   | 1, registered pop            | A       | 105.6 MHz    | 230.5 MHz     | 250.0 MHz     | 9,752             | 12,424 |
+| 2   |                              | B       | 103.4 MHz    | 262.1 MHz     | 265.5 MHz     | 9,758             | 11,944 |
+| 3   | 2, registered output select  | A       | 141.4 MHz    | 281.1 MHz     | 258.6 MHz     | 9,654             | 12,435 |
+| 3   |                              | B       | 140.2 MHz    | 248.5 MHz     | 254.1 MHz     | 9,659             | 11,955 |
+| 4   | 3                            | A       | 154.6 MHz    | 270.1 MHz     | 260.4 MHz     | 9,683             | 12,444 |
+| 4   |                              | B       | 167.1 MHz    | 312.8 MHz     | 255.6 MHz     | 9,686             | 11,964 |
+| 5   | 4                            | A       | 162.7 MHz    | 291.6 MHz     | 218.1 MHz     | 9,809             | 12,511 |
+| 5   |                              | B       | 174.0 MHz    | 308.0 MHz     | 255.0 MHz     | 9,836             | 12,031 |
+| 6   | 5, first part (head flags)   | A       | 148.9 MHz    | 212.6 MHz     | 259.5 MHz     | 9,809             | 12,515 |
+| 6   |                              | B       | 139.1 MHz    | 261.8 MHz     | 266.2 MHz     | 9,840             | 12,035 |
+| 7   | 5                            | A       | 173.0 MHz    | 292.2 MHz     | 247.4 MHz     | 9,831             | 12,602 |
+| 7   |                              | B       | 163.1 MHz    | 300.6 MHz     | 280.0 MHz     | 9,820             | 12,122 |
+| 8   | 6                            | A       | 158.7 MHz    | 301.0 MHz     | 257.1 MHz     | 9,833             | 12,602 |
+| 8   |                              | B       | 168.8 MHz    | 286.7 MHz     | 254.1 MHz     | 9,840             | 12,122 |
+| 8   | 6, seed 2                    | A       | 163.1 MHz    | 294.9 MHz     | 256.2 MHz     |                   |        |
+| 9   | 7                            | A       | 161.9 MHz    | 317.7 MHz     | 260.1 MHz     | 9,808             | 12,604 |
+| 9   |                              | B       | 170.8 MHz    | 309.8 MHz     | 263.0 MHz     | 9,820             | 12,124 |
+| 10  | 8                            | A       | 182.0 MHz    | 253.9 MHz     | 290.4 MHz     | 9,815             | 12,604 |
+| 10  |                              | B       | 167.6 MHz    | 294.7 MHz     | 269.0 MHz     | 9,823             | 12,124 |
+
+marker_clk met 522 MHz or more in every run. Every run used 32 EBR, 36
+MULT18X18D and 138 DPR16X4 (the FIFO). The crossings of the report were
+within their bounds in every run (run 10: write pointer into dpd_clk
+0.98 ns routed, marker samplers into dpd_clk 1.19 ns).
+
+The report check (tools/pnrcheck.py) fails every dpd_path run although all
+clocks are met: `path negedge marker_clk -> posedge marker_clk is in the
+report but not in the log`. The marker sampler on the falling marker_clk
+edge feeds its retiming register on the rising edge, nextpnr reports that
+half-cycle path as the marker_clk critical path, and the check takes it for
+a crossing that the log does not list. The path routed in 0.56 ns. Only
+seed 1 was run on the final netlist.
