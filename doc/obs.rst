@@ -44,9 +44,11 @@ decimated sample count when the trigger arrived. The two counts let the host
 place both records on one time base to within the trigger crossing, which is
 two to three adc_clk cycles.
 
-Each record is 8,192 words of ``{I, Q}`` in 16 EBRs, written in its own clock
-and read by the host through the EBR's host_clk port two host_clk cycles after
-the address. A read during a running capture returns the word at that address
+Each record is 8,192 words of ``{I, Q}`` in four banks of four EBRs. Every
+bank takes its own registered copy of the write port and of the host read
+address, so no register drives all sixteen EBRs of a record. The host reads
+through the EBRs' host_clk ports, and the word arrives four host_clk cycles
+after the address. A read during a running capture returns the word at that address
 as it stands, old or new, so the host reads only after the done bit is set. A
 new trigger during a capture restarts both records from index 0.
 

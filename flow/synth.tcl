@@ -8,12 +8,50 @@ foreach item $::env(SYNTH_PARAMS) {
     lappend overrides -G $item
 }
 
+# shell modules stay black boxes here and come in from the shared shell netlist
+set shell_json [expr {[info exists ::env(SHELL_JSON)] ? $::env(SHELL_JSON) : ""}]
+set shell_modules [expr {$shell_json ne "" ? $::env(SHELL_MODULES) : {}}]
+foreach module $shell_modules {
+    lappend overrides --blackboxed-module $module
+}
+
 # primitives come in as black boxes so that their parameters reach the netlist
 set primitives [file join [exec yosys-config --datdir] ecp5 cells_bb.v]
 read_slang -v $primitives -f $files --top $top {*}$overrides
 hierarchy -check -top $top
 
+# registers named *replica* are deliberate copies (local resets, EBR address
+# fan-out) and must survive opt_merge, or each becomes one net of thousands of
+# loads again
+proc
+select -set replicas w:*replica* %ci1 c:* %i
+setattr -set keep 1 @replicas
+
+# read_slang puts the localparams and genvars of a black-boxed module on its
+# instances as parameters, which its unparameterized box rejects, so they are
+# dropped (shell modules are instantiated with their default parameters)
+set scratch [file rootname $json].shell_cells
+foreach module $shell_modules {
+    tee -q -o $scratch dump t:$module
+    set handle [open $scratch]
+    set text [read $handle]
+    close $handle
+    foreach {line name} [regexp -all -inline -line {^\s+parameter (?:signed |real )?\\(\S+)} $text] {
+        setparam -unset $name t:$module
+    }
+}
+file delete $scratch
+
 synth_ecp5 -nowidelut -top $top
+
+if {$shell_json ne ""} {
+    foreach module $shell_modules {
+        delete =$module
+    }
+    read_json $shell_json
+    hierarchy -check -top $top
+}
+
 check -assert
 tee -o [file rootname $json].stat stat
 write_json $json

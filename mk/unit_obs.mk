@@ -9,10 +9,10 @@ UNIT_OBS_TESTS := obs_rx obs_unit monitors
 UNIT_OBS_FLAGS := --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-style \
   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 
-UNIT_OBS_SOURCES_obs_rx := rtl/seginus_pkg.sv tb/prims/iddrx1f.sv \
+UNIT_OBS_SOURCES_obs_rx := rtl/seginus_pkg.sv rtl/dpd/dsp_multiply.sv tb/prims/iddrx1f.sv \
   rtl/obs/halfband_decimator.sv rtl/obs/obs_rx.sv
 UNIT_OBS_SOURCES_obs_unit := $(UNIT_OBS_SOURCES_obs_rx) rtl/obs/obs_unit.sv
-UNIT_OBS_SOURCES_monitors := rtl/seginus_pkg.sv rtl/mon/isqrt_pipe.sv rtl/mon/monitors.sv
+UNIT_OBS_SOURCES_monitors := rtl/seginus_pkg.sv rtl/dpd/dsp_multiply.sv rtl/mon/isqrt_pipe.sv rtl/mon/monitors.sv
 
 define UNIT_OBS_SIM
 $(UNIT_OBS_BUILD)/$(1)/sim: $(UNIT_OBS_SOURCES_$(1)) tb/unit/obs/obs_test_pkg.sv tb/unit/obs/$(1)_tb.sv

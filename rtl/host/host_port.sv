@@ -68,7 +68,7 @@ module host_port
   localparam int LOOP = 1;
   localparam int DPD = 2;
   localparam logic [15:0] SWAP_ADDRESS = 16'hF000;
-  localparam int CAPTURE_WAIT = 4;
+  localparam int CAPTURE_WAIT = 6;
 
   // spi target
   logic        spi_request, spi_write;

@@ -76,11 +76,11 @@ module monitors
   assign window_last = window_log2 > 5'd16 ? 17'h0ffff : (17'd1 << window_log2) - 17'd1;
 
   // energy per stream, one multiplier over two cycles
-  logic [2:0] phase;
+  logic [3:0] phase;
 
   always_ff @(posedge dpd_clk) begin
     if (dpd_rst) phase <= '0;
-    else         phase <= {phase[1:0], in_tick};
+    else         phase <= {phase[2:0], in_tick};
   end
 
   logic [STREAMS-1:0][47:0] power_latched;
@@ -93,9 +93,13 @@ module monitors
     logic signed [31:0] product;
     logic [31:0]        energy_partial, energy;
     logic               energy_valid;
+    logic               reset_replica;
+
+    always_ff @(posedge dpd_clk)
+      reset_replica <= dpd_rst;
 
     always_ff @(posedge dpd_clk) begin
-      if (dpd_rst) begin
+      if (reset_replica) begin
         sample_i <= '0;
         sample_q <= '0;
       end else if (in_tick) begin
@@ -106,18 +110,20 @@ module monitors
 
     assign operand = phase[0] ? sample_i : sample_q;
 
+    dsp_multiply #(.A_WIDTH(16), .B_WIDTH(16)) square (
+      .clk(dpd_clk), .rst(reset_replica), .a(operand), .b(operand), .product(product)
+    );
+
     always_ff @(posedge dpd_clk) begin
-      if (dpd_rst) begin
-        product        <= '0;
+      if (reset_replica) begin
         energy_partial <= '0;
         energy         <= '0;
         energy_valid   <= 1'b0;
       end else begin
-        product <= operand * operand;
-        if (phase[1])
-          energy_partial <= product;
-        energy_valid <= phase[2];
         if (phase[2])
+          energy_partial <= product;
+        energy_valid <= phase[3];
+        if (phase[3])
           energy <= energy_partial + product;
       end
     end
@@ -127,7 +133,7 @@ module monitors
     logic [16:0] count;
 
     always_ff @(posedge dpd_clk) begin
-      if (dpd_rst) begin
+      if (reset_replica) begin
         accumulator           <= '0;
         count                 <= '0;
         power_latched[stream] <= '0;
@@ -145,7 +151,7 @@ module monitors
 
     // peak hold
     always_ff @(posedge dpd_clk) begin
-      if (dpd_rst || clear_peaks)
+      if (reset_replica || clear_peaks)
         peak[stream] <= '0;
       else if (energy_valid && energy > peak[stream])
         peak[stream] <= energy;
@@ -161,7 +167,7 @@ module monitors
     );
 
     always_ff @(posedge dpd_clk) begin
-      if (dpd_rst) bin_valid_pipe <= '0;
+      if (reset_replica) bin_valid_pipe <= '0;
       else         bin_valid_pipe <= {bin_valid_pipe[3:0], energy_valid};
     end
 
@@ -182,7 +188,7 @@ module monitors
       read_data <= counts[read_address];
 
     always_ff @(posedge dpd_clk) begin
-      if (dpd_rst) begin
+      if (reset_replica) begin
         update_read    <= 1'b0;
         update_address <= '0;
       end else begin

@@ -74,10 +74,10 @@ module halfband_decimator
     end
   end
 
-  // i in the first cycle, q in the second
+  // i in the first cycle, q in the second, registered inside the multipliers
   logic signed [34:0] product [HB2_TAPS];
-  logic signed [15:0] centre_held;
-  logic               product_valid, product_is_q;
+  logic signed [15:0] centre_early, centre_held;
+  logic [1:0]         product_valid, product_is_q;
 
   logic signed [16:0] operand [HB2_TAPS];
 
@@ -85,19 +85,23 @@ module halfband_decimator
     for (int t = 0; t < HB2_TAPS; t++)
       operand[t] = phase[0] ? pair_i[t] : pair_q[t];
 
+  for (genvar t = 0; t < HB2_TAPS; t++) begin : g_tap
+    dsp_multiply #(.A_WIDTH(17), .B_WIDTH(18)) multiply (
+      .clk, .rst, .a(operand[t]), .b(HB2_COEF[t]), .product(product[t])
+    );
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int t = 0; t < HB2_TAPS; t++)
-        product[t] <= '0;
+      centre_early  <= '0;
       centre_held   <= '0;
-      product_valid <= 1'b0;
-      product_is_q  <= 1'b0;
+      product_valid <= '0;
+      product_is_q  <= '0;
     end else begin
-      for (int t = 0; t < HB2_TAPS; t++)
-        product[t] <= operand[t] * HB2_COEF[t];
-      centre_held   <= phase[0] ? centre_i : centre_q;
-      product_valid <= phase[0] | phase[1];
-      product_is_q  <= phase[1];
+      centre_early  <= phase[0] ? centre_i : centre_q;
+      centre_held   <= centre_early;
+      product_valid <= {product_valid[0], phase[0] | phase[1]};
+      product_is_q  <= {product_is_q[0], phase[1]};
     end
   end
 
@@ -122,9 +126,9 @@ module halfband_decimator
       out_valid <= 1'b0;
     end else begin
       out_valid <= 1'b0;
-      if (product_valid && !product_is_q)
+      if (product_valid[1] && !product_is_q[1])
         out_i <= saturate(shifted);
-      if (product_valid && product_is_q) begin
+      if (product_valid[1] && product_is_q[1]) begin
         out_q     <= saturate(shifted);
         out_valid <= 1'b1;
       end

@@ -82,34 +82,40 @@ module obs_rx (
     end
   end
 
-  // mixer
-  logic signed [29:0] product_i, product_q;
+  // mixer, registered inside the multipliers
+  logic signed [29:0] product_i;
+  logic signed [30:0] product_q;
   logic signed [15:0] mixed_i, mixed_q;
-  logic               product_valid, mixed_valid;
+  logic [1:0]         product_valid;
+  logic               mixed_valid;
 
-  function automatic logic signed [15:0] round_mix(input logic signed [29:0] value);
-    logic signed [29:0] shifted;
-    shifted = (value + 30'sd4096) >>> 13;
-    if (shifted > 30'sd32767)       return 16'sd32767;
-    else if (shifted < -30'sd32768) return -16'sd32768;
+  function automatic logic signed [15:0] round_mix(input logic signed [30:0] value);
+    logic signed [30:0] shifted;
+    shifted = (value + 31'sd4096) >>> 13;
+    if (shifted > 31'sd32767)       return 16'sd32767;
+    else if (shifted < -31'sd32768) return -16'sd32768;
     else                            return shifted[15:0];
   endfunction
 
+  dsp_multiply #(.A_WIDTH(14), .B_WIDTH(16)) multiply_i (
+    .clk(adc_clk), .rst(adc_rst), .a(sample_delayed), .b(cosine), .product(product_i)
+  );
+
+  dsp_multiply #(.A_WIDTH(14), .B_WIDTH(17)) multiply_q (
+    .clk(adc_clk), .rst(adc_rst), .a(sample_delayed), .b(-17'(sine)), .product(product_q)
+  );
+
   always_ff @(posedge adc_clk) begin
     if (adc_rst) begin
-      product_i     <= '0;
-      product_q     <= '0;
-      product_valid <= 1'b0;
+      product_valid <= '0;
       mixed_i       <= '0;
       mixed_q       <= '0;
       mixed_valid   <= 1'b0;
     end else begin
-      product_i     <= sample_delayed * cosine;
-      product_q     <= -(sample_delayed * sine);
-      product_valid <= mix_valid;
-      mixed_i       <= round_mix(product_i);
+      product_valid <= {product_valid[0], mix_valid};
+      mixed_i       <= round_mix(31'(product_i));
       mixed_q       <= round_mix(product_q);
-      mixed_valid   <= product_valid;
+      mixed_valid   <= product_valid[1];
     end
   end
 

@@ -41,6 +41,7 @@ module obs_unit
   logic [15:0] capture_delay;
   logic [15:0] trigger_count;
   logic        observation_done, observation_running;
+  logic [1:0]  observation_written;
 
   always_ff @(posedge adc_clk) begin
     if (adc_rst) begin
@@ -66,7 +67,7 @@ module obs_unit
             2'd0:    adc_cfg_rdata <= nco_freq;
             2'd1:    adc_cfg_rdata <= {31'd0, second_stage};
             2'd2:    adc_cfg_rdata <= {16'd0, capture_delay};
-            default: adc_cfg_rdata <= {observation_done, observation_running, 14'd0, trigger_count};
+            default: adc_cfg_rdata <= {observation_written[1], observation_running, 14'd0, trigger_count};
           endcase
         end
       end
@@ -93,9 +94,14 @@ module obs_unit
   logic [2:0]  reference_stream;
   logic        reference_pair, reference_output;
   logic        reference_running, reference_done;
+  logic [1:0]  reference_written;
   logic [13:0] reference_index;
   logic [15:0] tick_count, reference_start;
+  // the trigger crossing takes only its power-on value, so a reset of either
+  // domain alone never looks like a trigger to the other
+  /* verilator lint_off PROCASSINIT */
   logic        trigger_toggle = 1'b0;
+  /* verilator lint_on PROCASSINIT */
   logic        second_pending;
   logic [31:0] second_sample;
 
@@ -145,7 +151,7 @@ module obs_unit
       if (dpd_cfg_valid && dpd_cfg_addr[15:1] == 15'(16'h0200 >> 1)) begin
         dpd_cfg_ready <= 1'b1;
         if (!dpd_cfg_write)
-          dpd_cfg_rdata <= dpd_cfg_addr[0] ? {reference_done, reference_running, 14'd0, reference_start}
+          dpd_cfg_rdata <= dpd_cfg_addr[0] ? {reference_written[1], reference_running, 14'd0, reference_start}
                                            : {26'd0, reference_output, reference_pair, reference_stream, 1'b0};
         else if (!dpd_cfg_addr[0]) begin
           reference_stream <= dpd_cfg_wdata[3:1];
@@ -195,7 +201,9 @@ module obs_unit
       trigger_toggle <= ~trigger_toggle;
 
   // trigger into adc_clk
+  /* verilator lint_off PROCASSINIT */
   logic [2:0] trigger_sync = '0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge adc_clk)
     trigger_sync <= {trigger_sync[1:0], trigger_toggle};
@@ -264,25 +272,69 @@ module obs_unit
     end
   end
 
-  // capture memories, read by the host
-  logic [31:0] observation_memory [DEPTH];
-  logic [31:0] reference_memory   [DEPTH];
-  logic [31:0] observation_read, reference_read;
-  logic        read_reference;
-
+  // done is reported once the last word has passed the bank write registers
   always_ff @(posedge adc_clk)
-    if (observation_write)
-      observation_memory[observation_address] <= observation_data;
+    if (adc_rst) observation_written <= '0;
+    else         observation_written <= {observation_written[0] & observation_done, observation_done};
 
   always_ff @(posedge dpd_clk)
-    if (reference_write)
-      reference_memory[reference_address] <= reference_data;
+    if (dpd_rst) reference_written <= '0;
+    else         reference_written <= {reference_written[0] & reference_done, reference_done};
+
+  // capture memories, read by the host
+  // each record is four banks of four EBRs, and every bank takes its own
+  // registered copy of the write and read ports so that no single register
+  // drives sixteen EBRs spread along a row
+  localparam int BANKS      = 4;
+  localparam int BANK_DEPTH = DEPTH / BANKS;
+
+  logic [BANKS-1:0][31:0] observation_read, reference_read;
+  logic [1:0]             read_bank;
+  logic                   read_reference;
+  logic [31:0]            observation_word, reference_word;
+  logic [1:0]             read_bank_held;
+  logic [1:0]             read_reference_held;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    logic [31:0] observation_memory [BANK_DEPTH];
+    logic [31:0] reference_memory   [BANK_DEPTH];
+
+    logic        observation_write_replica, reference_write_replica;
+    logic [10:0] observation_address_replica, reference_address_replica;
+    logic [31:0] observation_data_replica, reference_data_replica;
+    logic [10:0] read_address_replica;
+
+    always_ff @(posedge adc_clk) begin
+      observation_write_replica   <= observation_write && observation_address[12:11] == 2'(bank);
+      observation_address_replica <= observation_address[10:0];
+      observation_data_replica    <= observation_data;
+      if (observation_write_replica)
+        observation_memory[observation_address_replica] <= observation_data_replica;
+    end
+
+    always_ff @(posedge dpd_clk) begin
+      reference_write_replica   <= reference_write && reference_address[12:11] == 2'(bank);
+      reference_address_replica <= reference_address[10:0];
+      reference_data_replica    <= reference_data;
+      if (reference_write_replica)
+        reference_memory[reference_address_replica] <= reference_data_replica;
+    end
+
+    always_ff @(posedge host_clk) begin
+      read_address_replica     <= capture_address[10:0];
+      observation_read[bank]   <= observation_memory[read_address_replica];
+      reference_read[bank]     <= reference_memory[read_address_replica];
+    end
+  end
 
   always_ff @(posedge host_clk) begin
-    observation_read <= observation_memory[capture_address[12:0]];
-    reference_read   <= reference_memory[capture_address[12:0]];
-    read_reference   <= capture_address[13];
-    capture_data     <= read_reference ? reference_read : observation_read;
+    read_bank           <= capture_address[12:11];
+    read_reference      <= capture_address[13];
+    read_bank_held      <= read_bank;
+    read_reference_held <= {read_reference_held[0], read_reference};
+    observation_word    <= observation_read[read_bank_held];
+    reference_word      <= reference_read[read_bank_held];
+    capture_data        <= read_reference_held[1] ? reference_word : observation_word;
   end
 
 endmodule

@@ -225,15 +225,16 @@ module obs_unit_tb;
     check(value == 32'(second), $sformatf("OBS_CTRL reads 0x%08h", value));
   endtask
 
-  // record readout through the host port, two cycles after the address
+  // record readout through the host port, four cycles after the address
+  localparam int READ_LATENCY = 4;
   logic [31:0] record [2][DEPTH];
 
   task automatic read_records();
-    for (int step = 0; step < 2 * DEPTH + 2; step++) begin
+    for (int step = 0; step < 2 * DEPTH + READ_LATENCY; step++) begin
       @(posedge host_clk);
       #10;
-      if (step >= 2)
-        record[(step - 2) / DEPTH][(step - 2) % DEPTH] = capture_data;
+      if (step >= READ_LATENCY)
+        record[(step - READ_LATENCY) / DEPTH][(step - READ_LATENCY) % DEPTH] = capture_data;
       if (step < 2 * DEPTH)
         capture_address = 14'(step);
     end
