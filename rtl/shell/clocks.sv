@@ -222,31 +222,31 @@ module clocks #(
   );
 
   // domain resets
-  domain_reset host_reset (
+  domain_reset #(.GLOBAL(1)) host_reset (
     .clk(host_clk),
     .hold(power_on_state),
     .rst(host_rst)
   );
 
-  domain_reset link_reset (
+  domain_reset #(.GLOBAL(1)) link_reset (
     .clk(link_clk),
     .hold(power_on_state || !left_lock || !left_run || reset_request[0]),
     .rst(link_rst)
   );
 
-  domain_reset loop_reset (
+  domain_reset #(.GLOBAL(1)) loop_reset (
     .clk(loop_clk),
     .hold(power_on_state || !right_lock || reset_request[1]),
     .rst(loop_rst)
   );
 
-  domain_reset dpd_reset (
+  domain_reset #(.GLOBAL(1)) dpd_reset (
     .clk(dpd_clk),
     .hold(power_on_state || !right_lock || !right_run || reset_request[2]),
     .rst(dpd_rst)
   );
 
-  domain_reset adc_reset (
+  domain_reset #(.GLOBAL(1)) adc_reset (
     .clk(adc_clk),
     .hold(power_on_state || !adc_active || reset_request[3]),
     .rst(adc_rst)

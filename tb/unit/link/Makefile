@@ -3,7 +3,7 @@ BUILD ?= $(ROOT)/build/link/unit
 VERILATOR ?= verilator
 JOBS ?= 2
 
-PRIMS := $(addprefix $(ROOT)/tb/prims/,ehxplll.sv clkdivf.sv eclksyncb.sv)
+PRIMS := $(addprefix $(ROOT)/tb/prims/,ehxplll.sv clkdivf.sv eclksyncb.sv dcca.sv)
 SHELL_RTL := $(addprefix $(ROOT)/rtl/shell/,domain_reset.sv divider_release.sv clock_activity.sv clocks.sv)
 LINK_RTL := $(ROOT)/rtl/seginus_pkg.sv \
   $(addprefix $(ROOT)/rtl/link/,link_lane.sv link_deskew.sv link_rx.sv link_buffer.sv link_reader.sv \
