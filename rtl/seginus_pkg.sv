@@ -16,8 +16,25 @@ package seginus_pkg;
   // half-band coefficients, unity at 2^17
   localparam int HB1_TAPS = 6;
   localparam int HB2_TAPS = 3;
-  localparam logic signed [17:0] HB1_COEF [HB1_TAPS] = '{18'sd81215, -18'sd21761, 18'sd8249, -18'sd2757, 18'sd635, -18'sd45};
-  localparam logic signed [17:0] HB2_COEF [HB2_TAPS] = '{18'sd79502, -18'sd17387, 18'sd3421};
+  // functions rather than array parameters, which Icarus does not take
+  function automatic logic signed [17:0] hb1_coef(input int tap);
+    case (tap)
+      0:       return 18'sd81215;
+      1:       return -18'sd21761;
+      2:       return 18'sd8249;
+      3:       return -18'sd2757;
+      4:       return 18'sd635;
+      default: return -18'sd45;
+    endcase
+  endfunction
+
+  function automatic logic signed [17:0] hb2_coef(input int tap);
+    case (tap)
+      0:       return 18'sd79502;
+      1:       return -18'sd17387;
+      default: return 18'sd3421;
+    endcase
+  endfunction
 
   // cfr pass
   localparam int PULSE_TAPS = 33;

@@ -95,18 +95,18 @@ module interp_engine
       4'd0, 4'd1, 4'd2, 4'd3, 4'd4, 4'd5: begin
         back_a = 4'd6 + slot;
         back_b = 4'd5 - slot;
-        coef = HB1_COEF[3'(slot)];
+        coef = hb1_coef(int'(slot));
         first = slot == 4'd0;
         last = slot == 4'd5;
         hb1 = 1'b1;
         capture_v = slot == 4'd3;
       end
-      4'd6:  begin back_a = 4'd8; back_o = 4'd8; coef = HB2_COEF[0]; first = 1'b1; end
-      4'd7:  begin back_a = 4'd7; back_o = 4'd9; coef = HB2_COEF[1]; end
-      4'd8:  begin back_a = 4'd9; back_o = 4'd7; coef = HB2_COEF[2]; last = 1'b1; end
-      4'd9:  begin back_a = 4'd7; back_o = 4'd8; coef = HB2_COEF[0]; first = 1'b1; capture_u = 1'b1; end
-      4'd10: begin back_a = 4'd8; back_o = 4'd7; coef = HB2_COEF[1]; end
-      4'd11: begin back_a = 4'd6; back_o = 4'd9; coef = HB2_COEF[2]; last = 1'b1; end
+      4'd6:  begin back_a = 4'd8; back_o = 4'd8; coef = hb2_coef(0); first = 1'b1; end
+      4'd7:  begin back_a = 4'd7; back_o = 4'd9; coef = hb2_coef(1); end
+      4'd8:  begin back_a = 4'd9; back_o = 4'd7; coef = hb2_coef(2); last = 1'b1; end
+      4'd9:  begin back_a = 4'd7; back_o = 4'd8; coef = hb2_coef(0); first = 1'b1; capture_u = 1'b1; end
+      4'd10: begin back_a = 4'd8; back_o = 4'd7; coef = hb2_coef(1); end
+      4'd11: begin back_a = 4'd6; back_o = 4'd9; coef = hb2_coef(2); last = 1'b1; end
       default: ;
     endcase
     use_odd = !hb1;

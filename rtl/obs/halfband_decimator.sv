@@ -87,7 +87,7 @@ module halfband_decimator
 
   for (genvar t = 0; t < HB2_TAPS; t++) begin : g_tap
     dsp_multiply #(.A_WIDTH(17), .B_WIDTH(18)) multiply (
-      .clk, .rst, .a(operand[t]), .b(HB2_COEF[t]), .product(product[t])
+      .clk, .rst, .a(operand[t]), .b(hb2_coef(t)), .product(product[t])
     );
   end
 
