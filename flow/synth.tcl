@@ -23,7 +23,7 @@ hierarchy -check -top $top
 # registers named *replica* are deliberate copies (local resets, EBR address
 # fan-out) and must survive opt_merge, or each becomes one net of thousands of
 # loads again
-proc
+yosys proc
 select -set replicas w:*replica* %ci1 c:* %i
 setattr -set keep 1 @replicas
 
