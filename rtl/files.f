@@ -1,4 +1,5 @@
 rtl/seginus_pkg.sv
+rtl/common/cfg_pipe.sv
 rtl/shell/domain_reset.sv
 rtl/shell/clock_activity.sv
 rtl/shell/divider_release.sv
