@@ -14,8 +14,8 @@ include mk/flow.mk
 # A missing fragment gets a target of its own name that fails, and the lists
 # that would have held its checks get that target, so ci and release fail
 # until the fragment is written.
-FRAGMENTS := model sim dsp cmodel unit_obs unit_dpd unit_link
-CI_FRAGMENTS := sim dsp cmodel unit_obs unit_dpd unit_link
+FRAGMENTS := model sim dsp cmodel unit_obs unit_dpd unit_link unit_core unit_host
+CI_FRAGMENTS := sim dsp cmodel unit_obs unit_dpd unit_link unit_core unit_host
 
 define MISSING_FRAGMENT
 .PHONY: $(1)
@@ -51,9 +51,15 @@ ci:
 
 # planted faults: each row of the table is applied to a copy and must be caught
 FAULT_TABLE := tests/cases/faults.tsv
+FAULT_JOBS ?= 2
 
 faults:
-	$(PYTHON) tools/faults.py run --table $(FAULT_TABLE) --work $(BUILD)/faults \
+	$(PYTHON) tools/faults.py run --table $(FAULT_TABLE) --work $(BUILD)/faults --jobs $(FAULT_JOBS) \
 	  --check "$(MAKE) --no-print-directory fault-check"
 
-fault-check: lint flow-check $(FAULT_CHECK_DEPS)
+# The top-level testbench build and synthesis take minutes, so they run last
+# and side by side, and a fault that an earlier check catches never reaches them.
+FAULT_CHECK_SLOW := sim-quick
+
+fault-check: lint flow-check $(filter-out $(FAULT_CHECK_SLOW),$(FAULT_CHECK_DEPS))
+	$(MAKE) --no-print-directory -j 3 $(filter $(FAULT_CHECK_SLOW),$(FAULT_CHECK_DEPS)) synth-a synth-b

@@ -136,13 +136,49 @@ def operators_for(path):
     return CONSTRAINT_OPERATORS if path.endswith(CONSTRAINT_SUFFIXES) else RTL_OPERATORS
 
 
+def protected_spans(path, line):
+    """Comments, and string literals of the RTL, where a change would be equivalent."""
+    spans = []
+    rtl = not path.endswith(CONSTRAINT_SUFFIXES)
+    index, quoted = 0, None
+    while index < len(line):
+        char = line[index]
+        if quoted is not None:
+            if char == "\\":
+                index += 1
+            elif char == '"':
+                spans.append((quoted, index + 1))
+                quoted = None
+        elif rtl and char == '"':
+            quoted = index
+        elif rtl and line.startswith("//", index):
+            spans.append((index, len(line)))
+            break
+        elif not rtl and char == "#" and (index == 0 or line[index - 1].isspace()):
+            spans.append((index, len(line)))
+            break
+        index += 1
+    return spans
+
+
+def first_difference(line, mutated):
+    index = 0
+    while index < min(len(line), len(mutated)) and line[index] == mutated[index]:
+        index += 1
+    return index
+
+
 def mutations(path, operator, line, context):
     function = operators_for(path).get(operator)
     if function is None:
         raise FaultError(f"operator {operator} does not apply to {path}")
     if operator == "change_pin":
-        return function(line, context)
-    return function(line)
+        options = function(line, context)
+    else:
+        options = function(line)
+    spans = protected_spans(path, line)
+    return [text for text in options
+            if not any(start <= first_difference(line, text) < end for start, end in spans)]
 
 
 def is_candidate(path, line):
@@ -162,6 +198,16 @@ def anchor_of(line):
 
 # table
 
+# fields escape backslash and tab, because flow tables are tab-separated
+
+def escape(text):
+    return text.replace("\\", "\\\\").replace("\t", "\\t")
+
+
+def unescape(text):
+    return re.sub(r"\\(.)", lambda match: "\t" if match.group(1) == "t" else match.group(1), text)
+
+
 def read_table(path):
     try:
         with open(path) as handle:
@@ -177,7 +223,7 @@ def read_table(path):
         fields = line.split("\t")
         if len(fields) != len(COLUMNS):
             raise FaultError(f"{path}:{number}: expected {len(COLUMNS)} fields, found {len(fields)}")
-        row = dict(zip(COLUMNS, fields))
+        row = dict(zip(COLUMNS, (unescape(field) for field in fields)))
         if row["status"] not in STATUSES:
             raise FaultError(f"{path}:{number}: status must be one of {', '.join(STATUSES)}")
         rows.append(row)
@@ -187,7 +233,7 @@ def read_table(path):
 def append_rows(path, rows):
     with open(path, "a") as handle:
         for row in rows:
-            handle.write("\t".join(row[column].replace("\t", " ") for column in COLUMNS) + "\n")
+            handle.write("\t".join(escape(row[column]) for column in COLUMNS) + "\n")
 
 
 # locating a row in the current tree
@@ -246,11 +292,22 @@ def apply(root, row):
 
 # copies of the tree
 
-def tree_files(root):
+def git_top(root):
     try:
+        top = subprocess.run(["git", "rev-parse", "--show-toplevel"], cwd=root,
+                             capture_output=True, text=True, check=True).stdout.strip()
+    except (OSError, subprocess.CalledProcessError):
+        return None
+    return top if top and os.path.samefile(top, root) else None
+
+
+def tree_files(root):
+    # Ask git only when the root is the top of its own work tree, because a tree
+    # under the build folder of a checkout would list as ignored and copy empty.
+    if git_top(root):
         listing = subprocess.run(["git", "ls-files", "-co", "--exclude-standard"], cwd=root,
                                  capture_output=True, text=True, check=True).stdout.splitlines()
-    except (OSError, subprocess.CalledProcessError):
+    else:
         listing = []
         for folder, subfolders, files in os.walk(root):
             subfolders[:] = [name for name in subfolders if name not in (".git", "build")]
@@ -295,8 +352,12 @@ def command_draw(args):
     for name in args.files:
         with open(os.path.join(root, name)) as handle:
             text = handle.read()
+        counts = {}
         for line in text.split("\n"):
-            if not is_candidate(name, line) or (name, line.strip()) in taken:
+            counts[line.strip()] = counts.get(line.strip(), 0) + 1
+        for line in text.split("\n"):
+            # a line that occurs twice could not be found again
+            if not is_candidate(name, line) or (name, line.strip()) in taken or counts[line.strip()] > 1:
                 continue
             options = [(operator, mutated) for operator in operators_for(name)
                        for mutated in mutations(name, operator, line.strip(), text)]
