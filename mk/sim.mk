@@ -1,0 +1,188 @@
+SIM_BUILD := $(BUILD)/tb
+SIM_JOBS ?= 2
+VERILATOR ?= verilator
+IVERILOG ?= iverilog
+VVP ?= vvp
+YOSYS_DATDIR = $(shell yosys-config --datdir)
+
+# sources
+SIM_RTL_LIST := rtl/files.f
+SIM_RTL = $(shell cat $(SIM_RTL_LIST) 2>/dev/null)
+SIM_PRIMS := $(wildcard tb/prims/*.sv)
+SIM_BENCH := tb/bench/bench_pkg.sv tb/bench/link_tx.sv tb/bench/clock_cleaner.sv tb/bench/adc_tx.sv \
+  tb/bench/spi_host.sv tb/bench/dac_rx.sv
+SIM_TOP := tb/top/seginus_tb.sv
+SIM_INCLUDES := tb/top/probe.svh tb/top/cases.svh
+SIM_TOP_CPP := tb/top/coverage_flush.cpp
+SIM_MODEL_LIB := $(or $(CMODEL_BUILD),build/model)/libseginus_model.a
+
+# The timescale is given here because the design files carry none.
+SIM_FLAGS := --binary --timing --timescale 1ps/1fs -Wno-fatal -Wno-lint -Wno-style -j $(SIM_JOBS)
+SIM_COVERAGE_FLAGS := --coverage-line
+
+# cases: ci runs the short set on both variants, full the long set
+SIM_CASES_CI := normal crc stall link_loss drift frequency_step reset_link reset_loop reset_dpd reset_adc \
+  swap phases
+SIM_CASES_FULL := $(SIM_CASES_CI)
+SIM_VARIANTS := a b
+SIM_VARIANT_a := 0
+SIM_VARIANT_b := 1
+
+.PHONY: sim-ci sim-full sim-models sim-build cov sim-gate sim-4state lint-tb sim-negative sim-quick
+
+# primitive and bench model self-tests
+SIM_MODEL_TESTS := pll clkdivf eclksyncb iddrx2f iddrx1f oddrx2f mult18x18d link_tx clock_cleaner dac_rx adc_tx spi_host
+SIM_TEST_SOURCES_pll := tb/prims/ehxplll.sv tb/prims/test/pll_tb.sv
+SIM_TEST_SOURCES_clkdivf := tb/prims/clkdivf.sv tb/prims/test/clkdivf_tb.sv
+SIM_TEST_SOURCES_eclksyncb := tb/prims/eclksyncb.sv tb/prims/test/eclksyncb_tb.sv
+SIM_TEST_SOURCES_iddrx2f := tb/prims/iddrx2f.sv tb/prims/test/iddrx2f_tb.sv
+SIM_TEST_SOURCES_iddrx1f := tb/prims/iddrx1f.sv tb/prims/test/iddrx1f_tb.sv
+SIM_TEST_SOURCES_oddrx2f := tb/prims/oddrx2f.sv tb/prims/test/oddrx2f_tb.sv
+SIM_TEST_SOURCES_mult18x18d := tb/gate/mult18x18d.sv tb/gate/test/mult18x18d_tb.sv
+SIM_TEST_SOURCES_link_tx := tb/bench/bench_pkg.sv $(SIM_PRIMS) tb/bench/link_tx.sv tb/bench/test/link_tx_tb.sv
+SIM_TEST_SOURCES_clock_cleaner := tb/bench/clock_cleaner.sv tb/bench/test/clock_cleaner_tb.sv
+SIM_TEST_SOURCES_dac_rx := tb/bench/bench_pkg.sv tb/prims/clkdivf.sv tb/prims/oddrx2f.sv tb/bench/dac_rx.sv \
+  tb/bench/test/dac_rx_tb.sv
+SIM_TEST_SOURCES_adc_tx := tb/prims/iddrx1f.sv tb/bench/adc_tx.sv tb/bench/test/adc_tx_tb.sv
+SIM_TEST_SOURCES_spi_host := tb/bench/spi_host.sv tb/bench/test/spi_host_tb.sv
+
+define SIM_MODEL_TEST
+$(SIM_BUILD)/models/$(1)/sim: $(SIM_TEST_SOURCES_$(1))
+	@mkdir -p $$(@D)
+	$(VERILATOR) $(SIM_FLAGS) --top-module $(1)_tb --Mdir $$(@D)/obj -o ../sim $$^ \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" > $$(@D)/build.log 2>&1 || { tail -n 20 $$(@D)/build.log; exit 1; }
+endef
+
+$(foreach test,$(SIM_MODEL_TESTS),$(eval $(call SIM_MODEL_TEST,$(test))))
+
+sim-models: $(foreach test,$(SIM_MODEL_TESTS),$(SIM_BUILD)/models/$(test)/sim)
+	@failed=0; for test in $(SIM_MODEL_TESTS); do \
+	  (cd $(SIM_BUILD)/models/$$test && ./sim > run.log 2>&1); status=$$?; \
+	  line=$$(grep -E "^$$test: [0-9]+ passed, [0-9]+ failed$$" $(SIM_BUILD)/models/$$test/run.log); \
+	  if [ $$status -ne 0 ] || [ -z "$$line" ]; then grep -E "FAIL|Error|Fatal" $(SIM_BUILD)/models/$$test/run.log | head -n 5; \
+	    echo "$$test: no clean result"; failed=$$((failed + 1)); else echo "$$line"; fi; done; \
+	[ $$failed -eq 0 ]
+
+# top-level testbench, one binary per variant
+define SIM_TOP_BUILD
+$(SIM_BUILD)/$(1)/seginus_tb: $(SIM_RTL_LIST) $$(SIM_RTL) $(SIM_PRIMS) $(SIM_BENCH) $(SIM_TOP) $(SIM_INCLUDES) \
+  $(SIM_TOP_CPP) $$(SIM_MODEL_LIB)
+	@mkdir -p $$(@D)
+	$(VERILATOR) $(SIM_FLAGS) $(2) --top-module seginus_tb -GVARIANT=$(SIM_VARIANT_$(3)) -Itb/top \
+	  --Mdir $$(@D)/obj -o ../seginus_tb -f $(SIM_RTL_LIST) $(SIM_PRIMS) $(SIM_BENCH) $(SIM_TOP) \
+	  $(abspath $(SIM_TOP_CPP)) $(abspath $$(SIM_MODEL_LIB)) > $$(@D)/build.log 2>&1 || { grep -A3 '%Error' $$(@D)/build.log | head -n 30; exit 1; }
+endef
+
+$(foreach v,$(SIM_VARIANTS),$(eval $(call SIM_TOP_BUILD,$(v),,$(v))))
+$(foreach v,$(SIM_VARIANTS),$(eval $(call SIM_TOP_BUILD,cov-$(v),$(SIM_COVERAGE_FLAGS),$(v))))
+
+sim-build: $(foreach v,$(SIM_VARIANTS),$(SIM_BUILD)/$(v)/seginus_tb)
+
+# one run: make sim-run-<variant>-<case> [SIM_PLUSARGS=...]; the log ends with the exit status
+define SIM_RUN
+.PHONY: sim-run-$(1)-$(2)
+sim-run-$(1)-$(2): $(SIM_BUILD)/$(1)/seginus_tb
+	@mkdir -p $(SIM_BUILD)/$(1)/run
+	@cd $(SIM_BUILD)/$(1)/run && timeout 1200 ../seginus_tb +case=$(2) $$(SIM_PLUSARGS) > $(2).log 2>&1; \
+	  echo "exit status $$$$?" >> $(2).log
+endef
+
+$(foreach v,$(SIM_VARIANTS),$(foreach c,$(SIM_CASES_CI),$(eval $(call SIM_RUN,$(v),$(c)))))
+
+# a run counts as failed when it exits non-zero or prints no count line
+SIM_SUMMARY = failed=0; passed=0; \
+  for variant in $(SIM_VARIANTS); do for case in $(1); do \
+    log=$(SIM_BUILD)/$$variant/run/$$case.log; \
+    line=$$(grep -E "^seginus_tb $$case variant [AB]: [0-9]+ passed, [0-9]+ failed$$" $$log 2>/dev/null); \
+    if [ -z "$$line" ] || ! grep -qx "exit status 0" $$log; then \
+      grep -E "^(FAIL|ERROR)|Fatal|%Error" $$log 2>/dev/null | head -n 8; \
+      echo "$$variant $$case: no clean result, see $$log"; failed=$$((failed + 1)); \
+    else echo "$$line"; set -- $$line; passed=$$((passed + $$5)); fi; \
+  done; done; echo "$(2): $$failed runs failed, $$passed checks passed"; [ $$failed -eq 0 ]
+
+sim-ci: sim-models sim-build
+	-@$(MAKE) --no-print-directory -k -j $(SIM_JOBS) \
+	  $(foreach v,$(SIM_VARIANTS),$(foreach c,$(SIM_CASES_CI),sim-run-$(v)-$(c)))
+	@$(call SIM_SUMMARY,$(SIM_CASES_CI),sim-ci)
+	@$(MAKE) --no-print-directory sim-negative
+
+# the testbench must fail when one expected sample is corrupted
+sim-negative: $(SIM_BUILD)/a/seginus_tb
+	@mkdir -p $(SIM_BUILD)/a/negative
+	@cd $(SIM_BUILD)/a/negative && if timeout 1200 ../seginus_tb +case=normal +plant_error > run.log 2>&1; then \
+	  echo "the testbench passed with a corrupted expected sample"; exit 1; fi; \
+	  grep -m 1 -E "^ERROR sample" run.log || { echo "the corrupted sample was not reported"; exit 1; }
+
+# one short run for the planted-fault check
+sim-quick: sim-run-a-normal
+	@$(call SIM_SUMMARY,normal,sim-quick)
+
+# release: the long set with rate figures
+sim-full: sim-models sim-build
+	-@$(MAKE) --no-print-directory -k -j $(SIM_JOBS) SIM_PLUSARGS=+full \
+	  $(foreach v,$(SIM_VARIANTS),$(foreach c,$(SIM_CASES_FULL),sim-run-$(v)-$(c)))
+	@$(call SIM_SUMMARY,$(SIM_CASES_FULL),sim-full)
+	@for variant in $(SIM_VARIANTS); do grep -h "^rate" $(SIM_BUILD)/$$variant/run/normal.log; done
+
+# line coverage of the design over the ci set
+SIM_COVERAGE_TARGET := 90
+
+cov: $(foreach v,$(SIM_VARIANTS),$(SIM_BUILD)/cov-$(v)/seginus_tb)
+	@rm -rf $(SIM_BUILD)/coverage && mkdir -p $(SIM_BUILD)/coverage
+	-@for variant in $(SIM_VARIANTS); do for case in $(SIM_CASES_CI); do \
+	  echo "cd $(SIM_BUILD)/cov-$$variant && timeout 1200 ./seginus_tb +case=$$case \
+	    +verilator+coverage+file+$(abspath $(SIM_BUILD)/coverage)/$$variant-$$case.dat > $$case.log 2>&1"; \
+	  done; done | xargs -P $(SIM_JOBS) -I {} sh -c "{}"
+	verilator_coverage --write-info $(SIM_BUILD)/coverage/lines.info $(SIM_BUILD)/coverage/*.dat
+	$(PYTHON) tb/top/coverage_report.py $(SIM_BUILD)/coverage/lines.info --files $(SIM_RTL_LIST) \
+	  --target $(SIM_COVERAGE_TARGET)
+
+# four-state power-up in Icarus, on a behavioural netlist of the design
+# because Icarus does not parse every construct of the source
+SIM_4STATE := $(SIM_BUILD)/4state
+
+$(SIM_4STATE)/rtl.v: $(SIM_RTL_LIST) $(SIM_RTL) tb/top/four_state.tcl
+	@mkdir -p $(@D)
+	SYNTH_FILES=$(SIM_RTL_LIST) FOUR_STATE_NETLIST=$@ yosys -q -l $(@D)/yosys.log -c tb/top/four_state.tcl
+
+sim-4state: $(SIM_4STATE)/rtl.v $(SIM_PRIMS) $(SIM_BENCH) tb/top/four_state_tb.sv tb/top/timescale.sv
+	$(IVERILOG) -g2012 -o $(SIM_4STATE)/sim -s four_state_tb tb/top/timescale.sv $(SIM_4STATE)/rtl.v \
+	  $(YOSYS_DATDIR)/simlib.v $(SIM_PRIMS) tb/bench/bench_pkg.sv tb/bench/link_tx.sv tb/bench/clock_cleaner.sv \
+	  tb/bench/adc_tx.sv tb/bench/spi_host.sv tb/top/four_state_tb.sv > $(SIM_4STATE)/build.log 2>&1 \
+	  || { tail -n 30 $(SIM_4STATE)/build.log; exit 1; }
+	@timeout 1200 $(VVP) -n $(SIM_4STATE)/sim > $(SIM_4STATE)/run.log 2>&1; status=$$?; \
+	  grep -E "^four_state_tb: [0-9]+ passed, 0 failed$$" $(SIM_4STATE)/run.log && [ $$status -eq 0 ] \
+	  || { grep -E "FAIL|ERROR|error" $(SIM_4STATE)/run.log | head; exit 1; }
+
+# gate-level smoke test on the synthesized netlist with the installed cell
+# models; the C++ is built without optimization, which takes minutes instead
+# of half an hour for this netlist
+SIM_GATE := $(SIM_BUILD)/gate
+
+$(SIM_GATE)/netlist.v: $(SIM_RTL_LIST) $(SIM_RTL) tb/top/gate_synth.tcl
+	@mkdir -p $(@D)
+	SYNTH_FILES=$(SIM_RTL_LIST) GATE_NETLIST=$@ yosys -q -l $(@D)/synth.log -c tb/top/gate_synth.tcl
+
+$(SIM_GATE)/seginus_tb: $(SIM_GATE)/netlist.v $(SIM_PRIMS) $(SIM_BENCH) $(SIM_TOP) $(SIM_INCLUDES) \
+  $(SIM_TOP_CPP) tb/gate/mult18x18d.sv $(SIM_MODEL_LIB)
+	$(VERILATOR) $(SIM_FLAGS) --top-module seginus_tb -GVARIANT=0 -DGATE -Itb/top -I$(YOSYS_DATDIR)/lattice \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --Mdir $(@D)/obj -o ../seginus_tb $(YOSYS_DATDIR)/lattice/cells_sim_ecp5.v tb/gate/mult18x18d.sv \
+	  $(SIM_GATE)/netlist.v $(SIM_PRIMS) $(SIM_BENCH) $(SIM_TOP) $(abspath $(SIM_TOP_CPP)) $(abspath $(SIM_MODEL_LIB)) \
+	  > $(@D)/build.log 2>&1 || { grep -A3 '%Error' $(@D)/build.log | head -n 30; exit 1; }
+
+sim-gate: $(SIM_GATE)/seginus_tb
+	@cd $(SIM_GATE) && timeout 1500 ./seginus_tb +case=gate > run.log 2>&1; status=$$?; \
+	  grep -E "^seginus_tb gate variant A: [0-9]+ passed, 0 failed$$" run.log && [ $$status -eq 0 ] \
+	  || { grep -E "^(FAIL|ERROR)|Fatal" run.log | head; exit 1; }
+
+# testbench lint, added to the design lint
+lint-tb:
+	for variant in 0 1; do \
+	  $(VERILATOR) --lint-only --timing --timescale 1ps/1fs -Wno-fatal --top-module seginus_tb \
+	    -GVARIANT=$$variant -Itb/top -f $(SIM_RTL_LIST) $(SIM_PRIMS) $(SIM_BENCH) $(SIM_TOP) || exit 1; done
+
+lint: lint-tb
+
+CI_DEPS += sim-ci
+RELEASE_DEPS += sim-full cov sim-gate sim-4state
+FAULT_CHECK_DEPS += sim-quick

@@ -1,0 +1,147 @@
+// Simulation model of the multiplier block for the gate-level netlist: the
+// input, pipeline and output registers with their clock, enable and reset
+// selections. Cascade, shift and bypass modes are refused.
+module MULT18X18D #(
+  parameter REG_INPUTA_CLK = "NONE",
+  parameter REG_INPUTA_CE = "CE0",
+  parameter REG_INPUTA_RST = "RST0",
+  parameter REG_INPUTB_CLK = "NONE",
+  parameter REG_INPUTB_CE = "CE0",
+  parameter REG_INPUTB_RST = "RST0",
+  parameter REG_INPUTC_CLK = "NONE",
+  parameter REG_INPUTC_CE = "CE0",
+  parameter REG_INPUTC_RST = "RST0",
+  parameter REG_PIPELINE_CLK = "NONE",
+  parameter REG_PIPELINE_CE = "CE0",
+  parameter REG_PIPELINE_RST = "RST0",
+  parameter REG_OUTPUT_CLK = "NONE",
+  parameter REG_OUTPUT_CE = "CE0",
+  parameter REG_OUTPUT_RST = "RST0",
+  parameter CLK0_DIV = "ENABLED",
+  parameter CLK1_DIV = "ENABLED",
+  parameter CLK2_DIV = "ENABLED",
+  parameter CLK3_DIV = "ENABLED",
+  parameter HIGHSPEED_CLK = "NONE",
+  parameter GSR = "ENABLED",
+  parameter CAS_MATCH_REG = "FALSE",
+  parameter SOURCEB_MODE = "B_SHIFT",
+  parameter MULT_BYPASS = "DISABLED",
+  parameter RESETMODE = "SYNC"
+) (
+  input  A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0,
+  input  B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0,
+  input  C17, C16, C15, C14, C13, C12, C11, C10, C9, C8, C7, C6, C5, C4, C3, C2, C1, C0,
+  input  SIGNEDA, SIGNEDB, SOURCEA, SOURCEB,
+  input  CLK3, CLK2, CLK1, CLK0, CE3, CE2, CE1, CE0, RST3, RST2, RST1, RST0,
+  input  SRIA17, SRIA16, SRIA15, SRIA14, SRIA13, SRIA12, SRIA11, SRIA10, SRIA9, SRIA8, SRIA7, SRIA6, SRIA5, SRIA4, SRIA3, SRIA2, SRIA1, SRIA0,
+  input  SRIB17, SRIB16, SRIB15, SRIB14, SRIB13, SRIB12, SRIB11, SRIB10, SRIB9, SRIB8, SRIB7, SRIB6, SRIB5, SRIB4, SRIB3, SRIB2, SRIB1, SRIB0,
+  output SROA17, SROA16, SROA15, SROA14, SROA13, SROA12, SROA11, SROA10, SROA9, SROA8, SROA7, SROA6, SROA5, SROA4, SROA3, SROA2, SROA1, SROA0,
+  output SROB17, SROB16, SROB15, SROB14, SROB13, SROB12, SROB11, SROB10, SROB9, SROB8, SROB7, SROB6, SROB5, SROB4, SROB3, SROB2, SROB1, SROB0,
+  output ROA17, ROA16, ROA15, ROA14, ROA13, ROA12, ROA11, ROA10, ROA9, ROA8, ROA7, ROA6, ROA5, ROA4, ROA3, ROA2, ROA1, ROA0,
+  output ROB17, ROB16, ROB15, ROB14, ROB13, ROB12, ROB11, ROB10, ROB9, ROB8, ROB7, ROB6, ROB5, ROB4, ROB3, ROB2, ROB1, ROB0,
+  output ROC17, ROC16, ROC15, ROC14, ROC13, ROC12, ROC11, ROC10, ROC9, ROC8, ROC7, ROC6, ROC5, ROC4, ROC3, ROC2, ROC1, ROC0,
+  output P35, P34, P33, P32, P31, P30, P29, P28, P27, P26, P25, P24, P23, P22, P21, P20, P19, P18, P17, P16, P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0,
+  output SIGNEDP
+);
+
+  // verilator lint_off WIDTHEXPAND
+  // verilator lint_off UNUSEDSIGNAL
+  // verilator lint_off UNUSEDPARAM
+
+  initial begin
+    if (MULT_BYPASS != "DISABLED" || CAS_MATCH_REG != "FALSE")
+      $fatal(1, "%m: bypass and cascade are not modelled");
+    if (HIGHSPEED_CLK != "NONE")
+      $fatal(1, "%m: the high-speed clock is not modelled");
+  end
+
+  logic [17:0] a, b, c;
+  logic [3:0]  clocks, enables, resets;
+
+  assign a = {A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0};
+  assign b = {B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0};
+  assign c = {C17, C16, C15, C14, C13, C12, C11, C10, C9, C8, C7, C6, C5, C4, C3, C2, C1, C0};
+  assign clocks = {CLK3, CLK2, CLK1, CLK0};
+  assign enables = {CE3, CE2, CE1, CE0};
+  assign resets = {RST3, RST2, RST1, RST0};
+
+  always @(SOURCEA or SOURCEB)
+    if (SOURCEA === 1'b1 || SOURCEB === 1'b1)
+      $error("%m: shift-in sources are not modelled");
+
+  // last character of a CLKn, CEn or RSTn selection
+  function automatic int select(input [8*8-1:0] name);
+    return name[7:0] - 8'h30;
+  endfunction
+
+  logic [18:0] a_stage, b_stage;
+  logic [17:0] c_stage;
+  logic [35:0] product, pipe_stage, out_stage;
+
+  // input registers, sign bits travel with their operand
+  dsp_stage #(.WIDTH(19), .REGISTERED(REG_INPUTA_CLK != "NONE"), .CLOCK(select(REG_INPUTA_CLK)),
+              .ENABLE(select(REG_INPUTA_CE)), .RESET(select(REG_INPUTA_RST)), .SYNC(RESETMODE == "SYNC"))
+    input_a (.clocks, .enables, .resets, .d({SIGNEDA, a}), .q(a_stage));
+  dsp_stage #(.WIDTH(19), .REGISTERED(REG_INPUTB_CLK != "NONE"), .CLOCK(select(REG_INPUTB_CLK)),
+              .ENABLE(select(REG_INPUTB_CE)), .RESET(select(REG_INPUTB_RST)), .SYNC(RESETMODE == "SYNC"))
+    input_b (.clocks, .enables, .resets, .d({SIGNEDB, b}), .q(b_stage));
+  dsp_stage #(.WIDTH(18), .REGISTERED(REG_INPUTC_CLK != "NONE"), .CLOCK(select(REG_INPUTC_CLK)),
+              .ENABLE(select(REG_INPUTC_CE)), .RESET(select(REG_INPUTC_RST)), .SYNC(RESETMODE == "SYNC"))
+    input_c (.clocks, .enables, .resets, .d(c), .q(c_stage));
+
+  always_comb begin
+    logic signed [18:0] left, right;
+    left = a_stage[18] ? {a_stage[17], a_stage[17:0]} : {1'b0, a_stage[17:0]};
+    right = b_stage[18] ? {b_stage[17], b_stage[17:0]} : {1'b0, b_stage[17:0]};
+    product = 36'(left * right);
+  end
+
+  dsp_stage #(.WIDTH(36), .REGISTERED(REG_PIPELINE_CLK != "NONE"), .CLOCK(select(REG_PIPELINE_CLK)),
+              .ENABLE(select(REG_PIPELINE_CE)), .RESET(select(REG_PIPELINE_RST)), .SYNC(RESETMODE == "SYNC"))
+    pipeline (.clocks, .enables, .resets, .d(product), .q(pipe_stage));
+  dsp_stage #(.WIDTH(36), .REGISTERED(REG_OUTPUT_CLK != "NONE"), .CLOCK(select(REG_OUTPUT_CLK)),
+              .ENABLE(select(REG_OUTPUT_CE)), .RESET(select(REG_OUTPUT_RST)), .SYNC(RESETMODE == "SYNC"))
+    output_stage (.clocks, .enables, .resets, .d(pipe_stage), .q(out_stage));
+
+  assign {P35, P34, P33, P32, P31, P30, P29, P28, P27, P26, P25, P24, P23, P22, P21, P20, P19, P18, P17, P16, P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0} = out_stage;
+  assign {ROA17, ROA16, ROA15, ROA14, ROA13, ROA12, ROA11, ROA10, ROA9, ROA8, ROA7, ROA6, ROA5, ROA4, ROA3, ROA2, ROA1, ROA0} = a_stage[17:0];
+  assign {ROB17, ROB16, ROB15, ROB14, ROB13, ROB12, ROB11, ROB10, ROB9, ROB8, ROB7, ROB6, ROB5, ROB4, ROB3, ROB2, ROB1, ROB0} = b_stage[17:0];
+  assign {ROC17, ROC16, ROC15, ROC14, ROC13, ROC12, ROC11, ROC10, ROC9, ROC8, ROC7, ROC6, ROC5, ROC4, ROC3, ROC2, ROC1, ROC0} = c_stage;
+  assign {SROA17, SROA16, SROA15, SROA14, SROA13, SROA12, SROA11, SROA10, SROA9, SROA8, SROA7, SROA6, SROA5, SROA4, SROA3, SROA2, SROA1, SROA0} = a_stage[17:0];
+  assign {SROB17, SROB16, SROB15, SROB14, SROB13, SROB12, SROB11, SROB10, SROB9, SROB8, SROB7, SROB6, SROB5, SROB4, SROB3, SROB2, SROB1, SROB0} = b_stage[17:0];
+  assign SIGNEDP = a_stage[18] | b_stage[18];
+
+endmodule
+
+module dsp_stage #(
+  parameter int WIDTH = 18,
+  parameter bit REGISTERED = 1'b0,
+  parameter int CLOCK = 0,
+  parameter int ENABLE = 0,
+  parameter int RESET = 0,
+  parameter bit SYNC = 1'b1
+) (
+  input  logic [3:0]       clocks,
+  input  logic [3:0]       enables,
+  input  logic [3:0]       resets,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  if (!REGISTERED) begin : direct
+    assign q = d;
+  end else if (SYNC) begin : sync_reset
+    logic [WIDTH-1:0] held = '0;
+    always @(posedge clocks[CLOCK])
+      if (resets[RESET]) held <= '0;
+      else if (enables[ENABLE]) held <= d;
+    assign q = held;
+  end else begin : async_reset
+    logic [WIDTH-1:0] held = '0;
+    always @(posedge clocks[CLOCK] or posedge resets[RESET])
+      if (resets[RESET]) held <= '0;
+      else if (enables[ENABLE]) held <= d;
+    assign q = held;
+  end
+
+endmodule
