@@ -296,7 +296,7 @@ Word  Content
 
 Pair ``k`` (``dac_data_p[4d+k]``) sends word bits ``4k``, ``4k+1``, ``4k+2``,
 ``4k+3`` in that order. The clock pair sends ``1111`` during words 0 and 1
-and ``0000`` during words 2 and 3, a 61.44 MHz clock whose rising edge marks
+and ``0000`` during words 2 and 3, a 30.72 MHz clock whose rising edge marks
 word 0. The word counter restarts at each release.
 
 Observation receiver

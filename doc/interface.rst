@@ -20,7 +20,7 @@ Port              Dir   Bits  Standard          Function
 ``adc_data_p``    in    7     LVDS, bank 6      ADC data, two bits per pair per cycle
 ``cleaner_clk_p`` in    1     LVDS, bank 3      clock cleaner, 122.88 MHz
 ``dac_data_p``    out   16    LVDS, banks 2, 3  four data pairs per DAC, 491.52 Mb/s
-``dac_clk_p``     out   4     LVDS, banks 2, 3  DAC frame clock, 61.44 MHz
+``dac_clk_p``     out   4     LVDS, banks 2, 3  DAC frame clock, 30.72 MHz
 ``spi_sclk``      in    1     LVCMOS33, bank 0  host SPI clock, 10.24 MHz at most
 ``spi_cs_n``      in    1     LVCMOS33, bank 0  host SPI select, active low
 ``spi_mosi``      in    1     LVCMOS33, bank 0  host SPI data in

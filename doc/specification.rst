@@ -31,7 +31,7 @@ loop-to-dpd FIFO, release        loop_clk,  one tick per 3 loop cycles one tick 
                                  dpd_clk
 forward predistorter             dpd_clk    245.76 MS/s                245.76 MS/s
 mute ramp, trim, DAC formatter   dpd_clk,   two streams per DAC        4 pairs at 491.52 Mb/s
-                                 dac_eclk                              and a 61.44 MHz frame
+                                 dac_eclk                              and a 30.72 MHz frame
                                                                        clock per DAC
 power and CCDF monitors          dpd_clk    245.76 MS/s                registers, histograms
 observation receiver, captures   adc_clk,   122.88 MS/s real, 14 bits  61.44 or 30.72 MS/s

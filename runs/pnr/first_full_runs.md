@@ -58,3 +58,34 @@ the device and timed as a single-cycle path.
   and output registers, as the predistorter and trim already did.
 - The capture records are banked with registered write and read ports per
   bank, so no register drives sixteen EBRs.
+
+## Run 3: resets on primary nets, registered multipliers, both variants
+
+Same flags, router2, with the domain resets on DCCA-driven primary nets and
+every shell product registered inside its multiplier.
+
+| | Variant A | Variant B |
+|---|---|---|
+| LUT4 + CCU2C | 24,520 + 9,701 | 23,698 + 9,643 |
+| TRELLIS_FF | 54,393 | 51,106 |
+| DP16KD, MULT18X18D, DPR16X4 | 111, 128, 520 | 109, 124, 520 |
+| Slice logic (TRELLIS_COMB) | 61 % | 60 % |
+| Best overuse (router2 iteration) | 5,371 (19), then rising | 2,720 (22), then rising |
+
+| Clock (placement estimate) | Target MHz | A | B |
+|---|---|---|---|
+| loop_clk | 92.16 | 80.8 | 82.5 |
+| dpd_clk | 122.88 | 68.6 | 75.9 |
+| adc_clk | 122.88 | 85.8 | 74.4 |
+| link_clk | 122.88 | 143.4 | 113.0 |
+| host_clk | 61.44 | 94.6 | 82.7 |
+
+Neither variant routed: router2 turned back up after about 20 iterations in
+both, and the runs were stopped. The resets left the congestion list, and
+loop_clk gained 13 MHz in the placement estimate, but dpd_clk and adc_clk
+stayed far below target although every dpd and observation unit meets
+164 MHz alone. Each register bus was one cycle from its bridge, near the host
+port at the top, to every unit of its domain, so the buses were pipelined
+next (two request registers and one answer register per unit). Placement
+without a floorplan spreads the core over the middle of the device, where
+the overuse sits, and that is the open item.
