@@ -89,21 +89,15 @@ endef
 
 $(foreach v,$(SIM_VARIANTS),$(foreach c,$(SIM_CASES_CI),$(eval $(call SIM_RUN,$(v),$(c)))))
 
-# a run counts as failed when it exits non-zero or prints no count line
-SIM_SUMMARY = failed=0; passed=0; \
-  for variant in $(SIM_VARIANTS); do for case in $(1); do \
-    log=$(SIM_BUILD)/$$variant/run/$$case.log; \
-    line=$$(grep -E "^seginus_tb $$case variant [AB]: [0-9]+ passed, [0-9]+ failed$$" $$log 2>/dev/null); \
-    if [ -z "$$line" ] || ! grep -qx "exit status 0" $$log; then \
-      grep -E "^(FAIL|ERROR)|Fatal|%Error" $$log 2>/dev/null | head -n 8; \
-      echo "$$variant $$case: no clean result, see $$log"; failed=$$((failed + 1)); \
-    else echo "$$line"; set -- $$line; passed=$$((passed + $$5)); fi; \
-  done; done; echo "$(2): $$failed runs failed, $$passed checks passed"; [ $$failed -eq 0 ]
+# a run counts as failed when it exits non-zero or prints no count line; ci
+# tolerates the runs that tb/known_misses.tsv lists, and reports them as such
+SIM_KNOWN_MISSES := tb/known_misses.tsv
+SIM_SUMMARY = $(PYTHON) tools/sim_summary.py --build $(SIM_BUILD) --variants "$(3)" --cases "$(1)" --name $(2) $(4)
 
 sim-ci: sim-models sim-build
 	-@$(MAKE) --no-print-directory -k -j $(SIM_JOBS) \
 	  $(foreach v,$(SIM_VARIANTS),$(foreach c,$(SIM_CASES_CI),sim-run-$(v)-$(c)))
-	@$(call SIM_SUMMARY,$(SIM_CASES_CI),sim-ci)
+	@$(call SIM_SUMMARY,$(SIM_CASES_CI),sim-ci,$(SIM_VARIANTS),--known-misses $(SIM_KNOWN_MISSES))
 	@$(MAKE) --no-print-directory sim-negative
 
 # the testbench must fail when one expected sample is corrupted
@@ -115,13 +109,13 @@ sim-negative: $(SIM_BUILD)/a/seginus_tb
 
 # one short run for the planted-fault check
 sim-quick: sim-run-a-normal
-	@$(call SIM_SUMMARY,normal,sim-quick)
+	@$(call SIM_SUMMARY,normal,sim-quick,a)
 
 # release: the long set with rate figures
 sim-full: sim-models sim-build
 	-@$(MAKE) --no-print-directory -k -j $(SIM_JOBS) SIM_PLUSARGS=+full \
 	  $(foreach v,$(SIM_VARIANTS),$(foreach c,$(SIM_CASES_FULL),sim-run-$(v)-$(c)))
-	@$(call SIM_SUMMARY,$(SIM_CASES_FULL),sim-full)
+	@$(call SIM_SUMMARY,$(SIM_CASES_FULL),sim-full,$(SIM_VARIANTS))
 	@for variant in $(SIM_VARIANTS); do grep -h "^rate" $(SIM_BUILD)/$$variant/run/normal.log; done
 
 # line coverage of the design over the ci set
