@@ -35,18 +35,28 @@ CI_STEPS = lint flow-check $(CI_DEPS) faults
 
 .PHONY: ci faults fault-check
 
+# place and route takes longest, so both variants start first and run beside
+# the other steps; a step whose log reports a listed miss is recorded as LISTED,
+# neither passed nor failed
 ci:
 	@mkdir -p $(BUILD)/ci && rm -f $(CI_RESULTS)
-	@for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then result=PASS; else result=FAIL; fi; \
-	  echo "$$result $$step" | tee -a $(CI_RESULTS); done
+	@$(MAKE) --no-print-directory $(SHELL_JSON) > $(BUILD)/ci/shell.log 2>&1 || { tail -n 20 $(BUILD)/ci/shell.log; \
+	  echo "FAIL shell-netlist" >> $(CI_RESULTS); }
 	@for variant in a b; do \
-	  ( $(MAKE) --no-print-directory pack-$$variant > $(BUILD)/ci/implement-$$variant.log 2>&1; \
-	    echo $$? > $(BUILD)/ci/implement-$$variant.exit ) & done; wait
+	  ( $(MAKE) --no-print-directory implement-$$variant > $(BUILD)/ci/implement-$$variant.log 2>&1; \
+	    echo $$? > $(BUILD)/ci/implement-$$variant.exit ) & done; \
+	for step in $(CI_STEPS); do \
+	  ( $(MAKE) --no-print-directory $$step; echo $$? > $(BUILD)/ci/$$step.exit ) 2>&1 | tee $(BUILD)/ci/$$step.log; \
+	  if grep -qx 0 $(BUILD)/ci/$$step.exit; then result=PASS; else result=FAIL; fi; \
+	  if [ $$result = PASS ] && grep -q "LISTED MISS" $(BUILD)/ci/$$step.log; then result=LISTED; fi; \
+	  echo "$$result $$step" | tee -a $(CI_RESULTS); done; \
+	wait
 	@for variant in a b; do \
 	  tail -n 40 $(BUILD)/ci/implement-$$variant.log; \
 	  if grep -qx 0 $(BUILD)/ci/implement-$$variant.exit; then result=PASS; else result=FAIL; fi; \
+	  if [ $$result = PASS ] && grep -q "LISTED MISS" $(BUILD)/ci/implement-$$variant.log; then result=LISTED; fi; \
 	  echo "$$result implement-$$variant" | tee -a $(CI_RESULTS); done
+	@grep '^LISTED' $(CI_RESULTS) | sed 's/^LISTED /listed misses in: /' || true
 	@! grep -q '^FAIL' $(CI_RESULTS)
 
 # planted faults: each row of the table is applied to a copy and must be caught

@@ -15,6 +15,7 @@ order.
    interface
    clocks
    pins
+   floorplan
    link
    core
    swap

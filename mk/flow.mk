@@ -10,67 +10,124 @@ CROSSINGS := flow/crossings.tsv
 VARIANT_a := 0
 VARIANT_b := 1
 
+# shell, synthesized once and stitched into both variants
+SHELL_MODULES := clocks host_port link obs_unit dac_formatter
+SHELL_JSON := $(FLOW)/shell/shell.json
+
+$(FLOW)/shell/synth.key: FORCE
+	@$(PYTHON) tools/inputkey.py $@ --filelist $(RTL_FILES) --files flow/synth_shell.tcl \
+	  --text "$(SHELL_MODULES)" --text "$(TOOL_VERSIONS)"
+
+$(SHELL_JSON): $(FLOW)/shell/synth.key
+	SYNTH_FILES=$(RTL_FILES) SYNTH_JSON=$@ SHELL_MODULES="$(SHELL_MODULES)" \
+	  yosys -q -l $(@D)/synth.log -c flow/synth_shell.tcl
+
 # place and route
 SEED ?= 1
 RELEASE_SEEDS := 1 2 3 4
 RELEASE_JOBS ?= 8
 DEVICE_FLAGS := --85k --package CABGA756 --speed 8
-PNR_FLAGS := $(DEVICE_FLAGS) --placer static
+PNR_FLAGS := $(DEVICE_FLAGS) --placer static --router router2
+PNR_TIME_LIMIT := 2400
+KNOWN_MISSES := flow/known_misses.tsv
+FLOORPLAN := flow/floorplan.py flow/shell_check.py flow/regions.tsv
+SHELL_PLACEMENT := flow/shell_placement.tsv
 TOOL_VERSIONS = $(subst ",,$(shell yosys -V 2>&1; nextpnr-ecp5 --version 2>&1))
 
-.PHONY: synth-a synth-b pnr-a pnr-b pack-a pack-b ooc lint lint-verilator lint-slang
-.PHONY: flow-check flow-selftest pintest release release-seeds pictures FORCE
+.PHONY: synth-a synth-b pnr-a pnr-b pack-a pack-b implement-a implement-b ooc lint lint-verilator lint-slang
+.PHONY: flow-check flow-selftest pintest release release-seeds pictures shell-check shell-reference FORCE
 
 # content keys: a stage reruns only when the hash of its inputs changes
-$(FLOW)/a/synth.key $(FLOW)/b/synth.key: $(FLOW)/%/synth.key: FORCE
-	@$(PYTHON) tools/inputkey.py $@ --filelist $(RTL_FILES) --files flow/synth.tcl \
-	  --text "VARIANT=$(VARIANT_$*)" --text "$(TOOL_VERSIONS)"
+$(FLOW)/a/synth.key $(FLOW)/b/synth.key: $(FLOW)/%/synth.key: $(SHELL_JSON) FORCE
+	@$(PYTHON) tools/inputkey.py $@ --filelist $(RTL_FILES) --files flow/synth.tcl $(SHELL_JSON) \
+	  --text "VARIANT=$(VARIANT_$*) $(SHELL_MODULES)" --text "$(TOOL_VERSIONS)"
 
 $(FLOW)/a/synth.json $(FLOW)/b/synth.json: $(FLOW)/%/synth.json: $(FLOW)/%/synth.key
 	SYNTH_TOP=seginus_top SYNTH_FILES=$(RTL_FILES) SYNTH_PARAMS="VARIANT=$(VARIANT_$*)" SYNTH_JSON=$@ \
-	  yosys -q -l $(@D)/synth.log -c flow/synth.tcl
+	  SHELL_JSON=$(SHELL_JSON) SHELL_MODULES="$(SHELL_MODULES)" yosys -q -l $(@D)/synth.log -c flow/synth.tcl
 
 synth-a: $(FLOW)/a/synth.json
 synth-b: $(FLOW)/b/synth.json
 
-# one place and route run: nextpnr, then the report check; status holds pass or fail
-define PNR_RUN
-$(1)/pnr.key: $(2) FORCE
-	@$(PYTHON) tools/inputkey.py $$@ --files $(2) $(PIN_LPF) $(CLOCK_LPF) $(CLOCK_TARGETS) $(4) \
-	  --text "$(PNR_FLAGS) --seed $(3)" --text "$(TOOL_VERSIONS)"
+# one place and route run: nextpnr under the time limit, packing of whatever
+# config it wrote, the placement picture, then the report check (status holds
+# pass or fail, failures.tsv the failed checks)
+# arguments: folder, netlist, seed, crossing list, shell regions (yes or
+# empty), shell placement to keep and check (empty for none); a shell
+# placement that does not exist yet is not applied, and the check reports it
+# missing. Only the reference run uses the regions: the variants get every
+# shell cell fixed, and the static placer's legaliser can take longer than the
+# time limit when cells must reach regions far from where its solver put them.
+PNR_CHECK_ARGS = --report $(1)/report.json --log $(1)/pnr.log --targets $(CLOCK_TARGETS) \
+  $(if $(2),--crossings $(2)) --exit $(1)/exit --pack $(1)/pack.exit \
+  $(if $(3),--shell-reference $(3) --placement $(1)/placement.tsv)
 
-$(1)/status: $(1)/pnr.key
-	rm -f $(1)/status $(1)/design.config
-	nextpnr-ecp5 $(PNR_FLAGS) --json $(2) --lpf $(PIN_LPF) --lpf $(CLOCK_LPF) --seed $(3) \
-	  --report $(1)/report.json --detailed-timing-report --placed-svg $(1)/placed.svg \
-	  --textcfg $(1)/design.config -l $(1)/pnr.log -q > /dev/null 2>&1; \
-	  echo "nextpnr exit $$$$?" > $(1)/exit
-	$(PYTHON) tools/pnrcheck.py --report $(1)/report.json --log $(1)/pnr.log --targets $(CLOCK_TARGETS) \
-	  $(if $(4),--crossings $(4)) --summary $(1)/summary.txt > /dev/null \
-	  && grep -qx "nextpnr exit 0" $(1)/exit && echo pass > $(1)/status || echo fail > $(1)/status
+define PNR_RUN
+$(1)/pnr.key: $(2) $(wildcard $(6)) FORCE
+	@$(PYTHON) tools/inputkey.py $$@ --files $(2) $(PIN_LPF) $(CLOCK_LPF) flow/write_placement.py \
+	  flow/placement_names.py $(if $(5)$(wildcard $(6)),$(FLOORPLAN)) $(wildcard $(6)) \
+	  --text "$(PNR_FLAGS) --seed $(3) limit $(PNR_TIME_LIMIT) floorplan $(5)" --text "$(TOOL_VERSIONS)"
+
+$(1)/exit: $(1)/pnr.key
+	rm -f $(1)/exit $(1)/design.config $(1)/report.json $(1)/placement.tsv $(1)/pack.exit $(1)/design.bit \
+	  $(1)/placed.png $(1)/nextpnr.out
+	PLACEMENT_TSV=$(1)/placement.tsv SHELL_PLACEMENT=$(wildcard $(6)) $(if $(5),FLOORPLAN_REGIONS=flow/regions.tsv) \
+	  timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 $(PNR_FLAGS) --json $(2) --lpf $(PIN_LPF) --lpf $(CLOCK_LPF) --seed $(3) \
+	  $(if $(5)$(wildcard $(6)),--pre-place flow/floorplan.py) \
+	  --pre-route flow/write_placement.py --post-route flow/write_placement.py \
+	  --report $(1)/report.json --detailed-timing-report --textcfg $(1)/design.config \
+	  -l $(1)/pnr.log -q > $(1)/nextpnr.out 2>&1; echo "nextpnr exit $$$$?" > $(1)/exit.new
+	if test -s $(1)/design.config; then \
+	  ecppack --compress --input $(1)/design.config --bit $(1)/design.bit > $(1)/pack.log 2>&1; \
+	  echo "ecppack exit $$$$?" > $(1)/pack.exit; fi
+	if test -s $(1)/placement.tsv; then \
+	  $(PYTHON) tools/placement_png.py $(1)/placement.tsv $(1)/placed.png $(if $(5),--regions flow/regions.tsv); fi
+	mv $(1)/exit.new $(1)/exit
+
+$(1)/status: $(1)/exit tools/pnrcheck.py flow/shell_check.py $(CLOCK_TARGETS) $(4) $(wildcard $(6))
+	$(PYTHON) tools/pnrcheck.py $(call PNR_CHECK_ARGS,$(1),$(4),$(6)) \
+	  --summary $(1)/summary.txt --failures $(1)/failures.tsv > /dev/null \
+	  && echo pass > $(1)/status || echo fail > $(1)/status
 	@echo "$(1): `cat $(1)/status`"
 endef
 
 $(foreach v,a b,$(foreach s,$(sort $(SEED) $(RELEASE_SEEDS)),\
-  $(eval $(call PNR_RUN,$(FLOW)/$(v)/seed$(s),$(FLOW)/$(v)/synth.json,$(s),$(CROSSINGS)))))
+  $(eval $(call PNR_RUN,$(FLOW)/$(v)/seed$(s),$(FLOW)/$(v)/synth.json,$(s),$(CROSSINGS),,$(SHELL_PLACEMENT)))))
+
+# reference run for the shell placement: variant A on the committed seed with
+# the shell regions, exported only when it passed every check
+$(eval $(call PNR_RUN,$(FLOW)/reference,$(FLOW)/a/synth.json,$(SEED),$(CROSSINGS),yes,))
+
+shell-reference: $(FLOW)/reference/status
+	@grep -qx pass $< || { cat $(FLOW)/reference/summary.txt; echo "reference run failed, nothing exported"; exit 1; }
+	$(PYTHON) flow/shell_check.py export $(FLOW)/reference/placement.tsv --variant a --output $(SHELL_PLACEMENT)
+
+# both variants keep the shell netlist and the shell placement
+shell-check: $(FLOW)/a/seed$(SEED)/status $(FLOW)/b/seed$(SEED)/status
+	$(PYTHON) flow/shell_check.py netlist $(FLOW)/a/synth.json $(FLOW)/b/synth.json
+	$(PYTHON) flow/shell_check.py placement --reference $(SHELL_PLACEMENT) \
+	  $(FLOW)/a/seed$(SEED)/placement.tsv $(FLOW)/b/seed$(SEED)/placement.tsv
 
 pnr-a pnr-b: pnr-%: $(FLOW)/%/seed$(SEED)/status
 	@cat $(FLOW)/$*/seed$(SEED)/summary.txt 2>/dev/null || echo "no summary for variant $*"
 	@grep -qx pass $<
 
-# bitstream, committed seed only
+# ci implementation: the committed seed once, every failed check reported, and
+# only the misses listed for the variant in the known-misses file tolerated
+implement-a implement-b: implement-%: $(FLOW)/%/seed$(SEED)/status
+	$(PYTHON) tools/pnrcheck.py $(call PNR_CHECK_ARGS,$(FLOW)/$*/seed$(SEED),$(CROSSINGS),$(SHELL_PLACEMENT)) \
+	  --known-misses $(KNOWN_MISSES) --variant $* --summary $(FLOW)/$*/seed$(SEED)/implement.txt
+
+# release bitstream: committed seed, every check passed, known misses ignored
 $(FLOW)/a/seginus.bit $(FLOW)/b/seginus.bit: $(FLOW)/%/seginus.bit: $(FLOW)/%/seed$(SEED)/status
-	@grep -qx pass $< || { echo "variant $*: seed $(SEED) did not pass, nothing to pack"; exit 1; }
-	ecppack --compress --input $(FLOW)/$*/seed$(SEED)/design.config --bit $@
+	@grep -qx pass $< || { echo "variant $*: seed $(SEED) did not pass, no release bitstream"; exit 1; }
+	cp $(FLOW)/$*/seed$(SEED)/design.bit $@
 
 pack-a: $(FLOW)/a/seginus.bit
 pack-b: $(FLOW)/b/seginus.bit
 
-# placement pictures
-%/placed.png: %/status
-	rsvg-convert --background-color white --width 2400 -o $@ $*/placed.svg
-
-pictures: $(foreach v,a b,$(FLOW)/$(v)/seed$(SEED)/placed.png)
+pictures: $(foreach v,a b,$(FLOW)/$(v)/seed$(SEED)/status)
+	@ls -l $(foreach v,a b,$(FLOW)/$(v)/seed$(SEED)/placed.png)
 
 # out of context: make ooc UNIT=module PARAMS="NAME=VALUE ..." CLOCKS="net=MHz ..."
 UNIT ?=
@@ -128,23 +185,24 @@ $(PINTEST)/synth.json: $(PINTEST)/synth.key
 	SYNTH_TOP=pin_shell_test SYNTH_FILES=flow/test/pin_shell_test.f SYNTH_PARAMS="" SYNTH_JSON=$@ \
 	  yosys -q -l $(@D)/synth.log -c flow/synth.tcl
 
-$(eval $(call PNR_RUN,$(PINTEST),$(PINTEST)/synth.json,$(SEED),))
+$(eval $(call PNR_RUN,$(PINTEST),$(PINTEST)/synth.json,$(SEED),,,))
 
 $(PINTEST)/pintest.bit: $(PINTEST)/status
 	@grep -qx pass $< || { cat $(PINTEST)/summary.txt; exit 1; }
-	ecppack --compress --input $(PINTEST)/design.config --bit $@
+	cp $(PINTEST)/design.bit $@
 
 pintest: $(PINTEST)/pintest.bit
 
 flow-check: pintest flow-selftest
 	$(PYTHON) tools/pinplan.py --check-lpf $(PIN_LPF) --check-doc doc/pins.rst
+	$(PYTHON) tools/crossing_doc_check.py --spec doc/specification.rst --crossings $(CROSSINGS)
 
 flow-selftest: $(PINTEST)/status
 	$(PYTHON) tools/test_flowchecks.py --pintest $(PINTEST) --work $(FLOW)/selftest
 
 # release: every seed of both variants, then the seed rule
 release:
-	$(MAKE) -j$(RELEASE_JOBS) release-seeds pack-a pack-b pictures $(RELEASE_DEPS)
+	$(MAKE) -j$(RELEASE_JOBS) release-seeds pack-a pack-b shell-check $(RELEASE_DEPS)
 
 release-seeds: $(foreach v,a b,$(foreach s,$(RELEASE_SEEDS),$(FLOW)/$(v)/seed$(s)/status))
 	@fail=0; for v in a b; do \
@@ -157,4 +215,4 @@ release-seeds: $(foreach v,a b,$(foreach s,$(RELEASE_SEEDS),$(FLOW)/$(v)/seed$(s
 
 FORCE:
 
-.PRECIOUS: $(FLOW)/ooc/%/synth.json %/placed.png
+.PRECIOUS: $(FLOW)/ooc/%/synth.json

@@ -11,6 +11,10 @@ import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(HERE)
+sys.path.insert(0, HERE)
+
+import pnrcheck  # noqa: E402
+import shell_check  # noqa: E402  (pnrcheck puts the flow folder on the path)
 results = []
 
 
@@ -45,16 +49,26 @@ def test_pnrcheck(pintest, work):
     with open(log) as handle:
         text = handle.read()
 
-    def case(name, passes, new_data=None, new_log=None, extra=(), missing_report=False):
+    def case(name, passes, new_data=None, new_log=None, extra=(), missing_report=False,
+             exit_text="nextpnr exit 0", pack_text="ecppack exit 0", misses=None, output=None):
         folder = os.path.join(work, "pnrcheck", name.replace(" ", "_"))
         os.makedirs(folder, exist_ok=True)
         report_path, log_path = os.path.join(folder, "report.json"), os.path.join(folder, "pnr.log")
-        if not missing_report:
-            write(report_path, json.dumps(data if new_data is None else new_data))
-        elif os.path.exists(report_path):
-            os.remove(report_path)
+        exit_path, pack_path = os.path.join(folder, "exit"), os.path.join(folder, "pack.exit")
+        for path, content in ((report_path, None if missing_report else json.dumps(data if new_data is None
+                                                                                     else new_data)),
+                              (exit_path, exit_text), (pack_path, pack_text)):
+            if content is not None:
+                write(path, content + "\n")
+            elif os.path.exists(path):
+                os.remove(path)
         write(log_path, text if new_log is None else new_log)
-        expect(f"pnrcheck: {name}", checker + ["--report", report_path, "--log", log_path] + list(extra), passes)
+        command = checker + ["--report", report_path, "--log", log_path, "--exit", exit_path, "--pack", pack_path]
+        if misses is not None:
+            misses_path = os.path.join(folder, "known_misses.tsv")
+            write(misses_path, misses)
+            command += ["--known-misses", misses_path, "--variant", "a"]
+        expect(f"pnrcheck: {name}", command + list(extra), passes, output=output)
 
     case("pin test run", True)
 
@@ -62,8 +76,8 @@ def test_pnrcheck(pintest, work):
     achieved = data["fmax"][clock]["achieved"]
     slow = json.loads(json.dumps(data))
     slow["fmax"][clock]["achieved"] = 50.0
-    case("fmax below target", False, slow,
-         text.replace(f"{achieved:.2f} MHz", "50.00 MHz"))
+    slow_log = text.replace(f"{achieved:.2f} MHz", "50.00 MHz")
+    case("fmax below target", False, slow, slow_log)
 
     weak = json.loads(json.dumps(data))
     weak["fmax"][clock]["constraint"] = data["fmax"][clock]["constraint"] * 0.8
@@ -85,6 +99,34 @@ def test_pnrcheck(pintest, work):
                               "Info: Program finished normally."))
     case("report absent", False, missing_report=True)
 
+    # run and packing
+    case("time-out", False, exit_text="nextpnr exit 124", pack_text=None, output="time limit")
+    case("exit 1 without an error", False, exit_text="nextpnr exit 1", output="without an error")
+    case("exit status absent", False, exit_text=None)
+    case("no config packed", False, pack_text=None, output="nothing was packed")
+    case("packing failed", False, pack_text="ecppack exit 1")
+
+
+    # half-cycle path of one clock: timed against half its period, never a crossing
+    halves = [entry for entry in data["critical_paths"]
+              if entry["from"].split(" ")[-1] == entry["to"].split(" ")[-1] and entry["from"] != entry["to"]]
+    if not halves:
+        results.append(False)
+        print("FAIL pnrcheck: the pin test run has no half-cycle path")
+    else:
+        listed = os.path.join(work, "pnrcheck", "listed.tsv")
+        write(listed, "".join(f"{a}\t{b}\t-\n" for a in ("link_clk", "adc_clk", "dpd_clk", "loop_clk", "host_clk",
+                                                           "marker_clk", "left_release_clk")
+                              for b in ("link_clk", "adc_clk", "dpd_clk", "loop_clk", "host_clk", "marker_clk",
+                                        "left_release_clk") if a != b))
+        case("half-cycle path with every crossing listed", True, extra=["--crossings", listed],
+             output="Half-cycle paths")
+        long_half = json.loads(json.dumps(data))
+        for entry in long_half["critical_paths"]:
+            if entry in halves:
+                entry["path"][-1]["delay"] += 5.0
+        case("half-cycle path over half the period", False, long_half, output="over half")
+
     bounds = os.path.join(work, "pnrcheck", "bounds.tsv")
     write(bounds, "# from\tto\tbound\nhost_clk\tloop_clk\t-\n")
     case("unlisted crossing", False, extra=["--crossings", bounds])
@@ -93,6 +135,108 @@ def test_pnrcheck(pintest, work):
                     for b in ("link_clk", "adc_clk", "dpd_clk", "loop_clk", "host_clk", "marker_clk") if a != b})
     write(tight, "".join(f"{a}\t{b}\t0.01\n" for a, b in pairs))
     case("crossing over its bound", False, extra=["--crossings", tight])
+
+    # known misses
+    slow_name = "fmax:" + pnrcheck.clock_name(clock, pnrcheck.read_targets(targets, pnrcheck.Report()))
+    case("listed miss is tolerated", True, slow, slow_log, misses=f"a\t{slow_name}\tunder study\n",
+         output=f"LISTED MISS {slow_name}")
+    case("unlisted miss fails", False, slow, slow_log, misses="", output=f"UNLISTED FAILURE {slow_name}")
+    case("miss listed for the other variant fails", False, slow, slow_log,
+         misses=f"b\t{slow_name}\tunder study\n")
+    case("listed miss that passes is reported", True, misses=f"a\t{slow_name}\tunder study\n",
+         output=f"LISTED MISS NOW PASSES {slow_name}")
+    case("listed run time-out", True, exit_text="nextpnr exit 124", pack_text=None,
+         misses=f"a\trun\tdoes not route\na\tpack\tno config\na\t{slow_name}\tunder study\n",
+         output=f"LISTED MISS {slow_name}: not checked")
+    missed_log = slow_log.replace("Info: Max frequency for clock", "ERROR: Max frequency for clock")
+    case("missed clock with exit 1 is only that clock's miss", True, slow, missed_log, exit_text="nextpnr exit 1",
+         misses=f"a\t{slow_name}\tunder study\n")
+    case("known-miss row without a reason", False, slow, slow_log, misses=f"a\t{slow_name}\n")
+    case("report fault cannot be listed", False, misses="a\treport\ttolerated\n")
+    case("known-misses file absent", False, extra=["--known-misses", os.path.join(work, "none.tsv"),
+                                                   "--variant", "a"])
+
+
+# shell identity and floorplan
+
+def test_shell(pintest, work):
+    folder = os.path.join(work, "shell")
+    checker = [sys.executable, os.path.join(ROOT, "flow", "shell_check.py")]
+    placement = os.path.join(pintest, "placement.tsv")
+    with open(placement) as handle:
+        rows = handle.read().splitlines()
+    header, cells = rows[0], [row for row in rows[1:] if not row.startswith("#")]
+    shell = [row for row in cells if shell_check.is_shell(row.split("\t")[0], shell_check.shell_prefixes())]
+
+    reference = os.path.join(folder, "reference.tsv")
+    write(reference, "# reference\n" + "\n".join(shell) + "\n")
+    expect("shell: same placement in both runs", checker + ["placement", "--reference", reference,
+                                                           placement, placement], True)
+    moved_row = shell[0].rsplit("\t", 1)[0] + "\tX1/Y1/PIOA"
+    moved = os.path.join(folder, "moved.tsv")
+    write(moved, "\n".join([header] + [moved_row if row == shell[0] else row for row in cells]) + "\n")
+    expect("shell: one cell placed elsewhere", checker + ["placement", "--reference", reference, placement, moved],
+           False, output="placed elsewhere")
+    dropped = os.path.join(folder, "dropped.tsv")
+    write(dropped, "\n".join([header] + [row for row in cells if row != shell[-1]]) + "\n")
+    expect("shell: one cell missing", checker + ["placement", "--reference", reference, dropped, placement],
+           False, output="missing")
+    unrouted = os.path.join(folder, "unrouted.tsv")
+    write(unrouted, "\n".join(["# placed, 3 of 281 nets routed"] + cells) + "\n")
+    expect("shell: run not routed", checker + ["placement", "--reference", reference, placement, unrouted], False)
+
+    pnrcheck = [sys.executable, os.path.join(HERE, "pnrcheck.py"), "--targets", os.path.join(ROOT, "flow", "clocks.tsv"),
+                "--report", os.path.join(pintest, "report.json"), "--log", os.path.join(pintest, "pnr.log"),
+                "--exit", os.path.join(pintest, "exit"), "--pack", os.path.join(pintest, "pack.exit")]
+    expect("pnrcheck: shell kept", pnrcheck + ["--shell-reference", reference, "--placement", placement], True)
+    expect("pnrcheck: shell moved", pnrcheck + ["--shell-reference", reference, "--placement", moved], False,
+           output="shell:")
+
+    # netlists: the shell modules must be the same and nothing of the shell flattened into the top
+    module = {"ports": {"clk": {"direction": "input", "bits": [2]}},
+              "cells": {"q": {"type": "TRELLIS_FF", "parameters": {}, "connections": {"CLK": [2]}}}}
+
+    def netlist(name, shell_module, top_cells):
+        path = os.path.join(folder, name)
+        modules = {"seginus_top": {"cells": top_cells}}
+        modules.update({kind: shell_module for kind in ("clocks", "host_port", "link", "obs_unit",
+                                                         "dac_formatter")})
+        write(path, json.dumps({"modules": modules}))
+        return path
+
+    top = {"host": {"type": "host_port"}, "pass1.x": {"type": "LUT4"}}
+    first = netlist("a.json", module, top)
+    expect("shell: identical shell netlists", checker + ["netlist", first, netlist("b.json", module, top)], True)
+    changed = json.loads(json.dumps(module))
+    changed["cells"]["q"]["connections"]["CLK"] = [3]
+    expect("shell: shell module differs", checker + ["netlist", first, netlist("c.json", changed, top)], False)
+    flat = dict(top, **{"host.y": {"type": "LUT4"}})
+    expect("shell: shell cells flattened into the top", checker + ["netlist", netlist("d.json", module, flat),
+                                                                 netlist("e.json", module, flat)], False)
+
+
+def test_floorplan(pintest, work):
+    folder = os.path.join(work, "floorplan")
+    netlist = os.path.join(pintest, "synth.json")
+
+    def place(name, regions, passes):
+        table = os.path.join(folder, f"{name}.tsv")
+        write(table, "# region\tkind\tx0\ty0\tx1\ty1\tcells\n" + regions)
+        environment = dict(os.environ, FLOORPLAN_REGIONS=table, SHELL_PLACEMENT="")
+        command = ["timeout", "600", "nextpnr-ecp5", "--85k", "--package", "CABGA756", "--speed", "8",
+                   "--json", netlist, "--lpf", os.path.join(ROOT, "constraints", "seginus_pins.lpf"),
+                   "--pre-place", os.path.join("flow", "floorplan.py"), "--placer", "static",
+                   "-l", os.path.join(folder, f"{name}.log"), "-q"]
+        result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, env=environment)
+        with open(os.path.join(folder, f"{name}.log")) as handle:
+            log = result.stdout + handle.read()
+        ok = (result.returncode == 0) == passes and "floorplan: dac " in log
+        results.append(ok)
+        print(f"{'ok  ' if ok else 'FAIL'} floorplan: {name} ({'passes' if passes else 'fails'} as expected)"
+              if ok else f"FAIL floorplan: {name}: exit {result.returncode}\n{log[-2000:]}")
+
+    place("roomy region", "dac\tcore\t60\t30\t90\t60\tdac_word\n", True)
+    place("region too small for its cells", "dac\tcore\t60\t40\t60\t40\tdac_word\n", False)
 
 
 # pin plan
@@ -257,6 +401,8 @@ def main():
     os.makedirs(args.work, exist_ok=True)
 
     test_pnrcheck(args.pintest, args.work)
+    test_shell(args.pintest, args.work)
+    test_floorplan(args.pintest, args.work)
     test_pinplan(args.work)
     test_inputkey(args.work)
     test_faults(args.work)

@@ -15,13 +15,14 @@ module pin_shell_test (
 );
 
   // link clocks, left pll
-  logic link_feedback, link_lock, link_eclk, link_clk;
+  logic link_feedback, link_lock, link_eclk, link_clk, left_release_clk;
 
   EHXPLLL #(
-    .CLKI_DIV(1), .CLKFB_DIV(2), .CLKOP_DIV(3), .CLKOP_CPHASE(2),
-    .CLKOP_ENABLE("ENABLED"), .FEEDBK_PATH("CLKOP")
+    .CLKI_DIV(1), .CLKFB_DIV(2), .CLKOP_DIV(3), .CLKOS2_DIV(6), .CLKOP_CPHASE(2), .CLKOS2_CPHASE(3),
+    .CLKOP_ENABLE("ENABLED"), .CLKOS2_ENABLE("ENABLED"), .FEEDBK_PATH("CLKOP")
   ) link_pll (
-    .CLKI(link_clk_p), .CLKFB(link_feedback), .CLKOP(link_feedback), .LOCK(link_lock),
+    .CLKI(link_clk_p), .CLKFB(link_feedback), .CLKOP(link_feedback), .CLKOS2(left_release_clk),
+    .LOCK(link_lock),
     .RST(1'b0), .STDBY(1'b0), .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b0),
     .PHASESTEP(1'b0), .PHASELOADREG(1'b0), .PLLWAKESYNC(1'b0),
     .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0)
@@ -57,7 +58,14 @@ module pin_shell_test (
     );
   end
 
-  always_ff @(posedge link_clk) link_reg <= link_word;
+  logic release_bit, link_release;
+
+  always_ff @(posedge left_release_clk) release_bit <= release_bit ^ link_lock;
+
+  always_ff @(posedge link_clk) begin
+    link_release <= release_bit;
+    link_reg <= link_word ^ {19'd0, link_release};
+  end
 
   // adc pairs
   logic adc_clk;
@@ -76,10 +84,15 @@ module pin_shell_test (
   logic [79:0] dac_word;
 
   logic [3:0] marker_count, loop_count;
+  logic marker_fall, marker_retimed;
+
+  // falling-edge sampler as in the marker capture, so the run has a half-cycle path
+  always_ff @(negedge marker_clk) marker_fall <= ^link_reg;
 
   always_ff @(posedge marker_clk) begin
     marker_count <= marker_count + 1'b1;
-    marker_bit <= ^link_reg ^ marker_count[3];
+    marker_retimed <= marker_fall;
+    marker_bit <= marker_retimed ^ marker_count[3];
   end
 
   always_ff @(posedge dpd_clk) begin

@@ -1,0 +1,130 @@
+Floorplan
+=========
+
+The shell sits in five fixed regions next to its pins, and its placement is
+the same in both variants. The link and the clocks are in a strip at the top of
+the left edge, the observation receiver and its captures below them at the
+bottom of the left edge, the host port in a band along the top edge, and the
+four DAC formatters in two regions on the right edge, each beside the bank of
+its DACs. The core (interpolators, the two CFR passes, the predistorter,
+release logic and monitors) is not constrained and is placed by nextpnr in the
+rest of the device and in whatever the shell leaves free inside its regions.
+The regions are listed in ``flow/regions.tsv`` and applied by the pre-place
+script ``flow/floorplan.py`` in the reference run of variant A, whose shell
+placement both variants then load.
+
+Device
+------
+
+Tile coordinates are nextpnr's X (column, 0 at the left edge) and Y (row, 0 at
+the top edge). The counts below are taken from the device database by
+``flow/floorplan.py``.
+
+================== ======================== ====================================
+Resource           Where                    Sites
+================== ======================== ====================================
+logic tiles        X 2 to 124, Y 2 to 93,   10,455 tiles of 8 LUT4 and 8 FF
+                   except the rows below    (83,640 each)
+MULT18X18D         rows 10, 34 and 58       52 a row, 156 in all, in column
+                                            pairs (4, 5), (8, 9), (13, 14) up to
+                                            (118, 119)
+DP16KD             rows 22, 46, 70 and 82   52 a row, 208 in all
+================== ======================== ====================================
+
+Every multiplier row lies in the upper two thirds of the device, so below row
+58 there are only EBR rows. The pins that fix the shell regions are given in
+Pin and bank plan (Pins): the link on the left in rows 11 to 26, the ADC on the
+left in rows 47 to 68, the DACs on the right in rows 14 to 80 and the host port
+on top in columns 38 to 45.
+
+Shell regions
+-------------
+
+A region holds every cell whose hierarchical name starts with one of its
+prefixes. The pins, their IOLOGIC and the clock buffers are placed by the pin
+constraints and the clock network and need no region. Regions do not keep
+other cells out, so the core uses the sites that the shell leaves free.
+
+============= ================ ============================ =======================
+Region        Tiles (X, Y)     Cells                        Sized by
+============= ================ ============================ =======================
+link          2-15, 2-35       ``link.``, ``clocks.``       slices next to the
+                                                            link pins
+host          22-79, 2-9       ``host.``                    slices between the top
+                                                            pins and row 10
+observation   2-33, 40-93      ``observation.``             EBR of rows 46, 70, 82
+dac_upper     104-124, 2-45    ``dpd.dac[0].``,             multipliers of rows
+                               ``dpd.dac[1].``              10 and 34
+dac_lower     104-124, 47-93   ``dpd.dac[2].``,             multipliers of row 58
+                               ``dpd.dac[3].``
+============= ================ ============================ =======================
+
+The fill of each region by its own cells, from the report of
+``flow/floorplan.py`` on variant A (the shell netlist is the same in variant
+B), is:
+
+============= ============== ============== ========== ===========
+Region        LUT            FF             EBR        MULT18X18D
+============= ============== ============== ========== ===========
+link          1,610 / 3,472  1,677 / 3,472  1 / 6      0 / 12
+host          2,123 / 3,712  1,852 / 3,712  0 / 0      0 / 0
+observation   2,314 / 12,800 1,811 / 12,800 34 / 42    8 / 14
+dac_upper     1,356 / 6,888  990 / 6,888    0 / 8      6 / 16
+dac_lower     1,356 / 7,392  990 / 7,392    0 / 16     6 / 8
+============= ============== ============== ========== ===========
+
+The observation region is 32 columns wide because its captures need 34 EBR
+and the three EBR rows below row 40 have 14 sites each up to column 33 (81 %
+used). The lower DAC region starts at column 104 so that row 58 gives it the
+eight multipliers of columns 105 to 119, of which its two formatters use six.
+The host band is eight rows deep (rows 2 to 9, above the first multiplier row)
+and 58 columns wide, so that its logic fills 57 % of the LUTs. The script stops
+the run when any region is more than 90 % full in LUT, FF, RAMW, EBR or
+multipliers.
+
+Shell placement
+---------------
+
+Regions alone would let the shell move inside them from one variant to the
+other. The BEL of every shell cell is therefore taken from a reference run of
+variant A (``make shell-reference``) and written to
+``flow/shell_placement.tsv``, which both variants load. The shell cells are the
+cells of the shell regions, the I/O buffers and IOLOGIC of every pin, the
+global clock buffers and the edge clock buffers. Clock buffers are already
+placed when the pre-place script runs, so the script moves them to their
+reference BELs instead of setting the BEL attribute.
+
+The shell netlist is the same in both variants because it is synthesized once
+as its own netlist (see the Implementation flow). When the whole design was
+flattened in one synthesis run, the shell of variant B differed from variant A
+in 3,071 cell names of variant A and 3,081 of variant B, out of about 14,200,
+because constants and logic were optimized across the shell boundary and the
+host port receives ``variant`` as a constant.
+
+Core regions
+------------
+
+Regions for the core in data order were tried in two forms: horizontal bands
+(pass 1 across the top, pass 2 across the middle, predistorter and monitors
+across the bottom) and columns from left to right (interpolators, pass 1,
+pass 2, predistorter), each overlapping its neighbours. They are not used.
+Disjoint columns do not fit the multiplier rows. When the right column holds
+the 44 multipliers of the predistorter, monitors and DAC formatters, pass 1 and
+pass 2 are left with exactly 30 sites each for their 30 multipliers. The
+columns must therefore overlap, and with overlapping regions the heap placer
+stops in legalisation and the static placer's legaliser did not finish within
+39 minutes (run record Shell floorplan and core regions).
+
+Results
+-------
+
+The runs are in the run record Shell floorplan and core regions. No run of the full
+design has routed yet, so the shell placement file does not exist and the
+shell placement check has not been run on routed variants. With router2 the
+unconstrained placement and the shell-region placement both reach a minimum
+of about 3,800 to 4,100 overused wires after 16 to 21 iterations and then
+diverge. The congestion is local: at the minimum of the unconstrained run of
+variant A, 83 % of the overuse lies in the hottest 10 % of the tiles and 76 %
+in the central window of columns 32 to 95 and rows 40 to 79, which is 26 % of
+the device. Tiles held by the observation captures, pass 2 and the host port
+carry the most overuse per tile when the placer puts them in the centre.

@@ -1,0 +1,103 @@
+import os
+import sys
+
+# nextpnr runs this file with exec, so the folder of the flow is not on the path
+sys.path.insert(0, os.path.join(os.getcwd(), "flow"))
+from placement_names import canonical_names  # noqa: E402
+
+SITES = {"TRELLIS_COMB": "LUT", "TRELLIS_FF": "FF", "TRELLIS_RAMW": "RAMW", "DP16KD": "EBR",
+         "MULT18X18D": "MULT", "ALU54B": "ALU"}
+FILL_LIMIT = 0.9
+
+regions = []
+regions_path = os.environ.get("FLOORPLAN_REGIONS", "")
+if regions_path:
+    with open(regions_path) as handle:
+        for row in handle:
+            if row.startswith("#") or not row.strip():
+                continue
+            name, _, x0, y0, x1, y1, prefixes = row.rstrip("\n").split("\t")
+            regions.append((name, int(x0), int(y0), int(x1), int(y1), prefixes.split()))
+
+names = canonical_names(ctx)
+
+
+def region_of(name):
+    # longest prefix wins, so dpd.dac[0]. goes to its own region ahead of dpd.
+    best, length = None, 0
+    for region in regions:
+        for prefix in region[5]:
+            if name.startswith(prefix) and len(prefix) > length:
+                best, length = region, len(prefix)
+    return best
+
+
+# site count of every region
+capacity = {region[0]: {} for region in regions}
+for bel in ctx.getBels():
+    kind = SITES.get(str(ctx.getBelType(bel)))
+    if kind is None:
+        continue
+    loc = ctx.getBelLocation(bel)
+    for name, x0, y0, x1, y1, _ in regions:
+        if x0 <= loc.x <= x1 and y0 <= loc.y <= y1:
+            capacity[name][kind] = capacity[name].get(kind, 0) + 1
+
+for name, x0, y0, x1, y1, _ in regions:
+    ctx.createRectangularRegion(name, x0, y0, x1, y1)
+
+# constrain cells
+demand = {region[0]: {} for region in regions}
+for item in ctx.cells:
+    cell = item.second
+    region = region_of(names[item.first])
+    if region is None:
+        continue
+    ctx.constrainCellToRegion(item.first, region[0])
+    kind = SITES.get(str(cell.type))
+    if kind is not None:
+        demand[region[0]][kind] = demand[region[0]].get(kind, 0) + 1
+
+# a region that cannot hold its own cells stops the run here
+full = []
+if regions:
+    print("floorplan: region, then used/available sites of each kind")
+for name, *_ in regions:
+    columns = []
+    for kind in ("LUT", "FF", "RAMW", "EBR", "MULT"):
+        used, available = demand[name].get(kind, 0), capacity[name].get(kind, 0)
+        columns.append(f"{kind} {used}/{available}")
+        if used > FILL_LIMIT * available:
+            full.append(f"{name} {kind} {used}/{available}")
+    print(f"floorplan: {name:12} " + "  ".join(columns))
+if full:
+    raise SystemExit("floorplan: regions over {:.0%} full: {}".format(FILL_LIMIT, ", ".join(full)))
+
+# shell cells go to the BELs of the reference run, the same in both variants
+shell_placement = os.environ.get("SHELL_PLACEMENT", "")
+if shell_placement:
+    from shell_check import is_shell, read_placement, shell_prefixes  # noqa: E402
+
+    reference = read_placement(shell_placement, need_routed=False)
+    actual = {canonical: name for name, canonical in names.items()}
+    problems = []
+    for canonical, (kind, bel) in sorted(reference.items()):
+        name = actual.get(canonical)
+        if name is None:
+            problems.append(f"{canonical} is not in the netlist")
+        elif str(ctx.cells[name].type) != kind:
+            problems.append(f"{canonical} is a {ctx.cells[name].type}, the reference has a {kind}")
+        elif str(ctx.cells[name].bel) not in ("None", ""):
+            # the packer has already placed the clock buffers, so they are moved instead
+            if str(ctx.cells[name].bel) != bel:
+                ctx.unbindBel(ctx.cells[name].bel)
+                ctx.bindBel(bel, ctx.cells[name], STRENGTH_USER)
+        else:
+            ctx.cells[name].setAttr("BEL", bel)
+    prefixes = shell_prefixes()
+    for canonical in sorted(actual):
+        if is_shell(canonical, prefixes) and canonical not in reference:
+            problems.append(f"shell cell {canonical} has no reference BEL")
+    print(f"floorplan: {len(reference) - len(problems)} shell cells fixed from {shell_placement}")
+    if problems:
+        raise SystemExit(f"floorplan: {len(problems)} shell placement problems, first: " + "; ".join(problems[:5]))

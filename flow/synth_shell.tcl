@@ -1,0 +1,23 @@
+yosys -import
+
+set files $::env(SYNTH_FILES)
+set json $::env(SYNTH_JSON)
+set modules $::env(SHELL_MODULES)
+set primitives [file join [exec yosys-config --datdir] ecp5 cells_bb.v]
+
+# each shell module alone, so that nothing of the core reaches its netlist
+foreach module $modules {
+    design -reset
+    read_slang -v $primitives -f $files --top $module
+    hierarchy -check -top $module
+    synth_ecp5 -nowidelut -top $module
+    check -assert
+    design -save $module
+}
+
+design -reset
+foreach module $modules {
+    design -copy-from $module -as $module $module
+}
+tee -o [file rootname $json].stat stat
+write_json $json
