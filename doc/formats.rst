@@ -92,8 +92,10 @@ the even sample of antenna ``a`` in stream ``2a`` and the odd sample in stream
 ``2a+1``, so stream-time ``t`` of a frame holds antenna samples ``2t`` and
 ``2t+1`` of that frame's ten.
 
-A frame is committed to the elastic buffer only when all five lanes are
-aligned to it with equal frame numbers. It is committed as good when all five
+A frame is committed to the elastic buffer only when all five lanes carry the
+sync word in that slot with equal frame numbers. A slot that lacks the sync
+word on any lane is never committed and sends no marker, so an idle link slot
+is a loss, not a frame. It is committed as good when all five
 CRCs pass and as bad otherwise. A bad frame is played as a filler frame.
 
 Elastic buffer and filler

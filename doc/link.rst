@@ -22,10 +22,10 @@ Lane alignment
 the first match fixes the offset and the frame position. The lane is aligned
 after three consecutive sync words at the expected position, 80 cycles apart,
 and goes back to the hunt after three consecutive misses. A single miss
-therefore does not break alignment, and the frame is still committed if its
-CRC passes (the sync word is not covered by the CRC). The lane output is one
-nibble per cycle, most significant bit first, with a flag on the first nibble
-of each frame.
+therefore does not break alignment, and the aligner still flags the frame
+start of the slot without a sync word. The lane output is one nibble per
+cycle, most significant bit first, with a flag on the first nibble of each
+frame.
 
 Deskew
 ~~~~~~
@@ -48,19 +48,33 @@ Frame check and commit
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``link_rx`` counts the position of the deskewed nibbles within the frame and
-takes, per lane, the frame number (nibbles 4 to 7), the eight samples
-(nibbles 12 to 75) and the received CRC (nibbles 76 to 79). The CRC-16/CCITT-
-FALSE is computed four bits per cycle over nibbles 4 to 75. When sample ``j``
-is complete on all lanes (nibble ``19 + 8j``) the five words are held and
-written to the buffer in the next five cycles, lane ``l`` to row ``l``.
+takes, per lane, the sync word (nibbles 0 to 3), the frame number (nibbles 4
+to 7), the eight samples (nibbles 12 to 75) and the received CRC (nibbles 76
+to 79). The CRC-16/CCITT-FALSE is computed four bits per cycle over nibbles 4
+to 75. When sample ``j`` is complete on all lanes (nibble ``19 + 8j``) the
+five words are held and written to the buffer in the next five cycles, lane
+``l`` to row ``l``.
 
 A frame that was deskewed from its first to its last nibble is committed two
-cycles after its last nibble if the five frame numbers are equal, as good when
-all five CRCs pass and as bad otherwise. The commit writes the frame header
-word and advances the commit count. A frame with unequal numbers is not
-committed, clears frame lock and restarts the deskew. The data of a frame that
-is not committed stays in the slot and is overwritten by the next frame, and
-the reader never reads a slot beyond the commit count.
+cycles after its last nibble if all five lanes carry the sync word and the
+five frame numbers are equal. It is committed as good when all five CRCs pass
+and as bad otherwise. The commit writes the frame header word and advances the
+commit count. The outcomes of a deskewed slot are:
+
+=============================== ============ ========== =============== ========
+Slot                            Committed    Marker     Frame lock      Deskew
+=============================== ============ ========== =============== ========
+sync words, equal numbers       yes          yes        set             runs on
+sync words, unequal numbers     no           yes        cleared         restarts
+a sync word missing on any lane no           no         cleared         runs on
+=============================== ============ ========== =============== ========
+
+An idle slot of the transmitter has no sync word, so it is never committed,
+and a lane that misses its sync word stays aligned until its third miss. The
+cleared frame lock lets the dpd side see the missing commit as a loss at once.
+The data of a slot that is not committed stays in the buffer slot and is
+overwritten by the next frame, and the reader never reads a slot beyond the
+commit count.
 
 The commit count and the data path to the buffer have no reset, so a link
 reset or loss only stops commits. The count crosses to loop_clk as a 4-bit
@@ -85,17 +99,18 @@ Frame marker
 ~~~~~~~~~~~~
 
 ``marker_toggle`` changes level when nibble 8 of a deskewed frame is reached,
-the first nibble after the frame number, and ``marker_frame`` takes the low
-byte of lane 0's frame number on the same edge. Both are link_clk registers
-and hold until the next frame, 80 cycles later, so the marker period is exactly
-one frame while the deskew runs. The marker stops when the deskew stops. Both
+the first nibble after the frame number, if all five lanes carried the sync
+word. ``marker_frame`` takes the low byte of lane 0's frame number on the same
+edge. Both are link_clk registers and hold until the next frame, 80 cycles
+later, so the marker period is exactly one frame while frames arrive. The
+marker skips a slot without sync words and stops when the deskew stops. Both
 registers are kept out of the link reset because a reset must not move the
 toggle.
 
-``link_locked`` is set at a commit and cleared by a frame number mismatch, by
-the deskew stopping and by the link reset. It is a link_clk register ANDed
-with ``link_rst``, which is asserted asynchronously, so it falls even when
-link_clk has stopped.
+``link_locked`` is set at a commit and cleared by a slot that is not
+committed, by the deskew stopping and by the link reset. It is a link_clk
+register ANDed with ``link_rst``, which is asserted asynchronously, so it
+falls even when link_clk has stopped.
 
 Reader
 ------
@@ -130,7 +145,9 @@ A closed reader reopens at the first stream-time boundary at which a frame is
 waiting and the newest commit was seen between 30 and 71 cycles before. It
 flushes to that newest frame (read count set to the commit count) and plays it
 from row 0. A filler frame in progress is cut short at the reopen, so a filler
-frame can have fewer than five rows. A data frame always has five.
+frame can have fewer than five rows. A data frame always has five. When the
+link comes back at a later phase than before the loss, the frame opened can
+carry a number that is not above that of the filler frame it cuts short.
 
 Depth and latency
 ~~~~~~~~~~~~~~~~~
@@ -223,7 +240,7 @@ Resources
 ========== ====== ====== ====== ===== ======== ============
 Unit       LUT4   CCU2C  FF     EBR   RAM16X4  MULT18X18D
 ========== ====== ====== ====== ===== ======== ============
-``link``   1,189  112    1,611  1     10       0
+``link``   1,216  114    1,614  1     10       0
 ========== ====== ====== ====== ===== ======== ============
 
 The figures are from ``synth_ecp5 -nowidelut`` of ``link`` with its five
@@ -235,21 +252,28 @@ Verification
 ``tb/unit/link`` runs ``link_tb`` in Verilator with the clock generator, the
 PLL, CLKDIVF, ECLKSYNCB and IDDRX2F simulation models and a behavioural
 transmitter (``make -C tb/unit/link``). The lanes are skewed by 0, 5, 22, 13
-and 37 bits. The run injects one frame with a CRC error, one frame with a
-wrong frame number on one lane, one sync word error, a 3 us stop of the link
-clock in mid-frame, a link reset and a loop reset, and checks:
+and 37 bits. The transmitter numbers its frames by slot, so a stop skips
+numbers. The run injects one frame with a CRC error, one frame with a wrong
+frame number on one lane, one sync word error on one lane, a 3 us stop of the
+link clock in mid-frame, a link reset, one idle slot, four idle slots in a row
+and a loop reset, and checks:
 
 - the strobe spacing of 12 cycles after every loop reset,
 - every data word against the transmitted pattern of its frame and row,
   and every filler word for zero,
 - every data frame has five rows, starts with ``frame_start`` and was sent at
   most three frames before it is played, and frame numbers increase,
+- every filler frame is numbered one above the frame before it,
+- no slot with a wrong number or a missing sync word is committed, and every
+  commit is one of the last three frames sent,
 - the bad frame is played as filler with its own number while the reader
   stays open, and CRC_ERRORS counts it,
-- the mismatch, the clock stop and the link reset each close the reader once
-  and it reopens,
+- the mismatch, the sync word error, the clock stop, the link reset, the idle
+  slot and the four idle slots each close the reader once and it reopens,
+- the sync word error and the idle slot each clear frame lock once,
 - the Gray commit count moves by one bit per step through all of them,
-- the marker period of 80 cycles and its frame number,
+- the marker period of 80 cycles and its frame number, and no marker for an
+  idle slot,
 - the spread of the wire-to-reader latency stays within one stream-time,
 - the register values and that unowned addresses read zero.
 

@@ -28,6 +28,7 @@ module link_rx #(
 
   localparam int FRAME_NIBBLES = 80;
   localparam logic [2:0] INFO_ROW = 3'd5;
+  localparam logic [15:0] SYNC_WORD = 16'hF628;
 
   function automatic logic [15:0] crc_nibble(input logic [15:0] crc, input logic [3:0] data);
     logic [15:0] next;
@@ -99,11 +100,13 @@ module link_rx #(
   logic [LANES-1:0][15:0] number;
   logic [LANES-1:0][15:0] crc;
   logic [LANES-1:0]       crc_pass;
+  logic [LANES-1:0]       sync_pass;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : fields
     logic [31:0] word;
     assign word = {shift[lane][27:0], current[lane]};
     assign crc_pass[lane] = crc[lane] == word[15:0];
+    assign sync_pass[lane] = word[15:0] == SYNC_WORD;
 
     always_ff @(posedge clk) begin
       shift[lane] <= word;
@@ -115,6 +118,17 @@ module link_rx #(
         crc[lane] <= crc_nibble(crc[lane], current[lane]);
     end
   end
+
+  // The aligners keep their frame position through a missed sync word, so an
+  // idle slot still reaches this point. Such a slot is never committed and
+  // gives no marker, because its number and data are not a frame.
+  logic synced;
+
+  always_ff @(posedge clk)
+    if (rst || !running)
+      synced <= 1'b0;
+    else if (here == 7'd3)
+      synced <= &sync_pass;
 
   // sample hold and buffer writes, five lanes per sample index
   logic [LANES-1:0][31:0] hold;
@@ -155,9 +169,11 @@ module link_rx #(
   logic        ended;
   logic        ended_good;
   logic        ended_equal;
+  logic        ended_synced;
   logic [15:0] ended_number;
   logic        commit;
   logic        commit_good;
+  logic        skipped;
   logic        equal;
 
   always_comb begin
@@ -171,16 +187,19 @@ module link_rx #(
       ended <= 1'b0;
       commit <= 1'b0;
       mismatch <= 1'b0;
+      skipped <= 1'b0;
     end else begin
       ended <= valid && whole && here == 7'(FRAME_NIBBLES - 1);
-      commit <= ended && ended_equal;
-      mismatch <= ended && !ended_equal;
+      commit <= ended && ended_synced && ended_equal;
+      mismatch <= ended && ended_synced && !ended_equal;
+      skipped <= ended && !ended_synced;
     end
 
   always_ff @(posedge clk) begin
     if (here == 7'(FRAME_NIBBLES - 1)) begin
       ended_good <= &crc_pass;
       ended_equal <= equal;
+      ended_synced <= synced;
       ended_number <= number[0];
     end
     commit_good <= ended_good;
@@ -214,11 +233,12 @@ module link_rx #(
     end
   end
 
-  // frame lock
+  // A skipped slot drops the frame lock, so the dpd side sees the missing
+  // commit as a loss at once.
   logic frame_lock;
 
   always_ff @(posedge clk)
-    if (rst || !running || mismatch)
+    if (rst || !running || mismatch || skipped)
       frame_lock <= 1'b0;
     else if (commit)
       frame_lock <= 1'b1;
@@ -237,7 +257,7 @@ module link_rx #(
   end
 
   always_ff @(posedge clk)
-    if (valid && here == 7'd8) begin
+    if (valid && synced && here == 7'd8) begin
       marker_state <= !marker_state;
       marker_number <= number[0][7:0];
     end

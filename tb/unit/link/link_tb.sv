@@ -24,8 +24,11 @@ module link_tb;
   real stop_time = 45.3e6;
   real stop_length = 3.0e6;
   real link_reset_time = 75.0e6;
-  real loop_reset_time = 100.0e6;
-  real end_time = 125.0e6;
+  int idle_frame = 132;
+  int idle_run_frame = 140;
+  int idle_run_length = 4;
+  real loop_reset_time = 110.0e6;
+  real end_time = 135.0e6;
   localparam logic [15:0] FIRST_NUMBER = 16'hFFE0;
 
   initial begin
@@ -34,6 +37,11 @@ module link_tb;
     if ($test$plusargs("no_stop"))
       stop_length = 0.0;
   end
+
+  // idle slots carry no sync word and all-zero bits on every lane
+  function automatic bit idle(input int index);
+    return index == idle_frame || (index >= idle_run_frame && index < idle_run_frame + idle_run_length);
+  endfunction
 
   // board clocks
   real link_period = 1.0e6 / 122.88;
@@ -88,6 +96,8 @@ module link_tb;
     logic [15:0]  number;
     logic [255:0] data;
     logic [15:0]  crc;
+    if (idle(index))
+      return '0;
     number = FIRST_NUMBER + 16'(index);
     if (index == number_fault_frame && lane == 3)
       number = number + 16'd1;
@@ -216,6 +226,8 @@ module link_tb;
   int   row = 0;
   bit   playing = 1'b0;
   int   last_played = -1;
+  logic [7:0] last_number;
+  bit   numbered = 1'b0;
   int   data_frames = 0;
   int   gap_frames_seen = 0;
   bit   crc_fault_seen = 1'b0;
@@ -232,6 +244,7 @@ module link_tb;
       since_strobe = 0;
       strobes_started = 1'b0;
       playing = 1'b0;
+      numbered = 1'b0;
     end else begin
       since_strobe++;
       if (stream_strobe) begin
@@ -247,6 +260,13 @@ module link_tb;
             check(row == 5, $sformatf("data frame of %0d rows", row));
           row = 0;
           playing = !stream_word.gap;
+
+          // a filler frame takes the number after the frame before it
+          if (numbered && stream_word.gap)
+            check(stream_word.frame == last_number + 8'd1,
+                  $sformatf("filler %h after frame %h", stream_word.frame, last_number));
+          numbered = numbered || !stream_word.gap;
+          last_number = stream_word.frame;
           if (!stream_word.gap) begin
             int index;
             real latency;
@@ -304,8 +324,24 @@ module link_tb;
   real buffer_high = 0.0;
 
   always @(posedge link_clk)
-    if (dut.receiver.commit)
+    if (dut.receiver.commit) begin
+      int index;
       commit_time[dut.receiver.ended_number[7:0]] = $realtime;
+      index = sent_index(dut.receiver.ended_number[7:0]);
+      check(index >= sent_last - 2 && dut.receiver.ended_number == FIRST_NUMBER + 16'(index) && !idle(index) &&
+            index != sync_fault_frame && index != number_fault_frame,
+            $sformatf("commit of frame %h (sent %0d, newest %0d)", dut.receiver.ended_number, index, sent_last));
+    end
+
+  // falls of the frame lock outside the link reset
+  int lock_falls = 0;
+  logic lock_last = 1'b0;
+
+  always @(posedge link_clk) begin
+    if (lock_last && !link_locked && !link_rst)
+      lock_falls++;
+    lock_last = link_locked;
+  end
 
   // commit pointer seen by the reader moves one gray step at a time
   logic [3:0] gray_last = '0;
@@ -335,7 +371,8 @@ module link_tb;
         check(marker_frame == marker_previous + 8'd1 || marker_frame == marker_previous + 8'd2,
               $sformatf("marker frame %h after %h", marker_frame, marker_previous));
       end
-      check(sent_index(marker_frame) >= sent_last - 1, $sformatf("marker frame %h is current", marker_frame));
+      check(sent_index(marker_frame) >= sent_last - 1 && !idle(sent_index(marker_frame)),
+            $sformatf("marker frame %h is current", marker_frame));
       markers++;
       marker_cycles = 0;
       marker_previous = marker_frame;
@@ -347,6 +384,7 @@ module link_tb;
   logic [31:0] value;
   int          opens_before;
   int          closes_before;
+  int          falls_before;
 
   initial begin
     wait (dut.reader.open === 1'b1);
@@ -375,12 +413,22 @@ module link_tb;
     check(closes == closes_before + 1, "frame number mismatch closes the reader once");
     check(dut.reader.open, "reader reopened after the mismatch");
 
+    // sync word missing on one lane: not committed, loss and reopen
+    closes_before = closes;
+    falls_before = lock_falls;
+    wait (sent_last == sync_fault_frame + 6);
+    check(closes == closes_before + 1, "missing sync word closes the reader once");
+    check(lock_falls == falls_before + 1, "missing sync word drops the frame lock once");
+    check(dut.reader.open, "reader reopened after the missing sync word");
+
     // link clock stopped mid-frame
     if (stop_length > 0.0) begin
       wait ($realtime >= stop_time);
       link_run = 1'b0;
       $display("link clock stopped at %0.2f us", $realtime / 1.0e6);
       #(stop_length);
+      // frames are numbered by their slot in time, so the stop skips numbers
+      bit_count += 4 * longint'(stop_length / link_period);
       link_run = 1'b1;
       closes_before = closes;
       opens_before = opens;
@@ -401,6 +449,18 @@ module link_tb;
     check(value == 0, "FRAMES cleared by the link reset and read in the first cycles");
     #(8.0e6);
     check(dut.reader.open, "reader reopened after the link reset");
+
+    // one idle slot, then four
+    closes_before = closes;
+    falls_before = lock_falls;
+    wait (sent_last == idle_frame + 6);
+    check(closes == closes_before + 1, "an idle slot closes the reader once");
+    check(lock_falls == falls_before + 1, "an idle slot drops the frame lock once");
+    check(dut.reader.open, "reader reopened after an idle slot");
+    closes_before = closes;
+    wait (sent_last == idle_run_frame + idle_run_length + 10);
+    check(closes == closes_before + 1, "four idle slots close the reader once");
+    check(dut.reader.open && link_locked, "reader reopened and frame lock back after four idle slots");
 
     // loop reset alone
     wait ($realtime >= loop_reset_time);
