@@ -41,6 +41,13 @@ every four cycles. The enables rise when the release arms, and the ramp opens
 from the first released tick (``r = 1``). RELEASE_FRAME holds ``F`` and
 RELEASE_FILL the FIFO fill at that moment.
 
+Zero ticks due in the seven cycles before the release are held back. At least
+one tick slot before the release is therefore empty, and the frame clock of
+every DAC restarts at the released tick, 8 to 11 cycles after the previous
+rising edge. Without the hold-back a release that falls on the running grid
+(as after every relock on an unchanged marker grid) would not be visible on
+the frame clock.
+
 While running, every marker must fall on the 80-cycle grid set by the arming
 marker, and every tick at position 0 of the 20-tick grid must be the first
 tick of the next frame in sequence (and no other tick may be one). The tick
@@ -93,16 +100,15 @@ released tick not the expected frame start   close, re-arm          SLIP_COUNT
 no marker for 160 cycles, or link_locked low close, re-arm          LOSS_COUNT
 FIFO empty at a release or tick time         close, re-arm          LOSS_COUNT
 FIFO fill of 31 ticks                        close, re-arm          LOSS_COUNT
-``seq_mute_req`` high                        close, hold until low  none
+``seq_mute_req`` high                        close, stop the grid   none
 ============================================ ====================== ==========
 
 Closing keeps the tick grid running with the ticks still in the FIFO, zero
 ticks after an underflow, while the ramp falls to zero over 32 ticks. When
-the ramp gain reaches zero the release falls back to counting markers, the
-enables drop and ``seq_muted`` rises if a sequenced reset was requested. A
-fault before the release (while draining) goes straight back to counting.
-Re-arming follows the normal rule, so the latency after a fault is again set
-by the marker.
+the ramp gain reaches zero the release falls back to counting markers and the
+enables drop. A fault before the release (while draining) goes straight back
+to counting. Re-arming follows the normal rule, so the latency after a fault
+is again set by the marker.
 
 Mute ramp and enables
 ---------------------
@@ -120,10 +126,24 @@ zero. ``dpd_rst`` clears the enables and ``r`` and sets the mute flag and
 ``seq_muted`` asynchronously, so they hold even with dpd_clk stopped. Clearing
 a mask bit drops its enable at once.
 
-Sequenced reset: the host raises ``seq_mute_req`` (host_clk level, two flops
-into dpd_clk), waits for ``seq_muted``, resets loop_clk or dpd_clk, releases
-the reset and drops the request. The release does not arm while the request
-is high.
+Sequenced reset
+---------------
+
+The host raises ``seq_mute_req`` (host_clk level, two flops into dpd_clk),
+waits for ``seq_muted``, resets loop_clk or dpd_clk, releases the reset and
+drops the request. The release closes as for a fault and does not arm while
+the request is high. Once the ramp is closed and the release is back in hold,
+the tick grid stops. The FIFO is still drained, but no tick reaches the
+predistorter or the formatters, so the last wire frame completes and the data
+and clock pairs then stay low.
+
+``seq_muted`` rises 20 cycles after the last predistorter output strobe. The
+last word of a tick leaves the ODDRX2F 17 cycles after that strobe, so the
+pins are quiet before the host can start the reset, and a reset never cuts a
+wire frame or a high phase of the frame clock. The synchronizer flops of the
+request are set by ``dpd_rst``, so a request held across a dpd reset keeps the
+grid stopped from the first cycle after it. The grid restarts four cycles after
+the request falls, and its first zero tick restarts the frame clock.
 
 Reset of one domain
 -------------------
@@ -182,7 +202,7 @@ the history of stream ``2a+1`` and the engine of stream ``2a+1`` takes
 the engine's own stream with the bank tag of the engine's newest sample.
 
 The history is not cleared at a release. The release plays at least three
-zero ticks before each release (RELEASE_DELAY is raised to 23 if set lower),
+zero ticks before each release (RELEASE_DELAY is raised to 27 if set lower),
 and they clear it.
 
 Table writes come from the host port on host_clk through each EBR's write
@@ -192,8 +212,8 @@ configuration every table holds unity (16,384, 0) in tap 0 and zero in taps 1
 to 3, in both banks.
 
 Ticks must reach the predistorter at least four cycles apart. The release
-guarantees it by holding back a grid tick due less than four cycles before
-the release.
+guarantees it by holding back every grid tick due less than eight cycles
+before the release.
 
 DAC formatter
 -------------
@@ -258,7 +278,7 @@ Address  Name           Access Reset   Content
                                        held, bit 3 guard band hit on the last
                                        measurement, bit 4 enables up
 0x0001   RELEASE_DELAY  RW     636 A,  bits 11:0, dpd cycles from the resolved
-                               504 B   marker cycle to the release (minimum 23)
+                               504 B   marker cycle to the release (minimum 27)
 0x0002   HOLD_FRAMES    RW     16      bits 7:0, 0 counts as 1
 0x0003   SLIP_COUNT     RO     0       bits 15:0, saturating, a write clears
 0x0004   LOSS_COUNT     RO     0       bits 15:0, saturating, a write clears
@@ -351,16 +371,16 @@ Unit            LUT4    CCU2C  FF      EBR    MULT   DPR16X4
 dpd_engine      2,782   1,122  9,475   32     24     0
 dac_formatter   442     101    510     0      3      0
 tick_fifo       313     9      318     0      0      138
-tick_release    438     70     411     0      0      0
-mute_ramp       33      10     24      0      0      0
+tick_release    438     64     412     0      0      0
+mute_ramp       40      13     29      0      0      0
 marker_capture  16      0      29      0      0      0
 dpd_regs        415     16     352     0      0      0
 =============== ======= ====== ======= ====== ====== =======
 
 A CCU2C holds two LUT4s. The predistorter is therefore about 5,000 LUTs
 against the estimate of 5,600 and the four formatters about 2,600 against
-2,400. The mute_ramp, marker_capture and dpd_regs figures are from before the
-timing changes, which did not touch those units.
+2,400. The marker_capture and dpd_regs figures are from before the timing
+changes, which did not touch those units.
 
 Out-of-context timing
 ---------------------
@@ -377,10 +397,11 @@ dpd_engine      A       179.6 MHz    EBR output to ``table_held``
 dpd_engine      B       174.0 MHz    EBR output to ``table_held``
 dac_formatter           234.7 MHz    second ramp stage
 tick_fifo               266.0 MHz    read pointer increment
-tick_release            202.9 MHz    tick index to state
+tick_release            217.7 MHz    marker number to the hold count
+mute_ramp               305.3 MHz    gap memory to the ramp gain
 dpd_regs                228.4 MHz    trim register to ``cfg_rdata``
-dpd_path        A       182.0 MHz    HOLD_FRAMES compare to ``cfg_rdata``
-dpd_path        B       167.6 MHz    tick grid to the release state
+dpd_path        A       171.2 MHz    formatter ramp input to the first stage
+dpd_path        B       177.5 MHz    EBR output to ``table_held``
 =============== ======= ============ =========================================
 
 The EBR outputs have no output register in this mapping, and their

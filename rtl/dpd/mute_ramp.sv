@@ -22,6 +22,9 @@ module mute_ramp (
   localparam int RAMP_TICKS = 32;
   localparam int GAP_TAIL = 64;
 
+  // the last word of a tick leaves the ODDRX2F 17 cycles after its strobe
+  localparam int DRAIN_CYCLES = 20;
+
   logic [6:0] gap_tail;
   logic       mute;
 
@@ -69,10 +72,26 @@ module mute_ramp (
     else
       pa_enable <= enable_mask & {8{enables_up}};
 
+  // formatter drain after the last strobe
+  logic [4:0] since_strobe;
+  logic       drained;
+
+  assign drained = since_strobe == 5'(DRAIN_CYCLES);
+
+  always_ff @(posedge dpd_clk)
+    if (dpd_rst)
+      since_strobe <= 5'(DRAIN_CYCLES);
+    else if (strobe)
+      since_strobe <= '0;
+    else if (!drained)
+      since_strobe <= since_strobe + 1'b1;
+
+  // seq_muted waits until zero ticks have left the pins, because the host
+  // resets the domain as soon as it sees it
   always_ff @(posedge dpd_clk or posedge dpd_rst)
     if (dpd_rst)
       seq_muted <= 1'b1;
     else
-      seq_muted <= seq_mute && !armed && !run && ramp_closed && !enables_up;
+      seq_muted <= seq_mute && !armed && !run && ramp_closed && !enables_up && drained;
 
 endmodule

@@ -42,11 +42,11 @@ module tick_release
   localparam int DEPTH = 2 ** DEPTH_LOG2;
 
   // The marker strobe comes MARKER_LATENCY after the resolved cycle and the
-  // output strobe two cycles after the decision. Delays below 23 are raised to
-  // 23, so that at least three zero ticks clear the predistorter history
-  // before the release and the grid strobe before it can be held back.
+  // output strobe two cycles after the decision. Delays below 27 are raised to
+  // 27, so that at least three zero ticks clear the predistorter history
+  // before the grid strobes ahead of the release are held back.
   localparam int DELAY_OFFSET = MARKER_LATENCY + 3;
-  localparam int DELAY_MINIMUM = 16;
+  localparam int DELAY_MINIMUM = 20;
 
   typedef enum logic [1:0] {
     HOLD,
@@ -58,12 +58,14 @@ module tick_release
   state_t state;
 
   // sequenced reset request
+  // Both flops come out of reset set, so a request still held across a dpd
+  // reset keeps the grid stopped from the first cycle.
   logic seq_meta;
 
   always_ff @(posedge dpd_clk)
     if (dpd_rst) begin
-      seq_meta <= 1'b0;
-      seq_mute <= 1'b0;
+      seq_meta <= 1'b1;
+      seq_mute <= 1'b1;
     end else begin
       seq_meta <= seq_mute_req;
       seq_mute <= seq_meta;
@@ -154,12 +156,19 @@ module tick_release
   logic start_match;
   logic expected_match;
 
+  logic stopped;
+
   assign head_ready = head_valid && !pop && !head_new && !just_armed;
   assign head_is_start = head_ready && start_match;
   assign grid_due = since_strobe == 2'd3;
-  // count_zero and count_low follow delay_count == 0 and 1 to 3
+
+  // Grid strobes due in the seven cycles before the release are held back,
+  // so at least one tick slot is empty and the frame clock restarts at every
+  // release, whatever the grid phase. count_zero and count_low follow
+  // delay_count == 0 and 1 to 7.
   assign suppress = state == ARMED && count_low;
   assign release_now = state == ARMED && count_zero;
+
   assign fire = release_now || (grid_due && !suppress);
 
   assign arming = state == HOLD && marker_strobe && on_time && in_sequence && !lost && !seq_mute &&
@@ -229,6 +238,7 @@ module tick_release
     if (dpd_rst) begin
       state <= HOLD;
       since_strobe <= '0;
+      stopped <= 1'b1;
       delay_count <= '0;
       count_zero <= 1'b1;
       count_low <= 1'b0;
@@ -264,7 +274,14 @@ module tick_release
       slip_event <= slip_fault;
       loss_event <= loss_fault;
 
-      since_strobe <= fire ? 2'd0 : ((since_strobe == 2'd3) ? since_strobe : since_strobe + 1'b1);
+      // The grid stops once a sequenced reset has closed the release, so that
+      // the formatters drain and the reset never cuts a wire frame. The stop
+      // holds since_strobe short of due to keep it out of the fire decision.
+      stopped <= state == HOLD && seq_mute;
+      if (fire)
+        since_strobe <= '0;
+      else if (since_strobe != 2'd3 && !(stopped && since_strobe == 2'd2))
+        since_strobe <= since_strobe + 1'b1;
       pop <= pop_next;
       if (pop)
         last_bank <= head.bank;
@@ -305,7 +322,7 @@ module tick_release
       if (state == ARMED && !count_zero) begin
         delay_count <= delay_count - 1'b1;
         count_zero <= delay_count == 12'd1;
-        count_low <= delay_count >= 12'd2 && delay_count <= 12'd4;
+        count_low <= delay_count >= 12'd2 && delay_count <= 12'd8;
       end
 
       case (state)

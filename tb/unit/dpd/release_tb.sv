@@ -265,6 +265,44 @@ module release_tb #(
   logic [3:0] nibble [5];
   logic [2:0] nibble_index = '0;
 
+  // frame clock shape
+  // Every rising edge starts a high phase of exactly eight bits, at least 16
+  // bits after the one before. A longer spacing is a restart.
+  real  restart_edges [$];
+  real  last_active = 0.0;
+  bit   clock_watch = 1'b0;
+  int   clock_broken = 0;
+  int   bits_since_rise = 1000;
+  int   high_run = 0;
+
+  always @(posedge dac_eclk or negedge dac_eclk) begin
+    if (dac_data != '0 || dac_clock != '0)
+      last_active = $realtime;
+    if (clock_watch && dac_clock != '0 && dac_clock != '1)
+      clock_broken++;
+    if (dac_clock[0] && !clock_level_last) begin
+      if (bits_since_rise != 16)
+        restart_edges.push_back($realtime);
+      if (clock_watch && bits_since_rise < 16)
+        clock_broken++;
+      bits_since_rise = 0;
+      high_run = 0;
+    end
+    if (!dac_clock[0] && clock_level_last && clock_watch && high_run != 8)
+      clock_broken++;
+    if (dac_clock[0])
+      high_run++;
+    if (bits_since_rise < 1000)
+      bits_since_rise++;
+  end
+
+  function automatic bit restart_at(input real at);
+    foreach (restart_edges[k])
+      if (restart_edges[k] - at < 100.0 && at - restart_edges[k] < 100.0)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   always @(posedge dac_eclk or negedge dac_eclk) begin
     nibble[0] = {dac_data[0], nibble[0][3:1]};
     nibble[1] = {dac_data[1], nibble[1][3:1]};
@@ -428,6 +466,7 @@ module release_tb #(
       #(3.0e6);
       pin_delay = watch_time - (release_time + 60 * 4 * DPD_PERIOD);
       check(same(pin_delay, pin_delay_first), "same pin delay after the lock");
+      check(restart_at(release_time + pin_delay_first), "frame clock restarts at the release");
     end
 
     // inside the guard band: same cycle on the early side, next cycle beyond
@@ -488,6 +527,8 @@ module release_tb #(
       wait_release(40, ok);
       check(ok, "re-armed after the loss");
       check(same(release_latency(), latency_nominal + DPD_PERIOD), "same latency after the loss");
+      #(1.0e6);
+      check(restart_at(release_time + pin_delay_first), "frame clock restarts at the release after the loss");
       register_read(16'h0004, value);
       check(value == 32'd1, "LOSS_COUNT counts the loss");
     end
@@ -506,17 +547,26 @@ module release_tb #(
     end
 
     // sequenced reset handshake
+    // The reset follows seq_muted at once, so any wire frame still in the
+    // formatters would be cut.
     #(3.0e6);
+    clock_watch = 1'b1;
     seq_mute_req = 1'b1;
     wait (seq_muted);
-    check(pa_enable == 8'h00, "enables down when seq_muted rises");
-    register_read(16'h0000, status);
-    check(status[1] && !status[4], "muted, enables down");
+    begin
+      real muted_at;
+      muted_at = $realtime;
+      repeat (3) @(posedge dpd_clk);
+      check(last_active < muted_at, "pins quiet when seq_muted rises");
+    end
     dpd_rst = 1'b1;
+    check(pa_enable == 8'h00, "enables down when seq_muted rises");
     #1000;
     check(pa_enable == 8'h00 && seq_muted, "enables held low in reset");
     repeat (8) @(negedge dpd_clk);
     dpd_rst = 1'b0;
+    register_read(16'h0000, status);
+    check(status[1] && !status[4], "muted, enables down");
     register_write(16'h0002, 32'd4);
     register_write(16'h0007, 32'hFF);
     #(20.0e6);
@@ -528,6 +578,10 @@ module release_tb #(
       wait_release(40, ok);
       check(ok, "re-armed after the sequenced reset");
     end
+    #(1.0e6);
+    check(restart_at(release_time + pin_delay_first), "frame clock restarts at the release after the reset");
+    clock_watch = 1'b0;
+    check(clock_broken == 0, $sformatf("%0d broken frame clock patterns around the sequenced reset", clock_broken));
 
     $display("release_%s: %0d passed, %0d failed", VARIANT == 0 ? "a" : "b", passed, failed);
     if (failed != 0 || passed == 0)
