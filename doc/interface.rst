@@ -55,9 +55,11 @@ DAC pins
 
 Each DAC receives one four-word wire frame per tick (formats chapter, DAC wire
 frame). Before the first release and while the ramp is closed the words are
-zero. The frame clock on ``dac_clk_p`` runs whenever dpd_clk runs. Its word
-counter restarts at each release, so word 0 of the first released tick falls
-on the rising edge of the frame clock.
+zero. The frame clock on ``dac_clk_p`` runs while zero ticks or released ticks
+are played. It is held low for the slot before each release, so that its word
+counter restarts at the released tick and word 0 of that tick falls on a
+rising edge, and it stops during a sequenced reset from the closing of the
+ramp until the host lets the mute request go.
 
 Amplifier enables
 ~~~~~~~~~~~~~~~~~

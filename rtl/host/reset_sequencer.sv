@@ -43,9 +43,11 @@ module reset_sequencer #(
         busy <= busy | wdata;
 
       case (state)
+        // a new domain waits until the last mute has been let go, or it would
+        // take the stale muted level as its own
         IDLE:
           for (int d = 3; d >= 0; d--)
-            if (busy[d]) begin
+            if (busy[d] && !muted_sync[1]) begin
               domain       <= 2'(d);
               mute_request <= RAMPED[d];
               state        <= RAMPED[d] ? MUTE : ASSERT;
