@@ -31,7 +31,7 @@ SIM_VARIANT_b := 1
 .PHONY: sim-ci sim-full sim-models sim-build cov sim-gate sim-4state lint-tb sim-negative sim-quick
 
 # primitive and bench model self-tests
-SIM_MODEL_TESTS := pll clkdivf eclksyncb iddrx2f iddrx1f oddrx2f mult18x18d link_tx clock_cleaner dac_rx adc_tx spi_host
+SIM_MODEL_TESTS := pll clkdivf eclksyncb iddrx2f iddrx1f oddrx2f mult18x18d dp16kd link_tx clock_cleaner dac_rx adc_tx spi_host
 SIM_TEST_SOURCES_pll := tb/prims/ehxplll.sv tb/prims/test/pll_tb.sv
 SIM_TEST_SOURCES_clkdivf := tb/prims/clkdivf.sv tb/prims/test/clkdivf_tb.sv
 SIM_TEST_SOURCES_eclksyncb := tb/prims/eclksyncb.sv tb/prims/test/eclksyncb_tb.sv
@@ -39,6 +39,7 @@ SIM_TEST_SOURCES_iddrx2f := tb/prims/iddrx2f.sv tb/prims/test/iddrx2f_tb.sv
 SIM_TEST_SOURCES_iddrx1f := tb/prims/iddrx1f.sv tb/prims/test/iddrx1f_tb.sv
 SIM_TEST_SOURCES_oddrx2f := tb/prims/oddrx2f.sv tb/prims/test/oddrx2f_tb.sv
 SIM_TEST_SOURCES_mult18x18d := tb/gate/mult18x18d.sv tb/gate/test/mult18x18d_tb.sv
+SIM_TEST_SOURCES_dp16kd := tb/gate/dp16kd.sv tb/gate/test/dp16kd_tb.sv
 SIM_TEST_SOURCES_link_tx := tb/bench/bench_pkg.sv $(SIM_PRIMS) tb/bench/link_tx.sv tb/bench/test/link_tx_tb.sv
 SIM_TEST_SOURCES_clock_cleaner := tb/bench/clock_cleaner.sv tb/bench/test/clock_cleaner_tb.sv
 SIM_TEST_SOURCES_dac_rx := tb/bench/bench_pkg.sv tb/prims/clkdivf.sv tb/prims/oddrx2f.sv tb/bench/dac_rx.sv \
@@ -153,14 +154,20 @@ sim-4state: $(SIM_4STATE)/rtl.v $(SIM_PRIMS) $(SIM_BENCH) tb/top/four_state_tb.s
 # of half an hour for this netlist
 SIM_GATE := $(SIM_BUILD)/gate
 
+# The installed library declares DP16KD and MULT18X18D as black boxes, which
+# would read as zero, so their models come from tb/gate. Its cells_sim_ecp5.v
+# is not read because it repeats the DP16KD black box.
+SIM_GATE_CELLS := $(YOSYS_DATDIR)/lattice/common_sim.vh $(YOSYS_DATDIR)/lattice/ccu2c_sim.vh
+SIM_GATE_MODELS := tb/gate/dp16kd.sv tb/gate/mult18x18d.sv
+
 $(SIM_GATE)/netlist.v: $(SIM_RTL_LIST) $(SIM_RTL) tb/top/gate_synth.tcl
 	@mkdir -p $(@D)
 	SYNTH_FILES=$(SIM_RTL_LIST) GATE_NETLIST=$@ yosys -q -l $(@D)/synth.log -c tb/top/gate_synth.tcl
 
 $(SIM_GATE)/seginus_tb: $(SIM_GATE)/netlist.v $(SIM_PRIMS) $(SIM_BENCH) $(SIM_TOP) $(SIM_INCLUDES) \
-  $(SIM_TOP_CPP) tb/gate/mult18x18d.sv $(SIM_MODEL_LIB)
+  $(SIM_TOP_CPP) $(SIM_GATE_MODELS) $(SIM_MODEL_LIB)
 	$(VERILATOR) $(SIM_FLAGS) --top-module seginus_tb -GVARIANT=0 -DGATE -Itb/top -I$(YOSYS_DATDIR)/lattice \
-	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --Mdir $(@D)/obj -o ../seginus_tb $(YOSYS_DATDIR)/lattice/cells_sim_ecp5.v tb/gate/mult18x18d.sv \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --Mdir $(@D)/obj -o ../seginus_tb $(SIM_GATE_CELLS) $(SIM_GATE_MODELS) \
 	  $(SIM_GATE)/netlist.v $(SIM_PRIMS) $(SIM_BENCH) $(SIM_TOP) $(abspath $(SIM_TOP_CPP)) $(abspath $(SIM_MODEL_LIB)) \
 	  > $(@D)/build.log 2>&1 || { grep -A3 '%Error' $(@D)/build.log | head -n 30; exit 1; }
 

@@ -208,6 +208,7 @@ module link_rx #(
   // the commit pointer and the slot memory stay outside the link reset, so a
   // loss only stops commits and the gray count seen by the reader never jumps
   initial commit_count = '0;
+  initial {valid, commit} = '0;
 
   always_ff @(posedge clk)
     if (commit)

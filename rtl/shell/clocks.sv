@@ -193,6 +193,7 @@ module clocks #(
   logic power_on_state;
 
   initial begin
+    host_lock = '0;
     power_on_count = '0;
     power_on_state = 1'b1;
   end
@@ -269,6 +270,8 @@ module clocks #(
   logic [1:0] host_left_lock;
   logic [3:0] reset_meta;
   logic [3:0] reset_sync;
+
+  initial host_left_lock = '0;
 
   always_ff @(posedge host_clk or negedge left_lock)
     if (!left_lock)

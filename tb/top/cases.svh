@@ -415,15 +415,17 @@ task automatic case_gate();
   logic [31:0] value;
   event_t release_event;
   bring_up(TRIM);
-  show_status();
+  // the netlist has no probes, so the release is read back at once, before
+  // the status dump moves the frame count past the byte's range
   read(RELEASE_FRAME, value);
-  release_event.frame = widen(value[7:0], number_of(recorded - 8));
+  release_event.frame = widen(value[7:0], number_of(recorded - 8)) & 16'hFFFF;
   release_event.mask = '0;
   releases.push_back(release_event);
   release_time.push_back($realtime);
   release_count++;
   model_stale = 1'b1;
   $display("release at frame %0d read back", release_event.frame);
+  show_status();
   traffic(60us);
   show_status();
   expect_counts(0, 0, "gate");
