@@ -126,6 +126,14 @@ samples) and 46 samples (23 ticks) in variant B. The input waits first in the
 sample history of the peak search and then in a 16-entry LUT RAM, with the
 bank tags and the sideband beside it.
 
+Each context keeps one tap position per antenna. At each load it sets, for
+every stream, the tap and the amplitude that the pulse groups use in the next
+tick. In variant B a context freed by an even peak can take an odd peak exactly
+33 samples later. Tap 32 of the old pulse then falls on the even sample of the
+tick in which the new pulse starts on the odd sample, so the even stream keeps
+the old tap and amplitude for that tick and takes the new amplitude one tick
+later.
+
 A pulse group forms ``c h`` for both contexts of the stream in each slot,
 subtracts the rounded sum and saturates. A product is three chains of four
 rows of ``h``, each row added on a carry chain by ``cfr_and_add``, whose
@@ -215,8 +223,8 @@ Unit       Variant  LUTs    FFs     EBR   MULT18X18D Fmax (MHz)
 ========== ======== ======= ======= ===== ========== ============
 interp     A        4,629   2,516   0     16         154.1
 interp     B        4,962   2,693   0     16         148.9
-cfr_pass   A        11,974  15,041  18    30         136.5
-cfr_pass   B        11,314  13,549  17    28         145.7
+cfr_pass   A        11,945  15,041  18    30         139.9
+cfr_pass   B        11,729  13,741  17    28         138.7
 ========== ======== ======= ======= ===== ========== ============
 
 The multipliers of a pass are 24 for the predictor and ``P2`` and two per
@@ -233,7 +241,17 @@ and two bank swaps, runs the model runner and compares every output tick of
 the interpolator and both passes with the model's stage dumps at the
 latencies above, and the peak counters with its statistics. It runs both
 variants, once with pass 2 disabled and high thresholds and once with low
-thresholds that fill both contexts and drop peaks. Before the traffic the
+thresholds that fill both contexts and drop peaks. A third case plays
+full-load 64-QAM OFDM in LTE numerology (5 MHz in variant A, 10 MHz in
+variant B, complex rms 9,000, peaks near full scale) for 3,000 stream-times
+into both passes, with thresholds of 12,500 and 12,000 and pulses whose outer
+taps are not zero. Before comparing, the script reads the model's peak log and
+fails unless every antenna has peaks (on even and odd samples in variant B),
+context 1 is used, peaks are dropped, and each pass takes a context again
+exactly 33 samples after a pulse of non-zero amplitude at least 10 times (after
+an even peak in variant B). A pass that lost the even-sample tail of such a
+pulse was seen to fail this case in variant B, with 34 of 12,080 ticks of
+pass 1 differing. Before the traffic the
 testbench writes the tables through ``pred_we`` and the registers through the
 register port, reads them back, and checks that offsets outside the map and
 the other pass's block stay unanswered. The script also checks

@@ -225,10 +225,13 @@ The pulse is real and symmetric, L = 33 taps, stored as 17 values
 
 .. code-block:: text
 
-   acc.i[n] = sum_j c_j.i * h[n - p_j + 16]   over contexts with 0 <= n - p_j + 16 <= 32
+   acc.i[n] = sum_p c_p.i * h[n - p + 16]   over allocated peaks p with 0 <= n - p + 16 <= 32
    y.i[n]   = sat_16(x.i[n] - ((acc.i[n] + 32) >>> 6))
 
-and the same for Q. A pass with its enable bit clear outputs ``y = x``
+and the same for Q. The sum runs over allocated peaks, not over contexts: a
+context taken again exactly ``L`` samples after its last peak still gives
+that peak's last tap at ``n = p + 16`` while the new pulse starts. A pass
+with its enable bit clear outputs ``y = x``
 (with the same latency). The decision needs ``P2[n+2]``, so the pass delays
 its input by ``D = 16 + 2 + decision latency`` samples and starts each pulse
 exactly when its first sample meets the delayed input.

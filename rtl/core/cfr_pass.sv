@@ -514,37 +514,56 @@ module cfr_pass
   // pulse contexts
 
   logic [ANTENNAS-1:0][CONTEXTS-1:0][6:0]  position;
-  logic [ANTENNAS-1:0][CONTEXTS-1:0][11:0] amp_i, amp_q;
 
-  // tap of each stream and context for the next tick, folded onto hc[0..16]
+  // tap and amplitude of each stream and context for the next tick, the tap
+  // folded onto hc[0..16]
   logic [STREAMS-1:0][CONTEXTS-1:0]        tap_live;
   logic [STREAMS-1:0][CONTEXTS-1:0][4:0]   tap_fold;
+  logic [STREAMS-1:0][CONTEXTS-1:0][11:0]  amp_i, amp_q;
 
+  // In variant B a context freed by an even peak can take an odd peak exactly
+  // 33 samples later, and then the even sample of the starting tick still
+  // carries tap 32 of the old pulse. The even stream therefore keeps the old
+  // tap and amplitude for that tick and copies the new amplitude from the odd
+  // stream in the next one.
   always_ff @(posedge loop_clk)
     if (loop_rst) begin
       position <= {ANTENNAS * CONTEXTS {7'sd40}};
-      amp_i <= '0;
-      amp_q <= '0;
       tap_live <= '0;
       tap_fold <= '0;
+      amp_i <= '0;
+      amp_q <= '0;
     end else if (load_pulse)
       for (int a = 0; a < ANTENNAS; a++)
         for (int j = 0; j < CONTEXTS; j++) begin
-          logic signed [6:0] next;
-          if (go[2][a] && go_context[2][a] == 1'(j)) begin
+          logic signed [6:0] next, old;
+          logic              begin_pulse, odd_start;
+          begin_pulse = go[2][a] && go_context[2][a] == 1'(j);
+          odd_start = begin_pulse && go_parity[2][a];
+          old = $signed(position[a][j]) + $signed(7'(RATE));
+          if (begin_pulse)
             next = go_parity[2][a] ? -7'sd1 : 7'sd0;
-            amp_i[a][j] <= lane_amp_i[a / 3][a];
-            amp_q[a][j] <= lane_amp_q[a / 3][a];
-          end else if ($signed(position[a][j]) < 7'sd40)
-            next = $signed(position[a][j]) + $signed(7'(RATE));
+          else if ($signed(position[a][j]) < 7'sd40)
+            next = old;
           else
             next = $signed(position[a][j]);
           position[a][j] <= next;
+
           for (int odd = 0; odd < RATE; odd++) begin
             logic signed [6:0] k;
-            k = next + 7'(odd);
-            tap_live[RATE * a + odd][j] <= k >= 7'sd0 && k <= 7'sd32;
-            tap_fold[RATE * a + odd][j] <= k <= 7'sd16 ? 5'(k) : 5'(7'sd32 - k);
+            int                s;
+            s = RATE * a + odd;
+            k = odd_start && odd == 0 ? old : next + 7'(odd);
+            tap_live[s][j] <= k >= 7'sd0 && k <= 7'sd32;
+            tap_fold[s][j] <= k <= 7'sd16 ? 5'(k) : 5'(7'sd32 - k);
+
+            if (begin_pulse && !(odd_start && odd == 0)) begin
+              amp_i[s][j] <= lane_amp_i[a / 3][a];
+              amp_q[s][j] <= lane_amp_q[a / 3][a];
+            end else if (RATE == 2 && odd == 0 && !begin_pulse) begin
+              amp_i[s][j] <= amp_i[RATE * a + RATE - 1][j];
+              amp_q[s][j] <= amp_q[RATE * a + RATE - 1][j];
+            end
           end
         end
 
@@ -602,7 +621,7 @@ module cfr_pass
   logic [STREAMS-1:0][31:0]            y_new;
 
   for (genvar group = 0; group < LANES; group++) begin : g_pulse
-    cfr_pulse_group #(.FIRST(3 * group), .RATE(RATE)) pulse_group (
+    cfr_pulse_group #(.FIRST(3 * group)) pulse_group (
       .clk         (loop_clk),
       .rst         (loop_rst),
       .in_tick     (in_tick),

@@ -1,8 +1,7 @@
 module cfr_pulse_group
   import seginus_pkg::*;
 #(
-  parameter int FIRST = 0,
-  parameter int RATE  = 1
+  parameter int FIRST = 0
 ) (
   input  logic                                     clk,
   input  logic                                     rst,
@@ -16,8 +15,8 @@ module cfr_pulse_group
 
   input  logic [STREAMS-1:0][CONTEXTS-1:0]         tap_live,
   input  logic [STREAMS-1:0][CONTEXTS-1:0][4:0]    tap_fold,
-  input  logic [STREAMS/RATE-1:0][CONTEXTS-1:0][11:0] amp_i,
-  input  logic [STREAMS/RATE-1:0][CONTEXTS-1:0][11:0] amp_q,
+  input  logic [STREAMS-1:0][CONTEXTS-1:0][11:0]   amp_i,
+  input  logic [STREAMS-1:0][CONTEXTS-1:0][11:0]   amp_q,
 
   input  logic [STREAMS-1:0][31:0]                 x,
   output logic [STREAMS-1:0][31:0]                 y_new
@@ -80,14 +79,13 @@ module cfr_pulse_group
     end else begin
       for (int j = 0; j < CONTEXTS; j++) begin
         logic live;
-        int   s, a;
+        int   s;
         s = pick(phase);
-        a = s / RATE;
         live = enable && tap_live[s][j];
         read_index[j] <= tap_fold[s][j][3:0];
         centre[j] <= tap_fold[s][j][4];
-        c1[2*j] <= live ? amp_i[a][j] : '0;
-        c1[2*j+1] <= live ? amp_q[a][j] : '0;
+        c1[2*j] <= live ? amp_i[s][j] : '0;
+        c1[2*j+1] <= live ? amp_q[s][j] : '0;
       end
       c2 <= c1;
       x1 <= x[pick(phase)];

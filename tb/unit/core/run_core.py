@@ -21,6 +21,8 @@ LATENCY = {
 
 STREAM_TIMES = 1200
 TAIL_FRAMES = 4
+LTE_STREAM_TIMES = 3000
+LTE_REUSES = 10
 
 
 class Failure(Exception):
@@ -57,11 +59,53 @@ def stimulus(rng, variant, path):
     return len(lines)
 
 
-def pulse_shape(centre, width):
+def lte_stimulus(rng, variant, path, stream_times=LTE_STREAM_TIMES, rms=9000.0):
+    """Full-load 64-QAM OFDM on every antenna, 5 MHz (A) or 10 MHz (B) in LTE numerology."""
+    rate = 1 + variant
+    size, used, prefix = 512 * rate, 300 * rate, 36 * rate
+    samples = stream_times * rate
+    levels = np.array([-7, -5, -3, -1, 1, 3, 5, 7]) / math.sqrt(42.0)
+    antennas = []
+    for _ in range(8 // rate):
+        parts, length = [], 0
+        while length < samples:
+            bins = np.zeros(size, complex)
+            data = rng.choice(levels, used) + 1j * rng.choice(levels, used)
+            bins[1:used // 2 + 1] = data[:used // 2]
+            bins[-(used // 2):] = data[used // 2:]
+            symbol = np.fft.ifft(bins) * size / math.sqrt(used)
+            parts.append(np.concatenate([symbol[-prefix:], symbol]))
+            length += size + prefix
+        antennas.append(np.concatenate(parts)[:samples] * rms)
+    streams = []
+    for signal in antennas:
+        for phase in range(rate):
+            streams.append(signal[phase::rate])
+    frames = stream_times // 5
+    frame = 40000
+    lines = []
+    for f in range(frames + TAIL_FRAMES):
+        for t in range(5):
+            if f >= frames:
+                words = [0] * 16
+            else:
+                words = []
+                for stream in streams:
+                    value = stream[5 * f + t]
+                    words += [int(np.clip(round(value.real), -32768, 32767)),
+                              int(np.clip(round(value.imag), -32768, 32767))]
+            lines.append(f"{frame & 0xFFFF} 0 " + " ".join(map(str, words)))
+        frame += 1
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return len(lines)
+
+
+def pulse_shape(centre, width, pedestal=0.0):
     half = []
     for k in range(17):
         d = 16 - k
-        window = 0.5 + 0.5 * math.cos(math.pi * d / 17.0)
+        window = pedestal + (1.0 - pedestal) * (0.5 + 0.5 * math.cos(math.pi * d / 17.0))
         value = centre * window * (1.0 if d == 0 else math.sin(math.pi * d / width) / (math.pi * d / width))
         half.append(int(round(value)))
     return half
@@ -267,24 +311,60 @@ def stats_of(path, pass_number):
     return found, dropped
 
 
-def case(name, variant, rng, model, work, pass_settings, events):
+def peak_coverage(path, variant, passes, reuses):
+    """Checks that the model's peak decisions reach the cases the stimulus is meant for."""
+    rows = read_dump(path)
+    notes = []
+    for index in passes:
+        peaks = [row for row in rows if row[0] == index + 1]
+        antennas = sorted({row[1] for row in peaks})
+        parities = {(row[1], row[2] % 2) for row in peaks}
+        wanted = {(a, p) for a in range(8 // (1 + variant)) for p in range(1 + variant)}
+        if not wanted <= parities:
+            raise Failure(f"pass {index + 1}: no peak on {sorted(wanted - parities)} (antenna, parity)")
+        dropped = sum(1 for row in peaks if row[7] < 0)
+        second = sum(1 for row in peaks if row[7] == 1)
+        if not dropped or not second:
+            raise Failure(f"pass {index + 1}: {second} peaks in context 1 and {dropped} dropped")
+        # a context taken again at the first free sample while its last pulse
+        # has a tail, which in variant B lands an odd start beside an even tail
+        previous, count = {}, 0
+        for _, antenna, n, _, _, c_i, c_q, context in peaks:
+            if context < 0:
+                continue
+            last = previous.get((antenna, context))
+            if last and n - last[0] == 33 and (last[1] or last[2]) and (variant == 0 or last[0] % 2 == 0):
+                count += 1
+            previous[(antenna, context)] = (n, c_i, c_q)
+        if count < reuses:
+            raise Failure(f"pass {index + 1}: {count} contexts reused at the first free sample, "
+                          f"{reuses} needed")
+        notes.append(f"pass {index + 1} {len(antennas)} antennas, {second} in context 1, "
+                     f"{dropped} dropped, {count} reused at once")
+    return "; ".join(notes)
+
+
+def case(name, variant, rng, model, work, pass_settings, events, signal=stimulus, reuses=0):
     os.makedirs(work, exist_ok=True)
     link = os.path.join(work, "link.txt")
-    stimulus(rng, variant, link)
+    signal(rng, variant, link)
     config = os.path.join(work, "config.txt")
     write_config(config, variant, pass_settings, model)
     event_file = os.path.join(work, "events.txt")
     with open(event_file, "w") as handle:
         handle.write("\n".join(events) + "\n")
-    dumps = {stage: os.path.join(work, f"{stage}.txt") for stage in ("interp", "cfr1", "cfr2", "stats")}
+    dumps = {stage: os.path.join(work, f"{stage}.txt") for stage in ("interp", "cfr1", "cfr2", "stats", "peaks")}
     run([model, "run", "--config", config, "--input", link, "--output", os.path.join(work, "dac.txt"),
          "--events", event_file, "--dump-interp", dumps["interp"], "--dump-cfr1", dumps["cfr1"],
-         "--dump-cfr2", dumps["cfr2"], "--stats", dumps["stats"]])
+         "--dump-cfr2", dumps["cfr2"], "--stats", dumps["stats"], "--peaks", dumps["peaks"]])
     interp_dump = read_dump(dumps["interp"])
     cfr1_dump = read_dump(dumps["cfr1"])
     cfr2_dump = read_dump(dumps["cfr2"])
 
     results = []
+    if reuses:
+        enabled = [index for index in (0, 1) if pass_settings[index + 1]["enable"]]
+        results.append(("peaks", peak_coverage(dumps["peaks"], variant, enabled, reuses)))
     sim = build("interp", variant, 0, os.path.dirname(work))
     out = os.path.join(work, "interp_rtl.txt")
     run([sim, f"+input={link}", f"+output={out}", "+tail=12"])
@@ -350,15 +430,30 @@ def main():
         low = dict(first, t=t3, t2=t3 * t3, k=k3, scale=scale_table(args.model, t3, t3 * t3, k3))
         t4, k4 = 11800, 23
         lower = dict(second, enable=True, t=t4, t2=t4 * t4, k=k4, scale=scale_table(args.model, t4, t4 * t4, k4))
+        # Full-load OFDM near full scale against low thresholds keeps both
+        # contexts busy on every antenna. The pedestal under the pulse window
+        # makes the outer taps non-zero, so a lost or misplaced pulse end shows
+        # in the output.
+        t5, k5 = 12500, 23
+        loaded = dict(first, t=t5, t2=t5 * t5, k=k5, pulse=pulse_shape(1024, 3.6, 0.2),
+                      scale=scale_table(args.model, t5, t5 * t5, k5))
+        t6, k6 = 12000, 23
+        reloaded = dict(second, enable=True, t=t6, t2=t6 * t6, k=k6, pulse=pulse_shape(900, 3.0, 0.25),
+                        scale=scale_table(args.model, t6, t6 * t6, k6))
         cases = [
-            ("pass 2 off", {1: first, 2: second}, ["swap @60 181", "swap @130 15"]),
-            ("pass 2 on", {1: low, 2: lower}, ["swap @90 255", "swap @170 60"]),
+            ("pass 2 off", {1: first, 2: second}, ["swap @60 181", "swap @130 15"], stimulus, 0),
+            ("pass 2 on", {1: low, 2: lower}, ["swap @90 255", "swap @170 60"], stimulus, 0),
+            ("lte load", {1: loaded, 2: reloaded}, ["swap @150 102", "swap @400 255"], lte_stimulus,
+             LTE_REUSES),
         ]
-        for label, settings, events in cases:
+        for label, settings, events, signal, reuses in cases:
             work = os.path.join(args.work, f"{name.lower()}_{label.replace(' ', '_')}")
             try:
                 for unit, ticks, *stats in case(f"{name} {label}", variant, rng, args.model, work,
-                                                settings, events):
+                                                settings, events, signal, reuses):
+                    if unit == "peaks":
+                        print(f"PASS variant {name} {label}: peaks, {ticks}")
+                        continue
                     extra = f", {stats[0][0]} peaks, {stats[0][1]} dropped" if stats else ""
                     print(f"PASS variant {name} {label}: {unit}, {ticks} ticks{extra}")
             except Failure as error:
