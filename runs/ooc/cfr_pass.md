@@ -78,3 +78,16 @@ groups take 3,675, the predictor lanes 2,466, the scaling lanes 1,139, the
 comparators 864, the address lanes 827 and the allocation, contexts, delay
 line and registers 1,430. Only seed 1 was run, and the unit was not placed
 beside the shell.
+
+## After the variant B context-reuse fix
+
+The tap and amplitude of a pulse context are now set per stream, so a context
+reused exactly 33 samples after an even peak keeps the old pulse's last tap
+on the even stream. Same flow, 123 MHz, seed 1:
+
+| Variant | LUTs   | FFs    | EBR | MULT | Fmax before (MHz) | Fmax after (MHz) |
+|---------|--------|--------|-----|------|-------------------|------------------|
+| A       | 11,945 | 15,041 | 18  | 30   | 136.5             | 139.9            |
+| B       | 11,729 | 13,741 | 17  | 28   | 145.7             | 138.7            |
+
+The worst path of both variants is still inside the pulse multiplier.
