@@ -230,11 +230,9 @@ task automatic case_reset(input int domain);
   wait_ready(100.0e6);
   restore_probe_register(domain);
   probe_access(domain, 1'b1, "access after the domain is ready");
-  // a dpd reset clears the enable mask and the release delay
-  if (domain == 2) begin
+  // a dpd reset clears the enable mask
+  if (domain == 2)
     write(PA_ENABLE_MASK, 32'hFF);
-    set_release_delay();
-  end
   traffic(40us);
   if (domain == 3) begin
     check(release_count == releases_before && enable_falls == 0, "an adc reset leaves the transmit path alone");
@@ -295,7 +293,6 @@ task automatic case_swap();
   read(ERROR, value);
   check(value == 0, $sformatf("no refusal while loading the shadow bank (ERROR %h)", value));
   close_config();
-  set_release_delay();
   write(PA_ENABLE_MASK, 32'hFF);
   tx.idle_count = tx.planned + 1;
   wait_armed(100.0e6);
@@ -384,7 +381,6 @@ task automatic case_phases();
     write(RESET_CTRL, 32'h4);
     relock_latency(latencies[1], status, phase);
     write(PA_ENABLE_MASK, 32'hFF);
-    set_release_delay();
     link_relock();
     relock_latency(latencies[2], status, phase);
 

@@ -925,14 +925,6 @@ module seginus_tb
     end
   endtask
 
-  // Variant B has about 1 us less upstream latency, so its release comes
-  // earlier to keep the dpd fifo within its depth.
-  localparam int RELEASE_DELAY_B = 480;
-
-  task automatic set_release_delay();
-    if (VARIANT) write(RELEASE_DELAY, RELEASE_DELAY_B);
-  endtask
-
   // bring-up shared by every case: the transmitter stays idle until the
   // configuration is written, so the first release sees it complete
   task automatic bring_up(input int processing);
@@ -949,7 +941,6 @@ module seginus_tb
     if (processing[1]) set_cfr(1, 14000, 22, 32);
     if (processing[2]) set_cfr(2, 15000, 22, 32);
     close_config();
-    set_release_delay();
     write(PA_ENABLE_MASK, 32'hFF);
     tx.idle_count = tx.planned + 1;
     wait_armed(100.0e6);
