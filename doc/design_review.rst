@@ -4,8 +4,8 @@ Design review
 The plan was read against the requirements before design work, by reading
 that worked concrete cases through it, and a second set of cases followed
 later. Each row gives the failing case, its severity, the fix taken into the
-specification, and the test or run that covers it. "Not yet run" means the
-covering test exists in the plan but has not been run on the design.
+specification, and the test or run that covers it. The status gives what was
+run on the design and its result, and names what was not run.
 
 Findings
 --------
@@ -31,7 +31,7 @@ Findings
        filler, and reopens on a frame boundary after relock.
      - Testbench: link clock stopped mid-frame and restarted, no stale
        sample, same latency after relock.
-     - not yet run
+     - link_loss case passes (both variants)
    * - R2
      - A host reset of loop_clk or dpd_clk at full load steps every DAC from
        near full scale to zero in one sample with the enables high.
@@ -41,7 +41,7 @@ Findings
        resets and re-arms. A FIFO underflow is a loss.
      - Testbench: reset of each domain in mid-traffic, largest step between
        consecutive DAC samples and the enables.
-     - not yet run
+     - reset_loop and reset_dpd cases pass (both variants)
    * - R3
      - A loop_clk reset restarts the bank tags at bank 0 while bank 0 is
        being expanded, a host reset makes the next expansion write the live
@@ -53,7 +53,7 @@ Findings
        reset ends its bridge's transfer on both sides.
      - Swap protocol model with resets as messages (``make model``), and
        testbench resets of each domain during an expansion and a swap.
-     - not yet run
+     - model check passes (``runs/model/swap_check.md``); testbench resets during an expansion and a swap not written
    * - R4
      - After holdover the release re-arms within microseconds while the
        clock cleaner still pulls in, moving dpd_clk by 10 ns or more with
@@ -63,7 +63,7 @@ Findings
        HOLD_FRAMES markers that hold, and a slip mutes, re-arms and counts.
      - Testbench: dpd_clk frequency step after relock, slip count and
        re-armed latency.
-     - not yet run
+     - frequency_step case passes (both variants)
    * - R5
      - Each CLKDIVF starts in one of two phases, so the release moves by a
        cycle between resets, and the DAC can take Q as I because nothing on
@@ -75,7 +75,7 @@ Findings
        counter restarts at each release.
      - Testbench: resets at several link-to-cleaner phases including one in
        the guard band, same release cycle, flag, frame clock against data.
-     - not yet run
+     - phases case passes (both variants), release unit test passes at seven phases
    * - R6
      - Four contexts of 16 x 16 fabric products cost about 12,300 LUTs, and
        the image grows to about 51,700 LUTs.
@@ -84,7 +84,7 @@ Findings
        derived at about 12 x 12 LUTs per product.
      - Model PAR, EVM and dropped peaks at those widths, and the synthesized
        CFR utilization.
-     - not yet run
+     - model meets PAR and EVM with 2 contexts and 12-bit c and h; synthesized CFR about 23,700 LUTs against 19,000 (README known issues)
    * - R7
      - Three-multiplier complex products with 18-bit gains need a 19-bit
        pre-added operand, four multipliers each and 150 of 156 in all.
@@ -93,7 +93,7 @@ Findings
        in the formats chapter gives every operand width.
      - Model bit-exact match with gains at both 17-bit extremes, synthesized
        multiplier count.
-     - not yet run
+     - model runner test with gains at both 17-bit limits and the predistorter unit test at -65536 and 65535 pass; 128 multipliers in all
    * - R8
      - A 512 x 36 histogram EBR is pseudo dual-port and both ports serve the
        update, so it has no host port.
@@ -102,7 +102,7 @@ Findings
        the dpd_clk bridge.
      - Testbench: frozen histogram against the model's counts, and a read
        while not frozen.
-     - not yet run
+     - monitor unit test passes (frozen read against the model, zero while not frozen); top-level case not written
 
 Second set of cases
 -------------------
@@ -127,7 +127,7 @@ Second set of cases
        the head and releases it at the fixed count.
      - Testbench: latency measured from the link frame to the DAC pins after
        each relock and reset.
-     - not yet run
+     - link_loss, reset_link and reset_loop cases hold the latency after every relock, 5778.2 ns in A (both variants)
    * - S2
      - A single CRC error makes the reader's 1.2-frame watchdog fire while
        the link stays locked, the flush drops good samples and every later
@@ -137,7 +137,7 @@ Second set of cases
        normal schedule. Only a missing commit is a loss, and only a loss
        flushes and re-arms.
      - Testbench: CRC error case, latency unchanged, only the gap span muted.
-     - not yet run
+     - crc case passes with the latency unchanged (both variants)
    * - S3
      - Tap reads that use each sample's own tag mix old and new tables in one
        output (G0 = 1, G1 = 0 against G0 = 1.5, G1 = -0.5 gives a 3.5 dB
@@ -146,7 +146,7 @@ Second set of cases
      - All taps of output n, in both predictors and the predistorter, read
        the bank of x(n), including taps from the other engine in variant B.
      - Model unit test, and testbench swap in traffic against the model.
-     - not yet run
+     - model unit test and the swap case pass (both variants)
    * - S4
      - An asynchronously asserted host reset can clear the address and bank
        registers before the write enable, writing a live table entry.
@@ -155,7 +155,7 @@ Second set of cases
        reset synchronously. Only the enables and the output mute are
        asynchronous.
      - RTL rule, and testbench host reset during an expansion.
-     - not yet run
+     - rule applied in the RTL; testbench host reset during an expansion not written
    * - S5
      - A marker phase near a cycle boundary makes the release either vary by
        one cycle between locks or never arm.
@@ -164,7 +164,7 @@ Second set of cases
        the cycle nearest it, which moves the ambiguous point half a cycle
        away.
      - Testbench: marker phase inside the guard band over several relocks.
-     - not yet run
+     - phases case and release unit test pass, including the guard band
    * - S6
      - The host-set capture delay on the reference side moves the reference
        further from its observation, so no setting aligns the two captures.
@@ -174,4 +174,4 @@ Second set of cases
        trigger.
      - Testbench: loopback capture, 8,192 observation samples beside their
        reference.
-     - not yet run
+     - observation unit test checks the delay on the observation side; top-level loopback not written
