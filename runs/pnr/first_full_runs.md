@@ -89,3 +89,30 @@ port at the top, to every unit of its domain, so the buses were pipelined
 next (two request registers and one answer register per unit). Placement
 without a floorplan spreads the core over the middle of the device, where
 the overuse sits, and that is the open item.
+
+## Run 4: pipelined register buses, shell netlist stitched, `make implement`
+
+`make implement-a` and `implement-b` on the current flow (shell synthesized
+once, static placer, router2, 2,400 s limit). Placement took about 15 minutes
+in each variant. Placement estimates and the router's state at the time of
+writing:
+
+| Clock (placement estimate) | Target MHz | A | B |
+|---|---|---|---|
+| loop_clk | 92.16 | 75.8 | 52.9 |
+| dpd_clk | 122.88 | 83.4 | 74.2 |
+| adc_clk | 122.88 | 79.1 | 58.9 |
+| link_clk | 122.88 | 153.9 | 139.3 |
+| host_clk | 61.44 | 83.8 | 75.4 |
+
+| Router2 | A | B |
+|---|---|---|
+| overused wires | 10,622 at iteration 10 | 1,825 at iteration 49, 2,081 at 50 |
+
+dpd_clk gained 15 MHz in variant A from the bus pipelining, but the
+estimates move by as much from run to run as from the changes, and neither
+variant has routed. `placed_a.png` and `placed_b.png` in this folder are the
+placements of this run, one tile per pixel block coloured by the unit with
+most cells in it (`tools/placement_png.py`): link blue, clocks grey, host
+brown, observation purple, interpolator cyan, pass 1 orange, pass 2 red, DAC
+formatters navy, predistorter and release green, monitors olive.
