@@ -52,8 +52,9 @@ Verilog, g++ (C++17), Python 3 with numpy.
 ## Status
 
 Figures name the run that made them; the runs are recorded under `runs/`.
-Unless a line says otherwise they were taken at the commit that last changed
-this section.
+They come from the tree at commit 31e915e (the testbench and place and route
+figures) or from the earlier commits that their run records name (the model
+evaluation, the unit timing, the swap model check).
 
 | Target (source) | Status | Figure and run |
 |---|---|---|
