@@ -50,8 +50,14 @@ seginus_tb phases variant B: 27 passed, 0 failed
 latency link frame to dac pins 4703.993 ns
 ```
 
-The other ten variant B cases were last run with RELEASE_DELAY 480 (all
-passed) and not again with the reset value.
+The other ten variant B cases were then run again on the reset value:
+
+```
+b-check: 12 runs passed, 0 failed, 0 listed misses, 245 checks passed
+```
+
+The variant A cases were not rerun after this testbench change, which does
+not touch variant A.
 
 | Measurement | Variant A | Variant B |
 |---|---|---|
