@@ -289,7 +289,6 @@ module cfr_pass
   logic [STREAMS-1:0][33:0] power_bank [4];
   flags_t [STREAMS-1:0]     flags [3];
   flags_t [STREAMS-1:0]     compared;
-  logic [STREAMS-1:0][31:0] x_history [HISTORY];
 
   // the banks change only at a load, so functions of them are registered in
   // the middle of the tick and taken at the next load, which gives the
@@ -334,15 +333,27 @@ module cfr_pass
         flags[k] <= flags[k-1];
     end
 
+  // The sample history sits in distributed RAM and is read at the peak tap
+  // and at its end. It is not cleared by a reset, because no tick written
+  // before the reset is marked started, so none of it leaves the pass.
+  localparam int PEAK_TAP = VARIANT == 0 ? 6 : 5;
+
+  logic [STREAMS-1:0][31:0] history [16];
+  logic [3:0]               history_wp;
+  logic [STREAMS-1:0][31:0] x_peak, x_last;
+
+  always_ff @(posedge loop_clk)
+    if (load_history)
+      history[history_wp] <= x_pred;
+
   always_ff @(posedge loop_clk)
     if (loop_rst)
-      for (int k = 0; k < HISTORY; k++)
-        x_history[k] <= '0;
-    else if (load_history) begin
-      x_history[0] <= x_pred;
-      for (int k = 1; k < HISTORY; k++)
-        x_history[k] <= x_history[k-1];
-    end
+      history_wp <= '0;
+    else if (load_history)
+      history_wp <= history_wp + 4'd1;
+
+  assign x_peak = history[history_wp - 4'(PEAK_TAP + 1)];
+  assign x_last = history[history_wp - 4'(HISTORY)];
 
   // candidates of this tick, sample T-2 in variant A and both samples of
   // tick T-1 in variant B
@@ -409,10 +420,10 @@ module cfr_pass
           start_context[a] <= !free0;
           if (VARIANT == 0) begin
             start_power[a] <= power_bank[3][a];
-            start_x[a] <= x_history[6][a];
+            start_x[a] <= x_peak[a];
           end else begin
             start_power[a] <= power_bank[2][2*a + int'(parity)];
-            start_x[a] <= x_history[5][2*a + int'(parity)];
+            start_x[a] <= x_peak[2*a + int'(parity)];
           end
           // a context is busy for exactly PULSE_TAPS samples after its peak
           for (int j = 0; j < CONTEXTS; j++) begin
@@ -578,7 +589,7 @@ module cfr_pass
 
   always_ff @(posedge loop_clk)
     if (load_line)
-      line[line_wp] <= {x_history[HISTORY-1], side_history[HISTORY+2]};
+      line[line_wp] <= {x_last, side_history[HISTORY+2]};
 
   assign line_word = line[line_rp];
 

@@ -54,43 +54,35 @@ module cfr_predict_lane
       sel_g1 <= gain1[pick(phase)];
     end
 
-  // three-multiplier form per tap
+  // three-multiplier form per tap, with the operand and product registers
+  // inside the multipliers
   logic signed [16:0] sum_ab0, sum_ab1, c0, c1;
   logic signed [17:0] dmc0, dmc1, cpd0, cpd1;
   logic signed [15:0] a0, b0, a1, b1;
 
-  always_ff @(posedge clk)
-    if (rst) begin
-      {sum_ab0, sum_ab1, c0, c1} <= '0;
-      {dmc0, dmc1, cpd0, cpd1} <= '0;
-      {a0, b0, a1, b1} <= '0;
-    end else begin
-      a0 <= signed'(sel_x[31:16]);
-      b0 <= signed'(sel_x[15:0]);
-      sum_ab0 <= 17'(signed'(sel_x[31:16])) + 17'(signed'(sel_x[15:0]));
-      c0 <= signed'(sel_g0[33:17]);
-      dmc0 <= 18'(signed'(sel_g0[16:0])) - 18'(signed'(sel_g0[33:17]));
-      cpd0 <= 18'(signed'(sel_g0[33:17])) + 18'(signed'(sel_g0[16:0]));
-      a1 <= signed'(sel_older[31:16]);
-      b1 <= signed'(sel_older[15:0]);
-      sum_ab1 <= 17'(signed'(sel_older[31:16])) + 17'(signed'(sel_older[15:0]));
-      c1 <= signed'(sel_g1[33:17]);
-      dmc1 <= 18'(signed'(sel_g1[16:0])) - 18'(signed'(sel_g1[33:17]));
-      cpd1 <= 18'(signed'(sel_g1[33:17])) + 18'(signed'(sel_g1[16:0]));
-    end
+  always_comb begin
+    a0 = signed'(sel_x[31:16]);
+    b0 = signed'(sel_x[15:0]);
+    sum_ab0 = 17'(signed'(sel_x[31:16])) + 17'(signed'(sel_x[15:0]));
+    c0 = signed'(sel_g0[33:17]);
+    dmc0 = 18'(signed'(sel_g0[16:0])) - 18'(signed'(sel_g0[33:17]));
+    cpd0 = 18'(signed'(sel_g0[33:17])) + 18'(signed'(sel_g0[16:0]));
+    a1 = signed'(sel_older[31:16]);
+    b1 = signed'(sel_older[15:0]);
+    sum_ab1 = 17'(signed'(sel_older[31:16])) + 17'(signed'(sel_older[15:0]));
+    c1 = signed'(sel_g1[33:17]);
+    dmc1 = 18'(signed'(sel_g1[16:0])) - 18'(signed'(sel_g1[33:17]));
+    cpd1 = 18'(signed'(sel_g1[33:17])) + 18'(signed'(sel_g1[16:0]));
+  end
 
   logic signed [33:0] k1_0, k2_0, k3_0, k1_1, k2_1, k3_1;
-  always_ff @(posedge clk)
-    if (rst)
-      {k1_0, k2_0, k3_0, k1_1, k2_1, k3_1} <= '0;
-    else begin
-      k1_0 <= c0 * sum_ab0;
-      k2_0 <= a0 * dmc0;
-      k3_0 <= b0 * cpd0;
-      k1_1 <= c1 * sum_ab1;
-      k2_1 <= a1 * dmc1;
-      k3_1 <= b1 * cpd1;
-    end
+
+  dsp_multiply #(.A_WIDTH(17), .B_WIDTH(17)) multiply_k1_0 (.clk(clk), .rst(rst), .a(c0), .b(sum_ab0), .product(k1_0));
+  dsp_multiply #(.A_WIDTH(16), .B_WIDTH(18)) multiply_k2_0 (.clk(clk), .rst(rst), .a(a0), .b(dmc0), .product(k2_0));
+  dsp_multiply #(.A_WIDTH(16), .B_WIDTH(18)) multiply_k3_0 (.clk(clk), .rst(rst), .a(b0), .b(cpd0), .product(k3_0));
+  dsp_multiply #(.A_WIDTH(17), .B_WIDTH(17)) multiply_k1_1 (.clk(clk), .rst(rst), .a(c1), .b(sum_ab1), .product(k1_1));
+  dsp_multiply #(.A_WIDTH(16), .B_WIDTH(18)) multiply_k2_1 (.clk(clk), .rst(rst), .a(a1), .b(dmc1), .product(k2_1));
+  dsp_multiply #(.A_WIDTH(16), .B_WIDTH(18)) multiply_k3_1 (.clk(clk), .rst(rst), .a(b1), .b(cpd1), .product(k3_1));
 
   logic signed [34:0] re0, im0, re1, im1;
   logic signed [35:0] re, im;
@@ -122,20 +114,20 @@ module cfr_predict_lane
   endfunction
 
   logic signed [16:0] p_i, p_q;
-  logic [33:0]        sq_i, sq_q;
+  logic signed [33:0] sq_i, sq_q;
   logic [33:0]        power;
+
+  assign p_i = round17(re);
+  assign p_q = round17(im);
+
+  dsp_multiply #(.A_WIDTH(17), .B_WIDTH(17)) square_i (.clk(clk), .rst(rst), .a(p_i), .b(p_i), .product(sq_i));
+  dsp_multiply #(.A_WIDTH(17), .B_WIDTH(17)) square_q (.clk(clk), .rst(rst), .a(p_q), .b(p_q), .product(sq_q));
+
   always_ff @(posedge clk)
-    if (rst) begin
-      {p_i, p_q} <= '0;
-      {sq_i, sq_q} <= '0;
+    if (rst)
       power <= '0;
-    end else begin
-      p_i <= round17(re);
-      p_q <= round17(im);
-      sq_i <= 34'(p_i * p_i);
-      sq_q <= 34'(p_q * p_q);
+    else
       power <= sq_i + sq_q;
-    end
 
   always_ff @(posedge clk)
     if (rst)

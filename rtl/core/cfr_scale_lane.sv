@@ -90,6 +90,13 @@ module cfr_scale_lane #(
   logic signed [28:0] prod_i, prod_q;
   logic [11:0]        round_i, round_q;
 
+  assign mul_i = signed'(x5[31:16]);
+  assign mul_q = signed'(x5[15:0]);
+  assign mul_s = signed'({1'b0, s_held});
+
+  dsp_multiply #(.A_WIDTH(16), .B_WIDTH(13)) multiply_i (.clk(clk), .rst(rst), .a(mul_i), .b(mul_s), .product(prod_i));
+  dsp_multiply #(.A_WIDTH(16), .B_WIDTH(13)) multiply_q (.clk(clk), .rst(rst), .a(mul_q), .b(mul_s), .product(prod_q));
+
   function automatic logic [11:0] round12(input logic signed [28:0] value);
     logic signed [28:0] shifted;
     shifted = (value + 29'sd32768) >>> 16;
@@ -104,18 +111,11 @@ module cfr_scale_lane #(
   always_ff @(posedge clk)
     if (rst) begin
       s_held <= '0;
-      {mul_i, mul_q, mul_s} <= '0;
-      {prod_i, prod_q} <= '0;
       {round_i, round_q} <= '0;
       amp_i <= '0;
       amp_q <= '0;
     end else begin
       s_held <= scale;
-      mul_i <= signed'(x5[31:16]);
-      mul_q <= signed'(x5[15:0]);
-      mul_s <= signed'({1'b0, s_held});
-      prod_i <= mul_i * mul_s;
-      prod_q <= mul_q * mul_s;
       round_i <= round12(prod_i);
       round_q <= round12(prod_q);
       for (int slot = 0; slot < COUNT; slot++)

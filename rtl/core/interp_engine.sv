@@ -195,21 +195,14 @@ module interp_engine
   );
 
   logic signed [16:0] sum_i, sum_q;
-  logic signed [17:0] s2_coef;
   logic               s2_first, s2_last, s2_hb1;
   logic [31:0]        captured;
 
   always_ff @(posedge loop_clk)
     if (loop_rst) begin
-      sum_i <= '0;
-      sum_q <= '0;
-      s2_coef <= '0;
       {s2_first, s2_last, s2_hb1} <= '0;
       captured <= '0;
     end else begin
-      sum_i <= signed'(pair_i);
-      sum_q <= signed'(pair_q);
-      s2_coef <= s1_coef;
       s2_first <= s1_first;
       s2_last <= s1_last;
       s2_hb1 <= s1_hb1;
@@ -217,17 +210,20 @@ module interp_engine
         captured <= (keep_u ? word_b : '0) | (keep_v ? word_o : '0);
     end
 
-  // products
+  // products, with the operand and product registers inside the multipliers
   logic signed [34:0] prod_i, prod_q;
+
+  assign sum_i = signed'(pair_i);
+  assign sum_q = signed'(pair_q);
+
+  dsp_multiply #(.A_WIDTH(17), .B_WIDTH(18)) multiply_i (.clk(loop_clk), .rst(loop_rst), .a(sum_i), .b(s1_coef), .product(prod_i));
+  dsp_multiply #(.A_WIDTH(17), .B_WIDTH(18)) multiply_q (.clk(loop_clk), .rst(loop_rst), .a(sum_q), .b(s1_coef), .product(prod_q));
+
   logic               s3_first, s3_last, s3_hb1;
   always_ff @(posedge loop_clk)
-    if (loop_rst) begin
-      prod_i <= '0;
-      prod_q <= '0;
+    if (loop_rst)
       {s3_first, s3_last, s3_hb1} <= '0;
-    end else begin
-      prod_i <= sum_i * s2_coef;
-      prod_q <= sum_q * s2_coef;
+    else begin
       s3_first <= s2_first;
       s3_last <= s2_last;
       s3_hb1 <= s2_hb1;

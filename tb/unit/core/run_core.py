@@ -253,7 +253,7 @@ def compare(name, rtl_path, dump, latency, stats=None, bank=True, quiet=False):
 def build(unit, variant, pass_index, build_dir):
     target = f"{unit}_v{variant}_p{pass_index}"
     obj = os.path.join(build_dir, "obj_" + target)
-    sources = [os.path.join(ROOT, "rtl", "seginus_pkg.sv")]
+    sources = [os.path.join(ROOT, "rtl", "seginus_pkg.sv"), os.path.join(ROOT, "rtl", "dpd", "dsp_multiply.sv")]
     if unit == "interp":
         sources += [os.path.join(ROOT, "rtl", "core", f) for f in ("cfr_and_add.sv", "interp_engine.sv", "interp.sv")]
         params = [f"-GVARIANT={variant}"]

@@ -1,4 +1,5 @@
 rtl/seginus_pkg.sv
+rtl/dpd/dsp_multiply.sv
 rtl/core/cfr_phase.sv
 rtl/core/cfr_and_add.sv
 rtl/core/cfr_greater.sv
