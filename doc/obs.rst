@@ -11,10 +11,13 @@ Observation receiver
 
 ``obs_rx`` runs on adc_clk. Seven IDDRX1F cells deliver one 14-bit sample per
 cycle. The NCO table (1,024 entries of cosine and sine) is a ROM in two EBRs,
-filled at elaboration from the formula in the formats chapter. The mixer uses
-two multipliers. Each ``halfband_decimator`` stage pre-adds its symmetric
-pairs when an output is due, then multiplies I in one cycle and Q in the next
-on three shared multipliers. The first stage gives 61.44 MS/s and the second
+filled at elaboration from the formula in the formats chapter, with the sine
+stored negated as the mixer uses it. The table is read one cycle ahead with
+the next phase and its word registered before the two mixer multipliers. Each
+``halfband_decimator`` stage pre-adds its symmetric pairs from the arriving
+sample and its history when an output is due, multiplies I in one cycle and Q
+in the next on three shared multipliers, and adds the three products and the
+rounded centre in two registered steps. The first stage gives 61.44 MS/s and the second
 30.72 MS/s. Both stages run continuously from the adc reset, so their phases
 are fixed by it, and OBS_CTRL bit 0 only selects which one is captured.
 
@@ -68,8 +71,8 @@ Histogram                512 bins of 36 bits in one EBR per stream, bin
                          ``min(511, isqrt(e >> 12))``
 ======================== ==========================================================
 
-The histogram is updated by read-modify-write: the bin is read four cycles
-after ``e`` is formed and written back two cycles later. Updates arrive once
+The histogram is updated by read-modify-write: the bin is read seven cycles
+after ``e`` is formed and written back three cycles later. Updates arrive once
 per four cycles, so an update always reads the result of the one before and no
 forwarding is needed. The histograms count while MON_CTRL bit 8 is set and bit
 9 is clear. Writing bit 10 clears all eight histograms in 512 cycles, during
@@ -78,7 +81,7 @@ which they do not count.
 The host reads a histogram through the dpd_clk bridge, because the EBR's two
 ports are both taken by the update. A read is answered only while the
 histograms are frozen (bit 9 set): the read port then belongs to the host, and
-the answer comes three cycles after the request. A read while not frozen is
+the answer comes nine cycles after the request. A read while not frozen is
 answered at once with zero.
 
 Resources

@@ -19,7 +19,8 @@ module cfg_pipe (
 
   // two request stages and one answer stage per unit, so the domain's register
   // bus never crosses the device in one cycle; the bus allows 16 cycles for an
-  // answer and a unit takes at most five, so three more fit
+  // answer and a unit takes at most nine (a frozen histogram read), so three
+  // more fit
   logic        valid_replica [2];
   logic        write_replica [2];
   logic [15:0] addr_replica  [2];

@@ -631,15 +631,34 @@ module cfr_pass
   logic [LANES-1:0][STREAMS-1:0][31:0] group_y;
   logic [STREAMS-1:0][31:0]            y_new;
 
+  // one registered copy of the pulse write for each group, because the
+  // groups spread over the pass and the write would otherwise cross it in
+  // the decode cycle
+  logic [LANES-1:0]       pulse_we_replica;
+  logic [LANES-1:0][3:0]  pulse_addr_replica;
+  logic [LANES-1:0][11:0] pulse_wdata_replica;
+
+  always_ff @(posedge loop_clk)
+    if (loop_rst) begin
+      pulse_we_replica <= '0;
+      pulse_addr_replica <= '0;
+      pulse_wdata_replica <= '0;
+    end else
+      for (int group = 0; group < LANES; group++) begin
+        pulse_we_replica[group] <= write_pulse;
+        pulse_addr_replica[group] <= cfg_addr[3:0];
+        pulse_wdata_replica[group] <= cfg_wdata[11:0];
+      end
+
   for (genvar group = 0; group < LANES; group++) begin : g_pulse
     cfr_pulse_group #(.FIRST(3 * group)) pulse_group (
       .clk         (loop_clk),
       .rst         (loop_rst),
       .in_tick     (in_tick),
       .enable      (enable),
-      .pulse_we    (write_pulse),
-      .pulse_addr  (cfg_addr[3:0]),
-      .pulse_wdata (cfg_wdata[11:0]),
+      .pulse_we    (pulse_we_replica[group]),
+      .pulse_addr  (pulse_addr_replica[group]),
+      .pulse_wdata (pulse_wdata_replica[group]),
       .pulse_centre(pulse_centre),
       .tap_live    (tap_live),
       .tap_fold    (tap_fold),

@@ -37,8 +37,11 @@ module dpd_address
   } entry_t;
 
   // input hold
-  // The pair to launch is kept as a count rather than decoded from a strobe
-  // shift register, so the pair multiplexer is driven by registers.
+  // The release changes its tick only in the cycle it raises the strobe, so
+  // the hold copies it every cycle instead of on the strobe, which would be
+  // one net to 274 enables. The pair to launch is kept as a count rather than
+  // decoded from a strobe shift register, so the pair multiplexer is driven
+  // by registers.
   tick_t      held;
   logic       held_released;
   logic       launch;
@@ -48,12 +51,17 @@ module dpd_address
     if (dpd_rst) begin
       held <= '0;
       held_released <= 1'b0;
+    end else begin
+      held <= in_tick;
+      held_released <= in_released;
+    end
+
+  always_ff @(posedge dpd_clk)
+    if (dpd_rst) begin
       launch <= 1'b0;
       pick_pair <= '0;
     end else begin
       if (in_strobe) begin
-        held <= in_tick;
-        held_released <= in_released;
         launch <= 1'b1;
         pick_pair <= '0;
       end else if (launch) begin

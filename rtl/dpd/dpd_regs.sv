@@ -67,7 +67,23 @@ module dpd_regs
     if (!dpd_rst && write && cfg_addr == NOMINAL_PHASE)
       nominal_value <= cfg_wdata[1:0];
 
-  // control and trim
+  // control and trim, written one cycle after the request so that the
+  // decode and the trim registers beside the DAC formatters each get a cycle
+  logic        write_held;
+  logic [15:0] addr_held;
+  logic [16:0] wdata_held;
+
+  always_ff @(posedge dpd_clk)
+    if (dpd_rst) begin
+      write_held <= 1'b0;
+      addr_held <= '0;
+      wdata_held <= '0;
+    end else begin
+      write_held <= write;
+      addr_held <= cfg_addr;
+      wdata_held <= cfg_wdata[16:0];
+    end
+
   always_ff @(posedge dpd_clk)
     if (dpd_rst) begin
       release_delay <= 12'(RELEASE_DELAY_RESET);
@@ -77,18 +93,18 @@ module dpd_regs
         trim_i[s] <= 17'(GAIN_UNITY);
         trim_q[s] <= '0;
       end
-    end else if (write) begin
-      if (cfg_addr == RELEASE_DELAY)
-        release_delay <= cfg_wdata[11:0];
-      if (cfg_addr == HOLD_FRAMES)
-        hold_frames <= cfg_wdata[7:0];
-      if (cfg_addr == PA_ENABLE_MASK)
-        enable_mask <= cfg_wdata[7:0];
+    end else if (write_held) begin
+      if (addr_held == RELEASE_DELAY)
+        release_delay <= wdata_held[11:0];
+      if (addr_held == HOLD_FRAMES)
+        hold_frames <= wdata_held[7:0];
+      if (addr_held == PA_ENABLE_MASK)
+        enable_mask <= wdata_held[7:0];
       for (int s = 0; s < STREAMS; s++) begin
-        if (cfg_addr == TRIM_I + 16'(s))
-          trim_i[s] <= cfg_wdata[16:0];
-        if (cfg_addr == TRIM_Q + 16'(s))
-          trim_q[s] <= cfg_wdata[16:0];
+        if (addr_held == TRIM_I + 16'(s))
+          trim_i[s] <= wdata_held;
+        if (addr_held == TRIM_Q + 16'(s))
+          trim_q[s] <= wdata_held;
       end
     end
 

@@ -8,11 +8,19 @@ module isqrt_pipe #(
 
   localparam int STEPS = WIDTH / 2;
 
-  // two digit-recurrence steps per register stage
+  // digit recurrence, one root bit per step
+  // After step s the remainder is at most twice the root, which has s + 1
+  // bits, so the remainder is kept in s + 2 bits and each compare is only as
+  // wide as the root found so far. Steps 0 and 1 are narrow and share a
+  // stage, every later step has a stage of its own.
   /* verilator lint_off UNUSEDSIGNAL */
   for (genvar step = 0; step < STEPS; step++) begin : g_step
-    logic [WIDTH-1:0]   remainder_in, value_in, remainder_next, value_next, trial;
-    logic [WIDTH/2-1:0] root_in, root_next;
+    logic [WIDTH-1:0] value_in, value_out;
+    logic [step:0]    remainder_in, root_in;
+    logic [step+2:0]  candidate, trial, difference;
+    logic [step+1:0]  remainder_next, remainder_out;
+    logic [step+1:0]  root_shifted;
+    logic [step:0]    root_next, root_out;
 
     if (step == 0) begin : g_first
       assign remainder_in = '0;
@@ -20,35 +28,35 @@ module isqrt_pipe #(
       assign value_in     = value;
     end else begin : g_chain
       assign remainder_in = g_step[step-1].remainder_out;
-      assign root_in      = g_step[step-1].root_out;
+      assign root_in      = {1'b0, g_step[step-1].root_out};
       assign value_in     = g_step[step-1].value_out;
     end
 
+    assign candidate  = {remainder_in, value_in[WIDTH-1-2*step -: 2]};
+    assign trial      = {root_in, 2'b01};
+    assign difference = candidate - trial;
+
     always_comb begin
-      remainder_next = {remainder_in[WIDTH-3:0], value_in[WIDTH-1:WIDTH-2]};
-      value_next     = value_in << 2;
-      trial          = WIDTH'({root_in, 2'b01});
-      if (remainder_next >= trial) begin
-        remainder_next = remainder_next - trial;
-        root_next      = {root_in[WIDTH/2-2:0], 1'b1};
+      if (candidate >= trial) begin
+        remainder_next = difference[step+1:0];
+        root_shifted   = {root_in, 1'b1};
       end else begin
-        root_next      = {root_in[WIDTH/2-2:0], 1'b0};
+        remainder_next = candidate[step+1:0];
+        root_shifted   = {root_in, 1'b0};
       end
+      root_next = root_shifted[step:0];
     end
 
-    logic [WIDTH-1:0]   remainder_out, value_out;
-    logic [WIDTH/2-1:0] root_out;
-
-    if (step % 2 == 1) begin : g_register
+    if (step >= 1) begin : g_register
       always_ff @(posedge clk) begin
         remainder_out <= remainder_next;
         root_out      <= root_next;
-        value_out     <= value_next;
+        value_out     <= value_in;
       end
     end else begin : g_through
       assign remainder_out = remainder_next;
       assign root_out      = root_next;
-      assign value_out     = value_next;
+      assign value_out     = value_in;
     end
   end
 

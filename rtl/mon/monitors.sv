@@ -19,12 +19,18 @@ module monitors
   output logic [31:0] cfg_rdata
 );
 
+  // windows above 2^16 could overflow the 48-bit sum at full scale
+  function automatic logic [16:0] window_end(input logic [4:0] log2);
+    return log2 > 5'd16 ? 17'h0ffff : (17'd1 << log2) - 17'd1;
+  endfunction
+
   // control register
-  logic [4:0] window_log2;
-  logic       histogram_run, histogram_freeze;
-  logic       clear_histograms, clear_peaks;
-  logic       clearing;
-  logic [8:0] clear_address;
+  logic [4:0]  window_log2;
+  logic [16:0] window_last;
+  logic        histogram_run, histogram_freeze;
+  logic        clear_histograms, clear_peaks;
+  logic        clearing;
+  logic [8:0]  clear_address;
 
   logic        cfg_control, cfg_power, cfg_histogram;
   logic [2:0]  cfg_stream;
@@ -39,6 +45,7 @@ module monitors
   always_ff @(posedge dpd_clk) begin
     if (dpd_rst) begin
       window_log2      <= 5'd16;
+      window_last      <= window_end(5'd16);
       histogram_run    <= 1'b0;
       histogram_freeze <= 1'b0;
       clear_histograms <= 1'b0;
@@ -48,6 +55,7 @@ module monitors
       clear_peaks      <= 1'b0;
       if (cfg_valid && cfg_write && cfg_control) begin
         window_log2      <= cfg_wdata[4:0];
+        window_last      <= window_end(cfg_wdata[4:0]);
         histogram_run    <= cfg_wdata[8];
         histogram_freeze <= cfg_wdata[9];
         clear_histograms <= cfg_wdata[10];
@@ -70,10 +78,35 @@ module monitors
     end
   end
 
-  // windows above 2^16 could overflow the 48-bit sum at full scale
-  logic [16:0] window_last;
+  // clear writes four cycles late, in step with the updates
+  logic [3:0]      clear_pipe;
+  logic [3:0][8:0] clear_address_pipe;
+  logic            clear_writing, clear_ending;
+  logic [8:0]      clear_write_address;
 
-  assign window_last = window_log2 > 5'd16 ? 17'h0ffff : (17'd1 << window_log2) - 17'd1;
+  always_ff @(posedge dpd_clk) begin
+    if (dpd_rst) begin
+      clear_pipe         <= '1;
+      clear_address_pipe <= '0;
+    end else begin
+      clear_pipe         <= {clear_pipe[2:0], clearing};
+      clear_address_pipe <= {clear_address_pipe[2:0], clear_address};
+    end
+  end
+
+  assign clear_writing       = clear_pipe[3];
+  assign clear_write_address = clear_address_pipe[3];
+
+  // the last clear write (bin 511) meets the first update read after the clear
+  assign clear_ending = clear_pipe[3] && !clear_pipe[2];
+
+  // peak clear, a cycle late with the peaks
+  logic peak_clearing;
+
+  always_ff @(posedge dpd_clk) begin
+    if (dpd_rst) peak_clearing <= 1'b0;
+    else         peak_clearing <= clear_peaks;
+  end
 
   // energy per stream, one multiplier over two cycles
   logic [3:0] phase;
@@ -129,129 +162,215 @@ module monitors
     end
 
     // mean power
+    // The sum runs a cycle behind the energy to keep the count compare out of
+    // the enables. The compare is taken in the energy's own cycle, and every
+    // window closes on the same tick as without the delay.
     logic [47:0] accumulator;
     logic [16:0] count;
+    logic [31:0] energy_delayed;
+    logic        power_valid, window_full;
+
+    always_ff @(posedge dpd_clk) begin
+      if (reset_replica) begin
+        energy_delayed <= '0;
+        power_valid    <= 1'b0;
+        window_full    <= 1'b0;
+      end else begin
+        energy_delayed <= energy;
+        power_valid    <= energy_valid;
+        window_full    <= count == window_last;
+      end
+    end
 
     always_ff @(posedge dpd_clk) begin
       if (reset_replica) begin
         accumulator           <= '0;
         count                 <= '0;
         power_latched[stream] <= '0;
-      end else if (energy_valid) begin
-        if (count == window_last) begin
-          power_latched[stream] <= accumulator + 48'(energy);
+      end else if (power_valid) begin
+        if (window_full) begin
+          power_latched[stream] <= accumulator + 48'(energy_delayed);
           accumulator           <= '0;
           count                 <= '0;
         end else begin
-          accumulator <= accumulator + 48'(energy);
+          accumulator <= accumulator + 48'(energy_delayed);
           count       <= count + 17'd1;
         end
       end
     end
 
     // peak hold
+    // The peak is updated a cycle behind the energy, as the sum is, and its
+    // compare is registered. A clear in the cycle before the compare counts
+    // already, because the register does not show it yet.
+    logic peak_greater;
+
     always_ff @(posedge dpd_clk) begin
-      if (reset_replica || clear_peaks)
+      if (reset_replica) peak_greater <= 1'b0;
+      else               peak_greater <= peak_clearing ? energy != 32'd0 : energy > peak[stream];
+    end
+
+    always_ff @(posedge dpd_clk) begin
+      if (reset_replica || peak_clearing)
         peak[stream] <= '0;
-      else if (energy_valid && energy > peak[stream])
-        peak[stream] <= energy;
+      else if (power_valid && peak_greater)
+        peak[stream] <= energy_delayed;
     end
 
     // histogram bin
-    logic [9:0] root;
-    logic [8:0] bin;
+    // Every root from 512 up lands in bin 511, so the root is taken of the low
+    // 18 bits of e >> 12 and the two bits above them only mark the last bin.
+    logic [8:0] root, bin;
+    logic [7:0] saturated_pipe;
     logic [4:0] bin_valid_pipe;
 
-    isqrt_pipe #(.WIDTH(20)) bin_root (
-      .clk(dpd_clk), .value(20'(energy >> 12)), .root(root)
+    isqrt_pipe #(.WIDTH(18)) bin_root (
+      .clk(dpd_clk), .value(energy[29:12]), .root(root)
     );
+
+    always_ff @(posedge dpd_clk)
+      saturated_pipe <= {saturated_pipe[6:0], energy[31:30] != 2'b00};
 
     always_ff @(posedge dpd_clk) begin
       if (reset_replica) bin_valid_pipe <= '0;
-      else         bin_valid_pipe <= {bin_valid_pipe[3:0], energy_valid};
+      else               bin_valid_pipe <= {bin_valid_pipe[3:0], energy_valid};
     end
 
-    assign bin = root > 10'd511 ? 9'd511 : root[8:0];
+    assign bin = saturated_pipe[7] ? 9'd511 : root;
 
     // read-modify-write, one update per four cycles so no forwarding is needed
+    // The root takes three cycles more than the count decision, which stays
+    // at its own cycle and is carried to the bin. The EBR output is registered
+    // in the fabric before the increment, because its clock-to-output delay
+    // leaves no time for it. Each write lands four cycles late, and the clear
+    // writes are delayed to match.
     logic [35:0] counts [512];
-    logic [8:0]  read_address, update_address;
-    logic [35:0] read_data;
-    logic        update_read;
+    logic [8:0]  read_address, update_address, write_address;
+    logic [35:0] read_data, count_held;
+    logic        read_cleared;
+    logic [2:0]  counted_pipe;
+    logic        update_read, update_write;
     logic        updating;
 
+    assign updating = histogram_run && !histogram_freeze && !clearing;
+
     // a frozen histogram leaves the read port to the host
-    assign updating     = histogram_run && !histogram_freeze && !clearing;
-    assign read_address = bin_valid_pipe[4] && updating ? bin : host_bin;
+    assign read_address = counted_pipe[2] ? bin : host_bin;
 
     always_ff @(posedge dpd_clk)
       read_data <= counts[read_address];
 
+    // an update read that meets the last clear write takes the cleared value
+    always_ff @(posedge dpd_clk)
+      if (reset_replica) read_cleared <= 1'b0;
+      else               read_cleared <= clear_ending && counted_pipe[2] && bin == 9'd511;
+
+    always_ff @(posedge dpd_clk)
+      if (reset_replica || read_cleared) count_held <= '0;
+      else                               count_held <= read_data;
+
     always_ff @(posedge dpd_clk) begin
       if (reset_replica) begin
+        counted_pipe   <= '0;
         update_read    <= 1'b0;
+        update_write   <= 1'b0;
         update_address <= '0;
+        write_address  <= '0;
       end else begin
-        update_read <= bin_valid_pipe[4] && updating;
-        if (bin_valid_pipe[4])
-          update_address <= bin;
+        counted_pipe   <= {counted_pipe[1:0], bin_valid_pipe[4] && updating};
+        update_read    <= counted_pipe[2];
+        update_write   <= update_read;
+        update_address <= bin;
+        write_address  <= update_address;
       end
     end
 
     always_ff @(posedge dpd_clk) begin
-      if (clearing)
-        counts[clear_address] <= '0;
-      else if (update_read)
-        counts[update_address] <= read_data + 36'd1;
+      if (clear_writing)
+        counts[clear_write_address] <= '0;
+      else if (update_write)
+        counts[write_address] <= count_held + 36'd1;
     end
 
-    assign histogram_word[stream] = read_data;
+    assign histogram_word[stream] = count_held;
   end
 
   // register answers
   logic        histogram_pending;
-  logic [1:0]  histogram_wait;
-  logic        histogram_high;
-  logic [2:0]  histogram_stream;
+  logic [1:0]  power_pending;
+  logic [3:0]  histogram_wait;
+  logic        read_high;
+  logic [1:0]  read_word;
+  logic [2:0]  read_stream;
+  logic [31:0] power_word, histogram_selected;
+
+  // answer words, selected a cycle ahead of cfg_rdata
+  always_ff @(posedge dpd_clk) begin
+    if (dpd_rst) begin
+      power_word         <= '0;
+      histogram_selected <= '0;
+    end else begin
+      case (read_word)
+        2'd0:    power_word <= power_latched[read_stream][31:0];
+        2'd1:    power_word <= {16'd0, power_latched[read_stream][47:32]};
+        default: power_word <= peak[read_stream];
+      endcase
+      histogram_selected <= read_high ? {28'd0, histogram_word[read_stream][35:32]}
+                                      : histogram_word[read_stream][31:0];
+    end
+  end
 
   always_ff @(posedge dpd_clk) begin
     if (dpd_rst) begin
       cfg_ready         <= 1'b0;
       cfg_rdata         <= '0;
       histogram_pending <= 1'b0;
+      power_pending     <= '0;
       histogram_wait    <= '0;
-      histogram_high    <= 1'b0;
-      histogram_stream  <= '0;
+      read_high         <= 1'b0;
+      read_word         <= '0;
+      read_stream       <= '0;
       host_bin          <= '0;
     end else begin
-      cfg_ready <= 1'b0;
-      cfg_rdata <= '0;
+      cfg_ready     <= 1'b0;
+      cfg_rdata     <= '0;
+      power_pending <= {power_pending[0], 1'b0};
+
+      // A frozen read is answered nine cycles after the request. It waits
+      // for the writes of every update decided up to two cycles after the
+      // request, which land four cycles after their decision, and two
+      // registers follow the EBR.
       if (cfg_valid && cfg_histogram && !cfg_write && histogram_freeze) begin
         histogram_pending <= 1'b1;
-        histogram_wait    <= 2'd2;
-        histogram_high    <= cfg_addr[0];
-        histogram_stream  <= cfg_stream;
+        histogram_wait    <= 4'd8;
+        read_high         <= cfg_addr[0];
+        read_stream       <= cfg_stream;
         host_bin          <= cfg_bin;
+
+      // the power and peak words trail the energy by a cycle, so their
+      // answer is taken a cycle after the request
+      end else if (cfg_valid && cfg_power && !cfg_write) begin
+        power_pending <= 2'b01;
+        read_word     <= cfg_addr[1:0];
+        read_stream   <= cfg_stream;
+
       end else if (cfg_valid && (cfg_control || cfg_power || cfg_histogram)) begin
         cfg_ready <= 1'b1;
-        if (!cfg_write) begin
-          if (cfg_control)
-            cfg_rdata <= {22'd0, histogram_freeze, histogram_run, 3'd0, window_log2};
-          else if (cfg_power)
-            case (cfg_addr[1:0])
-              2'd0:    cfg_rdata <= power_latched[cfg_stream][31:0];
-              2'd1:    cfg_rdata <= {16'd0, power_latched[cfg_stream][47:32]};
-              default: cfg_rdata <= peak[cfg_stream];
-            endcase
-        end
+        if (!cfg_write && cfg_control)
+          cfg_rdata <= {22'd0, histogram_freeze, histogram_run, 3'd0, window_log2};
       end
+
+      if (power_pending[1]) begin
+        cfg_ready <= 1'b1;
+        cfg_rdata <= power_word;
+      end
+
       if (histogram_pending) begin
-        histogram_wait <= histogram_wait - 2'd1;
-        if (histogram_wait == 2'd0) begin
+        histogram_wait <= histogram_wait - 4'd1;
+        if (histogram_wait == 4'd0) begin
           histogram_pending <= 1'b0;
           cfg_ready         <= 1'b1;
-          cfg_rdata         <= histogram_high ? {28'd0, histogram_word[histogram_stream][35:32]}
-                                              : histogram_word[histogram_stream][31:0];
+          cfg_rdata         <= histogram_selected;
         end
       end
     end

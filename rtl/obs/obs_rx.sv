@@ -40,17 +40,20 @@ module obs_rx (
   end
 
   // nco
-  logic [31:0]        phase;
-  logic [9:0]         phase_index;
-  logic signed [15:0] cosine, sine;
+  logic [31:0]        phase, phase_next;
+  logic [31:0]        nco_word;
+  logic signed [15:0] cosine, minus_sine;
   logic signed [13:0] sample_delayed;
   logic               mix_valid;
 
+  // The table holds the negated sine to keep an adder out of the path from
+  // the EBR to the multiplier. The sine never reaches -32768, so the negation
+  // fits in 16 bits.
   function automatic logic [31:0] nco_entry(input int k);
     real angle;
     angle = 2.0 * 3.14159265358979323846 * k / 1024.0;
     return {16'($rtoi($floor(32767.0 * $cos(angle) + 0.5))),
-            16'($rtoi($floor(32767.0 * $sin(angle) + 0.5)))};
+            16'(-$rtoi($floor(32767.0 * $sin(angle) + 0.5)))};
   endfunction
 
   typedef logic [31:0] nco_rom_t [1024];
@@ -64,45 +67,54 @@ module obs_rx (
 
   localparam nco_rom_t NCO_TABLE = nco_fill();
 
-  assign phase_index = phase[31:22];
+  // the table is read with the next phase and its word registered once more
+  // in the fabric, because the EBR output is too slow to reach the
+  // multipliers in one cycle
+  always_comb
+    if (adc_rst)           phase_next = '0;
+    else if (sample_valid) phase_next = phase + nco_freq;
+    else                   phase_next = phase;
+
+  always_ff @(posedge adc_clk) begin
+    phase    <= phase_next;
+    nco_word <= NCO_TABLE[phase_next[31:22]];
+  end
 
   always_ff @(posedge adc_clk) begin
     if (adc_rst) begin
-      phase          <= '0;
       cosine         <= '0;
-      sine           <= '0;
+      minus_sine     <= '0;
       sample_delayed <= '0;
       mix_valid      <= 1'b0;
     end else begin
-      if (sample_valid)
-        phase <= phase + nco_freq;
-      {cosine, sine} <= NCO_TABLE[phase_index];
-      sample_delayed <= sample;
-      mix_valid      <= sample_valid;
+      {cosine, minus_sine} <= nco_word;
+      sample_delayed       <= sample;
+      mix_valid            <= sample_valid;
     end
   end
 
   // mixer, registered inside the multipliers
-  logic signed [29:0] product_i;
-  logic signed [30:0] product_q;
+  logic signed [29:0] product_i, product_q;
   logic signed [15:0] mixed_i, mixed_q;
   logic [1:0]         product_valid;
   logic               mixed_valid;
 
   function automatic logic signed [15:0] round_mix(input logic signed [30:0] value);
-    logic signed [30:0] shifted;
-    shifted = (value + 31'sd4096) >>> 13;
-    if (shifted > 31'sd32767)       return 16'sd32767;
-    else if (shifted < -31'sd32768) return -16'sd32768;
-    else                            return shifted[15:0];
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [30:0] rounded;
+    /* verilator lint_on UNUSEDSIGNAL */
+    rounded = value + 31'sd4096;
+    if (rounded[30:28] == 3'b000 || rounded[30:28] == 3'b111) return rounded[28:13];
+    else if (rounded[30])                                     return -16'sd32768;
+    else                                                      return 16'sd32767;
   endfunction
 
   dsp_multiply #(.A_WIDTH(14), .B_WIDTH(16)) multiply_i (
     .clk(adc_clk), .rst(adc_rst), .a(sample_delayed), .b(cosine), .product(product_i)
   );
 
-  dsp_multiply #(.A_WIDTH(14), .B_WIDTH(17)) multiply_q (
-    .clk(adc_clk), .rst(adc_rst), .a(sample_delayed), .b(-17'(sine)), .product(product_q)
+  dsp_multiply #(.A_WIDTH(14), .B_WIDTH(16)) multiply_q (
+    .clk(adc_clk), .rst(adc_rst), .a(sample_delayed), .b(minus_sine), .product(product_q)
   );
 
   always_ff @(posedge adc_clk) begin
@@ -114,7 +126,7 @@ module obs_rx (
     end else begin
       product_valid <= {product_valid[0], mix_valid};
       mixed_i       <= round_mix(31'(product_i));
-      mixed_q       <= round_mix(product_q);
+      mixed_q       <= round_mix(31'(product_q));
       mixed_valid   <= product_valid[1];
     end
   end

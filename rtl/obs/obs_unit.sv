@@ -15,9 +15,13 @@ module obs_unit
   input  logic        dpd_clk,
   input  logic        dpd_rst,
   input  logic        predistorter_in_tick,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  tick_t       predistorter_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        predistorter_out_tick,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  tick_t       predistorter_out,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic        dpd_cfg_valid,
   input  logic        dpd_cfg_write,
@@ -39,17 +43,19 @@ module obs_unit
   logic [31:0] nco_freq;
   logic        second_stage;
   logic [15:0] capture_delay;
+  logic        capture_delay_zero;
   logic [15:0] trigger_count;
   logic        observation_done, observation_running;
   logic [1:0]  observation_written;
 
   always_ff @(posedge adc_clk) begin
     if (adc_rst) begin
-      nco_freq      <= '0;
-      second_stage  <= 1'b0;
-      capture_delay <= '0;
-      adc_cfg_ready <= 1'b0;
-      adc_cfg_rdata <= '0;
+      nco_freq           <= '0;
+      second_stage       <= 1'b0;
+      capture_delay      <= '0;
+      capture_delay_zero <= 1'b1;
+      adc_cfg_ready      <= 1'b0;
+      adc_cfg_rdata      <= '0;
     end else begin
       adc_cfg_ready <= 1'b0;
       adc_cfg_rdata <= '0;
@@ -57,9 +63,12 @@ module obs_unit
         adc_cfg_ready <= 1'b1;
         if (adc_cfg_write) begin
           case (adc_cfg_addr[1:0])
-            2'd0:    nco_freq      <= adc_cfg_wdata;
-            2'd1:    second_stage  <= adc_cfg_wdata[0];
-            2'd2:    capture_delay <= adc_cfg_wdata[15:0];
+            2'd0: nco_freq     <= adc_cfg_wdata;
+            2'd1: second_stage <= adc_cfg_wdata[0];
+            2'd2: begin
+              capture_delay      <= adc_cfg_wdata[15:0];
+              capture_delay_zero <= adc_cfg_wdata[15:0] == 16'd0;
+            end
             default: ;
           endcase
         end else begin
@@ -109,73 +118,142 @@ module obs_unit
   logic [12:0] reference_address;
   logic [31:0] reference_data;
 
-  logic  source_tick;
-  /* verilator lint_off UNUSEDSIGNAL */
-  tick_t source;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [2:0] first_stream;
-
-  logic trigger_write;
+  logic       trigger_write, status_read;
+  logic [1:0] status_pending;
 
   assign trigger_write = dpd_cfg_valid && dpd_cfg_write && dpd_cfg_addr == 16'h0200 && dpd_cfg_wdata[0];
+  assign status_read   = dpd_cfg_valid && !dpd_cfg_write && dpd_cfg_addr == 16'h0201;
 
-  assign source_tick  = reference_output ? predistorter_out_tick : predistorter_in_tick;
-  assign source       = reference_output ? predistorter_out : predistorter_in;
-  assign first_stream = reference_pair ? {reference_stream[2:1], 1'b0} : reference_stream;
+  // stream selection, set by the CAP_CTRL write with one copy per point
+  logic [2:0] first_in_replica, second_in_replica, first_out_replica, second_out_replica;
+  logic [2:0] first_written;
+
+  assign first_written = dpd_cfg_wdata[4] ? {dpd_cfg_wdata[3:2], 1'b0} : dpd_cfg_wdata[3:1];
+
+  // source pipeline
+  // Every input of the capture, the trigger write and the counted tick
+  // included, passes the same two stages, so the capture takes exactly the
+  // ticks it took without them. The crossing toggle stays undelayed to keep
+  // the observation record in place against the written trigger.
+  logic [31:0] in_first, in_second, out_first, out_second;
+  logic        in_tick_early, out_tick_early;
+  logic        output_early, pair_early, trigger_early;
+  logic [31:0] source_first, source_second;
+  logic        source_tick, count_tick;
+  logic        source_pair, source_trigger;
 
   always_ff @(posedge dpd_clk) begin
     if (dpd_rst) begin
-      reference_stream  <= '0;
-      reference_pair    <= 1'b0;
-      reference_output  <= 1'b0;
-      reference_running <= 1'b0;
-      reference_done    <= 1'b0;
-      reference_index   <= '0;
-      reference_start   <= '0;
-      tick_count        <= '0;
-      second_pending    <= 1'b0;
-      second_sample     <= '0;
-      reference_write   <= 1'b0;
-      reference_address <= '0;
-      reference_data    <= '0;
-      dpd_cfg_ready     <= 1'b0;
-      dpd_cfg_rdata     <= '0;
+      in_first      <= '0;
+      in_second     <= '0;
+      out_first     <= '0;
+      out_second    <= '0;
+      source_first  <= '0;
+      source_second <= '0;
+    end else begin
+      in_first      <= {predistorter_in.i[first_in_replica], predistorter_in.q[first_in_replica]};
+      in_second     <= {predistorter_in.i[second_in_replica], predistorter_in.q[second_in_replica]};
+      out_first     <= {predistorter_out.i[first_out_replica], predistorter_out.q[first_out_replica]};
+      out_second    <= {predistorter_out.i[second_out_replica], predistorter_out.q[second_out_replica]};
+      source_first  <= output_early ? out_first : in_first;
+      source_second <= output_early ? out_second : in_second;
+    end
+  end
+
+  always_ff @(posedge dpd_clk) begin
+    if (dpd_rst) begin
+      in_tick_early  <= 1'b0;
+      out_tick_early <= 1'b0;
+      output_early   <= 1'b0;
+      pair_early     <= 1'b0;
+      trigger_early  <= 1'b0;
+      source_tick    <= 1'b0;
+      count_tick     <= 1'b0;
+      source_pair    <= 1'b0;
+      source_trigger <= 1'b0;
+    end else begin
+      in_tick_early  <= predistorter_in_tick;
+      out_tick_early <= predistorter_out_tick;
+      output_early   <= reference_output;
+      pair_early     <= reference_pair;
+      trigger_early  <= trigger_write;
+      source_tick    <= output_early ? out_tick_early : in_tick_early;
+      count_tick     <= in_tick_early;
+      source_pair    <= pair_early;
+      source_trigger <= trigger_early;
+    end
+  end
+
+  always_ff @(posedge dpd_clk) begin
+    if (dpd_rst) begin
+      reference_stream   <= '0;
+      reference_pair     <= 1'b0;
+      reference_output   <= 1'b0;
+      first_in_replica   <= 3'd0;
+      second_in_replica  <= 3'd1;
+      first_out_replica  <= 3'd0;
+      second_out_replica <= 3'd1;
+      reference_running  <= 1'b0;
+      reference_done     <= 1'b0;
+      reference_index    <= '0;
+      reference_start    <= '0;
+      tick_count         <= '0;
+      second_pending     <= 1'b0;
+      second_sample      <= '0;
+      reference_write    <= 1'b0;
+      reference_address  <= '0;
+      reference_data     <= '0;
+      dpd_cfg_ready      <= 1'b0;
+      dpd_cfg_rdata      <= '0;
+      status_pending     <= '0;
     end else begin
       dpd_cfg_ready   <= 1'b0;
       dpd_cfg_rdata   <= '0;
       reference_write <= 1'b0;
 
-      if (predistorter_in_tick)
+      if (count_tick)
         tick_count <= tick_count + 16'd1;
 
-      if (dpd_cfg_valid && dpd_cfg_addr[15:1] == 15'(16'h0200 >> 1)) begin
+      // the capture state trails the bus by the two source stages, so
+      // CAP_REF_STATUS is answered two cycles later with the state it would
+      // have had at the request
+      status_pending <= {status_pending[0], status_read};
+      if (status_pending[1]) begin
+        dpd_cfg_ready <= 1'b1;
+        dpd_cfg_rdata <= {reference_written[1], reference_running, 14'd0, reference_start};
+      end
+
+      if (dpd_cfg_valid && dpd_cfg_addr[15:1] == 15'(16'h0200 >> 1) && !status_read) begin
         dpd_cfg_ready <= 1'b1;
         if (!dpd_cfg_write)
-          dpd_cfg_rdata <= dpd_cfg_addr[0] ? {reference_written[1], reference_running, 14'd0, reference_start}
-                                           : {26'd0, reference_output, reference_pair, reference_stream, 1'b0};
+          dpd_cfg_rdata <= {26'd0, reference_output, reference_pair, reference_stream, 1'b0};
         else if (!dpd_cfg_addr[0]) begin
-          reference_stream <= dpd_cfg_wdata[3:1];
-          reference_pair   <= dpd_cfg_wdata[4];
-          reference_output <= dpd_cfg_wdata[5];
+          reference_stream   <= dpd_cfg_wdata[3:1];
+          reference_pair     <= dpd_cfg_wdata[4];
+          reference_output   <= dpd_cfg_wdata[5];
+          first_in_replica   <= first_written;
+          second_in_replica  <= first_written + 3'd1;
+          first_out_replica  <= first_written;
+          second_out_replica <= first_written + 3'd1;
         end
       end
 
       // a register access must not cost the capture a tick
-      if (trigger_write) begin
+      if (source_trigger) begin
         reference_running <= 1'b1;
         reference_done    <= 1'b0;
         reference_index   <= '0;
-        reference_start   <= tick_count + 16'(predistorter_in_tick);
+        reference_start   <= tick_count + 16'(count_tick);
         second_pending    <= 1'b0;
       end else if (reference_running) begin
         if (source_tick) begin
           reference_write   <= 1'b1;
           reference_address <= reference_index[12:0];
-          reference_data    <= {source.i[first_stream], source.q[first_stream]};
-          second_pending    <= reference_pair;
-          second_sample     <= {source.i[first_stream + 3'd1], source.q[first_stream + 3'd1]};
+          reference_data    <= source_first;
+          second_pending    <= source_pair;
+          second_sample     <= source_second;
           reference_index   <= reference_index + 14'd1;
-          if (reference_index == 14'(DEPTH - 1) && !reference_pair) begin
+          if (reference_index == 14'(DEPTH - 1) && !source_pair) begin
             reference_running <= 1'b0;
             reference_done    <= 1'b1;
           end
@@ -210,6 +288,7 @@ module obs_unit
 
   // observation side, adc_clk
   logic [15:0] stage1_count, stage2_count, delay_left;
+  logic        delay_zero;
   logic        observation_waiting;
   logic [13:0] observation_index;
   logic        observation_write;
@@ -221,6 +300,7 @@ module obs_unit
       stage1_count        <= '0;
       stage2_count        <= '0;
       delay_left          <= '0;
+      delay_zero          <= 1'b1;
       observation_waiting <= 1'b0;
       observation_running <= 1'b0;
       observation_done    <= 1'b0;
@@ -228,7 +308,6 @@ module obs_unit
       trigger_count       <= '0;
       observation_write   <= 1'b0;
       observation_address <= '0;
-      observation_data    <= '0;
     end else begin
       observation_write <= 1'b0;
       // each stage counts its own samples, so that OBS_CTRL can change
@@ -244,24 +323,24 @@ module obs_unit
         observation_done    <= 1'b0;
         observation_index   <= '0;
         delay_left          <= capture_delay;
+        delay_zero          <= capture_delay_zero;
         trigger_count       <= second_stage ? stage2_count + 16'(stage2_valid)
                                             : stage1_count + 16'(stage1_valid);
       end else if (observed_valid) begin
         if (observation_waiting) begin
-          if (delay_left == 16'd0) begin
+          if (delay_zero) begin
             observation_waiting <= 1'b0;
             observation_running <= 1'b1;
             observation_write   <= 1'b1;
             observation_address <= '0;
-            observation_data    <= observed;
             observation_index   <= 14'd1;
           end else begin
             delay_left <= delay_left - 16'd1;
+            delay_zero <= delay_left == 16'd1;
           end
         end else if (observation_running) begin
           observation_write   <= 1'b1;
           observation_address <= observation_index[12:0];
-          observation_data    <= observed;
           observation_index   <= observation_index + 14'd1;
           if (observation_index == 14'(DEPTH - 1)) begin
             observation_running <= 1'b0;
@@ -271,6 +350,11 @@ module obs_unit
       end
     end
   end
+
+  // the word is taken in every cycle and written only with observation_write
+  always_ff @(posedge adc_clk)
+    if (adc_rst) observation_data <= '0;
+    else         observation_data <= observed;
 
   // done is reported once the last word has passed the bank write registers
   always_ff @(posedge adc_clk)
