@@ -115,6 +115,37 @@ columns must therefore overlap, and with overlapping regions the heap placer
 stops in legalisation and the static placer's legaliser did not finish within
 39 minutes (run record Shell floorplan and core regions).
 
+Multiplier blocks
+-----------------
+
+Each DSP block holds four MULT18X18D (columns x, x + 1, x + 4 and x + 5 of a
+block that starts at x = 4 + 9k) and one set of four CLK, CE and RST lines.
+When a block holds multipliers of two clock domains, nextpnr moves the second
+clock to CLK1 and rewrites the register parameters, which is correct in the
+bitstream, but its timing model times every registered multiplier against
+CLK0, so the moved multiplier is timed against the other domain's clock. The
+pre-route script ``flow/dsp_blocks.py`` therefore gives each block to the
+clock of most of its multipliers (or of its fixed shell multipliers) and
+moves every other multiplier to the nearest free site of a block of its own
+clock or of an empty block, counting a row as four columns. The report check
+fails a run whose log shows a multiplier clock moved to CLK1 to CLK3.
+
+Confining each clock domain to its own blocks with placement regions instead
+(the predistorter's 44 multipliers in row 10, the loop's 76 in rows 34 and 58)
+slowed router2 by about half (run record Routed runs, run 7), because the
+loop's multipliers and their logic were pressed into two rows.
+
+Marker samplers
+---------------
+
+The frame marker crosses from ``link_clk`` to ``dpd_clk`` and ``marker_clk``
+with a bound of a quarter period (2.03 ns), which nextpnr does not time. The
+marker capture (``dpd.capture.``) is therefore held in a region of columns 16
+to 21 and rows 2 to 35, beside the link region, in every run
+(``flow/marker_region.tsv``, and the ``marker`` row of ``flow/regions.tsv`` in
+the reference run), so that the link receiver's marker register and the
+samplers are placed next to each other.
+
 Results
 -------
 

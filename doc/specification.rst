@@ -164,7 +164,10 @@ chapter:
    make synth-a synth-b
 
 LUT is LUT4 plus twice CCU2C. The distributed RAM (TRELLIS_DPR16X4) is
-counted on its own. The estimate is that of Radio unit requirements, variant
+counted on its own. The two ``seginus_top`` rows are from commit 132efa5, after the
+multiplier registers moved into the DSPs, the CFR sample history into LUT RAM
+and the observation unit and monitors were pipelined; the unit rows are
+older. The estimate is that of Radio unit requirements, variant
 A.
 
 ===================================== ====== ====== ===== ===== ===== ======== ======== ========
@@ -185,8 +188,8 @@ host port, control, clocks            3,408  3,051  138   0     0     2,500    2
 release, ramp, marker, dpd registers,
 ``swap_release``)
 sum of units                          48,753 54,457 658   113   128   45,100   128      110
-``seginus_top``, variant A            48,083 53,776 658   113   128   45,100   128      110
-``seginus_top``, variant B            46,769 49,350 658   111   124   47,000   136      112
+``seginus_top``, variant A            42,819 46,656 776   111   128   45,100   128      110
+``seginus_top``, variant B            42,817 43,881 776   109   124   47,000   136      112
 device                                83,640 83,640       208   156
 ===================================== ====== ====== ===== ===== ===== ======== ======== ========
 

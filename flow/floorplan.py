@@ -9,8 +9,11 @@ SITES = {"TRELLIS_COMB": "LUT", "TRELLIS_FF": "FF", "TRELLIS_RAMW": "RAMW", "DP1
          "MULT18X18D": "MULT", "ALU54B": "ALU"}
 FILL_LIMIT = 0.9
 
+# The reference run takes the shell regions; every other run keeps only the
+# marker samplers beside the link receiver, whose crossing bound is a quarter
+# period and which nextpnr does not time.
 regions = []
-regions_path = os.environ.get("FLOORPLAN_REGIONS", "")
+regions_path = os.environ.get("FLOORPLAN_REGIONS", "") or os.path.join(os.getcwd(), "flow", "marker_region.tsv")
 if regions_path:
     with open(regions_path) as handle:
         for row in handle:
@@ -57,6 +60,20 @@ for item in ctx.cells:
     kind = SITES.get(str(cell.type))
     if kind is not None:
         demand[region[0]][kind] = demand[region[0]].get(kind, 0) + 1
+
+# multiplier sites of the first placement pass, each block on one clock
+dsp_plan = os.environ.get("DSP_PLAN", "")
+if dsp_plan:
+    planned = 0
+    with open(dsp_plan) as handle:
+        for row in handle:
+            name, bel = row.rstrip("\n").split("\t")
+            try:
+                ctx.cells[name].setAttr("BEL", bel)
+            except KeyError:
+                raise SystemExit(f"floorplan: {name} of {dsp_plan} is not in the netlist")
+            planned += 1
+    print(f"floorplan: {planned} multipliers fixed from {dsp_plan}")
 
 # a region that cannot hold its own cells stops the run here
 full = []

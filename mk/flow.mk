@@ -28,13 +28,15 @@ RELEASE_SEEDS := 1 2 3 4
 RELEASE_JOBS ?= 8
 DEVICE_FLAGS := --85k --package CABGA756 --speed 8
 PNR_FLAGS := $(DEVICE_FLAGS) --placer static --router router2
-PNR_TIME_LIMIT := 2400
+PNR_TIME_LIMIT := 5400
 KNOWN_MISSES := flow/known_misses.tsv
-FLOORPLAN := flow/floorplan.py flow/shell_check.py flow/regions.tsv
+FLOORPLAN := flow/floorplan.py flow/shell_check.py flow/regions.tsv flow/marker_region.tsv \
+  flow/dsp_plan.py flow/dsp_blocks.py flow/pre_route.py
 SHELL_PLACEMENT := flow/shell_placement.tsv
 TOOL_VERSIONS = $(subst ",,$(shell yosys -V 2>&1; nextpnr-ecp5 --version 2>&1))
 
-.PHONY: synth-a synth-b pnr-a pnr-b pack-a pack-b implement-a implement-b ooc lint lint-verilator lint-slang
+.PHONY: synth-a synth-b pack-check-a pack-check-b pnr-a pnr-b pack-a pack-b implement-a implement-b ooc lint
+.PHONY: lint-verilator lint-slang
 .PHONY: flow-check flow-selftest pintest release release-seeds pictures shell-check shell-reference FORCE
 
 # content keys: a stage reruns only when the hash of its inputs changes
@@ -49,9 +51,19 @@ $(FLOW)/a/synth.json $(FLOW)/b/synth.json: $(FLOW)/%/synth.json: $(FLOW)/%/synth
 synth-a: $(FLOW)/a/synth.json
 synth-b: $(FLOW)/b/synth.json
 
-# one place and route run: nextpnr under the time limit, packing of whatever
-# config it wrote, the placement picture, then the report check (status holds
-# pass or fail, failures.tsv the failed checks)
+# ci packing: the netlist packed for the device with both constraint files,
+# then every utilisation line of the log checked
+pack-check-a pack-check-b: pack-check-%: $(FLOW)/%/synth.json
+	@rm -rf $(FLOW)/$*/pack && mkdir -p $(FLOW)/$*/pack
+	timeout 600 nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf $(PIN_LPF) --lpf $(CLOCK_LPF) --pack-only \
+	  -l $(FLOW)/$*/pack/pack.log -q > $(FLOW)/$*/pack/nextpnr.out 2>&1; \
+	  $(PYTHON) tools/packcheck.py --log $(FLOW)/$*/pack/pack.log --status $$?
+
+# one place and route run: a placement pass that gives every DSP block one
+# clock and writes the multiplier sites, nextpnr again with those sites fixed,
+# both under the time limit, packing of whatever config it wrote, the
+# placement picture, then the report check (status holds pass or fail,
+# failures.tsv the failed checks)
 # arguments: folder, netlist, seed, crossing list, shell regions (yes or
 # empty), shell placement to keep and check (empty for none); a shell
 # placement that does not exist yet is not applied, and the check reports it
@@ -65,16 +77,19 @@ PNR_CHECK_ARGS = --report $(1)/report.json --log $(1)/pnr.log --targets $(CLOCK_
 define PNR_RUN
 $(1)/pnr.key: $(2) $(wildcard $(6)) FORCE
 	@$(PYTHON) tools/inputkey.py $$@ --files $(2) $(PIN_LPF) $(CLOCK_LPF) flow/write_placement.py \
-	  flow/placement_names.py $(if $(5)$(wildcard $(6)),$(FLOORPLAN)) $(wildcard $(6)) \
+	  flow/placement_names.py $(FLOORPLAN) $(wildcard $(6)) \
 	  --text "$(PNR_FLAGS) --seed $(3) limit $(PNR_TIME_LIMIT) floorplan $(5)" --text "$(TOOL_VERSIONS)"
 
 $(1)/exit: $(1)/pnr.key
 	rm -f $(1)/exit $(1)/design.config $(1)/report.json $(1)/placement.tsv $(1)/pack.exit $(1)/design.bit \
-	  $(1)/placed.png $(1)/nextpnr.out
-	PLACEMENT_TSV=$(1)/placement.tsv SHELL_PLACEMENT=$(wildcard $(6)) $(if $(5),FLOORPLAN_REGIONS=flow/regions.tsv) \
+	  $(1)/placed.png $(1)/nextpnr.out $(1)/dsp_plan.tsv
+	DSP_PLAN_OUT=$(1)/dsp_plan.tsv SHELL_PLACEMENT=$(wildcard $(6)) $(if $(5),FLOORPLAN_REGIONS=flow/regions.tsv) \
 	  timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 $(PNR_FLAGS) --json $(2) --lpf $(PIN_LPF) --lpf $(CLOCK_LPF) --seed $(3) \
-	  $(if $(5)$(wildcard $(6)),--pre-place flow/floorplan.py) \
-	  --pre-route flow/write_placement.py --post-route flow/write_placement.py \
+	  --run flow/dsp_plan.py -l $(1)/plan.log -q > $(1)/plan.out 2>&1 || true
+	DSP_PLAN=$(1)/dsp_plan.tsv PLACEMENT_TSV=$(1)/placement.tsv SHELL_PLACEMENT=$(wildcard $(6)) \
+	  $(if $(5),FLOORPLAN_REGIONS=flow/regions.tsv) \
+	  timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 $(PNR_FLAGS) --json $(2) --lpf $(PIN_LPF) --lpf $(CLOCK_LPF) --seed $(3) \
+	  --pre-place flow/floorplan.py --pre-route flow/pre_route.py --post-route flow/write_placement.py \
 	  --report $(1)/report.json --detailed-timing-report --textcfg $(1)/design.config \
 	  -l $(1)/pnr.log -q > $(1)/nextpnr.out 2>&1; echo "nextpnr exit $$$$?" > $(1)/exit.new
 	if test -s $(1)/design.config; then \
@@ -112,8 +127,8 @@ pnr-a pnr-b: pnr-%: $(FLOW)/%/seed$(SEED)/status
 	@cat $(FLOW)/$*/seed$(SEED)/summary.txt 2>/dev/null || echo "no summary for variant $*"
 	@grep -qx pass $<
 
-# ci implementation: the committed seed once, every failed check reported, and
-# only the misses listed for the variant in the known-misses file tolerated
+# one variant on the committed seed outside ci, every failed check reported,
+# and only the misses listed for the variant in the known-misses file tolerated
 implement-a implement-b: implement-%: $(FLOW)/%/seed$(SEED)/status
 	$(PYTHON) tools/pnrcheck.py $(call PNR_CHECK_ARGS,$(FLOW)/$*/seed$(SEED),$(CROSSINGS),$(SHELL_PLACEMENT)) \
 	  --known-misses $(KNOWN_MISSES) --variant $* --summary $(FLOW)/$*/seed$(SEED)/implement.txt

@@ -10,6 +10,7 @@ import re
 import shutil
 import subprocess
 import sys
+import time
 
 COLUMNS = ["id", "file", "anchor", "operator", "original", "mutated", "status", "note"]
 STATUSES = ("live", "equivalent")
@@ -399,14 +400,18 @@ def command_run(args):
         raise FaultError(f"{args.table} has {len(live)} live faults, at least {args.minimum} are needed")
     if not any(row["file"].endswith(CONSTRAINT_SUFFIXES) for row in live):
         raise FaultError(f"{args.table} has no live fault in constraints or flow settings")
+    if args.no_baseline and not args.outcomes:
+        raise FaultError("--no-baseline needs --outcomes, so that 'judge' can weigh the rows against a baseline")
     work = os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
+    shown = re.compile(args.show) if args.show else None
 
     # every row must still find its line before any check is spent
     for row in live:
         locate(root, row)
 
     def job(row):
+        started = time.monotonic()
         folder = os.path.join(work, row["id"])
         copy_tree(root, folder)
         if row["id"] != "baseline":
@@ -414,35 +419,122 @@ def command_run(args):
         else:
             line = 0
         code = run_check(args.check, folder, folder + ".log", args.timeout)
-        return row, line, code
+        return row, line, code, round(time.monotonic() - started), last_match(folder + ".log", shown)
 
     baseline = {"id": "baseline", "file": "-", "operator": "-"}
     outcomes = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        for row, line, code in pool.map(job, [baseline] + live):
-            outcomes.append((row, line, code))
+        for outcome in pool.map(job, ([] if args.no_baseline else [baseline]) + live):
+            outcomes.append(outcome)
 
     failed = 0
-    for row, line, code in outcomes:
+    table = []
+    for row, line, code, seconds, text in outcomes:
         if row["id"] == "baseline":
             verdict = "passes" if code == 0 else "FAILS"
-            print(f"baseline: checks on the unmodified tree {verdict}")
+            print(f"baseline: checks on the unmodified tree {verdict} ({seconds} s)")
             if code != 0:
                 failed += 1
             continue
-        caught = code not in (0, None)
-        if code is None:
-            verdict = "TIMED OUT"
-        else:
-            verdict = "caught" if caught else "NOT CAUGHT"
-        print(f"{row['id']} {row['file']}:{line} {row['operator']}: {verdict}")
-        if not caught:
+        verdict = verdict_of(code)
+        print(describe(row["id"], row["file"], line, row["operator"], verdict, seconds, text))
+        table.append([row["id"], row["file"], str(line), row["operator"], verdict, str(seconds), text])
+        if verdict != "caught":
             failed += 1
     for row in rows:
         if row["status"] == "equivalent":
             print(f"{row['id']} {row['file']} {row['operator']}: equivalent, not run ({row['note']})")
-    print(f"faults: {len(live) + 1 - failed} of {len(live) + 1} runs as required")
+    if args.outcomes:
+        with open(args.outcomes, "w") as handle:
+            for fields in table:
+                handle.write("\t".join(escape(field) for field in fields) + "\n")
+    if args.no_baseline:
+        print(f"faults: {len(live) - failed} of {len(live)} live rows caught, baseline left to 'judge'")
+    else:
+        print(f"faults: {len(live) + 1 - failed} of {len(live) + 1} runs as required")
     return 1 if failed else 0
+
+
+def command_judge(args):
+    """Weigh the rows of an earlier run against the results of the same checks on the unmodified tree."""
+    rows = read_table(args.table)
+    live = [row for row in rows if row["status"] == "live"]
+    results = {}
+    try:
+        with open(args.results) as handle:
+            for line in handle.read().splitlines():
+                fields = line.split()
+                if len(fields) != 2 or fields[0] not in ("PASS", "FAIL", "LISTED"):
+                    raise FaultError(f"{args.results}: cannot read '{line}'")
+                results[fields[1]] = fields[0]
+    except OSError as error:
+        raise FaultError(f"cannot read the baseline results: {error}")
+
+    # The rows count only when the unmodified tree passed every step, and
+    # passed cleanly every step that the fault check runs again.
+    undecided = [f"{step} failed" for step, result in results.items() if result == "FAIL"]
+    for step in args.baseline_steps.split():
+        if step not in results:
+            undecided.append(f"{step} has no result")
+        elif results[step] == "LISTED":
+            undecided.append(f"{step} has listed misses")
+
+    outcomes = {}
+    try:
+        with open(args.outcomes) as handle:
+            for line in handle.read().splitlines():
+                fields = [unescape(field) for field in line.split("\t")]
+                if len(fields) != 7:
+                    raise FaultError(f"{args.outcomes}: cannot read '{line}'")
+                outcomes[fields[0]] = fields
+    except OSError as error:
+        raise FaultError(f"cannot read the outcomes of the run: {error}")
+
+    failed = 0
+    for row in live:
+        if row["id"] not in outcomes:
+            print(f"{row['id']} {row['file']} {row['operator']}: NOT RUN")
+            failed += 1
+            continue
+        number, path, line, operator, verdict, seconds, text = outcomes[row["id"]]
+        print(describe(number, path, line, operator, verdict, seconds, text))
+        if verdict != "caught":
+            failed += 1
+    for row in rows:
+        if row["status"] == "equivalent":
+            print(f"{row['id']} {row['file']} {row['operator']}: equivalent, not run ({row['note']})")
+    steps = len(args.baseline_steps.split())
+    if undecided:
+        print(f"faults: undecided, the unmodified tree is no baseline: {', '.join(undecided)}")
+        return 1
+    print(f"baseline: the unmodified tree passed all {len(results)} steps, {steps} of them rerun on the faults")
+    print(f"faults: {len(live) - failed} of {len(live)} live rows caught")
+    return 1 if failed else 0
+
+
+def verdict_of(code):
+    if code is None:
+        return "TIMED OUT"
+    return "caught" if code != 0 else "NOT CAUGHT"
+
+
+def describe(number, path, line, operator, verdict, seconds, text):
+    detail = f"{seconds} s" + (f", {text}" if text else "")
+    return f"{number} {path}:{line} {operator}: {verdict} ({detail})"
+
+
+def last_match(path, pattern):
+    if pattern is None:
+        return ""
+    found = ""
+    try:
+        with open(path, errors="replace") as handle:
+            for line in handle:
+                if pattern.search(line):
+                    found = line.strip()
+    except OSError:
+        pass
+    return found
 
 
 def main():
@@ -466,10 +558,21 @@ def main():
     run.add_argument("--jobs", type=int, default=1)
     run.add_argument("--minimum", type=int, default=3)
     run.add_argument("--timeout", type=int, default=1800)
+    run.add_argument("--no-baseline", action="store_true",
+                     help="skip the unmodified copy, whose checks another run has made")
+    run.add_argument("--outcomes", help="write the verdict of every row here")
+    run.add_argument("--show", help="pattern of the log line to print beside each verdict")
+
+    judge = commands.add_parser("judge", help="weigh the outcomes of a run against the baseline results")
+    judge.add_argument("--table", required=True)
+    judge.add_argument("--outcomes", required=True)
+    judge.add_argument("--results", required=True, help="lines of PASS, FAIL or LISTED and a step name")
+    judge.add_argument("--baseline-steps", required=True, help="steps the fault check runs again")
 
     args = parser.parse_args()
+    commands_by_name = {"draw": command_draw, "run": command_run, "judge": command_judge}
     try:
-        return command_draw(args) if args.command == "draw" else command_run(args)
+        return commands_by_name[args.command](args)
     except FaultError as error:
         print(f"faults: {error}", file=sys.stderr)
         return 1

@@ -16,6 +16,7 @@ DELAY_LINE = re.compile(r"^Info: Max delay (?P<start>.+?) +-> (?P<end>.+?) *: (?
 UTIL_LINE = re.compile(r"^Info: \t *(?P<name>\w+): +(?P<used>\d+)/ *(?P<available>\d+) +\d+%$")
 HOLD_LINE = re.compile(r"(\d+) Hold/min time violations")
 EXIT_LINE = re.compile(r"^(nextpnr|ecppack) exit (\d+)$")
+DSP_CLOCK_LINE = re.compile(r"^Info: DSP: MULT18X18D '(?P<cell>[^']+)': Connection to CLK\d remapped to CLK\d$")
 FINISHED = "Program finished normally."
 TIME_OUT = 124
 TOLERANCE = 1e-3
@@ -117,6 +118,7 @@ def parse_log(path, report):
         report.fail("run", f"cannot read log {path}: {error}")
         return None
     log = {"fmax": [], "delays": [], "utilization": {}, "errors": [], "timing_errors": 0, "hold": 0,
+           "dsp_clocks": [],
            "finished": bool(lines) and lines[-1].strip() == f"Info: {FINISHED}"}
     block = None
     delay_block = None
@@ -163,6 +165,12 @@ def parse_log(path, report):
             in_utilization = False
         if line.startswith("ERROR:"):
             log["errors"].append(line)
+        if "Connection to CLK" in line:
+            match = DSP_CLOCK_LINE.match(line)
+            if not match:
+                report.fail("report", f"unparsed log line: {line}")
+                continue
+            log["dsp_clocks"].append(match["cell"])
         hold = HOLD_LINE.search(line)
         if hold:
             log["hold"] += int(hold.group(1))
@@ -193,6 +201,11 @@ def check_run(log, exit_code, exit_given, report):
         report.fail("report", "the log has no 'Max frequency' section")
     if not log["utilization"]:
         report.fail("report", "the log has no utilisation section")
+    # nextpnr times every registered multiplier against CLK0, so a multiplier
+    # moved to another clock line of its block is timed against the wrong clock
+    if log["dsp_clocks"]:
+        report.fail("dsp_clock", f"{len(log['dsp_clocks'])} multipliers share a block with another clock and "
+                    f"are timed against the wrong one, first {log['dsp_clocks'][0]}")
     return True
 
 

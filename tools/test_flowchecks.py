@@ -4,6 +4,7 @@
 import argparse
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -97,6 +98,10 @@ def test_pnrcheck(pintest, work):
          new_log=text.replace("Info: Program finished normally.",
                               "Info: 3 Hold/min time violations (showing 10 worst paths):\n"
                               "Info: Program finished normally."))
+    case("multiplier on a moved clock line", False,
+         new_log=text.replace("Info: Program finished normally.",
+                              "Info: DSP: MULT18X18D 'dpd.engine.multiplier': Connection to CLK0 remapped to CLK1\n"
+                              "Info: Program finished normally."), output="wrong one")
     case("report absent", False, missing_report=True)
 
     # run and packing
@@ -213,6 +218,45 @@ def test_shell(pintest, work):
     flat = dict(top, **{"host.y": {"type": "LUT4"}})
     expect("shell: shell cells flattened into the top", checker + ["netlist", netlist("d.json", module, flat),
                                                                  netlist("e.json", module, flat)], False)
+
+
+# pack check on a real pack of the pin test design
+
+def test_packcheck(pintest, work):
+    folder = os.path.join(work, "packcheck")
+    os.makedirs(folder, exist_ok=True)
+    log = os.path.join(folder, "pack.log")
+    command = ["timeout", "600", "nextpnr-ecp5", "--85k", "--package", "CABGA756", "--speed", "8",
+               "--json", os.path.join(pintest, "synth.json"),
+               "--lpf", os.path.join(ROOT, "constraints", "seginus_pins.lpf"),
+               "--lpf", os.path.join(ROOT, "constraints", "seginus_clocks.lpf"), "--pack-only", "-l", log, "-q"]
+    status = run(command).returncode
+    try:
+        with open(log) as handle:
+            text = handle.read()
+    except OSError:
+        text = ""
+    checker = [sys.executable, os.path.join(HERE, "packcheck.py")]
+
+    def case(name, passes, new_text=None, exit_status=status, output=None):
+        path = os.path.join(folder, name.replace(" ", "_") + ".log")
+        write(path, text if new_text is None else new_text)
+        expect(f"packcheck: {name}", checker + ["--log", path, "--status", str(exit_status)], passes, output=output)
+
+    case("pin test pack", True)
+    io_line = next((line for line in text.splitlines() if "TRELLIS_IO:" in line), "")
+    full = re.sub(r"(\d+)/( *)(\d+)( +)\d+%$", lambda match: f"{int(match[3]) + 1}/{match[2]}{match[3]}{match[4]}101%",
+                  io_line)
+    case("resource over 100 %", False, text.replace(io_line, full), output="over 100 %")
+    section = text.index("Info: Device utilisation:") if "Info: Device utilisation:" in text else len(text)
+    case("utilisation section missing", False, text[:section] + "Info: Program finished normally.\n",
+         output="no 'Info: Device utilisation:'")
+    case("unparsed utilisation line", False, text.replace(io_line, io_line.replace("/", " of ")),
+         output="unparsed")
+    case("resource line missing", False, text.replace(io_line + "\n", ""), output="no TRELLIS_IO")
+    case("nextpnr exit 1", False, exit_status=1, output="nextpnr exit 1")
+    case("log truncated", False, text[:section], output="does not end")
+    expect("packcheck: log absent", checker + ["--log", os.path.join(folder, "none.log"), "--status", "0"], False)
 
 
 def test_floorplan(pintest, work):
@@ -371,6 +415,28 @@ def test_faults(work):
                                                  "--work", os.path.join(work, "faults", "run1")], True,
            output="caught")
 
+    # rows run without the unmodified copy count only against clean baseline results
+    outcomes = os.path.join(work, "faults", "outcomes.tsv")
+    expect("faults: rows without the unmodified copy", tool + ["run", "--table", table, "--check", check,
+                                                              "--no-baseline", "--outcomes", outcomes,
+                                                              "--work", os.path.join(work, "faults", "rows")], True)
+    judge = tool + ["judge", "--table", table, "--outcomes", outcomes, "--baseline-steps", "bench pins"]
+
+    def judged(name, results, passes, output=None):
+        path = os.path.join(work, "faults", name.replace(" ", "_") + ".results")
+        write(path, results)
+        expect(f"faults: {name}", judge + ["--results", path], passes, output=output)
+
+    judged("clean baseline", "PASS bench\nPASS pins\nLISTED other\n", True, output="caught")
+    judged("failed step leaves it undecided", "PASS bench\nPASS pins\nFAIL other\n", False, output="undecided")
+    judged("listed miss in a rerun step", "PASS bench\nLISTED pins\n", False, output="undecided")
+    judged("rerun step without a result", "PASS bench\n", False, output="undecided")
+    expect("faults: baseline results absent", judge + ["--results", os.path.join(work, "faults", "none")], False)
+    with open(outcomes) as handle:
+        remaining = handle.read().splitlines()[1:]
+    write(outcomes, "\n".join(remaining) + "\n")
+    judged("row missing from the outcomes", "PASS bench\nPASS pins\n", False, output="NOT RUN")
+
     # a rewritten line keeps its fault
     write(os.path.join(folder, "counter.sv"), REWRITTEN)
     expect("faults: rewritten lines are found again", tool + ["run", "--table", table, "--check", check,
@@ -402,6 +468,7 @@ def main():
 
     test_pnrcheck(args.pintest, args.work)
     test_shell(args.pintest, args.work)
+    test_packcheck(args.pintest, args.work)
     test_floorplan(args.pintest, args.work)
     test_pinplan(args.work)
     test_inputkey(args.work)

@@ -1,0 +1,140 @@
+# CI run time
+
+CI took 2,648 s. Its steps ran one after another, place and route of both
+variants ran beside them until the 2,400 s limit, and the planted-fault check
+first ran every check on an unmodified copy of the tree (about 25 minutes)
+before the faulty copies.
+
+Place and route left CI and runs only in `make release`. Each variant is now
+synthesized and packed for the device with `nextpnr-ecp5 --pack-only`, and
+`tools/packcheck.py` reads every utilisation line of the pack log. The steps
+run side by side, each in a sub-make with job slots of its own, and write
+their own log and exit file under `build/ci/`. The model library and runner
+are built before the steps and the shell netlist before synthesis, because
+several sub-makes would otherwise build them at the same time. The fault rows
+run beside the steps, each stopping at the first check that fails on it, and
+`tools/faults.py judge` takes the results of the steps as the baseline, so no
+unmodified copy is checked.
+
+| Item                             | Before                                          | After                                                  |
+|----------------------------------|-------------------------------------------------|--------------------------------------------------------|
+| Steps                            | one after another                               | side by side, 3 slots, 4 for the top-level testbench   |
+| Place and route                  | both variants beside the steps, stopped at 2,400 s | `make release` only                                 |
+| Packing                          | whatever config the stopped run wrote (none)    | `--pack-only` on each netlist, utilisation checked     |
+| Fault baseline                   | every check on an unmodified copy               | the results of the CI steps                            |
+| Fault rows                       | two at a time, the unmodified copy among them   | two at a time, beside the steps, cheapest check first  |
+| Wall time of `.ci/run`           | 2,648 s                                         | 811 s                                                  |
+
+## Runs
+
+Each run was made from a fresh clone with the changes copied in, as
+`env -i HOME=$(mktemp -d) PATH=$PATH CI=true bash .ci/run`, except run 1,
+which called `make ci`. Other jobs loaded the machine throughout. The core
+figures are the CPU time of the CI processes, sampled every 10 s, and the
+load is the machine's one-minute load average.
+
+| Run | Job slots                                              | Wall time | Cores, mean and busiest minute | Load, mean |
+|-----|--------------------------------------------------------|-----------|--------------------------------|------------|
+| 1   | 6, shared with the steps' sub-makes                    | 794 s     | not sampled                    | 7.6        |
+| 2   | 6, shared                                              | 861 s     | 5.2, 8.9                       | 10.8       |
+| 3   | 4, shared                                              | 1,183 s   | 3.6, 7.3                       | 9.0        |
+| 4   | 4, testbench step with 3 of its own                    | 1,224 s   | 4.2, 8.4                       | 11.7       |
+| 5   | 4, testbench step with 5, its builds first             | 1,152 s   | 5.1, 8.5                       | 13.2       |
+| 6   | as run 5, model built before the steps                 | 1,026 s   | 5.4, 10.6                      | 10.2       |
+| 7   | 3, testbench step with 5, cases 5 at a time            | 875 s     | 5.7, 9.4                       | 12.7       |
+| 8   | 3, testbench step with 4, cases 4 at a time            | 811 s     | 5.6, 7.2                       | 14.0       |
+
+Every run ended with `15 passed, 0 failed`. Run 8 has the committed settings.
+Two more runs were left out because the clone took in unrelated uncommitted
+edits of the work tree.
+
+Runs 3 to 6 show why the testbench step is scheduled as it is. When the
+steps' sub-makes share the job slots, they take the free slots, and in run 3
+the variant B testbench build waited about eight minutes for one. Verilator's
+own make takes its jobs from the slots of the sub-make that calls it, so with
+three slots the model tests held them, and the largest file of variant B
+started about three minutes after that of variant A. In run 4 the variant A
+build took 977 s while other jobs compiled the same testbench. In run 5 the
+testbench step waited about 100 s behind the model build, because make did
+not return to it when the model was done. Steps other than the testbench run
+at `nice -n 10`.
+
+Step times of run 8:
+
+| Step           | Time  | Step           | Time  |
+|----------------|-------|----------------|-------|
+| `sim-ci`       | 802 s | `unit-dpd`     | 54 s  |
+| planted faults | 486 s | `unit-obs`     | 42 s  |
+| `unit-core`    | 218 s | `flow-check`   | 34 s  |
+| `synth-a`      | 203 s | `dsp-ci`       | 33 s  |
+| `synth-b`      | 199 s | `unit-host`    | 31 s  |
+| `lint`         | 23 s  | `pack-check-a` | 22 s  |
+| `unit-link`    | 21 s  | `pack-check-b` | 20 s  |
+| `cmodel-test`  | 4 s   |                |       |
+
+```
+MULT18X18D: 128 of 156 (82 %)
+TRELLIS_COMB: 51861 of 83640 (62 %)
+pack check: 34 resources read, 0 failures
+baseline: the unmodified tree passed all 14 steps, 12 of them rerun on the faults
+faults: 5 of 5 live rows caught
+15 passed, 0 failed
+```
+
+## Planted faults
+
+The fault check runs lint, `flow-check`, `unit-link`, `unit-host`,
+`unit-obs`, `unit-dpd` and `unit-core` in that order, then the top-level run
+(`sim-quick`) and both packing checks side by side. A failed step leaves the
+check undecided, and so does a listed miss in one of the twelve steps that it
+runs again.
+
+| Row  | Fault                                                 | Caught by    | Time, run 8 | Time, run 1 |
+|------|-------------------------------------------------------|--------------|-------------|-------------|
+| F001 | `adc_clk` to `host_clk` crossing bound 8.13 to 7.32 ns | `flow-check` | 97 s        | 44 s        |
+| F002 | `cfr_pass`, `else if (load_alloc)` inverted            | `unit-core`  | 429 s       | 263 s       |
+| F003 | `swap_control`, `if (loop_in_reset)` inverted          | `unit-host`  | 237 s       | 147 s       |
+| F004 | `link_reader`, last row `ROWS - 1` to `ROWS - 2`       | `unit-link`  | 89 s        | 58 s        |
+| F005 | `loop_clk` to `dpd_clk` description                    | equivalent, not run | -    | -           |
+| F007 | `dac_data_p[14]` LVDS to LVCMOS25                      | `flow-check` | 62 s        | 32 s        |
+
+```
+FAIL adc_clk to host_clk: flow table 7.32 ns, specification 8.13 ns
+FAIL variant A pass 2 on: A pass 2 on pass 1: 4794 of 4880 ticks differ
+unit-host: 2 passed, 4 failed
+unit-link: 86711 passed, 1212 failed
+FAIL pinplan: committed constraints: exit 1
+```
+
+F001, the one row that no check caught in the first draw, is now caught by
+the crossing bound check of `flow-check`.
+
+## Top-level testbench build
+
+The sim-ci step sets the wall time. Its two Verilator builds took 670 to
+690 s in run 8 and up to 977 s on a busier machine, and the runs, the model
+tests and the negative case took the last 114 s. Nearly all of a build is
+one C++ file. The testbench's case code becomes a single coroutine of about
+124,000 lines (9.9 MB of C++), with a second one of 85,000 lines, which
+Verilator cannot spread over files, so the compiler handles it on one core.
+More slots or a higher `SIM_JOBS` do not shorten it.
+
+| `OPT_FAST`                | Largest file alone | Variant A build | `normal` case, variant A |
+|---------------------------|--------------------|-----------------|--------------------------|
+| `-Os` (Verilator default) | 541 s              | 604 to 977 s    | 10.2 s                   |
+| `-O1`                     | 529 s              | not built       | not run                  |
+| `-O0`                     | 27 s               | 42 s            | 65.8 s                   |
+
+At `-O0` for the whole testbench the cases run 6.4 times slower, which eats
+most of the gain over 24 cases. Building only the two coroutine files at
+`-O0`, while the design stays at `-Os`, or splitting the case code of the
+testbench into functions that Verilator does not inline, should take about
+nine minutes off CI, going by the compile times above. Neither was tried.
+
+## Not checked
+
+The pin test design of `flow-check` and the floorplan self-test still run
+nextpnr beyond packing, in CI and in every fault copy, for a few seconds
+each. The packing check reads utilisation only, so timing, routing and the
+bitstream stay with `make release`, which was not run. `make faults` on its
+own, which still checks an unmodified copy first, was not run either.
