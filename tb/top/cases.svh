@@ -428,6 +428,507 @@ task automatic case_gate();
   check(pa_enable == 8'hFF, "all enables up");
 endtask
 
+`ifndef GATE
+// a swap set as the controller widens it to whole antennas in variant B
+function automatic logic [7:0] swap_set(input logic [7:0] streams);
+  logic [7:0] widened;
+  widened = streams;
+  if (VARIANT != 0)
+    for (int antenna = 0; antenna < 4; antenna++)
+      if (streams[2 * antenna +: 2] != 0) widened[2 * antenna +: 2] = 2'b11;
+  return widened;
+endfunction
+
+task automatic wait_status_clear(input int bit_number, input real limit, input string what);
+  logic [31:0] value;
+  real start;
+  start = $realtime;
+  do read(STATUS, value);
+  while (value[bit_number] && $realtime - start < limit);
+  check(!value[bit_number], $sformatf("%s within %0.0f us (STATUS %h)", what, limit / 1.0e6, value));
+endtask
+
+task automatic start_expander(input int coefficients [6]);
+  for (int k = 0; k < 6; k++) write(EXP_COEF + 24'(k), 32'(coefficients[k]) & 32'hFF_FFFF);
+  write(EXP_CTRL, 32'h8000_0000);
+endtask
+
+task automatic expect_swap(input int number, input logic [7:0] streams, input logic [7:0] live, input string what);
+  logic [31:0] value;
+  expect_read(LIVE_BANK, 32'hFF, 32'(live), $sformatf("%s: LIVE_BANK", what));
+  check(swaps.size() == number + 1, $sformatf("%s: %0d bank flips seen, expected %0d", what, swaps.size(),
+                                              number + 1));
+  if (swaps.size() == number + 1) begin
+    check(swaps[number].mask == streams, $sformatf("%s: streams %b flipped, expected %b", what, swaps[number].mask,
+                                                   streams));
+    read(SWAP_FRAME, value);
+    check(value[31] && value[7:0] == swaps[number].frame[7:0],
+          $sformatf("%s: SWAP_FRAME %h names the flip at frame %0d", what, value, swaps[number].frame));
+  end
+  check(last_bank == live, $sformatf("%s: tags %b at the pass 1 input", what, last_bank));
+endtask
+
+// host reset during an expander job
+task automatic case_host_reset_expand();
+  logic [31:0] value;
+  int cut [6], loaded [6];
+  int writes;
+  logic [7:0] live;
+  cut = '{9000, 4000, 6000, 0, 0, 0};
+  loaded = '{16000, -600, -3000, 900, -800, 0};
+
+  wait_ready(200.0e6);
+  clear_errors();
+  open_config();
+  set_cfr(1, 14000, 22, 32);
+  $fdisplay(config_file, "cfr1 poly 0 0 1 %0d %0d %0d %0d %0d %0d", loaded[0], loaded[1], loaded[2], loaded[3],
+            loaded[4], loaded[5]);
+  close_config();
+  write(PA_ENABLE_MASK, 32'hFF);
+  tx.idle_count = tx.planned + 1;
+  wait_armed(100.0e6);
+  traffic(20us);
+
+  // reset while the write strobe of entry 128 is high, a quarter cycle in
+  writes = table_writes;
+  start_expander(cut);
+  wait (table_writes == writes + 128);
+  @(posedge dut.pred_we);
+  #(4ns);
+  host_reset(1us);
+  check(table_writes == writes + 129, $sformatf("%0d entries written before the reset", table_writes - writes));
+
+  wait_ready(100.0e6);
+  read(STATUS, value);
+  check(value[6:5] == 0, $sformatf("STATUS %h after the host reset: expander idle, no swap pending", value));
+  expect_read(LIVE_BANK, 32'hFF, 0, "LIVE_BANK kept over the host reset");
+  expect_read(ERROR, 32'hFFFF_FFFF, 0, "ERROR after the host reset");
+  check(table_writes == writes + 129, "no table write after the host reset");
+  traffic(20us);
+
+  // a new job, then the swap
+  writes = table_writes;
+  start_expander(loaded);
+  wait_status_clear(6, 300.0e6, "second expander job finished");
+  check(table_writes == writes + 256, $sformatf("second job wrote %0d entries", table_writes - writes));
+  write(SWAP_REQ, 32'h01);
+  wait_status_clear(5, 100.0e6, "swap released");
+  live = swap_set(8'h01);
+  expect_swap(0, live, live, "swap after the host reset");
+  expect_read(ERROR, 32'hFFFF_FFFF, 0, "ERROR after the swap");
+  traffic(40us);
+  check(release_count == 1 && enable_falls == 0, "the host reset neither re-arms nor drops the enables");
+endtask
+
+// loop reset between a swap request and its release
+task automatic case_loop_reset_swap();
+  logic [31:0] value;
+  int table_i [4][256], table_q [4][256];
+  int tags_before;
+  logic [7:0] first, second;
+  real start;
+
+  wait_ready(200.0e6);
+  clear_errors();
+  open_config();
+  set_trim(2, 16000, 1000);
+  foreach (table_i[tap, k]) begin
+    table_i[tap][k] = tap == 0 ? 16384 : 0;
+    table_q[tap][k] = 0;
+  end
+  set_dpd_entries(0, 0, 1, 40, 8, 13000, 2500, table_i, table_q);
+  write_dpd_config(0, 1, table_i, table_q);
+  foreach (table_i[tap, k]) begin
+    table_i[tap][k] = tap == 0 ? 16384 : 0;
+    table_q[tap][k] = 0;
+  end
+  set_dpd_entries(3, 0, 1, 44, 8, 15000, -4000, table_i, table_q);
+  write_dpd_config(3, 1, table_i, table_q);
+  close_config();
+  write(PA_ENABLE_MASK, 32'hFF);
+  tx.idle_count = tx.planned + 1;
+  wait_armed(100.0e6);
+  traffic(20us);
+
+  // A swap completes within one SPI frame, so the sequenced loop reset is
+  // held at its mute step, with the tick grid stopped and the loop still up,
+  // while the swap is requested.
+  disturbed = 1'b1;
+  hold_mute_answer(1'b1);
+  write(RESET_CTRL, 32'h2);
+  write(SWAP_REQ, 32'h01);
+  first = swap_set(8'h01);
+  read(STATUS, value);
+  check(value[5] && value[4:0] == 5'h10, $sformatf("swap pending before the loop reset (STATUS %h)", value));
+  check(swaps.size() == 1 && last_bank == first, $sformatf("tags %b flipped before the loop reset", last_bank));
+
+  tags_before = tags_after_reset;
+  hold_mute_answer(1'b0);
+  start = $realtime;
+  do read(RESET_CTRL, value);
+  while (value[1] && $realtime - start < 100.0e6);
+  check(!value[1], "RESET_CTRL cleared by the sequencer");
+  wait_ready(100.0e6);
+  expect_read(LIVE_BANK, 32'hFF, 32'(first), "LIVE_BANK over the loop reset");
+  check(tags_after_reset == tags_before + 1 && tag_after_reset == first,
+        $sformatf("first tick after the loop reset tagged %b", tag_after_reset));
+  check(swaps.size() == 1, $sformatf("%0d bank flips seen over the loop reset, expected one", swaps.size()));
+  wait_status_clear(5, 100.0e6, "swap released after the loop reset");
+  read(SWAP_FRAME, value);
+  check(value[31], $sformatf("SWAP_FRAME %h valid after the loop reset", value));
+  wait_armed(100.0e6);
+  traffic(30us);
+
+  // a following swap
+  write(SWAP_REQ, 32'h08);
+  wait_status_clear(5, 100.0e6, "second swap released");
+  second = first | swap_set(8'h08);
+  expect_swap(1, swap_set(8'h08), second, "second swap");
+  traffic(30us);
+  expect_read(ERROR, 32'hFFFF_FFFF, 0, "ERROR after both swaps");
+  check(release_count == 2, $sformatf("%0d releases, expected two", release_count));
+  check(accesses_in_reset == 0, $sformatf("%0d register transfers reached a domain in reset", accesses_in_reset));
+endtask
+
+// capture loopback
+localparam logic [23:0] CAP_CTRL = 24'h030200;
+localparam logic [23:0] CAP_REF_STATUS = 24'h030201;
+localparam logic [23:0] OBS_CTRL = 24'h040001;
+localparam logic [23:0] CAP_DELAY = 24'h040002;
+localparam logic [23:0] CAP_STATUS = 24'h040003;
+localparam logic [23:0] CAP_OBS = 24'h200000;
+localparam logic [23:0] CAP_REF = 24'h210000;
+localparam int RECORD = 8192;
+localparam int WINDOW = 32;
+
+task automatic capture(input int delay, output int ticks, output int samples);
+  logic [31:0] reference, observation;
+  real start;
+  write(CAP_DELAY, 32'(delay));
+  write(CAP_CTRL, VARIANT != 0 ? 32'h35 : 32'h25);
+  read(CAP_REF_STATUS, reference);
+  check(reference[30] && !reference[31], $sformatf("reference capture running after the trigger (%h)", reference));
+  start = $realtime;
+  do begin
+    read(CAP_REF_STATUS, reference);
+    read(CAP_STATUS, observation);
+  end while (!(reference[31] && observation[31]) && $realtime - start < 1.0e9);
+  check(reference[31:30] == 2'b10 && observation[31:30] == 2'b10,
+        $sformatf("both captures done (CAP_REF_STATUS %h, CAP_STATUS %h)", reference, observation));
+  ticks = reference[15:0];
+  samples = observation[15:0];
+  $display("capture with delay %0d: reference from tick %0d, trigger at sample %0d", delay, ticks, samples);
+endtask
+
+// history position of a window of the reference record, matched exactly
+function automatic int history_match(input logic [31:0] words [WINDOW]);
+  int oldest;
+  bit same;
+  oldest = loop_samples > LOOP_HISTORY ? loop_samples - LOOP_HISTORY : 0;
+  for (int position = loop_samples - WINDOW; position >= oldest; position--) begin
+    same = 1'b1;
+    for (int k = 0; k < WINDOW && same; k++)
+      if (loop_history[(position + k) % LOOP_HISTORY] != words[k]) same = 1'b0;
+    if (same) return position;
+  end
+  return -1;
+endfunction
+
+// history sample at a fractional position, by a cubic through four samples
+function automatic void history_at(input real position, output real sample_i, output real sample_q);
+  int base;
+  real fraction;
+  real weight [4];
+  logic [31:0] word;
+  base = int'($floor(position));
+  fraction = position - base;
+  weight[0] = -fraction * (fraction - 1.0) * (fraction - 2.0) / 6.0;
+  weight[1] = (fraction + 1.0) * (fraction - 1.0) * (fraction - 2.0) / 2.0;
+  weight[2] = -(fraction + 1.0) * fraction * (fraction - 2.0) / 2.0;
+  weight[3] = (fraction + 1.0) * fraction * (fraction - 1.0) / 6.0;
+  sample_i = 0.0;
+  sample_q = 0.0;
+  for (int k = 0; k < 4; k++) begin
+    word = loop_history[(base - 1 + k) % LOOP_HISTORY];
+    sample_i += weight[k] * real'($signed(word[31:16]));
+    sample_q += weight[k] * real'($signed(word[15:0]));
+  end
+endfunction
+
+// Normalized complex correlation of an observation window with the history
+// from a fractional position. Its phase is free because the NCO phase is.
+function automatic real correlation_at(input logic [31:0] words [WINDOW], input real position);
+  real cross_i, cross_q, energy_observed, energy_history, observed_i, observed_q, history_i, history_q;
+  cross_i = 0.0;
+  cross_q = 0.0;
+  energy_observed = 0.0;
+  energy_history = 0.0;
+  for (int k = 0; k < WINDOW; k++) begin
+    observed_i = real'($signed(words[k][31:16]));
+    observed_q = real'($signed(words[k][15:0]));
+    history_at(position + k, history_i, history_q);
+    cross_i += observed_i * history_i + observed_q * history_q;
+    cross_q += observed_q * history_i - observed_i * history_q;
+    energy_observed += observed_i * observed_i + observed_q * observed_q;
+    energy_history += history_i * history_i + history_q * history_q;
+  end
+  if (energy_observed <= 0.0 || energy_history <= 0.0) return 0.0;
+  return $sqrt((cross_i * cross_i + cross_q * cross_q) / (energy_observed * energy_history));
+endfunction
+
+// History position of a window of the observation record. The best whole
+// sample is refined to the best 1/32 sample within one sample of it, which
+// is the least-squares delay against the interpolated history.
+function automatic real history_fit(input logic [31:0] words [WINDOW], input int low, input int high,
+                                    output real quality);
+  real best, score, position;
+  if (low < loop_samples - LOOP_HISTORY + 2) low = loop_samples - LOOP_HISTORY + 2;
+  if (low < 2) low = 2;
+  if (high > loop_samples - WINDOW - 3) high = loop_samples - WINDOW - 3;
+  quality = 0.0;
+  best = 0.0;
+  for (int offset = low; offset <= high; offset++) begin
+    score = correlation_at(words, real'(offset));
+    if (score > quality) begin
+      quality = score;
+      best = offset;
+    end
+  end
+  position = best;
+  for (int step = -32; step <= 32; step++) begin
+    score = correlation_at(words, position + step / 32.0);
+    if (score > quality) begin
+      quality = score;
+      best = position + step / 32.0;
+    end
+  end
+  return best;
+endfunction
+
+// lag of the observation record behind the reference record at one window,
+// in samples of the captured rate
+task automatic record_lag(input int first, output real lag, output int position);
+  logic [31:0] reference [WINDOW], observation [WINDOW];
+  real quality;
+  for (int k = 0; k < WINDOW; k++) read(CAP_REF + 24'(first + k), reference[k]);
+  for (int k = 0; k < WINDOW; k++) read(CAP_OBS + 24'(first + k), observation[k]);
+  position = history_match(reference);
+  check(position >= 0, $sformatf("reference samples %0d to %0d found in the dac output", first, first + WINDOW - 1));
+  lag = 1.0e9;
+  if (position < 0) return;
+  lag = history_fit(observation, position - 256, position + 64, quality) - position;
+  check(quality > 0.9, $sformatf("observation samples %0d to %0d correlate with the dac output (%0.3f)", first,
+                                 first + WINDOW - 1, quality));
+  position -= first;
+  $display("window at %0d: reference at history %0d, observation lag %0.3f, correlation %0.4f", first, position, lag,
+           quality);
+endtask
+
+task automatic case_capture_loopback();
+  int ticks [2], samples [2], position [2], windows [3];
+  int delay, rate, samples_between, ticks_between;
+  real lag, first_lag, predicted;
+  windows = '{0, RECORD / 2 - WINDOW / 2, RECORD - WINDOW};
+  rate = VARIANT != 0 ? 2 : 1;
+
+  // the adc clock runs exactly on frequency, so that the two captures share
+  // one time base
+  adc.ppm = 0.0;
+  adc.mode = 2;
+  adc.loop_delay = 8;
+  adc.loop_gain = 3000;
+  loopback = 1'b1;
+  bring_up(TRIM);
+  write(NCO_FREQ, 32'h4000_0000);
+  write(OBS_CTRL, VARIANT != 0 ? 32'd0 : 32'd1);
+  traffic(10us);
+
+  // the loop delay, measured with no observation delay
+  capture(0, ticks[0], samples[0]);
+  record_lag(0, first_lag, position[0]);
+  delay = -int'($floor(first_lag + 0.5));
+  $display("loop delay %0.3f samples, observation delay set to %0d", -first_lag, delay);
+  check(delay > 0 && delay < 256, $sformatf("loop delay %0d samples", delay));
+  if (delay <= 0 || delay >= 256) return;
+
+  // with the delay set the records hold the same samples, up to the
+  // placement that the two start counts give
+  capture(delay, ticks[1], samples[1]);
+  samples_between = (samples[1] - samples[0]) & 16'hFFFF;
+  ticks_between = (ticks[1] - ticks[0]) & 16'hFFFF;
+  predicted = first_lag + delay + samples_between - rate * ticks_between;
+  $display("predicted lag %0.3f samples", predicted);
+  check(predicted < 1.5 && predicted > -1.5, $sformatf("records within one sample and the trigger crossing (%0.3f)",
+                                                       predicted));
+  // The fit of a fractional delay over one window scatters by up to a
+  // quarter sample in variant B, so whole samples are told apart at half a
+  // sample.
+  foreach (windows[number]) begin
+    record_lag(windows[number], lag, position[1]);
+    check(lag - predicted < 0.5 && predicted - lag < 0.5,
+          $sformatf("window at %0d: observation lag %0.3f against %0.3f from the start counts", windows[number], lag,
+                    predicted));
+    if (number == 0) position[0] = position[1];
+    check(position[1] == position[0], $sformatf("window at %0d: reference record continuous", windows[number]));
+  end
+endtask
+
+// frozen histogram against the model
+localparam logic [23:0] MON_CTRL = 24'h030100;
+localparam logic [23:0] HISTOGRAM = 24'h034000;
+localparam int GAP_FRAMES = 12;
+
+function automatic int histogram_bin(input int sample_i, input int sample_q);
+  longint energy;
+  longint root;
+  energy = (longint'(sample_i) * sample_i + longint'(sample_q) * sample_q) >> 12;
+  root = longint'($sqrt(real'(energy)));
+  while (root * root > energy) root--;
+  while ((root + 1) * (root + 1) <= energy) root++;
+  return root > 511 ? 511 : int'(root);
+endfunction
+
+// tick of the design at the predistorter output, counted from the first frame
+function automatic int output_tick();
+  return frame_of(stage_current[3]) * 20 + stage_position[3];
+endfunction
+
+// bins of one stream for one tick as the model gives it, -1 when not there
+function automatic int model_bin(input int tick, input int stream);
+  int index;
+  index = store_index(number_of(tick / 20), tick % 20);
+  if (expected_frame[index] != (number_of(tick / 20) & 16'hFFFF)) return -1;
+  return histogram_bin(expected_dpd[index][2 * stream], expected_dpd[index][2 * stream + 1]);
+endfunction
+
+// A write is placed in a run of bad frames, whose filler makes the output
+// quiet, so that the tick at which it takes effect does not change the
+// counts. The tick at the predistorter output when the write ended is kept
+// to show that it landed there.
+task automatic write_in_gap(input logic [23:0] address, input logic [31:0] value, input real delay,
+                            output int first_frame, output int landing);
+  real effect, lead;
+  first_frame = frame_after(2.0 * FRAME_TIME);
+  for (int frame = first_frame; frame < first_frame + GAP_FRAMES; frame++) tx.inject_crc_error(frame, 5'b00001);
+  effect = wire_after(first_frame + GAP_FRAMES / 2) + delay;
+  // the write lands after the last bit of a 72-bit frame
+  lead = effect - $realtime - 144.0 * host.half_period;
+  check(lead >= 0.0, $sformatf("MON_CTRL write started %0.3f us before its gap", lead / 1.0e6));
+  if (lead > 0.0) #(lead);
+  write(address, value);
+  landing = output_tick();
+endtask
+
+// longest run of ticks in bin 0 within a gap
+function automatic void quiet_run(input int first_frame, input int streams [2], output int first, output int last);
+  int run_first, bin;
+  bit quiet;
+  first = 0;
+  last = -1;
+  run_first = -1;
+  for (int tick = first_frame * 20; tick <= (first_frame + GAP_FRAMES) * 20; tick++) begin
+    quiet = tick < (first_frame + GAP_FRAMES) * 20;
+    foreach (streams[number]) begin
+      bin = quiet ? model_bin(tick, streams[number]) : -1;
+      if (bin != 0) quiet = 1'b0;
+    end
+    if (quiet && run_first < 0) run_first = tick;
+    if (!quiet && run_first >= 0) begin
+      if (tick - run_first > last - first + 1) begin
+        first = run_first;
+        last = tick - 1;
+      end
+      run_first = -1;
+    end
+  end
+endfunction
+
+task automatic case_frozen_histogram();
+  logic [31:0] value;
+  int streams [2];
+  longint expected [2][512];
+  int gap_frame [2], landing [2], quiet_first [2], quiet_last [2];
+  int peak [2], top, bin, frame;
+  real delay, start;
+  streams = '{2, 7};
+
+  // a small signal keeps the histogram within the bins that are read
+  bench_pkg::stimulus_scale = 1536;
+  bring_up(TRIM);
+  write(MON_CTRL, 32'h400);
+  traffic(10us);
+
+  // wire time of a frame to its first tick at the predistorter output
+  do @(posedge dut.dpd_clk);
+  while (!(dut.pd_out_strobe && dut.pd_out_released && dut.pd_out.frame_start));
+  frame = frame_of(widen(dut.pd_out.frame, current_frame - 8) & 16'hFFFF);
+  delay = $realtime - frame_wire[frame % HISTORY];
+  $display("frame %0d reaches the predistorter output %0.3f us after its wire time", number_of(frame), delay / 1.0e6);
+
+  // run, read while not frozen, freeze
+  write_in_gap(MON_CTRL, 32'h100, delay, gap_frame[0], landing[0]);
+  traffic(10us);
+  clear_errors();
+  expect_read(HISTOGRAM + 24'h400 * streams[0] + 24'd40, 32'hFFFF_FFFF, 0, "histogram read while not frozen");
+  expect_read(ERROR, 32'hFFFF_FFFF, 0, "ERROR after the read while not frozen");
+  traffic(10us);
+  write_in_gap(MON_CTRL, 32'h300, delay, gap_frame[1], landing[1]);
+  start = $realtime;
+  while (recorded < gap_frame[1] + GAP_FRAMES + 8 && $realtime - start < 100.0e6) #(1us);
+  void'(model_reach(number_of(gap_frame[1] + GAP_FRAMES + 4), 0));
+
+  // Counts from the model between the quiet runs. The quiet ticks may add
+  // to bin 0 only.
+  for (int gap = 0; gap < 2; gap++) begin
+    quiet_run(gap_frame[gap], streams, quiet_first[gap], quiet_last[gap]);
+    $display("gap %0d: quiet ticks %0d to %0d, write ended at tick %0d", gap, quiet_first[gap], quiet_last[gap],
+             landing[gap]);
+    check(quiet_last[gap] - quiet_first[gap] >= 100,
+          $sformatf("gap %0d: %0d quiet ticks", gap, quiet_last[gap] - quiet_first[gap] + 1));
+    check(landing[gap] - 40 >= quiet_first[gap] && landing[gap] + 10 <= quiet_last[gap],
+          $sformatf("gap %0d: MON_CTRL write at tick %0d lands among the quiet ticks", gap, landing[gap]));
+  end
+  foreach (streams[number]) begin
+    for (int k = 0; k < 512; k++) expected[number][k] = 0;
+    for (int tick = quiet_last[0] + 1; tick < quiet_first[1]; tick++) begin
+      bin = model_bin(tick, streams[number]);
+      if (bin < 0) begin
+        check(1'b0, $sformatf("model tick %0d missing", tick));
+        break;
+      end
+      expected[number][bin]++;
+    end
+    peak[number] = 1;
+    for (int k = 1; k < 512; k++) if (expected[number][k] > expected[number][peak[number]]) peak[number] = k;
+  end
+
+  // occupied bins of the first stream, largest of the second
+  top = 511;
+  while (top > 0 && expected[0][top] == 0) top--;
+  check(top > 8, $sformatf("expected counts reach bin %0d", top));
+  for (int k = 0; k <= top + 2; k++) begin
+    read(HISTOGRAM + 24'h400 * streams[0] + 24'(2 * k), value);
+    if (k == 0)
+      check(value >= expected[0][0] && value <= expected[0][0] + quiet_last[0] - quiet_first[0] + quiet_last[1] -
+            quiet_first[1] + 2, $sformatf("stream %0d bin 0: %0d, expected %0d plus quiet ticks", streams[0], value,
+                                          expected[0][0]));
+    else
+      check(value == expected[0][k], $sformatf("stream %0d bin %0d: %0d, expected %0d", streams[0], k, value,
+                                               expected[0][k]));
+  end
+  expect_read(HISTOGRAM + 24'h400 * streams[0] + 24'(2 * peak[0] + 1), 32'hFFFF_FFFF, 0, "count bits 35:32");
+  expect_read(HISTOGRAM + 24'h400 * streams[0] + 24'(2 * 511), 32'hFFFF_FFFF, 0, "bin 511");
+  for (int k = peak[1] - 3; k <= peak[1] + 3; k++)
+    if (k >= 0) expect_read(HISTOGRAM + 24'h400 * streams[1] + 24'(2 * k), 32'hFFFF_FFFF, 32'(expected[1][k]),
+                $sformatf("stream %0d bin %0d", streams[1], k));
+
+  // the frozen counts hold while traffic runs on
+  expect_read(HISTOGRAM + 24'h400 * streams[0] + 24'(2 * peak[0]), 32'hFFFF_FFFF, 32'(expected[0][peak[0]]),
+              "frozen count after the reads");
+  expect_read(ERROR, 32'hFFFF_FFFF, 0, "ERROR after the histogram reads");
+endtask
+`endif
+
 task automatic run_case(input string name);
   case (name)
     "normal": case_normal();
@@ -443,6 +944,12 @@ task automatic run_case(input string name);
     "swap": case_swap();
     "phases": case_phases();
     "gate": case_gate();
+`ifndef GATE
+    "host_reset_expand": case_host_reset_expand();
+    "loop_reset_swap": case_loop_reset_swap();
+    "capture_loopback": case_capture_loopback();
+    "frozen_histogram": case_frozen_histogram();
+`endif
     default: $fatal(1, "unknown case %s", name);
   endcase
 endtask

@@ -157,6 +157,7 @@ module seginus_tb
 
   event_t swaps [$];
   event_t releases [$];
+  int   epoch_swaps = 0;
   logic [7:0] last_bank = '0;
   bit   bank_seen = 1'b0;
   bit   last_released = 1'b0;
@@ -197,6 +198,7 @@ module seginus_tb
         current_frame = -1;
         current_rows = 0;
         epoch++;
+        epoch_swaps = swaps.size();
         model_stale = 1'b1;
       end
     end else if (`PROBE_READER_STROBE) begin
@@ -271,11 +273,22 @@ module seginus_tb
   // bank tags at the pass 1 input
 
 `ifndef GATE
+  bit   tag_after_reset_due = 1'b0;
+  logic [7:0] tag_after_reset = '0;
+  int   tags_after_reset = 0;
+
   always @(posedge dut.loop_clk)
-    if (!`PROBE_LOOP_RST && `PROBE_PASS1_STROBE) begin
+    if (`PROBE_LOOP_RST) begin
+      tag_after_reset_due = 1'b1;
+    end else if (`PROBE_PASS1_STROBE) begin
       seginus_pkg::tick_t tick;
       event_t swap;
       tick = `PROBE_PASS1_TICK;
+      if (tag_after_reset_due) begin
+        tag_after_reset = tick.bank;
+        tags_after_reset++;
+        tag_after_reset_due = 1'b0;
+      end
       if (bank_seen && tick.bank != last_bank) begin
         if (!tick.frame_start)
           run_error("swap", $sformatf("bank tags changed inside frame %0d", tick.frame));
@@ -442,6 +455,9 @@ module seginus_tb
     model_pushed = 0;
     model_epoch = epoch;
     model_stale = 1'b0;
+    // tags flipped before a loop reset hold from the first row after it
+    for (int number = 0; number < epoch_swaps; number++)
+      if (seginus_model_swap(model, swaps[number].mask) < 0) model_fail("swap");
     // ticks of this epoch are computed again
     for (int row = 0; row < played.size(); row += 5)
       for (int position = 0; position < 20; position++)
@@ -494,7 +510,8 @@ module seginus_tb
         foreach (releases[number])
           if (releases[number].frame == row.frame && seginus_model_release(model) < 0) model_fail("release");
         foreach (swaps[number])
-          if (swaps[number].frame == row.frame && seginus_model_swap(model, swaps[number].mask) < 0)
+          if (number >= epoch_swaps && swaps[number].frame == row.frame &&
+              seginus_model_swap(model, swaps[number].mask) < 0)
             model_fail("swap");
       end
       for (int s = 0; s < STREAMS; s++) begin
@@ -747,7 +764,62 @@ module seginus_tb
   always @(posedge dut.loop_clk) if (`PROBE_LOOP_RST && dut.loop_cfg_valid) accesses_in_reset++;
   always @(posedge dut.dpd_clk) if (`PROBE_DPD_RST && dut.dpd_cfg_valid) accesses_in_reset++;
   always @(posedge dut.adc_clk) if (`PROBE_ADC_RST && dut.adc_cfg_valid) accesses_in_reset++;
+
+  // table writes never land in the bank that the ticks read
+  int table_writes = 0;
+
+  always @(posedge dut.host_clk) begin
+    if (dut.pred_we) begin
+      table_writes++;
+      if (dut.pred_addr[8] == last_bank[dut.pred_addr[12:10]])
+        run_error("live bank", $sformatf("predictor write at %h, bank in use %b", dut.pred_addr, last_bank));
+    end
+    if (dut.dpd_we && dut.dpd_addr[8] == last_bank[dut.dpd_addr[13:11]])
+      run_error("live bank", $sformatf("predistorter write at %h, bank in use %b", dut.dpd_addr, last_bank));
+  end
+
+  // The image resets its host domain only at power-on, so a host reset is
+  // forced on the reset's own flops, which then release it through their
+  // second stage as usual.
+  task automatic host_reset(input real length);
+    force dut.clocks.host_reset.chain = 2'b11;
+    #(length);
+    release dut.clocks.host_reset.chain;
+  endtask
+
+  // Hide the dpd side's mute answer from the reset sequencer, which then
+  // waits with the outputs muted and the tick grid stopped. The flops are
+  // written every cycle, so the answer is seen again as soon as it is let go.
+  task automatic hold_mute_answer(input bit on);
+    if (on) force dut.host.sequencer.muted_sync = 2'b00;
+    else release dut.host.sequencer.muted_sync;
+  endtask
 `endif
+
+  // dac 1 looped back to the adc: stream 2 in variant A, antenna 1 (streams
+  // 2 and 3 in turn) in variant B
+  localparam int LOOP_HISTORY = 1 << 17;
+  bit   loopback = 1'b0;
+  logic [31:0] loop_history [LOOP_HISTORY];
+  int   loop_samples = 0;
+
+  task automatic loop_sample(input logic [15:0] sample_i, input logic [15:0] sample_q);
+    adc_loop_i = sample_i;
+    adc_loop_q = sample_q;
+    loop_history[loop_samples % LOOP_HISTORY] = {sample_i, sample_q};
+    loop_samples++;
+  endtask
+
+  always @(dac[1].rx.tick_count)
+    if (loopback) begin
+      logic [63:0] words;
+      words = dac[1].rx.tick_words[(dac[1].rx.tick_count - 1) % DAC_RING];
+      loop_sample(words[15:0], words[31:16]);
+      if (VARIANT != 0) begin
+        #(TICK_TIME / 2.0);
+        loop_sample(words[47:32], words[63:48]);
+      end
+    end
 
   // amplifier enables
 

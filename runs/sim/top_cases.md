@@ -63,3 +63,42 @@ not touch variant A.
 |---|---|---|
 | Link-to-DAC latency | 5778.2 ns (RELEASE_DELAY 636) | 4704.0 ns (RELEASE_DELAY 504) |
 | Rates | 30.72 MS/s per stream, 245.76 MS/s in all, link payload 1966.08 Mb/s | same |
+
+## Sixteen cases
+
+Four cases were added from the second design review's items: a host reset in
+the middle of an expander job (S4), a loop reset between a swap request and
+its release, the capture loopback with the observation delay (S6) and a
+frozen histogram read against the model (R8). `make sim-ci` on the tree of
+commit 59c6a0a with these cases, both variants, every case comparing every
+DAC word of every stream with the model:
+
+```
+seginus_tb host_reset_expand variant A: 27 passed, 0 failed
+seginus_tb loop_reset_swap variant A: 29 passed, 0 failed
+seginus_tb capture_loopback variant A: 34 passed, 0 failed
+seginus_tb frozen_histogram variant A: 87 passed, 0 failed
+seginus_tb host_reset_expand variant B: 27 passed, 0 failed
+seginus_tb loop_reset_swap variant B: 29 passed, 0 failed
+seginus_tb capture_loopback variant B: 34 passed, 0 failed
+seginus_tb frozen_histogram variant B: 83 passed, 0 failed
+sim-ci: 32 runs passed, 0 failed, 0 listed misses, 840 checks passed
+```
+
+What each case checks:
+
+| Case | Checks |
+|---|---|
+| host_reset_expand | the host reset is forced on the reset flops while the write strobe of entry 128 is high; exactly 129 entries written, none after; STATUS shows the expander idle and no swap pending, LIVE_BANK and ERROR unchanged; a second job writes all 256 entries and its swap flips the requested streams (whole antennas in B) at a frame start; no re-arm, no enable drop |
+| loop_reset_swap | a sequenced loop reset is held at its mute step while a swap is requested; the tags flip before the reset and the first tick after it carries the new bank; one flip in all, SWAP_FRAME valid, a second swap after the release flips only its streams; two releases, no register transfer reaches a domain in reset |
+| capture_loopback | DAC 1 looped to the ADC; the loop delay measured with no observation delay (14.344 samples in A, 21.438 in B), then with the delay set the records agree within half a sample at three windows (lags -0.406, -0.375, -0.375 in A, -0.188, -0.156, -0.406 in B), the reference record continuous |
+| frozen_histogram | MON_CTRL writes land in runs of quiet ticks; every occupied bin of stream 2 and seven bins round the peak of stream 7 equal the model's counts between the two writes; the counts hold while traffic runs on, the read while not frozen returns 0, ERROR stays 0 |
+
+The host domain resets only at power-on in the image, so the case forces the
+host reset flops (`dut.clocks.host_reset.chain`) and lets them release through
+their second stage. The loop reset case holds the dpd side's mute answer
+(`dut.host.sequencer.muted_sync`) so that the swap can be requested inside
+the reset sequence, because a swap completes within one SPI frame.
+
+Each case ran in about one minute of simulated traffic per variant; the build
+of each variant's testbench dominates the step.
