@@ -7,8 +7,11 @@ the left edge, the observation receiver and its captures below them at the
 bottom of the left edge, the host port in a band along the top edge, and the
 four DAC formatters in two regions on the right edge, each beside the bank of
 its DACs. The core (interpolators, the two CFR passes, the predistorter,
-release logic and monitors) is not constrained and is placed by nextpnr in the
-rest of the device and in whatever the shell leaves free inside its regions.
+release logic and monitors) is placed by nextpnr in the rest of the device and
+in whatever the shell leaves free inside its regions, with only its
+multipliers held to rows: pass 1 and the interpolators in row 58, pass 2 and
+the observation receiver in row 34, the predistorter and the monitors in row
+10.
 The regions are listed in ``flow/regions.tsv`` and applied by the pre-place
 script ``flow/floorplan.py`` in the reference run of variant A, whose shell
 placement both variants then load.
@@ -130,21 +133,53 @@ moves every other multiplier to the nearest free site of a block of its own
 clock or of an empty block, counting a row as four columns. The report check
 fails a run whose log shows a multiplier clock moved to CLK1 to CLK3.
 
-Confining each clock domain to its own blocks with placement regions instead
-(the predistorter's 44 multipliers in row 10, the loop's 76 in rows 34 and 58)
-slowed router2 by about half (run record Routed runs, run 7), because the
-loop's multipliers and their logic were pressed into two rows.
+Multiplier rows
+---------------
+
+Every MULT18X18D that the shell placement does not fix is held to one
+multiplier row by the pre-place script, from the table ``flow/dsp_rows.tsv``
+(longest hierarchy prefix first). The placer chooses the column.
+
+============================== ====== ========================= =========================
+Units                          Row    Multipliers, variant A    Multipliers, variant B
+============================== ====== ========================= =========================
+``interp.``, ``pass1.``        58     46 / 52                   44 / 52
+``pass2.``, ``observation.``   34     38 / 52                   36 / 52
+``dpd.``, ``monitors.``        10     44 / 52                   44 / 52
+============================== ====== ========================= =========================
+
+Without the table the placer put the multipliers of both CFR passes in row 58
+(41 of its 52 sites in variant A and 51 in variant B), so the six predictor
+lanes, their table outputs and their product adders shared the band between
+rows 46 and 70. The product and operand nets of the predictor lanes then led
+router2's congestion list, and no run of either variant converged. With one
+pass a row, both variants route (run record Routed runs, run 9). Each row
+holds a single clock domain apart from row 34, and the DSP block check above
+then moves no multiplier.
+
+Confining each clock domain to its own blocks with placement regions (the
+predistorter's 44 multipliers in row 10, the loop's 76 in rows 34 and 58, each
+pass free to use both rows) slowed router2 by about half (run record Routed
+runs, run 7), because each pass then spread over both rows.
 
 Marker samplers
 ---------------
 
 The frame marker crosses from ``link_clk`` to ``dpd_clk`` and ``marker_clk``
-with a bound of a quarter period (2.03 ns), which nextpnr does not time. The
-marker capture (``dpd.capture.``) is therefore held in a region of columns 16
-to 21 and rows 2 to 35, beside the link region, in every run
-(``flow/marker_region.tsv``, and the ``marker`` row of ``flow/regions.tsv`` in
-the reference run), so that the link receiver's marker register and the
-samplers are placed next to each other.
+with a bound of a quarter period (2.03 ns), which nextpnr does not time, so
+the placer puts the samplers (``dpd.capture.sample_*`` and
+``dpd.capture.marker_number``) beside the capture logic that they feed, up to
+3.75 ns of route from the marker registers (run record Routed runs, run 9).
+Before routing, the pre-route script ``flow/marker_samplers.py`` moves each
+sampler to the nearest tile that is empty of logic, measured from the cell
+that drives it, where it sits alone. A sampler sharing a tile with registers
+of other clocks could not be reached by its clock in the global router.
+
+A region of columns 16 to 21 and rows 2 to 35 beside the link region held the
+marker capture in earlier runs, but with it the static placer's legaliser did
+not finish within 40 minutes on two of four seeds of variant A (same run). The
+region is now applied only in the reference run (the ``marker`` row of
+``flow/regions.tsv``).
 
 Results
 -------

@@ -9,11 +9,9 @@ SITES = {"TRELLIS_COMB": "LUT", "TRELLIS_FF": "FF", "TRELLIS_RAMW": "RAMW", "DP1
          "MULT18X18D": "MULT", "ALU54B": "ALU"}
 FILL_LIMIT = 0.9
 
-# The reference run takes the shell regions; every other run keeps only the
-# marker samplers beside the link receiver, whose crossing bound is a quarter
-# period and which nextpnr does not time.
+# Only the reference run takes regions for its fabric cells (the shell regions).
 regions = []
-regions_path = os.environ.get("FLOORPLAN_REGIONS", "") or os.path.join(os.getcwd(), "flow", "marker_region.tsv")
+regions_path = os.environ.get("FLOORPLAN_REGIONS", "")
 if regions_path:
     with open(regions_path) as handle:
         for row in handle:
@@ -61,20 +59,6 @@ for item in ctx.cells:
     if kind is not None:
         demand[region[0]][kind] = demand[region[0]].get(kind, 0) + 1
 
-# multiplier sites of the first placement pass, each block on one clock
-dsp_plan = os.environ.get("DSP_PLAN", "")
-if dsp_plan:
-    planned = 0
-    with open(dsp_plan) as handle:
-        for row in handle:
-            name, bel = row.rstrip("\n").split("\t")
-            try:
-                ctx.cells[name].setAttr("BEL", bel)
-            except KeyError:
-                raise SystemExit(f"floorplan: {name} of {dsp_plan} is not in the netlist")
-            planned += 1
-    print(f"floorplan: {planned} multipliers fixed from {dsp_plan}")
-
 # a region that cannot hold its own cells stops the run here
 full = []
 if regions:
@@ -118,3 +102,49 @@ if shell_placement:
     print(f"floorplan: {len(reference) - len(problems)} shell cells fixed from {shell_placement}")
     if problems:
         raise SystemExit(f"floorplan: {len(problems)} shell placement problems, first: " + "; ".join(problems[:5]))
+
+# multiplier rows: every MULT18X18D not fixed above goes to the DSP row of
+# its unit, so that the two CFR passes do not share one row
+row_plan = []
+with open(os.path.join(os.getcwd(), "flow", "dsp_rows.tsv")) as handle:
+    for row in handle:
+        if row.startswith("#") or not row.strip():
+            continue
+        prefix, dsp_row = row.rstrip("\n").split("\t")
+        row_plan.append((prefix, int(dsp_row)))
+
+row_sites = {}
+width = 0
+for bel in ctx.getBels():
+    location = ctx.getBelLocation(bel)
+    width = max(width, location.x + 1)
+    if str(ctx.getBelType(bel)) == "MULT18X18D":
+        row_sites[location.y] = row_sites.get(location.y, 0) + 1
+for _, dsp_row in row_plan:
+    if dsp_row not in row_sites:
+        raise SystemExit(f"floorplan: row {dsp_row} of flow/dsp_rows.tsv has no MULT18X18D sites")
+
+fixed = set(reference) if shell_placement else set()
+row_demand = {}
+for item in ctx.cells:
+    cell = item.second
+    if str(cell.type) != "MULT18X18D" or str(cell.bel) not in ("None", ""):
+        continue
+    name = names[item.first]
+    if name in fixed or region_of(name) is not None:
+        continue
+    matches = [(len(prefix), dsp_row) for prefix, dsp_row in row_plan if name.startswith(prefix)]
+    if not matches:
+        raise SystemExit(f"floorplan: multiplier {name} has no row in flow/dsp_rows.tsv")
+    dsp_row = max(matches)[1]
+    region = f"dsp_row{dsp_row}"
+    if dsp_row not in row_demand:
+        ctx.createRectangularRegion(region, 0, dsp_row, width - 1, dsp_row)
+        row_demand[dsp_row] = 0
+    ctx.constrainCellToRegion(item.first, region)
+    row_demand[dsp_row] += 1
+
+over = [f"row {y} {used}/{row_sites[y]}" for y, used in sorted(row_demand.items()) if used > row_sites[y]]
+print("floorplan: multipliers per DSP row " + "  ".join(f"{y} {used}/{row_sites[y]}" for y, used in sorted(row_demand.items())))
+if over:
+    raise SystemExit("floorplan: DSP rows over full: " + ", ".join(over))

@@ -1,5 +1,5 @@
 import os
 
-for script in ("dsp_blocks.py", "write_placement.py"):
+for script in ("dsp_blocks.py", "marker_samplers.py", "write_placement.py"):
     with open(os.path.join(os.getcwd(), "flow", script)) as handle:
         exec(handle.read())

@@ -30,8 +30,8 @@ DEVICE_FLAGS := --85k --package CABGA756 --speed 8
 PNR_FLAGS := $(DEVICE_FLAGS) --placer static --router router2
 PNR_TIME_LIMIT := 5400
 KNOWN_MISSES := flow/known_misses.tsv
-FLOORPLAN := flow/floorplan.py flow/shell_check.py flow/regions.tsv flow/marker_region.tsv \
-  flow/dsp_plan.py flow/dsp_blocks.py flow/pre_route.py
+FLOORPLAN := flow/floorplan.py flow/shell_check.py flow/regions.tsv flow/dsp_rows.tsv \
+  flow/dsp_blocks.py flow/marker_samplers.py flow/pre_route.py
 SHELL_PLACEMENT := flow/shell_placement.tsv
 TOOL_VERSIONS = $(subst ",,$(shell yosys -V 2>&1; nextpnr-ecp5 --version 2>&1))
 
@@ -59,11 +59,10 @@ pack-check-a pack-check-b: pack-check-%: $(FLOW)/%/synth.json
 	  -l $(FLOW)/$*/pack/pack.log -q > $(FLOW)/$*/pack/nextpnr.out 2>&1; \
 	  $(PYTHON) tools/packcheck.py --log $(FLOW)/$*/pack/pack.log --status $$?
 
-# one place and route run: a placement pass that gives every DSP block one
-# clock and writes the multiplier sites, nextpnr again with those sites fixed,
-# both under the time limit, packing of whatever config it wrote, the
-# placement picture, then the report check (status holds pass or fail,
-# failures.tsv the failed checks)
+# one place and route run: nextpnr under the time limit with the floorplan
+# before placement and the DSP block check before routing, packing of
+# whatever config it wrote, the placement picture, then the report check
+# (status holds pass or fail, failures.tsv the failed checks)
 # arguments: folder, netlist, seed, crossing list, shell regions (yes or
 # empty), shell placement to keep and check (empty for none); a shell
 # placement that does not exist yet is not applied, and the check reports it
@@ -82,12 +81,8 @@ $(1)/pnr.key: $(2) $(wildcard $(6)) FORCE
 
 $(1)/exit: $(1)/pnr.key
 	rm -f $(1)/exit $(1)/design.config $(1)/report.json $(1)/placement.tsv $(1)/pack.exit $(1)/design.bit \
-	  $(1)/placed.png $(1)/nextpnr.out $(1)/dsp_plan.tsv
-	DSP_PLAN_OUT=$(1)/dsp_plan.tsv SHELL_PLACEMENT=$(wildcard $(6)) $(if $(5),FLOORPLAN_REGIONS=flow/regions.tsv) \
-	  timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 $(PNR_FLAGS) --json $(2) --lpf $(PIN_LPF) --lpf $(CLOCK_LPF) --seed $(3) \
-	  --run flow/dsp_plan.py -l $(1)/plan.log -q > $(1)/plan.out 2>&1 || true
-	DSP_PLAN=$(1)/dsp_plan.tsv PLACEMENT_TSV=$(1)/placement.tsv SHELL_PLACEMENT=$(wildcard $(6)) \
-	  $(if $(5),FLOORPLAN_REGIONS=flow/regions.tsv) \
+	  $(1)/placed.png $(1)/nextpnr.out
+	PLACEMENT_TSV=$(1)/placement.tsv SHELL_PLACEMENT=$(wildcard $(6)) $(if $(5),FLOORPLAN_REGIONS=flow/regions.tsv) \
 	  timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 $(PNR_FLAGS) --json $(2) --lpf $(PIN_LPF) --lpf $(CLOCK_LPF) --seed $(3) \
 	  --pre-place flow/floorplan.py --pre-route flow/pre_route.py --post-route flow/write_placement.py \
 	  --report $(1)/report.json --detailed-timing-report --textcfg $(1)/design.config \

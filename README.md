@@ -34,11 +34,15 @@ It runs lint (slang and Verilator), the flow checks (pin plan, pin test
 design, crossing bounds against the specification, the checks' own tests), the
 model's unit tests, the signal evaluation on a short case, the unit testbenches
 (link, core, dpd, host, observation), the top-level testbench of both
-variants, the planted-fault check, and synthesis, place and route and packing
-of both variants. `.ci/run` installs what it needs and calls it; it prints one
-`N passed, N failed` line over the steps. A step that fails is tolerated only
-where `flow/known_misses.tsv` or the list below names it, and it is then
-reported as a listed miss, never as a pass.
+variants, synthesis of both variants with a packing check for the device
+(`nextpnr-ecp5 --pack-only`, every utilisation line read, none over 100 %),
+and the planted-fault check. The steps run side by side, each in a sub-make
+with its own log in `build/ci/`, and the last lines of a failed step's log are
+printed at the end. The planted faults run beside the steps on copies of the
+tree, each stopping at the first check that catches it, and the results of
+the steps are their baseline, so the fault check fails as undecided when any
+step fails. `.ci/run` installs what it needs, calls `make ci` and prints one
+`N passed, N failed` line over the steps.
 
 The full-size runs (both variants on four seeds, full-length simulations,
 coverage, netlist smoke test, four-state run, the 10^6-sample evaluation, swap

@@ -1,0 +1,200 @@
+# Routed runs
+
+nextpnr-ecp5 0.11.1, `--85k --package CABGA756 --speed 8 --placer static
+--router router2`, the constraints of `constraints/`, seed 1, no allow-fail
+option, no time limit unless given, seed 1 unless given. These runs follow the
+four of `first_full_runs.md` and decided the flip-flop cut, the multiplier
+block rule and the multiplier rows.
+
+## Run 5: the netlist of run 4 without a time limit
+
+Variant A and B of commit 61ee899, router2 left to run.
+
+| Router2 iteration | 1      | 10     | 11     | 19     | 32  | 37    |
+|-------------------|--------|--------|--------|--------|-----|-------|
+| A overused wires  | 76,567 | 10,622 | 10,134 | 13,699 | -   | -     |
+| B overused wires  | 73,612 | 4,646  | 3,922  | 1,483  | 886 | 1,018 |
+
+Both were stopped. A diverged from iteration 12, B had stalled between 900
+and 1,000 for ten iterations. The congestion heat map of variant A
+(`--router2-heatmap`) put the overuse in bands around the multiplier rows
+(rows 55 to 61 round row 58, 33 to 35 round row 34) and the EBR row 70, and
+the nets of the six predictor lanes led the congestion list:
+
+```
+4469 pass1.g_predict.predict_lane
+4414 pass2.g_predict.predict_lane
+ 637 pass2.g_scale.scale_lane
+ 614 pass2.g_pulse.pulse_group
+ 591 pred_wdata
+```
+
+The inferred multipliers of the predictor, scaling and interpolator lanes kept
+their operand and product registers in the fabric, about 68 flip-flops per
+multiplier placed next to the multiplier rows, and each CFR pass kept its
+11-tick sample history in 2,816 flip-flops.
+
+## Run 6: registers inside the multipliers, history in LUT RAM
+
+Commit f57bb3e moves the registers of those 76 multipliers into the
+MULT18X18D and the sample history into distributed RAM (45,335 flip-flops in
+variant A instead of 54,393). Variant A routed, the first full-size route of
+the design: 69,325 overused wires at iteration 1, 3,281 at 10, 452 at 23 and 0
+at iteration 140 (router2 520 s, the whole run 16 minutes).
+
+| Resource (variant A) | Used   | Available | Percent |
+|----------------------|--------|-----------|---------|
+| TRELLIS_COMB         | 52,939 | 83,640    | 63 %    |
+| TRELLIS_FF           | 45,335 | 83,640    | 54 %    |
+| TRELLIS_RAMW         | 776    | 10,455    | 7 %     |
+| DP16KD               | 111    | 208       | 53 %    |
+| MULT18X18D           | 128    | 156       | 82 %    |
+
+```
+ERROR: Max frequency for clock         '$glbnet$dpd_clk': 64.80 MHz (FAIL at 122.94 MHz)
+ERROR: Max frequency for clock        '$glbnet$loop_clk': 73.43 MHz (FAIL at 92.17 MHz)
+ERROR: Max frequency for clock         '$glbnet$adc_clk': 60.82 MHz (FAIL at 122.88 MHz)
+Info: Max frequency for clock        '$glbnet$link_clk': 151.61 MHz (PASS at 122.94 MHz)
+Info: Max frequency for clock        '$glbnet$host_clk': 83.02 MHz (PASS at 61.44 MHz)
+```
+
+These figures are not valid for every path. The log also showed
+
+```
+Info: DSP: MULT18X18D 'dpd.engine.engine[4].stream_unit.multiply_k1.multiplier': Connection to CLK0 remapped to CLK1
+```
+
+for 30 multipliers. A DSP block of four multipliers has one set of CLK, CE and
+RST lines, and when the placer mixes clock domains in a block nextpnr moves
+the second clock to CLK1 to CLK3. The bitstream is right, but nextpnr times
+every registered multiplier against CLK0, so these 30 were timed against the
+other domain's clock. The report then listed crossings that do not exist
+(adc_clk to dpd_clk through a predistorter multiplier) and left real
+single-clock paths untimed, such as the 8.41 ns route from a predistorter
+multiplier to its product register. `tools/pnrcheck.py` now fails a run whose
+log shows such a move (check `dsp_clock`).
+
+Counted from the detailed net timings, the endpoints over their period were
+112 on loop_clk (pulse table writes, interpolator and predictor multiplier
+inputs), 1,557 on dpd_clk (monitors 602, predistorter registers 263,
+predistorter address enables 45) and 89 on adc_clk (the second decimator's
+sum). The worst paths:
+
+| Clock    | Path                                                                  | Delay    |
+|----------|-----------------------------------------------------------------------|----------|
+| adc_clk  | decimator multiplier, 38-bit three-product sum and saturation, `out_i` | 16.44 ns |
+| dpd_clk  | `reference_stream` through the 16:1 capture selection, 8.24 ns route  | 15.43 ns |
+| loop_clk | interpolator pre-add to a multiplier 98 columns away (7.17 ns route)   | 13.62 ns |
+
+## Run 7: one clock domain per multiplier region
+
+Each domain's multipliers were held in placement regions of whole blocks (the
+predistorter's 44 in row 10, the loop's 76 in rows 34 and 58, the
+observation's 8 in row 34). Router2 converged half as fast as in run 6 (6,900
+overused wires at iteration 10 against 3,281, 4,536 at iteration 17), because
+the loop's multipliers and their logic were pressed into two rows, and the
+runs were stopped.
+
+## Run 8: multipliers moved into blocks of their own clock after placement
+
+The pre-route script `flow/dsp_blocks.py` gives each block to the clock of
+most of its multipliers and moves the others to the nearest free site of a
+block of their clock (10 moves in variant A, 7 in B). Both runs stopped in
+the global router:
+
+```
+ERROR: failed to route HPBX0300 to X106/Y34/MULT18_1.CLK0
+```
+
+nextpnr had already moved the second clocks to CLK1 at the end of placement,
+so a moved multiplier still had the other domain's clock on CLK0. The script
+now also assigns the CLK, CE and RST lines of every used block again, with the
+block's clock on CLK0, and rewrites the register parameters to match. On a
+test design of twelve multipliers in two clocks, scattered so that blocks
+mixed them, four moved, every multiplier ended on CLK0 with its own clock, the
+design routed and no multiplier path was reported between the clocks.
+
+## Run 9: one CFR pass a multiplier row
+
+The netlist of commit 132efa5 (the RTL of 59c6a0a), which adds the pipelined
+observation unit, monitors and register writes to that of run 6. Several runs
+ran side by side on a loaded machine.
+
+| Run | Flow | Variant, seed | Result |
+|-----|------|---------------|--------|
+| 9a | two passes, marker region | A 1, 3 | router2 rising, 16,278 and 14,235 overused wires at iterations 9 and 12, stopped |
+| 9b | two passes, marker region | A 2, 4 | static legaliser not finished after 40 minutes, stopped |
+| 9c | two passes, marker region | B 1 to 4 | router2 between 6,912 and 13,836 at iterations 9 to 15 and rising, stopped |
+| 9d | one pass, DSP block check before routing | A 1 | 10,119 at iteration 10, 13,762 at 18, stopped |
+| 9e | one pass, DSP block check before routing | B 1 | 5,200 at iteration 14, 8,393 at 31, stopped |
+| 9f | router1 on the placements of 9d and 9e | A, B | 66,796 and 24,182 arcs still unrouted after 383,000 and 379,000 iterations (40 minutes), stopped |
+| 9g | as 9d, netlist of run 6 | A 1 | routed at iteration 72 |
+| 9h | as 9d, multiplier rows | A 1 | **routed** at iteration 92, router2 389 s |
+| 9i | as 9d, multiplier rows | B 2 | **routed** at iteration 65, router2 358 s |
+| 9j | as 9d, multiplier rows | B 1 | 440 at iteration 41, converging |
+| 9k | as 9d, multiplier rows | A 2 | 4 overused wires from iteration 79 to 126, stopped |
+| 9l | multiplier rows and marker region | A 1 | static legaliser not finished after 20 minutes, stopped |
+
+The router2 heat map of run 9e's placement at iteration 6 put the predictor
+lanes of both passes at the top of the congestion list, and within them the
+product nets of the multipliers (`k1_0`, `sq_i`, `k1_1`, `sq_q`, `k2_0`, `k3_0`)
+ahead of their operands:
+
+```
+5520 pass2.g_predict[].predict_lane
+5039 pass1.g_predict[].predict_lane
+2175 pass2.g_pulse[].pulse_group
+1040 dpd.engine.engine[]
+1019 interp.g_engine[].engine
+```
+
+The placements differed in where the multipliers went. Row 58 held both
+passes in the diverging runs, and the passes in different rows in the run
+that routed:
+
+| Run | Row 10 | Row 34 | Row 58 |
+|-----|--------|--------|--------|
+| 9d (A, diverged) | dpd 17, monitors 7, interp 3, pass 1 5, pass 2 2 | dpd 15, interp 12, monitors 1, obs 5, pass 1 7, pass 2 5 | dpd 4, interp 1, obs 3, pass 1 18, pass 2 23 |
+| 9e (B, diverged) | dpd 17, monitors 8, interp 3, obs 3 | dpd 19, interp 12, obs 5, pass 1 3, pass 2 2 | interp 1, pass 1 25, pass 2 26 |
+| 9g (A, routed) | dpd 6, monitors 8, obs 1, pass 1 2, pass 2 24 | dpd 16, interp 3, obs 4, pass 1 15, pass 2 6 | dpd 14, interp 13, obs 3, pass 1 13 |
+
+Runs 9h to 9l hold each unit's multipliers to one row by a pre-place script
+(pass 1 and the interpolators in row 58, pass 2 and the observation receiver
+in row 34, the predistorter and monitors in row 10). This is now the flow's
+table `flow/dsp_rows.tsv`. The marker region was dropped from the variant
+runs after runs 9b and 9l.
+
+Figures of runs 9h (A) and 9i (B), `tools/pnrcheck.py` on their reports:
+
+| Item | Variant A (9h) | Variant B (9i) |
+|------|----------------|----------------|
+| LUT4 | 51,861 (62.0 %) | 51,771 (61.9 %) |
+| Flip-flops | 46,656 (55.8 %) | 43,881 (52.5 %) |
+| EBR | 111 (53.4 %) | 109 (52.4 %) |
+| MULT18X18D | 128 (82.1 %) | 124 (79.5 %) |
+| link_clk, target 122.88 MHz | 125.31 | 127.70 |
+| adc_clk, 122.88 | 148.04 | 142.27 |
+| dpd_clk, 122.88 | **77.72** | **81.59** |
+| loop_clk, 92.16 | **88.90** | 99.94 |
+| host_clk, 61.44 | 69.79 | 82.63 |
+| marker_clk, 122.88 | 258.40 | 491.16 |
+| hold violations | 0 | 0 |
+| link_clk to dpd_clk marker crossing, bound 2.03 ns | **3.28 ns** | **3.18 ns** |
+| link_clk to marker_clk marker crossing, bound 2.03 ns | **2.95 ns** | **3.75 ns** |
+
+Every other crossing is within its bound. No multiplier clock was moved to
+CLK1 to CLK3 (the DSP block check moved no multiplier). The misses come from
+fan-out and distance, not logic depth:
+
+| Clock | Worst path | Delay | Route |
+|-------|------------|-------|-------|
+| dpd_clk (A) | `dpd.engine.address_strobe`, 1,289 clock enables of the address history | 12.87 ns | 12.47 ns |
+| dpd_clk (B) | `dpd.fifo.read_binary` to the LUT-RAM read of the tick FIFO and `dpd.fifo.head` | 12.26 ns | 11.50 ns |
+| loop_clk (A) | `pass1.history_wp` to the LUT-RAM write address of the sample history | 11.25 ns | 10.49 ns |
+
+In variant A, 134 endpoints of `dpd.engine.history_i`, 112 of
+`history_address`, 96 of `history_q`, 87 of `dpd.fifo.head` and 32 each of
+the predistorter registers' read and write paths arrive within 0.3 ns of the
+dpd_clk period or later. These runs were made by scripts outside the flow
+with the same row table; the flow's own runs follow.
+
