@@ -268,8 +268,10 @@ dac_clock            out   4      ODDRX2F outputs of the clock pairs
 Registers
 ---------
 
-Addresses are within the dpd block (bits 23 to 16 = 0x03). A unit answers one
-cycle after ``cfg_valid``.
+Addresses are within the dpd block (bits 23 to 16 = 0x03). ``dpd_regs``
+answers two cycles after ``cfg_valid``, because its write decode and its read
+multiplexer each end in a register. A written value is in place by the cycle
+of the answer.
 
 ======== ============== ====== ======= ===========================================
 Address  Name           Access Reset   Content

@@ -17,7 +17,8 @@ Far-side modules
 
 Both modules sit on their domain's configuration bus like any other unit (see
 Data formats and arithmetic, Register bus and bridges) and answer one address
-each. They answer a request in the cycle after ``cfg_valid``.
+each. ``swap_tag`` answers a request in the cycle after ``cfg_valid``, and
+``swap_release`` two cycles after it.
 
 ``swap_tag`` (loop_clk), parameter ``STREAMS`` (8):
 
@@ -176,8 +177,8 @@ sees the far domain enter reset or when no acknowledge has come after 1,024
 host_clk cycles (16.7 us). After such an end, and after the host sees a far
 reset end, the host side raises no request for 32 host_clk cycles (521 ns).
 The far side can still hold the old request in its synchronizer and finish
-its longest access: 3 synchronizer cycles, 17 access cycles and 1 acknowledge
-cycle, 228 ns at 92.16 MHz, plus 33 ns for the host synchronizer. The far
+its longest access: 3 synchronizer cycles, 18 access cycles and 1 acknowledge
+cycle, 239 ns at 92.16 MHz, plus 33 ns for the host synchronizer. The far
 synchronizer resets high, so a request held over a far reset is taken only
 after it has been seen low, and no request is replayed.
 

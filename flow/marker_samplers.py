@@ -29,12 +29,12 @@ def marker_samplers(ctx, names):
         cell = item.second
         if str(cell.type) != "TRELLIS_FF" or not names[item.first].startswith(SAMPLERS):
             continue
-        driver = None
-        for port in ("M", "DI"):
-            if port in cell.ports and cell.ports[port].net is not None:
-                driver = cell.ports[port].net.driver.cell
-                if driver is not None:
-                    break
+        # a register fed through DI takes its LUT of the same slice along, so
+        # only registers fed on M move
+        if "DI" in cell.ports and cell.ports["DI"].net is not None:
+            print(f"marker_samplers: {names[item.first]} is fed by a LUT of its slice and stays")
+            continue
+        driver = cell.ports["M"].net.driver.cell if "M" in cell.ports and cell.ports["M"].net is not None else None
         if driver is None or str(driver.bel) in ("None", ""):
             raise SystemExit(f"marker_samplers: no placed driver for {names[item.first]}")
         source = location(str(driver.bel))
@@ -46,7 +46,7 @@ def marker_samplers(ctx, names):
             if not all(ctx.checkBelAvail(bel) for bel in tiles[tile]):
                 continue
             ctx.bindBel(f"{tile}/SLICEA.FF0", cell, strength)
-            if ctx.isBelLocationValid(cell.bel):
+            if ctx.isBelLocationValid(str(cell.bel), False):
                 placed = True
                 break
             ctx.unbindBel(cell.bel)

@@ -20,11 +20,18 @@ set primitives [file join [exec yosys-config --datdir] ecp5 cells_bb.v]
 read_slang -v $primitives -f $files --top $top {*}$overrides
 hierarchy -check -top $top
 
-# registers named *replica* are deliberate copies (local resets, EBR address
+# Registers named *replica* are deliberate copies (local resets, EBR address
 # fan-out) and must survive opt_merge, or each becomes one net of thousands of
-# loads again
+# loads again. opt_merge spares a register only when it and its twin carry
+# keep, so arrays of copies are mapped to registers first and every copy is
+# split to single bits before keep is set.
 yosys proc
-select -set replicas w:*replica* %ci1 c:* %i
+memory_collect
+memory_map t:\$mem_v2 n:*replica* %i
+opt_clean
+select -set replicas w:*replica* %ci1:+\[Q\] c:* %i
+splitcells @replicas
+select -set replicas w:*replica* %ci1:+\[Q\] c:* %i
 setattr -set keep 1 @replicas
 
 # read_slang puts the localparams and genvars of a black-boxed module on its

@@ -53,6 +53,8 @@ module cfr_pass
   logic [31:0] peaks_found, peaks_dropped;
   logic [11:0] pulse_centre;
   logic [3:0]  found_count, dropped_count;
+  logic        read_hit;
+  logic [31:0] read_word;
 
   logic hit_ctrl, hit_t, hit_t2, hit_k, hit_dropped, hit_peaks, hit_pulse, hit_scale;
   always_comb begin
@@ -87,7 +89,7 @@ module cfr_pass
       peaks_dropped <= '0;
       pulse_centre <= '0;
       cfg_ready <= 1'b0;
-      cfg_rdata <= '0;
+      read_hit <= 1'b0;
     end else begin
       peaks_found <= peaks_found + 32'(found_count);
       peaks_dropped <= peaks_dropped + 32'(dropped_count);
@@ -104,19 +106,27 @@ module cfr_pass
 
       cfg_ready <= cfg_valid && (hit_ctrl || hit_t || hit_t2 || hit_k || hit_dropped ||
                                  hit_peaks || hit_pulse || hit_scale);
-      cfg_rdata <= '0;
-      if (cfg_valid && !cfg_write)
-        unique0 case (1'b1)
-          hit_ctrl:    cfg_rdata <= {31'd0, enable};
-          hit_t:       cfg_rdata <= {15'd0, threshold};
-          hit_t2:      cfg_rdata <= threshold_sq;
-          hit_k:       cfg_rdata <= {27'd0, shift};
-          hit_dropped: cfg_rdata <= peaks_dropped;
-          hit_peaks:   cfg_rdata <= peaks_found;
-          hit_pulse:   cfg_rdata <= {20'd0, pulse_is_centre ? pulse_centre : pulse_readback[cfg_addr[3:0]]};
-          default: ;
-        endcase
+      read_hit <= cfg_valid && !cfg_write && (hit_ctrl || hit_t || hit_t2 || hit_k || hit_dropped ||
+                                              hit_peaks || hit_pulse);
     end
+
+  // The read word is selected by the low address bits in every cycle and
+  // masked by the registered hit at the port, so that the full decode drives
+  // one flip-flop instead of the reset of the read data.
+  always_ff @(posedge loop_clk)
+    if (cfg_addr[5:4] != 2'd0)
+      read_word <= {20'd0, pulse_is_centre ? pulse_centre : pulse_readback[cfg_addr[3:0]]};
+    else
+      case (cfg_addr[2:0])
+        3'd0:    read_word <= {31'd0, enable};
+        3'd1:    read_word <= {15'd0, threshold};
+        3'd2:    read_word <= threshold_sq;
+        3'd3:    read_word <= {27'd0, shift};
+        3'd4:    read_word <= peaks_dropped;
+        default: read_word <= peaks_found;
+      endcase
+
+  assign cfg_rdata = read_hit ? read_word : '0;
 
   // every aligned bank loads in the last cycle of a tick, from its own copy
   // of the slot counter
@@ -333,27 +343,42 @@ module cfr_pass
         flags[k] <= flags[k-1];
     end
 
-  // The sample history sits in distributed RAM and is read at the peak tap
-  // and at its end. It is not cleared by a reset, because no tick written
-  // before the reset is marked started, so none of it leaves the pass.
+  // The sample history sits in distributed RAM, one memory per stream with
+  // its own pointers, because a single write pointer spread over all of them
+  // missed the clock at full size. It is not cleared by a reset, because no
+  // tick written before the reset is marked started, so none of it leaves the
+  // pass.
   localparam int PEAK_TAP = VARIANT == 0 ? 6 : 5;
 
-  logic [STREAMS-1:0][31:0] history [16];
-  logic [3:0]               history_wp;
   logic [STREAMS-1:0][31:0] x_peak, x_last;
 
-  always_ff @(posedge loop_clk)
-    if (load_history)
-      history[history_wp] <= x_pred;
+  for (genvar s = 0; s < STREAMS; s++) begin : g_history
+    logic [31:0] history [16];
+    logic [3:0]  write_replica, peak_replica, last_replica;
 
-  always_ff @(posedge loop_clk)
-    if (loop_rst)
-      history_wp <= '0;
-    else if (load_history)
-      history_wp <= history_wp + 4'd1;
+    always_ff @(posedge loop_clk)
+      if (load_history)
+        history[write_replica] <= x_pred[s];
 
-  assign x_peak = history[history_wp - 4'(PEAK_TAP + 1)];
-  assign x_last = history[history_wp - 4'(HISTORY)];
+    always_ff @(posedge loop_clk)
+      if (loop_rst) begin
+        write_replica <= '0;
+        peak_replica <= -4'(PEAK_TAP + 1);
+        last_replica <= -4'(HISTORY);
+      end else if (load_history) begin
+        write_replica <= write_replica + 4'd1;
+        peak_replica <= peak_replica + 4'd1;
+        last_replica <= last_replica + 4'd1;
+      end
+
+    // Both taps are read into registers in every cycle. Loads are at least
+    // three cycles apart, so the cycle before a load already reads what the
+    // load cycle would.
+    always_ff @(posedge loop_clk) begin
+      x_peak[s] <= history[peak_replica];
+      x_last[s] <= history[last_replica];
+    end
+  end
 
   // candidates of this tick, sample T-2 in variant A and both samples of
   // tick T-1 in variant B
@@ -537,6 +562,46 @@ module cfr_pass
   // carries tap 32 of the old pulse. The even stream therefore keeps the old
   // tap and amplitude for that tick and copies the new amplitude from the odd
   // stream in the next one.
+  //
+  // The next position and taps depend only on registers that change at a
+  // load, and loads are at least three cycles apart, so they are worked out
+  // in two registered steps between loads and the load takes the result.
+  logic [ANTENNAS-1:0][CONTEXTS-1:0][6:0] position_next;
+  logic [ANTENNAS-1:0][CONTEXTS-1:0]      begin_next, odd_start_next;
+  logic [STREAMS-1:0][CONTEXTS-1:0][6:0]  tap_next;
+  logic [STREAMS-1:0][CONTEXTS-1:0]       tap_live_next;
+  logic [STREAMS-1:0][CONTEXTS-1:0][4:0]  tap_fold_next;
+
+  always_ff @(posedge loop_clk)
+    for (int a = 0; a < ANTENNAS; a++)
+      for (int j = 0; j < CONTEXTS; j++) begin
+        logic signed [6:0] next, old;
+        logic              begin_pulse, odd_start;
+        begin_pulse = go[2][a] && go_context[2][a] == 1'(j);
+        odd_start = begin_pulse && go_parity[2][a];
+        old = $signed(position[a][j]) + $signed(7'(RATE));
+        if (begin_pulse)
+          next = go_parity[2][a] ? -7'sd1 : 7'sd0;
+        else if ($signed(position[a][j]) < 7'sd40)
+          next = old;
+        else
+          next = $signed(position[a][j]);
+        position_next[a][j] <= next;
+        begin_next[a][j] <= begin_pulse;
+        odd_start_next[a][j] <= odd_start;
+        for (int odd = 0; odd < RATE; odd++)
+          tap_next[RATE * a + odd][j] <= odd_start && odd == 0 ? old : next + 7'(odd);
+      end
+
+  always_ff @(posedge loop_clk)
+    for (int s = 0; s < STREAMS; s++)
+      for (int j = 0; j < CONTEXTS; j++) begin
+        logic signed [6:0] k;
+        k = signed'(tap_next[s][j]);
+        tap_live_next[s][j] <= k >= 7'sd0 && k <= 7'sd32;
+        tap_fold_next[s][j] <= k <= 7'sd16 ? 5'(k) : 5'(7'sd32 - k);
+      end
+
   always_ff @(posedge loop_clk)
     if (loop_rst) begin
       position <= {ANTENNAS * CONTEXTS {7'sd40}};
@@ -544,39 +609,24 @@ module cfr_pass
       tap_fold <= '0;
       amp_i <= '0;
       amp_q <= '0;
-    end else if (load_pulse)
+    end else if (load_pulse) begin
+      position <= position_next;
+      tap_live <= tap_live_next;
+      tap_fold <= tap_fold_next;
       for (int a = 0; a < ANTENNAS; a++)
-        for (int j = 0; j < CONTEXTS; j++) begin
-          logic signed [6:0] next, old;
-          logic              begin_pulse, odd_start;
-          begin_pulse = go[2][a] && go_context[2][a] == 1'(j);
-          odd_start = begin_pulse && go_parity[2][a];
-          old = $signed(position[a][j]) + $signed(7'(RATE));
-          if (begin_pulse)
-            next = go_parity[2][a] ? -7'sd1 : 7'sd0;
-          else if ($signed(position[a][j]) < 7'sd40)
-            next = old;
-          else
-            next = $signed(position[a][j]);
-          position[a][j] <= next;
-
+        for (int j = 0; j < CONTEXTS; j++)
           for (int odd = 0; odd < RATE; odd++) begin
-            logic signed [6:0] k;
-            int                s;
+            int s;
             s = RATE * a + odd;
-            k = odd_start && odd == 0 ? old : next + 7'(odd);
-            tap_live[s][j] <= k >= 7'sd0 && k <= 7'sd32;
-            tap_fold[s][j] <= k <= 7'sd16 ? 5'(k) : 5'(7'sd32 - k);
-
-            if (begin_pulse && !(odd_start && odd == 0)) begin
+            if (begin_next[a][j] && !(odd_start_next[a][j] && odd == 0)) begin
               amp_i[s][j] <= lane_amp_i[a / 3][a];
               amp_q[s][j] <= lane_amp_q[a / 3][a];
-            end else if (RATE == 2 && odd == 0 && !begin_pulse) begin
+            end else if (RATE == 2 && odd == 0 && !begin_next[a][j]) begin
               amp_i[s][j] <= amp_i[RATE * a + RATE - 1][j];
               amp_q[s][j] <= amp_q[RATE * a + RATE - 1][j];
             end
           end
-        end
+    end
 
   // pulse groups of three streams, fed from the delay line
 
@@ -605,6 +655,24 @@ module cfr_pass
         line_fill <= line_fill + 5'd1;
     end
 
+  // One copy of the full flag per stream, so that the enable of the delayed
+  // bank is not one net over the whole pass. The fill changes only at a load,
+  // so the copy taken in every cycle is current at the next one. Each copy
+  // holds itself once set, which the fill does too, so that synthesis sees
+  // eight different registers and does not merge them.
+  logic [STREAMS-1:0]       full_replica;
+  logic [STREAMS-1:0][31:0] line_x;
+  logic [SIDE-1:0]          line_side;
+
+  assign {line_x, line_side} = line_word;
+
+  always_ff @(posedge loop_clk)
+    if (loop_rst)
+      full_replica <= '0;
+    else
+      for (int s = 0; s < STREAMS; s++)
+        full_replica[s] <= full_replica[s] || line_fill == 5'(DELAY);
+
   logic [STREAMS-1:0][31:0] x_delayed;
   logic [STREAMS-1:0]       bank_delayed [4];
   side_t                    side_delayed [4];
@@ -619,8 +687,11 @@ module cfr_pass
         valid_delayed[k] <= 1'b0;
       end
     end else if (load_out) begin
-      if (line_fill == 5'(DELAY))
-        {x_delayed, bank_delayed[0], side_delayed[0], valid_delayed[0]} <= line_word;
+      for (int s = 0; s < STREAMS; s++)
+        if (full_replica[s])
+          x_delayed[s] <= line_x[s];
+      if (full_replica[0])
+        {bank_delayed[0], side_delayed[0], valid_delayed[0]} <= line_side;
       for (int k = 1; k < 4; k++) begin
         bank_delayed[k] <= bank_delayed[k-1];
         side_delayed[k] <= side_delayed[k-1];

@@ -8,6 +8,8 @@ module cfr_phase (
   // the pass keeps several copies of this strobe because one would fan out
   // to thousands of flip-flops and miss the clock. Each copy counts on its
   // own feedback, so synthesis does not merge them.
+  // A load follows phase 1, and phase comes back to 1 only through 2 and 0,
+  // so loads are at least three cycles apart; the pass relies on that.
   logic [1:0] phase, next;
   assign next = in_tick || phase == 2'd2 ? 2'd0 : phase + 2'd1;
 

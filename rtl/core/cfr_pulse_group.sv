@@ -39,6 +39,15 @@ module cfr_pulse_group
     else
       phase <= phase + 2'd1;
 
+  // second counter for the operand selects, which would otherwise share the
+  // fan-out of the sample select
+  logic [1:0] operand_phase;
+  always_ff @(posedge clk)
+    if (rst || in_tick || operand_phase == 2'd2)
+      operand_phase <= '0;
+    else
+      operand_phase <= operand_phase + 2'd1;
+
   logic [1:0] tag [8];
   always_ff @(posedge clk)
     if (rst)
@@ -52,7 +61,7 @@ module cfr_pulse_group
 
   // context j drives multipliers 2j (I) and 2j + 1 (Q)
   logic [CONTEXTS-1:0][3:0]               read_index;
-  logic [CONTEXTS-1:0]                    centre;
+  logic [CONTEXTS-1:0]                    centre, live;
   logic [2*CONTEXTS-1:0][11:0]            c1, c2;
   logic [CONTEXTS-1:0][11:0]              h2;
   logic [31:0]                            x1, x2, x3, x4, x5, x6;
@@ -70,24 +79,27 @@ module cfr_pulse_group
         h2[j] <= centre[j] ? pulse_centre : pulse_half[read_index[j]];
   end
 
+  // the amplitude is taken whole and zeroed one stage later from a local
+  // flag, so that the tap decode does not drive the reset of the operands
   always_ff @(posedge clk)
     if (rst) begin
       read_index <= '0;
       centre <= '0;
+      live <= '0;
       {c1, c2} <= '0;
       {x1, x2, x3, x4, x5, x6} <= '0;
     end else begin
       for (int j = 0; j < CONTEXTS; j++) begin
-        logic live;
-        int   s;
-        s = pick(phase);
-        live = enable && tap_live[s][j];
+        int s;
+        s = pick(operand_phase);
+        live[j] <= enable && tap_live[s][j];
         read_index[j] <= tap_fold[s][j][3:0];
         centre[j] <= tap_fold[s][j][4];
-        c1[2*j] <= live ? amp_i[s][j] : '0;
-        c1[2*j+1] <= live ? amp_q[s][j] : '0;
+        c1[2*j] <= amp_i[s][j];
+        c1[2*j+1] <= amp_q[s][j];
+        c2[2*j] <= live[j] ? c1[2*j] : '0;
+        c2[2*j+1] <= live[j] ? c1[2*j+1] : '0;
       end
-      c2 <= c1;
       x1 <= x[pick(phase)];
       x2 <= x1;
       x3 <= x2;

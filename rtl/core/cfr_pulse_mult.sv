@@ -9,45 +9,53 @@ module cfr_pulse_mult (
   logic [15:0] row_c;
   assign row_c = 16'(c);
 
-  // three chains of four rows of h, the row of h[11] subtracted
-  logic [2:0][15:0] chain;
+  // four chains of three rows of h, the row of h[11] subtracted, so that no
+  // more than two carry chains follow each other in either stage
+  logic [3:0][15:0] chain;
 
-  for (genvar g = 0; g < 3; g++) begin : g_chain
+  for (genvar g = 0; g < 4; g++) begin : g_chain
     // row k leaves the k bits below it unchanged, so its adder starts at bit k
-    logic [15:0] first, step1, step2, step3;
+    logic [15:0] first, step1, step2;
 
-    assign first = h[4*g] ? row_c : 16'd0;
+    assign first = h[3*g] ? row_c : 16'd0;
     assign step1[0] = first[0];
     assign step2[1:0] = step1[1:0];
-    assign step3[2:0] = step2[2:0];
 
-    cfr_and_add #(.WIDTH(15)) add1 (.a(first[15:1]), .b(row_c[14:0]), .en(h[4*g+1]), .sum(step1[15:1]));
-    cfr_and_add #(.WIDTH(14)) add2 (.a(step1[15:2]), .b(row_c[13:0]), .en(h[4*g+2]), .sum(step2[15:2]));
-    cfr_and_add #(.WIDTH(13), .SUBTRACT(g == 2)) add3 (
-      .a(step2[15:3]), .b(row_c[12:0]), .en(h[4*g+3]), .sum(step3[15:3])
+    cfr_and_add #(.WIDTH(15)) add1 (.a(first[15:1]), .b(row_c[14:0]), .en(h[3*g+1]), .sum(step1[15:1]));
+    cfr_and_add #(.WIDTH(14), .SUBTRACT(g == 3)) add2 (
+      .a(step1[15:2]), .b(row_c[13:0]), .en(h[3*g+2]), .sum(step2[15:2])
     );
 
     always_ff @(posedge clk)
       if (rst)
         chain[g] <= '0;
       else
-        chain[g] <= step3;
+        chain[g] <= step2;
   end
 
-  // chain g carries weight 16^g, and the low bits of each sum pass through
-  logic [19:0] upper;
-  logic [15:0] top;
+  // chain g carries weight 8^g. Chains 0 and 1 and chains 2 and 3 are added
+  // in pairs, then the pair sums 64 apart, and the low bits of each sum pass
+  // through.
+  logic [16:0] low, high;
+  logic [17:0] top;
 
-  cfr_and_add #(.WIDTH(20)) combine1 (
-    .a  (20'(signed'(chain[0][15:4]))),
-    .b  (20'(signed'(chain[1]))),
+  cfr_and_add #(.WIDTH(17)) combine_low (
+    .a  (17'(signed'(chain[0][15:3]))),
+    .b  (17'(signed'(chain[1]))),
     .en (1'b1),
-    .sum(upper)
+    .sum(low)
   );
 
-  cfr_and_add #(.WIDTH(16)) combine2 (
-    .a  (upper[19:4]),
-    .b  (chain[2]),
+  cfr_and_add #(.WIDTH(17)) combine_high (
+    .a  (17'(signed'(chain[2][15:3]))),
+    .b  (17'(signed'(chain[3]))),
+    .en (1'b1),
+    .sum(high)
+  );
+
+  cfr_and_add #(.WIDTH(18)) combine_top (
+    .a  (18'(signed'(low[16:3]))),
+    .b  ({high[14:0], chain[2][2:0]}),
     .en (1'b1),
     .sum(top)
   );
@@ -56,6 +64,6 @@ module cfr_pulse_mult (
     if (rst)
       product <= '0;
     else
-      product <= {top, upper[3:0], chain[0][3:0]};
+      product <= {top, low[2:0], chain[0][2:0]};
 
 endmodule

@@ -9,6 +9,7 @@ module dpd_address
   input  logic                       in_released,
 
   output logic                       out_strobe,
+  output logic [2:0][STREAMS-1:0]    out_strobe_replica,
   output logic [STREAMS-1:0][15:0]   out_i,
   output logic [STREAMS-1:0][15:0]   out_q,
   output logic [STREAMS-1:0][7:0]    out_address,
@@ -215,9 +216,33 @@ module dpd_address
     end
 
   // collect the four pairs of a tick
-  entry_t last_entry;
+  // The pair decode is registered beside the last root stage and copied per
+  // group of output registers, and the strobe leaves in one copy per history
+  // group of the engine, so that no single net drives the 1,300 enables.
+  entry_t           next_entry;
+  entry_t           last_entry;
+  logic [PAIRS-1:0] collect_i_replica;
+  logic [PAIRS-1:0] collect_q_replica;
+  logic [PAIRS-1:0] collect_address_replica;
+  logic             strobe_ahead_replica;
 
+  assign next_entry = root_entry[ROOT_STAGES - 2];
   assign last_entry = root_entry[ROOT_STAGES - 1];
+
+  always_ff @(posedge dpd_clk)
+    if (dpd_rst) begin
+      collect_i_replica <= '0;
+      collect_q_replica <= '0;
+      collect_address_replica <= '0;
+      strobe_ahead_replica <= 1'b0;
+    end else begin
+      for (int p = 0; p < PAIRS; p++) begin
+        collect_i_replica[p] <= next_entry.valid && next_entry.pair == 2'(p);
+        collect_q_replica[p] <= next_entry.valid && next_entry.pair == 2'(p);
+        collect_address_replica[p] <= next_entry.valid && next_entry.pair == 2'(p);
+      end
+      strobe_ahead_replica <= next_entry.valid && next_entry.pair == 2'(PAIRS - 1);
+    end
 
   always_ff @(posedge dpd_clk)
     if (dpd_rst) begin
@@ -231,22 +256,38 @@ module dpd_address
       out_gap <= 1'b0;
       out_released <= 1'b0;
     end else begin
-      out_strobe <= last_entry.valid && last_entry.pair == 2'(PAIRS - 1);
-      if (last_entry.valid) begin
+      out_strobe <= strobe_ahead_replica;
+      for (int p = 0; p < PAIRS; p++)
         for (int s = 0; s < 2; s++) begin
-          out_i[2 * last_entry.pair + s] <= last_entry.i[s];
-          out_q[2 * last_entry.pair + s] <= last_entry.q[s];
-          out_address[2 * last_entry.pair + s] <=
-            root_clamp[ROOT_STAGES - 1][s] ? 8'hFF : root_value[ROOT_STAGES - 1][s];
+          if (collect_i_replica[p])
+            out_i[2 * p + s] <= last_entry.i[s];
+          if (collect_q_replica[p])
+            out_q[2 * p + s] <= last_entry.q[s];
+          if (collect_address_replica[p])
+            out_address[2 * p + s] <=
+              root_clamp[ROOT_STAGES - 1][s] ? 8'hFF : root_value[ROOT_STAGES - 1][s];
         end
-        if (last_entry.pair == 2'(PAIRS - 1)) begin
-          out_bank <= last_entry.bank;
-          out_frame <= last_entry.frame;
-          out_frame_start <= last_entry.frame_start;
-          out_gap <= last_entry.gap;
-          out_released <= last_entry.released;
-        end
+      if (collect_address_replica[PAIRS - 1]) begin
+        out_bank <= last_entry.bank;
+        out_frame <= last_entry.frame;
+        out_frame_start <= last_entry.frame_start;
+        out_gap <= last_entry.gap;
+        out_released <= last_entry.released;
       end
     end
+
+  // one register per copy, because yosys merges equal bits of one register
+  // even when they are kept
+  for (genvar k = 0; k < 3 * STREAMS; k++) begin : strobe_copy
+    logic strobe_replica;
+
+    always_ff @(posedge dpd_clk)
+      if (dpd_rst)
+        strobe_replica <= 1'b0;
+      else
+        strobe_replica <= strobe_ahead_replica;
+
+    assign out_strobe_replica[k / STREAMS][k % STREAMS] = strobe_replica;
+  end
 
 endmodule

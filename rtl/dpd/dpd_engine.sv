@@ -25,6 +25,7 @@ module dpd_engine
 
   // amplitude addresses
   logic                     address_strobe;
+  logic [2:0][STREAMS-1:0]  address_strobe_replica;
   logic [STREAMS-1:0][15:0] address_i;
   logic [STREAMS-1:0][15:0] address_q;
   logic [STREAMS-1:0][7:0]  address_value;
@@ -40,25 +41,27 @@ module dpd_engine
     .in_tick,
     .in_strobe,
     .in_released,
-    .out_strobe      (address_strobe),
-    .out_i           (address_i),
-    .out_q           (address_q),
-    .out_address     (address_value),
-    .out_bank        (address_bank),
-    .out_frame       (address_frame),
-    .out_frame_start (address_frame_start),
-    .out_gap         (address_gap),
-    .out_released    (address_released)
+    .out_strobe         (address_strobe),
+    .out_strobe_replica (address_strobe_replica),
+    .out_i              (address_i),
+    .out_q              (address_q),
+    .out_address        (address_value),
+    .out_bank           (address_bank),
+    .out_frame          (address_frame),
+    .out_frame_start    (address_frame_start),
+    .out_gap            (address_gap),
+    .out_released       (address_released)
   );
 
   // sample history per stream, newest first
   // It is not cleared at a release. The release unit plays at least three
-  // zero ticks before every release, and they clear it.
+  // zero ticks before every release, and they clear it. Each stream shifts on
+  // its own strobe copies, one for I, one for Q and one for the addresses.
   logic [STREAMS-1:0][3:0][15:0] history_i;
   logic [STREAMS-1:0][3:0][15:0] history_q;
   logic [STREAMS-1:0][3:0][7:0]  history_address;
   logic [STREAMS-1:0]            history_bank;
-  logic                          start;
+  logic [STREAMS-1:0]            start_replica;
 
   always_ff @(posedge dpd_clk)
     if (dpd_rst) begin
@@ -66,16 +69,19 @@ module dpd_engine
       history_q <= '0;
       history_address <= '0;
       history_bank <= '0;
-      start <= 1'b0;
+      start_replica <= '0;
     end else begin
-      start <= address_strobe;
-      if (address_strobe)
-        for (int s = 0; s < STREAMS; s++) begin
+      start_replica <= address_strobe_replica[2];
+      for (int s = 0; s < STREAMS; s++) begin
+        if (address_strobe_replica[0][s])
           history_i[s] <= {history_i[s][2:0], address_i[s]};
+        if (address_strobe_replica[1][s])
           history_q[s] <= {history_q[s][2:0], address_q[s]};
+        if (address_strobe_replica[2][s]) begin
           history_address[s] <= {history_address[s][2:0], address_value[s]};
           history_bank[s] <= address_bank[s];
         end
+      end
     end
 
   // table writes from the host port
@@ -99,7 +105,6 @@ module dpd_engine
   // engines
   // In variant B the older taps of an antenna alternate between its even
   // and odd stream, so each engine takes them from its partner.
-  logic [STREAMS-1:0]        engine_valid;
   logic [STREAMS-1:0][15:0]  engine_i;
   logic [STREAMS-1:0][15:0]  engine_q;
 
@@ -129,7 +134,7 @@ module dpd_engine
     dpd_stream stream_unit (
       .dpd_clk,
       .dpd_rst,
-      .start,
+      .start         (start_replica[s]),
       .bank          (history_bank[s]),
       .tap_i,
       .tap_q,
@@ -138,14 +143,16 @@ module dpd_engine
       .table_write   (table_write[s]),
       .table_address,
       .table_data,
-      .out_valid     (engine_valid[s]),
       .out_i         (engine_i[s]),
       .out_q         (engine_q[s])
     );
   end
 
   // sideband alongside the engines
+  // The output strobe travels here as well, because the engines keep their
+  // own valid chains and an AND over all of them would span the device.
   typedef struct packed {
+    logic               strobe;
     logic [STREAMS-1:0] bank;
     logic [7:0]         frame;
     logic               frame_start;
@@ -160,7 +167,7 @@ module dpd_engine
       for (int k = 0; k < LATENCY; k++)
         sideband[k] <= '0;
     end else begin
-      sideband[0] <= '{address_bank, address_frame, address_frame_start, address_gap, address_released};
+      sideband[0] <= '{address_strobe, address_bank, address_frame, address_frame_start, address_gap, address_released};
       for (int k = 1; k < LATENCY; k++)
         sideband[k] <= sideband[k - 1];
     end
@@ -179,7 +186,7 @@ module dpd_engine
     out_tick.gap = tail.gap;
   end
 
-  assign out_strobe = &engine_valid;
+  assign out_strobe = tail.strobe;
   assign out_released = tail.released;
 
 endmodule

@@ -48,13 +48,49 @@ module dpd_regs
   localparam logic [15:0] TRIM_I         = 16'h0010;
   localparam logic [15:0] TRIM_Q         = 16'h0018;
 
-  logic        write;
-  logic        owned;
-  logic [31:0] read_value;
-  logic [15:0] slip_count;
-  logic [15:0] loss_count;
+  localparam int DACS = STREAMS / 2;
+
+  // write decode, one registered strobe per register
+  logic               write;
+  logic               write_release_delay, write_hold_frames, write_enable_mask;
+  logic               write_nominal_phase, clear_slip, clear_loss;
+  logic [STREAMS-1:0] write_trim_i, write_trim_q;
 
   assign write = cfg_valid && cfg_write;
+
+  always_ff @(posedge dpd_clk)
+    if (dpd_rst) begin
+      write_release_delay <= 1'b0;
+      write_hold_frames   <= 1'b0;
+      write_enable_mask   <= 1'b0;
+      write_nominal_phase <= 1'b0;
+      clear_slip          <= 1'b0;
+      clear_loss          <= 1'b0;
+      write_trim_i        <= '0;
+      write_trim_q        <= '0;
+    end else begin
+      write_release_delay <= write && cfg_addr == RELEASE_DELAY;
+      write_hold_frames   <= write && cfg_addr == HOLD_FRAMES;
+      write_enable_mask   <= write && cfg_addr == PA_ENABLE_MASK;
+      write_nominal_phase <= write && cfg_addr == NOMINAL_PHASE;
+      clear_slip          <= write && cfg_addr == SLIP_COUNT;
+      clear_loss          <= write && cfg_addr == LOSS_COUNT;
+      for (int s = 0; s < STREAMS; s++) begin
+        write_trim_i[s] <= write && cfg_addr == TRIM_I + 16'(s);
+        write_trim_q[s] <= write && cfg_addr == TRIM_Q + 16'(s);
+      end
+    end
+
+  // write data, one copy for the control registers and one for the trims of
+  // each DAC, which sit beside its formatter
+  logic [11:0]           control_replica;
+  logic [DACS-1:0][16:0] trim_replica;
+
+  always_ff @(posedge dpd_clk) begin
+    control_replica <= cfg_wdata[11:0];
+    for (int d = 0; d < DACS; d++)
+      trim_replica[d] <= cfg_wdata[16:0];
+  end
 
   // power-on only
   /* verilator lint_off PROCASSINIT */
@@ -64,26 +100,10 @@ module dpd_regs
   assign nominal_phase = nominal_value;
 
   always_ff @(posedge dpd_clk)
-    if (!dpd_rst && write && cfg_addr == NOMINAL_PHASE)
-      nominal_value <= cfg_wdata[1:0];
+    if (!dpd_rst && write_nominal_phase)
+      nominal_value <= control_replica[1:0];
 
-  // control and trim, written one cycle after the request so that the
-  // decode and the trim registers beside the DAC formatters each get a cycle
-  logic        write_held;
-  logic [15:0] addr_held;
-  logic [16:0] wdata_held;
-
-  always_ff @(posedge dpd_clk)
-    if (dpd_rst) begin
-      write_held <= 1'b0;
-      addr_held <= '0;
-      wdata_held <= '0;
-    end else begin
-      write_held <= write;
-      addr_held <= cfg_addr;
-      wdata_held <= cfg_wdata[16:0];
-    end
-
+  // control and trim
   always_ff @(posedge dpd_clk)
     if (dpd_rst) begin
       release_delay <= 12'(RELEASE_DELAY_RESET);
@@ -93,22 +113,25 @@ module dpd_regs
         trim_i[s] <= 17'(GAIN_UNITY);
         trim_q[s] <= '0;
       end
-    end else if (write_held) begin
-      if (addr_held == RELEASE_DELAY)
-        release_delay <= wdata_held[11:0];
-      if (addr_held == HOLD_FRAMES)
-        hold_frames <= wdata_held[7:0];
-      if (addr_held == PA_ENABLE_MASK)
-        enable_mask <= wdata_held[7:0];
+    end else begin
+      if (write_release_delay)
+        release_delay <= control_replica;
+      if (write_hold_frames)
+        hold_frames <= control_replica[7:0];
+      if (write_enable_mask)
+        enable_mask <= control_replica[7:0];
       for (int s = 0; s < STREAMS; s++) begin
-        if (addr_held == TRIM_I + 16'(s))
-          trim_i[s] <= wdata_held;
-        if (addr_held == TRIM_Q + 16'(s))
-          trim_q[s] <= wdata_held;
+        if (write_trim_i[s])
+          trim_i[s] <= trim_replica[s / 2];
+        if (write_trim_q[s])
+          trim_q[s] <= trim_replica[s / 2];
       end
     end
 
   // event counters, saturating, cleared by a write
+  logic [15:0] slip_count;
+  logic [15:0] loss_count;
+
   function automatic logic [15:0] count(input logic [15:0] value, input logic event_seen,
                                         input logic clear);
     if (clear)
@@ -123,32 +146,61 @@ module dpd_regs
       slip_count <= '0;
       loss_count <= '0;
     end else begin
-      slip_count <= count(slip_count, slip_event, write && cfg_addr == SLIP_COUNT);
-      loss_count <= count(loss_count, loss_event, write && cfg_addr == LOSS_COUNT);
+      slip_count <= count(slip_count, slip_event, clear_slip);
+      loss_count <= count(loss_count, loss_event, clear_loss);
     end
 
-  // read mux
+  // read tree, first level
+  logic                  owned, trim_range;
+  logic [15:0]           status_value, status_word;
+  logic [DACS-1:0][16:0] trim_word;
+  logic                  answer, read_status;
+  logic [DACS-1:0]       read_trim;
+
+  assign trim_range = cfg_addr[15:4] == 12'h001;
+  assign owned = trim_range || (cfg_addr[15:4] == 12'h000 && cfg_addr[3:0] <= RELEASE_FILL[3:0]);
+
   always_comb begin
-    owned = 1'b1;
-    read_value = '0;
-    case (cfg_addr)
-      DPD_STATUS:     read_value = 32'({enables_up, guard_hit, held, muted, armed});
-      RELEASE_DELAY:  read_value = 32'(release_delay);
-      HOLD_FRAMES:    read_value = 32'(hold_frames);
-      SLIP_COUNT:     read_value = 32'(slip_count);
-      LOSS_COUNT:     read_value = 32'(loss_count);
-      MARKER_PHASE:   read_value = 32'(marker_phase);
-      NOMINAL_PHASE:  read_value = 32'(nominal_value);
-      PA_ENABLE_MASK: read_value = 32'(enable_mask);
-      RELEASE_FRAME:  read_value = 32'(release_frame);
-      RELEASE_FILL:   read_value = 32'(release_fill);
-      default:
-        if (cfg_addr[15:4] == 12'h001)
-          read_value = cfg_addr[3] ? 32'(signed'(trim_q[cfg_addr[2:0]]))
-                                   : 32'(signed'(trim_i[cfg_addr[2:0]]));
-        else
-          owned = 1'b0;
+    case (cfg_addr[3:0])
+      DPD_STATUS[3:0]:     status_value = 16'({enables_up, guard_hit, held, muted, armed});
+      RELEASE_DELAY[3:0]:  status_value = 16'(release_delay);
+      HOLD_FRAMES[3:0]:    status_value = 16'(hold_frames);
+      SLIP_COUNT[3:0]:     status_value = slip_count;
+      LOSS_COUNT[3:0]:     status_value = loss_count;
+      MARKER_PHASE[3:0]:   status_value = 16'(marker_phase);
+      NOMINAL_PHASE[3:0]:  status_value = 16'(nominal_value);
+      PA_ENABLE_MASK[3:0]: status_value = 16'(enable_mask);
+      RELEASE_FRAME[3:0]:  status_value = 16'(release_frame);
+      RELEASE_FILL[3:0]:   status_value = 16'(release_fill);
+      default:             status_value = '0;
     endcase
+  end
+
+  always_ff @(posedge dpd_clk)
+    if (dpd_rst) begin
+      answer      <= 1'b0;
+      read_status <= 1'b0;
+      read_trim   <= '0;
+      status_word <= '0;
+      trim_word   <= '0;
+    end else begin
+      answer      <= cfg_valid && owned;
+      read_status <= cfg_valid && !cfg_write && owned && !trim_range;
+      for (int d = 0; d < DACS; d++) begin
+        read_trim[d] <= cfg_valid && !cfg_write && trim_range && cfg_addr[2:1] == 2'(d);
+        trim_word[d] <= cfg_addr[3] ? trim_q[{2'(d), cfg_addr[0]}] : trim_i[{2'(d), cfg_addr[0]}];
+      end
+      status_word <= status_value;
+    end
+
+  // answer, a cycle after the first level
+  logic [31:0] read_value;
+
+  always_comb begin
+    read_value = read_status ? 32'(status_word) : '0;
+    for (int d = 0; d < DACS; d++)
+      if (read_trim[d])
+        read_value = read_value | 32'(signed'(trim_word[d]));
   end
 
   always_ff @(posedge dpd_clk)
@@ -156,8 +208,8 @@ module dpd_regs
       cfg_ready <= 1'b0;
       cfg_rdata <= '0;
     end else begin
-      cfg_ready <= cfg_valid && owned;
-      cfg_rdata <= (cfg_valid && owned && !cfg_write) ? read_value : '0;
+      cfg_ready <= answer;
+      cfg_rdata <= read_value;
     end
 
 endmodule

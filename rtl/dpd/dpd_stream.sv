@@ -13,7 +13,6 @@ module dpd_stream (
   input  logic [8:0]             table_address,
   input  logic [33:0]            table_data,
 
-  output logic                   out_valid,
   output logic signed [15:0]     out_i,
   output logic signed [15:0]     out_q
 );
@@ -23,22 +22,24 @@ module dpd_stream (
   // tap slots
   // Tap k is handled in cycle k after start, while the history is still
   // stable. Each table answers only in its own slot and the others read as
-  // zero through the output reset, so an OR replaces the gain mux.
-  logic [2:0] slot;
-  logic [11:0] stage_valid;
+  // zero through the output reset, so an OR replaces the gain mux. The slot
+  // and valid chains are named as replicas so that every engine keeps its
+  // own and they are not merged into one net that crosses the device.
+  logic [2:0]  slot_replica;
+  logic [11:0] valid_replica;
 
   always_ff @(posedge dpd_clk)
     if (dpd_rst) begin
-      slot <= '0;
-      stage_valid <= '0;
+      slot_replica <= '0;
+      valid_replica <= '0;
     end else begin
-      slot <= {slot[1:0], start};
-      stage_valid <= {stage_valid[10:0], start};
+      slot_replica <= {slot_replica[1:0], start};
+      valid_replica <= {valid_replica[10:0], start};
     end
 
   logic [3:0] active;
 
-  assign active = {slot[2:0], start};
+  assign active = {slot_replica[2:0], start};
 
   // gain tables, {I, Q} at {bank, index}
   logic [3:0][33:0] table_read;
@@ -76,22 +77,20 @@ module dpd_stream (
       gain <= table_held[0] | table_held[1] | table_held[2] | table_held[3];
     end
 
-  // The sample select is registered from the slot one cycle ahead. yosys
-  // merges the slot registers of all eight engines, so this select reaches
-  // every engine over a long route.
-  logic [1:0] sample_slot;
+  // sample select, registered from the slot one cycle ahead
+  logic [1:0] sample_slot_replica;
 
   always_ff @(posedge dpd_clk)
     if (dpd_rst)
-      sample_slot <= '0;
-    else if (slot[1])
-      sample_slot <= 2'd3;
-    else if (slot[0])
-      sample_slot <= 2'd2;
+      sample_slot_replica <= '0;
+    else if (slot_replica[1])
+      sample_slot_replica <= 2'd3;
+    else if (slot_replica[0])
+      sample_slot_replica <= 2'd2;
     else if (start)
-      sample_slot <= 2'd1;
+      sample_slot_replica <= 2'd1;
     else
-      sample_slot <= '0;
+      sample_slot_replica <= '0;
 
   logic signed [15:0] sample_i;
   logic signed [15:0] sample_q;
@@ -117,6 +116,8 @@ module dpd_stream (
   logic signed [34:0] part_im;
   logic signed [36:0] sum_re;
   logic signed [36:0] sum_im;
+  logic               seed_re_replica;
+  logic               seed_im_replica;
 
   always_ff @(posedge dpd_clk)
     if (dpd_rst) begin
@@ -139,9 +140,11 @@ module dpd_stream (
       part_im <= '0;
       sum_re <= '0;
       sum_im <= '0;
+      seed_re_replica <= 1'b0;
+      seed_im_replica <= 1'b0;
     end else begin
-      sample_i <= tap_i[sample_slot];
-      sample_q <= tap_q[sample_slot];
+      sample_i <= tap_i[sample_slot_replica];
+      sample_q <= tap_q[sample_slot_replica];
 
       waiting_i <= sample_i;
       waiting_q <= sample_q;
@@ -161,9 +164,11 @@ module dpd_stream (
       part_re <= 35'(k1_held) - 35'(k3_held);
       part_im <= 35'(k1_held) + 35'(k2_held);
 
-      // the rounding constant seeds each sum
-      sum_re <= (stage_valid[7] ? 37'sd8192 : sum_re) + 37'(part_re);
-      sum_im <= (stage_valid[7] ? 37'sd8192 : sum_im) + 37'(part_im);
+      // the rounding constant seeds each sum, one select copy per sum
+      seed_re_replica <= valid_replica[6];
+      seed_im_replica <= valid_replica[6];
+      sum_re <= (seed_re_replica ? 37'sd8192 : sum_re) + 37'(part_re);
+      sum_im <= (seed_im_replica ? 37'sd8192 : sum_im) + 37'(part_im);
     end
 
   dsp_multiply #(.A_WIDTH(17), .B_WIDTH(17)) multiply_k1 (
@@ -199,15 +204,11 @@ module dpd_stream (
 
   always_ff @(posedge dpd_clk)
     if (dpd_rst) begin
-      out_valid <= 1'b0;
       out_i <= '0;
       out_q <= '0;
-    end else begin
-      out_valid <= stage_valid[11];
-      if (stage_valid[11]) begin
-        out_i <= saturate(sum_re[36:14]);
-        out_q <= saturate(sum_im[36:14]);
-      end
+    end else if (valid_replica[11]) begin
+      out_i <= saturate(sum_re[36:14]);
+      out_q <= saturate(sum_im[36:14]);
     end
 
 endmodule

@@ -25,22 +25,30 @@ module mute_ramp (
   // the last word of a tick leaves the ODDRX2F 17 cycles after its strobe
   localparam int DRAIN_CYCLES = 20;
 
+  // tail_active, ramp_closed and ramp_full are flags kept beside gap_tail and
+  // ramp_gain, so that the ramp step needs no compare of its own
   logic [6:0] gap_tail;
+  logic       tail_active;
+  logic       ramp_full;
   logic       mute;
 
-  assign mute = !released || !run || seq_mute || gap || gap_tail != '0;
-  assign ramp_closed = ramp_gain == '0;
+  assign mute = !released || !run || seq_mute || gap || tail_active;
 
   always_ff @(posedge dpd_clk)
-    if (dpd_rst)
+    if (dpd_rst) begin
       gap_tail <= '0;
-    else if (strobe) begin
-      if (!released)
+      tail_active <= 1'b0;
+    end else if (strobe) begin
+      if (!released) begin
         gap_tail <= '0;
-      else if (gap)
+        tail_active <= 1'b0;
+      end else if (gap) begin
         gap_tail <= 7'(GAP_TAIL);
-      else if (gap_tail != '0)
+        tail_active <= 1'b1;
+      end else if (tail_active) begin
         gap_tail <= gap_tail - 1'b1;
+        tail_active <= gap_tail != 7'd1;
+      end
     end
 
   // output mute and enables
@@ -49,13 +57,20 @@ module mute_ramp (
   always_ff @(posedge dpd_clk or posedge dpd_rst)
     if (dpd_rst) begin
       ramp_gain <= '0;
+      ramp_closed <= 1'b1;
+      ramp_full <= 1'b0;
       muted <= 1'b1;
     end else if (strobe) begin
       muted <= mute;
-      if (mute)
+      if (mute) begin
         ramp_gain <= ramp_closed ? ramp_gain : ramp_gain - 1'b1;
-      else
-        ramp_gain <= (ramp_gain == 6'(RAMP_TICKS)) ? ramp_gain : ramp_gain + 1'b1;
+        ramp_closed <= ramp_closed || ramp_gain == 6'd1;
+        ramp_full <= 1'b0;
+      end else begin
+        ramp_gain <= ramp_full ? ramp_gain : ramp_gain + 1'b1;
+        ramp_closed <= 1'b0;
+        ramp_full <= ramp_full || ramp_gain == 6'(RAMP_TICKS - 1);
+      end
     end
 
   always_ff @(posedge dpd_clk or posedge dpd_rst)

@@ -18,6 +18,9 @@ module tick_fifo
 );
 
   localparam int DEPTH = 2 ** DEPTH_LOG2;
+  localparam int TICK_BITS = $bits(tick_t);
+  localparam int GROUP_BITS = 16;
+  localparam int GROUPS = (TICK_BITS + GROUP_BITS - 1) / GROUP_BITS;
 
   function automatic logic [DEPTH_LOG2:0] to_gray(input logic [DEPTH_LOG2:0] value);
     return value ^ (value >> 1);
@@ -31,9 +34,6 @@ module tick_fifo
     return result;
   endfunction
 
-  (* ram_style = "distributed" *)
-  tick_t memory [DEPTH];
-
   // write side
   // The write pointer is left out of loop_rst on purpose. A reset only stops
   // writes, so the Gray pointer never jumps and the reader sees no phantom
@@ -43,9 +43,12 @@ module tick_fifo
   logic [DEPTH_LOG2:0] write_gray = '0;
   /* verilator lint_on PROCASSINIT */
 
+  logic write;
+
+  assign write = in_strobe && !loop_rst;
+
   always_ff @(posedge loop_clk)
-    if (in_strobe && !loop_rst) begin
-      memory[write_binary[DEPTH_LOG2-1:0]] <= in_tick;
+    if (write) begin
       write_binary <= write_binary + 1'b1;
       write_gray <= to_gray(write_binary + 1'b1);
     end
@@ -72,6 +75,7 @@ module tick_fifo
   // made a cycle early against the pointer as it will be, and the load that
   // fans out to every head bit starts from registers only.
   logic [DEPTH_LOG2:0] read_binary;
+  logic [DEPTH_LOG2:0] read_gray;
   logic                available;
   logic                load;
 
@@ -79,31 +83,78 @@ module tick_fifo
     if (dpd_rst)
       available <= 1'b0;
     else
-      available <= read_binary != from_gray(write_gray_sync);
+      available <= read_gray != write_gray_sync;
 
   assign load = available && !head_new && (!head_valid || pop);
 
-  // A dpd reset flushes: the reader jumps to the pointer it sees.
+  // A dpd reset flushes: the reader jumps to the pointer it sees. The read
+  // pointer is kept in Gray code as well, so that the comparison needs no
+  // decode of the write pointer.
   always_ff @(posedge dpd_clk)
     if (dpd_rst) begin
       read_binary <= write_seen;
+      read_gray <= to_gray(write_seen);
       head_valid <= 1'b0;
       head_new <= 1'b0;
     end else begin
       head_new <= load;
-      if (load)
+      if (load) begin
         read_binary <= read_binary + 1'b1;
+        read_gray <= to_gray(read_binary + 1'b1);
+      end
       if (load)
         head_valid <= 1'b1;
       else if (pop)
         head_valid <= 1'b0;
     end
 
-  always_ff @(posedge dpd_clk)
-    if (dpd_rst)
-      head <= '0;
-    else if (load)
-      head <= memory[read_binary[DEPTH_LOG2-1:0]];
+  // array and head in groups of 16 bits
+  // Every group has its own copies of the read pointer and of the load
+  // terms, so that no single net reaches all 138 LUT-RAMs or all 274 head
+  // enables. Each copy follows its master exactly, so a group runs on its
+  // own load and only pop is shared.
+  for (genvar g = 0; g < GROUPS; g++) begin : group
+    localparam int LOW = g * GROUP_BITS;
+    localparam int WIDTH = (TICK_BITS - LOW < GROUP_BITS) ? TICK_BITS - LOW : GROUP_BITS;
+
+    (* ram_style = "distributed" *)
+    logic [WIDTH-1:0] memory [DEPTH];
+
+    always_ff @(posedge loop_clk)
+      if (write)
+        memory[write_binary[DEPTH_LOG2-1:0]] <= in_tick[LOW +: WIDTH];
+
+    logic [DEPTH_LOG2-1:0] read_replica;
+    logic                  available_replica;
+    logic                  new_replica;
+    logic                  valid_replica;
+    logic                  group_load;
+    logic [WIDTH-1:0]      head_part;
+
+    assign group_load = available_replica && !new_replica && (!valid_replica || pop);
+
+    always_ff @(posedge dpd_clk)
+      if (dpd_rst) begin
+        read_replica <= write_seen[DEPTH_LOG2-1:0];
+        available_replica <= 1'b0;
+        new_replica <= 1'b0;
+        valid_replica <= 1'b0;
+        head_part <= '0;
+      end else begin
+        available_replica <= read_gray != write_gray_sync;
+        new_replica <= group_load;
+        if (group_load)
+          valid_replica <= 1'b1;
+        else if (pop)
+          valid_replica <= 1'b0;
+        if (group_load) begin
+          read_replica <= read_replica + 1'b1;
+          head_part <= memory[read_replica];
+        end
+      end
+
+    assign head[LOW +: WIDTH] = head_part;
+  end
 
   always_ff @(posedge dpd_clk)
     if (dpd_rst)

@@ -40,6 +40,9 @@ module tick_release
   localparam int TICKS_PER_FRAME = 20;
   localparam int LOSS_CYCLES = 160;
   localparam int DEPTH = 2 ** DEPTH_LOG2;
+  localparam int TICK_BITS = $bits(tick_t);
+  localparam int GROUP_BITS = 16;
+  localparam int GROUPS = (TICK_BITS + GROUP_BITS - 1) / GROUP_BITS;
 
   // The marker strobe comes MARKER_LATENCY after the resolved cycle and the
   // output strobe two cycles after the decision. Delays below 27 are raised to
@@ -220,9 +223,13 @@ module tick_release
   // output
   // The decision is registered before it selects the 274 output bits. The
   // head it took is still at the FIFO head in the next cycle, because the pop
-  // is registered too.
+  // is registered too. The output enable and select are copied per group of
+  // 16 bits.
   logic               fire_held;
-  logic               take_held;
+  logic [GROUPS-1:0]  fire_copy;
+  logic [GROUPS-1:0]  ready_copy;
+  logic [GROUPS-1:0]  select_copy;
+  logic               take_select;
   logic               released_held;
   logic [STREAMS-1:0] zero_bank;
   tick_t              zero_tick;
@@ -249,7 +256,6 @@ module tick_release
       last_bank <= '0;
       pop <= 1'b0;
       fire_held <= 1'b0;
-      take_held <= 1'b0;
       released_held <= 1'b0;
       zero_bank <= '0;
       out_tick <= '0;
@@ -296,15 +302,15 @@ module tick_release
       end
 
       fire_held <= fire;
-      take_held <= take_head;
       released_held <= state == RUNNING || state == CLOSING || (release_now && head_is_start);
       zero_bank <= last_bank;
 
       out_strobe <= fire_held;
-      if (fire_held) begin
-        out_tick <= take_held ? head : zero_tick;
+      if (fire_held)
         out_released <= released_held;
-      end
+      for (int b = 0; b < TICK_BITS; b++)
+        if (fire_copy[b / GROUP_BITS])
+          out_tick[b] <= (ready_copy[b / GROUP_BITS] && select_copy[b / GROUP_BITS]) ? head[b] : zero_tick[b];
 
       // set at every release attempt, because a faulted one returns to HOLD
       // and the next release sets them again
@@ -319,7 +325,13 @@ module tick_release
           expected_frame <= expected_frame + 1'b1;
       end
 
-      if (state == ARMED && !count_zero) begin
+      // The count matters only while armed, so it is loaded in every other
+      // state, which keeps the arming decision out of its 12 bits.
+      if (state != ARMED) begin
+        delay_count <= delay_start;
+        count_zero <= 1'b0;
+        count_low <= 1'b0;
+      end else if (!count_zero) begin
         delay_count <= delay_count - 1'b1;
         count_zero <= delay_count == 12'd1;
         count_low <= delay_count >= 12'd2 && delay_count <= 12'd8;
@@ -330,9 +342,6 @@ module tick_release
           if (arming) begin
             state <= ARMED;
             arm_frame <= marker_number;
-            delay_count <= delay_start;
-            count_zero <= 1'b0;
-            count_low <= 1'b0;
           end
 
         ARMED:
@@ -350,6 +359,34 @@ module tick_release
             state <= HOLD;
       endcase
     end
+
+  // take_head is head_ready && take_select. The two halves are copied
+  // separately and joined in the output LUT, so the copies take no more
+  // than two levels of logic.
+  assign take_select = ((state == RUNNING || state == CLOSING) && fire) || (release_now && start_match);
+
+  // one register set per group, because yosys merges equal bits of one
+  // register even when they are kept
+  for (genvar g = 0; g < GROUPS; g++) begin : output_group
+    logic fire_replica;
+    logic ready_replica;
+    logic select_replica;
+
+    always_ff @(posedge dpd_clk)
+      if (dpd_rst) begin
+        fire_replica <= 1'b0;
+        ready_replica <= 1'b0;
+        select_replica <= 1'b0;
+      end else begin
+        fire_replica <= fire;
+        ready_replica <= head_ready;
+        select_replica <= take_select;
+      end
+
+    assign fire_copy[g] = fire_replica;
+    assign ready_copy[g] = ready_replica;
+    assign select_copy[g] = select_replica;
+  end
 
   assign armed = state == ARMED || (state == RUNNING && !closing_pending);
   assign run = state == RUNNING && !closing_pending;

@@ -109,7 +109,24 @@ module host_bridge #(
 
   far_state_t  far_state;
   logic [2:0]  req_sync;
-  logic [$clog2(ANSWER_CYCLES+1)-1:0] far_waited;
+  logic [$clog2(ANSWER_CYCLES+2)-1:0] far_waited;
+  logic        answer_ready;
+  logic [31:0] answer_rdata;
+  logic        answered;
+
+  // the answer is registered where it enters the bridge, so the bridge's
+  // own decode never waits for the route from the domain's answer register;
+  // the wait ends a cycle later to keep the full window at the port
+  localparam int ANSWER_LAST = ANSWER_CYCLES + 1;
+
+  always_ff @(posedge far_clk)
+    if (far_rst) answer_ready <= 1'b0;
+    else         answer_ready <= cfg_ready;
+
+  always_ff @(posedge far_clk)
+    answer_rdata <= cfg_rdata;
+
+  assign answered = answer_ready || far_waited == ANSWER_LAST[$bits(far_waited)-1:0];
 
   // the synchronizer resets high, so a request held over the reset is
   // served only after it has been seen low
@@ -122,9 +139,9 @@ module host_bridge #(
   // the answer registers have no reset: a host synchronizer that still holds
   // the acknowledge of a far side just reset must find the answer unchanged
   always_ff @(posedge far_clk)
-    if (far_state == FAR_BUSY && (cfg_ready || far_waited == ANSWER_CYCLES[$bits(far_waited)-1:0])) begin
-      far_rdata <= cfg_ready ? cfg_rdata : '0;
-      far_error <= !cfg_ready;
+    if (far_state == FAR_BUSY && answered) begin
+      far_rdata <= answer_ready ? answer_rdata : '0;
+      far_error <= !answer_ready;
     end
 
   always_ff @(posedge far_clk)
@@ -150,7 +167,7 @@ module host_bridge #(
           end
         FAR_BUSY: begin
           far_waited <= far_waited + 1'b1;
-          if (cfg_ready || far_waited == ANSWER_CYCLES[$bits(far_waited)-1:0]) begin
+          if (answered) begin
             ack       <= 1'b1;
             far_state <= FAR_ACK;
           end

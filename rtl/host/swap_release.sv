@@ -20,9 +20,7 @@ module swap_release #(
   localparam logic [15:0] ADDRESS = 16'hF000;
 
   logic [STREAMS-1:0] last_bank, seen;
-  logic               hit;
-
-  assign hit = cfg_valid && cfg_addr == ADDRESS;
+  logic               hit, hit_read;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -35,17 +33,22 @@ module swap_release #(
       seen <= seen | done;
     end
 
-  // configuration answer, writes are taken and ignored
+  // configuration answer a cycle after the registered decode, writes are
+  // taken and ignored
   always_ff @(posedge clk)
     if (rst) begin
+      hit       <= 1'b0;
+      hit_read  <= 1'b0;
       cfg_ready <= 1'b0;
       cfg_rdata <= '0;
     end else begin
+      hit       <= cfg_valid && cfg_addr == ADDRESS;
+      hit_read  <= cfg_valid && cfg_addr == ADDRESS && !cfg_write;
       cfg_ready <= hit;
       cfg_rdata <= '0;
-      if (hit && !cfg_write) begin
-        cfg_rdata[STREAMS-1:0]   <= last_bank;
-        cfg_rdata[8 +: STREAMS]  <= seen;
+      if (hit_read) begin
+        cfg_rdata[STREAMS-1:0]  <= last_bank;
+        cfg_rdata[8 +: STREAMS] <= seen;
       end
     end
 

@@ -14,17 +14,20 @@ module link_lane #(
   localparam int FRAME_NIBBLES = 80;
 
   // bit history, newest bit in bit 0
-  logic [18:0] history;
+  logic [18:0] history, history_next;
+
+  assign history_next = {history[14:0], bits[0], bits[1], bits[2], bits[3]};
 
   always_ff @(posedge clk)
-    history <= {history[14:0], bits[0], bits[1], bits[2], bits[3]};
+    history <= history_next;
 
-  // sync word at each of the four bit offsets
+  // sync word at each of the four bit offsets, compared on the history of
+  // the next cycle and registered, so that the match leaves a flip-flop
   logic [3:0] match;
 
-  always_comb
+  always_ff @(posedge clk)
     for (int offset = 0; offset < 4; offset++)
-      match[offset] = history[offset +: 16] == SYNC_WORD;
+      match[offset] <= history_next[offset +: 16] == SYNC_WORD;
 
   typedef enum logic [1:0] {HUNT, CONFIRM, LOCKED} state_t;
 

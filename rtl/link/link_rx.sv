@@ -290,20 +290,30 @@ module link_rx #(
         bad_frames <= bad_frames + 32'd1;
     end
 
+  // The read word is selected in every cycle and masked by a registered read
+  // flag at the port, because the address decode driving the reset of all 32
+  // read data bits missed the clock at full size. The answer still leaves one
+  // cycle after the request.
+  logic        read_hit;
+  logic [31:0] read_word;
+
   always_ff @(posedge clk)
     if (rst) begin
       cfg_ready <= 1'b0;
-      cfg_rdata <= '0;
+      read_hit <= 1'b0;
     end else begin
       cfg_ready <= cfg_valid && owned;
-      cfg_rdata <= '0;
-      if (cfg_valid && owned && !cfg_write)
-        case (cfg_addr[1:0])
-          2'd0: cfg_rdata <= {19'd0, aligned, 7'd0, frame_lock};
-          2'd1: cfg_rdata <= bad_frames;
-          2'd2: cfg_rdata <= frames;
-          default: cfg_rdata <= {16'd0, last_number};
-        endcase
+      read_hit <= cfg_valid && owned && !cfg_write;
     end
+
+  always_ff @(posedge clk)
+    case (cfg_addr[1:0])
+      2'd0: read_word <= {19'd0, aligned, 7'd0, frame_lock};
+      2'd1: read_word <= bad_frames;
+      2'd2: read_word <= frames;
+      default: read_word <= {16'd0, last_number};
+    endcase
+
+  assign cfg_rdata = read_hit ? read_word : '0;
 
 endmodule

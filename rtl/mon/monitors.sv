@@ -42,6 +42,21 @@ module monitors
   assign cfg_stream    = cfg_histogram ? cfg_addr[12:10] : 3'(cfg_addr[5:2] - 4'd4);
   assign cfg_bin       = cfg_addr[9:1];
 
+  // MON_CTRL writes pass a registered strobe and a copy of the data kept
+  // beside the control registers
+  logic        control_write;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [11:0] control_replica;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge dpd_clk) begin
+    if (dpd_rst) control_write <= 1'b0;
+    else         control_write <= cfg_valid && cfg_write && cfg_control;
+  end
+
+  always_ff @(posedge dpd_clk)
+    control_replica <= cfg_wdata[11:0];
+
   always_ff @(posedge dpd_clk) begin
     if (dpd_rst) begin
       window_log2      <= 5'd16;
@@ -51,15 +66,13 @@ module monitors
       clear_histograms <= 1'b0;
       clear_peaks      <= 1'b0;
     end else begin
-      clear_histograms <= 1'b0;
-      clear_peaks      <= 1'b0;
-      if (cfg_valid && cfg_write && cfg_control) begin
-        window_log2      <= cfg_wdata[4:0];
-        window_last      <= window_end(cfg_wdata[4:0]);
-        histogram_run    <= cfg_wdata[8];
-        histogram_freeze <= cfg_wdata[9];
-        clear_histograms <= cfg_wdata[10];
-        clear_peaks      <= cfg_wdata[11];
+      clear_histograms <= control_write && control_replica[10];
+      clear_peaks      <= control_write && control_replica[11];
+      if (control_write) begin
+        window_log2      <= control_replica[4:0];
+        window_last      <= window_end(control_replica[4:0]);
+        histogram_run    <= control_replica[8];
+        histogram_freeze <= control_replica[9];
       end
     end
   end
@@ -100,14 +113,6 @@ module monitors
   // the last clear write (bin 511) meets the first update read after the clear
   assign clear_ending = clear_pipe[3] && !clear_pipe[2];
 
-  // peak clear, a cycle late with the peaks
-  logic peak_clearing;
-
-  always_ff @(posedge dpd_clk) begin
-    if (dpd_rst) peak_clearing <= 1'b0;
-    else         peak_clearing <= clear_peaks;
-  end
-
   // energy per stream, one multiplier over two cycles
   logic [3:0] phase;
 
@@ -130,6 +135,14 @@ module monitors
 
     always_ff @(posedge dpd_clk)
       reset_replica <= dpd_rst;
+
+    // peak clear, a cycle late with the peaks, one copy per stream
+    logic clear_replica;
+
+    always_ff @(posedge dpd_clk) begin
+      if (dpd_rst) clear_replica <= 1'b0;
+      else         clear_replica <= clear_peaks;
+    end
 
     always_ff @(posedge dpd_clk) begin
       if (reset_replica) begin
@@ -207,11 +220,11 @@ module monitors
 
     always_ff @(posedge dpd_clk) begin
       if (reset_replica) peak_greater <= 1'b0;
-      else               peak_greater <= peak_clearing ? energy != 32'd0 : energy > peak[stream];
+      else               peak_greater <= clear_replica ? energy != 32'd0 : energy > peak[stream];
     end
 
     always_ff @(posedge dpd_clk) begin
-      if (reset_replica || peak_clearing)
+      if (reset_replica || clear_replica)
         peak[stream] <= '0;
       else if (power_valid && peak_greater)
         peak[stream] <= energy_delayed;
@@ -296,27 +309,57 @@ module monitors
   end
 
   // register answers
+  // Histogram accesses other than a frozen read are answered at once with
+  // zero, and every other access from a registered decode.
+  logic        answer_now, power_read, histogram_read;
+  logic        control_access, control_read, power_write;
+  logic        power_pending;
   logic        histogram_pending;
-  logic [1:0]  power_pending;
   logic [3:0]  histogram_wait;
-  logic        read_high;
-  logic [1:0]  read_word;
-  logic [2:0]  read_stream;
-  logic [31:0] power_word, histogram_selected;
+  logic        answer_power, answer_histogram;
+  logic        stream_upper;
+  logic [31:0] control_word;
+  logic [1:0][31:0] power_half, histogram_half;
 
-  // answer words, selected a cycle ahead of cfg_rdata
-  always_ff @(posedge dpd_clk) begin
-    if (dpd_rst) begin
-      power_word         <= '0;
-      histogram_selected <= '0;
-    end else begin
-      case (read_word)
-        2'd0:    power_word <= power_latched[read_stream][31:0];
-        2'd1:    power_word <= {16'd0, power_latched[read_stream][47:32]};
-        default: power_word <= peak[read_stream];
-      endcase
-      histogram_selected <= read_high ? {28'd0, histogram_word[read_stream][35:32]}
-                                      : histogram_word[read_stream][31:0];
+  assign answer_now     = cfg_valid && cfg_histogram && (cfg_write || !histogram_freeze);
+  assign power_read     = cfg_valid && cfg_power && !cfg_write;
+  assign histogram_read = cfg_valid && cfg_histogram && !cfg_write && histogram_freeze;
+  assign control_word   = {22'd0, histogram_freeze, histogram_run, 3'd0, window_log2};
+
+  // answer words, one half of the streams each, selected a cycle ahead of
+  // cfg_rdata by their own copies of the request
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    logic [1:0] word_replica;
+    logic [1:0] stream_replica;
+    logic       high_replica;
+
+    always_ff @(posedge dpd_clk) begin
+      if (dpd_rst) begin
+        word_replica   <= '0;
+        stream_replica <= '0;
+        high_replica   <= 1'b0;
+      end else if (histogram_read) begin
+        stream_replica <= cfg_stream[1:0];
+        high_replica   <= cfg_addr[0];
+      end else if (power_read) begin
+        word_replica   <= cfg_addr[1:0];
+        stream_replica <= cfg_stream[1:0];
+      end
+    end
+
+    always_ff @(posedge dpd_clk) begin
+      if (dpd_rst) begin
+        power_half[half]     <= '0;
+        histogram_half[half] <= '0;
+      end else begin
+        case (word_replica)
+          2'd0:    power_half[half] <= power_latched[{1'(half), stream_replica}][31:0];
+          2'd1:    power_half[half] <= {16'd0, power_latched[{1'(half), stream_replica}][47:32]};
+          default: power_half[half] <= peak[{1'(half), stream_replica}];
+        endcase
+        histogram_half[half] <= high_replica ? {28'd0, histogram_word[{1'(half), stream_replica}][35:32]}
+                                             : histogram_word[{1'(half), stream_replica}][31:0];
+      end
     end
   end
 
@@ -324,55 +367,50 @@ module monitors
     if (dpd_rst) begin
       cfg_ready         <= 1'b0;
       cfg_rdata         <= '0;
+      control_access    <= 1'b0;
+      control_read      <= 1'b0;
+      power_write       <= 1'b0;
+      power_pending     <= 1'b0;
       histogram_pending <= 1'b0;
-      power_pending     <= '0;
       histogram_wait    <= '0;
-      read_high         <= 1'b0;
-      read_word         <= '0;
-      read_stream       <= '0;
+      answer_power      <= 1'b0;
+      answer_histogram  <= 1'b0;
+      stream_upper      <= 1'b0;
       host_bin          <= '0;
     end else begin
-      cfg_ready     <= 1'b0;
-      cfg_rdata     <= '0;
-      power_pending <= {power_pending[0], 1'b0};
+      control_access <= cfg_valid && cfg_control;
+      control_read   <= cfg_valid && cfg_control && !cfg_write;
+      power_write    <= cfg_valid && cfg_power && cfg_write;
+
+      // the power and peak words trail the energy by a cycle, so their
+      // answer is taken a cycle after the request
+      power_pending <= power_read;
+      answer_power  <= power_pending;
 
       // A frozen read is answered nine cycles after the request. It waits
       // for the writes of every update decided up to two cycles after the
       // request, which land four cycles after their decision, and two
       // registers follow the EBR.
-      if (cfg_valid && cfg_histogram && !cfg_write && histogram_freeze) begin
+      answer_histogram <= 1'b0;
+      if (histogram_read) begin
         histogram_pending <= 1'b1;
         histogram_wait    <= 4'd8;
-        read_high         <= cfg_addr[0];
-        read_stream       <= cfg_stream;
         host_bin          <= cfg_bin;
-
-      // the power and peak words trail the energy by a cycle, so their
-      // answer is taken a cycle after the request
-      end else if (cfg_valid && cfg_power && !cfg_write) begin
-        power_pending <= 2'b01;
-        read_word     <= cfg_addr[1:0];
-        read_stream   <= cfg_stream;
-
-      end else if (cfg_valid && (cfg_control || cfg_power || cfg_histogram)) begin
-        cfg_ready <= 1'b1;
-        if (!cfg_write && cfg_control)
-          cfg_rdata <= {22'd0, histogram_freeze, histogram_run, 3'd0, window_log2};
-      end
-
-      if (power_pending[1]) begin
-        cfg_ready <= 1'b1;
-        cfg_rdata <= power_word;
-      end
-
-      if (histogram_pending) begin
+      end else if (histogram_pending) begin
         histogram_wait <= histogram_wait - 4'd1;
-        if (histogram_wait == 4'd0) begin
+        if (histogram_wait == 4'd1)
+          answer_histogram <= 1'b1;
+        if (histogram_wait == 4'd0)
           histogram_pending <= 1'b0;
-          cfg_ready         <= 1'b1;
-          cfg_rdata         <= histogram_selected;
-        end
       end
+
+      if (histogram_read || power_read)
+        stream_upper <= cfg_stream[2];
+
+      cfg_ready <= answer_now || control_access || power_write || answer_power || answer_histogram;
+      cfg_rdata <= (control_read ? control_word : '0)
+                 | (answer_power ? power_half[stream_upper] : '0)
+                 | (answer_histogram ? histogram_half[stream_upper] : '0);
     end
   end
 

@@ -119,44 +119,79 @@ module obs_unit
   logic [31:0] reference_data;
 
   logic       trigger_write, status_read;
-  logic [1:0] status_pending;
+  logic [2:0] status_pending;
 
   assign trigger_write = dpd_cfg_valid && dpd_cfg_write && dpd_cfg_addr == 16'h0200 && dpd_cfg_wdata[0];
   assign status_read   = dpd_cfg_valid && !dpd_cfg_write && dpd_cfg_addr == 16'h0201;
 
-  // stream selection, set by the CAP_CTRL write with one copy per point
-  logic [2:0] first_in_replica, second_in_replica, first_out_replica, second_out_replica;
-  logic [2:0] first_written;
+  // stream selection, set by the CAP_CTRL write with one copy per point and
+  // half of the streams
+  logic [2:0] first_written, second_written;
+  logic [1:0] first_in_low_replica, first_in_high_replica, second_in_low_replica, second_in_high_replica;
+  logic [1:0] first_out_low_replica, first_out_high_replica, second_out_low_replica, second_out_high_replica;
+  logic       first_upper_replica, second_upper_replica;
 
-  assign first_written = dpd_cfg_wdata[4] ? {dpd_cfg_wdata[3:2], 1'b0} : dpd_cfg_wdata[3:1];
+  assign first_written  = dpd_cfg_wdata[4] ? {dpd_cfg_wdata[3:2], 1'b0} : dpd_cfg_wdata[3:1];
+  assign second_written = first_written + 3'd1;
 
   // source pipeline
   // Every input of the capture, the trigger write and the counted tick
-  // included, passes the same two stages, so the capture takes exactly the
-  // ticks it took without them. The crossing toggle stays undelayed to keep
-  // the observation record in place against the written trigger.
+  // included, passes the same three stages, so the capture takes exactly the
+  // ticks it took without them. The first stage selects a stream within each
+  // half, the second the half, and the third the point. The crossing toggle
+  // stays undelayed to keep the observation record in place against the
+  // written trigger.
+  logic [31:0] in_first_low, in_first_high, in_second_low, in_second_high;
+  logic [31:0] out_first_low, out_first_high, out_second_low, out_second_high;
+  logic        first_upper, second_upper;
   logic [31:0] in_first, in_second, out_first, out_second;
-  logic        in_tick_early, out_tick_early;
-  logic        output_early, pair_early, trigger_early;
+  logic        in_tick_early, out_tick_early, in_tick_late, out_tick_late;
+  logic        output_early, output_late, pair_early, pair_late, trigger_early, trigger_late;
   logic [31:0] source_first, source_second;
   logic        source_tick, count_tick;
   logic        source_pair, source_trigger;
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [31:0] pick(input tick_t tick, input logic upper, input logic [1:0] stream);
+    return {tick.i[{upper, stream}], tick.q[{upper, stream}]};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
   always_ff @(posedge dpd_clk) begin
     if (dpd_rst) begin
-      in_first      <= '0;
-      in_second     <= '0;
-      out_first     <= '0;
-      out_second    <= '0;
-      source_first  <= '0;
-      source_second <= '0;
+      in_first_low    <= '0;
+      in_first_high   <= '0;
+      in_second_low   <= '0;
+      in_second_high  <= '0;
+      out_first_low   <= '0;
+      out_first_high  <= '0;
+      out_second_low  <= '0;
+      out_second_high <= '0;
+      first_upper     <= 1'b0;
+      second_upper    <= 1'b0;
+      in_first        <= '0;
+      in_second       <= '0;
+      out_first       <= '0;
+      out_second      <= '0;
+      source_first    <= '0;
+      source_second   <= '0;
     end else begin
-      in_first      <= {predistorter_in.i[first_in_replica], predistorter_in.q[first_in_replica]};
-      in_second     <= {predistorter_in.i[second_in_replica], predistorter_in.q[second_in_replica]};
-      out_first     <= {predistorter_out.i[first_out_replica], predistorter_out.q[first_out_replica]};
-      out_second    <= {predistorter_out.i[second_out_replica], predistorter_out.q[second_out_replica]};
-      source_first  <= output_early ? out_first : in_first;
-      source_second <= output_early ? out_second : in_second;
+      in_first_low    <= pick(predistorter_in, 1'b0, first_in_low_replica);
+      in_first_high   <= pick(predistorter_in, 1'b1, first_in_high_replica);
+      in_second_low   <= pick(predistorter_in, 1'b0, second_in_low_replica);
+      in_second_high  <= pick(predistorter_in, 1'b1, second_in_high_replica);
+      out_first_low   <= pick(predistorter_out, 1'b0, first_out_low_replica);
+      out_first_high  <= pick(predistorter_out, 1'b1, first_out_high_replica);
+      out_second_low  <= pick(predistorter_out, 1'b0, second_out_low_replica);
+      out_second_high <= pick(predistorter_out, 1'b1, second_out_high_replica);
+      first_upper     <= first_upper_replica;
+      second_upper    <= second_upper_replica;
+      in_first        <= first_upper ? in_first_high : in_first_low;
+      in_second       <= second_upper ? in_second_high : in_second_low;
+      out_first       <= first_upper ? out_first_high : out_first_low;
+      out_second      <= second_upper ? out_second_high : out_second_low;
+      source_first    <= output_late ? out_first : in_first;
+      source_second   <= output_late ? out_second : in_second;
     end
   end
 
@@ -164,9 +199,14 @@ module obs_unit
     if (dpd_rst) begin
       in_tick_early  <= 1'b0;
       out_tick_early <= 1'b0;
+      in_tick_late   <= 1'b0;
+      out_tick_late  <= 1'b0;
       output_early   <= 1'b0;
+      output_late    <= 1'b0;
       pair_early     <= 1'b0;
+      pair_late      <= 1'b0;
       trigger_early  <= 1'b0;
+      trigger_late   <= 1'b0;
       source_tick    <= 1'b0;
       count_tick     <= 1'b0;
       source_pair    <= 1'b0;
@@ -174,13 +214,18 @@ module obs_unit
     end else begin
       in_tick_early  <= predistorter_in_tick;
       out_tick_early <= predistorter_out_tick;
+      in_tick_late   <= in_tick_early;
+      out_tick_late  <= out_tick_early;
       output_early   <= reference_output;
+      output_late    <= output_early;
       pair_early     <= reference_pair;
+      pair_late      <= pair_early;
       trigger_early  <= trigger_write;
-      source_tick    <= output_early ? out_tick_early : in_tick_early;
-      count_tick     <= in_tick_early;
-      source_pair    <= pair_early;
-      source_trigger <= trigger_early;
+      trigger_late   <= trigger_early;
+      source_tick    <= output_late ? out_tick_late : in_tick_late;
+      count_tick     <= in_tick_late;
+      source_pair    <= pair_late;
+      source_trigger <= trigger_late;
     end
   end
 
@@ -189,10 +234,16 @@ module obs_unit
       reference_stream   <= '0;
       reference_pair     <= 1'b0;
       reference_output   <= 1'b0;
-      first_in_replica   <= 3'd0;
-      second_in_replica  <= 3'd1;
-      first_out_replica  <= 3'd0;
-      second_out_replica <= 3'd1;
+      first_in_low_replica    <= 2'd0;
+      first_in_high_replica   <= 2'd0;
+      second_in_low_replica   <= 2'd1;
+      second_in_high_replica  <= 2'd1;
+      first_out_low_replica   <= 2'd0;
+      first_out_high_replica  <= 2'd0;
+      second_out_low_replica  <= 2'd1;
+      second_out_high_replica <= 2'd1;
+      first_upper_replica     <= 1'b0;
+      second_upper_replica    <= 1'b0;
       reference_running  <= 1'b0;
       reference_done     <= 1'b0;
       reference_index    <= '0;
@@ -214,11 +265,11 @@ module obs_unit
       if (count_tick)
         tick_count <= tick_count + 16'd1;
 
-      // the capture state trails the bus by the two source stages, so
-      // CAP_REF_STATUS is answered two cycles later with the state it would
+      // the capture state trails the bus by the three source stages, so
+      // CAP_REF_STATUS is answered three cycles later with the state it would
       // have had at the request
-      status_pending <= {status_pending[0], status_read};
-      if (status_pending[1]) begin
+      status_pending <= {status_pending[1:0], status_read};
+      if (status_pending[2]) begin
         dpd_cfg_ready <= 1'b1;
         dpd_cfg_rdata <= {reference_written[1], reference_running, 14'd0, reference_start};
       end
@@ -231,10 +282,16 @@ module obs_unit
           reference_stream   <= dpd_cfg_wdata[3:1];
           reference_pair     <= dpd_cfg_wdata[4];
           reference_output   <= dpd_cfg_wdata[5];
-          first_in_replica   <= first_written;
-          second_in_replica  <= first_written + 3'd1;
-          first_out_replica  <= first_written;
-          second_out_replica <= first_written + 3'd1;
+          first_in_low_replica    <= first_written[1:0];
+          first_in_high_replica   <= first_written[1:0];
+          second_in_low_replica   <= second_written[1:0];
+          second_in_high_replica  <= second_written[1:0];
+          first_out_low_replica   <= first_written[1:0];
+          first_out_high_replica  <= first_written[1:0];
+          second_out_low_replica  <= second_written[1:0];
+          second_out_high_replica <= second_written[1:0];
+          first_upper_replica     <= first_written[2];
+          second_upper_replica    <= second_written[2];
         end
       end
 

@@ -91,3 +91,71 @@ on the even stream. Same flow, 123 MHz, seed 1:
 | B       | 11,729 | 13,741 | 17  | 28   | 145.7             | 138.7            |
 
 The worst path of both variants is still inside the pulse multiplier.
+
+## Full-size fan-out fixes
+
+The full-size routed runs missed `loop_clk` in variant A (88.9 MHz against
+92.16 MHz) and kept little margin in variant B (99.9 MHz). The worst path of
+both ran from the history write pointer through the read address of the
+sample history into the write data of the delay line:
+
+```
+Info:   clk-to-q  0.40  0.40 Source pass1.history_wp_TRELLIS_FF_Q_2.Q
+Info:    routing  4.24  4.63 Net pass1.history_wp[2] (84,66) -> (79,69)
+Info:    routing  4.42  9.23 Net pass1.history.1.3_RAD_1[3] (79,69) -> (78,66)
+Info:    routing  1.77 11.18 Net pass1.x_last[112] (78,66) -> (74,73)
+```
+
+Each pointer bit had about 130 loads over all the LUT RAM of the history. The
+other paths near the period were the tap decode of the contexts (10.75 ns),
+the third row of a pulse product chain (10.72 ns), the history read into
+`start_x` (10.45 ns) and the operand zeroing of a pulse group, whose 24
+flip-flops took the tap decode on their reset (9.2 ns). The changes keep every
+port cycle as it was:
+
+- The history is one memory per stream with its own write, peak and last
+  pointers (20 loads a bit). The pointers count on their own feedback, so
+  synthesis keeps the eight copies apart. Both taps are read into registers
+  in every cycle. Loads are at least three cycles apart, so the cycle before a
+  load already reads what the load cycle would.
+- The next position and tap of each context are worked out in two registered
+  steps between loads, and the load only takes the result.
+- A pulse product is four chains of three rows instead of three of four, so
+  neither stage of the multiplier has more than two carry chains in series.
+- A pulse group takes the amplitude whole and zeroes it one stage later from a
+  registered live flag. A second slot counter drives the operand selects.
+- The enable of the delayed bank (275 loads) uses one full flag per stream.
+- The register read word is selected by the low address bits in every cycle
+  and masked at the port by a registered hit.
+
+Note that registers with the same input are merged by synthesis even when
+their name marks them as replicas. Only copies with their own feedback, as
+above, stay apart.
+
+Both versions were run in the same flow (seed 1, static placer, 123 MHz),
+the first on the committed sources:
+
+| Variant | Version | LUT4   | FF     | EBR | MULT | Fmax (MHz) |
+|---------|---------|--------|--------|-----|------|------------|
+| A       | before  | 12,809 | 10,532 | 18  | 30   | 133.35     |
+| A       | after   | 13,040 | 11,577 | 18  | 30   | 137.87     |
+| B       | before  | 12,510 | 9,304  | 17  | 28   | 138.97     |
+| B       | after   | 13,119 | 10,405 | 17  | 28   | 138.56     |
+
+The worst path out of context is now in the predictor lanes, which these
+changes leave alone: the `|p|^2` adder in variant A (7.25 ns) and the
+predictor table read into `sel_g0` in variant B. The Fmax therefore says
+little about the changed paths. Their latest arrivals, in ns:
+
+| Variant | Version | history to `start_x` | delay line | tap decode | pulse product | delayed bank |
+|---------|---------|----------------------|------------|------------|---------------|--------------|
+| A       | before  | 5.24                 | 5.16       | 5.99       | 6.83          | 4.80         |
+| A       | after   | 2.64                 | 3.52       | 3.44       | 5.80          | 3.38         |
+| B       | before  | 4.94                 | 4.69       | 6.83       | 7.05          | 4.73         |
+| B       | after   | 3.89                 | 3.38       | 5.37       | 6.27          | 3.34         |
+
+The unit testbench passes unchanged in both variants. Out of context is a weak
+proxy because the full-size misses come from routing distance, and the
+full-size runs have not been repeated. The predictor lanes (`sel_g0`,
+`sel_g1`, the address magnitude) were not changed, because their inputs must
+be valid in the first cycle after a load.

@@ -136,3 +136,74 @@ edge feeds its retiming register on the rising edge, nextpnr reports that
 half-cycle path as the marker_clk critical path, and the check takes it for
 a crossing that the log does not list. The path routed in 0.56 ns. Only
 seed 1 was run on the final netlist.
+
+## Fan-out for the full-size runs
+
+The full-size routed runs of the whole design failed dpd_clk (variant A
+77.7 MHz, variant B 81.6 MHz against 122.88 MHz). In the predistorter the
+late endpoints were on nets whose loads were spread over a large part of the
+device, which the out-of-context runs above do not show:
+
+```
+A  12.87  1289 dpd.engine.address_strobe
+A  11.11   100 dpd.engine.address_unit.out_q_TRELLIS_FF_Q_CE
+A   9.24     1 dpd.engine.engine[1].stream_unit.part_re_CCU2C_A1_S1[36]
+B  12.26     1 dpd.fifo.memory.0.6_DO_1_LUT4_C_Z[148]
+B   9.54   276 dpd.release_unit.fire_held
+B   8.29   276 dpd.fifo.load
+```
+
+(arrival in ns, loads, net). The causes and changes, none of which moves a
+port by a cycle:
+
+| Net (full size)                        | Cause                                           | Change |
+|----------------------------------------|-------------------------------------------------|--------|
+| `engine.address_strobe`, 1,289 loads   | one strobe enables the history of all streams   | 24 strobe copies, one per stream for I, Q and addresses, and `start` one per engine |
+| `address_unit.out_q` enable, 100 loads | pair decode of the last root stage, then a LUT  | decode registered beside the last root stage, one copy per output group |
+| `part_re` carry into `sum_re`          | yosys merged the valid chains of the eight engines, so one `stage_valid[7]` selected the seed in every engine | valid and slot chains named as replicas so that every engine keeps its own, and one seed select per sum; the engine strobe travels in the sideband in place of an AND over the engines |
+| `fifo.read_binary` into the LUT-RAMs   | one read address to all 138 DPR16X4             | array in 18 groups of 16 bits, each with its own read pointer and load terms |
+| `fifo.load`, 276 loads                 | one load to every head bit                      | each group loads on its own copies of `available`, `head_new` and `head_valid`, and only `pop` is shared |
+| `release_unit.fire_held`, 276 loads    | one enable and select for every output bit      | `fire`, `head_ready` and the rest of `take_head` registered once per group of 16 bits |
+| `delay_count`, `count_zero`            | arming decision in the load of the 12-bit count | count loaded from `delay_start` in every state but ARMED, where it alone is used |
+| `ramp_gain`                            | gap tail and gain compares in the step          | `tail_active`, `ramp_closed` and `ramp_full` kept as registers |
+
+yosys merges equal registers, and it merged equal bits of one register even
+where the flow kept them, so every copy is its own register in a generate
+loop and has `replica` in its name for the keep in flow/synth.tcl. The
+synthesized netlist holds all 24 strobe copies and the 18 copies of each
+FIFO and release term. The largest dpd_clk fan-out in these units is now 64
+loads (one strobe copy).
+
+Two paths that the copies made long were then shortened. The 18 FIFO
+`available` copies were fed from the Gray decode of the write pointer
+(6.45 ns in variant A, 155.1 MHz), so the read pointer is now also kept in
+Gray code and compared with the synchronized write pointer directly. The
+`take_head` copies came at the end of the release decision (6.20 ns in
+variant B, 161.4 MHz), so `head_ready` and the remaining select term are
+copied separately and joined in the output LUT.
+
+The unit testbenches pass unchanged on the final netlist source (`make
+unit-dpd`: engine A and B 3,906 each, formatter 3,600, release A and B 91
+each, dsp 4,000, none failed), and both lint targets are clean. The top-level
+testbench, case normal, passed in both variants (23 passed, 0 failed each)
+on the version of run 11, before the two changes above.
+
+| Run | Change                              | Variant | Seed | Fmax dpd_clk | Worst dpd_clk path                   | LUT4 (CCU2C as 2) | FF     |
+|-----|-------------------------------------|---------|------|--------------|--------------------------------------|-------------------|--------|
+| 10  | before                              | A       | 1    | 182.0 MHz    | `hold_frames` to `cfg_rdata`         | 9,815             | 12,604 |
+| 10  | before                              | B       | 1    | 167.6 MHz    | tick grid to the release state       | 9,823             | 12,124 |
+| 11  | copies                              | A       | 1    | 185.5 MHz    | FIFO `head_new` to the release state | 9,293             | 13,167 |
+| 11  | copies                              | B       | 1    | 160.5 MHz    | EBR output to `table_held`           | 9,292             | 12,687 |
+| 11  | copies                              | B       | 2    | 169.4 MHz    | formatter ramp input                 |                   |        |
+| 12  | 11, Gray compare, split take copies | A       | 1    | 178.9 MHz    | EBR output to `table_held`           | 9,388             | 13,183 |
+| 12  | 11, Gray compare, split take copies | B       | 1    | 174.9 MHz    | formatter ramp input                 | 9,336             | 12,712 |
+
+Runs 11 and 12 synthesized the tree as it stood, which includes the new
+request and write-decode registers of `dpd_regs`, so their LUT and register
+counts are not those of these changes alone. The EBR output path described
+above is still the one exposure of these units that depends on placement
+(4.10 to 4.26 ns clock-to-out). Out of context is only a weak guide here,
+because the failures addressed come from routing distance over the whole
+device. The full-size runs have not been repeated with these changes, and
+the top-level testbench was not run on the final version or on its other
+cases.

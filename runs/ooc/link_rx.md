@@ -41,3 +41,45 @@ Final figures (run 5, seed 1): 1,154 LUT4 cells (TRELLIS_COMB), 953
 flip-flops, 10 distributed RAM write ports (TRELLIS_RAMW), 0 EBR, 0
 MULT18X18D, no hold violation in `tools/pnrcheck.py`. The unit testbench was
 rerun after each change and passes.
+
+## Full-size paths
+
+The full-size routed runs met `link_clk` with little margin: 125.3 MHz in
+variant A and 127.7 MHz in variant B, against 122.88 MHz. In variant A the
+worst path ran from the bit history of lane 0 through the sync word compare
+and the offset select into the clock enable of `good_count` (8.0 ns, 3.2 ns of
+it on the first route). In variant B it ran from the address replica of the
+register pipeline through the ownership decode into the synchronous reset of
+all 32 read data bits (7.8 ns).
+
+```
+Info:   clk-to-q  0.40  0.40 Source link.receiver.lanes[0].aligner.history_TRELLIS_FF_Q_8.Q
+Info:    routing  3.24  3.64 Net link.receiver.lanes[0].aligner.history[3]
+...
+Info:    routing  0.53  7.98 Net link.receiver.lanes[0].aligner.good_count_TRELLIS_FF_Q_CE
+```
+
+Two changes keep every port cycle unchanged:
+
+- The lane compares the sync word on the history of the next cycle and
+  registers the four matches, so the lock state machine starts from
+  flip-flops.
+- The read word is selected by `cfg_addr[1:0]` in every cycle and masked at
+  the port by a registered read flag. The decode now drives one flip-flop
+  instead of the reset of 32, and the answer still leaves one cycle after the
+  request.
+
+Both versions were run out of context in the same flow (seed 1, static
+placer, `clk` at 164 MHz), the first on the committed sources:
+
+| Version | LUT4  | FF  | Fmax (MHz) | `good_count` (ns) | lane state (ns) | `offset` (ns) |
+|---------|-------|-----|------------|-------------------|-----------------|---------------|
+| before  | 1,191 | 956 | 187.48     | 5.11              | 5.33            | 4.86          |
+| after   | 1,187 | 977 | 202.96     | 4.09              | 4.56            | 2.46          |
+
+The last three columns are the latest arrival at those registers. The worst
+path afterwards is the deskew flush into a FIFO read pointer (4.93 ns). The
+unit testbench passes unchanged. Out of context is a weak proxy here because
+the full-size misses come from routing distance, and the full-size runs have
+not been repeated. The link is a shell module, so the shell netlist changes
+with it and the shell placement must be checked against the new netlist.

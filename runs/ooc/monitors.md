@@ -127,3 +127,55 @@ the clear before a peak compare ignored).
 The monitor section of the observation chapter still gives the old cycle
 counts for the histogram update and the frozen read, and its resource figures
 are those of the first version.
+
+## Register bus and clear strobes
+
+The full-size routes failed on the register side of this unit. In variant A,
+`window_last`, `histogram_run` and `histogram_freeze` arrived at 8.8 to
+9.4 ns against the 8.14 ns period, through the MON_CTRL address compare on
+the bus. In the routed netlist that compare hangs off the release watch's
+decode, because the request registers of the domain's bus stages had been
+merged into one set. The
+LSR of `clear_peaks` and `clear_histograms` arrived at 9.48 ns, `cfg_rdata` at
+8.96 ns through the same decode, and `power_word` at 8.45 ns from `read_word`.
+In variant B, `peak_greater` arrived at 9.74 ns behind the single
+`peak_clearing` register, which fed the compare and the reset of all eight
+peaks.
+
+A MON_CTRL write now passes a registered strobe (`control_write`) and a copy
+of the data (`control_replica`) before it reaches the control registers, so
+the control registers, the window end and the clear pulses load from two
+local registers. Each stream takes its own copy of the peak clear
+(`clear_replica`). MON_CTRL reads and writes, and MON_POWER writes, are
+answered from a registered decode, one cycle later than before. The power,
+peak and histogram words are selected in two halves of four streams, each
+half with its own copy of the word, stream and high-word selection loaded at
+the request, and the answer register takes the half. Power reads and frozen
+histogram reads are answered in the same cycle as before and return the same
+words. Histogram accesses other than a frozen read are still answered at once
+with zero, which the testbench checks. Run, freeze, window and the clears take
+effect one cycle later after a MON_CTRL write.
+
+Out of context, `make ooc UNIT=monitors CLOCKS="dpd_clk=164"`, seed 1. The
+last columns give the latest arrival at the named registers:
+
+| Run                          | dpd_clk   | LUT4  | FF    | `cfg_rdata` | `peak_greater` | power word |
+|------------------------------|-----------|-------|-------|-------------|----------------|------------|
+| 9 (as above, current tree)   | 178.7 MHz | 5,246 | 4,800 | 4.80 ns     | 5.18 ns        | 5.39 ns    |
+| 10 registered bus side       | 180.0 MHz | 5,255 | 4,893 | 3.20 ns     | 4.83 ns        | 4.80 ns    |
+
+The worst path is still the histogram EBR into `count_held` (5.56 ns, one LUT
+level). This is an out-of-context figure and says little about the full-size
+failures, which came from routing distance and fan-out. What changed for them
+is that no register of this unit is loaded through the bus decode any more,
+except the answer-at-once `cfg_ready` and the request registers of the frozen
+and power reads, and that the peak clear drives one stream per copy. The full
+design was not placed again.
+
+`make unit-obs` passed with an unchanged testbench (monitors_tb 64,916 checks
+passed, 0 failed, frozen reads answered in up to 10 cycles as before).
+
+The previous and the new RTL were also simulated side by side with random
+ticks, 3,000 power and peak reads during traffic (with peak clears among
+them) and 3,000 frozen histogram reads. All 6,009 answers matched in content
+and order.

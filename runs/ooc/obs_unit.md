@@ -140,3 +140,49 @@ over every input value (2^20 and 2^31).
 
 The full design was not placed again, so the routes from the predistorter
 to the new selection stages are not yet measured.
+
+## Third source stage
+
+The full-size routes failed on the reference selection. In variant B, 13
+endpoints of `in_first` arrived at up to 9.48 ns against the 8.14 ns period
+and 16 of `in_second` at 9.01 ns, and `source_first` and `source_second`
+followed at 8.88 ns. Each bit of `in_first` was an 8:1 selection over the
+predistorter ticks of all eight streams, which are spread over the core.
+
+The selection now takes three stages instead of two. The first selects a
+stream within each half of four streams, with its own copy of the selection
+per point and half (`first_in_low_replica` and so on). The second selects the
+half, and the third the point, as before. Every input of the capture (ticks,
+the output and pair bits, the trigger write and the tick counted for
+CAP_REF_STATUS) passes the extra stage, so the capture still takes the same
+ticks of the same stream and CAP_REF_STATUS holds the same count. The trigger
+toggle into adc_clk is still taken from the undelayed write. CAP_REF_STATUS is
+answered three cycles after the request instead of two, with the state as it
+stood at the request.
+
+Out of context, `make ooc RTL_FILES=tb/unit/obs/ooc/obs_ooc.f UNIT=obs_unit
+CLOCKS="adc_clk=164 dpd_clk=164 host_clk=82"`, seed 1:
+
+| Run                  | adc_clk   | dpd_clk   | host_clk  | LUT4  | FF    | latest selection arrival |
+|----------------------|-----------|-----------|-----------|-------|-------|--------------------------|
+| 6 (current tree)     | 183.7 MHz | 282.6 MHz | 137.0 MHz | 2,363 | 2,419 | 3.28 ns (`in_first`)     |
+| 7 third source stage | 196.0 MHz | 286.8 MHz | 136.7 MHz | 2,489 | 2,689 | 2.59 ns (`in_first_high`)|
+
+Out of context the predistorter ticks are ports, placed wherever nextpnr
+likes, so this figure does not show the full-size routes from the eight
+streams. The change there is one LUT level less behind each route and a
+selection register for each half. The adc_clk change is placement noise, no
+adc_clk logic changed. The full design was not placed again.
+
+`make unit-obs` passed with an unchanged testbench (obs_rx_tb 12,012,
+obs_unit_tb 28,227, monitors_tb 64,916 checks, none failed). obs_unit_tb
+counts one check per register access and polls the done bits, and each
+CAP_REF_STATUS poll takes a cycle longer, so it polls fewer times than the
+33,685 checks of the run before. Every record word matched its ticks and
+samples.
+
+The previous and the new RTL were also simulated side by side with random
+ticks, CAP_CTRL writes and triggers, CAP_REF_STATUS reads and dpd resets.
+The 28,901 reference EBR writes of the new unit matched those of the old one
+a cycle later, as did the capture state, and all 3,916 register answers
+matched in content and order.
