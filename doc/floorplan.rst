@@ -170,10 +170,14 @@ with a bound of a quarter period (2.03 ns), which nextpnr does not time, so
 the placer puts the samplers (``dpd.capture.sample_*`` and
 ``dpd.capture.marker_number``) beside the capture logic that they feed, up to
 3.75 ns of route from the marker registers (run record Routed runs, run 9).
-Before routing, the pre-route script ``flow/marker_samplers.py`` moves each
-sampler to the nearest tile that is empty of logic, measured from the cell
-that drives it, where it sits alone. A sampler sharing a tile with registers
-of other clocks could not be reached by its clock in the global router.
+Before routing, the pre-route script ``flow/marker_samplers.py`` moves the
+samplers, the marker number registers, the retiming registers and the
+aligned word, in that order, each into an empty slice next to the register
+that feeds it, in a tile whose other registers share its clock. A register fed
+through a LUT of its own slice stays. A sampler sharing a tile with registers
+of other clocks could not be reached by its clock in the global router, and
+moving the samplers alone lengthened the next stage (run record Routed runs,
+runs 10 and 11).
 
 A region of columns 16 to 21 and rows 2 to 35 beside the link region held the
 marker capture in earlier runs, but with it the static placer's legaliser did
@@ -184,13 +188,11 @@ region is now applied only in the reference run (the ``marker`` row of
 Results
 -------
 
-The runs are in the run record Shell floorplan and core regions. No run of the full
-design has routed yet, so the shell placement file does not exist and the
-shell placement check has not been run on routed variants. With router2 the
-unconstrained placement and the shell-region placement both reach a minimum
-of about 3,800 to 4,100 overused wires after 16 to 21 iterations and then
-diverge. The congestion is local: at the minimum of the unconstrained run of
-variant A, 83 % of the overuse lies in the hottest 10 % of the tiles and 76 %
-in the central window of columns 32 to 95 and rows 40 to 79, which is 26 % of
-the device. Tiles held by the observation captures, pass 2 and the host port
-carry the most overuse per tile when the placer puts them in the centre.
+With the multiplier rows both variants route on most seeds (run record Routed
+runs, runs 9 and 10). The reference run with the shell regions has not been
+made, so the shell placement file does not exist and the shell placement
+check has not been run on routed variants; the variant runs place the shell
+freely. Before the rows, router2 diverged on every placement of the full
+design after reaching a minimum of a few thousand overused wires, with the
+congestion in the band round the multiplier row that held both CFR passes
+(run record Shell floorplan and core regions, and Routed runs, run 9).

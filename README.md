@@ -56,92 +56,113 @@ Verilog, g++ (C++17), Python 3 with numpy.
 ## Status
 
 Figures name the run that made them; the runs are recorded under `runs/`.
-They come from the tree at commit 31e915e (the testbench and place and route
-figures) or from the earlier commits that their run records name (the model
-evaluation, the unit timing, the swap model check).
+The place and route, synthesis and testbench figures come from the tree at
+commit b4f532e, with the marker step of the flow as committed after it (run
+records Routed runs, runs 10 and 11, and Top-level testbench cases), the
+others from the earlier commits that their run records name (the model
+evaluation, the unit timing, the swap model check, coverage).
 
 | Target (source) | Status | Figure and run |
 |---|---|---|
 | PAR after the predistorter at most 7.5 dB at 0.01 % CCDF (requirements) | met in the model, both variants, both amplifier models | 7.38 to 7.42 dB, `make dsp-full`, 1,228,800 samples per variant, `runs/model/evaluation.md` |
 | EVM added by CFR under 4 % rms (requirements) | met in the model, both variants | 3.76 to 3.80 %, same run |
-| RTL matches the model sample for sample | met in simulation: all 12 top-level cases of each variant compare every DAC word of every stream with the model | `make sim-ci`, `runs/sim/top_cases.md` |
+| RTL matches the model sample for sample | met in simulation: all 16 top-level cases of each variant compare every DAC word of every stream with the model | `make sim-ci`, 32 runs, 840 checks, `runs/sim/top_cases.md`; CI run at b4f532e |
 | Link-to-DAC latency under 8 us, equal across antennas, the same after every reset | met in simulation: 5778.2 ns (A) and 4704.0 ns (B), the same after every relock and reset | link_loss, reset and phases cases, `runs/sim/top_cases.md` |
 | Loss: outputs at zero and enables low within 10 us | met in simulation | link_loss case, about 2.1 us from the link stopping (`release_tb`) |
-| Table swap without glitches | swap protocol model-checked; swap case passes in variant A | `make model`, `runs/model/swap_check.md`; swap case |
-| Every clock met with real I/O at full size, both variants | **not met**: neither variant routes yet | `runs/pnr/first_full_runs.md`, `runs/pnr/floorplan.md` |
-| Each unit a third faster than its clock out of context | met for every unit timed | `runs/ooc/` (e.g. cfr_pass 136.5 / 145.7 MHz against 123, dpd_engine 179.6 / 174.0 MHz against 164) |
-| Resources near the estimate (45,100 LUT, 128 RAM, 110 multipliers for A) | 24,520 LUT4 + 9,701 CCU2C, 54,393 FF, 111 EBR, 128 MULT18X18D (A); 23,698 + 9,643, 51,106 FF, 109 EBR, 124 MULT18X18D (B) | yosys `synth_ecp5 -nowidelut`, `runs/pnr/first_full_runs.md` run 3 |
-| Shell placement identical in both variants | shell netlist identical by construction (synthesized once); placement check built, no routed reference run yet | `flow/shell_check.py`, `doc/floorplan.rst` |
-| Planted faults caught by CI | 5 live rows, 1 equivalent, each caught by a named check | `tests/cases/faults.tsv`, `runs/faults/draw.md` |
-| Line coverage at least 90 % | 90.4 % (variant A, 2,626 of 2,905 lines) | `make cov`, before the latest dpd and link fixes |
-| CI within about twenty minutes | **not met**: place and route alone is stopped at 2,400 s per variant | `Makefile` ci target |
-
+| Table swap without glitches | swap protocol model-checked; swap, host reset and loop reset cases pass in both variants | `make model`, `runs/model/swap_check.md`; `runs/sim/top_cases.md` |
+| Every clock met with real I/O at full size, both variants | **not met**: both variants place and route; link_clk, adc_clk, loop_clk and host_clk meet their targets on every seed that routed in fewer than 100 router iterations, dpd_clk does not (best 117.15 MHz in B, 105.08 MHz in A, against 122.88) | `runs/pnr/routed_runs.md` runs 10 and 11 |
+| Every crossing within its bound in the routed delays | **not met**: the marker and lock paths from link_clk exceed the 2.03 ns bound by 0.13 to 1.5 ns | same runs |
+| Each unit a third faster than its clock out of context | met for every unit timed | `runs/ooc/` (e.g. cfr_pass 137.9 / 138.6 MHz against 123, dpd_path 178.9 / 174.9 MHz against 164) |
+| Resources near the estimate (45,100 LUT, 128 RAM, 110 multipliers for A) | 24,899 LUT4 + 9,657 CCU2C (44,213 LUT), 50,532 FF, 111 EBR, 128 MULT18X18D (A); 25,111 + 9,571 (44,253 LUT), 47,869 FF, 109 EBR, 124 MULT18X18D (B); 53,319 TRELLIS_COMB (64 %) placed in A | yosys `synth_ecp5 -nowidelut`, `doc/specification.rst`; run 10 |
+| Shell placement identical in both variants | shell netlist identical by construction (synthesized once); placement not shown, no reference run | `flow/shell_check.py`, `doc/floorplan.rst` |
+| Planted faults caught by CI | 5 live rows, 1 equivalent, each caught by a named check | `tests/cases/faults.tsv`, `runs/faults/draw.md`; CI run at b4f532e |
+| Line coverage at least 90 % | 90.4 % (variant A, 2,626 of 2,905 lines), on an older tree | `make cov`, before the fan-out and latest dpd and link changes |
+| CI within about twenty minutes | CI_STATUS | CI_FIG |
 
 ## Known issues
 
 Each entry is a missed target, a failing or unwritten test, or a weakness
 found on the way, with its cause.
 
-1. **No full-size place and route has routed, so no clock is shown met at
-   full size in either variant, no bitstream exists and the release seeds were
-   not run.** router2 comes down to between 2,700 and 5,400 overused wires after
-   about 20 iterations and then diverges. Three different attempts missed: the
-   placer and router settings (router1, router2, static and heap placers, heap
-   density 0.7), the resets moved to primary clock nets with every shell
-   product registered inside its multiplier, and shell regions in a floorplan
-   (core regions broke both placers' legalisers). The congestion is local:
-   76 % of the overuse sits in columns 32 to 95 by rows 40 to 79, where the two
-   CFR passes and the predistorter are placed, while the slice logic is 61 %
-   used. Best placement estimates, variant A: loop_clk 80.8 of 92.16 MHz,
-   dpd_clk 68.6 of 122.88, adc_clk 85.8 of 122.88 (`runs/pnr/first_full_runs.md`
-   run 3, `runs/pnr/floorplan.md`). The register bus pipelining that followed
-   has not been placed yet. CI reports these as listed misses
-   (`flow/known_misses.tsv`).
-2. **The two shell placements are not yet shown identical.** The shell netlist
+1. **dpd_clk misses 122.88 MHz at full size in both variants** (best 117.15
+   MHz in B, 105.08 MHz in A; run records Routed runs, runs 10 and 11). The
+   remaining paths are long routes of single nets: `dpd.engine.out_strobe` to
+   the four DAC formatters (10.6 ns of route in an 11.3 ns path, variant A
+   seed 1), the monitor enable `pd_out_strobe` to all eight monitor streams,
+   and the marker number capture to the release unit's hold count. Three
+   attempts have been made on this clock: the register bus and observation
+   pipelining (132efa5), the per-group copies of the high fan-out nets
+   (b4f532e), and the marker step of the flow. The formatter inputs need a
+   register stage beside each formatter, which adds one dpd_clk cycle to the
+   link-to-DAC latency and was not made.
+2. **The frame marker crossings exceed their bound** of a quarter period
+   (2.03 ns) on every seed, by 0.13 to 1.5 ns: the samplers, the marker number
+   capture and the lock synchronizer `dpd.capture.locked_meta`, which is fed
+   through a LUT and is not moved. The flow moves the samplers next to their
+   drivers before routing (`flow/marker_samplers.py`), but in the dense parts
+   of the device the nearest free slice is up to 26 tiles away. The marker
+   region that placed the capture beside the link stalled the static placer's
+   legaliser (run 9). These are listed misses of the flow's report check.
+3. **Routing depends on the seed.** Of eight runs in run 10, six routed
+   within 100 router2 iterations. B seed 2 needed 349 iterations and its
+   detours left loop_clk at 62.34 and host_clk at 53.42 MHz; A seeds 3 and 4
+   were diverging (1,312 and 2,353 overused wires, rising) when stopped. The release rule (the committed seed and one other pass) cannot
+   hold while dpd_clk misses, so `make release` fails and no release
+   bitstream is written; each run's design.bit is packed.
+4. **The two shell placements are not yet shown identical.** The shell netlist
    is the same in both variants by construction, and the placement check is
-   built and tested on the pin test design, but the reference placement needs
-   a routed run (item 1).
-3. **Resources above the estimate.** The CFR passes use about 23,700 LUTs
-   (LUT4 plus twice CCU2C) and 60 multipliers for both passes against 19,000
-   and 40, the design 128 multipliers against 110 and about 54,000 flip-flops.
-   Under the formats chapter the predictor and P2 alone need 64 products per
-   tick, at least 22 multipliers per pass, so the estimate's 40 for two passes
-   cannot be met without another arithmetic plan.
-4. **CI takes longer than twenty minutes**, mainly the 2,400 s place and route
-   limit per variant (run beside the other steps) and the fault check, which
-   repeats every check on an unmodified copy before the faulty ones.
-5. **Testbench cases not yet written:** a host-domain reset during an
-   expansion (second review S4), the capture loopback with the observation
-   delay (S6, covered by the observation unit test only), a frozen histogram
-   read at the top level (R8, covered by the monitor unit test only), a loop
-   reset during a swap. An access in exactly the first cycle after a reset
-   ends is not aimed at, because an SPI frame takes 7 us; the reset cases
-   check accesses during the reset and right after STATUS shows it ended.
-6. **Netlist smoke test and four-state run not passed on the final tree.**
-   The netlist run matched all 4,895 compared DAC ticks once DP16KD was
-   modelled, with one testbench ordering failure that was then corrected but
-   not rerun. The four-state run passed (8 of 8) on a copy with both
-   power-on fixes, which are now committed, and was not rerun.
-7. **Coverage** (90.4 %) was measured on variant A before the latest link,
-   dpd and CFR fixes; variant B was not measured.
-8. **Filler frames after a reopen.** The link reader reopens on a stream-time
-   boundary, so the first filler frame after start-up is cut short, and after a
-   relock whose latency is longer than before, the first played frame can carry
-   a number no higher than the last filler (`doc/link.rst`). The model expects
-   whole frames, and the testbench pads such fillers.
-9. **CFR enable during traffic.** The RTL computes P2 while a pass is disabled
-   and the model does not, so the first decisions after an enable can differ.
-   The enable is meant to change while the output is muted (`doc/core.rst`).
-10. **Adjacent channel leakage of CFR.** The PAR and EVM bars are met with a
+   built and tested on the pin test design, but the reference run that writes
+   `flow/shell_placement.tsv` has not been made, so both variants place the
+   shell freely (listed in `flow/known_misses.tsv`).
+5. **Resources above the estimate in places.** Variant A now uses 44,213 LUTs
+   against 45,100, but 50,532 flip-flops (the copies of run 10 added about
+   3,900), and 128 multipliers against 110. Under the formats chapter the
+   predictor and P2 alone need 64 products per tick, at least 22 multipliers
+   per pass, so the estimate's 40 for two passes cannot be met without another
+   arithmetic plan. The CFR passes use about 26,000 LUTs against 19,000.
+6. **The EBR outputs are not registered.** The predistorter's table read
+   (4.1 to 4.3 ns clock-to-out) leaves under 2 ns for the route to
+   `table_held`; registering it needs instantiated EBRs with initial values
+   and a model for the testbench.
+7. **Netlist smoke test, four-state run and coverage not rerun on the final
+   tree.** The netlist run matched all 4,895 compared DAC ticks on an earlier
+   tree once DP16KD was modelled, with one testbench ordering failure that was
+   then corrected but not rerun. The four-state run passed (8 of 8) on an
+   earlier tree with both power-on fixes. Coverage (90.4 %) was measured on
+   variant A before the fan-out changes; variant B was not measured.
+8. **Register answers are later than before.** The predistorter registers,
+   MON_CTRL, SWAP_RELEASE and CAP_REF_STATUS answer one cycle later, and every
+   bridge acknowledges one far cycle later, which `doc/dpd.rst` and
+   `doc/swap.rst` give. The swap protocol model check was not rerun with the
+   longer access (18 cycles instead of 17).
+9. **Two top-level cases force internal state.** The host domain resets only
+   at power-on, so the host reset case forces the host reset flops, and the
+   loop reset swap case holds the mute answer of the reset sequencer to
+   request a swap inside a reset. An access in exactly the first cycle after
+   a reset ends is not aimed at, because an SPI frame takes 7 us; the reset
+   cases check accesses during the reset and right after STATUS shows it
+   ended.
+10. **Filler frames after a reopen.** The link reader reopens on a stream-time
+    boundary, so the first filler frame after start-up is cut short, and after
+    a relock whose latency is longer than before, the first played frame can
+    carry a number no higher than the last filler (`doc/link.rst`). The model
+    expects whole frames, and the testbench pads such fillers.
+11. **CFR enable during traffic.** The RTL computes P2 while a pass is
+    disabled and the model does not, so the first decisions after an enable
+    can differ. The enable is meant to change while the output is muted
+    (`doc/core.rst`).
+12. **Adjacent channel leakage of CFR.** The PAR and EVM bars are met with a
     pulse cut at 3.1 MHz (A) and 6.2 MHz (B), which leaves an ACLR of about
     41.5 dB at the CFR output (information only, `runs/model/evaluation.md`).
-    The scale tables are filled by the inverse of the predictor's static curve,
-    not by the plain `1 - T/|p|`, which over-cancels (5.4 % EVM in A).
-11. **Open timing items of the specification:** the routed crossing delays are
-    not checked (item 1), nextpnr reports the two CLKDIVF reset paths only as
-    port paths, the ADC input budget has no measured clock insertion delay,
-    and the link sampling phase is a build parameter, not trained.
-12. **A single sync-word bit error on one lane is a loss**, because a slot is
+    The scale tables are filled by the inverse of the predictor's static
+    curve, not by the plain `1 - T/|p|`, which over-cancels (5.4 % EVM in A).
+13. **Open timing items of the specification:** nextpnr reports the two
+    CLKDIVF reset paths only as port paths, the ADC input budget has no
+    measured clock insertion delay, and the link sampling phase is a build
+    parameter, not trained.
+14. **A single sync-word bit error on one lane is a loss**, because a slot is
     committed only when every lane carries the sync word; the dpd side then
     ramps down and re-arms.
-
+15. **The testbench build dominates CI.** Verilator compiles one very large
+    function per variant; on a loaded machine the step took 2,475 s (CI run
+    at b4f532e beside eight place and route runs).

@@ -198,3 +198,75 @@ the predistorter registers' read and write paths arrive within 0.3 ns of the
 dpd_clk period or later. These runs were made by scripts outside the flow
 with the same row table; the flow's own runs follow.
 
+
+## Run 10: per-group copies of the high fan-out nets, both variants on four seeds
+
+Commit b4f532e, `make release-seeds` (flow of commit bd3e601 with the marker
+sampler move of b4f532e), both variants on seeds 1 to 4, eight runs side by
+side with CI on the same machine. The netlist has about 3,900 more
+flip-flops than run 9 in variant A (50,532), from the copies.
+
+| Run | Router2 | link_clk | adc_clk | dpd_clk | loop_clk | host_clk | marker_clk |
+|-----|---------|----------|---------|---------|----------|----------|------------|
+| target | | 122.88 | 122.88 | 122.88 | 92.16 | 61.44 | 122.88 |
+| A seed 1 | routed, iteration 90, 440 s | 143.35 | 146.09 | **88.29** | 102.29 | 79.17 | **106.61** |
+| A seed 2 | routed, iteration 64, 775 s | 146.39 | 131.16 | **105.08** | 93.66 | 93.15 | **115.71** |
+| A seed 3 | 482 overused wires at iteration 26, 1,312 at 49, rising, stopped | | | | | | |
+| A seed 4 | 1,401 at iteration 23, 2,353 at 30, rising, stopped | | | | | | |
+| B seed 1 | routed, iteration 73, 386 s | 158.55 | 143.31 | **105.79** | 107.61 | 78.77 | 157.18 |
+| B seed 2 | routed, iteration 349, 1,022 s | 160.36 | 131.35 | **95.20** | **62.34** | **53.42** | 177.49 |
+| B seed 3 | routed, iteration 44, 354 s | 157.68 | 134.88 | **105.25** | 102.57 | 84.49 | 262.33 |
+| B seed 4 | routed, iteration 64, 393 s | 167.73 | 147.02 | **107.81** | 103.82 | 92.29 | 125.44 |
+
+No routed run has a hold violation. Against run 9, loop_clk passes on every
+seed that routed in fewer than 100 iterations (88.9 MHz before, 102.3 MHz
+now in variant A on seed 1), link_clk gained about 20 MHz, and dpd_clk rose
+from 77.7 to between 88.3 and 105.1 MHz in A and from 81.6 to between 95.2
+and 107.8 MHz in B. B seed 2 spent 349 iterations on its last few overused wires, and its
+detours cost loop_clk and host_clk.
+
+The dpd_clk misses that remain, counted from the detailed net timings:
+
+| Variant, seed | Endpoints | Cause |
+|---------------|-----------|-------|
+| A 1 | 76 in `dpd.dac[].formatter` | `dpd.engine.out_strobe` reaches the four formatters through one net, 10.57 ns of route in an 11.33 ns path to `ramp_input` |
+| A 1 | 27 each in `monitors.g_stream[].sample_i/q`, 37 in `energy` | the enable `pd_out_strobe` to every monitor stream |
+| B 4 | 16 in `dpd.release_unit.hold_count` | `dpd.capture.marker_number`, moved by the marker step next to the link, 7.98 ns of route to the release unit |
+
+The marker samplers, moved next to their drivers before routing, now meet
+the 2.03 ns bound in most runs (1.43 to 1.96 ns), but three new misses came
+with the move. In variant A the sampler-to-retime paths inside marker_clk got
+long (marker_clk 106.61 MHz on seed 1, and 4.69 ns on the half-cycle path from
+`sample_marker_fall` against 4.07 ns); where no empty tile was near, a
+marker number register went up to 43 tiles from its driver (B seed 4, 3.12 ns
+against 2.03 ns); and the lock synchronizer `dpd.capture.locked_meta`, which
+the step does not move, is 3.35 ns from `clocks.link_reset.chain` (A seed 1).
+The placement pictures of this run on seed 1 are `routed_a.png` and
+`routed_b.png`, coloured as in the first full runs.
+
+## Run 11: the marker step moves the whole capture chain
+
+The marker step of run 10 put each sampler in the nearest empty tile, which
+lengthened the next stage, and moved a marker number register 42 tiles in a
+dense part of the device. It now moves, in this order, the samplers, the
+marker number registers, the retiming registers and the aligned word, each
+next to the register that feeds it, into an empty slice of a tile whose
+other registers share its clock. The netlist of run 10, the same flow
+otherwise, the two runs whose marker misses were worst:
+
+| Item | A seed 1, run 10 | A seed 1, run 11 | B seed 4, run 10 | B seed 4, run 11 |
+|------|------------------|------------------|------------------|------------------|
+| Router2 | iteration 90 | iteration 87 | iteration 64 | iteration 69 |
+| dpd_clk, 122.88 MHz | 88.29 | **103.97** | 107.81 | **117.15** |
+| marker_clk, 122.88 MHz | **106.61** | 290.53 | 125.44 | 358.94 |
+| loop_clk, 92.16 MHz | 102.29 | 102.42 | 103.82 | 106.34 |
+| link_clk to marker_clk samplers, bound 2.03 ns | 1.92 | 1.38 | **2.16** | **2.16** |
+| link_clk to dpd_clk samplers, bound 2.03 ns | 1.96 | 1.80 | 1.96 | **2.16** |
+| link_clk to dpd_clk, worst path | **3.35** (`locked_meta`) | **3.35** (`locked_meta`) | **3.12** (marker number) | **2.66** (`locked_meta`) |
+| marker_clk half-cycle path, bound 4.07 ns | **4.69** | pass | 3.99 | 1.39 |
+
+The worst dpd_clk path of B seed 4 in run 10, marker number to the release
+unit's hold count (9.28 ns), is gone. The lock synchronizer is fed through a
+LUT and stays where the placer put it. These runs were made with the
+commands of `mk/flow.mk` outside make, so that the run 10 folders were kept.
+
