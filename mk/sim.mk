@@ -12,12 +12,13 @@ SIM_PRIMS := $(wildcard tb/prims/*.sv)
 SIM_BENCH := tb/bench/bench_pkg.sv tb/bench/link_tx.sv tb/bench/clock_cleaner.sv tb/bench/adc_tx.sv \
   tb/bench/spi_host.sv tb/bench/dac_rx.sv
 SIM_TOP := tb/top/seginus_tb.sv
-SIM_INCLUDES := tb/top/probe.svh tb/top/cases.svh
+SIM_INCLUDES := tb/top/probe.svh tb/top/cases.svh tb/top/opt.mk
 SIM_TOP_CPP := tb/top/coverage_flush.cpp
 SIM_MODEL_LIB := $(or $(CMODEL_BUILD),build/model)/libseginus_model.a
 
 # The timescale is given here because the design files carry none.
 SIM_FLAGS := --binary --timing --timescale 1ps/1fs -Wno-fatal -Wno-lint -Wno-style -j $(SIM_JOBS)
+SIM_TOP_OPT := -MAKEFLAGS "-f $(abspath tb/top/opt.mk)"
 SIM_COVERAGE_FLAGS := --coverage-line
 
 # cases: ci runs the short set on both variants, full the long set
@@ -69,7 +70,7 @@ define SIM_TOP_BUILD
 $(SIM_BUILD)/$(1)/seginus_tb: $(SIM_RTL_LIST) $$(SIM_RTL) $(SIM_PRIMS) $(SIM_BENCH) $(SIM_TOP) $(SIM_INCLUDES) \
   $(SIM_TOP_CPP) $$(SIM_MODEL_LIB)
 	@mkdir -p $$(@D)
-	$(VERILATOR) $(SIM_FLAGS) $(2) --top-module seginus_tb -GVARIANT=$(SIM_VARIANT_$(3)) -Itb/top \
+	$(VERILATOR) $(SIM_FLAGS) $(SIM_TOP_OPT) $(2) --top-module seginus_tb -GVARIANT=$(SIM_VARIANT_$(3)) -Itb/top \
 	  --Mdir $$(@D)/obj -o ../seginus_tb -f $(SIM_RTL_LIST) $(SIM_PRIMS) $(SIM_BENCH) $(SIM_TOP) \
 	  $(abspath $(SIM_TOP_CPP)) $$(abspath $$(SIM_MODEL_LIB)) > $$(@D)/build.log 2>&1 || { grep -A3 '%Error' $$(@D)/build.log | head -n 30; exit 1; }
 endef
