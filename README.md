@@ -56,17 +56,17 @@ Verilog, g++ (C++17), Python 3 with numpy.
 ## Status
 
 Figures name the run that made them; the runs are recorded under `runs/`.
-The place and route, synthesis and testbench figures come from the tree at
-commit b4f532e, with the marker step of the flow as committed after it (run
-records Routed runs, runs 10 and 11, and Top-level testbench cases), the
-others from the earlier commits that their run records name (the model
+The place and route and synthesis figures come from the RTL of commit
+b4f532e (run records Routed runs, runs 10 and 11), the testbench and CI
+figures from commit b9725f5, the head of the tree (Top-level testbench cases,
+CI run time), the others from the earlier commits that their run records name (the model
 evaluation, the unit timing, the swap model check, coverage).
 
 | Target (source) | Status | Figure and run |
 |---|---|---|
 | PAR after the predistorter at most 7.5 dB at 0.01 % CCDF (requirements) | met in the model, both variants, both amplifier models | 7.38 to 7.42 dB, `make dsp-full`, 1,228,800 samples per variant, `runs/model/evaluation.md` |
 | EVM added by CFR under 4 % rms (requirements) | met in the model, both variants | 3.76 to 3.80 %, same run |
-| RTL matches the model sample for sample | met in simulation: all 16 top-level cases of each variant compare every DAC word of every stream with the model | `make sim-ci`, 32 runs, 840 checks, `runs/sim/top_cases.md`; CI run at b4f532e |
+| RTL matches the model sample for sample | met in simulation: all 16 top-level cases of each variant compare every DAC word of every stream with the model | `make sim-ci`, 32 runs, 840 checks, `runs/sim/top_cases.md`; CI runs at b4f532e, e46fa9c and b9725f5 |
 | Link-to-DAC latency under 8 us, equal across antennas, the same after every reset | met in simulation: 5778.2 ns (A) and 4704.0 ns (B), the same after every relock and reset | link_loss, reset and phases cases, `runs/sim/top_cases.md` |
 | Loss: outputs at zero and enables low within 10 us | met in simulation | link_loss case, about 2.1 us from the link stopping (`release_tb`) |
 | Table swap without glitches | swap protocol model-checked; swap, host reset and loop reset cases pass in both variants | `make model`, `runs/model/swap_check.md`; `runs/sim/top_cases.md` |
@@ -75,9 +75,9 @@ evaluation, the unit timing, the swap model check, coverage).
 | Each unit a third faster than its clock out of context | met for every unit timed | `runs/ooc/` (e.g. cfr_pass 137.9 / 138.6 MHz against 123, dpd_path 178.9 / 174.9 MHz against 164) |
 | Resources near the estimate (45,100 LUT, 128 RAM, 110 multipliers for A) | 24,899 LUT4 + 9,657 CCU2C (44,213 LUT), 50,532 FF, 111 EBR, 128 MULT18X18D (A); 25,111 + 9,571 (44,253 LUT), 47,869 FF, 109 EBR, 124 MULT18X18D (B); 53,319 TRELLIS_COMB (64 %) placed in A | yosys `synth_ecp5 -nowidelut`, `doc/specification.rst`; run 10 |
 | Shell placement identical in both variants | shell netlist identical by construction (synthesized once); placement not shown, no reference run | `flow/shell_check.py`, `doc/floorplan.rst` |
-| Planted faults caught by CI | 5 live rows, 1 equivalent, each caught by a named check | `tests/cases/faults.tsv`, `runs/faults/draw.md`; CI run at b4f532e |
+| Planted faults caught by CI | 5 live rows, 1 equivalent, each caught by a named check | `tests/cases/faults.tsv`, `runs/faults/draw.md`; CI run at b9725f5 |
 | Line coverage at least 90 % | 90.4 % (variant A, 2,626 of 2,905 lines), on an older tree | `make cov`, before the fan-out and latest dpd and link changes |
-| CI within about twenty minutes | CI_STATUS | CI_FIG |
+| CI within about twenty minutes | met: 15 steps passed, 0 failed, in 902 s | `.ci/run` from a fresh clone of b9725f5 on an otherwise idle machine, `runs/faults/ci_time.md` run 11 |
 
 ## Known issues
 
@@ -102,7 +102,7 @@ found on the way, with its cause.
    drivers before routing (`flow/marker_samplers.py`), but in the dense parts
    of the device the nearest free slice is up to 26 tiles away. The marker
    region that placed the capture beside the link stalled the static placer's
-   legaliser (run 9). These are listed misses of the flow's report check.
+   legaliser (run 9). The report check fails on them.
 3. **Routing depends on the seed.** Of eight runs in run 10, six routed
    within 100 router2 iterations. B seed 2 needed 349 iterations and its
    detours left loop_clk at 62.34 and host_clk at 53.42 MHz; A seeds 3 and 4
@@ -163,6 +163,9 @@ found on the way, with its cause.
 14. **A single sync-word bit error on one lane is a loss**, because a slot is
     committed only when every lane carries the sync word; the dpd side then
     ramps down and re-arms.
-15. **The testbench build dominates CI.** Verilator compiles one very large
-    function per variant; on a loaded machine the step took 2,475 s (CI run
-    at b4f532e beside eight place and route runs).
+15. **The testbench's case coroutine is compiled without optimization.**
+    Verilator puts every case into one coroutine of about 200,000 lines,
+    whose optimization took about 35 minutes per variant; `tb/top/opt.mk`
+    compiles files over 8 MB at -O0. The rule depends on that file size, so
+    a testbench that Verilator splits differently would build slowly again
+    without failing.

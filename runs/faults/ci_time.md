@@ -44,7 +44,8 @@ load is the machine's one-minute load average.
 | 7   | 3, testbench step with 5, cases 5 at a time            | 875 s     | 5.7, 9.4                       | 12.7       |
 | 8   | 3, testbench step with 4, cases 4 at a time            | 811 s     | 5.6, 7.2                       | 14.0       |
 
-Every run ended with `15 passed, 0 failed`. Run 8 has the committed settings.
+Every run ended with `15 passed, 0 failed`. Run 8 had the settings of that
+time.
 Two more runs were left out because the clone took in unrelated uncommitted
 edits of the work tree.
 
@@ -138,3 +139,23 @@ nextpnr beyond packing, in CI and in every fault copy, for a few seconds
 each. The packing check reads utilisation only, so timing, routing and the
 bitstream stay with `make release`, which was not run. `make faults` on its
 own, which still checks an unmodified copy first, was not run either.
+
+## The testbench build
+
+Four more top-level cases (sixteen a variant) made the testbench build the
+longest step: all cases end up in one coroutine of about 200,000 lines in one
+16 MB file, and its optimization took about 35 minutes per variant. The
+runs below were made as `env -i HOME=$(mktemp -d) PATH=$PATH CI=true bash
+.ci/run` from a fresh clone.
+
+| Run | Commit | Machine | sim-ci | Wall time of `.ci/run` |
+|-----|--------|---------|--------|------------------------|
+| 9   | b4f532e | eight place and route runs beside it | 2,475 s | 2,491 s |
+| 10  | e46fa9c | idle | 2,445 s | 2,460 s |
+| 11  | b9725f5, files over 8 MB at -O0 (`tb/top/opt.mk`) | idle | 525 s | 902 s |
+
+All three ended with `15 passed, 0 failed`. In run 11 the variant A testbench
+built in 4.6 minutes, and the capture loopback case ran in 55 s against 57 s
+with the optimized build, because the design is in the other files. The
+planted-fault rows took 584 s beside the steps and caught all five live rows.
+

@@ -102,3 +102,8 @@ the reset sequence, because a swap completes within one SPI frame.
 
 Each case ran in about one minute of simulated traffic per variant; the build
 of each variant's testbench dominates the step.
+
+The same 32 runs passed again in CI at commits b4f532e and b9725f5, after
+the fan-out changes of the RTL (`sim-ci: 32 runs passed, 0 failed, 0 listed
+misses, 840 checks passed`).
+
