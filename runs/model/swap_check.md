@@ -91,6 +91,35 @@ A loop reset that replays an unserved load was also run, and passed
 (2,778,942 states, 151 s), because the load carries the whole live vector.
 The bridge still drops it.
 
+## Run with the 18-cycle far access
+
+The register answer stage added in the bridges and the predistorter
+registers lengthened the longest far access from 17 to 18 cycles. The models
+carry no time, so they are unchanged, and the condition they rely on is the
+holdoff against the longest access: 3 synchronizer cycles, 18 access cycles
+and 1 acknowledge cycle at 92.16 MHz plus the host synchronizer, 272 ns,
+against 32 host_clk cycles (521 ns). `make model` on the tree of commit
+5bbcde4 with rumur 2025.02.02:
+
+```
+run              model        expect result     states  seconds  detail
+bridge           bridge.m     pass   pass         3956        0  
+msg_a            swap_msg.m   pass   pass      1756890      113  
+msg_b            swap_msg.m   pass   pass       717658       43  
+pipe_a           swap_pipe.m  pass   pass          336        0  
+pipe_b           swap_pipe.m  pass   pass          100        0  
+no_holdoff       bridge.m     fail   fail           82        0  deadlock
+short_holdoff    bridge.m     fail   fail          353        0  Assertion failed: answer of another transfer taken
+tag_reset        swap_msg.m   fail   fail        30276        1  invariant "order: one bank change per stream, only while its swap is pending" failed
+release_on_any   swap_msg.m   fail   fail        21349        1  invariant "ownership: no read can reach the bank the host may write" failed
+pair_not_joined  swap_msg.m   fail   fail         3688        0  invariant "data: the streams of an antenna share a live bank" failed
+pair_gate        swap_msg.m   fail   fail        41777        2  invariant "ownership: no read can reach the bank the host may write" failed
+bank_at_i_word   swap_pipe.m  fail   fail          190        0  Assertion failed: write to a bank that may be read
+swap_in_job      swap_pipe.m  fail   fail           51        0  Assertion failed: half-written table made live
+pipe_pair_gate   swap_pipe.m  fail   fail           38        0  Assertion failed: write to a bank that may be read
+model check passed
+```
+
 ## Not checked
 
 More than two streams, a second antenna in variant B, more than three ticks
