@@ -138,7 +138,7 @@ predistorter or the formatters, so the last wire frame completes and the data
 and clock pairs then stay low.
 
 ``seq_muted`` rises 20 cycles after the last predistorter output strobe. The
-last word of a tick leaves the ODDRX2F 17 cycles after that strobe, so the
+last word of a tick leaves the ODDRX2F 18 cycles after that strobe, so the
 pins are quiet before the host can start the reset, and a reset never cuts a
 wire frame or a high phase of the frame clock. The synchronizer flops of the
 request are set by ``dpd_rst``, so a request held across a dpd reset keeps the
@@ -218,7 +218,10 @@ before the release.
 DAC formatter
 -------------
 
-Per DAC the two streams ``2d`` and ``2d+1`` are ramped one word per cycle,
+The tick, its strobe and the ramp gain are registered at the input of each
+formatter, so the formatter runs one dpd cycle behind the predistorter output
+and every route from the engines and the ramp to the pins is register to
+register. Per DAC the two streams ``2d`` and ``2d+1`` are ramped one word per cycle,
 trimmed by one complex multiplier (three MULT18X18D) shared by the two
 streams, saturated and sent as words 0 to 3 of the wire frame, one word per
 dpd cycle. The word to ramp is selected a cycle ahead, and the ramp product
@@ -304,8 +307,8 @@ FIFO write to head                        4 to 5              after one loop cyc
 toggle arrival to marker strobe           4 to 6              resolved cycle + 4
 resolved marker cycle to released tick    RELEASE_DELAY
 predistorter, input strobe to output      33            8.25
-output strobe to word 0 at the ODDRX2F    12            3
-release to the frame clock edge at DAC 0  46.75               measured by release_tb
+output strobe to word 0 at the ODDRX2F    13            3.25
+release to the frame clock edge at DAC 0  47.75               measured by release_tb
 ========================================= ============= ===== ==========================
 
 Release delay
@@ -348,7 +351,7 @@ RELEASE_FILL at the early end       17                 17
 RELEASE_FILL at the late end        13                 13
 margin to underflow                 12 ticks (391 ns)  12 ticks (391 ns)
 margin to overflow                  13 ticks (423 ns)  13 ticks (423 ns)
-link-to-DAC latency                 5.78 us            4.70 us
+link-to-DAC latency                 5.79 us            4.71 us
 =================================== ================== ==================
 
 The fills are those measured by the release testbench (``release_tb``) with
@@ -357,7 +360,7 @@ that the other variant's value fails: in variant A the frame start is not at
 the head when 504 cycles have passed, and in variant B 636 cycles overflow
 the FIFO. The link-to-DAC latency adds 0.22 us from the first bit on the wire
 to the marker (the link chapter's 1,357 to 1,485 ns to the reader, less the
-marker figure above) and the 380 ns from the release to the frame clock edge
+marker figure above) and the 388 ns from the release to the frame clock edge
 at the DAC pins. The upstream window rests on unit-test figures and is to be
 confirmed by RELEASE_FILL in the top-level testbench.
 
@@ -371,7 +374,7 @@ yosys ``synth_ecp5 -nowidelut``, each unit alone, variant A (the engine has
 Unit            LUT4    CCU2C  FF      EBR    MULT   DPR16X4
 =============== ======= ====== ======= ====== ====== =======
 dpd_engine      2,782   1,122  9,475   32     24     0
-dac_formatter   442     101    510     0      3      0
+dac_formatter   442     101    581     0      3      0
 tick_fifo       313     9      318     0      0      138
 tick_release    438     64     412     0      0      0
 mute_ramp       40      13     29      0      0      0
@@ -397,7 +400,7 @@ Unit            Variant dpd_clk Fmax Worst path
 =============== ======= ============ =========================================
 dpd_engine      A       179.6 MHz    EBR output to ``table_held``
 dpd_engine      B       174.0 MHz    EBR output to ``table_held``
-dac_formatter           234.7 MHz    second ramp stage
+dac_formatter           235.4 MHz    second ramp stage
 tick_fifo               266.0 MHz    read pointer increment
 tick_release            217.7 MHz    marker number to the hold count
 mute_ramp               305.3 MHz    gap memory to the ramp gain

@@ -68,6 +68,9 @@ Port            Dir   Bits     Meaning
 of filler ticks, and no earlier than the cycle of its last table read. In
 variant B an output of stream ``2a`` whose older taps are looked up in the
 tables of stream ``2a+1`` counts as an output of stream ``2a``.
+``done`` and ``done_bank`` are registered on entry, because the predistorter
+is spread across the device, so an output shows in ``SWAP_RELEASE`` from the
+second cycle after its ``done``.
 
 ============= ====== ============== ====== =====================================
 Address       Domain Name           Access Content

@@ -17,6 +17,29 @@ module dac_formatter (
   output logic                   dac_clock
 );
 
+  // input registers
+  // The engines and the ramp sit far from the pins, so the tick, its strobe
+  // and the ramp gain are taken on this formatter's own copies first, and the
+  // whole formatter runs one cycle behind the predistorter output.
+  logic             strobe_replica;
+  logic [1:0][15:0] in_i_replica;
+  logic [1:0][15:0] in_q_replica;
+  logic [5:0]       ramp_gain_replica;
+
+  always_ff @(posedge dpd_clk)
+    if (dpd_rst) begin
+      strobe_replica <= 1'b0;
+      ramp_gain_replica <= '0;
+    end else begin
+      strobe_replica <= strobe;
+      ramp_gain_replica <= ramp_gain;
+    end
+
+  always_ff @(posedge dpd_clk) begin
+    in_i_replica <= in_i;
+    in_q_replica <= in_q;
+  end
+
   // input capture
   logic [15:0]      held_i;
   logic [1:0][15:0] held_q;
@@ -28,10 +51,10 @@ module dac_formatter (
       held_q <= '0;
       step <= '0;
     end else begin
-      step <= {step[12:0], strobe};
-      if (strobe) begin
-        held_i <= in_i[1];
-        held_q <= in_q;
+      step <= {step[12:0], strobe_replica};
+      if (strobe_replica) begin
+        held_i <= in_i_replica[1];
+        held_q <= in_q_replica;
       end
     end
 
@@ -43,8 +66,8 @@ module dac_formatter (
   always_ff @(posedge dpd_clk)
     if (dpd_rst)
       ramp_input <= '0;
-    else if (strobe)
-      ramp_input <= in_i[0];
+    else if (strobe_replica)
+      ramp_input <= in_i_replica[0];
     else if (step[0])
       ramp_input <= held_q[0];
     else if (step[1])
@@ -78,11 +101,11 @@ module dac_formatter (
       ramped <= '0;
       ramped_i <= '0;
     end else begin
-      ramp_low <= term(ramp_input, ramp_gain[0], 0) + term(ramp_input, ramp_gain[1], 1);
-      ramp_middle <= term(ramp_input, ramp_gain[2], 2) + term(ramp_input, ramp_gain[3], 3);
-      ramp_high <= term(ramp_input, ramp_gain[4], 4) + 22'sd16;
+      ramp_low <= term(ramp_input, ramp_gain_replica[0], 0) + term(ramp_input, ramp_gain_replica[1], 1);
+      ramp_middle <= term(ramp_input, ramp_gain_replica[2], 2) + term(ramp_input, ramp_gain_replica[3], 3);
+      ramp_high <= term(ramp_input, ramp_gain_replica[4], 4) + 22'sd16;
       ramp_value <= ramp_input;
-      ramp_full <= ramp_gain[5];
+      ramp_full <= ramp_gain_replica[5];
 
       ramped <= ramp_full ? ramp_value : 16'(ramp_sum >>> 5);
       ramped_i <= ramped;

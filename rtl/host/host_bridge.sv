@@ -112,13 +112,13 @@ module host_bridge #(
   logic [$clog2(ANSWER_CYCLES+2)-1:0] far_waited;
   logic        answer_ready;
   logic [31:0] answer_rdata;
+  logic        expired;
   logic        answered;
 
   // the answer is registered where it enters the bridge, so the bridge's
   // own decode never waits for the route from the domain's answer register;
-  // the wait ends a cycle later to keep the full window at the port
-  localparam int ANSWER_LAST = ANSWER_CYCLES + 1;
-
+  // the wait ends a cycle later, at ANSWER_CYCLES + 1, to keep the full
+  // window at the port
   always_ff @(posedge far_clk)
     if (far_rst) answer_ready <= 1'b0;
     else         answer_ready <= cfg_ready;
@@ -126,7 +126,13 @@ module host_bridge #(
   always_ff @(posedge far_clk)
     answer_rdata <= cfg_rdata;
 
-  assign answered = answer_ready || far_waited == ANSWER_LAST[$bits(far_waited)-1:0];
+  // the end of the wait is decoded a cycle ahead, so the answer capture and
+  // the acknowledge read registers only
+  always_ff @(posedge far_clk)
+    if (far_rst) expired <= 1'b0;
+    else         expired <= far_state == FAR_BUSY && far_waited == ANSWER_CYCLES[$bits(far_waited)-1:0];
+
+  assign answered = answer_ready || expired;
 
   // the synchronizer resets high, so a request held over the reset is
   // served only after it has been seen low

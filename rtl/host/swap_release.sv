@@ -19,6 +19,18 @@ module swap_release #(
 
   localparam logic [15:0] ADDRESS = 16'hF000;
 
+  // done and done_bank are registered here first because the predistorter is
+  // placed across the device. A release is then seen a cycle later, which is
+  // the safe side.
+  logic [STREAMS-1:0] done_replica, done_bank_replica;
+
+  always_ff @(posedge clk)
+    if (rst) done_replica <= '0;
+    else     done_replica <= done;
+
+  always_ff @(posedge clk)
+    done_bank_replica <= done_bank;
+
   logic [STREAMS-1:0] last_bank, seen;
   logic               hit, hit_read;
 
@@ -28,9 +40,9 @@ module swap_release #(
       seen      <= '0;
     end else begin
       for (int s = 0; s < STREAMS; s++)
-        if (done[s])
-          last_bank[s] <= done_bank[s];
-      seen <= seen | done;
+        if (done_replica[s])
+          last_bank[s] <= done_bank_replica[s];
+      seen <= seen | done_replica;
     end
 
   // configuration answer a cycle after the registered decode, writes are
