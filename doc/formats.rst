@@ -489,7 +489,8 @@ Address    Domain Name             Access Content
                                           bit 5 point: 0 predistorter input,
                                           1 output
 0x030201   dpd    CAP_REF_STATUS   RO     bit 31 done, bit 30 running, bits 15:0
-                                          tick count at the reference start
+                                          ticks at the selected point up to the
+                                          reference start
 0x034000   dpd    HISTOGRAM        RO     0x034000 + 0x400 s + 2 bin + w: word 0
                                           bits 31:0, word 1 bits 35:32
 0x040000   adc    NCO_FREQ         RW     frequency word (0)

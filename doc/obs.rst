@@ -32,9 +32,10 @@ Decimator stage              4 cycles    3 MULT18X18D each
 Captures
 --------
 
-A write of CAP_CTRL with bit 0 set starts the reference capture on the next
-tick at the selected point (bit 5: predistorter input or output) and stream
-(bits 3:1). With bit 4 set, the two streams of the pair that contains the
+The unit takes every dpd_clk request from a registered decode and acts on it
+one cycle after it arrives. A write of CAP_CTRL with bit 0 set starts the
+reference capture on the first tick after that cycle at the selected point
+(bit 5: predistorter input or output) and stream (bits 3:1). With bit 4 set, the two streams of the pair that contains the
 selected stream are written in turn, even stream first, which is the antenna
 sequence of variant B at 61.44 MS/s. The same write toggles a trigger that
 crosses into adc_clk through three flops. The observation capture starts
@@ -42,10 +43,14 @@ CAP_DELAY decimated samples after the trigger arrives, so the host can set the
 delay to the loop delay from the predistorter through the DAC, the amplifier
 and the ADC, and the two records then hold the same 8,192 samples.
 
-CAP_REF_STATUS holds the tick count at the reference start and CAP_STATUS the
+CAP_REF_STATUS holds the number of ticks at the selected point since the dpd
+reset up to the reference start, which is the index of the first reference
+tick. Each point has its own count, because the output ticks trail the input
+ticks by a latency that is not a whole number of ticks. CAP_STATUS holds the
 decimated sample count when the trigger arrived. The two counts let the host
 place both records on one time base to within the trigger crossing, which is
-two to three adc_clk cycles.
+two to three adc_clk cycles. CAP_CTRL is answered two cycles after the request and
+CAP_REF_STATUS five, with the state that the capture had at the request.
 
 Each record is 8,192 words of ``{I, Q}`` in four banks of four EBRs. Every
 bank takes its own registered copy of the write port and of the host read
@@ -60,6 +65,10 @@ Monitors
 
 ``monitors`` runs on dpd_clk and taps the predistorter output of each stream.
 One multiplier per stream forms ``e = I^2 + Q^2`` in two cycles of each tick.
+The multiplier sits in the DSP row of the predistorter, with one register
+before it and two after it, so ``e`` is formed eight cycles after the tick
+and a window's mean power is latched two cycles after its last ``e``.
+MON_POWER and the peak words are answered four cycles after the request.
 
 ======================== ==========================================================
 Monitor                  Behaviour
@@ -87,11 +96,13 @@ answered at once with zero.
 Resources
 ---------
 
-Figures from ``yosys synth_ecp5 -nowidelut`` of each unit alone.
+Figures from ``yosys synth_ecp5 -nowidelut`` of each unit alone with
+``flow/synth.tcl``, which keeps the replica registers. The CCU2C cells (897 in
+the monitors, 342 in obs_unit) are not counted in the LUT4 column.
 
 ================ ====== ====== ====== ============
 Unit             LUT4   FF     EBR    MULT18X18D
 ================ ====== ====== ====== ============
-obs_unit         1,573  1,811  34     8
-monitors         3,189  3,830  8      8
+obs_unit         1,712  2,725  34     8
+monitors         3,112  6,103  8      8
 ================ ====== ====== ====== ============

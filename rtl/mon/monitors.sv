@@ -114,63 +114,75 @@ module monitors
   assign clear_ending = clear_pipe[3] && !clear_pipe[2];
 
   // energy per stream, one multiplier over two cycles
-  logic [3:0] phase;
-
-  always_ff @(posedge dpd_clk) begin
-    if (dpd_rst) phase <= '0;
-    else         phase <= {phase[2:0], in_tick};
-  end
-
   logic [STREAMS-1:0][47:0] power_latched;
   logic [STREAMS-1:0][31:0] peak;
   logic [STREAMS-1:0][35:0] histogram_word;
   logic [8:0]               host_bin;
 
   for (genvar stream = 0; stream < STREAMS; stream++) begin : g_stream
-    logic signed [15:0] sample_i, sample_q, operand;
+    logic               reset_replica, clear_replica, tick_replica;
+    logic signed [15:0] sample_i, sample_q, sample_q_held, operand;
     logic signed [31:0] product;
+    logic [1:0][31:0]   product_pipe;
     logic [31:0]        energy_partial, energy;
+    logic [5:0]         phase;
     logic               energy_valid;
-    logic               reset_replica;
 
     always_ff @(posedge dpd_clk)
       reset_replica <= dpd_rst;
 
-    // peak clear, a cycle late with the peaks, one copy per stream
-    logic clear_replica;
-
+    // peak clear, a cycle late with the peaks
     always_ff @(posedge dpd_clk) begin
       if (dpd_rst) clear_replica <= 1'b0;
       else         clear_replica <= clear_peaks;
     end
 
+    // The tick and its sample are taken a cycle late into plain registers of
+    // each stream, because the strobe and the predistorter output come from
+    // across the device.
     always_ff @(posedge dpd_clk) begin
-      if (reset_replica) begin
-        sample_i <= '0;
-        sample_q <= '0;
-      end else if (in_tick) begin
-        sample_i <= in.i[stream];
-        sample_q <= in.q[stream];
-      end
+      if (dpd_rst) tick_replica <= 1'b0;
+      else         tick_replica <= in_tick;
     end
 
-    assign operand = phase[0] ? sample_i : sample_q;
+    always_ff @(posedge dpd_clk) begin
+      sample_i <= in.i[stream];
+      sample_q <= in.q[stream];
+    end
+
+    always_ff @(posedge dpd_clk) begin
+      if (dpd_rst) phase <= '0;
+      else         phase <= {phase[4:0], tick_replica};
+    end
+
+    // The multiplier sits in a DSP row up to a hundred tiles from the rest of
+    // the stream, so its operand comes from a plain register and its product
+    // crosses in two, leaving the sum of the squares to local registers. It
+    // needs no reset, because its products are taken only in the cycles of a
+    // tick.
+    always_ff @(posedge dpd_clk) begin
+      if (tick_replica)
+        sample_q_held <= sample_q;
+      operand <= tick_replica ? sample_i : sample_q_held;
+    end
 
     dsp_multiply #(.A_WIDTH(16), .B_WIDTH(16)) square (
-      .clk(dpd_clk), .rst(reset_replica), .a(operand), .b(operand), .product(product)
+      .clk(dpd_clk), .rst(1'b0), .a(operand), .b(operand), .product(product)
     );
 
     always_ff @(posedge dpd_clk) begin
+      product_pipe   <= {product_pipe[0], product};
+      energy_partial <= product_pipe[1];
+    end
+
+    always_ff @(posedge dpd_clk) begin
       if (reset_replica) begin
-        energy_partial <= '0;
-        energy         <= '0;
-        energy_valid   <= 1'b0;
+        energy       <= '0;
+        energy_valid <= 1'b0;
       end else begin
-        if (phase[2])
-          energy_partial <= product;
-        energy_valid <= phase[3];
-        if (phase[3])
-          energy <= energy_partial + product;
+        energy_valid <= phase[5];
+        if (phase[5])
+          energy <= energy_partial + product_pipe[1];
       end
     end
 
@@ -179,9 +191,12 @@ module monitors
     // the enables. The compare is taken in the energy's own cycle, and every
     // window closes on the same tick as without the delay.
     logic [47:0] accumulator;
-    logic [16:0] count;
+    logic [16:0] count, window_last_replica;
     logic [31:0] energy_delayed;
     logic        power_valid, window_full;
+
+    always_ff @(posedge dpd_clk)
+      window_last_replica <= window_last;
 
     always_ff @(posedge dpd_clk) begin
       if (reset_replica) begin
@@ -191,7 +206,7 @@ module monitors
       end else begin
         energy_delayed <= energy;
         power_valid    <= energy_valid;
-        window_full    <= count == window_last;
+        window_full    <= count == window_last_replica;
       end
     end
 
@@ -313,7 +328,7 @@ module monitors
   // zero, and every other access from a registered decode.
   logic        answer_now, power_read, histogram_read;
   logic        control_access, control_read, power_write;
-  logic        power_pending;
+  logic [1:0]  power_pending;
   logic        histogram_pending;
   logic [3:0]  histogram_wait;
   logic        answer_power, answer_histogram;
@@ -326,12 +341,16 @@ module monitors
   assign histogram_read = cfg_valid && cfg_histogram && !cfg_write && histogram_freeze;
   assign control_word   = {22'd0, histogram_freeze, histogram_run, 3'd0, window_log2};
 
-  // answer words, one half of the streams each, selected a cycle ahead of
-  // cfg_rdata by their own copies of the request
+  // answer words, one half of the streams each, selected ahead of cfg_rdata
+  // by their own copies of the request
+  // The power and peak words are first taken into a register per stream, so
+  // that the stream's registers stay beside it and only 32 bits per stream
+  // cross to the answer.
   for (genvar half = 0; half < 2; half++) begin : g_half
-    logic [1:0] word_replica;
-    logic [1:0] stream_replica;
-    logic       high_replica;
+    logic [1:0]       word_replica;
+    logic [1:0]       stream_replica;
+    logic             high_replica;
+    logic [3:0][31:0] stream_word;
 
     always_ff @(posedge dpd_clk) begin
       if (dpd_rst) begin
@@ -347,16 +366,21 @@ module monitors
       end
     end
 
+    for (genvar index = 0; index < 4; index++) begin : g_word
+      always_ff @(posedge dpd_clk)
+        case (word_replica)
+          2'd0:    stream_word[index] <= power_latched[4 * half + index][31:0];
+          2'd1:    stream_word[index] <= {16'd0, power_latched[4 * half + index][47:32]};
+          default: stream_word[index] <= peak[4 * half + index];
+        endcase
+    end
+
     always_ff @(posedge dpd_clk) begin
       if (dpd_rst) begin
         power_half[half]     <= '0;
         histogram_half[half] <= '0;
       end else begin
-        case (word_replica)
-          2'd0:    power_half[half] <= power_latched[{1'(half), stream_replica}][31:0];
-          2'd1:    power_half[half] <= {16'd0, power_latched[{1'(half), stream_replica}][47:32]};
-          default: power_half[half] <= peak[{1'(half), stream_replica}];
-        endcase
+        power_half[half]     <= stream_word[stream_replica];
         histogram_half[half] <= high_replica ? {28'd0, histogram_word[{1'(half), stream_replica}][35:32]}
                                              : histogram_word[{1'(half), stream_replica}][31:0];
       end
@@ -370,7 +394,7 @@ module monitors
       control_access    <= 1'b0;
       control_read      <= 1'b0;
       power_write       <= 1'b0;
-      power_pending     <= 1'b0;
+      power_pending     <= '0;
       histogram_pending <= 1'b0;
       histogram_wait    <= '0;
       answer_power      <= 1'b0;
@@ -382,10 +406,10 @@ module monitors
       control_read   <= cfg_valid && cfg_control && !cfg_write;
       power_write    <= cfg_valid && cfg_power && cfg_write;
 
-      // the power and peak words trail the energy by a cycle, so their
-      // answer is taken a cycle after the request
-      power_pending <= power_read;
-      answer_power  <= power_pending;
+      // the power and peak words pass two registers after the request's
+      // copies, so their answer comes four cycles after the request
+      power_pending <= {power_pending[0], power_read};
+      answer_power  <= power_pending[1];
 
       // A frozen read is answered nine cycles after the request. It waits
       // for the writes of every update decided up to two cycles after the

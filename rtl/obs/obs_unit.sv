@@ -105,7 +105,7 @@ module obs_unit
   logic        reference_running, reference_done;
   logic [1:0]  reference_written;
   logic [13:0] reference_index;
-  logic [15:0] tick_count, reference_start;
+  logic [15:0] input_tick_count, output_tick_count, reference_start;
   // the trigger crossing takes only its power-on value, so a reset of either
   // domain alone never looks like a trigger to the other
   /* verilator lint_off PROCASSINIT */
@@ -118,37 +118,120 @@ module obs_unit
   logic [12:0] reference_address;
   logic [31:0] reference_data;
 
-  logic       trigger_write, status_read;
+  // register requests
+  // The bus arrives from the far side of the device, so every request is
+  // taken from a registered decode a cycle after it arrives. The trigger
+  // toggle, the capture and the answers all move by that cycle together.
+  logic       status_read, control_written;
+  logic [2:0] first_written, second_written;
+  logic       control_access, control_read, control_write, status_request, trigger_request;
+  logic       write_in_replica, write_out_replica;
+  logic [2:0] request_stream, request_first, request_second;
+  logic       request_pair, request_output;
   logic [2:0] status_pending;
 
-  assign trigger_write = dpd_cfg_valid && dpd_cfg_write && dpd_cfg_addr == 16'h0200 && dpd_cfg_wdata[0];
-  assign status_read   = dpd_cfg_valid && !dpd_cfg_write && dpd_cfg_addr == 16'h0201;
+  assign status_read     = dpd_cfg_valid && !dpd_cfg_write && dpd_cfg_addr == 16'h0201;
+  assign control_written = dpd_cfg_valid && dpd_cfg_write && dpd_cfg_addr == 16'h0200;
+  assign first_written   = dpd_cfg_wdata[4] ? {dpd_cfg_wdata[3:2], 1'b0} : dpd_cfg_wdata[3:1];
+  assign second_written  = first_written + 3'd1;
+
+  always_ff @(posedge dpd_clk) begin
+    if (dpd_rst) begin
+      control_access    <= 1'b0;
+      control_read      <= 1'b0;
+      control_write     <= 1'b0;
+      write_in_replica  <= 1'b0;
+      write_out_replica <= 1'b0;
+      status_request    <= 1'b0;
+      trigger_request   <= 1'b0;
+    end else begin
+      control_access    <= dpd_cfg_valid && dpd_cfg_addr[15:1] == 15'(16'h0200 >> 1) && !status_read;
+      control_read      <= dpd_cfg_valid && !dpd_cfg_write && dpd_cfg_addr == 16'h0200;
+      control_write     <= control_written;
+      write_in_replica  <= control_written;
+      write_out_replica <= control_written;
+      status_request    <= status_read;
+      trigger_request   <= control_written && dpd_cfg_wdata[0];
+    end
+  end
+
+  always_ff @(posedge dpd_clk) begin
+    request_stream <= dpd_cfg_wdata[3:1];
+    request_pair   <= dpd_cfg_wdata[4];
+    request_output <= dpd_cfg_wdata[5];
+    request_first  <= first_written;
+    request_second <= second_written;
+  end
 
   // stream selection, set by the CAP_CTRL write with one copy per point and
   // half of the streams
-  logic [2:0] first_written, second_written;
   logic [1:0] first_in_low_replica, first_in_high_replica, second_in_low_replica, second_in_high_replica;
   logic [1:0] first_out_low_replica, first_out_high_replica, second_out_low_replica, second_out_high_replica;
-  logic       first_upper_replica, second_upper_replica;
+  logic       first_in_upper_replica, second_in_upper_replica, first_out_upper_replica, second_out_upper_replica;
 
-  assign first_written  = dpd_cfg_wdata[4] ? {dpd_cfg_wdata[3:2], 1'b0} : dpd_cfg_wdata[3:1];
-  assign second_written = first_written + 3'd1;
+  always_ff @(posedge dpd_clk) begin
+    if (dpd_rst) begin
+      reference_stream <= '0;
+      reference_pair   <= 1'b0;
+      reference_output <= 1'b0;
+    end else if (control_write) begin
+      reference_stream <= request_stream;
+      reference_pair   <= request_pair;
+      reference_output <= request_output;
+    end
+  end
+
+  always_ff @(posedge dpd_clk) begin
+    if (dpd_rst) begin
+      first_in_low_replica    <= 2'd0;
+      first_in_high_replica   <= 2'd0;
+      second_in_low_replica   <= 2'd1;
+      second_in_high_replica  <= 2'd1;
+      first_in_upper_replica  <= 1'b0;
+      second_in_upper_replica <= 1'b0;
+    end else if (write_in_replica) begin
+      first_in_low_replica    <= request_first[1:0];
+      first_in_high_replica   <= request_first[1:0];
+      second_in_low_replica   <= request_second[1:0];
+      second_in_high_replica  <= request_second[1:0];
+      first_in_upper_replica  <= request_first[2];
+      second_in_upper_replica <= request_second[2];
+    end
+  end
+
+  always_ff @(posedge dpd_clk) begin
+    if (dpd_rst) begin
+      first_out_low_replica    <= 2'd0;
+      first_out_high_replica   <= 2'd0;
+      second_out_low_replica   <= 2'd1;
+      second_out_high_replica  <= 2'd1;
+      first_out_upper_replica  <= 1'b0;
+      second_out_upper_replica <= 1'b0;
+    end else if (write_out_replica) begin
+      first_out_low_replica    <= request_first[1:0];
+      first_out_high_replica   <= request_first[1:0];
+      second_out_low_replica   <= request_second[1:0];
+      second_out_high_replica  <= request_second[1:0];
+      first_out_upper_replica  <= request_first[2];
+      second_out_upper_replica <= request_second[2];
+    end
+  end
 
   // source pipeline
-  // Every input of the capture, the trigger write and the counted tick
+  // Every input of the capture, the trigger request and the counted ticks
   // included, passes the same three stages, so the capture takes exactly the
   // ticks it took without them. The first stage selects a stream within each
   // half, the second the half, and the third the point. The crossing toggle
-  // stays undelayed to keep the observation record in place against the
-  // written trigger.
+  // is taken from the trigger request without these stages, to keep the
+  // observation record in place against the reference record.
   logic [31:0] in_first_low, in_first_high, in_second_low, in_second_high;
   logic [31:0] out_first_low, out_first_high, out_second_low, out_second_high;
-  logic        first_upper, second_upper;
+  logic        first_in_upper, second_in_upper, first_out_upper, second_out_upper;
   logic [31:0] in_first, in_second, out_first, out_second;
   logic        in_tick_early, out_tick_early, in_tick_late, out_tick_late;
   logic        output_early, output_late, pair_early, pair_late, trigger_early, trigger_late;
   logic [31:0] source_first, source_second;
-  logic        source_tick, count_tick;
+  logic        source_tick, input_count_tick, output_count_tick;
   logic        source_pair, source_trigger;
 
   /* verilator lint_off UNUSEDSIGNAL */
@@ -159,167 +242,143 @@ module obs_unit
 
   always_ff @(posedge dpd_clk) begin
     if (dpd_rst) begin
-      in_first_low    <= '0;
-      in_first_high   <= '0;
-      in_second_low   <= '0;
-      in_second_high  <= '0;
-      out_first_low   <= '0;
-      out_first_high  <= '0;
-      out_second_low  <= '0;
-      out_second_high <= '0;
-      first_upper     <= 1'b0;
-      second_upper    <= 1'b0;
-      in_first        <= '0;
-      in_second       <= '0;
-      out_first       <= '0;
-      out_second      <= '0;
-      source_first    <= '0;
-      source_second   <= '0;
+      in_first_low     <= '0;
+      in_first_high    <= '0;
+      in_second_low    <= '0;
+      in_second_high   <= '0;
+      out_first_low    <= '0;
+      out_first_high   <= '0;
+      out_second_low   <= '0;
+      out_second_high  <= '0;
+      first_in_upper   <= 1'b0;
+      second_in_upper  <= 1'b0;
+      first_out_upper  <= 1'b0;
+      second_out_upper <= 1'b0;
+      in_first         <= '0;
+      in_second        <= '0;
+      out_first        <= '0;
+      out_second       <= '0;
+      source_first     <= '0;
+      source_second    <= '0;
     end else begin
-      in_first_low    <= pick(predistorter_in, 1'b0, first_in_low_replica);
-      in_first_high   <= pick(predistorter_in, 1'b1, first_in_high_replica);
-      in_second_low   <= pick(predistorter_in, 1'b0, second_in_low_replica);
-      in_second_high  <= pick(predistorter_in, 1'b1, second_in_high_replica);
-      out_first_low   <= pick(predistorter_out, 1'b0, first_out_low_replica);
-      out_first_high  <= pick(predistorter_out, 1'b1, first_out_high_replica);
-      out_second_low  <= pick(predistorter_out, 1'b0, second_out_low_replica);
-      out_second_high <= pick(predistorter_out, 1'b1, second_out_high_replica);
-      first_upper     <= first_upper_replica;
-      second_upper    <= second_upper_replica;
-      in_first        <= first_upper ? in_first_high : in_first_low;
-      in_second       <= second_upper ? in_second_high : in_second_low;
-      out_first       <= first_upper ? out_first_high : out_first_low;
-      out_second      <= second_upper ? out_second_high : out_second_low;
-      source_first    <= output_late ? out_first : in_first;
-      source_second   <= output_late ? out_second : in_second;
+      in_first_low     <= pick(predistorter_in, 1'b0, first_in_low_replica);
+      in_first_high    <= pick(predistorter_in, 1'b1, first_in_high_replica);
+      in_second_low    <= pick(predistorter_in, 1'b0, second_in_low_replica);
+      in_second_high   <= pick(predistorter_in, 1'b1, second_in_high_replica);
+      out_first_low    <= pick(predistorter_out, 1'b0, first_out_low_replica);
+      out_first_high   <= pick(predistorter_out, 1'b1, first_out_high_replica);
+      out_second_low   <= pick(predistorter_out, 1'b0, second_out_low_replica);
+      out_second_high  <= pick(predistorter_out, 1'b1, second_out_high_replica);
+      first_in_upper   <= first_in_upper_replica;
+      second_in_upper  <= second_in_upper_replica;
+      first_out_upper  <= first_out_upper_replica;
+      second_out_upper <= second_out_upper_replica;
+      in_first         <= first_in_upper ? in_first_high : in_first_low;
+      in_second        <= second_in_upper ? in_second_high : in_second_low;
+      out_first        <= first_out_upper ? out_first_high : out_first_low;
+      out_second       <= second_out_upper ? out_second_high : out_second_low;
+      source_first     <= output_late ? out_first : in_first;
+      source_second    <= output_late ? out_second : in_second;
     end
   end
 
   always_ff @(posedge dpd_clk) begin
     if (dpd_rst) begin
-      in_tick_early  <= 1'b0;
-      out_tick_early <= 1'b0;
-      in_tick_late   <= 1'b0;
-      out_tick_late  <= 1'b0;
-      output_early   <= 1'b0;
-      output_late    <= 1'b0;
-      pair_early     <= 1'b0;
-      pair_late      <= 1'b0;
-      trigger_early  <= 1'b0;
-      trigger_late   <= 1'b0;
-      source_tick    <= 1'b0;
-      count_tick     <= 1'b0;
-      source_pair    <= 1'b0;
-      source_trigger <= 1'b0;
+      in_tick_early     <= 1'b0;
+      out_tick_early    <= 1'b0;
+      in_tick_late      <= 1'b0;
+      out_tick_late     <= 1'b0;
+      output_early      <= 1'b0;
+      output_late       <= 1'b0;
+      pair_early        <= 1'b0;
+      pair_late         <= 1'b0;
+      trigger_early     <= 1'b0;
+      trigger_late      <= 1'b0;
+      source_tick       <= 1'b0;
+      input_count_tick  <= 1'b0;
+      output_count_tick <= 1'b0;
+      source_pair       <= 1'b0;
+      source_trigger    <= 1'b0;
     end else begin
-      in_tick_early  <= predistorter_in_tick;
-      out_tick_early <= predistorter_out_tick;
-      in_tick_late   <= in_tick_early;
-      out_tick_late  <= out_tick_early;
-      output_early   <= reference_output;
-      output_late    <= output_early;
-      pair_early     <= reference_pair;
-      pair_late      <= pair_early;
-      trigger_early  <= trigger_write;
-      trigger_late   <= trigger_early;
-      source_tick    <= output_late ? out_tick_late : in_tick_late;
-      count_tick     <= in_tick_late;
-      source_pair    <= pair_late;
-      source_trigger <= trigger_late;
+      in_tick_early     <= predistorter_in_tick;
+      out_tick_early    <= predistorter_out_tick;
+      in_tick_late      <= in_tick_early;
+      out_tick_late     <= out_tick_early;
+      output_early      <= reference_output;
+      output_late       <= output_early;
+      pair_early        <= reference_pair;
+      pair_late         <= pair_early;
+      trigger_early     <= trigger_request;
+      trigger_late      <= trigger_early;
+      source_tick       <= output_late ? out_tick_late : in_tick_late;
+      input_count_tick  <= in_tick_late;
+      output_count_tick <= out_tick_late;
+      source_pair       <= pair_late;
+      source_trigger    <= trigger_late;
     end
+  end
+
+  // capture control
+  // The write port registers load in every cycle and only reference_write
+  // marks a word, so that no enable has to reach them.
+  always_ff @(posedge dpd_clk) begin
+    reference_address <= reference_index[12:0];
+    reference_data    <= source_tick ? source_first : second_sample;
+    second_sample     <= source_second;
   end
 
   always_ff @(posedge dpd_clk) begin
     if (dpd_rst) begin
-      reference_stream   <= '0;
-      reference_pair     <= 1'b0;
-      reference_output   <= 1'b0;
-      first_in_low_replica    <= 2'd0;
-      first_in_high_replica   <= 2'd0;
-      second_in_low_replica   <= 2'd1;
-      second_in_high_replica  <= 2'd1;
-      first_out_low_replica   <= 2'd0;
-      first_out_high_replica  <= 2'd0;
-      second_out_low_replica  <= 2'd1;
-      second_out_high_replica <= 2'd1;
-      first_upper_replica     <= 1'b0;
-      second_upper_replica    <= 1'b0;
-      reference_running  <= 1'b0;
-      reference_done     <= 1'b0;
-      reference_index    <= '0;
-      reference_start    <= '0;
-      tick_count         <= '0;
-      second_pending     <= 1'b0;
-      second_sample      <= '0;
-      reference_write    <= 1'b0;
-      reference_address  <= '0;
-      reference_data     <= '0;
-      dpd_cfg_ready      <= 1'b0;
-      dpd_cfg_rdata      <= '0;
-      status_pending     <= '0;
+      reference_running <= 1'b0;
+      reference_done    <= 1'b0;
+      reference_index   <= '0;
+      reference_start   <= '0;
+      input_tick_count  <= '0;
+      output_tick_count <= '0;
+      second_pending    <= 1'b0;
+      reference_write   <= 1'b0;
+      dpd_cfg_ready     <= 1'b0;
+      dpd_cfg_rdata     <= '0;
+      status_pending    <= '0;
     end else begin
-      dpd_cfg_ready   <= 1'b0;
-      dpd_cfg_rdata   <= '0;
       reference_write <= 1'b0;
 
-      if (count_tick)
-        tick_count <= tick_count + 16'd1;
+      // each point counts its own ticks, so that the start count of either
+      // point names exactly the first tick of the record
+      if (input_count_tick)
+        input_tick_count <= input_tick_count + 16'd1;
+      if (output_count_tick)
+        output_tick_count <= output_tick_count + 16'd1;
 
-      // the capture state trails the bus by the three source stages, so
+      // the capture state trails the request by the three source stages, so
       // CAP_REF_STATUS is answered three cycles later with the state it would
       // have had at the request
-      status_pending <= {status_pending[1:0], status_read};
-      if (status_pending[2]) begin
-        dpd_cfg_ready <= 1'b1;
-        dpd_cfg_rdata <= {reference_written[1], reference_running, 14'd0, reference_start};
-      end
-
-      if (dpd_cfg_valid && dpd_cfg_addr[15:1] == 15'(16'h0200 >> 1) && !status_read) begin
-        dpd_cfg_ready <= 1'b1;
-        if (!dpd_cfg_write)
-          dpd_cfg_rdata <= {26'd0, reference_output, reference_pair, reference_stream, 1'b0};
-        else if (!dpd_cfg_addr[0]) begin
-          reference_stream   <= dpd_cfg_wdata[3:1];
-          reference_pair     <= dpd_cfg_wdata[4];
-          reference_output   <= dpd_cfg_wdata[5];
-          first_in_low_replica    <= first_written[1:0];
-          first_in_high_replica   <= first_written[1:0];
-          second_in_low_replica   <= second_written[1:0];
-          second_in_high_replica  <= second_written[1:0];
-          first_out_low_replica   <= first_written[1:0];
-          first_out_high_replica  <= first_written[1:0];
-          second_out_low_replica  <= second_written[1:0];
-          second_out_high_replica <= second_written[1:0];
-          first_upper_replica     <= first_written[2];
-          second_upper_replica    <= second_written[2];
-        end
-      end
+      status_pending <= {status_pending[1:0], status_request};
+      dpd_cfg_ready  <= control_access || status_pending[2];
+      dpd_cfg_rdata  <= (control_read ? {26'd0, reference_output, reference_pair, reference_stream, 1'b0} : '0)
+                      | (status_pending[2] ? {reference_written[1], reference_running, 14'd0, reference_start} : '0);
 
       // a register access must not cost the capture a tick
       if (source_trigger) begin
         reference_running <= 1'b1;
         reference_done    <= 1'b0;
         reference_index   <= '0;
-        reference_start   <= tick_count + 16'(count_tick);
+        reference_start   <= output_late ? output_tick_count + 16'(output_count_tick)
+                                         : input_tick_count + 16'(input_count_tick);
         second_pending    <= 1'b0;
       end else if (reference_running) begin
         if (source_tick) begin
-          reference_write   <= 1'b1;
-          reference_address <= reference_index[12:0];
-          reference_data    <= source_first;
-          second_pending    <= source_pair;
-          second_sample     <= source_second;
-          reference_index   <= reference_index + 14'd1;
+          reference_write <= 1'b1;
+          second_pending  <= source_pair;
+          reference_index <= reference_index + 14'd1;
           if (reference_index == 14'(DEPTH - 1) && !source_pair) begin
             reference_running <= 1'b0;
             reference_done    <= 1'b1;
           end
         end else if (second_pending) begin
-          second_pending    <= 1'b0;
-          reference_write   <= 1'b1;
-          reference_address <= reference_index[12:0];
-          reference_data    <= second_sample;
-          reference_index   <= reference_index + 14'd1;
+          second_pending  <= 1'b0;
+          reference_write <= 1'b1;
+          reference_index <= reference_index + 14'd1;
           if (reference_index == 14'(DEPTH - 1)) begin
             reference_running <= 1'b0;
             reference_done    <= 1'b1;
@@ -332,7 +391,7 @@ module obs_unit
   // the trigger toggle and its synchronizer take no reset, because a reset of
   // either domain alone would otherwise look like a trigger on the adc side
   always_ff @(posedge dpd_clk)
-    if (trigger_write && !dpd_rst)
+    if (trigger_request)
       trigger_toggle <= ~trigger_toggle;
 
   // trigger into adc_clk

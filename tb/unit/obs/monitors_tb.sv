@@ -122,11 +122,11 @@ module monitors_tb;
                     value, expected_power(stream, window)));
   endtask
 
-  // read each window two ticks after its last tick while the ticks run, or at
-  // once while they are paused
+  // read each window three ticks after its last tick while the ticks run, or
+  // at once while they are paused
   task automatic check_windows(input bit paused);
     while (next_window < power_rows.size() / 3 / STREAMS &&
-           fed >= ((next_window + 1) << window_log2) + (paused ? 0 : 2)) begin
+           fed >= ((next_window + 1) << window_log2) + (paused ? 0 : 3)) begin
       check_window(next_window, next_window % STREAMS);
       check_window(next_window, (next_window + 3) % STREAMS);
       next_window++;

@@ -138,11 +138,13 @@ module obs_unit_tb;
     end
   end
 
-  // tick and sample counts at the edge that takes the trigger write
+  // tick and sample counts at the edge that takes the trigger write, one
+  // edge after the write is on the bus
   int in_taken = 0, out_taken = 0;
   int trigger_in, trigger_out, trigger_samples;
   int stage1_taken = 0, stage2_taken = 0;
   bit second_stage;
+  bit trigger_requested = 1'b0;
 
   always @(posedge adc_clk)
     if (!adc_rst) begin
@@ -155,11 +157,12 @@ module obs_unit_tb;
       in_taken = 0;
       out_taken = 0;
     end else begin
-      if (dpd_cfg_valid && dpd_cfg_write && dpd_cfg_addr == 16'h0200 && dpd_cfg_wdata[0]) begin
+      if (trigger_requested) begin
         trigger_in = in_taken + int'(predistorter_in_tick);
         trigger_out = out_taken + int'(predistorter_out_tick);
         trigger_samples = second_stage ? stage2_taken : stage1_taken;
       end
+      trigger_requested = dpd_cfg_valid && dpd_cfg_write && dpd_cfg_addr == 16'h0200 && dpd_cfg_wdata[0];
       in_taken += int'(predistorter_in_tick);
       out_taken += int'(predistorter_out_tick);
     end
@@ -256,7 +259,9 @@ module obs_unit_tb;
     write_register(ADC, CAP_DELAY, setting.delay);
     read_register(ADC, CAP_DELAY, value);
     check(value == setting.delay, $sformatf("CAP_DELAY reads 0x%08h", value));
-    while (tick_phase != setting.write_phase)
+    // the unit takes a request a cycle after the bus shows it, so the write
+    // starts a cycle ahead of the phase at which it is taken
+    while (tick_phase != (setting.write_phase + 3) % 4)
       next_cycle(DPD);
     control = {26'd0, setting.output_point, setting.pair, 3'(setting.stream), 1'b1};
     write_register(DPD, CAP_CTRL, control);
@@ -289,9 +294,9 @@ module obs_unit_tb;
     read_register(ADC, CAP_STATUS, observation_status);
     check(reference_status[31:30] == 2'b10 && observation_status[31:30] == 2'b10,
           $sformatf("%s: status bits %b and %b at the end", name, reference_status[31:30], observation_status[31:30]));
-    check(reference_status[15:0] == 16'(trigger_in),
-          $sformatf("%s: CAP_REF_STATUS count %0d, %0d input ticks up to the trigger", name,
-                    reference_status[15:0], trigger_in));
+    check(reference_status[15:0] == 16'(setting.output_point ? trigger_out : trigger_in),
+          $sformatf("%s: CAP_REF_STATUS count %0d, %0d ticks at the point up to the trigger", name,
+                    reference_status[15:0], setting.output_point ? trigger_out : trigger_in));
     arrival = trigger_samples + int'($signed(16'(observation_status[15:0] - 16'(trigger_samples))));
     check(arrival >= trigger_samples && arrival <= trigger_samples + 3,
           $sformatf("%s: CAP_STATUS count %0d, %0d decimated samples at the trigger write", name,
