@@ -160,28 +160,36 @@ localparam logic [23:0] LINK_STATUS = 24'h010000;
 localparam logic [23:0] CFR2_T = 24'h020201;
 localparam logic [23:0] NCO_FREQ = 24'h040000;
 
+function automatic logic [23:0] probe_address(input int domain);
+  case (domain)
+    0: return LINK_STATUS;
+    1: return CFR2_T;
+    2: return HOLD_FRAMES;
+    default: return NCO_FREQ;
+  endcase
+endfunction
+
+function automatic bit probe_value_ok(input int domain, input logic [31:0] value, input bit expect_value);
+  case (domain)
+    0: return (value & ~32'h1F01) == 0;
+    1: return value == 32'h1234 || (!expect_value && value == 0);
+    2: return value == 16;
+    default: return value == 32'h1234_5678 || (!expect_value && value == 0);
+  endcase
+endfunction
+
 // one access right after a reset: completes with the value or is refused
 task automatic probe_access(input int domain, input bit expect_value, input string what);
   logic [31:0] value, error;
   clear_errors();
-  case (domain)
-    0: read(LINK_STATUS, value);
-    1: read(CFR2_T, value);
-    2: read(HOLD_FRAMES, value);
-    default: read(NCO_FREQ, value);
-  endcase
+  read(probe_address(domain), value);
   read(ERROR, error);
   if (error[0]) begin
     check(value == 0, $sformatf("%s: refused access reads %h, expected zero", what, value));
     check(!expect_value, $sformatf("%s: access refused after the domain was ready", what));
   end else begin
-    case (domain)
-      0: check((value & ~32'h1F01) == 0, $sformatf("%s: LINK_STATUS %h", what, value));
-      1: check(value == 32'h1234 || (!expect_value && value == 0), $sformatf("%s: CFR_T of pass 2 reads %h", what, value));
-      2: check(value == 16, $sformatf("%s: HOLD_FRAMES reads %0d", what, value));
-      default: check(value == 32'h1234_5678 || (!expect_value && value == 0),
-                     $sformatf("%s: NCO_FREQ reads %h", what, value));
-    endcase
+    check(probe_value_ok(domain, value, expect_value),
+          $sformatf("%s: %h reads %h", what, probe_address(domain), value));
   end
 endtask
 
@@ -194,10 +202,154 @@ task automatic restore_probe_register(input int domain);
   endcase
 endtask
 
+// back to traffic once every domain is ready: the probe register known, and
+// for a transmit domain the release seen at the pins
+task automatic after_reset(input int domain, input int releases);
+  real start;
+  restore_probe_register(domain);
+  // a dpd reset clears the enable mask
+  if (domain == 2)
+    write(PA_ENABLE_MASK, 32'hFF);
+`ifndef GATE
+  if (domain != 3) begin
+    start = $realtime;
+    while (release_checked < releases && $realtime - start < 200.0e6) #(1us);
+    check(release_checked == releases, $sformatf("%0d releases at the pins, expected %0d", release_checked,
+                                                 releases));
+  end
+`endif
+endtask
+
+`ifndef GATE
+// An access aimed at one host_clk cycle of a reset's end. The sequencer is
+// held while the frame is shifted up to its last edge, and that edge is given
+// so that the host port decodes the access aim cycles after the first cycle
+// in which domain_in_reset is low. Both latencies are corrected on a miss.
+// loop_clk runs at one and a half times host_clk, so the lag from the
+// request to domain_in_reset is kept for even and odd host cycles.
+localparam int AIM_TRIES = 5;
+
+function automatic string domain_name(input int domain);
+  case (domain)
+    0: return "link";
+    1: return "loop";
+    2: return "dpd";
+    default: return "adc";
+  endcase
+endfunction
+
+int aim_latency = 4;
+int aim_lag [4][2];
+
+task automatic aimed_access(input int domain, input int aim, input int releases_before, inout int resets);
+  bit write_access;
+  string kind;
+  logic [23:0] address;
+  logic [31:0] wdata, value, error, written;
+  longint start, request_low, edge_cycle, reset_low, decode;
+  logic [23:0] decoded;
+  logic in_reset, far_reset;
+  int offset;
+  bit hit, refused, must_refuse;
+  string outcome;
+
+  // a write to a register that the reset clears shows whether it landed,
+  // and the link has no such register, so its access is a read
+  write_access = domain != 0;
+  kind = "write";
+  if (!write_access) kind = "read";
+  address = domain == 2 ? PA_ENABLE_MASK : probe_address(domain);
+  case (domain)
+    1: wdata = 32'h2345;
+    2: wdata = 32'hFF;
+    default: wdata = 32'h2345_6789;
+  endcase
+  must_refuse = aim < 0 || domain == 1 || domain == 2;
+  hit = 1'b0;
+  for (int attempt = 1; attempt <= AIM_TRIES && !hit; attempt++) begin
+    clear_errors();
+    hold_sequencer(1'b1);
+    if (domain != 3) disturbed = 1'b1;
+    write(RESET_CTRL, 32'(1 << domain));
+    if (write_access) host.open_write(address, wdata);
+    else host.open_read(address);
+    hold_sequencer(1'b0);
+
+    // the request falls at the end of the HOLD count
+    start = host_cycle;
+    do @(negedge `PROBE_HOST_CLK);
+    while (!`PROBE_SEQ_HOLDING && host_cycle - start < 8192);
+    check(`PROBE_SEQ_HOLDING, $sformatf("%s reset reached its hold count", domain_name(domain)));
+    request_low = host_cycle + `PROBE_HOLD_CYCLES + 1 - longint'(`PROBE_SEQ_HELD);
+    edge_cycle = request_low + aim_lag[domain][request_low[0]] + aim - aim_latency;
+    while (host_cycle < edge_cycle) @(negedge `PROBE_HOST_CLK);
+    host.close_access(value);
+    decode = decode_cycle;
+    decoded = decode_address;
+    in_reset = decode_in_reset[domain];
+    far_reset = decode_far_reset[domain];
+    resets++;
+
+    // back in idle within the bridge time-out, so never hung
+    start = host_cycle;
+    while (!`PROBE_BUS_IDLE && host_cycle - start < 2048) @(negedge `PROBE_HOST_CLK);
+    check(`PROBE_BUS_IDLE, $sformatf("bus idle again after the aimed %s access", domain_name(domain)));
+    read(ERROR, error);
+    refused = error[0];
+
+    reset_low = in_reset_high[domain] + 1;
+    offset = int'(decode - reset_low);
+    check(decoded == address, $sformatf("aimed decode of %h, expected %h", decoded, address));
+    aim_latency = int'(decode - edge_cycle);
+    request_low = request_high[domain] + 1;
+    aim_lag[domain][request_low[0]] = int'(reset_low - request_low);
+    wait_ready(100.0e6);
+    if (write_access) read(address, written);
+    after_reset(domain, releases_before + resets);
+
+    hit = offset == aim;
+    if (!hit) begin
+      $display("aimed %s access to %h at offset %0d missed, offset %0d (try %0d)", domain_name(domain), address,
+               aim, offset, attempt);
+      continue;
+    end
+
+    // the cycle before the first low one follows the far reset's own fall
+    if (aim < 0)
+      check(in_reset && !far_reset, $sformatf("%s reset: decoded with the far reset %b and domain_in_reset %b",
+                                              domain_name(domain), far_reset, in_reset));
+    check(refused || !must_refuse, $sformatf("aimed %s access at offset %0d accepted", domain_name(domain), aim));
+    if (write_access) begin
+      if (refused)
+        check(written == 0, $sformatf("refused write to %h landed, reads %h", address, written));
+      else
+        check(written == wdata, $sformatf("write to %h reads back %h, expected %h", address, written, wdata));
+      outcome = refused ? $sformatf("refused with ERROR bit 0, reads back %h", written)
+                        : $sformatf("completed, reads back %h", written);
+    end else begin
+      if (refused)
+        check(value == 0, $sformatf("refused read of %h returned %h", address, value));
+      else
+        check(probe_value_ok(domain, value, 1'b0), $sformatf("read of %h returned %h", address, value));
+      outcome = refused ? $sformatf("refused with ERROR bit 0, data %h", value)
+                        : $sformatf("completed, data %h", value);
+    end
+    $display("aimed %s %s of %h: offset %0d (try %0d, edge to decode %0d cycles, request to domain_in_reset %0d), %s",
+             domain_name(domain), kind, address, offset, attempt, aim_latency,
+             aim_lag[domain][request_low[0]], outcome);
+  end
+  check(hit, $sformatf("aimed %s access reached offset %0d within %0d tries", domain_name(domain), aim, AIM_TRIES));
+
+  // later accesses work
+  probe_access(domain, 1'b1, "access after the aimed one");
+endtask
+`endif
+
 task automatic case_reset(input int domain);
   logic [31:0] value;
   real start;
   int releases_before;
+  int resets;
   // each reset clears the registers of its own domain, so the processing
   // that the case keeps is the part that survives it
   case (domain)
@@ -227,18 +379,25 @@ task automatic case_reset(input int domain);
     if (value[domain] == 0 || $realtime - start > 100.0e6) break;
   end
   probe_access(domain, 1'b0, "access right after STATUS shows the reset ended");
+  resets = 1;
   wait_ready(100.0e6);
-  restore_probe_register(domain);
+  after_reset(domain, releases_before + resets);
   probe_access(domain, 1'b1, "access after the domain is ready");
-  // a dpd reset clears the enable mask
-  if (domain == 2)
-    write(PA_ENABLE_MASK, 32'hFF);
+
+  // accesses aimed at the first cycle with domain_in_reset low, and at the
+  // cycle before it, each with a reset of its own
+`ifndef GATE
+  aim_lag[domain] = '{2{int'(in_reset_high[domain] - request_high[domain])}};
+  aimed_access(domain, 0, releases_before, resets);
+  aimed_access(domain, -1, releases_before, resets);
+`endif
+
   traffic(40us);
   if (domain == 3) begin
     check(release_count == releases_before && enable_falls == 0, "an adc reset leaves the transmit path alone");
   end else begin
-    check(release_count == releases_before + 1, $sformatf("%0d releases after the reset, expected one",
-                                                          release_count - releases_before));
+    check(release_count == releases_before + resets,
+          $sformatf("%0d releases after %0d resets", release_count - releases_before, resets));
     check(pa_enable == 8'hFF, "enables up again");
   end
   check(accesses_in_reset == 0, $sformatf("%0d register transfers reached a domain in reset", accesses_in_reset));

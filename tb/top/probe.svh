@@ -12,3 +12,13 @@
 `define PROBE_ADC_RST        dut.adc_rst
 `define PROBE_HOST_RST       dut.host_rst
 `define PROBE_DPD_CLK        dut.dpd_clk
+`define PROBE_HOST_CLK       dut.host_clk
+`define PROBE_RESET_REQUEST  dut.reset_request
+`define PROBE_IN_RESET       dut.domain_in_reset
+`define PROBE_BUS_DECODE     (dut.host.bus_state == dut.host.BUS_DECODE)
+`define PROBE_BUS_IDLE       (dut.host.bus_state == dut.host.BUS_IDLE)
+`define PROBE_BUS_ADDR       dut.host.bus_addr
+`define PROBE_SEQ_HOLDING    (dut.host.sequencer.state == dut.host.sequencer.HOLD)
+`define PROBE_SEQ_HELD       dut.host.sequencer.held
+`define PROBE_HOLD_CYCLES    dut.host.sequencer.HOLD_CYCLES
+`define PROBE_SEQ_MUTED      dut.host.sequencer.muted_sync

@@ -140,6 +140,15 @@ module seginus_tb
     return candidate;
   endfunction
 
+  // the same for a 16-bit frame number
+  function automatic int widen_number(input int number, input int reference);
+    int candidate;
+    candidate = (reference & ~32'hFFFF) | number;
+    if (candidate - reference > 32768) candidate -= 65536;
+    if (reference - candidate > 32768) candidate += 65536;
+    return candidate;
+  endfunction
+
   // played stream-times, since the last loop reset
   typedef struct packed {
     logic [31:0]      frame;
@@ -166,6 +175,7 @@ module seginus_tb
 
   int   played_frames = 0;
   int   current_frame = -1;
+  bit   epoch_data = 1'b0;
   int   current_rows = 0;
   bit   current_gap = 1'b0;
   int   cut_frames = 0;
@@ -196,6 +206,7 @@ module seginus_tb
         model_finish_epoch();
         played.delete();
         current_frame = -1;
+        epoch_data = 1'b0;
         current_rows = 0;
         epoch++;
         epoch_swaps = swaps.size();
@@ -209,8 +220,17 @@ module seginus_tb
 
       if (word.frame_start) begin
         close_frame();
+        // The fillers that follow a loop reset are numbered from the reset,
+        // not from the link, so they are placed at least 16 frames below the
+        // wire, clear of the frames still on their way to the pins, and the
+        // first data frame after them is placed by the wire.
         reference = current_frame >= 0 ? current_frame + 1 : number_of(recorded - 2);
+        if (current_frame >= 0 && !epoch_data && !word.gap)
+          reference = widen_number(number_of(recorded - 2), reference);
         frame = widen(word.frame, reference);
+        while (word.gap && current_frame < 0 && frame > reference - 16 && frame >= 256)
+          frame -= 256;
+        if (!word.gap) epoch_data = 1'b1;
         // a filler takes the number after the last one played, which keys
         // its ticks even when the design numbers it otherwise
         if (word.gap && current_frame >= 0 && frame != current_frame + 1 &&
@@ -791,9 +811,41 @@ module seginus_tb
   // waits with the outputs muted and the tick grid stopped. The flops are
   // written every cycle, so the answer is seen again as soon as it is let go.
   task automatic hold_mute_answer(input bit on);
-    if (on) force dut.host.sequencer.muted_sync = 2'b00;
-    else release dut.host.sequencer.muted_sync;
+    if (on) force `PROBE_SEQ_MUTED = 2'b00;
+    else release `PROBE_SEQ_MUTED;
   endtask
+
+  // Hold the reset sequencer in its idle state with the request pending, as
+  // if the last mute had not been let go, so that an SPI frame can be set up
+  // before the reset starts. It goes on two cycles after the release.
+  task automatic hold_sequencer(input bit on);
+    if (on) force `PROBE_SEQ_MUTED = 2'b11;
+    else release `PROBE_SEQ_MUTED;
+  endtask
+
+  // host_clk cycles, numbered at the rising edge and sampled in the middle
+  longint      host_cycle = 0;
+  longint      request_high [4];
+  longint      in_reset_high [4];
+  longint      decode_cycle = 0;
+  logic [23:0] decode_address;
+  logic [3:0]  decode_in_reset;
+  logic [3:0]  decode_far_reset;
+
+  always @(posedge `PROBE_HOST_CLK) host_cycle++;
+
+  always @(negedge `PROBE_HOST_CLK) begin
+    for (int d = 0; d < 4; d++) begin
+      if (`PROBE_RESET_REQUEST[d]) request_high[d] = host_cycle;
+      if (`PROBE_IN_RESET[d]) in_reset_high[d] = host_cycle;
+    end
+    if (`PROBE_BUS_DECODE) begin
+      decode_cycle = host_cycle;
+      decode_address = `PROBE_BUS_ADDR;
+      decode_in_reset = `PROBE_IN_RESET;
+      decode_far_reset = {`PROBE_ADC_RST, `PROBE_DPD_RST, `PROBE_LOOP_RST, `PROBE_LINK_RST};
+    end
+  end
 `endif
 
   // dac 1 looped back to the adc: stream 2 in variant A, antenna 1 (streams
