@@ -133,9 +133,12 @@ been acknowledged, ends at once with read data zero and ERROR bit 0 set.
 STATUS bits 3 to 0 show each domain's reset as the host domain sees it and bit
 4 shows that every domain has acknowledged the live banks. An access made in
 the first cycle after a domain's reset ends is refused in this way, because
-the host-side copy of the reset lags its release by the two-flop synchronizer
-and the live-bank load. The host polls STATUS until bits 3 to 0 are clear and
-bit 4 is set, after which every access completes normally.
+the host-side copy of the reset lags its release by the two-flop synchronizer.
+From the first cycle in which the host sees the reset ended, a link or adc
+access completes once the bridge's holdoff of 32 host_clk cycles has passed,
+and a loop or dpd access is refused until the live-bank load is acknowledged.
+The host polls STATUS until bits 3 to 0 are clear and bit 4 is set, after
+which every access completes normally.
 
 Where requests meet
 -------------------
@@ -171,6 +174,8 @@ CFR_SCALE write and a running pass The write lands, and a peak decided in that t
                                    are written with the pass disabled.
 Register write and the tick that   The new value applies from a tick boundary
 uses it (T, T2, K, trim)           after the write, which tick is not defined.
-Access in the first cycle after    Refused as described under Resets.
-a reset ends
+Access in the first cycle after    Refused as described under Resets. A
+a reset ends                       link or adc access in the first cycle
+                                   that the host sees out of reset
+                                   completes after the holdoff.
 ================================== ===============================================

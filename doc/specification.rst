@@ -438,7 +438,9 @@ after it has been seen low. The table and capture ports are host_clk ports of
 EBRs, whose host-side logic is reset only at power-on, and table writes need
 every domain's acknowledgement. An access in the first cycle after a reset
 ends is refused, because the host's copy of the reset lags its release by two
-host_clk cycles, and for the loop and dpd domains the live-bank load follows.
+host_clk cycles. In the first cycle that the host sees out of reset, a link or
+adc access waits out the bridge's holdoff and completes, and a loop or dpd
+access is refused until the live-bank load is acknowledged.
 
 Latency budget
 --------------
