@@ -272,9 +272,11 @@ Registers
 ---------
 
 Addresses are within the dpd block (bits 23 to 16 = 0x03). ``dpd_regs``
-answers two cycles after ``cfg_valid``, because its write decode and its read
-multiplexer each end in a register. A written value is in place by the cycle
-of the answer.
+answers three cycles after ``cfg_valid``. The request is first copied beside
+the control registers and beside the trims, and its write decode and its read
+multiplexer each end in a register after that. A written value is in place by
+the cycle of the answer, and a read returns the values of the cycle of
+``cfg_valid``.
 
 ======== ============== ====== ======= ===========================================
 Address  Name           Access Reset   Content
@@ -373,19 +375,20 @@ yosys ``synth_ecp5 -nowidelut``, each unit alone, variant A (the engine has
 =============== ======= ====== ======= ====== ====== =======
 Unit            LUT4    CCU2C  FF      EBR    MULT   DPR16X4
 =============== ======= ====== ======= ====== ====== =======
-dpd_engine      2,782   1,122  9,475   32     24     0
+dpd_engine      2,893   1,122  9,686   32     24     0
 dac_formatter   442     101    581     0      3      0
-tick_fifo       313     9      318     0      0      138
+tick_fifo       902     63     866     0      0      138
 tick_release    438     64     412     0      0      0
 mute_ramp       40      13     29      0      0      0
 marker_capture  16      0      29      0      0      0
-dpd_regs        415     16     352     0      0      0
+dpd_regs        402     16     657     0      0      0
 =============== ======= ====== ======= ====== ====== =======
 
 A CCU2C holds two LUT4s. The predistorter is therefore about 5,000 LUTs
 against the estimate of 5,600 and the four formatters about 2,600 against
-2,400. The marker_capture and dpd_regs figures are from before the timing
-changes, which did not touch those units.
+2,400. The marker_capture figure is from an earlier tree. The tick FIFO
+nearly doubled because each group of head bits keeps its own read pointer and
+compares it with its own copy of the write pointer.
 
 Out-of-context timing
 ---------------------
@@ -401,10 +404,10 @@ Unit            Variant dpd_clk Fmax Worst path
 dpd_engine      A       179.6 MHz    EBR output to ``table_held``
 dpd_engine      B       174.0 MHz    EBR output to ``table_held``
 dac_formatter           235.4 MHz    second ramp stage
-tick_fifo               266.0 MHz    read pointer increment
+tick_fifo               213.9 MHz    group read pointer to head
 tick_release            217.7 MHz    marker number to the hold count
 mute_ramp               305.3 MHz    gap memory to the ramp gain
-dpd_regs                228.4 MHz    trim register to ``cfg_rdata``
+dpd_regs                220.7 MHz    request address copy to the read multiplexer
 dpd_path        A       171.2 MHz    formatter ramp input to the first stage
 dpd_path        B       177.5 MHz    EBR output to ``table_held``
 =============== ======= ============ =========================================

@@ -216,15 +216,16 @@ module dpd_address
     end
 
   // collect the four pairs of a tick
-  // The pair decode is registered beside the last root stage and copied per
-  // group of output registers, and the strobe leaves in one copy per history
-  // group of the engine, so that no single net drives the 1,300 enables.
-  entry_t           next_entry;
-  entry_t           last_entry;
-  logic [PAIRS-1:0] collect_i_replica;
-  logic [PAIRS-1:0] collect_q_replica;
-  logic [PAIRS-1:0] collect_address_replica;
-  logic             strobe_ahead_replica;
+  // The pair decode is registered beside the last root stage in one copy per
+  // stream and kind of output register, and the strobe leaves in one copy per
+  // stream, which feeds the stream's history copies, so that no single net
+  // drives the 1,300 enables or crosses all engines.
+  entry_t             next_entry;
+  entry_t             last_entry;
+  logic [STREAMS-1:0] collect_i_replica;
+  logic [STREAMS-1:0] collect_q_replica;
+  logic [STREAMS-1:0] collect_address_replica;
+  logic [STREAMS-1:0] strobe_ahead_replica;
 
   assign next_entry = root_entry[ROOT_STAGES - 2];
   assign last_entry = root_entry[ROOT_STAGES - 1];
@@ -234,14 +235,14 @@ module dpd_address
       collect_i_replica <= '0;
       collect_q_replica <= '0;
       collect_address_replica <= '0;
-      strobe_ahead_replica <= 1'b0;
+      strobe_ahead_replica <= '0;
     end else begin
-      for (int p = 0; p < PAIRS; p++) begin
-        collect_i_replica[p] <= next_entry.valid && next_entry.pair == 2'(p);
-        collect_q_replica[p] <= next_entry.valid && next_entry.pair == 2'(p);
-        collect_address_replica[p] <= next_entry.valid && next_entry.pair == 2'(p);
+      for (int s = 0; s < STREAMS; s++) begin
+        collect_i_replica[s] <= next_entry.valid && next_entry.pair == 2'(s / 2);
+        collect_q_replica[s] <= next_entry.valid && next_entry.pair == 2'(s / 2);
+        collect_address_replica[s] <= next_entry.valid && next_entry.pair == 2'(s / 2);
+        strobe_ahead_replica[s] <= next_entry.valid && next_entry.pair == 2'(PAIRS - 1);
       end
-      strobe_ahead_replica <= next_entry.valid && next_entry.pair == 2'(PAIRS - 1);
     end
 
   always_ff @(posedge dpd_clk)
@@ -256,18 +257,16 @@ module dpd_address
       out_gap <= 1'b0;
       out_released <= 1'b0;
     end else begin
-      out_strobe <= strobe_ahead_replica;
-      for (int p = 0; p < PAIRS; p++)
-        for (int s = 0; s < 2; s++) begin
-          if (collect_i_replica[p])
-            out_i[2 * p + s] <= last_entry.i[s];
-          if (collect_q_replica[p])
-            out_q[2 * p + s] <= last_entry.q[s];
-          if (collect_address_replica[p])
-            out_address[2 * p + s] <=
-              root_clamp[ROOT_STAGES - 1][s] ? 8'hFF : root_value[ROOT_STAGES - 1][s];
-        end
-      if (collect_address_replica[PAIRS - 1]) begin
+      out_strobe <= strobe_ahead_replica[0];
+      for (int s = 0; s < STREAMS; s++) begin
+        if (collect_i_replica[s])
+          out_i[s] <= last_entry.i[s % 2];
+        if (collect_q_replica[s])
+          out_q[s] <= last_entry.q[s % 2];
+        if (collect_address_replica[s])
+          out_address[s] <= root_clamp[ROOT_STAGES - 1][s % 2] ? 8'hFF : root_value[ROOT_STAGES - 1][s % 2];
+      end
+      if (collect_address_replica[STREAMS - 1]) begin
         out_bank <= last_entry.bank;
         out_frame <= last_entry.frame;
         out_frame_start <= last_entry.frame_start;
@@ -276,16 +275,15 @@ module dpd_address
       end
     end
 
-  // one register per copy, because yosys merges equal bits of one register
-  // even when they are kept
+  // history strobe copies
+  // They have no reset, which would put one shared LUT in front of all of
+  // them. dpd_rst lasts at least two cycles and clears the strobe before
+  // them, and every register they enable is reset as well.
   for (genvar k = 0; k < 3 * STREAMS; k++) begin : strobe_copy
     logic strobe_replica;
 
     always_ff @(posedge dpd_clk)
-      if (dpd_rst)
-        strobe_replica <= 1'b0;
-      else
-        strobe_replica <= strobe_ahead_replica;
+      strobe_replica <= strobe_ahead_replica[k % STREAMS];
 
     assign out_strobe_replica[k / STREAMS][k % STREAMS] = strobe_replica;
   end

@@ -50,13 +50,37 @@ module dpd_regs
 
   localparam int DACS = STREAMS / 2;
 
+  // request copies, one beside the control registers and one beside the
+  // trims at the DAC formatters
+  // They have no reset: dpd_rst lasts at least two cycles, which clears
+  // cfg_valid and then them, and a reset folded into their input would be one
+  // LUT shared by both copies.
+  logic        control_valid_replica, control_write_replica;
+  logic [15:0] control_addr_replica;
+  logic [11:0] control_wdata_replica;
+  logic        trim_valid_replica, trim_write_replica;
+  logic [15:0] trim_addr_replica;
+  logic [16:0] trim_wdata_replica;
+
+  always_ff @(posedge dpd_clk) begin
+    control_valid_replica <= cfg_valid;
+    control_write_replica <= cfg_write;
+    control_addr_replica  <= cfg_addr;
+    control_wdata_replica <= cfg_wdata[11:0];
+    trim_valid_replica    <= cfg_valid;
+    trim_write_replica    <= cfg_write;
+    trim_addr_replica     <= cfg_addr;
+    trim_wdata_replica    <= cfg_wdata[16:0];
+  end
+
   // write decode, one registered strobe per register
-  logic               write;
+  logic               control_write, trim_write;
   logic               write_release_delay, write_hold_frames, write_enable_mask;
   logic               write_nominal_phase, clear_slip, clear_loss;
   logic [STREAMS-1:0] write_trim_i, write_trim_q;
 
-  assign write = cfg_valid && cfg_write;
+  assign control_write = control_valid_replica && control_write_replica;
+  assign trim_write = trim_valid_replica && trim_write_replica;
 
   always_ff @(posedge dpd_clk)
     if (dpd_rst) begin
@@ -69,57 +93,66 @@ module dpd_regs
       write_trim_i        <= '0;
       write_trim_q        <= '0;
     end else begin
-      write_release_delay <= write && cfg_addr == RELEASE_DELAY;
-      write_hold_frames   <= write && cfg_addr == HOLD_FRAMES;
-      write_enable_mask   <= write && cfg_addr == PA_ENABLE_MASK;
-      write_nominal_phase <= write && cfg_addr == NOMINAL_PHASE;
-      clear_slip          <= write && cfg_addr == SLIP_COUNT;
-      clear_loss          <= write && cfg_addr == LOSS_COUNT;
+      write_release_delay <= control_write && control_addr_replica == RELEASE_DELAY;
+      write_hold_frames   <= control_write && control_addr_replica == HOLD_FRAMES;
+      write_enable_mask   <= control_write && control_addr_replica == PA_ENABLE_MASK;
+      write_nominal_phase <= control_write && control_addr_replica == NOMINAL_PHASE;
+      clear_slip          <= control_write && control_addr_replica == SLIP_COUNT;
+      clear_loss          <= control_write && control_addr_replica == LOSS_COUNT;
       for (int s = 0; s < STREAMS; s++) begin
-        write_trim_i[s] <= write && cfg_addr == TRIM_I + 16'(s);
-        write_trim_q[s] <= write && cfg_addr == TRIM_Q + 16'(s);
+        write_trim_i[s] <= trim_write && trim_addr_replica == TRIM_I + 16'(s);
+        write_trim_q[s] <= trim_write && trim_addr_replica == TRIM_Q + 16'(s);
       end
     end
 
   // write data, one copy for the control registers and one for the trims of
-  // each DAC, which sit beside its formatter
+  // each DAC
   logic [11:0]           control_replica;
   logic [DACS-1:0][16:0] trim_replica;
 
   always_ff @(posedge dpd_clk) begin
-    control_replica <= cfg_wdata[11:0];
+    control_replica <= control_wdata_replica;
     for (int d = 0; d < DACS; d++)
-      trim_replica[d] <= cfg_wdata[16:0];
+      trim_replica[d] <= trim_wdata_replica;
   end
+
+  // control and trim
+  // The control registers sit by their users, so each has a second copy for
+  // the read multiplexer, written with the same strobe.
+  logic [1:0][11:0] release_delay_replica;
+  logic [1:0][7:0]  hold_frames_replica;
+  logic [1:0][7:0]  enable_mask_replica;
 
   // power-on only
   /* verilator lint_off PROCASSINIT */
-  logic [1:0] nominal_value = '0;
+  logic [1:0][1:0] nominal_replica = '0;
   /* verilator lint_on PROCASSINIT */
 
-  assign nominal_phase = nominal_value;
+  assign release_delay = release_delay_replica[0];
+  assign hold_frames = hold_frames_replica[0];
+  assign enable_mask = enable_mask_replica[0];
+  assign nominal_phase = nominal_replica[0];
 
   always_ff @(posedge dpd_clk)
     if (!dpd_rst && write_nominal_phase)
-      nominal_value <= control_replica[1:0];
+      nominal_replica <= {2{control_replica[1:0]}};
 
-  // control and trim
   always_ff @(posedge dpd_clk)
     if (dpd_rst) begin
-      release_delay <= 12'(RELEASE_DELAY_RESET);
-      hold_frames <= 8'd16;
-      enable_mask <= '0;
+      release_delay_replica <= {2{12'(RELEASE_DELAY_RESET)}};
+      hold_frames_replica <= {2{8'd16}};
+      enable_mask_replica <= '0;
       for (int s = 0; s < STREAMS; s++) begin
         trim_i[s] <= 17'(GAIN_UNITY);
         trim_q[s] <= '0;
       end
     end else begin
       if (write_release_delay)
-        release_delay <= control_replica;
+        release_delay_replica <= {2{control_replica}};
       if (write_hold_frames)
-        hold_frames <= control_replica[7:0];
+        hold_frames_replica <= {2{control_replica[7:0]}};
       if (write_enable_mask)
-        enable_mask <= control_replica[7:0];
+        enable_mask_replica <= {2{control_replica[7:0]}};
       for (int s = 0; s < STREAMS; s++) begin
         if (write_trim_i[s])
           trim_i[s] <= trim_replica[s / 2];
@@ -129,6 +162,10 @@ module dpd_regs
     end
 
   // event counters, saturating, cleared by a write
+  // The events are registered here first. The clear comes a cycle later than
+  // the bus request as well, so a read still returns the count of the cycle
+  // of its request.
+  logic        slip_replica, loss_replica;
   logic [15:0] slip_count;
   logic [15:0] loss_count;
 
@@ -141,37 +178,62 @@ module dpd_regs
     return value;
   endfunction
 
+  always_ff @(posedge dpd_clk) begin
+    slip_replica <= slip_event;
+    loss_replica <= loss_event;
+  end
+
   always_ff @(posedge dpd_clk)
     if (dpd_rst) begin
       slip_count <= '0;
       loss_count <= '0;
     end else begin
-      slip_count <= count(slip_count, slip_event, clear_slip);
-      loss_count <= count(loss_count, loss_event, clear_loss);
+      slip_count <= count(slip_count, slip_replica, clear_slip);
+      loss_count <= count(loss_count, loss_replica, clear_loss);
     end
 
-  // read tree, first level
-  logic                  owned, trim_range;
+  // status copies, taken in the cycle of the request like the address copies
+  logic [4:0]           flags_replica;
+  logic [1:0]           marker_phase_replica;
+  logic [7:0]           release_frame_replica;
+  logic [FILL_BITS-1:0] release_fill_replica;
+
+  always_ff @(posedge dpd_clk) begin
+    flags_replica         <= {enables_up, guard_hit, held, muted, armed};
+    marker_phase_replica  <= marker_phase;
+    release_frame_replica <= release_frame;
+    release_fill_replica  <= release_fill;
+  end
+
+  // read tree, first level, each word zero unless it is read
+  logic                  owned, trim_range, read_status;
+  logic [DACS-1:0]       read_trim;
   logic [15:0]           status_value, status_word;
   logic [DACS-1:0][16:0] trim_word;
-  logic                  answer, read_status;
-  logic [DACS-1:0]       read_trim;
+  logic                  answer;
 
-  assign trim_range = cfg_addr[15:4] == 12'h001;
-  assign owned = trim_range || (cfg_addr[15:4] == 12'h000 && cfg_addr[3:0] <= RELEASE_FILL[3:0]);
+  assign trim_range = control_addr_replica[15:4] == 12'h001;
+  assign owned = trim_range ||
+                 (control_addr_replica[15:4] == 12'h000 && control_addr_replica[3:0] <= RELEASE_FILL[3:0]);
+  assign read_status = control_valid_replica && !control_write_replica && owned && !trim_range;
+
+  always_comb
+    for (int d = 0; d < DACS; d++)
+      read_trim[d] = trim_valid_replica && !trim_write_replica && trim_addr_replica[15:4] == 12'h001 &&
+                     trim_addr_replica[2:1] == 2'(d);
 
   always_comb begin
-    case (cfg_addr[3:0])
-      DPD_STATUS[3:0]:     status_value = 16'({enables_up, guard_hit, held, muted, armed});
-      RELEASE_DELAY[3:0]:  status_value = 16'(release_delay);
-      HOLD_FRAMES[3:0]:    status_value = 16'(hold_frames);
+    case (control_addr_replica[3:0])
+      DPD_STATUS[3:0]:     status_value = 16'(flags_replica);
+      RELEASE_DELAY[3:0]:  status_value = 16'(release_delay_replica[1]);
+      HOLD_FRAMES[3:0]:    status_value = 16'(hold_frames_replica[1]);
       SLIP_COUNT[3:0]:     status_value = slip_count;
       LOSS_COUNT[3:0]:     status_value = loss_count;
-      MARKER_PHASE[3:0]:   status_value = 16'(marker_phase);
-      NOMINAL_PHASE[3:0]:  status_value = 16'(nominal_value);
-      PA_ENABLE_MASK[3:0]: status_value = 16'(enable_mask);
-      RELEASE_FRAME[3:0]:  status_value = 16'(release_frame);
-      RELEASE_FILL[3:0]:   status_value = 16'(release_fill);
+      MARKER_PHASE[3:0]:   status_value = 16'(marker_phase_replica);
+      NOMINAL_PHASE[3:0]:  status_value = 16'(nominal_replica[1]);
+      PA_ENABLE_MASK[3:0]: status_value = 16'(enable_mask_replica[1]);
+      RELEASE_FRAME[3:0]:  status_value = 16'(release_frame_replica);
+      RELEASE_FILL[3:0]:   status_value = 16'(release_fill_replica);
       default:             status_value = '0;
     endcase
   end
@@ -179,28 +241,27 @@ module dpd_regs
   always_ff @(posedge dpd_clk)
     if (dpd_rst) begin
       answer      <= 1'b0;
-      read_status <= 1'b0;
-      read_trim   <= '0;
       status_word <= '0;
       trim_word   <= '0;
     end else begin
-      answer      <= cfg_valid && owned;
-      read_status <= cfg_valid && !cfg_write && owned && !trim_range;
-      for (int d = 0; d < DACS; d++) begin
-        read_trim[d] <= cfg_valid && !cfg_write && trim_range && cfg_addr[2:1] == 2'(d);
-        trim_word[d] <= cfg_addr[3] ? trim_q[{2'(d), cfg_addr[0]}] : trim_i[{2'(d), cfg_addr[0]}];
-      end
-      status_word <= status_value;
+      answer      <= control_valid_replica && owned;
+      status_word <= read_status ? status_value : '0;
+      for (int d = 0; d < DACS; d++)
+        if (!read_trim[d])
+          trim_word[d] <= '0;
+        else if (trim_addr_replica[3])
+          trim_word[d] <= trim_q[{2'(d), trim_addr_replica[0]}];
+        else
+          trim_word[d] <= trim_i[{2'(d), trim_addr_replica[0]}];
     end
 
   // answer, a cycle after the first level
   logic [31:0] read_value;
 
   always_comb begin
-    read_value = read_status ? 32'(status_word) : '0;
+    read_value = 32'(status_word);
     for (int d = 0; d < DACS; d++)
-      if (read_trim[d])
-        read_value = read_value | 32'(signed'(trim_word[d]));
+      read_value = read_value | 32'(signed'(trim_word[d]));
   end
 
   always_ff @(posedge dpd_clk)

@@ -72,8 +72,7 @@ module tick_fifo
   // read side, head register in front of the array
   // The head loads at most every other cycle, which is enough because the
   // release takes a tick at most every third cycle. The comparison is then
-  // made a cycle early against the pointer as it will be, and the load that
-  // fans out to every head bit starts from registers only.
+  // made a cycle early against the pointer as it will be.
   logic [DEPTH_LOG2:0] read_binary;
   logic [DEPTH_LOG2:0] read_gray;
   logic                available;
@@ -109,10 +108,13 @@ module tick_fifo
     end
 
   // array and head in groups of 16 bits
-  // Every group has its own copies of the read pointer and of the load
-  // terms, so that no single net reaches all 138 LUT-RAMs or all 274 head
-  // enables. Each copy follows its master exactly, so a group runs on its
-  // own load and only pop is shared.
+  // Every group keeps its own copies of the pointers and load terms, so that
+  // no net reaches all 138 LUT-RAMs or all 274 head enables, and each copy
+  // follows its master exactly. A group's read pointer trails the master's by
+  // a cycle and is compared with the group's copy of the synchronized write
+  // pointer, which gives the master's availability register without a
+  // compare across the FIFO. A load is never followed by another, so the
+  // trailing pointer is current whenever it is read.
   for (genvar g = 0; g < GROUPS; g++) begin : group
     localparam int LOW = g * GROUP_BITS;
     localparam int WIDTH = (TICK_BITS - LOW < GROUP_BITS) ? TICK_BITS - LOW : GROUP_BITS;
@@ -124,34 +126,55 @@ module tick_fifo
       if (write)
         memory[write_binary[DEPTH_LOG2-1:0]] <= in_tick[LOW +: WIDTH];
 
-    logic [DEPTH_LOG2-1:0] read_replica;
-    logic                  available_replica;
-    logic                  new_replica;
-    logic                  valid_replica;
-    logic                  group_load;
-    logic [WIDTH-1:0]      head_part;
+    logic [DEPTH_LOG2:0] read_replica;
+    logic [DEPTH_LOG2:0] write_gray_replica;
+    logic                reset_replica;
+    logic                new_replica;
+    logic                free_replica;
+    logic                available;
+    logic                enable;
+    logic [WIDTH-1:0]    head_part;
+    logic [WIDTH-1:0]    head_before;
 
-    assign group_load = available_replica && !new_replica && (!valid_replica || pop);
+    always_ff @(posedge dpd_clk) begin
+      write_gray_replica <= write_gray_sync;
+      reset_replica <= dpd_rst;
+    end
+
+    // the trailing pointer takes the master's over the reset and in the cycle
+    // after it, when the master may have moved without a load
+    always_ff @(posedge dpd_clk)
+      if (dpd_rst || reset_replica)
+        read_replica <= read_binary;
+      else if (new_replica)
+        read_replica <= read_replica + 1'b1;
+
+    assign available = !reset_replica && to_gray(read_replica) != write_gray_replica;
+
+    // The head enable depends on pop and two registers only, so pop passes
+    // one LUT. free_replica is set when the head was empty or popped in the
+    // cycle before. Without an entry to load, the head takes its value of the
+    // cycle before, which is its present value because an enable never
+    // follows a load. Taken from head_part itself, the hold would be folded
+    // into the enable together with available.
+    assign enable = !new_replica && (free_replica || pop);
 
     always_ff @(posedge dpd_clk)
       if (dpd_rst) begin
-        read_replica <= write_seen[DEPTH_LOG2-1:0];
-        available_replica <= 1'b0;
         new_replica <= 1'b0;
-        valid_replica <= 1'b0;
-        head_part <= '0;
+        free_replica <= 1'b1;
       end else begin
-        available_replica <= read_gray != write_gray_sync;
-        new_replica <= group_load;
-        if (group_load)
-          valid_replica <= 1'b1;
-        else if (pop)
-          valid_replica <= 1'b0;
-        if (group_load) begin
-          read_replica <= read_replica + 1'b1;
-          head_part <= memory[read_replica];
-        end
+        new_replica <= available && enable;
+        free_replica <= (!new_replica && free_replica) || pop;
       end
+
+    always_ff @(posedge dpd_clk) begin
+      head_before <= head_part;
+      if (dpd_rst)
+        head_part <= '0;
+      else if (enable)
+        head_part <= available ? memory[read_replica[DEPTH_LOG2-1:0]] : head_before;
+    end
 
     assign head[LOW +: WIDTH] = head_part;
   end
