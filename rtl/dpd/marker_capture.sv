@@ -51,25 +51,31 @@ module marker_capture (
     aligned <= {retime_marker_fall, retime_fall, retime_marker_rise, retime_rise};
 
   // lock level
+  // The third flop belongs to the output stage below, so that the lock level
+  // keeps its cycle against the marker strobe.
   logic locked_meta;
+  logic locked_sync;
 
   always_ff @(posedge dpd_clk) begin
     locked_meta <= link_locked;
-    locked <= locked_meta;
+    locked_sync <= locked_meta;
+    locked <= locked_sync;
   end
 
   // edge and quarter
   // The toggle counts as arrived in the cycle whose last sample shows the new
   // level. The quarter is the number of samples still at the old level, which
-  // also absorbs a bubble from a late sampler.
+  // also absorbs a bubble from a late sampler. It is used only with the edge
+  // seen, when the last sample is at the new level, so it counts the other
+  // three.
   logic       last_level;
   logic       edge_seen;
-  logic [2:0] old_count;
+  logic [1:0] quarter;
 
   always_comb begin
-    old_count = '0;
-    for (int k = 0; k < 4; k++)
-      old_count += 3'(aligned[k] == last_level);
+    quarter = '0;
+    for (int k = 0; k < 3; k++)
+      quarter += 2'(aligned[k] == last_level);
   end
 
   assign edge_seen = aligned[3] != last_level;
@@ -78,44 +84,69 @@ module marker_capture (
   // residual = quarter - nominal, taken into -1..2. Residuals -1 and 2 lie
   // within one quarter of the point where the nearest cycle changes, so they
   // are flagged. Residual 2 resolves to the earlier cycle.
-  logic [1:0] quarter;
   logic [1:0] residual;
   logic       early_cycle;
   logic       late_cycle;
 
-  assign quarter = old_count[1:0];
   assign residual = quarter - nominal_phase;
   assign early_cycle = (quarter < nominal_phase) && (residual != 2'd3);
   assign late_cycle = (quarter > nominal_phase) && (residual == 2'd3);
 
+  // marker_number_sample is the crossing register of the frame number and
+  // keeps its name for the placement step that moves it to its source.
   logic [1:0] pending;
+  logic       resolved_strobe;
+  logic [7:0] marker_number_sample;
+  logic [1:0] resolved_phase;
+  logic       resolved_guard;
 
   always_ff @(posedge dpd_clk)
     if (dpd_rst) begin
       last_level <= aligned[3];
       pending <= '0;
-      marker_strobe <= 1'b0;
-      marker_number <= '0;
-      marker_phase <= '0;
-      guard_hit <= 1'b0;
+      resolved_strobe <= 1'b0;
+      marker_number_sample <= '0;
+      resolved_phase <= '0;
+      resolved_guard <= 1'b0;
     end else begin
       last_level <= aligned[3];
-      marker_strobe <= 1'b0;
+      resolved_strobe <= 1'b0;
       pending <= {1'b0, pending[1]};
       if (pending[0])
-        marker_strobe <= 1'b1;
+        resolved_strobe <= 1'b1;
 
       if (edge_seen) begin
-        marker_number <= marker_frame;
-        marker_phase <= quarter;
-        guard_hit <= (residual == 2'd2) || (residual == 2'd3);
+        marker_number_sample <= marker_frame;
+        resolved_phase <= quarter;
+        resolved_guard <= (residual == 2'd2) || (residual == 2'd3);
         if (early_cycle)
-          marker_strobe <= 1'b1;
+          resolved_strobe <= 1'b1;
         else if (late_cycle)
           pending <= 2'b10;
         else
           pending <= 2'b01;
       end
     end
+
+  // output stage
+  // The capture logic sits beside the samplers and the number beside the
+  // link, far from the release and the registers, so every output leaves
+  // from a register of its own. The release allows for the extra cycle.
+  logic [7:0] frame_number;
+
+  always_ff @(posedge dpd_clk)
+    if (dpd_rst) begin
+      marker_strobe <= 1'b0;
+      frame_number <= '0;
+      marker_phase <= '0;
+      guard_hit <= 1'b0;
+    end else begin
+      marker_strobe <= resolved_strobe;
+      frame_number <= marker_number_sample;
+      marker_phase <= resolved_phase;
+      guard_hit <= resolved_guard;
+    end
+
+  assign marker_number = frame_number;
 
 endmodule

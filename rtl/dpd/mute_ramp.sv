@@ -22,7 +22,7 @@ module mute_ramp (
   localparam int RAMP_TICKS = 32;
   localparam int GAP_TAIL = 64;
 
-  // the last word of a tick leaves the ODDRX2F 17 cycles after its strobe
+  // the last word of a tick leaves the ODDRX2F 18 cycles after its strobe
   localparam int DRAIN_CYCLES = 20;
 
   // tail_active, ramp_closed and ramp_full are flags kept beside gap_tail and
@@ -32,7 +32,8 @@ module mute_ramp (
   logic       ramp_full;
   logic       mute;
 
-  assign mute = !released || !run || seq_mute || gap || tail_active;
+  // run is low while seq_mute is set
+  assign mute = !released || !run || gap || tail_active;
 
   always_ff @(posedge dpd_clk)
     if (dpd_rst) begin
@@ -51,6 +52,29 @@ module mute_ramp (
       end
     end
 
+  // next ramp step
+  // Both candidate steps and their flags are formed in the cycle after every
+  // change, so that at a strobe the far mute inputs only choose between
+  // registers and the strobe is a plain enable. This needs strobes at least
+  // two cycles apart, and ticks come four apart.
+  logic [5:0] gain_down;
+  logic [5:0] gain_up;
+  logic       closed_down;
+  logic       full_up;
+
+  always_ff @(posedge dpd_clk or posedge dpd_rst)
+    if (dpd_rst) begin
+      gain_down <= '0;
+      gain_up <= 6'd1;
+      closed_down <= 1'b1;
+      full_up <= 1'b0;
+    end else begin
+      gain_down <= ramp_closed ? ramp_gain : ramp_gain - 1'b1;
+      gain_up <= ramp_full ? ramp_gain : ramp_gain + 1'b1;
+      closed_down <= ramp_closed || ramp_gain == 6'd1;
+      full_up <= ramp_full || ramp_gain == 6'(RAMP_TICKS - 1);
+    end
+
   // output mute and enables
   // These clear asynchronously so that the outputs are quiet even when the
   // dpd clock has stopped.
@@ -62,15 +86,9 @@ module mute_ramp (
       muted <= 1'b1;
     end else if (strobe) begin
       muted <= mute;
-      if (mute) begin
-        ramp_gain <= ramp_closed ? ramp_gain : ramp_gain - 1'b1;
-        ramp_closed <= ramp_closed || ramp_gain == 6'd1;
-        ramp_full <= 1'b0;
-      end else begin
-        ramp_gain <= ramp_full ? ramp_gain : ramp_gain + 1'b1;
-        ramp_closed <= 1'b0;
-        ramp_full <= ramp_full || ramp_gain == 6'(RAMP_TICKS - 1);
-      end
+      ramp_gain <= mute ? gain_down : gain_up;
+      ramp_closed <= mute && closed_down;
+      ramp_full <= !mute && full_up;
     end
 
   always_ff @(posedge dpd_clk or posedge dpd_rst)

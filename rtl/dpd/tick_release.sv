@@ -2,7 +2,7 @@ module tick_release
   import seginus_pkg::*;
 #(
   parameter int DEPTH_LOG2     = 5,
-  parameter int MARKER_LATENCY = 4
+  parameter int MARKER_LATENCY = 5
 ) (
   input  logic                dpd_clk,
   input  logic                dpd_rst,
@@ -45,8 +45,8 @@ module tick_release
   localparam int GROUPS = (TICK_BITS + GROUP_BITS - 1) / GROUP_BITS;
 
   // The marker strobe comes MARKER_LATENCY after the resolved cycle and the
-  // output strobe two cycles after the decision. Delays below 27 are raised to
-  // 27, so that at least three zero ticks clear the predistorter history
+  // output strobe two cycles after the decision. Delays below 28 are raised to
+  // 28, so that at least three zero ticks clear the predistorter history
   // before the grid strobes ahead of the release are held back.
   localparam int DELAY_OFFSET = MARKER_LATENCY + 3;
   localparam int DELAY_MINIMUM = 20;
@@ -60,19 +60,38 @@ module tick_release
 
   state_t state;
 
+  // A fault takes effect through its registered event one cycle later, which
+  // keeps the fault logic out of the state register. After a fault while
+  // armed (drop_event) the state behaves as HOLD in every respect, and after
+  // one while running it closes, with armed and run already low. running is
+  // RUNNING without a fault event, registered a cycle ahead.
+  logic drop_event;
+  logic running;
+  logic hold_like;
+  logic armed_like;
+  logic playing;
+
+  assign hold_like = state == HOLD || drop_event;
+  assign armed_like = state == ARMED && !drop_event;
+  assign playing = (state == RUNNING || state == CLOSING) && !drop_event;
+
   // sequenced reset request
   // Both flops come out of reset set, so a request still held across a dpd
-  // reset keeps the grid stopped from the first cycle.
-  logic seq_meta;
+  // reset keeps the grid stopped from the first cycle. The release reads its
+  // own copy, and seq_mute goes to the ramp.
+  logic       seq_meta;
+  logic [1:0] seq_mute_replica;
 
   always_ff @(posedge dpd_clk)
     if (dpd_rst) begin
       seq_meta <= 1'b1;
-      seq_mute <= 1'b1;
+      seq_mute_replica <= '1;
     end else begin
       seq_meta <= seq_mute_req;
-      seq_mute <= seq_meta;
+      seq_mute_replica <= {2{seq_meta}};
     end
+
+  assign seq_mute = seq_mute_replica[1];
 
   // marker timing
   logic [6:0] frame_phase;
@@ -103,12 +122,13 @@ module tick_release
       on_time <= 1'b0;
       lost <= 1'b1;
     end else begin
-      hold_ready <= hold_count + 8'd1 >= hold_needed;
-      on_time <= !(marker_strobe && state == HOLD) && frame_phase == 7'(FRAME_CYCLES - 2);
+      // nine bits, because the count saturates at 255
+      hold_ready <= 9'(hold_count) + 9'd1 >= 9'(hold_needed);
+      on_time <= !(marker_strobe && hold_like) && frame_phase == 7'(FRAME_CYCLES - 2);
       lost <= !locked || (!marker_strobe && since_marker >= 8'(LOSS_CYCLES - 1));
 
       // the grid follows every marker only while not armed
-      if (marker_strobe && state == HOLD)
+      if (marker_strobe && hold_like)
         frame_phase <= '0;
       else if (frame_phase == 7'(FRAME_CYCLES - 1))
         frame_phase <= '0;
@@ -132,21 +152,25 @@ module tick_release
 
   // tick grid
   logic [1:0]  since_strobe;
+  logic        grid_due;
   logic [11:0] delay_count;
-  logic        count_zero;
+  logic        count_one;
   logic        count_low;
+  logic        release_due;
+  logic        suppress_due;
   logic [11:0] delay_start;
   logic [7:0]  arm_frame;
   logic [7:0]  expected_frame;
   logic [4:0]  tick_index;
+  logic        tick_first;
+  logic        start_seen;
   logic [STREAMS-1:0] last_bank;
 
   logic head_is_start;
-  logic grid_due;
   logic suppress;
   logic release_now;
   logic fire;
-  logic take_head;
+  logic stay_armed;
 
   // The pop is registered because its load of the FIFO head fans out to every
   // head bit. The head is not used in the cycle after a pop, when the FIFO
@@ -163,60 +187,48 @@ module tick_release
 
   assign head_ready = head_valid && !pop && !head_new && !just_armed;
   assign head_is_start = head_ready && start_match;
-  assign grid_due = since_strobe == 2'd3;
 
   // Grid strobes due in the seven cycles before the release are held back,
   // so at least one tick slot is empty and the frame clock restarts at every
-  // release, whatever the grid phase. count_zero and count_low follow
-  // delay_count == 0 and 1 to 7.
-  assign suppress = state == ARMED && count_low;
-  assign release_now = state == ARMED && count_zero;
-
+  // release, whatever the grid phase. release_due and suppress_due mark the
+  // count at zero and at 1 to 7 while armed. They are registered a cycle
+  // ahead, so that fire is one LUT of registers, and are set only for a cycle
+  // that stays ARMED, so fire is grid_due in every other state.
+  assign release_now = release_due && !drop_event;
+  assign suppress = suppress_due && !drop_event;
   assign fire = release_now || (grid_due && !suppress);
+  assign stay_armed = armed_like && !seq_mute_replica[0] && !release_due;
 
-  assign arming = state == HOLD && marker_strobe && on_time && in_sequence && !lost && !seq_mute &&
+  assign arming = hold_like && marker_strobe && on_time && in_sequence && !lost && !seq_mute_replica[0] &&
                   hold_ready;
 
   // head use per state
-  always_comb begin
-    take_head = 1'b0;
-    pop_next = 1'b0;
-    case (state)
-      HOLD:    pop_next = head_ready;
-      ARMED:   pop_next = release_now ? head_is_start : (head_ready && !head_is_start);
-      default: begin
-        take_head = fire && head_ready;
-        pop_next = take_head;
-      end
-    endcase
-    if (release_now && head_is_start)
-      take_head = 1'b1;
-  end
+  always_comb
+    if (hold_like)
+      pop_next = head_ready;
+    else if (state == ARMED)
+      pop_next = release_now ? head_is_start : (head_ready && !head_is_start);
+    else
+      pop_next = grid_due && head_ready;
 
   // faults while armed or running
+  // The head does not change while head_ready is set, so its frame start is
+  // taken from start_seen, a copy one cycle old.
   logic marker_slip;
   logic frame_slip;
   logic underflow;
   logic overflow;
-
-  assign marker_slip = marker_strobe && !on_time;
-  assign frame_slip = state == RUNNING && fire && head_ready &&
-                      ((tick_index == '0) ? !expected_match : head.frame_start);
-  assign underflow = (state == RUNNING && fire && !head_ready) || (release_now && !head_is_start);
-  assign overflow = level >= (DEPTH_LOG2 + 1)'(DEPTH - 1);
-
+  logic checking;
   logic slip_fault;
   logic loss_fault;
 
-  // A fault while running closes through its registered event, one cycle
-  // later, which keeps the fault logic out of the state register. armed and
-  // run are masked in that cycle, so they still fall in the cycle after the
-  // fault.
-  logic checking;
-  logic closing_pending;
+  assign marker_slip = marker_strobe && !on_time;
+  assign frame_slip = state == RUNNING && grid_due && head_ready && (tick_first ? !expected_match : start_seen);
+  assign underflow = (state == RUNNING && grid_due && !head_ready) || (release_now && !head_is_start);
+  // level >= DEPTH - 1 without a carry chain
+  assign overflow = level[DEPTH_LOG2] || &level[DEPTH_LOG2-1:0];
 
-  assign closing_pending = state == RUNNING && (slip_event || loss_event);
-  assign checking = state == ARMED || (state == RUNNING && !closing_pending);
+  assign checking = armed_like || running;
   assign slip_fault = checking && (marker_slip || frame_slip);
   assign loss_fault = checking && (lost || underflow || overflow) && !slip_fault;
 
@@ -245,14 +257,19 @@ module tick_release
     if (dpd_rst) begin
       state <= HOLD;
       since_strobe <= '0;
+      grid_due <= 1'b0;
       stopped <= 1'b1;
       delay_count <= '0;
-      count_zero <= 1'b1;
+      count_one <= 1'b0;
       count_low <= 1'b0;
+      release_due <= 1'b0;
+      suppress_due <= 1'b0;
       delay_start <= 12'(DELAY_MINIMUM);
       arm_frame <= '0;
       expected_frame <= '0;
       tick_index <= '0;
+      tick_first <= 1'b1;
+      start_seen <= 1'b0;
       last_bank <= '0;
       pop <= 1'b0;
       fire_held <= 1'b0;
@@ -263,6 +280,8 @@ module tick_release
       out_released <= 1'b0;
       slip_event <= 1'b0;
       loss_event <= 1'b0;
+      drop_event <= 1'b0;
+      running <= 1'b0;
       release_frame <= '0;
       release_fill <= '0;
       fill_taken <= '0;
@@ -274,20 +293,24 @@ module tick_release
       just_armed <= arming;
       start_match <= head.frame_start && head.frame == arm_frame;
       expected_match <= head.frame_start && head.frame == expected_frame;
+      start_seen <= head.frame_start;
 
       delay_start <= (release_delay > 12'(DELAY_OFFSET + DELAY_MINIMUM)) ? release_delay - 12'(DELAY_OFFSET)
                                                                          : 12'(DELAY_MINIMUM);
       slip_event <= slip_fault;
       loss_event <= loss_fault;
+      drop_event <= armed_like && (slip_fault || loss_fault);
+      running <= (release_now || running) && !seq_mute_replica[0] && !slip_fault && !loss_fault;
 
       // The grid stops once a sequenced reset has closed the release, so that
       // the formatters drain and the reset never cuts a wire frame. The stop
       // holds since_strobe short of due to keep it out of the fire decision.
-      stopped <= state == HOLD && seq_mute;
+      stopped <= hold_like && seq_mute_replica[0];
       if (fire)
         since_strobe <= '0;
       else if (since_strobe != 2'd3 && !(stopped && since_strobe == 2'd2))
         since_strobe <= since_strobe + 1'b1;
+      grid_due <= !fire && (since_strobe == 2'd3 || (since_strobe == 2'd2 && !stopped));
       pop <= pop_next;
       if (pop)
         last_bank <= head.bank;
@@ -295,14 +318,14 @@ module tick_release
       // the fill is taken at every release attempt and kept once it ran
       if (release_now)
         fill_taken <= level;
-      running_seen <= state == RUNNING;
-      if (state == RUNNING && !running_seen) begin
+      running_seen <= state == RUNNING && !drop_event;
+      if (state == RUNNING && !drop_event && !running_seen) begin
         release_frame <= arm_frame;
         release_fill <= fill_taken;
       end
 
       fire_held <= fire;
-      released_held <= state == RUNNING || state == CLOSING || (release_now && head_is_start);
+      released_held <= playing || (release_now && head_is_start);
       zero_bank <= last_bank;
 
       out_strobe <= fire_held;
@@ -316,79 +339,85 @@ module tick_release
       // and the next release sets them again
       if (release_now) begin
         tick_index <= 5'd1;
+        tick_first <= 1'b0;
         expected_frame <= arm_frame + 1'b1;
       end
 
-      if (fire && state == RUNNING) begin
+      if (grid_due && state == RUNNING) begin
         tick_index <= (tick_index == 5'(TICKS_PER_FRAME - 1)) ? '0 : tick_index + 1'b1;
-        if (tick_index == '0)
+        tick_first <= tick_index == 5'(TICKS_PER_FRAME - 1);
+        if (tick_first)
           expected_frame <= expected_frame + 1'b1;
       end
 
       // The count matters only while armed, so it is loaded in every other
-      // state, which keeps the arming decision out of its 12 bits.
-      if (state != ARMED) begin
+      // state, which keeps the arming decision out of its 12 bits. count_one
+      // and count_low follow delay_count == 1 and 2 to 8.
+      if (!armed_like) begin
         delay_count <= delay_start;
-        count_zero <= 1'b0;
+        count_one <= 1'b0;
         count_low <= 1'b0;
-      end else if (!count_zero) begin
+      end else begin
         delay_count <= delay_count - 1'b1;
-        count_zero <= delay_count == 12'd1;
-        count_low <= delay_count >= 12'd2 && delay_count <= 12'd8;
+        count_one <= delay_count == 12'd2;
+        count_low <= delay_count >= 12'd3 && delay_count <= 12'd9;
       end
+      release_due <= stay_armed && count_one;
+      suppress_due <= stay_armed && count_low;
 
-      case (state)
-        HOLD:
-          if (arming) begin
-            state <= ARMED;
-            arm_frame <= marker_number;
-          end
+      if (hold_like) begin
+        state <= arming ? ARMED : HOLD;
+        if (arming)
+          arm_frame <= marker_number;
+      end else
+        case (state)
+          ARMED:
+            if (seq_mute_replica[0])
+              state <= HOLD;
+            else if (release_now)
+              state <= RUNNING;
 
-        ARMED:
-          if (slip_fault || loss_fault || seq_mute)
-            state <= HOLD;
-          else if (release_now)
-            state <= RUNNING;
+          RUNNING:
+            if (slip_event || loss_event || seq_mute_replica[0])
+              state <= CLOSING;
 
-        RUNNING:
-          if (closing_pending || seq_mute)
-            state <= CLOSING;
+          CLOSING:
+            if (ramp_closed)
+              state <= HOLD;
 
-        CLOSING:
-          if (ramp_closed)
-            state <= HOLD;
-      endcase
+          default: ;
+        endcase
     end
 
   // take_head is head_ready && take_select. The two halves are copied
   // separately and joined in the output LUT, so the copies take no more
   // than two levels of logic.
-  assign take_select = ((state == RUNNING || state == CLOSING) && fire) || (release_now && start_match);
+  assign take_select = (playing && grid_due) || (release_now && start_match);
 
   // one register set per group, because yosys merges equal bits of one
   // register even when they are kept
+  // The copies take no reset, which would cost a second LUT level in front of
+  // them. Everything they copy is held clear in reset, so they are clear from
+  // the second cycle of a dpd reset on.
   for (genvar g = 0; g < GROUPS; g++) begin : output_group
     logic fire_replica;
     logic ready_replica;
     logic select_replica;
 
-    always_ff @(posedge dpd_clk)
-      if (dpd_rst) begin
-        fire_replica <= 1'b0;
-        ready_replica <= 1'b0;
-        select_replica <= 1'b0;
-      end else begin
-        fire_replica <= fire;
-        ready_replica <= head_ready;
-        select_replica <= take_select;
-      end
+    always_ff @(posedge dpd_clk) begin
+      fire_replica <= fire;
+      ready_replica <= head_ready;
+      select_replica <= take_select;
+    end
 
     assign fire_copy[g] = fire_replica;
     assign ready_copy[g] = ready_replica;
     assign select_copy[g] = select_replica;
   end
 
-  assign armed = state == ARMED || (state == RUNNING && !closing_pending);
-  assign run = state == RUNNING && !closing_pending;
+  // run already carries the sequenced reset request, so that the ramp forms
+  // its mute in one LUT
+  assign armed = armed_like || running;
+  assign run = running && !seq_mute;
 
 endmodule
