@@ -9,9 +9,9 @@ four DAC formatters in two regions on the right edge, each beside the bank of
 its DACs. The core (interpolators, the two CFR passes, the predistorter,
 release logic and monitors) is placed by nextpnr in the rest of the device and
 in whatever the shell leaves free inside its regions, with only its
-multipliers held to rows: pass 1 and the interpolators in row 58, pass 2 and
-the observation receiver in row 34, the predistorter and the monitors in row
-10.
+multipliers held to rows: pass 1 and the interpolators in row 58, pass 2, the
+observation receiver and the monitors in row 34, the predistorter and the DAC
+formatters in row 10.
 The regions are listed in ``flow/regions.tsv`` and applied by the pre-place
 script ``flow/floorplan.py`` in the reference run of variant A, whose shell
 placement both variants then load.
@@ -144,8 +144,9 @@ multiplier row by the pre-place script, from the table ``flow/dsp_rows.tsv``
 Units                          Row    Multipliers, variant A    Multipliers, variant B
 ============================== ====== ========================= =========================
 ``interp.``, ``pass1.``        58     46 / 52                   44 / 52
-``pass2.``, ``observation.``   34     38 / 52                   36 / 52
-``dpd.``, ``monitors.``        10     44 / 52                   44 / 52
+``pass2.``, ``observation.``,  34     46 / 52                   44 / 52
+``monitors.``
+``dpd.``                       10     36 / 52                   36 / 52
 ============================== ====== ========================= =========================
 
 Without the table the placer put the multipliers of both CFR passes in row 58
@@ -153,9 +154,15 @@ Without the table the placer put the multipliers of both CFR passes in row 58
 lanes, their table outputs and their product adders shared the band between
 rows 46 and 70. The product and operand nets of the predictor lanes then led
 router2's congestion list, and no run of either variant converged. With one
-pass a row, both variants route (run record Routed runs, run 9). Each row
-holds a single clock domain apart from row 34, and the DSP block check above
-then moves no multiplier.
+pass a row, both variants route (run record Routed runs, run 9). The monitors
+were first held to row 10 with the predistorter, up to 60 columns and 70 rows
+from their own logic at the right edge. Once each monitor had a register
+before its multiplier and two after it, no run converged, and router2's
+congestion map was led by the band from row 6 to row 16 across columns 49 to
+98, with the predistorter's product nets first by net (run record Routed runs,
+run 12). The monitor multipliers were then moved to row 34, within the span
+of their own logic, to take their operand and product registers out of that
+band. Row 34 holds three clock domains in blocks of their own.
 
 Confining each clock domain to its own blocks with placement regions (the
 predistorter's 44 multipliers in row 10, the loop's 76 in rows 34 and 58, each
