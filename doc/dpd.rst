@@ -88,6 +88,10 @@ routed input delays adds to the quarter-cycle steps. They should be placed
 together and their delay spread bounded in the crossing list.
 ``marker_frame`` is captured in the cycle after the toggle is seen, at least
 two dpd cycles after it changed, and it is stable for 80 link cycles.
+The capture register of the frame number sits beside the link, and the
+capture logic beside the samplers, so the strobe, number, phase and guard flag
+leave the unit from an output stage of their own. The release allows for that
+cycle, and ``link_locked`` passes three flops.
 
 Faults and re-arming
 --------------------
@@ -202,7 +206,7 @@ the history of stream ``2a+1`` and the engine of stream ``2a+1`` takes
 the engine's own stream with the bank tag of the engine's newest sample.
 
 The history is not cleared at a release. The release plays at least three
-zero ticks before each release (RELEASE_DELAY is raised to 27 if set lower),
+zero ticks before each release (RELEASE_DELAY is raised to 28 if set lower),
 and they clear it.
 
 Table writes come from the host port on host_clk through each EBR's write
@@ -285,7 +289,7 @@ Address  Name           Access Reset   Content
                                        held, bit 3 guard band hit on the last
                                        measurement, bit 4 enables up
 0x0001   RELEASE_DELAY  RW     636 A,  bits 11:0, dpd cycles from the resolved
-                               504 B   marker cycle to the release (minimum 27)
+                               504 B   marker cycle to the release (minimum 28)
 0x0002   HOLD_FRAMES    RW     16      bits 7:0, 0 counts as 1
 0x0003   SLIP_COUNT     RO     0       bits 15:0, saturating, a write clears
 0x0004   LOSS_COUNT     RO     0       bits 15:0, saturating, a write clears
@@ -306,7 +310,7 @@ Latency
 Interval                                  dpd cycles    ticks Note
 ========================================= ============= ===== ==========================
 FIFO write to head                        4 to 5              after one loop cycle
-toggle arrival to marker strobe           4 to 6              resolved cycle + 4
+toggle arrival to marker strobe           5 to 7              resolved cycle + 5
 resolved marker cycle to released tick    RELEASE_DELAY
 predistorter, input strobe to output      33            8.25
 output strobe to word 0 at the ODDRX2F    13            3.25

@@ -565,7 +565,7 @@ ramp gain reaches zero.
 Step, link clock stopped                        Time         Source
 =============================================== ============ ====================
 last marker toggle of the last good frame       0            reference
-its marker strobe, 4 to 6 dpd cycles later      0.05 us      dpd chapter
+its marker strobe, 5 to 7 dpd cycles later      0.06 us      dpd chapter
 no marker for 160 dpd cycles after the strobe   1.35 us      ``tick_release``
 first ramp step, next tick                      1.38 us      formats, Mute ramp
 ramp at zero, 32 steps of one tick              2.42 us      formats, Mute ramp
