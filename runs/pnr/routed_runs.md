@@ -270,3 +270,35 @@ unit's hold count (9.28 ns), is gone. The lock synchronizer is fed through a
 LUT and stays where the placer put it. These runs were made with the
 commands of `mk/flow.mk` outside make, so that the run 10 folders were kept.
 
+
+## Run 12: dpd_clk paths made register to register, monitors in row 10
+
+The dpd_clk misses of runs 10 and 11 were about sixty groups of endpoints,
+most of them control logic whose inputs came from units 30 to 100 tiles
+apart: the release decisions, the register decodes, the FIFO group enables,
+the formatter inputs, the monitor accumulators and the observation requests.
+The formatters, swap_release and the bridge's far side (6df88c8), and the
+monitors and the observation unit (a135d84), were changed first so that each
+long route ends on a local register. Variant A and B on seeds 1 and 2, tree
+of commit a135d84:
+
+| Run | Router2 when stopped | Overused wires |
+|-----|----------------------|----------------|
+| A seed 1 | iteration 55 | 7,236, rising since iteration 25 (892) |
+| A seed 2 | iteration 51 | 3,500, rising since iteration 25 (487) |
+| B seed 1 | iteration 24 | 9,583 |
+| B seed 2 | iteration 88 | 9,203, rising since iteration 43 (191) |
+
+No run converged. The runs of run 11 had under 420 overused wires by
+iteration 17. The utilisation hardly moved (52,085 TRELLIS_FF and 53,187
+TRELLIS_COMB in A against 50,532 and 53,319). A run of A seed 1 with
+`--router2-heatmap` showed the overuse in two bands: rows 6 to 16 across
+columns 49 to 98, where the predistorter's multipliers sit in DSP row 10,
+and rows 42 to 48 across columns 76 to 103 beside pass 2's table EBRs in row
+46. By net the predistorter's product nets led (4,365), then pass 2's
+predictor lanes (1,157) and the formatters (962). The monitors' multipliers
+were in row 10 too, at columns 36 to 91 in run 11, up to 60 columns and 70
+rows from their logic at the right edge, and the new registers before and
+after each of them were placed in that band. `flow/dsp_rows.tsv` now holds
+the monitors to row 34, within the span of their own logic (591d053). The
+runs were stopped, so they have no timing figures.
