@@ -298,7 +298,8 @@ and rows 42 to 48 across columns 76 to 103 beside pass 2's table EBRs in row
 46. By net the predistorter's product nets led (4,365), then pass 2's
 predictor lanes (1,157) and the formatters (962). The monitors' multipliers
 were in row 10 too, at columns 36 to 91 in run 11, up to 60 columns and 70
-rows from their logic at the right edge, and the new registers before and
-after each of them were placed in that band. `flow/dsp_rows.tsv` now holds
+rows from their logic at the right edge, and each now has a register before
+it and two after it, which the placer pulls toward that band (the placement
+of run 12 was not written, so this was not measured). `flow/dsp_rows.tsv` now holds
 the monitors to row 34, within the span of their own logic (591d053). The
 runs were stopped, so they have no timing figures.
