@@ -107,3 +107,70 @@ The same 32 runs passed again in CI at commits b4f532e and b9725f5, after
 the fan-out changes of the RTL (`sim-ci: 32 runs passed, 0 failed, 0 listed
 misses, 840 checks passed`).
 
+
+## Accesses aimed at the end of each reset
+
+The reset cases now land a register access in an exact host_clk cycle at the
+end of each domain's reset. The SPI host shifts the whole frame but its last
+edge (the rising SCLK edge of bit 32 for a read, the CS rise for a write),
+the sequencer is held at its mute step meanwhile (`muted_sync` forced, as in
+the loop reset swap case), and the last edge is given so that the host port
+decodes the access in the chosen cycle, counted from the first cycle in which
+`domain_in_reset` is low. The testbench measures where the decode landed and
+resets the domain again with a corrected edge on a miss, up to five tries.
+Each case makes two more resets, at offsets 0 and -1.
+
+The first run, on the tree of commit 3f8480a, failed `reset_loop` in both
+variants (`2 releases at the pins, expected 3`, `enables up again`): after
+the second loop reset the release never re-armed. `tick_release` formed
+`hold_ready` as `hold_count + 1 >= hold_needed` in eight bits, and the count
+saturates at 255 after about 166 us of steady markers, so the sum wrapped to
+zero and the release stayed in hold until a loss. It is now formed in nine
+bits (4190816). A loop reset leaves the hold count alone, so the release
+re-arms at the first marker after it.
+
+`make sim-ci` on the tree of commit 591d053, which also holds the timing
+changes of runs 12 and 13 (formatter input registers, monitor and
+observation copies, register and FIFO copies, release decisions):
+
+```
+aimed link read of 010000: offset 0 (try 1, edge to decode 4 cycles, request to domain_in_reset 2), completed, data 00000000
+aimed link read of 010000: offset -1 (try 1, ...), refused with ERROR bit 0, data 00000000
+aimed loop write of 020201: offset 0 (try 1, edge to decode 4 cycles, request to domain_in_reset 3), refused with ERROR bit 0, reads back 00000000
+aimed dpd write of 030007: offset 0 (try 1, ...), refused with ERROR bit 0, reads back 00000000
+aimed adc write of 040000: offset 0 (try 1, ...), completed, reads back 23456789
+seginus_tb reset_link variant A: 39 passed, 0 failed
+seginus_tb reset_loop variant A: 39 passed, 0 failed
+seginus_tb reset_dpd variant A: 39 passed, 0 failed
+seginus_tb reset_adc variant A: 35 passed, 0 failed
+sim-ci: 32 runs passed, 0 failed, 0 listed misses, 978 checks passed
+```
+
+| Domain | Access | Offset 0 | Offset -1 |
+|---|---|---|---|
+| link | read LINK_STATUS | completed | refused, ERROR bit 0, data 0 |
+| loop | write CFR_T of pass 2 | refused (live banks not yet acknowledged), reads back 0 | refused, reads back 0 |
+| dpd | write PA_ENABLE_MASK | refused (live banks not yet acknowledged), reads back 0 | refused, reads back 0 |
+| adc | write NCO_FREQ | completed, reads back the value | refused, reads back 0 |
+
+Both variants gave the same outcomes, each on the first try. A check of the
+aim itself was run once on a planted fault: with the `domain_in_reset` term
+removed from the host port's refusal and the starting latency guess set one
+cycle late, the aim missed on the first try, hit on the second, and the case
+failed with `aimed adc access at offset -1 accepted` and `aimed link access
+at offset -1 accepted`, which the earlier reset checks had not caught.
+
+The link read at offset 0 completes only about 65 ns before the SPI read
+deadline (bit 40), because the bridge's 32-cycle holdoff starts in that cycle.
+A slower far answer would make it late, and it would then be refused with
+ERROR bit 0, which the specification allows.
+
+With the formatter input registers the link-to-DAC latency is 5786.35 ns in
+variant A and 4712.13 ns in variant B, one dpd cycle more than before, the
+same after every relock and reset. The capture loopback case measured a loop
+delay of 14.656 samples (A) and 20.562 (B), and lags of 0.375 to 0.406 (A)
+and -0.594 to -0.875 (B) against predicted 0.344 and -0.562. On the tree of
+commit a135d84 the same case predicted -1.438 in variant B against a bound of
+1.5: the reference start moves in steps of two samples in variant B and the
+trigger in steps of one, so the predicted lag depends on the cycle in which
+the request lands.
