@@ -347,10 +347,11 @@ module seginus_tb
 
 `else
   // the netlist has no probes: frames are played as sent, from ten
-  // frames before the release that the host reads back
+  // frames before the release that the host reads back, filled again when
+  // the release is read back because its first ticks may be at the pins by then
   int fed = -1;
 
-  always @(tx.planned)
+  always @(tx.planned, release_count)
     if (release_count > 0) begin
       row_t row;
       int first;
@@ -696,7 +697,7 @@ module seginus_tb
 `endif
 `ifdef GATE
       if (!latency_known && nonzero) begin
-        wait (release_count > 0);
+        wait (release_count > 0 && fed >= 0);
         pending_release = 1'b1;
       end
 `endif

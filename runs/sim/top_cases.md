@@ -174,3 +174,27 @@ commit a135d84 the same case predicted -1.438 in variant B against a bound of
 1.5: the reference start moves in steps of two samples in variant B and the
 trigger in steps of one, so the predicted lag depends on the cycle in which
 the request lands.
+
+## Netlist, four-state and coverage runs on the final tree
+
+Run on the RTL of commit 591d053:
+
+| Run | Result |
+|---|---|
+| `make sim-4state` (Icarus, power-up with every register unknown) | `four_state_tb: 8 passed, 0 failed` |
+| `make sim-gate` (yosys netlist with the cell models, variant A, case gate) | `seginus_tb gate variant A: 17 passed, 0 failed`, 7,516 DAC ticks compared, all exact |
+| `make cov` (line coverage over the 16 CI cases of both variants) | `design line coverage 95.6% (3207 of 3353 lines), target 90%` |
+
+The first netlist run failed with 322 `stale` errors, the first of them
+`non-zero dac sample for frame 65519, which was not played`, while every
+compared tick was exact. The netlist has no probes, so the testbench feeds
+the model from the release frame that the case reads back over SPI, and
+that read now ends after the first ticks of the release have reached the
+pins. The testbench now fills the model when the release is read back and
+holds the first DAC word until then. The gate case measures the latency from
+the first non-zero word (5790.4 ns) and not from the release probe, so its
+figure is not the one of the latency target.
+
+The files under 90 % are `cfr_address_lane` (71.6 %), `obs_rx` (75.5 %) and
+`host_port` (81.5 %). Coverage counts both variants together; each variant
+alone was not measured.
