@@ -164,11 +164,12 @@ chapter:
    make synth-a synth-b
 
 LUT is LUT4 plus twice CCU2C. The distributed RAM (TRELLIS_DPR16X4) is
-counted on its own. The two ``seginus_top`` rows are from commit b4f532e, after the
+counted on its own. The two ``seginus_top`` rows are from commit 591d053, after the
 multiplier registers moved into the DSPs, the CFR sample history into LUT RAM,
-the observation unit and monitors were pipelined and the high fan-out nets
-were given per-group copies (about 3,900 flip-flops in variant A); the unit
-rows are older. The estimate is that of Radio unit requirements, variant
+the observation unit and monitors were pipelined, the high fan-out nets
+were given per-group copies and the long dpd_clk routes were made register
+to register (about 6,000 flip-flops in variant A in all); the unit rows are
+older. The estimate is that of Radio unit requirements, variant
 A.
 
 ===================================== ====== ====== ===== ===== ===== ======== ======== ========
@@ -189,16 +190,16 @@ host port, control, clocks            3,408  3,051  138   0     0     2,500    2
 release, ramp, marker, dpd registers,
 ``swap_release``)
 sum of units                          48,753 54,457 658   113   128   45,100   128      110
-``seginus_top``, variant A            44,213 50,532 776   111   128   45,100   128      110
-``seginus_top``, variant B            44,253 47,869 776   109   124   47,000   136      112
+``seginus_top``, variant A            44,731 52,654 776   111   128   45,100   128      110
+``seginus_top``, variant B            44,848 49,991 776   109   124   47,000   136      112
 device                                83,640 83,640       208   156
 ===================================== ====== ====== ===== ===== ===== ======== ======== ========
 
 Variant B changes the interpolator (4,896 LUTs), the passes (2 x 10,825 LUTs,
 36 EBR, 56 multipliers) and the predistorter (9,704 FFs). nextpnr packs
-variant A into 53,319 TRELLIS_COMB cells (64 % of 83,640), which includes the
-LUT RAM and its write ports (run record Routed runs, run 10). The top level of
-variant A is 887 LUTs under the estimate of 45,100, while the CFR passes and
+variant A into 53,849 TRELLIS_COMB cells (64 % of 83,640), which includes the
+LUT RAM and its write ports (run record Routed runs, run 13). The top level of
+variant A is 369 LUTs under the estimate of 45,100, while the CFR passes and
 the monitors are over their own estimates. It uses 18 multipliers more than
 the estimate, 20 more in the passes and 2 fewer in the interpolator. Both
 variants fit the device, with 28 (A) and 32 (B) multipliers to spare.

@@ -57,26 +57,30 @@ Verilog, g++ (C++17), Python 3 with numpy.
 
 Figures name the run that made them; the runs are recorded under `runs/`.
 The place and route and synthesis figures come from the RTL of commit
-b4f532e (run records Routed runs, runs 10 and 11), the testbench and CI
-figures from commit b9725f5, the head of the tree (Top-level testbench cases,
-CI run time), the others from the earlier commits that their run records name (the model
-evaluation, the unit timing, the swap model check, coverage).
+591d053 (run record Routed runs, run 13), with the earlier routed figures of
+variant A from commit b4f532e (runs 10 and 11). The testbench, netlist,
+four-state and coverage figures come from the RTL of commit 591d053 (run
+record Top-level testbench cases), the swap model check from commit 5bbcde4,
+the CI time from the head of the tree (CI run time), and the others from the
+earlier commits that their run records name (the model evaluation, the unit
+timing).
 
 | Target (source) | Status | Figure and run |
 |---|---|---|
 | PAR after the predistorter at most 7.5 dB at 0.01 % CCDF (requirements) | met in the model, both variants, both amplifier models | 7.38 to 7.42 dB, `make dsp-full`, 1,228,800 samples per variant, `runs/model/evaluation.md` |
 | EVM added by CFR under 4 % rms (requirements) | met in the model, both variants | 3.76 to 3.80 %, same run |
-| RTL matches the model sample for sample | met in simulation: all 16 top-level cases of each variant compare every DAC word of every stream with the model | `make sim-ci`, 32 runs, 840 checks, `runs/sim/top_cases.md`; CI runs at b4f532e, e46fa9c and b9725f5 |
-| Link-to-DAC latency under 8 us, equal across antennas, the same after every reset | met in simulation: 5778.2 ns (A) and 4704.0 ns (B), the same after every relock and reset | link_loss, reset and phases cases, `runs/sim/top_cases.md` |
+| RTL matches the model sample for sample | met in simulation: all 16 top-level cases of each variant compare every DAC word of every stream with the model; the netlist of variant A matches on 7,516 ticks | `make sim-ci`, 32 runs, 978 checks, and `make sim-gate`, `runs/sim/top_cases.md` |
+| Link-to-DAC latency under 8 us, equal across antennas, the same after every reset | met in simulation: 5786.4 ns (A) and 4712.1 ns (B), the same after every relock and reset | link_loss, reset and phases cases, `runs/sim/top_cases.md` |
+| Each domain's reset alone in mid-traffic, with an access in the first cycle after it ends | met in simulation: each reset case lands an access in exactly the first host_clk cycle with the domain out of reset and in the cycle before it; each completes or is refused with ERROR bit 0 as the specification gives | reset cases, `runs/sim/top_cases.md` (Accesses aimed at the end of each reset) |
 | Loss: outputs at zero and enables low within 10 us | met in simulation | link_loss case, about 2.1 us from the link stopping (`release_tb`) |
-| Table swap without glitches | swap protocol model-checked; swap, host reset and loop reset cases pass in both variants | `make model`, `runs/model/swap_check.md`; `runs/sim/top_cases.md` |
-| Every clock met with real I/O at full size, both variants | **not met**: both variants place and route; link_clk, adc_clk, loop_clk and host_clk meet their targets on every seed that routed in fewer than 100 router iterations, dpd_clk does not (best 117.15 MHz in B, 105.08 MHz in A, against 122.88) | `runs/pnr/routed_runs.md` runs 10 and 11 |
-| Every crossing within its bound in the routed delays | **not met**: the marker and lock paths from link_clk exceed the 2.03 ns bound by 0.13 to 1.5 ns | same runs |
+| Table swap without glitches | swap protocol model-checked, rerun with the 18-cycle far access; swap, host reset and loop reset cases pass in both variants | `make model`, `runs/model/swap_check.md`; `runs/sim/top_cases.md` |
+| Every clock met with real I/O at full size, both variants | **not met**: at 591d053 variant B routes on three of four seeds, with dpd_clk at 112.91 MHz and every other clock met on seed 2 and dpd_clk at 118.85 MHz on seed 4 (against 122.88), and variant A routes on no seed; on the earlier tree b4f532e variant A routed with dpd_clk at best 105.08 MHz | `runs/pnr/routed_runs.md` runs 10, 11 and 13 |
+| Every crossing within its bound in the routed delays | **not met**: the lock path from link_clk to dpd_clk takes 3.30 to 3.62 ns against the 2.03 ns bound; the marker samplers meet it on two of three routed B seeds | run 13 |
 | Each unit a third faster than its clock out of context | met for every unit timed | `runs/ooc/` (e.g. cfr_pass 137.9 / 138.6 MHz against 123, dpd_path 178.9 / 174.9 MHz against 164) |
-| Resources near the estimate (45,100 LUT, 128 RAM, 110 multipliers for A) | 24,899 LUT4 + 9,657 CCU2C (44,213 LUT), 50,532 FF, 111 EBR, 128 MULT18X18D (A); 25,111 + 9,571 (44,253 LUT), 47,869 FF, 109 EBR, 124 MULT18X18D (B); 53,319 TRELLIS_COMB (64 %) placed in A | yosys `synth_ecp5 -nowidelut`, `doc/specification.rst`; run 10 |
+| Resources near the estimate (45,100 LUT, 128 RAM, 110 multipliers for A) | 25,369 LUT4 + 9,681 CCU2C (44,731 LUT), 52,654 FF, 111 EBR, 128 MULT18X18D (A); 25,672 + 9,588 (44,848 LUT), 49,991 FF, 109 EBR, 124 MULT18X18D (B); 53,849 TRELLIS_COMB (64 %) packed in A | yosys `synth_ecp5 -nowidelut`, `doc/specification.rst`; run 13 |
 | Shell placement identical in both variants | shell netlist identical by construction (synthesized once); placement not shown, no reference run | `flow/shell_check.py`, `doc/floorplan.rst` |
 | Planted faults caught by CI | 5 live rows, 1 equivalent, each caught by a named check | `tests/cases/faults.tsv`, `runs/faults/draw.md`; CI run at b9725f5 |
-| Line coverage at least 90 % | 90.4 % (variant A, 2,626 of 2,905 lines), on an older tree | `make cov`, before the fan-out and latest dpd and link changes |
+| Line coverage at least 90 % | 95.6 % (3,207 of 3,353 lines, both variants together) | `make cov` at 591d053, `runs/sim/top_cases.md` |
 | CI within about twenty minutes | met: 15 steps passed, 0 failed, in 902 s | `.ci/run` from a fresh clone of b9725f5 on an otherwise idle machine, `runs/faults/ci_time.md` run 11 |
 
 ## Known issues
@@ -84,64 +88,71 @@ evaluation, the unit timing, the swap model check, coverage).
 Each entry is a missed target, a failing or unwritten test, or a weakness
 found on the way, with its cause.
 
-1. **dpd_clk misses 122.88 MHz at full size in both variants** (best 117.15
-   MHz in B, 105.08 MHz in A; run records Routed runs, runs 10 and 11). The
-   remaining paths are long routes of single nets: `dpd.engine.out_strobe` to
-   the four DAC formatters (10.6 ns of route in an 11.3 ns path, variant A
-   seed 1), the monitor enable `pd_out_strobe` to all eight monitor streams,
-   and the marker number capture to the release unit's hold count. Three
-   attempts have been made on this clock: the register bus and observation
-   pipelining (132efa5), the per-group copies of the high fan-out nets
-   (b4f532e), and the marker step of the flow. The formatter inputs need a
-   register stage beside each formatter, which adds one dpd_clk cycle to the
-   link-to-DAC latency and was not made.
-2. **The frame marker crossings exceed their bound** of a quarter period
-   (2.03 ns) on every seed, by 0.13 to 1.5 ns: the samplers, the marker number
-   capture and the lock synchronizer `dpd.capture.locked_meta`, which is fed
-   through a LUT and is not moved. The flow moves the samplers next to their
-   drivers before routing (`flow/marker_samplers.py`), but in the dense parts
-   of the device the nearest free slice is up to 26 tiles away. The marker
-   region that placed the capture beside the link stalled the static placer's
-   legaliser (run 9). The report check fails on them.
-3. **Routing depends on the seed.** Of eight runs in run 10, six routed
-   within 100 router2 iterations. B seed 2 needed 349 iterations and its
-   detours left loop_clk at 62.34 and host_clk at 53.42 MHz; A seeds 3 and 4
-   were diverging (1,312 and 2,353 overused wires, rising) when stopped. The release rule (the committed seed and one other pass) cannot
-   hold while dpd_clk misses, so `make release` fails and no release
-   bitstream is written; each run's design.bit is packed.
-4. **The two shell placements are not yet shown identical.** The shell netlist
+1. **dpd_clk misses 122.88 MHz at full size.** Four attempts have been made
+   on this clock: the register bus and observation pipelining (132efa5), the
+   per-group copies of the high fan-out nets (b4f532e), the marker step of the
+   flow, and every long dpd_clk route made register to register (runs 12 and
+   13: the formatter inputs, the monitors, the observation requests, the
+   register block, the FIFO groups and the release decisions). The last took
+   the worst path of variant B from 11.3 ns to 8.80 ns, and B seed 4 to
+   118.85 MHz (run 13). What remains on B seed 2 (112.91 MHz) is the
+   unregistered EBR table read to `table_held` (8.80 ns, item 6), the hold
+   count's enable (8.60 ns, now a nine-bit compare), the status word reset of
+   the register block (8.57 ns) and the release fault events (8.16 to 8.35
+   ns). Variant A at best reached 105.08 MHz on the earlier tree (runs 10 and
+   11).
+2. **Variant A does not route at commit 591d053.** All four seeds of run 13
+   and the two of run 12 diverged in router2 (overuse lowest near iteration
+   25 to 31, then rising) and were stopped by the time limit; B seed 1 did
+   the same. Run 12, with the monitor multipliers in DSP row 10, was
+   congested around the predistorter's multipliers in row 10 and beside pass
+   2's table EBRs. Run 13 held the monitor multipliers to row 34, which then
+   carries three clocks: on B seeds 3 and 4 the DSP block step moved four of
+   pass 2's multipliers far from their lanes, loop_clk missed (90.77 and
+   82.57 MHz) and the report check failed them for the clock remapped to
+   CLK1. Variant A's congestion in run 13 was not mapped.
+3. **The lock crossing exceeds its bound** of a quarter period (2.03 ns) on
+   every routed seed: 3.30 to 3.62 ns from link_clk to
+   `dpd.capture.locked_meta`, which is still fed through a LUT of its slice,
+   so the marker step does not move it. The samplers and the marker number
+   now meet the bound on B seeds 2 and 4; B seed 3 misses by 0.01 ns.
+4. **Routing depends on the seed.** In run 13 three of four B seeds routed,
+   in 63 to 115 iterations, with dpd_clk from 83.61 to 118.85 MHz. The
+   release rule (the committed seed and one other pass) cannot hold while
+   dpd_clk misses, so `make release` fails and no release bitstream is
+   written; each routed run's design.bit is packed.
+5. **The two shell placements are not yet shown identical.** The shell netlist
    is the same in both variants by construction, and the placement check is
    built and tested on the pin test design, but the reference run that writes
-   `flow/shell_placement.tsv` has not been made, so both variants place the
-   shell freely (listed in `flow/known_misses.tsv`).
-5. **Resources above the estimate in places.** Variant A now uses 44,213 LUTs
-   against 45,100, but 50,532 flip-flops (the copies of run 10 added about
-   3,900), and 128 multipliers against 110. Under the formats chapter the
-   predictor and P2 alone need 64 products per tick, at least 22 multipliers
-   per pass, so the estimate's 40 for two passes cannot be met without another
-   arithmetic plan. The CFR passes use about 26,000 LUTs against 19,000.
+   `flow/shell_placement.tsv` has not been made (it exports only a run that
+   passes every check), so both variants place the shell freely (listed in
+   `flow/known_misses.tsv`).
 6. **The EBR outputs are not registered.** The predistorter's table read
    (4.1 to 4.3 ns clock-to-out) leaves under 2 ns for the route to
-   `table_held`; registering it needs instantiated EBRs with initial values
-   and a model for the testbench.
-7. **Netlist smoke test, four-state run and coverage not rerun on the final
-   tree.** The netlist run matched all 4,895 compared DAC ticks on an earlier
-   tree once DP16KD was modelled, with one testbench ordering failure that was
-   then corrected but not rerun. The four-state run passed (8 of 8) on an
-   earlier tree with both power-on fixes. Coverage (90.4 %) was measured on
-   variant A before the fan-out changes; variant B was not measured.
-8. **Register answers are later than before.** The predistorter registers,
-   MON_CTRL, SWAP_RELEASE and CAP_REF_STATUS answer one cycle later, and every
-   bridge acknowledges one far cycle later, which `doc/dpd.rst` and
-   `doc/swap.rst` give. The swap protocol model check was not rerun with the
-   longer access (18 cycles instead of 17).
-9. **Two top-level cases force internal state.** The host domain resets only
-   at power-on, so the host reset case forces the host reset flops, and the
-   loop reset swap case holds the mute answer of the reset sequencer to
-   request a swap inside a reset. An access in exactly the first cycle after
-   a reset ends is not aimed at, because an SPI frame takes 7 us; the reset
-   cases check accesses during the reset and right after STATUS shows it
-   ended.
+   `table_held`, and it is now the worst dpd_clk path of variant B. Registering
+   it needs instantiated EBRs with initial values and a model for the
+   testbench.
+7. **Resources above the estimate in places.** Variant A uses 44,731 LUTs
+   against 45,100, but 52,654 flip-flops (the copies and pipeline registers
+   of runs 10 to 13 added about 6,000) and 128 multipliers against 110. Under
+   the formats chapter the predictor and P2 alone need 64 products per tick,
+   at least 22 multipliers per pass, so the estimate's 40 for two passes
+   cannot be met without another arithmetic plan. The CFR passes use about
+   26,000 LUTs against 19,000.
+8. **Register answers are later than before.** The predistorter registers
+   answer three cycles after `cfg_valid`, MON_POWER and the peak words four,
+   CAP_CTRL two and CAP_REF_STATUS five, SWAP_RELEASE shows an output a cycle
+   later, and every bridge acknowledges one far cycle later (`doc/dpd.rst`,
+   `doc/obs.rst`, `doc/swap.rst`). The swap model check has no time, so its
+   rerun with the 18-cycle access shows only that the models still hold; the
+   holdoff margin (272 ns needed, 521 ns given) is derived by hand.
+9. **Top-level cases force internal state.** The host domain resets only at
+   power-on, so the host reset case forces the host reset flops. The loop
+   reset swap case holds the mute answer of the reset sequencer to request a
+   swap inside a reset, and the aimed reset accesses hold the sequencer at
+   its mute step while the SPI frame is shifted. A link read aimed at the
+   first cycle out of reset completes only about 65 ns before the SPI read
+   deadline, because the bridge's holdoff starts in that cycle.
 10. **Filler frames after a reopen.** The link reader reopens on a stream-time
     boundary, so the first filler frame after start-up is cut short, and after
     a relock whose latency is longer than before, the first played frame can
@@ -169,3 +180,18 @@ found on the way, with its cause.
     compiles files over 8 MB at -O0. The rule depends on that file size, so
     a testbench that Verilator splits differently would build slowly again
     without failing.
+16. **The capture loopback case depends on where a request lands.** In
+    variant B the reference start moves in steps of two samples and the
+    trigger in steps of one, so the predicted lag moves by a sample with the
+    request cycle: -0.562 samples on the tree of 591d053, -1.438 against the
+    bound of 1.5 on the tree of a135d84.
+17. **Coverage and the netlist run are partial.** Line coverage (95.6 %) is
+    counted over both variants together, and `cfr_address_lane` (71.6 %),
+    `obs_rx` (75.5 %) and `host_port` (81.5 %) are under 90 %. The netlist
+    run is variant A only, and it measures the latency from the first
+    non-zero word.
+18. **Paths left as they were.** The first stage of the monitor and path
+    configuration pipes is a plain register route across the device (8.3 to
+    8.9 ns in run 11), the release unit's pop reaches the FIFO groups through
+    one LUT (about 8.1 ns), and the interpolator pair paths sit at 10.0 of
+    10.85 ns.

@@ -303,3 +303,45 @@ it and two after it, which the placer pulls toward that band (the placement
 of run 12 was not written, so this was not measured). `flow/dsp_rows.tsv` now holds
 the monitors to row 34, within the span of their own logic (591d053). The
 runs were stopped, so they have no timing figures.
+
+## Run 13: every dpd_clk change, monitor multipliers in row 34
+
+Tree of commit 591d053: the changes of run 12, the register and FIFO copies
+(68dda85) and the release decisions and marker output stage (4190816), with
+the monitor multipliers held to DSP row 34. `make release-seeds`, four seeds
+per variant side by side. Utilisation after packing: variant A 53,849
+TRELLIS_COMB and 52,654 TRELLIS_FF, variant B 53,956 and 49,991.
+
+| Clock, target | B seed 2 | B seed 3 | B seed 4 |
+|---|---|---|---|
+| Router2 | converged, iteration 115 | converged, iteration 91 | converged, iteration 63 |
+| dpd_clk, 122.88 MHz | **112.91** | **83.61** | **118.85** |
+| loop_clk, 92.16 MHz | 96.67 | **90.77** | **82.57** |
+| adc_clk, 122.88 MHz | 145.37 | 134.88 | **119.29** |
+| link_clk, 122.88 MHz | 147.54 | 155.86 | 145.94 |
+| host_clk, 61.44 MHz | 85.30 | 84.80 | 97.16 |
+| marker_clk, 122.88 MHz | 363.37 | 290.02 | 519.21 |
+| link_clk to dpd_clk, bound 2.03 ns | **3.30** | **3.55** | **3.62** |
+| link_clk to marker_clk, bound 2.03 ns | 1.58 | **2.04** | 1.10 |
+| multipliers moved to another clock's block | 0 | 4 | 4 |
+
+B seed 1 and all four seeds of variant A did not converge: their overused
+wires fell to between 1,089 and 2,091 by iteration 25 to 31 and then rose
+again (A_ITERATIONS), and they were stopped by the 90-minute limit.
+
+Of the sixty dpd_clk groups of runs 10 and 11, the routed B seeds keep only a
+few. On B seed 2 the worst are the EBR output to `table_held` (8.80 ns, the
+unregistered table read), the hold count's enable (8.60 ns, now a nine-bit
+compare), the register block's status word reset (8.57 ns) and the release
+fault events (8.16 to 8.35 ns); every other endpoint arrives by 8.1 ns.
+`locked_meta` is still fed through a LUT, and the marker step leaves it,
+so the link_clk to dpd_clk crossing still misses.
+
+Row 34 now holds the multipliers of three clocks (pass 2, the observation
+receiver and the monitors). On B seeds 3 and 4 the DSP block step moved
+four of pass 2's multipliers a distance of 96 in its measure (a row counted
+as four columns), nextpnr still remapped their clock to CLK1, the report check
+fails them (`dsp_clock`), and both seeds miss loop_clk. Variant A was not diagnosed with a heatmap in this
+run, so the cause of its congestion is not known.
+
+The placement picture of B seed 2 is `run13_b.png`.
