@@ -143,10 +143,9 @@ multiplier row by the pre-place script, from the table ``flow/dsp_rows.tsv``
 ============================== ====== ========================= =========================
 Units                          Row    Multipliers, variant A    Multipliers, variant B
 ============================== ====== ========================= =========================
-``interp.``, ``pass1.``        58     46 / 52                   44 / 52
-``pass2.``, ``observation.``,  34     46 / 52                   44 / 52
-``monitors.``
-``dpd.``                       10     36 / 52                   36 / 52
+interpolators, pass 1          58     46 / 52                   44 / 52
+pass 2, observation, monitors  34     46 / 52                   44 / 52
+predistorter, DAC formatters   10     36 / 52                   36 / 52
 ============================== ====== ========================= =========================
 
 Without the table the placer put the multipliers of both CFR passes in row 58
