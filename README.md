@@ -103,8 +103,7 @@ found on the way, with its cause.
    11).
 2. **Variant A does not route at commit 591d053.** All four seeds of run 13
    and the two of run 12 diverged in router2 (overuse lowest near iteration
-   25 to 31, then rising) and were stopped by the time limit; B seed 1 did
-   the same. Run 12, with the monitor multipliers in DSP row 10, was
+   22 to 41, then rising) and were stopped; B seed 1 did the same. Run 12, with the monitor multipliers in DSP row 10, was
    congested around the predistorter's multipliers in row 10 and beside pass
    2's table EBRs. Run 13 held the monitor multipliers to row 34, which then
    carries three clocks: on B seeds 3 and 4 the DSP block step moved four of

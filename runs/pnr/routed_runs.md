@@ -325,9 +325,17 @@ TRELLIS_COMB and 52,654 TRELLIS_FF, variant B 53,956 and 49,991.
 | link_clk to marker_clk, bound 2.03 ns | 1.58 | **2.04** | 1.10 |
 | multipliers moved to another clock's block | 0 | 4 | 4 |
 
-B seed 1 and all four seeds of variant A did not converge: their overused
-wires fell to between 1,089 and 2,091 by iteration 25 to 31 and then rose
-again (A_ITERATIONS), and they were stopped by the 90-minute limit.
+B seed 1 and all four seeds of variant A did not converge. Their overused
+wires fell to a lowest value and then rose again, and they were stopped by
+hand about 55 minutes into routing:
+
+| Run | Lowest overuse | When stopped |
+|---|---|---|
+| A seed 1 | 1,993 at iteration 24 | 5,592 at iteration 35 |
+| A seed 2 | 1,338 at iteration 22 | 6,169 at iteration 38 |
+| A seed 3 | 806 at iteration 24 | 3,028 at iteration 40 |
+| A seed 4 | 487 at iteration 41 | 5,258 at iteration 62 |
+| B seed 1 | 1,036 at iteration 23 | 4,393 at iteration 42 |
 
 Of the sixty dpd_clk groups of runs 10 and 11, the routed B seeds keep only a
 few. On B seed 2 the worst are the EBR output to `table_held` (8.80 ns, the
