@@ -326,8 +326,8 @@ TRELLIS_COMB and 52,654 TRELLIS_FF, variant B 53,956 and 49,991.
 | multipliers moved to another clock's block | 0 | 4 | 4 |
 
 B seed 1 and all four seeds of variant A did not converge. Their overused
-wires fell to a lowest value and then rose again, and they were stopped by
-hand about 55 minutes into routing:
+wires fell to a lowest value and then rose again, and they were stopped
+about 55 minutes into routing:
 
 | Run | Lowest overuse | When stopped |
 |---|---|---|
