@@ -144,7 +144,8 @@ found on the way, with its cause.
    later, and every bridge acknowledges one far cycle later (`doc/dpd.rst`,
    `doc/obs.rst`, `doc/swap.rst`). The swap model check has no time, so its
    rerun with the 18-cycle access shows only that the models still hold; the
-   holdoff margin (272 ns needed, 521 ns given) is derived by hand.
+   holdoff margin (272 ns needed, 521 ns given) is derived in `doc/swap.rst`,
+   not checked by a tool.
 9. **Top-level cases force internal state.** The host domain resets only at
    power-on, so the host reset case forces the host reset flops. The loop
    reset swap case holds the mute answer of the reset sequencer to request a
