@@ -9,9 +9,9 @@ four DAC formatters in two regions on the right edge, each beside the bank of
 its DACs. The core (interpolators, the two CFR passes, the predistorter,
 release logic and monitors) is placed by nextpnr in the rest of the device and
 in whatever the shell leaves free inside its regions, with only its
-multipliers held to rows: pass 1 and the interpolators in row 58, pass 2, the
-observation receiver and the monitors in row 34, the predistorter and the DAC
-formatters in row 10.
+multipliers held to rows: pass 1 and the interpolators in row 58, pass 2 and
+the monitors in row 34, the predistorter, the DAC formatters and the
+observation receiver in row 10.
 The regions are listed in ``flow/regions.tsv`` and applied by the pre-place
 script ``flow/floorplan.py`` in the reference run of variant A, whose shell
 placement both variants then load.
@@ -144,8 +144,8 @@ multiplier row by the pre-place script, from the table ``flow/dsp_rows.tsv``
 Units                          Row    Multipliers, variant A    Multipliers, variant B
 ============================== ====== ========================= =========================
 interpolators, pass 1          58     46 / 52                   44 / 52
-pass 2, observation, monitors  34     46 / 52                   44 / 52
-predistorter, DAC formatters   10     36 / 52                   36 / 52
+pass 2, monitors               34     38 / 52                   36 / 52
+predistorter, DAC, observation 10     44 / 52                   44 / 52
 ============================== ====== ========================= =========================
 
 Without the table the placer put the multipliers of both CFR passes in row 58
@@ -161,7 +161,13 @@ congestion map was led by the band from row 6 to row 16 across columns 49 to
 98, with the predistorter's product nets first by net (run record Routed runs,
 run 12). The monitor multipliers were then moved to row 34, within the span
 of their own logic, to take their operand and product registers out of that
-band. Row 34 holds three clock domains in blocks of their own.
+band. Row 34 then held three clocks, and on some seeds the DSP block step
+moved pass 2 multipliers far from their lanes (run 13). The observation
+receiver's multipliers were moved to row 10, which holds the predistorter and
+the DAC formatters on dpd_clk and the observation receiver on adc_clk. Both
+variants then route on at least one seed (run 14), but the DSP block step
+still moves four to eight multipliers on every seed, and nextpnr then
+remaps their clock, which the report check fails.
 
 Confining each clock domain to its own blocks with placement regions (the
 predistorter's 44 multipliers in row 10, the loop's 76 in rows 34 and 58, each

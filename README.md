@@ -57,8 +57,8 @@ Verilog, g++ (C++17), Python 3 with numpy.
 
 Figures name the run that made them; the runs are recorded under `runs/`.
 The place and route and synthesis figures come from the RTL of commit
-591d053 (run record Routed runs, run 13), with the earlier routed figures of
-variant A from commit b4f532e (runs 10 and 11). The testbench, netlist,
+591d053 (run record Routed runs, runs 13 and 14; the floorplan of the head of
+the tree is that of run 14). The testbench, netlist,
 four-state and coverage figures come from the RTL of commit 591d053 (run
 record Top-level testbench cases), the swap model check from commit 5bbcde4,
 the CI time from commit 1d8d024 (CI run time), and the others from the
@@ -74,8 +74,8 @@ timing).
 | Each domain's reset alone in mid-traffic, with an access in the first cycle after it ends | met in simulation: each reset case lands an access in exactly the first host_clk cycle with the domain out of reset and in the cycle before it; each completes or is refused with ERROR bit 0 as the specification gives | reset cases, `runs/sim/top_cases.md` (Accesses aimed at the end of each reset) |
 | Loss: outputs at zero and enables low within 10 us | met in simulation | link_loss case, about 2.1 us from the link stopping (`release_tb`) |
 | Table swap without glitches | swap protocol model-checked, rerun with the 18-cycle far access; swap, host reset and loop reset cases pass in both variants | `make model`, `runs/model/swap_check.md`; `runs/sim/top_cases.md` |
-| Every clock met with real I/O at full size, both variants | **not met**: at 591d053 variant B routes on three of four seeds, with dpd_clk at 112.91 MHz and every other clock met on seed 2 and dpd_clk at 118.85 MHz on seed 4 (against 122.88), and variant A routes on no seed; on the earlier tree b4f532e variant A routed with dpd_clk at best 105.08 MHz | `runs/pnr/routed_runs.md` runs 10, 11 and 13 |
-| Every crossing within its bound in the routed delays | **not met**: the lock path from link_clk to dpd_clk takes 3.30 to 3.62 ns against the 2.03 ns bound; the marker samplers meet it on two of three routed B seeds | run 13 |
+| Every clock met with real I/O at full size, both variants | **not met**: dpd_clk misses 122.88 MHz on every routed seed. With the head's floorplan variant A reaches 111.79 MHz with the other clocks met (run 14, seed 1, eight multipliers timed against the wrong clock); variant B's best is 112.91 MHz with the other clocks met (run 13, seed 2) | `runs/pnr/routed_runs.md` runs 13 and 14 |
+| Every crossing within its bound in the routed delays | **not met**: the lock path from link_clk to dpd_clk takes 2.66 to 3.62 ns against the 2.03 ns bound; the marker samplers meet it on every routed seed but B seed 3 of run 13 | runs 13 and 14 |
 | Each unit a third faster than its clock out of context | met for every unit timed | `runs/ooc/` (e.g. cfr_pass 137.9 / 138.6 MHz against 123, dpd_path 178.9 / 174.9 MHz against 164) |
 | Resources near the estimate (45,100 LUT, 128 RAM, 110 multipliers for A) | 25,369 LUT4 + 9,681 CCU2C (44,731 LUT), 52,654 FF, 111 EBR, 128 MULT18X18D (A); 25,672 + 9,588 (44,848 LUT), 49,991 FF, 109 EBR, 124 MULT18X18D (B); 53,849 TRELLIS_COMB (64 %) packed in A | yosys `synth_ecp5 -nowidelut`, `doc/specification.rst`; run 13 |
 | Shell placement identical in both variants | shell netlist identical by construction (synthesized once); placement not shown, no reference run | `flow/shell_check.py`, `doc/floorplan.rst` |
@@ -99,22 +99,25 @@ found on the way, with its cause.
    unregistered EBR table read to `table_held` (8.80 ns, item 6), the hold
    count's enable (8.60 ns, now a nine-bit compare), the status word reset of
    the register block (8.57 ns) and the release fault events (8.16 to 8.35
-   ns). Variant A at best reached 105.08 MHz on the earlier tree (runs 10 and
-   11).
-2. **Variant A does not route at commit 591d053.** All four seeds of run 13
-   and the two of run 12 diverged in router2 (overuse lowest near iteration
-   22 to 41, then rising) and were stopped; B seed 1 did the same. Run 12, with the monitor multipliers in DSP row 10, was
-   congested around the predistorter's multipliers in row 10 and beside pass
-   2's table EBRs. Run 13 held the monitor multipliers to row 34, which then
-   carries three clocks: on B seeds 3 and 4 the DSP block step moved four of
-   pass 2's multipliers far from their lanes, loop_clk missed (90.77 and
-   82.57 MHz) and the report check failed them for the clock remapped to
-   CLK1. Variant A's congestion in run 13 was not mapped.
+   ns). Variant A reaches 111.79 MHz (run 14, seed 1), against 105.08 MHz on
+   the earlier tree (runs 10 and 11); its worst paths are the FIFO's write
+   flag, a predistorter product register and the ramp gain (8.5 to 8.9 ns).
+2. **Few seeds route, and the multiplier rows mix clocks.** With the
+   monitors in DSP row 10 no seed routed (run 12). With the monitors and the
+   observation receiver in row 34, three of four B seeds and no A seed routed
+   (run 13). With the monitors in row 34 and the observation receiver in row
+   10 (the head), A seed 1 and B seed 4 routed and three other seeds diverged
+   (run 14). In runs 13 and 14 the DSP block step moves four to eight
+   multipliers into a block of another clock on most seeds, nextpnr remaps
+   their clock, those paths are timed against the wrong clock, and the report
+   check fails the run (`dsp_clock`); the seeds that had it missed loop_clk
+   or dpd_clk by more. The congestion of the diverging seeds of runs 13 and
+   14 was not mapped.
 3. **The lock crossing exceeds its bound** of a quarter period (2.03 ns) on
-   every routed seed: 3.30 to 3.62 ns from link_clk to
+   every routed seed: 2.66 to 3.62 ns from link_clk to
    `dpd.capture.locked_meta`, which is still fed through a LUT of its slice,
    so the marker step does not move it. The samplers and the marker number
-   now meet the bound on B seeds 2 and 4; B seed 3 misses by 0.01 ns.
+   now meet the bound on every routed seed but B seed 3 of run 13 (2.04 ns).
 4. **Routing depends on the seed.** In run 13 three of four B seeds routed,
    in 63 to 115 iterations, with dpd_clk from 83.61 to 118.85 MHz. The
    release rule (the committed seed and one other pass) cannot hold while

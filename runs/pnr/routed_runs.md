@@ -353,3 +353,37 @@ fails them (`dsp_clock`), and both seeds miss loop_clk. Variant A was not diagno
 run, so the cause of its congestion is not known.
 
 The placement picture of B seed 2 is `run13_b.png`.
+
+## Run 14: observation multipliers in row 10
+
+Run 13 left three clocks in DSP row 34. The observation receiver's eight
+multipliers (adc_clk) were moved to row 10, beside the predistorter and the
+formatters, so that row 34 holds pass 2 and the monitors. Same netlists as run
+13 (the RTL of commit 591d053), five runs side by side:
+
+| Clock, target | A seed 1 | B seed 4 |
+|---|---|---|
+| Router2 | converged, iteration 108 | converged, iteration 97 |
+| dpd_clk, 122.88 MHz | **111.79** | **100.45** |
+| loop_clk, 92.16 MHz | 97.46 | **77.78** |
+| adc_clk, 122.88 MHz | 127.52 | **116.09** |
+| link_clk, 122.88 MHz | 137.74 | 136.46 |
+| host_clk, 61.44 MHz | 76.91 | **61.24** |
+| marker_clk, 122.88 MHz | 296.03 | 361.01 |
+| link_clk to dpd_clk, bound 2.03 ns | **2.66** | **2.79** |
+| link_clk to marker_clk, bound 2.03 ns | 1.71 | 1.57 |
+| multipliers in a block of another clock | 8 | 8 |
+
+A seed 3 (lowest overuse 131 at iteration 50, 2,043 at iteration 96), A seed
+4 (368 at iteration 36, 2,275 at iteration 70) and B seed 3 (657 at
+iteration 36, 1,910 at iteration 48) were diverging when they were stopped.
+This is the first routed run of variant A on the tree of 591d053. Its worst
+dpd_clk paths are the FIFO's write flag (8.94 ns), a predistorter product
+register (8.79 ns) and the ramp gain (8.54 ns). On B seed 4 the worst are
+the predistorter products of the engines whose multipliers the DSP block
+step moved (9.95 ns). On both seeds the step moved eight multipliers and
+nextpnr remapped their clock, so those paths are timed against the other
+clock of their block, and the report check fails the runs for it
+(`dsp_clock`). `flow/dsp_rows.tsv` keeps this arrangement, because it is the
+one in which both variants route; B seed 2 of run 13 remains the best
+variant B result. The placement picture of A seed 1 is `run14_a.png`.
