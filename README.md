@@ -115,8 +115,10 @@ found on the way, with its cause.
    14 was not mapped.
 3. **The lock crossing exceeds its bound** of a quarter period (2.03 ns) on
    every routed seed: 2.66 to 3.62 ns from link_clk to
-   `dpd.capture.locked_meta`, which is still fed through a LUT of its slice,
-   so the marker step does not move it. The samplers and the marker number
+   `dpd.capture.locked_meta`, which is still fed through a LUT of its slice
+   (`link_rx` drives `link_locked` as `frame_lock && !rst`), so the marker
+   step does not move it. An asynchronous clear of `frame_lock` would let
+   `link_locked` leave a register; it was not made. The samplers and the marker number
    now meet the bound on every routed seed but B seed 3 of run 13 (2.04 ns).
 4. **Routing depends on the seed.** In run 13 three of four B seeds routed,
    in 63 to 115 iterations, with dpd_clk from 83.61 to 118.85 MHz. The
