@@ -61,7 +61,7 @@ The place and route and synthesis figures come from the RTL of commit
 the tree is that of run 14). The testbench, netlist,
 four-state and coverage figures come from the RTL of commit 591d053 (run
 record Top-level testbench cases), the swap model check from commit 5bbcde4,
-the CI time from commit 1d8d024 (CI run time), and the others from the
+the CI time from commit 8a80604 (CI run time), and the others from the
 earlier commits that their run records name (the model evaluation, the unit
 timing).
 
@@ -79,9 +79,9 @@ timing).
 | Each unit a third faster than its clock out of context | met for every unit timed | `runs/ooc/` (e.g. cfr_pass 137.9 / 138.6 MHz against 123, dpd_path 178.9 / 174.9 MHz against 164) |
 | Resources near the estimate (45,100 LUT, 128 RAM, 110 multipliers for A) | 25,369 LUT4 + 9,681 CCU2C (44,731 LUT), 52,654 FF, 111 EBR, 128 MULT18X18D (A); 25,672 + 9,588 (44,848 LUT), 49,991 FF, 109 EBR, 124 MULT18X18D (B); 53,849 TRELLIS_COMB (64 %) packed in A | yosys `synth_ecp5 -nowidelut`, `doc/specification.rst`; run 13 |
 | Shell placement identical in both variants | shell netlist identical by construction (synthesized once); placement not shown, no reference run | `flow/shell_check.py`, `doc/floorplan.rst` |
-| Planted faults caught by CI | 5 live rows, 1 equivalent, each caught by a named check | `tests/cases/faults.tsv`, `runs/faults/draw.md`; CI run at 1d8d024 |
+| Planted faults caught by CI | 5 live rows, 1 equivalent, each caught by a named check | `tests/cases/faults.tsv`, `runs/faults/draw.md`; CI run at 8a80604 |
 | Line coverage at least 90 % | 95.6 % (3,207 of 3,353 lines, both variants together) | `make cov` at 591d053, `runs/sim/top_cases.md` |
-| CI within about twenty minutes | met: 15 steps passed, 0 failed, in 1,041 s, all five live planted faults caught | `.ci/run` from a fresh clone of 1d8d024, with place and route beside it for its first 4 minutes, `runs/faults/ci_time.md` run 12 |
+| CI within about twenty minutes | met: 15 steps passed, 0 failed, in 917 s, all five live planted faults caught | `.ci/run` from a fresh clone of 8a80604 on an otherwise idle machine, `runs/faults/ci_time.md` run 13 |
 
 ## Known issues
 

@@ -154,8 +154,9 @@ runs below were made as `env -i HOME=$(mktemp -d) PATH=$PATH CI=true bash
 | 10  | e46fa9c | idle | 2,445 s | 2,460 s |
 | 11  | b9725f5, files over 8 MB at -O0 (`tb/top/opt.mk`) | idle | 525 s | 902 s |
 | 12  | 1d8d024, aimed reset accesses (two more resets in each reset case) | five place and route runs for its first 4 minutes, then idle | 666 s | 1,041 s |
+| 13  | 8a80604, observation multipliers in row 10 | idle | 590 s | 917 s |
 
-All four ended with `15 passed, 0 failed`. In run 11 the variant A testbench
+All five ended with `15 passed, 0 failed`. In run 11 the variant A testbench
 built in 4.6 minutes, and the capture loopback case ran in 55 s against 57 s
 with the optimized build, because the design is in the other files. The
 planted-fault rows took 584 s beside the steps and caught all five live rows.
@@ -164,3 +165,4 @@ planted-fault rows took 584 s beside the steps and caught all five live rows.
 In run 12 the planted-fault rows took 732 s beside the steps and caught all
 five live rows. The reset cases now run about 20 s each, against a few
 seconds before, for their two extra resets.
+In run 13 the rows took 648 s and again caught all five.
