@@ -48,14 +48,17 @@ def marker_samplers(ctx, names):
         return clocks
 
     def load_of(cell):
+        # the release flop also feeds the domain reset holds, whose inputs
+        # are asynchronous; only the divider reset has the phase rule
         net = cell.ports["Q"].net if "Q" in cell.ports else None
-        users = []
+        dividers = []
         if net is not None:
             for user in net.users:
-                users.append(user.cell)
-        if len(users) != 1:
-            raise SystemExit(f"marker_samplers: {cell.name} drives {len(users)} cells, expected its divider")
-        return users[0]
+                if str(user.cell.type) == "CLKDIVF":
+                    dividers.append(user.cell)
+        if len(dividers) != 1:
+            raise SystemExit(f"marker_samplers: {cell.name} drives {len(dividers)} dividers, expected one")
+        return dividers[0]
 
     moved = []
     for prefix in ORDER + TOWARDS_LOAD:
