@@ -512,3 +512,26 @@ routing, not a timing result): 95.39 MHz in the reference run, 82.22 to
 Fix that followed: the loads are collected in a plain loop over `net.users`,
 as `flow/placement_names.py` already does (commit after 2ad696d). It has not
 been run at full size.
+
+## Run 17: stopped before routing again
+
+Tree of 9abbff4 (f483216's loop in the pre-route step). The same nine runs
+as run 16. Every run placed, the DSP block step reported no block with more
+than one clock on any run (35 to 38 blocks in use), and every run stopped in
+the same pre-route step:
+
+```
+marker_samplers: clocks.left_release.hold_state_TRELLIS_FF_Q drives 2 cells, expected its divider
+```
+
+The divider release flop drives the CLKDIVF reset and also the hold input of
+the link domain reset (`clocks.sv`), so the step's rule of exactly one load
+was wrong. Placement estimates (not timing results): dpd_clk 82.22 to
+105.30 MHz, loop_clk 67.13 to 101.29 MHz, link_clk 120.21 MHz on A seed 3.
+
+Fix that followed: the step anchors the flop on its one CLKDIVF load and
+stops if there is not exactly one. The pre-route step was then run on a
+design of the clocks module alone with one link input and one DAC output
+pin (nextpnr default placer, the static placer asserts on a design that
+small): both release flops were placed three tiles from their dividers and
+the step finished.
