@@ -10,15 +10,22 @@ SITES = {"TRELLIS_COMB": "LUT", "TRELLIS_FF": "FF", "TRELLIS_RAMW": "RAMW", "DP1
 FILL_LIMIT = 0.9
 
 # Only the reference run takes regions for its fabric cells (the shell regions).
+# A row of kind "beside" names flip-flops that go to the free slice nearest
+# its first corner before placement, instead of a region: the divider release
+# flops beside their CLKDIVF, whose site follows from the pins' banks.
 regions = []
+beside = []
 regions_path = os.environ.get("FLOORPLAN_REGIONS", "")
 if regions_path:
     with open(regions_path) as handle:
         for row in handle:
             if row.startswith("#") or not row.strip():
                 continue
-            name, _, x0, y0, x1, y1, prefixes = row.rstrip("\n").split("\t")
-            regions.append((name, int(x0), int(y0), int(x1), int(y1), prefixes.split()))
+            name, kind, x0, y0, x1, y1, prefixes = row.rstrip("\n").split("\t")
+            if kind == "beside":
+                beside.append((name, int(x0), int(y0), prefixes.split()))
+            else:
+                regions.append((name, int(x0), int(y0), int(x1), int(y1), prefixes.split()))
 
 names = canonical_names(ctx)
 
@@ -47,12 +54,42 @@ for bel in ctx.getBels():
 for name, x0, y0, x1, y1, _ in regions:
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
+# cells fixed beside a primitive, each on FF0 of the free slice nearest the
+# given tile; a row that names no flip-flop stops the run
+pinned = set()
+if beside:
+    slices = {}
+    for bel in ctx.getBels():
+        if str(ctx.getBelType(bel)) in ("TRELLIS_FF", "TRELLIS_COMB", "TRELLIS_RAMW"):
+            slices.setdefault(str(bel).rsplit(".", 1)[0], []).append(bel)
+    taken = set()
+    for name, x, y, prefixes in beside:
+        # the binding's iterators work in plain loops only, not in comprehensions
+        flops = []
+        for item in ctx.cells:
+            if str(item.second.type) == "TRELLIS_FF" and names[item.first].startswith(tuple(prefixes)):
+                flops.append(item.first)
+        if not flops:
+            raise SystemExit(f"floorplan: beside row {name} names no flip-flop")
+        free = []
+        for site, bels in slices.items():
+            if site in taken or not all(ctx.checkBelAvail(bel) for bel in bels):
+                continue
+            tx, ty = (int(part[1:]) for part in site.split("/")[:2])
+            free.append((abs(tx - x) + abs(ty - y), site))
+        free.sort()
+        for flop, (distance, site) in zip(sorted(flops), free):
+            ctx.cells[flop].setAttr("BEL", f"{site}.FF0")
+            taken.add(site)
+            pinned.add(flop)
+            print(f"floorplan: {names[flop]} fixed on {site}.FF0, {distance} tiles from X{x}/Y{y} ({name})")
+
 # constrain cells
 demand = {region[0]: {} for region in regions}
 for item in ctx.cells:
     cell = item.second
     region = region_of(names[item.first])
-    if region is None or str(cell.type) == "MULT18X18D":
+    if region is None or str(cell.type) == "MULT18X18D" or item.first in pinned:
         continue
     ctx.constrainCellToRegion(item.first, region[0])
     kind = SITES.get(str(cell.type))

@@ -67,6 +67,12 @@ def marker_samplers(ctx, names):
             if str(cell.type) != "TRELLIS_FF" or not names[item.first].startswith(prefix):
                 continue
             if int(cell.belStrength) >= int(STRENGTH_USER):
+                if prefix in TOWARDS_LOAD:
+                    # fixed before placement (reference run) or by the shell placement
+                    x, y = location(str(cell.bel))
+                    divider = location(str(load_of(cell).bel))
+                    print(f"marker_samplers: {names[item.first]} fixed "
+                          f"{abs(x - divider[0]) + abs(y - divider[1])} tiles from its divider")
                 continue
             # a register fed through DI takes its LUT of the same slice along,
             # so only registers fed on M move

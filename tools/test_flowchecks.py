@@ -492,7 +492,7 @@ def test_floorplan(pintest, work):
     folder = os.path.join(work, "floorplan")
     netlist = os.path.join(pintest, "synth.json")
 
-    def place(name, regions, passes):
+    def place(name, regions, passes, wanted=""):
         table = os.path.join(folder, f"{name}.tsv")
         write(table, "# region\tkind\tx0\ty0\tx1\ty1\tcells\n" + regions)
         environment = dict(os.environ, FLOORPLAN_REGIONS=table, SHELL_PLACEMENT="")
@@ -502,14 +502,19 @@ def test_floorplan(pintest, work):
                    "-l", os.path.join(folder, f"{name}.log"), "-q"]
         result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, env=environment)
         with open(os.path.join(folder, f"{name}.log")) as handle:
-            log = result.stdout + handle.read()
-        ok = (result.returncode == 0) == passes and "floorplan: dac " in log
+            log = result.stdout + result.stderr + handle.read()
+        ok = (result.returncode == 0) == passes and ("floorplan: dac " in log or "beside" in name) \
+            and wanted in log
         results.append(ok)
         print(f"{'ok  ' if ok else 'FAIL'} floorplan: {name} ({'passes' if passes else 'fails'} as expected)"
               if ok else f"FAIL floorplan: {name}: exit {result.returncode}\n{log[-2000:]}")
 
     place("roomy region", "dac\tcore\t60\t30\t90\t60\tdac_word\n", True)
     place("region too small for its cells", "dac\tcore\t60\t40\t60\t40\tdac_word\n", False)
+    place("beside row fixes its flip-flop", "near\tbeside\t126\t46\t126\t46\tadc_bit\n", True,
+          "floorplan: adc_bit_TRELLIS_FF_Q fixed on X124/")
+    place("beside row that names no flip-flop", "near\tbeside\t126\t46\t126\t46\tno_such_cell\n", False,
+          "names no flip-flop")
 
 
 def test_shell_application(pintest, work):
