@@ -249,12 +249,19 @@ marker capture in earlier runs, but with it the static placer's legaliser did
 not finish within 40 minutes on two of four seeds of variant A (same run). The
 region is no longer applied.
 
-The same pre-route step moves each divider release flop
-(``clocks.left_release.hold_state`` and ``clocks.right_release.hold_state``)
-into the nearest empty slice of its CLKDIVF, whose reset it drives with no
-LUT between, because the release must reach the divider within a quarter of
-a dpd_clk period (Clock and reset plan, Divider phase). In the variant runs
-the shell placement already holds them there and they stay.
+The divider release flops (``clocks.left_release.hold_state`` and
+``clocks.right_release.hold_state``) drive their CLKDIVF resets with no LUT
+between, and the release must reach the divider within a quarter of a dpd_clk
+period (Clock and reset plan, Divider phase). Moved by the pre-route step,
+they landed 9 to 34 tiles from their dividers, because the slices near the
+edge clock banks were full of other clocks' registers, and the release took
+2.06 and 2.10 ns (run record Routed runs, run 18). The region table therefore
+has a row of kind ``beside`` for each, and in the reference run the pre-place
+script fixes each flop on the free slice nearest its divider's tile (X0/Y46
+on the left, X126/Y46 on the right, set by the edge clock banks of the link
+and DAC pins) before anything else is placed. The flops then follow the
+shell placement in both variants, and the pre-route step only reports their
+distance.
 
 Results
 -------
