@@ -535,3 +535,78 @@ design of the clocks module alone with one link input and one DAC output
 pin (nextpnr default placer, the static placer asserts on a design that
 small): both release flops were placed three tiles from their dividers and
 the step finished.
+
+## Run 18: the head routed on one seed, the other seeds diverged
+
+Tree of 4bf51da (the pre-route step anchored on the CLKDIVF load). The
+reference run and both variants on seeds 1 to 4 with the shell placed freely,
+started together. The reference run was stopped in router2 at iteration 13
+(5,104 overused wires) to restart it with the release flops fixed (below).
+The variant runs that had not converged after 50 minutes were stopped with
+their overuse rising.
+
+| Run  | Router2 at the stop              | dpd_clk MHz | loop_clk MHz | Other clocks |
+|------|----------------------------------|-------------|--------------|--------------|
+| A s1 | iteration 37, 4,326 overused     | (82.22)     | (80.02)      | -            |
+| A s2 | routed, iteration 64             | 90.11       | 97.30        | met          |
+| A s3 | iteration 36, 8,405 overused     | (105.30)    | (101.29)     | -            |
+| A s4 | iteration 71, 5,618 overused     | (83.93)     | (75.56)      | -            |
+| B s1 | iteration 33, 8,123 overused     | (85.71)     | (84.68)      | -            |
+| B s2 | iteration 34, 8,953 overused     | (89.52)     | (67.13)      | -            |
+| B s3 | iteration 11, 13,870 overused    | (99.45)     | (94.83)      | -            |
+| B s4 | iteration 39, 9,237 overused     | (92.60)     | (69.38)      | -            |
+
+Figures in brackets are placement estimates. No run had a DSP block with two
+clocks (35 to 38 blocks in use), so no multiplier was remapped to another
+clock line.
+
+On A seed 2 the lock crossing met its bound (1.46 ns to `sample_fall`, 1.70
+ns to `marker_number_sample`, bound 2.03 ns), and the samplers of
+`marker_clk` took 1.47 and 1.66 ns. The divider releases missed by a few
+tens of picoseconds:
+
+```
+left_release_clk left_divider   2.06  2.06  2.03  FAIL  clocks.left_release.hold_state_TRELLIS_FF_Q -> clocks.left_divider.RST
+marker_clk       right_divider  2.10  2.10  2.03  FAIL  clocks.right_release.hold_state_TRELLIS_FF_Q -> clocks.right_divider.RST
+```
+
+The pre-route step had moved the flops 26 to 34 tiles from their dividers on
+every seed, because the tiles near the edge clock banks held registers of
+other clocks. 184 dpd_clk endpoints missed 8.14 ns. The worst were the
+release unit's group copies of its output decision, 8.2 to 11.1 ns:
+
+```
+clk-to-q  0.395 dpd.release_unit.release_due_TRELLIS_FF_Q      [91, 72]
+routing   1.089 -> dpd.release_unit.release_now_LUT4_Z          [93, 68]
+routing   0.842 -> dpd.release_unit.take_select_LUT4_Z          [93, 68]
+routing   8.412 -> dpd.release_unit.output_group[15].select_replica_TRELLIS_FF_Q [81, 12]
+```
+
+The release unit's control sat at row 68 and its sixteen output groups beside
+the predistorter's inputs at rows 12 to 19. The FIFO's head groups followed
+(8.2 to 8.7 ns, the registered pop reaching the group enables), then the
+observation unit's reference start (8.4 to 8.6 ns) and the predistorter's
+address selection (8.26 ns). The dpd_clk logic spread over 70 rows: the
+predistorter at rows 3 to 27, the FIFO groups at 4 to 19, the release
+control, ramp and register block at rows 40 to 76, and the marker capture
+beside the link at row 77.
+
+Congestion: router2's heat maps at the stop put 57 to 93 % of the overuse in
+columns 40 to 83 and rows 0 to 40, the band between DSP row 10 (predistorter)
+and row 34 (pass 2), shared by the predistorter's 16,000 cells, pass 2's
+25,000 and the FIFO groups. The overused wires were the short general
+routes (H02, V02, H06, V06). Pass 2's predictor phase and load copies, the
+FIFO's write pointer and the predictor table write data led the net list:
+
+```
+pass2.g_predict[0].predict_lane.phase[1],52
+dpd.fifo.write_binary[3],47
+pass2.g_predict[0].predict_lane.phase[0],44
+pass2.g_pulse[0].pulse_group.operand_phase[1],43
+pass2.load[4],38
+```
+
+Fix that followed: the reference run fixes each release flop before
+placement on the free slice nearest its divider (X2/Y45 and X124/Y45, three
+tiles away), which routed in 0.81 ns on a design of the clocks module alone.
+The dpd_clk paths and the congestion were not changed in this run's follow-up.
