@@ -387,3 +387,24 @@ but drift, also after the re-arm of the stall case. The drift case gives
 5802.732 ns (A) and 4728.593 ns (B), inside the cleaner wander that its
 release check allows. The netlist and four-state runs were not repeated on
 the merged tree.
+
+## Netlist, four-state and coverage runs on the head's RTL
+
+The RTL of 9abbff4 (unchanged since in `rtl/`), each target run alone. The
+coverage exclusions had their lines moved by the CFR enable and host
+changes, which `make cov` caught on its first try
+(`coverage_exclusions.tsv:2: rtl/core/cfr_pass.sv line 210 no longer reads
+'end else if (s % 2 == 0) begin'`). Their anchors were moved to the same
+text 42 and 46 lines down in `cfr_pass.sv` and 3 lines down in `obs_rx.sv`,
+and the run was repeated.
+
+| Run | Variant A | Variant B |
+|---|---|---|
+| `make sim-4state` | `four_state_tb variant A: 9 passed, 0 failed` | `four_state_tb variant B: 9 passed, 0 failed` |
+| `make sim-gate` | `seginus_tb gate variant A: 20 passed, 0 failed` | `seginus_tb gate variant B: 20 passed, 0 failed` |
+| latency at the pins, netlist | 5,806.695 ns | 4,732.476 ns |
+| latency, RTL cases | 5,802.626 ns | 4,728.407 ns |
+| `make cov` | 97.3 % (3,397 of 3,492 lines, 40 excluded) | 97.4 % (3,410 of 3,500 lines, 28 excluded) |
+| the same with no exclusion | 96.2 % of 3,532 | 96.7 % of 3,528 |
+
+The netlists are still one dac_eclk cycle (4.07 ns) above the RTL figure.
