@@ -402,6 +402,7 @@ and the run was repeated.
 |---|---|---|
 | `make sim-4state` | `four_state_tb variant A: 9 passed, 0 failed` | `four_state_tb variant B: 9 passed, 0 failed` |
 | `make sim-gate` | `seginus_tb gate variant A: 20 passed, 0 failed` | `seginus_tb gate variant B: 20 passed, 0 failed` |
+| ticks compared, all exact | 7,504 | 7,537 |
 | latency at the pins, netlist | 5,806.695 ns | 4,732.476 ns |
 | latency, RTL cases | 5,802.626 ns | 4,728.407 ns |
 | `make cov` | 97.3 % (3,397 of 3,492 lines, 40 excluded) | 97.4 % (3,410 of 3,500 lines, 28 excluded) |
