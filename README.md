@@ -64,7 +64,7 @@ record Routed runs, runs 13 to 15); run 16 on the tree of 2ad696d stopped
 before routing on every seed, so the head's RTL has not been routed at full
 size. The top-level testbench figures come from `make ci` at the head of the
 tree (38 runs, 1,535 checks, no listed miss), the netlist, four-state and
-coverage figures from the RTL of commit b57ba8d (run record Top-level
+coverage figures from the RTL of commit 9abbff4 (run record Top-level
 testbench cases), the swap model check from commit 5bbcde4, the CI time
 from commit 8a80604 (CI run time), and the others from the earlier commits
 that their run records name (the model evaluation, the unit timing).
@@ -73,7 +73,7 @@ that their run records name (the model evaluation, the unit timing).
 |---|---|---|
 | PAR after the predistorter at most 7.5 dB at 0.01 % CCDF (requirements) | met in the model, both variants, both amplifier models | 7.38 to 7.42 dB, `make dsp-full`, 1,228,800 samples per variant, `runs/model/evaluation.md` |
 | EVM added by CFR under 4 % rms (requirements) | met in the model, both variants | 3.76 to 3.80 %, same run |
-| RTL matches the model sample for sample | met in simulation: every top-level case of each variant compares every DAC word of every stream with the model; the netlists of b57ba8d match on 7,516 ticks (A) and 7,549 (B) | `make sim-ci` at the head, 38 runs, 1,535 checks, and `make sim-gate` at b57ba8d, `runs/sim/top_cases.md` |
+| RTL matches the model sample for sample | met in simulation: every top-level case of each variant compares every DAC word of every stream with the model; the netlists of the head's RTL match on 7,504 ticks (A) and 7,537 (B) | `make sim-ci` at the head, 38 runs, 1,535 checks, and `make sim-gate` on the RTL of 9abbff4, `runs/sim/top_cases.md` |
 | Link-to-DAC latency under 8 us, equal across antennas, the same after every reset | met in simulation: 5802.6 ns (A) and 4728.4 ns (B) at the head (two dpd cycles more than at 591d053, from the gain table output registers and the added stages), the same after every relock and reset | link_loss, reset and phases cases, `runs/sim/top_cases.md` |
 | Each domain's reset alone in mid-traffic, with an access in the first cycle after it ends | met in simulation: each reset case lands an access in exactly the first host_clk cycle with the domain out of reset and in the cycle before it; each completes or is refused with ERROR bit 0 as the specification gives | reset cases, `runs/sim/top_cases.md` (Accesses aimed at the end of each reset) |
 | Loss: outputs at zero and enables low within 10 us | met in simulation for a stopped link clock; derived for a link that runs on without frames | link_loss case, about 2.1 us from the link stopping (`release_tb`); 3.26 us to the enables with the loss count of three (`doc/link.rst`, Loss count), frame lock lost 0.817 us after the third missed slot began in `unit-link` |
@@ -84,7 +84,7 @@ that their run records name (the model evaluation, the unit timing).
 | Resources near the estimate (45,100 LUT, 128 RAM, 110 multipliers for A) | 25,369 LUT4 + 9,681 CCU2C (44,731 LUT), 52,654 FF, 111 EBR, 128 MULT18X18D (A); 25,672 + 9,588 (44,848 LUT), 49,991 FF, 109 EBR, 124 MULT18X18D (B); 53,849 TRELLIS_COMB (64 %) packed in A | yosys `synth_ecp5 -nowidelut`, `doc/specification.rst`; run 13 |
 | Shell placement identical in both variants | shell netlist identical by construction (synthesized once); placement not shown, no reference run. Export, application to both variants and comparison run on the pin test design | `flow/shell_check.py`, `make flow-selftest`, `doc/floorplan.rst` |
 | Planted faults caught by CI | 5 live rows, 1 equivalent, each caught by a named check | `tests/cases/faults.tsv`, `runs/faults/draw.md`; CI run at 8a80604 |
-| Line coverage at least 90 % | met in each variant: 97.1 % in A (3,225 of 3,320 lines, 40 excluded), 97.3 % in B (3,238 of 3,328, 28 excluded), 96.0 % and 96.5 % with no exclusion | `make cov` at b57ba8d, `runs/sim/top_cases.md` |
+| Line coverage at least 90 % | met in each variant: 97.3 % in A (3,397 of 3,492 lines, 40 excluded), 97.4 % in B (3,410 of 3,500, 28 excluded), 96.2 % and 96.7 % with no exclusion | `make cov` on the RTL of 9abbff4, `runs/sim/top_cases.md` |
 | CI within about twenty minutes | met: 15 steps passed, 0 failed, in 917 s, all five live planted faults caught | `.ci/run` from a fresh clone of 8a80604 on an otherwise idle machine, `runs/faults/ci_time.md` run 13 |
 
 ## Known issues
@@ -222,8 +222,8 @@ found on the way, with its cause.
     netlist runs pass with every compared word exact, but their latency is
     4.07 ns (one dac_eclk cycle) above the RTL figure, with the marker in
     another quarter of the dpd cycle. The cause was not established. The
-    netlist, four-state and coverage runs are those of b57ba8d and were not
-    repeated on the head, whose dpd side and marker capture differ.
+    netlist, four-state and coverage runs were repeated on the RTL of 9abbff4
+    with the same gap.
 17. **Paths left as they were.** The first stage of the monitor and path
     configuration pipes is a plain register route across the device (8.3 to
     8.9 ns in run 11), the release unit's pop reaches the FIFO groups through
