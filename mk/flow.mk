@@ -129,14 +129,16 @@ $(foreach v,a b,$(foreach s,$(sort $(SEED) $(RELEASE_SEEDS)),\
 # routed, every shell cell placed in its region, and the shell's own paths
 # and the crossings within it inside their bounds.
 REFERENCE_VARIANT := b
-$(eval $(call PNR_RUN,$(FLOW)/reference,$(FLOW)/$(REFERENCE_VARIANT)/synth.json,$(SEED),$(CROSSINGS),yes,))
+REFERENCE_SEED := 1
+$(eval $(call PNR_RUN,$(FLOW)/reference,$(FLOW)/$(REFERENCE_VARIANT)/synth.json,$(REFERENCE_SEED),$(CROSSINGS),yes,))
 
 shell-reference: $(FLOW)/reference/status
 	@cat $(FLOW)/reference/summary.txt
 	$(PYTHON) tools/pnrcheck.py --shell-only --report $(FLOW)/reference/report.json --log $(FLOW)/reference/pnr.log \
 	  --targets $(CLOCK_TARGETS) --crossings $(CROSSINGS) --exit $(FLOW)/reference/exit \
 	  --placement $(FLOW)/reference/placement.tsv --regions flow/regions.tsv --summary $(FLOW)/reference/shell.txt
-	$(PYTHON) flow/shell_check.py export $(FLOW)/reference/placement.tsv --variant $(REFERENCE_VARIANT) --output $(SHELL_PLACEMENT)
+	$(PYTHON) flow/shell_check.py export $(FLOW)/reference/placement.tsv --variant $(REFERENCE_VARIANT) \
+	  --seed $(REFERENCE_SEED) --output $(SHELL_PLACEMENT)
 
 # both variants keep the shell netlist and the shell placement
 shell-check: $(FLOW)/a/seed$(SEED)/status $(FLOW)/b/seed$(SEED)/status
