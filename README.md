@@ -92,52 +92,50 @@ that their run records name (the model evaluation, the unit timing).
 Each entry is a missed target, a failing or unwritten test, or a weakness
 found on the way, with its cause.
 
-1. **dpd_clk misses 122.88 MHz at full size.** Four attempts have been made
-   on this clock: the register bus and observation pipelining (132efa5), the
-   per-group copies of the high fan-out nets (b4f532e), the marker step of the
-   flow, and every long dpd_clk route made register to register (runs 12 and
-   13: the formatter inputs, the monitors, the observation requests, the
-   register block, the FIFO groups and the release decisions). The last took
-   the worst path of variant B from 11.3 ns to 8.80 ns, and B seed 4 to
-   118.85 MHz (run 13). What remained on B seed 2 (112.91 MHz) was the
-   unregistered EBR table read to `table_held` (8.80 ns), the hold count's
-   enable (8.60 ns), the status word reset of the register block (8.57 ns),
-   a product register (8.46 ns), the address magnitudes (8.33 ns) and the
-   release fault events (8.16 to 8.35 ns). Variant A reaches 111.79 MHz (run
-   14, seed 1), against 105.08 MHz on the earlier tree (runs 10 and 11); its
-   worst paths are the FIFO's write flag, products of multipliers moved by
-   the DSP block step (item 2) and the ramp gain (8.5 to 8.9 ns). A fifth
-   attempt (b89155a) reads the tables through the DP16KD output registers and
-   gives each of these paths a register stage or a local copy, and the frame
-   number of the marker, the worst path of run 15 (9.98 to 11.37 ns), is now
-   sampled with no enable (2ad696d). Neither has been routed at full size
-   (item 18).
-2. **Few seeds route, and the multiplier rows mix clocks.** With the
-   monitors in DSP row 10 no seed routed (run 12). With the monitors and the
-   observation receiver in row 34, three of four B seeds and no A seed routed
-   (run 13). With the monitors in row 34 and the observation receiver in row
-   10 (the head), A seed 1 and B seed 4 routed and three other seeds diverged
-   (run 14). In runs 13 and 14 the DSP block step moves four to eight
-   multipliers into a block of another clock on most seeds, nextpnr remaps
-   their clock, those paths are timed against the wrong clock, and the report
-   check fails the run (`dsp_clock`); the seeds that had it missed loop_clk
-   or dpd_clk by more. The congestion of the diverging seeds of runs 13 and
-   14 was not mapped.
-3. **The lock crossing exceeded its bound** of a quarter period (2.03 ns) on
-   every routed seed of runs 13 and 14: 2.66 to 3.62 ns from link_clk to
-   `dpd.capture.locked_meta`, which was fed through a LUT of its slice
-   (`link_rx` drove `link_locked` as `frame_lock && !rst`), so the marker
-   step did not move it. `frame_lock` is now cleared asynchronously by the
-   link reset and drives `link_locked` itself, so `locked_meta` is fed from a
-   flip-flop and the marker step can place it beside its source. No full
-   place and route has been run since, so the routed delay is not known.
-   The samplers and the marker number meet the bound on every routed seed
-   but B seed 3 of run 13 (2.04 ns).
-4. **Routing depends on the seed.** In run 13 three of four B seeds routed,
-   in 63 to 115 iterations, with dpd_clk from 83.61 to 118.85 MHz. The
-   release rule (the committed seed and one other pass) cannot hold while
-   dpd_clk misses, so `make release` fails and no release bitstream is
-   written; each routed run's design.bit is packed.
+1. **dpd_clk misses 122.88 MHz at full size.** Five attempts have been
+   made on this clock: the register bus and observation pipelining
+   (132efa5), the per-group copies of the high fan-out nets (b4f532e), the
+   marker step of the flow, every long dpd_clk route made register to
+   register (runs 12 and 13, best 118.85 MHz on B seed 4), and the gain
+   tables read through the DP16KD output registers with a register stage or
+   local copy on every path named by runs 13 to 15 (b89155a, 2ad696d). On
+   the head the one routed seed (run 18, A seed 2, shell placed freely)
+   reaches 90.11 MHz. None of the paths of the fifth attempt appear among its
+   184 failing endpoints. The misses now come from distance: the dpd_clk
+   logic spans 70 rows, with the predistorter and the FIFO's head groups at
+   rows 3 to 27 and the release control, ramp and register block at rows 40
+   to 76. The release unit's decision reaches its sixteen output group
+   copies over 8.4 ns of route (11.1 ns in all), and the registered pop
+   reaches the FIFO group enables in 8.2 to 8.7 ns. Closing the clock needs
+   the release and FIFO control kept within about 20 rows of the
+   predistorter's inputs, either by a placement region for `dpd.release_unit`
+   and `dpd.fifo` beside DSP row 10, or by a register stage between the
+   release decision and the groups, which adds a dpd_clk cycle of latency,
+   holds the FIFO head a cycle longer and must delay `run` and `armed` to the
+   ramp alike so that the DAC words stay those of the model.
+2. **Few seeds route.** Since each clock's multipliers were held to their
+   own DSP blocks (run 15) no block mixes clocks and no multiplier is timed
+   against another clock, on every run placed. Routing converges on few
+   seeds: three of four A seeds and none of two B seeds in run 15, one of
+   eight runs of the head in run 18 (A seed 2, iteration 64), and one of the
+   four reference runs of variant B with the shell regions in run 19 (see
+   item 5). Router2's heat maps of the diverging runs put 57 to 93 % of the
+   overuse in columns 40 to 83 and rows 0 to 40, the band between DSP row 10
+   (predistorter) and row 34 (pass 2), in the short general wires (H02, V02,
+   H06, V06), with pass 2's predictor phase and load copies, the FIFO's write
+   pointer and the predictor table write data first by net (run record
+   Routed runs, run 18). The remedy was not made. Candidates are moving pass
+   2 or the predistorter so that the two do not share the band, fewer fan-out
+   copies in pass 2's predictor lanes (one per operand mux instead of one per
+   lane), and narrower predictor operands where the formats chapter allows.
+3. **The lock crossing is met on the one routed seed.** With `frame_lock`
+   driving `link_locked` from a flip-flop, the lock path took 1.46 ns and
+   the marker number 1.70 ns against 2.03 ns on run 18's A seed 2, where runs
+   13 and 14 took 2.66 to 3.62 ns. It has been read on that seed only.
+4. **Routing depends on the seed.** The release rule (the committed seed
+   and one other pass) cannot hold while dpd_clk misses and most seeds
+   diverge, so `make release` fails and no release bitstream is written.
+   Each routed run's design.bit is packed.
 5. **The two shell placements are not yet shown identical.** The shell netlist
    is the same in both variants by construction, and the export, its
    application and the placement check are built and tested on the pin test
@@ -156,8 +154,8 @@ found on the way, with its cause.
    read through the DP16KD output registers (`rtl/dpd/dpd_table.sv`, 0.72 ns
    clock-to-out against 4.26 ns in nextpnr's timing out of context). The
    OUTREG setting of the 36-bit mode rests on the netlist model of DP16KD
-   and on nextpnr's packing of the primitive, not on hardware, and it has
-   not been placed at full size.
+   and on nextpnr's packing of the primitive, not on hardware. At full size
+   (run 18, A seed 2) no table read is among the failing paths.
 7. **Resources above the estimate in places.** Variant A uses 44,731 LUTs
    against 45,100, but 52,654 flip-flops (the copies and pipeline registers
    of runs 10 to 13 added about 6,000) and 128 multipliers against 110. Under
