@@ -59,10 +59,9 @@ Verilog, g++ (C++17), Python 3 with numpy.
 ## Status
 
 Figures name the run that made them; the runs are recorded under `runs/`.
-The routed place and route figures come from the RTL of commit 591d053 (run
-record Routed runs, runs 13 to 15); run 16 on the tree of 2ad696d stopped
-before routing on every seed, so the head's RTL has not been routed at full
-size. The top-level testbench figures come from `make ci` at the head of the
+The routed place and route figures of the head come from run 18 on the tree
+of 4bf51da and the reference runs of run 19 on c0c3738 (run record Routed
+runs), the earlier ones from the RTL of commit 591d053 (runs 13 to 15). The top-level testbench figures come from `make ci` at the head of the
 tree (38 runs, 1,535 checks, no listed miss), the netlist, four-state and
 coverage figures from the RTL of commit 9abbff4 (run record Top-level
 testbench cases), the swap model check from commit 5bbcde4, the CI time
@@ -78,11 +77,11 @@ that their run records name (the model evaluation, the unit timing).
 | Each domain's reset alone in mid-traffic, with an access in the first cycle after it ends | met in simulation: each reset case lands an access in exactly the first host_clk cycle with the domain out of reset and in the cycle before it; each completes or is refused with ERROR bit 0 as the specification gives | reset cases, `runs/sim/top_cases.md` (Accesses aimed at the end of each reset) |
 | Loss: outputs at zero and enables low within 10 us | met in simulation for a stopped link clock; derived for a link that runs on without frames | link_loss case, about 2.1 us from the link stopping (`release_tb`); 3.26 us to the enables with the loss count of three (`doc/link.rst`, Loss count), frame lock lost 0.817 us after the third missed slot began in `unit-link` |
 | Table swap without glitches | swap protocol model-checked, rerun with the 18-cycle far access; swap, host reset and loop reset cases pass in both variants | `make model`, `runs/model/swap_check.md`; `runs/sim/top_cases.md` |
-| Every clock met with real I/O at full size, both variants | **not met**: dpd_clk misses 122.88 MHz on every routed seed. With the head's floorplan variant A reaches 111.79 MHz with the other clocks met (run 14, seed 1, eight multipliers timed against the wrong clock); variant B's best is 112.91 MHz with the other clocks met (run 13, seed 2) | `runs/pnr/routed_runs.md` runs 13 and 14 |
-| Every crossing within its bound in the routed delays | **not met**: the lock path from link_clk to dpd_clk took 2.66 to 3.62 ns against the 2.03 ns bound while `link_locked` left a LUT (runs 13 and 14); it now leaves a flip-flop. The CLKDIVF releases reached the left divider 6.39 to 8.91 ns and the right one 3.76 to 3.79 ns after the falling edge, against 2.03 ns (run 14 read again); the release flops now sit beside the dividers | runs 13 and 14 |
+| Every clock met with real I/O at full size, both variants | **not met**: on the head only variant A seed 2 routed (shell placed freely), with dpd_clk at 90.11 MHz and every other clock met (loop_clk 97.30 MHz); the seven other variant runs diverged in router2. On the RTL of 591d053 variant A reached 111.79 MHz (run 14) and variant B 118.85 MHz (run 13) | `runs/pnr/routed_runs.md` runs 13, 14 and 18 |
+| Every crossing within its bound in the routed delays | **not met**: on run 18 A seed 2 every crossing of the list is within its bound (lock path 1.46 ns and marker number 1.70 ns against 2.03 ns) but the CLKDIVF releases, 2.06 ns (left) and 2.10 ns (right) against 2.03 ns; the release flops are now fixed beside their dividers in the reference run, which has not routed | run 18 |
 | Each unit a third faster than its clock out of context | met for every unit timed | `runs/ooc/` (e.g. cfr_pass 137.9 / 138.6 MHz against 123, dpd_path 178.9 / 174.9 MHz against 164) |
-| Resources near the estimate (45,100 LUT, 128 RAM, 110 multipliers for A) | 25,369 LUT4 + 9,681 CCU2C (44,731 LUT), 52,654 FF, 111 EBR, 128 MULT18X18D (A); 25,672 + 9,588 (44,848 LUT), 49,991 FF, 109 EBR, 124 MULT18X18D (B); 53,849 TRELLIS_COMB (64 %) packed in A | yosys `synth_ecp5 -nowidelut`, `doc/specification.rst`; run 13 |
-| Shell placement identical in both variants | shell netlist identical by construction (synthesized once); placement not shown, no reference run. Export, application to both variants and comparison run on the pin test design | `flow/shell_check.py`, `make flow-selftest`, `doc/floorplan.rst` |
+| Resources near the estimate (45,100 LUT, 128 RAM, 110 multipliers for A) | 25,369 LUT4 + 9,681 CCU2C (44,731 LUT), 52,654 FF, 111 EBR, 128 MULT18X18D (A); 25,672 + 9,588 (44,848 LUT), 49,991 FF, 109 EBR, 124 MULT18X18D (B), synthesized on the RTL of run 13; packed in A on the head, 53,945 TRELLIS_COMB (64.5 %), 54,262 FF, 111 EBR, 128 multipliers | yosys `synth_ecp5 -nowidelut`, `doc/specification.rst`; runs 13 and 18 |
+| Shell placement identical in both variants | **not met**: shell netlist identical by construction (synthesized once); no reference run has routed (four seeds of variant B diverged in run 19), so the placement is not fixed. Export, application to both variants and comparison run on the pin test design | `flow/shell_check.py`, `make flow-selftest`, `doc/floorplan.rst`, run 19 |
 | Planted faults caught by CI | 5 live rows, 1 equivalent, each caught by a named check | `tests/cases/faults.tsv`, `runs/faults/draw.md`; CI run at 8a80604 |
 | Line coverage at least 90 % | met in each variant: 97.3 % in A (3,397 of 3,492 lines, 40 excluded), 97.4 % in B (3,410 of 3,500, 28 excluded), 96.2 % and 96.7 % with no exclusion | `make cov` on the RTL of 9abbff4, `runs/sim/top_cases.md` |
 | CI within about twenty minutes | met: 15 steps passed, 0 failed, in 917 s, all five live planted faults caught | `.ci/run` from a fresh clone of 8a80604 on an otherwise idle machine, `runs/faults/ci_time.md` run 13 |
@@ -136,20 +135,21 @@ found on the way, with its cause.
    and one other pass) cannot hold while dpd_clk misses and most seeds
    diverge, so `make release` fails and no release bitstream is written.
    Each routed run's design.bit is packed.
-5. **The two shell placements are not yet shown identical.** The shell netlist
-   is the same in both variants by construction, and the export, its
-   application and the placement check are built and tested on the pin test
-   design, but no reference run has routed, so `flow/shell_placement.tsv`
-   does not exist and both variants place the shell freely. The reference
-   run of variant B with the shell regions legalised and placed in 12.5
-   minutes in run 16 and then stopped before routing (item 18) (listed in
-   `flow/known_misses.tsv`). The export waits only for the shell's own checks,
-   but judged alone the shell of run 14's routed runs misses its divider
-   resets on both seeds, and adc_clk, host_clk and dpd_clk paths on B seed 4
-   (run record Routed runs, run 14 read again), so the first reference run
-   may not export either. The shell-only check counts a path through LUTs
-   against the shell when the last net before the shell input is driven by a
-   shell cell, even if the path began in the core.
+5. **The two shell placements are not yet shown identical.** The shell
+   netlist is the same in both variants by construction, and the export,
+   its application and the placement check are built and tested on the pin
+   test design, but no reference run has routed, so `flow/shell_placement.tsv`
+   does not exist, both variants place the shell freely, and `make
+   shell-check` cannot pass (listed in `flow/known_misses.tsv`). In run 19
+   the reference run of variant B with the shell regions placed on seeds 1
+   to 4 and diverged in router2 on each, with the overuse in the band of
+   columns 40 to 63 and rows 16 to 47 round pass 2 (item 2). The heap placer
+   with a density limit of 0.75 could not legalise the host region, and the
+   static placer's legaliser had not placed variant A with the shell
+   regions after 30 minutes (run record Routed runs, run 19). The shell
+   reference waits on the routing congestion. The shell-only check counts
+   a path through LUTs against the shell when the last net before the shell
+   input is driven by a shell cell, even if the path began in the core.
 6. **The EBR output registers rest on the tools.** The gain tables are
    read through the DP16KD output registers (`rtl/dpd/dpd_table.sv`, 0.72 ns
    clock-to-out against 4.26 ns in nextpnr's timing out of context). The
@@ -188,17 +188,18 @@ found on the way, with its cause.
     The scale tables are filled by the inverse of the predictor's static
     curve, not by the plain `1 - T/|p|`, which over-cancels (5.4 % EVM in A).
 12. **The CLKDIVF releases miss the divider phase rule, and other timing
-    items are open.** The two CLKDIVF reset paths are now read from the
-    arrival at the divider reset and checked against 2.03 ns. They take 6.39
-    to 8.91 ns (left) and 3.76 to 3.79 ns (right) in run 14, because neither
-    run places the release flop and its inverting LUT near the divider, and
-    `left_release_clk` is off the global buffers (about 3.7 ns of routing to
-    the release flop). Each release flop now drives its divider with no LUT
-    and is moved beside it before routing, and `left_release_clk` leaves on a
-    DCCA, but no run has routed with these changes (item 18). The edge clock insertion delay that the rule subtracts
-    is not reported and is taken as zero, and a release that comes early is
-    not checked. The ADC input budget has no measured clock insertion delay,
-    and the link sampling phase is a build parameter, not trained.
+    items are open.** The two CLKDIVF reset paths are read from the arrival
+    at the divider reset and checked against 2.03 ns. With the release flops
+    driving their dividers with no LUT and moved after placement, they took
+    2.06 ns (left) and 2.10 ns (right) on run 18's A seed 2, the flops 26 to
+    34 tiles from their dividers. The reference run now fixes each flop
+    before placement on the free slice three tiles from its divider, and the
+    variants take that position from the shell placement, which gave 0.81 ns
+    on a design of the clocks module alone but has not routed at full size
+    (item 5). The edge clock insertion delay that the rule subtracts is not
+    reported and is taken as zero, and a release that comes early is not
+    checked. The ADC input budget has no measured clock insertion delay, and
+    the link sampling phase is a build parameter, not trained.
 13. **Bridged slots still mute.** A slot whose sync word or frame number is
     damaged, or an idle slot, is bridged under frame lock and played as one
     filler frame, so a single bit error no longer re-arms, but the ramp
@@ -231,14 +232,11 @@ found on the way, with its cause.
     and the release's frame comparisons on the FIFO head (8.08 ns) were left
     as they were, because a register there would slow the FIFO drain to its
     fill rate.
-18. **The head has not been routed at full size.** Run 16 (tree of 2ad696d)
-    placed the reference run and both variants on four seeds, and every run
-    stopped in the pre-route step that moves each divider release flop beside
-    its divider, on a Python binding error (run record Routed runs, run 16).
-    The step is fixed, but no run has been made with the fix, so the routed
-    effect of the dpd_clk changes, the lock and divider release crossings,
-    the shell reference placement and `make shell-check` are all open, and
-    `make release` cannot pass.
+18. **The head has routed on one seed only.** Run 18 (tree of 4bf51da)
+    routed variant A on seed 2 with the shell placed freely. The other seven
+    variant runs and the four reference runs of run 19 diverged (items 2 and
+    5), so variant B of the head has no routed figure, and `make release`
+    cannot pass.
 19. **A pass enable change could land on the wrong frame after a reopen.**
     The testbench gives the model an enable change on the last played frame
     with its number. Just after a reopen whose first frame reuses a filler's

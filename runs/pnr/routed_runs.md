@@ -610,3 +610,43 @@ Fix that followed: the reference run fixes each release flop before
 placement on the free slice nearest its divider (X2/Y45 and X124/Y45, three
 tiles away), which routed in 0.81 ns on a design of the clocks module alone.
 The dpd_clk paths and the congestion were not changed in this run's follow-up.
+
+## Run 19: the shell reference run diverged on every seed
+
+Tree of c0c3738: each divider release flop fixed before placement on the
+free slice nearest its divider (`floorplan: clocks.left_release.hold_state_TRELLIS_FF_Q
+fixed on X2/Y45/SLICEA.FF0, 3 tiles from X0/Y46`, and X124/Y45 on the right).
+`make shell-reference` (variant B, seed 1, shell regions) and, by hand with
+the same command and netlist, seeds 2 to 4, then variant A with the shell
+regions on seeds 1 and 2, and variant B with the heap placer and a density
+limit (`--placer heap --placer-heap-beta 0.75`).
+
+| Run | Placement | Router2 |
+|---|---|---|
+| B s1 (make) | legalised 56,490 cells, 20 minutes to routing | least overuse 3,462 at iteration 14, rising to 8,281 at iteration 27, stopped by the 90-minute limit |
+| B s2 | legalised | 4,961 at iteration 17, rising |
+| B s3 | legalised | least 1,973 at iteration 23, rising to 3,776 at iteration 30 |
+| B s4 | legalised | least 2,108 at iteration 19, rising to 4,306 at iteration 29 |
+| B, heap placer | `Unable to find legal placement for cell 'host.g_bridge[2].bridge.rdata_TRELLIS_FF_Q_30'` | - |
+| A s1, A s2 | strict legaliser still running on 59,414 cells after 20 minutes | - |
+
+Seed 1's heat map at iteration 20 put 68 % of the overuse in columns 40 to
+83 and rows 0 to 40, most of it in columns 40 to 63 and rows 16 to 47 round
+pass 2, with pass 2's predictor phase nets first (71 and 60 overused wires),
+then its scale phases and load copies. The placement (picture
+`run19_reference_b.png`, seed 1) shows the cause: 4,010 cells of pass 2's
+pulse groups, its side history and its output went to the free sites of
+the lower left quadrant (columns 2 to 33, rows 55 to 93, inside the
+observation region, which its own cells fill to a fifth), 25 to 60 rows from
+pass 2's multipliers in row 34, so that their nets cross the band that pass
+2 shares with the predistorter.
+
+No reference run routed, so no shell placement was exported, and the
+divider release delay with the flops fixed beside the dividers is not known
+at full size.
+
+Not done in this run's follow-up: a region or a row assignment that keeps
+pass 2's pulse groups beside its multipliers, which is the change the
+placement points to. Core regions made the static legaliser slow in the
+earlier trials (Floorplan chapter, Core regions), so such a region needs a
+trial of its own.
