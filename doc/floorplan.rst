@@ -266,11 +266,32 @@ distance.
 Results
 -------
 
-With the multiplier rows both variants route on most seeds (run record Routed
-runs, runs 9 and 10). The reference run with the shell regions has not been
-made, so the shell placement file does not exist and the shell placement
-check has not been run on routed variants; the variant runs place the shell
-freely. Before the rows, router2 diverged on every placement of the full
-design after reaching a minimum of a few thousand overused wires, with the
-congestion in the band round the multiplier row that held both CFR passes
-(run record Shell floorplan and core regions, and Routed runs, run 9).
+With each clock's multipliers held to its own DSP blocks no block mixes
+clocks on any run placed since (run record Routed runs, runs 15 to 19). The
+routing converges on few placements. On the head, variant A routed on one of
+four seeds with the shell placed freely (run 18, seed 2), and the reference
+run of variant B with the shell regions diverged on four seeds (run 19). In
+both, router2's overuse lay in the band between DSP rows 10 and 34, which
+the predistorter and pass 2 share, and in the reference runs pass 2's pulse
+groups spread into the free sites of the lower left quadrant, 25 to 60 rows
+from pass 2's multipliers. The shell placement file therefore does not
+exist, the variant runs place the shell freely, and the shell placement
+check has not been run on routed variants.
+
+The EBR rows taken by each unit, from the placements of the two runs:
+
+============= ============================== ==============================
+Unit          B, reference run 19, seed 1    A, run 18, seed 2, shell free
+============= ============================== ==============================
+predistorter  row 22 (32)                    row 22 (32)
+pass 2        rows 22 and 46 (11, 6)         rows 22 and 46 (8, 10)
+pass 1        rows 46 and 70 (6, 11)         rows 46 and 70 (11, 7)
+monitors      rows 22 and 46 (4, 4)          rows 70 and 82 (1, 7)
+observation   rows 46, 70, 82 (14, 11, 9)    rows 22, 46, 70 (12, 12, 10)
+link          row 22 (1)                     row 82 (1)
+============= ============================== ==============================
+
+The multipliers take the same rows in both variants (table above), with
+two fewer in each loop_clk range of variant B. The EBR rows differ where
+the shell regions apply: with them the observation captures stay below row
+40 and the monitors move up beside the predistorter.
