@@ -135,7 +135,8 @@ of the routed runs of both variants with the file and with each other.
 These steps were run on the pin test design, with its host, link and ADC logic
 taken as the shell. A run whose placement swaps two DCCAs and moves a LUT and
 flip-flop pair to another slice ends routed with each of them on the given
-BEL. The reference run of the full design has not been made.
+BEL. The reference run of the full design has not routed (run record Routed
+runs, run 19).
 
 The shell netlist is the same in both variants because it is synthesized once
 as its own netlist (see the Implementation flow). When the whole design was
