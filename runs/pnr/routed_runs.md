@@ -624,11 +624,11 @@ limit (`--placer heap --placer-heap-beta 0.75`).
 | Run | Placement | Router2 |
 |---|---|---|
 | B s1 (make) | legalised 56,490 cells, 20 minutes to routing | least overuse 3,462 at iteration 14, rising to 8,281 at iteration 27, stopped by the 90-minute limit |
-| B s2 | legalised | 4,961 at iteration 17, rising |
-| B s3 | legalised | least 1,973 at iteration 23, rising to 3,776 at iteration 30 |
-| B s4 | legalised | least 2,108 at iteration 19, rising to 4,306 at iteration 29 |
+| B s2 | legalised | 5,353 at iteration 18, rising, stopped |
+| B s3 | legalised | least 1,973 at iteration 23, rising to 4,213 at iteration 31, stopped |
+| B s4 | legalised | least 2,108 at iteration 19, rising to 5,028 at iteration 30, stopped |
 | B, heap placer | `Unable to find legal placement for cell 'host.g_bridge[2].bridge.rdata_TRELLIS_FF_Q_30'` | - |
-| A s1, A s2 | strict legaliser still running on 59,414 cells after 20 minutes | - |
+| A s1, A s2 | strict legaliser still running on 59,414 cells after 23 minutes, stopped | - |
 
 Seed 1's heat map at iteration 20 put 68 % of the overuse in columns 40 to
 83 and rows 0 to 40, most of it in columns 40 to 63 and rows 16 to 47 round
