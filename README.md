@@ -146,7 +146,7 @@ found on the way, with its cause.
    columns 40 to 63 and rows 16 to 47 round pass 2 (item 2). The heap placer
    with a density limit of 0.75 could not legalise the host region, and the
    static placer's legaliser had not placed variant A with the shell
-   regions after 30 minutes (run record Routed runs, run 19). The shell
+   regions after 23 minutes (run record Routed runs, run 19). The shell
    reference waits on the routing congestion. The shell-only check counts
    a path through LUTs against the shell when the last net before the shell
    input is driven by a shell cell, even if the path began in the core.
