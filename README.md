@@ -58,15 +58,16 @@ Verilog, g++ (C++17), Python 3 with numpy.
 
 ## Status
 
-Figures name the run that made them; the runs are recorded under `runs/`.
-The routed place and route figures of the head come from run 18 on the tree
-of 4bf51da and the reference runs of run 19 on c0c3738 (run record Routed
-runs), the earlier ones from the RTL of commit 591d053 (runs 13 to 15). The top-level testbench figures come from `make ci` at the head of the
-tree (38 runs, 1,535 checks, no listed miss), the netlist, four-state and
-coverage figures from the RTL of commit 9abbff4 (run record Top-level
-testbench cases), the swap model check from commit 5bbcde4, the CI time
-from commit 8a80604 (CI run time), and the others from the earlier commits
-that their run records name (the model evaluation, the unit timing).
+Figures name the run that made them; the runs are recorded under `runs/`. The
+routed place and route figures of the head come from run 18 on the tree of
+4bf51da and the reference runs of run 19 on c0c3738 (run record Routed runs),
+the earlier ones from the RTL of commit 591d053 (runs 13 to 15). The top-level
+testbench figures come from `make ci` at the head of the tree (38 runs, 1,535
+checks, no listed miss), the netlist, four-state and coverage figures from the
+RTL of commit 9abbff4 (run record Top-level testbench cases), the swap model
+check from commit 5bbcde4, the CI time from commit 8a80604 (CI run time), and
+the others from the earlier commits that their run records name (the model
+evaluation, the unit timing).
 
 | Target (source) | Status | Figure and run |
 |---|---|---|
