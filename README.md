@@ -85,7 +85,7 @@ evaluation, the unit timing).
 | Shell placement identical in both variants | **not met**: shell netlist identical by construction (synthesized once); no reference run has routed (four seeds of variant B diverged in run 19), so the placement is not fixed. Export, application to both variants and comparison run on the pin test design | `flow/shell_check.py`, `make flow-selftest`, `doc/floorplan.rst`, run 19 |
 | Planted faults caught by CI | 5 live rows, 1 equivalent, each caught by a named check | `tests/cases/faults.tsv`, `runs/faults/draw.md`; CI run at 8a80604 |
 | Line coverage at least 90 % | met in each variant: 97.3 % in A (3,397 of 3,492 lines, 40 excluded), 97.4 % in B (3,410 of 3,500, 28 excluded), 96.2 % and 96.7 % with no exclusion | `make cov` on the RTL of 9abbff4, `runs/sim/top_cases.md` |
-| CI within about twenty minutes | met: 15 steps passed, 0 failed, in 917 s, all five live planted faults caught | `.ci/run` from a fresh clone of 8a80604 on an otherwise idle machine, `runs/faults/ci_time.md` run 13 |
+| CI within about twenty minutes | met on an idle machine at 8a80604: 15 steps in 917 s; at 2aef2fc 17 steps passed, 0 failed, in 1,207 s with two to six place and route runs beside it, all five live planted faults caught | `.ci/run` from fresh clones, `runs/faults/ci_time.md` runs 13 and 14 |
 
 ## Known issues
 
