@@ -124,7 +124,9 @@ found on the way, with its cause.
    (predistorter) and row 34 (pass 2), in the short general wires (H02, V02,
    H06, V06), with pass 2's predictor phase and load copies, the FIFO's write
    pointer and the predictor table write data first by net (run record
-   Routed runs, run 18). The remedy was not made. Candidates are moving pass
+   Routed runs, run 18). Moving the host region out of the top band, so that
+   the predistorter could take the top rows, did not change this (run 19).
+   The remedy was not made. Candidates are moving pass
    2 or the predistorter so that the two do not share the band, fewer fan-out
    copies in pass 2's predictor lanes (one per operand mux instead of one per
    lane), and narrower predictor operands where the formats chapter allows.
