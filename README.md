@@ -113,23 +113,23 @@ found on the way, with its cause.
    release decision and the groups, which adds a dpd_clk cycle of latency,
    holds the FIFO head a cycle longer and must delay `run` and `armed` to the
    ramp alike so that the DAC words stay those of the model.
-2. **Few seeds route.** Since each clock's multipliers were held to their
-   own DSP blocks (run 15) no block mixes clocks and no multiplier is timed
-   against another clock, on every run placed. Routing converges on few
-   seeds: three of four A seeds and none of two B seeds in run 15, one of
-   eight runs of the head in run 18 (A seed 2, iteration 64), and one of the
-   four reference runs of variant B with the shell regions in run 19 (see
-   item 5). Router2's heat maps of the diverging runs put 57 to 93 % of the
-   overuse in columns 40 to 83 and rows 0 to 40, the band between DSP row 10
+2. **Few seeds route.** Since each clock's multipliers were held to their own
+   DSP blocks (run 15) no block mixes clocks and no multiplier is timed
+   against another clock, on every run placed. Routing converges on few seeds:
+   three of four A seeds and none of two B seeds in run 15, one of eight runs
+   of the head in run 18 (A seed 2, iteration 64), and none of the six
+   reference runs of variant B with the shell regions in run 19 (item 5).
+   Router2's heat maps of the diverging runs put 57 to 93 % of the overuse in
+   columns 40 to 83 and rows 0 to 40, the band between DSP row 10
    (predistorter) and row 34 (pass 2), in the short general wires (H02, V02,
    H06, V06), with pass 2's predictor phase and load copies, the FIFO's write
-   pointer and the predictor table write data first by net (run record
-   Routed runs, run 18). Moving the host region out of the top band, so that
-   the predistorter could take the top rows, did not change this (run 19).
-   The remedy was not made. Candidates are moving pass
-   2 or the predistorter so that the two do not share the band, fewer fan-out
-   copies in pass 2's predictor lanes (one per operand mux instead of one per
-   lane), and narrower predictor operands where the formats chapter allows.
+   pointer and the predictor table write data first by net (run record Routed
+   runs, run 18). Moving the host region out of the top band, so that the
+   predistorter could take the top rows, did not change this (run 19). The
+   remedy was not made. Candidates are moving pass 2 or the predistorter so
+   that the two do not share the band, fewer fan-out copies in pass 2's
+   predictor lanes (one per operand mux instead of one per lane), and narrower
+   predictor operands where the formats chapter allows.
 3. **The lock crossing is met on the one routed seed.** With `frame_lock`
    driving `link_locked` from a flip-flop, the lock path took 1.46 ns and
    the marker number 1.70 ns against 2.03 ns on run 18's A seed 2, where runs
