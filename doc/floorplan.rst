@@ -275,7 +275,9 @@ run of variant B with the shell regions diverged on four seeds (run 19). In
 both, router2's overuse lay in the band between DSP rows 10 and 34, which
 the predistorter and pass 2 share, and in the reference runs pass 2's pulse
 groups spread into the free sites of the lower left quadrant, 25 to 60 rows
-from pass 2's multipliers. The shell placement file therefore does not
+from pass 2's multipliers. A host region in the top left corner (columns 16
+to 39, rows 2 to 20) instead of the top band moved the overuse with the
+predistorter but did not remove it. The shell placement file therefore does not
 exist, the variant runs place the shell freely, and the shell placement
 check has not been run on routed variants.
 
