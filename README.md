@@ -117,7 +117,7 @@ found on the way, with its cause.
    DSP blocks (run 15) no block mixes clocks and no multiplier is timed
    against another clock, on every run placed. Routing converges on few seeds:
    three of four A seeds and none of two B seeds in run 15, one of eight runs
-   of the head in run 18 (A seed 2, iteration 64), and none of the six
+   of the head in run 18 (A seed 2, iteration 64), and none of the eight
    reference runs of variant B with the shell regions in run 19 (item 5).
    Router2's heat maps of the diverging runs put 57 to 93 % of the overuse in
    columns 40 to 83 and rows 0 to 40, the band between DSP row 10

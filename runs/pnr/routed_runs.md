@@ -656,9 +656,11 @@ rows 2 to 9) to the top left corner beside the link (columns 16 to 39, rows
 2 to 20, 63 % of its LUTs), so that the top rows stay free for the
 predistorter, as in the one routed run of variant A. The region table of
 the trial was not committed. Variant B then legalised in about 7 minutes,
-but router2 again turned after its least overuse: 2,836 at iteration 17 on
-seed 1 (3,924 at iteration 24) and 3,740 at iteration 14 on seed 3 (4,300
-at iteration 18). The overuse moved with the predistorter to columns 24 to
+but router2 again turned after its least overuse on all four seeds: 2,836
+at iteration 17 on seed 1, 3,256 at iteration 15 on seed 2, 3,740 at
+iteration 14 on seed 3 and 3,052 at iteration 17 on seed 4, each rising for
+ten iterations or more before it was stopped (6,397 at iteration 29 on seed
+1). The overuse moved with the predistorter to columns 24 to
 52 and rows 12 to 35, still round pass 2, led by a load copy of pass 2
 (`pass2.g_load[2].copy.load_LUT4_C_Z`, 55 to 67 overused wires), its
 predictor phases and the predictor table write data. The band that pass 2
