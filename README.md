@@ -82,7 +82,7 @@ evaluation, the unit timing).
 | Every crossing within its bound in the routed delays | **not met**: on run 18 A seed 2 every crossing of the list is within its bound (lock path 1.46 ns and marker number 1.70 ns against 2.03 ns) but the CLKDIVF releases, 2.06 ns (left) and 2.10 ns (right) against 2.03 ns; the release flops are now fixed beside their dividers in the reference run, which has not routed | run 18 |
 | Each unit a third faster than its clock out of context | met for every unit timed | `runs/ooc/` (e.g. cfr_pass 137.9 / 138.6 MHz against 123, dpd_path 178.9 / 174.9 MHz against 164) |
 | Resources near the estimate (45,100 LUT, 128 RAM, 110 multipliers for A) | 25,369 LUT4 + 9,681 CCU2C (44,731 LUT), 52,654 FF, 111 EBR, 128 MULT18X18D (A); 25,672 + 9,588 (44,848 LUT), 49,991 FF, 109 EBR, 124 MULT18X18D (B), synthesized on the RTL of run 13; packed in A on the head, 53,945 TRELLIS_COMB (64.5 %), 54,262 FF, 111 EBR, 128 multipliers | yosys `synth_ecp5 -nowidelut`, `doc/specification.rst`; runs 13 and 18 |
-| Shell placement identical in both variants | **not met**: shell netlist identical by construction (synthesized once); no reference run has routed (four seeds of variant B diverged in run 19), so the placement is not fixed. Export, application to both variants and comparison run on the pin test design | `flow/shell_check.py`, `make flow-selftest`, `doc/floorplan.rst`, run 19 |
+| Shell placement identical in both variants | **not met**: shell netlist identical by construction (synthesized once); no reference run has routed (variant B diverged on four seeds with each of two host regions in run 19), so the placement is not fixed. Export, application to both variants and comparison run on the pin test design | `flow/shell_check.py`, `make flow-selftest`, `doc/floorplan.rst`, run 19 |
 | Planted faults caught by CI | 5 live rows, 1 equivalent, each caught by a named check | `tests/cases/faults.tsv`, `runs/faults/draw.md`; CI run at 8a80604 |
 | Line coverage at least 90 % | met in each variant: 97.3 % in A (3,397 of 3,492 lines, 40 excluded), 97.4 % in B (3,410 of 3,500, 28 excluded), 96.2 % and 96.7 % with no exclusion | `make cov` on the RTL of 9abbff4, `runs/sim/top_cases.md` |
 | CI within about twenty minutes | met on an idle machine at 8a80604: 15 steps in 917 s; at 2aef2fc 17 steps passed, 0 failed, in 1,207 s with two to six place and route runs beside it, all five live planted faults caught | `.ci/run` from fresh clones, `runs/faults/ci_time.md` runs 13 and 14 |
@@ -138,21 +138,22 @@ found on the way, with its cause.
    and one other pass) cannot hold while dpd_clk misses and most seeds
    diverge, so `make release` fails and no release bitstream is written.
    Each routed run's design.bit is packed.
-5. **The two shell placements are not yet shown identical.** The shell
-   netlist is the same in both variants by construction, and the export,
-   its application and the placement check are built and tested on the pin
-   test design, but no reference run has routed, so `flow/shell_placement.tsv`
-   does not exist, both variants place the shell freely, and `make
-   shell-check` cannot pass (listed in `flow/known_misses.tsv`). In run 19
-   the reference run of variant B with the shell regions placed on seeds 1
-   to 4 and diverged in router2 on each, with the overuse in the band of
-   columns 40 to 63 and rows 16 to 47 round pass 2 (item 2). The heap placer
-   with a density limit of 0.75 could not legalise the host region, and the
-   static placer's legaliser had not placed variant A with the shell
-   regions after 23 minutes (run record Routed runs, run 19). The shell
-   reference waits on the routing congestion. The shell-only check counts
-   a path through LUTs against the shell when the last net before the shell
-   input is driven by a shell cell, even if the path began in the core.
+5. **The two shell placements are not yet shown identical.** The shell netlist
+   is the same in both variants by construction, and the export, its
+   application and the placement check are built and tested on the pin test
+   design, but no reference run has routed, so `flow/shell_placement.tsv` does
+   not exist, both variants place the shell freely, and `make shell-check`
+   cannot pass (listed in `flow/known_misses.tsv`). In run 19 the reference
+   run of variant B with the shell regions placed on seeds 1 to 4, with the
+   host region in the top band and again in the top left corner, and diverged
+   in router2 on all eight, with the overuse in the band of columns 40 to 63
+   and rows 16 to 47 round pass 2 (item 2). The heap placer with a density
+   limit of 0.75 could not legalise the host region, and the static placer's
+   legaliser had not placed variant A with the shell regions after 23 minutes
+   (run record Routed runs, run 19). The shell reference waits on the routing
+   congestion. The shell-only check counts a path through LUTs against the
+   shell when the last net before the shell input is driven by a shell cell,
+   even if the path began in the core.
 6. **The EBR output registers rest on the tools.** The gain tables are
    read through the DP16KD output registers (`rtl/dpd/dpd_table.sv`, 0.72 ns
    clock-to-out against 4.26 ns in nextpnr's timing out of context). The
