@@ -37,7 +37,12 @@ SEED ?= 1
 RELEASE_SEEDS := 1 2 3 4
 RELEASE_JOBS ?= 8
 DEVICE_FLAGS := --85k --package CABGA756 --speed 8
-PNR_FLAGS := $(DEVICE_FLAGS) --placer static --router router2
+# router2 with its alternative weights: a constant present-congestion weight
+# and the history cost doing the negotiation. With the default weights the
+# present weight doubles each iteration, and from run 15 to run 19 the
+# overuse of most runs reached its least at iterations 14 to 23 and then rose
+# until the time limit (run record Routed runs, run 20)
+PNR_FLAGS := $(DEVICE_FLAGS) --placer static --router router2 --router2-alt-weights
 PNR_TIME_LIMIT := 5400
 KNOWN_MISSES := flow/known_misses.tsv
 FLOORPLAN := flow/floorplan.py flow/shell_check.py flow/regions.tsv flow/dsp_rows.tsv \
