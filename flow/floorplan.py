@@ -9,13 +9,19 @@ SITES = {"TRELLIS_COMB": "LUT", "TRELLIS_FF": "FF", "TRELLIS_RAMW": "RAMW", "DP1
          "MULT18X18D": "MULT", "ALU54B": "ALU"}
 FILL_LIMIT = 0.9
 
-# Only the reference run takes regions for its fabric cells (the shell regions).
-# A row of kind "beside" names flip-flops that go to the free slice nearest
-# its first corner before placement, instead of a region: the divider release
-# flops beside their CLKDIVF, whose site follows from the pins' banks.
+# Rows of kind "core" hold core cells in every run that reads the table. Rows
+# of kind "shell" hold the shell's fabric cells in the reference run only
+# (SHELL_REGIONS=yes); the variants take the shell from its placement file. A
+# row of kind "beside" names flip-flops that go to the free slice nearest its
+# first corner before placement, instead of a region: the divider release
+# flops beside their CLKDIVF, whose site follows from the pins' banks. They
+# are fixed in every run that has no shell placement file, which fixes them
+# itself.
 regions = []
 beside = []
 regions_path = os.environ.get("FLOORPLAN_REGIONS", "")
+shell_regions = os.environ.get("SHELL_REGIONS", "") == "yes"
+has_shell_placement = bool(os.environ.get("SHELL_PLACEMENT", ""))
 if regions_path:
     with open(regions_path) as handle:
         for row in handle:
@@ -23,9 +29,12 @@ if regions_path:
                 continue
             name, kind, x0, y0, x1, y1, prefixes = row.rstrip("\n").split("\t")
             if kind == "beside":
-                beside.append((name, int(x0), int(y0), prefixes.split()))
-            else:
+                if not has_shell_placement:
+                    beside.append((name, int(x0), int(y0), prefixes.split()))
+            elif kind == "core" or (kind == "shell" and shell_regions):
                 regions.append((name, int(x0), int(y0), int(x1), int(y1), prefixes.split()))
+            elif kind != "shell":
+                raise SystemExit(f"floorplan: region {name} has kind '{kind}', not core, shell or beside")
 
 names = canonical_names(ctx)
 

@@ -85,9 +85,11 @@ ebr-check-a ebr-check-b: ebr-check-%: $(FLOW)/%/synth.json
 # whatever config it wrote, the placement picture, then the report check
 # (status holds pass or fail, failures.tsv the failed checks)
 # arguments: folder, netlist, seed, crossing list, shell regions (yes or
-# empty), shell placement to keep and check (empty for none); a shell
+# empty), shell placement to keep and check (empty for none), region table
+# (empty for none: its core rows apply to every run, its shell rows only with
+# the shell regions, its beside rows to runs without a shell placement); a shell
 # placement that does not exist yet is not applied, and the check reports it
-# missing. Only the reference run uses the regions: the variants get every
+# missing. Only the reference run uses the shell regions: the variants get every
 # shell cell fixed, and the static placer's legaliser can take longer than the
 # time limit when cells must reach regions far from where its solver put them.
 PNR_CHECK_ARGS = --report $(1)/report.json --log $(1)/pnr.log --targets $(CLOCK_TARGETS) \
@@ -98,13 +100,13 @@ define PNR_RUN
 $(1)/pnr.key: $(2) $(wildcard $(6)) FORCE
 	@$(PYTHON) tools/inputkey.py $$@ --files $(2) $(PIN_LPF) $(CLOCK_LPF) flow/write_placement.py \
 	  flow/placement_names.py $(FLOORPLAN) $(wildcard $(6)) \
-	  --text "$(PNR_FLAGS) --seed $(3) limit $(PNR_TIME_LIMIT) floorplan $(5)" --text "$(TOOL_VERSIONS)"
+	  --text "$(PNR_FLAGS) --seed $(3) limit $(PNR_TIME_LIMIT) floorplan $(5) $(7)" --text "$(TOOL_VERSIONS)"
 
 $(1)/exit: $(1)/pnr.key
 	rm -rf $(1)/exit $(1)/design.config $(1)/report.json $(1)/placement.tsv $(1)/pack.exit $(1)/design.bit \
 	  $(1)/placed.png $(1)/nextpnr.out $(1)/heat
 	mkdir -p $(1)/heat
-	PLACEMENT_TSV=$(1)/placement.tsv SHELL_PLACEMENT=$(wildcard $(6)) $(if $(5),FLOORPLAN_REGIONS=flow/regions.tsv) \
+	PLACEMENT_TSV=$(1)/placement.tsv SHELL_PLACEMENT=$(wildcard $(6)) $(if $(7),FLOORPLAN_REGIONS=$(7)) $(if $(5),SHELL_REGIONS=yes) \
 	  timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 $(PNR_FLAGS) --json $(2) --lpf $(PIN_LPF) --lpf $(CLOCK_LPF) --seed $(3) \
 	  --pre-place flow/floorplan.py --pre-route flow/pre_route.py --post-route flow/write_placement.py \
 	  --report $(1)/report.json --detailed-timing-report --textcfg $(1)/design.config \
@@ -113,7 +115,7 @@ $(1)/exit: $(1)/pnr.key
 	  ecppack --compress --input $(1)/design.config --bit $(1)/design.bit > $(1)/pack.log 2>&1; \
 	  echo "ecppack exit $$$$?" > $(1)/pack.exit; fi
 	if test -s $(1)/placement.tsv; then \
-	  $(PYTHON) tools/placement_png.py $(1)/placement.tsv $(1)/placed.png $(if $(5),--regions flow/regions.tsv); fi
+	  $(PYTHON) tools/placement_png.py $(1)/placement.tsv $(1)/placed.png $(if $(7),--regions $(7)); fi
 	mv $(1)/exit.new $(1)/exit
 
 $(1)/status: $(1)/exit tools/pnrcheck.py tools/iopaths.py flow/shell_check.py $(CLOCK_TARGETS) $(IO_PATHS) \
@@ -125,7 +127,7 @@ $(1)/status: $(1)/exit tools/pnrcheck.py tools/iopaths.py flow/shell_check.py $(
 endef
 
 $(foreach v,a b,$(foreach s,$(sort $(SEED) $(RELEASE_SEEDS)),\
-  $(eval $(call PNR_RUN,$(FLOW)/$(v)/seed$(s),$(FLOW)/$(v)/synth.json,$(s),$(CROSSINGS),,$(SHELL_PLACEMENT)))))
+  $(eval $(call PNR_RUN,$(FLOW)/$(v)/seed$(s),$(FLOW)/$(v)/synth.json,$(s),$(CROSSINGS),,$(SHELL_PLACEMENT),flow/regions.tsv))))
 
 # reference run for the shell placement: variant B on the committed seed with
 # the shell regions (the static placer legalised B with the shell regions in
@@ -135,7 +137,7 @@ $(foreach v,a b,$(foreach s,$(sort $(SEED) $(RELEASE_SEEDS)),\
 # and the crossings within it inside their bounds.
 REFERENCE_VARIANT := b
 REFERENCE_SEED := 1
-$(eval $(call PNR_RUN,$(FLOW)/reference,$(FLOW)/$(REFERENCE_VARIANT)/synth.json,$(REFERENCE_SEED),$(CROSSINGS),yes,))
+$(eval $(call PNR_RUN,$(FLOW)/reference,$(FLOW)/$(REFERENCE_VARIANT)/synth.json,$(REFERENCE_SEED),$(CROSSINGS),yes,,flow/regions.tsv))
 
 shell-reference: $(FLOW)/reference/status
 	@cat $(FLOW)/reference/summary.txt

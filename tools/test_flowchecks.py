@@ -492,10 +492,10 @@ def test_floorplan(pintest, work):
     folder = os.path.join(work, "floorplan")
     netlist = os.path.join(pintest, "synth.json")
 
-    def place(name, regions, passes, wanted=""):
+    def place(name, regions, passes, wanted="floorplan: dac ", shell_regions="", absent=None):
         table = os.path.join(folder, f"{name}.tsv")
         write(table, "# region\tkind\tx0\ty0\tx1\ty1\tcells\n" + regions)
-        environment = dict(os.environ, FLOORPLAN_REGIONS=table, SHELL_PLACEMENT="")
+        environment = dict(os.environ, FLOORPLAN_REGIONS=table, SHELL_PLACEMENT="", SHELL_REGIONS=shell_regions)
         command = ["timeout", "600", "nextpnr-ecp5", "--85k", "--package", "CABGA756", "--speed", "8",
                    "--json", netlist, "--lpf", os.path.join(ROOT, "constraints", "seginus_pins.lpf"),
                    "--pre-place", os.path.join("flow", "floorplan.py"), "--placer", "static",
@@ -503,14 +503,19 @@ def test_floorplan(pintest, work):
         result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, env=environment)
         with open(os.path.join(folder, f"{name}.log")) as handle:
             log = result.stdout + result.stderr + handle.read()
-        ok = (result.returncode == 0) == passes and ("floorplan: dac " in log or "beside" in name) \
-            and wanted in log
+        ok = (result.returncode == 0) == passes and wanted in log and (absent is None or absent not in log)
         results.append(ok)
         print(f"{'ok  ' if ok else 'FAIL'} floorplan: {name} ({'passes' if passes else 'fails'} as expected)"
               if ok else f"FAIL floorplan: {name}: exit {result.returncode}\n{log[-2000:]}")
 
     place("roomy region", "dac\tcore\t60\t30\t90\t60\tdac_word\n", True)
     place("region too small for its cells", "dac\tcore\t60\t40\t60\t40\tdac_word\n", False)
+    # a shell row holds its cells in the reference run only
+    place("shell row too small, outside the reference run", "dac\tshell\t60\t40\t60\t40\tdac_word\n", True, "",
+          absent="floorplan: dac ")
+    place("shell row too small, in the reference run", "dac\tshell\t60\t40\t60\t40\tdac_word\n", False,
+          shell_regions="yes")
+    place("row of an unknown kind", "dac\tplace\t60\t30\t90\t60\tdac_word\n", False, "has kind 'place'")
     place("beside row fixes its flip-flop", "near\tbeside\t126\t46\t126\t46\tadc_bit\n", True,
           "floorplan: adc_bit_TRELLIS_FF_Q fixed on X124/")
     place("beside row that names no flip-flop", "near\tbeside\t126\t46\t126\t46\tno_such_cell\n", False,
