@@ -228,3 +228,132 @@ synthesized variants.
        report on variant A.
      - Floorplan lines of the reference run.
      - fixed
+
+Release control region
+----------------------
+
+The core row ``dpd_control`` of ``flow/regions.tsv`` was first drawn to hold
+every cell whose name starts with ``dpd.release_unit.``, ``dpd.ramp.`` or
+``dpd.early_`` in columns 24 to 103 and rows 10 to 30, in the reference run
+and in both variants. The cases below were worked with the placements of run 18 (both
+variants, four seeds each, shell placed freely) and of run 19's reference
+seeds 2 to 4 (variant B, shell regions, placed only), with every cell of the
+region moved to the nearest tile inside it, and with the routed delays of run
+18, A seed 2, at similar distances (run record Routed runs). The dpd_clk
+budget is 8.14 ns, and register-to-register paths of run 18 took 3.0 ns at the
+median over 36 to 40 tiles, 4.5 ns over 71 to 80 tiles and never more than
+7.11 ns up to 100 tiles. The region holds its own cells (713 LUTs and 527
+flip-flops in A, 712 and 528 in B, against 12,160 sites of each), overlaps no
+shell region, and raises the LUT fill of its box, which the predistorter
+shares, from 59 to 66 % to 65 to 71 %. The marker outputs of ``dpd.capture``
+reach the release unit register to register from 7 to 39 tiles with the link
+in its region (2.00 to 2.47 ns as placed in run 18). ``ramp_gain`` reaches the
+formatters' ``ramp_gain_replica`` registers register to register over 2 to 65
+tiles, and run 18 routed those 24 paths in 2.49 to 4.15 ns over 37 to 67
+tiles. The eight ``pa_enable`` flip-flops have top-level names outside the
+prefixes, but each shares a slice with its gate in the ramp (a
+``dpd.ramp.enables_up`` LUT), so they follow the region, and
+``flow/io_paths.tsv`` sets no bound on their pins. ``release_delay`` and
+``hold_frames`` pass a LUT and a carry chain (4.08 and 5.82 ns from 14 and 2
+tiles in run 18), and the copies in ``dpd_regs`` that drive them have no other
+load. The status inputs of ``dpd_regs`` are register to register except
+``held`` (a carry chain, 4.36 ns) and ``armed``, which passes three LUTs to
+``answer`` in 5.52 ns from 19 tiles and stays within the budget up to about 60
+tiles (7.9 ns with the 90th percentile of run 18's routes of 51 to 60 tiles),
+while the moved reference placements put the register block 3 to 16 tiles
+away. ``seq_mute_req`` and ``seq_muted`` cross from and to host_clk register
+to register under their 8.13 ns bound, at most 96 tiles apart. Inside the
+region,
+``run``, ``armed`` and ``seq_mute`` reach the ramp through two to four LUTs
+(4.52 ns at most in run 18), and ``ramp_closed`` returns to ``state`` through
+one LUT in B and two in A from 80 to 83 tiles in the moved reference
+placements, about 6 ns and at most 7.6 ns with run 18's routes of that
+length. The predistorter input (``out_tick``) reaches the engine register to
+register and the observation captures through their stream multiplexer, 17 to
+70 tiles away in the moved reference placements, about 6.5 ns at most. In
+variant B, synthesis merged the ramp's strobe register with the predistorter's
+output strobe as ``dpd.ramp.strobe``, which the region holds (in A it is
+``dpd.engine.out_strobe`` and stays free), and its register loads in the DAC
+formatters, the monitors, ``release_watch`` and the observation capture lie at
+most 79 tiles from it (6.72 ns at most in run 18).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - D3
+     - The region bounds the distance from the release control to its
+       eighteen output group copies only to 99 tiles. In all eight run 18
+       placements the control sat in columns 84 to 111, while the copies
+       follow ``out_tick``, which reached as far left as columns 2 to 31.
+       Moved into the region, the placement of A seed 2 leaves eight copies
+       64 to 76 tiles from ``take_select``, and the other seven seeds leave 3
+       to 15 copies
+       more than 55 tiles away (up to 98). ``take_select`` leaves its LUT at
+       2.69 ns, and in run 18 the seven copies 63 to 90 tiles from it arrived
+       at 8.79 to 11.10 ns. ``fire`` and ``head_ready``, one LUT after their
+       registers, missed on copies 94 and 80 tiles away (9.86 and 8.23 ns).
+     - medium
+     - Every copy is kept within about 50 tiles of the control. Either the
+       region is narrowed to about 30 columns beside the predistorter's input
+       registers, or ``take_select``, ``fire`` and ``head_ready`` get a
+       second register level (one copy for a few groups), with ``run``,
+       ``armed`` and the FIFO head delayed by the same cycle so that the DAC
+       words still match the model.
+     - Run 21: dpd_clk on every seed of both variants, and the distance from
+       each of the three to its copies in the placement lists.
+     - open
+   * - D4
+     - The FIFO's head groups (``dpd.fifo.group``) are not in the region,
+       although ``pop`` enables each of them through one LUT. In every run 18
+       placement 118 to 274 of the 274 head bits lay outside the region's
+       box, and in the three reference placements of run 19 all of them did
+       (columns 2 to 25, rows 32 to 93). Moved into the region, five of the
+       eight run 18 placements leave one to six group enables 107 to 124
+       tiles from ``pop``, and in run 18 ``pop`` reached the enables 107 to
+       121 tiles away in 8.21 to 8.70 ns. The FIFO's ``head_valid`` and
+       ``head_new`` are free as well and reach ``drop_event`` and ``running``
+       through six LUTs in 7.20 and 6.80 ns from 20 and 16 tiles.
+     - medium
+     - The read side of the FIFO is held with the release unit, for example
+       by adding ``dpd.fifo.`` to the row (1,939 LUTs, 879 flip-flops and 138
+       of the box's 1,520 RAMW sites), within the span that D3 sets.
+     - ``dpd.fifo.`` added to the row. Run 21: arrival of ``pop`` at the
+       group enables on every seed.
+     - fix taken, run 21 not yet read
+   * - D5
+     - The region moves the release unit and the ramp into the band that
+       held most of router2's overuse in run 18. At the stop, 31 to 47 % of
+       the overuse lay inside the region's box on A seeds 1, 3 and 4, and 53
+       to 60 % on the four B seeds. Moved into the region, the run 18
+       placements bring 516 to 693 more LUTs and 285 to 515 more flip-flops
+       into the box, where the overused wires were the short general routes.
+     - medium
+     - None within the region. Run 21 compares the overuse inside the box
+       with run 18 seed by seed. If it rises, the region is narrowed (D3) or
+       the band is relieved elsewhere, for example by keeping pass 2's pulse
+       groups beside their multipliers (run record Routed runs, run 19).
+     - Run 21 heat maps, share of the overuse in columns 24 to 103 and rows
+       10 to 30.
+     - open
+   * - D6
+     - The Floorplan chapter still says that the regions apply in the
+       reference run only, that core regions are not used and that the
+       beside rows apply in the reference run. ``flow/README.rst`` says that
+       the variant runs do without regions, and the known-miss reasons of
+       the divider crossings say that only a shell placement fixes the
+       release flops beside their dividers. The change applies the core row
+       in every run and the beside rows in every run without a shell
+       placement file.
+     - low
+     - The Floorplan chapter (introduction, Core regions, Marker samplers),
+       ``flow/README.rst`` and ``flow/known_misses.tsv`` reworded, and the
+       new row described with its reason.
+     - Floorplan lines of the run 21 logs.
+     - documents reworded

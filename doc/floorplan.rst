@@ -8,13 +8,15 @@ bottom of the left edge, the host port in a band along the top edge, and the
 four DAC formatters in two regions on the right edge, each beside the bank of
 its DACs. The core (interpolators, the two CFR passes, the predistorter,
 release logic and monitors) is placed by nextpnr in the rest of the device and
-in whatever the shell leaves free inside its regions, with only its
-multipliers held to rows and blocks: pass 1 and the interpolators in row 58,
-pass 2, the observation receiver and two DAC formatters in row 34, the
-predistorter, the monitors and the other two DAC formatters in row 10.
-The regions are listed in ``flow/regions.tsv`` and applied by the pre-place
-script ``flow/floorplan.py`` in the reference run of variant B, whose shell
-placement both variants then load.
+in whatever the shell leaves free inside its regions, with its multipliers
+held to rows and blocks (pass 1 and the interpolators in row 58, pass 2, the
+observation receiver and two DAC formatters in row 34, the predistorter, the
+monitors and the other two DAC formatters in row 10) and the release control
+held in one core region beside the predistorter's inputs. The regions are
+listed in ``flow/regions.tsv`` and applied by the pre-place script
+``flow/floorplan.py``. The shell regions apply in the reference run of variant
+B, whose shell placement both variants then load, and the core region in
+every run.
 
 Device
 ------
@@ -148,11 +150,21 @@ host port receives ``variant`` as a constant.
 Core regions
 ------------
 
-Regions for the core in data order were tried in two forms: horizontal bands
-(pass 1 across the top, pass 2 across the middle, predistorter and monitors
-across the bottom) and columns from left to right (interpolators, pass 1,
-pass 2, predistorter), each overlapping its neighbours. They are not used.
-Disjoint columns do not fit the multiplier rows. When the right column holds
+One core region is applied in every run. It holds the release unit, the tick
+FIFO, the mute ramp and the predistorter's early flags (``dpd.release_unit.``,
+``dpd.fifo.``, ``dpd.ramp.``, ``dpd.early_``) in columns 24 to 103 and rows 10
+to 30, beside the predistorter inputs that the release output copies and the
+FIFO head groups feed. Placed freely, the release control sat 50 to 60 rows
+below them, near the ramp and the right edge, and its output decision took
+11.1 ns to the farthest copy against the dpd_clk period of 8.14 ns (run
+record Routed runs, run 18). The region's fill and the paths that cross its
+edge are worked through in the Design review (Release control region).
+
+Regions for the whole core in data order were tried in two forms: horizontal
+bands (pass 1 across the top, pass 2 across the middle, predistorter and
+monitors across the bottom) and columns from left to right (interpolators,
+pass 1, pass 2, predistorter), each overlapping its neighbours. They are not
+used. Disjoint columns do not fit the multiplier rows. When the right column holds
 the 44 multipliers of the predistorter, monitors and DAC formatters, pass 1 and
 pass 2 are left with exactly 30 sites each for their 30 multipliers. The
 columns must therefore overlap, and with overlapping regions the heap placer
@@ -257,12 +269,12 @@ period (Clock and reset plan, Divider phase). Moved by the pre-route step,
 they landed 9 to 34 tiles from their dividers, because the slices near the
 edge clock banks were full of other clocks' registers, and the release took
 2.06 and 2.10 ns (run record Routed runs, run 18). The region table therefore
-has a row of kind ``beside`` for each, and in the reference run the pre-place
-script fixes each flop on the free slice nearest its divider's tile (X0/Y46
-on the left, X126/Y46 on the right, set by the edge clock banks of the link
-and DAC pins) before anything else is placed. The flops then follow the
-shell placement in both variants, and the pre-route step only reports their
-distance.
+has a row of kind ``beside`` for each, and in every run without a shell
+placement file the pre-place script fixes each flop on the free slice nearest
+its divider's tile (X0/Y46 on the left, X126/Y46 on the right, set by the edge
+clock banks of the link and DAC pins) before anything else is placed. With
+the file the flops follow the shell placement, and the pre-route step only
+reports their distance.
 
 Results
 -------
