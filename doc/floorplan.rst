@@ -9,9 +9,9 @@ four DAC formatters in two regions on the right edge, each beside the bank of
 its DACs. The core (interpolators, the two CFR passes, the predistorter,
 release logic and monitors) is placed by nextpnr in the rest of the device and
 in whatever the shell leaves free inside its regions, with its multipliers
-held to rows and blocks (pass 1 and the interpolators in row 58, pass 2, the
-observation receiver and two DAC formatters in row 34, the predistorter, the
-monitors and the other two DAC formatters in row 10) and the release control
+held to rows and blocks in data order (the interpolators and pass 1 in row
+10, pass 2, the observation receiver and DAC formatters 0 and 1 in row 34, the
+predistorter, the monitors and DAC formatters 2 and 3 in row 58) and the release control
 held in one core region beside the predistorter's inputs. The regions are
 listed in ``flow/regions.tsv`` and applied by the pre-place script
 ``flow/floorplan.py``. The shell regions apply in the reference run of variant
@@ -152,9 +152,10 @@ Core regions
 
 One core region is applied in every run. It holds the release unit, the tick
 FIFO, the mute ramp and the predistorter's early flags (``dpd.release_unit.``,
-``dpd.fifo.``, ``dpd.ramp.``, ``dpd.early_``) in columns 24 to 103 and rows 10
-to 30, beside the predistorter inputs that the release output copies and the
-FIFO head groups feed. Placed freely, the release control sat 50 to 60 rows
+``dpd.fifo.``, ``dpd.ramp.``, ``dpd.early_``) in columns 34 to 103 and rows 50
+to 70, round the predistorter's multiplier row, beside the inputs that the
+release output copies and the FIFO head groups feed. Placed freely, with the
+predistorter in row 10, the release control sat 50 to 60 rows
 below them, near the ramp and the right edge, and its output decision took
 11.1 ns to the farthest copy against the dpd_clk period of 8.14 ns (run
 record Routed runs, run 18). The region's fill and the paths that cross its
@@ -202,21 +203,33 @@ a run whose log shows a multiplier clock moved to CLK1 to CLK3.
 ========================= ==== ======== ===================== =====================
 Units                     Row  Clock    Blocks (columns), A   Blocks (columns), B
 ========================= ==== ======== ===================== =====================
-predistorter, monitors,   10   dpd_clk  13 (4-119), 38 / 52   13 (4-119), 38 / 52
-DAC formatters 0 and 1
+interpolators, pass 1     10   loop_clk 13 (4-119), 46 / 52   13 (4-119), 44 / 52
 observation receiver      34   adc_clk  3 (4-27), 8 / 12      3 (4-27), 8 / 12
 pass 2                    34   loop_clk 8 (31-101), 30 / 32   8 (31-101), 28 / 32
-DAC formatters 2 and 3    34   dpd_clk  2 (105-119), 6 / 8    2 (105-119), 6 / 8
-interpolators, pass 1     58   loop_clk 13 (4-119), 46 / 52   13 (4-119), 44 / 52
+DAC formatters 0 and 1    34   dpd_clk  2 (105-119), 6 / 8    2 (105-119), 6 / 8
+predistorter, monitors,   58   dpd_clk  13 (4-119), 38 / 52   13 (4-119), 38 / 52
+DAC formatters 2 and 3
 ========================= ==== ======== ===================== =====================
 
-The shell's multipliers follow the table rather than their shell regions. The
-observation receiver's region reaches row 40 and its multipliers sit in row
-34 below the link, and the lower DAC formatters' multipliers sit in row 34, 13
-rows above their region, because row 58 has no room for them: with them and
-the observation receiver there, the loop clock would keep 38 sites for the 46
-multipliers of pass 1 and the interpolators. With the monitors in row 34 as
-well, that row would need 14 blocks.
+The rows follow the data from the top edge down: the interpolators and pass
+1 next to the link and the host band, pass 2 in the middle, and the
+predistorter with its monitors in row 58, where the rows below it hold only
+EBR and the free sites of the lower half. Each DAC formatter pair has its
+multipliers in the row inside its own region (row 34 for the upper region,
+row 58 for the lower). The observation receiver's region reaches row 40 and
+its multipliers sit in row 34 below the link.
+
+Until run 20 the order was reversed, with the predistorter, the monitors and
+DAC formatters 0 and 1 in row 10 and the interpolators and pass 1 in row 58.
+The predistorter then shared the band between rows 10 and 34 with pass 2, and
+its nets led router2's overuse (22 to 28 % of the overused wires at iteration
+28 to 38 of run 20, the gain table reads from EBR row 22 first), while the
+monitors' logic lay at rows 43 to 87, up to 77 rows from their multipliers
+(run record Routed runs, runs 18 and 20). The reversed order gives the
+predistorter, the largest unit, the lower half to itself. Row 10 cannot also
+hold the two blocks of a DAC formatter pair beside the 46 multipliers of
+pass 1 and the interpolators, so both pairs moved to the rows of their own
+regions.
 
 Without the table the placer put the multipliers of both CFR passes in row 58
 (41 of its 52 sites in variant A and 51 in variant B), so the six predictor

@@ -607,7 +607,7 @@ def test_dsp_ranges(work):
     def sites(row, columns):
         return [f"X{column}/Y{row}/MULT18_{z}" for column, z in columns]
     observation = sites(34, [(4, 0), (5, 1), (8, 4), (13, 0), (14, 1), (17, 4), (22, 0), (26, 4)])
-    upper, lower = (sites(row, [(105, 0), (106, 1), (109, 4), (110, 5), (114, 0), (115, 1)]) for row in (10, 34))
+    upper, lower = (sites(row, [(105, 0), (106, 1), (109, 4), (110, 5), (114, 0), (115, 1)]) for row in (34, 58))
     fixed = {f"observation.multiplier_{index}": bel for index, bel in enumerate(observation)}
     for index in range(3):
         fixed.update({f"dpd.dac[0].multiplier_{index}": upper[index], f"dpd.dac[1].multiplier_{index}": upper[3 + index],
@@ -636,7 +636,7 @@ def test_dsp_ranges(work):
     case("fixed observation multiplier in the loop range", False,
          moved={"observation.multiplier_7": "X31/Y34/MULT18_0"}, output="outside their DSP blocks")
     case("fixed formatter multiplier in another row", False,
-         moved={"dpd.dac[2].multiplier_0": "X96/Y10/MULT18_0"}, output="outside their DSP blocks")
+         moved={"dpd.dac[0].multiplier_0": "X96/Y10/MULT18_0"}, output="outside their DSP blocks")
 
 
 # pin plan
