@@ -357,3 +357,164 @@ most 79 tiles from it (6.72 ns at most in run 18).
        new row described with its reason.
      - Floorplan lines of the run 21 logs.
      - documents reworded
+
+Multiplier rows in data order
+-----------------------------
+
+The row table ``flow/dsp_rows.tsv`` now follows the data from the top edge
+down. The interpolators and pass 1 are in row 10, pass 2, the observation
+receiver and DAC formatters 0 and 1 in row 34, and the predistorter, the
+monitors and DAC formatters 2 and 3 in row 58, while the ``dpd_control`` region
+moves to columns 34 to 103 and rows 50 to 70. The cases below were worked with
+the multiplier and EBR counts of both synthesized variants and of the shell
+netlist, with the cells of each unit counted in the run 18 placements (both
+variants, four seeds each, shell placed freely), and with the routed delays of
+run 18, A seed 2, at similar distances. In that run a flip-flop driving the M
+input of another took 3.2 ns at the median over 40 to 49 tiles, 4.5 ns over 70
+to 79 tiles and 5.8 ns over 90 to 99 tiles (6.4 ns at the 90th percentile), and
+a straight-line fit of those figures adds about 0.053 ns a tile. The upper half
+is taken as rows 2 to 45 (41 logic rows, 40,344 LUT sites) and the lower half
+as rows 46 to 93 (44 logic rows, 43,296 LUT sites).
+
+Several suspected cases hold. Each multiplier row holds its ranges in both
+variants, with 46 of the 52 sites of row 10 used in A (44 in B), 44 of row 34
+(42 in B) and 38 of row 58, and the second pulse set (at most 32 multipliers a
+pass in A) still fits rows 10 and 34. EBR row 22 takes pass 1 (18 in A, 17 in
+B) and the link (1) and leaves 33 or 34 sites for pass 2 (18 or 17), and rows
+46 and 70 keep 38 sites each outside columns 2 to 33 for the 32 gain tables and
+the 8 monitor RAMs, while the observation captures use 34 of the 42 sites in
+columns 2 to 33 of rows 46, 70 and 82. The region holds its own 2,652 LUTs,
+1,406 flip-flops and 138 RAM write slices, which fill 25 % of its 10,640 LUT
+sites, 13 % of its flip-flops and 10 % of its 1,330 RAM write sites, and it
+overlaps no shell region. The link reader (link region, rows 2 to 35) now sits
+beside the row of the interpolators, and in run 18 ``stream_strobe`` reached
+them in 5.01 ns over 43 tiles against the 10.85 ns loop_clk period. Pass 1
+stays 24 rows from pass 2 as before, and ``pass1_tick`` took 4.23 ns over 30
+tiles in run 18. Pass 2 writes the tick FIFO 5 to 36 rows below row 34, and in
+run 18 the FIFO write enable reached its 276 RAM write ports over up to 68
+tiles in at most 9.07 ns, while the Gray pointer and the RAM read cross to
+dpd_clk inside the region (1.16 ns against 8.13 ns). The predistorter output,
+its strobe and ``ramp_gain`` reach the input copies of formatters 0 and 1
+register to register over 14 rows from row 58 to the foot of ``dac_upper``,
+against 38 rows from row 10 to ``dac_lower`` before, and run 18 routed
+``ramp_gain`` over 67 tiles in 4.15 ns. The monitors and the observation
+captures move closer to the predistorter output, which reached them in at most
+6.03 ns over 35 tiles in run 18. The dpd_clk register bus crosses from the host
+band to the lower half in three register hops (two request stages and one
+answer stage per pipe), and run 18 routed single hops of that bus over 68 to 75
+tiles in 4.3 to 6.0 ns. The predistorter table writes stay in host_clk (16.28
+ns), where ``table_data`` reached its 32 RAMs over up to 95 tiles in at most
+9.55 ns in run 18, and the predictor tables of pass 1 come nearer the host band
+than the 91 tiles over which ``pred_wdata`` took 10.71 ns. ``seq_mute_req`` and
+``seq_muted`` cross register to register under their 8.13 ns bound over 52 to
+71 tiles with the run 18 placements moved into the host band and the new region
+(17 to 48 tiles with the old region), about 3.7 to 4.5 ns at the median of run
+18. Every domain reset was on a DCCA buffer in run 18 and does not depend on
+the rows. No shell placement file exists yet, so moving the formatter
+multipliers to rows 34 and 58 changes no committed placement, and blocks 105
+and 114 of row 34 lie inside ``dac_upper``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - D7
+     - The upper half must hold the interpolators, both CFR passes, the host,
+       the link, the clocks and DAC formatters 0 and 1. At the cell counts of
+       run 18 these are 35,930 LUTs and 638 RAM write slices in A (92 % of the
+       half with each slice counted as two LUTs, and 75 % of its flip-flops)
+       and 36,055 LUTs in B (92 %, 70 % of flip-flops), against 18,015 LUTs
+       (42 %) for the dpd_clk units and the observation receiver in the lower
+       half.
+       Run 18 placed each half at 65 to 68 %, and at that fill the loop side
+       reaches about row 63, past the predistorter in row 58. Pass 2 then
+       spreads into the band between rows 34 and 58, where the gain tables read
+       from EBR row 46, or into the lower left quadrant as its pulse groups did
+       in run 19, and the two passes share the band between rows 10 and 34, the
+       arrangement in which the runs of run 9 with both passes in one band did
+       not converge. The second pulse set adds about 2,600 LUTs to the same
+       half (99 %).
+     - high
+     - The interpolators and pass 1 stay in row 58, the one multiplier row with
+       the 44 logic rows of the lower half around it, as before this change (65
+       to 68 % in each half in run 18), and the band between rows 10 and 34 is
+       relieved within that order, for example by holding the pulse groups of
+       pass 2 beside row 34 (run record Routed runs, run 19). A later order is
+       taken only if neither half exceeds about 70 % of its LUTs at the
+       synthesized counts.
+     - Check: LUTs and flip-flops of each half summed from both netlists before
+       run 21. Run 21: cells of each CFR pass below row 45 and the overuse
+       between rows 34 and 58.
+     - open
+   * - D8
+     - The marker capture stays beside the link region (rows 2 to 35), while
+       the release unit moves to rows 50 to 70. With the run 18 placements
+       moved into the new region, the marker copies of the release unit lie 66
+       to 117 tiles from the link region (31 to 88 with the old region). The
+       ``control_replica`` registers that load ``nominal_replica``, moved into
+       the same box beside the release delay copies they feed, lie 96 to 121
+       tiles from it. ``frame_number_held`` to ``number_seen`` and
+       ``control_replica`` to ``nominal_replica`` are single register hops, and
+       the fit of run 18 gives about 7.0 ns at the median and 7.9 to 8.1 ns at
+       the 90th percentile over 117 to 121 tiles, against 8.14 ns. If the edge
+       logic moves toward the release instead, the long hop falls on the LUT
+       path from ``aligned``, the geometry in which dpd_clk missed at 9.98 to
+       11.37 ns in run 15.
+     - medium
+     - One more register stage on ``marker_strobe``, ``marker_number`` and
+       ``locked`` alike, with the release delay shortened by that cycle, and
+       one on ``nominal_phase``, which changes only while the release is not
+       armed, so that no hop spans more than about 60 tiles.
+     - Run 21: dpd_clk paths into ``dpd.release_unit`` and ``dpd.capture`` on
+       every seed of both variants, with the tile distance of each hop.
+     - open
+   * - D9
+     - ``flow/dsp_rows.tsv`` no longer names ``dpd.dac[2].`` and
+       ``dpd.dac[3].``, so their six multipliers fall under ``dpd.`` and share
+       columns 4 to 119 of row 58 with the predistorter and the monitors. The
+       reference run may place them anywhere in that range, up to 100 columns
+       from ``dac_lower`` (columns 104 to 124), and the shell placement then
+       fixes those sites for both variants. In run 18 the multipliers of the
+       monitors, which shared the range of row 10 with the predistorter, sat in
+       columns 49 to 115 while most of their logic lay in columns 92 to 123.
+       The table cannot hold the formatters apart, because the pre-place script
+       stops when one clock has two block counts in a row.
+     - low
+     - The pre-place script holds a shell multiplier whose range it shares with
+       the core to the blocks inside the columns of its own region (blocks 105
+       and 114 of row 58).
+     - Flow self-test, ``dsp ranges`` case with a formatter 2 multiplier fixed
+       at column 4 of row 58. Shell placement of the reference run.
+     - open
+   * - D10
+     - The Floorplan chapter (Multiplier rows and blocks) gives the reason for
+       the order with figures of run 20 (22 to 28 % of the overused wires at
+       iterations 28 to 38), but the run record Routed runs ends at run 19. It
+       also calls the predistorter the largest unit, while each CFR pass has
+       about 1.5 times its cells (24,933 against 16,395 in run 18, A seed 2).
+       In the run 18 heat maps at the stop, the nets of the predistorter held
+       40 to 49 % of the overuse counted by net on the four B seeds, led by
+       ``table_read``, but 12 to 28 % on the three A seeds, where the predictor
+       lanes of pass 2 led on two.
+     - low
+     - Run 20 recorded in the run record with its heat map figures, and the
+       reason and the unit sizes reworded.
+     - Run record Routed runs, run 20.
+     - open
+   * - D11
+     - D3 and D5 were worked on the region at columns 24 to 103 and rows 10 to
+       30, and the cover of D5 measures the overuse in that box, which held 31
+       to 60 % of the overuse of run 18 against 0.2 to 16 % in the new box. The
+       fix of D1 still gives the two right blocks of row 34 to DAC formatters 2
+       and 3, which now go to formatters 0 and 1.
+     - low
+     - D3 and D5 worked again on the new box, the cover of D5 moved to columns
+       34 to 103 and rows 50 to 70, and the fix of D1 reworded.
+     - Review rows D1, D3 and D5.
+     - open

@@ -222,11 +222,14 @@ its multipliers sit in row 34 below the link.
 Until run 20 the order was reversed, with the predistorter, the monitors and
 DAC formatters 0 and 1 in row 10 and the interpolators and pass 1 in row 58.
 The predistorter then shared the band between rows 10 and 34 with pass 2, and
-its nets led router2's overuse (22 to 28 % of the overused wires at iteration
-28 to 38 of run 20, the gain table reads from EBR row 22 first), while the
+its nets led router2's overuse (18 to 39 % of the overuse counted by net at
+the stop of four variant runs of run 20, the gain table reads from EBR row 22
+first), while the
 monitors' logic lay at rows 43 to 87, up to 77 rows from their multipliers
 (run record Routed runs, runs 18 and 20). The reversed order gives the
-predistorter, the largest unit, the lower half to itself. Row 10 cannot also
+predistorter and the monitors, whose nets need the most routing for their
+cells, the lower half to themselves, and puts the larger CFR passes in the
+upper half (Design review, D7). Row 10 cannot also
 hold the two blocks of a DAC formatter pair beside the 46 multipliers of
 pass 1 and the interpolators, so both pairs moved to the rows of their own
 regions.

@@ -43,7 +43,9 @@ DEVICE_FLAGS := --85k --package CABGA756 --speed 8
 # overuse of most runs reached its least at iterations 14 to 23 and then rose
 # until the time limit (run record Routed runs, run 20)
 PNR_FLAGS := $(DEVICE_FLAGS) --placer static --router router2 --router2-alt-weights
-PNR_TIME_LIMIT := 5400
+# router2's alternative weights converge slowly: run 20's A seed 2 was still
+# falling at iteration 232 when a 90-minute limit stopped it
+PNR_TIME_LIMIT := 14400
 KNOWN_MISSES := flow/known_misses.tsv
 FLOORPLAN := flow/floorplan.py flow/shell_check.py flow/regions.tsv flow/dsp_rows.tsv \
   flow/dsp_blocks.py flow/marker_samplers.py flow/pre_route.py flow/shell_kept.py

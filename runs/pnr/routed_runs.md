@@ -665,3 +665,59 @@ ten iterations or more before it was stopped (6,397 at iteration 29 on seed
 (`pass2.g_load[2].copy.load_LUT4_C_Z`, 55 to 67 overused wires), its
 predictor phases and the predictor table write data. The band that pass 2
 shares with the predistorter, not the host band, is the limit.
+
+## Run 20: router2's alternative weights
+
+Tree of c79e7f1: router2 with `--router2-alt-weights`, which holds the
+present-congestion weight constant and lets the history cost negotiate, where
+the default weights double the present weight every iteration. Nothing else
+changed. Both variants on seeds 1 to 4 with the shell placed freely and the
+reference run, side by side. Seeds 1 and 3 of A and seed 3 of B were stopped
+after 11 to 37 iterations, and the other runs except A seed 2 after 46 to 134
+iterations, to give their cores to run 21.
+
+| Run | Iterations at the stop | Least overuse (iteration) | Overuse at the stop |
+|---|---|---|---|
+| A s1 | 26 | 6,039 (26) | 6,039 |
+| A s2 | 232, stopped by the 90-minute limit | 952 (232) | 952 |
+| A s3 | 37 | 5,005 (37) | 5,005 |
+| A s4 | 134 | 2,069 (130) | 2,250 |
+| B s1 | 108 | 2,143 (99) | 2,329 |
+| B s2 | 94 | 2,492 (87) | 2,496 |
+| B s3 | 11 | 16,324 (11) | 16,324 |
+| B s4 | 97 | 2,251 (86) | 2,347 |
+| reference | 46 | 5,232 (46) | 5,232 |
+
+No run routed, so no clock figure was measured. The overuse no longer turned
+and rose after its least, as it did on most runs of runs 15 to 19, but fell
+slowly with a noise of a few hundred wires. A seed 2 went from 2,996 at
+iteration 60 to 1,372 at 160 and 952 at 232, still falling when the time
+limit stopped it:
+
+```
+Info:     iter=232 wires=1217513 overused=952 overuse=952 archfail=NA
+```
+
+Router2's heat maps at the stop of A seed 4 and B seeds 1, 2 and 4 put 51 to
+77 % of the overuse in rows 0 to 35 (73 to 77 % on the B seeds), the band
+of the predistorter and pass 2, and 17 to 44 % in rows 36 to 59. Counted by
+net, the predistorter led on all four (18 to 39 %), with its gain table reads
+from EBR row 22 (`table_read`, `table_held`) and its table write data first,
+then pass 2's pulse groups and predictor lanes (6 to 12 % each). The
+overused wires spread over 1,317 tiles with about 2.5 each at the last
+iteration of A seed 2, with no tile above 12.
+
+A trial by hand of A seed 1 with the first release control region (tree of
+ff15bce: release unit, ramp and early flags in columns 24 to 103 and rows 10
+to 30) legalised in about 8 minutes and reached its least overuse, 1,453, at
+iteration 57, then stayed between 1,460 and 1,600 until it was stopped at
+iteration 67. At iteration 66, 55 % of its overuse lay in rows 36 to 59,
+columns 48 to 111, between pass 2 and pass 1.
+
+Fixes that followed: the multiplier rows in data order (4416b03), the
+interpolators and pass 1 in row 10 and the predistorter, the monitors and
+DAC formatters 2 and 3 in row 58, so that the predistorter leaves the band it
+shared with pass 2; the release control region with the tick FIFO beside the
+predistorter's inputs (9967b1c, moved with the predistorter in 4416b03). The
+90-minute limit stops the alternative weights while they still converge, so
+it is raised to four hours.
