@@ -296,33 +296,38 @@ Results
 -------
 
 With each clock's multipliers held to its own DSP blocks no block mixes
-clocks on any run placed since (run record Routed runs, runs 15 to 19). The
-routing converges on few placements. On the head, variant A routed on one of
-four seeds with the shell placed freely (run 18, seed 2), and the reference
-run of variant B with the shell regions diverged on four seeds (run 19). In
-both, router2's overuse lay in the band between DSP rows 10 and 34, which
-the predistorter and pass 2 share, and in the reference runs pass 2's pulse
-groups spread into the free sites of the lower left quadrant, 25 to 60 rows
-from pass 2's multipliers. A host region in the top left corner (columns 16
-to 39, rows 2 to 20) instead of the top band moved the overuse with the
-predistorter but did not remove it. The shell placement file therefore does not
-exist, the variant runs place the shell freely, and the shell placement
-check has not been run on routed variants.
+clocks on any run placed since (run record Routed runs, runs 15 to 21). The
+routing converges on few placements. With the rows in the earlier order,
+variant A routed on one of four seeds with the shell placed freely (run 18,
+seed 2), the reference run of variant B with the shell regions diverged on
+four seeds (run 19), and with router2's alternative weights no run routed
+within 90 minutes (run 20). Their overuse lay in the band between DSP rows
+10 and 34, which the predistorter and pass 2 shared. With the rows in data
+order (run 21) the overuse moved to the upper half, which both CFR passes and
+the interpolators now share, while rows 60 to 93 stayed almost clear, and no
+run had routed when the runs were stopped. The reference run with the shell
+regions and the core region did not leave the static placer's legaliser
+within 105 minutes. The shell placement file therefore does not exist, the
+variant runs place the shell freely, and the shell placement check has not
+been run on routed variants.
 
-The EBR rows taken by each unit, from the placements of the two runs:
+The EBR rows taken by each unit, from the placements of run 21 (rows in data
+order, shell placed freely, seed 1) and of the earlier order:
 
-============= ============================== ==============================
-Unit          B, reference run 19, seed 1    A, run 18, seed 2, shell free
-============= ============================== ==============================
-predistorter  row 22 (32)                    row 22 (32)
-pass 2        rows 22 and 46 (11, 6)         rows 22 and 46 (8, 10)
-pass 1        rows 46 and 70 (6, 11)         rows 46 and 70 (11, 7)
-monitors      rows 22 and 46 (4, 4)          rows 70 and 82 (1, 7)
-observation   rows 46, 70, 82 (14, 11, 9)    rows 22, 46, 70 (12, 12, 10)
-link          row 22 (1)                     row 82 (1)
-============= ============================== ==============================
+============= ================= ================= ============================= ===========================
+Unit          A, run 21         B, run 21         B, reference run 19, seed 1   A, run 18, seed 2
+============= ================= ================= ============================= ===========================
+predistorter  46, 70 (27, 5)    46 (32)           22 (32)                       22 (32)
+pass 2        22, 46 (4, 14)    22 (17)           22, 46 (11, 6)                22, 46 (8, 10)
+pass 1        22 (18)           22 (17)           46, 70 (6, 11)                46, 70 (11, 7)
+monitors      70, 82 (2, 6)     70, 82 (2, 6)     22, 46 (4, 4)                 70, 82 (1, 7)
+observation   46, 70, 82        22, 46, 70, 82    46, 70, 82 (14, 11, 9)        22, 46, 70 (12, 12, 10)
+              (11, 9, 14)       (5, 11, 10, 8)
+link          22 (1)            22 (1)            22 (1)                        82 (1)
+============= ================= ================= ============================= ===========================
 
 The multipliers take the same rows in both variants (table above), with
-two fewer in each loop_clk range of variant B. The EBR rows differ where
-the shell regions apply: with them the observation captures stay below row
-40 and the monitors move up beside the predistorter.
+two fewer in each loop_clk range of variant B. The EBR rows differ between
+the variants in run 21 where pass 2 and the observation captures share row
+22, and they differ where the shell regions apply: with them the observation
+captures stay below row 40.

@@ -156,6 +156,7 @@ runs below were made as `env -i HOME=$(mktemp -d) PATH=$PATH CI=true bash
 | 12  | 1d8d024, aimed reset accesses (two more resets in each reset case) | five place and route runs for its first 4 minutes, then idle | 666 s | 1,041 s |
 | 13  | 8a80604, observation multipliers in row 10 | idle | 590 s | 917 s |
 | 14  | 2aef2fc, ebr-check steps and two more flow self-test placements | two to six place and route runs beside it | 809 s | 1,207 s |
+| 15  | dcee833, three more flow self-test placements | ten place and route runs beside it | 919 s | 1,853 s |
 
 All five ended with `15 passed, 0 failed`. In run 11 the variant A testbench
 built in 4.6 minutes, and the capture loopback case ran in 55 s against 57 s
@@ -171,3 +172,7 @@ Run 14 ended with `17 passed, 0 failed`, its sim-ci step with `38 runs
 passed, 0 failed, 0 listed misses, 1535 checks passed`, and the planted-fault
 rows took 1,149 s beside the steps and caught all five live rows. It was not
 repeated on an idle machine.
+Run 15 ended with `17 passed, 0 failed`, sim-ci with the same 38 runs and
+1,535 checks, the flow self-test with 137 passed, and the planted-fault rows
+took 1,835 s beside the steps and the ten place and route
+runs, and caught all five live rows. It was not repeated on an idle machine.

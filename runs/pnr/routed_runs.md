@@ -721,3 +721,59 @@ shared with pass 2; the release control region with the tick FIFO beside the
 predistorter's inputs (9967b1c, moved with the predistorter in 4416b03). The
 90-minute limit stops the alternative weights while they still converge, so
 it is raised to four hours.
+
+## Run 21: multiplier rows in data order, release control region
+
+Tree of 4416b03: the interpolators and pass 1 in DSP row 10, pass 2 in row
+34, the predistorter, the monitors and DAC formatters 2 and 3 in row 58, the
+release unit, tick FIFO, ramp and early flags held in columns 34 to 103 and
+rows 50 to 70, each divider release flop fixed beside its divider, router2
+with the alternative weights. Both variants on seeds 1 to 4 with the shell
+placed freely, and the reference run, side by side. Placement took 23 to 28
+minutes with ten runs on the machine. The variant runs were left to run past
+the 90-minute limit of their tree by stopping the `timeout` wrappers, so
+that the slow convergence of run 20 could be followed.
+
+TABLE21
+
+Every run placed, every DSP block held one clock (35 to 38 blocks in use),
+and each release flop was fixed three tiles from its divider:
+
+```
+floorplan: dpd_control  LUT 2652/10640  FF 1406/10640  RAMW 138/1330  EBR 0/30  MULT 0/30
+dsp_blocks: 38 blocks in use, 0 with more than one clock
+marker_samplers: clocks.left_release.hold_state_TRELLIS_FF_Q fixed 3 tiles from its divider
+```
+
+Placement estimates of dpd_clk (before routing, not timing results) rose from
+82.22 to 105.30 MHz in A and 85.71 to 99.45 MHz in B on the placements of runs
+18 and 20, which were the same, to 100.25 to 110.56 MHz in A and 94.83 to
+111.94 MHz in B. The marker samplers, moved before routing, landed 24 to 35
+tiles from their anchors at the farthest, against 10 to 17 tiles on the three
+seeds of run 18 read (A 1 and 2, B 1), most likely because the interpolators
+and pass 1 now take the slices round the link. The lock crossing's 2.03 ns
+bound is therefore at risk on this order.
+
+Routing fell faster than in run 20 on the seeds that can be compared (A
+seed 2: 1,744 at iteration 90 and 1,269 at 120, against 2,424 and 2,595)
+but again levelled and swung by a few hundred wires. The heat maps moved
+with the order, as the design review foresaw (Design review, D7): on A
+seeds 2 and 3 and B seeds 1 and 3 the overuse lay in rows 0 to 47, with
+rows 60 to 93 almost clear, and by net pass 1's pulse groups and predictor
+lanes, pass 2's predictor lanes and the interpolator engines led (6 to 14 %
+each), with the predistorter down to 6 to 9 %. The placement (picture
+`run21_a.png`, seed 1) shows pass 1 across the top 25 rows, pass 2 below it
+and spilling into the lower left quadrant, the predistorter round row 58
+and the monitors at the bottom.
+
+The reference run (variant B, shell regions and the core region) was still
+in the static placer's strict legaliser 105 minutes after it began, and a
+trial with the heap placer and no cell placement limit
+(`--placer heap --placer-heap-cell-placement-timeout 0`) had not finished
+its first analytical iteration after 70 minutes. Both were stopped, so no
+shell placement was exported.
+
+Not done in this run's follow-up: the band of the two passes is now the
+limit. The remedies left are those of the design review (D7): a split of
+the upper half's units that keeps either half under about 70 % of its LUTs,
+or pass 2's pulse groups held beside row 34.
