@@ -59,13 +59,15 @@ Verilog, g++ (C++17), Python 3 with numpy.
 ## Status
 
 Figures name the run that made them; the runs are recorded under `runs/`. The
-routed place and route figures of the head come from run 18 on the tree of
-4bf51da and the reference runs of run 19 on c0c3738 (run record Routed runs),
-the earlier ones from the RTL of commit 591d053 (runs 13 to 15). The top-level
-testbench figures come from `make ci` at the head of the tree (38 runs, 1,535
-checks, no listed miss), the netlist, four-state and coverage figures from the
-RTL of commit 9abbff4 (run record Top-level testbench cases), the swap model
-check from commit 5bbcde4, the CI time from commit 8a80604 (CI run time), and
+last routed place and route figures come from run 18 on the tree of
+4bf51da, whose RTL is the head's; runs 19 to 21 (trees c0c3738, c79e7f1 and
+4416b03, the last with the head's floorplan) routed no run (run record Routed
+runs), and the earlier figures come from the RTL of commit 591d053 (runs 13 to
+15). The top-level testbench figures come from `.ci/run` on dcee833, whose
+RTL and testbench are the head's (38 runs, 1,535 checks, no listed miss), the
+netlist, four-state and coverage figures from the RTL of commit 9abbff4 (run
+record Top-level testbench cases), the swap model check from commit 5bbcde4,
+the CI times from commits 8a80604 and dcee833 (CI run time), and
 the others from the earlier commits that their run records name (the model
 evaluation, the unit timing).
 
@@ -78,82 +80,85 @@ evaluation, the unit timing).
 | Each domain's reset alone in mid-traffic, with an access in the first cycle after it ends | met in simulation: each reset case lands an access in exactly the first host_clk cycle with the domain out of reset and in the cycle before it; each completes or is refused with ERROR bit 0 as the specification gives | reset cases, `runs/sim/top_cases.md` (Accesses aimed at the end of each reset) |
 | Loss: outputs at zero and enables low within 10 us | met in simulation for a stopped link clock; derived for a link that runs on without frames | link_loss case, about 2.1 us from the link stopping (`release_tb`); 3.26 us to the enables with the loss count of three (`doc/link.rst`, Loss count), frame lock lost 0.817 us after the third missed slot began in `unit-link` |
 | Table swap without glitches | swap protocol model-checked, rerun with the 18-cycle far access; swap, host reset and loop reset cases pass in both variants | `make model`, `runs/model/swap_check.md`; `runs/sim/top_cases.md` |
-| Every clock met with real I/O at full size, both variants | **not met**: on the head only variant A seed 2 routed (shell placed freely), with dpd_clk at 90.11 MHz and every other clock met (loop_clk 97.30 MHz); the seven other variant runs diverged in router2. On the RTL of 591d053 variant A reached 111.79 MHz (run 14) and variant B 118.85 MHz (run 13) | `runs/pnr/routed_runs.md` runs 13, 14 and 18 |
-| Every crossing within its bound in the routed delays | **not met**: on run 18 A seed 2 every crossing of the list is within its bound (lock path 1.46 ns and marker number 1.70 ns against 2.03 ns) but the CLKDIVF releases, 2.06 ns (left) and 2.10 ns (right) against 2.03 ns; the release flops are now fixed beside their dividers in the reference run, which has not routed | run 18 |
+| Every clock met with real I/O at full size, both variants | **not met**: the last routed run of the head's RTL is variant A seed 2 of run 18 (earlier row order, shell placed freely), with dpd_clk at 90.11 MHz and every other clock met (loop_clk 97.30 MHz). No run of runs 19 to 21 routed, so the head's floorplan has no clock figure; its placement estimates of dpd_clk are 100.25 to 111.94 MHz. On the RTL of 591d053 variant A reached 111.79 MHz (run 14) and variant B 118.85 MHz (run 13) | `runs/pnr/routed_runs.md` runs 13, 14, 18 and 21 |
+| Every crossing within its bound in the routed delays | **not met**: on run 18 A seed 2 every crossing of the list is within its bound (lock path 1.46 ns and marker number 1.70 ns against 2.03 ns) but the CLKDIVF releases, 2.06 ns (left) and 2.10 ns (right) against 2.03 ns; the release flops are now fixed three tiles from their dividers in every run, and no run has routed since | runs 18 and 21 |
 | Each unit a third faster than its clock out of context | met for every unit timed | `runs/ooc/` (e.g. cfr_pass 137.9 / 138.6 MHz against 123, dpd_path 178.9 / 174.9 MHz against 164) |
 | Resources near the estimate (45,100 LUT, 128 RAM, 110 multipliers for A) | 25,369 LUT4 + 9,681 CCU2C (44,731 LUT), 52,654 FF, 111 EBR, 128 MULT18X18D (A); 25,672 + 9,588 (44,848 LUT), 49,991 FF, 109 EBR, 124 MULT18X18D (B), synthesized on the RTL of run 13; packed in A on the head, 53,945 TRELLIS_COMB (64.5 %), 54,262 FF, 111 EBR, 128 multipliers | yosys `synth_ecp5 -nowidelut`, `doc/specification.rst`; runs 13 and 18 |
-| Shell placement identical in both variants | **not met**: shell netlist identical by construction (synthesized once); no reference run has routed (variant B diverged on four seeds with each of two host regions in run 19), so the placement is not fixed. Export, application to both variants and comparison run on the pin test design | `flow/shell_check.py`, `make flow-selftest`, `doc/floorplan.rst`, run 19 |
+| Shell placement identical in both variants | **not met**: shell netlist identical by construction (synthesized once); no reference run has routed (variant B diverged on four seeds with each of two host regions in run 19 and on one in run 20, and did not leave the legaliser in run 21), so the placement is not fixed. Export, application to both variants and comparison run on the pin test design | `flow/shell_check.py`, `make flow-selftest`, `doc/floorplan.rst`, runs 19 to 21 |
 | Planted faults caught by CI | 5 live rows, 1 equivalent, each caught by a named check | `tests/cases/faults.tsv`, `runs/faults/draw.md`; CI run at 8a80604 |
 | Line coverage at least 90 % | met in each variant: 97.3 % in A (3,397 of 3,492 lines, 40 excluded), 97.4 % in B (3,410 of 3,500, 28 excluded), 96.2 % and 96.7 % with no exclusion | `make cov` on the RTL of 9abbff4, `runs/sim/top_cases.md` |
-| CI within about twenty minutes | met on an idle machine at 8a80604: 15 steps in 917 s; at 2aef2fc 17 steps passed, 0 failed, in 1,207 s with two to six place and route runs beside it, all five live planted faults caught | `.ci/run` from fresh clones, `runs/faults/ci_time.md` runs 13 and 14 |
+| CI within about twenty minutes | met on an idle machine at 8a80604: 15 steps in 917 s; at dcee833 17 steps passed, 0 failed, in 1,853 s with ten place and route runs beside it, all five live planted faults caught; not timed on an idle machine since 8a80604 | `.ci/run` from fresh clones, `runs/faults/ci_time.md` runs 13 to 15 |
 
 ## Known issues
 
 Each entry is a missed target, a failing or unwritten test, or a weakness
 found on the way, with its cause.
 
-1. **dpd_clk misses 122.88 MHz at full size.** Five attempts have been
+1. **dpd_clk misses 122.88 MHz at full size.** Six attempts have been
    made on this clock: the register bus and observation pipelining
    (132efa5), the per-group copies of the high fan-out nets (b4f532e), the
    marker step of the flow, every long dpd_clk route made register to
-   register (runs 12 and 13, best 118.85 MHz on B seed 4), and the gain
-   tables read through the DP16KD output registers with a register stage or
-   local copy on every path named by runs 13 to 15 (b89155a, 2ad696d). On
-   the head the one routed seed (run 18, A seed 2, shell placed freely)
-   reaches 90.11 MHz. None of the paths of the fifth attempt appear among its
-   184 failing endpoints. The misses now come from distance: the dpd_clk
-   logic spans 70 rows, with the predistorter and the FIFO's head groups at
-   rows 3 to 27 and the release control, ramp and register block at rows 40
-   to 76. The release unit's decision reaches its sixteen output group
-   copies over 8.4 ns of route (11.1 ns in all), and the registered pop
-   reaches the FIFO group enables in 8.2 to 8.7 ns. Closing the clock needs
-   the release and FIFO control kept within about 20 rows of the
-   predistorter's inputs, either by a placement region for `dpd.release_unit`
-   and `dpd.fifo` beside DSP row 10, or by a register stage between the
-   release decision and the groups, which adds a dpd_clk cycle of latency,
-   holds the FIFO head a cycle longer and must delay `run` and `armed` to the
-   ramp alike so that the DAC words stay those of the model.
+   register (runs 12 and 13, best 118.85 MHz on B seed 4), the gain tables
+   read through the DP16KD output registers with a register stage or local
+   copy on every path named by runs 13 to 15 (b89155a, 2ad696d), and the
+   release unit, tick FIFO and ramp held in one core region round the
+   predistorter's inputs (9967b1c, 4416b03). The last routed seed of the
+   head's RTL (run 18, A seed 2, before the region) reached 90.11 MHz,
+   limited by distance: the release control sat 50 to 60 rows from the
+   predistorter inputs that its decision selects (11.1 ns to the farthest
+   of its eighteen output copies) and the registered pop reached the FIFO
+   group enables in 8.2 to 8.7 ns. With the region, run 21 routed no seed,
+   so the clock has no routed figure on the head; its placement estimates
+   rose from 82 to 105 MHz to 95 to 112 MHz. The design review (D3, D8)
+   names what could still miss with the region: output copies up to about
+   70 columns from the control, and the marker and nominal-phase hops from
+   the link to the release. A register stage between the release decision
+   and its copies, with `run`, `armed` and the FIFO head delayed alike so
+   that the DAC words stay those of the model, would remove the first.
 2. **Few seeds route.** Since each clock's multipliers were held to their own
    DSP blocks (run 15) no block mixes clocks and no multiplier is timed
-   against another clock, on every run placed. Routing converges on few seeds:
-   three of four A seeds and none of two B seeds in run 15, one of eight runs
-   of the head in run 18 (A seed 2, iteration 64), and none of the eight
-   reference runs of variant B with the shell regions in run 19 (item 5).
-   Router2's heat maps of the diverging runs put 57 to 93 % of the overuse in
-   columns 40 to 83 and rows 0 to 40, the band between DSP row 10
-   (predistorter) and row 34 (pass 2), in the short general wires (H02, V02,
-   H06, V06), with pass 2's predictor phase and load copies, the FIFO's write
-   pointer and the predictor table write data first by net (run record Routed
-   runs, run 18). Moving the host region out of the top band, so that the
-   predistorter could take the top rows, did not change this (run 19). The
-   remedy was not made. Candidates are moving pass 2 or the predistorter so
-   that the two do not share the band, fewer fan-out copies in pass 2's
-   predictor lanes (one per operand mux instead of one per lane), and narrower
-   predictor operands where the formats chapter allows.
+   against another clock, on every run placed. Routing converges on few
+   placements: three of four A seeds and none of two B seeds in run 15, one
+   of eight runs in run 18 (A seed 2, iteration 64), none of the reference
+   runs of run 19, none in run 20 with router2's alternative weights (whose
+   overuse falls slowly instead of turning; A seed 2 was at 952 overused
+   wires and still falling at iteration 232 when the 90-minute limit, now
+   four hours, stopped it) and none in run 21 with the rows in data order
+   (least overuse 432 on A seed 2 at iteration 303, then swinging between
+   500 and 1,000). The overuse is spread thinly over about 1,300 tiles of
+   the short general wires (H02, V02, H06, V06), in whichever band two of
+   the three large datapaths share: the predistorter and pass 2 in the
+   earlier row order (run 20, the gain table reads first), the two CFR
+   passes and the interpolators in data order (run 21, Design review D7),
+   with the lower third of the device almost clear. The remedy not yet made
+   is a split that keeps each half of the device under about 70 % of its
+   LUTs, for example pass 2's pulse groups (7,400 cells, no multipliers)
+   held in the lower half, or fewer fan-out copies in the predictor lanes.
 3. **The lock crossing is met on the one routed seed.** With `frame_lock`
    driving `link_locked` from a flip-flop, the lock path took 1.46 ns and
    the marker number 1.70 ns against 2.03 ns on run 18's A seed 2, where runs
    13 and 14 took 2.66 to 3.62 ns. It has been read on that seed only.
 4. **Routing depends on the seed.** The release rule (the committed seed
-   and one other pass) cannot hold while dpd_clk misses and most seeds
-   diverge, so `make release` fails and no release bitstream is written.
-   Each routed run's design.bit is packed.
+   and one other pass) cannot hold while dpd_clk misses and no seed of the
+   head routes, so `make release` fails and no release bitstream is
+   written.
 5. **The two shell placements are not yet shown identical.** The shell netlist
    is the same in both variants by construction, and the export, its
    application and the placement check are built and tested on the pin test
    design, but no reference run has routed, so `flow/shell_placement.tsv` does
    not exist, both variants place the shell freely, and `make shell-check`
-   cannot pass (listed in `flow/known_misses.tsv`). In run 19 the reference
-   run of variant B with the shell regions placed on seeds 1 to 4, with the
-   host region in the top band and again in the top left corner, and diverged
-   in router2 on all eight, with the overuse in the band of columns 40 to 63
-   and rows 16 to 47 round pass 2 (item 2). The heap placer with a density
-   limit of 0.75 could not legalise the host region, and the static placer's
-   legaliser had not placed variant A with the shell regions after 23 minutes
-   (run record Routed runs, run 19). The shell reference waits on the routing
-   congestion. The shell-only check counts a path through LUTs against the
-   shell when the last net before the shell input is driven by a shell cell,
-   even if the path began in the core.
+   cannot pass (listed in `flow/known_misses.tsv`). The reference run of
+   variant B with the shell regions diverged on seeds 1 to 4 in run 19 and on
+   seed 1 in run 20. With the core region and the rows in data order (run 21)
+   the static placer's legaliser had not placed it after 105 minutes, and the
+   heap placer without a cell placement limit had not finished its first
+   iteration after 70 minutes. The shell reference waits on the routing
+   congestion and, in data order, on a legal placement of the shell regions.
+   In data order the formatters 2 and 3 share row 58's range with the
+   predistorter, so the reference run can place their multipliers far from
+   their region (Design review, D9). The shell-only check counts a path
+   through LUTs against the shell when the last net before the shell input is
+   driven by a shell cell, even if the path began in the core.
 6. **The EBR output registers rest on the tools.** The gain tables are
    read through the DP16KD output registers (`rtl/dpd/dpd_table.sv`, 0.72 ns
    clock-to-out against 4.26 ns in nextpnr's timing out of context). The
@@ -196,14 +201,14 @@ found on the way, with its cause.
     at the divider reset and checked against 2.03 ns. With the release flops
     driving their dividers with no LUT and moved after placement, they took
     2.06 ns (left) and 2.10 ns (right) on run 18's A seed 2, the flops 26 to
-    34 tiles from their dividers. The reference run now fixes each flop
-    before placement on the free slice three tiles from its divider, and the
-    variants take that position from the shell placement, which gave 0.81 ns
-    on a design of the clocks module alone but has not routed at full size
-    (item 5). The edge clock insertion delay that the rule subtracts is not
-    reported and is taken as zero, and a release that comes early is not
-    checked. The ADC input budget has no measured clock insertion delay, and
-    the link sampling phase is a build parameter, not trained.
+    34 tiles from their dividers. Every run now fixes each flop before
+    placement on the free slice three tiles from its divider (or takes it
+    from the shell placement), which gave 0.81 ns on a design of the clocks
+    module alone, but no full-size run has routed since (item 2). The edge
+    clock insertion delay that the rule subtracts is not reported and is
+    taken as zero, and a release that comes early is not checked. The ADC
+    input budget has no measured clock insertion delay, and the link
+    sampling phase is a build parameter, not trained.
 13. **Bridged slots still mute.** A slot whose sync word or frame number is
     damaged, or an idle slot, is bridged under frame lock and played as one
     filler frame, so a single bit error no longer re-arms, but the ramp
@@ -236,13 +241,23 @@ found on the way, with its cause.
     and the release's frame comparisons on the FIFO head (8.08 ns) were left
     as they were, because a register there would slow the FIFO drain to its
     fill rate.
-18. **The head has routed on one seed only.** Run 18 (tree of 4bf51da)
-    routed variant A on seed 2 with the shell placed freely. The other seven
-    variant runs and the four reference runs of run 19 diverged (items 2 and
-    5), so variant B of the head has no routed figure, and `make release`
-    cannot pass.
+18. **The head's floorplan has not routed.** The last routed run of the
+    head's RTL is run 18's variant A seed 2, in the earlier row order with
+    the shell placed freely. Variant B has no routed figure of the head's RTL,
+    and the head's floorplan (rows in data order, release control region) no
+    routed figure at all (runs 20 and 21), so `make release` cannot pass.
 19. **A pass enable change could land on the wrong frame after a reopen.**
     The testbench gives the model an enable change on the last played frame
     with its number. Just after a reopen whose first frame reuses a filler's
     number it could be given to the wrong frame. Swaps have a queue of their
     own for this, enables do not. No case has hit it.
+20. **The rows in data order crowd the upper half.** Both CFR passes, the
+    interpolators, the host band, the link and DAC formatters 0 and 1 need
+    about 92 % of the upper half's LUTs at run 18's cell counts, against 42 %
+    below (Design review, D7), and in run 21 the overuse sat in the upper
+    half. The marker samplers, moved beside their sources before routing,
+    landed up to 35 tiles away there (17 in run 18), which puts the lock
+    crossing's 2.03 ns bound at risk, and the marker and nominal-phase hops
+    from the link to the release region span up to about 120 tiles (D8).
+    The order was kept because run 21 fell further than run 20 on the seeds
+    that can be compared and raised the dpd_clk placement estimates.
