@@ -59,11 +59,12 @@ Verilog, g++ (C++17), Python 3 with numpy.
 ## Status
 
 Figures name the run that made them; the runs are recorded under `runs/`. The
-last routed place and route figures come from run 18 on the tree of
-4bf51da, whose RTL is the head's; runs 19 to 21 (trees c0c3738, c79e7f1 and
-4416b03, the last with the head's floorplan) routed no run (run record Routed
-runs), and the earlier figures come from the RTL of commit 591d053 (runs 13 to
-15). The top-level testbench figures come from `.ci/run` on dcee833, whose
+routed place and route figures of the head come from run 21 on the tree of
+4416b03, whose RTL, floorplan and flow settings are the head's apart from the
+time limit (variant A seed 2, the only routed run of the head, shell placed
+freely), and from run 18 on 4bf51da (same RTL, earlier row order); runs 19
+and 20 routed no run (run record Routed runs), and the earlier figures come
+from the RTL of commit 591d053 (runs 13 to 15). The top-level testbench figures come from `.ci/run` on dcee833, whose
 RTL and testbench are the head's (38 runs, 1,535 checks, no listed miss), the
 netlist, four-state and coverage figures from the RTL of commit 9abbff4 (run
 record Top-level testbench cases), the swap model check from commit 5bbcde4,
@@ -80,8 +81,8 @@ evaluation, the unit timing).
 | Each domain's reset alone in mid-traffic, with an access in the first cycle after it ends | met in simulation: each reset case lands an access in exactly the first host_clk cycle with the domain out of reset and in the cycle before it; each completes or is refused with ERROR bit 0 as the specification gives | reset cases, `runs/sim/top_cases.md` (Accesses aimed at the end of each reset) |
 | Loss: outputs at zero and enables low within 10 us | met in simulation for a stopped link clock; derived for a link that runs on without frames | link_loss case, about 2.1 us from the link stopping (`release_tb`); 3.26 us to the enables with the loss count of three (`doc/link.rst`, Loss count), frame lock lost 0.817 us after the third missed slot began in `unit-link` |
 | Table swap without glitches | swap protocol model-checked, rerun with the 18-cycle far access; swap, host reset and loop reset cases pass in both variants | `make model`, `runs/model/swap_check.md`; `runs/sim/top_cases.md` |
-| Every clock met with real I/O at full size, both variants | **not met**: the last routed run of the head's RTL is variant A seed 2 of run 18 (earlier row order, shell placed freely), with dpd_clk at 90.11 MHz and every other clock met (loop_clk 97.30 MHz). No run of runs 19 to 21 routed, so the head's floorplan has no clock figure; its placement estimates of dpd_clk are 100.25 to 111.94 MHz. On the RTL of 591d053 variant A reached 111.79 MHz (run 14) and variant B 118.85 MHz (run 13) | `runs/pnr/routed_runs.md` runs 13, 14, 18 and 21 |
-| Every crossing within its bound in the routed delays | **not met**: on run 18 A seed 2 every crossing of the list is within its bound (lock path 1.46 ns and marker number 1.70 ns against 2.03 ns) but the CLKDIVF releases, 2.06 ns (left) and 2.10 ns (right) against 2.03 ns; the release flops are now fixed three tiles from their dividers in every run, and no run has routed since | runs 18 and 21 |
+| Every clock met with real I/O at full size, both variants | **not met**: on the head's one routed run (run 21, variant A seed 2, shell placed freely) every clock meets its target but loop_clk, 91.04 MHz against 92.16 MHz (three endpoints); dpd_clk reaches 139.33 MHz, no hold violation. Variant B has not routed on the head (run 18 and run 21, four seeds each); on the RTL of 591d053 it reached 118.85 MHz on dpd_clk (run 13) | `runs/pnr/routed_runs.md` runs 13, 18 and 21 |
+| Every crossing within its bound in the routed delays | **not met**: on run 21 A seed 2 the CLKDIVF releases meet their rule (0.81 ns each against 2.03 ns, with the flops fixed beside the dividers), but three crossings miss: the marker number into dpd_clk (2.37 ns) and the marker into marker_clk (2.22 ns) against 2.03 ns, and the right release into the dpd reset (5.30 ns against 5.08 ns). On run 18 A seed 2 the marker paths met (1.46 and 1.70 ns) and the releases missed (2.06 and 2.10 ns) | runs 18 and 21 |
 | Each unit a third faster than its clock out of context | met for every unit timed | `runs/ooc/` (e.g. cfr_pass 137.9 / 138.6 MHz against 123, dpd_path 178.9 / 174.9 MHz against 164) |
 | Resources near the estimate (45,100 LUT, 128 RAM, 110 multipliers for A) | 25,369 LUT4 + 9,681 CCU2C (44,731 LUT), 52,654 FF, 111 EBR, 128 MULT18X18D (A); 25,672 + 9,588 (44,848 LUT), 49,991 FF, 109 EBR, 124 MULT18X18D (B), synthesized on the RTL of run 13; packed in A on the head, 53,945 TRELLIS_COMB (64.5 %), 54,262 FF, 111 EBR, 128 multipliers | yosys `synth_ecp5 -nowidelut`, `doc/specification.rst`; runs 13 and 18 |
 | Shell placement identical in both variants | **not met**: shell netlist identical by construction (synthesized once); no reference run has routed (variant B diverged on four seeds with each of two host regions in run 19 and on one in run 20, and did not leave the legaliser in run 21), so the placement is not fixed. Export, application to both variants and comparison run on the pin test design | `flow/shell_check.py`, `make flow-selftest`, `doc/floorplan.rst`, runs 19 to 21 |
@@ -94,27 +95,22 @@ evaluation, the unit timing).
 Each entry is a missed target, a failing or unwritten test, or a weakness
 found on the way, with its cause.
 
-1. **dpd_clk misses 122.88 MHz at full size.** Six attempts have been
-   made on this clock: the register bus and observation pipelining
-   (132efa5), the per-group copies of the high fan-out nets (b4f532e), the
-   marker step of the flow, every long dpd_clk route made register to
-   register (runs 12 and 13, best 118.85 MHz on B seed 4), the gain tables
-   read through the DP16KD output registers with a register stage or local
-   copy on every path named by runs 13 to 15 (b89155a, 2ad696d), and the
-   release unit, tick FIFO and ramp held in one core region round the
-   predistorter's inputs (9967b1c, 4416b03). The last routed seed of the
-   head's RTL (run 18, A seed 2, before the region) reached 90.11 MHz,
-   limited by distance: the release control sat 50 to 60 rows from the
-   predistorter inputs that its decision selects (11.1 ns to the farthest
-   of its eighteen output copies) and the registered pop reached the FIFO
-   group enables in 8.2 to 8.7 ns. With the region, run 21 routed no seed,
-   so the clock has no routed figure on the head; its placement estimates
-   rose from 82 to 105 MHz to 95 to 112 MHz. The design review (D3, D8)
-   names what could still miss with the region: output copies up to about
-   70 columns from the control, and the marker and nominal-phase hops from
-   the link to the release. A register stage between the release decision
-   and its copies, with `run`, `armed` and the FIFO head delayed alike so
-   that the DAC words stay those of the model, would remove the first.
+1. **loop_clk misses on the head's one routed seed, and dpd_clk is met
+   there only.** On run 21's variant A seed 2 (rows in data order, release
+   control region, shell placed freely) dpd_clk reaches 139.33 MHz against
+   122.88 MHz, where run 18's seed 2 of the same RTL reached 90.11 MHz with
+   the release control 50 to 60 rows from the predistorter inputs. The
+   region (9967b1c, 4416b03) was the sixth attempt on this clock, after the
+   register bus and observation pipelining, the per-group copies, the marker
+   step, the register-to-register routes and the gain tables through the
+   DP16KD output registers. loop_clk reaches 91.04 MHz against 92.16 MHz on
+   three endpoints: the threshold register of pass 2 reaches a compare cell
+   74 columns away over 9.34 ns of route, and a load copy reaches two
+   `start_power` enables in 10.46 ns. A copy of the threshold register beside
+   each group of compare cells would remove the first. Variant B has no
+   routed seed of the head, and the other three A seeds of run 21 had not
+   converged when they were stopped, so neither clock is shown on the release
+   rule's second seed.
 2. **Few seeds route.** Since each clock's multipliers were held to their own
    DSP blocks (run 15) no block mixes clocks and no multiplier is timed
    against another clock, on every run placed. Routing converges on few
@@ -123,25 +119,30 @@ found on the way, with its cause.
    runs of run 19, none in run 20 with router2's alternative weights (whose
    overuse falls slowly instead of turning; A seed 2 was at 952 overused
    wires and still falling at iteration 232 when the 90-minute limit, now
-   four hours, stopped it) and none in run 21 with the rows in data order
-   (least overuse 432 on A seed 2 at iteration 303, then swinging between
-   500 and 1,000). The overuse is spread thinly over about 1,300 tiles of
-   the short general wires (H02, V02, H06, V06), in whichever band two of
-   the three large datapaths share: the predistorter and pass 2 in the
-   earlier row order (run 20, the gain table reads first), the two CFR
-   passes and the interpolators in data order (run 21, Design review D7),
-   with the lower third of the device almost clear. The remedy not yet made
-   is a split that keeps each half of the device under about 70 % of its
-   LUTs, for example pass 2's pulse groups (7,400 cells, no multipliers)
-   held in the lower half, or fewer fan-out copies in the predictor lanes.
-3. **The lock crossing is met on the one routed seed.** With `frame_lock`
-   driving `link_locked` from a flip-flop, the lock path took 1.46 ns and
-   the marker number 1.70 ns against 2.03 ns on run 18's A seed 2, where runs
-   13 and 14 took 2.66 to 3.62 ns. It has been read on that seed only.
+   four hours, stopped it), and one of eight in run 21 with the rows in data
+   order (A seed 2 at iteration 765 after 2 hours 40 minutes; the others
+   levelled at about 1,000 to 3,700 overused wires). The overuse is spread
+   thinly over about 1,300 tiles of the short general wires (H02, V02, H06,
+   V06), in whichever band two of the three large datapaths share: the
+   predistorter and pass 2 in the earlier row order (run 20, the gain table
+   reads first), the two CFR passes and the interpolators in data order (run
+   21, Design review D7), with the lower third of the device almost clear.
+   The remedy not yet made is a split that keeps each half of the device
+   under about 70 % of its LUTs, for example pass 2's pulse groups (7,400
+   cells, no multipliers) held in the lower half, or fewer fan-out copies in
+   the predictor lanes.
+3. **The marker crossings miss on the head's routed seed.** With
+   `frame_lock` driving `link_locked` from a flip-flop, the lock path took
+   1.46 ns and the marker number 1.70 ns against 2.03 ns on run 18's A seed
+   2. On run 21's A seed 2 the pre-route step could only move the marker
+   samplers to slices 22 to 31 tiles from the marker registers, and the
+   marker number took 2.37 ns into dpd_clk and the marker 2.22 ns into
+   marker_clk. Samplers held beside the link before placement, as the
+   divider release flops are, would keep them within reach.
 4. **Routing depends on the seed.** The release rule (the committed seed
-   and one other pass) cannot hold while dpd_clk misses and no seed of the
-   head routes, so `make release` fails and no release bitstream is
-   written.
+   and one other pass) cannot hold while loop_clk and the marker crossings
+   miss and one seed of the head routes, so `make release` fails and no
+   release bitstream is written. Each routed run's design.bit is packed.
 5. **The two shell placements are not yet shown identical.** The shell netlist
    is the same in both variants by construction, and the export, its
    application and the placement check are built and tested on the pin test
@@ -196,16 +197,16 @@ found on the way, with its cause.
     41.5 dB at the CFR output (information only, `runs/model/evaluation.md`).
     The scale tables are filled by the inverse of the predictor's static
     curve, not by the plain `1 - T/|p|`, which over-cancels (5.4 % EVM in A).
-12. **The CLKDIVF releases miss the divider phase rule, and other timing
-    items are open.** The two CLKDIVF reset paths are read from the arrival
-    at the divider reset and checked against 2.03 ns. With the release flops
-    driving their dividers with no LUT and moved after placement, they took
-    2.06 ns (left) and 2.10 ns (right) on run 18's A seed 2, the flops 26 to
-    34 tiles from their dividers. Every run now fixes each flop before
-    placement on the free slice three tiles from its divider (or takes it
-    from the shell placement), which gave 0.81 ns on a design of the clocks
-    module alone, but no full-size run has routed since (item 2). The edge
-    clock insertion delay that the rule subtracts is not reported and is
+12. **The dpd reset hold misses its bound, and other timing items are
+    open.** The two CLKDIVF reset paths are read from the arrival at the
+    divider reset and checked against 2.03 ns. With each release flop fixed
+    before placement three tiles from its divider they took 0.81 ns on run
+    21's A seed 2, where run 18 moved them 26 to 34 tiles away and they took
+    2.06 and 2.10 ns. The right flop also drives the dpd domain's reset hold,
+    which the placer put 57 columns away, and that path took 5.30 ns against
+    its 5.08 ns bound. A second copy of the release state for the reset hold
+    would let the fixed flop drive the divider alone. The edge clock
+    insertion delay that the divider rule subtracts is not reported and is
     taken as zero, and a release that comes early is not checked. The ADC
     input budget has no measured clock insertion delay, and the link
     sampling phase is a build parameter, not trained.
@@ -241,11 +242,10 @@ found on the way, with its cause.
     and the release's frame comparisons on the FIFO head (8.08 ns) were left
     as they were, because a register there would slow the FIFO drain to its
     fill rate.
-18. **The head's floorplan has not routed.** The last routed run of the
-    head's RTL is run 18's variant A seed 2, in the earlier row order with
-    the shell placed freely. Variant B has no routed figure of the head's RTL,
-    and the head's floorplan (rows in data order, release control region) no
-    routed figure at all (runs 20 and 21), so `make release` cannot pass.
+18. **The head has routed on one seed only.** Run 21 routed variant A seed 2
+    of the head's floorplan with the shell placed freely, 2 hours 40 minutes
+    after its start. Variant B has no routed figure of the head's RTL (runs
+    18, 20 and 21), so `make release` cannot pass.
 19. **A pass enable change could land on the wrong frame after a reopen.**
     The testbench gives the model an enable change on the last played frame
     with its number. Just after a reopen whose first frame reuses a filler's
@@ -256,8 +256,8 @@ found on the way, with its cause.
     about 92 % of the upper half's LUTs at run 18's cell counts, against 42 %
     below (Design review, D7), and in run 21 the overuse sat in the upper
     half. The marker samplers, moved beside their sources before routing,
-    landed up to 35 tiles away there (17 in run 18), which puts the lock
-    crossing's 2.03 ns bound at risk, and the marker and nominal-phase hops
-    from the link to the release region span up to about 120 tiles (D8).
-    The order was kept because run 21 fell further than run 20 on the seeds
-    that can be compared and raised the dpd_clk placement estimates.
+    landed up to 35 tiles away there (17 in run 18), and the marker
+    crossings missed (item 3), and the marker and nominal-phase hops from
+    the link to the release region span up to about 120 tiles (D8). The
+    order was kept because run 21 fell further than run 20 on the seeds that
+    can be compared, routed one seed and met dpd_clk on it.

@@ -736,6 +736,51 @@ that the slow convergence of run 20 could be followed.
 
 TABLE21
 
+Variant A seed 2 routed at iteration 765, 2 hours 40 minutes after
+the start, and its config packed. Its exit status went with the stopped
+wrapper, so ecppack, the picture and the report check were run by hand with
+the commands of `mk/flow.mk`; the log ends normally with one error, the
+loop_clk miss. Its figures against run 18's one routed
+seed (A seed 2, earlier row order, no region, default weights):
+
+| Clock, MHz | Target | Run 18 A s2 | Run 21 A s2 |
+|---|---|---|---|
+| link_clk | 122.88 | 141.04 | 158.88 |
+| adc_clk | 122.88 | 129.67 | 152.88 |
+| dpd_clk | 122.88 | **90.11** | 139.33 |
+| loop_clk | 92.16 | 97.30 | **91.04** |
+| host_clk | 61.44 | 92.28 | 81.77 |
+| marker_clk | 122.88 | 200.24 | 265.67 |
+| left_release_clk | 122.88 | 159.08 | 149.93 |
+
+No hold violation, and every I/O budget path passed. No dpd_clk endpoint
+missed, so the release control region removed the run 18 misses (the
+output copies and the FIFO group enables). loop_clk missed on three
+endpoints, the worst a register route across pass 2 from the threshold
+register to a compare cell, and two load-copy enables at 10.46 ns:
+
+```
+clk-to-q  0.40  0.40 Source pass2.threshold_sq_TRELLIS_FF_Q_17.Q
+routing   9.34  9.73 Net pass2.threshold_sq[17] (26,23) -> (100,43)
+                     Sink pass2.g_compare[6].compare_t2.g_cell[8].carry_cell$CCU2_COMB1.B
+```
+
+The divider releases met their rule with the flops fixed beside the
+dividers (0.81 ns each against 2.03 ns, 2.06 and 2.10 ns in run 18). Three
+crossings missed:
+
+```
+link_clk   dpd_clk     2.37  1.98  2.03  FAIL  link.receiver.marker_number_TRELLIS_FF_Q_3 -> dpd.capture.marker_number_sample_TRELLIS_FF_Q_4
+link_clk   marker_clk  2.22  1.83  2.03  FAIL  link.receiver.marker_state_TRELLIS_FF_Q -> dpd.capture.sample_marker_fall_TRELLIS_FF_Q
+marker_clk dpd_clk     5.30  4.44  5.08  FAIL  clocks.right_release.hold_state_TRELLIS_FF_Q -> clocks.dpd_reset.chain_TRELLIS_FF_Q_1
+```
+
+The marker samplers sat 22 to 31 tiles from the marker registers (the
+marker number ran from X12/Y32 to X28/Y43), where run 18 had them within
+17. The right release flop, now fixed at X124/Y45 beside its divider, also
+drives the dpd domain's reset hold, whose LUT and chain the placer put at
+X67 (2.71 ns to the LUT, 1.73 ns on to the chain at row 7).
+
 Every run placed, every DSP block held one clock (35 to 38 blocks in use),
 and each release flop was fixed three tiles from its divider:
 
@@ -751,12 +796,14 @@ Placement estimates of dpd_clk (before routing, not timing results) rose from
 111.94 MHz in B. The marker samplers, moved before routing, landed 24 to 35
 tiles from their anchors at the farthest, against 10 to 17 tiles on the three
 seeds of run 18 read (A 1 and 2, B 1), most likely because the interpolators
-and pass 1 now take the slices round the link. The lock crossing's 2.03 ns
-bound is therefore at risk on this order.
+and pass 1 now take the slices round the link, and on the routed seed the
+marker crossings missed their 2.03 ns bound (above).
 
 Routing fell faster than in run 20 on the seeds that can be compared (A
-seed 2: 1,744 at iteration 90 and 1,269 at 120, against 2,424 and 2,595)
-but again levelled and swung by a few hundred wires. The heat maps moved
+seed 2: 1,744 at iteration 90 and 1,269 at 120, against 2,424 and 2,595).
+A seed 2 then swung between about 200 and 1,000 overused wires from
+iteration 220 until it converged, and the other runs levelled higher and
+swung by a few hundred wires. The heat maps moved
 with the order, as the design review foresaw (Design review, D7): on A
 seeds 2 and 3 and B seeds 1 and 3 the overuse lay in rows 0 to 47, with
 rows 60 to 93 almost clear, and by net pass 1's pulse groups and predictor
@@ -773,7 +820,12 @@ trial with the heap placer and no cell placement limit
 its first analytical iteration after 70 minutes. Both were stopped, so no
 shell placement was exported.
 
-Not done in this run's follow-up: the band of the two passes is now the
-limit. The remedies left are those of the design review (D7): a split of
-the upper half's units that keeps either half under about 70 % of its LUTs,
-or pass 2's pulse groups held beside row 34.
+Not done in this run's follow-up, for want of a run to measure them: the
+band of the two passes is now the routing limit, and the remedies left are
+those of the design review (D7), a split of the upper half's units that
+keeps either half under about 70 % of its LUTs, or pass 2's pulse groups
+held beside row 34. The loop_clk miss needs a copy of the threshold
+register beside each group of compare cells, the marker crossings free
+slices beside the link for the samplers (or the samplers held there before
+placement, as the release flops are), and the dpd reset hold a copy of the
+right release state that is not fixed beside the divider.
