@@ -308,7 +308,7 @@ most 79 tiles from it (6.72 ns at most in run 18).
        words still match the model.
      - Run 21: dpd_clk on every seed of both variants, and the distance from
        each of the three to its copies in the placement lists.
-     - open: run 21 routed no seed, so dpd_clk was not measured; its placement estimates were 100.25 to 111.94 MHz against 82.22 to 105.30 MHz before the region
+     - met on run 21's one routed run (A seed 2): no dpd_clk endpoint over budget, 139.33 MHz; B and the other A seeds not routed
    * - D4
      - The FIFO's head groups (``dpd.fifo.group``) are not in the region,
        although ``pop`` enables each of them through one LUT. In every run 18
@@ -326,7 +326,7 @@ most 79 tiles from it (6.72 ns at most in run 18).
        of the box's 1,520 RAMW sites), within the span that D3 sets.
      - ``dpd.fifo.`` added to the row. Run 21: arrival of ``pop`` at the
        group enables on every seed.
-     - fix taken, not measured: run 21 routed no seed
+     - fix taken; on run 21's A seed 2 no FIFO enable is among the failing paths; B not routed
    * - D5
      - The region moves the release unit and the ramp into the band that
        held most of router2's overuse in run 18. At the stop, 31 to 47 % of
@@ -451,7 +451,7 @@ and 114 of row 34 lie inside ``dac_upper``.
      - Check: LUTs and flip-flops of each half summed from both netlists before
        run 21. Run 21: cells of each CFR pass below row 45 and the overuse
        between rows 34 and 58.
-     - open: run 21 put the overuse in rows 0 to 47 with rows 60 to 93 almost clear, and no seed routed
+     - open: run 21 put the overuse in rows 0 to 47 with rows 60 to 93 almost clear, and one of eight runs routed (A seed 2, iteration 765)
    * - D8
      - The marker capture stays beside the link region (rows 2 to 35), while
        the release unit moves to rows 50 to 70. With the run 18 placements
@@ -473,7 +473,7 @@ and 114 of row 34 lie inside ``dac_upper``.
        armed, so that no hop spans more than about 60 tiles.
      - Run 21: dpd_clk paths into ``dpd.release_unit`` and ``dpd.capture`` on
        every seed of both variants, with the tile distance of each hop.
-     - open: in run 21 the marker samplers were moved up to 35 tiles from their anchors, against 17 in run 18; no seed routed
+     - open: on run 21's A seed 2 the marker samplers sat 22 to 31 tiles from the marker registers and the marker crossings missed (2.37 and 2.22 ns against 2.03 ns); the release unit's own marker hops met dpd_clk
    * - D9
      - ``flow/dsp_rows.tsv`` no longer names ``dpd.dac[2].`` and
        ``dpd.dac[3].``, so their six multipliers fall under ``dpd.`` and share

@@ -304,8 +304,10 @@ four seeds (run 19), and with router2's alternative weights no run routed
 within 90 minutes (run 20). Their overuse lay in the band between DSP rows
 10 and 34, which the predistorter and pass 2 shared. With the rows in data
 order (run 21) the overuse moved to the upper half, which both CFR passes and
-the interpolators now share, while rows 60 to 93 stayed almost clear, and no
-run had routed when the runs were stopped. The reference run with the shell
+the interpolators now share, while rows 60 to 93 stayed almost clear. One of
+the eight variant runs routed (A seed 2, after 2 hours 40 minutes), and on it
+dpd_clk reached 139.33 MHz with the release control region, against 90.11 MHz
+without it in run 18. The reference run with the shell
 regions and the core region did not leave the static placer's legaliser
 within 105 minutes. The shell placement file therefore does not exist, the
 variant runs place the shell freely, and the shell placement check has not
