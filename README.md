@@ -106,8 +106,10 @@ found on the way, with its cause.
    DP16KD output registers. loop_clk reaches 91.04 MHz against 92.16 MHz on
    three endpoints: the threshold register of pass 2 reaches a compare cell
    74 columns away over 9.34 ns of route, and a load copy reaches two
-   `start_power` enables in 10.46 ns. A copy of the threshold register beside
-   each group of compare cells would remove the first. Variant B has no
+   `start_power` enables in 10.46 ns. Both must go: a copy of the threshold
+   register beside each stream's compare cells (the register changes only
+   while the pass is idle, so a copy a cycle late is never seen) and a load
+   copy of its own for the `start_power` registers. Variant B has no
    routed seed of the head, and the other three A seeds of run 21 had not
    converged when they were stopped, so neither clock is shown on the release
    rule's second seed.

@@ -825,7 +825,8 @@ band of the two passes is now the routing limit, and the remedies left are
 those of the design review (D7), a split of the upper half's units that
 keeps either half under about 70 % of its LUTs, or pass 2's pulse groups
 held beside row 34. The loop_clk miss needs a copy of the threshold
-register beside each group of compare cells, the marker crossings free
+register beside each stream's compare cells and a load copy of its own for
+the `start_power` registers, the marker crossings free
 slices beside the link for the samplers (or the samplers held there before
 placement, as the release flops are), and the dpd reset hold a copy of the
 right release state that is not fixed beside the divider.
