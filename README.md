@@ -62,15 +62,15 @@ Figures name the run that made them; the runs are recorded under `runs/`. The
 routed place and route figures of the head come from run 21 on the tree of
 4416b03, whose RTL, floorplan and flow settings are the head's apart from the
 time limit (variant A seed 2, the only routed run of the head, shell placed
-freely), and from run 18 on 4bf51da (same RTL, earlier row order); runs 19
-and 20 routed no run (run record Routed runs), and the earlier figures come
-from the RTL of commit 591d053 (runs 13 to 15). The top-level testbench figures come from `.ci/run` on dcee833, whose
-RTL and testbench are the head's (38 runs, 1,535 checks, no listed miss), the
-netlist, four-state and coverage figures from the RTL of commit 9abbff4 (run
-record Top-level testbench cases), the swap model check from commit 5bbcde4,
-the CI times from commits 8a80604 and dcee833 (CI run time), and
-the others from the earlier commits that their run records name (the model
-evaluation, the unit timing).
+freely), and from run 18 on 4bf51da (same RTL, earlier row order); runs 19 and
+20 routed no run (run record Routed runs), and the earlier figures come from
+the RTL of commit 591d053 (runs 13 to 15). The top-level testbench figures come
+from `.ci/run` on dcee833, whose RTL and testbench are the head's (38 runs,
+1,535 checks, no listed miss), the netlist, four-state and coverage figures
+from the RTL of commit 9abbff4 (run record Top-level testbench cases), the swap
+model check from commit 5bbcde4, the CI times from commits 8a80604 and dcee833
+(CI run time), and the others from the earlier commits that their run records
+name (the model evaluation, the unit timing).
 
 | Target (source) | Status | Figure and run |
 |---|---|---|
@@ -86,7 +86,7 @@ evaluation, the unit timing).
 | Each unit a third faster than its clock out of context | met for every unit timed | `runs/ooc/` (e.g. cfr_pass 137.9 / 138.6 MHz against 123, dpd_path 178.9 / 174.9 MHz against 164) |
 | Resources near the estimate (45,100 LUT, 128 RAM, 110 multipliers for A) | 25,369 LUT4 + 9,681 CCU2C (44,731 LUT), 52,654 FF, 111 EBR, 128 MULT18X18D (A); 25,672 + 9,588 (44,848 LUT), 49,991 FF, 109 EBR, 124 MULT18X18D (B), synthesized on the RTL of run 13; packed in A on the head, 53,945 TRELLIS_COMB (64.5 %), 54,262 FF, 111 EBR, 128 multipliers | yosys `synth_ecp5 -nowidelut`, `doc/specification.rst`; runs 13 and 18 |
 | Shell placement identical in both variants | **not met**: shell netlist identical by construction (synthesized once); no reference run has routed (variant B diverged on four seeds with each of two host regions in run 19 and on one in run 20, and did not leave the legaliser in run 21), so the placement is not fixed. Export, application to both variants and comparison run on the pin test design | `flow/shell_check.py`, `make flow-selftest`, `doc/floorplan.rst`, runs 19 to 21 |
-| Planted faults caught by CI | 5 live rows, 1 equivalent, each caught by a named check | `tests/cases/faults.tsv`, `runs/faults/draw.md`; CI run at 8a80604 |
+| Planted faults caught by CI | 5 live rows, 1 equivalent, each caught by a named check | `tests/cases/faults.tsv`, `runs/faults/draw.md`; CI runs at 8a80604 and dcee833 |
 | Line coverage at least 90 % | met in each variant: 97.3 % in A (3,397 of 3,492 lines, 40 excluded), 97.4 % in B (3,410 of 3,500, 28 excluded), 96.2 % and 96.7 % with no exclusion | `make cov` on the RTL of 9abbff4, `runs/sim/top_cases.md` |
 | CI within about twenty minutes | met on an idle machine at 8a80604: 15 steps in 917 s; at dcee833 17 steps passed, 0 failed, in 1,853 s with ten place and route runs beside it, all five live planted faults caught; not timed on an idle machine since 8a80604 | `.ci/run` from fresh clones, `runs/faults/ci_time.md` runs 13 to 15 |
 
