@@ -123,7 +123,8 @@ found on the way, with its cause.
    wires and still falling at iteration 232 when the 90-minute limit, now
    four hours, stopped it), and one of eight in run 21 with the rows in data
    order (A seed 2 at iteration 765 after 2 hours 40 minutes; the others
-   levelled at about 1,000 to 3,700 overused wires). The overuse is spread
+   stood at 697 to 8,042 overused wires when they were stopped after 4
+   hours, the least 591 on A seed 3). The overuse is spread
    thinly over about 1,300 tiles of the short general wires (H02, V02, H06,
    V06), in whichever band two of the three large datapaths share: the
    predistorter and pass 2 in the earlier row order (run 20, the gain table

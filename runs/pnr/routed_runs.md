@@ -734,7 +734,18 @@ minutes with ten runs on the machine. The variant runs were left to run past
 the 90-minute limit of their tree by stopping the `timeout` wrappers, so
 that the slow convergence of run 20 could be followed.
 
-TABLE21
+| Run | Iterations at the stop | Least overuse (iteration) | Overuse at the stop |
+|---|---|---|---|
+| A s1 | 84 | 7,897 (83) | 8,042 |
+| A s2 | routed at 765 | 0 (765) | 0 |
+| A s3 | 455 | 591 (336) | 697 |
+| A s4 | 271 | 1,488 (222) | 2,156 |
+| B s1 | 355 | 1,100 (293) | 1,677 |
+| B s2 | 241 | 2,689 (213) | 3,157 |
+| B s3 | 278 | 2,463 (278) | 2,463 |
+| B s4 | 173 | 3,092 (136) | 4,095 |
+
+The runs other than A seed 2 were stopped 4 hours 7 minutes after the start.
 
 Variant A seed 2 routed at iteration 765, 2 hours 40 minutes after
 the start, and its config packed. Its exit status went with the stopped
