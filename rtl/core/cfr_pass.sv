@@ -142,8 +142,10 @@ module cfr_pass
   assign cfg_rdata = read_hit ? read_word : '0;
 
   // every aligned bank loads in the last cycle of a tick, from its own copy
-  // of the slot counter
-  localparam int LOADS = 8;
+  // of the slot counter; the start powers take two copies of their own, one
+  // for each half of the antennas, because the allocation copy also reaches
+  // the contexts and missed the clock with them (run record Routed runs, run 21)
+  localparam int LOADS = 10;
 
   logic [LOADS-1:0] load;
   for (genvar k = 0; k < LOADS; k++) begin : g_load
@@ -151,7 +153,9 @@ module cfr_pass
   end
 
   logic load_front, load_side, load_peak, load_history, load_alloc, load_line, load_pulse, load_out;
-  assign {load_out, load_pulse, load_line, load_alloc, load_history, load_peak, load_side, load_front} = load;
+  logic [1:0] load_power;
+  assign {load_power, load_out, load_pulse, load_line, load_alloc, load_history, load_peak, load_side,
+          load_front} = load;
 
   // input bank
 
@@ -358,8 +362,21 @@ module cfr_pass
       assign back2 = power_bank[1][s];
     end
 
+    // A copy of the threshold beside each stream's comparators, because the
+    // register itself sits at the decode and took 9.34 ns to reach the
+    // farthest stream (run record Routed runs, run 21). The threshold is
+    // written only while the pass is idle, so every tick that the copy, one
+    // cycle behind, compares in that cycle is a disabled one, and the enable
+    // is written in a later bus transaction.
+    logic [31:0] threshold_replica;
+    always_ff @(posedge loop_clk)
+      if (loop_rst)
+        threshold_replica <= '0;
+      else
+        threshold_replica <= threshold_sq;
+
     logic above, rise1, rise2;
-    cfr_greater #(.WIDTH(34)) compare_t2 (.a(power_bank[0][s]), .b({2'b00, threshold_sq}), .greater(above));
+    cfr_greater #(.WIDTH(34)) compare_t2 (.a(power_bank[0][s]), .b({2'b00, threshold_replica}), .greater(above));
     cfr_greater #(.WIDTH(34)) compare1 (.a(power_bank[0][s]), .b(back1), .greater(rise1));
     cfr_greater #(.WIDTH(34)) compare2 (.a(power_bank[0][s]), .b(back2), .greater(rise2));
 
@@ -469,7 +486,6 @@ module cfr_pass
       start <= '0;
       start_parity <= '0;
       start_context <= '0;
-      start_power <= '0;
       start_x <= '0;
       found_count <= '0;
       dropped_count <= '0;
@@ -490,10 +506,8 @@ module cfr_pass
           start_parity[a] <= parity;
           start_context[a] <= !free0;
           if (VARIANT == 0) begin
-            start_power[a] <= power_bank[3][a];
             start_x[a] <= x_peak[a];
           end else begin
-            start_power[a] <= power_bank[2][2*a + int'(parity)];
             start_x[a] <= x_peak[2*a + int'(parity)];
           end
           // a context is busy for exactly PULSE_TAPS samples after its peak
@@ -514,6 +528,21 @@ module cfr_pass
         dropped_count <= dropped;
       end
     end
+
+  // the power of each start, loaded with the allocation from a load copy of
+  // its own half of the antennas
+  always_ff @(posedge loop_clk)
+    if (loop_rst)
+      start_power <= '0;
+    else
+      for (int a = 0; a < ANTENNAS; a++)
+        if (load_power[a / (ANTENNAS / 2)]) begin
+          if (VARIANT == 0) begin
+            start_power[a] <= power_bank[3][a];
+          end else begin
+            start_power[a] <= power_bank[2][2*a + int'(peak_odd[a])];
+          end
+        end
 
   // scaling, with the scale table in one memory per two lanes
 
