@@ -90,7 +90,7 @@ module clocks #(
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  logic left_hold;
+  logic left_hold, left_hold_reset;
 
   // the release clock goes out on a primary clock net, so that its flops can
   // sit beside the divider without a fabric clock route
@@ -99,7 +99,8 @@ module clocks #(
   divider_release left_release (
     .clk(left_release_clk),
     .lock(left_lock),
-    .hold(left_hold)
+    .hold(left_hold),
+    .hold_reset(left_hold_reset)
   );
 
   ECLKSYNCB left_sync (
@@ -169,12 +170,13 @@ module clocks #(
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  logic right_hold;
+  logic right_hold, right_hold_reset;
 
   divider_release right_release (
     .clk(marker_clk),
     .lock(right_lock),
-    .hold(right_hold)
+    .hold(right_hold),
+    .hold_reset(right_hold_reset)
   );
 
   ECLKSYNCB right_sync (
@@ -236,7 +238,7 @@ module clocks #(
 
   domain_reset #(.GLOBAL(1)) link_reset (
     .clk(link_clk),
-    .hold(power_on_state || !left_lock || left_hold || reset_request[0]),
+    .hold(power_on_state || !left_lock || left_hold_reset || reset_request[0]),
     .rst(link_rst)
   );
 
@@ -248,7 +250,7 @@ module clocks #(
 
   domain_reset #(.GLOBAL(1)) dpd_reset (
     .clk(dpd_clk),
-    .hold(power_on_state || !right_lock || right_hold || reset_request[2]),
+    .hold(power_on_state || !right_lock || right_hold_reset || reset_request[2]),
     .rst(dpd_rst)
   );
 
