@@ -63,8 +63,14 @@ for bel in ctx.getBels():
 for name, x0, y0, x1, y1, _ in regions:
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
-# cells fixed beside a primitive, each on FF0 of the free slice nearest the
-# given tile; a row that names no flip-flop stops the run
+# cells fixed beside a primitive or beside each other, each on FF0 of the free
+# slice nearest the given tile. A row names flip-flops of one clock, and a
+# tile takes the flip-flops of one row's clock only, because the global
+# router could not bring a second clock into a tile (Floorplan, Marker
+# samplers). A flip-flop fed through DI takes the LUT that feeds it to K0 of
+# its slice, since the placer leaves the free cell of such a pair unplaced.
+# A row that names no flip-flop, mixes clocks or names a flip-flop fed by a
+# carry cell stops the run.
 pinned = set()
 if beside:
     slices = {}
@@ -72,6 +78,19 @@ if beside:
         if str(ctx.getBelType(bel)) in ("TRELLIS_FF", "TRELLIS_COMB", "TRELLIS_RAMW"):
             slices.setdefault(str(bel).rsplit(".", 1)[0], []).append(bel)
     taken = set()
+    tile_clock = {}
+
+    def clock_net(cell):
+        port = cell.ports["CLK"] if "CLK" in cell.ports else None
+        return str(port.net.name) if port is not None and port.net is not None else ""
+
+    def di_lut(cell):
+        port = cell.ports["DI"] if "DI" in cell.ports else None
+        if port is None or port.net is None or port.net.driver.cell is None:
+            return None
+        driver = port.net.driver.cell
+        return driver if str(driver.type) == "TRELLIS_COMB" else None
+
     for name, x, y, prefixes in beside:
         # the binding's iterators work in plain loops only, not in comprehensions
         flops = []
@@ -80,18 +99,37 @@ if beside:
                 flops.append(item.first)
         if not flops:
             raise SystemExit(f"floorplan: beside row {name} names no flip-flop")
+        clocks = sorted({clock_net(ctx.cells[flop]) for flop in flops})
+        if len(clocks) != 1:
+            raise SystemExit(f"floorplan: beside row {name} names flip-flops of {len(clocks)} clocks: "
+                             + ", ".join(clocks))
+        clock = clocks[0]
         free = []
         for site, bels in slices.items():
-            if site in taken or not all(ctx.checkBelAvail(bel) for bel in bels):
+            tile = site.rsplit("/", 1)[0]
+            if site in taken or tile_clock.get(tile, clock) != clock:
+                continue
+            if not all(ctx.checkBelAvail(bel) for bel in bels):
                 continue
             tx, ty = (int(part[1:]) for part in site.split("/")[:2])
             free.append((abs(tx - x) + abs(ty - y), site))
         free.sort()
+        if len(free) < len(flops):
+            raise SystemExit(f"floorplan: beside row {name} finds {len(free)} free slices for {len(flops)} flip-flops")
         for flop, (distance, site) in zip(sorted(flops), free):
+            lut = di_lut(ctx.cells[flop])
+            if lut is not None:
+                mode = str(lut.params["MODE"]) if "MODE" in lut.params else "LOGIC"
+                if mode != "LOGIC":
+                    raise SystemExit(f"floorplan: {names[flop]} of beside row {name} is fed by a {mode} cell")
+                lut.setAttr("BEL", f"{site}.K0")
+                pinned.add(lut.name)
             ctx.cells[flop].setAttr("BEL", f"{site}.FF0")
             taken.add(site)
+            tile_clock[site.rsplit("/", 1)[0]] = clock
             pinned.add(flop)
-            print(f"floorplan: {names[flop]} fixed on {site}.FF0, {distance} tiles from X{x}/Y{y} ({name})")
+            print(f"floorplan: {names[flop]} fixed on {site}.FF0, {distance} tiles from X{x}/Y{y} ({name})"
+                  + (", with the LUT that feeds it" if lut is not None else ""))
 
 # constrain cells
 demand = {region[0]: {} for region in regions}

@@ -520,6 +520,15 @@ def test_floorplan(pintest, work):
           "floorplan: adc_bit_TRELLIS_FF_Q fixed on X124/")
     place("beside row that names no flip-flop", "near\tbeside\t126\t46\t126\t46\tno_such_cell\n", False,
           "names no flip-flop")
+    # adc_reg runs on adc_clk and dac_word on the dac clock
+    place("beside row of two clocks", "near\tbeside\t60\t40\t60\t40\tadc_reg dac_word\n", False,
+          "flip-flops of 2 clocks")
+    place("beside rows of two clocks share no tile",
+          "adc\tbeside\t60\t40\t60\t40\tadc_reg\ndac\tbeside\t60\t40\t60\t40\tdac_word_TRELLIS_FF_Q_1\n", True,
+          "floorplan: dac_word_TRELLIS_FF_Q_1 fixed on X61/Y40/SLICEA.FF0",
+          absent="dac_word_TRELLIS_FF_Q_1 fixed on X60/")
+    place("beside flip-flop fed through DI takes its LUT", "near\tbeside\t60\t40\t60\t40\tenables\n", True,
+          "with the LUT that feeds it")
 
 
 def test_shell_application(pintest, work):
