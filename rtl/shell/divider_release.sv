@@ -9,12 +9,10 @@ module divider_release (
   // last flop and the placement step can move it beside the divider
   logic [1:0] hold_sync;
   logic       hold_state;
-  logic       hold_replica;
 
   initial begin
     hold_sync = '1;
     hold_state = 1'b1;
-    hold_replica = 1'b1;
   end
 
   always_ff @(posedge clk or negedge lock)
@@ -31,15 +29,20 @@ module divider_release (
     else
       hold_state <= hold_sync[1];
 
-  // The same level for the domain reset hold. hold_state is fixed beside the
+  // The same level for the domain reset holds. hold_state is fixed beside the
   // divider at the edge of the device, and from there the hold of the dpd
   // domain took 5.30 ns against its 5.08 ns bound (run record Routed runs,
-  // run 21), so the hold takes a copy that the placer puts beside it.
-  always_ff @(negedge clk or negedge lock)
-    if (!lock)
-      hold_replica <= 1'b1;
-    else
-      hold_replica <= hold_sync[1];
+  // run 21), so the holds take a copy that the placer can put beside them.
+  // The copy has no asynchronous set, because synthesis merges an exact twin
+  // of hold_state. A loss of lock reaches the holds directly, and the divider
+  // gives no dpd_clk edge while it is held, so a copy left low by a stopped
+  // clock releases no domain early.
+  logic hold_replica;
+
+  initial hold_replica = 1'b1;
+
+  always_ff @(negedge clk)
+    hold_replica <= hold_sync[1];
 
   assign hold = hold_state;
   assign hold_reset = hold_replica;
