@@ -66,6 +66,15 @@ module cfr_scale_lane #(
   logic [33:0] sel_power, excess;
   logic [31:0] x1, x2, x3, x4, x5;
 
+  // a local copy of the threshold, which sits at the pass's decode, up to
+  // 107 tiles away; it is written only while the pass is idle
+  logic [31:0] threshold_replica;
+  always_ff @(posedge clk)
+    if (rst)
+      threshold_replica <= '0;
+    else
+      threshold_replica <= threshold_sq;
+
   always_ff @(posedge clk)
     if (rst) begin
       sel_power <= '0;
@@ -75,7 +84,7 @@ module cfr_scale_lane #(
     end else begin
       sel_power <= power[pick(phase)];
       x1 <= x[pick(phase)];
-      excess <= sel_power - {2'b00, threshold_sq};
+      excess <= sel_power - {2'b00, threshold_replica};
       x2 <= x1;
       index <= clamp_shift(excess, shift);
       x3 <= x2;
