@@ -64,7 +64,10 @@ passes two flops of a PLL output at half the edge clock rate (left CLKOS2,
 right marker_clk) and then a flop on that clock's falling edge. The falling
 edge lies midway between two edge clock rising edges of fixed parity, so the
 divider starts in the same phase after every lock and marker_clk rises
-2.03 ns (1.5 VCO cycles) after dpd_clk.
+2.03 ns (1.5 VCO cycles) after dpd_clk. The falling-edge flop that drives the
+divider reset sits beside the divider. The domain resets of that side are
+held by a second falling-edge flop at the end of a synchronizer chain of its
+own, because those reset holds lie far from the device edge.
 
 Note that the reset of the CLKDIVF is not a timed path in nextpnr. The release
 is taken by the edge clock edge 2.03 ns after the falling edge as long as the

@@ -29,20 +29,27 @@ module divider_release (
     else
       hold_state <= hold_sync[1];
 
-  // The same level for the domain reset holds. hold_state is fixed beside the
-  // divider at the edge of the device, and from there the hold of the dpd
-  // domain took 5.30 ns against its 5.08 ns bound (run record Routed runs,
-  // run 21), so the holds take a copy that the placer can put beside them.
-  // The copy has no asynchronous set, because synthesis merges an exact twin
-  // of hold_state. A loss of lock reaches the holds directly, and the divider
-  // gives no dpd_clk edge while it is held, so a copy left low by a stopped
-  // clock releases no domain early.
-  logic hold_replica;
+  // The same level for the domain reset holds, from a chain of its own.
+  // hold_state is fixed beside the divider at the edge of the device, and
+  // from there the hold of the dpd domain took 5.30 ns against its 5.08 ns
+  // bound (run record Routed runs, run 21), while a copy fed from hold_sync
+  // would stretch the half-cycle path instead. The chain has no asynchronous
+  // set, because synthesis merges an exact twin of hold_sync. A loss of lock
+  // reaches the holds directly, and the divider gives no edge while it is
+  // held, so a chain left low by a stopped clock releases no domain early.
+  logic [1:0] reset_sync_replica;
+  logic       hold_replica;
 
-  initial hold_replica = 1'b1;
+  initial begin
+    reset_sync_replica = '1;
+    hold_replica = 1'b1;
+  end
+
+  always_ff @(posedge clk)
+    reset_sync_replica <= {reset_sync_replica[0], !lock};
 
   always_ff @(negedge clk)
-    hold_replica <= hold_sync[1];
+    hold_replica <= reset_sync_replica[1];
 
   assign hold = hold_state;
   assign hold_reset = hold_replica;
