@@ -55,6 +55,9 @@ Region        Tiles (X, Y)     Cells                        Sized by
 ============= ================ ============================ =======================
 link          2-15, 2-35       ``link.``, ``clocks.``       slices next to the
                                                             link pins
+right_clocks  104-124, 45-47   ``clocks.right_release.``,   rows between the DAC
+                               ``clocks.dpd_reset.``        regions, beside the
+                                                            right divider
 host          22-79, 2-9       ``host.``                    slices between the top
                                                             pins and row 10
 observation   2-33, 40-93      ``observation.``             EBR of rows 46, 70, 82
@@ -76,7 +79,14 @@ host          2,137 / 3,712  1,988 / 3,712  0 / 0
 observation   2,530 / 12,800 2,725 / 12,800 34 / 42
 dac_upper     1,356 / 6,888  1,132 / 6,888  0 / 8
 dac_lower     1,356 / 7,392  1,132 / 7,392  0 / 16
+right_clocks  1 / 336        5 / 336        0 / 8
 ============= ============== ============== ==========
+
+The right divider's release chain and the dpd domain reset sit in
+``right_clocks``, the three rows between the two DAC regions, because from the
+link region the synchronized lock would cross the device to the release flop
+at the right divider in half a marker_clk period (4.07 ns), and the release
+would cross it again into the dpd reset hold.
 
 The observation region is 32 columns wide because its captures need 34 EBR
 and the three EBR rows below row 40 have 14 sites each up to column 33 (81 %
@@ -94,17 +104,22 @@ Shell placement
 
 Regions alone would let the shell move inside them from one variant to the
 other. The BEL of every shell cell is therefore taken from one reference run
-of variant B and kept in ``flow/shell_placement.tsv``, which both variants
-load. The shell cells are the cells of the shell regions and every cell of a
+of the shell alone and kept in ``flow/shell_placement.tsv``, which both
+variants load. The shell cells are the cells of the shell regions and every cell of a
 kind that only the shell has: the I/O buffers, the IOLOGIC that holds the
 IDDRX2F, IDDRX1F and ODDRX2F registers, the PLLs, the ECLKSYNCB and CLKDIVF
 cells, the DCCA global buffers and the edge clock buffers.
 
-``make shell-reference`` places and routes variant B with the shell regions
-and exports the placement once the shell alone passes, because the shell is
-fixed before the core is closed. Variant B is used because the static
-placer's legaliser placed it with the shell regions in minutes and did not
-finish variant A within the hour (run record Floorplan, runs A4 and B1). The export needs the run routed, every shell
+``make shell-reference`` places and routes the shell netlist with the shell
+regions and exports the placement once the shell passes, because the shell is
+fixed before the core is closed. The netlist is variant B's with every core
+cell of the top removed by ``flow/shell_netlist.py``, so the nets that the
+core drove into the shell are undriven and the shell's paths to and from the
+core are not timed in that run. With the core in the run, the static placer's
+legaliser did not finish within 105 minutes, and the heap placer did not
+finish its first iteration within 70 minutes (run record Routed runs, run
+21). In that run the rows of kind ``beside`` that name only core cells are
+skipped (``SHELL_ONLY=yes``). The export needs the run routed, every shell
 cell placed and every shell cell of the fabric inside its region, every path
 that starts and ends in the shell and every I/O path of the shell within its
 clock, and every crossing of the crossing list that lies within the shell
@@ -276,7 +291,26 @@ runs 10 and 11).
 A region of columns 16 to 21 and rows 2 to 35 beside the link region held the
 marker capture in earlier runs, but with it the static placer's legaliser did
 not finish within 40 minutes on two of four seeds of variant A (same run). The
-region is no longer applied.
+region is no longer applied. With the multipliers in data order the
+interpolators and pass 1 took the slices round the link, and the samplers
+moved before routing landed 22 to 31 tiles from the marker registers, where
+the marker number took 2.37 ns and the marker 2.22 ns against 2.03 ns (run
+record Routed runs, run 21).
+
+The marker registers and their samplers are therefore fixed before placement
+by three rows of kind ``beside`` at X13/Y28 in the link region:
+``marker_link`` holds the link's ``marker_state`` and ``marker_number``
+(link_clk), ``marker_dpd`` the dpd_clk samplers, ``marker_number_sample``,
+the dpd_clk retiming registers and the aligned word, and ``marker_fast`` the
+two marker_clk samplers and their retiming registers. The retiming registers
+are fixed with the samplers because the pre-route step would otherwise find
+free slices for them only 26 to 36 tiles away, on half-cycle paths (Design
+review, R22-8). Each flip-flop takes FF0 of its own slice, a tile takes the
+flip-flops of one row's clock only, and a flip-flop fed through DI takes the
+LUT that feeds it to K0 of the same slice. The pre-place script stops the run
+when a row mixes clocks or a flip-flop is fed by a carry cell. With a shell
+placement file the link's marker registers follow the file, and the rows fix
+the core's samplers beside them on slices that the file leaves free.
 
 The divider release flops (``clocks.left_release.hold_state`` and
 ``clocks.right_release.hold_state``) drive their CLKDIVF resets with no LUT
@@ -290,7 +324,10 @@ placement file the pre-place script fixes each flop on the free slice nearest
 its divider's tile (X0/Y46 on the left, X126/Y46 on the right, set by the edge
 clock banks of the link and DAC pins) before anything else is placed. With
 the file the flops follow the shell placement, and the pre-route step only
-reports their distance.
+reports their distance. The same flop also held the domain resets of its side
+until run 21, where the dpd reset hold 57 columns away took 5.30 ns against
+its 5.08 ns bound. The reset holds now take ``hold_replica`` at the end of a
+synchronizer chain of its own, which the placer can put beside them.
 
 Results
 -------

@@ -13,15 +13,16 @@ FILL_LIMIT = 0.9
 # of kind "shell" hold the shell's fabric cells in the reference run only
 # (SHELL_REGIONS=yes); the variants take the shell from its placement file. A
 # row of kind "beside" names flip-flops that go to the free slice nearest its
-# first corner before placement, instead of a region: the divider release
-# flops beside their CLKDIVF, whose site follows from the pins' banks. They
-# are fixed in every run that has no shell placement file, which fixes them
-# itself.
+# first corner before placement, instead of a region. Where a shell placement
+# file is given, its own cells follow the file and the row fixes the others.
+# The reference run places the shell netlist alone (SHELL_ONLY=yes), so rows
+# that name only core cells are left out there.
 regions = []
 beside = []
 regions_path = os.environ.get("FLOORPLAN_REGIONS", "")
 shell_regions = os.environ.get("SHELL_REGIONS", "") == "yes"
-has_shell_placement = bool(os.environ.get("SHELL_PLACEMENT", ""))
+shell_only = os.environ.get("SHELL_ONLY", "") == "yes"
+shell_placement = os.environ.get("SHELL_PLACEMENT", "")
 if regions_path:
     with open(regions_path) as handle:
         for row in handle:
@@ -29,8 +30,7 @@ if regions_path:
                 continue
             name, kind, x0, y0, x1, y1, prefixes = row.rstrip("\n").split("\t")
             if kind == "beside":
-                if not has_shell_placement:
-                    beside.append((name, int(x0), int(y0), prefixes.split()))
+                beside.append((name, int(x0), int(y0), prefixes.split()))
             elif kind == "core" or (kind == "shell" and shell_regions):
                 regions.append((name, int(x0), int(y0), int(x1), int(y1), prefixes.split()))
             elif kind != "shell":
@@ -63,22 +63,26 @@ for bel in ctx.getBels():
 for name, x0, y0, x1, y1, _ in regions:
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
+reference = {}
+if shell_placement:
+    from shell_check import is_shell, read_placement, shell_prefixes  # noqa: E402
+
+    reference = read_placement(shell_placement, need_routed=False)
+
 # cells fixed beside a primitive or beside each other, each on FF0 of the free
 # slice nearest the given tile. A row names flip-flops of one clock, and a
 # tile takes the flip-flops of one row's clock only, because the global
 # router could not bring a second clock into a tile (Floorplan, Marker
 # samplers). A flip-flop fed through DI takes the LUT that feeds it to K0 of
 # its slice, since the placer leaves the free cell of such a pair unplaced.
-# A row that names no flip-flop, mixes clocks or names a flip-flop fed by a
-# carry cell stops the run.
+# A row that names no flip-flop (outside the shell-only run), mixes clocks or
+# names a flip-flop fed by a carry cell stops the run.
 pinned = set()
 if beside:
     slices = {}
     for bel in ctx.getBels():
         if str(ctx.getBelType(bel)) in ("TRELLIS_FF", "TRELLIS_COMB", "TRELLIS_RAMW"):
             slices.setdefault(str(bel).rsplit(".", 1)[0], []).append(bel)
-    taken = set()
-    tile_clock = {}
 
     def clock_net(cell):
         port = cell.ports["CLK"] if "CLK" in cell.ports else None
@@ -91,12 +95,30 @@ if beside:
         driver = port.net.driver.cell
         return driver if str(driver.type) == "TRELLIS_COMB" else None
 
+    taken = set()
+    tile_clock = {}
+    by_canonical = {canonical: name for name, canonical in names.items()}
+    for canonical, (kind, bel) in reference.items():
+        if kind in ("TRELLIS_FF", "TRELLIS_COMB", "TRELLIS_RAMW"):
+            taken.add(bel.rsplit(".", 1)[0])
+        if kind == "TRELLIS_FF" and canonical in by_canonical:
+            tile_clock[bel.rsplit("/", 1)[0]] = clock_net(ctx.cells[by_canonical[canonical]])
+
     for name, x, y, prefixes in beside:
         # the binding's iterators work in plain loops only, not in comprehensions
-        flops = []
+        flops, held = [], 0
         for item in ctx.cells:
             if str(item.second.type) == "TRELLIS_FF" and names[item.first].startswith(tuple(prefixes)):
-                flops.append(item.first)
+                if names[item.first] in reference:
+                    held += 1
+                else:
+                    flops.append(item.first)
+        if not flops and held:
+            print(f"floorplan: beside row {name}: its {held} flip-flops follow the shell placement")
+            continue
+        if not flops and shell_only:
+            print(f"floorplan: beside row {name}: no flip-flop in the shell netlist")
+            continue
         if not flops:
             raise SystemExit(f"floorplan: beside row {name} names no flip-flop")
         clocks = sorted({clock_net(ctx.cells[flop]) for flop in flops})
@@ -159,11 +181,7 @@ if full:
     raise SystemExit("floorplan: regions over {:.0%} full: {}".format(FILL_LIMIT, ", ".join(full)))
 
 # shell cells go to the BELs of the reference run, the same in both variants
-shell_placement = os.environ.get("SHELL_PLACEMENT", "")
 if shell_placement:
-    from shell_check import is_shell, read_placement, shell_prefixes  # noqa: E402
-
-    reference = read_placement(shell_placement, need_routed=False)
     actual = {canonical: name for name, canonical in names.items()}
     problems = []
     moves = []

@@ -108,7 +108,8 @@ $(1)/exit: $(1)/pnr.key
 	rm -rf $(1)/exit $(1)/design.config $(1)/report.json $(1)/placement.tsv $(1)/pack.exit $(1)/design.bit \
 	  $(1)/placed.png $(1)/nextpnr.out $(1)/heat
 	mkdir -p $(1)/heat
-	PLACEMENT_TSV=$(1)/placement.tsv SHELL_PLACEMENT=$(wildcard $(6)) $(if $(7),FLOORPLAN_REGIONS=$(7)) $(if $(5),SHELL_REGIONS=yes) \
+	PLACEMENT_TSV=$(1)/placement.tsv SHELL_PLACEMENT=$(wildcard $(6)) $(if $(7),FLOORPLAN_REGIONS=$(7)) \
+	  $(if $(5),SHELL_REGIONS=yes SHELL_ONLY=yes) \
 	  timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 $(PNR_FLAGS) --json $(2) --lpf $(PIN_LPF) --lpf $(CLOCK_LPF) --seed $(3) \
 	  --pre-place flow/floorplan.py --pre-route flow/pre_route.py --post-route flow/write_placement.py \
 	  --report $(1)/report.json --detailed-timing-report --textcfg $(1)/design.config \
@@ -131,15 +132,20 @@ endef
 $(foreach v,a b,$(foreach s,$(sort $(SEED) $(RELEASE_SEEDS)),\
   $(eval $(call PNR_RUN,$(FLOW)/$(v)/seed$(s),$(FLOW)/$(v)/synth.json,$(s),$(CROSSINGS),,$(SHELL_PLACEMENT),flow/regions.tsv))))
 
-# reference run for the shell placement: variant B on the committed seed with
-# the shell regions (the static placer legalised B with the shell regions in
-# minutes and did not legalise A within the hour, run record Floorplan). Its
-# full check is shown, but the export waits only for the shell: the run
-# routed, every shell cell placed in its region, and the shell's own paths
-# and the crossings within it inside their bounds.
+# reference run for the shell placement: the shell netlist alone, taken from
+# variant B with every core cell removed, on the committed seed with the shell
+# regions (with the core in the run, the static placer's legaliser did not
+# finish within 105 minutes, run record Routed runs, run 21). Its full check is
+# shown, but the export waits only for the shell: the run routed, every shell
+# cell placed in its region, and the shell's own paths and the crossings
+# within it inside their bounds.
 REFERENCE_VARIANT := b
 REFERENCE_SEED := 1
-$(eval $(call PNR_RUN,$(FLOW)/reference,$(FLOW)/$(REFERENCE_VARIANT)/synth.json,$(REFERENCE_SEED),$(CROSSINGS),yes,,flow/regions.tsv))
+$(FLOW)/reference/shell_only.json: $(FLOW)/$(REFERENCE_VARIANT)/synth.json flow/shell_netlist.py flow/shell_check.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/shell_netlist.py $< --output $@
+
+$(eval $(call PNR_RUN,$(FLOW)/reference,$(FLOW)/reference/shell_only.json,$(REFERENCE_SEED),$(CROSSINGS),yes,,flow/regions.tsv))
 
 shell-reference: $(FLOW)/reference/status
 	@cat $(FLOW)/reference/summary.txt
