@@ -359,20 +359,31 @@ for key in sorted(groups):
 if outside:
     raise SystemExit(f"floorplan: {len(outside)} fixed multipliers outside their DSP blocks, first: " + "; ".join(outside[:5]))
 
+# In the shell-only run the few shell multipliers have no core around them,
+# and the static placer left a fifth of them overlapping after 3,000
+# iterations, so each is fixed on a site of its range in name order, from the
+# end of the row at which its range sits.
 report = []
 for key in sorted(groups):
     dsp_row, clock = key
     x0, x1 = ranges[key]
     region = f"dsp_row{dsp_row}_{x0}"
     ctx.createRectangularRegion(region, x0, dsp_row, x1, dsp_row)
+    sites = sorted((location.x - location.z, location.z, bel) for bel, location in sites_by_name.items()
+                   if location.y == dsp_row and x0 <= location.x - location.z <= x1)
+    if next(iter(groups[key]["sides"])) == "right":
+        sites.sort(key=lambda site: (-site[0], site[1]))
     held = 0
-    for name in groups[key]["cells"]:
+    for name in sorted(groups[key]["cells"], key=lambda name: names[name]):
         if names[name] in fixed:
             continue
         if str(ctx.cells[name].bel) not in ("None", ""):
             raise SystemExit(f"floorplan: multiplier {names[name]} is placed before the floorplan")
-        ctx.constrainCellToRegion(name, region)
+        if shell_only:
+            ctx.cells[name].setAttr("BEL", sites[held][2])
+        else:
+            ctx.constrainCellToRegion(name, region)
         held += 1
-    sites = 4 * len([start for start in blocks[dsp_row] if x0 <= start <= x1])
-    report.append(f"row {dsp_row} columns {x0}-{x1} {clock} {len(groups[key]['cells'])}/{sites} ({held} held)")
+    report.append(f"row {dsp_row} columns {x0}-{x1} {clock} {len(groups[key]['cells'])}/{len(sites)} "
+                  f"({held} {'fixed' if shell_only else 'held'})")
 print("floorplan: multiplier ranges: " + ", ".join(report))
