@@ -423,7 +423,7 @@ and 114 of row 34 lie inside ``dac_upper``.
      - Severity
      - Fix
      - Cover
-     - fixed: chapter, flow notes and known-miss reasons reworded
+     - Status
    * - D7
      - The upper half must hold the interpolators, both CFR passes, the host,
        the link, the clocks and DAC formatters 0 and 1. At the cell counts of
@@ -517,4 +517,158 @@ and 114 of row 34 lie inside ``dac_upper``.
      - D3 and D5 worked again on the new box, the cover of D5 moved to columns
        34 to 103 and rows 50 to 70, and the fix of D1 reworded.
      - Review rows D1, D3 and D5.
+     - open
+
+Release copies, marker rows and the shell-only reference
+--------------------------------------------------------
+
+The changes after run 21 give each stream's comparators and each scale lane
+a copy of the pass threshold, give ``start_power`` two load copies of its own,
+hold the domain resets from a second release flop, fix the marker registers
+and samplers beside the link before placement, and place the shell alone in
+the reference run. The cases were worked with the netlists of both variants
+before and after the change, the eight run 21 placements, the routed timing
+of run 21 A seed 2 (loop_clk register hops of 1.9 ns over 10 to 19 tiles, 3.7
+ns over 30 to 39 and 5.5 to 6.0 ns over 50 to 69 at the median) and the
+floorplan lines of the first run 22 attempt. A first form of the change also
+held pass 2's pulse groups in columns 34 to 103 and rows 72 to 93.
+
+Several cases hold. No carry cell feeds a fixed flop: the ``marker_number``
+flops take ``decided_number`` LUT outputs on M, and ``marker_state`` takes a
+logic LUT on DI, which is fixed on K0 with it. The first run 22 attempt put
+every sampler 1 to 3 tiles from its source register, and their drivers
+(``decided_number``, ``accepted``) sat 4 to 9 tiles away in run 21, where the
+enable arrived at 5.07 to 5.75 ns against 8.14 ns. The one-cycle lag of a
+threshold copy is not seen, because ``threshold_sq`` is written only while
+the pass is idle, at least 40 ticks after the last enabled tick, and an
+enabled tick needs a later bus write and the next frame start before it
+reaches ``power_bank[0]``. The two load copies of ``start_power`` count from
+the same ``in_tick`` and reset as ``load_alloc``. A reset-hold copy left low by
+a stopped clock releases no domain early, because a held divider gives no
+link_clk or dpd_clk edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - R22-1
+     - The first reset-hold copy was an exact twin of ``hold_state``, and
+       synthesis merged the two into one flop named after the copy, so every
+       run of the first run 22 attempt stopped before placement (``beside row
+       left_release names no flip-flop``), and the one flop would still have
+       driven both loads.
+     - high
+     - A copy that synthesis cannot prove equal to ``hold_state`` (R22-2). A
+       CI step that runs the pre-place script's name matching on the
+       netlists would find such a loss within minutes.
+     - Floorplan lines of run 22.
+     - fixed in the RTL; the CI step is not made
+   * - R22-2
+     - A copy fed from ``hold_sync[1]`` shares its source with the fixed
+       ``hold_state`` on a half-cycle path (4.07 ns). In run 21
+       ``hold_sync[1]`` sat 17 tiles from ``hold_state`` and the dpd reset
+       hold LUT 60 tiles away, so a copy beside the LUT makes a 60-tile
+       half-cycle path (about 5.5 ns), and a copy beside ``hold_sync`` keeps
+       the 5.30 ns crossing, which nextpnr does not time.
+     - medium
+     - The copy ends a two-flop synchronizer chain of its own, sampled from
+       the lock without an asynchronous set. It is made on both sides; on the
+       left the crossing took 3.66 ns against 8.13 ns in run 21.
+     - Run 22: marker_clk half-cycle paths and the marker_clk to dpd_clk
+       crossing. Top-level phase and reset cases.
+     - open: run 22 not finished
+   * - R22-3
+     - In the reference run the link region holds every ``clocks.`` cell, so
+       ``clocks.right_release.hold_sync`` stays in columns 2 to 15 while
+       ``hold_state`` is fixed at X124/Y45, at least 119 tiles away. That
+       half-cycle path would take about 7 ns against 4.07 ns, and no shell
+       placement could be exported.
+     - high
+     - Shell region ``right_clocks`` (columns 104 to 124, rows 45 to 47,
+       between the DAC regions) for ``clocks.right_release.`` and
+       ``clocks.dpd_reset.``.
+     - Half-cycle and crossing lines of the reference run.
+     - open: reference run not routed
+   * - R22-4
+     - The pass 2 pulse-group region moved cells that were already in the
+       lower half: on the run 21 placements only 141 to 257 of its 4,547 LUTs
+       (A) and 10 to 122 (B) lay in rows 2 to 45, while 67 to 95 % of the
+       overuse lay in rows 0 to 47 and pass 2's pulse nets held 0.0 to 0.8 %
+       of it. The upper half stays at 67.4 to 68.2 % of its LUTs.
+     - high
+     - The region is dropped. A region for the upper half's relief is chosen
+       by counting the LUTs it takes out of rows 2 to 45 on the run 21
+       placements, for example pass 1's pulse groups (7,368 cells above row
+       50, 5 to 16 % of the overuse by net).
+     - That count, and the overuse in rows 0 to 47 of the next run.
+     - region dropped; D7 open
+   * - R22-5
+     - The box of that region held 5,802 to 6,679 LUTs of other units in run
+       21, mostly the monitors, so with the pulse groups it would be 88 to 95
+       % full, while the pre-place report counts only the region's own cells
+       (39 %).
+     - medium
+     - A box where the placements leave room, with the other units' cells of
+       the box in the pre-place report.
+     - Pre-place report of the next region.
+     - region dropped; report not extended
+   * - R22-6
+     - Registers of the pass that feed a pulse group through logic carry the
+       group's port names and fall inside a pulse-group region: the pulse
+       write replicas (``g_pulse[g].pulse_group.pulse_we``, fed from the
+       address decode, about 10.1 to 11.4 ns to the middle and right of the
+       box against 10.85 ns) and ``side_delayed[0].enable``
+       (``g_pulse[0].pulse_group.enable``, fed from the delay-line RAM read,
+       about 9.1 ns).
+     - high
+     - Any later pulse-group region keeps these flops out, by a register
+       stage in the pass or by exception prefixes in the region row, and the
+       pre-place report lists every region flip-flop fed from outside.
+     - Flow self-test case, and the arrivals at these flops.
+     - open: no pulse-group region in use
+   * - R22-7
+     - Beside rows were read only without a shell placement file, so in a
+       release the core's marker samplers would be placed freely and moved
+       before routing as in run 21 (2.37 and 2.22 ns against 2.03 ns).
+     - high
+     - Beside rows apply in every run. Cells that the file holds follow the
+       file, and the others are fixed on slices the file leaves free, in
+       tiles where it puts no flip-flop of another clock.
+     - Flow self-test cases with a shell placement file. Release runs.
+     - fixed in the flow; variant runs with a shell placement not made
+   * - R22-8
+     - The pre-route step moves each retiming register to the nearest empty
+       slice of a tile without another clock, which in the run 21 A seed 2
+       placement lay 26 to 36 tiles from the fixed samplers. The falling-edge
+       samplers reach their retiming registers on half-cycle paths (4.07 ns),
+       about 2.8 to 3.7 ns at the median and 4.5 to 4.9 ns at the 90th
+       percentile over that distance.
+     - medium
+     - The four retiming registers and the aligned word join the
+       ``marker_dpd`` and ``marker_fast`` rows.
+     - Half-cycle lines of run 22.
+     - open: run 22 not finished
+   * - R22-9
+     - The scale lanes read ``threshold_sq`` directly, over 77 to 107 tiles
+       in run 21, the span of the compare cell that missed (94 tiles, 10.98
+       ns in all).
+     - medium
+     - One threshold copy in each scale lane, by the same idle argument.
+     - loop_clk endpoints of ``pass2.g_scale`` in run 22.
+     - open: run 22 not finished
+   * - R22-10
+     - The threshold copies are made in pass 1 as well (256 flip-flops in
+       the upper half), whose compare paths did not miss. The known miss of
+       ``crossing:marker_clk:dpd_clk`` names the old source and would hide a
+       new miss.
+     - low
+     - The copies stay in both passes, which share one module. The
+       known-miss reason is reworded once run 22 has measured the crossing.
+     - Run 22.
      - open
