@@ -70,7 +70,7 @@ if shell_placement:
     reference = read_placement(shell_placement, need_routed=False)
 
 # cells fixed beside a primitive or beside each other, each on FF0 of the free
-# slice nearest the given tile. A row names flip-flops of one clock, and a
+# slice nearest the given tile. The flip-flops a row fixes share one clock, and a
 # tile takes the flip-flops of one row's clock only, because the global
 # router could not bring a second clock into a tile (Floorplan, Marker
 # samplers). A flip-flop fed through DI takes the LUT that feeds it to K0 of
@@ -96,20 +96,22 @@ if beside:
         return driver if str(driver.type) == "TRELLIS_COMB" else None
 
     taken = set()
-    tile_clock = {}
+    tile_clocks = {}
     by_canonical = {canonical: name for name, canonical in names.items()}
     for canonical, (kind, bel) in reference.items():
         if kind in ("TRELLIS_FF", "TRELLIS_COMB", "TRELLIS_RAMW"):
             taken.add(bel.rsplit(".", 1)[0])
         if kind == "TRELLIS_FF" and canonical in by_canonical:
-            tile_clock[bel.rsplit("/", 1)[0]] = clock_net(ctx.cells[by_canonical[canonical]])
+            tile_clocks.setdefault(bel.rsplit("/", 1)[0], set()).add(clock_net(ctx.cells[by_canonical[canonical]]))
 
     for name, x, y, prefixes in beside:
         # the binding's iterators work in plain loops only, not in comprehensions
+        # a flip-flop whose DI LUT the file holds goes with that LUT
         flops, held = [], 0
         for item in ctx.cells:
             if str(item.second.type) == "TRELLIS_FF" and names[item.first].startswith(tuple(prefixes)):
-                if names[item.first] in reference:
+                lut = di_lut(item.second)
+                if names[item.first] in reference or (lut is not None and names.get(str(lut.name)) in reference):
                     held += 1
                 else:
                     flops.append(item.first)
@@ -129,7 +131,7 @@ if beside:
         free = []
         for site, bels in slices.items():
             tile = site.rsplit("/", 1)[0]
-            if site in taken or tile_clock.get(tile, clock) != clock:
+            if site in taken or not tile_clocks.get(tile, set()) <= {clock}:
                 continue
             if not all(ctx.checkBelAvail(bel) for bel in bels):
                 continue
@@ -145,10 +147,10 @@ if beside:
                 if mode != "LOGIC":
                     raise SystemExit(f"floorplan: {names[flop]} of beside row {name} is fed by a {mode} cell")
                 lut.setAttr("BEL", f"{site}.K0")
-                pinned.add(lut.name)
+                pinned.add(str(lut.name))
             ctx.cells[flop].setAttr("BEL", f"{site}.FF0")
             taken.add(site)
-            tile_clock[site.rsplit("/", 1)[0]] = clock
+            tile_clocks.setdefault(site.rsplit("/", 1)[0], set()).add(clock)
             pinned.add(flop)
             print(f"floorplan: {names[flop]} fixed on {site}.FF0, {distance} tiles from X{x}/Y{y} ({name})"
                   + (", with the LUT that feeds it" if lut is not None else ""))

@@ -492,10 +492,12 @@ def test_floorplan(pintest, work):
     folder = os.path.join(work, "floorplan")
     netlist = os.path.join(pintest, "synth.json")
 
-    def place(name, regions, passes, wanted="floorplan: dac ", shell_regions="", absent=None):
+    def place(name, regions, passes, wanted="floorplan: dac ", shell_regions="", absent=None, variables=None):
         table = os.path.join(folder, f"{name}.tsv")
         write(table, "# region\tkind\tx0\ty0\tx1\ty1\tcells\n" + regions)
-        environment = dict(os.environ, FLOORPLAN_REGIONS=table, SHELL_PLACEMENT="", SHELL_REGIONS=shell_regions)
+        environment = dict(os.environ, FLOORPLAN_REGIONS=table, SHELL_PLACEMENT="", SHELL_REGIONS=shell_regions,
+                           SHELL_ONLY="")
+        environment.update(variables or {})
         command = ["timeout", "600", "nextpnr-ecp5", "--85k", "--package", "CABGA756", "--speed", "8",
                    "--json", netlist, "--lpf", os.path.join(ROOT, "constraints", "seginus_pins.lpf"),
                    "--pre-place", os.path.join("flow", "floorplan.py"), "--placer", "static",
@@ -503,7 +505,10 @@ def test_floorplan(pintest, work):
         result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, env=environment)
         with open(os.path.join(folder, f"{name}.log")) as handle:
             log = result.stdout + result.stderr + handle.read()
-        ok = (result.returncode == 0) == passes and wanted in log and (absent is None or absent not in log)
+        wanted = [wanted] if isinstance(wanted, str) else wanted
+        absent = [] if absent is None else [absent] if isinstance(absent, str) else absent
+        found = all(text in log for text in wanted) and not any(text in log for text in absent)
+        ok = (result.returncode == 0) == passes and found
         results.append(ok)
         print(f"{'ok  ' if ok else 'FAIL'} floorplan: {name} ({'passes' if passes else 'fails'} as expected)"
               if ok else f"FAIL floorplan: {name}: exit {result.returncode}\n{log[-2000:]}")
@@ -529,6 +534,47 @@ def test_floorplan(pintest, work):
           absent="dac_word_TRELLIS_FF_Q_1 fixed on X60/")
     place("beside flip-flop fed through DI takes its LUT", "near\tbeside\t60\t40\t60\t40\tenables\n", True,
           "with the LUT that feeds it")
+    place("shell-only run skips a beside row that names no flip-flop",
+          "none\tbeside\t126\t46\t126\t46\tno_such_cell\nnear\tbeside\t126\t46\t126\t46\tadc_bit\n", True,
+          ("floorplan: beside row none: no flip-flop in the shell netlist",
+           "floorplan: adc_bit_TRELLIS_FF_Q fixed on X124/"), variables={"SHELL_ONLY": "yes"})
+
+    # beside rows against a shell placement, exported with adc_ in the shell
+    whole = pin_regions(folder, "whole", "0\t0\t126\t95")
+    reference = os.path.join(folder, "reference.tsv")
+    exported = run([sys.executable, os.path.join(ROOT, "flow", "shell_check.py"), "export",
+                    os.path.join(pintest, "placement.tsv"), "--variant", "a", "--output", reference, "--regions", whole])
+    if exported.returncode != 0:
+        results.append(False)
+        print(f"FAIL floorplan: no shell placement to place against\n{exported.stdout[-2000:]}")
+        return
+    with open(reference) as handle:
+        rows = handle.read().splitlines()
+    cells = {row.split("\t")[0]: row.split("\t")[1:] for row in rows if not row.startswith("#")}
+    adc_flops = sorted(cell for cell, (kind, _) in cells.items() if cell.startswith("adc_reg") and kind == "TRELLIS_FF")
+
+    def shell_file(name, moved, dropped=()):
+        path = os.path.join(folder, f"{name}.shell.tsv")
+        kept = {cell: (kind, moved.get(cell, bel)) for cell, (kind, bel) in cells.items() if cell not in dropped}
+        write(path, rows[0] + "\n" + "".join(f"{cell}\t{kind}\t{bel}\n" for cell, (kind, bel) in sorted(kept.items())))
+        return path
+
+    place("beside flip-flops all in the shell placement", "near\tbeside\t60\t40\t60\t40\tadc_reg\n", True,
+          f"floorplan: beside row near: its {len(adc_flops)} flip-flops follow the shell placement",
+          absent=" fixed on X", variables={"SHELL_PLACEMENT": shell_file("all", {})})
+
+    # slices A and B take two listed flip-flops and C a listed LUT, so the first of the others goes to D
+    listed = {"adc_reg_TRELLIS_FF_Q": "X60/Y40/SLICEA.FF0", "adc_reg_TRELLIS_FF_Q_1": "X60/Y40/SLICEB.FF0",
+              "left_run_LUT4_D": "X60/Y40/SLICEC.K0"}
+    partial = shell_file("partial", listed, [cell for cell in adc_flops if cell not in listed])
+    place("beside flip-flops beside the slices of the shell placement", "near\tbeside\t60\t40\t60\t40\tadc_reg\n",
+          True, "floorplan: adc_reg_TRELLIS_FF_Q_10 fixed on X60/Y40/SLICED.FF0",
+          absent=("adc_reg_TRELLIS_FF_Q fixed", "adc_reg_TRELLIS_FF_Q_1 fixed", "fixed on X60/Y40/SLICEA",
+                  "fixed on X60/Y40/SLICEB", "fixed on X60/Y40/SLICEC"), variables={"SHELL_PLACEMENT": partial})
+    place("beside flip-flop outside a tile of another clock in the shell placement",
+          "dac\tbeside\t60\t40\t60\t40\tdac_word_TRELLIS_FF_Q_1\n", True,
+          "floorplan: dac_word_TRELLIS_FF_Q_1 fixed on", absent="fixed on X60/Y40/",
+          variables={"SHELL_PLACEMENT": partial})
 
 
 def test_shell_application(pintest, work):
@@ -602,6 +648,72 @@ def test_shell_application(pintest, work):
                    f"exec(open(os.path.join('flow', 'shell_kept.py')).read())\n")
     place("cell off its BEL before routing", doctored("kept", wanted), False, "off their reference BEL",
           pre_route=wrapper)
+
+
+def test_shell_netlist(work):
+    folder = os.path.join(work, "shell_netlist")
+    tool = [sys.executable, os.path.join(ROOT, "flow", "shell_netlist.py")]
+    top_attribute = {"top": "00000000000000000000000000000001"}
+    module = {"ports": {"clk": {"direction": "input", "bits": [2]}},
+              "cells": {"q": {"type": "TRELLIS_FF", "parameters": {}, "connections": {"CLK": [2]}}}}
+    shell = {"clocks": "clocks", "host": "host_port", "link": "link", "observation": "obs_unit",
+             "dpd.dac[0]": "dac_formatter", "dpd.dac[1]": "dac_formatter"}
+    core = {"pass1.x": "LUT4", "loop_q": "TRELLIS_FF"}
+
+    def netlist(name, instances, tops=1):
+        modules = {kind: module for kind in ("clocks", "host_port", "link", "obs_unit", "dac_formatter")}
+        cells = {cell: {"type": kind, "parameters": {}, "connections": {}} for cell, kind in instances.items()}
+        modules["seginus_top"] = {"attributes": top_attribute if tops else {}, "cells": cells}
+        if tops == 2:
+            modules["spare_top"] = {"attributes": top_attribute, "cells": {}}
+        path = os.path.join(folder, f"{name}.json")
+        write(path, json.dumps({"modules": modules}))
+        return path
+
+    def top_cells(path):
+        with open(path) as handle:
+            modules = json.load(handle)["modules"]
+        tops = [module for module in modules.values() if module.get("attributes", {}).get("top")]
+        return modules, tops[0]["cells"] if len(tops) == 1 else {}
+
+    def same_shell(name, source, written):
+        try:
+            modules, cells = top_cells(source)
+            kept_modules, kept = top_cells(written)
+            wanted = {cell: value["type"] for cell, value in cells.items() if value["type"] in set(shell.values())}
+            left = sorted(set(kept) - set(wanted))
+            lost = sorted(set(wanted) - set(kept))
+            wrong = [f"{len(left)} other cells left in the top, first {left[:3]}"] if left else []
+            wrong += [f"{len(lost)} shell instances lost, first {lost[:3]}"] if lost else []
+            wrong += [f"shell kinds {sorted(set(wanted.values()))}"] if len(set(wanted.values())) != 5 else []
+            wrong += [f"module {kind} changed" for kind in modules if kind != "seginus_top"
+                      and modules[kind] != kept_modules.get(kind)]
+        except (OSError, ValueError, KeyError) as error:
+            wrong = [str(error)]
+        results.append(not wrong)
+        print(f"{'ok  ' if not wrong else 'FAIL'} shell_netlist: {name}" + (f", not {wrong[:3]}" if wrong else ""))
+
+    whole = netlist("whole", dict(shell, **core))
+    output = os.path.join(folder, "whole_shell.json")
+    expect("shell_netlist: core cells removed", tool + [whole, "--output", output], True,
+           output="shell_netlist: 6 shell instances kept, 2 core cells removed")
+    same_shell("written netlist keeps the shell instances alone", whole, output)
+    no_link = netlist("no_link", dict({cell: kind for cell, kind in shell.items() if kind != "link"}, **core))
+    expect("shell_netlist: top without a link instance", tool + [no_link, "--output", output + "x"], False,
+           output="no instance of link")
+    expect("shell_netlist: netlist without a top module", tool + [netlist("no_top", dict(shell, **core), tops=0),
+                                                                  "--output", output + "x"], False)
+    expect("shell_netlist: netlist with two top modules", tool + [netlist("two_tops", dict(shell, **core), tops=2),
+                                                                  "--output", output + "x"], False)
+
+    variant = os.path.join(ROOT, "build", "flow", "b", "synth.json")
+    if not os.path.exists(variant):
+        print(f"skip shell_netlist: {variant} is not built, so the variant B case was not run")
+        return
+    variant_output = os.path.join(folder, "b_shell.json")
+    expect("shell_netlist: variant B", tool + [variant, "--output", variant_output], True,
+           output=" shell instances kept, ")
+    same_shell("variant B keeps the shell instances alone", variant, variant_output)
 
 
 def test_dsp_ranges(work):
@@ -948,6 +1060,7 @@ def main():
     test_packcheck(args.pintest, args.work)
     test_floorplan(args.pintest, args.work)
     test_shell_application(args.pintest, args.work)
+    test_shell_netlist(args.work)
     test_dsp_ranges(args.work)
     test_pinplan(args.work)
     test_inputkey(args.work)
