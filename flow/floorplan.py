@@ -63,6 +63,20 @@ for bel in ctx.getBels():
 for name, x0, y0, x1, y1, _ in regions:
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
+
+def clock_net(cell):
+    port = cell.ports["CLK"] if "CLK" in cell.ports else None
+    return str(port.net.name) if port is not None and port.net is not None else ""
+
+
+def di_lut(cell):
+    port = cell.ports["DI"] if "DI" in cell.ports else None
+    if port is None or port.net is None or port.net.driver.cell is None:
+        return None
+    driver = port.net.driver.cell
+    return driver if str(driver.type) == "TRELLIS_COMB" else None
+
+
 reference = {}
 if shell_placement:
     from shell_check import is_shell, read_placement, shell_prefixes  # noqa: E402
@@ -83,17 +97,6 @@ if beside:
     for bel in ctx.getBels():
         if str(ctx.getBelType(bel)) in ("TRELLIS_FF", "TRELLIS_COMB", "TRELLIS_RAMW"):
             slices.setdefault(str(bel).rsplit(".", 1)[0], []).append(bel)
-
-    def clock_net(cell):
-        port = cell.ports["CLK"] if "CLK" in cell.ports else None
-        return str(port.net.name) if port is not None and port.net is not None else ""
-
-    def di_lut(cell):
-        port = cell.ports["DI"] if "DI" in cell.ports else None
-        if port is None or port.net is None or port.net.driver.cell is None:
-            return None
-        driver = port.net.driver.cell
-        return driver if str(driver.type) == "TRELLIS_COMB" else None
 
     taken = set()
     tile_clocks = {}
@@ -155,11 +158,63 @@ if beside:
             print(f"floorplan: {names[flop]} fixed on {site}.FF0, {distance} tiles from X{x}/Y{y} ({name})"
                   + (", with the LUT that feeds it" if lut is not None else ""))
 
+# A flip-flop fed through DI shares its slice with its LUT, and the cells of
+# a carry chain sit in a row of slices, so each such group takes one region,
+# the one that most of its cells name, a flip-flop counting twice. A LUT named in the link region feeding
+# a flip-flop in right_clocks left the legalisers of the shell-only run
+# searching without end.
+chosen = {}
+for item in ctx.cells:
+    chosen[item.first] = region_of(names[item.first])
+
+group_of = {}
+
+
+def find(name):
+    while group_of.get(name, name) != name:
+        name = group_of[name]
+    return name
+
+
+def join(first, second):
+    first, second = find(first), find(second)
+    if first != second:
+        group_of[max(first, second)] = min(first, second)
+
+
+for item in ctx.cells:
+    cell = item.second
+    if str(cell.type) == "TRELLIS_FF":
+        lut = di_lut(cell)
+        if lut is not None:
+            join(item.first, str(lut.name))
+    elif str(cell.type) == "TRELLIS_COMB" and "FCO" in cell.ports and cell.ports["FCO"].net is not None:
+        for user in cell.ports["FCO"].net.users:
+            if str(user.port) == "FCI":
+                join(item.first, str(user.cell.name))
+members = {}
+for name in group_of:
+    members.setdefault(find(name), []).append(name)
+for root, group in members.items():
+    group.append(root)
+    votes = {}
+    for name in group:
+        if chosen[name] is not None:
+            weight = 2 if str(ctx.cells[name].type) == "TRELLIS_FF" else 1
+            votes[chosen[name][0]] = votes.get(chosen[name][0], 0) + weight
+    if len(votes) == 1 and len([name for name in group if chosen[name] is None]) == 0:
+        continue
+    if votes:
+        winner = max(sorted(votes), key=lambda region_name: votes[region_name])
+        region = next(region for region in regions if region[0] == winner)
+        for name in group:
+            chosen[name] = region
+
 # constrain cells
 demand = {region[0]: {} for region in regions}
 for item in ctx.cells:
     cell = item.second
-    region = region_of(names[item.first])
+    region = chosen[item.first]
     if region is None or str(cell.type) == "MULT18X18D" or item.first in pinned:
         continue
     ctx.constrainCellToRegion(item.first, region[0])
