@@ -46,9 +46,17 @@ Shell regions
 -------------
 
 A region holds every cell whose hierarchical name starts with one of its
-prefixes. The pins, their IOLOGIC and the clock buffers are placed by the pin
-constraints and the clock network and need no region. Regions do not keep
-other cells out, so the core uses the sites that the shell leaves free.
+prefixes (the longest prefix wins). A flip-flop fed through DI shares its
+slice with the LUT that feeds it, and the cells of a carry chain sit in one
+row of slices, so each such group takes the region that most of its cells
+name, a flip-flop counting twice. Synthesis names such a LUT after its own
+output, which can fall under another prefix (``clocks.right_lock_LUT4_D``
+feeds a flip-flop of ``clocks.right_release.``), and a pair split over two
+regions has no legal placement: the heap placer stops on it, and the static
+placer's strict legaliser searched for one without end in the reference runs
+of runs 19 to 21. The pins, their IOLOGIC and the clock buffers are placed by
+the pin constraints and the clock network and need no region. Regions do not
+keep other cells out, so the core uses the sites that the shell leaves free.
 
 ============= ================ ============================ =======================
 Region        Tiles (X, Y)     Cells                        Sized by

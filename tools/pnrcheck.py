@@ -506,8 +506,13 @@ class ShellCells:
 
 
 def check_shell_cells(cells, report):
-    """Every shell cell placed, and every shell cell of the fabric inside its own region."""
-    counts, unplaced, outside = {}, [], []
+    """Every shell cell placed, and every shell cell of the fabric inside its own region.
+
+    Multipliers are held to their DSP ranges instead, and a LUT may sit in the
+    region of the cell that shares its slice, as the pre-place script puts a
+    LUT with the flip-flop that it feeds through DI."""
+    counts, unplaced, outside, strays = {}, [], [], []
+    inside_slices = set()
     for name, (kind, bel) in sorted(cells.cells.items()):
         if not shell_check.is_shell(name, cells.prefixes, kind):
             continue
@@ -517,18 +522,27 @@ def check_shell_cells(cells, report):
             unplaced.append(name)
             continue
         region = shell_check.region_of(name, cells.regions)
-        if kind not in shell_check.FABRIC_KINDS or region is None or region[1] != "shell":
+        if kind not in shell_check.FABRIC_KINDS or kind == "MULT18X18D" or region is None or region[1] != "shell":
             continue
         x0, y0, x1, y1 = region[2:6]
-        if not (x0 <= tile[0] <= x1 and y0 <= tile[1] <= y1):
-            outside.append(f"{name} on {bel}, outside {region[0]}")
+        if x0 <= tile[0] <= x1 and y0 <= tile[1] <= y1:
+            inside_slices.add(bel.rsplit(".", 1)[0])
+        else:
+            strays.append((name, kind, bel, region[0]))
+    paired = 0
+    for name, kind, bel, region_name in strays:
+        if kind == "TRELLIS_COMB" and bel.rsplit(".", 1)[0] in inside_slices:
+            paired += 1
+        else:
+            outside.append(f"{name} on {bel}, outside {region_name}")
     if unplaced:
         report.fail("shell", f"{len(unplaced)} shell cells are not placed, first {unplaced[:3]}")
     if outside:
         report.fail("shell", f"{len(outside)} shell cells are outside their region, first {outside[:3]}")
     report.say("Shell cells")
     report.say(", ".join(f"{count} {kind}" for kind, count in sorted(counts.items())))
-    report.say(f"{len(unplaced)} not placed, {len(outside)} outside their region")
+    report.say(f"{len(unplaced)} not placed, {len(outside)} outside their region, "
+               f"{paired} LUTs in the region of their slice")
     report.say()
 
 
