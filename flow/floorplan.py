@@ -69,6 +69,14 @@ def clock_net(cell):
     return str(port.net.name) if port is not None and port.net is not None else ""
 
 
+def control(cell):
+    # every flip-flop of a tile shares its clock and reset nets and their inversion
+    lsr = cell.ports["LSR"] if "LSR" in cell.ports else None
+    lsr_net = str(lsr.net.name) if lsr is not None and lsr.net is not None else ""
+    inversions = tuple(str(cell.params[name]) if name in cell.params else "" for name in ("CLKMUX", "LSRMUX"))
+    return (clock_net(cell), lsr_net) + inversions
+
+
 def di_lut(cell):
     port = cell.ports["DI"] if "DI" in cell.ports else None
     if port is None or port.net is None or port.net.driver.cell is None:
@@ -84,10 +92,9 @@ if shell_placement:
     reference = read_placement(shell_placement, need_routed=False)
 
 # cells fixed beside a primitive or beside each other, each on FF0 of the free
-# slice nearest the given tile. The flip-flops a row fixes share one clock, and a
-# tile takes the flip-flops of one row's clock only, because the global
-# router could not bring a second clock into a tile (Floorplan, Marker
-# samplers). A flip-flop fed through DI takes the LUT that feeds it to K0 of
+# slice nearest the given tile. The flip-flops a row fixes share one clock
+# net, and a tile takes flip-flops of one clock and reset, each with one
+# inversion, as nextpnr's placement check requires. A flip-flop fed through DI takes the LUT that feeds it to K0 of
 # its slice, since the placer leaves the free cell of such a pair unplaced.
 # A row that names no flip-flop (outside the shell-only run), mixes clocks or
 # names a flip-flop fed by a carry cell stops the run.
@@ -105,7 +112,7 @@ if beside:
         if kind in ("TRELLIS_FF", "TRELLIS_COMB", "TRELLIS_RAMW"):
             taken.add(bel.rsplit(".", 1)[0])
         if kind == "TRELLIS_FF" and canonical in by_canonical:
-            tile_clocks.setdefault(bel.rsplit("/", 1)[0], set()).add(clock_net(ctx.cells[by_canonical[canonical]]))
+            tile_clocks.setdefault(bel.rsplit("/", 1)[0], set()).add(control(ctx.cells[by_canonical[canonical]]))
 
     for name, x, y, prefixes in beside:
         # the binding's iterators work in plain loops only, not in comprehensions
@@ -130,20 +137,20 @@ if beside:
         if len(clocks) != 1:
             raise SystemExit(f"floorplan: beside row {name} names flip-flops of {len(clocks)} clocks: "
                              + ", ".join(clocks))
-        clock = clocks[0]
-        free = []
-        for site, bels in slices.items():
-            tile = site.rsplit("/", 1)[0]
-            if site in taken or not tile_clocks.get(tile, set()) <= {clock}:
-                continue
-            if not all(ctx.checkBelAvail(bel) for bel in bels):
-                continue
-            tx, ty = (int(part[1:]) for part in site.split("/")[:2])
-            free.append((abs(tx - x) + abs(ty - y), site))
-        free.sort()
-        if len(free) < len(flops):
-            raise SystemExit(f"floorplan: beside row {name} finds {len(free)} free slices for {len(flops)} flip-flops")
-        for flop, (distance, site) in zip(sorted(flops), free):
+        for flop in sorted(flops):
+            key = control(ctx.cells[flop])
+            free = []
+            for site, bels in slices.items():
+                tile = site.rsplit("/", 1)[0]
+                if site in taken or not tile_clocks.get(tile, set()) <= {key}:
+                    continue
+                if not all(ctx.checkBelAvail(bel) for bel in bels):
+                    continue
+                tx, ty = (int(part[1:]) for part in site.split("/")[:2])
+                free.append((abs(tx - x) + abs(ty - y), site))
+            if not free:
+                raise SystemExit(f"floorplan: beside row {name} finds no free slice for {names[flop]}")
+            distance, site = min(free)
             lut = di_lut(ctx.cells[flop])
             if lut is not None:
                 mode = str(lut.params["MODE"]) if "MODE" in lut.params else "LOGIC"
@@ -153,7 +160,7 @@ if beside:
                 pinned.add(str(lut.name))
             ctx.cells[flop].setAttr("BEL", f"{site}.FF0")
             taken.add(site)
-            tile_clocks.setdefault(site.rsplit("/", 1)[0], set()).add(clock)
+            tile_clocks.setdefault(site.rsplit("/", 1)[0], set()).add(key)
             pinned.add(flop)
             print(f"floorplan: {names[flop]} fixed on {site}.FF0, {distance} tiles from X{x}/Y{y} ({name})"
                   + (", with the LUT that feeds it" if lut is not None else ""))
@@ -429,7 +436,7 @@ for key in sorted(groups):
     sites = sorted((location.x - location.z, location.z, bel) for bel, location in sites_by_name.items()
                    if location.y == dsp_row and x0 <= location.x - location.z <= x1)
     if next(iter(groups[key]["sides"])) == "right":
-        sites.sort(key=lambda site: (-site[0], site[1]))
+        sites.sort(key=lambda site: (-site[0], -site[1]))
     held = 0
     for name in sorted(groups[key]["cells"], key=lambda name: names[name]):
         if names[name] in fixed:

@@ -89,7 +89,8 @@ class Context:
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("case", help="JSON: units (prefix, clock, count) and optional fixed BELs (name to BEL)")
+    parser.add_argument("case", help="JSON: units (prefix, clock, count), optional fixed BELs (name to BEL) and "
+                                      "shell_only (true for the shell-only run)")
     parser.add_argument("--work", required=True, help="folder for the shell placement of the case")
     args = parser.parse_args()
     with open(args.case) as handle:
@@ -109,6 +110,7 @@ def main():
 
     os.environ["FLOORPLAN_REGIONS"] = ""
     os.environ["SHELL_PLACEMENT"] = shell_placement
+    os.environ["SHELL_ONLY"] = "yes" if case.get("shell_only") else ""
     os.chdir(ROOT)
     with open(os.path.join("flow", "floorplan.py")) as handle:
         script = handle.read()
@@ -121,6 +123,9 @@ def main():
     held = sum(cell.region is not None for cell in context.cells.values())
     fixed = sum("BEL" in cell.attrs for cell in context.cells.values())
     print(f"stub: {held} multipliers held to a range, {fixed} fixed, {len(context.regions)} ranges")
+    for cell in sorted(context.cells.values(), key=lambda cell: cell.name):
+        if "BEL" in cell.attrs:
+            print(f"stub: {cell.name} on {cell.attrs['BEL']}")
     return 0
 
 

@@ -492,26 +492,48 @@ def test_floorplan(pintest, work):
     folder = os.path.join(work, "floorplan")
     netlist = os.path.join(pintest, "synth.json")
 
-    def place(name, regions, passes, wanted="floorplan: dac ", shell_regions="", absent=None, variables=None):
+    def place(name, regions, passes, wanted="floorplan: dac ", shell_regions="", absent=None, variables=None,
+              placed=None):
         table = os.path.join(folder, f"{name}.tsv")
         write(table, "# region\tkind\tx0\ty0\tx1\ty1\tcells\n" + regions)
+        placement = os.path.join(folder, f"{name}.placement.tsv")
         environment = dict(os.environ, FLOORPLAN_REGIONS=table, SHELL_PLACEMENT="", SHELL_REGIONS=shell_regions,
-                           SHELL_ONLY="")
+                           SHELL_ONLY="", PLACEMENT_TSV=placement)
         environment.update(variables or {})
         command = ["timeout", "600", "nextpnr-ecp5", "--85k", "--package", "CABGA756", "--speed", "8",
                    "--json", netlist, "--lpf", os.path.join(ROOT, "constraints", "seginus_pins.lpf"),
                    "--pre-place", os.path.join("flow", "floorplan.py"), "--placer", "static",
                    "-l", os.path.join(folder, f"{name}.log"), "-q"]
+        if placed:
+            command += ["--post-route", os.path.join("flow", "write_placement.py")]
+            if os.path.exists(placement):
+                os.remove(placement)
         result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, env=environment)
         with open(os.path.join(folder, f"{name}.log")) as handle:
             log = result.stdout + result.stderr + handle.read()
         wanted = [wanted] if isinstance(wanted, str) else wanted
         absent = [] if absent is None else [absent] if isinstance(absent, str) else absent
         found = all(text in log for text in wanted) and not any(text in log for text in absent)
-        ok = (result.returncode == 0) == passes and found
+
+        # an ERROR line fails the run even when nextpnr exits 0
+        errors = [line for line in log.splitlines() if line.startswith("ERROR:")]
+        ok = (result.returncode == 0 and not errors) == passes and found
+
+        misplaced = []
+        if placed:
+            bels = {}
+            if os.path.exists(placement):
+                with open(placement) as handle:
+                    bels = {row.split("\t")[0]: row.rstrip("\n").split("\t")[2] for row in handle
+                            if not row.startswith("#")}
+            misplaced = [f"{cell} on {bels.get(cell)}, not {site}" for cell, site in sorted(placed.items())
+                         if not str(bels.get(cell)).startswith(site)]
+            ok = ok and not misplaced
         results.append(ok)
+        problems = [f"exit {result.returncode}"] + errors[:1] + [f"no '{text}'" for text in wanted if text not in log]
+        problems += [f"'{text}' seen" for text in absent if text in log] + misplaced
         print(f"{'ok  ' if ok else 'FAIL'} floorplan: {name} ({'passes' if passes else 'fails'} as expected)"
-              if ok else f"FAIL floorplan: {name}: exit {result.returncode}\n{log[-2000:]}")
+              if ok else f"FAIL floorplan: {name}: {', '.join(problems)}\n{log[-2000:]}")
 
     place("roomy region", "dac\tcore\t60\t30\t90\t60\tdac_word\n", True)
     place("region too small for its cells", "dac\tcore\t60\t40\t60\t40\tdac_word\n", False)
@@ -553,9 +575,10 @@ def test_floorplan(pintest, work):
     cells = {row.split("\t")[0]: row.split("\t")[1:] for row in rows if not row.startswith("#")}
     adc_flops = sorted(cell for cell, (kind, _) in cells.items() if cell.startswith("adc_reg") and kind == "TRELLIS_FF")
 
-    def shell_file(name, moved, dropped=()):
+    def shell_file(name, moved, dropped=(), added=None):
         path = os.path.join(folder, f"{name}.shell.tsv")
         kept = {cell: (kind, moved.get(cell, bel)) for cell, (kind, bel) in cells.items() if cell not in dropped}
+        kept.update(added or {})
         write(path, rows[0] + "\n" + "".join(f"{cell}\t{kind}\t{bel}\n" for cell, (kind, bel) in sorted(kept.items())))
         return path
 
@@ -575,6 +598,22 @@ def test_floorplan(pintest, work):
           "dac\tbeside\t60\t40\t60\t40\tdac_word_TRELLIS_FF_Q_1\n", True,
           "floorplan: dac_word_TRELLIS_FF_Q_1 fixed on", absent="fixed on X60/Y40/",
           variables={"SHELL_PLACEMENT": partial})
+
+    # the file's two clocks in tile X60/Y40 keep the row's flip-flop out of it. nextpnr allows one clock
+    # per tile, so the file itself fails the validity check there and the run is expected to fail.
+    mixed = shell_file("mixed", {"adc_reg_TRELLIS_FF_Q": "X60/Y40/SLICEA.FF0"},
+                       added={"dac_word_TRELLIS_FF_Q_2": ("TRELLIS_FF", "X60/Y40/SLICEB.FF0")})
+    place("beside flip-flop outside a tile of two clocks in the shell placement",
+          "dac\tbeside\t60\t40\t60\t40\tdac_word_TRELLIS_FF_Q_1\n", False,
+          ("floorplan: dac_word_TRELLIS_FF_Q_1 fixed on", "post-placement validity check failed for Bel 'X60/Y40/"),
+          absent="dac_word_TRELLIS_FF_Q_1 fixed on X60/Y40/", variables={"SHELL_PLACEMENT": mixed})
+
+    # the LUT on enables_TRELLIS_FF_Q_1's DI is listed, so the flip-flop goes with it
+    feeding = shell_file("feeding", {}, added={"spi_miso_LUT4_B_Z_LUT4_Z_5": ("TRELLIS_COMB", "X60/Y40/SLICEA.K0")})
+    place("beside flip-flop whose DI LUT the shell placement holds", "near\tbeside\t60\t40\t60\t40\tenables\n",
+          True, "floorplan: enables_TRELLIS_FF_Q fixed on",
+          absent=("enables_TRELLIS_FF_Q_1 fixed on", "fixed on X60/Y40/SLICEA"),
+          variables={"SHELL_PLACEMENT": feeding}, placed={"enables_TRELLIS_FF_Q_1": "X60/Y40/SLICEA."})
 
 
 def test_shell_application(pintest, work):
@@ -758,6 +797,40 @@ def test_dsp_ranges(work):
          moved={"observation.multiplier_7": "X31/Y34/MULT18_0"}, output="outside their DSP blocks")
     case("fixed formatter multiplier in another row", False,
          moved={"dpd.dac[0].multiplier_0": "X96/Y10/MULT18_0"}, output="outside their DSP blocks")
+
+    # observation at the left end of row 34, formatters 2 and 3 at the right end of row 58
+    small = [["observation.", "adc_clk", 11], ["dpd.dac[2].", "dpd_clk", 3], ["dpd.dac[3].", "dpd_clk", 3]]
+    ordered = sorted(f"observation.multiplier_{index}" for index in range(11))
+    ordered += [f"dpd.dac[{unit}].multiplier_{index}" for unit in (2, 3) for index in range(3)]
+    left = sites(34, [(4, 0), (5, 1), (8, 4), (9, 5), (13, 0), (14, 1), (17, 4), (18, 5), (22, 0), (23, 1), (26, 4)])
+    right = sites(58, [(119, 5), (118, 4), (115, 1), (114, 0), (110, 5), (109, 4)])
+    wanted = dict(zip(ordered, left + right))
+
+    def block(bel):
+        x, y, z = (int(part) for part in re.match(r"X(\d+)/Y(\d+)/MULT18_(\d+)$", bel).groups())
+        return y, x - z
+
+    def placed(name, shell_only, output, wanted, same=str):
+        path = os.path.join(folder, name.replace(" ", "_") + ".json")
+        write(path, json.dumps({"units": small, "shell_only": shell_only}))
+        result = run(stub + [path, "--work", path[:-5]])
+        found = dict(re.findall(r"^stub: (\S+) on (\S+)$", result.stdout, re.M))
+        wrong = [f"exit {result.returncode}"] if result.returncode else []
+        wrong += [f"no '{text}'" for text in output if text not in result.stdout]
+        wrong += [f"{cell} on {found.get(cell)}, not {bel}" for cell, bel in wanted.items()
+                  if cell not in found or same(found[cell]) != same(bel)]
+        wrong += [f"{cell} fixed on {bel}" for cell, bel in found.items() if cell not in wanted]
+        results.append(not wrong)
+        print(f"{'ok  ' if not wrong else 'FAIL'} dsp ranges: {name}" + (f", not {wrong[:4]}" if wrong else ""))
+
+    fixed_report = ("row 34 columns 4-27 adc_clk 11/12 (11 fixed), row 58 columns 4-119 dpd_clk 6/52 (6 fixed)",
+                    "stub: 0 multipliers held to a range, 17 fixed")
+    placed("shell-only run fixes multipliers block by block from the end of their range", True, fixed_report,
+           wanted, block)
+    placed("shell-only run fixes multipliers on the sites of their range in name order", True, fixed_report, wanted)
+    placed("multipliers outside the shell-only run are held, not fixed", False,
+           ("row 34 columns 4-27 adc_clk 11/12 (11 held), row 58 columns 4-119 dpd_clk 6/52 (6 held)",
+            "stub: 17 multipliers held to a range, 0 fixed"), {})
 
 
 # pin plan
