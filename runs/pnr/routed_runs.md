@@ -841,3 +841,83 @@ the `start_power` registers, the marker crossings free
 slices beside the link for the samplers (or the samplers held there before
 placement, as the release flops are), and the dpd reset hold a copy of the
 right release state that is not fixed beside the divider.
+
+## Run 22, first attempt: the release copy merged away
+
+Tree of d720971 (the threshold copies, the `start_power` load copies, a copy
+of the release flop for the reset holds, the marker registers and samplers
+fixed beside the link, pass 2's pulse groups held in the lower half). Every
+run of both variants stopped in the pre-place step:
+
+```
+floorplan: beside row left_release names no flip-flop
+```
+
+Synthesis had merged `hold_state` with its copy into one flop named after the
+copy (`clocks.left_release.hold_replica_TRELLIS_FF_Q`), because the two were
+exact twins. Keep on both did not stop it (a trial of the shell synthesis with
+both flops selected for keep gave the same single flop), nor did storing the
+inverted level. The copy now ends a two-flop synchronizer chain of its own,
+sampled from the lock without an asynchronous set, which synthesis keeps
+apart (Design review, R22-1 and R22-2). The pass 2 pulse-group region was
+dropped on the review's count (R22-4): its cells already lay in the lower half.
+
+## Shell-only reference run
+
+The reference run with the core in it never left the static placer's strict
+legaliser (runs 19 and 21). It now places the shell netlist alone
+(`flow/shell_netlist.py`: variant B's netlist with the 72,348 core cells of
+its top removed, the eight shell instances kept). The first trial (tree of
+b6fa5dd) stalled twice. The static placer's analytical phase left a fifth of
+the 20 shell multipliers overlapping after 3,000 iterations, so in this run
+each shell multiplier is now fixed on a site of its clock's range. Then the
+strict legaliser ran for over 15 minutes on 11,380 cells, and a heap placer
+trial on the same netlist stopped at once with the cause:
+
+```
+ERROR: Unable to find legal placement for cell 'clocks.right_lock_LUT4_D' of type 'TRELLIS_COMB' after 40603567 attempts
+```
+
+That LUT feeds the first flop of the new reset-hold chain through DI, so the
+two must share a slice, but the LUT's name put it in the link region and the
+flop's in the new `right_clocks` region. A LUT and the flip-flop it feeds
+through DI, and the cells of a carry chain, now take one region (Floorplan,
+Shell regions), most likely the cause of the earlier legaliser stalls as
+well. With that (tree of 939eb53), `make shell-reference` placed the shell in
+minutes and routed it at router2 iteration 861, 13 minutes after the start
+of nextpnr, with nine other runs on the machine. Its shell-only check first failed
+on nine cells outside their regions, eight multipliers, which the DSP ranges
+hold outside the regions by design, and the paired LUT. With the check of
+bb4f84f, which skips multipliers and accepts a LUT on a slice whose other
+cell is inside its region, the same run passed and was exported:
+
+```
+Shell cells
+2 CLKDIVF, 12 DCCA, 35 DP16KD, 2 ECLKSYNCB, 2 EHXPLLL, 32 IOLOGIC, 20 MULT18X18D, 9183 TRELLIS_COMB, 3 TRELLIS_ECLKBUF, 8673 TRELLIS_FF, 47 TRELLIS_IO, 10 TRELLIS_RAMW
+0 not placed, 0 outside their region, 1 LUTs in the region of their slice
+marker_clk       right_divider         0.81      0.81      2.03  pass    clocks.right_release.hold_state_TRELLIS_FF_Q -> clocks.right_divider.RST
+18021 shell cells written to flow/shell_placement.tsv
+```
+
+| Clock, MHz | Target | Shell-only reference |
+|---|---|---|
+| link_clk | 122.88 | 151.58 |
+| adc_clk | 122.88 | 169.06 |
+| dpd_clk | 122.88 | 194.40 |
+| loop_clk | 92.16 | 169.87 |
+| host_clk | 61.44 | 105.69 |
+| marker_clk | 122.88 | 543.48 |
+| left_release_clk | 122.88 | 345.54 |
+
+No hold violation. The worst crossing within the shell was the power-on
+level into the dpd reset hold, 6.93 ns against 8.13 ns. The shell's paths to
+and from the core are not timed in this run, since the core is absent. The
+pre-place step of both variants (netlists of b6fa5dd, whose shell is the
+same) fixed all 18,021 cells from the file, moved none of the packer's, and
+fixed 33 core cells beside the shell cells that feed them or that they feed
+through DI.
+
+The placement (picture `shell_reference.png`) fills the link region and the
+host band densely, keeps the observation receiver in the upper two thirds of
+its region, and puts each DAC formatter pair in the inner part of its region
+beside the pins.
