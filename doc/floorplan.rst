@@ -160,8 +160,9 @@ of the routed runs of both variants with the file and with each other.
 These steps were run on the pin test design, with its host, link and ADC logic
 taken as the shell. A run whose placement swaps two DCCAs and moves a LUT and
 flip-flop pair to another slice ends routed with each of them on the given
-BEL. The reference run of the full design has not routed (run record Routed
-runs, run 19).
+BEL. The shell-only reference run routed on seed 1, and its export fixes
+18,021 cells in both variants (run record Routed runs, Shell-only reference
+run).
 
 The shell netlist is the same in both variants because it is synthesized once
 as its own netlist (see the Implementation flow). When the whole design was
@@ -354,9 +355,11 @@ the eight variant runs routed (A seed 2, after 2 hours 40 minutes), and on it
 dpd_clk reached 139.33 MHz with the release control region, against 90.11 MHz
 without it in run 18. The reference run with the shell
 regions and the core region did not leave the static placer's legaliser
-within 105 minutes. The shell placement file therefore does not exist, the
-variant runs place the shell freely, and the shell placement check has not
-been run on routed variants.
+within 105 minutes, because a LUT and the flip-flop it feeds through DI were
+named into two regions. With pairs kept in one region, the shell netlist
+alone placed in minutes and routed, every shell clock met its target, and its
+placement is in ``flow/shell_placement.tsv``. Until run 23 the variant runs
+placed the shell freely.
 
 The EBR rows taken by each unit, from the placements of run 21 (rows in data
 order, shell placed freely, seed 1) and of the earlier order:
