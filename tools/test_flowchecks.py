@@ -534,6 +534,7 @@ def test_floorplan(pintest, work):
         problems += [f"'{text}' seen" for text in absent if text in log] + misplaced
         print(f"{'ok  ' if ok else 'FAIL'} floorplan: {name} ({'passes' if passes else 'fails'} as expected)"
               if ok else f"FAIL floorplan: {name}: {', '.join(problems)}\n{log[-2000:]}")
+        return log
 
     place("roomy region", "dac\tcore\t60\t30\t90\t60\tdac_word\n", True)
     place("region too small for its cells", "dac\tcore\t60\t40\t60\t40\tdac_word\n", False)
@@ -554,6 +555,18 @@ def test_floorplan(pintest, work):
           "adc\tbeside\t60\t40\t60\t40\tadc_reg\ndac\tbeside\t60\t40\t60\t40\tdac_word_TRELLIS_FF_Q_1\n", True,
           "floorplan: dac_word_TRELLIS_FF_Q_1 fixed on X61/Y40/SLICEA.FF0",
           absent="dac_word_TRELLIS_FF_Q_1 fixed on X60/")
+
+    # marker_bit and marker_fall differ only in CLKMUX
+    log = place("beside row of both clock edges", "marker\tbeside\t60\t40\t60\t40\tmarker_bit marker_fall\n", True,
+                ("floorplan: marker_bit_TRELLIS_FF_Q fixed on", "floorplan: marker_fall_TRELLIS_FF_Q fixed on"))
+    tiles = {"rising": set(), "falling": set()}
+    for cell, tile in re.findall(r"^floorplan: (marker_\w+) fixed on (X\d+/Y\d+)/SLICE[A-D]\.FF0", log, re.M):
+        tiles["falling" if cell.startswith("marker_fall") else "rising"].add(tile)
+    apart = all(tiles.values()) and not tiles["rising"] & tiles["falling"]
+    results.append(apart)
+    print(f"{'ok  ' if apart else 'FAIL'} floorplan: rising and falling flip-flops of one row in different tiles"
+          + ("" if apart else f", not {tiles}"))
+
     place("beside flip-flop fed through DI takes its LUT", "near\tbeside\t60\t40\t60\t40\tenables\n", True,
           "with the LUT that feeds it")
     place("shell-only run skips a beside row that names no flip-flop",
