@@ -7,6 +7,9 @@ import sys
 
 from shell_check import SHELL_MODULES
 
+LOGIC_OUTPUTS = {"LUT4": ("Z",), "CCU2C": ("S0", "S1"), "PFUMX": ("Z",), "L6MUX21": ("Z",),
+                 "TRELLIS_DPR16X4": ("DO0", "DO1", "DO2", "DO3")}
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -28,13 +31,35 @@ def main():
     missing = sorted(set(SHELL_MODULES) - {cell["type"] for cell in shell.values()})
     if missing:
         sys.exit(f"shell_netlist: no instance of {', '.join(missing)} in {args.netlist}")
-    removed = len(top["cells"]) - len(shell)
-    top["cells"] = shell
+
+    # A core flip-flop fed by a shell LUT shares that LUT's slice, so the
+    # variants fix it beside the LUT. It stays in the shell-only run to hold
+    # its site, which the reference would otherwise give to a shell cell.
+    logic_outputs = set()
+    for name, cell in shell.items():
+        module = design["modules"][cell["type"]]
+        driven = set()
+        for inner in module.get("cells", {}).values():
+            for port in LOGIC_OUTPUTS.get(inner["type"], ()):
+                driven.update(bit for bit in inner["connections"].get(port, []) if isinstance(bit, int))
+        for port, item in module.get("ports", {}).items():
+            if item["direction"] != "output":
+                continue
+            for position, bit in enumerate(item["bits"]):
+                outer = cell["connections"].get(port, [])
+                if bit in driven and position < len(outer) and isinstance(outer[position], int):
+                    logic_outputs.add(outer[position])
+    partners = {name: cell for name, cell in top["cells"].items()
+                if cell["type"] == "TRELLIS_FF" and any(bit in logic_outputs for bit in cell["connections"].get("DI", []))}
+
+    removed = len(top["cells"]) - len(shell) - len(partners)
+    top["cells"] = dict(shell, **partners)
     top.setdefault("attributes", {})["shell_only"] = "00000000000000000000000000000001"
 
     with open(args.output, "w") as handle:
         json.dump(design, handle)
-    print(f"shell_netlist: {len(shell)} shell instances kept, {removed} core cells removed")
+    print(f"shell_netlist: {len(shell)} shell instances kept, {len(partners)} core flip-flops fed by shell logic "
+          f"kept beside them, {removed} core cells removed")
 
 
 if __name__ == "__main__":
