@@ -52,7 +52,7 @@ FLOORPLAN := flow/floorplan.py flow/shell_check.py flow/regions.tsv flow/dsp_row
 SHELL_PLACEMENT := flow/shell_placement.tsv
 TOOL_VERSIONS = $(subst ",,$(shell yosys -V 2>&1; nextpnr-ecp5 --version 2>&1))
 
-.PHONY: synth-a synth-b pack-check-a pack-check-b ebr-check-a ebr-check-b pnr-a pnr-b pack-a pack-b implement-a implement-b ooc lint
+.PHONY: synth-a synth-b pack-check-a pack-check-b ebr-check-a ebr-check-b floorplan-names-a floorplan-names-b pnr-a pnr-b pack-a pack-b implement-a implement-b ooc lint
 .PHONY: lint-verilator lint-slang
 .PHONY: flow-check flow-selftest pintest release release-seeds pictures shell-check shell-reference FORCE
 
@@ -76,6 +76,11 @@ pack-check-a pack-check-b: pack-check-%: $(FLOW)/%/synth.json
 	timeout 600 nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf $(PIN_LPF) --lpf $(CLOCK_LPF) --pack-only \
 	  -l $(FLOW)/$*/pack/pack.log -q > $(FLOW)/$*/pack/nextpnr.out 2>&1; \
 	  $(PYTHON) tools/packcheck.py --log $(FLOW)/$*/pack/pack.log --status $$?
+
+# every prefix of the region and DSP row tables names cells of the netlist,
+# which the pre-place step would find only after packing, or not at all
+floorplan-names-a floorplan-names-b: floorplan-names-%: $(FLOW)/%/synth.json
+	$(PYTHON) tools/floorplan_names.py $< --regions flow/regions.tsv --dsp-rows flow/dsp_rows.tsv
 
 # no register that drives an EBR address, data or enable pin has an
 # asynchronous reset, traced through the logic and the hierarchy

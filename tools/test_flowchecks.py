@@ -846,6 +846,75 @@ def test_dsp_ranges(work):
             "stub: 17 multipliers held to a range, 0 fixed"), {})
 
 
+def test_floorplan_names(work):
+    folder = os.path.join(work, "floorplan_names")
+    tool = [sys.executable, os.path.join(HERE, "floorplan_names.py")]
+    top_attribute = {"top": "00000000000000000000000000000001"}
+
+    def cells(**kinds):
+        return {name: {"type": kind, "parameters": {}, "connections": {}} for name, kind in kinds.items()}
+
+    # dpd holds a flip-flop, a LUT and the engine, two levels down from the top
+    modules = {"seginus_top": {"attributes": top_attribute,
+                               "cells": cells(dpd="dpd_unit", loop_enable="LUT4", loop_state="TRELLIS_FF")},
+               "dpd_unit": {"cells": cells(release_state="TRELLIS_FF", gate="LUT4", engine="engine")},
+               "engine": {"cells": cells(multiplier_0="MULT18X18D", sum="LUT4")}}
+
+    def netlist(name, content):
+        path = os.path.join(folder, f"{name}.json")
+        write(path, json.dumps({"modules": content}))
+        return path
+
+    good = netlist("good", modules)
+    two_tops = netlist("two_tops", dict(modules, spare_top={"attributes": top_attribute, "cells": cells(spare="LUT4")}))
+    no_top = netlist("no_top", dict(modules, seginus_top={"cells": modules["seginus_top"]["cells"]}))
+
+    def row(name, kind, prefixes):
+        return f"{name}\t{kind}\t0\t0\t10\t10\t{prefixes}\n"
+
+    regions = row("dpd", "shell", "dpd.") + row("loop", "core", "loop_ dpd.gate") + \
+        row("release", "beside", "dpd.release_state")
+    dsp_rows = "dpd.\t58\tright\t-\n"
+
+    def check(name, passes, region_rows=regions, dsp_table=dsp_rows, path=good, output=None):
+        stem = os.path.join(folder, name.replace(" ", "_"))
+        write(stem + ".regions.tsv", "# region\tkind\tx0\ty0\tx1\ty1\tcells\n" + region_rows)
+        write(stem + ".dsp_rows.tsv", "# prefix\trow\tside\tblocks\n" + dsp_table)
+        expect(f"floorplan names: {name}", tool + [path, "--regions", stem + ".regions.tsv",
+                                                   "--dsp-rows", stem + ".dsp_rows.tsv"], passes, output=output)
+
+    check("every prefix names its cells", True, output="floorplan names: 0 failures")
+    check("beside row naming only a LUT", False, row("release", "beside", "dpd.gate"), "",
+          output="FAIL beside row release: dpd.gate names no TRELLIS_FF cells")
+    check("region prefix naming nothing", False, regions + row("pass", "core", "pass1."),
+          output="FAIL core row pass: pass1. names no cells")
+    check("DSP row without a multiplier", False, dsp_table=dsp_rows + "loop_\t10\tmiddle\t-\n",
+          output="FAIL DSP row 10 middle: loop_ names no MULT18X18D cells")
+
+    # names joined through two instances
+    check("prefix inside a submodule instance", True, row("engine", "core", "dpd.engine.sum"),
+          "dpd.engine.multiplier_0\t34\tmiddle\t-\n", output="dpd.engine.multiplier_0 names 1 MULT18X18D cells")
+    check("cell named without its instance", False, "", "engine.multiplier_0\t34\tmiddle\t-\n",
+          output="FAIL DSP row 34 middle: engine.multiplier_0")
+
+    # bad input
+    check("two top modules", False, path=two_tops, output="2 top modules")
+    check("no top module", False, path=no_top, output="0 top modules")
+    check("region row without its cells field", False, regions + "pass\tcore\t0\t0\t10\t10\n",
+          output="expected 7 fields")
+    check("DSP row without its count", False, dsp_table=dsp_rows + "pass2.\t34\tmiddle\n", output="expected 4 fields")
+    check("both tables empty", False, "", "", output="no rows")
+    check("netlist absent", False, path=os.path.join(folder, "none.json"), output="No such file")
+
+    variant = os.path.join(ROOT, "build", "flow", "a", "synth.json")
+    if not os.path.exists(variant):
+        print(f"skip floorplan names: {variant} is not built, so the variant A case was not run")
+        return
+    expect("floorplan names: variant A", tool + [variant, "--regions", os.path.join(ROOT, "flow", "regions.tsv"),
+                                                 "--dsp-rows", os.path.join(ROOT, "flow", "dsp_rows.tsv")],
+           True, output="floorplan names: 0 failures")
+
+
 # pin plan
 
 def test_pinplan(work):
@@ -1148,6 +1217,7 @@ def main():
     test_shell_application(args.pintest, args.work)
     test_shell_netlist(args.work)
     test_dsp_ranges(args.work)
+    test_floorplan_names(args.work)
     test_pinplan(args.work)
     test_inputkey(args.work)
     test_faults(args.work)
