@@ -921,3 +921,25 @@ The placement (picture `shell_reference.png`) fills the link region and the
 host band densely, keeps the observation receiver in the upper two thirds of
 its region, and puts each DAC formatter pair in the inner part of its region
 beside the pins.
+
+## Run 23, first attempt: the shell placement collided with DI partners
+
+Tree of 35d6fdf, both variants on seeds 1 and 2 with the shell placement of
+the shell-only reference run. Every run passed the pre-place step (18,021
+shell cells fixed, 33 DI partners fixed beside them) and then aborted in the
+static placer:
+
+```
+terminate called after throwing an instance of 'nextpnr_ecp5::assertion_failure'
+  what():  Assertion failure: ctx->checkBelAvail(bel) (/.in/nextpnr/common/place/placer_static.cc:283)
+```
+
+A scan of the BELs set before placement found seven pairs of cells given one
+site, each a core flip-flop of the link's register pipe
+(`link_unit_cfg_pipe.rdata_replica_*`) fixed beside the shell LUT that feeds
+it through DI, on a flip-flop site that the reference run had given to a
+link register (`link.receiver.number_*`, `link.receiver.hold_*`). In the
+shell-only run the core flip-flop was absent, so its site was free. The
+shell-only netlist now keeps the core flip-flops that shell logic feeds
+through DI (32 in variant B), so the reference holds their sites, and the
+reference run was repeated.
