@@ -409,3 +409,25 @@ and the run was repeated.
 | the same with no exclusion | 96.2 % of 3,532 | 96.7 % of 3,528 |
 
 The netlists are still one dac_eclk cycle (4.07 ns) above the RTL figure.
+
+## Netlist, four-state and coverage runs after the closure copies
+
+The RTL of bb4f84f, which adds the threshold copies of each stream's
+comparators and of each scale lane, the two `start_power` load copies and the
+reset-hold chain of each divider release. Each target was run alone in its
+own checkout, with place and route runs on the rest of the machine. The
+coverage exclusions of `cfr_pass.sv` had been moved to the shifted lines with
+the RTL change, and one was added for the variant B branch of the new
+`start_power` block.
+
+| Run | Variant A | Variant B |
+|---|---|---|
+| `make sim-4state` | `four_state_tb variant A: 9 passed, 0 failed` | `four_state_tb variant B: 9 passed, 0 failed` |
+| `make sim-gate` | `seginus_tb gate variant A: 20 passed, 0 failed` | `seginus_tb gate variant B: 20 passed, 0 failed` |
+| ticks compared, all exact | 7,504 | 7,537 |
+| latency at the pins, netlist | 5,806.695 ns | 4,732.476 ns |
+| `make cov` | 97.3 % (3,417 of 3,512 lines, 41 excluded) | 97.4 % (3,431 of 3,521 lines, 28 excluded) |
+| the same with no exclusion | 96.2 % of 3,553 | 96.7 % of 3,549 |
+
+The netlist latencies are those of the RTL of 9abbff4, so the copies moved no
+sample, and the netlists are still one dac_eclk cycle above the RTL figure.
