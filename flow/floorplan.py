@@ -277,6 +277,7 @@ if shell_placement:
     # when the other is fixed. The partner of a fixed cell is therefore put
     # beside it, whether or not it belongs to the shell.
     fixed = {actual[canonical]: bel for canonical, (_, bel) in reference.items() if canonical in actual}
+    owner = {bel: canonical for canonical, (_, bel) in reference.items()}
     partners = 0
     for item in ctx.cells:
         flop = item.second
@@ -288,10 +289,14 @@ if shell_placement:
             lut = port.second.net.driver.cell
             if str(lut.type) != "TRELLIS_COMB" or (lut.name in fixed) == (flop.name in fixed):
                 continue
-            if lut.name in fixed:
-                flop.setAttr("BEL", fixed[lut.name].replace(".K", ".FF"))
-            else:
-                lut.setAttr("BEL", fixed[flop.name].replace(".FF", ".K"))
+            # the partner's site must be one that the file leaves free
+            partner, site = (flop, fixed[lut.name].replace(".K", ".FF")) if lut.name in fixed \
+                else (lut, fixed[flop.name].replace(".FF", ".K"))
+            if site in owner:
+                problems.append(f"{names[partner.name]}, fed through DI or feeding it, needs {site}, "
+                                f"which the file gives to {owner[site]}")
+                continue
+            partner.setAttr("BEL", site)
             partners += 1
 
     prefixes = shell_prefixes()
