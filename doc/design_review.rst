@@ -672,3 +672,80 @@ link_clk or dpd_clk edge.
        known-miss reason is reworded once run 22 has measured the crossing.
      - Run 22.
      - open
+
+Shell-only reference placement
+------------------------------
+
+The reference run places the shell netlist alone, with the core flip-flops
+that shell logic feeds through DI kept to hold their sites, a shell region
+``right_clocks`` between the DAC regions, a LUT and the flip-flop it feeds
+through DI (and carry chains) held to one region, beside rows applied with
+the shell placement and beside tiles keyed by control set. The cases were
+worked with the reference run of b186b78, the committed
+``flow/shell_placement.tsv``, the netlists of run 23 read by a pre-place
+probe, the run 21 and run 22 placements and the routed delays of run 21 A
+seed 2 (beyond 30 tiles about 0.043 ns a tile plus 1.36 ns, the 90th
+percentile about 0.8 ns higher).
+
+Several cases hold. The revision does not change the reference: the
+shell-only netlist written with another revision placed and routed with every
+one of its 18,055 cells on the same BEL, because the revision enters the shell
+only as constant inputs of the host port. The vote moved one shell cell
+(``clocks.right_lock_LUT4_D``, link region to ``right_clocks``), and the
+export, the pre-place step and the shell-only check agree on it. No carry
+chain spans two regions. The DSP ranges of run 23 match the reference, and
+the observation range keeps a spare block. The marker samplers sit 4 to 6
+tiles from their sources in columns 16 and 17, beside the full link region,
+about 1.74 ns at the 90th percentile against 2.03 ns. Columns 16 to 21 beside
+the link region and rows 11 to 13 below the host band are empty, so the core
+units that meet the shell there have room, and the host bridges' answer hops
+were routed in the reference in 3.59 ns over 48 tiles against 8.14 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - R23-1
+     - Each of the 256 predistorter output flip-flops drives a formatter
+       input copy fixed in columns 104 to 124 and an observation reference
+       LUT fixed in columns 18 to 27, 88 to 139 tiles apart (median 116).
+       At the engine positions of runs 21 and 22 the observation leg is up
+       to 103 to 115 tiles, about 7.1 ns (7.9 ns at the 90th percentile)
+       against 8.14 ns, where both legs had medians of 6 to 9 tiles with the
+       shell placed freely. The shell-only run cannot see it.
+     - medium
+     - A second copy of each output register for the observation reference,
+       named as a replica, so that each copy can sit near its fixed sink.
+     - dpd_clk arrivals at the observation reference and formatter input
+       copies in run 23.
+     - open: run 23 not finished
+   * - R23-2
+     - The packer pairs a constant LUT with the DI of a different shell
+       flip-flop in each netlist (``$PACKER_VCC`` feeds
+       ``observation.reference_done`` in the shell-only netlist and
+       ``link.receiver.whole`` in B), and the pre-place step fixed it on that
+       flip-flop's K0 without checking the site. A core change that moves such
+       a pairing would abort the placer as in the first run 23 attempt.
+     - medium
+     - The pre-place step checks each partner's site against the file and
+       stops the run naming both cells. The link could register its read data
+       inside the shell, so that no core flip-flop has to stay in the
+       shell-only netlist.
+     - The check stops variant A with the first export (seven collisions).
+     - check made; link read register not made
+   * - R23-3
+     - The shell-only check accepts a stray LUT on any slice holding a cell
+       inside its own region, which can be another unit's region, where the
+       pre-place rule allows only the LUT of a DI pair or carry chain in the
+       region that won the vote.
+     - low
+     - Judge a stray LUT against the group and region that the vote gave it,
+       with the grouping shared by both tools.
+     - Flow self-test with a LUT beside a cell of another region.
+     - open
