@@ -728,12 +728,15 @@ def test_shell_netlist(work):
         tops = [module for module in modules.values() if module.get("attributes", {}).get("top")]
         return modules, tops[0]["cells"] if len(tops) == 1 else {}
 
-    def same_shell(name, source, written):
+    def same_shell(name, source, written, partners=False):
         try:
             modules, cells = top_cells(source)
             kept_modules, kept = top_cells(written)
             wanted = {cell: value["type"] for cell, value in cells.items() if value["type"] in set(shell.values())}
             left = sorted(set(kept) - set(wanted))
+            # the core flip-flops that shell logic feeds through DI stay
+            if partners:
+                left = [cell for cell in left if kept[cell]["type"] != "TRELLIS_FF"]
             lost = sorted(set(wanted) - set(kept))
             wrong = [f"{len(left)} other cells left in the top, first {left[:3]}"] if left else []
             wrong += [f"{len(lost)} shell instances lost, first {lost[:3]}"] if lost else []
@@ -748,7 +751,7 @@ def test_shell_netlist(work):
     whole = netlist("whole", dict(shell, **core))
     output = os.path.join(folder, "whole_shell.json")
     expect("shell_netlist: core cells removed", tool + [whole, "--output", output], True,
-           output="shell_netlist: 6 shell instances kept, 2 core cells removed")
+           output="shell_netlist: 6 shell instances kept, 0 core flip-flops fed by shell logic kept beside them, 2 core cells removed")
     same_shell("written netlist keeps the shell instances alone", whole, output)
     no_link = netlist("no_link", dict({cell: kind for cell, kind in shell.items() if kind != "link"}, **core))
     expect("shell_netlist: top without a link instance", tool + [no_link, "--output", output + "x"], False,
@@ -765,7 +768,7 @@ def test_shell_netlist(work):
     variant_output = os.path.join(folder, "b_shell.json")
     expect("shell_netlist: variant B", tool + [variant, "--output", variant_output], True,
            output=" shell instances kept, ")
-    same_shell("variant B keeps the shell instances alone", variant, variant_output)
+    same_shell("variant B keeps the shell instances and DI partners alone", variant, variant_output, partners=True)
 
 
 def test_dsp_ranges(work):
