@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""The shell alone: a variant's netlist with every core cell of the top removed, for the reference run."""
+"""The shell alone for the reference run: a variant's netlist with the core cells of the top removed, except
+the flip-flops that shell logic feeds through DI."""
 
 import argparse
 import json
@@ -37,7 +38,9 @@ def main():
     # its site, which the reference would otherwise give to a shell cell.
     logic_outputs = set()
     for name, cell in shell.items():
-        module = design["modules"][cell["type"]]
+        module = design["modules"].get(cell["type"])
+        if module is None:
+            sys.exit(f"shell_netlist: {args.netlist} has no module {cell['type']} for {name}")
         driven = set()
         for inner in module.get("cells", {}).values():
             for port in LOGIC_OUTPUTS.get(inner["type"], ()):

@@ -712,9 +712,11 @@ def test_shell_netlist(work):
              "dpd.dac[0]": "dac_formatter", "dpd.dac[1]": "dac_formatter"}
     core = {"pass1.x": "LUT4", "loop_q": "TRELLIS_FF"}
 
-    def netlist(name, instances, tops=1):
+    def netlist(name, instances, tops=1, bodies=None, wiring=None):
         modules = {kind: module for kind in ("clocks", "host_port", "link", "obs_unit", "dac_formatter")}
-        cells = {cell: {"type": kind, "parameters": {}, "connections": {}} for cell, kind in instances.items()}
+        modules.update(bodies or {})
+        cells = {cell: {"type": kind, "parameters": {}, "connections": (wiring or {}).get(cell, {})}
+                 for cell, kind in instances.items()}
         modules["seginus_top"] = {"attributes": top_attribute if tops else {}, "cells": cells}
         if tops == 2:
             modules["spare_top"] = {"attributes": top_attribute, "cells": {}}
@@ -748,6 +750,15 @@ def test_shell_netlist(work):
         results.append(not wrong)
         print(f"{'ok  ' if not wrong else 'FAIL'} shell_netlist: {name}" + (f", not {wrong[:3]}" if wrong else ""))
 
+    def top_left(name, written, wanted):
+        try:
+            _, kept = top_cells(written)
+            wrong = [f"{cell} {'left' if cell in kept else 'lost'}" for cell in sorted(set(kept) ^ set(wanted))]
+        except (OSError, ValueError, KeyError) as error:
+            wrong = [str(error)]
+        results.append(not wrong)
+        print(f"{'ok  ' if not wrong else 'FAIL'} shell_netlist: {name}" + (f", not {wrong[:3]}" if wrong else ""))
+
     whole = netlist("whole", dict(shell, **core))
     output = os.path.join(folder, "whole_shell.json")
     expect("shell_netlist: core cells removed", tool + [whole, "--output", output], True,
@@ -760,6 +771,41 @@ def test_shell_netlist(work):
                                                                   "--output", output + "x"], False)
     expect("shell_netlist: netlist with two top modules", tool + [netlist("two_tops", dict(shell, **core), tops=2),
                                                                   "--output", output + "x"], False)
+
+    # link outputs from a lut and from a register
+    # The top nets are numbered apart from the link's own bits, so a tool that
+    # mixes the two cannot pass by chance.
+    link = {"ports": {"clk": {"direction": "input", "bits": [2]}, "rx": {"direction": "input", "bits": [3]},
+                      "status": {"direction": "output", "bits": ["0", 4]},
+                      "locked": {"direction": "output", "bits": [5]}},
+            "cells": {"valid_lut": {"type": "LUT4", "parameters": {}, "connections": {"A": [3], "Z": [4]}},
+                      "locked_q": {"type": "TRELLIS_FF", "parameters": {},
+                                   "connections": {"CLK": [2], "DI": [4], "Q": [5]}}}}
+    link_wiring = {"clk": [10], "rx": [11], "status": [12, 13], "locked": [14]}
+    wiring = {"link": link_wiring,
+              "interp0.valid_q": {"CLK": [10], "DI": [13], "Q": [20]},
+              "interp0.locked_q": {"CLK": [10], "DI": [14], "Q": [21]},
+              "interp0.select": {"A": [13], "B": [14], "Z": [22]},
+              "interp0.sum_q": {"CLK": [10], "DI": [22], "Q": [23]}}
+    fed = {"interp0.valid_q": "TRELLIS_FF", "interp0.locked_q": "TRELLIS_FF", "interp0.select": "LUT4",
+           "interp0.sum_q": "TRELLIS_FF"}
+    wired = netlist("wired", dict(shell, **fed), bodies={"link": link}, wiring=wiring)
+    output = os.path.join(folder, "wired_shell.json")
+    expect("shell_netlist: flip-flop on a shell lut kept", tool + [wired, "--output", output], True,
+           output="shell_netlist: 6 shell instances kept, 1 core flip-flops fed by shell logic kept beside them, 3 core cells removed")
+    same_shell("wired netlist keeps the shell instances and DI partner", wired, output, partners=True)
+    top_left("only the flip-flop on the shell lut is kept", output, list(shell) + ["interp0.valid_q"])
+
+    # shell lut on the enable
+    wiring = {"link": link_wiring,
+              "interp0.select": {"A": [11], "Z": [22]},
+              "interp0.enable_q": {"CLK": [10], "CE": [13], "DI": [22], "Q": [23]}}
+    enable = netlist("enable", dict(shell, **{"interp0.select": "LUT4", "interp0.enable_q": "TRELLIS_FF"}),
+                     bodies={"link": link}, wiring=wiring)
+    output = os.path.join(folder, "enable_shell.json")
+    expect("shell_netlist: flip-flop with a shell lut on CE removed", tool + [enable, "--output", output], True,
+           output="shell_netlist: 6 shell instances kept, 0 core flip-flops fed by shell logic kept beside them, 2 core cells removed")
+    top_left("flip-flop with a shell lut on CE is not kept", output, list(shell))
 
     variant = os.path.join(ROOT, "build", "flow", "b", "synth.json")
     if not os.path.exists(variant):
