@@ -328,8 +328,8 @@ period (Clock and reset plan, Divider phase). Moved by the pre-route step,
 they landed 9 to 34 tiles from their dividers, because the slices near the
 edge clock banks were full of other clocks' registers, and the release took
 2.06 and 2.10 ns (run record Routed runs, run 18). The region table therefore
-has a row of kind ``beside`` for each, and in every run that the shell
-placement file does not fix them, the pre-place script fixes each flop on the
+has a row of kind ``beside`` for each, and in every run in which the shell
+placement file does not hold them, the pre-place script fixes each flop on the
 free slice nearest its divider's tile (X0/Y46 on the left, X126/Y46 on the right, set by the edge
 clock banks of the link and DAC pins) before anything else is placed. With
 the file the flops follow the shell placement, and the pre-route step only
