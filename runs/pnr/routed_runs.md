@@ -943,3 +943,76 @@ shell-only run the core flip-flop was absent, so its site was free. The
 shell-only netlist now keeps the core flip-flops that shell logic feeds
 through DI (32 in variant B), so the reference holds their sites, and the
 reference run was repeated.
+
+## Run 22: closure copies, marker rows, shell placed freely
+
+Tree of b6fa5dd: the threshold copies of each stream's comparators and of
+each scale lane, two `start_power` load copies, the reset-hold chain of each
+divider release, the marker registers, samplers, retiming registers and
+aligned word fixed at X13/Y28 before placement, the pass 2 pulse-group region
+dropped. Both variants on seeds 1 to 4, shell placed freely, limit four hours.
+Every run placed in about 25 minutes, every DSP block held one clock, and the
+samplers were fixed 0 to 2 tiles from the marker registers. Every run then
+logged
+
+```
+ERROR: post-placement validity check failed for Bel 'X12/Y27/SLICEA.K0' (no cell)
+```
+
+because the dpd_clk sampler row had put falling-edge and rising-edge
+flip-flops in one tile, which nextpnr's placement check forbids. The runs
+routed on, but no placement of this run is legal, so its figures are
+diagnostics only. Beside tiles are now keyed by clock net, reset net and their
+inversions (2c4be04), with a flow self-test case of both edges.
+
+No run routed. B seeds 3 and 4 were stopped by hand after 2 hours 20 minutes,
+to give their cores to the other runs, and the others at the limit.
+
+| Run | Iterations at the stop | Least overuse (iteration) | Overuse at the stop |
+|---|---|---|---|
+| A s1 | 266 | 1,758 (231) | 2,545 |
+| A s2 | 340 | 1,658 (250) | 2,356 |
+| A s3 | 552 | 947 (430) | 1,387 |
+| A s4 | 904 | 213 (539) | 414 |
+| B s1 | 175 | 3,475 (171) | 3,823 |
+| B s2 | 181 | 3,643 (181) | 3,643 |
+| B s3 | 103 | 4,587 (88) | 4,908 |
+| B s4 | 84 | 5,550 (74) | 5,988 |
+
+A seed 4 fell as run 21's A seed 2 did and swung between about 200 and 1,100
+overused wires from iteration 400 to the stop. Variant B fell slowly, at
+about one iteration a minute. By net, at the stop of A seed 4 pass 2's
+predictor lanes (11 %), the predistorter (10 %) and pass 1's pulse groups
+(10 %) led, with 88 % of the overuse in rows 0 to 47. On B seed 1 pass 1's
+pulse groups and the predistorter led with 15 % each, the predistorter's
+share mostly the host_clk gain table writes (`table_data`, `table_address`)
+from the host band to the tables in EBR rows 46 and 70, and 78 % of the
+overuse lay in rows 0 to 47. The copies of this tree were not measured,
+since no run routed.
+
+## Run 23: both variants with the shell placement
+
+Tree of 019c67b, both variants on seeds 1 and 2 with the committed shell
+placement (18,021 cells fixed, 33 DI partners fixed beside them, no
+collision), limit 2 hours 45 minutes. Every run placed; the samplers were
+fixed 3 to 5 tiles from the marker registers, outside the full link region,
+and every DSP block held one clock. With the shell fixed, pass 1 moved to the
+upper right and pass 2 to the left half (pictures `run23_a.png`,
+`run23_b.png`, seed 1). Router2 fell much more slowly than in run 22:
+
+| Run | Iterations at the stop | Least overuse (iteration) | Run 22, same variant, at that iteration |
+|---|---|---|---|
+| A s1 | 66 | 7,941 (57) | 2,514 to 3,802 |
+| A s2 | 76 | 6,757 (74) | 1,961 to 4,200 |
+| B s1 | 86 | 6,351 (86) | 4,227 to 4,699 |
+| B s2 | 89 | 5,584 (84) | 4,457 to 4,655 |
+
+The runs were stopped by hand 2 hours 19 minutes after the start, when none
+could converge within its limit. By net the predistorter led (10 %), then
+the host port (5 to 7 %), the predictor lanes of both passes and the
+interpolator engines, with the observation receiver at 4 to 5 %; 65 to 70 %
+of the overuse lay in rows 0 to 47. The host and observation nets had not led
+before: the shell-only reference packed the link region and the host band
+densely (run record Shell-only reference run), and the core now routes round
+and into those blocks. The shell check of the routed variants (`make
+shell-check`) has therefore not been run.
