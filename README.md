@@ -60,111 +60,101 @@ Verilog, g++ (C++17), Python 3 with numpy.
 
 ## Status
 
-Figures name the run that made them; the runs are recorded under `runs/`. The
-routed place and route figures of the head come from run 21 on the tree of
-4416b03, whose RTL, floorplan and flow settings are the head's apart from the
-time limit (variant A seed 2, the only routed run of the head, shell placed
-freely), and from run 18 on 4bf51da (same RTL, earlier row order); runs 19 and
-20 routed no run (run record Routed runs), and the earlier figures come from
-the RTL of commit 591d053 (runs 13 to 15). The top-level testbench figures come
-from `.ci/run` on dcee833, whose RTL and testbench are the head's (38 runs,
-1,535 checks, no listed miss), the netlist, four-state and coverage figures
-from the RTL of commit 9abbff4 (run record Top-level testbench cases), the swap
-model check from commit 5bbcde4, the CI times from commits 8a80604 and dcee833
-(CI run time), and the others from the earlier commits that their run records
-name (the model evaluation, the unit timing).
+Figures name the run that made them; the runs are recorded under `runs/`.
+The RTL of the head is that of commit 0cb804a (the closure copies). Its
+place and route figures come from run 22 (tree of b6fa5dd, shell placed
+freely, both variants on four seeds) and run 23 (tree of 019c67b, both
+variants on seeds 1 and 2 with the committed shell placement), whose RTL is
+the head's; the flow changes after them are checks and messages
+(run record Routed runs). The shell placement comes from the shell-only
+reference run on b186b78. Run 21 (tree of 4416b03, the RTL before the copies)
+gave the one earlier routed seed of this floorplan. The top-level testbench
+figures come from `.ci/run` on c1a3152 (38 runs, 1,535 checks, no listed
+miss), the netlist, four-state and coverage figures from the RTL of bb4f84f
+(run record Top-level testbench cases), the swap model check from commit
+5bbcde4, the CI times from the commits that the CI run time record names,
+and the others from the earlier commits that their run records name (the
+model evaluation, the unit timing).
 
 | Target (source) | Status | Figure and run |
 |---|---|---|
 | PAR after the predistorter at most 7.5 dB at 0.01 % CCDF (requirements) | met in the model, both variants, both amplifier models | 7.38 to 7.42 dB, `make dsp-full`, 1,228,800 samples per variant, `runs/model/evaluation.md` |
 | EVM added by CFR under 4 % rms (requirements) | met in the model, both variants | 3.76 to 3.80 %, same run |
-| RTL matches the model sample for sample | met in simulation: every top-level case of each variant compares every DAC word of every stream with the model; the netlists of the head's RTL match on 7,504 ticks (A) and 7,537 (B) | `make sim-ci` at the head, 38 runs, 1,535 checks, and `make sim-gate` on the RTL of 9abbff4, `runs/sim/top_cases.md` |
+| RTL matches the model sample for sample | met in simulation: every top-level case of each variant compares every DAC word of every stream with the model; the netlists of the head's RTL match on 7,504 ticks (A) and 7,537 (B) | `make sim-ci` on c1a3152, 38 runs, 1,535 checks, and `make sim-gate` on the RTL of bb4f84f, `runs/sim/top_cases.md` |
 | Link-to-DAC latency under 8 us, equal across antennas, the same after every reset | met in simulation: 5802.6 ns (A) and 4728.4 ns (B) at the head (two dpd cycles more than at 591d053, from the gain table output registers and the added stages), the same after every relock and reset | link_loss, reset and phases cases, `runs/sim/top_cases.md` |
 | Each domain's reset alone in mid-traffic, with an access in the first cycle after it ends | met in simulation: each reset case lands an access in exactly the first host_clk cycle with the domain out of reset and in the cycle before it; each completes or is refused with ERROR bit 0 as the specification gives | reset cases, `runs/sim/top_cases.md` (Accesses aimed at the end of each reset) |
 | Loss: outputs at zero and enables low within 10 us | met in simulation for a stopped link clock; derived for a link that runs on without frames | link_loss case, about 2.1 us from the link stopping (`release_tb`); 3.26 us to the enables with the loss count of three (`doc/link.rst`, Loss count), frame lock lost 0.817 us after the third missed slot began in `unit-link` |
 | Table swap without glitches | swap protocol model-checked, rerun with the 18-cycle far access; swap, host reset and loop reset cases pass in both variants | `make model`, `runs/model/swap_check.md`; `runs/sim/top_cases.md` |
-| Every clock met with real I/O at full size, both variants | **not met**: on the head's one routed run (run 21, variant A seed 2, shell placed freely) every clock meets its target but loop_clk, 91.04 MHz against 92.16 MHz (three endpoints); dpd_clk reaches 139.33 MHz, no hold violation. Variant B has not routed on the head (run 18 and run 21, four seeds each); on the RTL of 591d053 it reached 118.85 MHz on dpd_clk (run 13) | `runs/pnr/routed_runs.md` runs 13, 18 and 21 |
-| Every crossing within its bound in the routed delays | **not met**: on run 21 A seed 2 the CLKDIVF releases meet their rule (0.81 ns each against 2.03 ns, with the flops fixed beside the dividers), but three crossings miss: the marker number into dpd_clk (2.37 ns) and the marker into marker_clk (2.22 ns) against 2.03 ns, and the right release into the dpd reset (5.30 ns against 5.08 ns). On run 18 A seed 2 the marker paths met (1.46 and 1.70 ns) and the releases missed (2.06 and 2.10 ns) | runs 18 and 21 |
+| Every clock met with real I/O at full size, both variants | **not met**: no run of the head's RTL has routed (run 22, shell placed freely, 0 of 8, least overuse 213 on A seed 4; run 23 with the shell placement, 0 of 4, stopped). The last routed run, run 21 A seed 2 on the RTL before the copies, met every clock but loop_clk (91.04 MHz against 92.16 MHz), dpd_clk 139.33 MHz, no hold violation. Variant B has not routed since run 13 (118.85 MHz on dpd_clk then) | `runs/pnr/routed_runs.md` runs 13, 21, 22 and 23 |
+| Every crossing within its bound in the routed delays | **not met**: not measured on the head, which has no routed run. On run 21 A seed 2 the CLKDIVF releases met their rule (0.81 ns against 2.03 ns) and three crossings missed (marker number 2.37 ns and marker 2.22 ns against 2.03 ns, right release into the dpd reset 5.30 ns against 5.08 ns); the head fixes the samplers beside the link and holds the resets from a chain of their own. In the shell-only reference every crossing within the shell met its bound (releases 0.81 ns) | runs 21 and the shell-only reference run |
 | Each unit a third faster than its clock out of context | met for every unit timed | `runs/ooc/` (e.g. cfr_pass 137.9 / 138.6 MHz against 123, dpd_path 178.9 / 174.9 MHz against 164) |
 | Resources near the estimate (45,100 LUT, 128 RAM, 110 multipliers for A) | 25,369 LUT4 + 9,681 CCU2C (44,731 LUT), 52,654 FF, 111 EBR, 128 MULT18X18D (A); 25,672 + 9,588 (44,848 LUT), 49,991 FF, 109 EBR, 124 MULT18X18D (B), synthesized on the RTL of run 13; packed in A on the head, 53,945 TRELLIS_COMB (64.5 %), 54,262 FF, 111 EBR, 128 multipliers | yosys `synth_ecp5 -nowidelut`, `doc/specification.rst`; runs 13 and 18 |
-| Shell placement identical in both variants | **not met**: shell netlist identical by construction (synthesized once); no reference run has routed (variant B diverged on four seeds with each of two host regions in run 19 and on one in run 20, and did not leave the legaliser in run 21), so the placement is not fixed. Export, application to both variants and comparison run on the pin test design | `flow/shell_check.py`, `make flow-selftest`, `doc/floorplan.rst`, runs 19 to 21 |
+| Shell placement identical in both variants | **not met**: the shell netlist is identical by construction, and the shell placement now exists (`flow/shell_placement.tsv`, 18,021 cells, from the shell-only reference run on b186b78, every shell clock met, no hold violation). Both variants load it and place with every shell cell on its BEL (run 23), but no variant run has routed with it, so `make shell-check` has not been run | `flow/shell_check.py`, `make shell-reference`, runs 19 to 23 |
 | Planted faults caught by CI | 5 live rows, 1 equivalent, each caught by a named check | `tests/cases/faults.tsv`, `runs/faults/draw.md`; CI runs at 8a80604 and dcee833 |
-| Line coverage at least 90 % | met in each variant: 97.3 % in A (3,397 of 3,492 lines, 40 excluded), 97.4 % in B (3,410 of 3,500, 28 excluded), 96.2 % and 96.7 % with no exclusion | `make cov` on the RTL of 9abbff4, `runs/sim/top_cases.md` |
-| CI within about twenty minutes | met on an idle machine at 8a80604: 15 steps in 917 s; at dcee833 17 steps passed, 0 failed, in 1,853 s with ten place and route runs beside it, all five live planted faults caught; not timed on an idle machine since 8a80604 | `.ci/run` from fresh clones, `runs/faults/ci_time.md` runs 13 to 15 |
+| Line coverage at least 90 % | met in each variant: 97.3 % in A (3,417 of 3,512 lines, 41 excluded), 97.4 % in B (3,431 of 3,521, 28 excluded), 96.2 % and 96.7 % with no exclusion | `make cov` on the RTL of bb4f84f, `runs/sim/top_cases.md` |
+| CI within about twenty minutes | met on an idle machine at 8a80604: 15 steps in 917 s; with place and route runs beside it, 17 steps in 1,853 s at dcee833 and 19 steps in 2,318 s at c1a3152 (flow-check failed there on a stale self-test case, fixed in 9e1da7f); not timed on an idle machine since 8a80604 | `.ci/run` from fresh clones, `runs/faults/ci_time.md` |
 
 ## Known issues
 
 Each entry is a missed target, a failing or unwritten test, or a weakness
 found on the way, with its cause.
 
-1. **loop_clk misses on the head's one routed seed, and dpd_clk is met
-   there only.** On run 21's variant A seed 2 (rows in data order, release
-   control region, shell placed freely) dpd_clk reaches 139.33 MHz against
-   122.88 MHz, where run 18's seed 2 of the same RTL reached 90.11 MHz with
-   the release control 50 to 60 rows from the predistorter inputs. The
-   region (9967b1c, 4416b03) was the sixth attempt on this clock, after the
-   register bus and observation pipelining, the per-group copies, the marker
-   step, the register-to-register routes and the gain tables through the
-   DP16KD output registers. loop_clk reaches 91.04 MHz against 92.16 MHz on
-   three endpoints: the threshold register of pass 2 reaches a compare cell
-   74 columns away over 9.34 ns of route, and a load copy reaches two
-   `start_power` enables in 10.46 ns. Both must go: a copy of the threshold
-   register beside each stream's compare cells (the register changes only
-   while the pass is idle, so a copy a cycle late is never seen) and a load
-   copy of its own for the `start_power` registers. Variant B has no
-   routed seed of the head, and the other three A seeds of run 21 had not
-   converged when they were stopped, so neither clock is shown on the release
-   rule's second seed.
-2. **Few seeds route.** Since each clock's multipliers were held to their own
-   DSP blocks (run 15) no block mixes clocks and no multiplier is timed
-   against another clock, on every run placed. Routing converges on few
-   placements: three of four A seeds and none of two B seeds in run 15, one
-   of eight runs in run 18 (A seed 2, iteration 64), none of the reference
-   runs of run 19, none in run 20 with router2's alternative weights (whose
-   overuse falls slowly instead of turning; A seed 2 was at 952 overused
-   wires and still falling at iteration 232 when the 90-minute limit, now
-   four hours, stopped it), and one of eight in run 21 with the rows in data
-   order (A seed 2 at iteration 765 after 2 hours 40 minutes; the others
-   stood at 697 to 8,042 overused wires when they were stopped after 4
-   hours, the least 591 on A seed 3). The overuse is spread
-   thinly over about 1,300 tiles of the short general wires (H02, V02, H06,
-   V06), in whichever band two of the three large datapaths share: the
-   predistorter and pass 2 in the earlier row order (run 20, the gain table
-   reads first), the two CFR passes and the interpolators in data order (run
-   21, Design review D7), with the lower third of the device almost clear.
-   The remedy not yet made is a split that keeps each half of the device
-   under about 70 % of its LUTs, for example pass 2's pulse groups (7,400
-   cells, no multipliers) held in the lower half, or fewer fan-out copies in
-   the predictor lanes.
-3. **The marker crossings miss on the head's routed seed.** With
-   `frame_lock` driving `link_locked` from a flip-flop, the lock path took
-   1.46 ns and the marker number 1.70 ns against 2.03 ns on run 18's A seed
-   2. On run 21's A seed 2 the pre-route step could only move the marker
-   samplers to slices 22 to 31 tiles from the marker registers, and the
-   marker number took 2.37 ns into dpd_clk and the marker 2.22 ns into
-   marker_clk. Samplers held beside the link before placement, as the
-   divider release flops are, would keep them within reach.
-4. **Routing depends on the seed.** The release rule (the committed seed
-   and one other pass) cannot hold while loop_clk and the marker crossings
-   miss and one seed of the head routes, so `make release` fails and no
-   release bitstream is written. Each routed run's design.bit is packed.
-5. **The two shell placements are not yet shown identical.** The shell netlist
-   is the same in both variants by construction, and the export, its
-   application and the placement check are built and tested on the pin test
-   design, but no reference run has routed, so `flow/shell_placement.tsv` does
-   not exist, both variants place the shell freely, and `make shell-check`
-   cannot pass (listed in `flow/known_misses.tsv`). The reference run of
-   variant B with the shell regions diverged on seeds 1 to 4 in run 19 and on
-   seed 1 in run 20. With the core region and the rows in data order (run 21)
-   the static placer's legaliser had not placed it after 105 minutes, and the
-   heap placer without a cell placement limit had not finished its first
-   iteration after 70 minutes. The shell reference waits on the routing
-   congestion and, in data order, on a legal placement of the shell regions.
-   In data order the formatters 2 and 3 share row 58's range with the
-   predistorter, so the reference run can place their multipliers far from
-   their region (Design review, D9). The shell-only check counts a path
-   through LUTs against the shell when the last net before the shell input is
-   driven by a shell cell, even if the path began in the core.
+1. **loop_clk and dpd_clk are not shown on the head.** The last routed run
+   (run 21, A seed 2, RTL before the copies) reached 139.33 MHz on dpd_clk,
+   after the release control region, and 91.04 MHz on loop_clk against
+   92.16 MHz: pass 2's threshold register reached a compare cell 74 columns
+   away over 9.34 ns of route, and a load copy reached two `start_power`
+   enables in 10.46 ns. The head gives each stream's comparators and each
+   scale lane a copy of the threshold (written only while the pass is idle,
+   so the copy a cycle late is never seen) and `start_power` two load copies
+   of its own (579e1de, 8597b09). No run of the head has routed (runs 22 and
+   23), so neither clock is measured on it, and variant B has no routed run
+   since run 13.
+2. **No seed of the head routes.** Each clock's multipliers stay in their
+   own DSP blocks on every run placed (runs 15 to 23). Routing converged on
+   one of eight runs in run 18, none in runs 19 and 20, one in run 21 (A seed
+   2 at iteration 765 after 2 hours 40 minutes), none of eight in run 22
+   (least overuse 213 on A seed 4, 947 on A seed 3, 3,475 to 5,550 in B after
+   four hours) and none of four in run 23 with the shell placement (5,584 to
+   7,941 after 2 hours 19 minutes, two to three times run 22's overuse at the
+   same iteration in A). The overuse lies in rows 0 to 47 (78 to 88 % in run
+   22), led by pass 1's pulse groups, pass 2's predictor lanes and the
+   predistorter, whose share in B is mostly the host_clk gain table writes
+   from the host band down to EBR rows 46 and 70. With the shell fixed, the
+   host port and the observation receiver join the leaders. Pass 2's pulse
+   groups were already in the lower half (Design review, R22-4), so holding
+   them there changed nothing; pass 1's pulse groups, a register stage of the
+   table writes below the upper half, and fewer fan-out copies in the
+   predictor lanes are the remedies left, none of them measured.
+3. **The marker crossings are not measured on the head.** On run 21's A
+   seed 2 the pre-route step could only move the marker samplers to slices 22
+   to 31 tiles from the marker registers, and the marker number took 2.37 ns
+   into dpd_clk and the marker 2.22 ns into marker_clk against 2.03 ns. The
+   head fixes the marker registers, the samplers, their retiming registers
+   and the aligned word beside the link before placement (0 to 2 tiles in
+   run 22, 3 to 5 tiles beside the full link region with the shell placement
+   in run 23), but no such run has routed.
+4. **`make release` cannot pass.** The release rule (the committed seed and
+   one other pass in both variants) needs routed runs, and none of the head
+   has routed, so no release bitstream is written.
+5. **The two shell placements are not yet shown identical.** The shell
+   netlist is the same in both variants by construction. The reference run
+   now places the shell netlist alone (variant B's netlist with its core
+   removed, keeping the 32 core flip-flops that shell logic feeds through DI),
+   with every shell clock met and every crossing within the shell inside its
+   bound, and `flow/shell_placement.tsv` holds its 18,021 cells. The earlier
+   reference runs with the core stalled in the legaliser because a LUT and
+   the flip-flop it feeds through DI were named into two regions. Both
+   variants place with the file (run 23), but none has routed, so `make
+   shell-check` has not been run. The reference does not time the shell's
+   paths to and from the core, and with the shell fixed each predistorter
+   output must reach both the DAC formatters on the right and the
+   observation reference on the left, about 7.1 to 7.9 ns over 103 to 115
+   tiles against 8.14 ns (Design review, R23-1). The packer's pairing of
+   constant LUTs with shell flip-flops differs between netlists, which the
+   pre-place step now catches by name (R23-2). The shell-only check accepts a
+   stray LUT in the region of any cell of its slice (R23-3). In the variant
+   runs the fixed link region and host band slowed routing (item 2).
 6. **The EBR output registers rest on the tools.** The gain tables are
    read through the DP16KD output registers (`rtl/dpd/dpd_table.sv`, 0.72 ns
    clock-to-out against 4.26 ns in nextpnr's timing out of context). The
@@ -202,19 +192,16 @@ found on the way, with its cause.
     41.5 dB at the CFR output (information only, `runs/model/evaluation.md`).
     The scale tables are filled by the inverse of the predictor's static
     curve, not by the plain `1 - T/|p|`, which over-cancels (5.4 % EVM in A).
-12. **The dpd reset hold misses its bound, and other timing items are
-    open.** The two CLKDIVF reset paths are read from the arrival at the
-    divider reset and checked against 2.03 ns. With each release flop fixed
-    before placement three tiles from its divider they took 0.81 ns on run
-    21's A seed 2, where run 18 moved them 26 to 34 tiles away and they took
-    2.06 and 2.10 ns. The right flop also drives the dpd domain's reset hold,
-    which the placer put 57 columns away, and that path took 5.30 ns against
-    its 5.08 ns bound. A second copy of the release state for the reset hold
-    would let the fixed flop drive the divider alone. The edge clock
-    insertion delay that the divider rule subtracts is not reported and is
-    taken as zero, and a release that comes early is not checked. The ADC
-    input budget has no measured clock insertion delay, and the link
-    sampling phase is a build parameter, not trained.
+12. **Timing items not measured on the head.** The two CLKDIVF reset paths
+    are read from the arrival at the divider reset and checked against 2.03
+    ns (0.81 ns in run 21 and in the shell-only reference). The dpd reset hold
+    took 5.30 ns against 5.08 ns on run 21, from the release flop fixed beside
+    the divider; the domain resets now take a flop at the end of a
+    synchronizer chain of its own (0cb804a), not yet measured on a routed
+    variant. The edge clock insertion delay that the divider rule subtracts
+    is not reported and is taken as zero, and a release that comes early is
+    not checked. The ADC input budget has no measured clock insertion delay,
+    and the link sampling phase is a build parameter, not trained.
 13. **Bridged slots still mute.** A slot whose sync word or frame number is
     damaged, or an idle slot, is bridged under frame lock and played as one
     filler frame, so a single bit error no longer re-arms, but the ramp
@@ -247,10 +234,12 @@ found on the way, with its cause.
     and the release's frame comparisons on the FIFO head (8.08 ns) were left
     as they were, because a register there would slow the FIFO drain to its
     fill rate.
-18. **The head has routed on one seed only.** Run 21 routed variant A seed 2
-    of the head's floorplan with the shell placed freely, 2 hours 40 minutes
-    after its start. Variant B has no routed figure of the head's RTL (runs
-    18, 20 and 21), so `make release` cannot pass.
+18. **Run 22's placements are illegal in one tile.** The dpd_clk sampler
+    row put falling-edge and rising-edge flip-flops in one tile, which every
+    run 22 run logged as a post-placement validity error. Beside tiles are
+    now keyed by clock, reset and their inversions; run 23 placed without the
+    error, but run 22's overuse figures come from placements that could not
+    have been packed.
 19. **A pass enable change could land on the wrong frame after a reopen.**
     The testbench gives the model an enable change on the last played frame
     with its number. Just after a reopen whose first frame reuses a filler's
@@ -259,10 +248,8 @@ found on the way, with its cause.
 20. **The rows in data order crowd the upper half.** Both CFR passes, the
     interpolators, the host band, the link and DAC formatters 0 and 1 need
     about 92 % of the upper half's LUTs at run 18's cell counts, against 42 %
-    below (Design review, D7), and in run 21 the overuse sat in the upper
-    half. The marker samplers, moved beside their sources before routing,
-    landed up to 35 tiles away there (17 in run 18), and the marker
-    crossings missed (item 3), and the marker and nominal-phase hops from
-    the link to the release region span up to about 120 tiles (D8). The
-    order was kept because run 21 fell further than run 20 on the seeds that
-    can be compared, routed one seed and met dpd_clk on it.
+    below (Design review, D7), and in runs 21 and 22 the overuse sat in the
+    upper half. The marker and nominal-phase hops from the link to the release
+    region span up to about 120 tiles (D8). The order was kept because run 21
+    routed one seed and met dpd_clk on it; the multiplier budget of the three
+    DSP rows leaves no other order that gives each clock a spare block.
