@@ -491,7 +491,7 @@ and 114 of row 34 lie inside ``dac_upper``.
        and 114 of row 58).
      - Flow self-test, ``dsp ranges`` case with a formatter 2 multiplier fixed
        at column 4 of row 58. Shell placement of the reference run.
-     - open
+     - fixed otherwise: the shell-only run fixes each shell multiplier from the row end of its range, and the shell placement puts formatters 2 and 3 in columns 109 to 119 of row 58
    * - D10
      - The Floorplan chapter (Multiplier rows and blocks) gives the reason for
        the order with figures of run 20 (22 to 28 % of the overused wires at
@@ -582,7 +582,7 @@ link_clk or dpd_clk edge.
        left the crossing took 3.66 ns against 8.13 ns in run 21.
      - Run 22: marker_clk half-cycle paths and the marker_clk to dpd_clk
        crossing. Top-level phase and reset cases.
-     - open: run 22 not finished
+     - fixed in the RTL; top-level cases pass (c1a3152); not measured, no run 22 or 23 run routed
    * - R22-3
      - In the reference run the link region holds every ``clocks.`` cell, so
        ``clocks.right_release.hold_sync`` stays in columns 2 to 15 while
@@ -594,7 +594,7 @@ link_clk or dpd_clk edge.
        between the DAC regions) for ``clocks.right_release.`` and
        ``clocks.dpd_reset.``.
      - Half-cycle and crossing lines of the reference run.
-     - open: reference run not routed
+     - fixed: the shell-only reference met every shell crossing (releases 0.81 ns)
    * - R22-4
      - The pass 2 pulse-group region moved cells that were already in the
        lower half: on the run 21 placements only 141 to 257 of its 4,547 LUTs
@@ -641,7 +641,7 @@ link_clk or dpd_clk edge.
        file, and the others are fixed on slices the file leaves free, in
        tiles where it puts no flip-flop of another clock.
      - Flow self-test cases with a shell placement file. Release runs.
-     - fixed in the flow; variant runs with a shell placement not made
+     - fixed in the flow; run 23 fixed the samplers 3 to 5 tiles from the marker registers, unrouted
    * - R22-8
      - The pre-route step moves each retiming register to the nearest empty
        slice of a tile without another clock, which in the run 21 A seed 2
@@ -653,7 +653,7 @@ link_clk or dpd_clk edge.
      - The four retiming registers and the aligned word join the
        ``marker_dpd`` and ``marker_fast`` rows.
      - Half-cycle lines of run 22.
-     - open: run 22 not finished
+     - fixed in the flow; not measured, no run 22 run routed
    * - R22-9
      - The scale lanes read ``threshold_sq`` directly, over 77 to 107 tiles
        in run 21, the span of the compare cell that missed (94 tiles, 10.98
@@ -661,7 +661,7 @@ link_clk or dpd_clk edge.
      - medium
      - One threshold copy in each scale lane, by the same idle argument.
      - loop_clk endpoints of ``pass2.g_scale`` in run 22.
-     - open: run 22 not finished
+     - fixed in the RTL; not measured, no run 22 run routed
    * - R22-10
      - The threshold copies are made in pass 1 as well (256 flip-flops in
        the upper half), whose compare paths did not miss. The known miss of
@@ -724,7 +724,7 @@ were routed in the reference in 3.59 ns over 48 tiles against 8.14 ns.
        named as a replica, so that each copy can sit near its fixed sink.
      - dpd_clk arrivals at the observation reference and formatter input
        copies in run 23.
-     - open: run 23 not finished
+     - open: no run 23 run routed
    * - R23-2
      - The packer pairs a constant LUT with the DI of a different shell
        flip-flop in each netlist (``$PACKER_VCC`` feeds

@@ -358,8 +358,14 @@ regions and the core region did not leave the static placer's legaliser
 within 105 minutes, because a LUT and the flip-flop it feeds through DI were
 named into two regions. With pairs kept in one region, the shell netlist
 alone placed in minutes and routed, every shell clock met its target, and its
-placement is in ``flow/shell_placement.tsv``. Until run 23 the variant runs
-placed the shell freely.
+placement is in ``flow/shell_placement.tsv``. With the release copies and
+the marker rows and the shell placed freely, no run of either variant routed
+within four hours (run 22, least overuse 213 wires on A seed 4 and 3,475 in
+B). With the shell placement both variants placed, every shell cell on its
+BEL, but router2 fell two to three times more slowly than in run 22, the host
+port and the observation receiver joining the nets that led the overuse, and
+the runs were stopped unrouted (run 23). The fixed shell packs the link
+region and the host band densely, and the core routes round and into them.
 
 The EBR rows taken by each unit, from the placements of run 21 (rows in data
 order, shell placed freely, seed 1) and of the earlier order:
