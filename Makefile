@@ -151,8 +151,14 @@ FAULT_CHECK_LAST = $(filter $(FAULT_CHECK_SLOW),$(FAULT_CHECK_DEPS)) pack-check-
 # steps of ci that must have passed cleanly for the rows to count
 FAULT_BASELINE = $(patsubst sim-quick,sim-ci,$(FAULT_CHECK_ORDER) $(FAULT_CHECK_LAST)) synth-a synth-b
 
+# a fault in the RTL meets its unit testbench first, ahead of the flow
+# self-test's placements
+FAULT_CHECK_RTL_ORDER = $(filter $(FAULT_CHECK_UNITS),$(FAULT_CHECK_ORDER)) \
+  $(filter-out $(FAULT_CHECK_UNITS),$(FAULT_CHECK_ORDER))
+
 fault-check:
-	@for check in $(FAULT_CHECK_ORDER); do \
+	@order="$(FAULT_CHECK_ORDER)"; case "$$FAULT_FILE" in rtl/*) order="$(FAULT_CHECK_RTL_ORDER)";; esac; \
+	for check in $$order; do \
 	  $(MAKE) --no-print-directory $$check || { echo "fault-check: caught by $$check"; exit 1; }; done
 	@$(MAKE) --no-print-directory -j 3 $(FAULT_CHECK_LAST) || \
 	  { echo "fault-check: caught by one of $(FAULT_CHECK_LAST)"; exit 1; }

@@ -365,11 +365,11 @@ def copy_tree(root, destination):
         shutil.copy2(source, target)
 
 
-def run_check(command, folder, log_path, timeout):
+def run_check(command, folder, log_path, timeout, fault_file=""):
     with open(log_path, "w") as log:
         try:
             result = subprocess.run(command, shell=True, cwd=folder, stdout=log, stderr=subprocess.STDOUT,
-                                    timeout=timeout)
+                                    timeout=timeout, env=dict(os.environ, FAULT_FILE=fault_file))
             return result.returncode
         except subprocess.TimeoutExpired:
             log.write(f"\ncheck timed out after {timeout} s\n")
@@ -458,7 +458,7 @@ def command_run(args):
             line = apply(folder, row)
         else:
             line = 0
-        code = run_check(args.check, folder, folder + ".log", args.timeout)
+        code = run_check(args.check, folder, folder + ".log", args.timeout, row["file"])
         return row, line, code, round(time.monotonic() - started), last_match(folder + ".log", shown)
 
     baseline = {"id": "baseline", "file": "-", "operator": "-"}
