@@ -157,6 +157,8 @@ runs below were made as `env -i HOME=$(mktemp -d) PATH=$PATH CI=true bash
 | 13  | 8a80604, observation multipliers in row 10 | idle | 590 s | 917 s |
 | 14  | 2aef2fc, ebr-check steps and two more flow self-test placements | two to six place and route runs beside it | 809 s | 1,207 s |
 | 15  | dcee833, three more flow self-test placements | ten place and route runs beside it | 919 s | 1,853 s |
+| 16  | c1a3152, shell netlist and beside-row self-tests, floorplan name steps | ten to twelve place and route runs beside it | 796 s | 2,318 s |
+| 17  | ed3c1b4, the same with the self-test fixed | idle after its first minute | 898 s | 1,785 s |
 
 All five ended with `15 passed, 0 failed`. In run 11 the variant A testbench
 built in 4.6 minutes, and the capture loopback case ran in 55 s against 57 s
@@ -176,3 +178,11 @@ Run 15 ended with `17 passed, 0 failed`, sim-ci with the same 38 runs and
 1,535 checks, the flow self-test with 137 passed, and the planted-fault rows
 took 1,835 s beside the steps and the ten place and route
 runs, and caught all five live rows. It was not repeated on an idle machine.
+Run 16 ended with `17 passed, 2 failed`: flow-check failed on one stale
+self-test case of the shell netlist writer (fixed in 9e1da7f), and the
+planted-fault judgement was undecided for want of a baseline. Run 17 ended
+with `19 passed, 0 failed`, sim-ci with 38 runs and 1,535 checks, and all five
+live planted faults caught, but the fault rows took 1,767 s, because each RTL
+fault ran lint and the flow self-test (383 s) before the unit testbench that
+caught it (F002 after 1,107 s). The fault check now runs the unit testbenches
+first for a fault under `rtl/` (420e31f).
