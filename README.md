@@ -69,8 +69,8 @@ the head's; the flow changes after them are checks and messages
 (run record Routed runs). The shell placement comes from the shell-only
 reference run on b186b78. Run 21 (tree of 4416b03, the RTL before the copies)
 gave the one earlier routed seed of this floorplan. The top-level testbench
-figures come from `.ci/run` on c1a3152 (38 runs, 1,535 checks, no listed
-miss), the netlist, four-state and coverage figures from the RTL of bb4f84f
+figures come from `.ci/run` on c1a3152 and 420e31f (38 runs, 1,535 checks, no
+listed miss), the netlist, four-state and coverage figures from the RTL of bb4f84f
 (run record Top-level testbench cases), the swap model check from commit
 5bbcde4, the CI times from the commits that the CI run time record names,
 and the others from the earlier commits that their run records name (the
@@ -92,7 +92,7 @@ model evaluation, the unit timing).
 | Shell placement identical in both variants | **not met**: the shell netlist is identical by construction, and the shell placement now exists (`flow/shell_placement.tsv`, 18,021 cells, from the shell-only reference run on b186b78, every shell clock met, no hold violation). Both variants load it and place with every shell cell on its BEL (run 23), but no variant run has routed with it, so `make shell-check` has not been run | `flow/shell_check.py`, `make shell-reference`, runs 19 to 23 |
 | Planted faults caught by CI | 5 live rows, 1 equivalent, each caught by a named check | `tests/cases/faults.tsv`, `runs/faults/draw.md`; CI runs at 8a80604 and dcee833 |
 | Line coverage at least 90 % | met in each variant: 97.3 % in A (3,417 of 3,512 lines, 41 excluded), 97.4 % in B (3,431 of 3,521, 28 excluded), 96.2 % and 96.7 % with no exclusion | `make cov` on the RTL of bb4f84f, `runs/sim/top_cases.md` |
-| CI within about twenty minutes | met on an idle machine at 8a80604: 15 steps in 917 s; with place and route runs beside it, 17 steps in 1,853 s at dcee833 and 19 steps in 2,318 s at c1a3152 (flow-check failed there on a stale self-test case, fixed in 9e1da7f); not timed on an idle machine since 8a80604 | `.ci/run` from fresh clones, `runs/faults/ci_time.md` |
+| CI within about twenty minutes | **not met by a little**: 19 steps passed in 1,267 s on the tree of 420e31f (all five live planted faults caught), against 917 s for 15 steps at 8a80604; the fault rows (997 s) and the testbench step set the time | `.ci/run` from fresh clones, `runs/faults/ci_time.md` runs 13 to 18 |
 
 ## Known issues
 
