@@ -143,15 +143,17 @@ module interp_engine
   // period where the products leave them free, so each memory has one read
   // address. Samples before the first input read as zero, and the selects
   // carry the validity of each read so that masking costs no logic of its own.
+  // The engines of one variant run the same schedule, and the selects are
+  // named as copies so that every engine keeps its own beside its data path.
   logic [3:0]         addr_a, addr_b, addr_o;
-  logic               valid_a, take_b, take_o, keep_u, keep_v;
-  logic               s1_first, s1_last, s1_hb1, s1_capture;
+  logic               valid_a_replica, take_b_replica, take_o_replica, keep_u_replica, keep_v_replica;
+  logic               s1_first, s1_last, s1_hb1, s1_capture_replica;
   logic signed [17:0] s1_coef;
 
   always_ff @(posedge loop_clk)
     if (loop_rst) begin
-      {valid_a, take_b, take_o, keep_u, keep_v} <= '0;
-      {s1_first, s1_last, s1_hb1, s1_capture} <= '0;
+      {valid_a_replica, take_b_replica, take_o_replica, keep_u_replica, keep_v_replica} <= '0;
+      {s1_first, s1_last, s1_hb1, s1_capture_replica} <= '0;
       {addr_a, addr_b, addr_o} <= '0;
       s1_coef <= '0;
     end else begin
@@ -161,15 +163,15 @@ module interp_engine
       addr_a <= s0_wrap - s0_back_a;
       addr_b <= s0_wrap - s0_back_b;
       addr_o <= s0_wrap - s0_back_o;
-      valid_a <= s0_newest >= $signed({4'd0, s0_back_a});
-      take_b <= !s0_odd && valid_b;
-      take_o <= s0_odd && valid_o;
-      keep_u <= s0_cap_u && valid_b;
-      keep_v <= s0_cap_v && valid_o;
+      valid_a_replica <= s0_newest >= $signed({4'd0, s0_back_a});
+      take_b_replica <= !s0_odd && valid_b;
+      take_o_replica <= s0_odd && valid_o;
+      keep_u_replica <= s0_cap_u && valid_b;
+      keep_v_replica <= s0_cap_v && valid_o;
       s1_first <= s0_first;
       s1_last <= s0_last;
       s1_hb1 <= s0_hb1;
-      s1_capture <= s0_cap_u || s0_cap_v;
+      s1_capture_replica <= s0_cap_u || s0_cap_v;
       s1_coef <= s0_coef;
     end
 
@@ -178,19 +180,19 @@ module interp_engine
   assign word_a = raw_a[addr_a];
   assign word_b = raw_b[addr_b];
   assign word_o = odd[addr_o];
-  assign operand = (take_b ? word_b : '0) | (take_o ? word_o : '0);
+  assign operand = (take_b_replica ? word_b : '0) | (take_o_replica ? word_o : '0);
 
   logic [16:0] pair_i, pair_q;
   cfr_and_add #(.WIDTH(17)) pre_add_i (
     .a  (17'(signed'(operand[31:16]))),
     .b  (17'(signed'(word_a[31:16]))),
-    .en (valid_a),
+    .en (valid_a_replica),
     .sum(pair_i)
   );
   cfr_and_add #(.WIDTH(17)) pre_add_q (
     .a  (17'(signed'(operand[15:0]))),
     .b  (17'(signed'(word_a[15:0]))),
-    .en (valid_a),
+    .en (valid_a_replica),
     .sum(pair_q)
   );
 
@@ -206,8 +208,8 @@ module interp_engine
       s2_first <= s1_first;
       s2_last <= s1_last;
       s2_hb1 <= s1_hb1;
-      if (s1_capture)
-        captured <= (keep_u ? word_b : '0) | (keep_v ? word_o : '0);
+      if (s1_capture_replica)
+        captured <= (keep_u_replica ? word_b : '0) | (keep_v_replica ? word_o : '0);
     end
 
   // products, with the operand and product registers inside the multipliers
@@ -219,12 +221,12 @@ module interp_engine
   dsp_multiply #(.A_WIDTH(17), .B_WIDTH(18)) multiply_i (.clk(loop_clk), .rst(loop_rst), .a(sum_i), .b(s1_coef), .product(prod_i));
   dsp_multiply #(.A_WIDTH(17), .B_WIDTH(18)) multiply_q (.clk(loop_clk), .rst(loop_rst), .a(sum_q), .b(s1_coef), .product(prod_q));
 
-  logic               s3_first, s3_last, s3_hb1;
+  logic               s3_first_replica, s3_last, s3_hb1;
   always_ff @(posedge loop_clk)
     if (loop_rst)
-      {s3_first, s3_last, s3_hb1} <= '0;
+      {s3_first_replica, s3_last, s3_hb1} <= '0;
     else begin
-      s3_first <= s2_first;
+      s3_first_replica <= s2_first;
       s3_last <= s2_last;
       s3_hb1 <= s2_hb1;
     end
@@ -232,17 +234,17 @@ module interp_engine
   // accumulate from 2^16, the rounding constant, so that the result needs
   // only a shift. Sums stay below 2^34 in both stages.
   logic signed [34:0] acc_i, acc_q;
-  logic               s4_done, s4_hb1;
+  logic               s4_done_replica, s4_hb1;
   always_ff @(posedge loop_clk)
     if (loop_rst) begin
       acc_i <= '0;
       acc_q <= '0;
-      s4_done <= 1'b0;
+      s4_done_replica <= 1'b0;
       s4_hb1 <= 1'b0;
     end else begin
-      acc_i <= (s3_first ? 35'sd65536 : acc_i) + prod_i;
-      acc_q <= (s3_first ? 35'sd65536 : acc_q) + prod_q;
-      s4_done <= s3_last;
+      acc_i <= (s3_first_replica ? 35'sd65536 : acc_i) + prod_i;
+      acc_q <= (s3_first_replica ? 35'sd65536 : acc_q) + prod_q;
+      s4_done_replica <= s3_last;
       s4_hb1 <= s3_hb1;
     end
 
@@ -256,18 +258,18 @@ module interp_engine
       return shifted[15:0];
   endfunction
 
-  logic       s5_hb1_done;
+  logic       s5_hb1_done_replica;
   always_ff @(posedge loop_clk)
     if (loop_rst) begin
       result <= '0;
-      s5_hb1_done <= 1'b0;
+      s5_hb1_done_replica <= 1'b0;
     end else begin
-      s5_hb1_done <= s4_done && s4_hb1;
-      if (s4_done)
+      s5_hb1_done_replica <= s4_done_replica && s4_hb1;
+      if (s4_done_replica)
         result <= {round_sat(acc_i[34:17]), round_sat(acc_q[34:17])};
     end
 
-  assign hb1_valid = s5_hb1_done;
+  assign hb1_valid = s5_hb1_done_replica;
   assign hb1_addr = newest_wrap - 4'd6;
   assign hb1_data = result;
   assign passed = captured;
