@@ -21,6 +21,13 @@ In variant B the engines of streams ``2a`` and ``2a+1`` both serve antenna
 behind the first so that their HB1 results reach the shared history on
 different cycles.
 
+The engines of one variant run the same schedule, so synthesis would merge
+their control registers into single nets that reach every engine. Each engine
+therefore keeps its own operand selects, capture enables and accumulator
+controls, and each pair of streams has its own copies of the period and wrap
+counters and of the output load and valid, which keeps every such net below
+about 70 sink pins.
+
 Output group ``t`` is the four ticks made from stream-time ``t``. In variant A
 tick ``r`` of the group carries ``z[4t+r]`` on every stream. In variant B it
 carries ``z_a[8t+2r]`` on stream ``2a`` and ``z_a[8t+2r+1]`` on stream
