@@ -141,21 +141,32 @@ module cfr_pass
 
   assign cfg_rdata = read_hit ? read_word : '0;
 
-  // every aligned bank loads in the last cycle of a tick, from its own copy
-  // of the slot counter; the start powers take two copies of their own, one
-  // for each half of the antennas, because the allocation copy also reaches
-  // the contexts and missed the clock with them (run record Routed runs, run 21)
-  localparam int LOADS = 10;
+  // every aligned bank loads in the last cycle of a tick, from a load strobe
+  // of its own stream, antenna group or field, so that no strobe spreads over
+  // the pass. A counter per bank group gives the strobes of that group. The
+  // start powers take two counters of their own, one for each half of the
+  // antennas, because the allocation copy also reaches the contexts and
+  // missed the clock with them (run record Routed runs, run 21).
+  localparam int ALLOC_GROUPS = 4;
 
-  logic [LOADS-1:0] load;
-  for (genvar k = 0; k < LOADS; k++) begin : g_load
-    cfr_phase copy (.clk(loop_clk), .rst(loop_rst), .in_tick(in_tick), .load(load[k]));
+  logic [STREAMS-1:0]      load_front, load_peak, load_history;
+  logic [1:0]              load_side, load_pulse, load_power;
+  logic [ALLOC_GROUPS-1:0] load_alloc;
+  logic [STREAMS:0]        load_line;
+  logic                    load_out;
+
+  cfr_phase #(.COPIES(STREAMS)) front_phase (.clk(loop_clk), .rst(loop_rst), .in_tick(in_tick), .load(load_front));
+  cfr_phase #(.COPIES(2)) side_phase (.clk(loop_clk), .rst(loop_rst), .in_tick(in_tick), .load(load_side));
+  cfr_phase #(.COPIES(STREAMS)) peak_phase (.clk(loop_clk), .rst(loop_rst), .in_tick(in_tick), .load(load_peak));
+  cfr_phase #(.COPIES(STREAMS)) history_phase (.clk(loop_clk), .rst(loop_rst), .in_tick(in_tick), .load(load_history));
+  cfr_phase #(.COPIES(ALLOC_GROUPS)) alloc_phase (.clk(loop_clk), .rst(loop_rst), .in_tick(in_tick), .load(load_alloc));
+  cfr_phase #(.COPIES(STREAMS + 1)) line_phase (.clk(loop_clk), .rst(loop_rst), .in_tick(in_tick), .load(load_line));
+  cfr_phase #(.COPIES(2)) pulse_phase (.clk(loop_clk), .rst(loop_rst), .in_tick(in_tick), .load(load_pulse));
+  cfr_phase out_phase (.clk(loop_clk), .rst(loop_rst), .in_tick(in_tick), .load(load_out));
+
+  for (genvar half = 0; half < 2; half++) begin : g_power_phase
+    cfr_phase power_phase (.clk(loop_clk), .rst(loop_rst), .in_tick(in_tick), .load(load_power[half]));
   end
-
-  logic load_front, load_side, load_peak, load_history, load_alloc, load_line, load_pulse, load_out;
-  logic [1:0] load_power;
-  assign {load_power, load_out, load_pulse, load_line, load_alloc, load_history, load_peak, load_side,
-          load_front} = load;
 
   // input bank
 
@@ -211,15 +222,19 @@ module cfr_pass
   // are marked so that none of them, pulse tails included, leaves the pass.
   localparam int SIDE = STREAMS + $bits(side_t) + 1;
 
+  localparam int SIDE_HALF = (HISTORY + 4) / 2;
+
   logic [SIDE-1:0] side_history [HISTORY + 3];
   always_ff @(posedge loop_clk)
     if (loop_rst)
       for (int k = 0; k < HISTORY + 3; k++)
         side_history[k] <= '0;
-    else if (load_side) begin
-      side_history[0] <= {bank_in, side_in, started};
+    else begin
+      if (load_side[0])
+        side_history[0] <= {bank_in, side_in, started};
       for (int k = 1; k < HISTORY + 3; k++)
-        side_history[k] <= side_history[k-1];
+        if (load_side[k / SIDE_HALF])
+          side_history[k] <= side_history[k-1];
     end
 
   // table address
@@ -270,19 +285,38 @@ module cfr_pass
       x_pred <= '0;
       x_older_bank <= '0;
       address <= '0;
-    end else if (load_front) begin
-      x_held <= x_in;
-      x_held2 <= x_held;
-      bank_held <= bank_in;
-      bank_held2 <= bank_held;
-      x_pred <= x_held2;
-      x_older_bank <= x_pred;
-      address <= address_new;
-    end
+    end else
+      for (int s = 0; s < STREAMS; s++)
+        if (load_front[s]) begin
+          x_held[s] <= x_in[s];
+          x_held2[s] <= x_held[s];
+          bank_held[s] <= bank_in[s];
+          bank_held2[s] <= bank_held[s];
+          x_pred[s] <= x_held2[s];
+          x_older_bank[s] <= x_pred[s];
+          address[s] <= address_new[s];
+        end
 
   // predictor tables, read once per tick at the bank edge
 
   logic [STREAMS-1:0][33:0] gain0, gain1;
+
+  // The table write takes one host_clk register per group of three streams,
+  // so that the bus from the host band does not reach every table of both
+  // passes. The write lands one cycle later, which no read can see: only the
+  // shadow bank is written, and it is first read after the swap has crossed
+  // the SWAP_TAG bridge and waited for a frame_start tick, many host_clk
+  // cycles after the last write of the job.
+  logic [LANES-1:0]       pred_we_replica = '0;
+  logic [LANES-1:0][12:0] pred_addr_replica = '0;
+  logic [LANES-1:0][33:0] pred_wdata_replica = '0;
+
+  always_ff @(posedge host_clk)
+    for (int group = 0; group < LANES; group++) begin
+      pred_we_replica[group] <= pred_we && pred_addr[13] == 1'(PASS);
+      pred_addr_replica[group] <= pred_addr[12:0];
+      pred_wdata_replica[group] <= pred_wdata;
+    end
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_table
     logic [33:0] tap0 [512];
@@ -294,19 +328,23 @@ module cfr_pass
         tap1[k] = '0;
       end
 
-    logic write_here;
-    assign write_here = pred_we && pred_addr[13] == 1'(PASS) && pred_addr[12:10] == 3'(s);
+    logic        write_here;
+    logic [12:0] write_address;
+    logic [33:0] write_data;
+    assign write_address = pred_addr_replica[s / 3];
+    assign write_data = pred_wdata_replica[s / 3];
+    assign write_here = pred_we_replica[s / 3] && write_address[12:10] == 3'(s);
 
     always_ff @(posedge host_clk)
-      if (write_here && !pred_addr[9])
-        tap0[pred_addr[8:0]] <= pred_wdata;
+      if (write_here && !write_address[9])
+        tap0[write_address[8:0]] <= write_data;
 
     always_ff @(posedge host_clk)
-      if (write_here && pred_addr[9])
-        tap1[pred_addr[8:0]] <= pred_wdata;
+      if (write_here && write_address[9])
+        tap1[write_address[8:0]] <= write_data;
 
     always_ff @(posedge loop_clk)
-      if (load_front) begin
+      if (load_front[s]) begin
         gain0[s] <= tap0[{bank_held2[s], address_new[s]}];
         gain1[s] <= tap1[{bank_held2[s], address_older_next[s]}];
       end
@@ -393,14 +431,16 @@ module cfr_pass
         power_bank[k] <= '0;
       for (int k = 0; k < 3; k++)
         flags[k] <= '0;
-    end else if (load_peak) begin
-      power_bank[0] <= power_new;
-      for (int k = 1; k < 4; k++)
-        power_bank[k] <= power_bank[k-1];
-      flags[0] <= compared;
-      for (int k = 1; k < 3; k++)
-        flags[k] <= flags[k-1];
-    end
+    end else
+      for (int s = 0; s < STREAMS; s++)
+        if (load_peak[s]) begin
+          power_bank[0][s] <= power_new[s];
+          for (int k = 1; k < 4; k++)
+            power_bank[k][s] <= power_bank[k-1][s];
+          flags[0][s] <= compared[s];
+          for (int k = 1; k < 3; k++)
+            flags[k][s] <= flags[k-1][s];
+        end
 
   // The sample history sits in distributed RAM, one memory per stream with
   // its own pointers, because a single write pointer spread over all of them
@@ -416,7 +456,7 @@ module cfr_pass
     logic [3:0]  write_replica, peak_replica, last_replica;
 
     always_ff @(posedge loop_clk)
-      if (load_history)
+      if (load_history[s])
         history[write_replica] <= x_pred[s];
 
     always_ff @(posedge loop_clk)
@@ -424,7 +464,7 @@ module cfr_pass
         write_replica <= '0;
         peak_replica <= -4'(PEAK_TAP + 1);
         last_replica <= -4'(HISTORY);
-      end else if (load_history) begin
+      end else if (load_history[s]) begin
         write_replica <= write_replica + 4'd1;
         peak_replica <= peak_replica + 4'd1;
         last_replica <= last_replica + 4'd1;
@@ -490,18 +530,16 @@ module cfr_pass
       found_count <= '0;
       dropped_count <= '0;
     end else begin
-      found_count <= '0;
-      dropped_count <= '0;
-      if (load_alloc) begin
-        logic [3:0] found, dropped;
-        found = '0;
-        dropped = '0;
-        for (int a = 0; a < ANTENNAS; a++) begin
-          logic peak, parity, free0, free1;
-          peak = candidate_side.enable && (peak_even[a] || peak_odd[a]);
-          parity = peak_odd[a];
-          free0 = free[a][0][parity];
-          free1 = free[a][1][parity];
+      logic [3:0] found, dropped;
+      found = '0;
+      dropped = '0;
+      for (int a = 0; a < ANTENNAS; a++) begin
+        logic peak, parity, free0, free1;
+        peak = candidate_side.enable && (peak_even[a] || peak_odd[a]);
+        parity = peak_odd[a];
+        free0 = free[a][0][parity];
+        free1 = free[a][1][parity];
+        if (load_alloc[a / (ANTENNAS / ALLOC_GROUPS)]) begin
           start[a] <= peak && (free0 || free1);
           start_parity[a] <= parity;
           start_context[a] <= !free0;
@@ -521,12 +559,13 @@ module cfr_pass
             else
               remaining[a][j] <= '0;
           end
-          found = found + 4'(peak);
-          dropped = dropped + 4'(peak && !free0 && !free1);
         end
-        found_count <= found;
-        dropped_count <= dropped;
+        found = found + 4'(peak);
+        dropped = dropped + 4'(peak && !free0 && !free1);
       end
+
+      found_count <= load_alloc[0] ? found : '0;
+      dropped_count <= load_alloc[0] ? dropped : '0;
     end
 
   // the power of each start, loaded with the allocation from a load copy of
@@ -611,16 +650,18 @@ module cfr_pass
         go_parity[k] <= '0;
         go_context[k] <= '0;
       end
-    else if (load_alloc) begin
-      go[0] <= start;
-      go_parity[0] <= start_parity;
-      go_context[0] <= start_context;
-      for (int k = 1; k < 3; k++) begin
-        go[k] <= go[k-1];
-        go_parity[k] <= go_parity[k-1];
-        go_context[k] <= go_context[k-1];
-      end
-    end
+    else
+      for (int a = 0; a < ANTENNAS; a++)
+        if (load_alloc[a / (ANTENNAS / ALLOC_GROUPS)]) begin
+          go[0][a] <= start[a];
+          go_parity[0][a] <= start_parity[a];
+          go_context[0][a] <= start_context[a];
+          for (int k = 1; k < 3; k++) begin
+            go[k][a] <= go[k-1][a];
+            go_parity[k][a] <= go_parity[k-1][a];
+            go_context[k][a] <= go_context[k-1][a];
+          end
+        end
 
   // pulse contexts
 
@@ -684,46 +725,72 @@ module cfr_pass
       tap_fold <= '0;
       amp_i <= '0;
       amp_q <= '0;
-    end else if (load_pulse) begin
-      position <= position_next;
-      tap_live <= tap_live_next;
-      tap_fold <= tap_fold_next;
+    end else
       for (int a = 0; a < ANTENNAS; a++)
-        for (int j = 0; j < CONTEXTS; j++)
+        if (load_pulse[a / (ANTENNAS / 2)]) begin
+          position[a] <= position_next[a];
           for (int odd = 0; odd < RATE; odd++) begin
-            int s;
-            s = RATE * a + odd;
-            if (begin_next[a][j] && !(odd_start_next[a][j] && odd == 0)) begin
-              amp_i[s][j] <= lane_amp_i[a / 3][a];
-              amp_q[s][j] <= lane_amp_q[a / 3][a];
-            end else if (RATE == 2 && odd == 0 && !begin_next[a][j]) begin
-              amp_i[s][j] <= amp_i[RATE * a + RATE - 1][j];
-              amp_q[s][j] <= amp_q[RATE * a + RATE - 1][j];
-            end
+            tap_live[RATE * a + odd] <= tap_live_next[RATE * a + odd];
+            tap_fold[RATE * a + odd] <= tap_fold_next[RATE * a + odd];
           end
-    end
+          for (int j = 0; j < CONTEXTS; j++)
+            for (int odd = 0; odd < RATE; odd++) begin
+              int s;
+              s = RATE * a + odd;
+              if (begin_next[a][j] && !(odd_start_next[a][j] && odd == 0)) begin
+                amp_i[s][j] <= lane_amp_i[a / 3][a];
+                amp_q[s][j] <= lane_amp_q[a / 3][a];
+              end else if (RATE == 2 && odd == 0 && !begin_next[a][j]) begin
+                amp_i[s][j] <= amp_i[RATE * a + RATE - 1][j];
+                amp_q[s][j] <= amp_q[RATE * a + RATE - 1][j];
+              end
+            end
+        end
 
   // pulse groups of three streams, fed from the delay line
 
-  localparam int LINE = STREAMS * 32 + SIDE;
+  // The delay line is one memory per stream and one for the sideband, each
+  // with its own pointers and load strobe, because one pair of pointers over
+  // the whole line drove the read select of every bit across the pass.
+  logic [STREAMS-1:0][31:0] line_x;
+  logic [SIDE-1:0]          line_side;
 
-  logic [LINE-1:0] line [16];
+  for (genvar s = 0; s < STREAMS; s++) begin : g_line
+    logic [31:0] line [16];
+    logic [3:0]  write_replica, read_replica;
+
+    always_ff @(posedge loop_clk)
+      if (load_line[s])
+        line[write_replica] <= x_last[s];
+
+    assign line_x[s] = line[read_replica];
+
+    always_ff @(posedge loop_clk)
+      if (loop_rst) begin
+        write_replica <= '0;
+        read_replica <= 4'(16 - DELAY);
+      end else if (load_line[s]) begin
+        write_replica <= write_replica + 4'd1;
+        read_replica <= read_replica + 4'd1;
+      end
+  end
+
+  logic [SIDE-1:0] line [16];
   logic [3:0]      line_wp, line_rp;
   logic [4:0]      line_fill;
-  logic [LINE-1:0] line_word;
 
   always_ff @(posedge loop_clk)
-    if (load_line)
-      line[line_wp] <= {x_last, side_history[HISTORY+2]};
+    if (load_line[STREAMS])
+      line[line_wp] <= side_history[HISTORY+2];
 
-  assign line_word = line[line_rp];
+  assign line_side = line[line_rp];
 
   always_ff @(posedge loop_clk)
     if (loop_rst) begin
       line_wp <= '0;
       line_rp <= 4'(16 - DELAY);
       line_fill <= '0;
-    end else if (load_line) begin
+    end else if (load_line[STREAMS]) begin
       line_wp <= line_wp + 4'd1;
       line_rp <= line_rp + 4'd1;
       if (line_fill != 5'(DELAY))
@@ -735,11 +802,7 @@ module cfr_pass
   // so the copy taken in every cycle is current at the next one. Each copy
   // holds itself once set, which the fill does too, so that synthesis sees
   // eight different registers and does not merge them.
-  logic [STREAMS-1:0]       full_replica;
-  logic [STREAMS-1:0][31:0] line_x;
-  logic [SIDE-1:0]          line_side;
-
-  assign {line_x, line_side} = line_word;
+  logic [STREAMS-1:0] full_replica;
 
   always_ff @(posedge loop_clk)
     if (loop_rst)
@@ -753,6 +816,10 @@ module cfr_pass
   side_t                    side_delayed [4];
   logic                     valid_delayed [4];
 
+  // copies of the last valid flag, one per stream, for the enable of the
+  // output bank
+  logic [STREAMS-1:0]       valid_replica;
+
   always_ff @(posedge loop_clk)
     if (loop_rst) begin
       x_delayed <= '0;
@@ -761,6 +828,7 @@ module cfr_pass
         side_delayed[k] <= '{frame: 8'd0, frame_start: 1'b0, gap: 1'b1, enable: 1'b0};
         valid_delayed[k] <= 1'b0;
       end
+      valid_replica <= '0;
     end else if (load_out) begin
       for (int s = 0; s < STREAMS; s++)
         if (full_replica[s])
@@ -772,6 +840,7 @@ module cfr_pass
         side_delayed[k] <= side_delayed[k-1];
         valid_delayed[k] <= valid_delayed[k-1];
       end
+      valid_replica <= {STREAMS{valid_delayed[2]}};
     end
 
   logic [LANES-1:0][STREAMS-1:0][31:0] group_y;
@@ -828,11 +897,12 @@ module cfr_pass
       out.gap <= 1'b1;
     end else begin
       out_tick <= load_out && valid_delayed[3];
-      if (load_out && valid_delayed[3]) begin
-        for (int s = 0; s < STREAMS; s++) begin
+      for (int s = 0; s < STREAMS; s++)
+        if (load_out && valid_replica[s]) begin
           out.i[s] <= y_new[s][31:16];
           out.q[s] <= y_new[s][15:0];
         end
+      if (load_out && valid_delayed[3]) begin
         out.bank <= bank_delayed[3];
         out.frame <= side_delayed[3].frame;
         out.frame_start <= side_delayed[3].frame_start;
