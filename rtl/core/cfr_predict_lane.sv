@@ -28,6 +28,15 @@ module cfr_predict_lane
     else
       phase <= phase + 2'd1;
 
+  // second counter for the gain selects, which would otherwise share the
+  // fan-out of the sample selects
+  logic [1:0] gain_phase;
+  always_ff @(posedge clk)
+    if (rst || in_tick || gain_phase == 2'd2)
+      gain_phase <= '0;
+    else
+      gain_phase <= gain_phase + 2'd1;
+
   logic [1:0] tag [8];
   always_ff @(posedge clk)
     if (rst)
@@ -50,8 +59,8 @@ module cfr_predict_lane
     end else begin
       sel_x <= x[pick(phase)];
       sel_older <= x_older[pick(phase)];
-      sel_g0 <= gain0[pick(phase)];
-      sel_g1 <= gain1[pick(phase)];
+      sel_g0 <= gain0[pick(gain_phase)];
+      sel_g1 <= gain1[pick(gain_phase)];
     end
 
   // three-multiplier form per tap, with the operand and product registers

@@ -39,14 +39,16 @@ module cfr_pulse_group
     else
       phase <= phase + 2'd1;
 
-  // second counter for the operand selects, which would otherwise share the
-  // fan-out of the sample select
-  logic [1:0] operand_phase;
-  always_ff @(posedge clk)
-    if (rst || in_tick || operand_phase == 2'd2)
-      operand_phase <= '0;
-    else
-      operand_phase <= operand_phase + 2'd1;
+  // one counter per context for the operand selects, which would otherwise
+  // share the fan-out of the sample select
+  logic [CONTEXTS-1:0][1:0] operand_phase;
+  for (genvar j = 0; j < CONTEXTS; j++) begin : g_operand_phase
+    always_ff @(posedge clk)
+      if (rst || in_tick || operand_phase[j] == 2'd2)
+        operand_phase[j] <= '0;
+      else
+        operand_phase[j] <= operand_phase[j] + 2'd1;
+  end
 
   logic [1:0] tag [8];
   always_ff @(posedge clk)
@@ -91,7 +93,7 @@ module cfr_pulse_group
     end else begin
       for (int j = 0; j < CONTEXTS; j++) begin
         int s;
-        s = pick(operand_phase);
+        s = pick(operand_phase[j]);
         live[j] <= enable && tap_live[s][j];
         read_index[j] <= tap_fold[s][j][3:0];
         centre[j] <= tap_fold[s][j][4];

@@ -32,6 +32,15 @@ module cfr_scale_lane #(
     else
       phase <= phase + 2'd1;
 
+  // second counter for the sample select, which would otherwise share the
+  // fan-out of the power select
+  logic [1:0] sample_phase;
+  always_ff @(posedge clk)
+    if (rst || in_tick || sample_phase == 2'd2)
+      sample_phase <= '0;
+    else
+      sample_phase <= sample_phase + 2'd1;
+
   logic [1:0] tag [8];
   always_ff @(posedge clk)
     if (rst)
@@ -83,7 +92,7 @@ module cfr_scale_lane #(
       index <= '0;
     end else begin
       sel_power <= power[pick(phase)];
-      x1 <= x[pick(phase)];
+      x1 <= x[pick(sample_phase)];
       excess <= sel_power - {2'b00, threshold_replica};
       x2 <= x1;
       index <= clamp_shift(excess, shift);
