@@ -61,10 +61,12 @@ CFR pass
 
 A pass keeps the three-cycle tick in aligned banks, which load in the last
 cycle of each tick. Between the banks, folded lanes serve three streams or
-antennas each, one per cycle. Every lane keeps its own slot counter and the
-banks take their load strobe from eight copies of ``cfr_phase``, because a
-single counter would drive thousands of loads and miss the clock. Each copy
-counts on its own feedback, so synthesis does not merge them. All counters
+antennas each, one per cycle. Every lane keeps its own slot counter, with a
+twin where one would drive more than about 150 selects, and the banks take
+their load strobes from ten ``cfr_phase`` counters, because a single counter would drive
+thousands of loads and miss the clock. Each counter runs on its own feedback
+and gives one strobe register per stream, antenna group or sideband field,
+so that no strobe drives more than about 150 loads. All counters
 restart on every ``in_tick``, so ``in_tick`` must come exactly every third
 cycle.
 
@@ -94,7 +96,10 @@ stream ``2a+1``. Every tap reads the tables of the stream that carries the
 output. A predictor lane forms both three-multiplier products, rounds ``p``
 and squares it on two more multipliers.
 
-The tables are written from ``host_clk`` through the write port of each EBR.
+The tables are written from ``host_clk`` through the write port of each EBR,
+behind one register stage per group of three streams. A write therefore lands
+one cycle later, which no read can see, because only the shadow bank is
+written (see Table swap).
 ``pred_addr`` is ``{pass, stream, tap, bank, index}`` and ``pred_wdata`` is
 ``{I[16:0], Q[16:0]}``. A pass takes the writes whose pass bit equals its
 ``PASS`` parameter. At configuration tap 0 holds 16,384 + j0 in both banks and
