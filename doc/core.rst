@@ -61,14 +61,14 @@ CFR pass
 
 A pass keeps the three-cycle tick in aligned banks, which load in the last
 cycle of each tick. Between the banks, folded lanes serve three streams or
-antennas each, one per cycle. Every lane keeps its own slot counter, with a
-twin where one would drive more than about 150 selects, and the banks take
-their load strobes from ten ``cfr_phase`` counters, because a single counter would drive
-thousands of loads and miss the clock. Each counter runs on its own feedback
-and gives one strobe register per stream, antenna group or sideband field,
-so that no strobe drives more than about 150 loads. All counters
-restart on every ``in_tick``, so ``in_tick`` must come exactly every third
-cycle.
+antennas each, one per cycle. Every lane keeps its own slot counter, and a
+second one for its other selects where one would drive more than about 150,
+and the banks take their load strobes from ten ``cfr_phase`` counters,
+because a single counter would drive thousands of loads and miss the clock.
+Each counter runs on its own feedback and gives one strobe register per
+stream, antenna group or sideband field, so that no strobe drives more than
+about 150 loads. All counters restart on every ``in_tick``, so ``in_tick``
+must come exactly every third cycle.
 
 ========================= ================================================
 Block                     Content
