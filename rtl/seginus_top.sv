@@ -231,8 +231,8 @@ module seginus_top
   end
 
   // dpd side: release, predistorter, ramp, trim, dac pins
-  tick_t              pd_in, pd_out;
-  logic               pd_in_strobe, pd_in_released, pd_out_strobe, pd_out_released;
+  tick_t              pd_in, pd_out, pd_observe;
+  logic               pd_in_strobe, pd_in_released, pd_out_strobe, pd_out_released, pd_observe_strobe;
   logic [STREAMS-1:0] pd_out_bank;
 
   logic        path_cfg_valid, path_cfg_write, path_cfg_ready;
@@ -259,6 +259,7 @@ module seginus_top
     .cfg_wdata(path_cfg_wdata), .cfg_ready(path_cfg_ready), .cfg_rdata(path_cfg_rdata),
     .pd_in_tick(pd_in), .pd_in_strobe, .pd_in_released,
     .pd_out_tick(pd_out), .pd_out_strobe, .pd_out_released, .pd_out_bank,
+    .pd_observe_tick(pd_observe), .pd_observe_strobe,
     .pa_enable, .dac_data(dac_data_p), .dac_clock(dac_clk_p)
   );
 
@@ -339,7 +340,7 @@ module seginus_top
     .adc_cfg_wdata(adc_unit_cfg_wdata), .adc_cfg_ready(adc_unit_cfg_ready), .adc_cfg_rdata(adc_unit_cfg_rdata),
     .dpd_clk, .dpd_rst,
     .predistorter_in_tick(pd_in_strobe), .predistorter_in(pd_in),
-    .predistorter_out_tick(pd_out_strobe), .predistorter_out(pd_out),
+    .predistorter_out_tick(pd_observe_strobe), .predistorter_out(pd_observe),
     .dpd_cfg_valid(capture_cfg_valid), .dpd_cfg_write(capture_cfg_write), .dpd_cfg_addr(capture_cfg_addr),
     .dpd_cfg_wdata(capture_cfg_wdata), .dpd_cfg_ready(capture_cfg_ready), .dpd_cfg_rdata(capture_cfg_rdata),
     .host_clk, .capture_address, .capture_data

@@ -42,11 +42,13 @@ module dpd_address
   // the hold copies it every cycle instead of on the strobe, which would be
   // one net to 274 enables. The pair to launch is kept as a count rather than
   // decoded from a strobe shift register, so the pair multiplexer is driven
-  // by registers.
-  tick_t      held;
-  logic       held_released;
-  logic       launch;
-  logic [1:0] pick_pair;
+  // by registers. The count has a copy for each of the four picked words, to
+  // split the select of the 64 multiplexer bits.
+  tick_t           held;
+  logic            held_released;
+  logic            launch;
+  logic [1:0]      pick_pair;
+  logic [3:0][1:0] pick_pair_replica;
 
   always_ff @(posedge dpd_clk)
     if (dpd_rst) begin
@@ -61,13 +63,17 @@ module dpd_address
     if (dpd_rst) begin
       launch <= 1'b0;
       pick_pair <= '0;
+      pick_pair_replica <= '0;
     end else begin
       if (in_strobe) begin
         launch <= 1'b1;
         pick_pair <= '0;
+        pick_pair_replica <= '0;
       end else if (launch) begin
         launch <= pick_pair != 2'(PAIRS - 1);
         pick_pair <= pick_pair + 1'b1;
+        for (int k = 0; k < 4; k++)
+          pick_pair_replica[k] <= pick_pair_replica[k] + 1'b1;
       end
     end
 
@@ -77,10 +83,10 @@ module dpd_address
   always_comb begin
     pick.valid = launch;
     pick.pair = pick_pair;
-    pick.i[0] = held.i[2 * pick_pair];
-    pick.i[1] = held.i[2 * pick_pair + 1];
-    pick.q[0] = held.q[2 * pick_pair];
-    pick.q[1] = held.q[2 * pick_pair + 1];
+    pick.i[0] = held.i[2 * pick_pair_replica[0]];
+    pick.i[1] = held.i[2 * pick_pair_replica[1] + 1];
+    pick.q[0] = held.q[2 * pick_pair_replica[2]];
+    pick.q[1] = held.q[2 * pick_pair_replica[3] + 1];
     pick.bank = held.bank;
     pick.frame = held.frame;
     pick.frame_start = held.frame_start;

@@ -19,6 +19,8 @@ module dpd_engine
   output tick_t         out_tick,
   output logic          out_strobe,
   output logic          out_released,
+  output tick_t         observe_tick,
+  output logic          observe_strobe,
 
   output logic          early_strobe,
   output logic          early_released,
@@ -89,21 +91,25 @@ module dpd_engine
     end
 
   // table writes from the host port
-  logic [STREAMS-1:0][3:0] table_write;
-  logic [8:0]              table_address;
-  logic [33:0]             table_data;
+  // The address and data register is kept once per stream, so that each copy
+  // can sit by the stream's tables in the EBR rows instead of one bus
+  // running from the host band to all of them.
+  logic [STREAMS-1:0][3:0]  table_write;
+  logic [STREAMS-1:0][8:0]  table_address_replica;
+  logic [STREAMS-1:0][33:0] table_data_replica;
 
   always_ff @(posedge host_clk)
     if (host_rst) begin
       table_write <= '0;
-      table_address <= '0;
-      table_data <= '0;
+      table_address_replica <= '0;
+      table_data_replica <= '0;
     end else begin
-      for (int s = 0; s < STREAMS; s++)
+      for (int s = 0; s < STREAMS; s++) begin
         for (int m = 0; m < 4; m++)
           table_write[s][m] <= dpd_we && dpd_addr[13:11] == 3'(s) && dpd_addr[10:9] == 2'(m);
-      table_address <= dpd_addr[8:0];
-      table_data <= dpd_wdata;
+        table_address_replica[s] <= dpd_addr[8:0];
+        table_data_replica[s] <= dpd_wdata;
+      end
     end
 
   // engines
@@ -111,6 +117,8 @@ module dpd_engine
   // and odd stream, so each engine takes them from its partner.
   logic [STREAMS-1:0][15:0]  engine_i;
   logic [STREAMS-1:0][15:0]  engine_q;
+  logic [STREAMS-1:0][15:0]  observe_i;
+  logic [STREAMS-1:0][15:0]  observe_q;
 
   for (genvar s = 0; s < STREAMS; s++) begin : engine
     localparam int PARTNER = s ^ 1;
@@ -145,10 +153,12 @@ module dpd_engine
       .tap_address,
       .host_clk,
       .table_write   (table_write[s]),
-      .table_address,
-      .table_data,
+      .table_address (table_address_replica[s]),
+      .table_data    (table_data_replica[s]),
       .out_i         (engine_i[s]),
-      .out_q         (engine_q[s])
+      .out_q         (engine_q[s]),
+      .observe_i     (observe_i[s]),
+      .observe_q     (observe_q[s])
     );
   end
 
@@ -165,15 +175,18 @@ module dpd_engine
   } sideband_t;
 
   sideband_t sideband [LATENCY];
+  logic      observe_strobe_replica;
 
   always_ff @(posedge dpd_clk)
     if (dpd_rst) begin
       for (int k = 0; k < LATENCY; k++)
         sideband[k] <= '0;
+      observe_strobe_replica <= 1'b0;
     end else begin
       sideband[0] <= '{address_strobe, address_bank, address_frame, address_frame_start, address_gap, address_released};
       for (int k = 1; k < LATENCY; k++)
         sideband[k] <= sideband[k - 1];
+      observe_strobe_replica <= sideband[LATENCY - 2].strobe;
     end
 
   sideband_t tail;
@@ -192,6 +205,18 @@ module dpd_engine
 
   assign out_strobe = tail.strobe;
   assign out_released = tail.released;
+
+  // The observation reference takes its own copy of the samples and the
+  // strobe, the same values in the same cycle, so that one copy can be placed
+  // toward the DAC pins and the other toward the observation receiver. The
+  // other fields are shared, because the observation reads none of them.
+  always_comb begin
+    observe_tick = out_tick;
+    observe_tick.i = observe_i;
+    observe_tick.q = observe_q;
+  end
+
+  assign observe_strobe = observe_strobe_replica;
 
   // the ramp takes its flags a cycle ahead of the output
   sideband_t ahead;

@@ -44,6 +44,8 @@ module dpd_path
   output logic                pd_out_strobe,
   output logic                pd_out_released,
   output logic [STREAMS-1:0]  pd_out_bank,
+  output tick_t               pd_observe_tick,
+  output logic                pd_observe_strobe,
 
   output logic [7:0]          pa_enable,
   output logic [15:0]         dac_data,
@@ -154,6 +156,8 @@ module dpd_path
     .out_tick     (pd_out_tick),
     .out_strobe   (pd_out_strobe),
     .out_released (pd_out_released),
+    .observe_tick   (pd_observe_tick),
+    .observe_strobe (pd_observe_strobe),
     .early_strobe,
     .early_released,
     .early_gap

@@ -14,7 +14,9 @@ module dpd_stream (
   input  logic [33:0]            table_data,
 
   output logic signed [15:0]     out_i,
-  output logic signed [15:0]     out_q
+  output logic signed [15:0]     out_q,
+  output logic signed [15:0]     observe_i,
+  output logic signed [15:0]     observe_q
 );
 
   localparam logic [33:0] UNITY = {17'sd16384, 17'sd0};
@@ -214,13 +216,24 @@ module dpd_stream (
     return value[15:0];
   endfunction
 
+  // a twin of the output for the observation reference
+  logic signed [15:0] observe_i_replica;
+  logic signed [15:0] observe_q_replica;
+
   always_ff @(posedge dpd_clk)
     if (dpd_rst) begin
       out_i <= '0;
       out_q <= '0;
+      observe_i_replica <= '0;
+      observe_q_replica <= '0;
     end else if (valid_replica[13]) begin
       out_i <= saturate(sum_re[36:14]);
       out_q <= saturate(sum_im[36:14]);
+      observe_i_replica <= saturate(sum_re[36:14]);
+      observe_q_replica <= saturate(sum_im[36:14]);
     end
+
+  assign observe_i = observe_i_replica;
+  assign observe_q = observe_q_replica;
 
 endmodule

@@ -420,9 +420,9 @@ module monitors
   // by their own copies of the request
   // The power and peak words are first taken into a register per stream, so
   // that the stream's registers stay beside it and only 32 bits per stream
-  // cross to the answer.
+  // cross to the answer. Each stream's word select is a copy of its own.
   for (genvar half = 0; half < 2; half++) begin : g_half
-    logic [1:0]       word_replica;
+    logic [3:0][1:0]  word_replica;
     logic [1:0]       stream_replica;
     logic             high_replica;
     logic [3:0][31:0] stream_word;
@@ -436,14 +436,14 @@ module monitors
         stream_replica <= cfg_stream[1:0];
         high_replica   <= cfg_addr[0];
       end else if (power_read) begin
-        word_replica   <= cfg_addr[1:0];
+        word_replica   <= {4{cfg_addr[1:0]}};
         stream_replica <= cfg_stream[1:0];
       end
     end
 
     for (genvar index = 0; index < 4; index++) begin : g_word
       always_ff @(posedge dpd_clk)
-        case (word_replica)
+        case (word_replica[index])
           2'd0:    stream_word[index] <= power_latched[4 * half + index][31:0];
           2'd1:    stream_word[index] <= {16'd0, power_latched[4 * half + index][47:32]};
           default: stream_word[index] <= peak[4 * half + index];
