@@ -44,7 +44,7 @@ CI_RESULTS := $(CI_DIR)/results
 # fault copies keep about eight of the machine's cores busy
 CI_JOBS ?= 3
 CI_STEPS = lint flow-check $(CI_DEPS) synth-a synth-b pack-check-a pack-check-b ebr-check-a ebr-check-b \
-  floorplan-names-a floorplan-names-b
+  fanout-check-a fanout-check-b floorplan-names-a floorplan-names-b
 
 # make starts steps in this order, so the longest come first
 CI_LONG := sim-ci fault-rows synth-a synth-b unit-core
@@ -93,8 +93,8 @@ ci-shell:
 	  echo $$? > $(CI_DIR)/shell-build.exit
 
 ci-step-synth-a ci-step-synth-b: ci-shell
-ci-step-pack-check-a ci-step-ebr-check-a ci-step-floorplan-names-a: ci-step-synth-a
-ci-step-pack-check-b ci-step-ebr-check-b ci-step-floorplan-names-b: ci-step-synth-b
+ci-step-pack-check-a ci-step-ebr-check-a ci-step-fanout-check-a ci-step-floorplan-names-a: ci-step-synth-a
+ci-step-pack-check-b ci-step-ebr-check-b ci-step-fanout-check-b ci-step-floorplan-names-b: ci-step-synth-b
 
 # Each step's sub-make has job slots of its own. Sharing the slots of ci-steps
 # would let the sub-makes take them, and a step next in line could wait

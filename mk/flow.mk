@@ -52,7 +52,8 @@ FLOORPLAN := flow/floorplan.py flow/shell_check.py flow/regions.tsv flow/dsp_row
 SHELL_PLACEMENT := flow/shell_placement.tsv
 TOOL_VERSIONS = $(subst ",,$(shell yosys -V 2>&1; nextpnr-ecp5 --version 2>&1))
 
-.PHONY: synth-a synth-b pack-check-a pack-check-b ebr-check-a ebr-check-b floorplan-names-a floorplan-names-b pnr-a pnr-b pack-a pack-b implement-a implement-b ooc lint
+.PHONY: synth-a synth-b pack-check-a pack-check-b ebr-check-a ebr-check-b fanout-check-a fanout-check-b
+.PHONY: floorplan-names-a floorplan-names-b pnr-a pnr-b pack-a pack-b implement-a implement-b ooc lint
 .PHONY: lint-verilator lint-slang
 .PHONY: flow-check flow-selftest pintest release release-seeds pictures shell-check shell-reference FORCE
 
@@ -86,6 +87,14 @@ floorplan-names-a floorplan-names-b: floorplan-names-%: $(FLOW)/%/synth.json
 # asynchronous reset, traced through the logic and the hierarchy
 ebr-check-a ebr-check-b: ebr-check-%: $(FLOW)/%/synth.json
 	$(PYTHON) tools/ebr_reset_check.py $<
+
+# no logic net above FANOUT_LIMIT sink pins, outside the global nets and the
+# listed exceptions
+FANOUT_LIMIT ?= 300
+FANOUT_EXCEPTIONS := flow/fanout_exceptions.tsv
+
+fanout-check-a fanout-check-b: fanout-check-%: $(FLOW)/%/synth.json
+	$(PYTHON) tools/fanout_check.py $< --limit $(FANOUT_LIMIT) --exceptions $(FANOUT_EXCEPTIONS)
 
 # one place and route run: nextpnr under the time limit with the floorplan
 # before placement and the DSP block check before routing, packing of

@@ -964,6 +964,45 @@ def test_floorplan_names(work):
            True, output="floorplan names: 0 failures")
 
 
+
+def test_fanout(work):
+    folder = os.path.join(work, "fanout")
+    checker = [sys.executable, os.path.join(HERE, "fanout_check.py")]
+    case = os.path.join(ROOT, "tests", "cases", "fanout_netlist.json")
+    none = os.path.join(folder, "none.tsv")
+    write(none, "# pattern\treason\n")
+
+    def check(name, passes, limit, exceptions=none, path=case, output=None):
+        expect(f"fanout check: {name}", checker + [path, "--limit", str(limit), "--exceptions", exceptions],
+               passes, output=output)
+
+    # enable_gate drives six LUT pins across the unit instance, the clock
+    # eight clock pins and domain_rst four LSR pins and one LUT pin
+    check("every net within the limit", True, 6, output="fanout check: 0 failures above 6")
+    check("net above the limit", False, 5, output="FAIL 6 enable_gate")
+    check("two nets above the limit", False, 4, output="FAIL 5 strobe")
+    check("clock and reset pins of global nets left out", True, 6, output="ok   1 domain_rst")
+    excepted = os.path.join(folder, "excepted.tsv")
+    write(excepted, "# pattern\treason\nenable_*\tspread by design in this case\n")
+    check("listed exception", True, 5, excepted, output="excepted 6 enable_gate")
+    check("exception does not hide another net", False, 4, excepted, output="FAIL 5 strobe")
+
+    # bad input
+    with open(case) as handle:
+        data = json.load(handle)
+    del data["modules"]["case_top"]["attributes"]["top"]
+    no_top = os.path.join(folder, "no_top.json")
+    write(no_top, json.dumps(data))
+    check("no top module", False, 100, path=no_top, output="0 top modules")
+    broken = os.path.join(folder, "broken.json")
+    write(broken, '{"modules": {')
+    check("netlist unreadable", False, 100, path=broken, output="fanout check:")
+    check("netlist absent", False, 100, path=os.path.join(folder, "none.json"), output="No such file")
+    reasonless = os.path.join(folder, "reasonless.tsv")
+    write(reasonless, "enable_*\n")
+    check("exception without a reason", False, 100, reasonless, output="expected a pattern and a reason")
+
+
 # pin plan
 
 def test_pinplan(work):
@@ -1273,6 +1312,7 @@ def main():
     test_fault_anchors(args.work)
     test_coverage(args.work)
     test_ebr_reset(args.work)
+    test_fanout(args.work)
 
     failed = results.count(False)
     print(f"flow self-test: {len(results) - failed} passed, {failed} failed")

@@ -36,7 +36,8 @@ model's unit tests, the signal evaluation on a short case, the unit testbenches
 (link, core, dpd, host, observation), the top-level testbench of both
 variants, synthesis of both variants with a packing check for the device
 (`nextpnr-ecp5 --pack-only`, every utilisation line read, none over 100 %),
-the EBR reset check and the floorplan name check on each netlist (every
+the EBR reset check, the fan-out check (no logic net above `FANOUT_LIMIT`
+sink pins) and the floorplan name check on each netlist (every
 prefix of `flow/regions.tsv` and `flow/dsp_rows.tsv` names cells of it, a
 beside row flip-flops), and the planted-fault check. The steps run side by side, each in a sub-make
 with its own log in `build/ci/`, and the last lines of a failed step's log are
