@@ -174,18 +174,23 @@ module dpd_engine
     logic               released;
   } sideband_t;
 
-  sideband_t sideband [LATENCY];
+  // A packed array, because synthesis would take the stages for a memory and
+  // fold the strobe twins into one of its read ports.
+  sideband_t [LATENCY-1:0] sideband;
+  logic      dac_strobe_replica;
   logic      observe_strobe_replica;
 
   always_ff @(posedge dpd_clk)
     if (dpd_rst) begin
       for (int k = 0; k < LATENCY; k++)
         sideband[k] <= '0;
+      dac_strobe_replica <= 1'b0;
       observe_strobe_replica <= 1'b0;
     end else begin
       sideband[0] <= '{address_strobe, address_bank, address_frame, address_frame_start, address_gap, address_released};
       for (int k = 1; k < LATENCY; k++)
         sideband[k] <= sideband[k - 1];
+      dac_strobe_replica <= sideband[LATENCY - 2].strobe;
       observe_strobe_replica <= sideband[LATENCY - 2].strobe;
     end
 
@@ -203,13 +208,16 @@ module dpd_engine
     out_tick.gap = tail.gap;
   end
 
-  assign out_strobe = tail.strobe;
+  assign out_strobe = dac_strobe_replica;
   assign out_released = tail.released;
 
   // The observation reference takes its own copy of the samples and the
   // strobe, the same values in the same cycle, so that one copy can be placed
   // toward the DAC pins and the other toward the observation receiver. The
-  // other fields are shared, because the observation reads none of them.
+  // other fields are shared, because the observation reads none of them. The
+  // strobe leaves from two twins of the last sideband stage, both named
+  // replica, because synthesis merges a kept register with a twin that is
+  // not kept.
   always_comb begin
     observe_tick = out_tick;
     observe_tick.i = observe_i;

@@ -216,23 +216,29 @@ module dpd_stream (
     return value[15:0];
   endfunction
 
-  // a twin of the output for the observation reference
+  // The output register has twins for the DAC formatters and the
+  // observation reference. Both carry the replica name, because synthesis
+  // merges a kept register with a twin that is not kept.
+  logic signed [15:0] dac_i_replica;
+  logic signed [15:0] dac_q_replica;
   logic signed [15:0] observe_i_replica;
   logic signed [15:0] observe_q_replica;
 
   always_ff @(posedge dpd_clk)
     if (dpd_rst) begin
-      out_i <= '0;
-      out_q <= '0;
+      dac_i_replica <= '0;
+      dac_q_replica <= '0;
       observe_i_replica <= '0;
       observe_q_replica <= '0;
     end else if (valid_replica[13]) begin
-      out_i <= saturate(sum_re[36:14]);
-      out_q <= saturate(sum_im[36:14]);
+      dac_i_replica <= saturate(sum_re[36:14]);
+      dac_q_replica <= saturate(sum_im[36:14]);
       observe_i_replica <= saturate(sum_re[36:14]);
       observe_q_replica <= saturate(sum_im[36:14]);
     end
 
+  assign out_i = dac_i_replica;
+  assign out_q = dac_q_replica;
   assign observe_i = observe_i_replica;
   assign observe_q = observe_q_replica;
 

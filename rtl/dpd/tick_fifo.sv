@@ -114,12 +114,27 @@ module tick_fifo
         head_valid <= 1'b0;
     end
 
+  // write address copies, one per three groups
+  // Each counts the same writes from the same start as the master, so that
+  // the write address and enable decode reach three groups' LUT-RAMs only.
+  // Copies for single groups would put the write strobe itself on every
+  // counter enable of the array.
+  localparam int GROUPS_PER_WRITE = 3;
+  localparam int WRITE_COPIES = (GROUPS + GROUPS_PER_WRITE - 1) / GROUPS_PER_WRITE;
+
+  /* verilator lint_off PROCASSINIT */
+  logic [WRITE_COPIES-1:0][DEPTH_LOG2-1:0] write_address_replica = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge loop_clk)
+    if (write)
+      for (int c = 0; c < WRITE_COPIES; c++)
+        write_address_replica[c] <= write_address_replica[c] + 1'b1;
+
   // array and head in groups of 16 bits
   // Every group keeps its own copies of the pointers and load terms, so that
   // no net reaches all 138 LUT-RAMs or all 274 head enables, and each copy
-  // follows its master exactly. The write pointer copy counts the same writes
-  // from the same start as the master, so the group's write enable decode is
-  // a LUT of its own. A group's read pointer trails the master's by
+  // follows its master exactly. A group's read pointer trails the master's by
   // a cycle and is compared with the group's copy of the synchronized write
   // pointer, which gives the master's availability register without a
   // compare across the FIFO. A load is never followed by another, so the
@@ -131,17 +146,9 @@ module tick_fifo
     (* ram_style = "distributed" *)
     logic [WIDTH-1:0] memory [DEPTH];
 
-    /* verilator lint_off PROCASSINIT */
-    logic [DEPTH_LOG2-1:0] write_address_replica = '0;
-    /* verilator lint_on PROCASSINIT */
-
     always_ff @(posedge loop_clk)
       if (write)
-        write_address_replica <= write_address_replica + 1'b1;
-
-    always_ff @(posedge loop_clk)
-      if (write)
-        memory[write_address_replica] <= in_tick[LOW +: WIDTH];
+        memory[write_address_replica[g / GROUPS_PER_WRITE]] <= in_tick[LOW +: WIDTH];
 
     logic [DEPTH_LOG2:0] read_replica;
     logic [DEPTH_LOG2:0] write_gray_replica;
