@@ -114,6 +114,23 @@ module tick_fifo
         head_valid <= 1'b0;
     end
 
+  // write address copies, one per three groups
+  // Each counts the same writes from the same start as the master, so that
+  // the write address and enable decode reach three groups' LUT-RAMs only.
+  // Copies for single groups would put the write strobe itself on every
+  // counter enable of the array.
+  localparam int GROUPS_PER_WRITE = 3;
+  localparam int WRITE_COPIES = (GROUPS + GROUPS_PER_WRITE - 1) / GROUPS_PER_WRITE;
+
+  /* verilator lint_off PROCASSINIT */
+  logic [WRITE_COPIES-1:0][DEPTH_LOG2-1:0] write_address_replica = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge loop_clk)
+    if (write)
+      for (int c = 0; c < WRITE_COPIES; c++)
+        write_address_replica[c] <= write_address_replica[c] + 1'b1;
+
   // array and head in groups of 16 bits
   // Every group keeps its own copies of the pointers and load terms, so that
   // no net reaches all 138 LUT-RAMs or all 274 head enables, and each copy
@@ -131,7 +148,7 @@ module tick_fifo
 
     always_ff @(posedge loop_clk)
       if (write)
-        memory[write_binary[DEPTH_LOG2-1:0]] <= in_tick[LOW +: WIDTH];
+        memory[write_address_replica[g / GROUPS_PER_WRITE]] <= in_tick[LOW +: WIDTH];
 
     logic [DEPTH_LOG2:0] read_replica;
     logic [DEPTH_LOG2:0] write_gray_replica;
