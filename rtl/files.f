@@ -7,6 +7,7 @@ rtl/shell/clocks.sv
 rtl/link/link_deserializer.sv
 rtl/link/link_lane.sv
 rtl/link/link_deskew.sv
+rtl/link/link_train.sv
 rtl/link/link_rx.sv
 rtl/link/link_buffer.sv
 rtl/link/link_reader.sv

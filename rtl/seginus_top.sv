@@ -5,7 +5,10 @@ module seginus_top
   // From the build flow: the first 32 bits of the commit, and in the state
   // bit 0 for uncommitted changes and bit 1 for a tree without a revision.
   parameter logic [31:0] REVISION       = '0,
-  parameter logic [1:0]  REVISION_STATE = 2'b10
+  parameter logic [1:0]  REVISION_STATE = 2'b10,
+  // frames per position of the link phase training, shortened only by the
+  // short testbench cases
+  parameter int LINK_TRAIN_FRAMES = 16
 ) (
   input  logic        link_clk_p,
   input  logic [4:0]  link_data_p,
@@ -30,10 +33,11 @@ module seginus_top
   logic       power_on, loop_por;
   logic [2:0] clock_status;
   logic [3:0] reset_request, domain_in_reset;
+  logic       link_phase_step, link_phase_select;
 
   clocks clocks (
     .link_clk_p, .cleaner_clk_p, .adc_clk_p,
-    .reset_request,
+    .reset_request, .link_phase_step, .link_phase_select,
     .link_eclk, .link_clk, .dac_eclk, .dpd_clk, .marker_clk, .loop_clk, .host_clk, .adc_clk,
     .link_rst, .loop_rst, .dpd_rst, .adc_rst, .host_rst,
     .power_on, .loop_por, .dpd_por(), .clock_status, .domain_in_reset
@@ -127,9 +131,9 @@ module seginus_top
     .unit_wdata(reader_cfg_wdata), .unit_ready(reader_cfg_ready), .unit_rdata(reader_cfg_rdata)
   );
 
-  link link (
+  link #(.TRAIN_FRAMES(LINK_TRAIN_FRAMES)) link (
     .link_eclk, .link_clk, .link_rst, .link_data_p,
-    .marker_toggle, .marker_frame, .link_locked,
+    .marker_toggle, .marker_frame, .link_locked, .link_phase_step, .link_phase_select,
     .link_cfg_valid(link_unit_cfg_valid), .link_cfg_write(link_unit_cfg_write),
     .link_cfg_addr(link_unit_cfg_addr), .link_cfg_wdata(link_unit_cfg_wdata),
     .link_cfg_ready(link_unit_cfg_ready), .link_cfg_rdata(link_unit_cfg_rdata),

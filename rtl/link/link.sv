@@ -1,6 +1,8 @@
 module link
   import seginus_pkg::*;
-(
+#(
+  parameter int TRAIN_FRAMES = 16
+) (
   input  logic        link_eclk,
   input  logic        link_clk,
   input  logic        link_rst,
@@ -9,6 +11,8 @@ module link
   output logic        marker_toggle,
   output logic [7:0]  marker_frame,
   output logic        link_locked,
+  output logic        link_phase_step,
+  output logic        link_phase_select,
 
   input  logic        link_cfg_valid,
   input  logic        link_cfg_write,
@@ -45,7 +49,7 @@ module link
   logic [31:0] buffer_write_data;
   logic [3:0]  commit_gray;
 
-  link_rx receiver (
+  link_rx #(.TRAIN_FRAMES(TRAIN_FRAMES)) receiver (
     .clk(link_clk),
     .rst(link_rst),
     .lane_bits,
@@ -56,6 +60,8 @@ module link
     .marker_toggle,
     .marker_frame,
     .link_locked,
+    .phase_step(link_phase_step),
+    .phase_select(link_phase_select),
     .cfg_valid(link_cfg_valid),
     .cfg_write(link_cfg_write),
     .cfg_addr(link_cfg_addr),

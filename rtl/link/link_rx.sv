@@ -1,7 +1,8 @@
 module link_rx #(
   parameter int LANES = 5,
   parameter int DESKEW_DEPTH = 16,
-  parameter int LOSS_SLOTS = 3
+  parameter int LOSS_SLOTS = 3,
+  parameter int TRAIN_FRAMES = 16
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -16,6 +17,10 @@ module link_rx #(
   output logic                  marker_toggle,
   output logic [7:0]            marker_frame,
   output logic                  link_locked,
+
+  // left pll phase port
+  output logic                  phase_step,
+  output logic                  phase_select,
 
   input  logic                  cfg_valid,
   input  logic                  cfg_write,
@@ -159,13 +164,19 @@ module link_rx #(
   logic [15:0]          slot_number;
   logic [LANES-1:0]     slot_sync;
 
+  logic                 trained;
+  logic                 slot_trained;
+
+  // no slot is committed or marked, and frame lock is not set, while the
+  // sampling phase is trained
   assign decide = valid && whole && here == 7'd8;
   assign framed = &sync_found && number_differs == '0;
-  assign accepted = framed || (frame_lock && 32'(misses) + 1 < LOSS_SLOTS);
+  assign accepted = trained && (framed || (frame_lock && 32'(misses) + 1 < LOSS_SLOTS));
   assign decided_number = framed ? number : previous_number + 16'd1;
 
   always_ff @(posedge clk)
     if (decide) begin
+      slot_trained <= trained;
       slot_framed <= framed;
       slot_accepted <= accepted;
       slot_number <= decided_number;
@@ -281,10 +292,33 @@ module link_rx #(
       frame_lock <= 1'b0;
     else if (!running || lock_lost)
       frame_lock <= 1'b0;
-    else if (framed_end)
+    else if (framed_end && slot_trained)
       frame_lock <= 1'b1;
 
   assign link_locked = frame_lock;
+
+  // sampling phase training
+  logic [3:0]  train_position;
+  logic [3:0]  train_passing;
+  logic [11:0] train_map;
+  logic [15:0] train_failures;
+
+  link_train #(.TRAIN_FRAMES(TRAIN_FRAMES)) train (
+    .clk,
+    .rst,
+    .running,
+    .slot_end(framed_end || missed_end),
+    .slot_good(framed_end && commit_good),
+    .frame_lock,
+    .trained,
+    .clear_failures(cfg_valid && cfg_write && cfg_addr == 16'h0006),
+    .phase_step,
+    .phase_select,
+    .position(train_position),
+    .passing(train_passing),
+    .pass_map(train_map),
+    .failures(train_failures)
+  );
 
   // the marker is kept out of reset because a reset would toggle it
   logic [7:0] marker_number;
@@ -312,7 +346,7 @@ module link_rx #(
   logic [LANES-1:0] missed_lanes;
   logic             owned;
 
-  assign owned = cfg_addr[15:3] == '0 && cfg_addr[2:0] <= 3'd4;
+  assign owned = cfg_addr[15:3] == '0 && cfg_addr[2:0] <= 3'd6;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -328,7 +362,7 @@ module link_rx #(
       end
       if (cfg_valid && cfg_write && cfg_addr == 16'h0001)
         bad_frames <= '0;
-      else if (framed_end && !commit_good && bad_frames != '1)
+      else if (framed_end && slot_trained && !commit_good && bad_frames != '1)
         bad_frames <= bad_frames + 32'd1;
       if (cfg_valid && cfg_write && cfg_addr == 16'h0004) begin
         missed_slots <= '0;
@@ -362,7 +396,9 @@ module link_rx #(
       3'd1: read_word <= bad_frames;
       3'd2: read_word <= frames;
       3'd3: read_word <= {16'd0, last_number};
-      default: read_word <= {11'd0, missed_lanes, missed_slots};
+      3'd4: read_word <= {11'd0, missed_lanes, missed_slots};
+      3'd5: read_word <= {trained, 11'd0, train_map, train_passing, train_position};
+      default: read_word <= {16'd0, train_failures};
     endcase
 
   assign cfg_rdata = read_hit ? read_word : '0;

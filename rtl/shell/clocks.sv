@@ -8,6 +8,10 @@ module clocks #(
 
   input  logic [3:0] reset_request,
 
+  // left pll phase port, link_clk registers
+  input  logic       link_phase_step,
+  input  logic       link_phase_select,
+
   output logic       link_eclk,
   output logic       link_clk,
   output logic       dac_eclk,
@@ -63,14 +67,15 @@ module clocks #(
     .CLKOS2_ENABLE("ENABLED"),
     .CLKOS2_DIV(6),
     .CLKOS2_CPHASE(LINK_RELEASE / 8),
-    .CLKOS2_FPHASE(LINK_RELEASE % 8)
+    .CLKOS2_FPHASE(LINK_RELEASE % 8),
+    .DPHASE_SOURCE("ENABLED")
   ) left_pll (
     .CLKI(link_clk_p),
     .CLKFB(left_feedback),
     .PHASESEL1(1'b0),
-    .PHASESEL0(1'b0),
+    .PHASESEL0(link_phase_select),
     .PHASEDIR(1'b0),
-    .PHASESTEP(1'b0),
+    .PHASESTEP(link_phase_step),
     .PHASELOADREG(1'b0),
     .STDBY(1'b0),
     .PLLWAKESYNC(1'b0),

@@ -1,7 +1,7 @@
 // Behavioural PLL for simulation. The VCO is re-anchored on every phase
 // detector edge, so the outputs follow the reference with no loop dynamics
 // and no static phase error. CLKFB is assumed to carry the output named by
-// FEEDBK_PATH with zero delay.
+// FEEDBK_PATH with zero delay. Times are in ps.
 module EHXPLLL #(
   parameter CLKI_DIV = 1,
   parameter CLKFB_DIV = 1,
@@ -114,8 +114,6 @@ module EHXPLLL #(
   initial begin
     if (FB < 0)
       $fatal(1, "%m: FEEDBK_PATH %s is not modelled", FEEDBK_PATH);
-    if (DPHASE_SOURCE == "ENABLED")
-      $fatal(1, "%m: dynamic phase shift is not modelled");
     if (OUTDIVIDER_MUXA != "DIVA" || OUTDIVIDER_MUXB != "DIVB" ||
         OUTDIVIDER_MUXC != "DIVC" || OUTDIVIDER_MUXD != "DIVD")
       $fatal(1, "%m: output divider cascading is not modelled");
@@ -211,6 +209,41 @@ module EHXPLLL #(
     end
   end
 
+  // Dynamic phase: each PHASESTEP pulse moves the output that PHASESEL names
+  // (0 CLKOS, 1 CLKOS2, 2 CLKOS3, 3 CLKOP) by one eighth of a VCO cycle, later
+  // for PHASEDIR low, at the falling edge of the pulse. A step of the
+  // feedback output moves every other output the opposite way.
+  int  step_offset [4] = '{0, 0, 0, 0};
+  int  step_count = 0;
+  real select_time = -1.0e9;
+  real step_rise = -1.0e9;
+
+  always @(PHASESEL1 or PHASESEL0 or PHASEDIR)
+    select_time = $realtime;
+
+  always @(posedge PHASESTEP)
+    step_rise = $realtime;
+
+  always @(negedge PHASESTEP)
+    if ($realtime > 0.0) begin
+      int index;
+      if (DPHASE_SOURCE != "ENABLED")
+        $error("%m: PHASESTEP pulse with DPHASE_SOURCE disabled");
+      if ($realtime - step_rise < 5000.0)
+        $error("%m: PHASESTEP high for %0.0f ps, under 5 ns", $realtime - step_rise);
+      if (step_rise - select_time < 5000.0)
+        $error("%m: PHASESEL or PHASEDIR changed %0.0f ps before PHASESTEP, under 5 ns",
+               step_rise - select_time);
+      index = {PHASESEL1, PHASESEL0} == 2'b11 ? 0 : int'({PHASESEL1, PHASESEL0}) + 1;
+      step_offset[index] += PHASEDIR ? -1 : 1;
+      step_count++;
+    end
+
+  // the model keeps no register for PHASELOADREG
+  always @(posedge PHASELOADREG)
+    if ($realtime > 0.0)
+      $error("%m: PHASELOADREG is not modelled");
+
   // output dividers
   for (genvar index = 0; index < 4; index++) begin : divider
     localparam int DIV = output_div(index);
@@ -221,28 +254,36 @@ module EHXPLLL #(
     real edge_count;
     real last_count;
     real rise_time;
+    real shift;
+    real last_shift;
     int  last_generation;
 
     initial begin
       offset = output_phase(index) - output_phase(FB);
       last_generation = -1;
       last_count = 0.0;
+      last_shift = 0.0;
     end
 
+    // a step since the last edge moves the next edge by the step alone
     if (ENABLED) always begin
       int used_generation;
+      int used_steps;
       wait (running);
       used_generation = generation;
+      used_steps = step_count;
+      shift = (step_offset[index] - step_offset[FB]) / 8.0;
       position = anchor_count + ($realtime - anchor_time) / vco_period;
-      edge_count = $ceil((position - offset) / DIV + 1.0e-6) * DIV + offset;
-      if (used_generation == last_generation && edge_count <= last_count)
-        edge_count = last_count + DIV;
+      edge_count = $ceil((position - offset - shift) / DIV + 1.0e-6) * DIV + offset + shift;
+      if (used_generation == last_generation)
+        edge_count = last_count + DIV + shift - last_shift;
       rise_time = anchor_time + (edge_count - anchor_count) * vco_period;
       if (rise_time > $realtime)
         #(rise_time - $realtime);
-      if (running && used_generation == generation) begin
+      if (running && used_generation == generation && used_steps == step_count) begin
         q = 1'b1;
         last_count = edge_count;
+        last_shift = shift;
         last_generation = used_generation;
         #(DIV * vco_period / 2.0);
         q = 1'b0;

@@ -6,16 +6,24 @@ JOBS ?= 2
 PRIMS := $(addprefix $(ROOT)/tb/prims/,ehxplll.sv clkdivf.sv eclksyncb.sv dcca.sv)
 SHELL_RTL := $(addprefix $(ROOT)/rtl/shell/,domain_reset.sv divider_release.sv clock_activity.sv clocks.sv)
 LINK_RTL := $(ROOT)/rtl/seginus_pkg.sv \
-  $(addprefix $(ROOT)/rtl/link/,link_lane.sv link_deskew.sv link_rx.sv link_buffer.sv link_reader.sv \
+  $(addprefix $(ROOT)/rtl/link/,link_lane.sv link_deskew.sv link_train.sv link_rx.sv link_buffer.sv link_reader.sv \
   link_deserializer.sv link.sv)
 SIM_FLAGS := --binary --timing -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style
 
 # cleaner reference phases against the link reference, in ps
 PHASES := 0 1234 2900 4400 6100 7700
 
-.PHONY: all clocks link link-phases wide-skew
+# sampling phase training: transmitter phase and eye window in ps, one run each
+TRAIN_eye-0 := +train_case=eye +tx_phase=0 +eye_window=600
+TRAIN_eye-700 := +train_case=eye +tx_phase=700 +eye_window=600
+TRAIN_eye-1300 := +train_case=eye +tx_phase=1300 +eye_window=600
+TRAIN_narrow := +train_case=narrow +tx_phase=1300 +eye_window=1750
+TRAIN_retrain := +train_case=retrain +tx_phase=0 +eye_window=600
+TRAIN_CASES := eye-0 eye-700 eye-1300 narrow retrain
 
-all: clocks link link-phases wide-skew
+.PHONY: all clocks link link-phases link-training wide-skew
+
+all: clocks link link-phases link-training wide-skew
 
 $(BUILD)/clocks/clocks_tb: $(SHELL_RTL) $(PRIMS) clocks_tb.sv
 	mkdir -p $(BUILD)/clocks
@@ -33,6 +41,9 @@ link: $(BUILD)/link/link_tb
 
 link-phases: $(BUILD)/link/link_tb
 	for phase in $(PHASES); do $< +cleaner_phase=$$phase || exit 1; done
+
+link-training: $(BUILD)/link/link_tb
+	for case in $(TRAIN_CASES); do $< $(TRAIN_$$case) || exit 1; done
 
 # the testbench must fail when one lane is skewed beyond the deskew depth
 wide-skew: $(BUILD)/link/link_tb

@@ -72,6 +72,8 @@ module clocks_tb;
   end
 
   logic [3:0] reset_request = '0;
+  logic link_phase_step = 1'b0;
+  logic link_phase_select = 1'b0;
   logic link_eclk, link_clk, dac_eclk, dpd_clk, marker_clk, loop_clk, host_clk, adc_clk;
   logic link_rst, loop_rst, dpd_rst, adc_rst, host_rst, power_on, loop_por, dpd_por;
   logic [2:0] clock_status;

@@ -16,28 +16,50 @@ module link_tb;
     end
   endtask
 
-  // lane skew in bits, and the test's own faults
+  // Lane skew in bits, and the test's own faults. Every lock trains the
+  // sampling phase first, so each event after a lock comes one training gap
+  // later than it would without training.
+  localparam int TRAIN_GAP = 300;
+  localparam real TRAIN_TIME = TRAIN_GAP * 320 * 1.0e6 / 491.52;
   int skew [5] = '{0, 5, 22, 13, 37};
-  int crc_fault_frame = 30;
-  int number_fault_frame = 46;
-  int sync_fault_frame = 60;
-  int pair_frame = 66;
-  int triple_frame = 74;
-  real stop_time = 58.3e6;
+  int crc_fault_frame = 30 + TRAIN_GAP;
+  int number_fault_frame = 46 + TRAIN_GAP;
+  int sync_fault_frame = 60 + TRAIN_GAP;
+  int pair_frame = 66 + TRAIN_GAP;
+  int triple_frame = 74 + TRAIN_GAP;
+  real stop_time = 58.3e6 + 2.0 * TRAIN_TIME;
   real stop_length = 3.0e6;
-  real link_reset_time = 75.0e6;
-  int idle_frame = 132;
-  int idle_run_frame = 140;
+  real link_reset_time = 75.0e6 + 3.0 * TRAIN_TIME;
+  int idle_frame = 132 + 4 * TRAIN_GAP;
+  int idle_run_frame = 140 + 4 * TRAIN_GAP;
   int idle_run_length = 4;
-  real loop_reset_time = 110.0e6;
-  real end_time = 135.0e6;
+  real loop_reset_time = 110.0e6 + 5.0 * TRAIN_TIME;
+  real end_time = 135.0e6 + 5.0 * TRAIN_TIME;
   localparam logic [15:0] FIRST_NUMBER = 16'hFFE0;
+
+  // The eye: a bit whose sampling instant falls within eye_window around its
+  // transition is taken at random. tx_phase delays every transition.
+  real eye_window = 0.0;
+  real tx_phase = 0.0;
+  string train_case = "";
 
   initial begin
     if ($test$plusargs("wide_skew"))
       skew[4] = 70;
     if ($test$plusargs("no_stop"))
       stop_length = 0.0;
+    void'($value$plusargs("eye_window=%f", eye_window));
+    void'($value$plusargs("tx_phase=%f", tx_phase));
+    // a training case runs without the fault schedule
+    if ($value$plusargs("train_case=%s", train_case)) begin
+      crc_fault_frame = -100;
+      number_fault_frame = -100;
+      sync_fault_frame = -100;
+      pair_frame = -100;
+      triple_frame = -100;
+      idle_frame = -100;
+      idle_run_frame = -100;
+    end
   end
 
   // idle slots carry no sync word and all-zero bits on every lane
@@ -150,30 +172,51 @@ module link_tb;
   real          sent_time [int];
   int           sent_last = -1;
 
+  // Each reference edge starts the four bits that follow it, and their
+  // transitions can run past the next edge, so each edge gets its own process.
+  function automatic logic lane_bit(input longint first, input int k, input int lane);
+    longint position;
+    int index;
+    position = first + longint'(k) - longint'(skew[lane]);
+    if (position < 0)
+      return 1'b0;
+    index = int'(position / 320);
+    if (index != lane_index[lane]) begin
+      lane_frame[lane] = build_frame(index, lane);
+      lane_index[lane] = index;
+    end
+    if (lane == 0 && position % 320 == 0) begin
+      sent_time[index] = $realtime;
+      sent_last = index;
+    end
+    return lane_frame[lane][319 - int'(position % 320)];
+  endfunction
+
   always @(posedge link_clk_p) begin
-    for (int k = 0; k < 4; k++) begin
-      #(k == 0 ? link_period / 8.0 : link_period / 4.0);
-      for (int lane = 0; lane < 5; lane++) begin
-        longint position;
-        int index;
-        position = bit_count + longint'(k) - longint'(skew[lane]);
-        if (position < 0)
-          link_data_p[lane] = 1'b0;
-        else begin
-          index = int'(position / 320);
-          if (index != lane_index[lane]) begin
-            lane_frame[lane] = build_frame(index, lane);
-            lane_index[lane] = index;
+    longint first;
+    first = bit_count;
+    bit_count += 4;
+    fork
+      begin
+        real window;
+        window = eye_window;
+        #(tx_phase + link_period / 8.0 - window / 2.0);
+        for (int k = 0; k < 4; k++) begin
+          logic [4:0] next;
+          for (int lane = 0; lane < 5; lane++)
+            next[lane] = lane_bit(first, k, lane);
+          if (window > 0.0) begin
+            for (int lane = 0; lane < 5; lane++)
+              if (next[lane] != link_data_p[lane])
+                link_data_p[lane] = 1'($urandom);
+            #(window);
           end
-          if (lane == 0 && position % 320 == 0) begin
-            sent_time[index] = $realtime;
-            sent_last = index;
-          end
-          link_data_p[lane] = lane_frame[lane][319 - int'(position % 320)];
+          link_data_p = next;
+          if (k < 3)
+            #(link_period / 4.0 - window);
         end
       end
-    end
-    bit_count += 4;
+    join_none
   end
 
   // device
@@ -188,6 +231,8 @@ module link_tb;
   logic        marker_toggle;
   logic [7:0]  marker_frame;
   logic        link_locked;
+  logic        link_phase_step;
+  logic        link_phase_select;
   logic        link_cfg_valid = 1'b0;
   logic        link_cfg_write = 1'b0;
   logic [15:0] link_cfg_addr = '0;
@@ -398,7 +443,9 @@ module link_tb;
     lock_last = link_locked;
   end
 
-  // a fall away from every link_clk edge comes from the asynchronous clear
+  // A fall away from every link_clk edge comes from the asynchronous clear.
+  // The pll drops its lock on its own polling grid, which can meet the last
+  // link_clk edge, so a fall with the link reset already high counts too.
   real link_edge_time = 0.0;
   real lock_fall_time = 0.0;
   bit  lock_fell_between_edges = 1'b0;
@@ -408,7 +455,7 @@ module link_tb;
 
   always @(negedge link_locked) begin
     lock_fall_time = $realtime;
-    lock_fell_between_edges = $realtime > link_edge_time;
+    lock_fell_between_edges = $realtime > link_edge_time || link_rst === 1'b1;
   end
 
   // commit pointer seen by the reader moves one gray step at a time
@@ -448,6 +495,146 @@ module link_tb;
     marker_last = marker_toggle;
   end
 
+  // trained position that the eye calls for: the middle of the longest run
+  // of positions whose sampling instant lies outside the window, the lower
+  // of two middles, with the run counted cyclically and every position of a
+  // fully open eye in one run from position 0
+  function automatic real fold_interval(input real value);
+    real result;
+    result = value;
+    while (result < 0.0) result += link_period / 4.0;
+    while (result >= link_period / 4.0) result -= link_period / 4.0;
+    return result;
+  endfunction
+
+  task automatic expected_training(input real phase, input real window, output int middle,
+                                   output int length, output logic [11:0] map);
+    real transition;
+    int  start;
+    transition = fold_interval(phase + link_period / 8.0);
+    for (int k = 0; k < 12; k++) begin
+      real distance;
+      distance = fold_interval(k * link_period / 48.0 - transition);
+      if (link_period / 4.0 - distance < distance)
+        distance = link_period / 4.0 - distance;
+      map[k] = distance >= window / 2.0;
+    end
+    length = 0;
+    start = 0;
+    if (map == '1)
+      length = 12;
+    else
+      for (int first = 0; first < 12; first++)
+        if (map[first] && !map[(first + 11) % 12]) begin
+          int run;
+          run = 0;
+          while (map[(first + run) % 12])
+            run++;
+          if (run > length) begin
+            length = run;
+            start = first;
+          end
+        end
+    middle = (start + (length - 1) / 2) % 12;
+  endtask
+
+  logic [31:0] train_value;
+  int          train_middle;
+  int          train_length;
+  logic [11:0] train_map;
+  int          train_falls;
+  bit          train_locked_seen = 1'b0;
+
+  always @(posedge link_clk)
+    if (link_locked)
+      train_locked_seen = 1'b1;
+
+  task automatic check_training(input string what, input real phase, input real window);
+    expected_training(phase, window, train_middle, train_length, train_map);
+    link_access(1'b0, 16'h0005, '0, train_value);
+    $display("%s: LINK_TRAIN %h, expected position %0d of %0d passing, map %b", what, train_value,
+             train_middle, train_length, train_map);
+    check(train_value[31], $sformatf("%s: trained", what));
+    check(train_value[3:0] == 4'(train_middle),
+          $sformatf("%s: trained position %0d, the middle of the open window is %0d", what, train_value[3:0],
+                    train_middle));
+    check(train_value[7:4] == 4'(train_length),
+          $sformatf("%s: %0d passing positions, expected %0d", what, train_value[7:4], train_length));
+    check(train_value[19:8] == train_map, $sformatf("%s: passing map %b, expected %b", what, train_value[19:8],
+                                                   train_map));
+  endtask
+
+  task automatic wait_lock(input real limit, input string what);
+    real start;
+    start = $realtime;
+    while (!link_locked && $realtime - start < limit)
+      @(posedge link_clk);
+    check(link_locked, $sformatf("%s: frame lock within %0.0f us", what, limit / 1.0e6));
+  endtask
+
+  initial if (train_case != "") begin
+    case (train_case)
+      // trained position in the middle of the open window
+      "eye": begin
+        wait_lock(400.0e6, "eye");
+        check_training("eye", tx_phase, eye_window);
+        train_falls = lock_falls;
+        #(40 * 320 * 1.0e6 / 491.52);
+        check(link_locked && lock_falls == train_falls, "eye: frame lock holds at the trained position");
+        link_access(1'b0, 16'h0001, '0, train_value);
+        check(train_value == 0, $sformatf("eye: CRC_ERRORS %0d at the trained position", train_value));
+        link_access(1'b0, 16'h0006, '0, train_value);
+        check(train_value == 0, $sformatf("eye: TRAIN_FAILURES %0d", train_value));
+      end
+
+      // an eye under three positions leaves the link down and counts the
+      // failure, and the link comes up once the eye opens
+      "narrow": begin
+        #(450.0e6);
+        check(!train_locked_seen, "narrow: no frame lock with a narrow eye");
+        link_access(1'b0, 16'h0006, '0, train_value);
+        check(train_value >= 1, $sformatf("narrow: TRAIN_FAILURES %0d", train_value));
+        link_access(1'b0, 16'h0005, '0, train_value);
+        check(!train_value[31] && train_value[7:4] < 3,
+              $sformatf("narrow: LINK_TRAIN %h not trained, under three passing", train_value));
+        link_access(1'b0, 16'h0000, '0, train_value);
+        check(!train_value[0], "narrow: LINK_STATUS without frame lock");
+        eye_window = 600.0;
+        wait_lock(800.0e6, "narrow, opened");
+        check_training("narrow, opened", tx_phase, eye_window);
+        link_access(1'b0, 16'h0006, '0, train_value);
+        check(train_value >= 1, $sformatf("narrow: TRAIN_FAILURES %0d kept", train_value));
+        link_access(1'b1, 16'h0006, '0, train_value);
+        link_access(1'b0, 16'h0006, '0, train_value);
+        check(train_value == 0, "narrow: TRAIN_FAILURES cleared by a write");
+      end
+
+      // a transmitter phase jump into the window loses frame lock, and the
+      // link trains again to the new middle
+      "retrain": begin
+        wait_lock(400.0e6, "retrain, first lock");
+        check_training("retrain, first lock", tx_phase, eye_window);
+        train_falls = lock_falls;
+        #(20.0e6);
+        tx_phase = tx_phase + 1300.0;
+        wait (lock_falls == train_falls + 1);
+        wait_lock(400.0e6, "retrain, second lock");
+        check_training("retrain, second lock", tx_phase, eye_window);
+        check(lock_falls == train_falls + 1, "retrain: one loss of frame lock");
+        #(20.0e6);
+        check(link_locked && lock_falls == train_falls + 1, "retrain: frame lock holds after retraining");
+      end
+
+      default:
+        check(1'b0, $sformatf("unknown training case %s", train_case));
+    endcase
+    $display("%0d checks passed, %0d failed", passed, failed);
+    if (failed != 0)
+      $fatal(1, "link_tb FAILED");
+    $display("link_tb PASSED");
+    $finish;
+  end
+
   // scenario
   logic [31:0] value;
   int          opens_before;
@@ -456,7 +643,7 @@ module link_tb;
   real         triple_loss;
   real         idle_loss;
 
-  initial begin
+  initial if (train_case == "") begin
     wait (dut.reader.open === 1'b1);
     $display("reader open at %0.2f us", $realtime / 1.0e6);
 
@@ -476,7 +663,7 @@ module link_tb;
           $sformatf("LAST_FRAME %h", value));
     link_access(1'b0, 16'h0004, '0, value);
     check(value == 0, $sformatf("MISSED_SLOTS %h before any missed slot", value));
-    link_access(1'b0, 16'h0005, '0, value, 1'b0);
+    link_access(1'b0, 16'h0007, '0, value, 1'b0);
     check(value == 0, "unowned link address reads zero");
 
     // a lane with another frame number: bridged, no loss
@@ -508,7 +695,7 @@ module link_tb;
     check(value == 0, "MISSED_SLOTS cleared by a write");
 
     // three missed slots in a row: the third clears the lock
-    wait (sent_last == triple_frame + 10);
+    wait (sent_last == triple_frame + 10 + TRAIN_GAP);
     check(closes == closes_before + 1, "three missed slots in a row close the reader once");
     check(lock_falls == falls_before + 1, "three missed slots in a row drop the frame lock once");
     // at the commit point of the third slot, its first bit plus 0.817 us
@@ -522,7 +709,10 @@ module link_tb;
 
     // link clock stopped mid-frame
     if (stop_length > 0.0) begin
-      wait ($realtime >= stop_time);
+      // the stop falls at a fixed time, so its place in the frame and
+      // against the clock edges does not depend on the events before it
+      wait ($realtime >= stop_time - 1.0e6);
+      #(stop_time - $realtime);
       link_run = 1'b0;
       $display("link clock stopped at %0.2f us", $realtime / 1.0e6);
       #(1.0e6);
@@ -537,7 +727,7 @@ module link_tb;
       link_run = 1'b1;
       closes_before = closes;
       opens_before = opens;
-      #(8.0e6);
+      #(8.0e6 + TRAIN_TIME);
       check(dut.reader.open, "reader reopened after the link clock returned");
       check(opens == opens_before + 1, "one reopen after the clock stop");
       check(open_time[open_time.size() - 1] - close_time[close_time.size() - 1] > 0.0, "reopen follows the loss");
@@ -552,7 +742,7 @@ module link_tb;
     @(posedge link_clk);
     link_access(1'b0, 16'h0002, '0, value);
     check(value == 0, "FRAMES cleared by the link reset and read in the first cycles");
-    #(8.0e6);
+    #(8.0e6 + TRAIN_TIME);
     check(dut.reader.open, "reader reopened after the link reset");
 
     // one idle slot is bridged, four stop the lock at the third
@@ -561,7 +751,7 @@ module link_tb;
     wait (sent_last == idle_frame + 6);
     check(closes == closes_before, "an idle slot does not close the reader");
     check(lock_falls == falls_before, "an idle slot keeps the frame lock");
-    wait (sent_last == idle_run_frame + idle_run_length + 10);
+    wait (sent_last == idle_run_frame + idle_run_length + 10 + TRAIN_GAP);
     check(closes == closes_before + 1, "four idle slots close the reader once");
     check(lock_falls == falls_before + 1, "four idle slots drop the frame lock once");
     check(lock_fall_time - sent_time[idle_run_frame + 2] > 0.6e6 && lock_fall_time - sent_time[idle_run_frame + 2] < 0.9e6,
