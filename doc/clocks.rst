@@ -22,8 +22,8 @@ of a cycle (FPHASE), relative to CLKOP at CPHASE 2.
 PLL output    Divider  MHz    Phase (VCO)  Use
 ============= ======== ====== ============ ====================================
 left CLKOP    3        245.76 0            feedback only
-left CLKOS    3        245.76 0 + p        link edge clock
-left CLKOS2   6        122.88 1.5 + p      link_clk divider release
+left CLKOS    3        245.76 0 + p + t    link edge clock
+left CLKOS2   6        122.88 1.5 + p + t  link_clk divider release
 right CLKOP   3        245.76 0            dac_eclk and feedback
 right CLKOS   8        92.16  0            loop_clk
 right CLKOS2  12       61.44  0            host_clk
@@ -31,11 +31,11 @@ right CLKOS3  6        122.88 1.5          marker_clk, 90 degrees after dpd_clk
 ============= ======== ====== ============ ====================================
 
 ``p`` is the parameter ``LINK_SAMPLE_PHASE`` in eighths of a VCO cycle (0 to
-23, default 0). It moves the sampling instant of the link lanes within the bit
-and must be found on the board. The link budget (Specification, I/O timing
-budgets) shows that no fixed setting holds over process, voltage and
-temperature and calls for a phase trained at every lock through the PLL's
-dynamic phase port, which is not yet built.
+23, default 0), and ``t`` the trained position (0 to 11 eighths). ``p`` is
+the first of the positions that the link receiver trains
+through the left PLL's dynamic phase port (Dynamic phase below). The link
+budget (Specification, I/O timing budgets) shows that no fixed setting holds
+over process, voltage and temperature.
 
 The settings are inside the limits enforced by the Project Trellis PLL
 calculator (ecppll), which match the sysCLOCK PLL Timing table of the ECP5 and
@@ -53,6 +53,37 @@ outputs        61.44 to 245.76  up to 400 MHz
 
 The instances carry ``FREQUENCY_PIN_*`` attributes with these frequencies for
 nextpnr.
+
+Dynamic phase
+-------------
+
+The left PLL has ``DPHASE_SOURCE`` enabled, and its phase port is driven from
+two link_clk registers of the link receiver (link chapter, Sampling phase
+training):
+
+============== ====================================================
+PLL pin        Drive
+============== ====================================================
+PHASESEL1      0
+PHASESEL0      ``link_phase_select``: 0 CLKOS, 1 CLKOS2
+PHASEDIR       0, every step delays
+PHASESTEP      ``link_phase_step``, one step at each falling edge
+PHASELOADREG   0, not used
+============== ====================================================
+
+Each pulse is high for one link_clk cycle (8.14 ns), and the select is set
+two cycles before it and held for two cycles after, which meets the 5 ns of
+setup and pulse width that the port needs. A step moves the selected output by
+one eighth of a VCO cycle (169.5 ps, assumed for the dynamic port as for the
+static setting) and stretches one of its periods by as much. The receiver
+steps CLKOS2 with every step of CLKOS, so the release falling edge stays
+midway between two edge clock rising edges at every trained position and the
+divider start of the next lock is not moved. link_clk follows the edge clock
+through the CLKDIVF, so the IDDRX2F sees no change between its two clocks and
+neither ECLKSYNCB nor CLKDIVF is stopped or reset for a step.
+
+Note that the two registers are not a timed crossing. The pins take a level
+and a falling edge, whose spacing the receiver sets in whole link_clk cycles.
 
 Divider phase
 -------------
@@ -113,26 +144,28 @@ within 2.1 us.
 Ports
 -----
 
-=================== ===== ===== ==============================================
-Port                Dir   Bits  Meaning
-=================== ===== ===== ==============================================
-``link_clk_p``      in    1     link reference, 122.88 MHz
-``cleaner_clk_p``   in    1     clock cleaner reference, 122.88 MHz
-``adc_clk_p``       in    1     ADC clock, 122.88 MHz
-``reset_request``   in    4     host_clk levels: bit 0 link, 1 loop, 2 dpd,
-                                3 adc, held for as long as the reset lasts
-``link_eclk``       out   1     link edge clock, 245.76 MHz
-``dac_eclk``        out   1     DAC edge clock, 245.76 MHz
-``link_clk`` ...    out   1     the domain clocks of the table above
-``*_rst``           out   1     the domain resets of the table above
-``power_on``        out   1     power-on, host_clk register
-``loop_por``        out   1     power-on in loop_clk
-``dpd_por``         out   1     power-on in dpd_clk
-``clock_status``    out   3     host_clk: bit 0 left PLL locked, bit 1 right
-                                PLL locked, bit 2 adc_clk active
-``domain_in_reset`` out   4     host_clk: link, loop, dpd, adc reset, after
-                                two flops
-=================== ===== ===== ==============================================
+====================== ===== ===== ==============================================
+Port                   Dir   Bits  Meaning
+====================== ===== ===== ==============================================
+``link_clk_p``         in    1     link reference, 122.88 MHz
+``cleaner_clk_p``      in    1     clock cleaner reference, 122.88 MHz
+``adc_clk_p``          in    1     ADC clock, 122.88 MHz
+``reset_request``      in    4     host_clk levels: bit 0 link, 1 loop, 2 dpd,
+                                   3 adc, held for as long as the reset lasts
+``link_phase_step``    in    1     left PLL PHASESTEP, link_clk register
+``link_phase_select``  in    1     left PLL PHASESEL0, link_clk register
+``link_eclk``          out   1     link edge clock, 245.76 MHz
+``dac_eclk``           out   1     DAC edge clock, 245.76 MHz
+``link_clk`` ...       out   1     the domain clocks of the table above
+``*_rst``              out   1     the domain resets of the table above
+``power_on``           out   1     power-on, host_clk register
+``loop_por``           out   1     power-on in loop_clk
+``dpd_por``            out   1     power-on in dpd_clk
+``clock_status``       out   3     host_clk: bit 0 left PLL locked, bit 1 right
+                                   PLL locked, bit 2 adc_clk active
+``domain_in_reset``    out   4     host_clk: link, loop, dpd, adc reset, after
+                                   two flops
+====================== ===== ===== ==============================================
 
 A domain reset asserts at once when its hold condition appears and releases
 on the second rising edge of its clock after the condition ends. The host
@@ -148,7 +181,13 @@ Verification
 ------------
 
 ``clocks_tb`` in ``tb/unit/link`` runs the module with the PLL, CLKDIVF and
-ECLKSYNCB simulation models. It checks the frequencies, the resets during and
+ECLKSYNCB simulation models. The PLL model moves an output by one eighth of a
+VCO cycle at each falling edge of PHASESTEP, in the direction of PHASEDIR, and
+reports a pulse shorter than 5 ns or a select changed less than 5 ns before
+it. Its own testbench steps CLKOS of the left PLL's settings twelve times,
+checks each new phase, that each step stretches one period and that no short
+pulse appears, steps CLKOS2 back into its place and steps back with PHASEDIR
+high. It checks the frequencies, the resets during and
 after power-on, that each ``reset_request`` bit resets its own domain only and
 shows in ``domain_in_reset``, six relocks of both PLLs at different reference
 phases with dpd_clk and link_clk in the same phase after each and marker_clk

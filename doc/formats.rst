@@ -493,6 +493,13 @@ Address    Domain Name             Access Content
                                           was set, bits 20:16 lanes that missed
                                           their sync word in one of them (write
                                           clears)
+0x010005   link   LINK_TRAIN       RO     last sampling phase training: bits 3:0
+                                          position, bits 7:4 longest passing
+                                          run, bits 19:8 passing map, bit 31
+                                          trained and in use
+0x010006   link   TRAIN_FAILS      RO     bits 15:0 trainings with a longest
+                                          run under three positions (write
+                                          clears)
 0x020000   loop   LOOP_STATUS      RO     bit 0 reader open
 0x020001   loop   GAP_FRAMES       RO     filler frames played (write clears)
 0x020100   loop   CFR_CTRL         RW     pass 0 at 0x0201xx, pass 1 at 0x0202xx:

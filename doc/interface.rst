@@ -35,7 +35,11 @@ Normal operation
 ----------------
 
 After configuration every domain leaves reset as soon as its clock runs (and
-its PLL has locked). The passes are disabled, every table holds unity in tap
+its PLL has locked). The link then trains its sampling phase, which takes 140
+to 235 us, before it sets frame lock, and does so again after every loss of
+frame lock. LINK_TRAIN reports the position taken. A link whose eye is under
+three positions wide stays down, trains again and counts each failure in
+TRAIN_FAILS (link chapter, Sampling phase training). The passes are disabled, every table holds unity in tap
 0, the trim is unity and the enables are masked, so the image passes the link
 signal to the DACs unchanged once the release has armed, with all eight
 ``pa_enable`` outputs low. The host then loads thresholds, pulses, scale
@@ -126,7 +130,8 @@ stops, the outputs are at zero and the enables low about 2.4 us after the last
 good frame. When the clock runs on and the frames stop, they are at zero
 3.22 us and the enables low 3.26 us after the last framed slot. The
 specification's limit is 10 us. When frames
-return the reader reopens on a frame boundary, the release re-arms by the
+return the link trains its sampling phase (140 to 235 us) and sets frame
+lock, the reader reopens on a frame boundary, the release re-arms by the
 normal rule after HOLD_FRAMES good markers, the enables rise and the ramp
 opens. No stale sample is played after relock.
 
@@ -217,7 +222,7 @@ RESET_CTRL                          A reset, not a setting. The outputs follow t
                                     that the crossing decides.
 ERROR, CRC_ERRORS, GAP_FRAMES,      Flags and counters, which no tick uses.
 CFR_DROPPED, CFR_PEAKS, SLIP_COUNT,
-LOSS_COUNT
+LOSS_COUNT, TRAIN_FAILS
 MON_CTRL                            Taken by the next tick at the monitor input, whose
                                     index MON_STATE gives, and every monitor function
                                     changes on that tick, so the model's monitor can be

@@ -66,7 +66,8 @@ first to its last nibble is committed, if at all, two cycles after its last
 nibble. The commit writes the frame header word and advances the commit
 count.
 
-Frame lock is set by the commit of a framed slot and holds through missed
+Frame lock is set by the commit of a framed slot, once the sampling phase is
+trained (Sampling phase training), and holds through missed
 slots up to the loss count of three. While it is set, the first and second
 missed slot in a row are bridged: each is committed as bad, with the number
 one above the slot before, so the reader plays it as one filler frame at its
@@ -141,6 +142,51 @@ so the limit allows ``n`` up to 13. The loss count is 3, which gives 3.22 us
 to zero output and 3.26 us to the enables falling. A single bit error in a
 sync word or frame number misses one slot, and lock is lost only when three
 slots in a row are missed.
+
+Sampling phase training
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``link_train`` places the sampling instant in the middle of the eye through the
+left PLL's dynamic phase port. It trains after the link reset, which follows
+every lock of the left PLL and the start of the link divider, and after every
+loss of frame lock. While it trains, no slot is committed or marked, frame
+lock is not set and CRC_ERRORS does not count, but the lane aligners, the
+deskew and the frame check run as usual and judge each position.
+
+The 12 positions are LINK_SAMPLE_PHASE plus 0 to 11 eighths of a VCO cycle
+(169.5 ps each, one unit interval in all). At each position the training
+waits 112 cycles, one frame and the deskew depth, so that no slot counted
+holds bits taken at the position before. The position passes when 16 slots in
+a row are framed with five good CRCs, and fails when 28 frames go by without
+that run. A missed or failed slot and a restart of the deskew end the run.
+A lane whose sync word moves by a bit loses its alignment and restarts the
+deskew, so the run also shows that every lane kept its bit position.
+
+The result is the middle of the longest run of passing positions, taken
+cyclically, so that position 11 and position 0 are neighbours. Of two middles
+the lower is kept, and a fully open eye counts as one run from position 0,
+whose middle is position 5. Of two runs of the same length, the one that
+starts first from position 0 wins. A longest run under three positions is an
+eye narrower than the link budget (Specification, I/O timing budgets): the
+training counts the failure in TRAIN_FAILS and starts again, and the link
+stays down until a training passes. A link that trains but does not set frame
+lock within 64 frames trains again.
+
+Each move of the phase is a delay step of CLKOS followed by one of CLKOS2, so
+the divider release keeps its place against the edge clock (Clocks and resets,
+Divider phase). Steps only ever delay, so that no link_clk cycle is shortened,
+and the move counter wraps after 48 moves, one link_clk cycle. The return to
+position 0 before a training therefore takes 48 moves less the current
+position. The stepper and its counter are kept out of the link reset, because
+the PLL is not reset at a loss of lock and keeps its phase, and a move under
+way must finish for the counter to stay true. The link edge clock and link_clk
+move together, since link_clk is the CLKDIVF output, so the IDDRX2F keeps its
+edge clock to link_clk relation and the edge clock is not stopped.
+
+A passing position takes one frame of settling and its 16 frames, and a
+failing one 28 frames, so a training takes 140 us with every position passing
+and 235 us with none. The link testbench's training with one failing
+position takes 147 us.
 
 Buffer layout
 ~~~~~~~~~~~~~
@@ -246,7 +292,7 @@ of row 0                               skew 37 bits
 The measured figures come from the unit testbench over six cleaner phases. The
 spread of one stream-time (130 ns, four ticks) between reopens is the grid
 step of the margin. Since missed slots are bridged, the run reopens the reader
-less often, and its latest figures are 598 ns and 1.415 us, inside the same
+less often, and its latest figures are 599 ns and 1.416 us, inside the same
 stream-time. The downstream release absorbs it because it releases at
 a fixed time after the frame marker.
 
@@ -255,24 +301,27 @@ Ports
 
 ``link`` joins the deserializer, receiver, buffer and reader.
 
-==================== ===== ====== ===================================================
-Port                 Dir   Bits   Meaning
-==================== ===== ====== ===================================================
-``link_eclk``        in    1      245.76 MHz link edge clock (ECLKSYNCB output)
-``link_clk``         in    1      link_clk
-``link_rst``         in    1      link reset
-``link_data_p``      in    5      lane pins, LVDS
-``marker_toggle``    out   1      frame marker, link_clk register
-``marker_frame``     out   8      frame number of the last marker, link_clk register
-``link_locked``      out   1      frame lock, link_clk register cleared
-                                  asynchronously by ``link_rst``
-``link_cfg_*``       both         link_clk register port
-``loop_clk``         in    1      loop_clk
-``loop_rst``         in    1      loop reset
-``stream_word``      out   tick_t one stream-time of eight streams
-``stream_strobe``    out   1      ``stream_word`` is new, every 12 loop_clk cycles
-``loop_cfg_*``       both         loop_clk register port
-==================== ===== ====== ===================================================
+======================= ===== ====== ===================================================
+Port                    Dir   Bits   Meaning
+======================= ===== ====== ===================================================
+``link_eclk``           in    1      245.76 MHz link edge clock (ECLKSYNCB output)
+``link_clk``            in    1      link_clk
+``link_rst``            in    1      link reset
+``link_data_p``         in    5      lane pins, LVDS
+``marker_toggle``       out   1      frame marker, link_clk register
+``marker_frame``        out   8      frame number of the last marker, link_clk register
+``link_locked``         out   1      frame lock, link_clk register cleared
+                                     asynchronously by ``link_rst``
+``link_phase_step``     out   1      PHASESTEP of the left PLL, link_clk register
+``link_phase_select``   out   1      PHASESEL0 of the left PLL (0 CLKOS, 1 CLKOS2),
+                                     link_clk register
+``link_cfg_*``          both         link_clk register port
+``loop_clk``            in    1      loop_clk
+``loop_rst``            in    1      loop reset
+``stream_word``         out   tick_t one stream-time of eight streams
+``stream_strobe``       out   1      ``stream_word`` is new, every 12 loop_clk cycles
+``loop_cfg_*``          both         loop_clk register port
+======================= ===== ====== ===================================================
 
 ``link_rx`` has ``clk``, ``rst``, ``lane_bits[5][4]`` (bit 0 the oldest) and
 the buffer write port (``buffer_write``, ``buffer_address[9]``,
@@ -299,6 +348,13 @@ Address    Name          Access Content
                                 was set, saturating, bits 20 to 16 lanes
                                 that missed their sync word in one of them,
                                 any write clears both
+0x010005   LINK_TRAIN    RO     last training: bits 3 to 0 position, bits 7
+                                to 4 length of the longest passing run, bits
+                                19 to 8 passing map (bit k for position k),
+                                bit 31 trained and in use
+0x010006   TRAIN_FAILS   RO     bits 15 to 0 trainings whose longest run was
+                                under three positions, saturating, any
+                                write clears
 0x020000   LOOP_STATUS   RO     bit 0 reader open
 0x020001   GAP_FRAMES    RO     filler frames started, including bad frames
                                 and shortened filler frames, saturating, any
@@ -315,11 +371,14 @@ Resources
 ========== ====== ====== ====== ===== ======== ============
 Unit       LUT4   CCU2C  FF     EBR   RAM16X4  MULT18X18D
 ========== ====== ====== ====== ===== ======== ============
-``link``   1,254  133    1,624  1     10       0
+``link``   1,484  165    1,725  1     10       0
 ========== ====== ====== ====== ===== ======== ============
 
-The figures are from ``synth_ecp5 -nowidelut`` of ``link`` with its five
-IDDRX2F. The out-of-context timing is recorded under ``runs/ooc``.
+The figures are those of ``link`` in the shell netlist
+(``make build/flow/shell/shell.json``), with its five IDDRX2F. The sampling
+phase training takes 251 LUT4, 33 CCU2C and 101 flip-flops of them. The
+out-of-context timing under ``runs/ooc`` was recorded before the training was
+added.
 
 Verification
 ------------
@@ -367,8 +426,38 @@ checks:
 Frame lock falls 0.817 us after the first bit of the third missed slot when
 the loss count acts, which is the commit point of the derivation above, and
 0.727 us after it when four idle slots let the aligners give up their lanes.
-In the clock stop it falls 21 ns after the stop, 4 ns after the last link_clk
-edge.
+In the clock stop it falls 17 ns after the stop, in the same time step as the
+last link_clk edge, with the link reset already high.
+
+Every lock trains the sampling phase first, so the run places each fault one
+training gap (300 frames) after the lock before it.
 
 ``make -C tb/unit/link link-phases`` repeats the run at six cleaner phases, and
 ``wide-skew`` must fail because one lane is skewed by 70 bits.
+
+``make -C tb/unit/link link-training`` runs the training cases without the
+faults. The transmitter there makes a bit random when the sampling instant
+falls within a window around its transition, and delays every transition by
+its own phase. The testbench works out the passing positions and the middle
+of the open window from the window and the phase, and checks LINK_TRAIN
+against them:
+
+============ ======== ======== ===============================================
+Case         Phase    Window   Checks
+============ ======== ======== ===============================================
+eye-0        0 ps     600 ps   position 0 of a run of 9 that wraps from
+                               position 8, frame lock holds, no CRC error
+eye-700      700 ps   600 ps   position 4 of a run of 9
+eye-1300     1,300 ps 600 ps   position 7 of a run of 8, the lower middle
+narrow       1,300 ps 1,750 ps no frame lock in 450 us, TRAIN_FAILS counts,
+                               then with a 600 ps window the link trains to
+                               position 7 and locks, and a write clears
+                               TRAIN_FAILS
+retrain      0 ps     600 ps   position 0, then a jump of the transmitter by
+             then              1,300 ps loses frame lock once, and the link
+             1,300 ps          trains again to position 7 and holds lock
+============ ======== ======== ===============================================
+
+Copies of ``link_train`` with the middle one position late, with a failure
+threshold of one position, without the second pass over the map, or without
+the training after a loss each fail their cases.

@@ -630,6 +630,7 @@ Step                                             Time                  Source
 ================================================ ===================== ===================
 link clock returns, left PLL locks, link_rst     PLL lock time         assumed
 released                                         (not in a database)
+sampling phase trained, 12 positions             140 to 235 us         link chapter
 lanes aligned, three sync words each             up to 2.60 us         link chapter
 deskew runs, first marker and commit             up to 1.30 us         link chapter
 reader reopens on a frame boundary               within one frame      link chapter
@@ -640,7 +641,7 @@ ramp opens, one step per tick                    1.04 us               formats, 
 ================================================ ===================== ===================
 
 Traffic is back at full scale about 21 us after the link clock has returned,
-plus the PLL lock time. A marker that slips later mutes, re-arms and is
+plus the PLL lock time and the training of the sampling phase. A marker that slips later mutes, re-arms and is
 counted.
 
 I/O timing budgets
@@ -695,7 +696,7 @@ board skew between lanes                        100        assumed
 edge clock skew across rows 14 to 26 of bank 7  50         assumed
 left PLL output jitter, peak to peak            100        assumed
 phase placement, half a 169.5 ps step           85         clocks chapter
-clock insertion offset at the IDDRX2F           trained    not in the run 14 report
+clock insertion offset at the IDDRX2F           trained    trained out at every lock
 total                                           1,475
 margin of 2,034.5 ps                            559.5
 =============================================== ========== ===========================
@@ -708,31 +709,29 @@ within 280 ps either way at every process, voltage and temperature corner and
 on every board. The data sheet characterises an edge clock fed from a clock pin
 without a PLL, and the routed report gives no clock insertion delay, so no
 source gives the offset and the fixed phase does not close the budget. The
-sampling phase must be trained at every lock.
+sampling phase is therefore trained at every lock.
 
-The trained phase uses the left PLL's dynamic phase port (PHASESEL, PHASEDIR,
-PHASESTEP, PHASELOADREG), which the image ties off, to move CLKOS. After the
-left PLL locks and the link divider runs, and after every loss of frame lock,
-the link receiver takes in turn each of the 12 positions that start at
-LINK_SAMPLE_PHASE, one unit interval. A position passes when every lane finds
-its sync word at an unchanged bit position in 16 consecutive frames and each
-of those frames passes its CRC. The receiver keeps the middle position of the
-longest run of passing positions, counted cyclically (the lower of two
-middles), and reports it to the host. Fewer than three passing positions mean
-an eye narrower than this budget, and the link then stays down and counts the
-failure. Training takes 12 x 16 frames (125 us), which adds to the return to
-traffic after a loss. The step of the dynamic port is assumed to be the
-169.5 ps of the static setting.
+The left PLL's dynamic phase port (PHASESEL, PHASEDIR, PHASESTEP) moves CLKOS,
+and so the sampling instant. After the left PLL locks and the link divider
+runs, and after every loss of frame lock, the link receiver takes in turn each
+of the 12 positions that start at LINK_SAMPLE_PHASE, one unit interval. A
+position passes when every lane finds its sync word at an unchanged bit
+position in 16 consecutive frames and each of those frames passes its CRC. The
+receiver keeps the middle position of the longest run of passing positions,
+counted cyclically (the lower of two middles), and reports it to the host.
+A longest run under three positions means an eye narrower than this budget,
+and the link then stays down, counts the failure and trains again. A passing
+position takes one frame of settling and its 16 frames, and a position that
+does not pass within 28 frames fails, so training takes 140 to 235 us, which
+adds to the return to traffic after a loss. The step of the dynamic port is
+assumed to be the 169.5 ps of the static setting (link chapter, Sampling
+phase training).
 
 A trained position that differs from the previous lock's moves link_clk and the
 frame marker by less than one unit interval (2.03 ns, a quarter of a dpd_clk
 cycle). The marker capture measures the arrival at every lock (dpd chapter,
 Marker capture), so such a move resolves to the same release cycle or raises
 the guard band flag, as any other change of the link clock's phase does.
-
-Note that the trained phase is not yet built. The image samples at the fixed
-LINK_SAMPLE_PHASE, which must be found on the board, and holds only at the
-conditions under which it was found.
 
 Observation ADC
 ~~~~~~~~~~~~~~~
@@ -854,7 +853,8 @@ Figures not yet established
   figure marked assumed in the I/O budgets.
 * The ADC clock insertion delay ``d`` and the ADC's output mode, without which
   the ADC budget does not close.
-* The trained link sampling phase, which the link budget needs and which is
-  not yet built.
+* The step of the left PLL's dynamic phase port on the device, and whether
+  the PLL keeps its dynamic phase through a loss of lock, which the trained
+  link sampling phase assumes.
 * The data sheet's own tables for the figures marked data sheet, typed in by
   way of the technical note, and its window for IDDRX1F.

@@ -21,6 +21,11 @@ SIM_FLAGS := --binary --timing --timescale 1ps/1fs -Wno-fatal -Wno-lint -Wno-sty
 SIM_TOP_OPT := -MAKEFLAGS "-f $(abspath tb/top/opt.mk)"
 SIM_COVERAGE_FLAGS := --coverage-line
 
+# Frames per position of the link phase training. The short set takes 2, so
+# that each lock trains in about 40 us. The release set builds its own
+# testbench with the image's 16 (sim-full).
+SIM_TRAIN_FRAMES ?= 2
+
 # cases: ci runs the short set on both variants, full the long set
 SIM_CASES_CI := normal crc stall link_loss drift frequency_step reset_link reset_loop reset_dpd reset_adc \
   swap phases host_reset_expand loop_reset_swap capture_loopback frozen_histogram trim link_errors \
@@ -30,7 +35,7 @@ SIM_VARIANTS := a b
 SIM_VARIANT_a := 0
 SIM_VARIANT_b := 1
 
-.PHONY: sim-ci sim-full sim-models sim-build cov sim-gate sim-4state lint-tb sim-negative sim-quick
+.PHONY: sim-ci sim-full sim-full-runs sim-models sim-build cov sim-gate sim-4state lint-tb sim-negative sim-quick
 
 # primitive and bench model self-tests
 SIM_MODEL_TESTS := pll clkdivf eclksyncb iddrx2f iddrx1f oddrx2f mult18x18d dp16kd link_tx clock_cleaner dac_rx adc_tx spi_host
@@ -72,6 +77,7 @@ $(SIM_BUILD)/$(1)/seginus_tb: $(SIM_RTL_LIST) $$(SIM_RTL) $(SIM_PRIMS) $(SIM_BEN
   $(SIM_TOP_CPP) $$(SIM_MODEL_LIB)
 	@mkdir -p $$(@D)
 	$(VERILATOR) $(SIM_FLAGS) $(SIM_TOP_OPT) $(2) --top-module seginus_tb -GVARIANT=$(SIM_VARIANT_$(3)) \
+	  -GLINK_TRAIN_FRAMES=$(SIM_TRAIN_FRAMES) \
 	  "-GREVISION=32'h$(REVISION)" "-GREVISION_STATE=2'd$(REVISION_STATE)" -Itb/top \
 	  --Mdir $$(@D)/obj -o ../seginus_tb -f $(SIM_RTL_LIST) $(SIM_PRIMS) $(SIM_BENCH) $(SIM_TOP) \
 	  $(abspath $(SIM_TOP_CPP)) $$(abspath $$(SIM_MODEL_LIB)) > $$(@D)/build.log 2>&1 || { grep -A3 '%Error' $$(@D)/build.log | head -n 30; exit 1; }
@@ -115,8 +121,12 @@ sim-negative: $(SIM_BUILD)/a/seginus_tb
 sim-quick: sim-run-a-normal
 	@$(call SIM_SUMMARY,normal,sim-quick,a)
 
-# release: the long set with rate figures
-sim-full: sim-models sim-build
+# release: the long set with rate figures, in a build folder of its own with
+# the image's training length
+sim-full:
+	@$(MAKE) --no-print-directory sim-full-runs SIM_BUILD=$(BUILD)/tb-release SIM_TRAIN_FRAMES=16
+
+sim-full-runs: sim-models sim-build
 	-@$(MAKE) --no-print-directory -k -j $(SIM_JOBS) SIM_PLUSARGS=+full \
 	  $(foreach v,$(SIM_VARIANTS),$(foreach c,$(SIM_CASES_FULL),sim-run-$(v)-$(c)))
 	@$(call SIM_SUMMARY,$(SIM_CASES_FULL),sim-full,$(SIM_VARIANTS))

@@ -6,7 +6,10 @@ module seginus_tb
   parameter int VARIANT = 0,
   // the identity that the design is built with, from the build flow
   parameter logic [31:0] REVISION       = '0,
-  parameter logic [1:0]  REVISION_STATE = 2'b10
+  parameter logic [1:0]  REVISION_STATE = 2'b10,
+  // frames per position of the link phase training: the image's 16, or
+  // fewer in the short set, whose waits would otherwise be mostly training
+  parameter int LINK_TRAIN_FRAMES = 16
 );
 
   localparam real DPD_PERIOD = 1.0e6 / 122.88;
@@ -28,7 +31,8 @@ module seginus_tb
 `ifdef GATE
   seginus_top dut (
 `else
-  seginus_top #(.VARIANT(VARIANT), .REVISION(REVISION), .REVISION_STATE(REVISION_STATE)) dut (
+  seginus_top #(.VARIANT(VARIANT), .REVISION(REVISION), .REVISION_STATE(REVISION_STATE),
+                .LINK_TRAIN_FRAMES(LINK_TRAIN_FRAMES)) dut (
 `endif
     .link_clk_p, .link_data_p, .adc_clk_p, .adc_data_p, .cleaner_clk_p,
     .dac_data_p, .dac_clk_p, .spi_sclk, .spi_cs_n, .spi_mosi, .spi_miso, .pa_enable
@@ -1124,15 +1128,20 @@ module seginus_tb
     write(ERROR, 32'hFFFF_FFFF);
   endtask
 
+  // The release arms only after the link has trained its sampling phase, 12
+  // positions of at most LINK_TRAIN_FRAMES + 12 frames each, so its waits
+  // allow that much on top.
+  localparam real TRAIN_ALLOWANCE = 12.0 * (LINK_TRAIN_FRAMES + 12) * 320.0 * 1.0e6 / 491.52 + 10.0e6;
+
   task automatic wait_armed(input real limit);
     logic [31:0] value;
     real start;
-    start = $realtime;
+    start = $realtime + TRAIN_ALLOWANCE;
     forever begin
       host.read(DPD_STATUS, value);
       if (value[0]) break;
       if ($realtime - start > limit) begin
-        check(1'b0, $sformatf("release not armed within %0.1f us", limit / 1.0e6));
+        check(1'b0, $sformatf("release not armed within %0.1f us", (limit + TRAIN_ALLOWANCE) / 1.0e6));
         break;
       end
     end

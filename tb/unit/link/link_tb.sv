@@ -584,7 +584,7 @@ module link_tb;
         link_access(1'b0, 16'h0001, '0, train_value);
         check(train_value == 0, $sformatf("eye: CRC_ERRORS %0d at the trained position", train_value));
         link_access(1'b0, 16'h0006, '0, train_value);
-        check(train_value == 0, $sformatf("eye: TRAIN_FAILURES %0d", train_value));
+        check(train_value == 0, $sformatf("eye: TRAIN_FAILS %0d", train_value));
       end
 
       // an eye under three positions leaves the link down and counts the
@@ -593,7 +593,7 @@ module link_tb;
         #(450.0e6);
         check(!train_locked_seen, "narrow: no frame lock with a narrow eye");
         link_access(1'b0, 16'h0006, '0, train_value);
-        check(train_value >= 1, $sformatf("narrow: TRAIN_FAILURES %0d", train_value));
+        check(train_value >= 1, $sformatf("narrow: TRAIN_FAILS %0d", train_value));
         link_access(1'b0, 16'h0005, '0, train_value);
         check(!train_value[31] && train_value[7:4] < 3,
               $sformatf("narrow: LINK_TRAIN %h not trained, under three passing", train_value));
@@ -603,10 +603,10 @@ module link_tb;
         wait_lock(800.0e6, "narrow, opened");
         check_training("narrow, opened", tx_phase, eye_window);
         link_access(1'b0, 16'h0006, '0, train_value);
-        check(train_value >= 1, $sformatf("narrow: TRAIN_FAILURES %0d kept", train_value));
+        check(train_value >= 1, $sformatf("narrow: TRAIN_FAILS %0d kept", train_value));
         link_access(1'b1, 16'h0006, '0, train_value);
         link_access(1'b0, 16'h0006, '0, train_value);
-        check(train_value == 0, "narrow: TRAIN_FAILURES cleared by a write");
+        check(train_value == 0, "narrow: TRAIN_FAILS cleared by a write");
       end
 
       // a transmitter phase jump into the window loses frame lock, and the

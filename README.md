@@ -146,7 +146,9 @@ found on the way, with its cause.
    reference runs with the core stalled in the legaliser because a LUT and
    the flip-flop it feeds through DI were named into two regions. Both
    variants place with the file (run 23), but none has routed, so `make
-   shell-check` has not been run. The reference does not time the shell's
+   shell-check` has not been run. The file predates the sampling phase
+   training in the link, whose cells it does not hold, so the reference run
+   must be repeated on the current shell netlist. The reference does not time the shell's
    paths to and from the core, and with the shell fixed each predistorter
    output must reach both the DAC formatters on the right and the
    observation reference on the left, about 7.1 to 7.9 ns over 103 to 115
@@ -200,8 +202,10 @@ found on the way, with its cause.
     synchronizer chain of its own (0cb804a), not yet measured on a routed
     variant. The edge clock insertion delay that the divider rule subtracts
     is not reported and is taken as zero, and a release that comes early is
-    not checked. The ADC input budget has no measured clock insertion delay,
-    and the link sampling phase is a build parameter, not trained.
+    not checked. The ADC input budget has no measured clock insertion delay.
+    The link sampling phase is trained at every lock, with the step of the
+    PLL's dynamic phase port assumed to be that of its static setting and
+    the dynamic phase assumed kept through a loss of lock.
 13. **Bridged slots still mute.** A slot whose sync word or frame number is
     damaged, or an idle slot, is bridged under frame lock and played as one
     filler frame, so a single bit error no longer re-arms, but the ramp
