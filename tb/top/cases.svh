@@ -101,6 +101,7 @@ task automatic case_link_loss();
   check(last_nonzero < stop + 10us, $sformatf("outputs at zero %0.3f us after the loss",
                                                (last_nonzero - stop) / 1.0e6));
   check(release_count == releases_before, "no release before relock");
+  #(RELOCK_TRAINING);
   traffic(60us);
   check(release_count == releases_before + 1, "one release after relock");
   check(pa_enable == 8'hFF, "enables up after relock");
@@ -1371,6 +1372,7 @@ task automatic lost_slots(input int first, input int losses, input string what);
                                                     what, (last_nonzero - framed_end) / 1.0e6));
   $display("%s: outputs at zero %0.3f us, enables low %0.3f us after the last framed slot ended", what,
            (last_nonzero - framed_end) / 1.0e6, (enable_fall - framed_end) / 1.0e6);
+  #(RELOCK_TRAINING);
   traffic(40us);
   check(release_count == releases_before + 1 && release_checked == release_count,
         $sformatf("%s: %0d releases after the loss, expected one", what, release_count - releases_before));

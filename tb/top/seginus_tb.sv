@@ -1133,6 +1133,10 @@ module seginus_tb
   // allow that much on top.
   localparam real TRAIN_ALLOWANCE = 12.0 * (LINK_TRAIN_FRAMES + 12) * 320.0 * 1.0e6 / 491.52 + 10.0e6;
 
+  // a training of that length with at most one position failing, which the
+  // fixed waits after a loss of the link add before the release can re-arm
+  localparam real RELOCK_TRAINING = 12.0 * (LINK_TRAIN_FRAMES + 3) * 320.0 * 1.0e6 / 491.52 + 10.0e6;
+
   task automatic wait_armed(input real limit);
     logic [31:0] value;
     real start;
