@@ -652,7 +652,7 @@ module cfr_pass
       end
     else
       for (int a = 0; a < ANTENNAS; a++)
-        if (load_alloc[a / (ANTENNAS / ALLOC_GROUPS)]) begin
+        if (load_alloc[a * ALLOC_GROUPS / ANTENNAS]) begin
           go[0][a] <= start[a];
           go_parity[0][a] <= start_parity[a];
           go_context[0][a] <= start_context[a];
