@@ -188,3 +188,19 @@ of 35 cycles in both variants, and the unit test `table` finds the two
 branches of `dpd_table` identical over 4,000 cycles (a corrupted expected
 word fails it). Only seed 1 was run, and the full design was not placed
 again.
+
+## Per-stream table bus and pick copies
+
+On the tree of commit 9d02b75 the gain table address and data are kept per
+stream and the pair count of the address unit has one copy per picked word.
+Variant A, same command, seed 1:
+
+| Run             | Variant | Fmax dpd_clk | Fmax host_clk | LUT4 (CCU2C as 2) | FF     | EBR | MULT |
+|-----------------|---------|--------------|---------------|-------------------|--------|-----|------|
+| tree of 9d02b75 | A       | 239.4 MHz    | 462.3 MHz     | 5,146             | 11,396 | 32  | 24   |
+
+Both clocks keep more than a third of margin. The worst dpd_clk path is in
+the square-root pipeline of the address unit (`root_value` into
+`root_remainder`, 4.18 ns). The worst host_clk path is a table data copy into
+the data input of a gain table (2.16 ns, one route of 1.64 ns). Variant B and
+other seeds were not run.

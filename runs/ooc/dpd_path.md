@@ -268,3 +268,22 @@ unit-dpd`), and the engine latency of 35 cycles and the release to the DAC 0
 frame clock edge of 49.75 cycles are measured there. Only seed 1 was run,
 and the full design was not placed again, so the full-size figures above
 are those of runs 13 and 14.
+
+## Tree of commit 9d02b75
+
+The path was run again after the FIFO write address per three groups, the
+per-stream gain table bus and the twin of the predistorter output for the
+observation reference. Variant A, same command, seed 1:
+
+| Run             | Variant | Fmax dpd_clk | Fmax marker_clk | Fmax loop_clk | Fmax host_clk | LUT4 (CCU2C as 2) | FF     |
+|-----------------|---------|--------------|-----------------|---------------|---------------|-------------------|--------|
+| tree of 9d02b75 | A       | 217.8 MHz    | 548.9 MHz       | 350.9 MHz     | 436.1 MHz     | 9,897             | 16,163 |
+
+Every clock keeps more than a third of margin. The worst dpd_clk path is in a
+DAC formatter, from `ramp_high` through the full-scale compare into `ramped`
+(4.59 ns), and the FIFO's LUT-RAM reads are no longer near it. The worst
+host_clk path is a gain table data copy into its DP16KD (2.29 ns). The
+report check passes. The crossings routed in 0.55 ns (write pointer into
+dpd_clk) and 0.52 ns (marker samplers into dpd_clk), and the half-cycle
+marker path in 0.52 ns against its 3.05 ns bound. Variant B and other seeds
+were not run, and the full design was not placed again.

@@ -49,3 +49,23 @@ The unit stays above the estimate of 4,500 LUTs, by about 130 in variant A and
 about 460 in variant B, where the two engines of an antenna share one history
 write port and one HB1 result port through multiplexers. The 192 LUT RAM
 blocks of the histories are a quarter of the total. Only seed 1 was run.
+
+## Tree of commit 9d02b75
+
+The unit was run again after the per-engine copies of the operand selects and
+accumulator controls and the counter and output copies per stream pair, with
+the same commands (seed 1, static placer, 123 MHz):
+
+| Variant | LUT4  | FF    | MULT | Fmax loop_clk (MHz) | Hold violations |
+|---------|-------|-------|------|---------------------|-----------------|
+| A       | 4,691 | 1,770 | 16   | 168.89              | 0               |
+| B       | 5,039 | 1,923 | 16   | 168.89              | 0               |
+
+Both variants keep more than a third of margin over 92.16 MHz. The worst
+path of variant A runs from a history read address through the LUT RAM and
+the operand pre-add into the multiplier input (5.92 ns). In variant B it runs
+from `period_slot` through the history write address of engine 6 into its
+LUT RAM (5.92 ns). The flip-flop counts are lower than in the tables above
+because the multiplier registers have since moved into the DSPs. Synthesis of
+variant A on the tree before the copies gives 2,096 LUT4 and 1,668
+flip-flops against 2,167 and 1,770 now. Only seed 1 was run.

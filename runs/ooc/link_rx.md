@@ -100,3 +100,30 @@ The worst path is still the deskew flush (`deskew.lane_start` to the FIFO
 pointers), none of the new decision logic. The placer's first estimate was
 204.21 MHz. The full-size runs have not been repeated.
 
+
+## Trained sampling phase
+
+On the tree of commit 9d02b75 the receiver contains the phase training
+(`link_train`, 16 frames per position as in the image). Same flow, seed 1,
+static placer, `make ooc UNIT=link_rx CLOCKS="clk=164"`:
+
+| Version                 | LUT4  | FF    | Fmax (MHz) | Hold violations |
+|-------------------------|-------|-------|------------|-----------------|
+| bridged slots (above)   | 1,255 | 966   | 219.78     | 0               |
+| training, 9d02b75       | 1,606 | 1,067 | 190.95     | 0               |
+
+The receiver keeps more than a third of margin over 122.88 MHz. The worst
+path is now in the training. It runs from `best_length` through the middle of
+the passing run and its wrap at the last position into `current` (5.24 ns,
+four carry cells and two LUTs):
+
+```
+Info:   clk-to-q  0.40  0.40 Source train.best_length_TRELLIS_FF_Q.Q
+Info:    routing  0.85  1.24 Net train.best_length[0] (72,56) -> (73,57)
+...
+Info:      setup  0.00  5.24 Source train.current_TRELLIS_FF_Q_2.DI
+Info: Max frequency for clock 'clk': 190.95 MHz (PASS at 164.02 MHz)
+```
+
+The phase step and select outputs are ports and not timed in this mode. The
+full-size runs have not been repeated.

@@ -179,3 +179,19 @@ The previous and the new RTL were also simulated side by side with random
 ticks, 3,000 power and peak reads during traffic (with peak clears among
 them) and 3,000 frozen histogram reads. All 6,009 answers matched in content
 and order.
+
+## Word select per stream
+
+On the tree of commit 9d02b75 each stream's answer word has its own word
+select. Same command, seed 1:
+
+| Run             | dpd_clk   | LUT4  | FF    | Hold violations |
+|-----------------|-----------|-------|-------|-----------------|
+| tree of 9d02b75 | 177.2 MHz | 5,396 | 6,197 | 0               |
+
+The unit keeps more than a third of margin over 122.88 MHz. The worst path
+is still the histogram EBR into `count_held` (5.64 ns, 4.26 ns of it the
+clock-to-out of the DP16KD and one LUT). The word-select copies cost
+little. Synthesis of the tree before them gives 3,165 LUT4 and 6,185
+flip-flops against 3,170 and 6,197 now, so the rise in flip-flops since
+run 10 comes from earlier changes. The full design was not placed again.

@@ -56,3 +56,19 @@ window, both variants).
 
 The worst path is the same LUT-RAM read in both runs, and the difference in
 Fmax is placement. Only seed 1 was run.
+
+## Write address per three groups
+
+On the tree of commit 9d02b75 each group keeps its own write pointer, with
+one write address copy per three groups. Same command, seed 1:
+
+| Run                    | Fmax dpd_clk | Fmax loop_clk | Worst dpd_clk path                  | LUT4 (CCU2C as 2) | FF  | DPR16X4 |
+|------------------------|--------------|---------------|-------------------------------------|-------------------|-----|---------|
+| tree of 9d02b75        | 219.6 MHz    | 337.7 MHz     | group read pointer to head, 4.55 ns | 1,085             | 909 | 138     |
+
+The LUT4 count is taken from the synthesis statistics, as above (nextpnr
+reports 2,023 TRELLIS_COMB with the LUT RAM). Both clocks keep more than a
+third of margin. The worst dpd_clk path is still the LUT-RAM read of a group
+into its head register, and the worst loop_clk path is the write pointer's
+Gray encode (2.96 ns). The write-pointer crossing into dpd_clk routed in
+0.55 ns against the 6.10 ns bound. Only seed 1 was run.
