@@ -159,3 +159,46 @@ proxy because the full-size misses come from routing distance, and the
 full-size runs have not been repeated. The predictor lanes (`sel_g0`,
 `sel_g1`, the address magnitude) were not changed, because their inputs must
 be valid in the first cycle after a load.
+
+## Tree of commit 9d02b75
+
+The pass now has load strobes per stream, antenna group and field, a delay
+line per stream and the predictor table write registered per group of three
+streams. That register is clocked by `host_clk`, so the runs constrain it
+as well:
+
+```
+make ooc BUILD=build/core RTL_FILES=tb/unit/core/ooc/core_ooc.f UNIT=cfr_pass PARAMS="VARIANT=0" CLOCKS="loop_clk=123 host_clk=82"
+make ooc BUILD=build/core RTL_FILES=tb/unit/core/ooc/core_ooc.f UNIT=cfr_pass PARAMS="VARIANT=1" CLOCKS="loop_clk=123 host_clk=82"
+```
+
+The first runs used the old command with `loop_clk` alone. nextpnr then
+timed `host_clk` at its default of 12 MHz and the report check failed with
+`clock net host_clk is not in the target table`. The runs with both clocks
+gave the same placement and figures and pass the check. Seed 1, static
+placer:
+
+| Variant | LUT4   | FF     | EBR | MULT | Fmax loop_clk (MHz) | Fmax host_clk (MHz) | Hold violations |
+|---------|--------|--------|-----|------|---------------------|---------------------|-----------------|
+| A       | 13,336 | 12,232 | 18  | 30   | 134.84              | 273.67              | 0               |
+| B       | 13,250 | 11,024 | 17  | 28   | 141.72              | 289.86              | 0               |
+
+Both variants keep more than a third of margin over 92.16 MHz. The worst
+loop_clk path of both is still in a predictor lane, from `im` through the
+rounding of `p_q` into the input of its squaring multiplier (7.42 ns in A,
+7.06 ns in B):
+
+```
+A  Info:   clk-to-q  0.40  0.40 Source g_predict[2].predict_lane.im_TRELLIS_FF_Q_1.Q
+A  Info:    routing  1.10  1.50 Net g_predict[2].predict_lane.im[14] (100,25) -> (100,19)
+A  ...
+A  Info:      setup  0.04  7.42 Source g_predict[2].predict_lane.square_q.multiplier.A9
+A  Info: Max frequency for clock 'loop_clk': 134.84 MHz (PASS at 123.00 MHz)
+```
+
+The worst host_clk path runs from a write copy (`pred_we_replica` in A,
+`pred_addr_replica` in B) through the write decode into a predictor table
+(3.65 and 3.45 ns). Against the runs after the full-size fan-out fixes,
+variant A has 296 more LUT4 and 655 more flip-flops and lost 3.0 MHz, while
+variant B gained 3.2 MHz. Only seed 1 was run, and the full-size runs have
+not been repeated.
