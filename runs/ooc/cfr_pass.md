@@ -175,7 +175,7 @@ make ooc BUILD=build/core RTL_FILES=tb/unit/core/ooc/core_ooc.f UNIT=cfr_pass PA
 The first runs used the old command with `loop_clk` alone. nextpnr then
 timed `host_clk` at its default of 12 MHz and the report check failed with
 `clock net host_clk is not in the target table`. The runs with both clocks
-gave the same placement and figures and pass the check. Seed 1, static
+gave the same figures and pass the check. Seed 1, static
 placer:
 
 | Variant | LUT4   | FF     | EBR | MULT | Fmax loop_clk (MHz) | Fmax host_clk (MHz) | Hold violations |
@@ -199,6 +199,6 @@ A  Info: Max frequency for clock 'loop_clk': 134.84 MHz (PASS at 123.00 MHz)
 The worst host_clk path runs from a write copy (`pred_we_replica` in A,
 `pred_addr_replica` in B) through the write decode into a predictor table
 (3.65 and 3.45 ns). Against the runs after the full-size fan-out fixes,
-variant A has 296 more LUT4 and 655 more flip-flops and lost 3.0 MHz, while
-variant B gained 3.2 MHz. Only seed 1 was run, and the full-size runs have
+variant A has 296 more LUT4 and 655 more flip-flops and lost 3.0 MHz.
+Variant B has 131 more LUT4 and 619 more flip-flops and gained 3.2 MHz. Only seed 1 was run, and the full-size runs have
 not been repeated.
