@@ -76,18 +76,18 @@ dac_lower     104-124, 47-93   ``dpd.dac[2].``,             multipliers of row 5
 ============= ================ ============================ =======================
 
 The fill of each region by its own cells, from the report of
-``flow/floorplan.py`` on variant A (the shell netlist is the same in variant
-B), is:
+``flow/floorplan.py`` in the shell-only reference run of 9d02b75 (the shell
+netlist is the same in both variants), is:
 
 ============= ============== ============== ==========
 Region        LUT            FF             EBR
 ============= ============== ============== ==========
-link          1,673 / 3,472  1,701 / 3,472  1 / 6
-host          2,137 / 3,712  1,988 / 3,712  0 / 0
-observation   2,530 / 12,800 2,725 / 12,800 34 / 42
-dac_upper     1,356 / 6,888  1,132 / 6,888  0 / 8
-dac_lower     1,356 / 7,392  1,132 / 7,392  0 / 16
-right_clocks  1 / 336        5 / 336        0 / 8
+link          2,074 / 3,472  1,811 / 3,472  1 / 6
+host          2,192 / 3,712  1,988 / 3,712  0 / 0
+observation   2,533 / 12,800 2,725 / 12,800 34 / 42
+dac_upper     1,356 / 6,720  1,132 / 6,720  0 / 8
+dac_lower     1,356 / 7,224  1,132 / 7,224  0 / 16
+right_clocks  2 / 336        7 / 336        0 / 8
 ============= ============== ============== ==========
 
 The right divider's release chain and the dpd domain reset sit in
@@ -161,8 +161,8 @@ These steps were run on the pin test design, with its host, link and ADC logic
 taken as the shell. A run whose placement swaps two DCCAs and moves a LUT and
 flip-flop pair to another slice ends routed with each of them on the given
 BEL. The shell-only reference run routed on seed 1, and its export fixes
-18,021 cells in both variants (run record Routed runs, Shell-only reference
-run).
+18,451 cells in both variants (run record Routed runs, Shell-only reference
+run, repeated on 9d02b75 for the sampling phase training).
 
 The shell netlist is the same in both variants because it is synthesized once
 as its own netlist (see the Implementation flow). When the whole design was

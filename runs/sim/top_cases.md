@@ -431,3 +431,29 @@ the RTL change, and one was added for the variant B branch of the new
 
 The netlist latencies are those of the RTL of 9abbff4, so the copies moved no
 sample, and the netlists are still one dac_eclk cycle above the RTL figure.
+
+## Netlist, four-state and coverage runs after the fan-out copies and the link training
+
+The RTL of 9d02b75: the fan-out copies of the passes, the interpolators and
+the predistorter side, and the trained link sampling phase. `make sim-ci`
+passed inside `make ci` on that tree (38 runs, 1,535 checks, no listed miss),
+with the top-level set training on 2 frames per position. The netlist and
+four-state runs use the image's 16 frames per position. The three targets
+below ran side by side in one checkout, with place and route runs on the rest
+of the machine. `make cov` first stopped on a coverage exclusion of
+`cfr_pass.sv` whose line the copies had moved; the exclusions were moved to
+the new lines (eed1974) and the report step was rerun on the coverage data of
+the same run.
+
+| Run | Variant A | Variant B |
+|---|---|---|
+| `make sim-4state` | `four_state_tb variant A: 9 passed, 0 failed` | `four_state_tb variant B: 9 passed, 0 failed` |
+| `make sim-gate` | `seginus_tb gate variant A: 20 passed, 0 failed` | `seginus_tb gate variant B: 20 passed, 0 failed` |
+| ticks compared, all exact | 7,477 | 7,510 |
+| latency at the pins, netlist | 5,806.695 ns | 4,732.476 ns |
+| `make cov` | 97.3 % (3,613 of 3,712 lines, 41 excluded) | 97.5 % (3,627 of 3,721 lines, 28 excluded) |
+| the same with no exclusion | 96.3 % of 3,753 | 96.7 % of 3,749 |
+
+The netlist latencies are those of bb4f84f, so neither the copies nor the
+training moved a sample. Fewer ticks fall in the compared span because the
+training delays the first lock.
