@@ -189,3 +189,9 @@ caught it (F002 after 1,107 s). The fault check now runs the unit testbenches
 first for a fault under `rtl/` (420e31f).
 Run 18 ended with `19 passed, 0 failed`, all five live planted faults
 caught, the fault rows in 997 s.
+Run 19 was `make ci` (not `.ci/run`) in the main checkout of 9d02b75, with
+eight place and route runs and three simulations on the machine. All 21 steps
+passed, among them the two new fan-out checks, sim-ci in 730 s and unit-core
+in 527 s, and the fault rows caught all five live rows in 1,376 s (F002 by
+unit-core after 856 s). It is no idle figure and was not repeated on an idle
+machine.

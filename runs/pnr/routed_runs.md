@@ -1016,3 +1016,63 @@ before: the shell-only reference packed the link region and the host band
 densely (run record Shell-only reference run), and the core now routes round
 and into those blocks. The shell check of the routed variants (`make
 shell-check`) has therefore not been run.
+
+## Run 24: fan-out copies, the shell fixed and free
+
+Tree of c23d61a. At the stop of runs 22 and 23, router2's congestion table
+by net was led by nets of very high fan-out that spread over a whole unit,
+and the packed netlist of variant A confirmed them:
+
+```
+1160 pass1.g_load[2].copy.load_LUT4_C_Z      (pass 2 the same)
+1120 pass1.load[0]
+ 608 pass1.load[3]
+ 560 interp.g_engine[0].engine.s3_first
+ 276 pass1.line_rp (each bit, through a DI LUT)
+ 276 dpd.fifo.write_LUT4_D_Z[0]
+```
+
+In variant A the eight interpolator engines have the same parameters and
+inputs, so synthesis had merged their control into the copy of engine 0,
+which drove the data path of all sixteen multipliers. Each stream, field,
+antenna group or engine now has its own copy of its load strobe, select,
+counter or pointer (registers named `*replica*`, kept by `flow/synth.tcl`),
+the predictor table writes take one host_clk register per group of three
+streams, the gain-table write bus one register per stream, and the
+observation reference a twin of the predistorter output register. The
+largest core nets are now the ticks into the two passes (324 and 323 sink
+pins in variant A), and `tools/fanout_check.py` holds every core net of both
+netlists below 330 in CI. Variant A synthesized to 25,961 LUT4, 9,748 CCU2C
+and 56,220 flip-flops (25,511, 9,722 and 54,984 before), variant B to 26,135,
+9,667 and 53,477.
+
+Both variants ran on seeds 1 to 4 with the committed shell placement (18,021
+cells kept on their BELs), and, in a second tree of the same commit, on
+seeds 1 and 2 with the shell placed freely as in run 22. Every run placed,
+every DSP block held one clock (37 or 38 blocks in use). Overuse at equal
+iterations against the runs of the same seeds before the copies:
+
+| Run | Iteration | Run 23, shell fixed | Run 24, shell fixed | Run 22, shell free | Run 24, shell free |
+|---|---|---|---|---|---|
+| A s1 | 20 | 11,607 | 10,353 | 7,205 | (12,955) |
+| A s1 | 60 | 8,155 | 6,354 | 3,661 | - |
+| A s2 | 20 | 11,014 | 10,313 | 6,172 | 11,018 |
+| A s2 | 60 | 7,211 | 6,400 | 3,117 | - |
+| B s1 | 20 | 10,793 | 9,634 | 7,508 | 5,873 |
+| B s1 | 60 | 7,417 | 5,899 | 4,804 | 2,947 |
+| B s2 | 20 | 10,409 | 8,700 | 7,889 | 7,055 |
+| B s2 | 60 | 7,043 | 5,873 | 4,938 | 4,102 |
+
+The copies took 11 to 22 % off the overuse of the fixed-shell runs at
+iteration 60, and in variant B with the shell free 17 to 39 %. Fixing the
+shell still costs more than the copies gained: in variant B at iteration 60
+the fixed-shell runs stood 43 and 100 % above the free ones, with the extra
+overuse in the observation region (2,323 overused wires against 768 in run
+22 at iteration 20 of A seed 2) and the upper DAC region (1,921 against 604)
+as well as spread over the rest. The shell-only placement was made without
+the core, so the shell's ends of the nets to and from the core sit where the
+shell's own wiring put them. In variant A the free shell did not help: A
+seed 1 had 12,955 overused wires at iteration 20 against 10,353 with the
+shell fixed and 7,205 in run 22, and its iterations took several times as
+long, so the A figures of run 22 were not repeated on this tree. The cause
+was not found.
