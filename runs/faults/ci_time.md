@@ -160,6 +160,7 @@ runs below were made as `env -i HOME=$(mktemp -d) PATH=$PATH CI=true bash
 | 16  | c1a3152, shell netlist and beside-row self-tests, floorplan name steps | ten to twelve place and route runs beside it | 796 s | 2,318 s |
 | 17  | ed3c1b4, the same with the self-test fixed | idle after its first minute | 898 s | 1,785 s |
 | 18  | 420e31f, RTL faults checked by the unit testbenches first | idle | 770 s | 1,267 s |
+| 19  | 9d02b75, `make ci` with the fan-out checks and the link training | eight place and route runs and three simulations beside it | 730 s | not recorded |
 
 All five ended with `15 passed, 0 failed`. In run 11 the variant A testbench
 built in 4.6 minutes, and the capture loopback case ran in 55 s against 57 s
