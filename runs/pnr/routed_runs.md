@@ -1076,3 +1076,59 @@ seed 1 had 12,955 overused wires at iteration 20 against 10,353 with the
 shell fixed and 7,205 in run 22, and its iterations took several times as
 long, so the A figures of run 22 were not repeated on this tree. The cause
 was not found.
+
+No run converged. Seeds 3 and 4 with the shell fixed were stopped by hand
+after about 50 minutes of routing, to give their cores to the free-shell runs
+and the checks, and the others 2 hours 40 minutes after the start:
+
+| Run | Shell | Iterations at the stop | Least overuse (iteration) |
+|---|---|---|---|
+| A s1 | fixed | 100 | 5,550 (99) |
+| A s2 | fixed | 114 | 5,245 (111) |
+| A s3 | fixed | 26 | 9,138 (26) |
+| A s4 | fixed | 26 | 10,438 (26) |
+| B s1 | fixed | 146 | 3,714 (130) |
+| B s2 | fixed | 117 | 4,086 (111) |
+| B s3 | fixed | 36 | 6,823 (35) |
+| B s4 | fixed | 39 | 6,634 (37) |
+| A s1 | free | 30 | 11,309 (30) |
+| A s2 | free | 49 | 8,170 (47) |
+| B s1 | free | 300 | 1,443 (202) |
+| B s2 | free | 135 | 2,933 (135) |
+
+B seed 1 with the shell free fell as run 21's A seed 2 had and then swung
+between about 1,450 and 1,900 overused wires for 100 iterations. At its least,
+72 % of the overuse lay in rows 0 to 47 and 16 % in the upper DAC region, and
+by net pass 1 (18 %), pass 2 (16 %), the predistorter engine (13 %) and pass
+1's pulse groups (11 %) led, with no single net above 13 overused wires
+(`pass1.shift[1]`, `pass1.g_predict[0].predict_lane.gain_phase[0]`).
+
+A reference run with the core, variant B's full netlist with the shell
+regions and no shell placement (seeds 1 and 2), was tried beside them. Both
+entered the static placer's strict legaliser on 58,543 cells and had not left
+it 30 and 40 minutes later, when they were stopped. The DI pairs that stalled
+the shell-only run now take one region, so that was not the cause this time,
+and the legaliser gives no further figure. No shell placement was exported
+from it.
+
+## Shell-only reference run of 9d02b75
+
+The link's sampling phase training (9d02b75) changed the shell netlist, so
+`make shell-reference` was repeated. It routed at router2 iteration 318 with
+every shell clock met (link_clk 158.76 MHz, host_clk 97.26 MHz), no hold
+violation, every crossing within the shell inside its bound (the power-on
+level into the dpd reset hold 6.93 ns against 8.13 ns), 0 cells outside their
+region, and wrote 18,451 cells to `flow/shell_placement.tsv`. The three core
+crossings that the shell-only netlist cannot hold were reported missing, as
+before.
+
+## Run 25: the head with its shell placement
+
+Tree of 3fc9e05 (the RTL of 9d02b75 and the repeated shell placement), both
+variants on seed 1, to show that the head places with its own shell
+placement. Both kept all 18,451 shell cells on their BELs (32 and 33 DI
+partners fixed beside them) and every DSP block held one clock. They were
+stopped in routing 70 minutes after the start, A at iteration 47 (least 7,346
+at 43) and B at iteration 70 (least 5,514 at 67), within a few per cent of
+run 24's fixed-shell runs at the same iterations. The pictures of the
+committed seed are `run25_a.png` and `run25_b.png` (placed, not routed).
