@@ -93,7 +93,7 @@ run records name (the model evaluation).
 | Shell placement identical in both variants | **not met**: the shell netlist is identical by construction, and the shell placement of the head exists (`flow/shell_placement.tsv`, 18,451 cells, from the shell-only reference run on 9d02b75, every shell clock met, no hold violation). Both variants load it and place with every shell cell on its BEL (run 25), but no variant run has routed with it, so `make shell-check` has not been run | `flow/shell_check.py`, `make shell-reference`, runs 19 to 25 |
 | Planted faults caught by CI | 5 live rows, 1 equivalent, each caught by a named check | `tests/cases/faults.tsv`, `runs/faults/draw.md`; `make ci` on 9d02b75 (F002 follows its line into the per-group allocation enable) |
 | Line coverage at least 90 % | met in each variant: 97.3 % in A (3,613 of 3,712 lines, 41 excluded), 97.5 % in B (3,627 of 3,721, 28 excluded), 96.3 % and 96.7 % with no exclusion | `make cov` on 9d02b75, `runs/sim/top_cases.md` |
-| CI within about twenty minutes | **not met by a little**: 19 steps passed in 1,267 s on an idle machine on the tree of 420e31f (all five live planted faults caught), against 917 s for 15 steps at 8a80604; the fault rows (997 s) and the testbench step set the time. `make ci` on 9d02b75 (21 steps) passed beside the place and route runs, with the fault rows in 1,376 s, and was not timed on an idle machine | `.ci/run` from fresh clones, `runs/faults/ci_time.md` runs 13 to 19 |
+| CI within about twenty minutes | met: `.ci/run` from a fresh clone of 6a7ead3 on an idle machine passed 21 steps in 1,153 s (all five live planted faults caught, fault rows 866 s) | `.ci/run`, `runs/faults/ci_time.md` runs 13 to 20 |
 
 ## Known issues
 

@@ -161,6 +161,7 @@ runs below were made as `env -i HOME=$(mktemp -d) PATH=$PATH CI=true bash
 | 17  | ed3c1b4, the same with the self-test fixed | idle after its first minute | 898 s | 1,785 s |
 | 18  | 420e31f, RTL faults checked by the unit testbenches first | idle | 770 s | 1,267 s |
 | 19  | 9d02b75, `make ci` with the fan-out checks and the link training | eight place and route runs and three simulations beside it | 730 s | not recorded |
+| 20  | 6a7ead3, the same tree with its records | idle | 668 s | 1,153 s |
 
 All five ended with `15 passed, 0 failed`. In run 11 the variant A testbench
 built in 4.6 minutes, and the capture loopback case ran in 55 s against 57 s
@@ -196,3 +197,5 @@ passed, among them the two new fan-out checks, sim-ci in 730 s and unit-core
 in 527 s, and the fault rows caught all five live rows in 1,376 s (F002 by
 unit-core after 856 s). It is no idle figure and was not repeated on an idle
 machine.
+Run 20 ended with `21 passed, 0 failed`, all five live planted faults
+caught, the fault rows in 866 s.
