@@ -60,8 +60,18 @@ for bel in ctx.getBels():
         if x0 <= loc.x <= x1 and y0 <= loc.y <= y1:
             capacity[name][kind] = capacity[name].get(kind, 0) + 1
 
+# a region is the union of the rectangles of its rows: the first row creates it,
+# and the BELs of each further row with the same name are added to it
+created = set()
 for name, x0, y0, x1, y1, _ in regions:
-    ctx.createRectangularRegion(name, x0, y0, x1, y1)
+    if name not in created:
+        ctx.createRectangularRegion(name, x0, y0, x1, y1)
+        created.add(name)
+        continue
+    for bel in ctx.getBels():
+        loc = ctx.getBelLocation(bel)
+        if x0 <= loc.x <= x1 and y0 <= loc.y <= y1:
+            ctx.addBelToRegion(name, bel)
 
 
 def clock_net(cell):
@@ -233,7 +243,7 @@ for item in ctx.cells:
 full = []
 if regions:
     print("floorplan: region, then used/available sites of each kind")
-for name, *_ in regions:
+for name in dict.fromkeys(region[0] for region in regions):
     columns = []
     for kind in ("LUT", "FF", "RAMW", "EBR", "MULT"):
         used, available = demand[name].get(kind, 0), capacity[name].get(kind, 0)

@@ -524,8 +524,9 @@ def check_shell_cells(cells, report):
         region = shell_check.region_of(name, cells.regions)
         if kind not in shell_check.FABRIC_KINDS or kind == "MULT18X18D" or region is None or region[1] != "shell":
             continue
-        x0, y0, x1, y1 = region[2:6]
-        if x0 <= tile[0] <= x1 and y0 <= tile[1] <= y1:
+        # a region is the union of the rectangles of the rows that share its name
+        if any(row[0] == region[0] and row[2] <= tile[0] <= row[4] and row[3] <= tile[1] <= row[5]
+               for row in cells.regions):
             inside_slices.add(bel.rsplit(".", 1)[0])
         else:
             strays.append((name, kind, bel, region[0]))
