@@ -1312,12 +1312,10 @@ module seginus_tb
   `include "cases.svh"
 
   initial begin
-    real limit_us;
     if (!$value$plusargs("case=%s", case_name)) case_name = "normal";
     void'($value$plusargs("verbose=%d", verbose));
     plant_error = $test$plusargs("plant_error");
     if ($test$plusargs("full")) scale = 20.0;
-    if (!$value$plusargs("limit_us=%f", limit_us)) limit_us = 5000.0;
     tx.first_number = FIRST_NUMBER;
     tx.idle_from = 0;
     tx.idle_count = 1 << 30;
@@ -1331,9 +1329,10 @@ module seginus_tb
     summary();
   end
 
+  // the release runs stretch every traffic phase, so their limit grows with them
   initial begin
     real limit_us;
-    if (!$value$plusargs("limit_us=%f", limit_us)) limit_us = 5000.0;
+    if (!$value$plusargs("limit_us=%f", limit_us)) limit_us = $test$plusargs("full") ? 100000.0 : 5000.0;
     #(limit_us * 1.0e6);
     $display("seginus_tb %s variant %s: %0d passed, %0d failed", case_name, VARIANT ? "B" : "A", passed, failed + 1);
     flush_coverage();
