@@ -231,10 +231,12 @@ def test_pnrcheck(pintest, work):
 PIN_SHELL = "link_ adc_ host_ shift sclk_sync release_bit left_run right_run"
 
 
-def pin_regions(folder, name, corners):
-    """Region table that makes the host, link and adc logic of the pin test design its shell."""
+def pin_regions(folder, name, *corners, extra=""):
+    """Region table that makes the host, link and adc logic of the pin test design its shell, one row of region
+    pins for each rectangle."""
     path = os.path.join(folder, f"{name}.tsv")
-    write(path, "# region\tkind\tx0\ty0\tx1\ty1\tcells\n" + f"pins\tshell\t{corners}\t{PIN_SHELL}\n")
+    write(path, "# region\tkind\tx0\ty0\tx1\ty1\tcells\n"
+          + "".join(f"pins\tshell\t{rectangle}\t{PIN_SHELL}\n" for rectangle in corners) + extra)
     return path
 
 
@@ -341,6 +343,25 @@ def test_shell(pintest, work):
     judged("shell path missing its clock", False, slower(clock_end("host_"), clock_end("host_")),
            output="shell path host_clk -> host_clk")
     judged("shell cells outside their region", False, regions=pin_regions(folder, "corner", "0\t0\t1\t1"),
+           output="outside their region")
+
+    # rows of one name: the shell's tiles split between two rows, each of which alone leaves cells outside
+    tiles = [shell_check.bel_tile(bel) for name, (kind, bel) in shell_check.read_placement(placement, True).items()
+             if name.startswith(tuple(PIN_SHELL.split())) and kind in shell_check.FABRIC_KINDS - {"MULT18X18D"}]
+    tile_rows = sorted(tile[1] for tile in tiles if tile is not None)
+    middle = tile_rows[len(tile_rows) // 2] if tile_rows else 0
+    lower, upper = f"0\t0\t126\t{middle - 1}", f"0\t{middle}\t126\t95"
+    split = bool(tile_rows) and tile_rows[0] < middle
+    results.append(split)
+    print(f"{'ok  ' if split else 'FAIL'} shell: the pin test has shell cells in more than one row of tiles")
+    judged("shell region of two rows", True, regions=pin_regions(folder, "halves", lower, upper),
+           output=", 0 outside their region")
+    judged("first of the two rows alone", False, regions=pin_regions(folder, "lower", lower),
+           output="outside their region")
+    judged("second of the two rows alone", False, regions=pin_regions(folder, "upper", upper),
+           output="outside their region")
+    judged("rectangle of another region", False,
+           regions=pin_regions(folder, "other", lower, extra=f"spare\tshell\t{upper}\tno_such_cell\n"),
            output="outside their region")
     judged("report without the detailed net timing", False,
            {key: value for key, value in data.items() if key != "detailed_net_timings"},
@@ -493,7 +514,7 @@ def test_floorplan(pintest, work):
     netlist = os.path.join(pintest, "synth.json")
 
     def place(name, regions, passes, wanted="floorplan: dac ", shell_regions="", absent=None, variables=None,
-              placed=None):
+              placed=None, inside=None):
         table = os.path.join(folder, f"{name}.tsv")
         write(table, "# region\tkind\tx0\ty0\tx1\ty1\tcells\n" + regions)
         placement = os.path.join(folder, f"{name}.placement.tsv")
@@ -504,7 +525,7 @@ def test_floorplan(pintest, work):
                    "--json", netlist, "--lpf", os.path.join(ROOT, "constraints", "seginus_pins.lpf"),
                    "--pre-place", os.path.join("flow", "floorplan.py"), "--placer", "static",
                    "-l", os.path.join(folder, f"{name}.log"), "-q"]
-        if placed:
+        if placed or inside:
             command += ["--post-route", os.path.join("flow", "write_placement.py")]
             if os.path.exists(placement):
                 os.remove(placement)
@@ -520,15 +541,26 @@ def test_floorplan(pintest, work):
         ok = (result.returncode == 0 and not errors) == passes and found
 
         misplaced = []
-        if placed:
+        if placed or inside:
             bels = {}
             if os.path.exists(placement):
                 with open(placement) as handle:
                     bels = {row.split("\t")[0]: row.rstrip("\n").split("\t")[2] for row in handle
                             if not row.startswith("#")}
-            misplaced = [f"{cell} on {bels.get(cell)}, not {site}" for cell, site in sorted(placed.items())
+            misplaced = [f"{cell} on {bels.get(cell)}, not {site}" for cell, site in sorted((placed or {}).items())
                          if not str(bels.get(cell)).startswith(site)]
-            ok = ok and not misplaced
+
+        # every cell of the prefix in one of the rectangles, and each rectangle used
+        if inside:
+            prefix, rectangles = inside
+            tiles = {cell: shell_check.bel_tile(bel) for cell, bel in bels.items() if cell.startswith(prefix)}
+            holding = {(x0, y0, x1, y1): [cell for cell, tile in tiles.items()
+                                          if tile is not None and x0 <= tile[0] <= x1 and y0 <= tile[1] <= y1]
+                       for x0, y0, x1, y1 in rectangles}
+            misplaced += [f"{cell} on {bels[cell]}, outside the region" for cell in sorted(tiles)
+                          if not any(cell in held for held in holding.values())]
+            misplaced += [f"no {prefix} cell in {rectangle}" for rectangle, held in holding.items() if not held]
+        ok = ok and not misplaced
         results.append(ok)
         problems = [f"exit {result.returncode}"] + errors[:1] + [f"no '{text}'" for text in wanted if text not in log]
         problems += [f"'{text}' seen" for text in absent if text in log] + misplaced
@@ -538,6 +570,17 @@ def test_floorplan(pintest, work):
 
     place("roomy region", "dac\tcore\t60\t30\t90\t60\tdac_word\n", True)
     place("region too small for its cells", "dac\tcore\t60\t40\t60\t40\tdac_word\n", False)
+
+    # rows of one name: the 80 flip-flops of dac_word need both rectangles of 48 sites
+    def dac_rows(*rectangles):
+        return "".join(f"dac\tcore\t{x0}\t{y0}\t{x1}\t{y1}\tdac_word\n" for x0, y0, x1, y1 in rectangles)
+
+    halves = ((60, 40, 62, 41), (60, 42, 65, 42))
+    place("region of two rows, each too small alone", dac_rows(*halves), True, ("floorplan: dac ", "FF 80/96"),
+          inside=("dac_word", halves))
+    place("region of two rows, too small together", dac_rows((60, 40, 62, 41), (60, 42, 62, 42)), False,
+          "regions over 90% full: dac FF 80/72")
+
     # a shell row holds its cells in the reference run only
     place("shell row too small, outside the reference run", "dac\tshell\t60\t40\t60\t40\tdac_word\n", True, "",
           absent="floorplan: dac ")
