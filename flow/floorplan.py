@@ -49,16 +49,15 @@ def region_of(name):
     return best
 
 
-# site count of every region
+# site count of every region, a site in two of its rows counted once
 capacity = {region[0]: {} for region in regions}
 for bel in ctx.getBels():
     kind = SITES.get(str(ctx.getBelType(bel)))
     if kind is None:
         continue
     loc = ctx.getBelLocation(bel)
-    for name, x0, y0, x1, y1, _ in regions:
-        if x0 <= loc.x <= x1 and y0 <= loc.y <= y1:
-            capacity[name][kind] = capacity[name].get(kind, 0) + 1
+    for name in {name for name, x0, y0, x1, y1, _ in regions if x0 <= loc.x <= x1 and y0 <= loc.y <= y1}:
+        capacity[name][kind] = capacity[name].get(kind, 0) + 1
 
 # a region is the union of the rectangles of its rows: the first row creates it,
 # and the BELs of each further row with the same name are added to it

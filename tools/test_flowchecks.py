@@ -581,6 +581,12 @@ def test_floorplan(pintest, work):
     place("region of two rows, too small together", dac_rows((60, 40, 62, 41), (60, 42, 62, 42)), False,
           "regions over 90% full: dac FF 80/72")
 
+    # a site that two rows of one region share counts once
+    place("region of two overlapping rows", dac_rows((60, 40, 62, 42), (60, 41, 62, 43)), True,
+          ("floorplan: dac ", "FF 80/96"))
+    place("region of two overlapping rows, too small", dac_rows((60, 40, 62, 41), (61, 40, 63, 41)), False,
+          "regions over 90% full: dac FF 80/64")
+
     # a shell row holds its cells in the reference run only
     place("shell row too small, outside the reference run", "dac\tshell\t60\t40\t60\t40\tdac_word\n", True, "",
           absent="floorplan: dac ")
