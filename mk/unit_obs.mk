@@ -11,7 +11,7 @@ UNIT_OBS_FLAGS := --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-style \
 
 UNIT_OBS_SOURCES_obs_rx := rtl/seginus_pkg.sv rtl/dpd/dsp_multiply.sv tb/prims/iddrx1f.sv \
   rtl/obs/halfband_decimator.sv rtl/obs/obs_rx.sv
-UNIT_OBS_SOURCES_obs_unit := $(UNIT_OBS_SOURCES_obs_rx) rtl/obs/obs_unit.sv
+UNIT_OBS_SOURCES_obs_unit := $(UNIT_OBS_SOURCES_obs_rx) rtl/obs/obs_pick.sv rtl/obs/obs_unit.sv
 UNIT_OBS_SOURCES_monitors := rtl/seginus_pkg.sv rtl/dpd/dsp_multiply.sv rtl/mon/isqrt_pipe.sv rtl/mon/monitors.sv
 
 define UNIT_OBS_SIM

@@ -39,6 +39,7 @@ rtl/mon/isqrt_pipe.sv
 rtl/mon/monitors.sv
 rtl/obs/halfband_decimator.sv
 rtl/obs/obs_rx.sv
+rtl/obs/obs_pick.sv
 rtl/obs/obs_unit.sv
 rtl/host/spi_target.sv
 rtl/host/host_bridge.sv
