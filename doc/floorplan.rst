@@ -1,12 +1,13 @@
 Floorplan
 =========
 
-The shell sits in five fixed regions next to its pins, and its placement is
-the same in both variants. The link and the clocks are in a strip at the top of
-the left edge, the observation receiver and its captures below them at the
-bottom of the left edge, the host port in a band along the top edge, and the
+The shell sits in fixed regions, five of them next to its pins, and its
+placement is the same in both variants. The link and the clocks are in a strip
+at the top of the left edge, the observation receiver and its captures below
+them on the left edge, the host port in a band along the top edge, and the
 four DAC formatters in two regions on the right edge, each beside the bank of
-its DACs. The core (interpolators, the two CFR passes, the predistorter,
+its DACs. The observation's source pipeline has a small region beside the
+predistorter. The core (interpolators, the two CFR passes, the predistorter,
 release logic and monitors) is placed by nextpnr in the rest of the device and
 in whatever the shell leaves free inside its regions, with its multipliers
 held to rows and blocks in data order (the interpolators and pass 1 in row
@@ -60,24 +61,26 @@ keep other cells out, so the core uses the sites that the shell leaves free.
 A region is the union of the rectangles of the table rows that carry its
 name, so the observation region adds two EBR rows beside its logic.
 
-============= ================ ============================ =======================
-Region        Tiles (X, Y)     Cells                        Sized by
-============= ================ ============================ =======================
-link          2-15, 2-35       ``link.``, ``clocks.``       slices next to the
-                                                            link pins
-right_clocks  104-124, 45-47   ``clocks.right_release.``,   rows between the DAC
-                               ``clocks.dpd_reset.``        regions, beside the
-                                                            right divider
-host          22-79, 2-9       ``host.``                    slices between the top
-                                                            pins and row 10
-observation   2-25, 47-69;     ``observation.``             slices beside the ADC
-              2-46, 46;                                     pins, EBR of rows 46
-              2-46, 70                                      and 70
-dac_upper     116-124, 8-44    ``dpd.dac[0].``,             slices beside the DAC
-                               ``dpd.dac[1].``              pins of rows 14 to 41
-dac_lower     116-124, 48-86   ``dpd.dac[2].``,             slices beside the DAC
-                               ``dpd.dac[3].``              pins of rows 53 to 80
-============= ================ ============================ =======================
+================ ================ ============================ =======================
+Region           Tiles (X, Y)     Cells                        Sized by
+================ ================ ============================ =======================
+link             2-15, 2-35       ``link.``, ``clocks.``       slices next to the
+                                                               link pins
+right_clocks     104-124, 45-47   ``clocks.right_release.``,   rows between the DAC
+                                  ``clocks.dpd_reset.``        regions, beside the
+                                                               right divider
+host             22-79, 2-9       ``host.``                    slices between the top
+                                                               pins and row 10
+observation      2-25, 47-69;     ``observation.``             slices beside the ADC
+                 2-46, 46;                                     pins, EBR of rows 46
+                 2-46, 70                                      and 70
+observation_pick 36-49, 59-69     ``observation.pick.``        beside the predistorter
+                                                               and the release output
+dac_upper        116-124, 8-44    ``dpd.dac[0].``,             slices beside the DAC
+                                  ``dpd.dac[1].``              pins of rows 14 to 41
+dac_lower        116-124, 48-86   ``dpd.dac[2].``,             slices beside the DAC
+                                  ``dpd.dac[3].``              pins of rows 53 to 80
+================ ================ ============================ =======================
 
 The fill of each region by its own cells, from the report of
 ``flow/floorplan.py`` in the shell-only reference run of e4c3ad7's regions
@@ -111,7 +114,12 @@ variant B had 43 to 100 % more overused wires at router iteration 60 than
 with the shell placed freely, the excess in the observation and upper DAC
 regions (run record Routed runs, run 24). The observation's captures need 34
 EBR, which rows 46 and 70 give up to column 46 (20 sites each), so those two
-rows join its logic rectangle, which lies beside the ADC pins. The shell's multipliers are held to the
+rows join its logic rectangle, which lies beside the ADC pins. The
+observation's source pipeline (``obs_pick``, the three stages that pick the
+captured stream from the predistorter's input and output ticks) has a region
+of its own at the left end of the release control region, so that the two
+ticks of 256 data bits each end beside the predistorter and only the two
+picked 32-bit words and their flags cross to the observation region. The shell's multipliers are held to the
 DSP ranges of Multiplier rows and blocks, outside the regions, and the table
 above counts no multipliers. The host band is eight rows deep (rows 2 to 9,
 above the first multiplier row) and 58 columns wide, so that its logic fills

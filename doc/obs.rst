@@ -49,6 +49,14 @@ CAP_DELAY decimated samples after the trigger arrives, so the host can set the
 delay to the loop delay from the predistorter through the DAC, the amplifier
 and the ADC, and the two records then hold the same 8,192 samples.
 
+The selected words reach the reference capture through three dpd_clk stages
+(``obs_pick``): the first picks a stream within each half of the tick, the
+second the half and the third the point. The tick flags, the pair bit and the
+start request pass the same three stages, so the capture takes exactly the
+ticks it would take without them. The stages form a unit of their own, placed
+beside the predistorter (Floorplan, Shell regions), so that only the two
+picked words cross the device to the captures.
+
 CAP_REF_STATUS holds the number of ticks at the selected point since the dpd
 reset up to the reference start, which is the index of the first reference
 tick. Each point has its own count, because the output ticks trail the input
