@@ -74,7 +74,7 @@ host             22-79, 2-9       ``host.``                    slices between th
 observation      2-25, 47-69;     ``observation.``             slices beside the ADC
                  2-46, 46;                                     pins, EBR of rows 46
                  2-46, 70                                      and 70
-observation_pick 36-49, 59-69     ``observation.pick.``        beside the predistorter
+observation_pick 36-55, 59-69     ``observation.pick.``        beside the predistorter
                                                                and the release output
 dac_upper        116-124, 8-44    ``dpd.dac[0].``,             slices beside the DAC
                                   ``dpd.dac[1].``              pins of rows 14 to 41
