@@ -129,3 +129,11 @@ and the SPI port. Resets are bounded to two per path in `swap_msg.m` and three
 per path in `bridge.m`, so that a state without a move is reported once they
 are used up. Liveness is rumur's form: from every reachable state some state
 with the property is reachable.
+
+## Rerun on the tree of 42dc197
+
+`make model` was run again on the tree of 42dc197 (the RTL of 9d02b75) and
+gave the same results, every design configuration passing and every planted
+fault caught (`msg_a` 1,756,890 states in 85 s). The models do not hold the
+register that now delays each predictor table write by one host_clk cycle,
+so this rerun says nothing about that stage.

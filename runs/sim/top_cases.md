@@ -457,3 +457,31 @@ the same run.
 The netlist latencies are those of bb4f84f, so neither the copies nor the
 training moved a sample. Fewer ticks fall in the compared span because the
 training delays the first lock.
+
+## Full-length runs
+
+`make sim-full` builds the testbench with the image's 16 training frames per
+position and runs every case of the CI set with each traffic phase twenty
+times longer (`+full`). Its first run on the RTL of 9d02b75 (tree of
+42dc197) passed 34 of 38 runs: `normal` and `drift` stopped in both variants
+at the testbench's time-out,
+
+```
+[5000000000000] %Fatal: seginus_tb.sv:1340: Assertion failed in seginus_tb.unnamedblk96: seginus_tb normal: time-out after 5000 us
+```
+
+because their 200 and 250 us of traffic become 4,000 and 5,000 us, after
+bring-up at about 1,170 us. Nothing had failed in either case before the
+time-out. The time-out now grows to 100,000 us under `+full` (e221ff3), and
+the rerun on that tree (same RTL) passed:
+
+```
+sim-full: 38 runs passed, 0 failed, 0 listed misses, 1555 checks passed
+rate normal variant A: 135540 ticks compared in 4412.109 us, 30.7200 MS/s per stream, 245.760 MS/s in all
+rate normal variant A: 6800 data frames played, link payload 1966.08 Mb/s over the compared span
+rate normal variant B: 135573 ticks compared in 4413.184 us, 30.7200 MS/s per stream, 245.760 MS/s in all
+```
+
+The observation unit's source pipeline was moved into a module of its own
+after this run (0b040c1). `make sim-ci` passed on that tree inside `make ci`
+(38 runs, 1,535 checks), and `make sim-full` was not repeated on it.
