@@ -749,3 +749,138 @@ were routed in the reference in 3.59 ns over 48 tiles against 8.14 ns.
        with the grouping shared by both tools.
      - Flow self-test with a LUT beside a cell of another region.
      - open
+
+Compact shell regions and the source pipeline region
+----------------------------------------------------
+
+The compact regions, the source pipeline region of ``obs_pick`` and the
+constant move of the pre-place step were worked with the shell netlist of
+0b040c1 (the cells of each region read from the synthesized ``obs_unit``), its
+shell-only reference runs on seeds 1 and 2 (pre-place report with the region
+of columns 36 to 49, placement and routing of seed 1 with the region widened
+to columns 36 to 55 in d572e75), the four variant B runs of b598456 with the
+shell placement of e4c3ad7, and the ``obs_unit`` testbench. Delays are the
+routed arrivals of that reference, in which the hops between the observation
+and source pipeline regions took about 0.055 ns a tile, and beyond its
+distances the fit of run 21 (0.043 ns a tile plus 1.36 ns, the 90th percentile
+0.8 ns higher). A small design of one flip-flop with a constant D was placed
+by nextpnr with and without the move, and with the constant taken to M in its
+netlist before packing.
+
+Several cases hold. ``obs_pick`` keeps every register of the source pipeline,
+its reset values (1 for the second point's stream selects, 0 elsewhere) and
+its three stages, so the capture takes the same ticks, and the ``obs_unit``
+testbench passes on the new module (24,317 checks, none failed). In the
+reference the control registers (``request_first``, ``request_second``,
+``write_in_replica``, ``write_out_replica``, ``reference_output``,
+``reference_pair``, ``trigger_request``) reach the selects and first stages 12
+to 34 tiles away, arriving at 1.38 to 2.92 ns. Apart from the start count
+(R27-2), the picked words and flags arrive at the captures at 2.95 ns at most
+(``source_second`` at ``second_sample`` over 22 to 36 tiles at 2.37 ns), the
+latest dpd_clk arrival in the observation region is 5.34 ns, and dpd_clk
+reaches 180.93 MHz against 122.88 MHz. The paths from the core into the first
+stage are timed only in the variants. ``out_tick`` stays in ``dpd_control``,
+so at the far corners of the two boxes (X103/Y50 to X36/Y69, 86 tiles) a hop
+takes about 5.9 ns at the 90th percentile, and with the clock-to-out time, two
+LUTs and the setup time about 7.3 ns against 8.14 ns. The predistorter's
+observation twins are free cells and sit between the engine sums and the first
+stage. Without the source pipeline region both ticks ran on to the captures in
+columns 2 to 25. At columns 36 to 49 the source pipeline filled 1,006 of 1,232
+LUT sites (82 %, under the 90 % stop) and 487 flip-flop sites, and at columns
+36 to 55 it fills 57 %. The observation region holds 1,528 LUTs, 2,238
+flip-flops and 34 of its 40 EBR, and the DAC regions 55 and 52 % of their
+LUTs. The static placer's legaliser and its refinement test each BEL against
+the region's own BEL set, not its bounding box (X2 to 46, Y46 to 70), so a
+logic cell searches outward until it finds a site of the logic rectangle. Both
+references placed every observation cell inside the rectangle and its EBR in
+rows 46 (20) and 70 (14). In the variants the source pipeline's cells are
+fixed by BEL inside ``dpd_control``, as every fixed shell cell stayed on its
+BEL in run 25 and in B seed 2 of b598456 apart from R27-1, and they raise that
+box's LUTs from 2,721 (B) to about 3,730 of 10,640 (35 %). The formatter
+multipliers lie in columns 109 to 119 of rows 34 and 58, at most 7 columns
+from the DAC regions, and in the reference their operands arrive at 3.84 ns
+and their products at 2.58 ns at most. The DAC pins of rows 14 to 41 and 53 to
+80 lie in the rows of their regions. A flip-flop taking the constant on M with
+SD=0 behaves as one fed through DI from a constant LUT, because SD only
+selects the D source while CE, LSR and the set or reset value act in the
+register either way. The small design's bitstream shows ``REG0.SD 0`` with M0
+driven from a LUT of INIT FFFF, and a GND constant reaches M in the same way,
+as the packer itself routes it to every flip-flop that it does not pair. After
+the move no flow step reads the DI connection of a fixed cell
+(``flow/marker_samplers.py`` skips cells of user strength). The move does not
+settle R23-2 (R27-1), which stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - R27-1
+     - The packer makes a flip-flop fed by a constant through DI a cluster
+       child of the constant LUT, and the pre-place step's move disconnects
+       DI but leaves the cluster, which nextpnr's Python interface cannot
+       reach. In variant B seed 2 of b598456 the step moved one constant
+       (``link.receiver.whole``, fixed on X7/Y24/SLICEC.FF1, whose K1 the
+       file gives to a link LUT). The static placer then put
+       ``$PACKER_VCC`` on X8/Y24/SLICEB.K0 and took the flip-flop along to
+       X8/Y24/SLICEB.FF0, and ``flow/shell_kept.py`` stopped the run before
+       routing (seeds 1, 3 and 4 were stopped before that check). In the
+       small design a flip-flop fixed on FF0 of a slice whose K0 holds
+       another fixed LUT ended beside the constant LUT on another slice,
+       with and without the move, while its own BEL was still recorded as
+       bound to it.
+     - high
+     - The constant D of every flip-flop is taken to M in the netlist before
+       nextpnr reads it (the DI connection of the JSON cell renamed to M),
+       in the shell-only netlist and in both variants alike, so that the
+       packer pairs no constant LUT with a flip-flop, and the shell reference
+       is repeated. In the small design the flip-flop then packed alone
+       (SD=0, M0 from the constant LUT) and stayed on its fixed BEL. The
+       pre-place move is dropped.
+     - Flow self-test case of a constant-fed flip-flop fixed beside another
+       cell's LUT, which must end on its BEL. The shell kept line of every
+       variant run.
+     - open
+   * - R27-2
+     - Synthesis names cells of the capture control after the outputs of
+       ``obs_pick``, so they fall under ``observation.pick.`` and into the
+       source pipeline region. These are the two 16-bit adders of
+       ``reference_start`` (16 CCU2C, named
+       ``observation.pick.input_count_tick_CCU2C_A0...``) and five LUTs of
+       the end compare of ``reference_index``
+       (``observation.pick.source_pair_LUT4_C_Z...``). They feed observation
+       flip-flops through further LUTs, so no DI vote moves them. In the
+       seed 1 reference the counters sit in columns 23 to 25 and the adders
+       in columns 36 to 38, and the start count crosses from the observation
+       region to the source pipeline region and back within one cycle
+       (arrival 4.83 ns at ``reference_start``, 5.34 ns at
+       ``reference_running`` and 4.89 ns at the enable of
+       ``reference_done``). The 37 LUT sites count against the source
+       pipeline's fill, and the Floorplan chapter says that only the picked
+       words and flags cross.
+     - low
+     - The observation row takes the two name prefixes of these cells, which
+       are longer than ``observation.pick.``, or the pre-place step gives a
+       LUT or carry chain without a DI partner the region of the flip-flops
+       that it feeds when all of them lie in one other region. The pre-place
+       report lists the region cells whose loads all lie in another region.
+     - Pre-place report of the next reference. Arrivals at
+       ``reference_start`` and ``reference_running``.
+     - open
+   * - R27-3
+     - The Floorplan chapter (Shell regions) gives no fill for the source
+       pipeline region and still gives the observation region 2,533 LUTs,
+       which are now 1,528 there and 1,006 in the source pipeline region. It
+       sizes the regions at 45 to 65 % of their sites, while columns 36 to
+       49 were 82 % full. Multiplier rows and blocks says that the
+       observation region reaches row 40, where it now begins at row 46.
+     - low
+     - The fill table taken from the reference of the source pipeline
+       region, with its row, and the two sentences reworded.
+     - Floorplan chapter.
+     - open
