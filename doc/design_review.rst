@@ -845,7 +845,9 @@ settle R23-2 (R27-1), which stays open.
      - Flow self-test case of a constant-fed flip-flop fixed beside another
        cell's LUT, which must end on its BEL. The shell kept line of every
        variant run.
-     - open
+     - move dropped; netlist rename not made. The netlists of run 27
+       paired no constant LUT with a fixed flip-flop, and every run kept
+       all 18,453 shell cells
    * - R27-2
      - Synthesis names cells of the capture control after the outputs of
        ``obs_pick``, so they fall under ``observation.pick.`` and into the
@@ -883,4 +885,4 @@ settle R23-2 (R27-1), which stays open.
      - The fill table taken from the reference of the source pipeline
        region, with its row, and the two sentences reworded.
      - Floorplan chapter.
-     - open
+     - fixed

@@ -83,19 +83,20 @@ dac_lower        116-124, 48-86   ``dpd.dac[2].``,             slices beside the
 ================ ================ ============================ =======================
 
 The fill of each region by its own cells, from the report of
-``flow/floorplan.py`` in the shell-only reference run of e4c3ad7's regions
-(the shell netlist is the same in both variants), is:
+``flow/floorplan.py`` in the shell-only reference run of d572e75 (the shell
+netlist is the same in both variants), is:
 
-============= ============== ============== ==========
-Region        LUT            FF             EBR
-============= ============== ============== ==========
-link          2,074 / 3,472  1,811 / 3,472  1 / 6
-host          2,192 / 3,712  1,988 / 3,712  0 / 0
-observation   2,533 / 4,224  2,725 / 4,224  34 / 40
-dac_upper     1,356 / 2,448  1,132 / 2,448  0 / 3
-dac_lower     1,356 / 2,592  1,132 / 2,592  0 / 6
-right_clocks  2 / 336        7 / 336        0 / 8
-============= ============== ============== ==========
+================ ============== ============== ==========
+Region           LUT            FF             EBR
+================ ============== ============== ==========
+link             2,075 / 3,472  1,811 / 3,472  1 / 6
+host             2,192 / 3,712  1,988 / 3,712  0 / 0
+observation      1,528 / 4,224  2,238 / 4,224  34 / 40
+observation_pick 1,006 / 1,760  487 / 1,760    0 / 0
+dac_upper        1,356 / 2,448  1,132 / 2,448  0 / 3
+dac_lower        1,356 / 2,592  1,132 / 2,592  0 / 6
+right_clocks     2 / 336        7 / 336        0 / 8
+================ ============== ============== ==========
 
 The right divider's release chain and the dpd domain reset sit in
 ``right_clocks``, the three rows between the two DAC regions, because from the
@@ -103,8 +104,9 @@ link region the synchronized lock would cross the device to the release flop
 at the right divider in half a marker_clk period (4.07 ns), and the release
 would cross it again into the dpd reset hold.
 
-The observation and DAC regions are sized to hold their logic at 45 to 65 %
-of the LUT and flip-flop sites, next to their pins. In the earlier regions
+The observation, source pipeline and DAC regions are sized to hold their
+logic at 35 to 60 % of the LUT and flip-flop sites, the first and the last
+next to their pins. In the earlier regions
 (observation 2-33 by 40-93, DAC regions 104-124 by 2-45 and 47-93) the same
 logic filled 20 % of them. The shell-only reference spread it over the
 regions, so a slice holding a single shell flip-flop lost its other
@@ -260,8 +262,8 @@ The rows follow the data from the top edge down: the interpolators and pass
 predistorter with its monitors in row 58, where the rows below it hold only
 EBR and the free sites of the lower half. Each DAC formatter pair has its
 multipliers in the row inside its own region (row 34 for the upper region,
-row 58 for the lower). The observation receiver's region reaches row 40 and
-its multipliers sit in row 34 below the link.
+row 58 for the lower). The observation receiver's region begins at row 46
+and its multipliers sit in row 34 below the link.
 
 Until run 20 the order was reversed, with the predistorter, the monitors and
 DAC formatters 0 and 1 in row 10 and the interpolators and pass 1 in row 58.
@@ -406,4 +408,4 @@ The multipliers take the same rows in both variants (table above), with
 two fewer in each loop_clk range of variant B. The EBR rows differ between
 the variants in run 21 where pass 2 and the observation captures share row
 22, and they differ where the shell regions apply: with them the observation
-captures stay below row 40.
+captures take rows 46 and 70.

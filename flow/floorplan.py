@@ -288,7 +288,6 @@ if shell_placement:
     fixed = {actual[canonical]: bel for canonical, (_, bel) in reference.items() if canonical in actual}
     owner = {bel: canonical for canonical, (_, bel) in reference.items()}
     partners = 0
-    constants = 0
     for item in ctx.cells:
         flop = item.second
         if str(flop.type) != "TRELLIS_FF":
@@ -302,18 +301,6 @@ if shell_placement:
             # the partner's site must be one that the file leaves free
             partner, site = (flop, fixed[lut.name].replace(".K", ".FF")) if lut.name in fixed \
                 else (lut, fixed[flop.name].replace(".FF", ".K"))
-            # The packer feeds a constant through DI from its constant LUT in
-            # one netlist and through M in another. A fixed flip-flop takes it
-            # through M, so that the site of its LUT stays as the file gives it.
-            constant = str(port.second.net.name)
-            if partner is lut and site in owner and constant in ("$PACKER_VCC_NET", "$PACKER_GND_NET"):
-                ctx.disconnectPort(flop.name, "DI")
-                if "M" not in flop.ports:
-                    flop.addInput("M")
-                ctx.connectPort(constant, flop.name, "M")
-                flop.setParam("SD", "0")
-                constants += 1
-                break
             if site in owner:
                 problems.append(f"{names[partner.name]}, fed through DI or feeding it, needs {site}, "
                                 f"which the file gives to {owner[site]}")
@@ -326,8 +313,7 @@ if shell_placement:
         if is_shell(canonical, prefixes, str(ctx.cells[name].type)) and canonical not in reference:
             problems.append(f"shell cell {canonical} has no reference BEL")
     print(f"floorplan: {len(reference) - len(problems)} shell cells fixed from {shell_placement}, "
-          f"{len(moves)} of them moved from the packer's BEL, {partners} DI partners fixed beside them, "
-          f"{constants} constants moved from DI to M")
+          f"{len(moves)} of them moved from the packer's BEL, {partners} DI partners fixed beside them")
     if problems:
         raise SystemExit(f"floorplan: {len(problems)} shell placement problems, first: " + "; ".join(problems[:5]))
 
