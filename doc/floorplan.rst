@@ -59,7 +59,7 @@ of runs 19 to 21. The pins, their IOLOGIC and the clock buffers are placed by
 the pin constraints and the clock network and need no region. Regions do not
 keep other cells out, so the core uses the sites that the shell leaves free.
 A region is the union of the rectangles of the table rows that carry its
-name, so the observation region adds two EBR rows beside its logic.
+name.
 
 ================ ================ ============================ =======================
 Region           Tiles (X, Y)     Cells                        Sized by
@@ -71,19 +71,17 @@ right_clocks     104-124, 45-47   ``clocks.right_release.``,   rows between the 
                                                                right divider
 host             22-79, 2-9       ``host.``                    slices between the top
                                                                pins and row 10
-observation      2-25, 47-69;     ``observation.``             slices beside the ADC
-                 2-46, 46;                                     pins, EBR of rows 46
-                 2-46, 70                                      and 70
+observation      2-33, 40-93      ``observation.``             EBR of rows 46, 70, 82
 observation_pick 36-55, 59-69     ``observation.pick.``        beside the predistorter
                                                                and the release output
-dac_upper        116-124, 8-44    ``dpd.dac[0].``,             slices beside the DAC
-                                  ``dpd.dac[1].``              pins of rows 14 to 41
-dac_lower        116-124, 48-86   ``dpd.dac[2].``,             slices beside the DAC
-                                  ``dpd.dac[3].``              pins of rows 53 to 80
+dac_upper        104-124, 2-44    ``dpd.dac[0].``,             multipliers of rows
+                                  ``dpd.dac[1].``              10 and 34
+dac_lower        104-124, 48-93   ``dpd.dac[2].``,             multipliers of row 58
+                                  ``dpd.dac[3].``
 ================ ================ ============================ =======================
 
 The fill of each region by its own cells, from the report of
-``flow/floorplan.py`` in the shell-only reference run of d572e75 (the shell
+``flow/floorplan.py`` in the shell-only reference run of 8d91057 (the shell
 netlist is the same in both variants), is:
 
 ================ ============== ============== ==========
@@ -91,10 +89,10 @@ Region           LUT            FF             EBR
 ================ ============== ============== ==========
 link             2,075 / 3,472  1,811 / 3,472  1 / 6
 host             2,192 / 3,712  1,988 / 3,712  0 / 0
-observation      1,528 / 4,224  2,238 / 4,224  34 / 40
+observation      1,528 / 12,800 2,238 / 12,800 34 / 42
 observation_pick 1,006 / 1,760  487 / 1,760    0 / 0
-dac_upper        1,356 / 2,448  1,132 / 2,448  0 / 3
-dac_lower        1,356 / 2,592  1,132 / 2,592  0 / 6
+dac_upper        1,356 / 6,720  1,132 / 6,720  0 / 8
+dac_lower        1,356 / 7,224  1,132 / 7,224  0 / 16
 right_clocks     2 / 336        7 / 336        0 / 8
 ================ ============== ============== ==========
 
@@ -104,24 +102,19 @@ link region the synchronized lock would cross the device to the release flop
 at the right divider in half a marker_clk period (4.07 ns), and the release
 would cross it again into the dpd reset hold.
 
-The observation, source pipeline and DAC regions are sized to hold their
-logic at 35 to 60 % of the LUT and flip-flop sites, the first and the last
-next to their pins. In the earlier regions
-(observation 2-33 by 40-93, DAC regions 104-124 by 2-45 and 47-93) the same
-logic filled 20 % of them. The shell-only reference spread it over the
-regions, so a slice holding a single shell flip-flop lost its other
-flip-flop to the core, and the core's routing through the regions shared
-every tile with shell nets. With the shell fixed from that placement,
-variant B had 43 to 100 % more overused wires at router iteration 60 than
-with the shell placed freely, the excess in the observation and upper DAC
-regions (run record Routed runs, run 24). The observation's captures need 34
-EBR, which rows 46 and 70 give up to column 46 (20 sites each), so those two
-rows join its logic rectangle, which lies beside the ADC pins. The
-observation's source pipeline (``obs_pick``, the three stages that pick the
-captured stream from the predistorter's input and output ticks) has a region
-of its own at the left end of the release control region, so that the two
-ticks of 256 data bits each end beside the predistorter and only the two
-picked 32-bit words and their flags cross to the observation region. The shell's multipliers are held to the
+The observation region is 32 columns wide because its captures need 34 EBR
+and the three EBR rows below row 40 have 14 sites each up to column 33 (81 %
+used). The DAC regions were sized when they held their formatters'
+multipliers. Regions drawn at 45 to 65 % fill next to the pins (the
+observation logic in columns 2 to 25 and rows 47 to 69 with its EBR in rows
+46 and 70, the DAC regions nine columns wide) routed no better in either
+variant and worse in variant B (run record Routed runs, runs 26 and 27), so
+the wide regions stay. The observation's source pipeline (``obs_pick``, the
+three stages that pick the captured stream from the predistorter's input and
+output ticks) has a region of its own at the left end of the release control
+region, so that the two ticks of 256 data bits each end beside the
+predistorter and only the two picked 32-bit words and their flags cross to
+the observation region. The shell's multipliers are held to the
 DSP ranges of Multiplier rows and blocks, outside the regions, and the table
 above counts no multipliers. The host band is eight rows deep (rows 2 to 9,
 above the first multiplier row) and 58 columns wide, so that its logic fills
@@ -182,9 +175,9 @@ These steps were run on the pin test design, with its host, link and ADC logic
 taken as the shell. A run whose placement swaps two DCCAs and moves a LUT and
 flip-flop pair to another slice ends routed with each of them on the given
 BEL. The shell-only reference run routed on seed 1, and its export fixes
-18,451 cells in both variants (run record Routed runs, Shell-only reference
-run, repeated on 9d02b75 for the sampling phase training and on e4c3ad7's
-compact regions).
+18,453 cells in both variants (run record Routed runs, Shell-only reference
+run, repeated on 9d02b75 for the sampling phase training and on 8d91057 for the
+source pipeline region).
 
 The shell netlist is the same in both variants because it is synthesized once
 as its own netlist (see the Implementation flow). When the whole design was
@@ -262,8 +255,8 @@ The rows follow the data from the top edge down: the interpolators and pass
 predistorter with its monitors in row 58, where the rows below it hold only
 EBR and the free sites of the lower half. Each DAC formatter pair has its
 multipliers in the row inside its own region (row 34 for the upper region,
-row 58 for the lower). The observation receiver's region begins at row 46
-and its multipliers sit in row 34 below the link.
+row 58 for the lower). The observation receiver's region reaches row 40 and
+its multipliers sit in row 34 below the link.
 
 Until run 20 the order was reversed, with the predistorter, the monitors and
 DAC formatters 0 and 1 in row 10 and the interpolators and pass 1 in row 58.
@@ -408,4 +401,4 @@ The multipliers take the same rows in both variants (table above), with
 two fewer in each loop_clk range of variant B. The EBR rows differ between
 the variants in run 21 where pass 2 and the observation captures share row
 22, and they differ where the shell regions apply: with them the observation
-captures take rows 46 and 70.
+captures stay below row 40.
