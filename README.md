@@ -62,37 +62,39 @@ Verilog, g++ (C++17), Python 3 with numpy.
 ## Status
 
 Figures name the run that made them; the runs are recorded under `runs/`.
-The RTL of the head is that of commit 9d02b75: the fan-out copies of
-c23d61a and the trained link sampling phase. Its place and route figures
-come from run 24 (tree of c23d61a, the head's core with the link before its
-training, both variants with the shell placement of that shell on four
-seeds, and on seeds 1 and 2 with the shell placed freely) and run 25 (the
-head with the shell placement of its own shell-only reference run, seed 1 of
-each variant), none of which routed (run record Routed runs). The shell
-placement comes from the shell-only reference run on 9d02b75. Run 21 (tree
-of 4416b03) gave the last routed seed. The top-level testbench, netlist,
-four-state and coverage figures come from 9d02b75 (run record Top-level
-testbench cases), the out-of-context figures from 9d02b75 (`runs/ooc/`), the
-swap model check from commit 5bbcde4, the CI times from the commits that the
-CI run time record names, and the others from the earlier commits that their
-run records name (the model evaluation).
+The RTL of the head is that of commit 0b040c1: the fan-out copies of
+c23d61a, the trained link sampling phase of 9d02b75, and the observation's
+source pipeline in a module of its own, which has a shell region beside the
+predistorter. Its place and route figures come from runs 26 to 28 (both
+variants with the shell placement of a shell-only reference run on seeds 1
+and 2 in three forms of the shell regions, and the head of 42dc197 with the
+shell placed freely), none of which routed a fixed-shell run (run record
+Routed runs). The shell placement comes from the shell-only reference run of
+8d91057, exported as 5f6b1a0. Run 21 (tree of 4416b03) gave the last routed
+fixed-region seed. `make sim-ci` and the rest of `make ci` ran on the head's
+RTL (f5f4021); the full-length runs on e221ff3 and the netlist, four-state and
+coverage figures on 9d02b75 (the RTL before the source pipeline module; run
+record Top-level testbench cases), the out-of-context figures on 9d02b75
+(`runs/ooc/`), the swap model check on 42dc197, the CI times on the commits
+that the CI run time record names, and the others on the earlier commits
+that their run records name (the model evaluation).
 
 | Target (source) | Status | Figure and run |
 |---|---|---|
 | PAR after the predistorter at most 7.5 dB at 0.01 % CCDF (requirements) | met in the model, both variants, both amplifier models | 7.38 to 7.42 dB, `make dsp-full`, 1,228,800 samples per variant, `runs/model/evaluation.md` |
 | EVM added by CFR under 4 % rms (requirements) | met in the model, both variants | 3.76 to 3.80 %, same run |
-| RTL matches the model sample for sample | met in simulation: every top-level case of each variant compares every DAC word of every stream with the model; the netlists of the head match on 7,477 ticks (A) and 7,510 (B) | `make sim-ci` in `make ci` on 9d02b75, 38 runs, 1,535 checks, and `make sim-gate` on 9d02b75, `runs/sim/top_cases.md` |
+| RTL matches the model sample for sample | met in simulation: every top-level case of each variant compares every DAC word of every stream with the model; the netlists of the head match on 7,477 ticks (A) and 7,510 (B) | `make sim-ci` in `make ci` on 0b040c1 and f5f4021, 38 runs, 1,535 checks; `make sim-full` on e221ff3, 38 runs, 1,555 checks, 245.76 MS/s in all; `make sim-gate` on 9d02b75; `runs/sim/top_cases.md` |
 | Link-to-DAC latency under 8 us, equal across antennas, the same after every reset | met in simulation: 5802.6 ns (A) and 4728.4 ns (B) at the head (two dpd cycles more than at 591d053, from the gain table output registers and the added stages), the same after every relock and reset | link_loss, reset and phases cases, `runs/sim/top_cases.md` |
 | Each domain's reset alone in mid-traffic, with an access in the first cycle after it ends | met in simulation: each reset case lands an access in exactly the first host_clk cycle with the domain out of reset and in the cycle before it; each completes or is refused with ERROR bit 0 as the specification gives | reset cases, `runs/sim/top_cases.md` (Accesses aimed at the end of each reset) |
 | Loss: outputs at zero and enables low within 10 us | met in simulation for a stopped link clock; derived for a link that runs on without frames | link_loss case, about 2.1 us from the link stopping (`release_tb`); 3.26 us to the enables with the loss count of three (`doc/link.rst`, Loss count), frame lock lost 0.817 us after the third missed slot began in `unit-link` |
-| Table swap without glitches | swap protocol model-checked, rerun with the 18-cycle far access; swap, host reset and loop reset cases pass in both variants | `make model`, `runs/model/swap_check.md`; `runs/sim/top_cases.md` |
-| Every clock met with real I/O at full size, both variants | **not met**: no run of the head's core has routed (run 24 with the fixed shell, 0 of 8, least overuse 5,245 in A and 3,714 in B; with the shell free, 0 of 4, least 8,170 in A and 1,443 in B; run 25 on the head, 0 of 2, stopped). The last routed run, run 21 A seed 2 on the RTL before the copies, met every clock but loop_clk (91.04 MHz against 92.16 MHz), dpd_clk 139.33 MHz, no hold violation. Variant B has not routed since run 13 (118.85 MHz on dpd_clk then) | `runs/pnr/routed_runs.md` runs 13, 21, 24 and 25 |
+| Table swap without glitches | swap protocol model-checked, rerun with the 18-cycle far access and on 42dc197; swap, host reset and loop reset cases pass in both variants; the registered predictor table write is not in the model (known issue 23) | `make model`, `runs/model/swap_check.md`; `runs/sim/top_cases.md` |
+| Every clock met with real I/O at full size, both variants | **not met**: no fixed-shell run of the head has routed (runs 26 to 28, 0 of 15, least overuse 4,479 in A and 4,686 in B at iterations 168 and 136, all stopped; run 24 on c23d61a, 0 of 8). With the shell placed freely the head of 42dc197 came down to FREE_FIGURES. The last routed run, run 21 A seed 2 on the RTL before the copies, met every clock but loop_clk (91.04 MHz against 92.16 MHz), dpd_clk 139.33 MHz, no hold violation. Variant B has not routed since run 13 (118.85 MHz on dpd_clk then) | `runs/pnr/routed_runs.md` runs 13, 21 and 24 to 28 |
 | Every crossing within its bound in the routed delays | **not met**: not measured on the head, which has no routed run. On run 21 A seed 2 the CLKDIVF releases met their rule (0.81 ns against 2.03 ns) and three crossings missed (marker number 2.37 ns and marker 2.22 ns against 2.03 ns, right release into the dpd reset 5.30 ns against 5.08 ns); the head fixes the samplers beside the link and holds the resets from a chain of their own. In the shell-only reference every crossing within the shell met its bound (releases 0.81 ns) | runs 21 and the shell-only reference run |
 | Each unit a third faster than its clock out of context | met for every unit timed; the units changed since (passes, interpolators, link receiver with the training, FIFO, engine, monitors, dpd path) retimed on 9d02b75 | `runs/ooc/` (e.g. cfr_pass 134.8 / 141.7 MHz against 123, link_rx 191.0 MHz, dpd_path 217.8 MHz against 164) |
 | Resources near the estimate (45,100 LUT, 128 RAM, 110 multipliers for A) | 25,961 LUT4 + 9,748 CCU2C (45,457 LUT), 56,220 FF, 111 EBR, 128 MULT18X18D (A); 26,135 + 9,667 (45,469 LUT), 53,477 FF, 109 EBR, 124 MULT18X18D (B), synthesized on c23d61a; the link's training adds 251 LUT4, 33 CCU2C and 101 FF to the shell | yosys `synth_ecp5 -nowidelut`, run 24, `doc/specification.rst` |
-| Shell placement identical in both variants | **not met**: the shell netlist is identical by construction, and the shell placement of the head exists (`flow/shell_placement.tsv`, 18,451 cells, from the shell-only reference run on 9d02b75, every shell clock met, no hold violation). Both variants load it and place with every shell cell on its BEL (run 25), but no variant run has routed with it, so `make shell-check` has not been run | `flow/shell_check.py`, `make shell-reference`, runs 19 to 25 |
+| Shell placement identical in both variants | **not met**: the shell netlist is identical by construction, and the shell placement of the head exists (`flow/shell_placement.tsv`, 18,453 cells, from the shell-only reference run of 8d91057, every shell clock and shell crossing met, no hold violation). Both variants place with every shell cell on its BEL (run 27, and the pre-place step on f5f4021), but no variant run has routed with it, so `make shell-check` has not been run | `flow/shell_check.py`, `make shell-reference`, runs 19 to 28 |
 | Planted faults caught by CI | 5 live rows, 1 equivalent, each caught by a named check | `tests/cases/faults.tsv`, `runs/faults/draw.md`; `make ci` on 9d02b75 (F002 follows its line into the per-group allocation enable) |
-| Line coverage at least 90 % | met in each variant: 97.3 % in A (3,613 of 3,712 lines, 41 excluded), 97.5 % in B (3,627 of 3,721, 28 excluded), 96.3 % and 96.7 % with no exclusion | `make cov` on 9d02b75, `runs/sim/top_cases.md` |
+| Line coverage at least 90 % | met in each variant: 97.3 % in A (3,613 of 3,712 lines, 41 excluded), 97.5 % in B (3,627 of 3,721, 28 excluded), 96.3 % and 96.7 % with no exclusion | `make cov` on 9d02b75, not repeated after the source pipeline moved into its own module, `runs/sim/top_cases.md` |
 | CI within about twenty minutes | met: `.ci/run` from a fresh clone of 6a7ead3 on an idle machine passed 21 steps in 1,153 s (all five live planted faults caught, fault rows 866 s) | `.ci/run`, `runs/faults/ci_time.md` runs 13 to 20 |
 
 ## Known issues
@@ -109,32 +111,31 @@ found on the way, with its cause.
    scale lane a copy of the threshold (written only while the pass is idle,
    so the copy a cycle late is never seen), `start_power` two load copies of
    its own (579e1de, 8597b09), and every load strobe a copy per stream or
-   group (c23d61a). No run of the head has routed (runs 22 to 25), so neither
-   clock is measured on it, and variant B has no routed run since run 13.
+   group (c23d61a). No fixed-shell run of the head has routed (runs 22 to
+   28), so neither clock is measured on it, and variant B has no routed
+   fixed-region run since run 13.
 
-2. **No seed of the head routes.** Each clock's multipliers stay in their
-   own DSP blocks on every run placed (runs 15 to 25). Routing converged on
-   one of eight runs in run 18, one in run 21 (A seed 2 at iteration 765
-   after 2 hours 40 minutes), and on none since (runs 22 to 25). The
-   congestion tables by net of runs 22 and 23 were led by nets that spread
-   over a whole unit (a pass's load strobes with 1,120 and 1,160 sink pins,
-   the interpolator control that synthesis had merged into engine 0 with
-   560); every core net now has copies below 330 sink pins, checked in CI
-   (c23d61a, `tools/fanout_check.py`). That took 11 to 22 % off the overuse at
-   equal iterations with the shell fixed, and 17 to 39 % in variant B with
-   the shell free, but no run converged (run 24: least 5,245 in A and
-   3,714 in B with the shell fixed, 8,170 and 1,443 with it free).
-   Fixing the shell from the shell-only reference costs more than the copies
-   gained: in variant B at iteration 60 the fixed-shell runs had 43 and 100 %
-   more overuse than the free ones, with the excess in the observation and
-   upper DAC regions and spread over the rest. In variant A the free shell
-   did not help on this tree (12,955 overused wires at iteration 20 of seed 1
-   against 10,353 fixed and 7,205 in run 22), for a cause not found. With the
-   shell free, the overuse left in B lies in rows 0 to 47 (72 %), led by the
-   two passes and the predistorter. Left: a shell reference placed with the
-   core in the run (the static legaliser did not finish within 40 minutes on
-   the full netlist with the shell regions, run 24), pass 1's pulse groups in
-   a region of their own, and copies of the pass ticks.
+2. **No seed of the head routes with the shell fixed.** Each clock's
+   multipliers stay in their own DSP blocks on every run placed (runs 15 to
+   28). Routing converged on one of eight runs in run 18, one in run 21 (A
+   seed 2 at iteration 765 after 2 hours 40 minutes), and on no fixed-shell
+   run since (runs 22 to 28). The fan-out copies of c23d61a took 11 to 22 %
+   off the overuse at equal iterations. Three changes of the shell regions
+   then left it where it was: regions drawn at 45 to 65 % fill next to the
+   pins (run 26, worse in A at iteration 20: 11,928 to 12,963 against 10,353),
+   the observation's source pipeline in a region beside the predistorter so
+   that its 512 input bits end there (run 27, least 4,479 to 6,936 in A and
+   4,686 to 6,337 in B, one B seed at 20,239), and the host port moved from
+   the band above pass 1 to the bottom edge (run 28, mixed). A diagnostic
+   found the larger share of the cost in the fixing itself: variant B seed 1
+   with every shell cell fixed on the BEL that a free run of the same netlist
+   and seed had chosen placed with 10 % more wirelength and routed with 8,287
+   overused wires at iteration 20 against 5,079 free, where the shell-only
+   placement gave 9,386. The cause inside the static placer was not found.
+   Left: a placer that treats fixed cells as its own, or a core flow that
+   starts from a free placement and brings the shell onto its reference BELs
+   with the core around it kept, and the core changes listed before (pass
+   ticks, pass 1's pulse groups).
 
 3. **The marker crossings are not measured on the head.** On run 21's A
    seed 2 the pre-route step could only move the marker samplers to slices 22
@@ -153,10 +154,10 @@ found on the way, with its cause.
    places the shell netlist alone (variant B's netlist with its core
    removed, keeping the 32 core flip-flops that shell logic feeds through DI),
    with every shell clock met and every crossing within the shell inside its
-   bound; it was repeated on 9d02b75 for the link's training, and
-   `flow/shell_placement.tsv` holds its 18,451 cells. Both variants place
-   with the file (run 25), but none has routed, so `make shell-check` has not
-   been run. A reference run with the core in it stalled in the static
+   bound; it was repeated for the link's training and for the source
+   pipeline region (8d91057), and `flow/shell_placement.tsv` holds its 18,453
+   cells. Both variants place with the file (run 27), but none has routed,
+   so `make shell-check` has not been run. A reference run with the core in it stalled in the static
    placer's strict legaliser (runs 19, 21 and 24), the last time with every
    LUT and flip-flop pair of a DI connection in one region. The shell-only
    placement knows nothing of the core, and fixing it doubled the overuse of
@@ -166,8 +167,15 @@ found on the way, with its cause.
    observation reference on the left (Design review, R23-1); the observation
    now takes a twin of the output register. The packer's pairing of
    constant LUTs with shell flip-flops differs between netlists, which the
-   pre-place step catches by name (R23-2). The shell-only check accepts a
-   stray LUT in the region of any cell of its slice (R23-3).
+   pre-place step catches by name (R23-2); it stopped variant B of run 26,
+   and moving the constant to M in the pre-place step did not help, because
+   the packer's cluster stays (R27-1). Taking constant D inputs to M in the
+   netlist before nextpnr reads it is proposed and not made. Synthesis names
+   two capture adders and five compare LUTs of the observation after the
+   source pipeline's outputs, so they sit in its region and their paths
+   cross twice (R27-2, met in the reference at 5.34 ns). The shell-only
+   check accepts a stray LUT in the region of any cell of its slice
+   (R23-3).
 
 6. **The EBR output registers rest on the tools.** The gain tables are
    read through the DP16KD output registers (`rtl/dpd/dpd_table.sv`, 0.72 ns
@@ -282,7 +290,8 @@ found on the way, with its cause.
     assumed to keep its dynamic phase through a loss of lock. The top-level
     CI set trains on 2 frames per position (`-GLINK_TRAIN_FRAMES=2`); the
     image's 16 run in the link unit testbench, the netlist and four-state
-    runs and `make sim-full`, which was not run on the head. The unit check
+    runs and `make sim-full` (passed on e221ff3, not repeated after the
+    source pipeline moved into its own module). The unit check
     that frame lock falls asynchronously when link_clk stops now also counts
     a fall with the link reset already high, because the lock fell in the
     same time step as the last link_clk edge and the cause was not found, so
@@ -290,7 +299,11 @@ found on the way, with its cause.
 23. **The swap model does not hold the registered predictor table write.**
     The predictor table writes now land one host_clk cycle later, through a
     register per group of three streams (`doc/core.rst`). The swap protocol
-    model (`formal/swap_pipe.m`) does not model that stage and `make model`
-    was not rerun; the argument that no read sees the late write (only the
+    model (`formal/swap_pipe.m`) does not model that stage (`make model`
+    passed again on 42dc197 without it). Read against the model, the
+    expander's last write could then land after a swap accepted in the next
+    cycle, which the model's invariant forbids (not run), so the swap
+    controller would have to stay busy until the stage drains, a change of
+    the shell; the argument that no read sees the late write (only the
     shadow bank is written, and it is read after the swap has crossed the
     SWAP_TAG bridge and a frame start) is given in the core chapter only.

@@ -1132,3 +1132,148 @@ stopped in routing 70 minutes after the start, A at iteration 47 (least 7,346
 at 43) and B at iteration 70 (least 5,514 at 67), within a few per cent of
 run 24's fixed-shell runs at the same iterations. The pictures of the
 committed seed are `run25_a.png` and `run25_b.png` (placed, not routed).
+
+## Run 26: compact shell regions, and the head with the shell free
+
+Run 24 put the cost of the fixed shell in the observation and upper DAC
+regions, where the shell-only placement had spread 20 % of the sites with
+shell cells. The shell regions were drawn again at 45 to 65 % fill next to
+their pins (15e5686): the observation logic in columns 2 to 25 and rows 47
+to 69 beside the ADC pins, with its 34 EBR in rows 46 and 70 (a region may
+now be the union of several table rows), and the DAC regions nine columns
+wide along the right edge. The shell-only reference routed on all three
+seeds tried (iterations 491, 525 and 401), every shell clock and crossing
+met (seed 1: link_clk 163.16 MHz, adc_clk 139.96 MHz, dpd_clk 154.58 MHz,
+host_clk 96.57 MHz, divider releases 0.81 ns), and seed 1 was exported
+(e4c3ad7).
+
+Variant A on seeds 1 to 4 with that placement did worse than run 24 at
+equal iterations, and was stopped at iterations 32 to 39:
+
+| Seed | Run 24, iteration 20 | Run 26, iteration 20 | Run 26, at the stop |
+|---|---|---|---|
+| A s1 | 10,353 | 12,963 | 11,691 (32) |
+| A s2 | 10,313 | 12,408 | 10,477 (39) |
+| A s3 | - | 12,220 | 11,303 (35) |
+| A s4 | - | 11,928 | 10,418 (36) |
+
+On A seed 4 at iteration 33 the compact observation region alone held 15 %
+of the overuse (3,273 of 21,399 in router2's map by coordinate), against
+282 of 7,559 on A seed 2 with the shell free, and the 8-tile blocks of
+columns 16 to 23, rows 48 to 71 were the hottest of the device. Both full
+ticks of the predistorter (512 data bits) end there.
+
+Variant B stopped in the pre-place step on every seed:
+
+```
+floorplan: 1 shell placement problems, first: $PACKER_VCC, fed through DI or feeding it, needs X7/Y24/SLICEC.K1, which the file gives to link.receiver.sync_pass_LUT4_Z_4_D_LUT4_Z_2
+```
+
+The netlists are the same at that flip-flop (`link.receiver.whole`, D tied
+to 1), but the packer fed the constant through M in the shell-only netlist
+and through DI from its constant LUT in variant B, the case R23-2 of the
+Design review foresaw. A pre-place step that moved the constant to M
+(b598456) placed, but the placer then took the flip-flop along to the
+constant LUT's slice and `flow/shell_kept.py` stopped the run before routing
+(R27-1); the step was dropped. The runs of run 27 paired no constant with a
+fixed flip-flop.
+
+Beside these, both variants of the head (42dc197, RTL of 9d02b75) ran with
+the shell placed freely on seeds 1 and 2, as the nearest thing to a routed
+figure of the head. Seeds A 1 and B 2 were stopped early (A 1 took over three
+minutes an iteration, 12,539 at iteration 24; B 2 3,427 at 124).
+
+## Run 27: the observation's source pipeline beside the predistorter
+
+The three stages that pick the captured stream from the predistorter's
+input and output ticks moved unchanged into a module of their own
+(`obs_pick`, 0b040c1) with a shell region of columns 36 to 55, rows 59 to 69,
+beside the release control, so that the two ticks end there and only the
+two picked words and their flags cross to the observation region. The first
+region, columns 36 to 49, was 82 % full in LUTs and was widened before the
+reference ran (d572e75). The shell-only reference routed on seeds 1 and 2
+(iterations 348 and 329; seed 1 link_clk 156.27 MHz, dpd_clk 180.93 MHz,
+adc_clk 156.27 MHz, every crossing met), and so did one with the earlier wide
+observation and DAC regions and the new region (iteration 363). Both were
+exported, and both variants ran on seeds 1 and 2 with each (`c` compact
+regions, tree of b8ad246; `w` wide regions, tree of 5f6b1a0). No run needed a
+constant moved and every run kept all 18,453 shell cells.
+
+Overused wires at equal iterations, with the fixed-shell runs of run 24 (tree
+of c23d61a, wide regions, the shell-only placement of that shell) for
+comparison:
+
+| Run | 20 | 40 | 60 | 100 | Least (iteration) |
+|---|---|---|---|---|---|
+| A s1, run 24 | 10,353 | - | 6,354 | - | 5,550 (99) |
+| A s1, c | 10,303 | 7,225 | 6,360 | 5,403 | 4,618 (166) |
+| A s1, w | 9,834 | 7,245 | 6,427 | 5,307 | 4,479 (168) |
+| A s2, run 24 | 10,313 | - | 6,400 | - | 5,245 (111) |
+| A s2, c | 11,173 | 9,180 | 7,776 | 7,563 | 6,936 (135) |
+| A s2, w | 12,129 | 9,468 | 8,273 | 6,862 | 6,777 (101) |
+| B s1, run 24 | 9,634 | - | 5,899 | - | 3,714 (130) |
+| B s1, c | 10,729 | 8,216 | 7,939 | 6,875 | 6,337 (126) |
+| B s1, w | 9,386 | 7,334 | 6,244 | 5,224 | 4,686 (136) |
+| B s2, run 24 | 8,700 | - | 5,873 | - | 4,086 (111) |
+| B s2, c | 10,187 | 8,232 | 7,585 | 6,574 | 6,095 (122) |
+| B s2, w | 21,784 | 20,291 | - | - | 20,239 (36) |
+
+The source pipeline region took the compact regions back to about the
+figures of run 24 in variant A, and the wide regions with it were no better
+than run 24 either, B seed 2 of `w` far worse on its placement. The nets
+into the source pipeline still led after the passes and the engine: on A
+seed 1 of `w` at iteration 20, `pd_observe` 878 and `pd_in` 770 of 20,056
+in router2's table by net, against none of either in the free run. Every
+unit's nets were about twice as congested as with the shell free (pass 1
+2,733 against 1,311, the engine 2,536 against 1,138, the predictor lanes
+1,527 and 1,364 against 659 and 915, A seed 2 free for comparison). The
+landed tree keeps the wide regions with the source pipeline region and the
+`w` shell placement (f5f4021), whose pre-place step fixes all 18,453 shell
+cells in both variants.
+
+## Run 28: the host port at the bottom edge
+
+Runs 26 and 27 left the whole core about twice as congested as with the
+shell free, and the host band sits in rows 2 to 9 above the multipliers of
+pass 1 and the interpolators in row 10. The host port's logic moved to a
+region of columns 34 to 84, rows 83 to 93 (46 % of its LUTs), its SPI target
+to columns 34 to 47, rows 2 to 5 beside the pins, with the wide regions and
+the source pipeline region (tree of 2285725). The shell-only reference
+routed at iteration 322 with every shell clock and crossing met and the SPI
+port paths within 8 ns (host_clk 108.61 MHz). A seed 2 stayed in the static
+placer at 15.7 % multiplier overlap for over an hour and was stopped.
+
+| Run | 20 | 40 | 60 | 100 | Least (iteration) |
+|---|---|---|---|---|---|
+| A s1 | 10,791 | 9,106 | 8,138 | - | 7,635 (70) |
+| B s1 | 9,132 | 6,687 | 5,766 | 5,005 | 4,784 (105) |
+| B s2 | 11,020 | 8,421 | 7,951 | - | 7,321 (78) |
+
+B seed 1 came out as B seed 1 of run 27 `w`, A seed 1 was the worst A run
+of runs 27 and 28, and B seed 2 no better than before, so the move was not
+kept.
+
+## Fixed or free: the shell fixed where the free run put it
+
+To part the cost of fixing the shell from the cost of where the shell-only
+run put it, variant B seed 1 of run 26's free-shell runs (tree of 42dc197)
+was run again with every shell cell fixed on the BEL that that free run's
+placement had given it (11,420 of its 18,286 fabric shell cells lie outside
+the shell regions there, so this is a diagnostic, not a shell placement).
+The same netlist, the same seed:
+
+| Run | Placer wirelength | 20 | 40 | 60 | 100 |
+|---|---|---|---|---|---|
+| shell free | 504,110 | 5,079 | 3,070 | 2,091 | 1,249 |
+| shell fixed where the free run put it | 556,458 | 8,287 | 5,698 | 5,105 | 4,771 |
+| shell fixed from the shell-only reference (run 27 `w`) | 608,035 | 9,386 | 7,334 | 6,244 | 5,224 |
+
+Fixing the shell cells costs the static placer about 10 % of wirelength and
+most of the router's excess even where the cells stand where it had put them
+itself; the blind placement of the shell-only run adds about as much again.
+Regions, the source pipeline and the host band moved only the second share.
+The cause inside the placer was not found. Two ways remain that keep the
+placement identical in both variants: a placer that treats the fixed shell
+as it treats its own cells (the heap placer did not finish with the regions
+in run 21), and a core flow that starts from a free placement and then
+brings the shell onto its reference BELs with the core around it kept.
