@@ -162,6 +162,7 @@ runs below were made as `env -i HOME=$(mktemp -d) PATH=$PATH CI=true bash
 | 18  | 420e31f, RTL faults checked by the unit testbenches first | idle | 770 s | 1,267 s |
 | 19  | 9d02b75, `make ci` with the fan-out checks and the link training | eight place and route runs and three simulations beside it | 730 s | not recorded |
 | 20  | 6a7ead3, the same tree with its records | idle | 668 s | 1,153 s |
+| 21  | f5f4021, `make ci` in a clean worktree, source pipeline module and wide regions | ten place and route runs beside it | 687 s | 1,702 s |
 
 All five ended with `15 passed, 0 failed`. In run 11 the variant A testbench
 built in 4.6 minutes, and the capture loopback case ran in 55 s against 57 s
@@ -199,3 +200,11 @@ unit-core after 856 s). It is no idle figure and was not repeated on an idle
 machine.
 Run 20 ended with `21 passed, 0 failed`, all five live planted faults
 caught, the fault rows in 866 s.
+Run 21 was `make ci` in a fresh worktree of f5f4021 with ten place and route
+runs on the machine. All 21 steps passed, sim-ci with 38 runs and 1,535
+checks, and the fault rows caught all five live rows in 1,698 s (F001 by
+flow-check after 1,280 s). It is no idle figure. An earlier `make ci` in the
+main checkout of 0b040c1 failed flow-check alone, because its floorplan names
+case read the variant A netlist of an earlier synthesis in that checkout
+(`observation.pick.` named no cell there); the case passed on the fresh
+netlist (195 of 195), and a clean checkout has no such netlist.
