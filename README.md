@@ -93,7 +93,7 @@ that their run records name (the model evaluation).
 | Each unit a third faster than its clock out of context | met for every unit timed; the units changed since (passes, interpolators, link receiver with the training, FIFO, engine, monitors, dpd path) retimed on 9d02b75 | `runs/ooc/` (e.g. cfr_pass 134.8 / 141.7 MHz against 123, link_rx 191.0 MHz, dpd_path 217.8 MHz against 164) |
 | Resources near the estimate (45,100 LUT, 128 RAM, 110 multipliers for A) | 25,961 LUT4 + 9,748 CCU2C (45,457 LUT), 56,220 FF, 111 EBR, 128 MULT18X18D (A); 26,135 + 9,667 (45,469 LUT), 53,477 FF, 109 EBR, 124 MULT18X18D (B), synthesized on c23d61a; the link's training adds 251 LUT4, 33 CCU2C and 101 FF to the shell | yosys `synth_ecp5 -nowidelut`, run 24, `doc/specification.rst` |
 | Shell placement identical in both variants | **not met**: the shell netlist is identical by construction, and the shell placement of the head exists (`flow/shell_placement.tsv`, 18,453 cells, from the shell-only reference run of 8d91057, every shell clock and shell crossing met, no hold violation). Both variants place with every shell cell on its BEL (run 27, and the pre-place step on f5f4021), but no variant run has routed with it, so `make shell-check` has not been run | `flow/shell_check.py`, `make shell-reference`, runs 19 to 28 |
-| Planted faults caught by CI | 5 live rows, 1 equivalent, each caught by a named check | `tests/cases/faults.tsv`, `runs/faults/draw.md`; `make ci` on 9d02b75 (F002 follows its line into the per-group allocation enable) |
+| Planted faults caught by CI | 5 live rows, 1 equivalent, each caught by a named check | `tests/cases/faults.tsv`, `runs/faults/draw.md`; `make ci` on f5f4021 (F002 follows its line into the per-group allocation enable) |
 | Line coverage at least 90 % | met in each variant: 97.3 % in A (3,613 of 3,712 lines, 41 excluded), 97.5 % in B (3,627 of 3,721, 28 excluded), 96.3 % and 96.7 % with no exclusion | `make cov` on 9d02b75, not repeated after the source pipeline moved into its own module, `runs/sim/top_cases.md` |
 | CI within about twenty minutes | met on an idle machine before the latest changes: `.ci/run` from a fresh clone of 6a7ead3 passed 21 steps in 1,153 s; `make ci` on f5f4021 passed 21 steps in 1,702 s with ten place and route runs beside it, not repeated idle | `.ci/run`, `runs/faults/ci_time.md` runs 13 to 21 |
 

@@ -1246,7 +1246,7 @@ placer at 15.7 % multiplier overlap for over an hour and was stopped.
 | Run | 20 | 40 | 60 | 100 | Least (iteration) |
 |---|---|---|---|---|---|
 | A s1 | 10,791 | 9,106 | 8,138 | - | 7,635 (70) |
-| B s1 | 9,132 | 6,687 | 5,766 | 5,005 | 4,784 (105) |
+| B s1 | 9,132 | 6,687 | 5,766 | 5,005 | 4,720 (113) |
 | B s2 | 11,020 | 8,421 | 7,951 | - | 7,321 (78) |
 
 B seed 1 came out as B seed 1 of run 27 `w`, A seed 1 was the worst A run
@@ -1268,6 +1268,9 @@ The same netlist, the same seed:
 | shell fixed where the free run put it | 556,458 | 8,287 | 5,698 | 5,105 | 4,771 |
 | shell fixed from the shell-only reference (run 27 `w`) | 608,035 | 9,386 | 7,334 | 6,244 | 5,224 |
 
+The run was stopped at iteration 131 with 4,120 overused wires at its
+least (iteration 128), where the free run had 1,315.
+
 Fixing the shell cells costs the static placer about 10 % of wirelength and
 most of the router's excess even where the cells stand where it had put them
 itself; the blind placement of the shell-only run adds about as much again.
@@ -1277,3 +1280,9 @@ placement identical in both variants: a placer that treats the fixed shell
 as it treats its own cells (the heap placer did not finish with the regions
 in run 21), and a core flow that starts from a free placement and then
 brings the shell onto its reference BELs with the core around it kept.
+
+The heap placer was tried once on the landed tree (f5f4021, variant B seed 1,
+shell fixed from its file, `--placer heap`). It placed in about 12 minutes
+with a final wirelength of 779,904 against 608,035 for the static placer on
+the same shell placement, and router2 had 32,236 overused wires at iteration
+9, about twice the static runs, so it was stopped.
