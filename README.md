@@ -88,7 +88,7 @@ that their run records name (the model evaluation).
 | Each domain's reset alone in mid-traffic, with an access in the first cycle after it ends | met in simulation: each reset case lands an access in exactly the first host_clk cycle with the domain out of reset and in the cycle before it; each completes or is refused with ERROR bit 0 as the specification gives | reset cases, `runs/sim/top_cases.md` (Accesses aimed at the end of each reset) |
 | Loss: outputs at zero and enables low within 10 us | met in simulation for a stopped link clock; derived for a link that runs on without frames | link_loss case, about 2.1 us from the link stopping (`release_tb`); 3.26 us to the enables with the loss count of three (`doc/link.rst`, Loss count), frame lock lost 0.817 us after the third missed slot began in `unit-link` |
 | Table swap without glitches | swap protocol model-checked, rerun with the 18-cycle far access and on 42dc197; swap, host reset and loop reset cases pass in both variants; the registered predictor table write is not in the model (known issue 23) | `make model`, `runs/model/swap_check.md`; `runs/sim/top_cases.md` |
-| Every clock met with real I/O at full size, both variants | **not met**: no fixed-shell run of the head has routed (runs 26 to 28, 0 of 15, least overuse 4,479 in A and 4,686 in B at iterations 168 and 136, all stopped; run 24 on c23d61a, 0 of 8). With the shell placed freely the head of 42dc197 came down to FREE_FIGURES. The last routed run, run 21 A seed 2 on the RTL before the copies, met every clock but loop_clk (91.04 MHz against 92.16 MHz), dpd_clk 139.33 MHz, no hold violation. Variant B has not routed since run 13 (118.85 MHz on dpd_clk then) | `runs/pnr/routed_runs.md` runs 13, 21 and 24 to 28 |
+| Every clock met with real I/O at full size, both variants | **not met**: no fixed-shell run of the head has routed (runs 26 to 28, 0 of 15, least overuse 4,473 in A and 4,351 in B at iterations 172 and 181, all stopped; run 24 on c23d61a, 0 of 8). With the shell placed freely the head of 42dc197 came down to 136 overused wires in A and 78 in B and did not route within 4 hours 10 minutes. The last routed run, run 21 A seed 2 on the RTL before the copies, met every clock but loop_clk (91.04 MHz against 92.16 MHz), dpd_clk 139.33 MHz, no hold violation. Variant B has not routed since run 13 (118.85 MHz on dpd_clk then) | `runs/pnr/routed_runs.md` runs 13, 21 and 24 to 28 |
 | Every crossing within its bound in the routed delays | **not met**: not measured on the head, which has no routed run. On run 21 A seed 2 the CLKDIVF releases met their rule (0.81 ns against 2.03 ns) and three crossings missed (marker number 2.37 ns and marker 2.22 ns against 2.03 ns, right release into the dpd reset 5.30 ns against 5.08 ns); the head fixes the samplers beside the link and holds the resets from a chain of their own. In the shell-only reference every crossing within the shell met its bound (releases 0.81 ns) | runs 21 and the shell-only reference run |
 | Each unit a third faster than its clock out of context | met for every unit timed; the units changed since (passes, interpolators, link receiver with the training, FIFO, engine, monitors, dpd path) retimed on 9d02b75 | `runs/ooc/` (e.g. cfr_pass 134.8 / 141.7 MHz against 123, link_rx 191.0 MHz, dpd_path 217.8 MHz against 164) |
 | Resources near the estimate (45,100 LUT, 128 RAM, 110 multipliers for A) | 25,961 LUT4 + 9,748 CCU2C (45,457 LUT), 56,220 FF, 111 EBR, 128 MULT18X18D (A); 26,135 + 9,667 (45,469 LUT), 53,477 FF, 109 EBR, 124 MULT18X18D (B), synthesized on c23d61a; the link's training adds 251 LUT4, 33 CCU2C and 101 FF to the shell | yosys `synth_ecp5 -nowidelut`, run 24, `doc/specification.rst` |
@@ -124,8 +124,8 @@ found on the way, with its cause.
    then left it where it was: regions drawn at 45 to 65 % fill next to the
    pins (run 26, worse in A at iteration 20: 11,928 to 12,963 against 10,353),
    the observation's source pipeline in a region beside the predistorter so
-   that its 512 input bits end there (run 27, least 4,479 to 6,936 in A and
-   4,686 to 6,337 in B, one B seed at 20,239), and the host port moved from
+   that its 512 input bits end there (run 27, least 4,473 to 6,936 in A and
+   4,351 to 6,337 in B, one B seed at 20,239), and the host port moved from
    the band above pass 1 to the bottom edge (run 28, mixed). A diagnostic
    found the larger share of the cost in the fixing itself: variant B seed 1
    with every shell cell fixed on the BEL that a free run of the same netlist

@@ -1181,7 +1181,16 @@ fixed flip-flop.
 Beside these, both variants of the head (42dc197, RTL of 9d02b75) ran with
 the shell placed freely on seeds 1 and 2, as the nearest thing to a routed
 figure of the head. Seeds A 1 and B 2 were stopped early (A 1 took over three
-minutes an iteration, 12,539 at iteration 24; B 2 3,427 at 124).
+minutes an iteration, 12,539 at iteration 24; B 2 3,427 at 124). The other
+two came close and then swung for hundreds of iterations, and were stopped
+after 4 hours 10 minutes of routing:
+
+| Run | 20 | 60 | 100 | Least (iteration) | At the stop |
+|---|---|---|---|---|---|
+| A s2, shell free | 5,333 | 2,082 | 1,660 | 136 (658) | iteration 1,616 |
+| B s1, shell free | 5,079 | 2,091 | 1,249 | 78 (1,208) | iteration 1,672 |
+
+Neither routed, so the head has no clock figure from them either.
 
 ## Run 27: the observation's source pipeline beside the predistorter
 
@@ -1207,13 +1216,13 @@ comparison:
 |---|---|---|---|---|---|
 | A s1, run 24 | 10,353 | - | 6,354 | - | 5,550 (99) |
 | A s1, c | 10,303 | 7,225 | 6,360 | 5,403 | 4,618 (166) |
-| A s1, w | 9,834 | 7,245 | 6,427 | 5,307 | 4,479 (168) |
+| A s1, w | 9,834 | 7,245 | 6,427 | 5,307 | 4,473 (172) |
 | A s2, run 24 | 10,313 | - | 6,400 | - | 5,245 (111) |
 | A s2, c | 11,173 | 9,180 | 7,776 | 7,563 | 6,936 (135) |
 | A s2, w | 12,129 | 9,468 | 8,273 | 6,862 | 6,777 (101) |
 | B s1, run 24 | 9,634 | - | 5,899 | - | 3,714 (130) |
 | B s1, c | 10,729 | 8,216 | 7,939 | 6,875 | 6,337 (126) |
-| B s1, w | 9,386 | 7,334 | 6,244 | 5,224 | 4,686 (136) |
+| B s1, w | 9,386 | 7,334 | 6,244 | 5,224 | 4,351 (181) |
 | B s2, run 24 | 8,700 | - | 5,873 | - | 4,086 (111) |
 | B s2, c | 10,187 | 8,232 | 7,585 | 6,574 | 6,095 (122) |
 | B s2, w | 21,784 | 20,291 | - | - | 20,239 (36) |
