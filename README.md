@@ -95,7 +95,7 @@ that their run records name (the model evaluation).
 | Shell placement identical in both variants | **not met**: the shell netlist is identical by construction, and the shell placement of the head exists (`flow/shell_placement.tsv`, 18,453 cells, from the shell-only reference run of 8d91057, every shell clock and shell crossing met, no hold violation). Both variants place with every shell cell on its BEL (run 27, and the pre-place step on f5f4021), but no variant run has routed with it, so `make shell-check` has not been run | `flow/shell_check.py`, `make shell-reference`, runs 19 to 28 |
 | Planted faults caught by CI | 5 live rows, 1 equivalent, each caught by a named check | `tests/cases/faults.tsv`, `runs/faults/draw.md`; `make ci` on f5f4021 (F002 follows its line into the per-group allocation enable) |
 | Line coverage at least 90 % | met in each variant: 97.3 % in A (3,613 of 3,712 lines, 41 excluded), 97.5 % in B (3,627 of 3,721, 28 excluded), 96.3 % and 96.7 % with no exclusion | `make cov` on 9d02b75, not repeated after the source pipeline moved into its own module, `runs/sim/top_cases.md` |
-| CI within about twenty minutes | met on an idle machine before the latest changes: `.ci/run` from a fresh clone of 6a7ead3 passed 21 steps in 1,153 s; `make ci` on f5f4021 passed 21 steps in 1,702 s with ten place and route runs beside it, not repeated idle | `.ci/run`, `runs/faults/ci_time.md` runs 13 to 21 |
+| CI within about twenty minutes | met: `.ci/run` from a fresh clone of 17408cf on an idle machine passed 21 steps in 801 s (all five live planted faults caught, fault rows 744 s) | `.ci/run`, `runs/faults/ci_time.md` runs 13 to 22 |
 
 ## Known issues
 

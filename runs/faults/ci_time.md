@@ -163,6 +163,7 @@ runs below were made as `env -i HOME=$(mktemp -d) PATH=$PATH CI=true bash
 | 19  | 9d02b75, `make ci` with the fan-out checks and the link training | eight place and route runs and three simulations beside it | 730 s | not recorded |
 | 20  | 6a7ead3, the same tree with its records | idle | 668 s | 1,153 s |
 | 21  | f5f4021, `make ci` in a clean worktree, source pipeline module and wide regions | ten place and route runs beside it | 687 s | 1,702 s |
+| 22  | 17408cf, the same RTL with its records | idle | 461 s | 801 s |
 
 All five ended with `15 passed, 0 failed`. In run 11 the variant A testbench
 built in 4.6 minutes, and the capture loopback case ran in 55 s against 57 s
@@ -208,3 +209,6 @@ main checkout of 0b040c1 failed flow-check alone, because its floorplan names
 case read the variant A netlist of an earlier synthesis in that checkout
 (`observation.pick.` named no cell there); the case passed on the fresh
 netlist (195 of 195), and a clean checkout has no such netlist.
+Run 22 was `.ci/run` from a fresh clone of 17408cf with an empty HOME on the
+idle machine and ended with `21 passed, 0 failed`, all five live planted
+faults caught, the fault rows in 744 s.
