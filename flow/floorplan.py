@@ -465,3 +465,113 @@ for key in sorted(groups):
     report.append(f"row {dsp_row} columns {x0}-{x1} {clock} {len(groups[key]['cells'])}/{len(sites)} "
                   f"({held} {'fixed' if shell_only else 'held'})")
 print("floorplan: multiplier ranges: " + ", ".join(report))
+
+# Core start. With a shell placement the static placer places the core
+# around 18,000 fixed cells, which cost run 28's diagnostic a tenth of its
+# wirelength even with the shell where a free run had put it. So the core
+# takes its BELs from a placement of the same netlist and seed with the shell
+# placed freely (flow/place_only.py), bound weakly, and the placer's
+# refinement works on it from there. A carry chain, a flip-flop with the LUT
+# that feeds it through DI and a distributed RAM with its LUTs move as one
+# group. A group whose BELs the shell now holds is shifted as a whole to the
+# nearest free position that stays legal.
+core_placement = os.environ.get("CORE_PLACEMENT", "")
+if core_placement:
+    from shell_check import read_placement  # noqa: E402
+
+    start = read_placement(core_placement, need_routed=False)
+
+    # cells fixed by attribute are bound first, so that the core is checked against them
+    for item in ctx.cells:
+        cell = item.second
+        if "BEL" in cell.attrs and str(cell.bel) in ("None", ""):
+            bel = str(cell.attrs["BEL"])
+            if not ctx.checkBelAvail(bel):
+                raise SystemExit(f"floorplan: {names[item.first]} cannot go to {bel}, which holds "
+                                 f"{ctx.getBoundBelCell(bel).name}")
+            ctx.bindBel(bel, cell, STRENGTH_USER)
+            cell.unsetAttr("BEL")
+
+    for item in ctx.cells:
+        if str(item.second.type) != "TRELLIS_RAMW":
+            continue
+        for port in item.second.ports:
+            net = port.second.net
+            if port.second.type != PortType.PORT_OUT or net is None:
+                continue
+            for user in net.users:
+                join(item.first, str(user.cell.name))
+
+    start_groups = {}
+    for item in ctx.cells:
+        start_groups.setdefault(find(item.first), []).append(item.first)
+
+    bel_names = set()
+    for bel in ctx.getBels():
+        bel_names.add(str(bel))
+
+    def try_bind(group, bels):
+        for bel in bels:
+            if bel not in bel_names or not ctx.checkBelAvail(bel):
+                return False
+        for name, bel in zip(group, bels):
+            if not ctx.isValidBelForCellType(ctx.cells[name].type, bel):
+                return False
+        for name, bel in zip(group, bels):
+            ctx.bindBel(bel, ctx.cells[name], STRENGTH_WEAK)
+        if all(ctx.isBelLocationValid(bel, False) for bel in bels):
+            return True
+        for bel in bels:
+            ctx.unbindBel(bel)
+        return False
+
+    def shifted(bel, dx, dy):
+        x, y, site = bel.split("/", 2)
+        return f"X{int(x[1:]) + dx}/Y{int(y[1:]) + dy}/{site}"
+
+    kept, moved, unplaced, missing, distances = 0, 0, [], [], []
+    later = []
+    for root in sorted(start_groups):
+        group = sorted(start_groups[root])
+        if any(str(ctx.cells[name].bel) not in ("None", "") for name in group):
+            continue
+        bels = []
+        for name in group:
+            entry = start.get(names[name])
+            if entry is None or entry[0] != str(ctx.cells[name].type):
+                bels = None
+                break
+            bels.append(entry[1])
+        if bels is None:
+            missing.append(names[group[0]])
+        elif try_bind(group, bels):
+            kept += len(group)
+        else:
+            later.append((group, bels))
+
+    if missing:
+        raise SystemExit(f"floorplan: {len(missing)} cell groups have no BEL of their type in {core_placement}, "
+                         f"first: " + ", ".join(missing[:5]))
+
+    # the largest groups first, each to the nearest shift that is free and legal
+    for group, bels in sorted(later, key=lambda entry: (-len(entry[0]), entry[0][0])):
+        placed = False
+        for radius in range(1, 41):
+            ring = [(dx, dy) for dx in range(-radius, radius + 1) for dy in range(-radius, radius + 1)
+                    if max(abs(dx), abs(dy)) == radius]
+            ring.sort(key=lambda shift: (abs(shift[0]) + abs(shift[1]), shift))
+            for dx, dy in ring:
+                if try_bind(group, [shifted(bel, dx, dy) for bel in bels]):
+                    placed = True
+                    distances.append(abs(dx) + abs(dy))
+                    break
+            if placed:
+                break
+        if placed:
+            moved += len(group)
+        else:
+            unplaced.append(names[group[0]])
+    distances.sort()
+    print(f"floorplan: core start from {core_placement}: {kept} cells kept, {moved} shifted "
+          f"(median {distances[len(distances) // 2] if distances else 0}, largest {distances[-1] if distances else 0} "
+          f"tiles), {len(unplaced)} groups left to the placer")

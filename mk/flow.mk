@@ -114,9 +114,9 @@ PNR_CHECK_ARGS = --report $(1)/report.json --log $(1)/pnr.log --targets $(CLOCK_
   $(if $(3),--shell-reference $(3) --placement $(1)/placement.tsv)
 
 define PNR_RUN
-$(1)/pnr.key: $(2) $(wildcard $(6)) FORCE
+$(1)/pnr.key: $(2) $(wildcard $(6)) $(if $(wildcard $(6)),$(8)) FORCE
 	@$(PYTHON) tools/inputkey.py $$@ --files $(2) $(PIN_LPF) $(CLOCK_LPF) flow/write_placement.py \
-	  flow/placement_names.py $(FLOORPLAN) $(wildcard $(6)) \
+	  flow/placement_names.py $(FLOORPLAN) $(wildcard $(6)) $(if $(wildcard $(6)),$(8)) \
 	  --text "$(PNR_FLAGS) --seed $(3) limit $(PNR_TIME_LIMIT) floorplan $(5) $(7)" --text "$(TOOL_VERSIONS)"
 
 $(1)/exit: $(1)/pnr.key
@@ -124,6 +124,7 @@ $(1)/exit: $(1)/pnr.key
 	  $(1)/placed.png $(1)/nextpnr.out $(1)/heat
 	mkdir -p $(1)/heat
 	PLACEMENT_TSV=$(1)/placement.tsv SHELL_PLACEMENT=$(wildcard $(6)) $(if $(7),FLOORPLAN_REGIONS=$(7)) \
+	  $(if $(wildcard $(6)),$(if $(8),CORE_PLACEMENT=$(8))) \
 	  $(if $(5),SHELL_REGIONS=yes SHELL_ONLY=yes) \
 	  timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 $(PNR_FLAGS) --json $(2) --lpf $(PIN_LPF) --lpf $(CLOCK_LPF) --seed $(3) \
 	  --pre-place flow/floorplan.py --pre-route flow/pre_route.py --post-route flow/write_placement.py \
@@ -144,8 +145,29 @@ $(1)/status: $(1)/exit tools/pnrcheck.py tools/iopaths.py flow/shell_check.py $(
 	@echo "$(1): `cat $(1)/status`"
 endef
 
+# start placement of a run that keeps the shell placement: the same netlist
+# and seed placed with the shell free, placement only (arguments: folder,
+# netlist, seed, region table)
+START_TIME_LIMIT := 5400
+
+define START_RUN
+$(1)/start.key: $(2) FORCE
+	@$(PYTHON) tools/inputkey.py $$@ --files $(2) $(PIN_LPF) $(CLOCK_LPF) flow/place_only.py flow/write_placement.py \
+	  flow/placement_names.py $(FLOORPLAN) --text "$(PNR_FLAGS) --seed $(3) floorplan $(4)" --text "$(TOOL_VERSIONS)"
+
+$(1)/placement.tsv: $(1)/start.key
+	rm -f $$@ $$@.new
+	PLACEMENT_TSV=$$@.new FLOORPLAN_REGIONS=$(4) timeout $(START_TIME_LIMIT) nextpnr-ecp5 $(PNR_FLAGS) --json $(2) \
+	  --lpf $(PIN_LPF) --lpf $(CLOCK_LPF) --seed $(3) --run flow/place_only.py -l $(1)/place.log -q > $(1)/nextpnr.out 2>&1 \
+	  || { tail -5 $(1)/nextpnr.out; exit 1; }
+	mv $$@.new $$@
+endef
+
 $(foreach v,a b,$(foreach s,$(sort $(SEED) $(RELEASE_SEEDS)),\
-  $(eval $(call PNR_RUN,$(FLOW)/$(v)/seed$(s),$(FLOW)/$(v)/synth.json,$(s),$(CROSSINGS),,$(SHELL_PLACEMENT),flow/regions.tsv))))
+  $(eval $(call START_RUN,$(FLOW)/$(v)/start$(s),$(FLOW)/$(v)/synth.json,$(s),flow/regions.tsv))))
+
+$(foreach v,a b,$(foreach s,$(sort $(SEED) $(RELEASE_SEEDS)),\
+  $(eval $(call PNR_RUN,$(FLOW)/$(v)/seed$(s),$(FLOW)/$(v)/synth.json,$(s),$(CROSSINGS),,$(SHELL_PLACEMENT),flow/regions.tsv,$(FLOW)/$(v)/start$(s)/placement.tsv))))
 
 # reference run for the shell placement: the shell netlist alone, taken from
 # variant B with every core cell removed, on the committed seed with the shell
