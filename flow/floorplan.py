@@ -228,12 +228,17 @@ for root, group in members.items():
 
 # constrain cells
 demand = {region[0]: {} for region in regions}
+bounds = {}
+rectangles = {}
+for name, x0, y0, x1, y1, _ in regions:
+    rectangles.setdefault(name, []).append((x0, y0, x1, y1))
 for item in ctx.cells:
     cell = item.second
     region = chosen[item.first]
     if region is None or str(cell.type) == "MULT18X18D" or item.first in pinned:
         continue
     ctx.constrainCellToRegion(item.first, region[0])
+    bounds[item.first] = region[0]
     kind = SITES.get(str(cell.type))
     if kind is not None:
         demand[region[0]][kind] = demand[region[0]].get(kind, 0) + 1
@@ -447,6 +452,7 @@ for key in sorted(groups):
     x0, x1 = ranges[key]
     region = f"dsp_row{dsp_row}_{x0}"
     ctx.createRectangularRegion(region, x0, dsp_row, x1, dsp_row)
+    rectangles[region] = [(x0, dsp_row, x1, dsp_row)]
     sites = sorted((location.x - location.z, location.z, bel) for bel, location in sites_by_name.items()
                    if location.y == dsp_row and x0 <= location.x - location.z <= x1)
     if next(iter(groups[key]["sides"])) == "right":
@@ -461,6 +467,7 @@ for key in sorted(groups):
             ctx.cells[name].setAttr("BEL", sites[held][2])
         else:
             ctx.constrainCellToRegion(name, region)
+            bounds[name] = region
         held += 1
     report.append(f"row {dsp_row} columns {x0}-{x1} {clock} {len(groups[key]['cells'])}/{len(sites)} "
                   f"({held} {'fixed' if shell_only else 'held'})")
@@ -502,6 +509,19 @@ if core_placement:
             for user in net.users:
                 join(item.first, str(user.cell.name))
 
+    # the write port of a distributed RAM holds the LUT sites of its slice
+    # with cells that have no nets, so every cell of that slice goes with it
+    by_site = {}
+    for item in ctx.cells:
+        entry = start.get(names[item.first])
+        if entry is not None and "/" in entry[1]:
+            by_site.setdefault(entry[1].rsplit(".", 1)[0], []).append(item.first)
+    for item in ctx.cells:
+        entry = start.get(names[item.first])
+        if str(item.second.type) == "TRELLIS_RAMW" and entry is not None and "/" in entry[1]:
+            for name in by_site[entry[1].rsplit(".", 1)[0]]:
+                join(item.first, name)
+
     start_groups = {}
     for item in ctx.cells:
         start_groups.setdefault(find(item.first), []).append(item.first)
@@ -510,9 +530,15 @@ if core_placement:
     for bel in ctx.getBels():
         bel_names.add(str(bel))
 
+    def inside(name, bel):
+        if name not in bounds:
+            return True
+        x, y = (int(part[1:]) for part in bel.split("/")[:2])
+        return any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in rectangles[bounds[name]])
+
     def try_bind(group, bels):
-        for bel in bels:
-            if bel not in bel_names or not ctx.checkBelAvail(bel):
+        for name, bel in zip(group, bels):
+            if bel not in bel_names or not ctx.checkBelAvail(bel) or not inside(name, bel):
                 return False
         for name, bel in zip(group, bels):
             if not ctx.isValidBelForCellType(ctx.cells[name].type, bel):
@@ -538,7 +564,7 @@ if core_placement:
         bels = []
         for name in group:
             entry = start.get(names[name])
-            if entry is None or entry[0] != str(ctx.cells[name].type):
+            if entry is None or entry[0] != str(ctx.cells[name].type) or entry[1] not in bel_names:
                 bels = None
                 break
             bels.append(entry[1])
@@ -553,25 +579,83 @@ if core_placement:
         raise SystemExit(f"floorplan: {len(missing)} cell groups have no BEL of their type in {core_placement}, "
                          f"first: " + ", ".join(missing[:5]))
 
-    # the largest groups first, each to the nearest shift that is free and legal
-    for group, bels in sorted(later, key=lambda entry: (-len(entry[0]), entry[0][0])):
-        placed = False
-        for radius in range(1, 41):
+    def rings(limit):
+        for radius in range(1, limit + 1):
             ring = [(dx, dy) for dx in range(-radius, radius + 1) for dy in range(-radius, radius + 1)
                     if max(abs(dx), abs(dy)) == radius]
             ring.sort(key=lambda shift: (abs(shift[0]) + abs(shift[1]), shift))
-            for dx, dy in ring:
-                if try_bind(group, [shifted(bel, dx, dy) for bel in bels]):
-                    placed = True
-                    distances.append(abs(dx) + abs(dy))
+            yield from ring
+
+    def make_room(group, bels):
+        # nearest shift whose BELs hold only weakly bound core cells, whose
+        # groups are lifted and queued again
+        for dx, dy in rings(40):
+            targets = [shifted(bel, dx, dy) for bel in bels]
+            blockers = set()
+            usable = True
+            for name, bel in zip(group, targets):
+                if bel not in bel_names or not inside(name, bel) \
+                        or not ctx.isValidBelForCellType(ctx.cells[name].type, bel):
+                    usable = False
                     break
-            if placed:
+                other = ctx.getBoundBelCell(bel)
+                if other is None:
+                    continue
+                if other.belStrength != STRENGTH_WEAK:
+                    usable = False
+                    break
+                blockers.add(find(str(other.name)))
+            if not usable:
+                continue
+            lifted = []
+            for root in sorted(blockers):
+                members = sorted(start_groups[root])
+                held = [str(ctx.cells[name].bel) for name in members]
+                for bel in held:
+                    ctx.unbindBel(bel)
+                lifted.append((members, held))
+            if try_bind(group, targets):
+                return lifted
+            for members, held in lifted:
+                for name, bel in zip(members, held):
+                    ctx.bindBel(bel, ctx.cells[name], STRENGTH_WEAK)
+        return None
+
+    # the largest groups first, each to the nearest shift that is free and
+    # legal, or else to the nearest one it can make room at
+    queue = sorted(later, key=lambda entry: (-len(entry[0]), entry[0][0]))
+    lifted_cells = 0
+    while queue:
+        group, bels = queue.pop(0)
+        placed = False
+        for dx, dy in rings(40):
+            if try_bind(group, [shifted(bel, dx, dy) for bel in bels]):
+                placed = True
                 break
-        if placed:
-            moved += len(group)
-        else:
+        if not placed and lifted_cells < 20000:
+            lifted = make_room(group, bels)
+            if lifted is not None:
+                placed = True
+                for members, _ in lifted:
+                    lifted_cells += len(members)
+                    queue.append((members, [start[names[name]][1] for name in members]))
+        if not placed:
             unplaced.append(names[group[0]])
+
+    # outcome per cell, from the BELs now bound
+    kept = moved = 0
+    for root, members in start_groups.items():
+        cell = ctx.cells[members[0]]
+        if cell.belStrength != STRENGTH_WEAK:
+            continue
+        first = start[names[members[0]]][1]
+        if str(cell.bel) == first:
+            kept += len(members)
+        else:
+            moved += len(members)
+            (x0, y0), (x1, y1) = ((int(part[1:]) for part in bel.split("/")[:2]) for bel in (first, str(cell.bel)))
+            distances.append(abs(x1 - x0) + abs(y1 - y0))
     distances.sort()
     print(f"floorplan: core start from {core_placement}: {kept} cells kept, {moved} shifted "
           f"(median {distances[len(distances) // 2] if distances else 0}, largest {distances[-1] if distances else 0} "
-          f"tiles), {len(unplaced)} groups left to the placer")
+          f"tiles, {lifted_cells} lifted to make room), {len(unplaced)} groups left to the placer")
