@@ -286,7 +286,7 @@ def test_shell(pintest, work):
     expect("pnrcheck: shell moved", pnrcheck + ["--shell-reference", reference, "--placement", moved], False,
            output="shell:")
 
-    # export: every fixed kind named, only from a routed run
+    # export: every fixed kind named, from a routed run or a start placement
     whole = pin_regions(folder, "whole", "0\t0\t126\t95")
     exported = os.path.join(folder, "exported.tsv")
     expect("shell: export of the pin test", checker + ["export", placement, "--variant", "a", "--output", exported,
@@ -294,8 +294,9 @@ def test_shell(pintest, work):
     expect("shell: export lacking a kind", checker + ["export", placement, "--variant", "a", "--output", exported + "x",
                                                       "--regions", whole, "--kinds", "EHXPLLL DP16KD"],
            False, output="no shell cell of kind DP16KD")
-    expect("shell: export of a run not routed", checker + ["export", unrouted, "--variant", "a", "--output",
-                                                           exported + "x", "--regions", whole], False)
+    expect("shell: export of a start placement, not routed", checker + ["export", unrouted, "--variant", "a",
+                                                                        "--output", exported + "x", "--regions", whole],
+           True, output="shell cells written")
 
     # shell-only judgement of the reference run
     with open(os.path.join(pintest, "report.json")) as handle:
@@ -749,6 +750,326 @@ def test_shell_application(pintest, work):
                    f"exec(open(os.path.join('flow', 'shell_kept.py')).read())\n")
     place("cell off its BEL before routing", doctored("kept", wanted), False, "off their reference BEL",
           pre_route=wrapper)
+
+
+# core start placement
+
+FLOORPLAN_STAGE = """import os
+
+# the placement as the floorplan leaves it, before the placer
+ctx.pack()
+with open(os.path.join(os.getcwd(), "flow", "floorplan.py")) as handle:
+    exec(handle.read())
+placement_stage = "floorplan"
+with open(os.path.join(os.getcwd(), "flow", "write_placement.py")) as handle:
+    exec(handle.read())
+"""
+
+CORE_START_LINE = re.compile(r"^floorplan: core start from \S+: (\d+) cells kept, (\d+) shifted "
+                             r"\(median \d+, largest \d+ tiles\), (\d+) groups left to the placer$", re.M)
+
+
+def test_core_start(pintest, work):
+    """Start placements from flow/place_only.py, bound again by the floorplan, kept, shifted around a shell
+    placement, and rejected when they do not fit the netlist."""
+    folder = os.path.join(work, "core_start")
+    os.makedirs(folder, exist_ok=True)
+    stage_script = os.path.join(folder, "floorplan_stage.py")
+    write(stage_script, FLOORPLAN_STAGE)
+
+    # The pin test has flip-flops fed through DI but no carry chain or
+    # distributed RAM, so the case design adds both.
+    source = os.path.join(ROOT, "tests", "cases", "core_start.sv")
+    small = os.path.join(folder, "core_start.json")
+    synthesis = run(["yosys", "-q", "-l", os.path.join(folder, "yosys.log"), "-p",
+                     f"read_slang {source} --top core_start_case; synth_ecp5 -nowidelut -top core_start_case; "
+                     f"write_json {small}"])
+    results.append(synthesis.returncode == 0)
+    if synthesis.returncode != 0:
+        print(f"FAIL core start: the case design does not synthesize, see {folder}/yosys.log")
+        return
+    netlists = {"pin test": (os.path.join(pintest, "synth.json"), True), "case design": (small, False)}
+
+    # The clock constraints are left out, so a timing miss of the small
+    # designs cannot decide these runs.
+    def nextpnr(name, design, stage, seed=1, **variables):
+        netlist, pins = netlists[design]
+        placement = os.path.join(folder, f"{name}.tsv")
+        if os.path.exists(placement):
+            os.remove(placement)
+        environment = dict(os.environ, PLACEMENT_TSV=placement, FLOORPLAN_REGIONS="", SHELL_PLACEMENT="",
+                           SHELL_REGIONS="", SHELL_ONLY="", CORE_PLACEMENT="")
+        environment.update(variables)
+        command = ["timeout", "600", "nextpnr-ecp5", "--85k", "--package", "CABGA756", "--speed", "8",
+                   "--placer", "static", "--seed", str(seed), "--json", netlist,
+                   "-l", os.path.join(folder, f"{name}.log"), "-q"]
+        if pins:
+            command += ["--lpf", os.path.join(ROOT, "constraints", "seginus_pins.lpf")]
+        if stage == "start":
+            command += ["--run", os.path.join("flow", "place_only.py")]
+        elif stage == "floorplan":
+            command += ["--run", stage_script]
+        else:
+            command += ["--router", "router2", "--pre-place", os.path.join("flow", "floorplan.py"),
+                        "--pre-route", os.path.join("flow", "pre_route.py"),
+                        "--post-route", os.path.join("flow", "write_placement.py")]
+        result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, env=environment)
+        try:
+            with open(placement) as handle:
+                header = handle.readline().strip()
+            cells = shell_check.read_placement(placement, need_routed=False)
+        except (OSError, ValueError):
+            header, cells = "", {}
+        match = CORE_START_LINE.search(result.stdout)
+        counts = tuple(int(value) for value in match.groups()) if match else None
+        return {"status": result.returncode, "text": result.stdout + result.stderr, "header": header,
+                "cells": cells, "counts": counts, "path": placement}
+
+    def judge(name, problems, note=""):
+        results.append(not problems)
+        print(f"ok   core start: {name}{note}" if not problems else f"FAIL core start: {name}: " + "; ".join(problems))
+
+    def finished(outcome, stage):
+        """Problems of a run that must end with every cell on a BEL."""
+        problems = [] if outcome["status"] == 0 else [f"exit {outcome['status']}\n{outcome['text'][-1500:]}"]
+        if not outcome["header"].startswith(f"# {stage}"):
+            problems.append(f"stage line '{outcome['header']}', not '# {stage}'")
+        unplaced = sorted(name for name, (_, bel) in outcome["cells"].items() if bel in ("", "None"))
+        if unplaced:
+            problems.append(f"{len(unplaced)} cells without a BEL, first {unplaced[:3]}")
+        if not outcome["cells"]:
+            problems.append("no placement list")
+        return problems
+
+    def counted(outcome, shifted=None, left=0):
+        """Problems of the floorplan's core start line: shifted None for any number above zero."""
+        if outcome["counts"] is None:
+            return ["no core start line"]
+        kept, moved, unplaced = outcome["counts"]
+        problems = [] if kept > 0 else ["no cell kept"]
+        if (moved == 0) if shifted is None else (moved != shifted):
+            problems.append(f"{moved} cells shifted, not {'some' if shifted is None else shifted}")
+        if unplaced != left:
+            problems.append(f"{unplaced} groups left to the placer, not {left}")
+        return problems
+
+    def list_file(name, header, cells):
+        path = os.path.join(folder, f"{name}.tsv")
+        write(path, header + "\n" + "".join(f"{cell}\t{kind}\t{bel}\n" for cell, (kind, bel) in sorted(cells.items())))
+        return path
+
+    # start placements
+    starts = {}
+    for design in netlists:
+        tag = design.replace(" ", "_")
+        starts[design] = nextpnr(f"{tag}_start", design, "start")
+        problems = finished(starts[design], "placed")
+        packer_names = sorted(name for name in starts[design]["cells"] if name.startswith("$nextpnr_"))
+        if packer_names:
+            problems.append(f"{len(packer_names)} cells under the packer's numbered names, first {packer_names[:2]}")
+        judge(f"{design} start placement", problems, f" ({len(starts[design]['cells'])} cells placed)")
+    if any(not starts[design]["cells"] for design in netlists):
+        return
+    small_start = starts["case design"]
+
+    # start kept, nothing in its way
+    for design in netlists:
+        tag = design.replace(" ", "_")
+        start = starts[design]
+        bound = nextpnr(f"{tag}_kept", design, "floorplan", CORE_PLACEMENT=start["path"])
+        problems = finished(bound, "floorplan") + counted(bound, shifted=0)
+        elsewhere = sorted(name for name, value in start["cells"].items() if bound["cells"].get(name) != value)
+        if elsewhere:
+            problems.append(f"{len(elsewhere)} cells off their start BEL, first {elsewhere[:3]}")
+        judge(f"{design} start kept whole", problems)
+
+        whole = nextpnr(f"{tag}_kept_routed", design, "routed", CORE_PLACEMENT=start["path"])
+        problems = finished(whole, "routed") + counted(whole, shifted=0)
+        same = sum(1 for name, value in start["cells"].items() if whole["cells"].get(name) == value)
+        judge(f"{design} routed from its start", problems,
+              f" ({same} of {len(start['cells'])} cells still on their start BEL)")
+
+    # pin test shell tiles moved whole onto the two fullest core tiles
+    start = starts["pin test"]
+    regions = pin_regions(folder, "whole", "0\t0\t126\t95")
+    exported = os.path.join(folder, "pin_test.shell.tsv")
+    export = run([sys.executable, os.path.join(ROOT, "flow", "shell_check.py"), "export", start["path"],
+                  "--variant", "a", "--output", exported, "--regions", regions])
+    if export.returncode != 0:
+        judge("shell exported from the start placement", [export.stdout[-1500:]])
+        return
+    shell = shell_check.read_placement(exported, need_routed=False)
+    fabric = ("TRELLIS_FF", "TRELLIS_COMB")
+    occupancy = {}
+    for name, (kind, bel) in start["cells"].items():
+        if kind in fabric:
+            occupancy.setdefault(shell_check.bel_tile(bel), {"shell": 0, "core": 0})["shell" if name in shell
+                                                                                  else "core"] += 1
+    sources = sorted((tile for tile, count in occupancy.items() if count["shell"] and not count["core"]),
+                     key=lambda tile: (-occupancy[tile]["shell"], tile))[:2]
+    targets = sorted((tile for tile, count in occupancy.items() if count["core"] and not count["shell"]),
+                     key=lambda tile: (-occupancy[tile]["core"], tile))[:2]
+    moved_shell = dict(shell)
+    for source_tile, target_tile in zip(sources, targets):
+        for name, (kind, bel) in shell.items():
+            if shell_check.bel_tile(bel) == source_tile:
+                moved_shell[name] = (kind, f"X{target_tile[0]}/Y{target_tile[1]}/{bel.split('/', 2)[2]}")
+    taken = {bel for name, (_, bel) in moved_shell.items() if shell[name][1] != bel}
+    displaced = sorted(name for name, (_, bel) in start["cells"].items() if name not in shell and bel in taken)
+    shell_path = list_file("pin_test.moved_shell", "# shell tiles moved onto core tiles", moved_shell)
+
+    def around_shell(outcome, stage):
+        problems = finished(outcome, stage) + counted(outcome, left=0)
+        off = sorted(name for name, value in moved_shell.items() if outcome["cells"].get(name) != value)
+        if off:
+            problems.append(f"{len(off)} shell cells off their BEL, first {off[:3]}")
+        still = [name for name in displaced if outcome["cells"].get(name, ("", ""))[1] == start["cells"][name][1]]
+        if still:
+            problems.append(f"{len(still)} core cells on a BEL of the shell, first {still[:3]}")
+        return problems
+
+    bound = nextpnr("pin_test_shifted", "pin test", "floorplan", SHELL_PLACEMENT=shell_path,
+                    CORE_PLACEMENT=start["path"])
+    problems = around_shell(bound, "floorplan")
+
+    # a group moves by whole tiles, and nothing outside the two tiles moves
+    for name in displaced:
+        bel = bound["cells"].get(name, ("", ""))[1]
+        if bel.split("/", 2)[-1] != start["cells"][name][1].split("/", 2)[-1]:
+            problems.append(f"{name} moved from {start['cells'][name][1]} to {bel}, not by whole tiles")
+    outside = sorted(name for name, (kind, bel) in start["cells"].items()
+                     if name not in shell and shell_check.bel_tile(bel) not in targets
+                     and bound["cells"].get(name) != (kind, bel))
+    if outside:
+        problems.append(f"{len(outside)} core cells outside the shell's new tiles moved, first {outside[:3]}")
+    if not displaced or len(sources) < 2 or len(targets) < 2:
+        problems.append(f"case setup: {len(sources)} shell and {len(targets)} core tiles, "
+                        f"{len(displaced)} core cells displaced")
+    judge("pin test groups on the shell's BELs shifted", problems,
+          f" ({len(displaced)} core cells displaced by {len(taken)} shell cells, "
+          f"{bound['counts'][1] if bound['counts'] else '?'} shifted)")
+
+    whole = nextpnr("pin_test_shifted_routed", "pin test", "routed", SHELL_PLACEMENT=shell_path,
+                    CORE_PLACEMENT=start["path"])
+    problems = around_shell(whole, "routed")
+    if f"shell kept: {len(moved_shell)} of {len(moved_shell)} shell cells" not in whole["text"]:
+        problems.append("no 'shell kept' line for every shell cell")
+    judge("pin test routed around the moved shell", problems)
+
+    # case design shell: a DI pair on the carry chain's first slice, a constant LUT on the RAM's
+    cells = small_start["cells"]
+    chain = sorted(name for name in cells if name.startswith("count_") and "CCU2" in name)
+    chain += sorted(name for name in cells if name.startswith("count_") and cells[name][0] == "TRELLIS_FF"
+                    and name != "count_TRELLIS_FF_Q")
+    # the two RAMW_BLOCK cells hold the LUTs of the RAM's write slice, so they move with it
+    memory = sorted(name for name in cells if name.startswith(("memory", "stored_TRELLIS_FF")))
+    feed_in = next((name for name in chain if "$feedin" in name), None)
+    small_shell = {name: value for name, value in cells.items() if value[0] in ("TRELLIS_IO", "DCCA")}
+    if feed_in is not None:
+        slice_site = cells[feed_in][1].rsplit(".", 1)[0]
+        small_shell["wrapped_TRELLIS_FF_Q"] = ("TRELLIS_FF", f"{slice_site}.FF0")
+        small_shell["wrapped_TRELLIS_FF_Q_DI_LUT4_Z"] = ("TRELLIS_COMB", f"{slice_site}.K0")
+    ram_lut = next((cells[name][1] for name in memory if name.endswith("$DPRAM_COMB0")), None)
+    if ram_lut is not None:
+        small_shell["$PACKER_VCC"] = ("TRELLIS_COMB", ram_lut)
+    small_shell_path = list_file("case_design.shell", "# case design shell", small_shell)
+    bound = nextpnr("case_design_shifted", "case design", "floorplan", SHELL_PLACEMENT=small_shell_path,
+                    CORE_PLACEMENT=small_start["path"])
+    problems = finished(bound, "floorplan") + counted(bound, shifted=len(chain) + len(memory))
+    if feed_in is None or ram_lut is None or len(chain) != 35 or len(memory) != 11:
+        problems.append(f"case setup: carry group of {len(chain)} cells, RAM group of {len(memory)}")
+    for label, group in (("carry chain", chain), ("distributed RAM", memory)):
+        offsets = set()
+        for name in group:
+            before, after = cells[name][1], bound["cells"].get(name, ("", "None"))[1]
+            if after.split("/", 2)[-1] != before.split("/", 2)[-1]:
+                offsets.add(None)
+                continue
+            (x0, y0), (x1, y1) = shell_check.bel_tile(before), shell_check.bel_tile(after)
+            offsets.add((x1 - x0, y1 - y0))
+        if len(offsets) != 1 or None in offsets or (0, 0) in offsets:
+            problems.append(f"{label} moved by {sorted(offsets, key=str)}, not by one shift")
+    off = sorted(name for name, value in small_shell.items() if bound["cells"].get(name) != value)
+    if off:
+        problems.append(f"{len(off)} shell cells off their BEL, first {off[:3]}")
+    judge("case design carry chain and RAM shifted whole", problems)
+
+    whole = nextpnr("case_design_shifted_routed", "case design", "routed", SHELL_PLACEMENT=small_shell_path,
+                    CORE_PLACEMENT=small_start["path"])
+    problems = finished(whole, "routed") + counted(whole, shifted=None)
+    if f"shell kept: {len(small_shell)} of {len(small_shell)} shell cells" not in whole["text"]:
+        problems.append("no 'shell kept' line for every shell cell")
+    judge("case design routed around its shell", problems)
+
+    # lists that do not fit the netlist
+    def rejected(name, listed, groups=1):
+        path = list_file(f"case_design.{name.replace(' ', '_')}", small_start["header"], listed)
+        outcome = nextpnr(f"case_design_{name.replace(' ', '_')}", "case design", "floorplan", CORE_PLACEMENT=path)
+        message = re.search(r"floorplan: (\d+) cell groups have no BEL of their type in (\S+), first: ",
+                            outcome["text"])
+        problems = [] if outcome["status"] != 0 else ["exit 0"]
+        if message is None or message.group(2) != path or groups is not None and int(message.group(1)) != groups:
+            problems.append(f"no 'floorplan: {groups or 'N'} cell groups have no BEL of their type in {path}'\n"
+                            f"{outcome['text'][-1500:]}")
+        judge(f"start list with {name} stops the run", problems)
+
+    rejected("the carry feed-in cell missing", {name: value for name, value in cells.items() if name != feed_in})
+    flop = "stored_TRELLIS_FF_Q_2"
+    as_lut = ("TRELLIS_COMB", cells[flop][1].replace(".FF", ".K"))
+    rejected("a flip-flop listed as a LUT", dict(cells, **{flop: as_lut}))
+    rejected("a cell without a BEL", dict(cells, **{flop: (cells[flop][0], "None")}))
+    rejected("the cells of another netlist", starts["pin test"]["cells"], groups=None)
+
+    # rows taken in turn from two seeds, so that groups are split between them
+    second = nextpnr("case_design_start_seed2", "case design", "start", seed=2)
+    names = sorted(cells)
+    mixed = {name: (second["cells"] if index % 2 else cells).get(name, cells[name]) for index, name in enumerate(names)}
+    mixed_path = list_file("case_design.mixed_seeds", small_start["header"], mixed)
+    whole = nextpnr("case_design_mixed_routed", "case design", "routed", CORE_PLACEMENT=mixed_path)
+    problems = finished(second, "placed") + finished(whole, "routed") + counted(whole, shifted=None)
+    judge("case design routed from a start of two seeds", problems,
+          f" ({whole['counts'][0] if whole['counts'] else '?'} kept, "
+          f"{whole['counts'][1] if whole['counts'] else '?'} shifted)")
+
+    # another netlist's rows beside the case design's; the constant cells carry the same names in both,
+    # and a name may be listed once
+    joined = dict(starts["pin test"]["cells"], **cells)
+    joined_path = list_file("case_design.joined", small_start["header"], joined)
+    bound = nextpnr("case_design_joined", "case design", "floorplan", CORE_PLACEMENT=joined_path)
+    problems = finished(bound, "floorplan") + counted(bound, shifted=0)
+    elsewhere = sorted(name for name, value in cells.items() if bound["cells"].get(name) != value)
+    if elsewhere:
+        problems.append(f"{len(elsewhere)} cells off their start BEL, first {elsewhere[:3]}")
+    judge("case design list with the pin test's cells beside it", problems)
+
+    # A shifted group must stay in its core region. The constant LUTs take the
+    # chain's feed-in LUT and the LUT one tile past its feed-out, so the
+    # shifts by one tile along the row are taken and the nearest free one
+    # leaves the row, while shifts further along the row are free.
+    region = os.path.join(folder, "case_design.regions.tsv")
+    write(region, "# region\tkind\tx0\ty0\tx1\ty1\tcells\ncore\tcore\t40\t35\t80\t35\tcount_ wrapped_\n")
+    boxed = nextpnr("case_design_region_start", "case design", "start", FLOORPLAN_REGIONS=region)
+    boxed_cells = boxed["cells"]
+    feed_out = sorted(name for name in boxed_cells if "$feedout" in name)
+    blockers = {name: value for name, value in boxed_cells.items() if value[0] in ("TRELLIS_IO", "DCCA")}
+    if feed_in in boxed_cells and feed_out:
+        blockers["$PACKER_VCC"] = ("TRELLIS_COMB", boxed_cells[feed_in][1])
+        x, y, site = boxed_cells[feed_out[-1]][1].split("/", 2)
+        blockers["$PACKER_GND"] = ("TRELLIS_COMB", f"X{int(x[1:]) + 1}/{y}/{site}")
+    blockers_path = list_file("case_design.region_shell", "# case design shell in the region", blockers)
+    bound = nextpnr("case_design_region", "case design", "floorplan", FLOORPLAN_REGIONS=region,
+                    SHELL_PLACEMENT=blockers_path, CORE_PLACEMENT=boxed["path"])
+    problems = finished(boxed, "placed") + finished(bound, "floorplan") + counted(bound, left=0)
+    if len(blockers) < 3:
+        problems.append("case setup: no carry feed cells in the region start")
+    astray = []
+    for name, (_, bel) in sorted(bound["cells"].items()):
+        tile = shell_check.bel_tile(bel)
+        if name.startswith(("count_", "wrapped_")) and (tile is None or not 40 <= tile[0] <= 80 or tile[1] != 35):
+            astray.append(f"{name} on {bel}")
+    if astray:
+        problems.append(f"{len(astray)} region cells outside X40-80/Y35, first {astray[:2]}")
+    judge("case design carry chain shifted within its core region", problems)
 
 
 def test_shell_netlist(work):
@@ -1352,6 +1673,7 @@ def main():
     test_packcheck(args.pintest, args.work)
     test_floorplan(args.pintest, args.work)
     test_shell_application(args.pintest, args.work)
+    test_core_start(args.pintest, args.work)
     test_shell_netlist(args.work)
     test_dsp_ranges(args.work)
     test_floorplan_names(args.work)
