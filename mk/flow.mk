@@ -55,7 +55,7 @@ TOOL_VERSIONS = $(subst ",,$(shell yosys -V 2>&1; nextpnr-ecp5 --version 2>&1))
 .PHONY: synth-a synth-b pack-check-a pack-check-b ebr-check-a ebr-check-b fanout-check-a fanout-check-b
 .PHONY: floorplan-names-a floorplan-names-b pnr-a pnr-b pack-a pack-b implement-a implement-b ooc lint
 .PHONY: lint-verilator lint-slang
-.PHONY: flow-check flow-selftest pintest release release-seeds pictures shell-check shell-reference FORCE
+.PHONY: flow-check flow-selftest pintest release release-seeds pictures shell-check shell-reference shell-only FORCE
 
 # content keys: a stage reruns only when the hash of its inputs changes
 $(FLOW)/a/synth.key $(FLOW)/b/synth.key: $(FLOW)/%/synth.key: $(SHELL_JSON) FORCE
@@ -163,34 +163,46 @@ $(1)/placement.tsv: $(1)/start.key
 	mv $$@.new $$@
 endef
 
-$(foreach v,a b,$(foreach s,$(sort $(SEED) $(RELEASE_SEEDS)),\
-  $(eval $(call START_RUN,$(FLOW)/$(v)/start$(s),$(FLOW)/$(v)/synth.json,$(s),flow/regions.tsv))))
+# the netlist that nextpnr reads: constant flip-flop data through M
+$(FLOW)/a/pnr.json $(FLOW)/b/pnr.json: $(FLOW)/%/pnr.json: $(FLOW)/%/synth.json flow/pnr_netlist.py
+	$(PYTHON) flow/pnr_netlist.py $< --output $@
+
+# The shell placement is the shell of the start placement of variant A on
+# the committed seed, in which the shell was placed freely with the core. That
+# run keeps its whole start placement, so it is the placement that the
+# exported shell came from. Every other run places its core around the fixed
+# shell. Variant A is the reference because it has more cells and less room
+# than B.
+REFERENCE_VARIANT := a
+REFERENCE_SEED := $(SEED)
+# The start placement is committed with the shell placement, because the
+# source revision in the identity register changes constants of the netlist,
+# and with them the placement that a rebuilt start would give.
+REFERENCE_START := $(FLOW)/$(REFERENCE_VARIANT)/start$(REFERENCE_SEED)/placement.tsv
+KEPT_START := flow/reference_start.tsv.gz
+
+$(eval $(call START_RUN,$(patsubst %/,%,$(dir $(REFERENCE_START))),$(FLOW)/$(REFERENCE_VARIANT)/pnr.json,$(REFERENCE_SEED),flow/regions.tsv))
 
 $(foreach v,a b,$(foreach s,$(sort $(SEED) $(RELEASE_SEEDS)),\
-  $(eval $(call PNR_RUN,$(FLOW)/$(v)/seed$(s),$(FLOW)/$(v)/synth.json,$(s),$(CROSSINGS),,$(SHELL_PLACEMENT),flow/regions.tsv,$(FLOW)/$(v)/start$(s)/placement.tsv))))
+  $(eval $(call PNR_RUN,$(FLOW)/$(v)/seed$(s),$(FLOW)/$(v)/pnr.json,$(s),$(CROSSINGS),,$(SHELL_PLACEMENT),flow/regions.tsv,$(if $(filter $(v)/seed$(s),$(REFERENCE_VARIANT)/seed$(REFERENCE_SEED)),$(KEPT_START))))))
 
-# reference run for the shell placement: the shell netlist alone, taken from
-# variant B with every core cell removed, on the committed seed with the shell
-# regions (with the core in the run, the static placer's legaliser did not
-# finish within 105 minutes, run record Routed runs, run 21). Its full check is
-# shown, but the export waits only for the shell: the run routed, every shell
-# cell placed in its region, and the shell's own paths and the crossings
-# within it inside their bounds.
-REFERENCE_VARIANT := b
-REFERENCE_SEED := 1
-$(FLOW)/reference/shell_only.json: $(FLOW)/$(REFERENCE_VARIANT)/synth.json flow/shell_netlist.py flow/shell_check.py
+shell-reference: $(REFERENCE_START)
+	$(PYTHON) flow/shell_check.py export $< --variant $(REFERENCE_VARIANT) --seed $(REFERENCE_SEED) --output $(SHELL_PLACEMENT)
+	$(PYTHON) flow/shell_check.py start $< --variant $(REFERENCE_VARIANT) --seed $(REFERENCE_SEED) --output $(KEPT_START)
+
+# the shell netlist alone in its regions, the method of the earlier shell
+# placements, which times the shell's own paths and crossings without the core
+$(FLOW)/shell_only/shell_only.json: $(FLOW)/b/synth.json flow/shell_netlist.py flow/shell_check.py
 	@mkdir -p $(@D)
 	$(PYTHON) flow/shell_netlist.py $< --output $@
 
-$(eval $(call PNR_RUN,$(FLOW)/reference,$(FLOW)/reference/shell_only.json,$(REFERENCE_SEED),$(CROSSINGS),yes,,flow/regions.tsv))
+$(eval $(call PNR_RUN,$(FLOW)/shell_only,$(FLOW)/shell_only/shell_only.json,$(SEED),$(CROSSINGS),yes,,flow/regions.tsv))
 
-shell-reference: $(FLOW)/reference/status
-	@cat $(FLOW)/reference/summary.txt
-	$(PYTHON) tools/pnrcheck.py --shell-only --report $(FLOW)/reference/report.json --log $(FLOW)/reference/pnr.log \
-	  --targets $(CLOCK_TARGETS) --crossings $(CROSSINGS) --exit $(FLOW)/reference/exit \
-	  --placement $(FLOW)/reference/placement.tsv --regions flow/regions.tsv --summary $(FLOW)/reference/shell.txt
-	$(PYTHON) flow/shell_check.py export $(FLOW)/reference/placement.tsv --variant $(REFERENCE_VARIANT) \
-	  --seed $(REFERENCE_SEED) --output $(SHELL_PLACEMENT)
+shell-only: $(FLOW)/shell_only/status
+	@cat $(FLOW)/shell_only/summary.txt
+	$(PYTHON) tools/pnrcheck.py --shell-only --report $(FLOW)/shell_only/report.json --log $(FLOW)/shell_only/pnr.log \
+	  --targets $(CLOCK_TARGETS) --crossings $(CROSSINGS) --exit $(FLOW)/shell_only/exit \
+	  --placement $(FLOW)/shell_only/placement.tsv --regions flow/regions.tsv --summary $(FLOW)/shell_only/shell.txt
 
 # both variants keep the shell netlist and the shell placement
 shell-check: $(FLOW)/a/seed$(SEED)/status $(FLOW)/b/seed$(SEED)/status

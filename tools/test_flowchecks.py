@@ -766,7 +766,7 @@ with open(os.path.join(os.getcwd(), "flow", "write_placement.py")) as handle:
 """
 
 CORE_START_LINE = re.compile(r"^floorplan: core start from \S+: (\d+) cells kept, (\d+) shifted "
-                             r"\(median \d+, largest \d+ tiles\), (\d+) groups left to the placer$", re.M)
+                             r"\(median \d+, largest \d+ tiles, \d+ lifted to make room\), (\d+) groups left to the placer$", re.M)
 
 
 def test_core_start(pintest, work):

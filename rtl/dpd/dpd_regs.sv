@@ -51,8 +51,11 @@ module dpd_regs
 
   localparam int DACS = STREAMS / 2;
 
-  // request copies, one beside the control registers, one beside the trims
-  // at the DAC formatters and one beside the status read multiplexer
+  // request copies, one beside the control registers, one for the trim
+  // writes, one for the trim reads and one beside the status read multiplexer
+  // The trim reads have their own copy because synthesis shared the address
+  // compare of reads and writes, and the shared LUT sat at the read tree,
+  // 93 columns from the write strobes.
   // They have no reset: dpd_rst lasts at least two cycles, which clears
   // cfg_valid and then them, and a reset folded into their input would be one
   // LUT shared by the copies.
@@ -62,6 +65,8 @@ module dpd_regs
   logic        trim_valid_replica, trim_write_replica;
   logic [15:0] trim_addr_replica;
   logic [16:0] trim_wdata_replica;
+  logic        trim_read_valid_replica, trim_read_write_replica;
+  logic [15:0] trim_read_addr_replica;
   logic        status_valid_replica, status_write_replica;
   logic [15:0] status_addr_replica;
 
@@ -74,6 +79,9 @@ module dpd_regs
     trim_write_replica    <= cfg_write;
     trim_addr_replica     <= cfg_addr;
     trim_wdata_replica    <= cfg_wdata[16:0];
+    trim_read_valid_replica <= cfg_valid;
+    trim_read_write_replica <= cfg_write;
+    trim_read_addr_replica  <= cfg_addr;
     status_valid_replica  <= cfg_valid;
     status_write_replica  <= cfg_write;
     status_addr_replica   <= cfg_addr;
@@ -267,8 +275,8 @@ module dpd_regs
 
   always_comb
     for (int d = 0; d < DACS; d++)
-      read_trim[d] = trim_valid_replica && !trim_write_replica && trim_addr_replica[15:4] == 12'h001 &&
-                     trim_addr_replica[2:1] == 2'(d);
+      read_trim[d] = trim_read_valid_replica && !trim_read_write_replica && trim_read_addr_replica[15:4] == 12'h001 &&
+                     trim_read_addr_replica[2:1] == 2'(d);
 
   always_comb begin
     case (status_addr_replica[3:0])
@@ -303,8 +311,8 @@ module dpd_regs
   always_ff @(posedge dpd_clk) begin
     status_word <= status_value;
     for (int d = 0; d < DACS; d++)
-      trim_word[d] <= trim_addr_replica[3] ? pending_q[{2'(d), trim_addr_replica[0]}]
-                                           : pending_i[{2'(d), trim_addr_replica[0]}];
+      trim_word[d] <= trim_read_addr_replica[3] ? pending_q[{2'(d), trim_read_addr_replica[0]}]
+                                                : pending_i[{2'(d), trim_read_addr_replica[0]}];
   end
 
   // answer, a cycle after the first level
