@@ -1,23 +1,20 @@
 Floorplan
 =========
 
-The shell sits in fixed regions, five of them next to its pins, and its
-placement is the same in both variants. The link and the clocks are in a strip
-at the top of the left edge, the observation receiver and its captures below
-them on the left edge, the host port in a band along the top edge, and the
-four DAC formatters in two regions on the right edge, each beside the bank of
-its DACs. The observation's source pipeline has a small region beside the
-predistorter. The core (interpolators, the two CFR passes, the predistorter,
-release logic and monitors) is placed by nextpnr in the rest of the device and
-in whatever the shell leaves free inside its regions, with its multipliers
-held to rows and blocks in data order (the interpolators and pass 1 in row
-10, pass 2, the observation receiver and DAC formatters 0 and 1 in row 34, the
-predistorter, the monitors and DAC formatters 2 and 3 in row 58) and the release control
-held in one core region beside the predistorter's inputs. The regions are
-listed in ``flow/regions.tsv`` and applied by the pre-place script
-``flow/floorplan.py``. The shell regions apply in the reference run of variant
-B, whose shell placement both variants then load, and the core region in
-every run.
+The shell's placement is the same in both variants. It is taken from a free
+placement of the whole of variant A, in which the placer put the link and the
+clocks beside the link pins on the left edge, the observation receiver next to
+the ADC pins below them, the host port under the top pins and the DAC
+formatters beside their banks on the right edge. The core (interpolators, the
+two CFR passes, the predistorter, release logic and monitors) is placed by
+nextpnr around it, with its multipliers held to rows and blocks in data order
+(the interpolators and pass 1 in row 10, pass 2, the observation receiver and
+DAC formatters 0 and 1 in row 34, the predistorter, the monitors and DAC
+formatters 2 and 3 in row 58) and the release control held in one core region
+beside the predistorter's inputs. The regions are listed in
+``flow/regions.tsv`` and applied by the pre-place script ``flow/floorplan.py``.
+Its shell rows name the shell's parts and hold them in the shell-only run, and
+the core region applies in every run.
 
 Device
 ------
@@ -45,6 +42,10 @@ on top in columns 38 to 45.
 
 Shell regions
 -------------
+
+The shell regions hold the shell in the shell-only run (``make shell-only``),
+which places the shell netlist alone. The variants take the shell from the
+shell placement below, which does not keep to these regions.
 
 A region holds every cell whose hierarchical name starts with one of its
 prefixes (the longest prefix wins). A flip-flop fed through DI shares its
@@ -125,59 +126,82 @@ Shell placement
 ---------------
 
 Regions alone would let the shell move inside them from one variant to the
-other. The BEL of every shell cell is therefore taken from one reference run
-of the shell alone and kept in ``flow/shell_placement.tsv``, which both
-variants load. The shell cells are the cells of the shell regions and every cell of a
+other. The BEL of every shell cell is therefore kept in
+``flow/shell_placement.tsv``, which both variants load. The shell cells are
+the cells under the shell prefixes of ``flow/regions.tsv`` and every cell of a
 kind that only the shell has: the I/O buffers, the IOLOGIC that holds the
 IDDRX2F, IDDRX1F and ODDRX2F registers, the PLLs, the ECLKSYNCB and CLKDIVF
 cells, the DCCA global buffers and the edge clock buffers.
 
-``make shell-reference`` places and routes the shell netlist with the shell
-regions and exports the placement once the shell passes, because the shell is
-fixed before the core is closed. The netlist is variant B's with every core
-cell of the top removed by ``flow/shell_netlist.py``, so the nets that the
-core drove into the shell are undriven and the shell's paths to and from the
-core are not timed in that run. With the core in the run, the static placer's
-legaliser did not finish within 105 minutes, and the heap placer did not
-finish its first iteration within 70 minutes (run record Routed runs, run
-21). In that run the rows of kind ``beside`` that name only core cells are
-skipped (``SHELL_ONLY=yes``). The export needs the run routed, every shell
-cell placed and every shell cell of the fabric inside its region, every path
-that starts and ends in the shell and every I/O path of the shell within its
-clock, and every crossing of the crossing list that lies within the shell
-within its bound. These are read from the routed report by ``pnrcheck.py
---shell-only``, which fails when the report lacks its detailed net timing.
-The full check of the reference run is shown as well, and a miss of the core
-does not stop the export. The export fails unless it names a cell of every
-kind above.
+The file is the shell of a free placement of the whole of variant A on the
+committed seed. ``make shell-reference`` places variant A's netlist with the
+core regions, the DSP ranges and the beside rows but no shell region
+(``flow/place_only.py``, placement only), exports the shell cells of that
+start placement, and keeps the whole start placement in
+``flow/reference_start.tsv.gz``. Variant A's run on the committed seed binds
+every core cell on its BEL of the kept start before placement, so it routes
+from exactly the placement that the shell came from. Every other run fixes the
+shell and places its core around it. Variant A is the reference because it
+holds more flip-flops (56,321 against 53,578 after packing) and routed from
+its own free placement sooner than B (run record Routed runs, run 29).
 
-The file is generated, and its first line names ``flow/shell_check.py`` and
-the reference run. It is committed and regenerated only by ``make
-shell-reference``. ``make release`` uses the committed file and fails when it
-is absent. The pre-place script ``flow/floorplan.py`` stops any run in which
-a listed cell is not in the netlist or has another type, or a shell cell of
-the netlist is not listed, so a shell netlist that gained or lost cells fails
-every run within minutes of its start.
+The shell was first placed alone in its regions (``make shell-only``, the
+netlist of variant B with every core cell removed by
+``flow/shell_netlist.py``), and both variants placed their core around it.
+Fixing the shell cost the static placer about a tenth of its wirelength even
+where a free run had put the shell itself, and the shell-only placement packed
+its regions without regard to the core, 22 tiles at the median and 103 at the
+90th percentile from where the free placements of the whole design put the
+same cells. No variant run routed with it in runs 22 to 28. Free placements
+of A and B put the shell within 8 to 9 tiles of each other at the median (20
+at the 90th percentile), and two seeds of one variant within 4 (run record
+Routed runs, run 29). The shell placement therefore follows the design, and
+the shell regions are kept for the prefixes that name the shell and for the
+shell-only run, which times the shell's own paths and crossings without the
+core.
 
-The pre-place script sets the BEL of every listed fabric cell. The pins, their
-IOLOGIC and the clock primitives are already placed by the packer, so the
-script lifts all of those that must move before it binds them to their
-reference BELs, since two of them can trade places. A flip-flop that is fed
-through DI shares its slice position with the LUT that drives it, and the
-placer leaves the free cell of such a pair unplaced when the other is fixed,
-which stopped the router in a run of the pin test design. The script therefore
-fixes the partner of every fixed cell beside it, even when the partner is a
-core cell. Before routing, ``flow/shell_kept.py`` stops the run if any listed
-cell is off its reference BEL. ``make shell-check`` compares the shell cells
-of the routed runs of both variants with the file and with each other.
+The start placement is committed with the shell placement, not rebuilt in the
+variant run, because the source revision in the identity register enters the
+netlist as flip-flop constants, which move the placement of a rebuilt start.
+Both files are generated, their first lines name ``flow/shell_check.py`` and
+the run, and they are regenerated only by ``make shell-reference``. ``make
+release`` uses the committed files and fails when they are absent.
 
-These steps were run on the pin test design, with its host, link and ADC logic
-taken as the shell. A run whose placement swaps two DCCAs and moves a LUT and
-flip-flop pair to another slice ends routed with each of them on the given
-BEL. The shell-only reference run routed on seed 1, and its export fixes
-18,453 cells in both variants (run record Routed runs, Shell-only reference
-run, repeated on 9d02b75 for the sampling phase training and on 8d91057 for the
-source pipeline region).
+The pre-place script ``flow/floorplan.py`` stops any run in which a listed
+shell cell is not in the netlist or has another type, or a shell cell of the
+netlist is not listed, so a shell netlist that gained or lost cells fails every
+run within minutes of its start. It sets the BEL of every listed fabric cell.
+The pins, their IOLOGIC and the clock primitives are already placed by the
+packer, so the script lifts all of those that must move before it binds them
+to their reference BELs, since two of them can trade places. A flip-flop that
+is fed through DI shares its slice position with the LUT that drives it, and
+the placer leaves the free cell of such a pair unplaced when the other is
+fixed, so the script fixes the partner of every fixed cell beside it, even when
+the partner is a core cell. Before routing, ``flow/shell_kept.py`` stops the run
+if any listed cell is off its reference BEL. ``make shell-check`` compares the
+shell cells of the routed runs of both variants with the file and with each
+other.
+
+In the run that keeps the start, the script binds the shell and the fixed
+cells first and then each group of core cells on its start BELs, weakly, so
+that the placer's refinement may still move them. A group is a carry chain, a
+flip-flop with the LUT that feeds it through DI, or a distributed RAM with the
+other cells of its write slice, and it moves as a whole. A group whose BELs
+the shell or a fixed cell now holds is shifted to the nearest position where
+every BEL is free, legal and inside its region or DSP range, or else lifts the
+weakly bound groups in its way at the nearest usable position, which are then
+shifted in turn. The static placer takes every bound cell as placed and its
+refinement starts from there. A start list that lacks a cell of the netlist,
+gives it another type or no BEL stops the run.
+
+nextpnr's packer pairs the first flip-flop with a constant D in its own cell
+order with the constant LUT, in one slice, and feeds every other such
+flip-flop through M. Which flip-flop comes first depends on the whole
+netlist, and in variant B it was a shell flip-flop (``link.receiver.whole``)
+whose LUT position the shell of variant A gives to another shell cell. The
+netlist that nextpnr reads (``pnr.json``, written by ``flow/pnr_netlist.py``)
+therefore takes every constant flip-flop input through M, as the packer does
+for all but one of them.
 
 The shell netlist is the same in both variants because it is synthesized once
 as its own netlist (see the Implementation flow). When the whole design was

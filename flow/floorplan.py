@@ -488,6 +488,14 @@ if core_placement:
 
     start = read_placement(core_placement, need_routed=False)
 
+    # the start must be the placement that the shell placement came from
+    if shell_placement:
+        differ = sorted(name for name, (_, bel) in reference.items()
+                        if name in start and start[name][1] != bel)
+        if differ:
+            raise SystemExit(f"floorplan: {len(differ)} shell cells of {core_placement} are not on their BEL of "
+                             f"{shell_placement}, first: " + ", ".join(differ[:5]))
+
     # cells fixed by attribute are bound first, so that the core is checked against them
     for item in ctx.cells:
         cell = item.second
@@ -568,6 +576,14 @@ if core_placement:
                 bels = None
                 break
             bels.append(entry[1])
+        if bels is not None:
+            where = dict(zip(group, bels))
+            for name in group:
+                lut = di_lut(ctx.cells[name]) if str(ctx.cells[name].type) == "TRELLIS_FF" else None
+                if lut is not None and str(lut.name) in where and \
+                        where[str(lut.name)] != where[name].replace(".FF", ".K"):
+                    bels = None
+                    break
         if bels is None:
             missing.append(names[group[0]])
         elif try_bind(group, bels):
@@ -577,7 +593,7 @@ if core_placement:
 
     if missing:
         raise SystemExit(f"floorplan: {len(missing)} cell groups have no BEL of their type in {core_placement}, "
-                         f"first: " + ", ".join(missing[:5]))
+                         f"or a flip-flop apart from the LUT that feeds it, first: " + ", ".join(missing[:5]))
 
     def rings(limit):
         for radius in range(1, limit + 1):

@@ -16,7 +16,11 @@ with open(args.netlist) as handle:
 # order with the constant LUT, in one slice, and feeds every other one through
 # M. Which flip-flop comes first depends on the whole netlist, so a shell
 # flip-flop was paired in one variant and not in the other, and the pair did
-# not fit the shell placement of the other variant. Every constant now goes to M.
+# not fit the shell placement of the other variant. Every flip-flop whose DI
+# is a literal constant in its module now takes it through M. A constant that
+# reaches DI through a module port is seen only after flattening, and those
+# flip-flops (core ones only, in the observation's configuration pipe) are
+# still left to the packer.
 moved = 0
 for module in design["modules"].values():
     for cell in module["cells"].values():

@@ -70,9 +70,9 @@ $(FLOW)/a/synth.json $(FLOW)/b/synth.json: $(FLOW)/%/synth.json: $(FLOW)/%/synth
 synth-a: $(FLOW)/a/synth.json
 synth-b: $(FLOW)/b/synth.json
 
-# ci packing: the netlist packed for the device with both constraint files,
-# then every utilisation line of the log checked
-pack-check-a pack-check-b: pack-check-%: $(FLOW)/%/synth.json
+# ci packing: the netlist that nextpnr reads packed for the device with both
+# constraint files, then every utilisation line of the log checked
+pack-check-a pack-check-b: pack-check-%: $(FLOW)/%/pnr.json
 	@rm -rf $(FLOW)/$*/pack && mkdir -p $(FLOW)/$*/pack
 	timeout 600 nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf $(PIN_LPF) --lpf $(CLOCK_LPF) --pack-only \
 	  -l $(FLOW)/$*/pack/pack.log -q > $(FLOW)/$*/pack/nextpnr.out 2>&1; \
@@ -174,7 +174,7 @@ $(FLOW)/a/pnr.json $(FLOW)/b/pnr.json: $(FLOW)/%/pnr.json: $(FLOW)/%/synth.json 
 # shell. Variant A is the reference because it has more cells and less room
 # than B.
 REFERENCE_VARIANT := a
-REFERENCE_SEED := $(SEED)
+REFERENCE_SEED := 1
 # The start placement is committed with the shell placement, because the
 # source revision in the identity register changes constants of the netlist,
 # and with them the placement that a rebuilt start would give.

@@ -1005,7 +1005,8 @@ def test_core_start(pintest, work):
     def rejected(name, listed, groups=1):
         path = list_file(f"case_design.{name.replace(' ', '_')}", small_start["header"], listed)
         outcome = nextpnr(f"case_design_{name.replace(' ', '_')}", "case design", "floorplan", CORE_PLACEMENT=path)
-        message = re.search(r"floorplan: (\d+) cell groups have no BEL of their type in (\S+), first: ",
+        message = re.search(r"floorplan: (\d+) cell groups have no BEL of their type in (\S+), or a flip-flop "
+                            r"apart from the LUT that feeds it, first: ",
                             outcome["text"])
         problems = [] if outcome["status"] != 0 else ["exit 0"]
         if message is None or message.group(2) != path or groups is not None and int(message.group(1)) != groups:

@@ -1295,3 +1295,96 @@ shell fixed from its file, `--placer heap`). It placed in about 12 minutes
 with a final wirelength of 779,904 against 608,035 for the static placer on
 the same shell placement, and router2 had 32,236 overused wires at iteration
 9, about twice the static runs, so it was stopped.
+
+## Run 29: the shell taken from a free placement of the whole design
+
+Tree of 422bbc7 (the RTL of 0b040c1). Runs 22 to 28 had shown that placing
+the core around a fixed shell cost the static placer about a tenth of its
+wirelength, and that the shell-only placement stood far from where the placer
+put the same cells with the core. Both variants were placed freely on seeds 1
+and 2, placement only (`flow/place_only.py`). Their shells lay close together,
+in Manhattan tiles per shell cell:
+
+| Placements compared | Median | 90th percentile |
+|---|---|---|
+| A seed 1, B seed 1 | 8 | 20 |
+| A seed 1, B seed 2 | 7 | 20 |
+| A seed 1, A seed 2 | 6 | 15 |
+| B seed 1, B seed 2 | 4 | 13 |
+| A seed 1, shell-only reference of 8d91057 | 22 | 103 |
+
+The shell of each free placement was then exported as a shell placement and
+runs were made from it in three ways: the core bound where its own free
+placement had put it (the placement the shell came from, or another seed's
+with the groups that the shell displaced shifted), or the core placed by the
+static placer around the fixed shell as before. Placer wirelength after the
+refinement, and router2's overused wires at equal iterations:
+
+| Run | Shell from | Core | Wirelength | 20 | 60 | 100 | Least (iteration) |
+|---|---|---|---|---|---|---|---|
+| A s1 | A s1 | its own start | 521,427 | 4,839 | 1,573 | 950 | routed (515) |
+| B s1 | B s1 | its own start | 511,849 | 6,575 | 3,067 | 2,344 | 1,887 (140), stopped |
+| B s1 | A s1 | static placer | 559,475 | 6,806 | | | |
+| B s2 | A s1 | static placer | 561,893 | 7,766 | | | |
+| A s2 | A s1 | static placer | 582,843 | | | | |
+| B s1 | A s1 | its own start, 8,662 cells shifted | 629,075 | | | | stopped in the refinement |
+| B s2 | A s1 | its own start, 8,829 cells shifted | 626,419 | | | | stopped in the refinement |
+| A s2 | A s1 | its own start, 10,072 cells shifted | 635,816 | | | | |
+| A s1 | B s1 | its own start, 7,810 cells shifted | 621,072 | 7,791 | | | stopped |
+
+Variant A on seed 1, with the shell and the core where its own free placement
+put them, routed at router2 iteration 515 after 29 minutes of routing, the
+first routed run of the head. Its clocks:
+
+| Clock | Target MHz | Achieved MHz | Result |
+|---|---|---|---|
+| link_clk | 122.88 | 160.23 | pass |
+| adc_clk | 122.88 | 152.30 | pass |
+| dpd_clk | 122.88 | 101.09 | fail |
+| loop_clk | 92.16 | 102.66 | pass |
+| host_clk | 61.44 | 91.38 | pass |
+| marker_clk | 122.88 | 315.06 | pass |
+| left_release_clk | 122.88 | 122.82 | fail (half cycle) |
+
+Every crossing of `flow/crossings.tsv` met its bound (the lock into dpd_clk
+1.20 ns and the marker 0.97 ns against 2.03 ns, the CLKDIVF releases 0.81 ns),
+no hold time was violated, and the SPI port paths met their budget. loop_clk,
+which missed in run 21 (91.04 MHz), met with 10 % to spare. The dpd_clk path
+crossed the device once, from the trim read decode to the trim write strobes:
+
+```
+clk-to-q  0.40  0.40 Source dpd.registers.trim_addr_replica_TRELLIS_FF_Q_3.Q
+routing   0.71  1.11 Net dpd.registers.trim_addr_replica[5] (23,87) -> (23,87)
+routing   5.66  7.58 Net dpd.registers.read_trim_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D[2] (23,87) -> (116,45)
+setup     0.00  9.89 Source dpd.registers.write_trim_q_TRELLIS_FF_Q_6.DI
+1.29 ns logic, 8.60 ns routing
+```
+
+Synthesis had shared the compare of the trim address between the read
+decode, at the read tree in the lower left, and the write strobes beside the
+pending trims on the right. Arrival times summed from the routed net delays
+(0.18 ns a LUT, 0.40 ns clock to output) put 22 dpd_clk endpoints over the
+period: 16 trim write strobes, 4 trim read flags, one monitor answer word
+select (`monitors.power_read` to `g_half[1].word_replica`) and one far-side
+request register of the dpd_clk host bridge. The left release synchronizer
+(`hold_sync`) reached its release flop (`hold_state`, on the falling edge) in
+4.07 ns against half a period of 4.07 ns, placed 3.68 ns of route away.
+
+Variant B with its own shell fell more slowly than A (2,344 overused wires at
+iteration 100 against 950) and was stopped. Bound from its own start around
+A's shell, B lost a fifth of its wirelength to the 8,662 shifted cells and
+the refinement ran for more than 40 minutes, while the static placer around
+A's fixed shell came within 10 % of the free wirelength and routed as B's own
+placement did at iteration 20. Router2's bounding box margin widened from 3 to
+8 tiles (`router2/bbMargin` in the netlist's settings) made B's iterations
+faster but its overuse no lower (2,474 at iteration 100), so it was not kept.
+The first free shell of B had paired the constant LUT with the shell
+flip-flop `link.receiver.whole`, which A's shell placement could not hold, and
+the run stopped in the pre-place step.
+
+Fixes that followed (c926a88): the shell placement is the shell of variant
+A's free start placement on the committed seed, whose run keeps that whole
+placement and every other run places its core around the fixed shell; the
+constant flip-flop inputs go through M in the netlist that nextpnr reads; the
+trim reads have their own request copy; the release synchronizers are fixed
+beside their release flops.
