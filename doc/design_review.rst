@@ -886,3 +886,232 @@ settle R23-2 (R27-1), which stays open.
        region, with its row, and the two sentences reworded.
      - Floorplan chapter.
      - fixed
+
+Shell from the free start placement of variant A
+------------------------------------------------
+
+The partition of 9ca5dc1 to c926a88 was worked with the free start placements
+of both variants on seeds 1 and 2, the routed run of variant A seed 1 from its
+own start with its own shell, the runs of variant B on seeds 1 and 2 and of
+variant A on seed 2 with that shell fixed and the core placed by the static
+placer, and the runs of variant B with that shell fixed and the core bound from
+its own free start. The starts were placed from netlists without the constant
+move and without the trim read copy. The regions were read with the functions
+of ``flow/shell_check.py``. A small design with a shell module whose output
+holds two constant bits, a flip-flop with a constant D and a counter was
+synthesized the way the flow stitches the shell, then placed and routed with
+and without ``flow/pnr_netlist.py``, from its own start, from the start of the
+other netlist, and with one register added. The register block of 422bbc7 and
+that of c926a88 were simulated side by side in Verilator, a flip-flop was
+simulated with the installed cell model in Icarus, and the flow self-test was
+run on c926a88 (210 passed, none failed).
+
+Several cases hold. The trim read answer keeps its cycle and value. Over
+400,000 cycles of random requests, writes, frame starts and resets, with 25,316
+trim reads, both register blocks gave the same ``cfg_ready``, ``cfg_rdata`` and
+trims in every cycle, and the new copies survive synthesis because their names
+contain ``replica``. A flip-flop that takes its constant through M is the same
+in the bitstream. The small design gave ``REG0.SD 1`` with DI from a LUT of
+INIT 0000 before the move and ``REG1.SD 0`` with M routed after it, with
+REGSET SET, GSR DISABLED, LSRMODE LSR and CEMUX 1 in both, and every flip-flop
+of variant A has GSR disabled. The source revision reaches only 51 LUT inputs
+inside ``host_port``, which is a black box when the core is synthesized, so no
+core cell name depends on it and a committed start stays valid from one
+revision to the next. Placed around the shell of A, variant B kept all 18,453
+shell cells on their BELs on both seeds with 32 DI partners beside them. The
+multiplier ranges came out the same in both variants (row 10 loop_clk columns 4
+to 119, row 34 adc_clk 4 to 27, loop_clk 31 to 101 and dpd_clk 105 to 119, row
+58 dpd_clk 4 to 119), and no DSP block held two clocks. The free start of A put
+``dpd.dac[3].formatter.multiply_k1`` in column 74 of row 58, 30 columns from its
+DAC region, where its operands arrive at 4.03 ns and its product at 4.33 ns
+against 8.14 ns (2.2 to 2.5 ns for the multipliers in the DAC columns). The
+free shells of A and B lie a median of 7 to 8 tiles apart (90th percentile 20
+tiles), against 6 and 4 tiles between the two seeds of one variant. The static
+placer gave the same placement of the pin test twice and with two threads, and
+a full-size placement was not repeated. The beside rows put the release
+synchronizers (clock not inverted) and the release flops (clock inverted) in
+separate tiles near the dividers, but only in a start placement, because the
+committed shell placement holds these cells. Around the shell of A, variant B
+reached a wirelength of 559,475 (seed 1) and 561,893 (seed 2) after refinement
+against 511,849 with its own shell, and A seed 2 reached 582,843 against
+521,427 for A seed 1 from its own start. Those runs were still routing, with
+4,678 and 5,459 overused wires at iteration 40 and 7,693 at iteration 16, so it
+is not shown that three fixed-shell runs pass, as the seed rule needs beside A
+seed 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - R29-1
+     - The start run that gives the shell applies no shell row
+       (``SHELL_REGIONS`` is unset), so the shell is placed anywhere. In the
+       seed 1 start of A, 11,130 of 18,317 shell fabric cells lie outside
+       their regions, a median of 25 and up to 107 tiles away. These include
+       all 4,179 host cells (median tile X11/Y57, where the region is rows 2
+       to 9), all 1,542 source pipeline cells, and link reader LUTs and
+       flip-flops in columns 120 to 122 of rows 3 and 4, inside the upper DAC
+       region. In the routed run of that shell the worst loop_clk path
+       (9.74 ns) runs from ``link.reader.current`` on X11/Y4 to
+       ``link.reader.word`` on X122/Y3. No check fails, because only ``make
+       shell-only`` reads the rectangles of the shell rows, while
+       ``flow/regions.tsv`` and the Floorplan chapter still give them as the
+       shell's regions.
+     - high
+     - The start run applies the shell rows, so that the shell is placed
+       with the core but inside its rectangles, and the export fails on a
+       shell cell outside its region, as ``pnrcheck.py --shell-only`` does.
+       The legaliser stall of run 21 with the core and the shell regions must
+       then be shown gone with the region union of b6301ce, or the shell rows
+       are redrawn around a free placement and applied from then on.
+     - Flow self-test case of a start with a shell cell moved out of its
+       region, which the export must refuse. Shell cells outside their
+       regions in the next reference start.
+     - open
+   * - R29-2
+     - ``make shell-reference`` exports the shell of an unrouted start, so no
+       shell path, crossing, I/O path or hold time is judged before the shell
+       is frozen, as the shell-only judgement did. The shell of the seed 1
+       start of A, fixed and routed, missed ``clocks.left_release_clk``
+       (122.82 MHz against 122.90 MHz) because ``hold_sync`` was placed on
+       X43/Y7, 3.68 ns of routing from ``hold_state`` on X2/Y45, both shell
+       cells. Under this flow that shell would be committed, and every run of
+       both variants would carry the miss and show it only after routing. The
+       beside rows of c926a88 cover this one path.
+     - high
+     - The reference is the routed run of A on the committed seed from its
+       start. The shell placement and the start are written only when
+       ``pnrcheck.py --shell-only`` passes on that run (shell paths,
+       crossings within the shell, hold, every shell cell in its region).
+     - ``make shell-reference`` on the next head and its shell judgement.
+     - open
+   * - R29-3
+     - c926a88 commits neither ``flow/reference_start.tsv.gz`` nor a shell
+       placement of the new method (``flow/shell_placement.tsv`` still names
+       the shell-only reference run of B). With the shell placement present,
+       A seed 1 needs the start, and ``make -n build/flow/a/seed1/status``
+       stops with ``No rule to make target 'flow/reference_start.tsv.gz'``,
+       so ``make release``, ``pnr-a``, ``implement-a``, ``pack-a`` and
+       ``shell-check`` stop before any run. Nothing checks that the shell
+       part of a start equals the shell placement. The seed 1 start of A run
+       with the shell of the free start of B was accepted without a message,
+       with 7,810 core cells shifted and 181 groups left to the placer.
+     - high
+     - Both files are written by one ``make shell-reference`` and committed
+       together, after R29-1 and R29-2. The start's header names the digest
+       of the shell placement that it goes with, and the floorplan stops the
+       run of A on the committed seed on any other digest. The rule that
+       needs a missing start says which target writes it.
+     - Flow self-test case of a start whose shell differs from the shell
+       placement. ``make release`` from a clean checkout.
+     - open
+   * - R29-4
+     - A start binds only the netlist that it was placed from, and a cell of
+       the run that it lacks stops the run. The small design with one
+       register added stopped in the floorplan (``2 cell groups have no BEL
+       of their type``), and c926a88 itself adds the 18 ``trim_read_*``
+       request copies, which no start of the head contains. The only target
+       that writes a start is ``make shell-reference``, and it rewrites the
+       shell placement from the new free placement as well. After every
+       change of the core, the run of A on the committed seed therefore
+       either stops or moves the shell, and the second pulse set, which must
+       close with the shell untouched, cannot use this flow for A.
+     - high
+     - Once the shell is released, A's start is placed with the committed
+       shell fixed (a start run with the shell placement and no export), or
+       A's committed seed is placed like every other run. ``make
+       shell-reference`` refuses to overwrite a released shell placement.
+     - A run of A on the committed seed after a change of the core, with the
+       shell kept. Flow self-test case of a start placed around a fixed
+       shell.
+     - open
+   * - R29-5
+     - The floorplan accepts a start of another netlist whose cells have the
+       same names, and binds a packer pair apart. The runs of B on seeds 1
+       and 2 from starts placed before the constant move, with netlists after
+       it, were accepted (91,275 cells kept and 2 shifted, 81,509 kept and
+       8,829 shifted). In the start, ``$PACKER_GND`` held
+       ``monitors.window_last``, whose constant then went through M. In the
+       run the packer paired it with
+       ``capture_cfg_pipe.rdata_replica_TRELLIS_FF_Q_29`` (R29-6), which
+       stayed on its start BEL 89 columns away, and router2 stopped with
+       ``Failed to route arc 1296.0 of net '$PACKER_GND_NET', from
+       X107/Y83/F0_SLICE to X18/Y78/DI7_SLICE``. The committed start meets
+       this whenever ``pnr.json`` changes without renaming cells, for example
+       with the fix of R29-6. In the small design the placer brought the pair
+       together again and the run routed, so the outcome depends on the
+       design.
+     - medium
+     - The start's header carries the digest of the netlist it was placed
+       from, and the floorplan stops on any other. A group takes in the
+       packer cluster of each of its cells, so that a cluster child is bound
+       at its root's BEL plus its offset, or the whole group is left to the
+       placer.
+     - Flow self-test case of a start placed before the constant move and
+       bound to the netlist after it.
+     - open
+   * - R29-6
+     - ``flow/pnr_netlist.py`` moves only literal constants. ``obs_unit``
+       drives ``dpd_cfg_rdata[29:16]`` with 0 inside the shell netlist, so
+       the 14 core flip-flops ``capture_cfg_pipe.rdata_replica_*`` that take
+       those bits have a constant DI only once nextpnr flattens the
+       hierarchy. The move takes 50 (A) and 51 (B) flip-flops to M and leaves
+       these 14, and the packer pairs the first of them with the constant LUT
+       (B seed 1 around the shell of A: ``..._Q_29`` on X25/Y78/SLICEA.FF0
+       beside ``$PACKER_GND`` on K0). In the small design a constant bit of
+       the shell module's output kept its flip-flop paired after the move.
+       The script's comment says that every constant goes to M. Only core
+       flip-flops are paired today, so the shell is not affected.
+     - low
+     - Constant bits are followed through module ports, or the netlist is
+       flattened before the move, and the script fails when a flip-flop with
+       a constant DI is left.
+     - Flow self-test with the small design (a constant on the output of a
+       shell module).
+     - open
+   * - R29-7
+     - No test reads the netlist that nextpnr reads. The gate smoke test
+       simulates a netlist of its own synthesis, and ``pack-check`` packs
+       ``synth.json``. The installed TRELLIS_FF model ignores M unless
+       LSRMODE is PRLD, so ``pnr.json`` cannot be simulated as written. A
+       flip-flop with asynchronous set and a constant 0 gave 0 after the
+       reset through DI and z through M. A fault of the move, such as a DI
+       that is not constant taken to M, would reach the bitstream unseen.
+     - low
+     - The script checks its own output (only constant DI moved, every
+       parameter and other connection unchanged) and fails otherwise, and the
+       self-test plants a wrong move. ``pack-check`` packs ``pnr.json``.
+     - Flow self-test case of a wrong move.
+     - open
+   * - R29-8
+     - ``REFERENCE_SEED`` follows ``SEED``. With ``SEED=2``, A seed 2 binds
+       from the committed start of seed 1, A seed 1 becomes a fixed-shell
+       run, and ``make shell-reference`` rewrites the shell from a seed 2
+       start (``make -n``).
+     - low
+     - ``REFERENCE_SEED`` is set to the committed seed, and the floorplan
+       compares the seed in the start's header with the seed of the run.
+     - ``make -n`` with ``SEED=2``.
+     - open
+   * - R29-9
+     - The documents still describe the shell-only reference. The header of
+       ``flow/regions.tsv`` says that the shell rows apply in the reference
+       run, and the Floorplan chapter (Shell placement) and the flow notes
+       say that the export needs a routed run with every shell cell in its
+       region and the shell's paths met. ``mk/flow.mk`` says that A seed 1
+       routes from the placement that the shell came from, but the
+       refinement left 40,873 of 93,933 core cells (44 %) on other BELs, a
+       median of 1 and up to 30 tiles away. README known issue 24 lists three
+       core start cases that now pass.
+     - low
+     - The Floorplan chapter, the flow notes, the table header, the
+       ``mk/flow.mk`` comment and the README are rewritten for the method
+       kept after R29-1 to R29-4.
+     - Floorplan chapter.
+     - open
