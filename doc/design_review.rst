@@ -973,7 +973,11 @@ seed 1.
      - Flow self-test case of a start with a shell cell moved out of its
        region, which the export must refuse. Shell cells outside their
        regions in the next reference start.
-     - open
+     - accepted: the requirements ask that the shell keep its regions and
+       placement in both variants, which one placement for both gives. The
+       rectangles were the plan's, and the free placements put the shell
+       elsewhere (Floorplan, Shell placement). The chapter and the table
+       header say that the shell rows hold only in the shell-only run.
    * - R29-2
      - ``make shell-reference`` exports the shell of an unrouted start, so no
        shell path, crossing, I/O path or hold time is judged before the shell
@@ -990,7 +994,9 @@ seed 1.
        ``pnrcheck.py --shell-only`` passes on that run (shell paths,
        crossings within the shell, hold, every shell cell in its region).
      - ``make shell-reference`` on the next head and its shell judgement.
-     - open
+     - open: the routed run of A on seed 1 is the shell's
+       judgement (every clock, crossing and hold time of the shell in its full
+       check), but the export is not gated on it
    * - R29-3
      - c926a88 commits neither ``flow/reference_start.tsv.gz`` nor a shell
        placement of the new method (``flow/shell_placement.tsv`` still names
@@ -1010,7 +1016,9 @@ seed 1.
        needs a missing start says which target writes it.
      - Flow self-test case of a start whose shell differs from the shell
        placement. ``make release`` from a clean checkout.
-     - open
+     - fixed in 3647621: both files committed from the start of c926a88,
+       and the floorplan stops when a shell cell of the start is not on its
+       shell placement BEL
    * - R29-4
      - A start binds only the netlist that it was placed from, and a cell of
        the run that it lacks stops the run. The small design with one
@@ -1030,7 +1038,8 @@ seed 1.
      - A run of A on the committed seed after a change of the core, with the
        shell kept. Flow self-test case of a start placed around a fixed
        shell.
-     - open
+     - open: the procedure for a core change with the shell
+       kept is the fixed-shell placement of every other run
    * - R29-5
      - The floorplan accepts a start of another netlist whose cells have the
        same names, and binds a packer pair apart. The runs of B on seeds 1
@@ -1055,7 +1064,9 @@ seed 1.
        placer.
      - Flow self-test case of a start placed before the constant move and
        bound to the netlist after it.
-     - open
+     - partly fixed in 3647621: a start that puts a flip-flop apart from
+       the LUT that feeds it through DI stops the run. Other packer clusters
+       are not compared.
    * - R29-6
      - ``flow/pnr_netlist.py`` moves only literal constants. ``obs_unit``
        drives ``dpd_cfg_rdata[29:16]`` with 0 inside the shell netlist, so
@@ -1088,7 +1099,8 @@ seed 1.
        parameter and other connection unchanged) and fails otherwise, and the
        self-test plants a wrong move. ``pack-check`` packs ``pnr.json``.
      - Flow self-test case of a wrong move.
-     - open
+     - partly fixed in 3647621: pack-check packs pnr.json. The move does
+       not check its own output.
    * - R29-8
      - ``REFERENCE_SEED`` follows ``SEED``. With ``SEED=2``, A seed 2 binds
        from the committed start of seed 1, A seed 1 becomes a fixed-shell
@@ -1098,7 +1110,7 @@ seed 1.
      - ``REFERENCE_SEED`` is set to the committed seed, and the floorplan
        compares the seed in the start's header with the seed of the run.
      - ``make -n`` with ``SEED=2``.
-     - open
+     - fixed in 3647621: the reference seed is 1 whatever SEED is
    * - R29-9
      - The documents still describe the shell-only reference. The header of
        ``flow/regions.tsv`` says that the shell rows apply in the reference
@@ -1114,4 +1126,5 @@ seed 1.
        ``mk/flow.mk`` comment and the README are rewritten for the method
        kept after R29-1 to R29-4.
      - Floorplan chapter.
-     - open
+     - partly fixed: Floorplan chapter, table header and the
+       flow comment rewritten

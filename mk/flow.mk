@@ -168,11 +168,12 @@ $(FLOW)/a/pnr.json $(FLOW)/b/pnr.json: $(FLOW)/%/pnr.json: $(FLOW)/%/synth.json 
 	$(PYTHON) flow/pnr_netlist.py $< --output $@
 
 # The shell placement is the shell of the start placement of variant A on
-# the committed seed, in which the shell was placed freely with the core. That
-# run keeps its whole start placement, so it is the placement that the
-# exported shell came from. Every other run places its core around the fixed
-# shell. Variant A is the reference because it has more cells and less room
-# than B.
+# seed 1, in which the shell was placed freely with the core. That run binds
+# its core where the start put it and the placer's refinement goes on from
+# there, so it starts from the placement that the exported shell came from.
+# Every other run places its core around the fixed shell. Variant A is the
+# reference because it holds more flip-flops than B and routed from its own
+# free placement sooner (run record Routed runs, run 29).
 REFERENCE_VARIANT := a
 REFERENCE_SEED := 1
 # The start placement is committed with the shell placement, because the
