@@ -485,3 +485,61 @@ rate normal variant B: 135573 ticks compared in 4413.184 us, 30.7200 MS/s per st
 The observation unit's source pipeline was moved into a module of its own
 after this run (0b040c1). `make sim-ci` passed on that tree inside `make ci`
 (38 runs, 1,535 checks), and `make sim-full` was not repeated on it.
+
+## Netlist, four-state and coverage runs after the source pipeline module
+
+The RTL of 0b040c1, in which the observation unit's source pipeline is a
+module of its own (`rtl/obs/obs_pick.sv`), was run on the tree of 422bbc7,
+whose `rtl/` is the same. `make cov` and `make sim-4state` ran side by side
+from an empty build folder, and `make sim-gate` started when the four-state
+run ended, with one Verilator job (`SIM_JOBS=1`) to keep the three targets
+on three cores beside place and route runs. Each target passed on its first
+run, and no coverage exclusion had to be moved.
+
+```
+variant A line coverage 97.3% (3613 of 3712 lines, 41 excluded; 96.3% of all 3753), target 90% met
+variant B line coverage 97.5% (3627 of 3721 lines, 28 excluded; 96.7% of all 3749), target 90% met
+four_state_tb variant A: 9 passed, 0 failed
+four_state_tb variant B: 9 passed, 0 failed
+gate: latency 5806.695 ns, largest step with enables up 9638
+seginus_tb gate variant A: 20 passed, 0 failed
+gate: latency 4732.476 ns, largest step with enables up 20165
+seginus_tb gate variant B: 20 passed, 0 failed
+```
+
+| Run | Variant A | Variant B |
+|---|---|---|
+| `make sim-4state` | `four_state_tb variant A: 9 passed, 0 failed` | `four_state_tb variant B: 9 passed, 0 failed` |
+| `make sim-gate` | `seginus_tb gate variant A: 20 passed, 0 failed` | `seginus_tb gate variant B: 20 passed, 0 failed` |
+| ticks compared, all exact | 7,477 | 7,510 |
+| latency at the pins, netlist | 5,806.695 ns | 4,732.476 ns |
+| latency, RTL cases of the coverage build | 5,802.626 ns | 4,728.407 ns |
+| `make cov` | 97.3 % (3,613 of 3,712 lines, 41 excluded) | 97.5 % (3,627 of 3,721 lines, 28 excluded) |
+| the same with no exclusion | 96.3 % of 3,753 | 96.7 % of 3,749 |
+| `obs_pick` | 100 % (104 of 104) | 100 % (104 of 104) |
+| `obs_unit` | 94.4 % (187 of 198) | 97.0 % (192 of 198) |
+
+The run of 9d02b75 (Netlist, four-state and coverage runs after the fan-out
+copies and the link training) gave the same figures in every row it has. The
+pipeline moved into `obs_pick` line for line, so the same lines are counted
+in another module, and every one of them is hit in both variants. All 38
+coverage runs ended cleanly with no listed miss.
+
+The netlists are still one dac_eclk cycle (4.07 ns) above the RTL figure.
+Both read MARKER_PHASE 1 with the guard band flag clear (DPD_STATUS 0x15),
+where the first netlist runs of both variants read 3 with the flag set
+(Netlist and four-state runs). The marker phase of the RTL without probes
+was not read on this tree. The netlists also report revision 0 with state 2
+in the identity registers, because the netlist synthesis sets only VARIANT.
+
+| Step | Variant A | Variant B |
+|---|---|---|
+| four-state netlist, Icarus build and run | 335 s | 287 s |
+| netlist synthesis | 236 s | 231 s |
+| netlist testbench build (Verilator, -O0, one job) | 637 s | 627 s |
+| netlist run | 372 s | 330 s |
+| coverage testbench build | 245 s | 244 s |
+
+`make sim-4state` took 605 s, `make sim-gate` 2,435 s and `make cov` 844 s,
+of which 367 s were the 38 runs, two at a time. `make sim-full` was not
+repeated on this tree.
