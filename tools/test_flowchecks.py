@@ -2,6 +2,8 @@
 """Each flow check must pass on good input and fail on a doctored one."""
 
 import argparse
+import copy
+import gzip
 import json
 import os
 import re
@@ -771,7 +773,7 @@ CORE_START_LINE = re.compile(r"^floorplan: core start from \S+: (\d+) cells kept
 
 def test_core_start(pintest, work):
     """Start placements from flow/place_only.py, bound again by the floorplan, kept, shifted around a shell
-    placement, and rejected when they do not fit the netlist."""
+    placement, kept as a gzip copy, and rejected when they do not fit the netlist or the shell placement."""
     folder = os.path.join(work, "core_start")
     os.makedirs(folder, exist_ok=True)
     stage_script = os.path.join(folder, "floorplan_stage.py")
@@ -918,6 +920,14 @@ def test_core_start(pintest, work):
     displaced = sorted(name for name, (_, bel) in start["cells"].items() if name not in shell and bel in taken)
     shell_path = list_file("pin_test.moved_shell", "# shell tiles moved onto core tiles", moved_shell)
 
+    # The floorplan stops a start that lists a shell cell off its shell
+    # placement BEL, so the moved shell cells are left out of the start list.
+    # They are fixed by the shell placement, and the core groups in their way
+    # still have to be shifted.
+    pin_start = list_file("pin_test.start_without_moved_shell", start["header"],
+                          {name: value for name, value in start["cells"].items()
+                           if moved_shell.get(name, value) == value})
+
     def around_shell(outcome, stage):
         problems = finished(outcome, stage) + counted(outcome, left=0)
         off = sorted(name for name, value in moved_shell.items() if outcome["cells"].get(name) != value)
@@ -929,7 +939,7 @@ def test_core_start(pintest, work):
         return problems
 
     bound = nextpnr("pin_test_shifted", "pin test", "floorplan", SHELL_PLACEMENT=shell_path,
-                    CORE_PLACEMENT=start["path"])
+                    CORE_PLACEMENT=pin_start)
     problems = around_shell(bound, "floorplan")
 
     # a group moves by whole tiles, and nothing outside the two tiles moves
@@ -950,7 +960,7 @@ def test_core_start(pintest, work):
           f"{bound['counts'][1] if bound['counts'] else '?'} shifted)")
 
     whole = nextpnr("pin_test_shifted_routed", "pin test", "routed", SHELL_PLACEMENT=shell_path,
-                    CORE_PLACEMENT=start["path"])
+                    CORE_PLACEMENT=pin_start)
     problems = around_shell(whole, "routed")
     if f"shell kept: {len(moved_shell)} of {len(moved_shell)} shell cells" not in whole["text"]:
         problems.append("no 'shell kept' line for every shell cell")
@@ -973,8 +983,10 @@ def test_core_start(pintest, work):
     if ram_lut is not None:
         small_shell["$PACKER_VCC"] = ("TRELLIS_COMB", ram_lut)
     small_shell_path = list_file("case_design.shell", "# case design shell", small_shell)
+    small_trimmed = list_file("case_design.start_without_moved_shell", small_start["header"],
+                              {name: value for name, value in cells.items() if small_shell.get(name, value) == value})
     bound = nextpnr("case_design_shifted", "case design", "floorplan", SHELL_PLACEMENT=small_shell_path,
-                    CORE_PLACEMENT=small_start["path"])
+                    CORE_PLACEMENT=small_trimmed)
     problems = finished(bound, "floorplan") + counted(bound, shifted=len(chain) + len(memory))
     if feed_in is None or ram_lut is None or len(chain) != 35 or len(memory) != 11:
         problems.append(f"case setup: carry group of {len(chain)} cells, RAM group of {len(memory)}")
@@ -995,23 +1007,25 @@ def test_core_start(pintest, work):
     judge("case design carry chain and RAM shifted whole", problems)
 
     whole = nextpnr("case_design_shifted_routed", "case design", "routed", SHELL_PLACEMENT=small_shell_path,
-                    CORE_PLACEMENT=small_start["path"])
+                    CORE_PLACEMENT=small_trimmed)
     problems = finished(whole, "routed") + counted(whole, shifted=None)
     if f"shell kept: {len(small_shell)} of {len(small_shell)} shell cells" not in whole["text"]:
         problems.append("no 'shell kept' line for every shell cell")
     judge("case design routed around its shell", problems)
 
     # lists that do not fit the netlist
-    def rejected(name, listed, groups=1):
+    def rejected(name, listed, groups=1, first=None):
         path = list_file(f"case_design.{name.replace(' ', '_')}", small_start["header"], listed)
         outcome = nextpnr(f"case_design_{name.replace(' ', '_')}", "case design", "floorplan", CORE_PLACEMENT=path)
         message = re.search(r"floorplan: (\d+) cell groups have no BEL of their type in (\S+), or a flip-flop "
-                            r"apart from the LUT that feeds it, first: ",
-                            outcome["text"])
+                            r"apart from the LUT that feeds it, first: (.*)$",
+                            outcome["text"], re.M)
         problems = [] if outcome["status"] != 0 else ["exit 0"]
         if message is None or message.group(2) != path or groups is not None and int(message.group(1)) != groups:
             problems.append(f"no 'floorplan: {groups or 'N'} cell groups have no BEL of their type in {path}'\n"
                             f"{outcome['text'][-1500:]}")
+        elif first is not None and first not in message.group(3).split(", "):
+            problems.append(f"{first} not named in '{message.group(0)}'")
         judge(f"start list with {name} stops the run", problems)
 
     rejected("the carry feed-in cell missing", {name: value for name, value in cells.items() if name != feed_in})
@@ -1021,14 +1035,27 @@ def test_core_start(pintest, work):
     rejected("a cell without a BEL", dict(cells, **{flop: (cells[flop][0], "None")}))
     rejected("the cells of another netlist", starts["pin test"]["cells"], groups=None)
 
-    # rows taken in turn from two seeds, so that groups are split between them
+    # Rows taken in turn from two seeds split the carry chain, the RAM slice
+    # and the DI pairs between them, which the floorplan refuses.
     second = nextpnr("case_design_start_seed2", "case design", "start", seed=2)
+    judge("case design start placement on seed 2", finished(second, "placed"))
     names = sorted(cells)
     mixed = {name: (second["cells"] if index % 2 else cells).get(name, cells[name]) for index, name in enumerate(names)}
+    rejected("rows of two seeds in turn", mixed, groups=None)
+
+    # whole groups of seed 2 beside the rest of seed 1
+    pairs = ["count_TRELLIS_FF_Q", "count_TRELLIS_FF_Q_DI_LUT4_Z", "wrapped_TRELLIS_FF_Q",
+             "wrapped_TRELLIS_FF_Q_DI_LUT4_Z"]
+    from_second = [name for name in memory + pairs if name in second["cells"]]
+    mixed = dict(cells, **{name: second["cells"][name] for name in from_second})
+    crossing = {bel for _, bel in (mixed[name] for name in from_second)} & \
+        {bel for name, (_, bel) in mixed.items() if name not in from_second}
     mixed_path = list_file("case_design.mixed_seeds", small_start["header"], mixed)
     whole = nextpnr("case_design_mixed_routed", "case design", "routed", CORE_PLACEMENT=mixed_path)
-    problems = finished(second, "placed") + finished(whole, "routed") + counted(whole, shifted=None)
-    judge("case design routed from a start of two seeds", problems,
+    problems = finished(whole, "routed") + counted(whole, shifted=None if crossing else 0)
+    if len(from_second) != len(memory) + len(pairs):
+        problems.append(f"case setup: {len(from_second)} cells of seed 2's groups listed")
+    judge("case design routed from whole groups of two seeds", problems,
           f" ({whole['counts'][0] if whole['counts'] else '?'} kept, "
           f"{whole['counts'][1] if whole['counts'] else '?'} shifted)")
 
@@ -1058,8 +1085,11 @@ def test_core_start(pintest, work):
         x, y, site = boxed_cells[feed_out[-1]][1].split("/", 2)
         blockers["$PACKER_GND"] = ("TRELLIS_COMB", f"X{int(x[1:]) + 1}/{y}/{site}")
     blockers_path = list_file("case_design.region_shell", "# case design shell in the region", blockers)
+    boxed_trimmed = list_file("case_design.region_start_without_constants", boxed["header"],
+                              {name: value for name, value in boxed_cells.items()
+                               if blockers.get(name, value) == value})
     bound = nextpnr("case_design_region", "case design", "floorplan", FLOORPLAN_REGIONS=region,
-                    SHELL_PLACEMENT=blockers_path, CORE_PLACEMENT=boxed["path"])
+                    SHELL_PLACEMENT=blockers_path, CORE_PLACEMENT=boxed_trimmed)
     problems = finished(boxed, "placed") + finished(bound, "floorplan") + counted(bound, left=0)
     if len(blockers) < 3:
         problems.append("case setup: no carry feed cells in the region start")
@@ -1071,6 +1101,227 @@ def test_core_start(pintest, work):
     if astray:
         problems.append(f"{len(astray)} region cells outside X40-80/Y35, first {astray[:2]}")
     judge("case design carry chain shifted within its core region", problems)
+
+    # kept start written gzipped, twice for the same bytes
+    def keep(listed, output):
+        return run([sys.executable, os.path.join(ROOT, "flow", "shell_check.py"), "start", listed,
+                    "--variant", "a", "--seed", "1", "--output", output])
+
+    kept_gz = os.path.join(folder, "case_design_start.tsv.gz")
+    copies, problems = [], []
+    for _ in range(2):
+        if os.path.exists(kept_gz):
+            os.remove(kept_gz)
+        result = keep(small_start["path"], kept_gz)
+        if result.returncode != 0 or not os.path.exists(kept_gz):
+            problems.append(f"exit {result.returncode}\n{result.stdout[-1500:]}{result.stderr[-1500:]}")
+            break
+        with open(kept_gz, "rb") as handle:
+            copies.append(handle.read())
+    if not problems:
+        with open(small_start["path"]) as handle:
+            source = handle.read().splitlines()
+        try:
+            with gzip.open(kept_gz, "rt") as handle:
+                copy_lines = handle.read().splitlines()
+            listed = shell_check.read_placement(kept_gz, need_routed=False)
+        except (OSError, ValueError) as error:
+            copy_lines, listed = [], {}
+            problems.append(f"{kept_gz} unreadable: {error}")
+        if copy_lines[:1] != source[:1]:
+            problems.append(f"stage line {copy_lines[:1]}, not {source[:1]}")
+        generator = copy_lines[1] if len(copy_lines) > 1 else ""
+        if not generator.startswith("# generated by flow/shell_check.py start ") \
+                or "variant A, seed 1" not in generator:
+            problems.append(f"second line '{generator}' does not name the generator, variant A and seed 1")
+        if copy_lines[2:] != source[1:]:
+            problems.append("the rows differ from the start list")
+        if listed != cells:
+            problems.append(f"read_placement gives {len(listed)} cells from the copy, {len(cells)} from the start")
+        if copies[0] != copies[1]:
+            problems.append("two runs wrote different bytes")
+    judge("start list kept as a gzip copy", problems)
+
+    broken = os.path.join(folder, "case_design.broken_start.tsv")
+    write(broken, small_start["header"] + "\nwrapped_TRELLIS_FF_Q\tTRELLIS_FF\n")
+    broken_gz = os.path.join(folder, "case_design.broken_start.tsv.gz")
+    if os.path.exists(broken_gz):
+        os.remove(broken_gz)
+    result = keep(broken, broken_gz)
+    problems = [] if result.returncode != 0 else ["exit 0"]
+    if "FAIL ValueError" not in result.stdout:
+        problems.append(f"no ValueError line\n{result.stdout[-1500:]}{result.stderr[-1500:]}")
+    if os.path.exists(broken_gz):
+        problems.append(f"{broken_gz} written")
+    judge("start list with a row of two fields is not kept", problems)
+
+    bound = nextpnr("case_design_kept_gz", "case design", "floorplan", CORE_PLACEMENT=kept_gz)
+    problems = finished(bound, "floorplan") + counted(bound, shifted=0)
+    if f"floorplan: core start from {kept_gz}: " not in bound["text"]:
+        problems.append(f"no core start line naming {kept_gz}")
+    elsewhere = sorted(name for name, value in cells.items() if bound["cells"].get(name) != value)
+    if elsewhere:
+        problems.append(f"{len(elsewhere)} cells off their start BEL, first {elsewhere[:3]}")
+    judge("case design bound from the gzip start list", problems)
+
+    # a DI pair moved in the start list, together to an empty tile or apart
+    flop, lut = "wrapped_TRELLIS_FF_Q", "wrapped_TRELLIS_FF_Q_DI_LUT4_Z"
+    used = {shell_check.bel_tile(bel) for _, bel in cells.values()}
+    column, row = shell_check.bel_tile(cells[flop][1]) if flop in cells else (0, 0)
+    empty = next((f"X{x}/Y{row}" for x in range(column + 1, column + 20) if (x, row) not in used), None)
+    if flop not in cells or lut not in cells or empty is None:
+        judge("DI pair cases", [f"case setup: {flop} or {lut} not in the start, or no empty tile beside it"])
+        return
+    together = dict(cells, **{flop: ("TRELLIS_FF", f"{empty}/SLICEA.FF0"),
+                              lut: ("TRELLIS_COMB", f"{empty}/SLICEA.K0")})
+    together_path = list_file("case_design.pair_moved", small_start["header"], together)
+    bound = nextpnr("case_design_pair_moved", "case design", "floorplan", CORE_PLACEMENT=together_path)
+    problems = finished(bound, "floorplan") + counted(bound, shifted=0)
+    elsewhere = sorted(name for name, value in together.items() if bound["cells"].get(name) != value)
+    if elsewhere:
+        problems.append(f"{len(elsewhere)} cells off their listed BEL, first {elsewhere[:3]}")
+    judge(f"case design DI pair moved whole to {empty} is kept", problems)
+
+    rejected("a DI pair split over two slices", dict(together, **{flop: ("TRELLIS_FF", f"{empty}/SLICEB.FF0")}),
+             first=flop)
+    rejected("a flip-flop beside the other LUT of its slice",
+             dict(together, **{flop: ("TRELLIS_FF", f"{empty}/SLICEA.FF1")}), first=flop)
+
+    # a start that lists a shell cell off its BEL of the shell placement
+    flop_shell = {name: value for name, value in cells.items() if value[0] in ("TRELLIS_IO", "DCCA")}
+    flop_shell[flop] = cells[flop]
+    flop_shell_path = list_file("case_design.flop_shell", "# case design shell with a flip-flop fed through DI",
+                                flop_shell)
+    bound = nextpnr("case_design_shell_agrees", "case design", "floorplan", SHELL_PLACEMENT=flop_shell_path,
+                    CORE_PLACEMENT=small_start["path"])
+    problems = finished(bound, "floorplan") + counted(bound, shifted=0)
+    if "are not on their BEL of" in bound["text"]:
+        problems.append("shell cells reported off their BEL")
+    if "1 DI partners fixed beside them" not in bound["text"]:
+        problems.append(f"{lut} not fixed beside {flop}")
+    elsewhere = sorted(name for name, value in cells.items() if bound["cells"].get(name) != value)
+    if elsewhere:
+        problems.append(f"{len(elsewhere)} cells off their start BEL, first {elsewhere[:3]}")
+    judge("case design start that agrees with its shell placement is kept", problems)
+
+    outcome = nextpnr("case_design_shell_disagrees", "case design", "floorplan", SHELL_PLACEMENT=flop_shell_path,
+                      CORE_PLACEMENT=together_path)
+    wanted = (f"floorplan: 1 shell cells of {together_path} are not on their BEL of {flop_shell_path}, "
+              f"first: {flop}")
+    problems = [] if outcome["status"] != 0 else ["exit 0"]
+    if not re.search(f"^{re.escape(wanted)}$", outcome["text"], re.M):
+        problems.append(f"no '{wanted}'\n{outcome['text'][-1500:]}")
+    if outcome["counts"] is not None:
+        problems.append("the core was bound before the stop")
+    judge("start list with a shell cell off its shell placement BEL stops the run", problems)
+
+
+# netlist for nextpnr
+
+def constant_moves(before, after):
+    """Differences between a netlist and its copy for nextpnr, other than a literal constant of a TRELLIS_FF
+    moved from DI to M, and the names of the flip-flops moved."""
+    problems, moved = [], []
+    for key in sorted(set(before) | set(after)):
+        if key != "modules" and before.get(key) != after.get(key):
+            problems.append(f"top-level {key} changed")
+    modules, copies = before.get("modules", {}), after.get("modules", {})
+    for name in sorted(set(modules) ^ set(copies)):
+        problems.append(f"module {name} only in {'the input' if name in modules else 'the copy'}")
+    for module_name in sorted(set(modules) & set(copies)):
+        module, other = modules[module_name], copies[module_name]
+        for key in sorted(set(module) | set(other)):
+            if key != "cells" and module.get(key) != other.get(key):
+                problems.append(f"{module_name}: {key} changed")
+        cells, copied = module.get("cells", {}), other.get("cells", {})
+        for name in sorted(set(cells) ^ set(copied)):
+            problems.append(f"{module_name}: cell {name} only in {'the input' if name in cells else 'the copy'}")
+        for name in sorted(set(cells) & set(copied)):
+            wanted = copy.deepcopy(cells[name])
+            if wanted["type"] == "TRELLIS_FF" and wanted["connections"].get("DI") in (["0"], ["1"]):
+                wanted["connections"]["M"] = wanted["connections"].pop("DI")
+                wanted["port_directions"].pop("DI", None)
+                wanted["port_directions"]["M"] = "input"
+                moved.append(name)
+            for key in sorted(set(wanted) | set(copied[name])):
+                if copied[name].get(key) != wanted.get(key):
+                    problems.append(f"{module_name}: {key} of {name} is {copied[name].get(key)}, "
+                                    f"not {wanted.get(key)}")
+    return problems, moved
+
+
+def test_pnr_netlist(work):
+    folder = os.path.join(work, "pnr_netlist")
+    os.makedirs(folder, exist_ok=True)
+    source = os.path.join(ROOT, "tests", "cases", "constant_flops.sv")
+    netlist = os.path.join(folder, "synth.json")
+    synthesis = run(["yosys", "-q", "-l", os.path.join(folder, "yosys.log"), "-p",
+                     f"read_slang {source} --top constant_flops_case; synth_ecp5 -nowidelut -top constant_flops_case; "
+                     f"write_json {netlist}"])
+    results.append(synthesis.returncode == 0)
+    if synthesis.returncode != 0:
+        print(f"FAIL pnr netlist: the case design does not synthesize, see {folder}/yosys.log")
+        return
+    written = os.path.join(folder, "pnr.json")
+    result = run([sys.executable, os.path.join(ROOT, "flow", "pnr_netlist.py"), netlist, "--output", written])
+    with open(netlist) as handle:
+        before = json.load(handle)
+    try:
+        with open(written) as handle:
+            after = json.load(handle)
+    except (OSError, ValueError):
+        after = {}
+
+    # release_sync's first stage, armed and idle take a literal constant on DI
+    constant = ["armed_TRELLIS_FF_Q", "idle_TRELLIS_FF_Q", "release_sync_TRELLIS_FF_Q"]
+    problems = [] if result.returncode == 0 else [f"exit {result.returncode}\n{result.stderr[-1500:]}"]
+    found, moved = constant_moves(before, after)
+    problems += found
+    if sorted(moved) != constant:
+        problems.append(f"flip-flops with a constant on DI {sorted(moved)}, not {constant}")
+    if f"{len(constant)} flip-flops take their constant through M" not in result.stdout:
+        problems.append(f"no count of {len(constant)} in '{result.stdout.strip()}'")
+    top = after.get("modules", {}).get("constant_flops_case", {}).get("cells", {})
+    if any(cell["type"] == "TRELLIS_FF" and cell["connections"].get("DI") in (["0"], ["1"]) for cell in top.values()):
+        problems.append("a constant is left on DI")
+    results.append(not problems)
+    print("ok   pnr netlist: constant DI moved to M, nothing else changed" if not problems
+          else "FAIL pnr netlist: " + "; ".join(problems[:10]))
+
+    # the comparison must see a planted move of plain data and a constant left behind
+    def planted(name, change):
+        doctored = copy.deepcopy(after)
+        cells = doctored.get("modules", {}).get("constant_flops_case", {}).get("cells", {})
+        try:
+            change(cells)
+        except KeyError as error:
+            results.append(False)
+            print(f"FAIL pnr netlist: {name}: case setup, no {error}")
+            return
+        found, _ = constant_moves(before, doctored)
+        results.append(bool(found))
+        print(f"ok   pnr netlist: {name} (fails as expected)" if found
+              else f"FAIL pnr netlist: {name} passes the comparison")
+
+    def data_moved(cells):
+        cell = cells["held_TRELLIS_FF_Q"]
+        cell["connections"]["M"] = cell["connections"].pop("DI")
+        cell["port_directions"]["M"] = cell["port_directions"].pop("DI")
+
+    def constant_left(cells):
+        cell = cells["idle_TRELLIS_FF_Q"]
+        cell["connections"]["DI"] = cell["connections"].pop("M")
+        cell["port_directions"]["DI"] = cell["port_directions"].pop("M")
+
+    planted("plain data moved from DI to M", data_moved)
+    planted("constant left on DI", constant_left)
+
+    # the copy packs for the device
+    log = os.path.join(folder, "pack.log")
+    packed = run(["timeout", "600", "nextpnr-ecp5", "--85k", "--package", "CABGA756", "--speed", "8",
+                  "--json", written, "--pack-only", "-l", log, "-q"])
+    expect("pnr netlist: copy packs", [sys.executable, os.path.join(HERE, "packcheck.py"), "--log", log,
+                                       "--status", str(packed.returncode)], True)
 
 
 def test_shell_netlist(work):
@@ -1675,6 +1926,7 @@ def main():
     test_floorplan(args.pintest, args.work)
     test_shell_application(args.pintest, args.work)
     test_core_start(args.pintest, args.work)
+    test_pnr_netlist(args.work)
     test_shell_netlist(args.work)
     test_dsp_ranges(args.work)
     test_floorplan_names(args.work)

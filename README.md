@@ -307,26 +307,17 @@ found on the way, with its cause.
     the shell; the argument that no read sees the late write (only the
     shadow bank is written, and it is read after the swap has crossed the
     SWAP_TAG bridge and a frame start) is given in the core chapter only.
-24. **Three core start cases of the flow self-test fail.** `make
-    flow-selftest` binds start placements from `flow/place_only.py` on the
-    pin test and on a small case design (`tests/cases/core_start.sv`, a
-    carry chain, a distributed RAM and DI pairs). Three of its cases fail
-    against `flow/floorplan.py`:
-    * A shifted distributed RAM leaves its two `RAMW_BLOCK` cells, which
-      hold the LUTs of its write slice, on the start slice, because the
-      group takes only the cells on the RAM's output nets (44 cells
-      shifted, not 46). The placer's refinement brought them together again
-      in the routed run.
-    * A start list that gives a cell the BEL `None`, as
-      `flow/write_placement.py` writes it for an unplaced cell, stops the
-      run with a Python `ValueError` in the shift instead of the message for
-      a group without a BEL.
-    * A shift does not look at the core regions. With the BELs on both
-      sides of a carry chain taken, the chain of 35 cells went one row up,
-      out of its one-row region, and stayed there through placement and
-      routing, although shifts along the row were free.
-
-    A related fault lies outside the core start. A shell flip-flop fed
-    through DI by a core distributed RAM gets the RAM's LUT fixed beside it,
+24. **A shell flip-flop fed through DI by a core distributed RAM stops
+    nextpnr.** The floorplan fixes the RAM's output LUT beside the flip-flop,
     the static placer then leaves the rest of the RAM unplaced, and nextpnr
-    stops in global routing on an assertion (`bel != BelId()`).
+    aborts in global routing on an assertion (`bel != BelId()`). This was
+    reproduced on the core start case design (`tests/cases/core_start.sv`)
+    with `stored_TRELLIS_FF_Q` as the one fabric cell of the shell placement,
+    in a routed run without a start list. The flow self-test has no case for
+    it. The core start cases of the self-test pass, including the three that
+    failed before: a shifted distributed RAM takes its two `RAMW_BLOCK`
+    cells along, a start list with the BEL `None` stops with the message for
+    a group without a BEL, and a shifted carry chain stays in its one-row
+    region. The floorplan stops a start that lists a shell cell off its BEL
+    of the shell placement, so the cases that shift core groups around a
+    moved shell leave the moved shell cells out of their start lists.
