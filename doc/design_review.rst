@@ -1018,7 +1018,7 @@ seed 1.
        placement. ``make release`` from a clean checkout.
      - fixed in 3647621: both files committed from the start of c926a88,
        and the floorplan stops when a shell cell of the start is not on its
-       shell placement BEL
+       shell placement BEL (flow self-test, start whose shell differs)
    * - R29-4
      - A start binds only the netlist that it was placed from, and a cell of
        the run that it lacks stops the run. The small design with one
@@ -1065,8 +1065,8 @@ seed 1.
      - Flow self-test case of a start placed before the constant move and
        bound to the netlist after it.
      - partly fixed in 3647621: a start that puts a flip-flop apart from
-       the LUT that feeds it through DI stops the run. Other packer clusters
-       are not compared.
+       the LUT that feeds it through DI stops the run (flow self-test, split
+       DI pair). Other packer clusters are not compared.
    * - R29-6
      - ``flow/pnr_netlist.py`` moves only literal constants. ``obs_unit``
        drives ``dpd_cfg_rdata[29:16]`` with 0 inside the shell netlist, so
@@ -1099,8 +1099,9 @@ seed 1.
        parameter and other connection unchanged) and fails otherwise, and the
        self-test plants a wrong move. ``pack-check`` packs ``pnr.json``.
      - Flow self-test case of a wrong move.
-     - partly fixed in 3647621: pack-check packs pnr.json. The move does
-       not check its own output.
+     - partly fixed in 3647621: pack-check packs pnr.json, and a flow
+       self-test compares the move with its input and catches a planted wrong
+       move. The script does not check its own output.
    * - R29-8
      - ``REFERENCE_SEED`` follows ``SEED``. With ``SEED=2``, A seed 2 binds
        from the committed start of seed 1, A seed 1 becomes a fixed-shell
