@@ -427,17 +427,24 @@ module monitors
     logic             high_replica;
     logic [3:0][31:0] stream_word;
 
+    // The word selects follow the address in every cycle, without the read
+    // decode as an enable, because that one net spread over both halves
+    // took 7.8 ns. The address is held from the request to the answer, since
+    // the bus takes one request at a time, and the words are used only in a
+    // power answer.
     always_ff @(posedge dpd_clk) begin
       if (dpd_rst) begin
         word_replica   <= '0;
         stream_replica <= '0;
         high_replica   <= 1'b0;
-      end else if (histogram_read) begin
-        stream_replica <= cfg_stream[1:0];
-        high_replica   <= cfg_addr[0];
-      end else if (power_read) begin
-        word_replica   <= {4{cfg_addr[1:0]}};
-        stream_replica <= cfg_stream[1:0];
+      end else begin
+        word_replica <= {4{cfg_addr[1:0]}};
+        if (histogram_read) begin
+          stream_replica <= cfg_stream[1:0];
+          high_replica   <= cfg_addr[0];
+        end else if (power_read) begin
+          stream_replica <= cfg_stream[1:0];
+        end
       end
     end
 
