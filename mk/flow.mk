@@ -307,7 +307,8 @@ flow-selftest: $(PINTEST)/status
 # placement is the committed file; the pre-place script stops every run whose
 # shell netlist no longer matches it.
 release:
-	@test -f $(SHELL_PLACEMENT) || { echo "$(SHELL_PLACEMENT) does not exist: make shell-reference writes it"; exit 1; }
+	@for file in $(SHELL_PLACEMENT) $(KEPT_START); do \
+	  test -f $$file || { echo "$$file does not exist: make shell-reference writes it"; exit 1; }; done
 	$(MAKE) -j$(RELEASE_JOBS) release-seeds pack-a pack-b shell-check $(RELEASE_DEPS)
 
 release-seeds: $(foreach v,a b,$(foreach s,$(RELEASE_SEEDS),$(FLOW)/$(v)/seed$(s)/status))

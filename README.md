@@ -62,23 +62,24 @@ Verilog, g++ (C++17), Python 3 with numpy.
 ## Status
 
 Figures name the run that made them; the runs are recorded under `runs/`.
-The RTL of the head is that of commit 0b040c1: the fan-out copies of
-c23d61a, the trained link sampling phase of 9d02b75, and the observation's
-source pipeline in a module of its own, which has a shell region beside the
-predistorter. Its place and route figures come from runs 26 to 28 (both
-variants with the shell placement of a shell-only reference run on seeds 1
-and 2 in three forms of the shell regions, and the head of 42dc197 with the
-shell placed freely), none of which routed a fixed-shell run (run record
-Routed runs). The shell placement comes from the shell-only reference run of
-8d91057, exported as 5f6b1a0. Run 21 (tree of 4416b03) gave the last routed
-fixed-region seed. `make sim-ci` and the rest of `make ci` ran on the head's
-RTL (f5f4021), and the netlist, four-state and coverage runs on it as well
-(tree of 422bbc7; run record Top-level testbench cases); the full-length runs
-on e221ff3 (the RTL before the source pipeline module), the out-of-context
-figures on 9d02b75
+The RTL of the head is that of 0b040c1 (the fan-out copies of c23d61a, the
+trained link sampling phase of 9d02b75, the observation's source pipeline in a
+module of its own) with two dpd_clk changes: the trim reads of the register
+block take their own request copy (c926a88), and the monitors' power word
+selects follow the address without the read decode as enable (3e00ffa). The
+shell placement is now the shell of a free placement of the whole of variant
+A (Floorplan, Shell placement), committed with that start placement from
+3e00ffa. The first routed run of the head (run 29, variant A seed 1 on
+422bbc7, the shell where its own free placement put it) met every clock but
+dpd_clk and a half-cycle path of the left release, and every crossing; the
+place and route figures of the committed shell are from runs 30 (3647621) and
+31 (d902f87) (run record Routed runs). `make ci` ran on the head; the netlist,
+four-state and coverage runs on the RTL of 0b040c1 (tree of 422bbc7, run
+record Top-level testbench cases), before the two dpd_clk changes; the
+full-length runs on e221ff3, the out-of-context figures on 9d02b75
 (`runs/ooc/`), the swap model check on 42dc197, the CI times on the commits
-that the CI run time record names, and the others on the earlier commits
-that their run records name (the model evaluation).
+that the CI run time record names, and the others on the earlier commits that
+their run records name (the model evaluation).
 
 | Target (source) | Status | Figure and run |
 |---|---|---|
@@ -138,14 +139,13 @@ found on the way, with its cause.
    with the core around it kept, and the core changes listed before (pass
    ticks, pass 1's pulse groups).
 
-3. **The marker crossings are not measured on the head.** On run 21's A
-   seed 2 the pre-route step could only move the marker samplers to slices 22
-   to 31 tiles from the marker registers, and the marker number took 2.37 ns
-   into dpd_clk and the marker 2.22 ns into marker_clk against 2.03 ns. The
-   head fixes the marker registers, the samplers, their retiming registers
-   and the aligned word beside the link before placement (0 to 2 tiles in
-   run 22, 3 to 5 tiles beside the full link region with the shell placement
-   in run 23), but no such run has routed.
+3. **The marker crossings are measured on one variant only.** On run 29
+   (variant A seed 1, 422bbc7) the marker registers and samplers fixed beside
+   the link met their quarter-period bound: the marker into dpd_clk 0.97 ns,
+   into marker_clk 0.55 and 0.73 ns, and the lock into dpd_clk 1.20 ns,
+   against 2.03 ns. On run 21's A seed 2, before they were fixed, the marker
+   number took 2.37 ns and the marker 2.22 ns. Variant B has no routed run
+   of the head, so its crossings are not measured.
 4. **`make release` cannot pass.** The release rule (the committed seed and
    one other pass in both variants) needs routed runs, and none of the head
    has routed, so no release bitstream is written.
@@ -215,13 +215,12 @@ found on the way, with its cause.
     41.5 dB at the CFR output (information only, `runs/model/evaluation.md`).
     The scale tables are filled by the inverse of the predictor's static
     curve, not by the plain `1 - T/|p|`, which over-cancels (5.4 % EVM in A).
-12. **Timing items not measured on the head.** The two CLKDIVF reset paths
-    are read from the arrival at the divider reset and checked against 2.03
-    ns (0.81 ns in run 21 and in the shell-only reference). The dpd reset hold
-    took 5.30 ns against 5.08 ns on run 21, from the release flop fixed beside
-    the divider; the domain resets now take a flop at the end of a
-    synchronizer chain of its own (0cb804a), not yet measured on a routed
-    variant. The edge clock insertion delay that the divider rule subtracts
+12. **Timing items measured on one variant only.** The two CLKDIVF reset
+    paths are read from the arrival at the divider reset and checked against
+    2.03 ns (0.81 ns in runs 21 and 29 and in the shell-only reference). The
+    dpd reset hold took 5.30 ns against 5.08 ns on run 21; with the domain
+    resets taken from a synchronizer chain of their own (0cb804a) it took
+    1.21 ns of route on run 29 (variant A only). The edge clock insertion delay that the divider rule subtracts
     is not reported and is taken as zero, and a release that comes early is
     not checked. The ADC input budget has no measured clock insertion delay.
     The link sampling phase is trained at every lock, with the step of the

@@ -1388,3 +1388,27 @@ placement and every other run places its core around the fixed shell; the
 constant flip-flop inputs go through M in the netlist that nextpnr reads; the
 trim reads have their own request copy; the release synchronizers are fixed
 beside their release flops.
+
+## Run 30: the committed shell placement on six seeds
+
+Tree of 3647621: the shell placement and kept start from variant A's start
+placement of c926a88 (trim read copy, constant inputs through M, release
+synchronizers beside their flops), A seed 1 from the kept start (93,213 cells
+kept, 2 shifted), the other runs with the shell fixed and the core placed by
+the static placer. Every run kept the 18,453 shell cells on their BELs with 32
+DI partners beside them, and every DSP block held one clock. Seeds 4 of both
+variants were stopped after placement to make room for run 31, and A seeds 1
+and 3 and B seeds 1 and 2 after about 50 minutes of routing, when run 31
+started.
+
+| Run | Wirelength | 20 | 60 | 100 | Least (iteration) | Stop |
+|---|---|---|---|---|---|---|
+| A s1 (kept start) | 521,610 | 6,014 | 3,221 | 2,577 | 2,215 (114) | iteration 146 |
+| A s2 | 561,636 | 6,299 | 3,383 | 2,543 | 2,207 (123) | see below |
+| A s3 | 562,962 | 6,055 | 3,244 | 2,518 | 2,291 (143) | iteration 145 |
+| B s1 | 564,362 | 7,590 | 4,041 | 3,614 | 3,034 (107) | iteration 127 |
+| B s2 | 556,551 | 6,647 | 3,744 | 3,058 | 2,937 (93) | iteration 108 |
+| B s3 | 560,099 | 6,710 | 3,315 | 2,288 | 1,516 (181) | see below |
+
+The kept start gave A seed 1 7 % less wirelength than the other seeds but no
+faster routing, so the seed counts for as much as the shell's origin.
