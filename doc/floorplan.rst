@@ -406,6 +406,19 @@ port and the observation receiver joining the nets that led the overuse, and
 the runs were stopped unrouted (run 23). The fixed shell packs the link
 region and the host band densely, and the core routes round and into them.
 
+With the shell taken from a free placement of variant A (run 29), variant
+A on seed 1 routed from that placement in 29 minutes of routing, and the
+placements of variant B around A's fixed shell came within 10 % of B's free
+wirelength. The pictures ``run29_a.png`` (routed) and ``run31_a.png`` and
+``run31_b.png`` (the committed shell placement, seed 1, placed) in
+``runs/pnr/`` show where each unit lies. The outlines are the rectangles of
+the region table, whose shell rows hold only in the shell-only run. The host
+port sits beside the link and ADC pins in rows 47 to 69 rather than under the
+top pins, with the observation receiver above and below it. In both variants the
+overuse that remains lies in the middle of the device, round the predistorter
+and pass 2, while rows below 72 stay almost clear (run record Routed runs,
+runs 29 to 31).
+
 The EBR rows taken by each unit, from the placements of run 21 (rows in data
 order, shell placed freely, seed 1) and of the earlier order:
 

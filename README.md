@@ -90,11 +90,11 @@ their run records name (the model evaluation).
 | Each domain's reset alone in mid-traffic, with an access in the first cycle after it ends | met in simulation: each reset case lands an access in exactly the first host_clk cycle with the domain out of reset and in the cycle before it; each completes or is refused with ERROR bit 0 as the specification gives | reset cases, `runs/sim/top_cases.md` (Accesses aimed at the end of each reset) |
 | Loss: outputs at zero and enables low within 10 us | met in simulation for a stopped link clock; derived for a link that runs on without frames | link_loss case, about 2.1 us from the link stopping (`release_tb`); 3.26 us to the enables with the loss count of three (`doc/link.rst`, Loss count), frame lock lost 0.817 us after the third missed slot began in `unit-link` |
 | Table swap without glitches | swap protocol model-checked, rerun with the 18-cycle far access and on 42dc197; swap, host reset and loop reset cases pass in both variants; the registered predictor table write is not in the model (known issue 23) | `make model`, `runs/model/swap_check.md`; `runs/sim/top_cases.md` |
-| Every clock met with real I/O at full size, both variants | **not met**: no fixed-shell run of the head has routed (runs 26 to 28, 0 of 15, least overuse 4,473 in A and 4,351 in B at iterations 172 and 181, all stopped; run 24 on c23d61a, 0 of 8). With the shell placed freely the head of 42dc197 came down to 136 overused wires in A and 78 in B and did not route within 4 hours 10 minutes. The last routed run, run 21 A seed 2 on the RTL before the copies, met every clock but loop_clk (91.04 MHz against 92.16 MHz), dpd_clk 139.33 MHz, no hold violation. Variant B has not routed since run 13 (118.85 MHz on dpd_clk then) | `runs/pnr/routed_runs.md` runs 13, 21 and 24 to 28 |
-| Every crossing within its bound in the routed delays | **not met**: not measured on the head, which has no routed run. On run 21 A seed 2 the CLKDIVF releases met their rule (0.81 ns against 2.03 ns) and three crossings missed (marker number 2.37 ns and marker 2.22 ns against 2.03 ns, right release into the dpd reset 5.30 ns against 5.08 ns); the head fixes the samplers beside the link and holds the resets from a chain of their own. In the shell-only reference every crossing within the shell met its bound (releases 0.81 ns) | runs 21 and the shell-only reference run |
+| Every clock met with real I/O at full size, both variants | **not met**: run 29 (variant A seed 1 on 422bbc7, the shell and core where its own free placement put them) routed in 29 minutes and met every clock but dpd_clk (101.09 MHz, the trim read decode shared across the device, changed in c926a88) and the left release half cycle (4.07 ns in 4.07 ns, synchronizer now fixed beside its flop), with loop_clk at 102.66 MHz and no hold violation. With the committed shell placement no run has routed yet: RUN31_CLOCKS. Variant B has not routed since run 13 | `runs/pnr/routed_runs.md` runs 29 to 31 |
+| Every crossing within its bound in the routed delays | **met on one variant**: every crossing of `flow/crossings.tsv` within its bound on run 29 (variant A): lock and marker into dpd_clk 1.20 and 0.97 ns, into marker_clk 0.55 and 0.73 ns against 2.03 ns, CLKDIVF releases 0.81 ns, dpd reset hold 1.21 ns of route against 5.08 ns; variant B not measured | run 29 |
 | Each unit a third faster than its clock out of context | met for every unit timed; the units changed since (passes, interpolators, link receiver with the training, FIFO, engine, monitors, dpd path) retimed on 9d02b75 | `runs/ooc/` (e.g. cfr_pass 134.8 / 141.7 MHz against 123, link_rx 191.0 MHz, dpd_path 217.8 MHz against 164) |
 | Resources near the estimate (45,100 LUT, 128 RAM, 110 multipliers for A) | 25,961 LUT4 + 9,748 CCU2C (45,457 LUT), 56,220 FF, 111 EBR, 128 MULT18X18D (A); 26,135 + 9,667 (45,469 LUT), 53,477 FF, 109 EBR, 124 MULT18X18D (B), synthesized on c23d61a; the link's training adds 251 LUT4, 33 CCU2C and 101 FF to the shell | yosys `synth_ecp5 -nowidelut`, run 24, `doc/specification.rst` |
-| Shell placement identical in both variants | **not met**: the shell netlist is identical by construction, and the shell placement of the head exists (`flow/shell_placement.tsv`, 18,453 cells, from the shell-only reference run of 8d91057, every shell clock and shell crossing met, no hold violation). Both variants place with every shell cell on its BEL (run 27, and the pre-place step on f5f4021), but no variant run has routed with it, so `make shell-check` has not been run | `flow/shell_check.py`, `make shell-reference`, runs 19 to 28 |
+| Shell placement identical in both variants | **not shown**: the shell netlist is identical by construction, and `flow/shell_placement.tsv` (18,453 cells) is now the shell of variant A's free start placement of 3e00ffa, kept whole in `flow/reference_start.tsv.gz`. Every run of both variants in runs 30 and 31 placed with every shell cell on its BEL, but no pair of routed runs exists, so `make shell-check` has not been run | `flow/shell_check.py`, `make shell-reference`, runs 29 to 31 |
 | Planted faults caught by CI | 5 live rows, 1 equivalent, each caught by a named check | `tests/cases/faults.tsv`, `runs/faults/draw.md`; `make ci` on f5f4021 (F002 follows its line into the per-group allocation enable) |
 | Line coverage at least 90 % | met in each variant: 97.3 % in A (3,613 of 3,712 lines, 41 excluded), 97.5 % in B (3,627 of 3,721, 28 excluded), 96.3 % and 96.7 % with no exclusion | `make cov` on 422bbc7 (RTL of 0b040c1, the same figures as on 9d02b75 before the source pipeline moved into its own module), `runs/sim/top_cases.md` |
 | CI within about twenty minutes | met: `.ci/run` from a fresh clone of 17408cf on an idle machine passed 21 steps in 801 s (all five live planted faults caught, fault rows 744 s) | `.ci/run`, `runs/faults/ci_time.md` runs 13 to 22 |
@@ -104,40 +104,33 @@ their run records name (the model evaluation).
 Each entry is a missed target, a failing or unwritten test, or a weakness
 found on the way, with its cause.
 
-1. **loop_clk and dpd_clk are not shown on the head.** The last routed run
-   (run 21, A seed 2, RTL before the copies) reached 139.33 MHz on dpd_clk,
-   after the release control region, and 91.04 MHz on loop_clk against
-   92.16 MHz: pass 2's threshold register reached a compare cell 74 columns
-   away over 9.34 ns of route, and a load copy reached two `start_power`
-   enables in 10.46 ns. The head gives each stream's comparators and each
-   scale lane a copy of the threshold (written only while the pass is idle,
-   so the copy a cycle late is never seen), `start_power` two load copies of
-   its own (579e1de, 8597b09), and every load strobe a copy per stream or
-   group (c23d61a). No fixed-shell run of the head has routed (runs 22 to
-   28), so neither clock is measured on it, and variant B has no routed
-   fixed-region run since run 13.
-
-2. **No seed of the head routes with the shell fixed.** Each clock's
-   multipliers stay in their own DSP blocks on every run placed (runs 15 to
-   28). Routing converged on one of eight runs in run 18, one in run 21 (A
-   seed 2 at iteration 765 after 2 hours 40 minutes), and on no fixed-shell
-   run since (runs 22 to 28). The fan-out copies of c23d61a took 11 to 22 %
-   off the overuse at equal iterations. Three changes of the shell regions
-   then left it where it was: regions drawn at 45 to 65 % fill next to the
-   pins (run 26, worse in A at iteration 20: 11,928 to 12,963 against 10,353),
-   the observation's source pipeline in a region beside the predistorter so
-   that its 512 input bits end there (run 27, least 4,473 to 6,936 in A and
-   4,351 to 6,337 in B, one B seed at 20,239), and the host port moved from
-   the band above pass 1 to the bottom edge (run 28, mixed). A diagnostic
-   found the larger share of the cost in the fixing itself: variant B seed 1
-   with every shell cell fixed on the BEL that a free run of the same netlist
-   and seed had chosen placed with 10 % more wirelength and routed with 8,287
-   overused wires at iteration 20 against 5,079 free, where the shell-only
-   placement gave 9,386. The cause inside the static placer was not found.
-   Left: a placer that treats fixed cells as its own, or a core flow that
-   starts from a free placement and brings the shell onto its reference BELs
-   with the core around it kept, and the core changes listed before (pass
-   ticks, pass 1's pulse groups).
+1. **dpd_clk is not shown met.** The first routed run of the head (run 29,
+   variant A seed 1 on 422bbc7) reached 101.09 MHz on dpd_clk against 122.88
+   MHz. Synthesis had shared the trim address compare of the register block's
+   read decode, placed at the read tree, with the trim write strobes 93
+   columns away (9.89 ns). Summed from the routed net delays, 22 dpd_clk
+   endpoints were over the period: 20 trim strobes and flags, now given a
+   request copy of their own (c926a88), one monitor word select, whose read
+   decode enable reached both halves of the answer words (up to 7.8 ns, now
+   without the enable, 3e00ffa), and one far-side request register of the
+   dpd_clk host bridge, whose capture enable reached 49 registers spread
+   toward the units over 5 to 7 ns of route. The bridge is part of the shell
+   and was not changed; a copy of the capture per group of units would
+   shorten it. loop_clk met at 102.66 MHz on the same run. No run with the
+   committed shell placement has routed, so neither change is measured.
+2. **Routing converges on few placements.** Run 29's variant A seed 1,
+   placed freely, routed at iteration 515 after 29 minutes of routing; no
+   fixed-shell run had routed in runs 22 to 28. Taking the shell placement
+   from a free placement of the whole of variant A (run 29) brought B's
+   fixed-shell runs to within 10 % of the free wirelength and to its own
+   free placement's overuse at iteration 20, against twice the overuse with
+   the shell-only placement. With that shell placement committed, runs 30
+   and 31 RUN31_ISSUE. A seed 1 from its kept start was no faster than the
+   other seeds, so the seed counts for as much as the shell's origin. The
+   remaining overuse lies round the predistorter, pass 2's predictor lanes and
+   pass 1's pulse groups in the middle of the device (run record Routed runs,
+   run 31). Router2's bounding box margin and history weight were tried and
+   not kept (runs 29 and 31).
 
 3. **The marker crossings are measured on one variant only.** On run 29
    (variant A seed 1, 422bbc7) the marker registers and samplers fixed beside
@@ -147,36 +140,28 @@ found on the way, with its cause.
    number took 2.37 ns and the marker 2.22 ns. Variant B has no routed run
    of the head, so its crossings are not measured.
 4. **`make release` cannot pass.** The release rule (the committed seed and
-   one other pass in both variants) needs routed runs, and none of the head
-   has routed, so no release bitstream is written.
+   one other pass in both variants) needs routed runs that meet every clock,
+   and none with the committed shell placement has routed, so no release
+   bitstream is written.
 
 5. **The two shell placements are not yet shown identical.** The shell
-   netlist is the same in both variants by construction. The reference run
-   places the shell netlist alone (variant B's netlist with its core
-   removed, keeping the 32 core flip-flops that shell logic feeds through DI),
-   with every shell clock met and every crossing within the shell inside its
-   bound; it was repeated for the link's training and for the source
-   pipeline region (8d91057), and `flow/shell_placement.tsv` holds its 18,453
-   cells. Both variants place with the file (run 27), but none has routed,
-   so `make shell-check` has not been run. A reference run with the core in it stalled in the static
-   placer's strict legaliser (runs 19, 21 and 24), the last time with every
-   LUT and flip-flop pair of a DI connection in one region. The shell-only
-   placement knows nothing of the core, and fixing it doubled the overuse of
-   variant B in run 24 (item 2). The reference does not time the shell's
-   paths to and from the core, and with the shell fixed each predistorter
-   output must reach both the DAC formatters on the right and the
-   observation reference on the left (Design review, R23-1); the observation
-   now takes a twin of the output register. The packer's pairing of
-   constant LUTs with shell flip-flops differs between netlists, which the
-   pre-place step catches by name (R23-2); it stopped variant B of run 26,
-   and moving the constant to M in the pre-place step did not help, because
-   the packer's cluster stays (R27-1). Taking constant D inputs to M in the
-   netlist before nextpnr reads it is proposed and not made. Synthesis names
-   two capture adders and five compare LUTs of the observation after the
-   source pipeline's outputs, so they sit in its region and their paths
-   cross twice (R27-2, met in the reference at 5.34 ns). The shell-only
-   check accepts a stray LUT in the region of any cell of its slice
-   (R23-3).
+   netlist is the same in both variants by construction, and every run of
+   runs 30 and 31 placed with every shell cell on its BEL, but no routed pair
+   exists, so `make shell-check` has not been run. The shell placement now
+   comes from a free placement of variant A (Floorplan, Shell placement), and
+   its review (Design review, Shell from the free start placement of variant
+   A) left these open: the shell no longer keeps to the shell regions, which
+   hold only in the shell-only run (R29-1, accepted with its reason); the
+   export is not gated on the routed run of A seed 1 that judges it (R29-2);
+   a change of the core stops A seed 1's kept start, and closing such a
+   change with the shell kept means placing A seed 1 like the other seeds
+   (R29-4); a start of another netlist is caught only where it splits a DI
+   pair (R29-5); the move of constant flip-flop inputs to M sees only
+   literal constants, so 14 core flip-flops that take a constant through the
+   observation unit's output port are still paired by the packer (R29-6).
+   The observation's capture adders and compare LUTs named after the source
+   pipeline (R27-2) and the shell-only check's acceptance of a stray LUT in
+   the region of any cell of its slice (R23-3) concern the shell-only run.
 
 6. **The EBR output registers rest on the tools.** The gain tables are
    read through the DP16KD output registers (`rtl/dpd/dpd_table.sv`, 0.72 ns

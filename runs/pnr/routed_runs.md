@@ -1412,3 +1412,28 @@ started.
 
 The kept start gave A seed 1 7 % less wirelength than the other seeds but no
 faster routing, so the seed counts for as much as the shell's origin.
+
+## Run 31: the committed shell placement of 3e00ffa
+
+Tree of d902f87: the shell placement and kept start from variant A's start
+placement of 3e00ffa, which adds the monitors' word select change to run 30's
+RTL. The same flow as run 30 on seeds 1 to 4 of both variants, seeds 3 and 4
+started 40 minutes after the others. A seed 1 kept 93,164 cells of its start
+and shifted 2. Every run kept the 18,453 shell cells on their BELs, every DSP
+block held one clock, and `make ci` passed 21 of 21 on the tree (16 minutes,
+beside the runs).
+
+RUN31_TABLE
+
+Router2's history weight (`router2/histCongWeight`, 0.5 with the alternative
+weights) was raised to 1.0 and 2.0 in the netlist's settings on A seed 1,
+whose kept start gives the same placement each time (wirelength 527,159 in
+all three). At 1.0 the overuse was 5,998 at iteration 20 against 6,739 and
+4,826 at iteration 40 against 4,501; at 2.0 it was 6,922 at iteration 20, with
+the iterations taking twice as long. Neither was kept.
+
+Congestion on B seed 1 at iteration 196, by net: the predistorter engine led
+(557 of 2,776 overused wire uses), then pass 2 (411) and its predictor lanes
+(309), pass 1's pulse groups (174) and the tick FIFO (166). The overuse lay
+in columns 40 to 95 and rows 24 to 71, round DSP row 58 and EBR rows 46 and
+70, and rows below 72 were almost clear.
