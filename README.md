@@ -90,7 +90,7 @@ their run records name (the model evaluation).
 | Each domain's reset alone in mid-traffic, with an access in the first cycle after it ends | met in simulation: each reset case lands an access in exactly the first host_clk cycle with the domain out of reset and in the cycle before it; each completes or is refused with ERROR bit 0 as the specification gives | reset cases, `runs/sim/top_cases.md` (Accesses aimed at the end of each reset) |
 | Loss: outputs at zero and enables low within 10 us | met in simulation for a stopped link clock; derived for a link that runs on without frames | link_loss case, about 2.1 us from the link stopping (`release_tb`); 3.26 us to the enables with the loss count of three (`doc/link.rst`, Loss count), frame lock lost 0.817 us after the third missed slot began in `unit-link` |
 | Table swap without glitches | swap protocol model-checked, rerun with the 18-cycle far access and on 42dc197; swap, host reset and loop reset cases pass in both variants; the registered predictor table write is not in the model (known issue 23) | `make model`, `runs/model/swap_check.md`; `runs/sim/top_cases.md` |
-| Every clock met with real I/O at full size, both variants | **not met**: run 29 (variant A seed 1 on 422bbc7, the shell and core where its own free placement put them) routed in 29 minutes and met every clock but dpd_clk (101.09 MHz, the trim read decode shared across the device, changed in c926a88) and the left release half cycle (4.07 ns in 4.07 ns, synchronizer now fixed beside its flop), with loop_clk at 102.66 MHz and no hold violation. With the committed shell placement no run has routed yet: RUN31_CLOCKS. Variant B has not routed since run 13 | `runs/pnr/routed_runs.md` runs 29 to 31 |
+| Every clock met with real I/O at full size, both variants | **not met**: run 29 (variant A seed 1 on 422bbc7, the shell and core where its own free placement put them) routed in 29 minutes and met every clock but dpd_clk (101.09 MHz, the trim read decode shared across the device, changed in c926a88) and the left release half cycle (4.07 ns in 4.07 ns, synchronizer now fixed beside its flop), with loop_clk at 102.66 MHz and no hold violation. With the committed shell placement no run routed in runs 30 and 31 (0 of 14, least overuse 1,686 in A and 1,261 in B, stopped after 2 to 3 hours of routing), so no clock is measured on the head. Variant B has not routed since run 13 | `runs/pnr/routed_runs.md` runs 29 to 31 |
 | Every crossing within its bound in the routed delays | **met on one variant**: every crossing of `flow/crossings.tsv` within its bound on run 29 (variant A): lock and marker into dpd_clk 1.20 and 0.97 ns, into marker_clk 0.55 and 0.73 ns against 2.03 ns, CLKDIVF releases 0.81 ns, dpd reset hold 1.21 ns of route against 5.08 ns; variant B not measured | run 29 |
 | Each unit a third faster than its clock out of context | met for every unit timed; the units changed since (passes, interpolators, link receiver with the training, FIFO, engine, monitors, dpd path) retimed on 9d02b75 | `runs/ooc/` (e.g. cfr_pass 134.8 / 141.7 MHz against 123, link_rx 191.0 MHz, dpd_path 217.8 MHz against 164) |
 | Resources near the estimate (45,100 LUT, 128 RAM, 110 multipliers for A) | 25,961 LUT4 + 9,748 CCU2C (45,457 LUT), 56,220 FF, 111 EBR, 128 MULT18X18D (A); 26,135 + 9,667 (45,469 LUT), 53,477 FF, 109 EBR, 124 MULT18X18D (B), synthesized on c23d61a; the link's training adds 251 LUT4, 33 CCU2C and 101 FF to the shell | yosys `synth_ecp5 -nowidelut`, run 24, `doc/specification.rst` |
@@ -125,7 +125,9 @@ found on the way, with its cause.
    fixed-shell runs to within 10 % of the free wirelength and to its own
    free placement's overuse at iteration 20, against twice the overuse with
    the shell-only placement. With that shell placement committed, runs 30
-   and 31 RUN31_ISSUE. A seed 1 from its kept start was no faster than the
+   and 31 placed every seed of both variants but routed none within 2 to 3
+   hours: the overuse fell to 1,261 to 2,603 wires and then swung about its
+   level. A seed 1 from its kept start was no faster than the
    other seeds, so the seed counts for as much as the shell's origin. The
    remaining overuse lies round the predistorter, pass 2's predictor lanes and
    pass 1's pulse groups in the middle of the device (run record Routed runs,

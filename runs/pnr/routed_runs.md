@@ -1404,11 +1404,11 @@ started.
 | Run | Wirelength | 20 | 60 | 100 | Least (iteration) | Stop |
 |---|---|---|---|---|---|---|
 | A s1 (kept start) | 521,610 | 6,014 | 3,221 | 2,577 | 2,215 (114) | iteration 146 |
-| A s2 | 561,636 | 6,299 | 3,383 | 2,543 | 2,207 (123) | see below |
+| A s2 | 561,636 | 6,299 | 3,383 | 2,543 | 1,769 (265) | iteration 284, with run 31 |
 | A s3 | 562,962 | 6,055 | 3,244 | 2,518 | 2,291 (143) | iteration 145 |
 | B s1 | 564,362 | 7,590 | 4,041 | 3,614 | 3,034 (107) | iteration 127 |
 | B s2 | 556,551 | 6,647 | 3,744 | 3,058 | 2,937 (93) | iteration 108 |
-| B s3 | 560,099 | 6,710 | 3,315 | 2,288 | 1,516 (181) | see below |
+| B s3 | 560,099 | 6,710 | 3,315 | 2,288 | 1,307 (205) | iteration 397, with run 31 |
 
 The kept start gave A seed 1 7 % less wirelength than the other seeds but no
 faster routing, so the seed counts for as much as the shell's origin.
@@ -1423,7 +1423,25 @@ and shifted 2. Every run kept the 18,453 shell cells on their BELs, every DSP
 block held one clock, and `make ci` passed 21 of 21 on the tree (16 minutes,
 beside the runs).
 
-RUN31_TABLE
+Router2's overused wires at equal iterations, and at the stop (07:10, 3 hours
+of routing for seeds 1 and 2 and 2 hours 20 minutes for seeds 3 and 4):
+
+| Run | Wirelength | 20 | 60 | 100 | 200 | Least (iteration) | Iterations |
+|---|---|---|---|---|---|---|---|
+| A s1 (kept start) | 527,159 | 6,739 | 3,683 | 3,409 | | 2,603 (150) | 186 |
+| A s2 | 573,386 | 7,286 | 3,401 | 2,531 | 2,378 | 1,686 (317) | 365 |
+| A s3 | 565,187 | 7,246 | 4,046 | 2,725 | 2,797 | 2,213 (180) | 248 |
+| A s4 | 569,484 | 7,388 | 3,997 | 3,280 | 2,783 | 2,462 (225) | 236 |
+| B s1 | 567,462 | 6,335 | 3,139 | 2,242 | 1,440 | 1,261 (282) | 437 |
+| B s2 | 556,112 | 7,050 | 3,141 | 2,160 | 2,047 | 1,644 (312) | 327 |
+| B s3 | 558,932 | 6,598 | 3,292 | 2,476 | 1,842 | 1,526 (260) | 298 |
+| B s4 | 573,109 | 7,430 | 3,634 | 2,692 | 2,662 | 2,215 (211) | 231 |
+
+No run routed. After iteration 150 to 250 each swung by a few hundred wires
+about a level of 1,300 to 2,800 overused wires, and the runs were stopped for
+the records. Run 30's A seed 2 and B seed 3 ran on beside them to 2,103 and
+2,062 overused wires at iterations 284 and 397 (least 1,769 and 1,307), and
+were stopped with them.
 
 Router2's history weight (`router2/histCongWeight`, 0.5 with the alternative
 weights) was raised to 1.0 and 2.0 in the netlist's settings on A seed 1,
