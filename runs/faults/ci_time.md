@@ -212,3 +212,7 @@ netlist (195 of 195), and a clean checkout has no such netlist.
 Run 22 was `.ci/run` from a fresh clone of 17408cf with an empty HOME on the
 idle machine and ended with `21 passed, 0 failed`, all five live planted
 faults caught, the fault rows in 744 s.
+Run 23 was `make ci` in a fresh worktree of d902f87 with ten place and route
+runs and three simulations on the machine. All 21 steps passed in 963 s,
+flow-check with the core start cases in 430 s, sim-ci in 486 s, and the fault
+rows caught all five live rows in 958 s. It is no idle figure.
