@@ -473,15 +473,13 @@ for key in sorted(groups):
                   f"({held} {'fixed' if shell_only else 'held'})")
 print("floorplan: multiplier ranges: " + ", ".join(report))
 
-# Core start. With a shell placement the static placer places the core
-# around 18,000 fixed cells, which cost run 28's diagnostic a tenth of its
-# wirelength even with the shell where a free run had put it. So the core
-# takes its BELs from a placement of the same netlist and seed with the shell
-# placed freely (flow/place_only.py), bound weakly, and the placer's
-# refinement works on it from there. A carry chain, a flip-flop with the LUT
-# that feeds it through DI and a distributed RAM with its LUTs move as one
-# group. A group whose BELs the shell now holds is shifted as a whole to the
-# nearest free position that stays legal.
+# Core start. Placed around 18,000 fixed shell cells, the core cost the
+# static placer a tenth of its wirelength (run record Routed runs, run 28), so
+# the run that keeps the reference start binds its core where that start put
+# it, weakly, and the placer's refinement goes on from there. A carry chain, a
+# flip-flop with the LUT that feeds it through DI, and a distributed RAM with
+# the cells of its write slice move as one group, shifted as a whole where the
+# shell or a fixed cell now holds their BELs.
 core_placement = os.environ.get("CORE_PLACEMENT", "")
 if core_placement:
     from shell_check import read_placement  # noqa: E402
