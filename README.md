@@ -74,18 +74,18 @@ A (Floorplan, Shell placement), committed with that start placement from
 dpd_clk and a half-cycle path of the left release, and every crossing; the
 place and route figures of the committed shell are from runs 30 (3647621) and
 31 (d902f87) (run record Routed runs). `make ci` ran on the head; the netlist,
-four-state and coverage runs on the RTL of 0b040c1 (tree of 422bbc7, run
-record Top-level testbench cases), before the two dpd_clk changes; the
-full-length runs on e221ff3, the out-of-context figures on 9d02b75
-(`runs/ooc/`), the swap model check on 42dc197, the CI times on the commits
-that the CI run time record names, and the others on the earlier commits that
-their run records name (the model evaluation).
+four-state and coverage runs on the head's RTL with both dpd_clk changes
+(tree of d902f87, run record Top-level testbench cases); the full-length runs
+on e221ff3, the out-of-context figures on 9d02b75 (`runs/ooc/`), the swap
+model check on 42dc197, the CI times on the commits that the CI run time
+record names, and the others on the earlier commits that their run records
+name (the model evaluation).
 
 | Target (source) | Status | Figure and run |
 |---|---|---|
 | PAR after the predistorter at most 7.5 dB at 0.01 % CCDF (requirements) | met in the model, both variants, both amplifier models | 7.38 to 7.42 dB, `make dsp-full`, 1,228,800 samples per variant, `runs/model/evaluation.md` |
 | EVM added by CFR under 4 % rms (requirements) | met in the model, both variants | 3.76 to 3.80 %, same run |
-| RTL matches the model sample for sample | met in simulation: every top-level case of each variant compares every DAC word of every stream with the model; the netlists of the head match on 7,477 ticks (A) and 7,510 (B) | `make sim-ci` in `make ci` on 0b040c1 and f5f4021, 38 runs, 1,535 checks; `make sim-full` on e221ff3, 38 runs, 1,555 checks, 245.76 MS/s in all; `make sim-gate` on 422bbc7 (RTL of 0b040c1); `runs/sim/top_cases.md` |
+| RTL matches the model sample for sample | met in simulation: every top-level case of each variant compares every DAC word of every stream with the model; the netlists of the head match on 7,477 ticks (A) and 7,510 (B) | `make sim-ci` in `make ci` on 0b040c1 and f5f4021, 38 runs, 1,535 checks; `make sim-full` on e221ff3, 38 runs, 1,555 checks, 245.76 MS/s in all; `make sim-gate` on d902f87 (the head's RTL); `runs/sim/top_cases.md` |
 | Link-to-DAC latency under 8 us, equal across antennas, the same after every reset | met in simulation: 5802.6 ns (A) and 4728.4 ns (B) at the head (two dpd cycles more than at 591d053, from the gain table output registers and the added stages), the same after every relock and reset | link_loss, reset and phases cases, `runs/sim/top_cases.md` |
 | Each domain's reset alone in mid-traffic, with an access in the first cycle after it ends | met in simulation: each reset case lands an access in exactly the first host_clk cycle with the domain out of reset and in the cycle before it; each completes or is refused with ERROR bit 0 as the specification gives | reset cases, `runs/sim/top_cases.md` (Accesses aimed at the end of each reset) |
 | Loss: outputs at zero and enables low within 10 us | met in simulation for a stopped link clock; derived for a link that runs on without frames | link_loss case, about 2.1 us from the link stopping (`release_tb`); 3.26 us to the enables with the loss count of three (`doc/link.rst`, Loss count), frame lock lost 0.817 us after the third missed slot began in `unit-link` |
@@ -96,7 +96,7 @@ their run records name (the model evaluation).
 | Resources near the estimate (45,100 LUT, 128 RAM, 110 multipliers for A) | 25,961 LUT4 + 9,748 CCU2C (45,457 LUT), 56,220 FF, 111 EBR, 128 MULT18X18D (A); 26,135 + 9,667 (45,469 LUT), 53,477 FF, 109 EBR, 124 MULT18X18D (B), synthesized on c23d61a; the link's training adds 251 LUT4, 33 CCU2C and 101 FF to the shell | yosys `synth_ecp5 -nowidelut`, run 24, `doc/specification.rst` |
 | Shell placement identical in both variants | **not shown**: the shell netlist is identical by construction, and `flow/shell_placement.tsv` (18,453 cells) is now the shell of variant A's free start placement of 3e00ffa, kept whole in `flow/reference_start.tsv.gz`. Every run of both variants in runs 30 and 31 placed with every shell cell on its BEL, but no pair of routed runs exists, so `make shell-check` has not been run | `flow/shell_check.py`, `make shell-reference`, runs 29 to 31 |
 | Planted faults caught by CI | 5 live rows, 1 equivalent, each caught by a named check | `tests/cases/faults.tsv`, `runs/faults/draw.md`; `make ci` on f5f4021 (F002 follows its line into the per-group allocation enable) |
-| Line coverage at least 90 % | met in each variant: 97.3 % in A (3,613 of 3,712 lines, 41 excluded), 97.5 % in B (3,627 of 3,721, 28 excluded), 96.3 % and 96.7 % with no exclusion | `make cov` on 422bbc7 (RTL of 0b040c1, the same figures as on 9d02b75 before the source pipeline moved into its own module), `runs/sim/top_cases.md` |
+| Line coverage at least 90 % | met in each variant: 97.4 % in A (3,620 of 3,716 lines, 41 excluded), 97.6 % in B (3,634 of 3,725, 28 excluded), 96.4 % and 96.8 % with no exclusion | `make cov` on d902f87 (the head's RTL, 0.1 point above the RTL of 0b040c1 because the monitors' word selects now run on every address), `runs/sim/top_cases.md` |
 | CI within about twenty minutes | met: `.ci/run` from a fresh clone of 17408cf on an idle machine passed 21 steps in 801 s (all five live planted faults caught, fault rows 744 s) | `.ci/run`, `runs/faults/ci_time.md` runs 13 to 22 |
 
 ## Known issues
@@ -234,8 +234,8 @@ found on the way, with its cause.
     netlist runs pass with every compared word exact, but their latency is
     4.07 ns (one dac_eclk cycle) above the RTL figure, with the marker in
     another quarter of the dpd cycle. The cause was not established. The
-    netlist runs were repeated on the RTL of 9abbff4, bb4f84f, 9d02b75 and
-    0b040c1 with the same gap.
+    netlist runs were repeated on the RTL of 9abbff4, bb4f84f, 9d02b75,
+    0b040c1 and the head (tree of d902f87) with the same gap.
 17. **Paths left as they were.** The first stage of the monitor and path
     configuration pipes is a plain register route across the device (8.3 to
     8.9 ns in run 11), the release unit's pop reaches the FIFO groups through
@@ -277,7 +277,7 @@ found on the way, with its cause.
     assumed to keep its dynamic phase through a loss of lock. The top-level
     CI set trains on 2 frames per position (`-GLINK_TRAIN_FRAMES=2`); the
     image's 16 run in the link unit testbench, the netlist and four-state
-    runs (passed on 422bbc7, the head's RTL) and `make sim-full` (passed on
+    runs (passed on d902f87, the head's RTL) and `make sim-full` (passed on
     e221ff3, not repeated after the source pipeline moved into its own
     module). The unit check
     that frame lock falls asynchronously when link_clk stops now also counts

@@ -543,3 +543,69 @@ in the identity registers, because the netlist synthesis sets only VARIANT.
 `make sim-4state` took 605 s, `make sim-gate` 2,435 s and `make cov` 844 s,
 of which 367 s were the 38 runs, two at a time. `make sim-full` was not
 repeated on this tree.
+
+## Netlist, four-state and coverage runs after the two dpd_clk changes
+
+The head's RTL differs from that of 0b040c1 in two dpd_clk paths. The trim
+reads of the register block take their own copy of the request (c926a88),
+and the monitors' power word selects follow the address in every cycle
+instead of taking the read decode as enable (3e00ffa). The testbench is
+unchanged. The three targets ran on the tree of d902f87, whose `rtl/` is that
+of the head, from an empty build folder. `make cov` (two jobs) and
+`make sim-gate` (`SIM_JOBS=1`) started together, and `make sim-4state`
+followed when the coverage ended, so that the netlist builds did not wait
+behind the four-state runs and three cores were still enough. Each target
+passed on its first run, and no coverage exclusion had to be moved.
+
+```
+variant A line coverage 97.4% (3620 of 3716 lines, 41 excluded; 96.4% of all 3757), target 90% met
+variant B line coverage 97.6% (3634 of 3725 lines, 28 excluded; 96.8% of all 3753), target 90% met
+four_state_tb variant A: 9 passed, 0 failed
+four_state_tb variant B: 9 passed, 0 failed
+gate: latency 5806.695 ns, largest step with enables up 9638
+seginus_tb gate variant A: 20 passed, 0 failed
+gate: latency 4732.476 ns, largest step with enables up 20165
+seginus_tb gate variant B: 20 passed, 0 failed
+```
+
+| Run | A, 0b040c1 | A, head | B, 0b040c1 | B, head |
+|---|---|---|---|---|
+| `make sim-4state` | 9 passed | 9 passed | 9 passed | 9 passed |
+| `make sim-gate` | 20 passed | 20 passed | 20 passed | 20 passed |
+| ticks compared, all exact | 7,477 | 7,477 | 7,510 | 7,510 |
+| latency at the pins, netlist | 5,806.695 ns | 5,806.695 ns | 4,732.476 ns | 4,732.476 ns |
+| latency, RTL cases of the coverage build | 5,802.626 ns | 5,802.626 ns | 4,728.407 ns | 4,728.407 ns |
+| `make cov` | 97.3 % of 3,712 | 97.4 % of 3,716 | 97.5 % of 3,721 | 97.6 % of 3,725 |
+| the same with no exclusion | 96.3 % of 3,753 | 96.4 % of 3,757 | 96.7 % of 3,749 | 96.8 % of 3,753 |
+| `dpd_regs` | 134 of 144 | 137 of 147 | 134 of 144 | 137 of 147 |
+| `monitors` | 237 of 245 | 241 of 246 | 237 of 245 | 241 of 246 |
+
+The netlist and four-state figures equal the earlier ones. Both netlist logs
+match those of 422bbc7 line for line except for the run time, down to the
+largest step with the enables up (9,638 and 20,165) and the register values
+read back, and the four-state logs of both variants are unchanged. Both
+netlists still read MARKER_PHASE 1 with the guard band flag clear
+(DPD_STATUS 0x15) and stay one dac_eclk cycle (4.07 ns) above the RTL
+latency.
+
+Line coverage rose by 0.1 point in each variant and every other module has
+the same figures as before. The register block gained the three lines of the
+trim read copy, which are hit, and misses the same ten lines as before. In
+the monitors the word selects now load in every cycle, so the select arms for
+the upper power half and the peak word are hit by whatever address passes.
+That is not a new check, because no top-level case reads a power word (the
+`power_read` branch is still never taken), and the power words stay covered
+by the monitors unit testbench. All 38 coverage runs ended cleanly with no
+listed miss.
+
+| Step | Variant A | Variant B |
+|---|---|---|
+| four-state netlist, Icarus build and run | 280 s | 267 s |
+| netlist synthesis | 224 s | 212 s |
+| netlist testbench build (Verilator, -O0, one job) | 581 s | 547 s |
+| netlist run | 331 s | 274 s |
+| coverage testbench build | 222 s | 227 s |
+
+`make sim-4state` took 547 s, `make sim-gate` 2,171 s and `make cov` 814 s,
+of which 364 s were the 38 runs, two at a time. `make sim-full` was not
+repeated, and the marker phase of the RTL without probes was not read.
