@@ -95,10 +95,10 @@ name (the model evaluation).
 | Each unit a third faster than its clock out of context | met for every unit timed; the units changed since (passes, interpolators, link receiver with the training, FIFO, engine, monitors, dpd path) retimed on 9d02b75 | `runs/ooc/` (e.g. cfr_pass 134.8 / 141.7 MHz against 123, link_rx 191.0 MHz, dpd_path 217.8 MHz against 164) |
 | Resources near the estimate (45,100 LUT, 128 RAM, 110 multipliers for A) | 25,961 LUT4 + 9,748 CCU2C (45,457 LUT), 56,220 FF, 111 EBR, 128 MULT18X18D (A); 26,135 + 9,667 (45,469 LUT), 53,477 FF, 109 EBR, 124 MULT18X18D (B), synthesized on c23d61a; the link's training adds 251 LUT4, 33 CCU2C and 101 FF to the shell | yosys `synth_ecp5 -nowidelut`, run 24, `doc/specification.rst` |
 | Shell placement identical in both variants | **not shown**: the shell netlist is identical by construction, and `flow/shell_placement.tsv` (18,453 cells) is now the shell of variant A's free start placement of 3e00ffa, kept whole in `flow/reference_start.tsv.gz`. Every run of both variants in runs 30 and 31 placed with every shell cell on its BEL, but no pair of routed runs exists, so `make shell-check` has not been run | `flow/shell_check.py`, `make shell-reference`, runs 29 to 31 |
-| Planted faults caught by CI | 5 live rows, 1 equivalent, each caught by a named check | `tests/cases/faults.tsv`, `runs/faults/draw.md`; `make ci` on f5f4021 (F002 follows its line into the per-group allocation enable) |
+| Planted faults caught by CI | 5 live rows, 1 equivalent, each caught by a named check | `tests/cases/faults.tsv`, `runs/faults/draw.md`; `.ci/run` on afcb786 (F002 follows its line into the per-group allocation enable) |
 | No unknown control output after reset in a short four-state run (requirements) | met in each variant: 9 of 9 checks in Icarus, A and B | `make sim-4state` on d902f87 (the head's RTL), `runs/sim/top_cases.md` |
 | Line coverage at least 90 % | met in each variant: 97.4 % in A (3,620 of 3,716 lines, 41 excluded), 97.6 % in B (3,634 of 3,725, 28 excluded), 96.4 % and 96.8 % with no exclusion | `make cov` on d902f87 (the head's RTL, 0.1 point above the RTL of 0b040c1 because the monitors' word selects now run on every address), `runs/sim/top_cases.md` |
-| CI within about twenty minutes | met: `.ci/run` from a fresh clone of 17408cf on an idle machine passed 21 steps in 801 s; `make ci` on d902f87 passed 21 steps in 963 s beside ten place and route runs | `.ci/run`, `runs/faults/ci_time.md` runs 13 to 23 |
+| CI within about twenty minutes | met: `.ci/run` from a fresh clone of afcb786 on an idle machine passed 21 steps in 770 s (all five live planted faults caught, fault rows 747 s) | `.ci/run`, `runs/faults/ci_time.md` runs 13 to 24 |
 
 ## Known issues
 

@@ -216,3 +216,6 @@ Run 23 was `make ci` in a fresh worktree of d902f87 with ten place and route
 runs and three simulations on the machine. All 21 steps passed in 963 s,
 flow-check with the core start cases in 430 s, sim-ci in 486 s, and the fault
 rows caught all five live rows in 958 s. It is no idle figure.
+Run 24 was `.ci/run` from a fresh clone of afcb786 with an empty HOME on the
+idle machine and ended with `21 passed, 0 failed` in 770 s, all five live
+planted faults caught, the fault rows in 747 s.
