@@ -76,7 +76,7 @@ place and route figures of the committed shell are from runs 30 (3647621) and
 31 (d902f87) (run record Routed runs). `make ci` ran on the head; the netlist,
 four-state and coverage runs on the head's RTL with both dpd_clk changes
 (tree of d902f87, run record Top-level testbench cases); the full-length runs
-on e221ff3, the out-of-context figures on 9d02b75 (`runs/ooc/`), the swap
+on ded222f, the out-of-context figures on 9d02b75 (`runs/ooc/`), the swap
 model check on 42dc197, the CI times on the commits that the CI run time
 record names, and the others on the earlier commits that their run records
 name (the model evaluation).
@@ -85,7 +85,7 @@ name (the model evaluation).
 |---|---|---|
 | PAR after the predistorter at most 7.5 dB at 0.01 % CCDF (requirements) | met in the model, both variants, both amplifier models | 7.38 to 7.42 dB, `make dsp-full`, 1,228,800 samples per variant, `runs/model/evaluation.md` |
 | EVM added by CFR under 4 % rms (requirements) | met in the model, both variants | 3.76 to 3.80 %, same run |
-| RTL matches the model sample for sample | met in simulation: every top-level case of each variant compares every DAC word of every stream with the model; the netlists of the head match on 7,477 ticks (A) and 7,510 (B) | `make sim-ci` in `make ci` on 0b040c1 and f5f4021, 38 runs, 1,535 checks; `make sim-full` on e221ff3, 38 runs, 1,555 checks, 245.76 MS/s in all; `make sim-gate` on d902f87 (the head's RTL); `runs/sim/top_cases.md` |
+| RTL matches the model sample for sample | met in simulation: every top-level case of each variant compares every DAC word of every stream with the model; the netlists of the head match on 7,477 ticks (A) and 7,510 (B) | `make sim-ci` in `make ci` on 0b040c1 and f5f4021, 38 runs, 1,535 checks; `make sim-full` on ded222f (the head), 38 runs, 1,555 checks, 245.76 MS/s in all; `make sim-gate` on d902f87 (the head's RTL); `runs/sim/top_cases.md` |
 | Link-to-DAC latency under 8 us, equal across antennas, the same after every reset | met in simulation: 5802.6 ns (A) and 4728.4 ns (B) at the head (two dpd cycles more than at 591d053, from the gain table output registers and the added stages), the same after every relock and reset | link_loss, reset and phases cases, `runs/sim/top_cases.md` |
 | Each domain's reset alone in mid-traffic, with an access in the first cycle after it ends | met in simulation: each reset case lands an access in exactly the first host_clk cycle with the domain out of reset and in the cycle before it; each completes or is refused with ERROR bit 0 as the specification gives | reset cases, `runs/sim/top_cases.md` (Accesses aimed at the end of each reset) |
 | Loss: outputs at zero and enables low within 10 us | met in simulation for a stopped link clock; derived for a link that runs on without frames | link_loss case, about 2.1 us from the link stopping (`release_tb`); 3.26 us to the enables with the loss count of three (`doc/link.rst`, Loss count), frame lock lost 0.817 us after the third missed slot began in `unit-link` |
@@ -279,8 +279,7 @@ found on the way, with its cause.
     CI set trains on 2 frames per position (`-GLINK_TRAIN_FRAMES=2`); the
     image's 16 run in the link unit testbench, the netlist and four-state
     runs (passed on d902f87, the head's RTL) and `make sim-full` (passed on
-    e221ff3, not repeated after the source pipeline moved into its own
-    module). The unit check
+    ded222f, the head). The unit check
     that frame lock falls asynchronously when link_clk stops now also counts
     a fall with the link reset already high, because the lock fell in the
     same time step as the last link_clk edge and the cause was not found, so

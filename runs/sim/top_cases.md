@@ -609,3 +609,17 @@ listed miss.
 `make sim-4state` took 547 s, `make sim-gate` 2,171 s and `make cov` 814 s,
 of which 364 s were the 38 runs, two at a time. `make sim-full` was not
 repeated, and the marker phase of the RTL without probes was not read.
+
+## Full-length runs on the head
+
+`make sim-full` was repeated on the tree of ded222f (the head's RTL, with both
+dpd_clk changes) with eight simulation jobs, in 10 minutes 26 seconds from an
+empty build folder:
+
+```
+sim-full: 38 runs passed, 0 failed, 0 listed misses, 1555 checks passed
+rate normal variant A: 135540 ticks compared in 4412.109 us, 30.7200 MS/s per stream, 245.760 MS/s in all
+rate normal variant B: 135573 ticks compared in 4413.184 us, 30.7200 MS/s per stream, 245.760 MS/s in all
+```
+
+The figures are those of the run on e221ff3.
