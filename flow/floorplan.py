@@ -442,35 +442,54 @@ for key in sorted(groups):
 if outside:
     raise SystemExit(f"floorplan: {len(outside)} fixed multipliers outside their DSP blocks, first: " + "; ".join(outside[:5]))
 
-# In the shell-only run the few shell multipliers have no core around them,
-# and the static placer left a fifth of them overlapping after 3,000
-# iterations, so each is fixed on a site of its range in name order, from the
-# end of the row at which its range sits.
+# Every multiplier is fixed before placement. Left inside its range, the
+# static placer spread the three multipliers of one predistorter engine over
+# up to 50 columns and those of a predictor lane over 51, so their products
+# and operands crossed the congested middle of the device (run record Routed
+# runs, run 32). Shell multipliers fill their range from its end in name
+# order, which the shell placement then keeps. The core's follow in name
+# order, one unit after another, spread evenly over the sites left outside
+# the shell regions, and over the first sites inside them only where those
+# are too few.
+from shell_check import is_shell as shell_cell, read_regions  # noqa: E402
+
+shell_rows = [region for region in read_regions(regions_path or os.path.join("flow", "regions.tsv"))
+              if region[1] == "shell"]
+shell_names = tuple(prefix for region in shell_rows for prefix in region[6])
+
+
+def in_shell_region(bel):
+    location = sites_by_name[bel]
+    return any(x0 <= location.x <= x1 and y0 <= location.y <= y1 for _, _, x0, y0, x1, y1, _ in shell_rows)
+
+
 report = []
 for key in sorted(groups):
     dsp_row, clock = key
     x0, x1 = ranges[key]
-    region = f"dsp_row{dsp_row}_{x0}"
-    ctx.createRectangularRegion(region, x0, dsp_row, x1, dsp_row)
-    rectangles[region] = [(x0, dsp_row, x1, dsp_row)]
     sites = sorted((location.x - location.z, location.z, bel) for bel, location in sites_by_name.items()
                    if location.y == dsp_row and x0 <= location.x - location.z <= x1)
     if next(iter(groups[key]["sides"])) == "right":
         sites.sort(key=lambda site: (-site[0], -site[1]))
-    held = 0
+    taken = {fixed[names[name]][1] for name in groups[key]["cells"] if names[name] in fixed}
+    free = [site[2] for site in sites if site[2] not in taken]
+    shell, core = [], []
     for name in sorted(groups[key]["cells"], key=lambda name: names[name]):
         if names[name] in fixed:
             continue
         if str(ctx.cells[name].bel) not in ("None", ""):
             raise SystemExit(f"floorplan: multiplier {names[name]} is placed before the floorplan")
-        if shell_only:
-            ctx.cells[name].setAttr("BEL", sites[held][2])
-        else:
-            ctx.constrainCellToRegion(name, region)
-            bounds[name] = region
-        held += 1
+        (shell if shell_only or shell_cell(names[name], shell_names) else core).append(name)
+    for name in shell:
+        ctx.cells[name].setAttr("BEL", free.pop(0))
+    inside = [bel for bel in free if in_shell_region(bel)]
+    usable = set(bel for bel in free if bel not in inside) | set(inside[:max(0, len(core) - len(free) + len(inside))])
+    usable = [bel for bel in free if bel in usable]
+    for index, name in enumerate(core):
+        ctx.cells[name].setAttr("BEL", usable[index * len(usable) // len(core)])
     report.append(f"row {dsp_row} columns {x0}-{x1} {clock} {len(groups[key]['cells'])}/{len(sites)} "
-                  f"({held} {'fixed' if shell_only else 'held'})")
+                  f"({len(taken)} from the shell placement, {len(shell)} shell and {len(core)} core fixed "
+                  f"over {len(usable)} sites)")
 print("floorplan: multiplier ranges: " + ", ".join(report))
 
 # Core start. Placed around 18,000 fixed shell cells, the core cost the

@@ -150,24 +150,54 @@ module host_bridge #(
       far_error <= !answer_ready;
     end
 
+  // The capture of a request is decided a cycle ahead, and each group of
+  // request registers has its own copy of the enable, because the registers
+  // sit toward the domain's register pipes, far from the synchronizer.
+  logic [3:0] capture_replica;
+  logic       idle_next;
+
+  assign idle_next = far_state == FAR_IDLE ? !(req_sync[1] && !req_sync[2])
+                                           : far_state != FAR_BUSY && !req_sync[1];
+
+  always_ff @(posedge far_clk)
+    if (far_rst)
+      capture_replica <= '0;
+    else
+      capture_replica <= {4{idle_next && req_sync[0] && !req_sync[1]}};
+
+  always_ff @(posedge far_clk)
+    if (far_rst) begin
+      cfg_write <= 1'b0;
+      cfg_addr  <= '0;
+    end else if (capture_replica[1]) begin
+      cfg_write <= req_write;
+      cfg_addr  <= req_addr;
+    end
+
+  always_ff @(posedge far_clk)
+    if (far_rst)
+      cfg_wdata[15:0] <= '0;
+    else if (capture_replica[2])
+      cfg_wdata[15:0] <= req_wdata[15:0];
+
+  always_ff @(posedge far_clk)
+    if (far_rst)
+      cfg_wdata[31:16] <= '0;
+    else if (capture_replica[3])
+      cfg_wdata[31:16] <= req_wdata[31:16];
+
   always_ff @(posedge far_clk)
     if (far_rst) begin
       far_state  <= FAR_IDLE;
       ack        <= 1'b0;
       far_waited <= '0;
       cfg_valid  <= 1'b0;
-      cfg_write  <= 1'b0;
-      cfg_addr   <= '0;
-      cfg_wdata  <= '0;
     end else begin
       cfg_valid <= 1'b0;
       case (far_state)
         FAR_IDLE:
-          if (req_sync[1] && !req_sync[2]) begin
+          if (capture_replica[0]) begin
             cfg_valid  <= 1'b1;
-            cfg_write  <= req_write;
-            cfg_addr   <= req_addr;
-            cfg_wdata  <= req_wdata;
             far_waited <= '0;
             far_state  <= FAR_BUSY;
           end
