@@ -1446,8 +1446,10 @@ def test_dsp_ranges(work):
              "monitors.": ("dpd_clk", 8), "observation.": ("adc_clk", 8), "pass2.": ("loop_clk", 30),
              "dpd.dac[2].": ("dpd_clk", 3), "dpd.dac[3].": ("dpd_clk", 3), "interp.": ("loop_clk", 16),
              "pass1.": ("loop_clk", 30)}
+    shell_rows = [row for row in shell_check.read_regions(os.path.join(ROOT, "flow", "regions.tsv"))
+                  if row[1] == "shell"]
 
-    # shell multipliers on BELs that a reference run can give them, three of them in the third block of row 34
+    # shell multipliers on BELs that a reference run can give them, spread over the first three blocks of row 34
     def sites(row, columns):
         return [f"X{column}/Y{row}/MULT18_{z}" for column, z in columns]
     observation = sites(34, [(4, 0), (5, 1), (8, 4), (13, 0), (14, 1), (17, 4), (22, 0), (26, 4)])
@@ -1456,6 +1458,10 @@ def test_dsp_ranges(work):
     for index in range(3):
         fixed.update({f"dpd.dac[0].multiplier_{index}": upper[index], f"dpd.dac[1].multiplier_{index}": upper[3 + index],
                       f"dpd.dac[2].multiplier_{index}": lower[index], f"dpd.dac[3].multiplier_{index}": lower[3 + index]})
+
+    def entry(row, columns, clock, count, total, from_file, shell, core, usable):
+        return (f"row {row} columns {columns} {clock} {count}/{total} ({from_file} from the shell placement, "
+                f"{shell} shell and {core} core fixed over {usable} sites)")
 
     def case(name, passes, counts=None, moved=None, output=None, with_fixed=True):
         path = os.path.join(folder, name.replace(" ", "_") + ".json")
@@ -1466,14 +1472,73 @@ def test_dsp_ranges(work):
         write(path, json.dumps(content))
         expect(f"dsp ranges: {name}", stub + [path, "--work", path[:-5]], passes, output=output)
 
-    case("variant A", True, output="row 34 columns 4-27 adc_clk 8/12 (0 held), row 34 columns 105-119 dpd_clk 6/8 "
-                                   "(0 held), row 34 columns 31-101 loop_clk 30/32 (30 held)")
-    case("variant B", True, {"pass1.": 28, "pass2.": 28},
-         output="row 34 columns 4-27 adc_clk 8/12 (0 held), row 34 columns 105-119 dpd_clk 6/8 (0 held), "
-                "row 34 columns 31-101 loop_clk 28/32 (28 held)")
+    def block(bel):
+        x, y, z = (int(part) for part in re.match(r"X(\d+)/Y(\d+)/MULT18_(\d+)$", bel).groups())
+        return y, x - z
+
+    def in_shell(bel):
+        x, y, _ = (int(part) for part in re.match(r"X(\d+)/Y(\d+)/MULT18_(\d+)$", bel).groups())
+        return any(x0 <= x <= x1 and y0 <= y <= y1 for _, _, x0, y0, x1, y1, _ in shell_rows)
+
+    # every multiplier fixed, no site twice, the file's on their own BELs
+    def placed(name, case_units, output, wanted, case_fixed=None, shell_only=False, empty=(), same=str,
+               outside=False):
+        path = os.path.join(folder, name.replace(" ", "_") + ".json")
+        content = {"units": case_units, "shell_only": shell_only}
+        if case_fixed:
+            content["fixed"] = case_fixed
+        write(path, json.dumps(content))
+        result = run(stub + [path, "--work", path[:-5]])
+        found = dict(re.findall(r"^stub: (\S+) on (\S+)$", result.stdout, re.M))
+        count = sum(unit[2] for unit in case_units)
+        output = tuple(output) + (f"stub: 0 multipliers held to a range, {count} fixed",)
+        wrong = [f"exit {result.returncode}"] if result.returncode else []
+        wrong += [f"no '{text}'" for text in output if text not in result.stdout]
+        wrong += [f"{cell} on {found.get(cell)}, not {bel}" for cell, bel in {**(case_fixed or {}), **wanted}.items()
+                  if cell not in found or same(found[cell]) != same(bel)]
+        wrong += [f"{bel} taken twice" for bel in sorted(set(found.values())) if list(found.values()).count(bel) > 1]
+        wrong += [f"{cell} on {bel}, which stays empty" for cell, bel in found.items() if bel in empty]
+        if outside:
+            wrong += [f"{cell} on {bel}, inside a shell region" for cell, bel in found.items() if in_shell(bel)]
+        results.append(not wrong)
+        print(f"{'ok  ' if not wrong else 'FAIL'} dsp ranges: {name}" + (f", not {wrong[:4]}" if wrong else ""))
+
+    # Variant A. Row 10 has 38 sites outside the link and upper formatter
+    # regions for 46 core multipliers, so the first 8 inside sites from the
+    # left are used (up to X106) and X109 stays empty. Pass 2 spreads 30 over
+    # the 32 sites of row 34 and skips sites 15 and 31 (X63, X101). Row 58
+    # has 30 sites outside for 32 and takes X119 and X118 beside the fixed
+    # formatters. The sites are derived from the placement rules, not copied
+    # from a run.
+    full = [[prefix, clock, count] for prefix, (clock, count) in units.items()]
+    variant_a = dict(zip(["interp.multiplier_0", "interp.multiplier_9", "pass1.multiplier_0", "pass1.multiplier_9"],
+                         sites(10, [(4, 0), (36, 5), (40, 0), (106, 1)])))
+    variant_a.update(zip(["pass2.multiplier_0", "pass2.multiplier_21", "pass2.multiplier_22", "pass2.multiplier_9"],
+                         sites(34, [(31, 0), (62, 4), (69, 0), (100, 4)])))
+    variant_a.update(zip(["dpd.engine.multiplier_0", "dpd.engine.multiplier_1", "dpd.engine.multiplier_10",
+                          "monitors.multiplier_7"], sites(58, [(119, 5), (118, 4), (101, 5), (35, 4)])))
+    placed("variant A", full,
+           (entry(10, "4-119", "loop_clk", 46, 52, 0, 0, 46, 46), entry(34, "4-27", "adc_clk", 8, 12, 8, 0, 0, 3),
+            entry(34, "105-119", "dpd_clk", 6, 8, 6, 0, 0, 0), entry(34, "31-101", "loop_clk", 30, 32, 0, 0, 30, 32),
+            entry(58, "4-119", "dpd_clk", 38, 52, 6, 0, 32, 32)),
+           variant_a, fixed, empty=sites(10, [(109, 4)]) + sites(34, [(63, 5), (101, 5)]) + sites(58, [(32, 1)]))
+
+    # variant B: 44 in row 10 need only the 6 link sites, pass 2 skips the fourth site of every other block
+    full_b = [[prefix, clock, {"pass1.": 28, "pass2.": 28}.get(prefix, count)]
+              for prefix, (clock, count) in units.items()]
+    variant_b = dict(zip(["interp.multiplier_0", "pass1.multiplier_9"], sites(10, [(4, 0), (101, 5)])))
+    variant_b.update(zip(["pass2.multiplier_14", "pass2.multiplier_15", "pass2.multiplier_9"],
+                         sites(34, [(44, 4), (49, 0), (100, 4)])))
+    placed("variant B", full_b,
+           (entry(10, "4-119", "loop_clk", 44, 52, 0, 0, 44, 44), entry(34, "4-27", "adc_clk", 8, 12, 8, 0, 0, 3),
+            entry(34, "105-119", "dpd_clk", 6, 8, 6, 0, 0, 0), entry(34, "31-101", "loop_clk", 28, 32, 0, 0, 28, 32),
+            entry(58, "4-119", "dpd_clk", 38, 52, 6, 0, 32, 32)),
+           variant_b, fixed, empty=sites(10, [(105, 0)]) + sites(34, [(45, 5), (63, 5), (83, 5), (101, 5)]))
+
     case("pass 2 grown to 32 keeps the shell ranges", True, {"pass2.": 32},
-         output="row 34 columns 4-27 adc_clk 8/12 (0 held), row 34 columns 105-119 dpd_clk 6/8 (0 held), "
-                "row 34 columns 31-101 loop_clk 32/32 (32 held)")
+         output=", ".join([entry(34, "4-27", "adc_clk", 8, 12, 8, 0, 0, 3),
+                           entry(34, "105-119", "dpd_clk", 6, 8, 6, 0, 0, 0),
+                           entry(34, "31-101", "loop_clk", 32, 32, 0, 0, 32, 32)]))
     case("pass 2 of 33 over row 34", False, {"pass2.": 33}, output="row 34 needs 14 DSP blocks of 13")
     case("observation over its held blocks", False, {"observation.": 13}, with_fixed=False,
          output="adc_clk needs 4 DSP blocks of row 34, flow/dsp_rows.tsv gives it 3")
@@ -1482,39 +1547,47 @@ def test_dsp_ranges(work):
     case("fixed formatter multiplier in another row", False,
          moved={"dpd.dac[0].multiplier_0": "X96/Y10/MULT18_0"}, output="outside their DSP blocks")
 
+    # Row 58 alone, a right range: the 30 sites outside the observation and
+    # lower formatter regions run from X101 down to X35, and 14 core
+    # multipliers take sites 15i/7 of them, the predistorter's in name order
+    # and then the monitors'.
+    spread = sites(58, [(101, 5), (97, 1), (92, 5), (88, 1), (83, 5), (79, 1), (74, 5), (69, 0), (62, 4), (58, 0),
+                        (53, 4), (49, 0), (44, 4), (40, 0)])
+    ordered = [f"dpd.engine.multiplier_{index}" for index in (0, 1, 10, 11, 2, 3, 4, 5, 6, 7, 8, 9)]
+    placed("core multipliers spread in name order outside the shell regions",
+           [["monitors.", "dpd_clk", 2], ["dpd.engine.", "dpd_clk", 12]],
+           (entry(58, "4-119", "dpd_clk", 14, 52, 0, 0, 14, 30),),
+           dict(zip(ordered + ["monitors.multiplier_0", "monitors.multiplier_1"], spread)), outside=True)
+
+    # formatters 2 and 3 fixed where the reference run puts them, at the end
+    # of the range, so the two inside sites that the core needs are X106 and X105
+    packed = sites(58, [(119, 5), (118, 4), (115, 1), (114, 0), (110, 5), (109, 4)])
+    formatters = {f"dpd.dac[{unit}].multiplier_{index}": bel
+                  for (unit, index), bel in zip([(2, 0), (2, 1), (2, 2), (3, 0), (3, 1), (3, 2)], packed)}
+    placed("fixed shell sites at the end of the range are not reused",
+           [["dpd.dac[2].", "dpd_clk", 3], ["dpd.dac[3].", "dpd_clk", 3], ["dpd.engine.", "dpd_clk", 32]],
+           (entry(58, "4-119", "dpd_clk", 38, 52, 6, 0, 32, 32),),
+           dict(zip(["dpd.engine.multiplier_0", "dpd.engine.multiplier_1", "dpd.engine.multiplier_10",
+                     "dpd.engine.multiplier_9"], sites(58, [(106, 1), (105, 0), (101, 5), (35, 4)]))),
+           formatters, empty=sites(58, [(32, 1)]))
+
     # observation at the left end of row 34, formatters 2 and 3 at the right end of row 58
     small = [["observation.", "adc_clk", 11], ["dpd.dac[2].", "dpd_clk", 3], ["dpd.dac[3].", "dpd_clk", 3]]
-    ordered = sorted(f"observation.multiplier_{index}" for index in range(11))
-    ordered += [f"dpd.dac[{unit}].multiplier_{index}" for unit in (2, 3) for index in range(3)]
+    shell_order = sorted(f"observation.multiplier_{index}" for index in range(11))
+    shell_order += [f"dpd.dac[{unit}].multiplier_{index}" for unit in (2, 3) for index in range(3)]
     left = sites(34, [(4, 0), (5, 1), (8, 4), (9, 5), (13, 0), (14, 1), (17, 4), (18, 5), (22, 0), (23, 1), (26, 4)])
-    right = sites(58, [(119, 5), (118, 4), (115, 1), (114, 0), (110, 5), (109, 4)])
-    wanted = dict(zip(ordered, left + right))
-
-    def block(bel):
-        x, y, z = (int(part) for part in re.match(r"X(\d+)/Y(\d+)/MULT18_(\d+)$", bel).groups())
-        return y, x - z
-
-    def placed(name, shell_only, output, wanted, same=str):
-        path = os.path.join(folder, name.replace(" ", "_") + ".json")
-        write(path, json.dumps({"units": small, "shell_only": shell_only}))
-        result = run(stub + [path, "--work", path[:-5]])
-        found = dict(re.findall(r"^stub: (\S+) on (\S+)$", result.stdout, re.M))
-        wrong = [f"exit {result.returncode}"] if result.returncode else []
-        wrong += [f"no '{text}'" for text in output if text not in result.stdout]
-        wrong += [f"{cell} on {found.get(cell)}, not {bel}" for cell, bel in wanted.items()
-                  if cell not in found or same(found[cell]) != same(bel)]
-        wrong += [f"{cell} fixed on {bel}" for cell, bel in found.items() if cell not in wanted]
-        results.append(not wrong)
-        print(f"{'ok  ' if not wrong else 'FAIL'} dsp ranges: {name}" + (f", not {wrong[:4]}" if wrong else ""))
-
-    fixed_report = ("row 34 columns 4-27 adc_clk 11/12 (11 fixed), row 58 columns 4-119 dpd_clk 6/52 (6 fixed)",
-                    "stub: 0 multipliers held to a range, 17 fixed")
-    placed("shell-only run fixes multipliers block by block from the end of their range", True, fixed_report,
-           wanted, block)
-    placed("shell-only run fixes multipliers on the sites of their range in name order", True, fixed_report, wanted)
-    placed("multipliers outside the shell-only run are held, not fixed", False,
-           ("row 34 columns 4-27 adc_clk 11/12 (11 held), row 58 columns 4-119 dpd_clk 6/52 (6 held)",
-            "stub: 17 multipliers held to a range, 0 fixed"), {})
+    wanted = dict(zip(shell_order, left + packed))
+    small_report = (entry(34, "4-27", "adc_clk", 11, 12, 0, 11, 0, 1),
+                    entry(58, "4-119", "dpd_clk", 6, 52, 0, 6, 0, 30))
+    placed("shell-only run fixes multipliers block by block from the end of their range", small, small_report,
+           wanted, shell_only=True, same=block)
+    placed("shell-only run fixes multipliers on the sites of their range in name order", small, small_report,
+           wanted, shell_only=True)
+    placed("shell-only run packs a multiplier of any name", [["dpd.engine.", "dpd_clk", 3]],
+           (entry(58, "4-119", "dpd_clk", 3, 52, 0, 3, 0, 30),),
+           dict(zip([f"dpd.engine.multiplier_{index}" for index in range(3)], packed)), shell_only=True)
+    placed("shell multipliers without a shell placement are packed from the end of their range", small,
+           small_report, wanted)
 
 
 def test_floorplan_names(work):
