@@ -492,6 +492,61 @@ for key in sorted(groups):
                   f"over {len(usable)} sites)")
 print("floorplan: multiplier ranges: " + ", ".join(report))
 
+# RAMs beside their multipliers. With the multipliers fixed, the static
+# placer scattered the four gain tables of a predistorter engine over up to
+# 90 columns and two EBR rows, so each engine's RAMs are fixed in the row of
+# flow/ebr_rows.tsv nearest the column of its multipliers.
+ebr_plan = []
+with open(os.path.join(os.getcwd(), "flow", "ebr_rows.tsv")) as handle:
+    for row in handle:
+        if row.startswith("#") or not row.strip():
+            continue
+        prefix, ebr_row = row.rstrip("\n").split("\t")
+        ebr_plan.append((prefix, int(ebr_row)))
+
+ebr_sites = {}
+for bel in ctx.getBels():
+    if str(ctx.getBelType(bel)) == "DP16KD":
+        ebr_sites.setdefault(ctx.getBelLocation(bel).y, []).append((ctx.getBelLocation(bel).x, str(bel)))
+ebr_taken = {bel for _, (kind, bel) in fixed.items() if kind == "DP16KD"}
+ebrs, multiplier_columns = {}, {}
+for item in ctx.cells:
+    name = names[item.first]
+    kind = str(item.second.type)
+    if kind == "MULT18X18D" and "BEL" in item.second.attrs:
+        multiplier_columns.setdefault(name, sites_by_name[str(item.second.attrs["BEL"])].x)
+    elif kind == "MULT18X18D" and name in fixed:
+        multiplier_columns.setdefault(name, sites_by_name[fixed[name][1]].x)
+    elif kind == "DP16KD" and name not in fixed:
+        ebrs[name] = item.first
+
+ebr_report = []
+for prefix, ebr_row in ebr_plan:
+    if ebrs and ebr_row not in ebr_sites:
+        raise SystemExit(f"floorplan: row {ebr_row} of flow/ebr_rows.tsv has no DP16KD sites")
+    instances = {}
+    for name in ebrs:
+        if name.startswith(prefix) and "]" in name[len(prefix):]:
+            instances.setdefault(name[:name.index("]", len(prefix)) + 1], []).append(name)
+    if ebrs and not instances:
+        raise SystemExit(f"floorplan: {prefix} of flow/ebr_rows.tsv names no DP16KD cells")
+    for instance in sorted(instances):
+        columns = [column for name, column in multiplier_columns.items() if name.startswith(instance)]
+        if not columns:
+            raise SystemExit(f"floorplan: {instance} of flow/ebr_rows.tsv has no multiplier")
+        centre = sum(columns) / len(columns)
+        free = sorted((abs(x - centre), x, bel) for x, bel in ebr_sites[ebr_row] if bel not in ebr_taken)
+        if len(free) < len(instances[instance]):
+            raise SystemExit(f"floorplan: row {ebr_row} has {len(free)} free EBR sites for the "
+                             f"{len(instances[instance])} of {instance}")
+        chosen = sorted(free[:len(instances[instance])], key=lambda site: site[1])
+        for name, (_, _, bel) in zip(sorted(instances[instance]), chosen):
+            ctx.cells[ebrs[name]].setAttr("BEL", bel)
+            ebr_taken.add(bel)
+        ebr_report.append(f"{instance} row {ebr_row} columns {chosen[0][1]}-{chosen[-1][1]}")
+if ebr_report:
+    print("floorplan: RAMs beside their multipliers: " + ", ".join(ebr_report))
+
 # Core start. Placed around 18,000 fixed shell cells, the core cost the
 # static placer a tenth of its wirelength (run record Routed runs, run 28), so
 # the run that keeps the reference start binds its core where that start put
