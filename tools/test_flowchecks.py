@@ -16,6 +16,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(HERE)
 sys.path.insert(0, HERE)
 
+import floorplan_stub  # noqa: E402
 import pnrcheck  # noqa: E402
 import shell_check  # noqa: E402  (pnrcheck puts the flow folder on the path)
 results = []
@@ -1590,6 +1591,98 @@ def test_dsp_ranges(work):
            small_report, wanted)
 
 
+def test_ebr_rows(work):
+    folder = os.path.join(work, "ebr_rows")
+    stub = [sys.executable, os.path.join(HERE, "floorplan_stub.py")]
+    engines = [[f"dpd.engine.engine[{index}].", "dpd_clk", 3] for index in range(3)]
+    engine_rams = [[f"dpd.engine.engine[{index}].", 4] for index in range(3)]
+
+    def arguments(name, units, rams, fixed=None, **extra):
+        path = os.path.join(folder, name.replace(" ", "_") + ".json")
+        content = dict(units=units, rams=rams, **extra)
+        if fixed:
+            content["fixed"] = fixed
+        write(path, json.dumps(content))
+        return [path, "--work", path[:-5]]
+
+    def case(name, output, *content, **extra):
+        expect(f"ebr rows: {name}", stub + arguments(name, *content, **extra), False, output=output)
+
+    # every RAM on its site, none twice, none on a site that the file gives a RAM, none outside row 70
+    def placed(name, units, rams, fixed, wanted, report):
+        result = run(stub + arguments(name, units, rams, fixed))
+        found = dict(re.findall(r"^stub: (\S+) on (\S+)$", result.stdout, re.M))
+        held = {bel for bel in fixed.values() if "/EBR" in bel}
+        count = sum(count for _, count in rams)
+        wrong = [f"exit {result.returncode}"] if result.returncode else []
+        wrong += [f"no '{text}'" for text in (report, f"stub: {count} of {count} RAMs fixed")
+                  if text not in result.stdout]
+        wrong += [f"{cell} on {found.get(cell)}, not {bel}" for cell, bel in {**fixed, **wanted}.items()
+                  if found.get(cell) != bel]
+        wrong += [f"{bel} taken twice" for bel in sorted(set(found.values())) if list(found.values()).count(bel) > 1]
+        wrong += [f"{cell} on {bel}, which the file gives a shell RAM" for cell, bel in found.items()
+                  if bel in held and cell not in fixed]
+        wrong += [f"{cell} on {bel}, outside row 70" for cell, bel in found.items()
+                  if cell.startswith("dpd.engine.engine[") and "/EBR" in bel and "/Y70/" not in bel]
+        results.append(not wrong)
+        print(f"{'ok  ' if not wrong else 'FAIL'} ebr rows: {name}" + (f", not {wrong[:4]}" if wrong else ""))
+
+    def named(prefix, kind, bels):
+        return {f"{prefix}{kind}_{index}": bel for index, bel in enumerate(bels.split())}
+
+    # Three engines of 3 multipliers and 4 RAMs. The multiplier step puts the
+    # 9 multipliers on sites 0, 3, 6 and so on of the 30 that row 58 has
+    # outside the shell regions (X101 down to X35), so the engines are
+    # centred on X95, X71.7 and X48. The file holds X96 and X71 of row 70 for
+    # two shell RAMs, so engine 0 takes X91 to X100, engine 1 X69 to X78 and
+    # engine 2 X44 to X51.
+    shell_rams = named("observation.", "ram", "X71/Y70/EBR1 X96/Y70/EBR0")
+    wanted = named("dpd.engine.engine[0].", "multiplier", "X101/Y58/MULT18_5 X96/Y58/MULT18_0 X88/Y58/MULT18_1")
+    wanted.update(named("dpd.engine.engine[1].", "multiplier", "X79/Y58/MULT18_1 X73/Y58/MULT18_4 X63/Y58/MULT18_5"))
+    wanted.update(named("dpd.engine.engine[2].", "multiplier", "X54/Y58/MULT18_5 X49/Y58/MULT18_0 X41/Y58/MULT18_1"))
+    wanted.update(named("dpd.engine.engine[0].", "ram", "X91/Y70/EBR2 X93/Y70/EBR3 X98/Y70/EBR1 X100/Y70/EBR2"))
+    wanted.update(named("dpd.engine.engine[1].", "ram", "X69/Y70/EBR0 X73/Y70/EBR2 X75/Y70/EBR3 X78/Y70/EBR0"))
+    wanted.update(named("dpd.engine.engine[2].", "ram", "X44/Y70/EBR2 X46/Y70/EBR3 X49/Y70/EBR0 X51/Y70/EBR1"))
+    rams = engine_rams + [["observation.", 2]]
+    placed("engine RAMs beside their own multipliers", engines, rams, shell_rams, wanted,
+           "floorplan: RAMs beside their multipliers: dpd.engine.engine[0] row 70 columns 91-100, "
+           "dpd.engine.engine[1] row 70 columns 69-78, dpd.engine.engine[2] row 70 columns 44-51")
+
+    # Engines 0 and 1 have their multipliers in the file, centred on X90 and
+    # X89. Engine 0 takes five sites, and the tie between X84 and X96 goes to
+    # X84. Engine 1 comes second in name order and takes the four nearest
+    # sites that are left. Engine 2 has one multiplier in the file (X40) and
+    # two from the multiplier step on sites 0 and 11 of the 23 left outside
+    # the shell regions (X101, X62), so it is centred on X67.7.
+    from_file = named("dpd.engine.engine[0].", "multiplier", "X87/Y58/MULT18_0 X91/Y58/MULT18_4 X92/Y58/MULT18_5")
+    from_file.update(named("dpd.engine.engine[1].", "multiplier", "X83/Y58/MULT18_5 X88/Y58/MULT18_1 X96/Y58/MULT18_0"))
+    from_file["dpd.engine.engine[2].multiplier_0"] = "X40/Y58/MULT18_0"
+    wanted = named("dpd.engine.engine[0].", "ram", "X84/Y70/EBR3 X87/Y70/EBR0 X89/Y70/EBR1 X91/Y70/EBR2 X93/Y70/EBR3")
+    wanted.update(named("dpd.engine.engine[1].", "ram", "X80/Y70/EBR1 X82/Y70/EBR2 X96/Y70/EBR0 X98/Y70/EBR1"))
+    wanted.update(named("dpd.engine.engine[2].", "ram", "X69/Y70/EBR0 X71/Y70/EBR1"))
+    wanted.update({"dpd.engine.engine[2].multiplier_1": "X101/Y58/MULT18_5",
+                   "dpd.engine.engine[2].multiplier_2": "X62/Y58/MULT18_4"})
+    rams = [["dpd.engine.engine[0].", 5], ["dpd.engine.engine[1].", 4], ["dpd.engine.engine[2].", 2]]
+    placed("engines of one neighbourhood in name order", engines, rams, from_file, wanted,
+           "floorplan: RAMs beside their multipliers: dpd.engine.engine[0] row 70 columns 84-93, "
+           "dpd.engine.engine[1] row 70 columns 80-98, dpd.engine.engine[2] row 70 columns 69-71")
+
+    case("engine without multipliers", "floorplan: dpd.engine.engine[3] of flow/ebr_rows.tsv has no multiplier",
+         engines, engine_rams + [["dpd.engine.engine[3].", 4]])
+
+    # the file holds 45 of the 52 sites of row 70, engine 0 takes 4 of the other 7
+    open_sites = {87, 89, 91, 93, 96, 98, 100}
+    row_sites = [f"X{start + 2 * k}/Y70/EBR{k}" for start in floorplan_stub.BLOCK_STARTS for k in range(4)
+                 if start + 2 * k not in open_sites]
+    case("too few free sites in the row", "floorplan: row 70 has 3 free EBR sites for the 4 of dpd.engine.engine[1]",
+         engines[:2], engine_rams[:2] + [["observation.", 45]], named("observation.", "ram", " ".join(row_sites)))
+
+    case("prefix naming no RAM", "floorplan: dpd.engine.engine[ of flow/ebr_rows.tsv names no DP16KD cells",
+         engines, [["pass1.", 2]])
+    case("row without EBR sites", "floorplan: row 70 of flow/ebr_rows.tsv has no DP16KD sites",
+         engines, engine_rams, ebr_rows=[22, 46, 82])
+
+
 def test_floorplan_names(work):
     folder = os.path.join(work, "floorplan_names")
     tool = [sys.executable, os.path.join(HERE, "floorplan_names.py")]
@@ -2002,6 +2095,7 @@ def main():
     test_pnr_netlist(args.work)
     test_shell_netlist(args.work)
     test_dsp_ranges(args.work)
+    test_ebr_rows(args.work)
     test_floorplan_names(args.work)
     test_pinplan(args.work)
     test_inputkey(args.work)
