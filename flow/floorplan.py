@@ -521,7 +521,7 @@ for item in ctx.cells:
         ebrs[name] = item.first
 
 ebr_report = []
-for prefix, ebr_row in ebr_plan:
+for prefix, ebr_row in [] if shell_only else ebr_plan:
     if ebrs and ebr_row not in ebr_sites:
         raise SystemExit(f"floorplan: row {ebr_row} of flow/ebr_rows.tsv has no DP16KD sites")
     instances = {}

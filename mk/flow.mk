@@ -47,7 +47,7 @@ PNR_FLAGS := $(DEVICE_FLAGS) --placer static --router router2 --router2-alt-weig
 # falling at iteration 232 when a 90-minute limit stopped it
 PNR_TIME_LIMIT := 14400
 KNOWN_MISSES := flow/known_misses.tsv
-FLOORPLAN := flow/floorplan.py flow/shell_check.py flow/regions.tsv flow/dsp_rows.tsv \
+FLOORPLAN := flow/floorplan.py flow/shell_check.py flow/regions.tsv flow/dsp_rows.tsv flow/ebr_rows.tsv \
   flow/dsp_blocks.py flow/marker_samplers.py flow/pre_route.py flow/shell_kept.py
 SHELL_PLACEMENT := flow/shell_placement.tsv
 TOOL_VERSIONS = $(subst ",,$(shell yosys -V 2>&1; nextpnr-ecp5 --version 2>&1))
