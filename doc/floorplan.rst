@@ -255,7 +255,23 @@ that the table gives it at one end of its row, so that its range, and with it
 the shell placement, does not move when the core's counts change. Every other
 range holds the multipliers of its clock rounded up to whole blocks, and the
 row's spare blocks go one at a time to the range with the fewest free sites.
-The placer chooses the column inside the range. The script stops the run
+Within its range every multiplier is then fixed on a site before
+placement. Shell multipliers fill the range from its end in name order, and
+the shell placement keeps them there. The core's multipliers follow in name
+order, so that the multipliers of one unit sit side by side, spread evenly
+over the sites left outside the shell regions (and over the first sites
+inside them only where those are too few). Left to the placer inside the
+range, the three multipliers of a predistorter engine lay up to 50 columns
+apart and those of a predictor lane up to 51, and nets on a multiplier pin
+averaged 15 tiles, a fifth of the core's wirelength (run 31, B seed 1).
+
+With the multipliers fixed, the placer in turn scattered the four gain
+tables of an engine over up to 90 columns and two EBR rows, so the RAMs of
+every instance that ``flow/ebr_rows.tsv`` names are fixed too: each engine's
+four tables take the free sites of EBR row 70 nearest the mean column of its
+multipliers. Both steps together brought the start placement of variant A
+from a legalised wirelength of 633,731 to 566,365 (run 32). The script stops
+the run
 before placement when a row or a held range is too small for its multipliers,
 or when a fixed shell multiplier lies outside the range of its clock. Row 34
 leaves pass 2 eight blocks, so it can take 32 multipliers, two more than in
