@@ -81,7 +81,7 @@ pack-check-a pack-check-b: pack-check-%: $(FLOW)/%/pnr.json
 # every prefix of the region and DSP row tables names cells of the netlist,
 # which the pre-place step would find only after packing, or not at all
 floorplan-names-a floorplan-names-b: floorplan-names-%: $(FLOW)/%/synth.json
-	$(PYTHON) tools/floorplan_names.py $< --regions flow/regions.tsv --dsp-rows flow/dsp_rows.tsv
+	$(PYTHON) tools/floorplan_names.py $< --regions flow/regions.tsv --dsp-rows flow/dsp_rows.tsv --ebr-rows flow/ebr_rows.tsv
 
 # no register that drives an EBR address, data or enable pin has an
 # asynchronous reset, traced through the logic and the hierarchy

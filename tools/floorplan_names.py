@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Every prefix of the region table and the DSP row table names cells of a synthesized netlist.
+"""Every prefix of the region, DSP row and EBR row tables names cells of a synthesized netlist.
 
 The pre-place script stops a run on a beside row that names no flip-flop, but
 only once nextpnr has packed the design, and a region or DSP row whose prefix
@@ -31,7 +31,7 @@ def read_cells(path):
     return cells
 
 
-def read_rows(regions, dsp_rows):
+def read_rows(regions, dsp_rows, ebr_rows):
     rows = []
     with open(regions) as handle:
         for number, line in enumerate(handle, 1):
@@ -51,6 +51,14 @@ def read_rows(regions, dsp_rows):
             if len(fields) != 4:
                 raise ValueError(f"{dsp_rows}:{number}: expected 4 fields")
             rows.append((f"DSP row {fields[1]} {fields[2]}", [fields[0]], "MULT18X18D"))
+    with open(ebr_rows) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 2:
+                raise ValueError(f"{ebr_rows}:{number}: expected 2 fields")
+            rows.append((f"EBR row {fields[1]}", [fields[0]], "DP16KD"))
     return rows
 
 
@@ -59,15 +67,16 @@ def main():
     parser.add_argument("netlist", help="synthesized netlist of one variant")
     parser.add_argument("--regions", default="flow/regions.tsv")
     parser.add_argument("--dsp-rows", default="flow/dsp_rows.tsv")
+    parser.add_argument("--ebr-rows", default="flow/ebr_rows.tsv")
     args = parser.parse_args()
     try:
         cells = read_cells(args.netlist)
-        rows = read_rows(args.regions, args.dsp_rows)
+        rows = read_rows(args.regions, args.dsp_rows, args.ebr_rows)
     except (OSError, ValueError, json.JSONDecodeError) as error:
         print(f"floorplan names: {error}")
         return 1
     if not rows:
-        print(f"floorplan names: no rows in {args.regions} and {args.dsp_rows}")
+        print(f"floorplan names: no rows in {args.regions}, {args.dsp_rows} and {args.ebr_rows}")
         return 1
 
     failures = 0

@@ -1695,7 +1695,7 @@ def test_floorplan_names(work):
     modules = {"seginus_top": {"attributes": top_attribute,
                                "cells": cells(dpd="dpd_unit", loop_enable="LUT4", loop_state="TRELLIS_FF")},
                "dpd_unit": {"cells": cells(release_state="TRELLIS_FF", gate="LUT4", engine="engine")},
-               "engine": {"cells": cells(multiplier_0="MULT18X18D", sum="LUT4")}}
+               "engine": {"cells": cells(multiplier_0="MULT18X18D", table_0="DP16KD", sum="LUT4")}}
 
     def netlist(name, content):
         path = os.path.join(folder, f"{name}.json")
@@ -1712,13 +1712,16 @@ def test_floorplan_names(work):
     regions = row("dpd", "shell", "dpd.") + row("loop", "core", "loop_ dpd.gate") + \
         row("release", "beside", "dpd.release_state")
     dsp_rows = "dpd.\t58\tright\t-\n"
+    ebr_rows = "dpd.engine.table\t70\n"
 
-    def check(name, passes, region_rows=regions, dsp_table=dsp_rows, path=good, output=None):
+    def check(name, passes, region_rows=regions, dsp_table=dsp_rows, path=good, output=None, ebr_table=ebr_rows):
         stem = os.path.join(folder, name.replace(" ", "_"))
         write(stem + ".regions.tsv", "# region\tkind\tx0\ty0\tx1\ty1\tcells\n" + region_rows)
         write(stem + ".dsp_rows.tsv", "# prefix\trow\tside\tblocks\n" + dsp_table)
+        write(stem + ".ebr_rows.tsv", "# prefix\trow\n" + ebr_table)
         expect(f"floorplan names: {name}", tool + [path, "--regions", stem + ".regions.tsv",
-                                                   "--dsp-rows", stem + ".dsp_rows.tsv"], passes, output=output)
+                                                   "--dsp-rows", stem + ".dsp_rows.tsv",
+                                                   "--ebr-rows", stem + ".ebr_rows.tsv"], passes, output=output)
 
     check("every prefix names its cells", True, output="floorplan names: 0 failures")
     check("beside row naming only a LUT", False, row("release", "beside", "dpd.gate"), "",
@@ -1740,7 +1743,7 @@ def test_floorplan_names(work):
     check("region row without its cells field", False, regions + "pass\tcore\t0\t0\t10\t10\n",
           output="expected 7 fields")
     check("DSP row without its count", False, dsp_table=dsp_rows + "pass2.\t34\tmiddle\n", output="expected 4 fields")
-    check("both tables empty", False, "", "", output="no rows")
+    check("all tables empty", False, "", "", output="no rows", ebr_table="")
     check("netlist absent", False, path=os.path.join(folder, "none.json"), output="No such file")
 
     variant = os.path.join(ROOT, "build", "flow", "a", "synth.json")
@@ -1748,7 +1751,8 @@ def test_floorplan_names(work):
         print(f"skip floorplan names: {variant} is not built, so the variant A case was not run")
         return
     expect("floorplan names: variant A", tool + [variant, "--regions", os.path.join(ROOT, "flow", "regions.tsv"),
-                                                 "--dsp-rows", os.path.join(ROOT, "flow", "dsp_rows.tsv")],
+                                                 "--dsp-rows", os.path.join(ROOT, "flow", "dsp_rows.tsv"),
+                                                 "--ebr-rows", os.path.join(ROOT, "flow", "ebr_rows.tsv")],
            True, output="floorplan names: 0 failures")
 
 
