@@ -1682,6 +1682,12 @@ def test_ebr_rows(work):
     case("row without EBR sites", "floorplan: row 70 of flow/ebr_rows.tsv has no DP16KD sites",
          engines, engine_rams, ebr_rows=[22, 46, 82])
 
+    # the shell netlist has link and observation RAMs but no engine, and the shell-only run leaves them free
+    shell_only = [["observation.", "adc_clk", 8]]
+    expect("ebr rows: shell-only run fixes no RAM",
+           stub + arguments("shell-only run fixes no RAM", shell_only, [["observation.", 6]], shell_only=True),
+           True, output="stub: 0 of 6 RAMs fixed")
+
 
 def test_floorplan_names(work):
     folder = os.path.join(work, "floorplan_names")
@@ -1730,6 +1736,10 @@ def test_floorplan_names(work):
           output="FAIL core row pass: pass1. names no cells")
     check("DSP row without a multiplier", False, dsp_table=dsp_rows + "loop_\t10\tmiddle\t-\n",
           output="FAIL DSP row 10 middle: loop_ names no MULT18X18D cells")
+    check("EBR row naming only a multiplier", False, ebr_table=ebr_rows + "dpd.engine.multiplier\t46\n",
+          output="FAIL EBR row 46: dpd.engine.multiplier names no DP16KD cells")
+    check("EBR prefix naming nothing", False, ebr_table=ebr_rows + "pass1.table\t22\n",
+          output="FAIL EBR row 22: pass1.table names no DP16KD cells")
 
     # names joined through two instances
     check("prefix inside a submodule instance", True, row("engine", "core", "dpd.engine.sum"),
@@ -1743,6 +1753,8 @@ def test_floorplan_names(work):
     check("region row without its cells field", False, regions + "pass\tcore\t0\t0\t10\t10\n",
           output="expected 7 fields")
     check("DSP row without its count", False, dsp_table=dsp_rows + "pass2.\t34\tmiddle\n", output="expected 4 fields")
+    check("EBR row with a space for its tab", False, ebr_table=ebr_rows + "dpd.engine.table 70\n",
+          output="ebr_rows.tsv:3: expected 2 fields")
     check("all tables empty", False, "", "", output="no rows", ebr_table="")
     check("netlist absent", False, path=os.path.join(folder, "none.json"), output="No such file")
 
