@@ -55,7 +55,9 @@ module dpd_regs
   // writes, one for the trim reads and one beside the status read multiplexer
   // The trim reads have their own copy because synthesis shared the address
   // compare of reads and writes, and the shared LUT sat at the read tree,
-  // 93 columns from the write strobes.
+  // 93 columns from the write strobes. The trim writes take their address
+  // already decoded, one hit per register, because the copy sat by the bus
+  // and its compare reached the strobes by the formatters in the same cycle.
   // They have no reset: dpd_rst lasts at least two cycles, which clears
   // cfg_valid and then them, and a reset folded into their input would be one
   // LUT shared by the copies.
@@ -63,12 +65,12 @@ module dpd_regs
   logic [15:0] control_addr_replica;
   logic [11:0] control_wdata_replica;
   logic        trim_valid_replica, trim_write_replica;
-  logic [15:0] trim_addr_replica;
   logic [16:0] trim_wdata_replica;
   logic        trim_read_valid_replica, trim_read_write_replica;
   logic [15:0] trim_read_addr_replica;
   logic        status_valid_replica, status_write_replica;
   logic [15:0] status_addr_replica;
+  logic [STREAMS-1:0] trim_hit_i, trim_hit_q;
 
   always_ff @(posedge dpd_clk) begin
     control_valid_replica <= cfg_valid;
@@ -77,7 +79,6 @@ module dpd_regs
     control_wdata_replica <= cfg_wdata[11:0];
     trim_valid_replica    <= cfg_valid;
     trim_write_replica    <= cfg_write;
-    trim_addr_replica     <= cfg_addr;
     trim_wdata_replica    <= cfg_wdata[16:0];
     trim_read_valid_replica <= cfg_valid;
     trim_read_write_replica <= cfg_write;
@@ -85,6 +86,10 @@ module dpd_regs
     status_valid_replica  <= cfg_valid;
     status_write_replica  <= cfg_write;
     status_addr_replica   <= cfg_addr;
+    for (int s = 0; s < STREAMS; s++) begin
+      trim_hit_i[s] <= cfg_addr == TRIM_I + 16'(s);
+      trim_hit_q[s] <= cfg_addr == TRIM_Q + 16'(s);
+    end
   end
 
   // write decode, one registered strobe per register
@@ -114,8 +119,8 @@ module dpd_regs
       clear_slip          <= control_write && control_addr_replica == SLIP_COUNT;
       clear_loss          <= control_write && control_addr_replica == LOSS_COUNT;
       for (int s = 0; s < STREAMS; s++) begin
-        write_trim_i[s] <= trim_write && trim_addr_replica == TRIM_I + 16'(s);
-        write_trim_q[s] <= trim_write && trim_addr_replica == TRIM_Q + 16'(s);
+        write_trim_i[s] <= trim_write && trim_hit_i[s];
+        write_trim_q[s] <= trim_write && trim_hit_q[s];
       end
     end
 
