@@ -1455,3 +1455,108 @@ Congestion on B seed 1 at iteration 196, by net: the predistorter engine led
 (309), pass 1's pulse groups (174) and the tick FIFO (166). The overuse lay
 in columns 40 to 95 and rows 24 to 71, round DSP row 58 and EBR rows 46 and
 70, and rows below 72 were almost clear.
+
+## Run 32: multipliers and engine RAMs fixed before placement
+
+Run 31 left every run with 1,300 to 2,800 overused wires. Its B seed 1 was
+read net by net (placement list and netlist, half-perimeter per net): nets on
+a multiplier pin made 94,801 of the core's 472,409 tiles of wirelength, 15.3
+tiles each. The static placer had spread the three multipliers of one
+predistorter engine over up to 52 columns of row 58 and the eight of a pass 2
+predictor lane over 51 columns of row 34, inside the DSP range of their
+clock, so each engine's products and operands crossed the congested middle.
+The predistorter engines alone made 21 % of the core's wirelength at 7.2
+tiles a net.
+
+Fixing every multiplier on a site before placement (shell ones packed from
+the end of their range, the core's in name order spread over the range,
+140fdcc) shortened the multiplier nets to 9 tiles but let the placer scatter
+each engine's four gain tables over up to 90 columns and two EBR rows: the
+start placement of variant A grew from a legalised wirelength of 633,731
+(c926a88) to 647,945. The engines' RAMs were then fixed too, in EBR row 70
+on the free sites nearest their multipliers (773663b, `flow/ebr_rows.tsv`),
+which brought the start to 566,365. B seed 1 with the shell placement of
+d902f87 and both steps placed at 541,690 against 567,462 in run 31, and
+routed with 2,617 overused wires at iteration 60 and 1,939 at iteration 100
+against 3,139 and 2,242.
+
+Run 32 is the tree of 9f13a85: the shell placement and kept start taken
+from A seed 1's start placement of 773663b, the host bridge's capture decided
+a cycle ahead with one enable copy per register group, and both fixing
+steps. Every run kept the 18,469 shell cells on their BELs. Placer
+wirelength after the refinement and router2's overused wires:
+
+| Run | Wirelength | 20 | 60 | 100 | 200 | Routed at iteration |
+|---|---|---|---|---|---|---|
+| A s1 (kept start) | 495,302 | 4,921 | 1,490 | 1,003 | 280 | 1,097 |
+| A s2 | 508,594 | 5,173 | 1,400 | 622 | 198 | 553 |
+| A s3 | 511,948 | 5,385 | 1,723 | 921 | 563 | 632 |
+| A s4 | 505,500 | 4,740 | 1,271 | 499 | 120 | 714 |
+| B s1 | 497,819 | 5,112 | 1,547 | 749 | 283 | 849 |
+| B s2 | 492,998 | 4,815 | 1,461 | 735 | 378 | 981 |
+| B s3 | 497,579 | 5,400 | 1,696 | 653 | 315 | 544 |
+| B s4 | 496,477 | 4,766 | 1,404 | 683 | 331 | 556 |
+
+Every run routed, the first with the committed shell placement and the first
+of variant B since run 13, in 25 to 60 minutes of routing (A seed 1 spent
+its last 500 iterations on one or two wires). Clocks in MHz (targets 122.88,
+loop_clk 92.16, host_clk 61.44):
+
+| Clock | A s1 | A s2 | A s3 | A s4 | B s1 | B s2 | B s3 | B s4 |
+|---|---|---|---|---|---|---|---|---|
+| link_clk | 148.30 | 156.45 | 150.53 | 153.80 | 145.12 | 146.46 | 157.55 | 142.67 |
+| adc_clk | 125.72 | 145.41 | 142.07 | 140.67 | 143.62 | 126.86 | 143.16 | 147.15 |
+| dpd_clk | 116.73 fail | 120.03 fail | 127.78 | 119.15 fail | 121.26 fail | 124.41 | 117.50 fail | 112.08 fail |
+| loop_clk | 101.46 | 102.34 | 98.01 | 94.89 | 96.01 | 95.08 | 97.08 | 100.49 |
+| host_clk | 87.10 | 100.20 | 95.43 | 80.07 | 93.23 | 94.86 | 92.69 | 88.62 |
+| marker_clk | 363.11 | 363.11 | 372.30 | 363.11 | 363.11 | 363.11 | 363.11 | 363.11 |
+| left_release_clk | 293.26 | 293.43 | 293.26 | 293.26 | 293.26 | 293.26 | 293.26 | 293.43 |
+
+B seed 2 met every clock and every crossing, the first run of the head to
+pass. A seed 3 met every clock but missed the lock crossing.
+
+No hold time was violated. Every crossing met its bound but the lock into
+dpd_clk, which took 2.05 to 2.26 ns with the clock to output against 2.03 ns
+on A seeds 1 and 3 and B seeds 1 and 3 (1.67 ns of route on B seed 3). `flow/shell_check.py placement` on the routed pairs A seed 2
+with B seed 3 and A seed 4 with B seed 4 found all 18,469 shell cells on the
+same BEL in both variants, and `shell_check.py netlist` the shell modules
+identical.
+
+Arrival times summed from the routed net delays put 3 to 12 dpd_clk
+endpoints of each failing run over the period, of three kinds. Trim write
+strobes (A seeds 2 and 4): the trim address copy sat by the register bus at the left and its
+compare reached the strobes by the formatters, 85 columns away, in one cycle:
+
+```
+clk-to-q  0.40  0.40 Source dpd.registers.trim_addr_replica_TRELLIS_FF_Q_4.Q
+routing   1.23  1.63 Net dpd.registers.trim_addr_replica[14] (17,52) -> (31,48)
+routing   3.82  6.13 Net ..._LUT4_Z_D_LUT4_Z_D[1] (31,48) -> (114,45)
+setup     0.00  8.33 Source dpd.registers.write_trim_i_TRELLIS_FF_Q.DI
+1.29 ns logic, 7.04 ns routing
+```
+
+The mute ramp of DAC formatter 3 (A seeds 1 and 4, B seeds 1, 3 and 4): the start
+placement had pulled the formatter's input stage (input copies, held words,
+ramp input) to columns 24 to 40, toward the engines that feed it, while its
+ramp adders sat at columns 102 to 109, so the ramp input crossed 70 columns
+in the shell placement itself:
+
+```
+clk-to-q  0.40  0.40 Source dpd.dac[3].formatter.ramp_input_TRELLIS_FF_Q_14.Q
+routing   6.41  6.81 Net dpd.dac[3].formatter.ramp_input[14] (33,67) -> (106,67)
+setup     0.00  8.92 Source dpd.dac[3].formatter.ramp_middle_TRELLIS_FF_Q_16.M
+1.31 ns logic, 7.61 ns routing
+```
+
+On A seed 1 alone, six bits of the register block's answer took 8.46 ns
+of route from `dpd.registers.cfg_rdata` to the answer copy of its register
+pipe, a register-to-register hop that the kept start had left across the
+device.
+
+Fixes that followed (7be5f62): the trim writes take their address decoded
+at the request copy, one hit register per trim, so the strobe is one AND of
+two registers; the start placement holds the DAC formatters to their shell
+regions (`START_HELD_REGIONS`), so the shell placement keeps each formatter
+beside its pins whatever core surrounds it; and the lock synchronizer's first
+flop is fixed beside `link_locked` (beside row `lock_dpd`). The answer hop of
+A seed 1 was left to the new start placement.
