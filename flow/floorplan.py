@@ -10,10 +10,8 @@ SITES = {"TRELLIS_COMB": "LUT", "TRELLIS_FF": "FF", "TRELLIS_RAMW": "RAMW", "DP1
 FILL_LIMIT = 0.9
 
 # Rows of kind "core" hold core cells in every run that reads the table. Rows
-# of kind "shell" hold the shell's fabric cells in the shell-only run
-# (SHELL_REGIONS=yes), and those named in HELD_REGIONS in the start placement
-# that the shell placement is taken from; the variants take the shell from
-# its placement file. A
+# of kind "shell" hold the shell's fabric cells in the reference run only
+# (SHELL_REGIONS=yes); the variants take the shell from its placement file. A
 # row of kind "beside" names flip-flops that go to the free slice nearest its
 # first corner before placement, instead of a region. Where a shell placement
 # file is given, its own cells follow the file and the row fixes the others.
@@ -25,7 +23,6 @@ regions_path = os.environ.get("FLOORPLAN_REGIONS", "")
 shell_regions = os.environ.get("SHELL_REGIONS", "") == "yes"
 shell_only = os.environ.get("SHELL_ONLY", "") == "yes"
 shell_placement = os.environ.get("SHELL_PLACEMENT", "")
-held_regions = set(os.environ.get("HELD_REGIONS", "").split())
 if regions_path:
     with open(regions_path) as handle:
         for row in handle:
@@ -34,14 +31,10 @@ if regions_path:
             name, kind, x0, y0, x1, y1, prefixes = row.rstrip("\n").split("\t")
             if kind == "beside":
                 beside.append((name, int(x0), int(y0), prefixes.split()))
-            elif kind == "core" or (kind == "shell" and (shell_regions or name in held_regions)):
+            elif kind == "core" or (kind == "shell" and shell_regions):
                 regions.append((name, int(x0), int(y0), int(x1), int(y1), prefixes.split()))
             elif kind != "shell":
                 raise SystemExit(f"floorplan: region {name} has kind '{kind}', not core, shell or beside")
-
-missing_regions = held_regions - {region[0] for region in regions}
-if missing_regions:
-    raise SystemExit(f"floorplan: held regions {sorted(missing_regions)} are not shell rows of {regions_path}")
 
 names = canonical_names(ctx)
 

@@ -147,21 +147,17 @@ endef
 
 # start placement of a run that keeps the shell placement: the same netlist
 # and seed placed with the shell free, placement only (arguments: folder,
-# netlist, seed, region table). The DAC formatters are held to their regions
-# there, so that the shell placement keeps each formatter beside its pins
-# whatever the core around it.
+# netlist, seed, region table)
 START_TIME_LIMIT := 5400
-START_HELD_REGIONS := dac_upper dac_lower right_clocks
 
 define START_RUN
 $(1)/start.key: $(2) FORCE
 	@$(PYTHON) tools/inputkey.py $$@ --files $(2) $(PIN_LPF) $(CLOCK_LPF) flow/place_only.py flow/write_placement.py \
-	  flow/placement_names.py $(FLOORPLAN) --text "$(PNR_FLAGS) --seed $(3) floorplan $(4) $(START_HELD_REGIONS)" \
-	  --text "$(TOOL_VERSIONS)"
+	  flow/placement_names.py $(FLOORPLAN) --text "$(PNR_FLAGS) --seed $(3) floorplan $(4)" --text "$(TOOL_VERSIONS)"
 
 $(1)/placement.tsv: $(1)/start.key
 	rm -f $$@ $$@.new
-	PLACEMENT_TSV=$$@.new FLOORPLAN_REGIONS=$(4) HELD_REGIONS="$(START_HELD_REGIONS)" timeout $(START_TIME_LIMIT) nextpnr-ecp5 $(PNR_FLAGS) --json $(2) \
+	PLACEMENT_TSV=$$@.new FLOORPLAN_REGIONS=$(4) timeout $(START_TIME_LIMIT) nextpnr-ecp5 $(PNR_FLAGS) --json $(2) \
 	  --lpf $(PIN_LPF) --lpf $(CLOCK_LPF) --seed $(3) --run flow/place_only.py -l $(1)/place.log -q > $(1)/nextpnr.out 2>&1 \
 	  || { tail -5 $(1)/nextpnr.out; exit 1; }
 	mv $$@.new $$@
