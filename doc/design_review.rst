@@ -1129,3 +1129,168 @@ seed 1.
      - Floorplan chapter.
      - partly fixed: Floorplan chapter, table header and the
        flow comment rewritten
+
+Multipliers, engine RAMs and formatter inputs fixed before placement
+--------------------------------------------------------------------
+
+The changes from 45e76f3 to 2efabc1 were worked with the committed
+``flow/shell_placement.tsv`` and ``flow/reference_start.tsv.gz`` (both from the
+start placement of 773663b), the netlists of run 32 (9f13a85, both variants),
+its eight routed runs (placement lists, floorplan lines of the logs and the net
+timings of the reports) and the run record of run 32. The multiplier and RAM
+steps were worked by hand from the DSP and EBR sites and the region rectangles.
+The host bridge and the dpd register block were each compared with their
+versions of 45e76f3 by a SymbiYosys proof (PDR) on a miter of the two, with
+every register starting at zero and the resets, requests and answers left free.
+The bridge miter ran its two clocks independently, with HOLDOFF_CYCLES 4,
+TIMEOUT_CYCLES 12 and ANSWER_CYCLES 3. Both proofs passed, and each miter
+failed on a planted change (the BUSY term of ``idle_next`` dropped, and the
+trim hit decoded from four address bits). No placement or routing of the head
+was run.
+
+Several cases hold. No DSP block can take two clocks, because every range is
+made of whole blocks of one clock, a core multiplier is fixed only on a free
+site of its own range, and the fallback takes inside sites of that same range
+(34 blocks in use and none mixed in run 32). Each range holds every multiplier
+of its clock, fixed or not, so its free sites are never fewer than its core
+multipliers and the spread never puts two cells on one site. In run 32 it
+placed 46 over 46 sites in row 10 of A (eight of them inside the link and upper
+DAC rectangles, columns 4 to 14, 105 and 106), 30 over 32 for pass 2, and 32
+over 32 in row 58, where columns 105 and 106 lie inside ``dac_lower``. Variant
+B has the same engines and monitors, two fewer scale lanes in each pass, 44
+multipliers in row 10 with six inside sites, and a gap every eighth site of
+pass 2. In row 58 the engines run from ``engine[0]`` at columns 101 to 106
+leftward to ``engine[7]`` at 53 to 58, and the monitors follow from stream 0 at
+column 50 to stream 7 at 35, which pairs each monitor with the engine that
+feeds it in the same order, the shortest pairing on a line. Engines 0 to 3 feed
+formatters 0 and 1, and engines 4 to 7 formatters 2 and 3. Their multipliers
+lie 35 to 45, 44 to 54, 38 to 48 and 49 to 59 tiles from the anchors of the
+four input rows. With engines 4 to 7 at the right end instead, formatters 0 and
+1 would lie 62 to 83 tiles from theirs. The sites follow from names and counts,
+so a 31st pass 2 multiplier in A fills the first 31 sites and moves the 15
+multipliers from the second lane's ``square_q`` on by one site, while a kept
+start leaves their logic where it was. A change of count comes with new cells,
+however, and the kept start then stops first (R33-2).
+
+Row 70 has 52 EBR sites. The shell placement puts 13 observation RAMs in
+columns 4 to 33, and both variants have 32 gain tables, so 7 sites stay free,
+one of which a monitor RAM of A took in run 32. The second pulse set grows the
+CFR passes, whose RAMs are not fixed. Taken in name order, the tables of
+``engine[7]`` land in columns 35 to 42, 11 to 23 columns from its multipliers,
+and those of ``engine[0]`` within 6 columns. No path of the tables failed in
+run 32. Each input row fixes 148 flip-flops, 84 with ``dpd_rst`` and 64 without
+a reset, which the tile rule keeps in separate tiles, so a formatter takes
+about 37 tiles round its anchor. The second flip-flop of the 64 slices that
+hold the held words and the ramp input can take only a flip-flop with the same
+enable, about 256 sites in all against about 14,000 in columns 104 to 124. In a
+start run the ``lock_dpd`` row fixes ``locked_meta`` at X10/Y40 before anything
+else is placed. ``link_locked`` is then free, but the last four free starts put
+it at X5/Y36, X8/Y39, X7/Y42 and X10/Y40, at most 9 tiles away. With the
+committed shell placement the tiles round X10/Y40 hold shell flip-flops of
+other clocks, and the nearest usable slice is about 10 tiles away (X19/Y41 or
+X20/Y40), where run 32 took 1.58 to 1.79 ns over 14 to 17 tiles against 2.03
+ns.
+
+The bridge gives the same outputs in every cycle as before, which the proof
+covers for the cases worked by hand. After a far reset ``req_sync`` is all ones
+and ``capture_replica`` clear, so a request held over the reset is taken only
+after it has been seen low. A request that reaches ``req_sync[1]`` in the cycle
+in which the state leaves ACK is captured in that cycle, because ``idle_next``
+is then ``!req_sync[1]`` of the cycle before. Back-to-back requests are
+separated by the acknowledge handshake, and a far reset during BUSY returns to
+IDLE with no capture pending. Synthesis keeps only two ``req_sync`` flops,
+because in IDLE the capture term reduces to ``req_sync[0]`` and not
+``req_sync[1]``, which leaves ``req_sync[2]`` without a load. In the register
+block a trim strobe is ``trim_write`` of the cycle after the request with the
+address compare of the request, both before and after the change. A write to
+any other address hits no trim, and neither the hits nor the old address copy
+have a reset, while the strobes do.
+
+Not checked: the start placement with the new beside rows has not been run
+(with ``START_HELD_REGIONS`` it did not leave legalisation in 38 minutes), so
+it is not shown that the engine output registers reach the fixed input stages
+within the dpd_clk period. In run 32 the sums of engines 4 to 7 sat in columns
+32 to 53, 55 to 81 columns from the anchors of formatters 2 and 3. The
+metastability resolution time of the device was not available, so R33-3 has no
+MTBF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - R33-1
+     - The four input rows act only on cells that the shell placement file
+       does not hold. The committed file (start of 773663b) holds all 148
+       flip-flops of each input stage, so every run of the head prints that
+       they follow the shell placement and keeps them where run 32 had them:
+       a median of 51 and 52 tiles from the anchors of formatters 0 and 1
+       (median rows 73 and 79, with their multipliers in row 34) and of 81
+       and 92 tiles for formatters 2 and 3 (median columns 39 and 32). The ramp
+       path that missed on A seeds 1 and 4 and B seeds 1, 3 and 4
+       (``ramp_input[14]`` on X33/Y67 to ``ramp_middle`` on X107/Y64, 8.92 ns
+       against 8.14 ns) stays in every run of both variants. The commit of
+       2efabc1 says that the shell placement keeps the ramp input beside its
+       adders, but no new shell placement was made.
+     - high
+     - ``make shell-reference`` on the head and both files committed
+       together. The pre-place script reports the distance of the held cells
+       of each beside row from its anchor and stops beyond a bound (about 20
+       tiles), so that a shell placement older than its rows fails before
+       placement. Until then, a README known issue.
+     - Floorplan lines of the next start placement (148 flip-flops fixed
+       for each input row) and of every run. dpd_clk on all eight runs.
+     - open
+   * - R33-2
+     - The run of A on seed 1 binds its core from the kept start of
+       9f13a85, which has the 16 ``trim_addr_replica`` flip-flops of the
+       register block but none of the 16 ``trim_hit_i`` and ``trim_hit_q``
+       flip-flops or their compare LUTs that 7be5f62 adds. The pre-place
+       script stops that run with ``cell groups have no BEL of their type``,
+       so ``make release``, ``pnr-a``, ``implement-a`` and ``pack-a`` stop on
+       the committed seed. This is the case of R29-4 on the head.
+     - high
+     - One ``make shell-reference`` after the last change of the core,
+       together with R33-1, and the fix of R29-4, so that a change of the
+       core does not need a new shell.
+     - The run of A on seed 1 at the head reaching placement.
+     - open
+   * - R33-3
+     - The capture is now decided from ``req_sync[0]``, the first flop of
+       the request synchronizer, through one LUT into four copies placed
+       apart, while Table swap (Bridges) gives two flops on each side. In run
+       32 (A seed 1) the loop bridge's LUT on X28/Y65 reaches the state copy
+       beside it in 1.83 ns and the address and write copy on X33/Y31 in
+       4.02 ns. A request edge at which the first flop settles in the 2.2 ns
+       between those arrivals sets the state copy and not the address copy,
+       and the domain gets ``cfg_valid`` with the ``cfg_addr`` and
+       ``cfg_write`` of the previous request and the new low data word, so a
+       write lands in the register written before and is answered without
+       error. The opposite split drops the request, which ends at the host
+       timeout (16.7 us) with an error.
+     - low
+     - Every copy samples a second-stage flop: the copies take the edge of
+       ``req_sync[1]`` and ``req_sync[2]`` and the state acts on them a
+       cycle later. The access then starts one far cycle later, and the
+       longest far access of Table swap (Bridges) becomes 23 cycles (250 ns
+       at 92.16 MHz) plus 33 ns, still under the 521 ns holdoff.
+     - Bridge miter against 45e76f3 with the far outputs one cycle later,
+       and a netlist check that the first flop of each synchronizer drives
+       only its second flop.
+     - open
+   * - R33-4
+     - The Floorplan chapter describes neither the ``lock_dpd`` row nor the
+       four input rows, their anchors and their reason, and the run record of
+       run 32 gives as the fix a start placement that holds the formatters to
+       their regions (``START_HELD_REGIONS``), which 2efabc1 removed.
+     - low
+     - The Floorplan chapter (Marker samplers) describes the new rows, and
+       the run record names the rows of 2efabc1 and that the start with the
+       held regions did not finish.
+     - Floorplan chapter and run record.
+     - open
