@@ -38,7 +38,7 @@ variants, synthesis of both variants with a packing check for the device
 (`nextpnr-ecp5 --pack-only`, every utilisation line read, none over 100 %),
 the EBR reset check, the fan-out check (no logic net above `FANOUT_LIMIT`
 sink pins) and the floorplan name check on each netlist (every
-prefix of `flow/regions.tsv` and `flow/dsp_rows.tsv` names cells of it, a
+prefix of `flow/regions.tsv`, `flow/dsp_rows.tsv` and `flow/ebr_rows.tsv` names cells of it, a
 beside row flip-flops), and the planted-fault check. The steps run side by side, each in a sub-make
 with its own log in `build/ci/`, and the last lines of a failed step's log are
 printed at the end. Synthesis and the testbench build take the source revision

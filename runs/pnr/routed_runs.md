@@ -1560,3 +1560,60 @@ regions (`START_HELD_REGIONS`), so the shell placement keeps each formatter
 beside its pins whatever core surrounds it; and the lock synchronizer's first
 flop is fixed beside `link_locked` (beside row `lock_dpd`). The answer hop of
 A seed 1 was left to the new start placement.
+
+The beside rows of 2efabc1 replaced the held regions: held to the DAC
+regions, the start placement did not leave the static placer's strict
+legalisation within 38 minutes, and was stopped.
+
+## Run 33: the release tree
+
+Tree of 7d6ff4a: run 32's flow with the trim hit decode, the lock
+synchronizer beside `link_locked` and the DAC formatter input stages beside
+their multipliers, and the shell placement and kept start taken from A seed
+1's start placement of 2efabc1 (legalised wirelength 587,815). Formatter 3's
+ramp input sits at column 107 beside its adders (column 34 in run 32).
+
+| Run | Wirelength | 20 | 60 | 100 | 200 | Routed at iteration |
+|---|---|---|---|---|---|---|
+| A s1 (kept start) | 505,768 | 4,639 | 1,905 | 1,077 | 265 | 661 |
+| A s2 | 516,139 | 4,665 | 1,250 | 396 | 134 | 762 |
+| A s3 | 516,322 | 4,902 | 1,393 | 804 | 169 | 625 |
+| A s4 | 516,225 | 5,355 | 1,680 | 822 | 316 | 913 |
+| B s1 | 509,853 | 5,006 | 1,596 | 697 | 396 | 778 |
+| B s2 | 511,151 | 4,662 | 1,418 | 696 | 451 | 696 |
+| B s3 | 507,028 | 4,802 | 1,309 | 778 | 363 | 592 |
+| B s4 | 506,085 | 4,464 | 1,834 | 894 | 215 | 719 |
+
+| Clock | A s1 | A s2 | A s3 | A s4 | B s1 | B s2 | B s3 | B s4 |
+|---|---|---|---|---|---|---|---|---|
+| link_clk | 162.60 | 153.63 | 144.97 | 148.46 | 151.40 | 136.80 | 158.40 | 161.24 |
+| adc_clk | 144.51 | 148.02 | 151.33 | 143.95 | 144.49 | 152.86 | 146.01 | 151.72 |
+| dpd_clk | 125.94 | 129.05 | 122.76 fail | 126.33 | 131.58 | 124.36 | 123.98 | 114.97 fail |
+| loop_clk | 97.48 | 104.71 | 106.22 | 107.32 | 98.78 | 95.31 | 96.98 | 101.77 |
+| host_clk | 90.51 | 96.39 | 92.08 | 100.07 | 98.08 | 99.48 | 94.79 | 102.72 |
+| marker_clk | 302.48 | 302.48 | 302.48 | 302.48 | 302.48 | 302.48 | 302.48 | 302.48 |
+| left_release_clk | 499.50 | 499.50 | 499.50 | 499.50 | 499.50 | 499.50 | 499.50 | 499.50 |
+
+Every run routed. Six of eight met every clock and every crossing of
+`flow/crossings.tsv`, the committed seed 1 of both variants among them, with
+no hold violation; both seed 1 bitstreams packed (ecppack exit 0). The lock
+into dpd_clk took 0.77 to 0.83 ns of route against 2.03 ns (1.67 ns in run
+32). `flow/shell_check.py` found the shell modules identical and all 18,469
+shell cells on the same BEL in A seed 1 and B seed 1.
+
+A seed 3 missed dpd_clk by 0.01 ns. B seed 4 missed it on a trim read flag,
+whose read address copy sat by the bus 87 columns from the flag, the read
+side of the path fixed for writes in 7be5f62:
+
+```
+clk-to-q  0.40  0.40 Source dpd.registers.trim_read_addr_replica_TRELLIS_FF_Q_6.Q
+routing   4.48  7.46 Net dpd.registers.read_trim_LUT4_Z_1_D_LUT4_Z_D[1] (27,45) -> (114,45)
+setup     0.00  8.70 Source dpd.registers.trim_read_TRELLIS_FF_Q_1.DI
+1.29 ns logic, 7.40 ns routing
+```
+
+Not run on this tree: `make release` as one target from a clean checkout
+(the runs above are its place-and-route and pack stages, run by hand in a
+worktree of 7d6ff4a) and the full-length simulations. The netlist run (20 of
+20 checks per variant), the four-state run (9 of 9 per variant) and
+coverage (97.4 % in A, 97.6 % in B) were repeated on 7d6ff4a.
