@@ -1245,7 +1245,7 @@ MTBF.
        placement. Until then, a README known issue.
      - Floorplan lines of the next start placement (148 flip-flops fixed
        for each input row) and of every run. dpd_clk on all eight runs.
-     - open
+     - fixed in 7d6ff4a (shell placement from the start of 2efabc1), run 33: formatter 3 ramp input at column 107, no ramp path among the failing paths; the distance bound is open
    * - R33-2
      - The run of A on seed 1 binds its core from the kept start of
        9f13a85, which has the 16 ``trim_addr_replica`` flip-flops of the
@@ -1259,7 +1259,7 @@ MTBF.
        together with R33-1, and the fix of R29-4, so that a change of the
        core does not need a new shell.
      - The run of A on seed 1 at the head reaching placement.
-     - open
+     - fixed in 7d6ff4a, run 33: A seed 1 placed from the new kept start and met every clock; R29-4 stays open
    * - R33-3
      - The capture is now decided from ``req_sync[0]``, the first flop of
        the request synchronizer, through one LUT into four copies placed
@@ -1293,4 +1293,4 @@ MTBF.
        the run record names the rows of 2efabc1 and that the start with the
        held regions did not finish.
      - Floorplan chapter and run record.
-     - open
+     - partly: the run record of run 32 names the rows of 2efabc1 and the start that did not finish; the Floorplan chapter is open

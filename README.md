@@ -62,21 +62,17 @@ Verilog, g++ (C++17), Python 3 with numpy.
 ## Status
 
 Figures name the run that made them; the runs are recorded under `runs/`.
-The RTL of the head is that of 0b040c1 (the fan-out copies of c23d61a, the
-trained link sampling phase of 9d02b75, the observation's source pipeline in a
-module of its own) with two dpd_clk changes: the trim reads of the register
-block take their own request copy (c926a88), and the monitors' power word
-selects follow the address without the read decode as enable (3e00ffa). The
-shell placement is now the shell of a free placement of the whole of variant
-A (Floorplan, Shell placement), committed with that start placement from
-3e00ffa. The first routed run of the head (run 29, variant A seed 1 on
-422bbc7, the shell where its own free placement put it) met every clock but
-dpd_clk and a half-cycle path of the left release, and every crossing; the
-place and route figures of the committed shell are from runs 30 (3647621) and
-31 (d902f87) (run record Routed runs). `make ci` ran on the head; the netlist,
-four-state and coverage runs on the head's RTL with both dpd_clk changes
-(tree of d902f87, run record Top-level testbench cases); the full-length runs
-on ded222f, the out-of-context figures on 9d02b75 (`runs/ooc/`), the swap
+Place and route figures are from run 33 on 7d6ff4a (run record Routed runs):
+both variants on seeds 1 to 4 with the committed shell placement, whose
+multipliers and predistorter RAMs are fixed before placement and whose DAC
+formatter input stages sit beside their multipliers (Floorplan, Multiplier
+rows and blocks). The RTL of 7d6ff4a adds to that of 0b040c1 the trim read
+copy (c926a88), the monitors' word selects (3e00ffa), the dpd_clk host
+bridge's capture decided a cycle ahead (140fdcc) and the trim write address
+decoded at its request copy (7be5f62). The netlist, four-state and coverage
+runs are on 7d6ff4a; `make sim-ci` passed on 7be5f62 (the same RTL) and
+`make ci` on the landed head; the full-length runs on ded222f (the RTL before
+140fdcc), the out-of-context figures on 9d02b75 (`runs/ooc/`), the swap
 model check on 42dc197, the CI times on the commits that the CI run time
 record names, and the others on the earlier commits that their run records
 name (the model evaluation).
@@ -85,19 +81,19 @@ name (the model evaluation).
 |---|---|---|
 | PAR after the predistorter at most 7.5 dB at 0.01 % CCDF (requirements) | met in the model, both variants, both amplifier models | 7.38 to 7.42 dB, `make dsp-full`, 1,228,800 samples per variant, `runs/model/evaluation.md` |
 | EVM added by CFR under 4 % rms (requirements) | met in the model, both variants | 3.76 to 3.80 %, same run |
-| RTL matches the model sample for sample | met in simulation: every top-level case of each variant compares every DAC word of every stream with the model; the netlists of the head match on 7,477 ticks (A) and 7,510 (B) | `make sim-ci` in `make ci` on 0b040c1 and f5f4021, 38 runs, 1,535 checks; `make sim-full` on ded222f (the head), 38 runs, 1,555 checks, 245.76 MS/s in all; `make sim-gate` on d902f87 (the head's RTL); `runs/sim/top_cases.md` |
+| RTL matches the model sample for sample | met in simulation: every top-level case of each variant compares every DAC word of every stream with the model; the netlists of 7d6ff4a pass 20 of 20 netlist checks per variant | `make sim-ci` on 7be5f62 (the head's RTL), 38 runs, 1,535 checks; `make sim-full` on ded222f (the RTL before 140fdcc, not repeated), 38 runs, 1,555 checks, 245.76 MS/s in all; `make sim-gate` on 7d6ff4a; `runs/sim/top_cases.md` |
 | Link-to-DAC latency under 8 us, equal across antennas, the same after every reset | met in simulation: 5802.6 ns (A) and 4728.4 ns (B) at the head (two dpd cycles more than at 591d053, from the gain table output registers and the added stages), the same after every relock and reset | link_loss, reset and phases cases, `runs/sim/top_cases.md` |
 | Each domain's reset alone in mid-traffic, with an access in the first cycle after it ends | met in simulation: each reset case lands an access in exactly the first host_clk cycle with the domain out of reset and in the cycle before it; each completes or is refused with ERROR bit 0 as the specification gives | reset cases, `runs/sim/top_cases.md` (Accesses aimed at the end of each reset) |
 | Loss: outputs at zero and enables low within 10 us | met in simulation for a stopped link clock; derived for a link that runs on without frames | link_loss case, about 2.1 us from the link stopping (`release_tb`); 3.26 us to the enables with the loss count of three (`doc/link.rst`, Loss count), frame lock lost 0.817 us after the third missed slot began in `unit-link` |
 | Table swap without glitches | swap protocol model-checked, rerun with the 18-cycle far access and on 42dc197; swap, host reset and loop reset cases pass in both variants; the registered predictor table write is not in the model (known issue 23) | `make model`, `runs/model/swap_check.md`; `runs/sim/top_cases.md` |
-| Every clock met with real I/O at full size, both variants | **not met**: run 29 (variant A seed 1 on 422bbc7, the shell and core where its own free placement put them) routed in 29 minutes and met every clock but dpd_clk (101.09 MHz, the trim read decode shared across the device, changed in c926a88) and the left release half cycle (4.07 ns in 4.07 ns, synchronizer now fixed beside its flop), with loop_clk at 102.66 MHz and no hold violation. With the committed shell placement no run routed in runs 30 and 31 (0 of 14, least overuse 1,686 in A and 1,261 in B, stopped after 2 to 3 hours of routing), so no clock is measured on the head. Variant B has not routed since run 13 | `runs/pnr/routed_runs.md` runs 29 to 31 |
-| Every crossing within its bound in the routed delays | **met on one variant**: every crossing of `flow/crossings.tsv` within its bound on run 29 (variant A): lock and marker into dpd_clk 1.20 and 0.97 ns, into marker_clk 0.55 and 0.73 ns against 2.03 ns, CLKDIVF releases 0.81 ns, dpd reset hold 1.21 ns of route against 5.08 ns; variant B not measured | run 29 |
+| Every clock met with real I/O at full size, both variants | met on the committed seed and on at least one other in each variant: run 33 (7d6ff4a) routed all eight runs, and A seeds 1, 2, 4 and B seeds 1, 2, 3 met every clock with no hold violation (dpd_clk 125.94 MHz on A seed 1, 131.58 MHz on B seed 1, loop_clk 97.48 and 98.78 MHz). A seed 3 reached 122.76 MHz and B seed 4 114.97 MHz on dpd_clk (known issue 1). Not yet shown by `make release` as one target from a clean checkout | `runs/pnr/routed_runs.md` runs 32 and 33, pictures `runs/pnr/run33_a.png`, `run33_b.png` |
+| Every crossing within its bound in the routed delays | met on all eight runs of run 33: lock into dpd_clk 0.77 to 0.83 ns of route and the marker 0.73 ns against 2.03 ns, CLKDIVF releases 0.81 ns | run 33 |
 | Each unit a third faster than its clock out of context | met for every unit timed; the units changed since (passes, interpolators, link receiver with the training, FIFO, engine, monitors, dpd path) retimed on 9d02b75 | `runs/ooc/` (e.g. cfr_pass 134.8 / 141.7 MHz against 123, link_rx 191.0 MHz, dpd_path 217.8 MHz against 164) |
 | Resources near the estimate (45,100 LUT, 128 RAM, 110 multipliers for A) | 25,961 LUT4 + 9,748 CCU2C (45,457 LUT), 56,220 FF, 111 EBR, 128 MULT18X18D (A); 26,135 + 9,667 (45,469 LUT), 53,477 FF, 109 EBR, 124 MULT18X18D (B), synthesized on c23d61a; the link's training adds 251 LUT4, 33 CCU2C and 101 FF to the shell | yosys `synth_ecp5 -nowidelut`, run 24, `doc/specification.rst` |
-| Shell placement identical in both variants | **not shown**: the shell netlist is identical by construction, and `flow/shell_placement.tsv` (18,453 cells) is now the shell of variant A's free start placement of 3e00ffa, kept whole in `flow/reference_start.tsv.gz`. Every run of both variants in runs 30 and 31 placed with every shell cell on its BEL, but no pair of routed runs exists, so `make shell-check` has not been run | `flow/shell_check.py`, `make shell-reference`, runs 29 to 31 |
+| Shell placement identical in both variants | met on run 33: `flow/shell_check.py` found the shell modules identical and all 18,469 shell cells of `flow/shell_placement.tsv` on the same BEL in A seed 1 and B seed 1 (also on the routed pairs of run 32) | `flow/shell_check.py netlist` and `placement`, run by hand on the run 33 placements (the steps of `make shell-check`) |
 | Planted faults caught by CI | 5 live rows, 1 equivalent, each caught by a named check | `tests/cases/faults.tsv`, `runs/faults/draw.md`; `.ci/run` on afcb786 (F002 follows its line into the per-group allocation enable) |
-| No unknown control output after reset in a short four-state run (requirements) | met in each variant: 9 of 9 checks in Icarus, A and B | `make sim-4state` on d902f87 (the head's RTL), `runs/sim/top_cases.md` |
-| Line coverage at least 90 % | met in each variant: 97.4 % in A (3,620 of 3,716 lines, 41 excluded), 97.6 % in B (3,634 of 3,725, 28 excluded), 96.4 % and 96.8 % with no exclusion | `make cov` on d902f87 (the head's RTL, 0.1 point above the RTL of 0b040c1 because the monitors' word selects now run on every address), `runs/sim/top_cases.md` |
+| No unknown control output after reset in a short four-state run (requirements) | met in each variant: 9 of 9 checks in Icarus, A and B | `make sim-4state` on 7d6ff4a |
+| Line coverage at least 90 % | met in each variant: 97.4 % in A (3,620 of 3,716 lines, 41 excluded), 97.6 % in B (3,634 of 3,725, 28 excluded), 96.4 % and 96.8 % with no exclusion | `make cov` on 7d6ff4a (97.4 % and 97.6 %, 3,639 of 3,735 and 3,653 of 3,744 lines), `runs/sim/top_cases.md` |
 | CI within about twenty minutes | met: `.ci/run` from a fresh clone of afcb786 on an idle machine passed 21 steps in 770 s (all five live planted faults caught, fault rows 747 s) | `.ci/run`, `runs/faults/ci_time.md` runs 13 to 24 |
 
 ## Known issues
@@ -105,66 +101,51 @@ name (the model evaluation).
 Each entry is a missed target, a failing or unwritten test, or a weakness
 found on the way, with its cause.
 
-1. **dpd_clk is not shown met.** The first routed run of the head (run 29,
-   variant A seed 1 on 422bbc7) reached 101.09 MHz on dpd_clk against 122.88
-   MHz. Synthesis had shared the trim address compare of the register block's
-   read decode, placed at the read tree, with the trim write strobes 93
-   columns away (9.89 ns). Summed from the routed net delays, 22 dpd_clk
-   endpoints were over the period: 20 trim strobes and flags, now given a
-   request copy of their own (c926a88), one monitor word select, whose read
-   decode enable reached both halves of the answer words (up to 7.8 ns, now
-   without the enable, 3e00ffa), and one far-side request register of the
-   dpd_clk host bridge, whose capture enable reached 49 registers spread
-   toward the units over 5 to 7 ns of route. The bridge is part of the shell
-   and was not changed; a copy of the capture per group of units would
-   shorten it. loop_clk met at 102.66 MHz on the same run. No run with the
-   committed shell placement has routed, so neither change is measured.
-2. **Routing converges on few placements.** Run 29's variant A seed 1,
-   placed freely, routed at iteration 515 after 29 minutes of routing; no
-   fixed-shell run had routed in runs 22 to 28. Taking the shell placement
-   from a free placement of the whole of variant A (run 29) brought B's
-   fixed-shell runs to within 10 % of the free wirelength and to its own
-   free placement's overuse at iteration 20, against twice the overuse with
-   the shell-only placement. With that shell placement committed, runs 30
-   and 31 placed every seed of both variants but routed none within 2 to 3
-   hours: the overuse fell to 1,261 to 2,603 wires and then swung about its
-   level. A seed 1 from its kept start was no faster than the
-   other seeds, so the seed counts for as much as the shell's origin. The
-   remaining overuse lies round the predistorter, pass 2's predictor lanes and
-   pass 1's pulse groups in the middle of the device (run record Routed runs,
-   run 31). Router2's bounding box margin and history weight were tried and
-   not kept (runs 29 and 31).
+1. **dpd_clk misses on two of eight seeds.** Run 33 (7d6ff4a) met dpd_clk
+   on six seeds, but A seed 3 reached 122.76 MHz and B seed 4 114.97 MHz. On
+   B seed 4 the trim read flag's decode reached from the read address copy
+   by the register bus to the flag by the formatters, 87 columns in one
+   cycle (8.70 ns). The write side of the same path was decoded at its
+   request copy in 7be5f62; the read side needs the same change (a hit per
+   DAC decoded with the read copy), which was not made.
+2. **Routing needs 600 to 900 router2 iterations.** With the multipliers and
+   the engines' RAMs fixed before placement (run 32) every seed of both
+   variants routed, in 25 to 60 minutes of routing, where runs 30 and 31 had
+   routed none in 2 to 3 hours. The overuse still falls slowly after
+   iteration 200 (134 to 451 wires), so a further growth of the core (the
+   second pulse set of the requirements) may bring the runs back to the
+   edge. The engines' logic and the pass predictor lanes remain the most
+   congested nets (run record Routed runs, runs 31 and 32).
+3. **The marker and lock crossings rest on beside rows.** On run 33 the
+   marker and lock into dpd_clk took 0.73 to 0.83 ns of route against
+   2.03 ns on every seed of both variants, because their first flops are
+   fixed beside their sources (`flow/regions.tsv`). Without the lock row,
+   run 32 took up to 2.26 ns on four of eight seeds.
 
-3. **The marker crossings are measured on one variant only.** On run 29
-   (variant A seed 1, 422bbc7) the marker registers and samplers fixed beside
-   the link met their quarter-period bound: the marker into dpd_clk 0.97 ns,
-   into marker_clk 0.55 and 0.73 ns, and the lock into dpd_clk 1.20 ns,
-   against 2.03 ns. On run 21's A seed 2, before they were fixed, the marker
-   number took 2.37 ns and the marker 2.22 ns. Variant B has no routed run
-   of the head, so its crossings are not measured.
-4. **`make release` cannot pass.** The release rule (the committed seed and
-   one other pass in both variants) needs routed runs that meet every clock,
-   and none with the committed shell placement has routed, so no release
-   bitstream is written.
+4. **`make release` has not run as one target.** Its place-and-route,
+   crossing, shell and pack stages passed by hand on 7d6ff4a (run 33:
+   committed seed and at least one other in both variants, all four seeds
+   reported, both seed 1 bitstreams packed), and the netlist, four-state
+   and coverage runs were repeated there, but the target was not run from a
+   clean checkout and the full-length simulations were not repeated on the
+   RTL of 140fdcc and 7be5f62.
 
-5. **The two shell placements are not yet shown identical.** The shell
-   netlist is the same in both variants by construction, and every run of
-   runs 30 and 31 placed with every shell cell on its BEL, but no routed pair
-   exists, so `make shell-check` has not been run. The shell placement now
-   comes from a free placement of variant A (Floorplan, Shell placement), and
-   its review (Design review, Shell from the free start placement of variant
-   A) left these open: the shell no longer keeps to the shell regions, which
-   hold only in the shell-only run (R29-1, accepted with its reason); the
-   export is not gated on the routed run of A seed 1 that judges it (R29-2);
-   a change of the core stops A seed 1's kept start, and closing such a
-   change with the shell kept means placing A seed 1 like the other seeds
-   (R29-4); a start of another netlist is caught only where it splits a DI
-   pair (R29-5); the move of constant flip-flop inputs to M sees only
-   literal constants, so 14 core flip-flops that take a constant through the
-   observation unit's output port are still paired by the packer (R29-6).
-   The observation's capture adders and compare LUTs named after the source
-   pipeline (R27-2) and the shell-only check's acceptance of a stray LUT in
-   the region of any cell of its slice (R23-3) concern the shell-only run.
+5. **Shell placement procedure.** The shell placements are shown identical
+   on run 33, but the procedure has open points from its reviews (Design
+   review, Shell from the free start placement of variant A, and
+   Multipliers, engine RAMs and formatter inputs fixed before placement):
+   the export is not gated on the routed run of A seed 1 that judges it
+   (R29-2); a change of the core stops A seed 1's kept start, so every core
+   change needs a new shell placement (R29-4); a beside row whose cells the
+   shell placement already holds is not checked against its anchor (R33-1);
+   the move of constant flip-flop inputs to M sees only literal constants
+   (R29-6). The dpd_clk host bridge now decides its capture from the first
+   flop of its request synchronizer (140fdcc), so a request edge that
+   settles late can reach the state copy and not the address copy, and a
+   write can land in the register written before (R33-3, low; fix: take
+   the copies from the second flop, one far cycle later). The Floorplan
+   chapter does not yet describe the lock and formatter input beside rows
+   (R33-4).
 
 6. **The EBR output registers rest on the tools.** The gain tables are
    read through the DP16KD output registers (`rtl/dpd/dpd_table.sv`, 0.72 ns
