@@ -1293,4 +1293,4 @@ MTBF.
        the run record names the rows of 2efabc1 and that the start with the
        held regions did not finish.
      - Floorplan chapter and run record.
-     - partly: the run record of run 32 names the rows of 2efabc1 and the start that did not finish; the Floorplan chapter is open
+     - fixed: run record of run 32 and the Floorplan chapter (Fixed input stages)

@@ -235,6 +235,22 @@ columns must therefore overlap, and with overlapping regions the heap placer
 stops in legalisation and the static placer's legaliser did not finish within
 39 minutes (run record Shell floorplan and core regions).
 
+Fixed input stages
+------------------
+
+Beside rows of ``flow/regions.tsv`` fix a few flip-flops before placement,
+each on its own slice next to a given tile. Besides the release and marker
+rows, the first flop of the lock synchronizer sits next to
+``link.link_locked`` (row ``lock_dpd``), and the input stage of each DAC
+formatter (input copies, held words, ramp input, step chain and ramp gain
+copy) next to its multipliers (rows ``dac0_input`` to ``dac3_input``). The
+start placement of 773663b had pulled formatter 3's input stage 70 columns
+toward the engines that feed it, and its ramp input missed dpd_clk on five
+of eight runs (run 32). Holding the formatters to their regions in the start
+placement instead left the static placer's strict legalisation running for
+more than 38 minutes. With the rows, the lock crossing took 0.77 to 0.83 ns
+of route on every seed of run 33, against up to 1.86 ns in run 32.
+
 Multiplier rows and blocks
 --------------------------
 

@@ -143,9 +143,7 @@ found on the way, with its cause.
    flop of its request synchronizer (140fdcc), so a request edge that
    settles late can reach the state copy and not the address copy, and a
    write can land in the register written before (R33-3, low; fix: take
-   the copies from the second flop, one far cycle later). The Floorplan
-   chapter does not yet describe the lock and formatter input beside rows
-   (R33-4).
+   the copies from the second flop, one far cycle later).
 
 6. **The EBR output registers rest on the tools.** The gain tables are
    read through the DP16KD output registers (`rtl/dpd/dpd_table.sv`, 0.72 ns
