@@ -34,7 +34,8 @@ resets itself from configuration.
 Normal operation
 ----------------
 
-After configuration every domain leaves reset as soon as its clock runs (and
+After configuration every domain is held in reset until power-on ends
+(clocks chapter, Resets), and then leaves reset as soon as its clock runs (and
 its PLL has locked). The link then trains its sampling phase, which takes 140
 to 235 us, before it sets frame lock, and does so again after every loss of
 frame lock. LINK_TRAIN reports the position taken. A link whose eye is under
@@ -47,12 +48,12 @@ tables, predictor coefficients and predistorter tables, swaps banks, enables
 the passes and sets PA_ENABLE_MASK.
 
 The release arms after HOLD_FRAMES link frames whose markers arrive exactly 80
-dpd_clk cycles apart. It then plays the first tick of the arming frame
-RELEASE_DELAY dpd_clk cycles after that frame's marker and every later tick
-four cycles after the one before. The link-to-DAC latency is therefore fixed
-by the marker, the same for every stream and antenna, and the same after every
-reset and relock. DPD_STATUS bit 0 reports the release armed and
-RELEASE_FRAME the first frame played.
+dpd_clk cycles apart and carry consecutive frame numbers. It then plays the
+first tick of the arming frame RELEASE_DELAY dpd_clk cycles after that frame's
+marker and every later tick four cycles after the one before. The link-to-DAC
+latency is therefore fixed by the marker, the same for every stream and
+antenna, and the same after every reset and relock. DPD_STATUS bit 0 reports
+the release armed and RELEASE_FRAME the first frame played.
 
 DAC pins
 ~~~~~~~~
@@ -69,8 +70,9 @@ Amplifier enables
 ~~~~~~~~~~~~~~~~~
 
 ``pa_enable[k]`` is high when PA_ENABLE_MASK bit k is set, the release is armed
-and no loss or sequenced reset is in progress. An enable rises at the cycle
-the release arms, one tick before the ramp starts to open. On a loss or a
+and no loss or sequenced reset is in progress. An enable rises two dpd_clk
+cycles after the release arms (DPD_STATUS bit 0), about RELEASE_DELAY cycles
+ahead of the first released tick, from which the ramp opens. On a loss or a
 sequenced reset it falls on the first tick after the ramp has reached zero.
 A dpd_clk reset drops every enable at once, asynchronously, and so does a loss
 of the cleaner PLL's lock.
@@ -79,18 +81,20 @@ SPI target
 ~~~~~~~~~~
 
 ``spi_miso`` is driven low except while a read frame shifts out its data bits.
-Each data bit is set up within four host_clk cycles after the rising SCLK edge
-that ends the bit before, so it is stable for the whole low phase ahead of the
-next rising edge (the falling edge is not used, because detecting it through
-the input synchronizer would leave no setup time at 10.24 MHz). A write takes
-effect after the last bit of its frame. A read returns the value of the
-register as the bridge sampled it, which for a status register may already
-differ from its value at the end of the frame. A read whose answer is not ready
-by bit 40 shifts out zeros and sets ERROR bit 0. A write to a read-only
-register is ignored, a read of a write-only register returns zero, and an
-address that no unit owns sets ERROR bit 0. A write whose frame ends while the
-register bus still waits for the access before it, at most until the bridge
-time-out, takes effect when that access ends.
+Each data bit is registered two to three host_clk cycles after the rising SCLK
+edge that ends the bit before has reached the input synchronizer. At 10.24 MHz
+it can therefore change after the falling edge, and it is valid ahead of the
+next rising edge by the margin of the SPI target budget in System
+specification. The falling edge is not used, because detecting it through the
+input synchronizer would leave no setup time at 10.24 MHz. A write takes effect
+once ``spi_cs_n`` rises after the last bit of its frame. A read returns the
+value of the register as the bridge sampled it, which for a status register may
+already differ from its value at the end of the frame. A read whose answer is
+not ready by bit 40 shifts out zeros and sets ERROR bit 0. A write to a
+read-only register is ignored, a read of a write-only register returns zero,
+and an address that no unit owns sets ERROR bit 0. A write whose frame ends
+while the register bus still waits for the access before it, at most until the
+bridge time-out, takes effect when that access ends.
 
 Identity
 ~~~~~~~~
@@ -126,19 +130,21 @@ is a link loss.
 On a link loss the reader plays filler, and the dpd side sees the frame lock
 fall or no marker for 160 dpd_clk cycles and declares a loss: the ramp closes
 in 32 ticks, the enables drop, and LOSS_COUNT increments. When the link clock
-stops, the outputs are at zero and the enables low about 2.4 us after the last
-good frame. When the clock runs on and the frames stop, they are at zero
-3.22 us and the enables low 3.26 us after the last framed slot. The
-specification's limit is 10 us. When frames
-return the link trains its sampling phase (140 to 235 us) and sets frame
-lock, the reader reopens on a frame boundary, the release re-arms by the
-normal rule after HOLD_FRAMES good markers, the enables rise and the ramp
-opens. No stale sample is played after relock.
+stops, the enables are low and the outputs at zero within 2.1 us of the end of
+the last good frame. When the clock runs on and the frames stop, the outputs
+are at zero 3.22 us and the enables low 3.26 us after the last framed slot. The
+specification's limit is 10 us. When frames return the link trains its sampling
+phase (140 to 235 us) and sets frame lock, the reader reopens on a frame
+boundary, the release re-arms by the normal rule after HOLD_FRAMES good
+markers, the enables rise and the ramp opens. No stale sample is played after
+relock.
 
 A marker that arrives on a different dpd_clk cycle than the release counter
-expects is a slip: the ramp closes, the enables drop, SLIP_COUNT increments and
-the release re-arms by the normal rule. A loop-to-dpd FIFO underflow is treated
-the same way and counted as a loss.
+expects is a slip, and so is a released tick that breaks the 20-tick grid of
+its frame (dpd chapter, Normal operation): the ramp closes, the enables drop,
+SLIP_COUNT increments and the release re-arms by the normal rule. A
+loop-to-dpd FIFO underflow, or a fill of 31 ticks, is treated the same way and
+counted as a loss.
 
 Resets
 ------
@@ -146,18 +152,18 @@ Resets
 ========== ============================ ==============================================
 Domain     Reset source                 Effect on the other domains
 ========== ============================ ==============================================
-link       link PLL lock, RESET_CTRL    no commits, so the reader plays filler and the
-                                        dpd side sees a loss, as for a link loss
-loop       RESET_CTRL (sequenced),      dpd ramps down and drops the enables first,
-           right PLL lock
-                                        then the loop pipeline restarts with filler and
-                                        the release re-arms
-dpd        cleaner PLL lock, RESET_CTRL enables drop at once; for RESET_CTRL the ramp
-           (sequenced)                  closes first; the release re-arms afterwards
-adc        ADC clock activity,          captures in progress are abandoned (done stays
-           RESET_CTRL                   clear); no effect on the transmit path
-host       power-on only                bridges end pending transfers, LIVE_BANK and
-                                        NOMINAL_PHASE keep their values
+link       power-on, link PLL lock,     no commits, so the reader plays filler and the
+           RESET_CTRL                   dpd side sees a loss, as for a link loss
+loop       power-on, right PLL lock,    for RESET_CTRL dpd ramps down and drops the
+           RESET_CTRL (sequenced)       enables first, then the loop pipeline restarts
+                                        with filler and the release re-arms
+dpd        power-on, cleaner PLL lock,  enables drop at once; for RESET_CTRL the ramp
+           RESET_CTRL (sequenced)       closes first; the release re-arms afterwards
+adc        power-on, ADC clock          captures in progress are abandoned (done stays
+           activity, RESET_CTRL         clear); no effect on the transmit path
+host       power-on only                every domain is in reset with it, and LIVE_BANK
+                                        and NOMINAL_PHASE, which every other reset
+                                        leaves alone, are zero after it
 ========== ============================ ==============================================
 
 No port accepts a transfer while the logic behind it is in reset. A register
@@ -222,7 +228,8 @@ RESET_CTRL                          A reset, not a setting. The outputs follow t
                                     that the crossing decides.
 ERROR, CRC_ERRORS, GAP_FRAMES,      Flags and counters, which no tick uses.
 CFR_DROPPED, CFR_PEAKS, SLIP_COUNT,
-LOSS_COUNT, TRAIN_FAILS
+LOSS_COUNT, TRAIN_FAILS,
+MISSED_SLOTS
 MON_CTRL                            Taken by the next tick at the monitor input, whose
                                     index MON_STATE gives, and every monitor function
                                     changes on that tick, so the model's monitor can be
