@@ -405,8 +405,10 @@ Host port
 SPI frame
 ~~~~~~~~~
 
-The SPI target is mode 0 (data sampled on the rising SCLK edge, shifted out
-after the falling edge), most significant bit first, sampled by host_clk.
+The SPI target is mode 0 (data sampled on the rising SCLK edge), most
+significant bit first, sampled by host_clk. MISO moves two to three host_clk
+cycles after each rising edge, so it can change before or after the falling
+edge (System specification, SPI target).
 SCLK must not exceed 10.24 MHz (host_clk / 6). A frame is 72 bits with
 ``spi_cs_n`` low throughout:
 

@@ -822,8 +822,7 @@ setup margin to the next rising edge            26.57
 The earliest MISO change is 2 host_clk cycles after the edge reaches the first
 flop, at least 35.3 ns after the rising edge with the shortest buffer figures
 and no routing, which leaves over 30 ns of hold at the master. Note that MISO
-therefore moves after the rising edge and often before the falling edge, where
-the formats chapter says that it is shifted out after the falling edge. A mode
+therefore moves after the rising edge and often before the falling edge. A mode
 0 master samples only on the rising edge, so the margins hold either way.
 
 MOSI is taken at the host_clk edge at which the first flop first shows SCLK
