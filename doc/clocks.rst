@@ -23,7 +23,7 @@ PLL output    Divider  MHz    Phase (VCO)  Use
 ============= ======== ====== ============ ====================================
 left CLKOP    3        245.76 0            feedback only
 left CLKOS    3        245.76 0 + p + t    link edge clock
-left CLKOS2   6        122.88 1.5 + p + t  link_clk divider release
+left CLKOS2   6        122.88 1.5 + p + t  left_release_clk, divider release
 right CLKOP   3        245.76 0            dac_eclk and feedback
 right CLKOS   8        92.16  0            loop_clk
 right CLKOS2  12       61.44  0            host_clk
@@ -71,16 +71,16 @@ PHASESTEP      ``link_phase_step``, one step at each falling edge
 PHASELOADREG   0, not used
 ============== ====================================================
 
-Each pulse is high for one link_clk cycle (8.14 ns), and the select is set
-two cycles before it and held for two cycles after, which meets the 5 ns of
+Each pulse is high for one link_clk cycle (8.14 ns), and the select is set two
+cycles before it and held for at least one cycle after, which meets the 5 ns of
 setup and pulse width that the port needs. A step moves the selected output by
 one eighth of a VCO cycle (169.5 ps, assumed for the dynamic port as for the
-static setting) and stretches one of its periods by as much. The receiver
-steps CLKOS2 with every step of CLKOS, so the release falling edge stays
-midway between two edge clock rising edges at every trained position and the
-divider start of the next lock is not moved. link_clk follows the edge clock
-through the CLKDIVF, so the IDDRX2F sees no change between its two clocks and
-neither ECLKSYNCB nor CLKDIVF is stopped or reset for a step.
+static setting) and stretches one of its periods by as much. The receiver steps
+CLKOS2 with every step of CLKOS, so the release falling edge stays midway
+between two edge clock rising edges at every trained position and the divider
+start of the next lock is not moved. link_clk follows the edge clock through
+the CLKDIVF, so the IDDRX2F sees no change between its two clocks and neither
+ECLKSYNCB nor CLKDIVF is stopped or reset for a step.
 
 Note that the two registers are not a timed crossing. The pins take a level
 and a falling edge, whose spacing the receiver sets in whole link_clk cycles.
@@ -156,7 +156,8 @@ Port                   Dir   Bits  Meaning
 ``link_phase_select``  in    1     left PLL PHASESEL0, link_clk register
 ``link_eclk``          out   1     link edge clock, 245.76 MHz
 ``dac_eclk``           out   1     DAC edge clock, 245.76 MHz
-``link_clk`` ...       out   1     the domain clocks of the table above
+``link_clk`` ...       out   1     the domain clocks of the table above and
+                                   marker_clk
 ``*_rst``              out   1     the domain resets of the table above
 ``power_on``           out   1     power-on, host_clk register
 ``loop_por``           out   1     power-on in loop_clk
@@ -174,8 +175,9 @@ sees the release two host_clk cycles later in ``domain_in_reset``.
 Resources
 ---------
 
-``clocks`` synthesizes to 27 LUT4, 13 CCU2C and 66 flip-flops besides the two
-PLLs, two ECLKSYNCBs and two CLKDIVFs.
+``clocks`` synthesizes to 25 LUT4, 13 CCU2C and 72 flip-flops besides the two
+PLLs, two ECLKSYNCBs, two CLKDIVFs and six DCCAs (the release clock of the left
+divider and the five domain resets).
 
 Verification
 ------------

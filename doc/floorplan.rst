@@ -4,9 +4,9 @@ Floorplan
 The shell's placement is the same in both variants. It is taken from a free
 placement of the whole of variant A, in which the placer put the link and the
 clocks beside the link pins on the left edge, the observation receiver next to
-the ADC pins below them, the host port under the top pins and the DAC
-formatters beside their banks on the right edge. The core (interpolators, the
-two CFR passes, the predistorter, release logic and monitors) is placed by
+the ADC pins below them, the host port beside the link and ADC pins and the
+DAC formatters beside their banks on the right edge. The core (interpolators,
+the two CFR passes, the predistorter, release logic and monitors) is placed by
 nextpnr around it, with its multipliers held to rows and blocks in data order
 (the interpolators and pass 1 in row 10, pass 2, the observation receiver and
 DAC formatters 0 and 1 in row 34, the predistorter, the monitors and DAC
@@ -37,8 +37,8 @@ DP16KD             rows 22, 46, 70 and 82   52 a row, 208 in all
 Every multiplier row lies in the upper two thirds of the device, so below row
 58 there are only EBR rows. The pins that fix the shell regions are given in
 Pin and bank plan (Pins): the link on the left in rows 11 to 26, the ADC on the
-left in rows 47 to 68, the DACs on the right in rows 14 to 80 and the host port
-on top in columns 38 to 45.
+left in rows 47 to 68, the DACs on the right in rows 14 to 80 and the SPI
+target on top in columns 38 and 40.
 
 Shell regions
 -------------
@@ -119,7 +119,7 @@ the observation region. The shell's multipliers are held to the
 DSP ranges of Multiplier rows and blocks, outside the regions, and the table
 above counts no multipliers. The host band is eight rows deep (rows 2 to 9,
 above the first multiplier row) and 58 columns wide, so that its logic fills
-58 % of the LUTs. The script stops the run when any region is more than 90 %
+59 % of the LUTs. The script stops the run when any region is more than 90 %
 full in LUT, FF, RAMW or EBR.
 
 Shell placement
@@ -135,8 +135,8 @@ cells, the DCCA global buffers and the edge clock buffers.
 
 The file is the shell of a free placement of the whole of variant A on the
 committed seed. ``make shell-reference`` places variant A's netlist with the
-core regions, the DSP ranges and the beside rows but no shell region
-(``flow/place_only.py``, placement only), exports the shell cells of that
+core regions, the DSP ranges, the EBR rows and the beside rows but no shell
+region (``flow/place_only.py``, placement only), exports the shell cells of that
 start placement, and keeps the whole start placement in
 ``flow/reference_start.tsv.gz``. Variant A's run on the committed seed binds
 every core cell on its BEL of the kept start before placement, so it routes
@@ -163,7 +163,7 @@ core.
 The start placement is committed with the shell placement, not rebuilt in the
 variant run, because the source revision in the identity register enters the
 netlist as flip-flop constants, which move the placement of a rebuilt start.
-Both files are generated, their first lines name ``flow/shell_check.py`` and
+Both files are generated, their header lines name ``flow/shell_check.py`` and
 the run, and they are regenerated only by ``make shell-reference``. ``make
 release`` uses the committed files and fails when they are absent.
 
@@ -238,29 +238,30 @@ stops in legalisation and the static placer's legaliser did not finish within
 Fixed input stages
 ------------------
 
-Beside rows of ``flow/regions.tsv`` fix a few flip-flops before placement,
-each on its own slice next to a given tile. Besides the release and marker
-rows, the first flop of the lock synchronizer sits next to
-``link.link_locked`` (row ``lock_dpd``), and the input stage of each DAC
-formatter (input copies, held words, ramp input, step chain and ramp gain
-copy) next to its multipliers (rows ``dac0_input`` to ``dac3_input``). The
-start placement of 773663b had pulled formatter 3's input stage 70 columns
-toward the engines that feed it, and its ramp input missed dpd_clk on five
-of eight runs (run 32). Holding the formatters to their regions in the start
-placement instead left the static placer's strict legalisation running for
-more than 38 minutes. With the rows, the lock crossing took 0.77 to 0.83 ns
-of route on every seed of run 33, against up to 1.86 ns in run 32.
+Beside rows of ``flow/regions.tsv`` fix a few flip-flops before placement, each
+on its own slice next to a given tile. Besides the release and marker rows, the
+first flop of the lock synchronizer sits at X10/Y40 (row ``lock_dpd``), where
+the shell placement of 773663b had put ``link.link_locked`` (X8/Y44 in the
+committed shell placement), and the input stage of each DAC formatter (input
+copies, held words, ramp input, step chain and ramp gain copy) next to its
+multipliers (rows ``dac0_input`` to ``dac3_input``). The start placement of
+773663b had pulled formatter 3's input stage 70 columns toward the engines that
+feed it, and its ramp input missed dpd_clk on five of eight runs (run 32).
+Holding the formatters to their regions in the start placement instead left the
+static placer's strict legalisation running for more than 38 minutes. With the
+rows, the lock crossing took 0.77 to 0.83 ns of route on every seed of run 33,
+against up to 1.86 ns in run 32.
 
 Multiplier rows and blocks
 --------------------------
 
 Each DSP block holds four MULT18X18D (columns x, x + 1, x + 4 and x + 5 of a
-block that starts at x = 4 + 9k, 13 blocks a row) and one set of four CLK, CE
-and RST lines. When a block holds multipliers of two clock domains, nextpnr
-moves the second clock to CLK1 and rewrites the register parameters, which is
-correct in the bitstream, but its timing model times every registered
-multiplier against CLK0, so the moved multiplier is timed against the other
-domain's clock.
+block that starts at x = 4, 13, 22, 31, 40, 49, 58, 69, 78, 87, 96, 105 or 114)
+and one set of four CLK, CE and RST lines. When a block holds multipliers of
+two clock domains, nextpnr moves the second clock to CLK1 and rewrites the
+register parameters, which is correct in the bitstream, but its timing model
+times every registered multiplier against CLK0, so the moved multiplier is
+timed against the other domain's clock.
 
 The pre-place script therefore holds every MULT18X18D, the shell's included,
 to the row of its unit from the table ``flow/dsp_rows.tsv`` (longest
@@ -395,7 +396,7 @@ the core's samplers beside them on slices that the file leaves free.
 The divider release flops (``clocks.left_release.hold_state`` and
 ``clocks.right_release.hold_state``) drive their CLKDIVF resets with no LUT
 between, and the release must reach the divider within a quarter of a dpd_clk
-period (Clock and reset plan, Divider phase). Moved by the pre-route step,
+period (Clocks and resets, Divider phase). Moved by the pre-route step,
 they landed 9 to 34 tiles from their dividers, because the slices near the
 edge clock banks were full of other clocks' registers, and the release took
 2.06 and 2.10 ns (run record Routed runs, run 18). The region table therefore
@@ -408,6 +409,11 @@ reports their distance. The same flop also held the domain resets of its side
 until run 21, where the dpd reset hold 57 columns away took 5.30 ns against
 its 5.08 ns bound. The reset holds now take ``hold_replica`` at the end of a
 synchronizer chain of its own, which the placer can put beside them.
+
+The two synchronizer flops ahead of each release flop (``hold_sync``) are
+fixed beside the same tile by the rows ``left_sync`` and ``right_sync``,
+because the left one reached its release flop in 4.07 ns against half a period
+of 4.07 ns (run record Routed runs, run 29).
 
 Results
 -------
@@ -438,18 +444,18 @@ port and the observation receiver joining the nets that led the overuse, and
 the runs were stopped unrouted (run 23). The fixed shell packs the link
 region and the host band densely, and the core routes round and into them.
 
-With the shell taken from a free placement of variant A (run 29), variant
-A on seed 1 routed from that placement in 29 minutes of routing, and the
-placements of variant B around A's fixed shell came within 10 % of B's free
-wirelength. The pictures ``run29_a.png`` (routed) and ``run31_a.png`` and
-``run31_b.png`` (the committed shell placement, seed 1, placed) in
-``runs/pnr/`` show where each unit lies. The outlines are the rectangles of
-the region table, whose shell rows hold only in the shell-only run. The host
-port sits beside the link and ADC pins in rows 47 to 69 rather than under the
-top pins, with the observation receiver above and below it. In both variants the
+With the shell taken from a free placement of variant A (run 29), variant A on
+seed 1 routed from that placement in 29 minutes of routing, and the placements
+of variant B around A's fixed shell came within 10 % of B's free wirelength.
+The pictures ``run29_a.png`` (routed) and ``run31_a.png`` and ``run31_b.png``
+(seed 1 of run 31, placed, with the shell placement of 3e00ffa) in
+``runs/pnr/`` show where each unit lies. The outlines are the rectangles of the
+region table, whose shell rows hold only in the shell-only run. The host port
+sits beside the link and ADC pins in rows 47 to 69 rather than under the top
+pins, with the observation receiver above and below it. In both variants the
 overuse that remains lies in the middle of the device, round the predistorter
-and pass 2, while rows below 72 stay almost clear (run record Routed runs,
-runs 29 to 31).
+and pass 2, while rows below 72 stay almost clear (run record Routed runs, runs
+29 to 31).
 
 The EBR rows taken by each unit, from the placements of run 21 (rows in data
 order, shell placed freely, seed 1) and of the earlier order:
