@@ -16,18 +16,23 @@ PLL settings
 Both PLLs use ``CLKI_DIV = 1``, ``CLKFB_DIV = 2`` and feedback from CLKOP
 divided by 3, so the phase detector runs at 122.88 MHz and the VCO at
 737.28 MHz (period 1.356 ns). Phases are set in VCO cycles (CPHASE) and eighths
-of a cycle (FPHASE), relative to CLKOP at CPHASE 2.
+of a cycle (FPHASE), and an output's zero phase lies at CPHASE = divider - 1,
+the convention of the PLL model in ``tb/prims``. The RTL gives every output
+CPHASE 2 plus its offset, so the table lists each phase against CLKOP modulo
+the output's period. The divide-by-6 outputs therefore sit 3 VCO cycles later
+than their offset alone gives, which is a whole edge clock period and leaves
+every release falling edge midway between two edge clock rising edges.
 
 ============= ======== ====== ============ ====================================
 PLL output    Divider  MHz    Phase (VCO)  Use
 ============= ======== ====== ============ ====================================
 left CLKOP    3        245.76 0            feedback only
 left CLKOS    3        245.76 0 + p + t    link edge clock
-left CLKOS2   6        122.88 1.5 + p + t  left_release_clk, divider release
+left CLKOS2   6        122.88 4.5 + p + t  left_release_clk, divider release
 right CLKOP   3        245.76 0            dac_eclk and feedback
-right CLKOS   8        92.16  0            loop_clk
-right CLKOS2  12       61.44  0            host_clk
-right CLKOS3  6        122.88 1.5          marker_clk, 90 degrees after dpd_clk
+right CLKOS   8        92.16  3            loop_clk
+right CLKOS2  12       61.44  3            host_clk
+right CLKOS3  6        122.88 4.5          marker_clk, 90 degrees after dpd_clk
 ============= ======== ====== ============ ====================================
 
 ``p`` is the parameter ``LINK_SAMPLE_PHASE`` in eighths of a VCO cycle (0 to

@@ -278,7 +278,7 @@ the shell placement keeps them there. The core's multipliers follow in name
 order, so that the multipliers of one unit sit side by side, spread evenly
 over the sites left outside the shell regions (and over the first sites
 inside them only where those are too few). Left to the placer inside the
-range, the three multipliers of a predistorter engine lay up to 50 columns
+range, the three multipliers of a predistorter engine lay up to 52 columns
 apart and those of a predictor lane up to 51, and nets on a multiplier pin
 averaged 15 tiles, a fifth of the core's wirelength (run 31, B seed 1).
 
