@@ -137,11 +137,9 @@ The file is the shell of a free placement of the whole of variant A on the
 committed seed. ``make shell-reference`` places variant A's netlist with the
 core regions, the DSP ranges, the EBR rows and the beside rows but no shell
 region (``flow/place_only.py``, placement only), exports the shell cells of that
-start placement, and keeps the whole start placement in
-``flow/reference_start.tsv.gz``. Variant A's run on the committed seed binds
-every core cell on its BEL of the kept start before placement, so it routes
-from exactly the placement that the shell came from. Every other run fixes the
-shell and places its core around it. Variant A is the reference because it
+start placement. Every run, variant A's on the committed seed included, fixes
+the shell and places its core around it, so a change of the core keeps the
+shell placement. Variant A is the reference because it
 holds more flip-flops (56,321 against 53,578 after packing) and routed from
 its own free placement sooner than B (run record Routed runs, run 29).
 
@@ -160,12 +158,17 @@ the shell regions are kept for the prefixes that name the shell and for the
 shell-only run, which times the shell's own paths and crossings without the
 core.
 
-The start placement is committed with the shell placement, not rebuilt in the
-variant run, because the source revision in the identity register enters the
-netlist as flip-flop constants, which move the placement of a rebuilt start.
-Both files are generated, their header lines name ``flow/shell_check.py`` and
-the run, and they are regenerated only by ``make shell-reference``. ``make
-release`` uses the committed files and fails when they are absent.
+The shell placement is generated, its header lines name
+``flow/shell_check.py`` and the run, and it is regenerated only by ``make
+shell-reference``. ``make release`` uses the committed file and fails when it
+is absent. Until the trim decode change of 503a1eb, variant A's run on the
+committed seed also bound its core to the whole start placement, which was
+committed beside the shell placement. A start binds only the netlist that it
+was placed from, so every change of the core needed a new shell placement. The
+one made for 503a1eb gave 4 % more wirelength in variant A than the one of
+2efabc1 and twice the overuse at the same router iteration, so the shell
+placement of 2efabc1 was restored and the kept start dropped (run record Routed
+runs, run 34).
 
 The pre-place script ``flow/floorplan.py`` stops any run in which a listed
 shell cell is not in the netlist or has another type, or a shell cell of the

@@ -114,9 +114,9 @@ PNR_CHECK_ARGS = --report $(1)/report.json --log $(1)/pnr.log --targets $(CLOCK_
   $(if $(3),--shell-reference $(3) --placement $(1)/placement.tsv)
 
 define PNR_RUN
-$(1)/pnr.key: $(2) $(wildcard $(6)) $(if $(wildcard $(6)),$(8)) FORCE
+$(1)/pnr.key: $(2) $(wildcard $(6)) FORCE
 	@$(PYTHON) tools/inputkey.py $$@ --files $(2) $(PIN_LPF) $(CLOCK_LPF) flow/write_placement.py \
-	  flow/placement_names.py $(FLOORPLAN) $(wildcard $(6)) $(if $(wildcard $(6)),$(8)) \
+	  flow/placement_names.py $(FLOORPLAN) $(wildcard $(6)) \
 	  --text "$(PNR_FLAGS) --seed $(3) limit $(PNR_TIME_LIMIT) floorplan $(5) $(7)" --text "$(TOOL_VERSIONS)"
 
 $(1)/exit: $(1)/pnr.key
@@ -124,7 +124,6 @@ $(1)/exit: $(1)/pnr.key
 	  $(1)/placed.png $(1)/nextpnr.out $(1)/heat
 	mkdir -p $(1)/heat
 	PLACEMENT_TSV=$(1)/placement.tsv SHELL_PLACEMENT=$(wildcard $(6)) $(if $(7),FLOORPLAN_REGIONS=$(7)) \
-	  $(if $(wildcard $(6)),$(if $(8),CORE_PLACEMENT=$(8))) \
 	  $(if $(5),SHELL_REGIONS=yes SHELL_ONLY=yes) \
 	  timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 $(PNR_FLAGS) --json $(2) --lpf $(PIN_LPF) --lpf $(CLOCK_LPF) --seed $(3) \
 	  --pre-place flow/floorplan.py --pre-route flow/pre_route.py --post-route flow/write_placement.py \
@@ -168,28 +167,22 @@ $(FLOW)/a/pnr.json $(FLOW)/b/pnr.json: $(FLOW)/%/pnr.json: $(FLOW)/%/synth.json 
 	$(PYTHON) flow/pnr_netlist.py $< --output $@
 
 # The shell placement is the shell of the start placement of variant A on
-# seed 1, in which the shell was placed freely with the core. That run binds
-# its core where the start put it and the placer's refinement goes on from
-# there, so it starts from the placement that the exported shell came from.
-# Every other run places its core around the fixed shell. Variant A is the
-# reference because it holds more flip-flops than B and routed from its own
-# free placement sooner (run record Routed runs, run 29).
+# seed 1, in which the shell was placed freely with the core. Every run,
+# that seed included, places its core around the fixed shell, so a change of
+# the core keeps the shell placement. Variant A is the reference because it
+# holds more flip-flops than B and routed from its own free placement sooner
+# (run record Routed runs, run 29).
 REFERENCE_VARIANT := a
 REFERENCE_SEED := 1
-# The start placement is committed with the shell placement, because the
-# source revision in the identity register changes constants of the netlist,
-# and with them the placement that a rebuilt start would give.
 REFERENCE_START := $(FLOW)/$(REFERENCE_VARIANT)/start$(REFERENCE_SEED)/placement.tsv
-KEPT_START := flow/reference_start.tsv.gz
 
 $(eval $(call START_RUN,$(patsubst %/,%,$(dir $(REFERENCE_START))),$(FLOW)/$(REFERENCE_VARIANT)/pnr.json,$(REFERENCE_SEED),flow/regions.tsv))
 
 $(foreach v,a b,$(foreach s,$(sort $(SEED) $(RELEASE_SEEDS)),\
-  $(eval $(call PNR_RUN,$(FLOW)/$(v)/seed$(s),$(FLOW)/$(v)/pnr.json,$(s),$(CROSSINGS),,$(SHELL_PLACEMENT),flow/regions.tsv,$(if $(filter $(v)/seed$(s),$(REFERENCE_VARIANT)/seed$(REFERENCE_SEED)),$(KEPT_START))))))
+  $(eval $(call PNR_RUN,$(FLOW)/$(v)/seed$(s),$(FLOW)/$(v)/pnr.json,$(s),$(CROSSINGS),,$(SHELL_PLACEMENT),flow/regions.tsv))))
 
 shell-reference: $(REFERENCE_START)
 	$(PYTHON) flow/shell_check.py export $< --variant $(REFERENCE_VARIANT) --seed $(REFERENCE_SEED) --output $(SHELL_PLACEMENT)
-	$(PYTHON) flow/shell_check.py start $< --variant $(REFERENCE_VARIANT) --seed $(REFERENCE_SEED) --output $(KEPT_START)
 
 # the shell netlist alone in its regions, the method of the earlier shell
 # placements, which times the shell's own paths and crossings without the core
@@ -307,8 +300,7 @@ flow-selftest: $(PINTEST)/status
 # placement is the committed file; the pre-place script stops every run whose
 # shell netlist no longer matches it.
 release:
-	@for file in $(SHELL_PLACEMENT) $(KEPT_START); do \
-	  test -f $$file || { echo "$$file does not exist: make shell-reference writes it"; exit 1; }; done
+	@test -f $(SHELL_PLACEMENT) || { echo "$(SHELL_PLACEMENT) does not exist: make shell-reference writes it"; exit 1; }
 	$(MAKE) -j$(RELEASE_JOBS) release-seeds pack-a pack-b shell-check $(RELEASE_DEPS)
 
 release-seeds: $(foreach v,a b,$(foreach s,$(RELEASE_SEEDS),$(FLOW)/$(v)/seed$(s)/status))
