@@ -1038,8 +1038,8 @@ seed 1.
      - A run of A on the committed seed after a change of the core, with the
        shell kept. Flow self-test case of a start placed around a fixed
        shell.
-     - open: the procedure for a core change with the shell
-       kept is the fixed-shell placement of every other run
+     - fixed in d14a78f: every run, A's on the committed seed included,
+       places its core around the fixed shell, and the kept start is gone
    * - R29-5
      - The floorplan accepts a start of another netlist whose cells have the
        same names, and binds a packer pair apart. The runs of B on seeds 1
@@ -1259,7 +1259,7 @@ MTBF.
        together with R33-1, and the fix of R29-4, so that a change of the
        core does not need a new shell.
      - The run of A on seed 1 at the head reaching placement.
-     - fixed in 7d6ff4a, run 33: A seed 1 placed from the new kept start and met every clock; R29-4 stays open
+     - fixed in 7d6ff4a, run 33: A seed 1 placed from the new kept start and met every clock; R29-4 fixed in d14a78f
    * - R33-3
      - The capture is now decided from ``req_sync[0]``, the first flop of
        the request synchronizer, through one LUT into four copies placed

@@ -165,10 +165,9 @@ is absent. Until the trim decode change of 503a1eb, variant A's run on the
 committed seed also bound its core to the whole start placement, which was
 committed beside the shell placement. A start binds only the netlist that it
 was placed from, so every change of the core needed a new shell placement. The
-one made for 503a1eb gave 4 % more wirelength in variant A than the one of
-2efabc1 and twice the overuse at the same router iteration, so the shell
-placement of 2efabc1 was restored and the kept start dropped (run record Routed
-runs, run 34).
+one made for 503a1eb spread the observation unit's register decode, which
+missed adc_clk on two B seeds (run record Routed runs, run 34), so the shell
+placement of 2efabc1 was restored and the kept start dropped.
 
 The pre-place script ``flow/floorplan.py`` stops any run in which a listed
 shell cell is not in the netlist or has another type, or a shell cell of the

@@ -134,9 +134,8 @@ found on the way, with its cause.
    on run 33, but the procedure has open points from its reviews (Design
    review, Shell from the free start placement of variant A, and
    Multipliers, engine RAMs and formatter inputs fixed before placement):
-   the export is not gated on the routed run of A seed 1 that judges it
-   (R29-2); a change of the core stops A seed 1's kept start, so every core
-   change needs a new shell placement (R29-4); a beside row whose cells the
+   the export is not gated on a routed run that judges it (R29-2); a beside
+   row whose cells the
    shell placement already holds is not checked against its anchor (R33-1);
    the move of constant flip-flop inputs to M sees only literal constants
    (R29-6). The dpd_clk host bridge now decides its capture from the first

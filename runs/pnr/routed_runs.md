@@ -1617,3 +1617,111 @@ Not run on this tree: `make release` as one target from a clean checkout
 worktree of 7d6ff4a) and the full-length simulations. The netlist run (20 of
 20 checks per variant), the four-state run (9 of 9 per variant) and
 coverage (97.4 % in A, 97.6 % in B) were repeated on 7d6ff4a.
+
+## Run 34: release attempt with a new shell placement
+
+Tree of 247d092: the trim write and read hits of the register block split
+into nibble hits of the request (503a1eb), so that no more than one LUT
+precedes the route from the bus to the strobes by the formatters, and a new
+shell placement from A seed 1's start of 503a1eb (`make shell-reference`,
+legalised wirelength 604,794 against 587,815 for the one of 2efabc1), because
+A seed 1's kept start lacked the new trim cells (R29-4). `make release` was
+started from a clean clone.
+
+| Run | Wirelength | 20 | 60 | 100 | 200 | Routed at iteration |
+|---|---|---|---|---|---|---|
+| A s1 (kept start) | 532,287 | 6,709 | 2,798 | 1,855 | 1,454 | stopped at 423 (1,522) |
+| A s2 | 536,373 | 5,777 | 2,686 | 1,812 | 1,063 | stopped at 413 (1,167) |
+| A s3 | 533,499 | | | | | router2 error |
+| A s4 | 535,726 | 6,572 | 2,761 | 2,195 | 1,236 | stopped at 262 (1,333) |
+| B s1 | 523,186 | 5,436 | 1,610 | 850 | 324 | 1,028 |
+| B s2 | 523,921 | 5,487 | 1,841 | 996 | 565 | 729 |
+| B s3 | 517,540 | 5,317 | 1,518 | 1,109 | 377 | 552 |
+| B s4 | 517,392 | 4,608 | 1,300 | 654 | 249 | 555 |
+
+| Clock | B s1 | B s2 | B s3 | B s4 |
+|---|---|---|---|---|
+| link_clk | 146.78 | 163.08 | 148.39 | 144.26 |
+| adc_clk | 138.72 | 119.72 fail | 122.17 fail | 128.68 |
+| dpd_clk | 136.59 | 138.29 | 121.68 fail | 149.28 |
+| loop_clk | 95.95 | 101.97 | 96.75 | 95.75 |
+| host_clk | 99.20 | 98.78 | 98.32 | 93.23 |
+
+The new shell placement cost variant A about 4 % of wirelength against run 33
+and left two to three times the overuse at iteration 100 and about five times
+at iteration 200.
+A's overuse still stood at 1,100 to 1,500 wires after 260 to 420 iterations
+and rose again between them, so the three A runs were stopped. A seed 3 stopped
+at the first router2 iteration on a two-tile arc between two shell LUTs,
+
+```
+ERROR: Failed to route arc 0.0 of net 'link.loop_cfg_write_LUT4_B_D[2]', from X66/Y25/F0_SLICE to X68/Y25/D5_SLICE.
+```
+
+whose sink pin has more than eight drivers in the routing graph; its cause was
+not found.
+
+In B the trim paths no longer appeared, and dpd_clk reached 136.59 to 149.28
+MHz on three seeds. The misses came from the moved shell. adc_clk missed on
+the observation unit's register decode, which the new placement spread over
+(13,42), (5,61) and (7,56) on its way to the reset of the read data register:
+
+```
+clk-to-q  0.40  0.40 Source adc_unit_cfg_pipe.addr_replica[1]_TRELLIS_FF_Q_13.Q
+routing   2.24  5.76 Net observation.adc_cfg_write_LUT4_A_D[1] (13,45) -> (5,61)
+setup     0.29  8.35 Source observation.adc_cfg_rdata_TRELLIS_FF_Q_29.LSR
+1.58 ns logic, 6.77 ns routing
+```
+
+and B seed 3's dpd_clk on the register block's answer, whose status read flag
+by the bus reached the answer word by the formatters in one cycle (7.46 ns of
+route). The swap model check, the full-length simulations (38 of 38 runs,
+1,555 checks), coverage (97.4 % and 97.6 %), the netlist runs (20 of 20 per
+variant), the four-state runs (9 of 9 per variant) and the evaluation passed
+in this attempt.
+
+The shell RTL had not changed since 2efabc1, whose shell placement routed all
+eight runs of run 33, and the kept start was what forced a new shell. The fix
+(d14a78f) restores that shell placement and places A's committed seed around
+the fixed shell like every other run, so the kept start is dropped (R29-4).
+
+## Run 35: the shell of 2efabc1 around the nibble-hit netlist
+
+Tree of d14a78f: run 34's RTL, the shell placement of 2efabc1 restored, and
+every run placed around it, A seed 1 included, with no kept start. `make
+release` from a clean clone.
+
+| Run | Wirelength | 20 | 60 | 100 | 200 | Routed at iteration |
+|---|---|---|---|---|---|---|
+| A s1 | 525,767 | 6,468 | 2,611 | 1,750 | 1,183 | stopped at 471 (1,042) |
+| A s2 | 527,968 | 6,286 | 2,219 | 1,884 | 979 | stopped at 523 (762) |
+| A s3 | 522,447 | 6,323 | 2,470 | 1,950 | 814 | stopped at 521 (874) |
+| A s4 | 520,647 | 6,231 | 2,526 | 1,718 | 872 | stopped at 614 (754) |
+| B s1 | 509,925 | 4,916 | 1,503 | 895 | 264 | 637 |
+| B s2 | 506,396 | 4,773 | 1,197 | 544 | 84 | 945 |
+| B s3 | 505,239 | 4,934 | 1,383 | 542 | 341 | 682 |
+| B s4 | 503,845 | 4,695 | 1,612 | 615 | 117 | 641 |
+
+| Clock | B s1 | B s2 | B s3 | B s4 |
+|---|---|---|---|---|
+| link_clk | 159.95 | 157.58 | 158.78 | 161.26 |
+| adc_clk | 152.49 | 153.70 | 149.68 | 149.77 |
+| dpd_clk | 125.55 | 149.23 | 146.65 | 145.10 |
+| loop_clk | 96.81 | 103.25 | 104.44 | 99.80 |
+| host_clk | 94.39 | 101.43 | 95.39 | 98.71 |
+
+Every B run met every clock and crossing with no hold violation, the first run
+of all four B seeds to do so, and dpd_clk reached 145 to 149 MHz on three of
+them. With the old shell the adc_clk misses of run 34 were gone. Variant A
+stayed as congested as in run 34, with 750 to 1,050 wires still overused after
+470 to 610 iterations, and its runs were stopped.
+
+The cause lies in synthesis, not in the placement. The netlist of d14a78f has
+205 LUT4 more in pass 1 and 181 more in pass 2 than that of 7d6ff4a (7 CCU2C
+fewer in each), while the RTL of the passes is unchanged and the dpd register
+block differs by a few LUTs. The mapping of the flattened design moves with any
+change elsewhere, and pass 1's predictor lanes and pulse groups, the hot spot
+of columns 56 to 80 and rows 8 to 24 in the router's congestion map, grew with
+it. 66338f6 therefore restores the trim decode of 7d6ff4a, whose netlist
+routed all eight runs of run 33, and keeps the nibble-hit decode out of the
+release. Its cell counts per unit equal those of run 33's netlists.
