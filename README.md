@@ -61,39 +61,36 @@ Verilog, g++ (C++17), Python 3 with numpy.
 
 ## Status
 
-Figures name the run that made them; the runs are recorded under `runs/`.
-Place and route figures are from run 33 on 7d6ff4a (run record Routed runs):
-both variants on seeds 1 to 4 with the committed shell placement, whose
-multipliers and predistorter RAMs are fixed before placement and whose DAC
-formatter input stages sit beside their multipliers (Floorplan, Multiplier
-rows and blocks). The RTL of 7d6ff4a adds to that of 0b040c1 the trim read
-copy (c926a88), the monitors' word selects (3e00ffa), the dpd_clk host
-bridge's capture decided a cycle ahead (140fdcc) and the trim write address
-decoded at its request copy (7be5f62). The netlist, four-state and coverage
-runs are on 7d6ff4a; `make sim-ci` passed on 7be5f62 (the same RTL) and
-`make ci` on the landed head; the full-length runs on ded222f (the RTL before
-140fdcc), the out-of-context figures on 9d02b75 (`runs/ooc/`), the swap
-model check on 42dc197, the CI times on the commits that the CI run time
-record names, and the others on the earlier commits that their run records
-name (the model evaluation).
+Release 1.0 is commit 66338f6. `make release` passed on a clean clone of it
+(run record Routed runs, run 36): both variants on seeds 1 to 4 around the
+committed shell placement, the shell check, both seed 1 bitstreams, the
+full-length simulations, coverage, the netlist and four-state runs, the swap
+model check and the evaluation. Later commits change documents and run records
+only. Figures name the run that made them; the runs are recorded under
+`runs/`. Place and route figures are from run 36 on 66338f6, whose core
+netlists equal those of run 33 (7d6ff4a). The other figures come from the
+same release run unless the table names another: the out-of-context figures
+from 9d02b75 (`runs/ooc/`), the CI times from the commits that the CI run time
+record names, and the amplifier-model figures from the runs that
+`runs/model/evaluation.md` names.
 
 | Target (source) | Status | Figure and run |
 |---|---|---|
 | PAR after the predistorter at most 7.5 dB at 0.01 % CCDF (requirements) | met in the model, both variants, both amplifier models | 7.38 to 7.42 dB, `make dsp-full`, 1,228,800 samples per variant, `runs/model/evaluation.md` |
 | EVM added by CFR under 4 % rms (requirements) | met in the model, both variants | 3.76 to 3.80 %, same run |
-| RTL matches the model sample for sample | met in simulation: every top-level case of each variant compares every DAC word of every stream with the model; the netlists of 7d6ff4a pass 20 of 20 netlist checks per variant | `make sim-ci` on 7be5f62 (the head's RTL), 38 runs, 1,535 checks; `make sim-full` on ded222f (the RTL before 140fdcc, not repeated), 38 runs, 1,555 checks, 245.76 MS/s in all; `make sim-gate` on 7d6ff4a; `runs/sim/top_cases.md` |
-| Link-to-DAC latency under 8 us, equal across antennas, the same after every reset | met in simulation: 5802.6 ns (A) and 4728.4 ns (B) at the head (two dpd cycles more than at 591d053, from the gain table output registers and the added stages), the same after every relock and reset | link_loss, reset and phases cases, `runs/sim/top_cases.md` |
+| RTL matches the model sample for sample | met in simulation: every top-level case of each variant compares every DAC word of every stream with the model; the netlists pass 20 of 20 netlist checks per variant | `make release` on 66338f6: `sim-full` 38 runs, 1,555 checks, 245.76 MS/s in all per variant, and `sim-gate`; `make sim-ci` (38 runs, 1,535 checks) in CI; `runs/sim/top_cases.md` |
+| Link-to-DAC latency under 8 us, equal across antennas, the same after every reset | met in simulation: 5802.6 ns (A) and 4728.4 ns (B) in the release run on 66338f6 (two dpd cycles more than at 591d053, from the gain table output registers and the added stages), the same after every relock and reset | link_loss, reset and phases cases, `runs/sim/top_cases.md` |
 | Each domain's reset alone in mid-traffic, with an access in the first cycle after it ends | met in simulation: each reset case lands an access in exactly the first host_clk cycle with the domain out of reset and in the cycle before it; each completes or is refused with ERROR bit 0 as the specification gives | reset cases, `runs/sim/top_cases.md` (Accesses aimed at the end of each reset) |
 | Loss: outputs at zero and enables low within 10 us | met in simulation for a stopped link clock; derived for a link that runs on without frames | link_loss case, about 2.1 us from the link stopping (`release_tb`); 3.26 us to the enables with the loss count of three (`doc/link.rst`, Loss count), frame lock lost 0.817 us after the third missed slot began in `unit-link` |
-| Table swap without glitches | swap protocol model-checked, rerun with the 18-cycle far access and on 42dc197; swap, host reset and loop reset cases pass in both variants; the registered predictor table write is not in the model (known issue 23) | `make model`, `runs/model/swap_check.md`; `runs/sim/top_cases.md` |
-| Every clock met with real I/O at full size, both variants | met on the committed seed and on at least one other in each variant: run 33 (7d6ff4a) routed all eight runs, and A seeds 1, 2, 4 and B seeds 1, 2, 3 met every clock with no hold violation (dpd_clk 125.94 MHz on A seed 1, 131.58 MHz on B seed 1, loop_clk 97.48 and 98.78 MHz). A seed 3 reached 122.76 MHz and B seed 4 114.97 MHz on dpd_clk (known issue 1). Not yet shown by `make release` as one target from a clean checkout | `runs/pnr/routed_runs.md` runs 32 and 33, pictures `runs/pnr/run33_a.png`, `run33_b.png` |
-| Every crossing within its bound in the routed delays | met on all eight runs of run 33: lock into dpd_clk 0.77 to 0.83 ns of route and the marker 0.73 ns against 2.03 ns, CLKDIVF releases 0.81 ns | run 33 |
+| Table swap without glitches | swap protocol model-checked, rerun with the 18-cycle far access, on 42dc197 and in the release run on 66338f6; swap, host reset and loop reset cases pass in both variants; the registered predictor table write is not in the model (known issue 23) | `make model`, `runs/model/swap_check.md`; `runs/sim/top_cases.md` |
+| Every clock met with real I/O at full size, both variants | met on the committed seed and on two others in each variant: A seeds 1, 2, 4 and B seeds 1, 2, 3 met every clock with no hold violation (dpd_clk 128.68 MHz on A seed 1, 131.58 MHz on B seed 1, loop_clk 106.53 and 98.78 MHz). A seed 3 reached 122.76 MHz and B seed 4 114.97 MHz on dpd_clk (known issue 1) | `make release` on 66338f6, `runs/pnr/routed_runs.md` run 36, pictures `runs/pnr/run36_a.png`, `run36_b.png` |
+| Every crossing within its bound in the routed delays | met on all eight runs of run 36: marker and lock into dpd_clk and marker_clk 0.73 to 1.13 ns of route against 2.03 ns, CLKDIVF releases 0.81 ns | run 36 |
 | Each unit a third faster than its clock out of context | met for every unit timed; the units changed since (passes, interpolators, link receiver with the training, FIFO, engine, monitors, dpd path) retimed on 9d02b75 | `runs/ooc/` (e.g. cfr_pass 134.8 / 141.7 MHz against 123, link_rx 191.0 MHz, dpd_path 217.8 MHz against 164) |
 | Resources near the estimate (45,100 LUT, 128 RAM, 110 multipliers for A) | 25,961 LUT4 + 9,748 CCU2C (45,457 LUT), 56,220 FF, 111 EBR, 128 MULT18X18D (A); 26,135 + 9,667 (45,469 LUT), 53,477 FF, 109 EBR, 124 MULT18X18D (B), synthesized on c23d61a; the link's training adds 251 LUT4, 33 CCU2C and 101 FF to the shell | yosys `synth_ecp5 -nowidelut`, run 24, `doc/specification.rst` |
-| Shell placement identical in both variants | met on run 33: `flow/shell_check.py` found the shell modules identical and all 18,469 shell cells of `flow/shell_placement.tsv` on the same BEL in A seed 1 and B seed 1 (also on the routed pairs of run 32) | `flow/shell_check.py netlist` and `placement`, run by hand on the run 33 placements (the steps of `make shell-check`) |
+| Shell placement identical in both variants | met: `make shell-check` found the shell modules identical and all 18,469 shell cells of `flow/shell_placement.tsv` on the same BEL in A seed 1 and B seed 1 | `make release` on 66338f6 (run 36) |
 | Planted faults caught by CI | 5 live rows, 1 equivalent, each caught by a named check | `tests/cases/faults.tsv`, `runs/faults/draw.md`; `.ci/run` on afcb786 (F002 follows its line into the per-group allocation enable) |
-| No unknown control output after reset in a short four-state run (requirements) | met in each variant: 9 of 9 checks in Icarus, A and B | `make sim-4state` on 7d6ff4a |
-| Line coverage at least 90 % | met in each variant: 97.4 % in A (3,620 of 3,716 lines, 41 excluded), 97.6 % in B (3,634 of 3,725, 28 excluded), 96.4 % and 96.8 % with no exclusion | `make cov` on 7d6ff4a (97.4 % and 97.6 %, 3,639 of 3,735 and 3,653 of 3,744 lines), `runs/sim/top_cases.md` |
+| No unknown control output after reset in a short four-state run (requirements) | met in each variant: 9 of 9 checks in Icarus, A and B | `make sim-4state` in the release run on 66338f6 |
+| Line coverage at least 90 % | met in each variant: 97.4 % in A (3,639 of 3,735 lines, 41 excluded), 97.6 % in B (3,653 of 3,744, 28 excluded), 96.4 % and 96.8 % with no exclusion | `make cov` in the release run on 66338f6, `runs/sim/top_cases.md` |
 | CI within about twenty minutes | met: `.ci/run` from a fresh clone of afcb786 on an idle machine passed 21 steps in 770 s (all five live planted faults caught, fault rows 747 s) | `.ci/run`, `runs/faults/ci_time.md` runs 13 to 24 |
 
 ## Known issues
@@ -101,14 +98,22 @@ name (the model evaluation).
 Each entry is a missed target, a failing or unwritten test, or a weakness
 found on the way, with its cause.
 
-1. **dpd_clk misses on two of eight seeds.** Run 33 (7d6ff4a) met dpd_clk
-   on six seeds, but A seed 3 reached 122.76 MHz and B seed 4 114.97 MHz. On
-   B seed 4 the trim read flag's decode reached from the read address copy
-   by the register bus to the flag by the formatters, 87 columns in one
-   cycle (8.70 ns). The write side of the same path was decoded at its
-   request copy in 7be5f62; the read side needs the same change (a hit per
-   DAC decoded with the read copy), which was not made.
-2. **Routing needs 600 to 900 router2 iterations.** With the multipliers and
+1. **dpd_clk misses on two of eight seeds.** Release 1.0 (run 36) meets
+   dpd_clk on six seeds, but A seed 3 reached 122.76 MHz on the trim write
+   hit and B seed 4 114.97 MHz on the trim read flag, whose decode reached
+   from the read address copy by the register bus to the flag by the
+   formatters, 87 columns in one cycle (8.70 ns). Splitting both decodes into
+   nibble hits of the request, combined at the strobes (503a1eb, proven equal
+   at the outputs with yosys `equiv_induct`), closed every B seed (run 35,
+   dpd_clk 125.55 to 149.23 MHz), but it changed yosys's mapping of both CFR
+   passes (about 200 LUT4 more each, with their RTL unchanged), and variant A
+   then stayed unrouted after 470 to 610 router iterations with either shell
+   placement (runs 34 and 35). The release therefore keeps the decode of
+   7d6ff4a. The mapping of the flattened design moves with any change of the
+   core, so the next core change can bring A's congestion back (known issue
+   2). Synthesizing the CFR passes apart from the rest could hold their
+   mapping, which was not tried.
+2. **Routing needs 600 to 950 router2 iterations.** With the multipliers and
    the engines' RAMs fixed before placement (run 32) every seed of both
    variants routed, in 25 to 60 minutes of routing, where runs 30 and 31 had
    routed none in 2 to 3 hours. The overuse still falls slowly after
@@ -116,27 +121,26 @@ found on the way, with its cause.
    second pulse set of the requirements) may bring the runs back to the
    edge. The engines' logic and the pass predictor lanes remain the most
    congested nets (run record Routed runs, runs 31 and 32).
-3. **The marker and lock crossings rest on beside rows.** On run 33 the
-   marker and lock into dpd_clk took 0.73 to 0.83 ns of route against
-   2.03 ns on every seed of both variants, because their first flops are
-   fixed beside their sources (`flow/regions.tsv`). Without the lock row,
-   run 32 took up to 2.26 ns on four of eight seeds.
+3. **The marker and lock crossings rest on beside rows.** On run 36 the
+   marker and lock into dpd_clk and marker_clk took 0.73 to 1.13 ns of route
+   against 2.03 ns on every seed of both variants, because their first flops
+   are fixed beside their sources (`flow/regions.tsv`). Without the lock row,
+   run 32 took up to 2.26 ns on four of eight seeds. The lock row names a
+   fixed tile (X10/Y40), which follows `link_locked` only in the shell
+   placement that it was set for; a new shell placement can move them apart
+   (six tiles in the one of 503a1eb), and no check compares them.
 
-4. **`make release` has not run as one target.** Its place-and-route,
-   crossing, shell and pack stages passed by hand on 7d6ff4a (run 33:
-   committed seed and at least one other in both variants, all four seeds
-   reported, both seed 1 bitstreams packed), and the netlist, four-state
-   and coverage runs were repeated there, but the target was not run from a
-   clean checkout and the full-length simulations were not repeated on the
-   RTL of 140fdcc and 7be5f62.
+4. **Release runs on one tree only.** `make release` passed once, on a
+   clean clone of 66338f6 (run 36); the earlier attempts on 247d092 and
+   d14a78f were stopped with variant A unrouted (runs 34 and 35). The
+   figures of a seed hold for that netlist only.
 
 5. **Shell placement procedure.** The shell placements are shown identical
-   on run 33, but the procedure has open points from its reviews (Design
+   by `make shell-check` in the release run (run 36), but the procedure has open points from its reviews (Design
    review, Shell from the free start placement of variant A, and
    Multipliers, engine RAMs and formatter inputs fixed before placement):
    the export is not gated on a routed run that judges it (R29-2); a beside
-   row whose cells the
-   shell placement already holds is not checked against its anchor (R33-1);
+   row whose cells the shell placement already holds is not checked against its anchor (R33-1);
    the move of constant flip-flop inputs to M sees only literal constants
    (R29-6). The dpd_clk host bridge now decides its capture from the first
    flop of its request synchronizer (140fdcc), so a request edge that
@@ -214,7 +218,7 @@ found on the way, with its cause.
     4.07 ns (one dac_eclk cycle) above the RTL figure, with the marker in
     another quarter of the dpd cycle. The cause was not established. The
     netlist runs were repeated on the RTL of 9abbff4, bb4f84f, 9d02b75,
-    0b040c1 and the head (tree of d902f87) with the same gap.
+    0b040c1, d902f87 and 66338f6 (the release run, 5806.7 ns in A) with the same gap.
 17. **Paths left as they were.** The first stage of the monitor and path
     configuration pipes is a plain register route across the device (8.3 to
     8.9 ns in run 11), the release unit's pop reaches the FIFO groups through
@@ -256,8 +260,8 @@ found on the way, with its cause.
     assumed to keep its dynamic phase through a loss of lock. The top-level
     CI set trains on 2 frames per position (`-GLINK_TRAIN_FRAMES=2`); the
     image's 16 run in the link unit testbench, the netlist and four-state
-    runs (passed on d902f87, the head's RTL) and `make sim-full` (passed on
-    ded222f, the head). The unit check
+    runs and `make sim-full`, all passed in the release run on 66338f6. The
+    unit check
     that frame lock falls asynchronously when link_clk stops now also counts
     a fall with the link reset already high, because the lock fell in the
     same time step as the last link_clk edge and the cause was not found, so
@@ -287,3 +291,17 @@ found on the way, with its cause.
     region. The floorplan stops a start that lists a shell cell off its BEL
     of the shell placement, so the cases that shift core groups around a
     moved shell leave the moved shell cells out of their start lists.
+25. **A router2 error on a shell arc.** In run 34 (the shell placement of
+    503a1eb) A seed 3 stopped in the first router2 iteration with `Failed to
+    route arc 0.0 of net 'link.loop_cfg_write_LUT4_B_D[2]'`, a two-tile arc
+    between two shell LUTs whose sink pin has many drivers in the routing
+    graph. The cause was not found; no run with the release's shell placement
+    has shown it.
+26. **PLL phases in the clocks chapter.** The RTL gives every PLL output
+    CPHASE 2 plus its offset, while the PLL model of the testbench counts an
+    output's zero phase from CPHASE = divider - 1. The chapter now lists the
+    phases in the model's convention, by which the divide-by-6 outputs sit
+    one edge clock period later than their offsets alone give. The clocks
+    testbench checks the relations that the design uses (release edges
+    midway, marker_clk 2.03 ns after dpd_clk) in that convention only; the
+    device's own convention rests on the tools, not on hardware.

@@ -1725,3 +1725,49 @@ of columns 56 to 80 and rows 8 to 24 in the router's congestion map, grew with
 it. 66338f6 therefore restores the trim decode of 7d6ff4a, whose netlist
 routed all eight runs of run 33, and keeps the nibble-hit decode out of the
 release. Its cell counts per unit equal those of run 33's netlists.
+
+## Run 36: release 1.0
+
+Tree of 66338f6: the RTL of 7d6ff4a, the shell placement of 2efabc1, every run
+placed around the fixed shell (A seed 1 included, no kept start). `make release`
+from a clean clone into an empty build folder passed as one target in 69
+minutes, with no option beyond the job counts (`RELEASE_JOBS=12 SIM_JOBS=3`).
+
+| Run | Wirelength | 20 | 60 | 100 | 200 | Routed at iteration |
+|---|---|---|---|---|---|---|
+| A s1 | 513,999 | 4,831 | 1,530 | 676 | 114 | 938 |
+| A s2 | 516,139 | 4,665 | 1,250 | 396 | 134 | 762 |
+| A s3 | 516,322 | 4,902 | 1,393 | 804 | 169 | 625 |
+| A s4 | 516,225 | 5,355 | 1,680 | 822 | 316 | 913 |
+| B s1 | 509,853 | 5,006 | 1,596 | 697 | 396 | 778 |
+| B s2 | 511,151 | 4,662 | 1,418 | 696 | 451 | 696 |
+| B s3 | 507,028 | 4,802 | 1,309 | 778 | 363 | 592 |
+| B s4 | 506,085 | 4,464 | 1,834 | 894 | 215 | 719 |
+
+| Clock | A s1 | A s2 | A s3 | A s4 | B s1 | B s2 | B s3 | B s4 |
+|---|---|---|---|---|---|---|---|---|
+| link_clk | 150.88 | 153.63 | 144.97 | 148.46 | 151.40 | 136.80 | 158.40 | 161.24 |
+| adc_clk | 148.35 | 148.02 | 151.33 | 143.95 | 144.49 | 152.86 | 146.01 | 151.72 |
+| dpd_clk | 128.68 | 129.05 | 122.76 fail | 126.33 | 131.58 | 124.36 | 123.98 | 114.97 fail |
+| loop_clk | 106.53 | 104.71 | 106.22 | 107.32 | 98.78 | 95.31 | 96.98 | 101.77 |
+| host_clk | 93.00 | 96.39 | 92.08 | 100.07 | 98.08 | 99.48 | 94.79 | 102.72 |
+| marker_clk | 302.48 | 302.48 | 302.48 | 302.48 | 302.48 | 302.48 | 302.48 | 302.48 |
+| left_release_clk | 499.50 | 499.50 | 499.50 | 499.50 | 499.50 | 499.50 | 499.50 | 499.50 |
+
+The core netlists equal those of run 33 unit for unit, and seeds 2 to 4 of A
+and all of B repeated run 33 to the figure. A seed 1, now placed around the
+fixed shell, routed at iteration 938 and met every clock. The seed rule held:
+A seeds 1, 2, 4 and B seeds 1, 2, 3 met every clock, every crossing of
+`flow/crossings.tsv` and hold. The marker and lock into dpd_clk and marker_clk
+took 0.73 to 1.13 ns of route against 2.03 ns on every run, the CLKDIVF
+releases 0.81 ns. `make shell-check` found the shell modules identical and all
+18,469 shell cells on their reference BEL in A seed 1 and B seed 1, and both
+seed 1 bitstreams packed. The misses are those of run 33: A seed 3 on the trim
+write hit (0.01 ns) and B seed 4 on the trim read flag (8.70 ns).
+
+The other release stages on the same tree: the swap model check passed, the
+full-length simulations 38 of 38 runs (1,555 checks, 245.76 MS/s in all per
+variant), coverage 97.4 % in A (3,639 of 3,735 lines) and 97.6 % in B (3,653 of
+3,744), the netlist runs 20 of 20 per variant, the four-state runs 9 of 9 per
+variant, and the evaluation every bar. The placement pictures of seed 1 are
+`run36_a.png` and `run36_b.png`.
