@@ -390,34 +390,26 @@ clock-to-output and one short route. The rule subtracts the edge clock insertion
 does not report. It is taken as zero, which can only make the check stricter
 for a release that comes late, and a release that comes early is not checked.
 
-Routed figures of the full design do not exist yet. Variant A was placed on
-seed 1 (``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer static``
-with both constraint files), and routing did not finish within the 25 minutes
-allowed for one run. nextpnr's estimates after placement, worst path of each
-pair:
+The routed figures of release 1.0 (run record Routed runs, run 36, eight
+runs of both variants), worst path of each pair in route delay:
 
-============================== ========= ========= ===========================
-Pair                           Estimate  Bound     Note
-============================== ========= ========= ===========================
-link_clk to marker_clk         1.95 ns   2.03 ns   falling-edge sampler
-link_clk to dpd_clk            1.63 ns   2.03 ns
-marker_clk to dpd_clk          4.64 ns   5.08 ns   falling marker_clk launch,
-                                                   the right divider release
-left_release_clk to link_clk   3.03 ns   8.13 ns   not yet in the clock table
-host_clk to dpd_clk            5.95 ns   8.13 ns
-dpd_clk to host_clk            6.85 ns   8.13 ns
-host_clk to adc_clk            4.89 ns   8.13 ns
-other pairs                    3.87 ns   8.13 or   at most
-                                         10.85 ns
-right CLKDIVF reset            7.70 ns   2.03 ns   port path
-left CLKDIVF reset             5.41 ns   2.03 ns   port path
-============================== ========= ========= ===========================
+============================== ============= ========= ======================
+Pair                           Routed        Bound     Note
+============================== ============= ========= ======================
+link_clk to dpd_clk            0.73-0.83 ns  2.03 ns   marker and lock
+link_clk to marker_clk         0.73-1.13 ns  2.03 ns   falling-edge sampler
+marker_clk to dpd_clk          at most 2.21  5.08 ns   right divider release
+                               ns
+left_release_clk to link_clk   0.82 ns       8.13 ns
+right CLKDIVF reset            0.81 ns       2.03 ns   arrival at the divider
+left CLKDIVF reset             0.81 ns       2.03 ns   arrival at the divider
+other pairs                    at most 6.72  8.13 or
+                               ns            10.85 ns
+============================== ============= ========= ======================
 
-Routed delays can exceed these estimates, so the marker sampler paths need
-their flops placed together near ``marker_toggle``. The floorplan does not yet
-constrain them. ``left_release_clk`` (left CLKOS2) appears in nextpnr's clock
-report, so the clock table ``flow/clocks.tsv`` needs a row for it before the
-report check can pass.
+The marker and lock samplers are fixed beside their sources by the beside rows
+of ``flow/regions.tsv`` (Floorplan, Fixed input stages), and every clock of
+the report, ``left_release_clk`` included, has a row in ``flow/clocks.tsv``.
 
 Resets
 ------
