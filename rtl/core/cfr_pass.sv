@@ -91,6 +91,14 @@ module cfr_pass
     if (write_pulse)
       pulse_readback[cfg_addr[3:0]] <= cfg_wdata[11:0];
 
+  // hc[16] keeps its value through a loop reset like the rest of the pulse
+  // and the scale table, which are memories without a reset
+  initial pulse_centre = '0;
+
+  always_ff @(posedge loop_clk)
+    if (!loop_rst && write_ctrl && idle && hit_pulse && pulse_is_centre)
+      pulse_centre <= cfg_wdata[11:0];
+
   always_ff @(posedge loop_clk)
     if (loop_rst) begin
       enable <= 1'b0;
@@ -99,7 +107,6 @@ module cfr_pass
       shift <= '0;
       peaks_found <= '0;
       peaks_dropped <= '0;
-      pulse_centre <= '0;
       cfg_ready <= 1'b0;
       read_hit <= 1'b0;
     end else begin
@@ -112,8 +119,6 @@ module cfr_pass
         if (hit_k && idle)  shift <= cfg_wdata[4:0];
         if (hit_dropped)    peaks_dropped <= '0;
         if (hit_peaks)      peaks_found <= '0;
-        if (hit_pulse && pulse_is_centre && idle)
-          pulse_centre <= cfg_wdata[11:0];
       end
 
       cfg_ready <= cfg_valid && !refused && (hit_ctrl || hit_t || hit_t2 || hit_k || hit_dropped ||

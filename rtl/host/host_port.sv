@@ -450,6 +450,8 @@ module host_port
     .clk(host_clk), .rst(host_rst),
     .write(reset_write), .wdata(bus_wdata[3:0]), .busy(reset_busy),
     .domain_in_reset, .reset_request,
+    // link: left pll unlocked, adc: adc_clk inactive (STATUS bits 8 and 10)
+    .clock_away({!clock_status[2], 2'b00, !clock_status[0]}),
     .mute_request(seq_mute_req), .muted(seq_muted)
   );
 

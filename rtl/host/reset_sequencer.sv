@@ -9,6 +9,7 @@ module reset_sequencer #(
   output logic [3:0] busy,
 
   input  logic [3:0] domain_in_reset,
+  input  logic [3:0] clock_away,
   output logic [3:0] reset_request,
   output logic       mute_request,
   input  logic       muted
@@ -70,8 +71,10 @@ module reset_sequencer #(
             state <= RELEASE;
           end
         end
+        // a domain whose clock is away stays in reset until the clock
+        // returns, so its request is done once the reset has been held
         default:
-          if (!domain_in_reset[domain]) begin
+          if (!domain_in_reset[domain] || clock_away[domain]) begin
             busy[domain] <= 1'b0;
             mute_request <= 1'b0;
             state        <= IDLE;

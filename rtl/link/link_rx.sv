@@ -338,6 +338,16 @@ module link_rx #(
   assign marker_toggle = marker_state;
   assign marker_frame = marker_number;
 
+  // A slot under way when the deskew stops under frame lock is the missed
+  // slot that clears the lock: the aligners give up their lanes at the
+  // fourth missed sync word, before that slot ends. Its lanes are those that
+  // lost alignment and, once nibble 3 has passed, those without a sync word.
+  logic             slot_cut;
+  logic [LANES-1:0] cut_lanes;
+
+  assign slot_cut = frame_lock && !running;
+  assign cut_lanes = ~aligned | (here > 7'd3 ? ~sync_found : '0);
+
   // registers
   logic [31:0]      bad_frames;
   logic [31:0]      frames;
@@ -371,6 +381,10 @@ module link_rx #(
         if (missed_slots != '1)
           missed_slots <= missed_slots + 16'd1;
         missed_lanes <= missed_lanes | ~slot_sync;
+      end else if (slot_cut) begin
+        if (missed_slots != '1)
+          missed_slots <= missed_slots + 16'd1;
+        missed_lanes <= missed_lanes | cut_lanes;
       end
     end
 

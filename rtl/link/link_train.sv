@@ -48,6 +48,7 @@ module link_train #(
   logic [5:0] offset;
 
   initial begin
+    move = 1'b0;
     moving = 1'b0;
     move_cycle = '0;
     offset = '0;
@@ -86,9 +87,11 @@ module link_train #(
   logic [3:0]           target;
   logic                 scan_pass;
   logic                 idle;
+  // the map of the training under way; pass_map keeps the last finished one
+  logic [POSITIONS-1:0] work_map;
 
   assign idle = !moving && !move;
-  assign scan_pass = pass_map[scan >= 5'(POSITIONS) ? 4'(scan - 5'(POSITIONS)) : 4'(scan)];
+  assign scan_pass = work_map[scan >= 5'(POSITIONS) ? 4'(scan - 5'(POSITIONS)) : 4'(scan)];
   // middle of the run, the lower of two
   logic [4:0] middle;
 
@@ -108,6 +111,7 @@ module link_train #(
       scan_start <= '0;
       best_length <= '0;
       best_start <= '0;
+      work_map <= '0;
       pass_map <= '0;
       position <= '0;
       passing <= '0;
@@ -127,7 +131,7 @@ module link_train #(
             else begin
               state <= WAIT;
               current <= '0;
-              pass_map <= '0;
+              work_map <= '0;
             end
           end
           count <= '0;
@@ -154,7 +158,7 @@ module link_train #(
             run <= run + 1'b1;
 
           if (32'(run) >= TRAIN_FRAMES || 32'(count) >= (TRAIN_FRAMES + SETTLE_FRAMES) * FRAME_CYCLES) begin
-            pass_map[current] <= 32'(run) >= TRAIN_FRAMES;
+            work_map[current] <= 32'(run) >= TRAIN_FRAMES;
             count <= '0;
             if (current == 4'(POSITIONS - 1)) begin
               state <= PICK;
@@ -183,6 +187,7 @@ module link_train #(
             end
             position <= target;
             passing <= best_length;
+            pass_map <= work_map;
           end else begin
             scan <= scan + 5'd1;
             if (!scan_pass)
