@@ -298,7 +298,10 @@ pulse was seen to fail this case in variant B, with 34 of 12,080 ticks of
 pass 1 differing. Before the traffic the
 testbench writes the tables through ``pred_we`` and the registers through the
 register port, reads them back, and checks that offsets outside the map and
-the other pass's block stay unanswered. The script also checks
+the other pass's block stay unanswered. A fourth case writes all 17 pulse
+words of each pass, resets the loop domain, reads them back unchanged, writes
+CFR_T, CFR_T2 and CFR_K again but not the pulse or the scale table, and
+compares the traffic of both passes with the model. The script also checks
 ``cfr_and_add`` and ``cfr_greater`` (every input at 7 bits) and
 ``cfr_pulse_mult`` (200,000 random products and the extremes) in their
 carry-cell form with Icarus and the cell model that yosys installs, and that a

@@ -6,8 +6,9 @@ UNIT_LINK_BENCH := $(abspath $(UNIT_LINK_BUILD))/link/link_tb
 # the cleaner phases are the testbench's own list
 UNIT_LINK_PHASES := $(shell sed -n 's/^PHASES := //p' tb/unit/link/Makefile)
 UNIT_LINK_TRAIN_CASES := $(shell sed -n 's/^TRAIN_CASES := //p' tb/unit/link/Makefile)
+UNIT_LINK_SLOT_CASES := $(shell sed -n 's/^SLOT_CASES := //p' tb/unit/link/Makefile)
 UNIT_LINK_RUNS := clocks link $(addprefix phase-,$(UNIT_LINK_PHASES)) $(addprefix train-,$(UNIT_LINK_TRAIN_CASES)) \
-  wide-skew
+  $(addprefix slot-,$(UNIT_LINK_SLOT_CASES)) wide-skew
 
 UNIT_LINK_COMMAND_clocks := $(UNIT_LINK_CLOCKS)
 UNIT_LINK_COMMAND_link := $(UNIT_LINK_BENCH)
@@ -15,12 +16,15 @@ UNIT_LINK_COMMAND_wide-skew := $(UNIT_LINK_BENCH) +wide_skew
 $(foreach phase,$(UNIT_LINK_PHASES),$(eval UNIT_LINK_COMMAND_phase-$(phase) := $(UNIT_LINK_BENCH) +cleaner_phase=$(phase)))
 $(foreach case,$(UNIT_LINK_TRAIN_CASES),$(eval UNIT_LINK_COMMAND_train-$(case) := $(UNIT_LINK_BENCH) \
   $(shell sed -n 's/^TRAIN_$(case) := //p' tb/unit/link/Makefile)))
+$(foreach case,$(UNIT_LINK_SLOT_CASES),$(eval UNIT_LINK_COMMAND_slot-$(case) := $(UNIT_LINK_BENCH) \
+  $(shell sed -n 's/^SLOT_$(case) := //p' tb/unit/link/Makefile)))
 
 .PHONY: unit-link unit-link-build unit-link-runs unit-link-negative
 
 unit-link-build:
 	@test -n "$(UNIT_LINK_PHASES)" || { echo "no PHASES list in tb/unit/link/Makefile"; exit 1; }
 	@test -n "$(UNIT_LINK_TRAIN_CASES)" || { echo "no TRAIN_CASES list in tb/unit/link/Makefile"; exit 1; }
+	@test -n "$(UNIT_LINK_SLOT_CASES)" || { echo "no SLOT_CASES list in tb/unit/link/Makefile"; exit 1; }
 	@mkdir -p $(UNIT_LINK_BUILD)
 	@$(MAKE) --no-print-directory -j 2 -C tb/unit/link BUILD=$(abspath $(UNIT_LINK_BUILD)) JOBS=1 \
 	  $(UNIT_LINK_CLOCKS) $(UNIT_LINK_BENCH) > $(UNIT_LINK_BUILD)/build.log 2>&1 || \

@@ -110,6 +110,13 @@ module cfr_pass_tb
       silent(1'b0, 16'(addr_word), '0);
     else if (kind == "refused")
       silent(1'b1, 16'(addr_word), 32'(data_word));
+    else if (kind == "reset") begin
+      @(negedge clk);
+      rst = 1'b1;
+      repeat (5) @(negedge clk);
+      rst = 1'b0;
+      repeat (3) @(negedge clk);
+    end
     else
       $fatal(1, "%s: line %0d does not parse", name, line);
   endtask

@@ -168,6 +168,16 @@ def write_setup(path, index, setting):
         for k in range(256):
             addr = (index << 13) | (s << 10) | (m << 9) | (b << 8) | k
             lines.append(f"table {addr} {gi[k] & 0x1FFFF} {gq[k] & 0x1FFFF}")
+    # CFR_PULSE keeps every word through a loop reset, hc[16] included
+    if setting.get("loop_reset"):
+        pattern = [(0x1A5 + 0x0C3 * k + 0x111 * index) & 0xFFF for k in range(16)] + [0xD5D ^ index]
+        for k, value in enumerate(pattern):
+            lines.append(f"write {base + 0x10 + k} {value} 0")
+        for k, value in enumerate(pattern):
+            lines.append(f"read {base + 0x10 + k} 0 {value}")
+        lines.append("reset 0 0 0")
+        for k, value in enumerate(pattern):
+            lines.append(f"read {base + 0x10 + k} 0 {value}")
     lines.append(f"write {base + 1} {setting['t']} 0")
     lines.append(f"write {base + 2} {setting['t2']} 0")
     lines.append(f"write {base + 3} {setting['k']} 0")
@@ -175,6 +185,18 @@ def write_setup(path, index, setting):
         lines.append(f"write {base + 0x10 + k} {value & 0xFFF} 0")
     for k, value in enumerate(setting["scale"]):
         lines.append(f"write {0x1000 + 0x100 * index + k} {value} 0")
+    # The loop reset clears the thresholds and the shift but keeps the pulse
+    # and the scale table, so the traffic after it needs only T, T2 and K
+    # again to match the model.
+    if setting.get("loop_reset"):
+        lines.append("reset 0 0 0")
+        for offset, value in ((0, 0), (1, 0), (2, 0), (3, 0), (6, IDLE)):
+            lines.append(f"read {base + offset} 0 {value}")
+        for k, value in enumerate(setting["pulse"]):
+            lines.append(f"read {base + 0x10 + k} 0 {value & 0xFFF}")
+        lines.append(f"write {base + 1} {setting['t']} 0")
+        lines.append(f"write {base + 2} {setting['t2']} 0")
+        lines.append(f"write {base + 3} {setting['k']} 0")
     lines.append(f"write {base} {int(setting['enable'])} 0")
     lines.append(f"read {base} 0 {int(setting['enable'])}")
     lines.append(f"read {base + 1} 0 {setting['t']}")
@@ -530,6 +552,8 @@ def main():
             ("lte load", {1: loaded, 2: reloaded}, ["swap @150 102", "swap @400 255"], lte_stimulus,
              LTE_REUSES, None),
             ("enable toggles", toggled, ["swap @150 102"] + enable_events, lte_stimulus, 0, actions),
+            ("loop reset", {1: dict(low, loop_reset=True), 2: dict(lower, loop_reset=True)},
+             ["swap @90 255", "swap @170 60"], stimulus, 0, None),
         ]
         for label, settings, events, signal, reuses, moves in cases:
             work = os.path.join(args.work, f"{name.lower()}_{label.replace(' ', '_')}")

@@ -30,11 +30,19 @@ module host_tb;
   always #8138.021 host_clk = !host_clk;
   always #5425.347 loop_clk = !loop_clk;
   always #4069.010 dpd_clk = !dpd_clk;
-  always #4069.150 link_clk = !link_clk;
   // the adc clock can be stopped without a reset, as no clock of the image can
   bit adc_stopped = 1'b0;
 
-  always #4068.870 if (!adc_stopped) adc_clk = !adc_clk;
+  // a clock that is away stops, shows in clock_status and holds its domain in
+  // reset, as the left pll lock and the adc_clk monitor do in the shell
+  bit link_away = 1'b0;
+  bit adc_away = 1'b0;
+  logic [2:0] clock_status;
+
+  always #4069.150 if (!link_away) link_clk = !link_clk;
+  always #4068.870 if (!adc_stopped && !adc_away) adc_clk = !adc_clk;
+
+  assign clock_status = {!adc_away, 1'b1, !link_away};
 
   // resets as the clocks module makes them
   logic       power_on = 1'b1;
@@ -49,16 +57,33 @@ module host_tb;
   end
 
   domain_reset host_reset (.clk(host_clk), .hold(power_on), .rst(host_rst));
-  domain_reset link_reset (.clk(link_clk), .hold(power_on || hold[0] || reset_request[0]), .rst(link_rst));
+  domain_reset link_reset (.clk(link_clk), .hold(power_on || link_away || hold[0] || reset_request[0]),
+    .rst(link_rst));
   domain_reset loop_reset (.clk(loop_clk), .hold(power_on || hold[1] || reset_request[1]), .rst(loop_rst));
   domain_reset dpd_reset (.clk(dpd_clk), .hold(power_on || hold[2] || reset_request[2]), .rst(dpd_rst));
-  domain_reset adc_reset (.clk(adc_clk), .hold(power_on || hold[3] || reset_request[3]), .rst(adc_rst));
+  domain_reset adc_reset (.clk(adc_clk), .hold(power_on || adc_away || hold[3] || reset_request[3]),
+    .rst(adc_rst));
   domain_reset loop_power_on (.clk(loop_clk), .hold(power_on), .rst(loop_por));
 
   always_ff @(posedge host_clk) begin
     reset_meta      <= {adc_rst, dpd_rst, loop_rst, link_rst};
     domain_in_reset <= reset_meta;
   end
+
+  // sequenced resets requested, per domain and in order, one at a time
+  logic [3:0][15:0] reset_requests = '0;
+  logic [15:0]      request_order = '0;
+
+  for (genvar d = 0; d < 4; d++) begin : g_request
+    always @(posedge reset_request[d]) begin
+      reset_requests[d] = reset_requests[d] + 1'b1;
+      request_order = (request_order << 4) | d;
+    end
+  end
+
+  always @(reset_request)
+    if ((reset_request & (reset_request - 4'd1)) != 4'd0)
+      check(0, $sformatf("reset requests 0x%x at once", reset_request));
 
   // mute handshake of the dpd domain
   logic       seq_mute_req, seq_muted;
@@ -105,7 +130,7 @@ module host_tb;
     .host_clk, .host_rst, .power_on,
     .spi_sclk, .spi_cs_n, .spi_mosi, .spi_miso,
     .variant(variant_b), .release_number(RELEASE_NUMBER), .revision(REVISION), .revision_state(REVISION_STATE),
-    .clock_status(3'b111), .domain_in_reset, .reset_request,
+    .clock_status, .domain_in_reset, .reset_request,
     .seq_mute_req, .seq_muted,
     .link_clk, .link_rst,
     .link_cfg_valid, .link_cfg_write, .link_cfg_addr, .link_cfg_wdata, .link_cfg_ready, .link_cfg_rdata,
@@ -333,6 +358,18 @@ module host_tb;
     reg_write(24'h000004, 32'h1F);
   endtask
 
+  // a sequenced reset takes a few microseconds, so RESET_CTRL must read zero
+  // 10 us after the write
+  task automatic expect_reset_done(input logic [3:0][15:0] counted, input logic [3:0] domains, input string what);
+    #10us;
+    reg_read(24'h000002, value);
+    check(value == 32'h0, $sformatf("%s: RESET_CTRL 0x%08x 10 us after the write", what, value));
+    check(reset_request == 4'h0, $sformatf("%s: reset_request 0x%x still set", what, reset_request));
+    for (int d = 0; d < 4; d++)
+      check(reset_requests[d] - counted[d] == 16'(domains[d]),
+            $sformatf("%s: %0d reset requests of domain %0d", what, 16'(reset_requests[d] - counted[d]), d));
+  endtask
+
   task automatic wait_status(input logic [31:0] mask, input logic [31:0] want, input string what);
     for (int tries = 0; tries < 400; tries++) begin
       reg_read(24'h000003, value);
@@ -377,6 +414,7 @@ module host_tb;
     logic signed [23:0] c [6];
     int start_writes;
     int first_flips;
+    logic [3:0][15:0] requested;
 
     #20us;
     controls = {spi_miso, reset_request, seq_mute_req, pred_we, dpd_we, link_cfg_valid,
@@ -569,6 +607,62 @@ module host_tb;
     expect_errors(5'h01, "read of a stopped domain");
     expect_read(24'h040005, 32'h0, "adc register once its clock runs again");
     expect_errors(5'h00, "access once the adc clock runs again");
+
+    // sequenced resets with the link clock away: the link request ends once
+    // its reset has been held, and the requests after it are served
+    reg_write(24'h010003, 32'h1111_0A0A);
+    link_away = 1'b1;
+    wait_status(32'h101, 32'h001, "link clock away");
+    requested = reset_requests;
+    reg_write(24'h000002, 32'h1);
+    expect_reset_done(requested, 4'h1, "link reset with the link clock away");
+
+    reg_write(24'h040002, 32'd1234);
+    expect_read(24'h040002, 32'd1234, "adc register before its reset");
+    requested = reset_requests;
+    reg_write(24'h000002, 32'h8);
+    expect_reset_done(requested, 4'h8, "adc reset after the link request");
+    wait_status(32'h8, 32'h0, "adc out of reset with the link clock away");
+    expect_read(24'h040002, 32'h0, "adc register after its reset with the link clock away");
+
+    reg_write(24'h020005, 32'h2222_0A0A);
+    reg_write(24'h030005, 32'h3333_0A0A);
+    reg_write(24'h040005, 32'h4444_0A0A);
+    requested = reset_requests;
+    reg_write(24'h000002, 32'hF);
+    expect_reset_done(requested, 4'hF, "all resets with the link clock away");
+    check(request_order == 16'h0123, $sformatf("domains reset in the order 0x%04x", request_order));
+    wait_status(32'h1F, 32'h11, "loop, dpd and adc out of reset with the link clock away");
+    expect_read(24'h020005, 32'h0, "loop register after RESET_CTRL 0xF with the link clock away");
+    expect_read(24'h030005, 32'h0, "dpd register after RESET_CTRL 0xF with the link clock away");
+    expect_read(24'h040005, 32'h0, "adc register after RESET_CTRL 0xF with the link clock away");
+    expect_errors(5'h00, "resets with the link clock away");
+
+    link_away = 1'b0;
+    wait_status(32'h11F, 32'h110, "link clock back");
+    expect_read(24'h000002, 32'h0, "RESET_CTRL once the link clock is back");
+    expect_read(24'h010003, 32'h0, "link register once the link clock is back");
+    expect_errors(5'h00, "link clock back");
+
+    // the same with the adc clock away, and a dpd request behind it
+    reg_write(24'h040002, 32'd4321);
+    adc_away = 1'b1;
+    wait_status(32'h408, 32'h008, "adc clock away");
+    requested = reset_requests;
+    reg_write(24'h000002, 32'h8);
+    reg_write(24'h030002, 32'd61);
+    expect_read(24'h030002, 32'd61, "dpd register before its reset");
+    reg_write(24'h000002, 32'h4);
+    expect_reset_done(requested, 4'hC, "adc and dpd resets with the adc clock away");
+    wait_status(32'h1F, 32'h18, "dpd out of reset with the adc clock away");
+    expect_read(24'h030002, 32'h0, "dpd register after its reset with the adc clock away");
+    expect_errors(5'h00, "resets with the adc clock away");
+
+    adc_away = 1'b0;
+    wait_status(32'h41F, 32'h410, "adc clock back");
+    expect_read(24'h000002, 32'h0, "RESET_CTRL once the adc clock is back");
+    expect_read(24'h040002, 32'h0, "adc register once the adc clock is back");
+    expect_errors(5'h00, "adc clock back");
 
     // short frame
     begin

@@ -19,11 +19,16 @@ TRAIN_eye-700 := +train_case=eye +tx_phase=700 +eye_window=600
 TRAIN_eye-1300 := +train_case=eye +tx_phase=1300 +eye_window=600
 TRAIN_narrow := +train_case=narrow +tx_phase=1300 +eye_window=1750
 TRAIN_retrain := +train_case=retrain +tx_phase=0 +eye_window=600
-TRAIN_CASES := eye-0 eye-700 eye-1300 narrow retrain
+TRAIN_narrow-map := +train_case=narrow-map +tx_phase=600 +eye_window=1700
+TRAIN_CASES := eye-0 eye-700 eye-1300 narrow retrain narrow-map
 
-.PHONY: all clocks link link-phases link-training wide-skew
+# missed slots that clear frame lock, one run each
+SLOT_loss := +slot_case=loss
+SLOT_CASES := loss
 
-all: clocks link link-phases link-training wide-skew
+.PHONY: all clocks link link-phases link-training link-slots wide-skew
+
+all: clocks link link-phases link-training link-slots wide-skew
 
 $(BUILD)/clocks/clocks_tb: $(SHELL_RTL) $(PRIMS) clocks_tb.sv
 	mkdir -p $(BUILD)/clocks
@@ -44,6 +49,9 @@ link-phases: $(BUILD)/link/link_tb
 
 link-training: $(BUILD)/link/link_tb
 	for case in $(TRAIN_CASES); do $< $(TRAIN_$$case) || exit 1; done
+
+link-slots: $(BUILD)/link/link_tb
+	for case in $(SLOT_CASES); do $< $(SLOT_$$case) || exit 1; done
 
 # the testbench must fail when one lane is skewed beyond the deskew depth
 wide-skew: $(BUILD)/link/link_tb

@@ -42,6 +42,7 @@ module link_tb;
   real eye_window = 0.0;
   real tx_phase = 0.0;
   string train_case = "";
+  string slot_case = "";
 
   initial begin
     if ($test$plusargs("wide_skew"))
@@ -50,8 +51,10 @@ module link_tb;
       stop_length = 0.0;
     void'($value$plusargs("eye_window=%f", eye_window));
     void'($value$plusargs("tx_phase=%f", tx_phase));
-    // a training case runs without the fault schedule
-    if ($value$plusargs("train_case=%s", train_case)) begin
+    void'($value$plusargs("train_case=%s", train_case));
+    void'($value$plusargs("slot_case=%s", slot_case));
+    // a training or slot case runs without the fault schedule
+    if (train_case != "" || slot_case != "") begin
       crc_fault_frame = -100;
       number_fault_frame = -100;
       sync_fault_frame = -100;
@@ -543,6 +546,9 @@ module link_tb;
   int          train_length;
   logic [11:0] train_map;
   int          train_falls;
+  real         train_start;
+  int          train_reads;
+  int          train_changes;
   bit          train_locked_seen = 1'b0;
 
   always @(posedge link_clk)
@@ -570,6 +576,32 @@ module link_tb;
     while (!link_locked && $realtime - start < limit)
       @(posedge link_clk);
     check(link_locked, $sformatf("%s: frame lock within %0.0f us", what, limit / 1.0e6));
+  endtask
+
+  task automatic wait_train_fails(input int count, input real limit, input string what);
+    real start;
+    logic [31:0] fails;
+    start = $realtime;
+    fails = '0;
+    do begin
+      #(1.0e6);
+      if (!link_rst)
+        link_access(1'b0, 16'h0006, '0, fails);
+    end while (fails < count && $realtime - start < limit);
+    check(fails == count, $sformatf("%s: TRAIN_FAILS %0d, expected %0d", what, fails, count));
+  endtask
+
+  // a failed training reports the map that the eye calls for
+  task automatic check_failed_map(input string what);
+    logic [31:0] reading;
+    link_access(1'b0, 16'h0005, '0, reading);
+    $display("%s: LINK_TRAIN %h, expected %0d passing, map %b", what, reading, train_length, train_map);
+    check(!reading[31], $sformatf("%s: LINK_TRAIN %h not trained", what, reading));
+    check(reading[7:4] == 4'(train_length),
+          $sformatf("%s: %0d passing positions, expected %0d", what, reading[7:4], train_length));
+    check(reading[19:8] == train_map, $sformatf("%s: passing map %b, expected %b", what, reading[19:8], train_map));
+    check($countones(reading[19:8]) == int'(reading[7:4]),
+          $sformatf("%s: passing map %b holds the %0d passing positions", what, reading[19:8], reading[7:4]));
   endtask
 
   initial if (train_case != "") begin
@@ -609,6 +641,43 @@ module link_tb;
         check(train_value == 0, "narrow: TRAIN_FAILS cleared by a write");
       end
 
+      // LINK_TRAIN keeps the map of a failed training through the next one
+      "narrow-map": begin
+        expected_training(tx_phase, eye_window, train_middle, train_length, train_map);
+        check(train_length > 0 && train_length < 3,
+              $sformatf("narrow-map: the eye leaves %0d positions, under three", train_length));
+        wait_train_fails(1, 450.0e6, "narrow-map, first training");
+        check_failed_map("narrow-map, first training");
+
+        // read every 2 us until the next training fails too
+        train_start = $realtime;
+        train_reads = 0;
+        train_changes = 0;
+        do begin
+          #(2.0e6);
+          link_access(1'b0, 16'h0005, '0, train_value);
+          train_reads++;
+          if (train_value[31] || train_value[7:4] != 4'(train_length) || train_value[19:8] != train_map) begin
+            if (train_changes == 0)
+              $display("narrow-map: LINK_TRAIN %h %0.1f us into the next training", train_value,
+                       ($realtime - train_start) / 1.0e6);
+            train_changes++;
+          end
+          link_access(1'b0, 16'h0006, '0, train_value);
+        end while (train_value == 1 && $realtime - train_start < 300.0e6);
+        check(train_value == 2, $sformatf("narrow-map: TRAIN_FAILS %0d after the second training", train_value));
+        check(train_changes == 0,
+              $sformatf("narrow-map: LINK_TRAIN kept the failed map in %0d of %0d reads during the next training",
+                        train_reads - train_changes, train_reads));
+        check_failed_map("narrow-map, second training");
+        check(!train_locked_seen, "narrow-map: no frame lock with a narrow eye");
+
+        // the eye opens as the third training starts
+        eye_window = 700.0;
+        wait_lock(400.0e6, "narrow-map, opened");
+        check_training("narrow-map, opened", tx_phase, eye_window);
+      end
+
       // a transmitter phase jump into the window loses frame lock, and the
       // link trains again to the new middle
       "retrain": begin
@@ -643,7 +712,7 @@ module link_tb;
   real         triple_loss;
   real         idle_loss;
 
-  initial if (train_case == "") begin
+  initial if (train_case == "" && slot_case == "") begin
     wait (dut.reader.open === 1'b1);
     $display("reader open at %0.2f us", $realtime / 1.0e6);
 
@@ -791,6 +860,63 @@ module link_tb;
     $display("commit to reader output: %0.1f to %0.1f ns", buffer_low / 1.0e3, buffer_high / 1.0e3);
     $display("lock lost after the third missed slot began: %0.1f ns (three faults), %0.1f ns (idle)",
              triple_loss / 1.0e3, idle_loss / 1.0e3);
+    $display("%0d checks passed, %0d failed", passed, failed);
+    if (failed != 0)
+      $fatal(1, "link_tb FAILED");
+    $display("link_tb PASSED");
+    $finish;
+  end
+
+  // missed slots that clear frame lock, counted in MISSED_SLOTS
+  real slot_loss;
+  int  slot_start;
+
+  initial if (slot_case != "") begin
+    case (slot_case)
+      "loss": begin
+        // six idle slots: the aligners give up their lanes in the third
+        wait_lock(400.0e6, "idle");
+        slot_start = sent_last;
+        wait (sent_last == slot_start + 20);
+        link_access(1'b1, 16'h0004, '0, value);
+        link_access(1'b0, 16'h0004, '0, value);
+        check(value == 0, "idle: MISSED_SLOTS cleared by a write");
+        falls_before = lock_falls;
+        idle_run_length = 6;
+        idle_run_frame = sent_last + 4;
+        wait (sent_last == idle_run_frame + idle_run_length + 4);
+        check(lock_falls == falls_before + 1, "idle: six idle slots drop the frame lock once");
+        slot_loss = lock_fall_time - sent_time[idle_run_frame + 2];
+        check(slot_loss > 0.6e6 && slot_loss < 0.9e6,
+              $sformatf("idle: lock lost %0.1f ns after the third idle slot began", slot_loss / 1.0e3));
+        link_access(1'b0, 16'h0004, '0, value);
+        $display("idle: frame lock fell %0.1f ns after the third missed slot began, MISSED_SLOTS %h", slot_loss / 1.0e3,
+                 value);
+        check(value == 32'h001F_0003, $sformatf("idle: MISSED_SLOTS %h after six idle slots", value));
+
+        // sync word errors on three lanes in a row: every aligner keeps its lane
+        wait_lock(400.0e6, "triple");
+        slot_start = sent_last;
+        wait (sent_last == slot_start + 20);
+        link_access(1'b1, 16'h0004, '0, value);
+        link_access(1'b0, 16'h0004, '0, value);
+        check(value == 0, "triple: MISSED_SLOTS cleared by a write");
+        falls_before = lock_falls;
+        triple_frame = sent_last + 4;
+        wait (sent_last == triple_frame + 7);
+        check(lock_falls == falls_before + 1, "triple: three missed slots in a row drop the frame lock once");
+        slot_loss = lock_fall_time - sent_time[triple_frame + 2];
+        check(slot_loss > 0.6e6 && slot_loss < 0.9e6,
+              $sformatf("triple: lock lost %0.1f ns after the third missed slot began", slot_loss / 1.0e3));
+        link_access(1'b0, 16'h0004, '0, value);
+        $display("triple: frame lock fell %0.1f ns after the third missed slot began, MISSED_SLOTS %h", slot_loss / 1.0e3,
+                 value);
+        check(value == 32'h0019_0003, $sformatf("triple: MISSED_SLOTS %h after three missed slots", value));
+      end
+
+      default:
+        check(1'b0, $sformatf("unknown slot case %s", slot_case));
+    endcase
     $display("%0d checks passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1, "link_tb FAILED");
