@@ -27,9 +27,11 @@ UTILIZATION = [("LUT4", "TRELLIS_COMB"), ("flip-flops", "TRELLIS_FF"), ("EBR", "
                ("multipliers", "MULT18X18D"), ("I/O", "TRELLIS_IO"), ("PLL", "EHXPLLL"),
                ("global buffers", "DCCA")]
 
-# checks that a known-misses list may name; report and table faults are never tolerated
-LISTABLE = re.compile(r"^(run|pack|hold|shell|(fmax|constraint):\w+|(crossing|unlisted):\w+:\w+)$")
-TIMING = ("hold", "fmax:", "constraint:", "crossing:", "unlisted:", "shell")
+# a known-misses row names only a check judged on the report of a finished
+# run, so run and pack (a crash, a time-out, no config) and report and table
+# faults are never tolerated
+LISTABLE = re.compile(r"^(hold|shell|(fmax|constraint):\w+|(crossing|unlisted):\w+:\w+)$")
+UNFINISHED = ("run", "pack")
 
 
 class Report:
@@ -708,6 +710,9 @@ def read_known_misses(path, variant, report):
         row_variant, check, reason = fields
         if row_variant not in ("a", "b"):
             report.fail("tables", f"{path}:{number}: unknown variant '{row_variant}'")
+        elif check in UNFINISHED:
+            report.fail("tables", f"{path}:{number}: '{check}' cannot be listed, only a measured miss of a "
+                                  f"finished run can")
         elif not LISTABLE.match(check):
             report.fail("tables", f"{path}:{number}: '{check}' is not a check that may be listed")
         elif row_variant == variant:
@@ -732,7 +737,7 @@ def sort_misses(report, listed, run_finished):
     for check, reason in listed.items():
         if check in failing:
             continue
-        if not run_finished and check.startswith(TIMING):
+        if not run_finished:
             lines.append(f"LISTED MISS {check}: not checked, the run did not finish (listed: {reason})")
         else:
             lines.append(f"LISTED MISS NOW PASSES {check}: remove it from the known misses")

@@ -217,13 +217,38 @@ def test_pnrcheck(pintest, work):
          misses=f"b\t{slow_name}\tunder study\n")
     case("listed miss that passes is reported", True, misses=f"a\t{slow_name}\tunder study\n",
          output=f"LISTED MISS NOW PASSES {slow_name}")
-    case("listed run time-out", True, exit_text="nextpnr exit 124", pack_text=None,
-         misses=f"a\trun\tdoes not route\na\tpack\tno config\na\t{slow_name}\tunder study\n",
-         output=f"LISTED MISS {slow_name}: not checked")
+    case("listed clock of a run stopped by the time limit", False, exit_text="nextpnr exit 124", pack_text=None,
+         misses=f"a\t{slow_name}\tunder study\n", output=f"LISTED MISS {slow_name}: not checked")
     missed_log = slow_log.replace("Info: Max frequency for clock", "ERROR: Max frequency for clock")
     case("missed clock with exit 1 is only that clock's miss", True, slow, missed_log, exit_text="nextpnr exit 1",
          misses=f"a\t{slow_name}\tunder study\n")
     case("known-miss row without a reason", False, slow, slow_log, misses=f"a\t{slow_name}\n")
+    case("run row of the other variant", False, misses="b\trun\tdoes not route\n",
+         output="known_misses.tsv:1: 'run' cannot be listed")
+    case("pack row", False, misses="a\tpack\tno config\n", output="known_misses.tsv:1: 'pack' cannot be listed")
+
+    # implement-a on a run stopped by the time limit, which no row may tolerate
+    implement = ["--crossings", os.path.join(ROOT, "flow", "crossings.tsv"),
+                 "--io-paths", io_paths[1], "--shell-reference", os.path.join(ROOT, "flow", "shell_placement.tsv"),
+                 "--placement", os.path.join(work, "pnrcheck", "stopped", "placement.tsv")]
+    stopped_log = text.split("Info: Routing complete.")[0]
+    case("implement-a stopped, run and pack listed", False, new_log=stopped_log, missing_report=True,
+         exit_text="nextpnr exit 124", pack_text=None, extra=implement,
+         misses="a\trun\tdoes not route\na\tpack\tno config\n", output="known_misses.tsv:1: 'run' cannot be listed")
+    case("implement-a stopped, nothing listed", False, new_log=stopped_log, missing_report=True,
+         exit_text="nextpnr exit 124", pack_text=None, extra=implement, misses="",
+         output="UNLISTED FAILURE run: nextpnr was stopped by the time limit")
+
+    # a measured miss of a finished run can still be listed
+    dpd_net = "$glbnet$dpd_clk"
+    dpd_achieved = data["fmax"][dpd_net]["achieved"]
+    slow_dpd = json.loads(json.dumps(data))
+    slow_dpd["fmax"][dpd_net]["achieved"] = 100.0
+    slow_dpd_log = text.replace(f"'{dpd_net}': {dpd_achieved:.2f} MHz", f"'{dpd_net}': 100.00 MHz")
+    case("listed dpd_clk miss", True, slow_dpd, slow_dpd_log, misses="a\tfmax:dpd_clk\tunder study\n",
+         output="LISTED MISS fmax:dpd_clk: dpd_clk: 100.00 MHz achieved")
+    case("unlisted dpd_clk miss", False, slow_dpd, slow_dpd_log, misses="",
+         output="UNLISTED FAILURE fmax:dpd_clk")
     case("report fault cannot be listed", False, misses="a\treport\ttolerated\n")
     case("known-misses file absent", False, extra=["--known-misses", os.path.join(work, "none.tsv"),
                                                    "--variant", "a"])
