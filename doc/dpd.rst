@@ -168,7 +168,9 @@ Reset            Effect on the other side
 ================ ===============================================================
 loop_rst         writes stop and the write pointer holds (it is outside the
                  reset, so its Gray code never jumps). The dpd side sees no new
-                 ticks, underflows and counts a loss if it was running.
+                 ticks. A loop reset alone is always sequenced, so the release
+                 is closed before it, and System specification, Resets, gives
+                 what follows for LOSS_COUNT and the enables.
 dpd_rst          the read pointer is loaded from the synchronized write
                  pointer, so the FIFO is flushed. The writer is not affected.
 ================ ===============================================================
@@ -320,7 +322,8 @@ Address  Name           Access Reset   Content
 ======== ============== ====== ======= ===========================================
 0x0000   DPD_STATUS     RO             bit 0 armed, bit 1 muted, bit 2 markers
                                        held, bit 3 guard band hit on the last
-                                       measurement, bit 4 enables up
+                                       measurement, bit 4 enable state, before
+                                       PA_ENABLE_MASK
 0x0001   RELEASE_DELAY  RW     636 A,  bits 11:0, dpd cycles from the resolved
                                504 B   marker cycle to the release (minimum 28)
 0x0002   HOLD_FRAMES    RW     16      bits 7:0, 0 counts as 1

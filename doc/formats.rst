@@ -44,16 +44,16 @@ passes ticks on a parallel bus with a one-cycle strobe. Once the loop domain
 leaves reset its strobe never stops: missing link data becomes filler ticks,
 so no unit has a stall.
 
-============== ======= =================================================
-Field          Bits    Meaning
-============== ======= =================================================
-``i[s]``       8 x 16  I of stream ``s``
-``q[s]``       8 x 16  Q of stream ``s``
-``bank``       8       bank tag of each stream
-``frame``      8       low byte of the link frame number
-``frame_start``1       first tick of a frame
-``gap``        1       tick belongs to a filler frame
-============== ======= =================================================
+=============== ======= =================================================
+Field           Bits    Meaning
+=============== ======= =================================================
+``i[s]``        8 x 16  I of stream ``s``
+``q[s]``        8 x 16  Q of stream ``s``
+``bank``        8       bank tag of each stream
+``frame``       8       low byte of the link frame number
+``frame_start`` 1       first tick of a frame
+``gap``         1       tick belongs to a filler frame
+=============== ======= =================================================
 
 A link frame is 651.04 ns: five link stream-times, 20 ticks, 60 loop cycles,
 80 dpd cycles and 80 link cycles. The sideband fields travel with the samples
@@ -107,10 +107,11 @@ Elastic buffer and filler
 The loop-side reader plays one frame every 60 loop cycles, one stream-time
 every 12 cycles. At each frame boundary it plays the next committed frame, or
 a filler frame when none is committed. A filler frame has zero samples,
-``gap`` set and the frame number one above the last played. A bad frame is
-played as filler with its own number. The reader only moves to a new read
-phase, and the dpd side only re-arms, after a loss (no commit within 1.2
-frames), so a single bad frame never shifts the latency.
+``gap`` set and the frame number one above the last played. After a loop reset
+the first filler frame is numbered 0. A bad frame is played as filler with its
+own number. The reader only moves to a new read phase, and the dpd side only
+re-arms, after a loss (no commit within 1.2 frames), so a single bad frame
+never shifts the latency.
 
 Interpolator
 ------------
@@ -423,8 +424,9 @@ Bits    Dir     Content
 ======= ======= =================================================
 
 A write takes effect after bit 71. A frame of any other length is discarded
-and sets the SPI frame error flag. ``spi_miso`` is 0 when ``spi_cs_n`` is
-high.
+and sets the SPI frame error flag. The bits of a frame under way when the host
+domain leaves reset are counted from there, so such a frame counts as one of
+another length. ``spi_miso`` is 0 when ``spi_cs_n`` is high.
 
 Register bus and bridges
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -461,12 +463,21 @@ Address    Domain Name             Access Content
 ========== ====== ================ ====== =========================================
 0x000000   host   ID               RO     0x53454731
 0x000001   host   VARIANT          RO     0 for A, 1 for B
-0x000002   host   RESET_CTRL       RW     bit 0 link, 1 loop, 2 dpd, 3 adc: request a
-                                          sequenced reset, cleared when done
+0x000002   host   RESET_CTRL       RW     bit 0 link, 1 loop, 2 dpd, 3 adc: request
+                                          a sequenced reset. A write adds its bits
+                                          to those pending, which are served one at
+                                          a time from bit 0 up. A bit clears once
+                                          STATUS shows its domain out of reset. For
+                                          the link or adc domain whose clock is
+                                          away (STATUS bit 8 or 10 clear) it clears
+                                          once the reset has been held, and the
+                                          domain leaves reset when its clock
+                                          returns
 0x000003   host   STATUS           RO     bits 3:0 domain in reset (link, loop, dpd,
                                           adc), bit 4 live banks acknowledged by all
                                           domains, bit 5 swap pending, bit 6 expander
-                                          busy
+                                          busy, bit 8 left PLL locked, bit 9 right
+                                          PLL locked, bit 10 adc_clk active
 0x000004   host   ERROR            RW1C   bit 0 access to a domain in reset or
                                           unanswered, bit 1 swap refused, bit 2 table
                                           write refused, bit 3 expander start
@@ -495,10 +506,10 @@ Address    Domain Name             Access Content
                                           was set, bits 20:16 lanes that missed
                                           their sync word in one of them (write
                                           clears)
-0x010005   link   LINK_TRAIN       RO     last sampling phase training: bits 3:0
-                                          position, bits 7:4 longest passing
-                                          run, bits 19:8 passing map, bit 31
-                                          trained and in use
+0x010005   link   LINK_TRAIN       RO     bits 3:0 position, bits 7:4 longest
+                                          passing run and bits 19:8 passing map
+                                          of the last finished sampling phase
+                                          training, bit 31 trained and in use
 0x010006   link   TRAIN_FAILS      RO     bits 15:0 trainings with a longest
                                           run under three positions (write
                                           clears)
@@ -520,7 +531,8 @@ Address    Domain Name             Access Content
 0x021000   loop   CFR_SCALE        WO     pass p entry k at 0x021000 + 0x100 p + k
 0x030000   dpd    DPD_STATUS       RO     bit 0 armed, bit 1 muted, bit 2 markers
                                           held, bit 3 guard band hit on the last
-                                          measurement, bit 4 enables up
+                                          measurement, bit 4 enable state, before
+                                          PA_ENABLE_MASK
 0x030001   dpd    RELEASE_DELAY    RW     dpd cycles from marker to release
 0x030002   dpd    HOLD_FRAMES      RW     markers that must hold before arming (16)
 0x030003   dpd    SLIP_COUNT       RO     marker slips (write clears)
@@ -542,7 +554,8 @@ Address    Domain Name             Access Content
                                           last MON_CTRL write, counted from the dpd
                                           reset, bit 31 a write taken
 0x030110   dpd    MON_POWER        RO     0x030110 + 4 s: power low word, + 1 high
-                                          word, + 2 peak
+                                          word, + 2 peak, each word read from the
+                                          window latched at its own read
 0x030200   dpd    CAP_CTRL         RW     bit 0 trigger (self-clearing), bits 3:1
                                           stream, bit 4 stream pair (variant B),
                                           bit 5 point: 0 predistorter input,
@@ -558,7 +571,8 @@ Address    Domain Name             Access Content
                                           NCO_FREQ
 0x040002   adc    CAP_DELAY        RW     observation start after the trigger,
                                           in decimated samples
-0x040003   adc    CAP_STATUS       RO     bit 31 done, bit 30 running, bits 15:0
+0x040003   adc    CAP_STATUS       RO     bit 31 done, bit 30 running (clear while
+                                          waiting for CAP_DELAY), bits 15:0
                                           decimated sample count when the trigger
                                           arrived
 0x100000   host   DPD_TABLE        WO     0x100000 + 2 ((4 s + m) 256 + k) + w:

@@ -156,7 +156,9 @@ link       power-on, link PLL lock,     no commits, so the reader plays filler a
            RESET_CTRL                   dpd side sees a loss, as for a link loss
 loop       power-on, right PLL lock,    for RESET_CTRL dpd ramps down and drops the
            RESET_CTRL (sequenced)       enables first, then the loop pipeline restarts
-                                        with filler and the release re-arms
+                                        with filler and the release re-arms, with
+                                        LOSS_COUNT and the enables as System
+                                        specification, Resets, gives
 dpd        power-on, cleaner PLL lock,  enables drop at once; for RESET_CTRL the ramp
            RESET_CTRL (sequenced)       closes first; the release re-arms afterwards
 adc        power-on, ADC clock          captures in progress are abandoned (done stays

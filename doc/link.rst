@@ -102,7 +102,9 @@ end of the third missed slot, after the first two have been bridged.
 
 Each missed slot that arrives while frame lock is set, including the one that
 clears it, is counted in MISSED_SLOTS with the lanes whose sync word was
-missing. Framed slots that fail their CRC are counted in CRC_ERRORS, and
+missing. The slot that clears it can be cut short when the aligners give up
+their lanes, and it then counts with the lanes that lost alignment or had no
+sync word. Framed slots that fail their CRC are counted in CRC_ERRORS, and
 bridged slots are not.
 
 The data of a slot that is not committed stays in the buffer slot and is
@@ -166,11 +168,12 @@ The result is the middle of the longest run of passing positions, taken
 cyclically, so that position 11 and position 0 are neighbours. Of two middles
 the lower is kept, and a fully open eye counts as one run from position 0,
 whose middle is position 5. Of two runs of the same length, the one that
-starts first from position 0 wins. A longest run under three positions is an
-eye narrower than the link budget (Specification, I/O timing budgets): the
-training counts the failure in TRAIN_FAILS and starts again, and the link
-stays down until a training passes. A link that trains but does not set frame
-lock within 64 frames trains again.
+starts at the lower position wins, and a run that wraps past position 11
+starts at its first position, so a run of 10, 11, 0 and 1 loses to a run of 4
+to 7. A longest run under three positions is an eye narrower than the link
+budget (Specification, I/O timing budgets): the training counts the failure in
+TRAIN_FAILS and starts again, and the link stays down until a training passes.
+A link that trains but does not set frame lock within 64 frames trains again.
 
 Each move of the phase is a delay step of CLKOS followed by one of CLKOS2, so
 the divider release keeps its place against the edge clock (Clocks and resets,
@@ -348,10 +351,12 @@ Address    Name          Access Content
                                 was set, saturating, bits 20 to 16 lanes
                                 that missed their sync word in one of them,
                                 any write clears both
-0x010005   LINK_TRAIN    RO     last training: bits 3 to 0 position, bits 7
-                                to 4 length of the longest passing run, bits
-                                19 to 8 passing map (bit k for position k),
-                                bit 31 trained and in use
+0x010005   LINK_TRAIN    RO     bits 3 to 0 position, bits 7 to 4 length
+                                of the longest passing run and bits 19 to 8
+                                passing map (bit k for position k) of the
+                                last finished training, passing or failed,
+                                kept while the next one runs, bit 31
+                                trained and in use
 0x010006   TRAIN_FAILS   RO     bits 15 to 0 trainings whose longest run was
                                 under three positions, saturating, any
                                 write clears
@@ -456,7 +461,18 @@ narrow       1,300 ps 1,750 ps no frame lock in 450 us, TRAIN_FAILS counts,
 retrain      0 ps     600 ps   position 0, then a jump of the transmitter by
              then              1,300 ps loses frame lock once, and the link
              1,300 ps          trains again to position 7 and holds lock
+narrow-map   600 ps   1,700 ps two failed trainings, each leaving LINK_TRAIN
+                      then     with a run of 2 and the map 0x018, which reads
+                      700 ps   the same every 2 us through the next training,
+                               then the link trains to position 3 of a run of
+                               8 (map 0x0FF)
 ============ ======== ======== ===============================================
+
+``make -C tb/unit/link link-slots`` runs the missed-slot case ``loss`` without
+the faults: after a write clears MISSED_SLOTS, six idle slots must clear frame
+lock once, 0.6 to 0.9 us after the third began, and leave MISSED_SLOTS at
+0x001F0003, and after relock sync word errors on lanes 3, 4 and 0 in a row
+must leave 0x00190003.
 
 Copies of ``link_train`` with the middle one position late, with a failure
 threshold of one position, without the second pass over the map, or without

@@ -111,7 +111,7 @@ tick has come for 20 cycles, nothing is in the pipeline and the write is taken
 at once. MON_STATE holds the index of the tick that took the last write,
 counted from 0 at the first tick after the dpd reset, so the host (or a
 testbench) can give the model exactly the ticks that were counted. A read of
-MON_CTRL returns the value written.
+MON_CTRL returns the value written, with bits 10 and 11 as zero.
 
 The host reads a histogram through the dpd_clk bridge, because the EBR's two
 ports are both taken by the update. A read is answered only while the

@@ -39,18 +39,19 @@ observation receiver, captures   adc_clk,   122.88 MS/s real, 14 bits  61.44 or 
 host port, swap control          host_clk   SPI, 10.24 MHz at most     register bus, table ports
 ================================ ========== ========================== ==========================
 
-The shell is the link receiver and elastic buffer, the loop-to-dpd FIFO and
-release, the mute ramp and DAC formatters, the observation receiver and
-captures, the host port and the clocks. The core is the interpolator, the
-bank tags, both CFR passes, the predistorter and the monitors. The shell
+The shell is the link receiver and elastic buffer (``link``), the DAC
+formatters (``dac_formatter``), the observation receiver and captures
+(``obs_unit``), the host port (``host_port``) and the clocks (``clocks``). The
+core is the interpolator, the bank tags, both CFR passes, the loop-to-dpd FIFO
+and release, the predistorter, the mute ramp and the monitors. The shell
 keeps its pins, regions and placement in both variants.
 
 Variants
 --------
 
-The top-level parameter ``VARIANT`` is used by three modules, all in the core.
-``dpd_path`` only passes it on to ``dpd_engine``. The shell has no variant
-parameter.
+``seginus_top`` passes its parameter ``VARIANT`` to ``interp``, ``cfr_pass``
+and ``dpd_path``, and ``dpd_path`` passes it on to ``dpd_engine``. No shell
+module has a variant parameter.
 
 ================ ============================================================
 Module           Difference
@@ -62,15 +63,17 @@ Module           Difference
                  a variant B stream comes from the other stream of its antenna.
                  Three scaling lanes in A, two in B. The delay ``D`` is 32
                  samples in A and 46 in B.
+``dpd_path``     Sets the reset value of RELEASE_DELAY (parameter
+                 ``RELEASE_DELAY_RESET`` of ``dpd_regs``), see Latency budget.
 ``dpd_engine``   In variant B the engines of an antenna take ``x[n-1]`` and
                  ``x[n-3]`` from each other.
 ================ ============================================================
 
 The shell sees the variant only as the constant input ``variant`` of
 ``host_port``, which is read in the VARIANT register and widens a swap to
-both streams of an antenna in variant B. Every other variant difference in
-the shell is a run-time register: OBS_CTRL bit 0 (second decimation stage),
-CAP_CTRL bit 4 (stream pair) and RELEASE_DELAY (see Latency budget).
+both streams of an antenna in variant B. The other variant differences in
+the shell are run-time registers: OBS_CTRL bit 0 (second decimation stage)
+and CAP_CTRL bit 4 (stream pair).
 
 Units
 -----
@@ -428,11 +431,18 @@ link     power-on, left PLL unlocked or  Commits stop and ``link_locked``      I
                                          and drops the enables. The release
                                          re-arms after relock.
 loop     power-on, right PLL unlocked,   For RESET_CTRL the dpd side ramps     FIFO writes gated off, write
-         RESET_CTRL bit 1 (sequenced)    down and drops the enables first.     pointer held. Reader,
-                                         The FIFO write pointer holds, the dpd interpolator and passes restart.
-                                         side underflows and counts a loss,    Loop registers refused until the
-                                         and the release re-arms. Bank tags    domain has acknowledged its live
-                                         are kept.                             banks.
+         RESET_CTRL bit 1 (sequenced)    down and drops the enables first,     pointer held. Reader,
+                                         and the FIFO write pointer holds.     interpolator and passes restart.
+                                         When the mute request falls, the      Loop registers refused until the
+                                         release can arm on markers held       domain has acknowledged its live
+                                         through the reset before the          banks.
+                                         restarted pipeline delivers the
+                                         arming frame. It then underflows,
+                                         counts a loss and arms again at the
+                                         next marker, so a sequenced loop
+                                         reset counts no loss or one, and the
+                                         enables can rise, fall and rise
+                                         again. Bank tags are kept.
 dpd      power-on, right PLL unlocked or The enables drop and the mute sets at FIFO read side flushed to the
          its divider stopped,            once, asynchronously. For RESET_CTRL  write pointer, ODDRX2F cells in
          RESET_CTRL bit 2 (sequenced)    the ramp closes first. Loop and link  reset. Dpd registers, table
@@ -520,26 +530,23 @@ earliest:
    release after the first bit = 0.223 to 0.239 us + R x 8.138 ns
    fill at the release        = (release - arrival) / 32.55 ns
 
-   variant A   R from 598 to 683, chosen 638, fill 13 to 17 ticks
-   variant B   R from 466 to 552, chosen 506, fill 13 to 17 ticks
+   variant A   R from 598 to 683, reset value 636, fill 11.6 to 16.1 ticks
+   variant B   R from 466 to 552, reset value 504, fill 11.5 to 16.0 ticks
 
-The reset value of 600 leaves 3 to 8 ticks in variant A. In variant B it leaves
-36 to 41, so the FIFO reaches 31 and every arming ends in a loss. The two
-windows do not overlap, and the shell cannot hold a variant-dependent reset
-value. As the RTL stands the host must write RELEASE_DELAY after reading
-VARIANT, and again after every dpd reset, which restores the reset value, so
-variant B does not resume traffic unaided after a dpd reset. The figures above
-are derived from unit figures. The top-level testbench measures RELEASE_FILL
-and the total.
+RELEASE_DELAY resets to 636 in variant A and 504 in variant B. The two
+windows do not overlap, and each reset value lies inside the window of its
+variant. A dpd reset restores the reset value, so traffic resumes without
+host action after every loss and every reset in both variants, and a value
+that the host writes holds only until the next dpd reset. The figures above
+are derived from unit figures, and the top-level testbench measures the
+total.
 
 ============================== ===================== =====================
-Total, first bit to DAC pins   Variant A, R = 638    Variant B, R = 506
+Total, first bit to DAC pins   Variant A, R = 636    Variant B, R = 504
 ============================== ===================== =====================
-derived                        5.82 to 5.84 us       4.75 to 4.76 us
+derived                        5.81 to 5.82 us       4.73 to 4.75 us
 limit                          8 us                  8 us
 ============================== ===================== =====================
-
-With the reset value the variant A total is 5.51 to 5.53 us.
 
 Equal and repeatable latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -614,8 +621,7 @@ clock cleaner or right PLL lost       ``dpd_rst`` drops the enables and sets the
                                       so the outputs stop without a ramp.
 ===================================== ==========================================================
 
-The path back to traffic needs no host action once RELEASE_DELAY suits the
-variant:
+The path back to traffic needs no host action:
 
 ================================================ ===================== ===================
 Step                                             Time                  Source
@@ -837,8 +843,7 @@ Figures not yet established
 ---------------------------
 
 * The CFR pass latency and resources, which can still change.
-* The top-level measurement of the total latency and of RELEASE_FILL in both
-  variants, and the RELEASE_DELAY values that follow.
+* The top-level measurement of RELEASE_FILL in both variants.
 * The routed crossing delays of the full design against the bounds above.
 * The clock cleaner's phase repeatability, the PLL lock times, and every
   figure marked assumed in the I/O budgets.
