@@ -206,10 +206,12 @@ endtask
 
 `ifndef GATE
 // An access aimed at one host_clk cycle of a reset's end. The reset is held
-// from the pins while the frame is shifted up to its last edge: a stopped
-// link clock holds the link reset, and the loop and dpd resets wait behind
-// it in the same RESET_CTRL write, while a stopped adc clock holds the adc
-// reset. The last edge is given so that the host port decodes the access aim
+// while the frame is shifted up to its last edge. A stopped link clock holds
+// the link reset and a stopped adc clock the adc reset. A loop or dpd reset
+// ends within a frame, so it is requested with the link reset in one
+// RESET_CTRL write and kept at its mute step, with the sequencer's copy of
+// the mute answer held low, until the link domain is out of reset again.
+// The last edge is given so that the host port decodes the access aim
 // cycles after the first cycle in which domain_in_reset is low, counted from
 // an anchor cycle: the fall of reset_request at the end of the hold count
 // (loop, dpd), the restart of the link clock (link), or the end of the window
@@ -295,6 +297,7 @@ task automatic aimed_access(input int domain, input int aim, input int releases_
       stop_link_clock();
       wait_in_reset(0);
     end
+    if (domain == 1 || domain == 2) hold_mute_answer(1'b1);
     write(RESET_CTRL, domain == 1 || domain == 2 ? 32'h1 | 32'(1 << domain) : 32'(1 << domain));
     if (write_access) host.open_write(address, wdata);
     else host.open_read(address);
@@ -314,8 +317,14 @@ task automatic aimed_access(input int domain, input int aim, input int releases_
         anchor = host_cycle + ACTIVITY_WINDOW;
       end
       default: begin
-        // the request falls at the end of the HOLD count of this domain's step
+        // the answer goes back once the link domain is out of reset, and the
+        // request falls at the end of the HOLD count of this domain's step
         restart_link_clock(restart);
+        start = host_cycle;
+        do @(negedge `PROBE_HOST_CLK);
+        while (`PROBE_IN_RESET[0] && host_cycle - start < 8192);
+        check(!`PROBE_IN_RESET[0], "link domain out of reset after the restart");
+        hold_mute_answer(1'b0);
         start = host_cycle;
         do @(negedge `PROBE_HOST_CLK);
         while (!(`PROBE_SEQ_HOLDING && `PROBE_SEQ_DOMAIN == domain) && host_cycle - start < 8192);
