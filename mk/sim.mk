@@ -151,8 +151,9 @@ cov: $(foreach v,$(SIM_VARIANTS),$(SIM_BUILD)/cov-$(v)/seginus_tb)
 	  --logs "$(SIM_BUILD)/cov-{variant}/run/{case}.log" --known-misses $(SIM_KNOWN_MISSES) \
 	  --target $(SIM_COVERAGE_TARGET)
 
-# four-state power-up in Icarus, on a behavioural netlist of each variant
-# because Icarus does not parse every construct of the source
+# four-state power-up, training and release into traffic in Icarus, on a
+# behavioural netlist of each variant because Icarus does not parse every
+# construct of the source
 define SIM_FOUR_STATE
 $(SIM_BUILD)/4state-$(1)/rtl.v: $(SIM_RTL_LIST) $$(SIM_RTL) tb/top/four_state.tcl
 	@mkdir -p $$(@D)
@@ -163,7 +164,8 @@ $(SIM_BUILD)/4state-$(1)/rtl.v: $(SIM_RTL_LIST) $$(SIM_RTL) tb/top/four_state.tc
 sim-4state-$(1): $(SIM_BUILD)/4state-$(1)/rtl.v $(SIM_PRIMS) $(SIM_BENCH) tb/top/four_state_tb.sv tb/top/timescale.sv
 	$(IVERILOG) -g2012 -o $(SIM_BUILD)/4state-$(1)/sim -s four_state_tb -P four_state_tb.VARIANT=$(SIM_VARIANT_$(1)) \
 	  tb/top/timescale.sv $(SIM_BUILD)/4state-$(1)/rtl.v $(YOSYS_DATDIR)/simlib.v $(SIM_PRIMS) tb/bench/bench_pkg.sv \
-	  tb/bench/link_tx.sv tb/bench/clock_cleaner.sv tb/bench/adc_tx.sv tb/bench/spi_host.sv tb/top/four_state_tb.sv \
+	  tb/bench/link_tx.sv tb/bench/clock_cleaner.sv tb/bench/adc_tx.sv tb/bench/spi_host.sv tb/bench/dac_rx.sv \
+	  tb/top/four_state_tb.sv \
 	  > $(SIM_BUILD)/4state-$(1)/build.log 2>&1 || { tail -n 30 $(SIM_BUILD)/4state-$(1)/build.log; exit 1; }
 	@timeout 1200 $(VVP) -n $(SIM_BUILD)/4state-$(1)/sim > $(SIM_BUILD)/4state-$(1)/run.log 2>&1; status=$$$$?; \
 	  grep -E "^four_state_tb variant $(SIM_NAME_$(1)): [0-9]+ passed, 0 failed$$$$" $(SIM_BUILD)/4state-$(1)/run.log \
@@ -180,9 +182,14 @@ sim-4state:
 	@status=0; for variant in $(SIM_VARIANTS); do \
 	  $(MAKE) --no-print-directory sim-4state-$$variant || status=1; done; exit $$status
 
-# gate-level smoke test on the synthesized netlist of each variant with the
+# gate-level smoke test on the netlist that the flow places, with the
 # installed cell models; the C++ is built without optimization, which takes
 # minutes instead of half an hour for this netlist
+#
+# The run reads synth.json rather than pnr.json because the installed
+# TRELLIS_FF model uses M only as the preload value (LSRMODE PRLD), so every
+# flip-flop whose constant flow/pnr_netlist.py moves from DI to M would load
+# an open DI.
 #
 # The installed library declares DP16KD and MULT18X18D as black boxes, which
 # would read as zero, so their models come from tb/gate. Its cells_sim_ecp5.v
@@ -191,15 +198,15 @@ SIM_GATE_CELLS := $(YOSYS_DATDIR)/lattice/common_sim.vh $(YOSYS_DATDIR)/lattice/
 SIM_GATE_MODELS := tb/gate/dp16kd.sv tb/gate/mult18x18d.sv
 
 define SIM_GATE_RUN
-$(SIM_BUILD)/gate-$(1)/netlist.v: $(SIM_RTL_LIST) $$(SIM_RTL) tb/top/gate_synth.tcl
+$(SIM_BUILD)/gate-$(1)/netlist.v: $(FLOW)/$(1)/synth.json
 	@mkdir -p $$(@D)
-	SYNTH_FILES=$(SIM_RTL_LIST) GATE_VARIANT=$(SIM_VARIANT_$(1)) GATE_NETLIST=$$@ \
-	  yosys -q -l $$(@D)/synth.log -c tb/top/gate_synth.tcl
+	yosys -q -l $$(@D)/netlist.log -p "read_json $$<; write_verilog -noattr $$@"
 
 $(SIM_BUILD)/gate-$(1)/seginus_tb: $(SIM_BUILD)/gate-$(1)/netlist.v $(SIM_PRIMS) $(SIM_BENCH) $(SIM_TOP) $(SIM_INCLUDES) \
   $(SIM_TOP_CPP) $(SIM_GATE_MODELS) $$(SIM_MODEL_LIB)
 	$(VERILATOR) $(SIM_FLAGS) --top-module seginus_tb -GVARIANT=$(SIM_VARIANT_$(1)) -DGATE -Itb/top \
-	  -I$(YOSYS_DATDIR)/lattice -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --Mdir $$(@D)/obj \
+	  "-GREVISION=32'h$(REVISION)" "-GREVISION_STATE=2'd$(REVISION_STATE)" -I$(YOSYS_DATDIR)/lattice \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --Mdir $$(@D)/obj \
 	  -o ../seginus_tb $(SIM_GATE_CELLS) $(SIM_GATE_MODELS) $$< $(SIM_PRIMS) $(SIM_BENCH) $(SIM_TOP) \
 	  $(abspath $(SIM_TOP_CPP)) $$(abspath $$(SIM_MODEL_LIB)) > $$(@D)/build.log 2>&1 \
 	  || { grep -A3 '%Error' $$(@D)/build.log | head -n 30; exit 1; }
@@ -215,8 +222,10 @@ endef
 
 $(foreach v,$(SIM_VARIANTS),$(eval $(call SIM_GATE_RUN,$(v))))
 
-# The netlist builds take tens of minutes each and run one after the other.
-sim-gate:
+# The testbench builds take tens of minutes each and run one after the
+# other. The netlists are prerequisites here, so that a release synthesizes
+# each once, before the sub-makes start.
+sim-gate: $(foreach v,$(SIM_VARIANTS),$(FLOW)/$(v)/synth.json)
 	@status=0; for variant in $(SIM_VARIANTS); do \
 	  $(MAKE) --no-print-directory sim-gate-$$variant || status=1; done; exit $$status
 
