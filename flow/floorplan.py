@@ -23,6 +23,9 @@ regions_path = os.environ.get("FLOORPLAN_REGIONS", "")
 shell_regions = os.environ.get("SHELL_REGIONS", "") == "yes"
 shell_only = os.environ.get("SHELL_ONLY", "") == "yes"
 shell_placement = os.environ.get("SHELL_PLACEMENT", "")
+# an ECO start holds the cells of the file that the netlist still has, with
+# the same type, and leaves the rest of the shell to the placer
+shell_partial = os.environ.get("SHELL_PLACEMENT_PARTIAL", "") == "yes"
 if regions_path:
     with open(regions_path) as handle:
         for row in handle:
@@ -263,6 +266,70 @@ if shell_placement:
     actual = {canonical: name for name, canonical in names.items()}
     problems = []
     moves = []
+    dropped = []
+    if shell_partial:
+        for canonical, (kind, bel) in reference.items():
+            name = actual.get(canonical)
+            if name is None or str(ctx.cells[name].type) != kind:
+                dropped.append(canonical)
+        for canonical in dropped:
+            del reference[canonical]
+
+        # A carry chain, a flip-flop with the LUT that feeds it through DI
+        # and a distributed RAM with the cells of its slice are held only
+        # when the file has every cell of the group, in a legal arrangement,
+        # and otherwise go to the placer whole.
+        parent = {}
+
+        def root(name):
+            while parent.get(name, name) != name:
+                name = parent[name]
+            return name
+
+        def unite(first, second):
+            first, second = root(first), root(second)
+            if first != second:
+                parent[max(first, second)] = min(first, second)
+
+        for item in ctx.cells:
+            cell = item.second
+            if str(cell.type) == "TRELLIS_FF":
+                lut = di_lut(cell)
+                if lut is not None:
+                    unite(item.first, str(lut.name))
+            elif str(cell.type) == "TRELLIS_COMB" and "FCO" in cell.ports and cell.ports["FCO"].net is not None:
+                for user in cell.ports["FCO"].net.users:
+                    if str(user.port) == "FCI":
+                        unite(item.first, str(user.cell.name))
+            elif str(cell.type) == "TRELLIS_RAMW":
+                for port in cell.ports:
+                    if port.second.type == PortType.PORT_OUT and port.second.net is not None:
+                        for user in port.second.net.users:
+                            unite(item.first, str(user.cell.name))
+        mates = {}
+        for canonical, (kind, bel) in reference.items():
+            mates.setdefault(bel.rsplit(".", 1)[0], []).append(canonical)
+        for canonical, (kind, bel) in reference.items():
+            if kind == "TRELLIS_RAMW":
+                for mate in mates[bel.rsplit(".", 1)[0]]:
+                    unite(actual[canonical], actual[mate])
+
+        groups = {}
+        for item in ctx.cells:
+            groups.setdefault(root(item.first), []).append(item.first)
+        split = []
+        for group in groups.values():
+            held = [names[name] for name in group if names[name] in reference]
+            if not held or len(held) == len(group) and all(
+                    di_lut(ctx.cells[name]) is None or str(ctx.cells[name].type) != "TRELLIS_FF" or
+                    reference[names[str(di_lut(ctx.cells[name]).name)]][1] ==
+                    reference[names[name]][1].replace(".FF", ".K") for name in group):
+                continue
+            split.extend(held)
+        for canonical in split:
+            del reference[canonical]
+        dropped.extend(split)
+
     for canonical, (kind, bel) in sorted(reference.items()):
         name = actual.get(canonical)
         if name is None:
@@ -314,11 +381,18 @@ if shell_placement:
             partners += 1
 
     prefixes = shell_prefixes()
+    free_shell = 0
     for canonical, name in sorted(actual.items()):
         if is_shell(canonical, prefixes, str(ctx.cells[name].type)) and canonical not in reference:
-            problems.append(f"shell cell {canonical} has no reference BEL")
+            if shell_partial:
+                free_shell += 1
+            else:
+                problems.append(f"shell cell {canonical} has no reference BEL")
     print(f"floorplan: {len(reference) - len(problems)} shell cells fixed from {shell_placement}, "
           f"{len(moves)} of them moved from the packer's BEL, {partners} DI partners fixed beside them")
+    if shell_partial:
+        print(f"floorplan: ECO start, {len(dropped)} cells of the file not held ({len(split)} of them split from "
+              f"their DI partner), {free_shell} shell cells left to the placer")
     if problems:
         raise SystemExit(f"floorplan: {len(problems)} shell placement problems, first: " + "; ".join(problems[:5]))
 

@@ -55,7 +55,7 @@ TOOL_VERSIONS = $(subst ",,$(shell yosys -V 2>&1; nextpnr-ecp5 --version 2>&1))
 .PHONY: synth-a synth-b pack-check-a pack-check-b ebr-check-a ebr-check-b fanout-check-a fanout-check-b
 .PHONY: floorplan-names-a floorplan-names-b pnr-a pnr-b pack-a pack-b implement-a implement-b ooc lint
 .PHONY: lint-verilator lint-slang
-.PHONY: flow-check flow-selftest pintest release release-seeds pictures shell-check shell-reference shell-only FORCE
+.PHONY: flow-check flow-selftest pintest release release-seeds pictures shell-check shell-reference shell-eco shell-only FORCE
 
 # content keys: a stage reruns only when the hash of its inputs changes
 $(FLOW)/a/synth.key $(FLOW)/b/synth.key: $(FLOW)/%/synth.key: $(SHELL_JSON) FORCE
@@ -183,6 +183,22 @@ $(foreach v,a b,$(foreach s,$(sort $(SEED) $(RELEASE_SEEDS)),\
 
 shell-reference: $(REFERENCE_START)
 	$(PYTHON) flow/shell_check.py export $< --variant $(REFERENCE_VARIANT) --seed $(REFERENCE_SEED) --output $(SHELL_PLACEMENT)
+
+# ECO of the shell placement after a change of the shell: the start placement
+# of the reference variant and seed with every cell of the committed file that
+# the netlist still has, with its type, held on its BEL, and the rest of the
+# shell placed with the core, exported as the new file
+SHELL_ECO := $(FLOW)/shell_eco
+
+shell-eco: $(FLOW)/$(REFERENCE_VARIANT)/pnr.json
+	rm -rf $(SHELL_ECO) && mkdir -p $(SHELL_ECO)
+	cp $(SHELL_PLACEMENT) $(SHELL_ECO)/base.tsv
+	PLACEMENT_TSV=$(SHELL_ECO)/placement.tsv SHELL_PLACEMENT=$(SHELL_ECO)/base.tsv SHELL_PLACEMENT_PARTIAL=yes \
+	  FLOORPLAN_REGIONS=flow/regions.tsv timeout $(START_TIME_LIMIT) nextpnr-ecp5 $(PNR_FLAGS) --json $< \
+	  --lpf $(PIN_LPF) --lpf $(CLOCK_LPF) --seed $(REFERENCE_SEED) --run flow/place_only.py -l $(SHELL_ECO)/place.log \
+	  -q > $(SHELL_ECO)/nextpnr.out 2>&1 || { tail -5 $(SHELL_ECO)/nextpnr.out; exit 1; }
+	$(PYTHON) flow/shell_check.py export $(SHELL_ECO)/placement.tsv --eco --variant $(REFERENCE_VARIANT) \
+	  --seed $(REFERENCE_SEED) --output $(SHELL_PLACEMENT)
 
 # the shell netlist alone in its regions, the method of the earlier shell
 # placements, which times the shell's own paths and crossings without the core
