@@ -623,3 +623,64 @@ rate normal variant B: 135573 ticks compared in 4413.184 us, 30.7200 MS/s per st
 ```
 
 The figures are those of the run on e221ff3.
+
+## Four-state run into traffic and netlist run on the flow's netlist
+
+The four-state run of the earlier records wrote PA_ENABLE_MASK and stopped at
+about 131 us, while the training with the image's 16 frames per position
+ends 140 to 235 us after the link reset, so no four-state run since the
+training reached traffic. Run past its checks on 935585f, frame lock never
+set: the training stepper sampled `move`, which had only a synchronous
+reset, at the first link_clk edge and went unknown. The records above also
+described the run as a power-up with every register unknown. The netlist is
+`read_slang` flattened with `proc`, so it keeps every power-on value of the
+RTL: 47 registers (446 bits: the reset chains, the power-on count, the lock
+synchronizers and release holds, the training stepper, the link's commit and
+marker registers, the FIFO write pointers, the replica registers, hc[16]) and
+the contents of 88 of 293 memories (gain tables, CFR pass tables, ROMs). The
+other 3,388 registers and 205 memories start unknown.
+
+`four_state_tb` now waits for frame lock, the release and 200 non-zero ticks
+on each DAC (`dac_rx`), checks `pa_enable` at 0xFF and the status registers,
+and counts unknown samples of every top-level output at each dac_eclk edge
+and output change from the domains' release to the end. On the RTL of
+4982637 (`make sim-4state`, machine loaded by place and route):
+
+```
+four_state_tb variant A: unknown samples pa_enable 0, spi_miso 0, dac_clk_p 0, dac_data_p 0 of 127977
+four_state_tb variant A: non-zero dac ticks 1159 1159 1159 1159
+four_state_tb variant A: 19 passed, 0 failed
+four_state_tb variant B: unknown samples pa_enable 0, spi_miso 0, dac_clk_p 0, dac_data_p 0 of 128460
+four_state_tb variant B: 19 passed, 0 failed
+```
+
+The domains leave reset at 71.0 us and the first non-zero tick reaches the
+pins at 235.0 us (A) and 234.0 us (B). The same bench on 935585f fails in both
+variants (`LINK_STATUS 00001f00, no frame lock 239.1 us after the resets`,
+`LINK_TRAIN 000xxxxx`, `spi_miso unknown in 1081 of 136402 samples`). With
+the power-on value of `clocks.host_lock` removed from a copy of the netlist
+every unknown count failed. Setting the reset value of `dpd.ramp.enables_up`
+to x showed nothing, because the register is loaded at the next edge. The
+run does not compare the DAC words with the link data. Each variant took 566
+to 760 s (vvp 380 to 620 s).
+
+`make sim-gate` built its own flat synthesis with VARIANT only, so the
+placed netlist, with the stitched shell, its removed parameters, the kept
+replicas and the revision from git, was never simulated. It now writes the
+flow's `synth.json` as Verilog and builds the gate testbench with the
+revision parameters of the RTL testbench. On the netlists of 4982637:
+
+```
+seginus_tb gate variant A: 20 passed, 0 failed
+latency link frame to dac pins 5806.695 ns
+seginus_tb gate variant B: 20 passed, 0 failed
+latency link frame to dac pins 4732.476 ns
+```
+
+The identity checks now compare revision 4982637e with state 0; a testbench
+built without the parameters failed both (`18 passed, 2 failed`). The
+netlist that placement reads has the constant flip-flop inputs moved from DI
+to M (`pnr.json`), which is not simulated, because the installed TRELLIS_FF
+model takes M only as the preload value. Latencies, tick counts (7,477 and
+7,510, all exact) and the largest steps equal those of the separate
+synthesis.
