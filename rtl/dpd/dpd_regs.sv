@@ -53,11 +53,13 @@ module dpd_regs
 
   // request copies, one beside the control registers, one for the trim
   // writes, one for the trim reads and one beside the status read multiplexer
-  // The trim reads have their own copy because synthesis shared the address
-  // compare of reads and writes, and the shared LUT sat at the read tree,
-  // 93 columns from the write strobes. The trim writes take their address
-  // already decoded, one hit per register, because the copy sat by the bus
-  // and its compare reached the strobes by the formatters in the same cycle.
+  // The trim writes and reads sit by the formatters, across the device from
+  // the bus, so their address arrives split into hits of at most four address
+  // bits each, one LUT from the request: the range (three nibble hits per
+  // DAC), the register of each stream and the DAC of each read. The hits are
+  // combined by the strobes, so the route across the device carries at most
+  // one LUT either side of it (a whole 16-bit compare before it took five LUT
+  // levels and missed dpd_clk).
   // They have no reset: dpd_rst lasts at least two cycles, which clears
   // cfg_valid and then them, and a reset folded into their input would be one
   // LUT shared by the copies.
@@ -67,10 +69,12 @@ module dpd_regs
   logic        trim_valid_replica, trim_write_replica;
   logic [16:0] trim_wdata_replica;
   logic        trim_read_valid_replica, trim_read_write_replica;
-  logic [15:0] trim_read_addr_replica;
+  logic [3:0]  trim_read_addr_replica;
   logic        status_valid_replica, status_write_replica;
   logic [15:0] status_addr_replica;
-  logic [STREAMS-1:0] trim_hit_i, trim_hit_q;
+  logic [DACS-1:0][2:0] trim_range_replica;
+  logic [DACS-1:0]      trim_dac_hit;
+  logic [STREAMS-1:0]   trim_hit_i, trim_hit_q;
 
   always_ff @(posedge dpd_clk) begin
     control_valid_replica <= cfg_valid;
@@ -82,13 +86,18 @@ module dpd_regs
     trim_wdata_replica    <= cfg_wdata[16:0];
     trim_read_valid_replica <= cfg_valid;
     trim_read_write_replica <= cfg_write;
-    trim_read_addr_replica  <= cfg_addr;
+    trim_read_addr_replica  <= cfg_addr[3:0];
     status_valid_replica  <= cfg_valid;
     status_write_replica  <= cfg_write;
     status_addr_replica   <= cfg_addr;
+    for (int d = 0; d < DACS; d++) begin
+      trim_range_replica[d] <= {cfg_addr[15:12] == TRIM_I[15:12], cfg_addr[11:8] == TRIM_I[11:8],
+                                cfg_addr[7:4] == TRIM_I[7:4]};
+      trim_dac_hit[d]       <= cfg_addr[2:1] == 2'(d);
+    end
     for (int s = 0; s < STREAMS; s++) begin
-      trim_hit_i[s] <= cfg_addr == TRIM_I + 16'(s);
-      trim_hit_q[s] <= cfg_addr == TRIM_Q + 16'(s);
+      trim_hit_i[s] <= cfg_addr[3:0] == TRIM_I[3:0] + 4'(s);
+      trim_hit_q[s] <= cfg_addr[3:0] == TRIM_Q[3:0] + 4'(s);
     end
   end
 
@@ -119,8 +128,8 @@ module dpd_regs
       clear_slip          <= control_write && control_addr_replica == SLIP_COUNT;
       clear_loss          <= control_write && control_addr_replica == LOSS_COUNT;
       for (int s = 0; s < STREAMS; s++) begin
-        write_trim_i[s] <= trim_write && trim_hit_i[s];
-        write_trim_q[s] <= trim_write && trim_hit_q[s];
+        write_trim_i[s] <= trim_write && &trim_range_replica[s / 2] && trim_hit_i[s];
+        write_trim_q[s] <= trim_write && &trim_range_replica[s / 2] && trim_hit_q[s];
       end
     end
 
@@ -280,8 +289,8 @@ module dpd_regs
 
   always_comb
     for (int d = 0; d < DACS; d++)
-      read_trim[d] = trim_read_valid_replica && !trim_read_write_replica && trim_read_addr_replica[15:4] == 12'h001 &&
-                     trim_read_addr_replica[2:1] == 2'(d);
+      read_trim[d] = trim_read_valid_replica && !trim_read_write_replica && &trim_range_replica[d] &&
+                     trim_dac_hit[d];
 
   always_comb begin
     case (status_addr_replica[3:0])
