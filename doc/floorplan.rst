@@ -160,14 +160,21 @@ core.
 
 The shell placement is generated, its header lines name
 ``flow/shell_check.py`` and the run, and it is regenerated only by ``make
-shell-reference``. ``make release`` uses the committed file and fails when it
-is absent. Until the trim decode change of 503a1eb, variant A's run on the
+shell-reference`` or, after a change of the shell, by ``make shell-eco``.
+The ECO start holds every cell of the committed file that the netlist still
+has, with its type, except the carry chains, DI pairs and distributed RAM
+slices that the file splits or has only in part, and places the rest of the
+shell with the core. ``make release`` uses the committed file and fails when
+it is absent. Until the trim decode change of 503a1eb, variant A's run on the
 committed seed also bound its core to the whole start placement, which was
 committed beside the shell placement. A start binds only the netlist that it
 was placed from, so every change of the core needed a new shell placement. The
 one made for 503a1eb spread the observation unit's register decode, which
 missed adc_clk on two B seeds (run record Routed runs, run 34), so the shell
-placement of 2efabc1 was restored and the kept start dropped.
+placement of 2efabc1 was restored and the kept start dropped. The committed
+file is the ECO of that placement on the shell of 4982637, which holds 14,617
+of its 18,483 cells on their BELs of 2efabc1 (run record Routed runs, run
+37).
 
 The pre-place script ``flow/floorplan.py`` stops any run in which a listed
 shell cell is not in the netlist or has another type, or a shell cell of the
@@ -243,7 +250,7 @@ Fixed input stages
 Beside rows of ``flow/regions.tsv`` fix a few flip-flops before placement, each
 on its own slice next to a given tile. Besides the release and marker rows, the
 first flop of the lock synchronizer sits at X10/Y40 (row ``lock_dpd``), where
-the shell placement of 773663b had put ``link.link_locked`` (X8/Y44 in the
+the shell placement of 773663b had put ``link.link_locked`` (X9/Y43 in the
 committed shell placement), and the input stage of each DAC formatter (input
 copies, held words, ramp input, step chain and ramp gain copy) next to its
 multipliers (rows ``dac0_input`` to ``dac3_input``). The start placement of

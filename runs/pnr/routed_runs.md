@@ -1771,3 +1771,50 @@ variant), coverage 97.4 % in A (3,639 of 3,735 lines) and 97.6 % in B (3,653 of
 3,744), the netlist runs 20 of 20 per variant, the four-state runs 9 of 9 per
 variant, and the evaluation every bar. The placement pictures of seed 1 are
 `run36_a.png` and `run36_b.png`.
+
+## Run 37: the shell change of 4982637, fresh reference and ECO
+
+The fixes of 4982637 change three shell modules (link receiver, training,
+host port) and the CFR pass. yosys renamed part of the link and host
+modules, so 1,919 shell cells of the new netlist had no BEL in the committed
+placement, and every run stopped at its floorplan. `make shell-reference`
+placed variant A freely on seed 1 and exported a new file, and all eight runs
+were started around it.
+
+| Run | Wirelength | 20 | 60 | 100 | 200 | Last |
+|---|---|---|---|---|---|---|
+| A s1 | 535,544 | 5,725 | 2,720 | 1,640 | 918 | 1,153 at 291 |
+| A s2 | 528,859 | 5,479 | 2,093 | 1,172 | 632 | 285 at 637 |
+| A s3 | 532,609 | 5,809 | 2,091 | 1,370 | 1,072 | 663 at 305 |
+| A s4 | 530,628 | 5,592 | 2,529 | 1,374 | 664 | 866 at 335 |
+| B s1 | 512,372 | 4,530 | 1,187 | 656 | 394 | routed at 743 |
+| B s2 | 512,591 | 5,647 | 1,625 | 975 | 347 | routed at 579 |
+| B s3 | 516,367 | 5,764 | 2,429 | 1,418 | 782 | 653 at 311 |
+| B s4 | 519,518 | 5,473 | 2,569 | 1,510 | 735 | 743 at 253 |
+
+Variant A placed with 3 to 4 % more wirelength than in run 36 and routed with
+about twice its overuse from iteration 60 on, the pattern of run 34. B seeds 1
+and 2 routed but missed dpd_clk: seed 1 at 120.02 MHz on the trim read decode
+(`dpd.registers.trim_read_addr_replica` to `trim_read_write_replica`, 1.29 ns
+logic, 7.04 ns route), seed 2 at 118.93 MHz on the status answer hop
+(`dpd.registers.status_read` to `read_value`, 7.65 ns route) and loop_clk at
+90.79 MHz on the interpolator tick into pass 1's pulse group phase reset.
+
+The shell's RTL changed in a few registers only, so `make shell-eco` (cd8871b)
+kept the committed placement where the netlist allows: its start held 14,617
+of the 18,483 shell cells on their BELs of 2efabc1's placement and left 3,866
+to the placer with the core. A first ECO start that held single cells of
+carry chains, DI pairs and distributed RAM slices stopped nextpnr's
+refinement on an assertion (`index < length` in `relptr.h`); the ECO now
+releases such a group whole. The start reached 528,199 of wirelength against
+527,981 for the free start. Around the ECO placement variant A placed with
+519,758 to 527,417 and had 4,474 to 5,073 overused wires at iteration 20
+(run 36: 4,665 to 5,355, run 37's fresh reference: 5,479 to 5,809). Both
+sets were stopped there: the fresh reference for its variant A congestion,
+the ECO runs because the release tree changes the core netlist again.
+
+The passes of variant A mapped to 4,898 and 4,866 LUT4 on 4982637 against
+4,799 and 4,715 in release 1.0, with their RTL changed only in hc[16]. With
+the trim decode of 503a1eb they map to 4,829 and 4,702, and that decode
+closed the trim read path on every B seed of run 35, so the release tree
+8c2d5c6 takes it, with the ECO placement (813be1d).
