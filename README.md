@@ -169,11 +169,17 @@ found on the way, with its cause.
    rerun with the 18-cycle access shows only that the models still hold; the
    holdoff margin (272 ns needed, 521 ns given) is derived in `doc/swap.rst`,
    not checked by a tool.
-9. **Two top-level cases force internal state.** The host domain resets
-   only at power-on, so the host reset case forces the host reset flops, and
-   the loop reset swap case holds the sequencer's copy of the mute answer to
-   request a swap inside a reset. The aimed reset accesses are driven from
-   the pins. The reasons are in `tb/README.rst` (Forced state).
+9. **Four top-level cases force internal state.** The host domain resets
+   only at power-on, so the host reset case forces the host reset flops. The
+   loop reset swap case, and the aimed loop and dpd accesses of the reset
+   cases, hold the sequencer's copy of the mute answer, because a sequenced
+   loop or dpd reset ends about 1.5 us after its write, within one 7.03 us SPI
+   frame, and no pin holds it longer. The aimed link and adc accesses are
+   driven from the pins. The reasons are in `tb/README.rst` (Forced state).
+   In `reset_dpd` the access aimed at offset 0 hit on the third of five
+   tries in both variants when the case was adapted, because the lag from
+   the end of the request to the domain leaving reset was 3 cycles on the
+   first try and 2 on the later ones, so the case rests on its retries.
 10. **Filler frames after a reopen.** The link reader reopens on a stream-time
     boundary, so the first filler frame after start-up is cut short, and after
     a relock whose latency is longer than before, the first played frame can

@@ -1777,7 +1777,7 @@ variant, and the evaluation every bar. The placement pictures of seed 1 are
 The fixes of 4982637 change three shell modules (link receiver, training,
 host port) and the CFR pass. yosys renamed part of the link and host
 modules, so 1,919 shell cells of the new netlist had no BEL in the committed
-placement, and every run stopped at its floorplan. `make shell-reference`
+placement, a netlist that the floorplan refuses. `make shell-reference`
 placed variant A freely on seed 1 and exported a new file, and all eight runs
 were started around it.
 
