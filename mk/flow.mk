@@ -315,9 +315,14 @@ flow-selftest: $(PINTEST)/status
 # release: every seed of both variants, then the seed rule. The shell
 # placement is the committed file; the pre-place script stops every run whose
 # shell netlist no longer matches it.
+# The revision is read once and handed to every sub-make, because the
+# evaluation rewrites runs/model/evaluation.json during the run, and a
+# sub-make started after it would take the tree as changed and build the
+# netlist testbench for another revision state than the netlist's.
 release:
 	@test -f $(SHELL_PLACEMENT) || { echo "$(SHELL_PLACEMENT) does not exist: make shell-reference writes it"; exit 1; }
-	$(MAKE) -j$(RELEASE_JOBS) release-seeds pack-a pack-b shell-check $(RELEASE_DEPS)
+	$(MAKE) -j$(RELEASE_JOBS) REVISION=$(REVISION) REVISION_STATE=$(REVISION_STATE) \
+	  release-seeds pack-a pack-b shell-check $(RELEASE_DEPS)
 
 release-seeds: $(foreach v,a b,$(foreach s,$(RELEASE_SEEDS),$(FLOW)/$(v)/seed$(s)/status))
 	@fail=0; for v in a b; do \
