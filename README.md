@@ -128,7 +128,8 @@ found on the way, with its cause.
    run 32 took up to 2.26 ns on four of eight seeds. The lock row names a
    fixed tile (X10/Y40), which follows `link_locked` only in the shell
    placement that it was set for; a new shell placement can move them apart
-   (six tiles in the one of 503a1eb), and no check compares them.
+   (six tiles in the one of 503a1eb, four in the ECO placement of 813be1d,
+   where `link_locked` sits at X9/Y43), and no check compares them.
 
 4. **Release runs on one tree only.** `make release` passed once, on a
    clean clone of 66338f6 (run 36); the earlier attempts on 247d092 and
@@ -142,7 +143,10 @@ found on the way, with its cause.
    the export is not gated on a routed run that judges it (R29-2); a beside
    row whose cells the shell placement already holds is not checked against its anchor (R33-1);
    the move of constant flip-flop inputs to M sees only literal constants
-   (R29-6). The dpd_clk host bridge now decides its capture from the first
+   (R29-6). The ECO of 813be1d (`make shell-eco`) held 14,617 of the 18,483
+   shell cells where the placement of 2efabc1 had them and placed the others
+   with the core of 4982637; the cells it placed anew are judged only by the
+   routed runs of the release, like a fresh reference. The dpd_clk host bridge now decides its capture from the first
    flop of its request synchronizer (140fdcc), so a request edge that
    settles late can reach the state copy and not the address copy, and a
    write can land in the register written before (R33-3, low; fix: take
@@ -224,7 +228,9 @@ found on the way, with its cause.
     4.07 ns (one dac_eclk cycle) above the RTL figure, with the marker in
     another quarter of the dpd cycle. The cause was not established. The
     netlist runs were repeated on the RTL of 9abbff4, bb4f84f, 9d02b75,
-    0b040c1, d902f87 and 66338f6 (the release run, 5806.7 ns in A) with the same gap.
+    0b040c1, d902f87 and 66338f6 (5806.7 ns in A) with the same gap, and the
+    flow's own netlists of 4982637 give the same figures (5806.695 ns in A,
+    4732.476 ns in B).
 17. **Paths left as they were.** The first stage of the monitor and path
     configuration pipes is a plain register route across the device (8.3 to
     8.9 ns in run 11), the release unit's pop reaches the FIFO groups through
@@ -266,8 +272,10 @@ found on the way, with its cause.
     assumed to keep its dynamic phase through a loss of lock. The top-level
     CI set trains on 2 frames per position (`-GLINK_TRAIN_FRAMES=2`); the
     image's 16 run in the link unit testbench, the netlist and four-state
-    runs and `make sim-full`, all passed in the release run on 66338f6. The
-    unit check
+    runs and `make sim-full`. Before 4982637 the four-state run stopped
+    before its training ended and never reached traffic, and with the
+    stepper's `move` unknown at the first link_clk edge it could not have.
+    The unit check
     that frame lock falls asynchronously when link_clk stops now also counts
     a fall with the link reset already high, because the lock fell in the
     same time step as the last link_clk edge and the cause was not found, so
@@ -311,3 +319,26 @@ found on the way, with its cause.
     testbench checks the relations that the design uses (release edges
     midway, marker_clk 2.03 ns after dpd_clk) in that convention only; the
     device's own convention rests on the tools, not on hardware.
+27. **What the netlist and four-state runs leave out.** The netlist smoke
+    test simulates the flow's `synth.json`, not `pnr.json`, so the move of
+    constant flip-flop inputs from DI to M that placement reads is not
+    simulated: the installed TRELLIS_FF model takes M only as a preload
+    value. The four-state run finds every top-level output known from the
+    domains' release through training and traffic, and traffic at the pins,
+    but does not compare the DAC words with the link data. It starts from
+    the power-on values that the RTL gives (47 registers and the contents of
+    88 memories); every other register and memory starts unknown.
+28. **Limits of the new unit cases.** The host unit testbench drops the
+    clock status and holds the domain in reset at the same instant, while the
+    adc_clk activity monitor of the shell takes up to 2.1 us to see a stopped
+    clock. A write while a request is pending adds its bits (register map,
+    RESET_CTRL), but every sequenced reset now ends within about 1.5 us of
+    its write, less than one SPI frame, so no test reaches that case from the
+    SPI port. The CFR pass unit case resets the loop during its setup, before
+    any traffic, because the unit testbench has no model restart; the
+    traffic after the reset is compared with the model.
+29. **Two flow self-test cases are skipped in CI.** The self-test's
+    `shell_netlist` case (variant B) and `floorplan names` case (variant A)
+    need the synthesized netlists, which CI builds beside `flow-check`, so CI
+    prints a skip line for each and passes without them. They run where the
+    netlists exist.
