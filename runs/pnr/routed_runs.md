@@ -1818,3 +1818,34 @@ The passes of variant A mapped to 4,898 and 4,866 LUT4 on 4982637 against
 the trim decode of 503a1eb they map to 4,829 and 4,702, and that decode
 closed the trim read path on every B seed of run 35, so the release tree
 8c2d5c6 takes it, with the ECO placement (813be1d).
+
+## Run 38: release attempts on 813be1d
+
+Tree of 813be1d: the fixes of 4982637, the trim decode of 503a1eb and the ECO
+shell placement. The first `make release` from a clean clone stopped within a
+minute: the swap model check found no `rumur` on this machine (`FAIL: rumur
+not found`), and make started no further job, so no synthesis ran. After
+`apt-get install rumur` (`make model-install`) the second attempt ran for 48
+minutes. The full-length simulations passed (38 runs, 1,563 checks), as did
+the netlist run of variant A (20 of 20) and the four-state run of variant B
+(19 of 19), but the evaluation had rewritten the time fields of
+`runs/model/evaluation.json` in the clone, and the sub-make of `sim-gate-b`,
+started after it, built the netlist testbench for revision state 1 against a
+netlist synthesized with state 0. That run could only fail, and the packing
+and shell check would not have started after it, so it was stopped with the
+router at these figures:
+
+| Run | Wirelength | 20 | 60 | 100 | 200 | Last |
+|---|---|---|---|---|---|---|
+| A s1 | 529,397 | 5,255 | 1,592 | 955 | 346 | 326 at 207 |
+| A s2 | 521,817 | 5,575 | 1,649 | 1,109 | | 339 at 194 |
+| A s3 | 531,641 | 5,256 | 2,017 | 1,016 | | 395 at 170 |
+| A s4 | 522,379 | 4,672 | 1,550 | 619 | 397 | 243 at 249 |
+| B s1 | 509,077 | 4,885 | 1,978 | 945 | 432 | 252 at 255 |
+| B s2 | 512,713 | 5,158 | 1,541 | 647 | 46 | 26 at 329 |
+| B s3 | 520,099 | 5,392 | 1,866 | 1,235 | | 758 at 147 |
+| B s4 | 517,386 | 5,688 | 1,891 | 1,084 | 328 | 336 at 211 |
+
+Variant A's overuse at iteration 100 (619 to 1,109) lies near run 36's (396
+to 822) and well under run 37's fresh reference (1,172 to 1,640). The release
+make now reads the revision once and passes it to every sub-make (3f13811).
