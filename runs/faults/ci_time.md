@@ -219,3 +219,14 @@ rows caught all five live rows in 958 s. It is no idle figure.
 Run 24 was `.ci/run` from a fresh clone of afcb786 with an empty HOME on the
 idle machine and ended with `21 passed, 0 failed` in 770 s, all five live
 planted faults caught, the fault rows in 747 s.
+Run 25 was `make ci` in a fresh clone of 4982637 (the RTL fixes without their
+cases) beside the shell reference run and the eight runs of run 37. sim-ci
+failed: `reset_loop` and `reset_dpd` of both variants, whose aimed loop and
+dpd accesses had queued behind a link request that the fix now ends at once
+(`loop reset reached its hold count`), so the fault check was undecided.
+Run 26 was `make ci` in a fresh clone of cd8871b (the fixes, their cases, the
+adapted reset cases, the new four-state and netlist runs outside CI) with up
+to twelve place and route runs and then the release run on the machine. All
+20 steps passed, sim-ci in 646 s and unit-core in 431 s (146 s in run 25: the
+loop reset case adds four model runs), and the fault rows caught all five live
+rows in 1,558 s (F002 by unit-core after 813 s). It is no idle figure.
