@@ -227,6 +227,6 @@ dpd accesses had queued behind a link request that the fix now ends at once
 Run 26 was `make ci` in a fresh clone of cd8871b (the fixes, their cases, the
 adapted reset cases, the new four-state and netlist runs outside CI) with up
 to twelve place and route runs and then the release run on the machine. All
-20 steps passed, sim-ci in 646 s and unit-core in 431 s (146 s in run 25: the
-loop reset case adds four model runs), and the fault rows caught all five live
+20 steps passed, sim-ci in 646 s and unit-core in 431 s (146 s in run 25,
+before the loop reset case), and the fault rows caught all five live
 rows in 1,558 s (F002 by unit-core after 813 s). It is no idle figure.
