@@ -466,18 +466,18 @@ overuse that remains lies in the middle of the device, round the predistorter
 and pass 2, while rows below 72 stay almost clear (run record Routed runs, runs
 29 to 31).
 
-On the release tree (run record Routed runs, run 36) the shell placement is
-that of 2efabc1 and every run places its core around it. Both variants use the
-same DSP rows and ranges: row 10 for loop_clk (46 multipliers in A, 44 in B),
-row 34 for adc_clk (8, from the shell), loop_clk (30 in A, 28 in B) and dpd_clk
-(6, from the shell), and row 58 for dpd_clk (38, 6 of them the shell's). The
-eight predistorter engines keep their 32 gain tables in EBR row 70, four beside
-each engine's multipliers from columns 100-107 (engine 0) to 35-42 (engine 7).
-Pass 1 takes row 22 and pass 2 row 46 (18 blocks each in A, 17 in B), the
-monitors row 82 (8), the observation captures rows 46, 70 and 82 (18, 14, 2)
-and the link one block in row 22, the same in both variants apart from the
-passes' one block. ``runs/pnr/run36_a.png`` and ``run36_b.png`` show seed 1 of
-each variant.
+On the release tree (run record Routed runs, run 39) the shell placement is
+the ECO of 2efabc1's on the shell of 4982637, and every run places its core
+around it. Both variants use the same DSP rows and ranges: row 10 for loop_clk
+(46 multipliers in A, 44 in B), row 34 for adc_clk (8, from the shell),
+loop_clk (30 in A, 28 in B) and dpd_clk (6, from the shell), and row 58 for
+dpd_clk (38, 6 of them the shell's). The eight predistorter engines keep their
+32 gain tables in EBR row 70, four beside each engine's multipliers from
+columns 100-107 (engine 0) to 35-42 (engine 7). Pass 1 takes row 22 (18 blocks
+in A, 17 in B) and pass 2 row 46 (16 blocks and 2 in row 22 in A, 17 in B),
+the monitors row 82 (8), the observation captures rows 46, 70 and 82 (18, 14,
+2) and the link one block in row 22. ``runs/pnr/run39_a.png`` and
+``run39_b.png`` show seed 1 of each variant.
 
 The EBR rows taken by each unit, from the placements of run 21 (rows in data
 order, shell placed freely, seed 1) and of the earlier order:
