@@ -393,20 +393,21 @@ clock-to-output and one short route. The rule subtracts the edge clock insertion
 does not report. It is taken as zero, which can only make the check stricter
 for a release that comes late, and a release that comes early is not checked.
 
-The routed figures of release 1.0 (run record Routed runs, run 36, eight
-runs of both variants), worst path of each pair in route delay:
+The routed figures of the release tree d94c6c6 (run record Routed runs, run
+39, the seven routed runs of both variants), worst path of each pair in route
+delay:
 
 ============================== ============= ========= ======================
 Pair                           Routed        Bound     Note
 ============================== ============= ========= ======================
-link_clk to dpd_clk            0.73-0.83 ns  2.03 ns   marker and lock
-link_clk to marker_clk         0.73-1.13 ns  2.03 ns   falling-edge sampler
+link_clk to dpd_clk            0.80-1.14 ns  2.03 ns   marker and lock
+link_clk to marker_clk         0.75 ns       2.03 ns   falling-edge sampler
 marker_clk to dpd_clk          at most 2.21  5.08 ns   right divider release
                                ns
 left_release_clk to link_clk   0.82 ns       8.13 ns
 right CLKDIVF reset            0.81 ns       2.03 ns   arrival at the divider
 left CLKDIVF reset             0.81 ns       2.03 ns   arrival at the divider
-other pairs                    at most 6.72  8.13 or
+other pairs                    at most 6.32  8.13 or
                                ns            10.85 ns
 ============================== ============= ========= ======================
 
@@ -844,7 +845,6 @@ Figures not yet established
 
 * The CFR pass latency and resources, which can still change.
 * The top-level measurement of RELEASE_FILL in both variants.
-* The routed crossing delays of the full design against the bounds above.
 * The clock cleaner's phase repeatability, the PLL lock times, and every
   figure marked assumed in the I/O budgets.
 * The ADC clock insertion delay ``d`` and the ADC's output mode, without which

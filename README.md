@@ -61,69 +61,82 @@ Verilog, g++ (C++17), Python 3 with numpy.
 
 ## Status
 
-Release 1.0 is commit 66338f6. `make release` passed on a clean clone of it
-(run record Routed runs, run 36): both variants on seeds 1 to 4 around the
-committed shell placement, the shell check, both seed 1 bitstreams, the
-full-length simulations, coverage, the netlist and four-state runs, the swap
-model check and the evaluation. Later commits change documents and run records
-only. Figures name the run that made them; the runs are recorded under
-`runs/`. Place and route figures are from run 36 on 66338f6, whose core
-netlists equal those of run 33 (7d6ff4a). The other figures come from the
-same release run unless the table names another: the out-of-context figures
-from 9d02b75 (`runs/ooc/`), the CI times from the commits that the CI run time
-record names, and the amplifier-model figures from the runs that
-`runs/model/evaluation.md` names.
+The signed-off tree is commit d94c6c6. `make release` ran on a clean clone of
+it (run record Routed runs, run 39), and every stage passed: seven of the eight
+seeds around the committed shell placement with the seed rule met in both
+variants, the shell check, both seed 1 bitstreams, the full-length
+simulations, coverage, the netlist and four-state runs, the swap model check
+and the evaluation. B seed 3 had not routed after 1,317 router iterations
+(155 overused wires) and was stopped by hand, within the time limit, so the
+target itself ended with an error (known issue 1). Later commits change
+documents and run records only. d94c6c6 carries the fixes of 4982637 (hc[16] kept through a loop reset,
+sequenced resets of a domain whose clock is away, the missed slot that clears
+frame lock, the map of a failed training, the training stepper's power-on
+value), the trim decode of 503a1eb and a new shell placement, an ECO of the
+one of release 1.0 (66338f6). Its RELEASE register still reads 0x0100 (known
+issue 30). Figures name the run that made them; the runs are recorded under
+`runs/`. Place and route figures are from run 39. The other figures come from
+the same release run unless the table names another: the out-of-context
+figures from 9d02b75 (`runs/ooc/`), the CI times from the commits that the CI
+run time record names, and the amplifier-model figures from the runs that
+`runs/model/evaluation.md` names. No ECO was made on the routed design of
+release 1.0: both variants were placed and routed in full.
 
 | Target (source) | Status | Figure and run |
 |---|---|---|
 | PAR after the predistorter at most 7.5 dB at 0.01 % CCDF (requirements) | met in the model, both variants, both amplifier models | 7.38 to 7.42 dB, `make dsp-full`, 1,228,800 samples per variant, `runs/model/evaluation.md` |
 | EVM added by CFR under 4 % rms (requirements) | met in the model, both variants | 3.76 to 3.80 %, same run |
-| RTL matches the model sample for sample | met in simulation: every top-level case of each variant compares every DAC word of every stream with the model; the netlists pass 20 of 20 netlist checks per variant | `make release` on 66338f6: `sim-full` 38 runs, 1,555 checks, 245.76 MS/s in all per variant, and `sim-gate`; `make sim-ci` (38 runs, 1,535 checks) in CI; `runs/sim/top_cases.md` |
-| Link-to-DAC latency under 8 us, equal across antennas, the same after every reset | met in simulation: 5802.6 ns (A) and 4728.4 ns (B) in the release run on 66338f6 (two dpd cycles more than at 591d053, from the gain table output registers and the added stages), the same after every relock and reset | link_loss, reset and phases cases, `runs/sim/top_cases.md` |
-| Each domain's reset alone in mid-traffic, with an access in the first cycle after it ends | met in simulation: each reset case lands an access in exactly the first host_clk cycle with the domain out of reset and in the cycle before it; each completes or is refused with ERROR bit 0 as the specification gives | reset cases, `runs/sim/top_cases.md` (Accesses aimed at the end of each reset) |
+| RTL matches the model sample for sample | met in simulation: every top-level case of each variant compares every DAC word of every stream with the model; the flow's netlists pass 20 of 20 netlist checks per variant (constant flip-flop inputs still on DI, known issue 27) | `make release` on d94c6c6: `sim-full` 38 runs, 1,563 checks, 245.76 MS/s in all per variant, and `sim-gate`; `make sim-ci` in CI; `runs/sim/top_cases.md` |
+| Link-to-DAC latency under 8 us, equal across antennas, the same after every reset | met in simulation: 5802.6 ns (A) and 4728.4 ns (B) in the release run on d94c6c6, the same after every relock and reset | link_loss, reset and phases cases, `runs/sim/top_cases.md` |
+| Each domain's reset alone in mid-traffic, with an access in the first cycle after it ends | met in simulation: each reset case lands an access in exactly the first host_clk cycle with the domain out of reset and in the cycle before it; each completes or is refused with ERROR bit 0 as the specification gives. The loop and dpd accesses hold the sequencer's mute answer to be aimed (known issue 9) | reset cases, `runs/sim/top_cases.md` (Accesses aimed at the end of each reset) |
 | Loss: outputs at zero and enables low within 10 us | met in simulation for a stopped link clock; derived for a link that runs on without frames | link_loss case, about 2.1 us from the link stopping (`release_tb`); 3.26 us to the enables with the loss count of three (`doc/link.rst`, Loss count), frame lock lost 0.817 us after the third missed slot began in `unit-link` |
-| Table swap without glitches | swap protocol model-checked, rerun with the 18-cycle far access, on 42dc197 and in the release run on 66338f6; swap, host reset and loop reset cases pass in both variants; the registered predictor table write is not in the model (known issue 23) | `make model`, `runs/model/swap_check.md`; `runs/sim/top_cases.md` |
-| Every clock met with real I/O at full size, both variants | met on the committed seed and on two others in each variant: A seeds 1, 2, 4 and B seeds 1, 2, 3 met every clock with no hold violation (dpd_clk 128.68 MHz on A seed 1, 131.58 MHz on B seed 1, loop_clk 106.53 and 98.78 MHz). A seed 3 reached 122.76 MHz and B seed 4 114.97 MHz on dpd_clk (known issue 1) | `make release` on 66338f6, `runs/pnr/routed_runs.md` run 36, pictures `runs/pnr/run36_a.png`, `run36_b.png` |
-| Every crossing within its bound in the routed delays | met on all eight runs of run 36: marker and lock into dpd_clk and marker_clk 0.73 to 1.13 ns of route against 2.03 ns, CLKDIVF releases 0.81 ns | run 36 |
+| Table swap without glitches | swap protocol model-checked, rerun with the 18-cycle far access, on 42dc197 and in the release run on d94c6c6; swap, host reset and loop reset cases pass in both variants; the registered predictor table write is not in the model (known issue 23) | `make model`, `runs/model/swap_check.md`; `runs/sim/top_cases.md` |
+| Every clock met with real I/O at full size, both variants | met on the committed seed and on two others in each variant: A seeds 1, 3, 4 and B seeds 1, 2, 4 met every clock with no hold violation (dpd_clk 128.68 MHz on A seed 1, 136.11 MHz on B seed 1, loop_clk 98.07 and 102.28 MHz). A seed 2 reached 119.65 MHz on dpd_clk, and B seed 3 was stopped unrouted (known issue 1) | `make release` on d94c6c6, `runs/pnr/routed_runs.md` run 39, pictures `runs/pnr/run39_a.png`, `run39_b.png` |
+| Every crossing within its bound in the routed delays | met on the seven routed runs of run 39: marker and lock into dpd_clk and marker_clk 0.53 to 1.14 ns of route against 2.03 ns, CLKDIVF releases 0.81 ns | run 39 |
 | Each unit a third faster than its clock out of context | met for every unit timed; the units changed since (passes, interpolators, link receiver with the training, FIFO, engine, monitors, dpd path) retimed on 9d02b75 | `runs/ooc/` (e.g. cfr_pass 134.8 / 141.7 MHz against 123, link_rx 191.0 MHz, dpd_path 217.8 MHz against 164) |
 | Resources near the estimate (45,100 LUT, 128 RAM, 110 multipliers for A) | 25,961 LUT4 + 9,748 CCU2C (45,457 LUT), 56,220 FF, 111 EBR, 128 MULT18X18D (A); 26,135 + 9,667 (45,469 LUT), 53,477 FF, 109 EBR, 124 MULT18X18D (B), synthesized on c23d61a; the link's training adds 251 LUT4, 33 CCU2C and 101 FF to the shell | yosys `synth_ecp5 -nowidelut`, run 24, `doc/specification.rst` |
-| Shell placement identical in both variants | met: `make shell-check` found the shell modules identical and all 18,469 shell cells of `flow/shell_placement.tsv` on the same BEL in A seed 1 and B seed 1 | `make release` on 66338f6 (run 36) |
+| Shell placement identical in both variants | met: `make shell-check` found the shell modules identical and all 18,483 shell cells of `flow/shell_placement.tsv` on the same BEL in A seed 1 and B seed 1 | `make release` on d94c6c6 (run 39) |
 | Planted faults caught by CI | 5 live rows, 1 equivalent, each caught by a named check | `tests/cases/faults.tsv`, `runs/faults/draw.md`; `.ci/run` on afcb786 (F002 follows its line into the per-group allocation enable) |
-| No unknown control output after reset in a short four-state run (requirements) | met in each variant: 9 of 9 checks in Icarus, A and B | `make sim-4state` in the release run on 66338f6 |
-| Line coverage at least 90 % | met in each variant: 97.4 % in A (3,639 of 3,735 lines, 41 excluded), 97.6 % in B (3,653 of 3,744, 28 excluded), 96.4 % and 96.8 % with no exclusion | `make cov` in the release run on 66338f6, `runs/sim/top_cases.md` |
-| CI within about twenty minutes | met: `.ci/run` from a fresh clone of afcb786 on an idle machine passed 21 steps in 770 s (all five live planted faults caught, fault rows 747 s) | `.ci/run`, `runs/faults/ci_time.md` runs 13 to 24 |
+| No unknown control output after reset in a short four-state run (requirements) | met in each variant: no unknown sample of any output (about 128,000 each) from the domains' release through the image's 16-frame training, the release and traffic at the pins, 19 of 19 checks in Icarus, A and B | `make sim-4state` in the release run on d94c6c6, `runs/sim/top_cases.md` |
+| Line coverage at least 90 % | met in each variant: 97.4 % in A (3,651 of 3,747 lines, 41 excluded), 97.6 % in B (3,665 of 3,756, 28 excluded), 96.4 % and 96.9 % with no exclusion | `make cov` in the release run on d94c6c6 |
+| CI within about twenty minutes | met on afcb786: `.ci/run` from a fresh clone on an idle machine passed 21 steps in 770 s (fault rows 747 s). Not measured idle since: `make ci` on cd8871b passed 20 steps with all five live faults caught on a machine busy with place and route (fault rows 1,558 s, unit-core 431 s with its new loop reset case) | `.ci/run`, `runs/faults/ci_time.md` runs 13 to 26 |
 
 ## Known issues
 
 Each entry is a missed target, a failing or unwritten test, or a weakness
 found on the way, with its cause.
 
-1. **dpd_clk misses on two of eight seeds.** Release 1.0 (run 36) meets
-   dpd_clk on six seeds, but A seed 3 reached 122.76 MHz on the trim write
-   hit and B seed 4 114.97 MHz on the trim read flag, whose decode reached
-   from the read address copy by the register bus to the flag by the
-   formatters, 87 columns in one cycle (8.70 ns). Splitting both decodes into
-   nibble hits of the request, combined at the strobes (503a1eb, proven equal
-   at the outputs with yosys `equiv_induct`), closed every B seed (run 35,
-   dpd_clk 125.55 to 149.23 MHz), but it changed yosys's mapping of both CFR
-   passes (about 200 LUT4 more each, with their RTL unchanged), and variant A
-   then stayed unrouted after 470 to 610 router iterations with either shell
-   placement (runs 34 and 35). The release therefore keeps the decode of
-   7d6ff4a. The mapping of the flattened design moves with any change of the
-   core, so the next core change can bring A's congestion back (known issue
-   2). Synthesizing the CFR passes apart from the rest could hold their
-   mapping, which was not tried.
-2. **Routing needs 600 to 950 router2 iterations.** With the multipliers and
-   the engines' RAMs fixed before placement (run 32) every seed of both
-   variants routed, in 25 to 60 minutes of routing, where runs 30 and 31 had
-   routed none in 2 to 3 hours. The overuse still falls slowly after
-   iteration 200 (134 to 451 wires), so a further growth of the core (the
-   second pulse set of the requirements) may bring the runs back to the
-   edge. The engines' logic and the pass predictor lanes remain the most
-   congested nets (run record Routed runs, runs 31 and 32).
-3. **The marker and lock crossings rest on beside rows.** On run 36 the
-   marker and lock into dpd_clk and marker_clk took 0.73 to 1.13 ns of route
-   against 2.03 ns on every seed of both variants, because their first flops
+1. **One seed misses dpd_clk and one does not route.** Run 39 (d94c6c6)
+   meets every clock on six seeds. A seed 2 reached 119.65 MHz on dpd_clk on
+   a plain route from the engine's DAC strobe copy to the strobe copy of DAC
+   formatter 0 (7.96 ns of route). B seed 3 still had 63 to 155 overused
+   wires between router iterations 1,000 and 1,317 and was stopped by hand
+   1 hour 50 minutes into the run, within the 4-hour limit, so that the
+   run could be recorded; the same seed of be17116 stood at 106 after 883
+   iterations when it was stopped. The trim decode of 503a1eb
+   (nibble hits of the request, combined at the strobes, proven equal at the
+   outputs with yosys `equiv_induct`) is in the tree since 8c2d5c6, and no
+   trim decode path missed in run 39; run 37 without it missed on the trim
+   read decode (B seed 1, 120.02 MHz) and on the status answer hop from
+   `status_read` to `read_value` across the device (B seed 2, 118.93 MHz).
+   Release 1.0 had left the decode out because it moved yosys's mapping of
+   both CFR passes; with the hc[16] change of 4982637 the passes map to
+   4,829 and 4,702 LUT4 in A against 4,799 and 4,715 in release 1.0. The
+   mapping of the flattened design moves with any change of the core, so the
+   next core change can bring A's congestion back (known issue 2).
+   Synthesizing the CFR passes apart from the rest could hold their mapping,
+   which was not tried.
+2. **Routing needs 450 to 1,150 router2 iterations or more.** With the multipliers
+   and the engines' RAMs fixed before placement (run 32) every seed of both
+   variants routed until run 39, where seven seeds routed at iterations 458
+   to 1,152 and B seed 3 did not converge (known issue 1), with 46 to 659
+   overused wires left at iteration 200, so a further growth
+   of the core (the second pulse set of the requirements) may bring the runs
+   back to the edge. The engines' logic and the pass predictor lanes remain
+   the most congested nets (run record Routed runs, runs 31 and 32).
+3. **The marker and lock crossings rest on beside rows.** On run 39 the
+   marker and lock into dpd_clk and marker_clk took 0.53 to 1.14 ns of route
+   against 2.03 ns on every routed seed of both variants, because their first flops
    are fixed beside their sources (`flow/regions.tsv`). Without the lock row,
    run 32 took up to 2.26 ns on four of eight seeds. The lock row names a
    fixed tile (X10/Y40), which follows `link_locked` only in the shell
@@ -131,13 +144,17 @@ found on the way, with its cause.
    (six tiles in the one of 503a1eb, four in the ECO placement of 813be1d,
    where `link_locked` sits at X9/Y43), and no check compares them.
 
-4. **Release runs on one tree only.** `make release` passed once, on a
-   clean clone of 66338f6 (run 36); the earlier attempts on 247d092 and
-   d14a78f were stopped with variant A unrouted (runs 34 and 35). The
-   figures of a seed hold for that netlist only.
+4. **Release runs on two trees only.** `make release` passed as one target
+   on a clean clone of 66338f6 (release 1.0, run 36). On d94c6c6 (run 39)
+   every stage passed, but the target ended with an error because B seed 3
+   was stopped unrouted (known issue 1). The attempts on 247d092 and d14a78f
+   were stopped with variant A unrouted (runs 34 and 35), and those on
+   813be1d and be17116 on a missing package, a revision state read twice and
+   stale coverage exclusions (runs 38 and 39). The figures of a seed hold for
+   that netlist only.
 
 5. **Shell placement procedure.** The shell placements are shown identical
-   by `make shell-check` in the release run (run 36), but the procedure has open points from its reviews (Design
+   by `make shell-check` in the release run (run 39), but the procedure has open points from its reviews (Design
    review, Shell from the free start placement of variant A, and
    Multipliers, engine RAMs and formatter inputs fixed before placement):
    the export is not gated on a routed run that judges it (R29-2); a beside
@@ -342,3 +359,8 @@ found on the way, with its cause.
     need the synthesized netlists, which CI builds beside `flow-check`, so CI
     prints a skip line for each and passes without them. They run where the
     netlists exist.
+30. **Two images read the same RELEASE.** The RELEASE register reads 0x0100
+    in release 1.0 (66338f6) and in the signed-off tree d94c6c6, which
+    differs in the RTL fixes of 4982637 and the trim decode of 503a1eb; only
+    REVISION tells them apart. Raising RELEASE_MINOR changes the netlist and
+    needs a new run of both variants.

@@ -1849,3 +1849,63 @@ router at these figures:
 Variant A's overuse at iteration 100 (619 to 1,109) lies near run 36's (396
 to 822) and well under run 37's fresh reference (1,172 to 1,640). The release
 make now reads the revision once and passes it to every sub-make (3f13811).
+
+## Run 39: the release tree d94c6c6
+
+Tree of d94c6c6: the fixes of 4982637, the trim decode of 503a1eb, the ECO
+shell placement of 813be1d, the revision read once by the release make, and
+the coverage exclusions moved with cfr_pass. A first clean release of be17116
+placed and routed seven of the eight seeds, every one with the figures below,
+but `make cov` stopped at its first exclusion row: the hc[16] register had
+moved the lines of `rtl/core/cfr_pass.sv` that the exclusions name five lines
+down (`line 271 no longer reads 'end else if (s % 2 == 0) begin'`), and the
+release make started no job after it. The rows were moved (d94c6c6), the
+coverage report on that run's data gave the figures below, and `make release`
+of d94c6c6 ran from a clean clone into an empty build folder with no option
+beyond the job counts (`RELEASE_JOBS=12 SIM_JOBS=3`). Its router figures
+repeat those of be17116 seed for seed. B seed 3 had not routed after 1,317
+router iterations, 1 hour 50 minutes into the run, and was stopped by hand within the 4-hour limit so that the run
+could be recorded, so the target ended with an error
+(`build/flow/b/seed3/exit] Terminated`) after every other stage had passed.
+
+| Run | Wirelength | 20 | 60 | 100 | 200 | Routed at iteration |
+|---|---|---|---|---|---|---|
+| A s1 | 529,397 | 5,255 | 1,592 | 955 | 346 | 741 |
+| A s2 | 521,817 | 5,575 | 1,649 | 1,109 | 249 | 641 |
+| A s3 | 531,641 | 5,256 | 2,017 | 1,016 | 254 | 901 |
+| A s4 | 522,379 | 4,672 | 1,550 | 619 | 397 | 718 |
+| B s1 | 509,077 | 4,885 | 1,978 | 945 | 432 | 1,152 |
+| B s2 | 512,713 | 5,158 | 1,541 | 647 | 46 | 458 |
+| B s3 | 520,099 | 5,392 | 1,866 | 1,235 | 659 | stopped at 1,317 (155) |
+| B s4 | 517,386 | 5,688 | 1,891 | 1,084 | 328 | 947 |
+
+| Clock | A s1 | A s2 | A s3 | A s4 | B s1 | B s2 | B s4 |
+|---|---|---|---|---|---|---|---|
+| link_clk | 137.53 | 143.97 | 133.74 | 148.70 | 141.96 | 144.95 | 142.09 |
+| adc_clk | 146.20 | 141.24 | 150.83 | 150.44 | 141.28 | 146.33 | 146.26 |
+| dpd_clk | 128.68 | 119.65 fail | 132.93 | 130.68 | 136.11 | 139.53 | 132.38 |
+| loop_clk | 98.07 | 100.53 | 98.66 | 105.84 | 102.28 | 100.48 | 105.61 |
+| host_clk | 92.79 | 99.11 | 88.38 | 89.91 | 100.37 | 88.75 | 96.62 |
+| marker_clk | 302.48 | 302.48 | 302.48 | 302.48 | 302.48 | 302.48 | 302.48 |
+| left_release_clk | 499.50 | 499.50 | 499.50 | 499.50 | 499.50 | 499.50 | 499.50 |
+
+The seed rule held on the seven routed seeds: A seeds 1, 3, 4 and B seeds 1, 2, 4 met every clock, every
+crossing of `flow/crossings.tsv` and hold. A seed 2 missed dpd_clk at 119.65
+MHz on a plain route from `dpd.engine.dac_strobe_replica` to
+`dpd.dac[0].formatter.strobe_replica` (0.40 ns logic, 7.96 ns route); B seed 4,
+which met the clock at 132.38 MHz, has the same kind of route to formatter 3
+as its worst path. B seed 3 stayed between 63 and 155 overused wires from iteration 1,000 on. No trim decode path is among the worst paths of
+any run. The marker and lock into dpd_clk and marker_clk took 0.53 to 1.14 ns
+of route against 2.03 ns, the CLKDIVF releases 0.81 ns. `make shell-check`
+found the shell modules identical and all 18,483 shell cells on their
+reference BEL in A seed 1 and B seed 1, and both seed 1 bitstreams packed.
+
+The other release stages on the same tree: the swap model check passed, the
+full-length simulations 38 of 38 runs (1,563 checks, 245.76 MS/s in all per
+variant, latency 5802.6 ns in A and 4728.4 ns in B), coverage 97.4 % in A
+(3,651 of 3,747 lines) and 97.6 % in B (3,665 of 3,756), the netlist runs on
+the flow's netlists 20 of 20 per variant (5806.7 and 4732.5 ns), the
+four-state runs 19 of 19 per variant with no unknown output sample and
+traffic from 235.0 us (A) and 234.0 us (B), and the evaluation every bar
+(PAR after the predistorter 7.38 to 7.42 dB, EVM 3.76 to 3.80 %). The
+placement pictures of seed 1 are `run39_a.png` and `run39_b.png`.
