@@ -99,7 +99,7 @@ release 1.0: both variants were placed and routed in full.
 | Planted faults caught by CI | 5 live rows, 1 equivalent, each caught by a named check | `tests/cases/faults.tsv`, `runs/faults/draw.md`; `.ci/run` on afcb786 (F002 follows its line into the per-group allocation enable) |
 | No unknown control output after reset in a short four-state run (requirements) | met in each variant: no unknown sample of any output (about 128,000 each) from the domains' release through the image's 16-frame training, the release and traffic at the pins, 19 of 19 checks in Icarus, A and B | `make sim-4state` in the release run on d94c6c6, `runs/sim/top_cases.md` |
 | Line coverage at least 90 % | met in each variant: 97.4 % in A (3,651 of 3,747 lines, 41 excluded), 97.6 % in B (3,665 of 3,756, 28 excluded), 96.4 % and 96.9 % with no exclusion | `make cov` in the release run on d94c6c6 |
-| CI within about twenty minutes | met on afcb786: `.ci/run` from a fresh clone on an idle machine passed 21 steps in 770 s (fault rows 747 s). Not measured idle since: `make ci` on cd8871b passed 20 steps with all five live faults caught on a machine busy with place and route (fault rows 1,558 s, unit-core 431 s with its new loop reset case) | `.ci/run`, `runs/faults/ci_time.md` runs 13 to 26 |
+| CI within about twenty minutes | met: `make ci` in a fresh clone of fe487ba on the idle machine passed 20 steps in about 840 s, all five live planted faults caught (fault rows 839 s); the last `.ci/run` measured idle was on afcb786 (770 s) | `runs/faults/ci_time.md` runs 13 to 27 |
 
 ## Known issues
 

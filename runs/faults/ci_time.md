@@ -230,3 +230,8 @@ to twelve place and route runs and then the release run on the machine. All
 20 steps passed, sim-ci in 646 s and unit-core in 431 s (146 s in run 25,
 before the loop reset case), and the fault rows caught all five live
 rows in 1,558 s (F002 by unit-core after 813 s). It is no idle figure.
+Run 27 was `make ci` in a fresh clone of fe487ba on the otherwise idle
+machine. All 20 steps passed in about 840 s from start to the last line,
+sim-ci in 432 s, unit-core in 121 s, and the fault rows caught all five live
+rows in 839 s (F001 by flow-check after 394 s, F007 after 409 s). It ran
+`make ci` directly, not `.ci/run` with an empty HOME.
